@@ -1,0 +1,35 @@
+package suhail_tr_pkg;
+
+  // interpolator size
+  parameter int FARROW_ORDER = 3;
+
+  // lane count and widths
+  parameter int LANES = 8;
+  parameter int SAMPLE_BITS = 16;
+  parameter int LANE_BITS = 64;
+  parameter int PHASE_BITS = 24;
+  parameter int ERROR_BITS = 24;
+  parameter int INDEX_BITS = 8;
+  parameter int RAM_ADDR_BITS = 7;
+
+  // loop
+  parameter int DUMP_SYMBOLS = 64;
+  parameter int LANE_CFG_LATENCY = 3;
+
+  // configuration packets
+  parameter logic [7:0] OP_WRITE = 8'h01;
+  parameter logic [7:0] OP_READ = 8'h02;
+  parameter int MAX_WORDS = 15;
+
+  parameter logic [7:0] STATUS_OK = 8'd0;
+  parameter logic [7:0] STATUS_BAD_OP = 8'd1;
+  parameter logic [7:0] STATUS_BAD_COUNT = 8'd2;
+  parameter logic [7:0] STATUS_TRUNCATED = 8'd3;
+  parameter logic [7:0] STATUS_REFUSED = 8'd4;
+  parameter logic [7:0] STATUS_BAD_ADDRESS = 8'd5;
+  parameter logic [7:0] STATUS_LANE_OFF = 8'd6;
+  parameter logic [7:0] STATUS_UNEXPECTED = 8'd7;
+
+  parameter int MAX_SKEW = 60;
+
+endpackage
