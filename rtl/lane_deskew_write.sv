@@ -1,0 +1,92 @@
+module lane_deskew_write
+  import suhail_tr_pkg::FARROW_ORDER;
+(
+  input  logic        clk,
+  input  logic        reset,
+  input  logic        advance,
+  input  logic        make,
+  input  logic        skip,
+  input  logic        ix_load,
+  input  logic [7:0]  ix_value,
+  output logic        symbol_ready,
+  output logic        write_enable,
+  output logic [6:0]  write_address,
+  output logic [7:0]  wr_index,
+  output logic [31:0] symbol_count
+);
+
+  // stages from the phase accumulator to the interpolator outputs
+  localparam int DEPTH = FARROW_ORDER + 4;
+
+  logic       make_pipe [DEPTH];
+  logic       skip_pipe [DEPTH];
+  logic       load_request;
+  logic [7:0] load_request_value;
+  logic       load_pending;
+  logic [7:0] load_value;
+  logic       take;
+  logic       arrive;
+  logic [7:0] index;
+  logic [7:0] index_next;
+
+  // symbol tags, moving with the interpolator pipeline
+  always_ff @(posedge clk)
+    if (reset || advance) begin
+      make_pipe[0] <= !reset && make;
+      skip_pipe[0] <= !reset && skip;
+      for (int s = 1; s < DEPTH; s++) begin
+        make_pipe[s] <= !reset && make_pipe[s - 1];
+        skip_pipe[s] <= !reset && skip_pipe[s - 1];
+      end
+    end
+
+  assign symbol_ready = make_pipe[DEPTH - 1];
+
+  // port registers
+  always_ff @(posedge clk) begin
+    load_request <= ix_load;
+    load_request_value <= ix_value;
+  end
+
+  // restart index, taken by the next symbol made
+  assign take = load_request && !reset;
+  assign arrive = advance && make_pipe[DEPTH - 2];
+
+  always_ff @(posedge clk)
+    if (reset || take || arrive)
+      load_pending <= !reset && take && !arrive;
+
+  always_ff @(posedge clk)
+    if (take)
+      load_value <= load_request_value;
+
+  always_comb
+    if (take)
+      index_next = load_request_value;
+    else if (load_pending)
+      index_next = load_value;
+    else if (skip_pipe[DEPTH - 2])
+      index_next = index + 8'd2;
+    else
+      index_next = index + 8'd1;
+
+  // index of the symbol in the output registers
+  always_ff @(posedge clk)
+    if (reset || arrive)
+      index <= reset ? 8'hFF : index_next;
+
+  assign write_address = index[6:0];
+
+  always_ff @(posedge clk)
+    write_enable <= arrive && !reset;
+
+  // index of the last symbol written
+  always_ff @(posedge clk)
+    if (reset || write_enable)
+      wr_index <= reset ? 8'hFF : index;
+
+  always_ff @(posedge clk)
+    if (reset || write_enable)
+      symbol_count <= reset ? '0 : symbol_count + 32'd1;
+
+endmodule
