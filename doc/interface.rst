@@ -497,7 +497,7 @@ Lane registers
    * - 0x02
      - INDEX
      - RO
-     - 0
+     - 0x0000_00FF
      - 7:0 wr_index, the index of the last symbol written
    * - 0x03
      - PHASE
@@ -750,10 +750,9 @@ input pins to its output pins.
      - in
      - 1, 24, 24, 2
      - Phase Q4.20, frequency with LSB 2^-28 sample per sample, slip 00
-       none, 01 repeat, 10 skip, 11 treated as none. The phase accumulator
-       applies the update in its first cycle with a sample, counting from the
-       second cycle after ph_valid. A second ph_valid before then replaces
-       the first.
+       none, 01 repeat, 10 skip, 11 treated as none. The update takes effect
+       with the first sample at the pins in the cycle of ph_valid or later. A
+       second ph_valid before then replaces the first.
    * - ix_load, ix_value
      - in
      - 1, 8
@@ -763,7 +762,8 @@ input pins to its output pins.
    * - wr_index
      - out
      - 8
-     - Index of the last symbol written, from the cycle after the write
+     - Index of the last symbol written, from the cycle after the write,
+       and 0xFF after reset
    * - rd_en, rd_addr
      - in
      - 1, 7
