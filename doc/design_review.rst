@@ -1,0 +1,132 @@
+Design review
+=============
+
+The plan was reviewed before design work by reviewers who had no part in it,
+against the requirements and the plan. Each finding below comes with the case
+that fails, and each was then fixed in the plan. Bench runs are named by their
+test argument (test=NAME). The other entries are the project's own scripts and
+the sign-off checks.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 32 25
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - With a common frequency of +0.01 sample per cycle, the phase's
+       integer step reached 3 only because mu wrapped, and the lane wrote
+       index 99 then 101 though no symbol was lost. The basepoint left the
+       12-sample window after two or three such carries.
+     - serious
+     - A slip is a whole symbol. A repeat holds the phase for one sample
+       (no symbol, index holds) and a skip advances it by one symbol (index
+       +2). The carry of mu only moves the basepoint inside a 16-sample
+       window, and the top commands every slip from the loop's states with
+       hysteresis.
+     - test=ppm_pos and test=ppm_neg, long enough for several slips of each
+       kind, checked against the model
+   * - R2
+     - The common read index advanced at most once a cycle while a skip
+       moved a lane's index by 2. At skews of plus and minus 60 the third net
+       skip overwrote unread data without a flag, and after one skip a
+       configuration reply found no output gap.
+     - serious
+     - The top computes the read index from its own count of sample beats
+       and the slips it commands. It holds for a common repeat and steps by
+       2 over a common skip (tuser bit 1). Every configuration beat leaves
+       its own output gap, and lane slips move only that lane's read offset.
+     - test=ppm_neg, test=skew and test=config, checking every output word
+       and reply, with the reply queue depth asserted
+   * - R3
+     - With skew +60 on lane 0 and -60 on lane 1, lane 1 wrote the slot of
+       R-60 at the edge where the memory sampled that read address. A skew of
+       61 failed every time.
+     - serious
+     - The specification derives the ring budget (skew spread 120, the fixed
+       write-to-read latency and one free slot, within 127). Skews beyond
+       plus and minus 60 are refused with status 4, and a wr_index mismatch
+       sets OVERFLOW.
+     - test=skew, at plus and minus 60 with a lane slip each way and a write
+       of 61 that must be refused
+   * - R4
+     - At power-up tvalid was low, so a lane gated by smp_valid saw no clock
+       during its synchronous reset and wr_index stayed unknown. A read of an
+       idle lane was never answered, and a lane disabled for 100 cycles came
+       back 100 symbols late while reporting lock.
+     - serious
+     - smp_valid gates only the sample path. Ports, configuration, loop
+       updates and reset run every cycle, every gate enable includes the
+       reset, and the lane gate's enable resets to 1. After its own reset or
+       a disable, a lane is loaded with a restart index, flagged void and
+       kept out of the reduction until it has refilled its memory and
+       relocked.
+     - test=lane_reset, test=core_reset and test=disable, each in mid-traffic
+       with an access in the first cycle after it ends, test=config with an
+       idle stream, and the four-state simulation after reset
+   * - R5
+     - Lane 3 skipped at index n, so slot n+1 still held its symbol from 128
+       earlier, and the single void flag of the beat could not say which
+       lane was void.
+     - medium
+     - m_axis_tuser bits 9 to 2 flag each lane's void slot, marked by the top
+       from the slips it commanded.
+     - test=ppm_pos and test=ppm_neg, checking the flags per lane against the
+       model
+   * - R6
+     - The test mux's synchronizer registers sat in a chain, so the first
+       shift edge could load a 0 into the scan-side enable and stop clk_core.
+       With case analysis on test_mode alone the scan side was not constant
+       in functional modes, and scan_clk reached every register.
+     - serious
+     - The registers of both clock muxes stay out of the chains and their
+       gates' test enables are tied low. Case analysis holds the enables of
+       all four mux gates in every mode, test_mode low clears the scan side
+       at once, and the tester gives 4 scan_clk cycles after entering test.
+     - Scan shift simulation through every chain, from functional mode into
+       shift and back, test=test_mode, and sign-off's crossing and
+       constraint checks in all three modes
+   * - R7
+     - The clock budget balanced pins, so the top's registers arrived at
+       320 ps and the lanes' at 540 ps, 220 ps of skew against 100. The lane's
+       small clk_core tree put rclk about 125 ps ahead of wclk, and hold at
+       the fast corner would have taken 6,000 to 9,000 buffers.
+     - serious
+     - Every register and memory clock pin of both levels is budgeted at
+       540 ps, within 40 ps, at the slow corner. The top delays the branch to
+       its own registers by the lane gate plus the lane's measured insertion,
+       and each lane pads its clk_core root to its clk_lane tree.
+     - Clock skew and insertion scripts on the routed design in func_a and
+       func_b, and flat timing across the hierarchy at the fast corner
+   * - R8
+     - A general 10 by 8 Kalman gain needed 80 products on 20 multipliers,
+       about 21,000 to 30,000 cells for the multipliers alone against 16,000
+       for the whole top. The 20 um band would have been 78 to 105% full,
+       with about 1,000 nets across its middle against about 960 tracks.
+     - serious
+     - By the lanes' symmetry the steady-state gain has 11 coefficients, on
+       11 multipliers in one two-stage step. The band grows to about 32 um,
+       and the upper row's bus is spread in the channel between the rows.
+     - Cell counts at the first synthesis, loop stability and relock in the
+       model at the implemented delay, test=rate_switch, and global-route
+       overflow of the top
+   * - R9
+     - The kit's memory Liberty gives 1.345 pJ per edge on rclk and wclk,
+       about 6.3 mW at 1.0625 GHz, and sign-off adds the locked 3 mW to it.
+       Each memory would count about 9.3 mW, and with one M5 strap over it the
+       lane's drop would be about 1.5% against 1.0%.
+     - serious
+     - Sign-off is given a run-time copy of the memory's Liberty without its
+       placeholder internal power, so each memory counts exactly 3 mW. A
+       macro grid puts at least three M5 straps of each supply across it.
+     - Sign-off's power and ir checks at the lane and at the top
+   * - R10
+     - Products issued in the last multiply cycle by two-stage multipliers
+       were ready one cycle later than the loop table showed.
+     - minor
+     - The table counts every stage. The loop takes 11 cycles of the 14.
+     - The testbench's loop-latency assertion, active in every run
+       (test=workload among them)
