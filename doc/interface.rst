@@ -599,7 +599,7 @@ and then opens the other, each on its own clock, so clk_core stops low for a
 few cycles of both clocks and never carries a high or low phase shorter than
 clk_a's. sb_rate_sel must stay at its new value until sb_rate_ack shows it. A
 change made before then is carried out after the switch in progress, so the
-mux may switch twice, and without a glitch in either case. Both clk_a and clk_b
+mux may switch twice, and neither switch makes a glitch. Both clk_a and clk_b
 must run while a switch is in progress.
 
 sb_rate_ack changes no later than the fourth clk_core cycle after the first
@@ -620,8 +620,8 @@ test_mode is static. When it rises, the test mux moves clk_core from the rate
 mux to scan_clk without a glitch, and every reset is held released. The tester
 must give 4 scan_clk cycles after test_mode rises before it raises scan_en.
 scan_en high shifts every chain and opens every lane and register-bank clock
-gate. The gates of the two clock muxes have their test enables tied low. With scan_en low
-and test_mode high, a scan_clk edge is a capture cycle.
+gate. The gates of the two clock muxes have their test enables tied low. With
+scan_en low and test_mode high, a scan_clk edge is a capture cycle.
 
 When test_mode falls, the scan side of the test mux is cleared at once and
 clk_core returns to the rate mux. The state left by a scan test has no
