@@ -582,11 +582,14 @@ enabled again and after a rate change. The restart starts with the first sample
 beat accepted after that event. The top loads the lane's index so that the
 lane's next symbol lines up with the common index, marks the lane's slots
 void, keeps it out of the reduction and clears its lock. The restart ends
-after 128 sample beats, counted from the first. By then the lane has refilled
-its whole deskew memory, so the output beat of the 129th sample beat is the
-first one in which the lane's slots can be valid. STATUS.restart[i] is set from
-the event until the restart ends, and also while the lane is disabled or in
-reset. Lock counting starts with the first dump after the restart ends.
+when the lane's index has advanced by 128 from the restart index, that is when
+wr_index reaches the restart index plus 127. The lane has then rewritten its
+whole deskew memory, and every read issued after that finds its own data. With
+a sample beat in every cycle this is 128 sample beats after the first, plus the
+lane's write latency in sample beats. Each common repeat in between adds one
+beat and each common skip saves one. STATUS.restart[i] is set from the event until the restart ends, and also
+while the lane is disabled or in reset. Lock counting starts with the first
+dump after the restart ends.
 
 A restart leaves SIGMA_i, LANE_SLIPS_i and every lane register except INDEX as
 they are.
