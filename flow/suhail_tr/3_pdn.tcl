@@ -1,0 +1,65 @@
+source flow/common.tcl
+source flow/suhail_tr/settings.tcl
+load_stage 2_floorplan
+
+# supplies
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+global_connect
+set_voltage_domain -power VDD -ground VSS
+
+# the lane's supply straps on M6, from its abstract
+set lane [[ord::get_db] findMaster $lane_master]
+foreach net {VDD VSS} {
+  set lane_straps($net) {}
+  foreach mpin [[$lane findMTerm $net] getMPins] {
+    foreach box [$mpin getGeometry] {
+      if {[[$box getTechLayer] getName] ne "M6"} continue
+      lappend lane_straps($net) [list [ord::dbu_to_microns [$box yMin]] [ord::dbu_to_microns [$box yMax]]]
+    }
+  }
+  set lane_straps($net) [lsort -real -index 0 $lane_straps($net)]
+}
+lassign [lindex $lane_straps(VDD) 0] vdd_bottom vdd_top
+lassign [lindex $lane_straps(VSS) 0] vss_bottom vss_top
+set lane_strap_width [expr {$vdd_top - $vdd_bottom}]
+set lane_strap_pitch [expr {[lindex $lane_straps(VDD) 1 0] - $vdd_bottom}]
+set vss_offset [expr {fmod($vss_bottom - $vdd_bottom + $lane_strap_pitch, $lane_strap_pitch)}]
+puts [format "pdn: lane M6 straps %.3f um wide every %.3f um, VSS %.3f um above VDD" \
+  $lane_strap_width $lane_strap_pitch $vss_offset]
+
+# Core grid: rails on M1 and M2 and M5 straps in the south band and the channels, M9 straps over the
+# whole die, and M8 straps at the lane's strap pitch that join the M5 straps to the M9 ones.
+define_pdn_grid -name core -starts_with POWER -pins M9
+add_pdn_stripe -grid core -layer M1 -width $rail_width -pitch $rail_pitch -offset 0 -followpins
+add_pdn_stripe -grid core -layer M2 -width $rail_width -pitch $rail_pitch -offset 0 -followpins
+add_pdn_stripe -grid core -layer M5 {*}[dict_options $strap5]
+add_pdn_stripe -grid core -layer M8 -width $lane_strap_width -spacing [expr {$vss_offset - $lane_strap_width}] \
+  -pitch $lane_strap_pitch -offset 1.0
+add_pdn_stripe -grid core -layer M9 {*}[dict_options $strap9]
+add_pdn_connect -grid core -layers {M1 M2}
+add_pdn_connect -grid core -layers {M2 M5}
+add_pdn_connect -grid core -layers {M5 M8} -cut_pitch 0.078
+add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
+
+# Over each lane the M8 straps lie on the lane's M6 straps and join them through V7 and V6 where short
+# M7 landing straps cross both. Vias between the parallel M6 and M8 straps alone would cover them with
+# M7 along their whole length and close M7 to the top's north-south wires.
+define_pdn_grid -name lanes -macro -cells $lane_master -starts_with POWER -halo {0 0 0 0}
+add_pdn_stripe -grid lanes -layer M7 -width $landing7_width \
+  -spacing [expr {[dict get $strap9 pitch] / 2 - $landing7_width}] -pitch [dict get $strap9 pitch] \
+  -offset [dict get $strap9 offset]
+add_pdn_stripe -grid lanes -layer M8 -width $lane_strap_width -spacing [expr {$vss_offset - $lane_strap_width}] \
+  -pitch $lane_strap_pitch -offset $vdd_bottom
+add_pdn_connect -grid lanes -layers {M6 M7} -cut_pitch 0.078
+add_pdn_connect -grid lanes -layers {M7 M8} -cut_pitch 0.078
+add_pdn_connect -grid lanes -layers {M8 M9} -cut_pitch 0.114
+
+pdngen
+run_hook pdn
+
+check_power_grid -net VDD
+check_power_grid -net VSS
+
+report_stage 3_pdn
+save_stage 3_pdn
