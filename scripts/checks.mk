@@ -1,0 +1,147 @@
+.PHONY: checks check-scan check-scan-lane check-scan-top check-xprop check-flat check-clocks check-vt check-ir \
+  check-rate-switch check-loop check-floorplan
+
+CHECKS := build/checks
+CHECK_PYTHON := python3
+
+# inputs written by the flows
+LANE_FINAL_NETLIST ?= build/tr_lane/9_finish.v
+TOP_FINAL_NETLIST ?= build/suhail_tr/9_finish.v
+LANE_FINAL_SPEF ?= build/tr_lane/9_finish.spef
+TOP_FINAL_SPEF ?= build/suhail_tr/9_finish.spef
+LANE_PLACED_DEF ?= build/tr_lane/5_scan.def
+TOP_MODE_SDC = constraints/suhail_tr/$(1).sdc
+SIGNOFF_REPORTS ?= build/signoff
+
+# the simulator's commands come from tools/tools.mk; a check without them fails
+define need_simulator
+	$(if $(and $(value simulate),$(value simulate_gates)),@true,@echo "FAIL simulate and simulate_gates are not defined in tools/tools.mk"; exit 1)
+endef
+
+# $(call input_key,KEY,FILES): KEY changes only when the content of FILES does; a missing file fails
+define input_key
+	@mkdir -p $(dir $(1))
+	@for file in $(2); do test -f $$file || { echo "FAIL $$file is missing"; exit 1; }; done
+	@cat $(2) | sha256sum > $(1).new
+	@if cmp -s $(1).new $(1); then rm $(1).new; else mv $(1).new $(1); fi
+endef
+
+checks: check-scan check-xprop check-flat check-clocks check-vt check-ir check-rate-switch check-loop check-floorplan
+
+# kit cell models in every Vt flavor: the kit ships RVT models only, so run-time copies are renamed
+KIT_VERILOG := $(PLATFORM_DIR)/verilog/stdcell
+KIT_MODELS := $(filter-out %/dff.v,$(wildcard $(KIT_VERILOG)/*.v))
+
+$(CHECKS)/cells/kit_%.v: $(KIT_MODELS)
+	@mkdir -p $(@D)
+	sed -e 's/_ASAP7_75t_R\b/_ASAP7_75t_$*/g' $(KIT_MODELS) > $@
+
+GATE_MODELS = $(CHECKS)/cells/kit_R.v $(CHECKS)/cells/kit_L.v $(CHECKS)/cells/kit_SL.v tests/cells/physical_cells.v \
+  rtl/model/fakeregfile_128x64.v
+
+# scan shift through every chain, lane alone and the whole chip
+check-scan: check-scan-lane check-scan-top
+
+check-scan-lane: $(GATE_MODELS)
+	$(need_simulator)
+	@mkdir -p $(CHECKS)/scan_lane
+	$(CHECK_PYTHON) scripts/scan_chains.py --netlist $(LANE_FINAL_NETLIST) --top tr_lane --chains 4 \
+	  --report $(CHECKS)/scan_lane/chains.txt --header $(CHECKS)/scan_lane/scan_chains.svh
+	printf '%s\n' +incdir+$(CHECKS)/scan_lane $(GATE_MODELS) $(LANE_FINAL_NETLIST) tests/lane_scan_shift_tb.sv \
+	  > $(CHECKS)/scan_lane/files.f
+	$(call simulate_gates,$(CHECKS)/scan_lane/files.f,lane_scan_shift_tb,$(CHECKS)/scan_lane/sim.log) || \
+	  { grep -E 'chain|FAIL|rror' $(CHECKS)/scan_lane/sim.log | head -20; exit 1; }
+	grep -E '^chain|SCAN' $(CHECKS)/scan_lane/sim.log
+	grep -q 'SCAN PASS' $(CHECKS)/scan_lane/sim.log
+
+check-scan-top: $(GATE_MODELS)
+	$(need_simulator)
+	@mkdir -p $(CHECKS)/scan_top
+	$(CHECK_PYTHON) scripts/scan_chains.py --netlist $(LANE_FINAL_NETLIST) --netlist $(TOP_FINAL_NETLIST) \
+	  --top suhail_tr --chains 36 --report $(CHECKS)/scan_top/chains.txt --header $(CHECKS)/scan_top/scan_chains.svh
+	printf '%s\n' +incdir+$(CHECKS)/scan_top $(GATE_MODELS) $(LANE_FINAL_NETLIST) $(TOP_FINAL_NETLIST) \
+	  tests/scan_shift_tb.sv > $(CHECKS)/scan_top/files.f
+	$(call simulate_gates,$(CHECKS)/scan_top/files.f,scan_shift_tb,$(CHECKS)/scan_top/sim.log) || \
+	  { grep -E 'chain|FAIL|rror' $(CHECKS)/scan_top/sim.log | head -40; exit 1; }
+	grep -E '^chain|SCAN' $(CHECKS)/scan_top/sim.log
+	grep -q 'SCAN PASS' $(CHECKS)/scan_top/sim.log
+
+# RTL benches of the checks: the design's files in their order, the bench's cell models, then the bench
+DESIGN_FILES = $(shell $(CHECK_PYTHON) -c 'import json; print(" ".join(json.load(open("designs/suhail_tr.json"))["files"]))' 2>/dev/null)
+RTL_CELLS = $(wildcard tb/cells/*.v)
+STREAM := tb/tr_signal_pkg.sv tests/stream_source.sv
+
+# $(call rtl_bench,NAME,BENCH_TOP,BENCH_FILES,PASS_WORD)
+define rtl_bench
+	$(need_simulator)
+	@mkdir -p $(CHECKS)/$(1)
+	@test -f designs/suhail_tr.json || { echo "FAIL designs/suhail_tr.json is missing"; exit 1; }
+	printf '%s\n' $(RTL_CELLS) $(DESIGN_FILES) $(3) > $(CHECKS)/$(1)/files.f
+	$(call simulate,$(CHECKS)/$(1)/files.f,$(2),$(CHECKS)/$(1)/sim.log) || \
+	  { grep -E 'FAIL|rror' $(CHECKS)/$(1)/sim.log | head -20; exit 1; }
+	grep -E '$(4)' $(CHECKS)/$(1)/sim.log
+	grep -q '$(firstword $(subst |, ,$(4))) PASS' $(CHECKS)/$(1)/sim.log
+endef
+
+check-xprop:
+	$(call rtl_bench,xprop,reset_x_tb,$(STREAM) tests/reset_x_tb.sv,XPROP)
+
+check-rate-switch:
+	$(call rtl_bench,rate_switch,rate_switch_tb,$(STREAM) tests/rate_switch_tb.sv,RATE|relock_cycles|switch|shortest)
+
+check-loop:
+	$(call rtl_bench,loop,loop_latency_tb,$(STREAM) tests/loop_probe.sv tests/loop_latency_tb.sv,LOOP|loop_cycles|u_lane)
+
+# flat timing of the top with every lane's netlist and parasitics, each mode and corner in a session
+# of its own, since a session with both corners mixes the generated clocks' latencies
+FLAT_RUNS := $(foreach mode,func_a func_b shift,$(foreach corner,SS FF,$(mode)_$(corner)))
+FLAT_INPUTS = $(TOP_FINAL_NETLIST) $(LANE_FINAL_NETLIST) $(TOP_FINAL_SPEF) $(LANE_FINAL_SPEF) scripts/flat_timing.tcl \
+  $(wildcard constraints/suhail_tr/*.sdc)
+
+$(CHECKS)/flat/inputs.key: FORCE
+	$(call input_key,$@,$(FLAT_INPUTS))
+
+$(CHECKS)/flat/%/slack.txt: $(CHECKS)/flat/inputs.key
+	@mkdir -p $(@D)
+	rm -f $@
+	FLAT_MODE=$(firstword $(subst _SS, ,$(subst _FF, ,$*))) FLAT_CORNER=$(lastword $(subst _, ,$*)) FLAT_OUT=$(@D) \
+	  FLAT_CLOCKS=$(if $(filter func_a_SS func_b_SS,$*),1,0) \
+	  FLAT_TOP_NETLIST=$(TOP_FINAL_NETLIST) FLAT_LANE_NETLIST=$(LANE_FINAL_NETLIST) \
+	  FLAT_TOP_SPEF=$(TOP_FINAL_SPEF) FLAT_LANE_SPEF=$(LANE_FINAL_SPEF) \
+	  FLAT_SDC="$(call TOP_MODE_SDC,$(firstword $(subst _SS, ,$(subst _FF, ,$*))))" \
+	  $(call layout,scripts/flat_timing.tcl,$(@D)/flat.log) || { grep -E 'FAIL|Error|ERROR' $(@D)/flat.log | head; exit 1; }
+	@test -s $@ || { echo "FAIL flat timing of $* wrote no slack"; exit 1; }
+
+$(addprefix $(CHECKS)/flat/,$(addsuffix /slack.txt,$(FLAT_RUNS))): PNR_THREADS := 2
+
+check-flat:
+	$(MAKE) -j 2 $(addprefix $(CHECKS)/flat/,$(addsuffix /slack.txt,$(FLAT_RUNS))) || true
+	@failed=0; for run in $(FLAT_RUNS); do \
+	  file=$(CHECKS)/flat/$$run/slack.txt; \
+	  if [ ! -s $$file ]; then echo "FAIL $$run: flat timing did not run (see $(CHECKS)/flat/$$run/flat.log)"; failed=1; continue; fi; \
+	  awk '{ bad = ($$4 < 0 || $$6 < 0 || $$8 > 0); printf "%-4s %s %s setup WNS %s ps, hold WNS %s ps, %s nets without parasitics\n", \
+	    bad ? "FAIL" : "ok", $$1, $$2, $$4, $$6, $$8; exit bad }' $$file || failed=1; \
+	done; exit $$failed
+
+check-clocks: $(CHECKS)/flat/func_a_SS/slack.txt $(CHECKS)/flat/func_b_SS/slack.txt
+	$(CHECK_PYTHON) scripts/clock_budget.py --run func_a=$(CHECKS)/flat/func_a_SS --run func_b=$(CHECKS)/flat/func_b_SS \
+	  --insertion 600 --partition 80 --boundary 100
+
+check-vt:
+	$(CHECK_PYTHON) scripts/vt_mix.py --limit 25 --level tr_lane=$(LANE_FINAL_NETLIST) --level suhail_tr=$(TOP_FINAL_NETLIST)
+
+check-ir:
+	$(CHECK_PYTHON) scripts/ir_budget.py --limit 3 --report tr_lane=$(SIGNOFF_REPORTS)/tr_lane/report.json \
+	  --report suhail_tr=$(SIGNOFF_REPORTS)/suhail_tr/report.json
+
+# floorplan and scan targets on the lane placed with its chains
+check-floorplan: PNR_THREADS := 4
+check-floorplan:
+	@mkdir -p $(CHECKS)/floorplan
+	rm -f $(CHECKS)/floorplan/placed.v
+	status=0; CHECK_DEF=$(LANE_PLACED_DEF) CHECK_OUT=$(CHECKS)/floorplan LANE_BUILD=build/tr_lane \
+	  $(call layout,scripts/floorplan_check.tcl,$(CHECKS)/floorplan/check.log) || status=1; \
+	  grep -E '^(ok|FAIL) ' $(CHECKS)/floorplan/check.log || { tail -5 $(CHECKS)/floorplan/check.log; status=1; }; \
+	  $(CHECK_PYTHON) scripts/scan_chains.py --netlist $(CHECKS)/floorplan/placed.v --top tr_lane \
+	    --settings $(CHECKS)/floorplan/scan_settings.txt --report $(CHECKS)/floorplan/chains.txt | tail -3 || status=1; \
+	  exit $$status

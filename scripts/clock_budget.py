@@ -1,0 +1,164 @@
+#!/usr/bin/env python3
+import argparse
+import os
+import re
+import sys
+
+LANE = re.compile(r"^(u_lane\d+)/")
+CLOCK_GATE = re.compile(r"^ICG")
+
+
+class BudgetError(Exception):
+    pass
+
+
+def partition(pin):
+    match = LANE.match(pin)
+    return match.group(1) if match else "top"
+
+
+def read_sinks(path):
+    if not os.path.isfile(path):
+        raise BudgetError(f"{path} is missing")
+    sinks = {}
+    with open(path) as stream:
+        for line in stream:
+            words = line.split()
+            if len(words) != 5:
+                raise BudgetError(f"{path}: can't read {line.strip()!r}")
+            pin, cell, late, early, clocks = words
+            if CLOCK_GATE.match(cell):
+                continue
+            sinks[pin] = (float(late), float(early), cell, clocks.split(","))
+    if not sinks:
+        raise BudgetError(f"{path} lists no clock pin")
+    return sinks
+
+
+def read_ports(path):
+    if not os.path.isfile(path):
+        raise BudgetError(f"{path} is missing")
+    ports, current = {}, None
+    with open(path) as stream:
+        for line in stream:
+            kind, _, name = line.strip().partition(" ")
+            if kind == "port":
+                current = ports.setdefault(name, {"top": [], "lane": []})
+            elif kind in ("top", "lane") and current is not None:
+                current[kind].append(name)
+            else:
+                raise BudgetError(f"{path}: can't read {line.strip()!r}")
+    if not ports:
+        raise BudgetError(f"{path} lists no lane port")
+    return ports
+
+
+def clock_pin(end, sinks, by_instance):
+    """The clock pin of the register or SRAM that a path end belongs to."""
+    if end in sinks:
+        return end
+    instance, _, pin = end.rpartition("/")
+    pins = by_instance.get(instance, [])
+    if len(pins) == 1:
+        return pins[0]
+    if pins:
+        wanted = "rclk" if pin.startswith("r") else "wclk"
+        for candidate in pins:
+            if candidate.endswith("/" + wanted):
+                return candidate
+    return None
+
+
+def judge(mode, folder, limits):
+    sinks = read_sinks(os.path.join(folder, "clock_pins.txt"))
+    ports = read_ports(os.path.join(folder, "lane_ports.txt"))
+    by_instance = {}
+    for pin in sinks:
+        by_instance.setdefault(pin.rpartition("/")[0], []).append(pin)
+    lines, failed = [], False
+
+    # insertion from the PLL outputs
+    timed = {pin: value for pin, value in sinks.items() if any(clock not in ("-", "scan_clk") for clock in value[3])}
+    unclocked = len(sinks) - len(timed)
+    if not timed:
+        raise BudgetError(f"{mode}: no clock pin is reached by a functional clock")
+    worst = max(timed, key=lambda pin: timed[pin][0])
+    insertion = timed[worst][0]
+    ok = insertion <= limits.insertion
+    failed |= not ok
+    clocks = sorted({clock for value in timed.values() for clock in value[3]})
+    lines.append(f"{'ok' if ok else 'FAIL':<4} {mode} insertion {insertion:.1f} ps at {worst} (limit {limits.insertion:g});"
+                 f" {len(timed)} pins on {','.join(clocks)}, {unclocked} on scan_clk or none")
+
+    # skew within each lane
+    lanes = sorted({partition(pin) for pin in timed} - {"top"}, key=lambda name: int(name[6:]))
+    if len(lanes) != 8:
+        raise BudgetError(f"{mode}: clock pins found in {len(lanes)} lanes, expected 8")
+    for lane in lanes:
+        pins = [pin for pin in timed if partition(pin) == lane]
+        late = max(pins, key=lambda pin: timed[pin][0])
+        early = min(pins, key=lambda pin: timed[pin][0])
+        skew = timed[late][0] - timed[early][0]
+        ok = skew <= limits.partition
+        failed |= not ok
+        lines.append(f"{'ok' if ok else 'FAIL':<4} {mode} {lane} skew {skew:.1f} ps over {len(pins)} pins,"
+                     f" {timed[early][0]:.1f} at {early} to {timed[late][0]:.1f} at {late} (limit {limits.partition:g})")
+
+    # skew between the lanes' port registers and the top registers they talk to
+    worst_by_lane, missing = {}, set()
+    for port, ends in ports.items():
+        sides = {}
+        for side in ("top", "lane"):
+            pins = set()
+            for end in ends[side]:
+                if "/" not in end:
+                    continue
+                pin = clock_pin(end, timed, by_instance)
+                if pin is None:
+                    missing.add(end)
+                    continue
+                pins.add(pin)
+            sides[side] = pins
+        if not sides["top"] or not sides["lane"]:
+            continue
+        top = [timed[pin][0] for pin in sides["top"]]
+        inner = [timed[pin][0] for pin in sides["lane"]]
+        skew = max(max(top) - min(inner), max(inner) - min(top))
+        lane = partition(port)
+        if skew > worst_by_lane.get(lane, (-1e9, ""))[0]:
+            worst_by_lane[lane] = (skew, port)
+    if missing:
+        some = ", ".join(sorted(missing)[:3])
+        raise BudgetError(f"{mode}: {len(missing)} path ends with no clock pin, such as {some}")
+    if sorted(worst_by_lane) != sorted(lanes):
+        raise BudgetError(f"{mode}: lane-to-top paths found for {len(worst_by_lane)} lanes, expected 8")
+    for lane in lanes:
+        skew, port = worst_by_lane[lane]
+        ok = skew <= limits.boundary
+        failed |= not ok
+        lines.append(f"{'ok' if ok else 'FAIL':<4} {mode} {lane} lane-to-top skew {skew:.1f} ps at {port} (limit {limits.boundary:g})")
+    return lines, failed
+
+
+def main():
+    parser = argparse.ArgumentParser(description="clock insertion and skew from flat timing")
+    parser.add_argument("--run", action="append", required=True, metavar="MODE=FOLDER")
+    parser.add_argument("--insertion", type=float, default=600.0)
+    parser.add_argument("--partition", type=float, default=80.0)
+    parser.add_argument("--boundary", type=float, default=100.0)
+    limits = parser.parse_args()
+
+    failed = False
+    for run in limits.run:
+        mode, folder = run.split("=", 1)
+        try:
+            lines, missed = judge(mode, folder, limits)
+        except (BudgetError, ValueError, OSError) as error:
+            lines, missed = [f"FAIL {error}"], True
+        print("\n".join(lines))
+        failed |= missed
+    sys.exit(1 if failed else 0)
+
+
+if __name__ == "__main__":
+    main()

@@ -1,0 +1,113 @@
+set mode $::env(FLAT_MODE)
+set corner $::env(FLAT_CORNER)
+set out $::env(FLAT_OUT)
+set platform $::env(PLATFORM_DIR)
+file mkdir $out
+
+foreach name {FLAT_TOP_NETLIST FLAT_LANE_NETLIST FLAT_TOP_SPEF FLAT_LANE_SPEF FLAT_SDC} {
+  foreach path $::env($name) {
+    if {![file isfile $path]} {
+      puts "FAIL $mode $corner: $path is missing"
+      exit 1
+    }
+  }
+}
+
+# views: kit cells of every Vt first, since the first Liberty sets the time unit
+read_lef $platform/lef/asap7_tech_1x_201209.lef
+foreach flavor {R L SL} {
+  read_lef $platform/lef/asap7sc7p5t_28_${flavor}_1x_220121a.lef
+}
+read_lef $platform/lef/fakeregfile_128x64.lef
+foreach vt {LVT RVT SLVT} {
+  foreach group {AO INVBUF OA SIMPLE SEQ} {
+    read_liberty [lindex [glob $platform/lib/NLDM/asap7sc7p5t_${group}_${vt}_${corner}_nldm_*.lib*] 0]
+  }
+}
+read_liberty $platform/lib/NLDM/fakeregfile_128x64.lib
+
+# the top with each lane as its own netlist
+read_verilog $::env(FLAT_LANE_NETLIST)
+read_verilog $::env(FLAT_TOP_NETLIST)
+link_design suhail_tr
+set lanes [get_cells -filter "ref_name == tr_lane" *]
+if {[llength $lanes] != 8} {
+  puts "FAIL $mode $corner: [llength $lanes] lane instances, expected 8"
+  exit 1
+}
+
+# constraints as the mode states them, behind a built tree
+set ::clock_tree_built 1
+foreach sdc $::env(FLAT_SDC) {
+  read_sdc $sdc
+}
+
+read_spef $::env(FLAT_TOP_SPEF)
+foreach lane $lanes {
+  read_spef -path [get_full_name $lane] $::env(FLAT_LANE_SPEF)
+}
+report_parasitic_annotation > $out/annotation.txt
+set annotation [read [open $out/annotation.txt]]
+if {![regexp {Found (\d+) unannotated drivers} $annotation -> unannotated]} {
+  puts "FAIL $mode $corner: no parasitic annotation count"
+  exit 1
+}
+
+# slack
+set setup [worst_slack -max]
+set hold [worst_slack -min]
+set stream [open $out/slack.txt w]
+puts $stream [format "%s %s setup_wns_ps %.1f hold_wns_ps %.1f unannotated_nets %s" $mode $corner $setup $hold $unannotated]
+close $stream
+report_checks -path_delay max -group_path_count 5 -format full_clock_expanded > $out/setup_paths.txt
+report_checks -path_delay min -group_path_count 5 -format full_clock_expanded > $out/hold_paths.txt
+report_check_types -violators > $out/violators.txt
+
+# clock arrival at every register and SRAM clock pin, and the registers on each lane port's paths
+if {[info exists ::env(FLAT_CLOCKS)] && $::env(FLAT_CLOCKS)} {
+  set sinks [all_registers -clock_pins]
+  set srams [get_cells -hierarchical -filter "ref_name == fakeregfile_128x64" *]
+  if {[llength $srams] != 8} {
+    puts "FAIL $mode $corner: [llength $srams] SRAMs, expected 8"
+    exit 1
+  }
+  foreach sram $srams {
+    lappend sinks [get_pins [get_full_name $sram]/wclk] [get_pins [get_full_name $sram]/rclk]
+  }
+  set stream [open $out/clock_pins.txt w]
+  foreach pin $sinks {
+    set clocks [get_full_name [get_property $pin clocks]]
+    if {$clocks eq ""} {
+      set clocks -
+    }
+    set cell [get_property [get_cells -of_objects $pin] ref_name]
+    puts $stream [format "%s %s %.2f %.2f %s" [get_full_name $pin] $cell \
+      [get_property $pin arrival_max_rise] [get_property $pin arrival_min_rise] [join $clocks ,]]
+  }
+  close $stream
+
+  set stream [open $out/lane_ports.txt w]
+  foreach lane $lanes {
+    set name [get_full_name $lane]
+    foreach pin [get_pins $name/*] {
+      if {[regexp {^(clk_lane|clk_core|test_mode|scan_en|scan_in|scan_out)} [get_name $pin]]} {
+        continue
+      }
+      if {[get_property $pin direction] eq "input"} {
+        set top_side [get_fanin -to $pin -startpoints_only -flat]
+        set lane_side [get_fanout -from $pin -endpoints_only -flat]
+      } else {
+        set top_side [get_fanout -from $pin -endpoints_only -flat]
+        set lane_side [get_fanin -to $pin -startpoints_only -flat]
+      }
+      puts $stream "port [get_full_name $pin]"
+      foreach end $top_side {
+        puts $stream "top [get_full_name $end]"
+      }
+      foreach end $lane_side {
+        puts $stream "lane [get_full_name $end]"
+      }
+    }
+  }
+  close $stream
+}
