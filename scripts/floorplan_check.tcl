@@ -137,15 +137,18 @@ set top_layers {}
 foreach script [glob -nocomplain flow/suhail_tr/*.tcl] {
   set text [read [open $script]]
   foreach {match layers} [regexp -all -inline {set_routing_layers[^\n]*-signal\s+(\S+)} $text] {
-    lappend top_layers $layers
+    if {[string index $layers 0] ne "\$"} {
+      lappend top_layers $layers
+    }
   }
   foreach {match layers} [regexp -all -inline {\n\s*set\s+(?:signal|clock)_layers\s+(\S+)} $text] {
-    lappend top_layers $layers
+    if {[string index $layers 0] ne "\$"} {
+      lappend top_layers $layers
+    }
   }
 }
 verdict [expr {[llength $top_layers] > 0}] "top routing layers found in the top's flow settings: [join $top_layers {, }]"
 foreach layers $top_layers {
-  if {[string index $layers 0] eq "\$"} continue
   set highest [layer_number [lindex [split $layers -] end]]
   set lowest [layer_number [lindex [split $layers -] 0]]
   verdict [expr {$lowest >= 1 && $highest <= 7}] "top routing layers $layers (M1 to M7 allowed)"

@@ -37,7 +37,7 @@ class Chain:
         return (self.inversions + sum(box.invert for _, box in self.boxes)) % 2
 
 
-def next_stops(design, net, boxes):
+def next_stops(design, net, boxes, outputs="scan_out"):
     """Scan destinations reached from a net through buffers, inverters and lockup latches."""
     stops, seen, work = [], set(), [(net, 0)]
     while work:
@@ -47,11 +47,13 @@ def next_stops(design, net, boxes):
         seen.add((net, parity))
         for instance, pin in design.loads.get(net, []):
             if instance is None:
-                stops.append(("port", pin, parity, None))
+                if pin.split("[")[0] == outputs:
+                    stops.append(("port", pin, parity, None))
                 continue
             cell = design.cells[instance].cell
             if cell in boxes:
-                stops.append(("box", instance, parity, pin))
+                if pin in boxes[cell]:
+                    stops.append(("box", instance, parity, pin))
                 continue
             base = netlist.base_cell(cell)
             if SCAN_FLOP.match(base):
