@@ -5,9 +5,9 @@ CHECKS := build/checks
 CHECK_PYTHON := python3
 
 # inputs written by the flows
-LANE_FINAL_NETLIST ?= build/tr_lane/9_finish.v
+LANE_FINAL_NETLIST ?= build/tr_lane/10_finish.v
 TOP_FINAL_NETLIST ?= build/suhail_tr/9_finish.v
-LANE_FINAL_SPEF ?= build/tr_lane/9_finish.spef
+LANE_FINAL_SPEF ?= build/tr_lane/10_finish.spef
 TOP_FINAL_SPEF ?= build/suhail_tr/9_finish.spef
 LANE_PLACED_DEF ?= build/tr_lane/5_scan.def
 TOP_MODE_SDC = constraints/suhail_tr/$(1).sdc
@@ -67,7 +67,7 @@ check-scan-top: $(GATE_MODELS)
 	grep -q 'SCAN PASS' $(CHECKS)/scan_top/sim.log
 
 # RTL benches of the checks: the design's files in their order, the bench's cell models, then the bench
-DESIGN_FILES = $(shell $(CHECK_PYTHON) -c 'import json; print(" ".join(json.load(open("designs/suhail_tr.json"))["files"]))' 2>/dev/null)
+DESIGN_FILES = $(shell $(CHECK_PYTHON) -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))' 2>/dev/null)
 RTL_CELLS = $(wildcard tb/cells/*.v)
 STREAM := tb/tr_signal_pkg.sv tests/stream_source.sv
 
@@ -75,7 +75,7 @@ STREAM := tb/tr_signal_pkg.sv tests/stream_source.sv
 define rtl_bench
 	$(need_simulator)
 	@mkdir -p $(CHECKS)/$(1)
-	@test -f designs/suhail_tr.json || { echo "FAIL designs/suhail_tr.json is missing"; exit 1; }
+	@test -f design.json || { echo "FAIL design.json is missing"; exit 1; }
 	printf '%s\n' $(RTL_CELLS) $(DESIGN_FILES) $(3) > $(CHECKS)/$(1)/files.f
 	$(call simulate,$(CHECKS)/$(1)/files.f,$(2),$(CHECKS)/$(1)/sim.log) || \
 	  { grep -E 'FAIL|rror' $(CHECKS)/$(1)/sim.log | head -20; exit 1; }

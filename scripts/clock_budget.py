@@ -18,9 +18,10 @@ def partition(pin):
 
 
 def read_sinks(path):
+    """Clock pins of registers and SRAMs, and the instances of the clock gates, which are no sinks."""
     if not os.path.isfile(path):
         raise BudgetError(f"{path} is missing")
-    sinks = {}
+    sinks, gates = {}, set()
     with open(path) as stream:
         for line in stream:
             words = line.split()
@@ -28,11 +29,19 @@ def read_sinks(path):
                 raise BudgetError(f"{path}: can't read {line.strip()!r}")
             pin, cell, late, early, clocks = words
             if CLOCK_GATE.match(cell):
+                gates.add(pin.rpartition("/")[0])
                 continue
             sinks[pin] = (float(late), float(early), cell, clocks.split(","))
     if not sinks:
         raise BudgetError(f"{path} lists no clock pin")
-    return sinks
+    return sinks, gates
+
+
+def read_gates(path):
+    if not os.path.isfile(path):
+        raise BudgetError(f"{path} is missing")
+    with open(path) as stream:
+        return {line.strip() for line in stream if line.strip()}
 
 
 def read_ports(path):
@@ -70,7 +79,8 @@ def clock_pin(end, sinks, by_instance):
 
 
 def judge(mode, folder, limits):
-    sinks = read_sinks(os.path.join(folder, "clock_pins.txt"))
+    sinks, gates = read_sinks(os.path.join(folder, "clock_pins.txt"))
+    gates |= read_gates(os.path.join(folder, "clock_gates.txt"))
     ports = read_ports(os.path.join(folder, "lane_ports.txt"))
     by_instance = {}
     for pin in sinks:
@@ -111,7 +121,8 @@ def judge(mode, folder, limits):
         for side in ("top", "lane"):
             pins = set()
             for end in ends[side]:
-                if "/" not in end:
+                # ports and the enables of clock gates are no registers
+                if "/" not in end or end.rpartition("/")[0] in gates:
                     continue
                 pin = clock_pin(end, timed, by_instance)
                 if pin is None:

@@ -29,8 +29,8 @@ read_liberty $platform/lib/NLDM/fakeregfile_128x64.lib
 # the top with each lane as its own netlist
 read_verilog $::env(FLAT_LANE_NETLIST)
 read_verilog $::env(FLAT_TOP_NETLIST)
-link_design suhail_tr
-set lanes [get_cells -filter "ref_name == tr_lane" *]
+link_design -hier suhail_tr
+set lanes [get_cells u_lane?]
 if {[llength $lanes] != 8} {
   puts "FAIL $mode $corner: [llength $lanes] lane instances, expected 8"
   exit 1
@@ -76,13 +76,19 @@ if {[info exists ::env(FLAT_CLOCKS)] && $::env(FLAT_CLOCKS)} {
   }
   set stream [open $out/clock_pins.txt w]
   foreach pin $sinks {
-    set clocks [get_full_name [get_property $pin clocks]]
-    if {$clocks eq ""} {
+    set clocks [lmap clock [get_property $pin clocks] { get_full_name $clock }]
+    if {![llength $clocks]} {
       set clocks -
     }
     set cell [get_property [get_cells -of_objects $pin] ref_name]
     puts $stream [format "%s %s %.2f %.2f %s" [get_full_name $pin] $cell \
       [get_property $pin arrival_max_rise] [get_property $pin arrival_min_rise] [join $clocks ,]]
+  }
+  close $stream
+
+  set stream [open $out/clock_gates.txt w]
+  foreach gate [get_cells -hierarchical -filter "ref_name =~ ICG*" *] {
+    puts $stream [get_full_name $gate]
   }
   close $stream
 
