@@ -1,0 +1,68 @@
+module tr_reduce
+  import suhail_tr_pkg::*;
+(
+  input  logic clock,
+  input  logic reset_n,
+  input  logic flush,
+
+  input  logic [LANES-1:0] ted_valid,
+  input  logic [LANES-1:0][ERROR_BITS-1:0] ted_error,
+  input  logic [LANES-1:0] in_reduction,
+
+  output logic capture_valid,
+  output logic sum_valid,
+  output logic signed [ERROR_BITS+2:0] error_sum,
+  output logic [LANES-1:0][ERROR_BITS-1:0] lane_error,
+  output logic [LANES-1:0] lane_active
+);
+
+  logic [LANES-1:0] valid_in;
+  logic [LANES-1:0][ERROR_BITS-1:0] error_in;
+  logic [LANES-1:0] active;
+  logic signed [ERROR_BITS+2:0] total;
+
+  // lane input registers
+  always_ff @(posedge clock) begin
+    if (!reset_n) begin
+      valid_in <= '0;
+    end else begin
+      valid_in <= ted_valid;
+    end
+  end
+
+  always_ff @(posedge clock) begin
+    error_in <= ted_error;
+  end
+
+  assign capture_valid = |valid_in;
+
+  // lanes outside the reduction enter with zero
+  assign active = valid_in & in_reduction;
+
+  always_comb begin
+    total = '0;
+    for (int lane = 0; lane < LANES; lane++) begin
+      if (active[lane]) begin
+        total = total + (ERROR_BITS+3)'($signed(error_in[lane]));
+      end
+    end
+  end
+
+  always_ff @(posedge clock) begin
+    if (!reset_n) begin
+      sum_valid <= 1'b0;
+      lane_active <= '0;
+    end else begin
+      sum_valid <= capture_valid & ~flush;
+      lane_active <= active;
+    end
+  end
+
+  always_ff @(posedge clock) begin
+    error_sum <= total;
+    for (int lane = 0; lane < LANES; lane++) begin
+      lane_error[lane] <= active[lane] ? error_in[lane] : '0;
+    end
+  end
+
+endmodule
