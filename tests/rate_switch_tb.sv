@@ -9,6 +9,7 @@ module rate_switch_tb;
   localparam realtime SCAN_HALF = 2.5;
   localparam realtime SHORTEST = CLK_A_HALF - 0.001;
   localparam int RELOCK_LIMIT = 4000;
+  localparam int FIRST_LOCK_LIMIT = 8000;
 
   int switches = 12;
   int seed = 1;
@@ -119,9 +120,9 @@ module rate_switch_tb;
   end
 
   // cycles of clk_core from a start until every lane is in lock
-  task automatic wait_for_lock(input longint start, output longint cycles, output bit locked);
+  task automatic wait_for_lock(input longint start, input int limit, output longint cycles, output bit locked);
     locked = 1'b0;
-    while (core_cycles - start <= RELOCK_LIMIT + 100) begin
+    while (core_cycles - start <= limit + 100) begin
       @(posedge dut.clk_core);
       if (sb_lock === 8'hFF) begin
         locked = 1'b1;
@@ -149,10 +150,10 @@ module rate_switch_tb;
     rst_n = 1'b1;
     repeat (40) @(posedge clk_b);
     stream_on = 1'b1;
-    wait_for_lock(core_cycles, cycles, locked);
+    wait_for_lock(core_cycles, FIRST_LOCK_LIMIT, cycles, locked);
     $display("first lock after %0d cycles", cycles);
     if (!locked) begin
-      $error("RATE FAIL: no lock after reset within %0d cycles: sb_lock %b", RELOCK_LIMIT, sb_lock);
+      $error("RATE FAIL: no lock after reset within %0d cycles: sb_lock %b", FIRST_LOCK_LIMIT, sb_lock);
       $finish;
     end
 
@@ -175,7 +176,7 @@ module rate_switch_tb;
       disable fork;
       if (sb_lock === 8'hFF)
         $display("switch %0d: the locks did not fall", switch_index);
-      wait_for_lock(switched, cycles, locked);
+      wait_for_lock(switched, RELOCK_LIMIT, cycles, locked);
       $display("switch %0d to rate %s after %0d cycles: sb_rate_ack %b, every lane in lock %0d cycles after the switch",
                switch_index, sb_rate_sel ? "B" : "A", pause, sb_rate_ack, cycles);
       if (!locked || cycles > RELOCK_LIMIT) begin

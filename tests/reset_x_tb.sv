@@ -5,7 +5,6 @@ module reset_x_tb;
   localparam realtime CLK_A_HALF = 0.941176 / 2;
   localparam realtime CLK_B_HALF = 1.333333 / 2;
   localparam realtime SCAN_HALF = 2.5;
-  localparam int SETTLE = 32;
   localparam int CYCLES = 1500;
 
   logic clk_a = 1'b0;
@@ -94,9 +93,8 @@ module reset_x_tb;
     stream_on = 1'b0;
     sb_rate_sel = rate;
     rst_n = 1'b0;
-    repeat (16) @(posedge clk_b);
+    repeat (20) @(posedge clk_b);
     rst_n = 1'b1;
-    repeat (SETTLE) @(posedge clk_b);
     watching = 1'b1;
     repeat (8) @(posedge clk_b);
     stream_on = 1'b1;

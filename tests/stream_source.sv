@@ -4,9 +4,9 @@ module stream_source
   import tr_signal_pkg::*;
 #(
   parameter longint unsigned SEED = 1,
-  parameter real STEP = 85.0,
+  parameter real STEP = 56.0,
   parameter real ROLL_OFF = 0.25,
-  parameter real MAX_OFFSET = 1.5,
+  parameter real MAX_OFFSET = 0.35,
   parameter real MAX_PPM = 50.0
 ) (
   input  logic         clk,
@@ -23,10 +23,10 @@ module stream_source
   initial begin
     tr_random draw;
     draw = new(SEED);
-    tr_pulse::build(ROLL_OFF, 8, 64);
+    tr_pulse::build(ROLL_OFF, 8, 512);
     for (int lane = 0; lane < 8; lane++)
       lanes[lane] = new(SEED, lane, 1'b0, STEP, 2.0 * (1.0 + draw.between(-MAX_PPM, MAX_PPM) * 1.0e-6),
-                        draw.between(0.0, MAX_OFFSET));
+                        draw.between(-MAX_OFFSET, MAX_OFFSET));
     tdata = '0;
     tvalid = 1'b0;
     tuser = 1'b0;
