@@ -1,0 +1,2418 @@
+`timescale 1ns/1ps
+
+module suhail_tr_tb;
+
+  import tr_signal_pkg::*;
+
+  // clocks
+  localparam real CLK_A_PERIOD_NS = 0.941176;
+  localparam real CLK_B_PERIOD_NS = 1.333333;
+  localparam real SCAN_CLK_PERIOD_NS = 5.0;
+  localparam int RESET_CYCLES = 16;
+  localparam int SCAN_ENTRY_CYCLES = 4;
+  localparam int RATE_ACK_CYCLES = 4;
+
+  // stream
+  localparam int LANES = 8;
+  localparam int SLOTS = 32;
+  localparam int SAMPLES_PER_SYMBOL = 2;
+  localparam real ROLL_OFF = 0.25;
+  localparam int SAMPLE_LIMIT = 127;
+  localparam int TUSER_REPLY = 0;
+  localparam int TUSER_SKIP = 1;
+  localparam int TUSER_VOID = 2;
+
+  // configuration packets
+  localparam logic [7:0] OP_WRITE = 8'h01;
+  localparam logic [7:0] OP_READ = 8'h02;
+  localparam int MAX_WORDS = 15;
+  localparam logic [7:0] STATUS_OK = 8'd0;
+  localparam logic [7:0] STATUS_BAD_OP = 8'd1;
+  localparam logic [7:0] STATUS_BAD_COUNT = 8'd2;
+  localparam logic [7:0] STATUS_TRUNCATED = 8'd3;
+  localparam logic [7:0] STATUS_REFUSED = 8'd4;
+  localparam logic [7:0] STATUS_BAD_ADDRESS = 8'd5;
+  localparam logic [7:0] STATUS_LANE_OFF = 8'd6;
+  localparam logic [7:0] STATUS_UNEXPECTED = 8'd7;
+
+  // top registers
+  localparam logic [7:0] REG_ID = 8'h00;
+  localparam logic [7:0] REG_CTRL = 8'h01;
+  localparam logic [7:0] REG_STATUS = 8'h02;
+  localparam logic [7:0] REG_OVERFLOW = 8'h03;
+  localparam logic [7:0] REG_SLIP = 8'h04;
+  localparam logic [7:0] REG_LOCK = 8'h05;
+  localparam logic [7:0] REG_K_THETA = 8'h08;
+  localparam logic [7:0] REG_K_OMEGA = 8'h09;
+  localparam logic [7:0] REG_K_C = 8'h0A;
+  localparam logic [7:0] REG_K_SIGMA = 8'h10;
+  localparam logic [7:0] REG_SKEW = 8'h18;
+  localparam logic [7:0] REG_THETA = 8'h20;
+  localparam logic [7:0] REG_OMEGA = 8'h21;
+  localparam logic [7:0] REG_SIGMA = 8'h28;
+  localparam logic [7:0] REG_LANE_SLIPS = 8'h30;
+  localparam logic [7:0] REG_COMMON_SLIPS = 8'h38;
+  localparam logic [31:0] ID_VALUE = 32'h5452_0001;
+  localparam logic [31:0] CTRL_RESET = 32'h0000_00FF;
+  localparam logic [31:0] STATUS_RESET = 32'h00FF_0000;
+  localparam logic [31:0] SLIP_RESET = 32'h0000_0100;
+  localparam int LOCK_DUMPS_RESET = 4;
+  localparam int MAX_SKEW = 60;
+
+  // lane registers
+  localparam logic [7:0] LANE_REG_ID = 8'h00;
+  localparam logic [7:0] LANE_REG_CTRL = 8'h01;
+  localparam logic [7:0] LANE_REG_INDEX = 8'h02;
+  localparam logic [7:0] LANE_REG_PHASE = 8'h03;
+  localparam logic [7:0] LANE_REG_TED = 8'h04;
+  localparam logic [7:0] LANE_REG_SYMBOLS = 8'h05;
+  localparam logic [7:0] LANE_REG_SLIPS = 8'h06;
+  localparam logic [31:0] LANE_ID_VALUE = 32'h4C41_0001;
+
+  // loop, restart and rate change
+  localparam int DUMP_SAMPLES = 64;
+  localparam int RESTART_SAMPLES = 128;
+  localparam int RELOCK_LIMIT = 4000;
+  localparam real PHASE_LSB = 1.0 / 1048576.0;
+  localparam real FREQUENCY_LSB = 1.0 / 268435456.0;
+  localparam real THROUGHPUT_GOAL = 7.99;
+
+  // bench choices, not from the specification
+  localparam real IO_DELAY_NS = 0.1;
+  localparam int PULSE_SPAN = 8;
+  localparam int PULSE_STEPS = 512;
+  localparam real QPSK_STEP = 56.0;
+  localparam real QAM16_STEP = 20.0;
+  localparam int AMPLITUDE_TOLERANCE = 16;
+  localparam int HISTORY = 4096;
+  localparam int ERROR_LIMIT = 20;
+  localparam int SETTLE_TICKS = 16;
+  localparam int READY_LIMIT = 16;
+
+  typedef enum int {
+    BEAT_NONE,
+    BEAT_IDLE,
+    BEAT_SAMPLE,
+    BEAT_CONFIG
+  } beat_kind_t;
+
+  typedef enum int {
+    ACCESS_NONE,
+    ACCESS_CONST,
+    ACCESS_RO,
+    ACCESS_RW,
+    ACCESS_RW1C
+  } access_t;
+
+  typedef enum int {
+    CHECK_PLAIN,
+    CHECK_STATUS
+  } reply_check_t;
+
+  typedef struct {
+    int id;
+    logic [31:0] data;
+    logic [31:0] data_mask;
+    logic [15:0] address;
+    bit check_address;
+    logic [7:0] status;
+    bit last;
+    reply_check_t check;
+    logic [15:0] learn_address;
+    bit learn;
+    longint request_tick;
+  } reply_t;
+
+  typedef enum int {
+    GAP_NONE,
+    GAP_IDLE,
+    GAP_SAMPLE
+  } gap_t;
+
+  typedef struct {
+    logic [31:0] data;
+    bit last;
+    gap_t gap;
+    int id;
+  } config_beat_t;
+
+  typedef struct {
+    beat_kind_t kind;
+    longint tick;
+    int reply_id;
+    logic [7:0] void_must;
+    logic [7:0] void_may;
+    int offset [LANES];
+  } history_t;
+
+  // ports
+  logic clk_a;
+  logic clk_b;
+  logic scan_clk;
+  logic rst_n;
+  logic [511:0] s_axis_tdata;
+  logic s_axis_tvalid;
+  logic s_axis_tuser;
+  logic s_axis_tlast;
+  wire s_axis_tready;
+  wire [511:0] m_axis_tdata;
+  wire m_axis_tvalid;
+  wire m_axis_tlast;
+  wire [9:0] m_axis_tuser;
+  logic sb_rate_sel;
+  wire sb_rate_ack;
+  wire [7:0] sb_lock;
+  logic test_mode;
+  logic scan_en;
+  logic [35:0] scan_in;
+  wire [35:0] scan_out;
+
+  suhail_tr dut (
+    .clk_a(clk_a),
+    .clk_b(clk_b),
+    .scan_clk(scan_clk),
+    .rst_n(rst_n),
+    .s_axis_tdata(s_axis_tdata),
+    .s_axis_tvalid(s_axis_tvalid),
+    .s_axis_tuser(s_axis_tuser),
+    .s_axis_tlast(s_axis_tlast),
+    .s_axis_tready(s_axis_tready),
+    .m_axis_tdata(m_axis_tdata),
+    .m_axis_tvalid(m_axis_tvalid),
+    .m_axis_tlast(m_axis_tlast),
+    .m_axis_tuser(m_axis_tuser),
+    .sb_rate_sel(sb_rate_sel),
+    .sb_rate_ack(sb_rate_ack),
+    .sb_lock(sb_lock),
+    .test_mode(test_mode),
+    .scan_en(scan_en),
+    .scan_in(scan_in),
+    .scan_out(scan_out)
+  );
+
+  // run settings
+  string test_name;
+  longint unsigned seed;
+  real period_a;
+  real ppm;
+  int start_rate;
+  tr_random random;
+
+  // clock control
+  bit run_clk_b;
+  bit run_scan_clk;
+  int clock_select;
+
+  // lane sources
+  tr_lane_source source [LANES];
+  int lane_delay [LANES];
+  real lane_timing [LANES];
+  real lane_drift [LANES];
+  bit lane_qam16 [LANES];
+
+  // bench state
+  longint tick;
+  int errors;
+  event tick_event;
+  int stream_latency;
+  bit latency_known;
+
+  // driver
+  bit traffic_on;
+  bit force_idle;
+  bit reset_request;
+  bit bus_valid;
+  beat_kind_t bus_kind;
+  int bus_id;
+  bit tready_before;
+  bit rst_before;
+  longint sample_beats;
+  longint samples_since_reset;
+  config_beat_t config_queue [$];
+  int next_beat_id;
+  bit core_in_reset;
+  bit reset_acted;
+  longint reset_release_tick;
+  longint reset_assert_tick;
+
+  // history of accepted beats, by tick
+  history_t history [HISTORY];
+  longint history_valid_from;
+  logic [7:0] lock_history [HISTORY];
+  logic [7:0] restart_history [HISTORY];
+  bit ack_history [HISTORY];
+
+  // replies
+  reply_t expected_replies [$];
+  logic [31:0] reply_value [int];
+  logic [7:0] reply_status [int];
+  longint reply_tick [int];
+  longint request_samples [int];
+  longint request_tick [int];
+
+  // parser model
+  typedef enum int {
+    PARSE_HEADER,
+    PARSE_DATA,
+    PARSE_DISCARD,
+    PARSE_UNEXPECTED
+  } parse_state_t;
+  parse_state_t parse_state;
+  logic [7:0] packet_op;
+  logic [15:0] packet_address;
+  int packet_count;
+  int packet_word;
+  logic [7:0] discard_status;
+
+  // register model
+  logic [31:0] top_value [256];
+  logic [31:0] top_known [256];
+  logic [31:0] top_default [256];
+  logic [31:0] top_default_known [256];
+  bit top_written [256];
+  logic [1:0] lane_ctrl [LANES];
+
+  // lane state model
+  bit lane_pending [LANES];
+  int lane_restart_left [LANES];
+  longint lane_restart_end [LANES];
+  longint lock_earliest [LANES];
+  longint lock_low_from [LANES];
+  logic [7:0] lock_hold;
+  logic [7:0] skip_lanes;
+  logic [7:0] last_lock;
+
+  // output checking
+  bit acquire_request;
+  bit acquired;
+  longint current_index;
+  longint candidates [$];
+  int acquire_beats;
+  logic [7:0] last_void;
+  int void_beats [LANES];
+  int skip_void_beats [LANES];
+  longint data_beats;
+  longint repeat_bubbles;
+  longint skip_flags;
+  longint reply_beats;
+  longint checked_symbols;
+  int amplitude_worst;
+  bit structure_off;
+  bit data_off;
+
+  // clk_core edge spacing, seen at the outputs
+  bit measure_edges;
+  real last_change_ns;
+  real min_change_ns;
+  real min_change_limit_ns;
+
+  // run figures
+  longint relock_worst;
+
+  function automatic void fail(string message);
+    errors++;
+    $display("ERROR tick %0d (%0t): %s", tick, $realtime, message);
+    if (errors >= ERROR_LIMIT) begin
+      $display("too many errors, stopping");
+      $display("BENCH FAIL");
+      $finish;
+    end
+  endfunction
+
+  function automatic int signed8(logic [7:0] value);
+    return int'($signed(value));
+  endfunction
+
+  function automatic int signed24(logic [23:0] value);
+    return int'($signed(value));
+  endfunction
+
+  // clocks
+  task automatic run_clock_a();
+    clk_a = 1'b0;
+    forever begin
+      #(period_a / 2.0);
+      clk_a = ~clk_a;
+    end
+  endtask
+
+  task automatic run_clock_b(real phase);
+    clk_b = 1'b0;
+    #(phase);
+    forever begin
+      #(CLK_B_PERIOD_NS / 2.0);
+      if (run_clk_b)
+        clk_b = ~clk_b;
+      else
+        clk_b = 1'b0;
+    end
+  endtask
+
+  task automatic run_scan_clock(real phase);
+    scan_clk = 1'b0;
+    #(phase);
+    forever begin
+      #(SCAN_CLK_PERIOD_NS / 2.0);
+      if (run_scan_clk)
+        scan_clk = ~scan_clk;
+      else
+        scan_clk = 1'b0;
+    end
+  endtask
+
+  task automatic wait_edge();
+    case (clock_select)
+      0: @(posedge clk_a);
+      1: @(posedge clk_b);
+      default: @(posedge scan_clk);
+    endcase
+  endtask
+
+  // register map
+  function automatic access_t top_access(logic [7:0] register, output logic [31:0] field);
+    field = 32'h0;
+    case (register) inside
+      REG_ID: begin
+        field = 32'hFFFF_FFFF;
+        return ACCESS_CONST;
+      end
+      REG_CTRL: begin
+        field = 32'h0000_FFFF;
+        return ACCESS_RW;
+      end
+      REG_STATUS: begin
+        field = 32'h00FF_01FF;
+        return ACCESS_RO;
+      end
+      REG_OVERFLOW: begin
+        field = 32'h0000_00FF;
+        return ACCESS_RW1C;
+      end
+      REG_SLIP: begin
+        field = 32'h0000_0FFF;
+        return ACCESS_RW;
+      end
+      REG_LOCK: begin
+        field = 32'h000F_FFFF;
+        return ACCESS_RW;
+      end
+      REG_K_THETA, REG_K_OMEGA, REG_K_C, [REG_K_SIGMA:REG_K_SIGMA + 7]: begin
+        field = 32'h0000_FFFF;
+        return ACCESS_RW;
+      end
+      [REG_SKEW:REG_SKEW + 7]: begin
+        field = 32'h0000_00FF;
+        return ACCESS_RW;
+      end
+      REG_THETA, REG_OMEGA, [REG_SIGMA:REG_SIGMA + 7]: begin
+        field = 32'h00FF_FFFF;
+        return ACCESS_RO;
+      end
+      [REG_LANE_SLIPS:REG_LANE_SLIPS + 7]: begin
+        field = 32'h0000_00FF;
+        return ACCESS_RO;
+      end
+      REG_COMMON_SLIPS: begin
+        field = 32'hFFFF_FFFF;
+        return ACCESS_RO;
+      end
+      default: return ACCESS_NONE;
+    endcase
+  endfunction
+
+  function automatic access_t lane_access(logic [7:0] register, output logic [31:0] field);
+    field = 32'h0;
+    case (register)
+      LANE_REG_ID: begin
+        field = 32'hFFFF_FFFF;
+        return ACCESS_CONST;
+      end
+      LANE_REG_CTRL: begin
+        field = 32'h0000_0003;
+        return ACCESS_RW;
+      end
+      LANE_REG_INDEX: begin
+        field = 32'h0000_00FF;
+        return ACCESS_RO;
+      end
+      LANE_REG_PHASE, LANE_REG_TED: begin
+        field = 32'h00FF_FFFF;
+        return ACCESS_RO;
+      end
+      LANE_REG_SYMBOLS, LANE_REG_SLIPS: begin
+        field = 32'hFFFF_FFFF;
+        return ACCESS_RO;
+      end
+      default: return ACCESS_NONE;
+    endcase
+  endfunction
+
+  function automatic void reset_register_model();
+    logic [31:0] field;
+    for (int r = 0; r < 256; r++) begin
+      top_value[r] = top_default[r];
+      top_known[r] = top_default_known[r];
+      top_written[r] = 1'b0;
+    end
+    for (int i = 0; i < LANES; i++)
+      lane_ctrl[i] = 2'b00;
+  endfunction
+
+  function automatic void init_register_defaults();
+    logic [31:0] field;
+    access_t access;
+    for (int r = 0; r < 256; r++) begin
+      access = top_access(r[7:0], field);
+      top_default[r] = 32'h0;
+      top_default_known[r] = 32'hFFFF_FFFF;
+      if (r == REG_CTRL)
+        top_default[r] = CTRL_RESET;
+      if (r == REG_SLIP)
+        top_default[r] = SLIP_RESET;
+      if (r == REG_LOCK) begin
+        top_default[r] = LOCK_DUMPS_RESET << 16;
+        top_default_known[r] = 32'hFFFF_0000;
+      end
+      if (r == REG_K_THETA || r == REG_K_OMEGA || r == REG_K_C || (r >= REG_K_SIGMA && r < REG_K_SIGMA + 8))
+        top_default_known[r] = 32'hFFFF_0000;
+    end
+    reset_register_model();
+  endfunction
+
+  function automatic logic [7:0] lane_enable();
+    return top_value[REG_CTRL][7:0];
+  endfunction
+
+  function automatic logic [7:0] lane_reset();
+    return top_value[REG_CTRL][15:8];
+  endfunction
+
+  function automatic bit lane_stopped(int lane);
+    return !lane_enable()[lane] || lane_reset()[lane];
+  endfunction
+
+  function automatic int lock_dumps();
+    int dumps;
+    dumps = int'(top_value[REG_LOCK][19:16]);
+    return dumps == 0 ? 1 : dumps;
+  endfunction
+
+  function automatic logic [7:0] restart_mask();
+    logic [7:0] mask;
+    for (int i = 0; i < LANES; i++)
+      mask[i] = lane_stopped(i) || lane_pending[i] || lane_restart_left[i] > 0;
+    return mask;
+  endfunction
+
+  function automatic int skew_value(int lane);
+    return signed8(top_value[REG_SKEW + lane][7:0]);
+  endfunction
+
+  function automatic longint lock_fall_tick();
+    return tick + (latency_known ? stream_latency : 64) + 1;
+  endfunction
+
+  // lane events
+  function automatic void lane_stops(int lane);
+    lane_pending[lane] = 1'b0;
+    lane_restart_left[lane] = 0;
+    lock_earliest[lane] = 64'h7FFF_FFFF_FFFF_FFFF;
+    lock_low_from[lane] = lock_fall_tick();
+    lock_hold[lane] = 1'b0;
+  endfunction
+
+  function automatic void lane_restarts(int lane);
+    lane_pending[lane] = 1'b1;
+    lane_restart_left[lane] = 0;
+    lock_earliest[lane] = 64'h7FFF_FFFF_FFFF_FFFF;
+    lock_low_from[lane] = lock_fall_tick();
+    lock_hold[lane] = 1'b0;
+  endfunction
+
+  function automatic void write_ctrl(logic [31:0] value);
+    bit was_stopped [LANES];
+    for (int i = 0; i < LANES; i++)
+      was_stopped[i] = lane_stopped(i);
+    top_value[REG_CTRL] = value & 32'h0000_FFFF;
+    for (int i = 0; i < LANES; i++) begin
+      if (lane_reset()[i])
+        lane_ctrl[i] = 2'b00;
+      if (!was_stopped[i] && lane_stopped(i))
+        lane_stops(i);
+      else if (was_stopped[i] && !lane_stopped(i))
+        lane_restarts(i);
+    end
+  endfunction
+
+  // expected reply of one word
+  function automatic void word_reply(bit write, logic [15:0] address, logic [31:0] data, inout reply_t reply);
+    logic [31:0] field;
+    access_t access;
+    logic [7:0] space;
+    logic [7:0] register;
+    int lane;
+    space = address[15:8];
+    register = address[7:0];
+    reply.address = address;
+    reply.status = STATUS_OK;
+    reply.data = 32'h0;
+    reply.data_mask = 32'hFFFF_FFFF;
+    if (space == 8'h00) begin
+      access = top_access(register, field);
+      if (access == ACCESS_NONE) begin
+        reply.status = STATUS_BAD_ADDRESS;
+      end else if (write) begin
+        if (access == ACCESS_CONST || access == ACCESS_RO) begin
+          reply.status = STATUS_BAD_ADDRESS;
+        end else if (register >= REG_SKEW && register < REG_SKEW + 8 &&
+                     (signed8(data[7:0]) > MAX_SKEW || signed8(data[7:0]) < -MAX_SKEW)) begin
+          reply.status = STATUS_REFUSED;
+        end else if (access == ACCESS_RW1C) begin
+          top_value[register] = top_value[register] & ~(data & field);
+          reply.data = top_value[register];
+        end else begin
+          if (register == REG_CTRL)
+            write_ctrl(data & field);
+          else
+            top_value[register] = data & field;
+          top_known[register] = 32'hFFFF_FFFF;
+          top_written[register] = 1'b1;
+          reply.data = top_value[register];
+        end
+      end else begin
+        case (access)
+          ACCESS_CONST: reply.data = ID_VALUE;
+          ACCESS_RW, ACCESS_RW1C: begin
+            reply.data = top_value[register];
+            reply.data_mask = top_known[register];
+            if (top_known[register] != 32'hFFFF_FFFF) begin
+              reply.learn = 1'b1;
+              reply.learn_address = address;
+            end
+          end
+          default: begin
+            reply.data_mask = ~field;
+            if (register == REG_STATUS)
+              reply.check = CHECK_STATUS;
+          end
+        endcase
+      end
+    end else if (space >= 8'h01 && space <= 8'h08) begin
+      lane = int'(space) - 1;
+      access = lane_access(register, field);
+      if (access == ACCESS_NONE || (write && access != ACCESS_RW)) begin
+        reply.status = STATUS_BAD_ADDRESS;
+      end else if (lane_stopped(lane)) begin
+        reply.status = STATUS_LANE_OFF;
+      end else if (write) begin
+        lane_ctrl[lane] = data[1:0];
+        reply.data = {30'b0, lane_ctrl[lane]};
+      end else begin
+        case (access)
+          ACCESS_CONST: reply.data = LANE_ID_VALUE;
+          ACCESS_RW: reply.data = {30'b0, lane_ctrl[lane]};
+          default: reply.data_mask = ~field;
+        endcase
+      end
+    end else begin
+      reply.status = STATUS_BAD_ADDRESS;
+    end
+  endfunction
+
+  // expected reply of one configuration beat, in the parser's order
+  function automatic reply_t parse_beat(logic [31:0] data, bit last, int id);
+    reply_t reply;
+    logic [15:0] address;
+    reply.id = id;
+    reply.data = 32'h0;
+    reply.data_mask = 32'hFFFF_FFFF;
+    reply.address = 16'h0;
+    reply.check_address = 1'b1;
+    reply.status = STATUS_OK;
+    reply.last = last;
+    reply.check = CHECK_PLAIN;
+    reply.learn = 1'b0;
+    reply.learn_address = 16'h0;
+    reply.request_tick = tick;
+    case (parse_state)
+      PARSE_HEADER: begin
+        reply.data = data;
+        reply.address = data[23:8];
+        if (data[7:0] != OP_WRITE && data[7:0] != OP_READ) begin
+          reply.status = STATUS_BAD_OP;
+        end else if (data[31:24] == 0 || int'(data[31:24]) > MAX_WORDS) begin
+          reply.status = STATUS_BAD_COUNT;
+        end else if (last) begin
+          reply.status = STATUS_TRUNCATED;
+        end
+        if (reply.status == STATUS_BAD_OP || reply.status == STATUS_BAD_COUNT) begin
+          if (!last) begin
+            parse_state = PARSE_DISCARD;
+            discard_status = reply.status;
+            packet_address = data[23:8];
+            packet_word = 0;
+          end
+        end else if (reply.status == STATUS_OK) begin
+          parse_state = PARSE_DATA;
+          packet_op = data[7:0];
+          packet_address = data[23:8];
+          packet_count = int'(data[31:24]);
+          packet_word = 0;
+        end
+      end
+      PARSE_DATA: begin
+        address = packet_address + 16'(packet_word);
+        if (last && packet_word < packet_count - 1) begin
+          reply.address = address;
+          reply.status = STATUS_TRUNCATED;
+          parse_state = PARSE_HEADER;
+        end else begin
+          word_reply(packet_op == OP_WRITE, address, data, reply);
+          if (reply.status != STATUS_OK)
+            reply.data = 32'h0;
+          if (packet_word == packet_count - 1)
+            parse_state = last ? PARSE_HEADER : PARSE_UNEXPECTED;
+          else
+            packet_word++;
+        end
+      end
+      PARSE_DISCARD: begin
+        reply.address = packet_address + 16'(packet_word);
+        reply.status = discard_status;
+        packet_word++;
+        if (last)
+          parse_state = PARSE_HEADER;
+      end
+      default: begin
+        reply.address = 16'h0;
+        reply.status = STATUS_UNEXPECTED;
+        if (last)
+          parse_state = PARSE_HEADER;
+      end
+    endcase
+    return reply;
+  endfunction
+
+  // sample beats
+  function automatic logic [511:0] sample_word(longint index);
+    logic [511:0] word;
+    real x_i;
+    real x_q;
+    real y_i;
+    real y_q;
+    int slot;
+    word = '0;
+    for (int lane = 0; lane < LANES; lane++) begin
+      for (int half = 0; half < SAMPLES_PER_SYMBOL; half++) begin
+        source[lane].sample(real'(SAMPLES_PER_SYMBOL * index + half), x_i, x_q, y_i, y_q);
+        slot = 8 * half + lane;
+        word[16 * slot +: 8] = quantize(x_i);
+        word[16 * slot + 8 +: 8] = quantize(x_q);
+        slot = 8 * (2 + half) + lane;
+        word[16 * slot +: 8] = quantize(y_i);
+        word[16 * slot + 8 +: 8] = quantize(y_q);
+      end
+    end
+    return word;
+  endfunction
+
+  function automatic void build_sources();
+    real period;
+    real step;
+    period = real'(SAMPLES_PER_SYMBOL) * (1.0 + ppm * 1.0e-6);
+    for (int i = 0; i < LANES; i++) begin
+      step = lane_qam16[i] ? QAM16_STEP : QPSK_STEP;
+      source[i] = new(seed, i, lane_qam16[i], step, period * (1.0 + lane_drift[i]),
+                      period * real'(lane_delay[i]) + lane_timing[i]);
+    end
+  endfunction
+
+  // accepted beat into the history and the models
+  function automatic void accept_beat(bit accepted);
+    int slot;
+    history_t entry;
+    reply_t reply;
+    config_beat_t beat;
+    slot = int'(tick % HISTORY);
+    entry.kind = BEAT_IDLE;
+    entry.tick = tick;
+    entry.reply_id = -1;
+    entry.void_must = 8'h00;
+    entry.void_may = 8'h00;
+    for (int i = 0; i < LANES; i++)
+      entry.offset[i] = 0;
+    if (accepted && bus_kind == BEAT_SAMPLE) begin
+      entry.kind = BEAT_SAMPLE;
+      sample_beats++;
+      samples_since_reset++;
+      for (int i = 0; i < LANES; i++) begin
+        entry.offset[i] = skew_value(i) - lane_delay[i];
+        if (lane_pending[i]) begin
+          lane_pending[i] = 1'b0;
+          lane_restart_left[i] = RESTART_SAMPLES;
+        end
+        if (lane_stopped(i)) begin
+          entry.void_must[i] = 1'b1;
+        end else if (lane_restart_left[i] > 0) begin
+          entry.void_must[i] = 1'b1;
+          lane_restart_left[i]--;
+          if (lane_restart_left[i] == 0) begin
+            lane_restart_end[i] = samples_since_reset;
+            lock_earliest[i] = DUMP_SAMPLES * ((samples_since_reset + DUMP_SAMPLES - 1) / DUMP_SAMPLES + lock_dumps() - 1);
+          end
+        end else begin
+          entry.void_may[i] = skip_lanes[i];
+        end
+      end
+    end else if (accepted && bus_kind == BEAT_CONFIG) begin
+      beat = config_queue.pop_front();
+      request_samples[beat.id] = sample_beats;
+      request_tick[beat.id] = tick;
+      reply = parse_beat(beat.data, beat.last, beat.id);
+      expected_replies.push_back(reply);
+      entry.kind = BEAT_CONFIG;
+      entry.reply_id = beat.id;
+    end
+    if (core_in_reset)
+      entry.kind = BEAT_IDLE;
+    history[slot] = entry;
+    lock_history[slot] = sb_lock;
+    restart_history[slot] = restart_mask();
+    ack_history[slot] = sb_rate_ack;
+  endfunction
+
+  // driver
+  function automatic void drive_beat();
+    bit hold;
+    hold = bus_valid && !(tready_before && rst_before) && !reset_request && !core_in_reset;
+    if (hold)
+      return;
+    bus_valid = 1'b0;
+    bus_kind = BEAT_IDLE;
+    s_axis_tvalid = 1'b0;
+    s_axis_tuser = 1'b0;
+    s_axis_tlast = 1'b0;
+    if (force_idle || reset_request)
+      return;
+    if (config_queue.size() > 0 && config_queue[0].gap == GAP_IDLE) begin
+      void'(config_queue.pop_front());
+      return;
+    end
+    if (config_queue.size() > 0 && config_queue[0].gap == GAP_NONE) begin
+      bus_valid = 1'b1;
+      bus_kind = BEAT_CONFIG;
+      s_axis_tvalid = 1'b1;
+      s_axis_tuser = 1'b1;
+      s_axis_tlast = config_queue[0].last;
+      s_axis_tdata = {mix64(64'(config_queue[0].id)), 416'b0, config_queue[0].data};
+      return;
+    end
+    if (config_queue.size() > 0) begin
+      void'(config_queue.pop_front());
+      if (!traffic_on)
+        return;
+    end
+    if (traffic_on) begin
+      bus_valid = 1'b1;
+      bus_kind = BEAT_SAMPLE;
+      s_axis_tvalid = 1'b1;
+      s_axis_tuser = 1'b0;
+      s_axis_tlast = random.range(0, 7) == 0;
+      s_axis_tdata = sample_word(sample_beats);
+    end
+  endfunction
+
+  // acquisition of the common symbol index
+  function automatic bit lane_decides(int lane, longint index, logic [511:0] word);
+    logic [7:0] bits;
+    logic [7:0] seen;
+    bit qam16;
+    int value;
+    int slot;
+    bits = source[lane].bits(index);
+    qam16 = lane_qam16[lane];
+    for (int part = 0; part < 4; part++) begin
+      slot = 8 * (part < 2 ? 0 : 2) + lane;
+      seen = word[16 * slot + 8 * (part % 2) +: 8];
+      value = signed8(seen);
+      if (!qam16) begin
+        if (value == 0 || (value > 0) != bits[2 * part + 1])
+          return 1'b0;
+      end else begin
+        if (decide16(value, QAM16_STEP) != bits[2 * part +: 2])
+          return 1'b0;
+      end
+    end
+    return 1'b1;
+  endfunction
+
+  function automatic logic [1:0] decide16(int value, real step);
+    if (real'(value) < -2.0 * step)
+      return 2'd0;
+    if (value < 0)
+      return 2'd1;
+    if (real'(value) < 2.0 * step)
+      return 2'd2;
+    return 2'd3;
+  endfunction
+
+  function automatic longint index_estimate();
+    return longint'($floor((real'(SAMPLES_PER_SYMBOL * sample_beats)) / source[0].period));
+  endfunction
+
+  function automatic void acquire_step(logic [511:0] word, logic [7:0] void_flags, history_t entry);
+    longint survivors [$];
+    bit any_lane;
+    bit good;
+    any_lane = 1'b0;
+    for (int i = 0; i < LANES; i++)
+      if (!void_flags[i])
+        any_lane = 1'b1;
+    if (!any_lane)
+      return;
+    if (acquire_beats == 0) begin
+      candidates.delete();
+      for (longint n = index_estimate() - 400; n <= index_estimate() + 80; n++)
+        candidates.push_back(n);
+    end
+    foreach (candidates[c]) begin
+      good = 1'b1;
+      for (int i = 0; i < LANES && good; i++)
+        if (!void_flags[i] && !lane_decides(i, candidates[c] + entry.offset[i], word))
+          good = 1'b0;
+      if (good)
+        survivors.push_back(candidates[c]);
+    end
+    candidates = survivors;
+    acquire_beats++;
+    if (candidates.size() == 0) begin
+      report_alignment(word, void_flags, entry);
+      fail("no common symbol index fits the lanes' data after lock");
+      acquire_beats = 0;
+      return;
+    end
+    if (acquire_beats >= 8 && candidates.size() == 1) begin
+      acquired = 1'b1;
+      acquire_request = 1'b0;
+      current_index = candidates[0];
+      $display("tick %0d: acquired common symbol %0d (input at %0d)", tick, current_index, index_estimate());
+    end
+  endfunction
+
+  function automatic void report_alignment(logic [511:0] word, logic [7:0] void_flags, history_t entry);
+    longint base;
+    string line;
+    base = index_estimate();
+    for (int i = 0; i < LANES; i++) begin
+      if (void_flags[i])
+        continue;
+      line = $sformatf("lane %0d fits symbols:", i);
+      for (longint n = base - 400; n <= base + 80; n++)
+        if (lane_decides(i, n + entry.offset[i], word))
+          line = {line, $sformatf(" %0d", n)};
+      if (line.len() > 400)
+        line = line.substr(0, 399);
+      $display("  %s", line);
+    end
+  endfunction
+
+  // one lane's symbol against its source
+  function automatic void check_lane(int lane, longint index, logic [511:0] word);
+    real expected [8];
+    real position;
+    int seen;
+    int slot;
+    int error;
+    position = source[lane].symbol_position(index);
+    source[lane].sample(position, expected[0], expected[1], expected[4], expected[5]);
+    source[lane].sample(position + 1.0, expected[2], expected[3], expected[6], expected[7]);
+    if (!lane_decides(lane, index, word)) begin
+      fail($sformatf("lane %0d: symbol %0d decides wrongly (bits %02h, X even %0d/%0d, Y even %0d/%0d)",
+                     lane, index, source[lane].bits(index),
+                     signed8(word[16 * lane +: 8]), signed8(word[16 * lane + 8 +: 8]),
+                     signed8(word[16 * (16 + lane) +: 8]), signed8(word[16 * (16 + lane) + 8 +: 8])));
+      report_lane_offset(lane, index, word);
+      return;
+    end
+    for (int k = 0; k < 8; k++) begin
+      slot = 8 * (k / 2) + lane;
+      seen = signed8(word[16 * slot + 8 * (k % 2) +: 8]);
+      error = seen - int'(expected[k] > 127.0 ? 127.0 : (expected[k] < -127.0 ? -127.0 : expected[k]));
+      if (error < 0)
+        error = -error;
+      if (error > amplitude_worst)
+        amplitude_worst = error;
+      if (error > AMPLITUDE_TOLERANCE) begin
+        fail($sformatf("lane %0d: symbol %0d sample %0d part %0d is %0d, expected %0.1f",
+                       lane, index, k / 2, k % 2, seen, expected[k]));
+        return;
+      end
+    end
+    checked_symbols++;
+  endfunction
+
+  function automatic void report_lane_offset(int lane, longint index, logic [511:0] word);
+    string line;
+    line = "";
+    for (longint delta = -130; delta <= 130; delta++)
+      if (lane_decides(lane, index + delta, word))
+        line = {line, $sformatf(" %0d", delta)};
+    $display("  lane %0d would fit at offsets:%s", lane, line);
+  endfunction
+
+  // output monitor
+  function automatic void check_reply(reply_t reply);
+    logic [31:0] data;
+    logic [15:0] address;
+    logic [7:0] status;
+    logic [7:0] lock_and;
+    logic [7:0] lock_or;
+    logic [7:0] restart_and;
+    logic [7:0] restart_or;
+    bit ack_and;
+    bit ack_or;
+    int slot;
+    data = m_axis_tdata[31:0];
+    address = m_axis_tdata[47:32];
+    status = m_axis_tdata[55:48];
+    reply_value[reply.id] = data;
+    reply_status[reply.id] = status;
+    reply_tick[reply.id] = tick;
+    reply_beats++;
+    if (m_axis_tuser !== 10'b00_0000_0001)
+      fail($sformatf("reply %0d: tuser %b, expected only bit 0", reply.id, m_axis_tuser));
+    if (m_axis_tdata[511:56] !== '0)
+      fail($sformatf("reply %0d: tdata bits 511:56 not zero", reply.id));
+    if (m_axis_tlast !== reply.last)
+      fail($sformatf("reply %0d: tlast %b, expected %b", reply.id, m_axis_tlast, reply.last));
+    if (status !== reply.status)
+      fail($sformatf("reply %0d to address %04h: status %0d, expected %0d", reply.id, reply.address, status, reply.status));
+    if (reply.check_address && address !== reply.address)
+      fail($sformatf("reply %0d: address %04h, expected %04h", reply.id, address, reply.address));
+    if (((data ^ reply.data) & reply.data_mask) !== 32'h0)
+      fail($sformatf("reply %0d to address %04h: data %08h, expected %08h under mask %08h",
+                     reply.id, reply.address, data, reply.data, reply.data_mask));
+    if (reply.learn && status == STATUS_OK) begin
+      if (!top_written[reply.learn_address[7:0]]) begin
+        top_default[reply.learn_address[7:0]] = data;
+        top_default_known[reply.learn_address[7:0]] = 32'hFFFF_FFFF;
+      end
+      if (top_known[reply.learn_address[7:0]] != 32'hFFFF_FFFF) begin
+        top_value[reply.learn_address[7:0]] = data;
+        top_known[reply.learn_address[7:0]] = 32'hFFFF_FFFF;
+      end
+    end
+    if (reply.check == CHECK_STATUS && status == STATUS_OK) begin
+      lock_and = 8'hFF;
+      lock_or = 8'h00;
+      restart_and = 8'hFF;
+      restart_or = 8'h00;
+      ack_and = 1'b1;
+      ack_or = 1'b0;
+      for (longint t = reply.request_tick - SETTLE_TICKS; t <= tick; t++) begin
+        slot = int'(t % HISTORY);
+        lock_and &= lock_history[slot];
+        lock_or |= lock_history[slot];
+        restart_and &= restart_history[slot];
+        restart_or |= restart_history[slot];
+        ack_and &= ack_history[slot];
+        ack_or |= ack_history[slot];
+      end
+      if (((data[7:0] & ~lock_or) | (~data[7:0] & lock_and)) != 8'h00)
+        fail($sformatf("STATUS lock %02h, sb_lock was between %02h and %02h", data[7:0], lock_and, lock_or));
+      if ((data[8] && !ack_or) || (!data[8] && ack_and))
+        fail($sformatf("STATUS rate %b against sb_rate_ack", data[8]));
+      if (((data[23:16] & ~restart_or) | (~data[23:16] & restart_and)) != 8'h00)
+        fail($sformatf("STATUS restart %02h, expected between %02h and %02h", data[23:16], restart_and, restart_or));
+    end
+  endfunction
+
+  function automatic void check_outputs();
+    int slot;
+    history_t entry;
+    reply_t reply;
+    logic [7:0] void_flags;
+    bit data_beat;
+    if (!reset_acted || structure_off)
+      return;
+    if (core_in_reset && tick > reset_assert_tick) begin
+      if (s_axis_tready !== 1'b0)
+        fail("s_axis_tready high in reset");
+      if (m_axis_tvalid !== 1'b0 || m_axis_tuser !== 10'b0 || m_axis_tlast !== 1'b0)
+        fail("stream output not empty in reset");
+      if (sb_lock !== 8'h00 || sb_rate_ack !== 1'b0)
+        fail("sb_lock or sb_rate_ack not 0 in reset");
+      return;
+    end
+    if (core_in_reset)
+      return;
+    if ($isunknown({m_axis_tvalid, m_axis_tuser, m_axis_tlast, sb_lock, sb_rate_ack, s_axis_tready}))
+      fail("unknown value on a control output");
+    if (tick > reset_release_tick + READY_LIMIT && s_axis_tready !== 1'b1)
+      fail("s_axis_tready low out of reset");
+    if (!m_axis_tvalid && (m_axis_tuser !== 10'b0 || m_axis_tlast !== 1'b0))
+      fail($sformatf("empty cycle with tuser %b tlast %b", m_axis_tuser, m_axis_tlast));
+    data_beat = m_axis_tvalid && !m_axis_tuser[TUSER_REPLY];
+    if (m_axis_tvalid && m_axis_tuser[TUSER_REPLY] && !latency_known) begin
+      if (expected_replies.size() == 0) begin
+        fail("reply with no request");
+        return;
+      end
+      stream_latency = int'(tick - expected_replies[0].request_tick);
+      latency_known = 1'b1;
+      $display("stream latency L = %0d cycles", stream_latency);
+    end
+    if (!latency_known)
+      return;
+    if (tick - stream_latency < history_valid_from) begin
+      if (m_axis_tvalid && m_axis_tuser[TUSER_REPLY])
+        fail("reply beat where no request can be");
+      return;
+    end
+    slot = int'((tick - stream_latency) % HISTORY);
+    entry = history[slot];
+    if (entry.tick != tick - stream_latency || entry.kind == BEAT_NONE)
+      return;
+    case (entry.kind)
+      BEAT_IDLE: begin
+        if (m_axis_tvalid)
+          fail($sformatf("output beat (tuser %b) L cycles after an empty input cycle", m_axis_tuser));
+      end
+      BEAT_CONFIG: begin
+        if (!m_axis_tvalid || !m_axis_tuser[TUSER_REPLY]) begin
+          fail($sformatf("no reply L cycles after request beat %0d", entry.reply_id));
+          if (expected_replies.size() > 0 && expected_replies[0].id == entry.reply_id)
+            void'(expected_replies.pop_front());
+        end else if (expected_replies.size() == 0 || expected_replies[0].id != entry.reply_id) begin
+          fail($sformatf("reply for request %0d out of order", entry.reply_id));
+        end else begin
+          reply = expected_replies.pop_front();
+          check_reply(reply);
+        end
+      end
+      BEAT_SAMPLE: begin
+        if (!m_axis_tvalid) begin
+          repeat_bubbles++;
+        end else if (m_axis_tuser[TUSER_REPLY]) begin
+          fail("reply beat L cycles after a sample beat");
+        end else begin
+          check_data_beat(entry);
+        end
+      end
+      default: ;
+    endcase
+  endfunction
+
+  function automatic void check_data_beat(history_t entry);
+    logic [7:0] void_flags;
+    int value;
+    data_beats++;
+    void_flags = m_axis_tuser[9:2];
+    if (m_axis_tlast !== 1'b0)
+      fail("tlast on a data beat");
+    if (m_axis_tuser[TUSER_SKIP])
+      skip_flags++;
+    for (int i = 0; i < LANES; i++) begin
+      if (void_flags[i])
+        void_beats[i]++;
+      if (entry.void_must[i] && !void_flags[i])
+        fail($sformatf("lane %0d not void in a data beat where it must be", i));
+      if (!entry.void_must[i] && void_flags[i]) begin
+        if (!entry.void_may[i])
+          fail($sformatf("lane %0d void in a data beat where it has data", i));
+        else if (last_void[i])
+          fail($sformatf("lane %0d void in two beats in a row after a lane skip", i));
+        else
+          skip_void_beats[i]++;
+      end
+      if (!void_flags[i])
+        for (int j = 0; j < 4; j++) begin
+          if (m_axis_tdata[16 * (8 * j + i) +: 8] === 8'h80 || m_axis_tdata[16 * (8 * j + i) + 8 +: 8] === 8'h80)
+            fail($sformatf("lane %0d sample %0d holds -128", i, j));
+          if ($isunknown(m_axis_tdata[16 * (8 * j + i) +: 16]))
+            fail($sformatf("lane %0d sample %0d unknown", i, j));
+        end
+    end
+    last_void = void_flags;
+    if (data_off)
+      return;
+    if (acquired) begin
+      current_index += m_axis_tuser[TUSER_SKIP] ? 2 : 1;
+      for (int i = 0; i < LANES; i++)
+        if (!void_flags[i])
+          check_lane(i, current_index + entry.offset[i], m_axis_tdata);
+    end else if (acquire_request) begin
+      if (acquire_beats > 0)
+        for (int c = 0; c < candidates.size(); c++)
+          candidates[c] += m_axis_tuser[TUSER_SKIP] ? 2 : 1;
+      acquire_step(m_axis_tdata, void_flags, entry);
+    end
+  endfunction
+
+  function automatic void check_locks();
+    for (int i = 0; i < LANES; i++) begin
+      if (sb_lock[i] === 1'b1 && tick >= lock_low_from[i] && samples_since_reset < lock_earliest[i])
+        fail($sformatf("sb_lock[%0d] high %0d sample beats after the reset, not before %0d",
+                       i, samples_since_reset, lock_earliest[i]));
+      if (lock_hold[i] && sb_lock[i] !== 1'b1)
+        fail($sformatf("sb_lock[%0d] fell in steady state", i));
+    end
+    last_lock = sb_lock;
+  endfunction
+
+  // clk_core rising edges as seen at the registered outputs
+  always @(m_axis_tdata or m_axis_tvalid or m_axis_tuser or m_axis_tlast or sb_lock or sb_rate_ack) begin
+    if (measure_edges && $realtime > last_change_ns) begin
+      if ($realtime - last_change_ns < min_change_ns)
+        min_change_ns = $realtime - last_change_ns;
+      if ($realtime - last_change_ns < min_change_limit_ns)
+        fail($sformatf("outputs changed %0.3f ns apart, below clk_a's period", $realtime - last_change_ns));
+    end
+    last_change_ns = $realtime;
+  end
+
+  // the cycle loop
+  task automatic cycle_loop();
+    bit accepted;
+    forever begin
+      wait_edge();
+      #(IO_DELAY_NS);
+      tick++;
+      accepted = bus_valid && tready_before && rst_before && !core_in_reset;
+      accept_beat(accepted);
+      check_outputs();
+      if (reset_acted && !core_in_reset)
+        check_locks();
+      if (reset_request && !core_in_reset) begin
+        rst_n = 1'b0;
+        core_in_reset = 1'b1;
+        reset_assert_tick = tick;
+      end
+      drive_beat();
+      tready_before = s_axis_tready;
+      rst_before = rst_n;
+      -> tick_event;
+    end
+  endtask
+
+  // scenario helpers
+  task automatic wait_ticks(int count);
+    repeat (count) @(tick_event);
+  endtask
+
+  function automatic int queue_beat(logic [31:0] data, bit last);
+    config_beat_t beat;
+    beat.data = data;
+    beat.last = last;
+    beat.gap = GAP_NONE;
+    beat.id = next_beat_id++;
+    config_queue.push_back(beat);
+    return beat.id;
+  endfunction
+
+  function automatic void queue_gap(gap_t kind);
+    config_beat_t beat;
+    beat.data = 32'h0;
+    beat.last = 1'b0;
+    beat.gap = kind;
+    beat.id = -1;
+    config_queue.push_back(beat);
+  endfunction
+
+  function automatic logic [31:0] header(logic [7:0] op, logic [15:0] address, int count);
+    return {8'(count), address, op};
+  endfunction
+
+  function automatic int queue_write(logic [15:0] address, logic [31:0] values [$]);
+    int first;
+    first = queue_beat(header(OP_WRITE, address, values.size()), 1'b0);
+    foreach (values[k])
+      void'(queue_beat(values[k], k == values.size() - 1));
+    return first;
+  endfunction
+
+  function automatic int queue_read(logic [15:0] address, int count);
+    int first;
+    first = queue_beat(header(OP_READ, address, count), 1'b0);
+    for (int k = 0; k < count; k++)
+      void'(queue_beat(32'(random.next()), k == count - 1));
+    return first;
+  endfunction
+
+  task automatic wait_reply(int id);
+    int waited;
+    waited = 0;
+    while (!reply_status.exists(id)) begin
+      @(tick_event);
+      waited++;
+      if (waited > 4000) begin
+        fail($sformatf("no reply to request beat %0d", id));
+        return;
+      end
+    end
+  endtask
+
+  task automatic write_word(logic [15:0] address, logic [31:0] value);
+    int first;
+    first = queue_write(address, '{value});
+    wait_reply(first + 1);
+  endtask
+
+  task automatic read_word(logic [15:0] address, output logic [31:0] value);
+    int first;
+    first = queue_read(address, 1);
+    wait_reply(first + 1);
+    value = reply_value.exists(first + 1) ? reply_value[first + 1] : 32'hX;
+  endtask
+
+  task automatic expect_status(int id, logic [7:0] status, string what);
+    wait_reply(id);
+    if (reply_status.exists(id) && reply_status[id] !== status)
+      fail($sformatf("%s: status %0d, expected %0d", what, reply_status[id], status));
+  endtask
+
+  task automatic settle_config();
+    int waited;
+    waited = 0;
+    while (config_queue.size() > 0 || expected_replies.size() > 0) begin
+      @(tick_event);
+      waited++;
+      if (waited > 8000) begin
+        fail("configuration traffic did not drain");
+        return;
+      end
+    end
+  endtask
+
+  task automatic core_reset(int cycles);
+    settle_config();
+    reset_request = 1'b1;
+    wait (core_in_reset);
+    reset_request = 1'b0;
+    expected_replies.delete();
+    config_queue.delete();
+    parse_state = PARSE_HEADER;
+    acquired = 1'b0;
+    acquire_request = 1'b0;
+    lock_hold = 8'h00;
+    wait_ticks(cycles);
+    @(negedge clk_a);
+    rst_n = 1'b1;
+    reset_register_model();
+    for (int i = 0; i < LANES; i++)
+      lane_restarts(i);
+    samples_since_reset = 0;
+    history_valid_from = tick + 1;
+    core_in_reset = 1'b0;
+    reset_release_tick = tick;
+    reset_acted = 1'b1;
+  endtask
+
+  task automatic wait_ready(int limit);
+    int waited;
+    waited = 0;
+    while (s_axis_tready !== 1'b1) begin
+      @(tick_event);
+      waited++;
+      if (waited > limit) begin
+        fail("s_axis_tready did not rise after the reset");
+        return;
+      end
+    end
+  endtask
+
+  task automatic wait_locked(logic [7:0] lanes, int limit, output longint taken);
+    longint start;
+    start = tick;
+    while ((sb_lock & lanes) !== lanes) begin
+      @(tick_event);
+      if (tick - start > limit) begin
+        fail($sformatf("lanes %02h not in lock after %0d cycles (sb_lock %02h)", lanes, limit, sb_lock));
+        taken = tick - start;
+        lock_hold &= ~lanes;
+        return;
+      end
+    end
+    taken = tick - start;
+    lock_hold |= lanes;
+  endtask
+
+  task automatic acquire(int limit);
+    longint start;
+    acquired = 1'b0;
+    acquire_beats = 0;
+    acquire_request = 1'b1;
+    start = tick;
+    while (!acquired) begin
+      @(tick_event);
+      if (tick - start > limit) begin
+        fail("common symbol not acquired");
+        acquire_request = 1'b0;
+        return;
+      end
+    end
+  endtask
+
+  task automatic write_skews();
+    logic [31:0] values [$];
+    acquired = 1'b0;
+    acquire_request = 1'b0;
+    for (int i = 0; i < LANES; i++)
+      values.push_back(32'(lane_delay[i]) & 32'hFF);
+    void'(queue_write({8'h00, REG_SKEW}, values));
+    settle_config();
+  endtask
+
+  task automatic start_run();
+    for (int i = 0; i < LANES; i++)
+      lock_low_from[i] = 0;
+    rst_n = 1'b0;
+    core_in_reset = 1'b1;
+    reset_assert_tick = 0;
+    wait_ticks(RESET_CYCLES + 8);
+    @(negedge clk_a);
+    rst_n = 1'b1;
+    reset_register_model();
+    for (int i = 0; i < LANES; i++)
+      lane_restarts(i);
+    samples_since_reset = 0;
+    history_valid_from = tick + 1;
+    core_in_reset = 1'b0;
+    reset_release_tick = tick;
+    reset_acted = 1'b1;
+    wait_ready(READY_LIMIT);
+
+    // a release with rate B selected is followed by a switch to clk_b
+    if (sb_rate_sel) begin
+      while (sb_rate_ack !== 1'b1) begin
+        @(tick_event);
+        if (tick - reset_release_tick > 64) begin
+          fail("no switch to rate B after the reset");
+          break;
+        end
+      end
+      clock_select = 1;
+      @(tick_event);
+      rate_changed();
+      history_valid_from = tick + 1;
+    end
+    traffic_on = 1'b1;
+    void'(queue_read({8'h00, REG_ID}, 1));
+    settle_config();
+  endtask
+
+  task automatic finish_run();
+    logic [31:0] value;
+    settle_config();
+    read_word({8'h00, REG_OVERFLOW}, value);
+    wait_ticks(stream_latency + 8);
+    $display("data beats %0d, symbols checked %0d, replies %0d, repeat gaps %0d, skip flags %0d, worst sample error %0d",
+             data_beats, checked_symbols, reply_beats, repeat_bubbles, skip_flags, amplitude_worst);
+    if (errors == 0)
+      $display("BENCH PASS");
+    else
+      $display("BENCH FAIL");
+    $finish;
+  endtask
+
+  // lane setup
+  task automatic choose_lanes(int max_delay, real max_timing, bit qam16_half);
+    for (int i = 0; i < LANES; i++) begin
+      lane_delay[i] = random.range(-max_delay, max_delay);
+      lane_timing[i] = random.between(-max_timing, max_timing);
+      lane_drift[i] = 0.0;
+      lane_qam16[i] = qam16_half && i < LANES / 2;
+    end
+  endtask
+
+  task automatic watchdog();
+    real limit_ns;
+    limit_ns = 120000.0;
+    void'($value$plusargs("limit_ns=%f", limit_ns));
+    #(limit_ns);
+    $display("ERROR: watchdog expired at %0t, tick %0d", $realtime, tick);
+    $display("BENCH FAIL");
+    $finish;
+  endtask
+
+  // common start: lanes locked and the common symbol found
+  task automatic lock_and_acquire(int limit);
+    longint taken;
+    write_skews();
+    wait_locked(8'hFF, limit, taken);
+    $display("tick %0d: all lanes in lock after %0d cycles", tick, taken);
+    acquire(600);
+  endtask
+
+  // loop state against the lanes' timing
+  task automatic check_loop_state(real frequency_tolerance);
+    logic [31:0] value;
+    real omega;
+    real expected;
+    real spread_low;
+    real spread_high;
+    real relative;
+    read_word({8'h00, REG_OMEGA}, value);
+    omega = real'(signed24(value[23:0])) * FREQUENCY_LSB;
+    expected = real'(SAMPLES_PER_SYMBOL) * ppm * 1.0e-6;
+    $display("OMEGA %0.3e sample per beat, expected %0.3e", omega, expected);
+    if (omega - expected > frequency_tolerance || expected - omega > frequency_tolerance)
+      fail($sformatf("OMEGA %0.3e, expected %0.3e", omega, expected));
+    spread_low = 1.0e9;
+    spread_high = -1.0e9;
+    for (int i = 0; i < LANES; i++) begin
+      read_word({8'h00, REG_SIGMA + 8'(i)}, value);
+      relative = real'(signed24(value[23:0])) * PHASE_LSB - lane_timing[i];
+      if (relative < spread_low)
+        spread_low = relative;
+      if (relative > spread_high)
+        spread_high = relative;
+    end
+    $display("SIGMA less each lane's timing offset spans %0.3f to %0.3f sample", spread_low, spread_high);
+    if (spread_high - spread_low > 0.2)
+      fail($sformatf("SIGMA_i do not follow the lanes' timing offsets (spread %0.3f sample)", spread_high - spread_low));
+  endtask
+
+  // common slips seen in COMMON_SLIPS and at the output, once both have settled
+  task automatic slip_snapshot(output logic [31:0] common, output longint repeats, output longint skips);
+    logic [31:0] again;
+    for (int attempt = 0; attempt < 8; attempt++) begin
+      read_word({8'h00, REG_COMMON_SLIPS}, common);
+      wait_ticks(400);
+      read_word({8'h00, REG_COMMON_SLIPS}, again);
+      repeats = repeat_bubbles;
+      skips = skip_flags;
+      if (again == common)
+        return;
+    end
+    fail("COMMON_SLIPS did not settle");
+  endtask
+
+  task automatic lane_slip_snapshot(output logic [31:0] slips [LANES], output int voids [LANES]);
+    logic [31:0] again [LANES];
+    bit same;
+    for (int attempt = 0; attempt < 8; attempt++) begin
+      for (int i = 0; i < LANES; i++)
+        read_word({8'h00, REG_LANE_SLIPS + 8'(i)}, slips[i]);
+      wait_ticks(400);
+      same = 1'b1;
+      for (int i = 0; i < LANES; i++) begin
+        read_word({8'h00, REG_LANE_SLIPS + 8'(i)}, again[i]);
+        voids[i] = skip_void_beats[i];
+        if (again[i] != slips[i])
+          same = 1'b0;
+      end
+      if (same)
+        return;
+    end
+    fail("LANE_SLIPS did not settle");
+  endtask
+
+  // symbols made between two reads, exact while no slip falls between
+  task automatic check_symbol_count(int lane, int spacing);
+    int first;
+    int second;
+    logic [31:0] count [2];
+    logic [31:0] index [2];
+    longint beats;
+    first = queue_read({8'(lane + 1), LANE_REG_INDEX}, 4);
+    wait_reply(first + 4);
+    wait_ticks(spacing);
+    second = queue_read({8'(lane + 1), LANE_REG_INDEX}, 4);
+    wait_reply(second + 4);
+    beats = request_samples[second + 4] - request_samples[first + 4];
+    count[0] = reply_value[first + 4];
+    count[1] = reply_value[second + 4];
+    index[0] = reply_value[first + 1];
+    index[1] = reply_value[second + 1];
+    if (count[1] - count[0] != 32'(beats))
+      fail($sformatf("lane %0d SYMBOLS went from %0d to %0d over %0d sample beats", lane, count[0], count[1], beats));
+    if (8'(index[1] - index[0]) != 8'(request_samples[second + 1] - request_samples[first + 1]))
+      fail($sformatf("lane %0d INDEX went from %0d to %0d over %0d sample beats", lane, index[0], index[1],
+                     request_samples[second + 1] - request_samples[first + 1]));
+  endtask
+
+  task automatic expect_value(int id, logic [31:0] value, string what);
+    wait_reply(id);
+    if (reply_value.exists(id) && reply_value[id] !== value)
+      fail($sformatf("%s: %08h, expected %08h", what, reply_value[id], value));
+  endtask
+
+  task automatic expect_values(int first, logic [31:0] values [$], string what);
+    foreach (values[k])
+      expect_value(first + 1 + k, values[k], $sformatf("%s word %0d", what, k));
+  endtask
+
+  // rate change seen at sb_rate_ack
+  function automatic void rate_changed();
+    for (int i = 0; i < LANES; i++) begin
+      lock_hold[i] = 1'b0;
+      lock_low_from[i] = tick + RATE_ACK_CYCLES;
+      if (!lane_stopped(i))
+        lane_restarts(i);
+    end
+    acquired = 1'b0;
+    acquire_request = 1'b0;
+  endfunction
+
+  task automatic switch_rate(bit rate, output longint from_select, output longint from_ack);
+    longint select_tick;
+    longint ack_tick;
+    longint taken;
+    settle_config();
+    lock_hold = 8'h00;
+    force_idle = 1'b1;
+    data_off = 1'b1;
+    acquired = 1'b0;
+    acquire_request = 1'b0;
+    wait_ticks(1 + random.range(0, 3));
+    #(random.between(0.0, clock_select == 0 ? period_a : CLK_B_PERIOD_NS));
+    structure_off = 1'b1;
+    sb_rate_sel = rate;
+    select_tick = tick;
+    while (sb_rate_ack !== rate) begin
+      @(tick_event);
+      if (tick - select_tick > 64) begin
+        fail("sb_rate_ack did not follow sb_rate_sel");
+        break;
+      end
+    end
+    clock_select = rate;
+    @(tick_event);
+    ack_tick = tick;
+    rate_changed();
+    history_valid_from = tick + 1;
+    structure_off = 1'b0;
+    force_idle = 1'b0;
+    wait_ticks(2);
+    if (sb_lock !== 8'h00)
+      fail($sformatf("sb_lock %02h after the rate change", sb_lock));
+    wait_locked(8'hFF, RELOCK_LIMIT + 2000, taken);
+    from_ack = tick - ack_tick;
+    from_select = tick - select_tick;
+    $display("rate %0d: ack %0d cycles after the select, all lanes in lock %0d cycles after the ack",
+             rate, ack_tick - select_tick, from_ack);
+    if (from_ack > RELOCK_LIMIT)
+      fail($sformatf("lanes back in lock %0d cycles after the rate change, limit %0d", from_ack, RELOCK_LIMIT));
+    data_off = 1'b0;
+    acquire(600);
+  endtask
+
+  // tests
+  task automatic test_workload();
+    longint start_tick;
+    longint start_beats;
+    real symbols;
+    logic [31:0] common;
+    longint repeats;
+    longint skips;
+    logic [31:0] value;
+    choose_lanes(40, 0.35, 1'b1);
+    build_sources();
+    start_run();
+    lock_and_acquire(8000);
+    check_loop_state(2.0e-5);
+    check_symbol_count(3, 300);
+    check_symbol_count(6, 150);
+    slip_snapshot(common, repeats, skips);
+    settle_config();
+    wait_ticks(stream_latency + 4);
+    start_tick = tick;
+    start_beats = data_beats;
+    wait_ticks(6000);
+    symbols = 8.0 * real'(data_beats - start_beats) / real'(tick - start_tick);
+    $display("FIGURE out_symbols_per_cycle %0.4f", symbols);
+    if (symbols < THROUGHPUT_GOAL)
+      fail($sformatf("%0.4f symbols per cycle, below %0.2f", symbols, THROUGHPUT_GOAL));
+    read_word({8'h00, REG_STATUS}, value);
+    read_word({8'h00, REG_COMMON_SLIPS}, value);
+    if (value != common)
+      fail("common slips at 0 ppm");
+    for (int i = 0; i < LANES; i++) begin
+      read_word({8'h00, REG_LANE_SLIPS + 8'(i)}, value);
+      if (value != 32'h0)
+        fail($sformatf("lane %0d slipped at 0 ppm", i));
+    end
+    finish_run();
+  endtask
+
+  task automatic test_config();
+    logic [31:0] value;
+    logic [31:0] saved [$];
+    logic [31:0] values [$];
+    int id;
+    choose_lanes(30, 0.3, 1'b0);
+    build_sources();
+    start_run();
+
+    // reset values over the whole top map, and the default gains
+    for (int base = 0; base < 256; base += 15)
+      void'(queue_read(16'(base), base + 15 > 256 ? 256 - base : 15));
+    settle_config();
+    id = queue_read({8'h00, REG_STATUS}, 1);
+    expect_value(id + 1, STATUS_RESET, "STATUS before the first sample beats");
+
+    // lane maps, and addresses that wrap into the next space
+    for (int i = 0; i < LANES; i++)
+      void'(queue_read({8'(i + 1), 8'h00}, 8));
+    void'(queue_read(16'h09_00, 1));
+    void'(queue_read(16'hFF_00, 2));
+    void'(queue_read(16'h01_F0, 3));
+    void'(queue_read(16'h00_FF, 2));
+    void'(queue_read(16'hFF_FF, 2));
+    settle_config();
+
+    // read and write registers
+    id = queue_write({8'h00, REG_SLIP}, '{32'h0000_0ABC});
+    id = queue_read({8'h00, REG_SLIP}, 1);
+    id = queue_write({8'h00, REG_SLIP}, '{32'hFFFF_F123});
+    expect_value(id + 1, 32'h0000_0123, "SLIP write with bits outside the field");
+    void'(queue_write({8'h00, REG_SLIP}, '{SLIP_RESET}));
+    settle_config();
+    saved.delete();
+    for (int r = 0; r < 32; r++)
+      saved.push_back(top_value[r]);
+    void'(queue_write({8'h00, REG_LOCK}, '{32'h000A_1234}));
+    void'(queue_read({8'h00, REG_LOCK}, 1));
+    void'(queue_write({8'h00, REG_LOCK}, '{32'hFFF0_0000}));
+    void'(queue_read({8'h00, REG_LOCK}, 1));
+    void'(queue_write({8'h00, REG_K_THETA}, '{32'h0000_5A5A, 32'hFFFF_A5A5, 32'h1234_8001}));
+    void'(queue_read({8'h00, REG_K_THETA}, 3));
+    values.delete();
+    for (int i = 0; i < LANES; i++)
+      values.push_back(32'h0000_1111 * (i + 1) ^ 32'h0000_8000);
+    void'(queue_write({8'h00, REG_K_SIGMA}, values));
+    void'(queue_read({8'h00, REG_K_SIGMA}, 8));
+    void'(queue_write({8'h00, REG_LOCK}, '{saved[REG_LOCK]}));
+    void'(queue_write({8'h00, REG_K_THETA}, '{saved[REG_K_THETA], saved[REG_K_OMEGA], saved[REG_K_C]}));
+    values.delete();
+    for (int i = 0; i < LANES; i++)
+      values.push_back(saved[REG_K_SIGMA + i]);
+    void'(queue_write({8'h00, REG_K_SIGMA}, values));
+    void'(queue_read({8'h00, REG_K_THETA}, 3));
+    settle_config();
+
+    // skews: limits, refused values and bits outside the field
+    void'(queue_write({8'h00, REG_SKEW}, '{32'hC4, 32'h3C, 32'h00, 32'h01, 32'hFF, 32'h3B, 32'hC5, 32'h1E}));
+    void'(queue_read({8'h00, REG_SKEW}, 8));
+    id = queue_write({8'h00, REG_SKEW}, '{32'h3D});
+    expect_status(id + 1, STATUS_REFUSED, "SKEW_0 write of 61");
+    id = queue_write({8'h00, REG_SKEW + 8'd1}, '{32'hC3});
+    expect_status(id + 1, STATUS_REFUSED, "SKEW_1 write of -61");
+    id = queue_write({8'h00, REG_SKEW + 8'd2}, '{32'h7F, 32'h80});
+    expect_status(id + 1, STATUS_REFUSED, "SKEW_2 write of 127");
+    expect_status(id + 2, STATUS_REFUSED, "SKEW_3 write of -128");
+    id = queue_write({8'h00, REG_SKEW + 8'd4}, '{32'h0000_0100, 32'hFFFF_FFC4});
+    expect_value(id + 1, 32'h0, "SKEW_4 write with bits outside the field");
+    expect_value(id + 2, 32'hC4, "SKEW_5 write of -60 with ones above the field");
+    id = queue_read({8'h00, REG_SKEW}, 8);
+    expect_values(id, '{32'hC4, 32'h3C, 32'h00, 32'h01, 32'h00, 32'hC4, 32'hC5, 32'h1E}, "SKEW after refused writes");
+    write_skews();
+
+    // read-only registers refuse writes
+    void'(queue_write({8'h00, REG_ID}, '{32'h0, 32'hFFFF, 32'h1}));
+    void'(queue_write({8'h00, REG_THETA}, '{32'h1, 32'h2}));
+    void'(queue_write({8'h00, REG_SIGMA + 8'd2}, '{32'h1}));
+    void'(queue_write({8'h00, REG_LANE_SLIPS + 8'd6}, '{32'h1, 32'h1}));
+    void'(queue_write({8'h00, REG_COMMON_SLIPS}, '{32'hFFFF_FFFF}));
+    void'(queue_write({8'h00, 8'h06}, '{32'h1, 32'h1}));
+    void'(queue_write({8'h00, 8'h3F}, '{32'h1}));
+    id = queue_write({8'h00, REG_OVERFLOW}, '{32'hFFFF_FFFF});
+    expect_value(id + 1, 32'h0, "OVERFLOW after writing ones");
+    void'(queue_read({8'h00, REG_ID}, 3));
+    settle_config();
+
+    // lane registers
+    for (int i = 0; i < LANES; i++) begin
+      id = queue_write({8'(i + 1), LANE_REG_CTRL}, '{32'(i % 4)});
+      expect_value(id + 1, 32'(i % 4), $sformatf("lane %0d CTRL write", i));
+    end
+    id = queue_write({8'h02, LANE_REG_CTRL}, '{32'hFFFF_FFFE});
+    expect_value(id + 1, 32'h2, "lane 1 CTRL write with bits outside the field");
+    void'(queue_write({8'h05, LANE_REG_ID}, '{32'h0}));
+    void'(queue_write({8'h05, LANE_REG_INDEX}, '{32'h0, 32'h0, 32'h0, 32'h0, 32'h0, 32'h0}));
+    void'(queue_write({8'h05, 8'h07}, '{32'h0}));
+    for (int i = 0; i < LANES; i++)
+      void'(queue_read({8'(i + 1), LANE_REG_CTRL}, 1));
+    for (int i = 0; i < LANES; i++)
+      void'(queue_write({8'(i + 1), LANE_REG_CTRL}, '{32'h0}));
+    settle_config();
+
+    // lanes off and in reset
+    id = queue_write({8'h00, REG_CTRL}, '{32'h1234_00F7});
+    expect_value(id + 1, 32'h0000_00F7, "CTRL write with bits outside the field");
+    id = queue_read({8'h04, LANE_REG_ID}, 2);
+    expect_status(id + 1, STATUS_LANE_OFF, "read of a disabled lane");
+    void'(queue_write({8'h04, LANE_REG_CTRL}, '{32'h1}));
+    id = queue_read({8'h04, 8'h07}, 1);
+    expect_status(id + 1, STATUS_BAD_ADDRESS, "bad address in a disabled lane's space");
+    void'(queue_write({8'h04, LANE_REG_ID}, '{32'h1}));
+    void'(queue_write({8'h00, REG_CTRL}, '{32'h0000_20FF}));
+    id = queue_read({8'h06, LANE_REG_ID}, 1);
+    expect_status(id + 1, STATUS_LANE_OFF, "read of a lane in reset");
+    void'(queue_read({8'h00, REG_STATUS}, 1));
+    void'(queue_write({8'h00, REG_CTRL}, '{32'h0000_FF00}));
+    void'(queue_read({8'h01, LANE_REG_ID}, 1));
+    wait_ticks(100);
+    void'(queue_write({8'h00, REG_CTRL}, '{32'h0000_20DF}));
+    void'(queue_write({8'h00, REG_CTRL}, '{32'h0000_00DF}));
+    void'(queue_read({8'h06, LANE_REG_ID}, 1));
+    void'(queue_write({8'h00, REG_CTRL}, '{CTRL_RESET}));
+    id = queue_read({8'h06, LANE_REG_CTRL}, 6);
+    expect_values(id, '{32'h0, 32'h0, 32'h0, 32'h0, 32'h0, 32'h0}, "lane 5 registers after its reset");
+    void'(queue_read({8'h00, REG_STATUS}, 1));
+    settle_config();
+
+    // malformed packets
+    void'(queue_beat(header(8'h00, 16'h0001, 2), 1'b0));
+    void'(queue_beat(32'h1, 1'b0));
+    void'(queue_beat(32'h2, 1'b1));
+    void'(queue_beat(header(8'h03, 16'h0004, 1), 1'b1));
+    void'(queue_beat(header(8'hFF, 16'hFFFE, 5), 1'b0));
+    for (int k = 0; k < 4; k++)
+      void'(queue_beat(32'(k), k == 3));
+    void'(queue_beat(header(OP_WRITE, 16'h0004, 0), 1'b0));
+    void'(queue_beat(32'h0, 1'b1));
+    void'(queue_beat(header(OP_READ, 16'h0000, 16), 1'b0));
+    for (int k = 0; k < 3; k++)
+      void'(queue_beat(32'h0, k == 2));
+    void'(queue_beat(header(OP_READ, 16'h0000, 255), 1'b1));
+    void'(queue_beat(header(OP_READ, 16'h0000, 3), 1'b1));
+    void'(queue_beat(header(OP_WRITE, {8'h00, REG_SLIP}, 3), 1'b0));
+    void'(queue_beat(32'h0000_0080, 1'b0));
+    void'(queue_beat(32'h0000_0000, 1'b1));
+    void'(queue_read({8'h00, REG_SLIP}, 2));
+    void'(queue_beat(header(OP_WRITE, {8'h00, REG_SKEW + 8'd7}, 1), 1'b0));
+    void'(queue_beat(32'h0000_001D, 1'b0));
+    void'(queue_beat(header(OP_READ, 16'h0000, 1), 1'b0));
+    void'(queue_beat(32'h0, 1'b0));
+    void'(queue_beat(32'h0, 1'b1));
+    void'(queue_read({8'h00, REG_SKEW + 8'd7}, 1));
+    void'(queue_write({8'h00, REG_SLIP}, '{SLIP_RESET}));
+    settle_config();
+    write_skews();
+
+    // packets spread over idle cycles and sample beats
+    void'(queue_beat(header(OP_READ, {8'h00, REG_K_THETA}, 3), 1'b0));
+    queue_gap(GAP_IDLE);
+    queue_gap(GAP_SAMPLE);
+    void'(queue_beat(32'h0, 1'b0));
+    queue_gap(GAP_SAMPLE);
+    queue_gap(GAP_SAMPLE);
+    void'(queue_beat(32'h0, 1'b0));
+    queue_gap(GAP_IDLE);
+    void'(queue_beat(32'h0, 1'b1));
+    void'(queue_read({8'h03, LANE_REG_ID}, 15));
+    void'(queue_read({8'h00, REG_K_SIGMA}, 15));
+    settle_config();
+
+    // requests while the stream is idle
+    traffic_on = 1'b0;
+    wait_ticks(200);
+    check_symbol_count(2, 150);
+    void'(queue_read({8'h00, REG_STATUS}, 1));
+    settle_config();
+    wait_ticks(100);
+    traffic_on = 1'b1;
+    wait_ticks(200);
+    finish_run();
+  endtask
+
+  task automatic test_ppm();
+    logic [31:0] common [2];
+    longint repeats [2];
+    longint skips [2];
+    longint beats;
+    int expected;
+    int seen;
+    int spurious;
+    choose_lanes(40, 0.35, 1'b0);
+    build_sources();
+    start_run();
+    lock_and_acquire(12000);
+    slip_snapshot(common[0], repeats[0], skips[0]);
+    beats = sample_beats;
+    for (int k = 0; k < 6; k++) begin
+      wait_ticks(1800);
+      void'(queue_read({8'h00, REG_STATUS}, 1));
+    end
+    check_loop_state(0.15 * (ppm > 0 ? ppm : -ppm) * 2.0e-6 + 4.0e-6);
+    slip_snapshot(common[1], repeats[1], skips[1]);
+    beats = sample_beats - beats;
+    if (common[1][15:0] - common[0][15:0] != 16'(repeats[1] - repeats[0]))
+      fail($sformatf("%0d common repeats counted, %0d empty cycles at the output",
+                     common[1][15:0] - common[0][15:0], repeats[1] - repeats[0]));
+    if (common[1][31:16] - common[0][31:16] != 16'(skips[1] - skips[0]))
+      fail($sformatf("%0d common skips counted, %0d flagged at the output",
+                     common[1][31:16] - common[0][31:16], skips[1] - skips[0]));
+    expected = int'(real'(beats) * (ppm > 0 ? ppm : -ppm) * 1.0e-6);
+    seen = ppm > 0 ? int'(repeats[1] - repeats[0]) : int'(skips[1] - skips[0]);
+    spurious = ppm > 0 ? int'(skips[1] - skips[0]) : int'(repeats[1] - repeats[0]);
+    $display("%0d common slips over %0d sample beats, %0d expected", seen, beats, expected);
+    if (seen < expected - 2 || seen > expected + 2 || spurious != 0)
+      fail($sformatf("%0d common slips and %0d of the other kind, expected %0d", seen, spurious, expected));
+    finish_run();
+  endtask
+
+  task automatic test_skew();
+    logic [31:0] slips [LANES];
+    int voids [LANES];
+    logic [31:0] value;
+    logic [31:0] common;
+    int id;
+    real drift;
+    drift = 1.5e-4;
+    choose_lanes(40, 0.3, 1'b0);
+    lane_delay[0] = MAX_SKEW;
+    lane_delay[1] = -MAX_SKEW;
+    lane_delay[2] = 25;
+    lane_delay[3] = -25;
+    lane_timing[0] = -0.6;
+    lane_timing[1] = 0.6;
+    lane_timing[2] = 0.6;
+    lane_timing[3] = -0.6;
+    lane_drift[0] = -drift;
+    lane_drift[1] = drift;
+    lane_drift[2] = drift;
+    lane_drift[3] = -drift;
+    skip_lanes = 8'b0000_1001;
+    build_sources();
+    start_run();
+    lock_and_acquire(8000);
+    id = queue_write({8'h00, REG_SKEW}, '{32'h3D});
+    expect_status(id + 1, STATUS_REFUSED, "SKEW_0 write of 61");
+    id = queue_write({8'h00, REG_SKEW + 8'd1}, '{32'hC3});
+    expect_status(id + 1, STATUS_REFUSED, "SKEW_1 write of -61");
+    id = queue_read({8'h00, REG_SKEW}, 2);
+    expect_values(id, '{32'h3C, 32'hC4}, "SKEW_0 and SKEW_1 after refused writes");
+    for (int k = 0; k < 8; k++) begin
+      wait_ticks(1500);
+      void'(queue_read({8'h00, REG_SIGMA}, 4));
+    end
+    lane_slip_snapshot(slips, voids);
+    read_word({8'h00, REG_COMMON_SLIPS}, common);
+    if (common != 32'h0)
+      fail($sformatf("COMMON_SLIPS %08h with no common frequency offset", common));
+    for (int i = 0; i < LANES; i++) begin
+      read_word({8'(i + 1), LANE_REG_SLIPS}, value);
+      $display("lane %0d: LANE_SLIPS %0d, lane SLIPS %0d repeats %0d skips, %0d void beats",
+               i, signed8(slips[i][7:0]), value[15:0], value[31:16], voids[i]);
+      if (slips[i][31:8] != 24'h0)
+        fail($sformatf("LANE_SLIPS_%0d bits above the field: %08h", i, slips[i]));
+      if (int'(value[31:16]) != voids[i])
+        fail($sformatf("lane %0d made %0d skips, but %0d void beats were seen", i, value[31:16], voids[i]));
+      if (signed8(slips[i][7:0]) != int'(value[31:16]) - int'(value[15:0]))
+        fail($sformatf("LANE_SLIPS_%0d is %0d, the lane counted %0d skips and %0d repeats",
+                       i, signed8(slips[i][7:0]), value[31:16], value[15:0]));
+      if (lane_drift[i] > 0.0 && (value[15:0] == 0 || value[31:16] != 0))
+        fail($sformatf("lane %0d drifts late but made %0d repeats and %0d skips", i, value[15:0], value[31:16]));
+      if (lane_drift[i] < 0.0 && (value[31:16] == 0 || value[15:0] != 0))
+        fail($sformatf("lane %0d drifts early but made %0d repeats and %0d skips", i, value[15:0], value[31:16]));
+      if (lane_drift[i] == 0.0 && value != 32'h0)
+        fail($sformatf("lane %0d slipped without drift", i));
+    end
+    finish_run();
+  endtask
+
+  task automatic test_lane_reset();
+    int order [LANES];
+    int lane;
+    int swap;
+    int other;
+    int id;
+    longint taken;
+    choose_lanes(40, 0.35, 1'b0);
+    build_sources();
+    start_run();
+    lock_and_acquire(8000);
+    for (int i = 0; i < LANES; i++)
+      order[i] = i;
+    for (int i = LANES - 1; i > 0; i--) begin
+      other = random.range(0, i);
+      swap = order[i];
+      order[i] = order[other];
+      order[other] = swap;
+    end
+    for (int k = 0; k < LANES; k++) begin
+      lane = order[k];
+      id = queue_write({8'(lane + 1), LANE_REG_CTRL}, '{32'h1});
+      expect_value(id + 1, 32'h1, "lane CTRL before its reset");
+      wait_ticks(random.range(0, 40));
+      void'(queue_write({8'h00, REG_CTRL}, '{CTRL_RESET | (32'h100 << lane)}));
+      id = queue_read({8'(lane + 1), LANE_REG_ID}, 1);
+      expect_status(id + 1, STATUS_LANE_OFF, "read of a lane in the beat after its reset");
+      void'(queue_read({8'h00, REG_STATUS}, 1));
+      wait_ticks(random.range(20, 80));
+      void'(queue_write({8'h00, REG_CTRL}, '{CTRL_RESET}));
+      id = queue_read({8'(lane + 1), LANE_REG_CTRL}, 6);
+      expect_values(id, '{32'h0, 32'h0, 32'h0, 32'h0, 32'h0, 32'h0}, "lane registers in the beat after its reset");
+      void'(queue_read({8'h00, REG_STATUS}, 1));
+      settle_config();
+      wait_locked(8'(1 << lane), 3000, taken);
+      $display("tick %0d: lane %0d in lock again %0d cycles after its reset", tick, lane, taken);
+    end
+    check_symbol_count(order[0], 200);
+    finish_run();
+  endtask
+
+  task automatic test_core_reset();
+    logic [31:0] value;
+    int id;
+    longint rise;
+    longint taken;
+    choose_lanes(40, 0.35, 1'b0);
+    build_sources();
+    start_run();
+    void'(queue_write({8'h00, REG_SLIP}, '{32'h0000_0180}));
+    void'(queue_write({8'h05, LANE_REG_CTRL}, '{32'h2}));
+    lock_and_acquire(8000);
+    wait_ticks(random.range(0, 60));
+
+    // reset in mid traffic, with a request offered throughout
+    reset_request = 1'b1;
+    wait (core_in_reset);
+    reset_request = 1'b0;
+    expected_replies.delete();
+    config_queue.delete();
+    parse_state = PARSE_HEADER;
+    acquired = 1'b0;
+    acquire_request = 1'b0;
+    lock_hold = 8'h00;
+    id = queue_read({8'h00, REG_STATUS}, 1);
+    wait_ticks(RESET_CYCLES + random.range(0, 8));
+    @(negedge clk_a);
+    rst_n = 1'b1;
+    reset_register_model();
+    for (int i = 0; i < LANES; i++)
+      lane_restarts(i);
+    samples_since_reset = 0;
+    history_valid_from = tick + 1;
+    core_in_reset = 1'b0;
+    reset_release_tick = tick;
+    rise = -1;
+    while (rise < 0) begin
+      @(tick_event);
+      if (s_axis_tready === 1'b1)
+        rise = tick;
+      if (tick - reset_release_tick > READY_LIMIT) begin
+        fail("s_axis_tready did not rise after the reset");
+        rise = tick;
+      end
+    end
+    wait_reply(id);
+    if (request_tick.exists(id) && request_tick[id] != rise + 1)
+      fail($sformatf("request offered through the reset accepted at tick %0d, tready rose at %0d", request_tick[id], rise));
+    expect_value(id, header(OP_READ, {8'h00, REG_STATUS}, 1), "header echo after the reset");
+    expect_value(id + 1, STATUS_RESET, "STATUS after the reset");
+    id = queue_read({8'h00, REG_SKEW}, 8);
+    expect_values(id, '{32'h0, 32'h0, 32'h0, 32'h0, 32'h0, 32'h0, 32'h0, 32'h0}, "SKEW after the reset");
+    id = queue_read({8'h00, REG_SLIP}, 1);
+    expect_value(id + 1, SLIP_RESET, "SLIP after the reset");
+    id = queue_read({8'h05, LANE_REG_CTRL}, 5);
+    expect_values(id, '{32'h0, 32'h0, 32'h0, 32'h0, 32'h0}, "lane 4 registers after the reset");
+    traffic_on = 1'b1;
+    lock_and_acquire(8000);
+    wait_ticks(1000);
+    finish_run();
+  endtask
+
+  task automatic test_disable();
+    int id;
+    int first;
+    int stop;
+    longint taken;
+    longint beats;
+    logic [31:0] count_before;
+    logic [31:0] count_after;
+    choose_lanes(40, 0.35, 1'b0);
+    build_sources();
+    start_run();
+    lock_and_acquire(8000);
+
+    // one lane off and on again
+    first = queue_read({8'h07, LANE_REG_SYMBOLS}, 1);
+    wait_ticks(random.range(0, 30));
+    stop = queue_write({8'h00, REG_CTRL}, '{32'h0000_00BF});
+    id = queue_read({8'h07, LANE_REG_ID}, 2);
+    expect_status(id + 1, STATUS_LANE_OFF, "read of a disabled lane");
+    expect_status(id + 2, STATUS_LANE_OFF, "read of a disabled lane");
+    void'(queue_read({8'h00, REG_STATUS}, 1));
+    wait_ticks(300);
+
+    // requests while the stream is idle
+    traffic_on = 1'b0;
+    wait_ticks(400);
+    check_symbol_count(2, 200);
+    void'(queue_read({8'h00, REG_STATUS}, 1));
+    void'(queue_read({8'h00, REG_THETA}, 2));
+    settle_config();
+    wait_ticks(300);
+    traffic_on = 1'b1;
+    wait_ticks(200);
+
+    void'(queue_write({8'h00, REG_CTRL}, '{CTRL_RESET}));
+    id = queue_read({8'h07, LANE_REG_SYMBOLS}, 1);
+    wait_reply(id + 1);
+    wait_reply(first + 1);
+    beats = request_samples[stop + 1] - request_samples[first + 1];
+    count_before = reply_value[first + 1];
+    count_after = reply_value[id + 1];
+    if (count_after - count_before > 32'(beats) || count_after - count_before + 32 < 32'(beats))
+      fail($sformatf("lane 6 SYMBOLS went from %0d to %0d across its stop, %0d sample beats before it",
+                     count_before, count_after, beats));
+    wait_locked(8'h40, 3000, taken);
+    $display("tick %0d: lane 6 in lock again %0d cycles after it was enabled", tick, taken);
+
+    // two lanes off, enabled apart
+    void'(queue_write({8'h00, REG_CTRL}, '{32'h0000_007E}));
+    wait_ticks(200);
+    void'(queue_write({8'h00, REG_CTRL}, '{32'h0000_00FE}));
+    id = queue_read({8'h08, LANE_REG_ID}, 1);
+    expect_value(id + 1, LANE_ID_VALUE, "read of lane 7 in the beat after it was enabled");
+    wait_ticks(150);
+    void'(queue_write({8'h00, REG_CTRL}, '{CTRL_RESET}));
+    wait_locked(8'h81, 3000, taken);
+
+    // a reset that ends while the lane is off leaves it stopped
+    void'(queue_write({8'h00, REG_CTRL}, '{32'h0000_02FD}));
+    wait_ticks(50);
+    void'(queue_write({8'h00, REG_CTRL}, '{32'h0000_00FD}));
+    id = queue_read({8'h02, LANE_REG_ID}, 1);
+    expect_status(id + 1, STATUS_LANE_OFF, "read of a lane whose reset ended while it was off");
+    wait_ticks(100);
+    void'(queue_write({8'h00, REG_CTRL}, '{CTRL_RESET}));
+    id = queue_read({8'h02, LANE_REG_SYMBOLS}, 1);
+    expect_value(id + 1, 32'h0, "lane 1 SYMBOLS after a reset that ended while it was off");
+    wait_locked(8'h02, 3000, taken);
+    wait_ticks(500);
+    finish_run();
+  endtask
+
+  task automatic test_rate_switch();
+    longint from_select;
+    longint from_ack;
+    logic [31:0] value;
+    int id;
+    run_clk_b = 1'b1;
+    choose_lanes(40, 0.35, 1'b0);
+    build_sources();
+    start_run();
+    lock_and_acquire(8000);
+    last_change_ns = $realtime;
+    measure_edges = 1'b1;
+    for (int k = 0; k < 4; k++) begin
+      wait_ticks(random.range(100, 400));
+      switch_rate(~sb_rate_sel, from_select, from_ack);
+      if (from_select > relock_worst)
+        relock_worst = from_select;
+      id = queue_read({8'h00, REG_STATUS}, 1);
+      wait_reply(id + 1);
+      if (reply_value.exists(id + 1) && reply_value[id + 1][8] !== sb_rate_sel)
+        fail("STATUS.rate does not show the new rate");
+      void'(queue_read({8'h00, REG_THETA}, 2));
+      wait_ticks(300);
+    end
+    measure_edges = 1'b0;
+    $display("shortest spacing of output changes %0.3f ns", min_change_ns);
+    $display("FIGURE relock_cycles %0d", relock_worst);
+    finish_run();
+  endtask
+
+  task automatic test_test_mode();
+    int id;
+    longint taken;
+    run_scan_clk = 1'b1;
+    choose_lanes(40, 0.35, 1'b0);
+    build_sources();
+    start_run();
+    lock_and_acquire(8000);
+
+    // drain, then move clk_core to scan_clk
+    settle_config();
+    force_idle = 1'b1;
+    lock_hold = 8'h00;
+    wait_ticks(stream_latency + 16);
+    data_off = 1'b1;
+    acquired = 1'b0;
+    structure_off = 1'b1;
+    #(random.between(0.0, period_a));
+    test_mode = 1'b1;
+    repeat (SCAN_ENTRY_CYCLES) @(posedge scan_clk);
+    clock_select = 2;
+    wait_ticks(2);
+    history_valid_from = tick + 1;
+    structure_off = 1'b0;
+    force_idle = 1'b0;
+    traffic_on = 1'b0;
+
+    // capture cycles on scan_clk, with rst_n of no effect
+    id = queue_read({8'h00, REG_ID}, 1);
+    expect_value(id + 1, ID_VALUE, "ID in test mode");
+    id = queue_read({8'h04, LANE_REG_ID}, 1);
+    expect_value(id + 1, LANE_ID_VALUE, "lane 3 ID in test mode");
+    rst_n = 1'b0;
+    wait_ticks(24);
+    id = queue_read({8'h00, REG_ID}, 1);
+    expect_value(id + 1, ID_VALUE, "ID in test mode with rst_n low");
+    settle_config();
+
+    // shift, then leave test mode with the reset applied
+    structure_off = 1'b1;
+    scan_en = 1'b1;
+    for (int k = 0; k < 40; k++) begin
+      scan_in = {4'(random.next()), 32'(random.next())};
+      wait_ticks(1);
+    end
+    scan_en = 1'b0;
+    wait_ticks(2);
+    test_mode = 1'b0;
+    core_in_reset = 1'b1;
+    reset_assert_tick = tick + 4;
+    clock_select = 0;
+    expected_replies.delete();
+    config_queue.delete();
+    parse_state = PARSE_HEADER;
+    wait_ticks(RESET_CYCLES + 8);
+    structure_off = 1'b0;
+    wait_ticks(4);
+    @(negedge clk_a);
+    rst_n = 1'b1;
+    reset_register_model();
+    for (int i = 0; i < LANES; i++)
+      lane_restarts(i);
+    samples_since_reset = 0;
+    history_valid_from = tick + 1;
+    core_in_reset = 1'b0;
+    reset_release_tick = tick;
+    wait_ready(READY_LIMIT);
+    data_off = 1'b0;
+    traffic_on = 1'b1;
+    id = queue_read({8'h00, REG_STATUS}, 1);
+    lock_and_acquire(8000);
+    wait_ticks(500);
+    finish_run();
+  endtask
+
+  task automatic test_random();
+    int id;
+    int lane;
+    int step;
+    longint taken;
+    longint start;
+    longint fall;
+    logic [31:0] value;
+    logic [31:0] lock_value;
+    choose_lanes(MAX_SKEW, 0.35, 1'b0);
+    for (int i = 0; i < LANES; i++)
+      lane_qam16[i] = random.range(0, 1);
+    build_sources();
+    if (start_rate != 0) begin
+      run_clk_b = 1'b1;
+      sb_rate_sel = 1'b1;
+    end
+    start_run();
+    lock_and_acquire(8000);
+
+    // lock threshold and count
+    read_word({8'h00, REG_LOCK}, lock_value);
+    for (int pass = 0; pass < 2; pass++) begin
+      lock_hold = 8'h00;
+      start = samples_since_reset;
+      void'(queue_write({8'h00, REG_LOCK}, '{(lock_value & 32'hF_0000) | (pass == 0 ? 32'h0 : 32'h0)}));
+      while (sb_lock !== 8'h00) begin
+        @(tick_event);
+        if (samples_since_reset - start > (lock_dumps() + 2) * DUMP_SAMPLES) begin
+          fail("sb_lock did not fall with a lock threshold of 0");
+          break;
+        end
+      end
+      fall = samples_since_reset - start;
+      if (fall < (lock_dumps() - 1) * DUMP_SAMPLES)
+        fail($sformatf("locks fell %0d sample beats after the threshold went to 0, before %0d dumps", fall, lock_dumps()));
+      start = samples_since_reset;
+      void'(queue_write({8'h00, REG_LOCK}, '{pass == 0 ? lock_value : ((lock_value & 32'hFFFF) | 32'h1_0000)}));
+      wait_locked(8'hFF, (lock_dumps() + 3) * DUMP_SAMPLES + 64, taken);
+      if (samples_since_reset - start < (lock_dumps() - 1) * DUMP_SAMPLES)
+        fail("locks rose before the stated number of dumps");
+    end
+    void'(queue_write({8'h00, REG_LOCK}, '{lock_value}));
+    settle_config();
+
+    // skew steps under traffic
+    for (int k = 0; k < 3; k++) begin
+      lane = random.range(0, LANES - 1);
+      step = random.range(-5, 5);
+      if (skew_value(lane) + step > MAX_SKEW || skew_value(lane) + step < -MAX_SKEW)
+        step = -step;
+      void'(queue_write({8'h00, REG_SKEW + 8'(lane)}, '{32'(skew_value(lane) + step) & 32'hFF}));
+      wait_ticks(random.range(100, 300));
+    end
+    write_skews();
+    acquire(600);
+
+    // mixed requests over traffic
+    for (int k = 0; k < 12; k++) begin
+      case (random.range(0, 5))
+        0: void'(queue_read(16'(random.range(0, 63)), random.range(1, MAX_WORDS)));
+        1: void'(queue_read({8'(random.range(1, 8)), 8'(random.range(0, 6))}, random.range(1, 3)));
+        2: begin
+          void'(queue_write({8'h00, REG_SLIP}, '{32'(random.range(0, 4095))}));
+          void'(queue_read({8'h00, REG_SLIP}, 1));
+        end
+        3: begin
+          lane = random.range(0, LANES - 1);
+          void'(queue_write({8'(lane + 1), LANE_REG_CTRL}, '{32'(random.range(0, 1))}));
+        end
+        4: begin
+          traffic_on = 1'b0;
+          wait_ticks(random.range(20, 200));
+          traffic_on = 1'b1;
+        end
+        default: begin
+          void'(queue_beat(header(OP_READ, 16'(random.range(0, 63)), 2), 1'b0));
+          queue_gap(GAP_SAMPLE);
+          void'(queue_beat(32'h0, 1'b0));
+          queue_gap(GAP_IDLE);
+          void'(queue_beat(32'h0, 1'b1));
+        end
+      endcase
+      wait_ticks(random.range(50, 400));
+    end
+    void'(queue_write({8'h00, REG_SLIP}, '{SLIP_RESET}));
+    for (int i = 0; i < LANES; i++)
+      void'(queue_write({8'(i + 1), LANE_REG_CTRL}, '{32'h0}));
+    settle_config();
+    wait_ticks(1000);
+    finish_run();
+  endtask
+
+  task automatic run_test();
+    case (test_name)
+      "workload": test_workload();
+      "config": test_config();
+      "ppm_pos", "ppm_neg": test_ppm();
+      "skew": test_skew();
+      "lane_reset": test_lane_reset();
+      "core_reset": test_core_reset();
+      "disable": test_disable();
+      "rate_switch": test_rate_switch();
+      "test_mode": test_test_mode();
+      "random": test_random();
+      default: begin
+        fail($sformatf("unknown test %s", test_name));
+        $display("BENCH FAIL");
+        $finish;
+      end
+    endcase
+  endtask
+
+  initial begin
+    errors = 0;
+    tick = 0;
+    test_name = "workload";
+    seed = 1;
+    period_a = CLK_A_PERIOD_NS;
+    ppm = 0.0;
+    start_rate = 0;
+    void'($value$plusargs("test=%s", test_name));
+    void'($value$plusargs("seed=%d", seed));
+    void'($value$plusargs("period_ns=%f", period_a));
+    void'($value$plusargs("ppm=%f", ppm));
+    void'($value$plusargs("rate=%d", start_rate));
+    random = new(seed * 64'd1000003 + 64'(test_name.len()));
+    tr_pulse::build(ROLL_OFF, PULSE_SPAN, PULSE_STEPS);
+
+    rst_n = 1'b0;
+    s_axis_tdata = '0;
+    s_axis_tvalid = 1'b0;
+    s_axis_tuser = 1'b0;
+    s_axis_tlast = 1'b0;
+    sb_rate_sel = 1'b0;
+    test_mode = 1'b0;
+    scan_en = 1'b0;
+    scan_in = '0;
+    clk_a = 1'b0;
+    clk_b = 1'b0;
+    scan_clk = 1'b0;
+    run_clk_b = 1'b0;
+    run_scan_clk = 1'b0;
+    clock_select = 0;
+    stream_latency = 0;
+    latency_known = 1'b0;
+    traffic_on = 1'b0;
+    force_idle = 1'b0;
+    reset_request = 1'b0;
+    bus_valid = 1'b0;
+    bus_kind = BEAT_IDLE;
+    bus_id = -1;
+    tready_before = 1'b0;
+    rst_before = 1'b0;
+    sample_beats = 0;
+    samples_since_reset = 0;
+    next_beat_id = 0;
+    core_in_reset = 1'b1;
+    reset_acted = 1'b0;
+    reset_release_tick = 0;
+    reset_assert_tick = 0;
+    history_valid_from = 0;
+    for (int k = 0; k < HISTORY; k++) begin
+      history[k].kind = BEAT_NONE;
+      history[k].tick = -1;
+      lock_history[k] = 8'h00;
+      restart_history[k] = 8'h00;
+      ack_history[k] = 1'b0;
+    end
+    parse_state = PARSE_HEADER;
+    packet_op = 8'h0;
+    packet_address = 16'h0;
+    packet_count = 0;
+    packet_word = 0;
+    discard_status = 8'h0;
+    init_register_defaults();
+    for (int i = 0; i < LANES; i++) begin
+      lane_pending[i] = 1'b0;
+      lane_restart_left[i] = 0;
+      lane_restart_end[i] = 0;
+      lock_earliest[i] = 0;
+      lock_low_from[i] = 0;
+      void_beats[i] = 0;
+      skip_void_beats[i] = 0;
+      lane_delay[i] = 0;
+      lane_timing[i] = 0.0;
+      lane_drift[i] = 0.0;
+      lane_qam16[i] = 1'b0;
+    end
+    lock_hold = 8'h00;
+    skip_lanes = 8'h00;
+    last_lock = 8'h00;
+    acquire_request = 1'b0;
+    acquired = 1'b0;
+    current_index = 0;
+    acquire_beats = 0;
+    last_void = 8'h00;
+    data_beats = 0;
+    repeat_bubbles = 0;
+    skip_flags = 0;
+    reply_beats = 0;
+    checked_symbols = 0;
+    amplitude_worst = 0;
+    structure_off = 1'b0;
+    data_off = 1'b0;
+    measure_edges = 1'b0;
+    last_change_ns = 0.0;
+    min_change_ns = 1.0e9;
+    min_change_limit_ns = period_a * 0.99;
+    relock_worst = 0;
+
+    $display("test %s, seed %0d, clk_a period %0.6f ns, %0.1f ppm", test_name, seed, period_a, ppm);
+    fork
+      run_clock_a();
+      run_clock_b(random.between(0.0, CLK_B_PERIOD_NS));
+      run_scan_clock(random.between(0.0, SCAN_CLK_PERIOD_NS));
+      cycle_loop();
+      watchdog();
+    join_none
+    run_test();
+  end
+
+endmodule
