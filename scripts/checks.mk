@@ -114,17 +114,17 @@ $(CHECKS)/flat/%/slack.txt: $(CHECKS)/flat/inputs.key
 
 $(addprefix $(CHECKS)/flat/,$(addsuffix /slack.txt,$(FLAT_RUNS))): PNR_THREADS := 2
 
-check-flat:
-	$(MAKE) -j 2 $(addprefix $(CHECKS)/flat/,$(addsuffix /slack.txt,$(FLAT_RUNS))) || true
+# two runs side by side keep to four threads: make -j 2 check-flat
+check-flat: $(addprefix $(CHECKS)/flat/,$(addsuffix /slack.txt,$(FLAT_RUNS)))
 	@failed=0; for run in $(FLAT_RUNS); do \
-	  file=$(CHECKS)/flat/$$run/slack.txt; \
-	  if [ ! -s $$file ]; then echo "FAIL $$run: flat timing did not run (see $(CHECKS)/flat/$$run/flat.log)"; failed=1; continue; fi; \
 	  awk '{ bad = ($$4 < 0 || $$6 < 0 || $$8 > 0); printf "%-4s %s %s setup WNS %s ps, hold WNS %s ps, %s nets without parasitics\n", \
-	    bad ? "FAIL" : "ok", $$1, $$2, $$4, $$6, $$8; exit bad }' $$file || failed=1; \
+	    bad ? "FAIL" : "ok", $$1, $$2, $$4, $$6, $$8; exit bad }' $(CHECKS)/flat/$$run/slack.txt || failed=1; \
 	done; exit $$failed
 
-check-clocks: $(CHECKS)/flat/func_a_SS/slack.txt $(CHECKS)/flat/func_b_SS/slack.txt
-	$(CHECK_PYTHON) scripts/clock_budget.py --run func_a=$(CHECKS)/flat/func_a_SS --run func_b=$(CHECKS)/flat/func_b_SS \
+CLOCK_RUNS ?= $(CHECKS)/flat
+
+check-clocks: $(CLOCK_RUNS)/func_a_SS/slack.txt $(CLOCK_RUNS)/func_b_SS/slack.txt
+	$(CHECK_PYTHON) scripts/clock_budget.py --run func_a=$(CLOCK_RUNS)/func_a_SS --run func_b=$(CLOCK_RUNS)/func_b_SS \
 	  --insertion 600 --partition 80 --boundary 100
 
 check-vt:

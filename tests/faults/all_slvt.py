@@ -1,0 +1,14 @@
+#!/usr/bin/env python3
+# deliberate test bug: every standard cell of a copied netlist is swapped for its SLVT flavor
+import os
+import re
+import sys
+
+source, target = sys.argv[1], sys.argv[2]
+os.makedirs(os.path.dirname(os.path.abspath(target)), exist_ok=True)
+with open(source) as stream:
+    text = stream.read()
+text, count = re.subn(r"_ASAP7_75t_(R|L)\b", "_ASAP7_75t_SL", text)
+with open(target, "w") as stream:
+    stream.write(text)
+print(f"{count} cells swapped to SLVT in {target}")
