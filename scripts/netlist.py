@@ -371,6 +371,9 @@ class Design:
         self.parent[left] = right
 
     def pin_bits(self, cell, pin, width):
+        escaped = re.fullmatch(r"\\(\w+)\[(\d+)\]", pin)
+        if escaped and width == 1:
+            return [f"{escaped.group(1)}[{escaped.group(2)}]"]
         if cell in self.modules:
             names = self.modules[cell].port_bits(pin)
             if len(names) != width:
