@@ -1,5 +1,3 @@
-"""Structural Verilog as written by the layout tools, read into nets and pins."""
-
 import glob
 import os
 import re
