@@ -1,0 +1,45 @@
+SHELL := /bin/bash
+.SHELLFLAGS := -o pipefail -c
+.DELETE_ON_ERROR:
+.PHONY: all kit signoff clean FORCE
+
+all: tr_lane
+
+# kit: ASAP7 from the flow scripts' platform, used in place; Liberty is unpacked under build/
+PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
+KIT_LIB_DIR := build/tr_lane/kit
+VT_TAGS := LVT RVT SLVT
+
+# $(call kit_libs,CORNER): standard cells of every Vt at one corner, LVT first
+kit_lib_names = $(foreach vt,$(VT_TAGS),asap7sc7p5t_AO_$(vt)_$(1)_nldm_211120.lib asap7sc7p5t_INVBUF_$(vt)_$(1)_nldm_220122.lib \
+  asap7sc7p5t_OA_$(vt)_$(1)_nldm_211120.lib asap7sc7p5t_SIMPLE_$(vt)_$(1)_nldm_211120.lib asap7sc7p5t_SEQ_$(vt)_$(1)_nldm_220123.lib)
+kit_libs = $(addprefix $(KIT_LIB_DIR)/,$(call kit_lib_names,$(1)))
+SYNTH_LIBS = $(call kit_libs,SS)
+KIT_LIBS := $(call kit_libs,SS) $(call kit_libs,TT) $(call kit_libs,FF)
+
+kit: $(KIT_LIBS)
+
+$(KIT_LIB_DIR)/%.lib:
+	@mkdir -p $(@D)
+	if [ -f $(PLATFORM_DIR)/lib/NLDM/$*.lib.gz ]; then zcat $(PLATFORM_DIR)/lib/NLDM/$*.lib.gz > $@; \
+	else cp $(PLATFORM_DIR)/lib/NLDM/$*.lib $@; fi
+
+# $(call content_key,FILE,INPUTS): FILE changes only when the content of INPUTS does, so stages
+# restart from the first one whose inputs changed
+define content_key
+	@mkdir -p $(dir $(1))
+	@cat $(2) | sha256sum > $(1).new
+	@if cmp -s $(1).new $(1); then rm $(1).new; else mv $(1).new $(1); fi
+endef
+
+include tools/tools.mk
+include flow/tr_lane.mk
+-include flow/suhail_tr.mk
+-include scripts/checks.mk
+
+signoff: tr_lane-signoff
+
+FORCE:
+
+clean:
+	rm -rf build/tr_lane build/signoff/tr_lane*

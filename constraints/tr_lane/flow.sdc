@@ -1,0 +1,10 @@
+set period 941.176
+set setup_uncertainty 28
+set hold_uncertainty 8
+source constraints/tr_lane/clocks.sdc
+
+# The layout times func_a with scan_en free, so that the shift paths get their hold repair too.
+# test_mode is static in every mode and only releases the resets in shift, so it is held off here.
+set_case_analysis 0 [get_ports test_mode]
+
+source constraints/tr_lane/ports.sdc
