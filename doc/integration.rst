@@ -131,14 +131,14 @@ delay is at most 600 ps, with at most 80 ps of skew within a partition and
 sb_rate_sel selects the rate and may change at any time. The block takes it
 asynchronously, stops clk_core for a few cycles while the rate mux changes over
 without a glitch, and reports the new rate on sb_rate_ack. Both PLL outputs
-must run during a switch, and clk_a during a reset. After a switch every lane relocks
+must run during a switch, and the selected one when rst_n rises. After a switch every lane relocks
 within 4,000 cycles.
 
 The stream ports are timed against the PLL output that clk_core carries, so
 the neighbours must change over with the block. The block takes beats only on
 clk_core edges and loses none of them across a switch. The simplest sequence
 for the chip is to stop the input stream, wait until the output has drained
-(the latency STREAM_LATENCY of the interface), change sb_rate_sel and both
+(the latency L of the interface), change sb_rate_sel and both
 neighbours' clocks, and resume once sb_rate_ack follows.
 
 Resets
@@ -146,10 +146,12 @@ Resets
 
 rst_n is asserted low and may come from any domain. It enters the block only
 through reset synchronizers, one for each of clk_a, clk_b, scan_clk and
-clk_core, which assert at once and release on their own clock. It must be held
-low for at least 16 cycles of clk_a with clk_a running, because the lanes reset
-synchronously and clk_core carries clk_a during the reset. s_axis_tready rises
-when the block is ready for the first beat. With test_mode high every reset is
+clk_core, which assert at once and release on their own clock. While it is
+low clk_core is stopped and the ports are held at their reset values, so it
+needs no clock and no minimum width beyond the cells' own. After it rises,
+clk_core starts on the clock that sb_rate_sel selects, the lanes take their
+synchronous reset in the first few cycles, and s_axis_tready rises when the
+block is ready for the first beat. With test_mode high every reset is
 held released, so the state left by a scan test must be cleared by rst_n
 before functional use.
 

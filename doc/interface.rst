@@ -201,8 +201,8 @@ Output stream
 -------------
 
 Every input cycle produces exactly one output cycle, a fixed latency L later.
-L is set by the RTL as the constant STREAM_LATENCY of suhail_tr_pkg. It is the
-same at both rates and for every kind of beat.
+L is a constant of the RTL, the same at both rates and for every kind of
+beat.
 
 .. list-table::
    :header-rows: 1
@@ -577,19 +577,16 @@ has been at or above the threshold for as many consecutive dumps, and at once
 when the lane is disabled, reset or restarted, or the rate changes. A count of
 0 in LOCK[19:16] acts as 1. STATUS.lock shows the same bits.
 
-A lane restarts after the core reset, after its own reset ends, after it is
-enabled again and after a rate change. The restart starts with the first sample
-beat accepted after that event. The top loads the lane's index so that the
-lane's next symbol lines up with the common index, marks the lane's slots
-void, keeps it out of the reduction and clears its lock. The restart ends
-when the lane's index has advanced by 128 from the restart index, that is when
-wr_index reaches the restart index plus 127. The lane has then rewritten its
-whole deskew memory, and every read issued after that finds its own data. With
-a sample beat in every cycle this is 128 sample beats after the first, plus the
-lane's write latency in sample beats. Each common repeat in between adds one
-beat and each common skip saves one. STATUS.restart[i] is set from the event until the restart ends, and also
-while the lane is disabled or in reset. Lock counting starts with the first
-dump after the restart ends.
+A lane restarts when the core reset ends, when its own reset ends, when it is
+enabled again and when the rate changes. From that event through the 256th
+sample beat accepted after it, the lane is restarting. Its slots are void, it
+is out of the reduction and its lock is clear. Within that span the top loads
+the lane's index, so that the lane's next symbols line up with the common
+index, and the lane rewrites its whole deskew memory. The output beat of the
+257th sample beat is therefore the first in which the lane's slots can be
+valid. A new event during a restart starts the span again. STATUS.restart[i] is
+set while the lane is restarting, disabled or in reset. Lock counting starts
+with the first dump after the restart ends.
 
 A restart leaves SIGMA_i, LANE_SLIPS_i and every lane register except INDEX as
 they are.
@@ -638,9 +635,12 @@ Resets
 ------
 
 rst_n is asserted asynchronously in every clock domain and released by a
-synchronizer in each domain, on that domain's clock. A domain whose clock does
-not run stays in reset until it does. rst_n must be held low for at least 16
-cycles of clk_a, and clk_a must run during the reset.
+synchronizer in each domain, on that domain's clock. While it is low both sides
+of the rate mux are closed, so clk_core stops without a short phase, and the
+ports are held at their reset values without a clock. rst_n therefore needs no
+clock and no minimum width beyond the cells' own. After it rises, clk_core
+starts on the clock that sb_rate_sel selects, which must then run. A domain
+whose clock does not run stays in reset until it does.
 
 .. list-table::
    :header-rows: 1
@@ -652,30 +652,31 @@ cycles of clk_a, and clk_a must run during the reset.
      - After release
    * - clk_core
      - The whole top, and through the lanes' rst_n every lane
-     - s_axis_tready is low and no beat is accepted. m_axis_tvalid,
-       m_axis_tuser, m_axis_tlast, sb_lock and sb_rate_ack are 0. Every lane
-       is held in reset with its clock running.
-     - s_axis_tready rises, and the first beat offered with it is accepted
-       and handled as at any other time. Registers hold their reset values.
-       Every enabled lane restarts.
+     - clk_core is stopped. s_axis_tready is low and no beat is accepted.
+       m_axis_tvalid, m_axis_tuser, m_axis_tlast, sb_lock and sb_rate_ack
+       are 0.
+     - The lanes stay in reset for the first few clk_core cycles, so that
+       their synchronous reset sees clock edges, and s_axis_tready rises once
+       they are out of it. The first beat offered with tready high is
+       accepted and handled as at any other time, and every register holds
+       its reset value. Every enabled lane restarts.
    * - clk_a
      - Rate mux, side A
-     - Side A is opened through the mux's handshake, so clk_core carries
-       clk_a during the reset.
-     - The mux follows sb_rate_sel.
+     - Side A is closed.
+     - Side A opens if sb_rate_sel is low, and the mux then follows
+       sb_rate_sel.
    * - clk_b
      - Rate mux, side B
-     - Side B is closed and sb_rate_sel is not taken.
-     - The mux follows sb_rate_sel. A switch to rate B waits for this
-       release.
+     - Side B is closed.
+     - Side B opens if sb_rate_sel is high, and the mux then follows
+       sb_rate_sel. A switch to rate B waits for this release.
    * - scan_clk
      - Test mux, scan side
      - The scan side is closed.
      - The scan side opens only with test_mode high.
 
-A reset asserted while clk_core carries clk_b is therefore a switch to clk_a,
-and a reset released with sb_rate_sel high is followed by a switch to rate B.
-All requests in flight when rst_n falls are dropped without a reply. In test
+A reset released with sb_rate_sel high starts clk_core on clk_b. sb_rate_ack
+then rises from 0, which counts as a rate change. All requests in flight when rst_n falls are dropped without a reply. In test
 mode rst_n has no effect.
 
 A lane's own reset is CTRL.lane_reset[i]. While it is set, the lane's clock
@@ -877,4 +878,5 @@ reply.
    * - sb_rate_sel changing during a switch
      - Taken after the switch in progress completes
    * - rst_n falling during a rate switch
-     - The reset wins, and the mux ends on clk_a.
+     - The reset wins. Both sides close, and after the release clk_core starts
+       on the clock that sb_rate_sel selects.
