@@ -39,8 +39,9 @@ the sign-off checks.
        and the slips it commands. It holds for a common repeat and steps by
        2 over a common skip (tuser bit 1). Every configuration beat leaves
        its own output gap, and lane slips move only that lane's read offset.
-     - test=ppm_neg, test=skew and test=config, checking every output word
-       and reply, with the reply queue depth asserted
+     - test=ppm_neg for many common skips, test=skew and test=random for
+       skews up to plus and minus 60, and test=config, checking every output
+       word and reply, with the reply queue depth asserted
    * - R3
      - With skew +60 on lane 0 and -60 on lane 1, lane 1 wrote the slot of
        R-60 at the edge where the memory sampled that read address. A skew of
@@ -74,8 +75,9 @@ the sign-off checks.
      - medium
      - m_axis_tuser bits 9 to 2 flag each lane's void slot, marked by the top
        from the slips it commanded.
-     - test=ppm_pos and test=ppm_neg, checking the flags per lane against the
-       model
+     - test=skew, where each lane skip must void exactly one beat of that lane
+       and no other, and test=ppm_pos and test=ppm_neg, checking the flags
+       against the model
    * - R6
      - The test mux's synchronizer registers sat in a chain, so the first
        shift edge could load a 0 into the scan-side enable and stop clk_core.
