@@ -685,13 +685,13 @@ out of the reduction and its lock is clear. Requests to its space are refused
 with status 6, the top sends it no samples, loop updates or reads, and no
 lane port takes a transfer. A request to the lane in the beat right after the
 write that clears lane_reset[i] is answered normally and sees the reset
-values. The first sample beat after that write starts the lane's restart.
+values. The lane's restart counts from that write.
 
 Clearing CTRL.lane_enable[i] stops the lane's clock. The lane keeps its state,
 its slots are void, it is out of the reduction, its lock is clear, and its
 requests are refused with status 6. When the bit is set again, the next
-request is answered with the state from before the stop, and the next sample
-beat starts the restart. lane_reset takes precedence over lane_enable, and a
+request is answered with the state from before the stop, and the lane's
+restart counts from the write that set it. lane_reset takes precedence over lane_enable, and a
 lane whose reset ends while it is disabled stays stopped in its reset state.
 
 Lane ports
