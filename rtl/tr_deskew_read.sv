@@ -40,9 +40,9 @@ module tr_deskew_read
   localparam logic [INDEX_BITS-1:0] LATE_RESET = INDEX_BITS'(-WRITE_BEATS);
 
   function automatic logic [7:0] add_change(input logic [7:0] count, input logic [1:0] change);
-    if (change == SLIP_REPEAT && count != 8'h7F) begin
+    if (change == SLIP_SKIP && count != 8'h7F) begin
       return count + 8'd1;
-    end else if (change == SLIP_SKIP && count != 8'h80) begin
+    end else if (change == SLIP_REPEAT && count != 8'h80) begin
       return count - 8'd1;
     end else begin
       return count;
@@ -95,7 +95,7 @@ module tr_deskew_read
   // the beat that enters the pin stage with ix_load carries this index
   always_comb begin
     for (int lane = 0; lane < LANES; lane++) begin
-      restart_index[lane] = common_index + INDEX_BITS'(1) - lane_slips[lane];
+      restart_index[lane] = common_index + INDEX_BITS'(1) + lane_slips[lane];
     end
   end
 
@@ -185,7 +185,7 @@ module tr_deskew_read
   logic [LANES-1:0][1:0] void_valid;
   logic [LANES-1:0][1:0][INDEX_BITS-1:0] void_slot;
   logic [LANES-1:0][INDEX_BITS-1:0] lane_slot;
-  logic [LANES-1:0][INDEX_BITS-1:0] passed_slot;
+  logic [LANES-1:0] passed_over;
   logic [LANES-1:0] void_hit;
   logic [LANES-1:0][1:0] void_valid_next;
   logic [LANES-1:0][1:0][INDEX_BITS-1:0] void_slot_next;
@@ -193,7 +193,8 @@ module tr_deskew_read
   always_comb begin
     for (int lane = 0; lane < LANES; lane++) begin
       lane_slot[lane] = slot + skew[lane];
-      passed_slot[lane] = read_index + skew[lane];
+      // the jump of a common skip reads past exactly this lane's own void slot when c_i equals s_i
+      passed_over[lane] = (common_slip == SLIP_SKIP) & (skew[lane] == lane_slips[lane]);
       void_hit[lane] = 1'b0;
       void_valid_next[lane] = void_valid[lane];
       void_slot_next[lane] = void_slot[lane];
@@ -202,14 +203,11 @@ module tr_deskew_read
           void_hit[lane] = 1'b1;
           void_valid_next[lane][entry] = 1'b0;
         end
-        if (jump && void_valid[lane][entry] && void_slot[lane][entry] == passed_slot[lane]) begin
-          void_valid_next[lane][entry] = 1'b0;
-        end
       end
       if (rate_change || skew_written[lane]) begin
         void_valid_next[lane] = '0;
       end
-      if (apply_now && lane_send[lane] == SLIP_SKIP) begin
+      if (apply_now && lane_send[lane] == SLIP_SKIP && !passed_over[lane]) begin
         if (!void_valid_next[lane][0]) begin
           void_valid_next[lane][0] = 1'b1;
           void_slot_next[lane][0] = restart_index[lane];
@@ -297,12 +295,14 @@ module tr_deskew_read
     end
   end
 
-  always_ff @(posedge clock) begin
+  // slips that the delayed model has not reached yet
+  always_comb begin
     for (int lane = 0; lane < LANES; lane++) begin
-      if (!reset_n || rate_change) begin
-        late_slips[lane] <= '0;
-      end else if (record_due) begin
-        late_slips[lane] <= add_change(late_slips[lane], record_change[lane]);
+      late_slips[lane] = lane_slips[lane];
+      if (record_valid && record_change[lane] == SLIP_SKIP) begin
+        late_slips[lane] = lane_slips[lane] - 8'd1;
+      end else if (record_valid && record_change[lane] == SLIP_REPEAT) begin
+        late_slips[lane] = lane_slips[lane] + 8'd1;
       end
     end
   end
@@ -319,8 +319,8 @@ module tr_deskew_read
 
   always_comb begin
     for (int lane = 0; lane < LANES; lane++) begin
-      mismatch[lane] = written[lane] != late_index - late_slips[lane];
-      offset[lane] = $signed({skew[lane][7], skew[lane]}) + $signed({lane_slips[lane][7], lane_slips[lane]});
+      mismatch[lane] = written[lane] != late_index + late_slips[lane];
+      offset[lane] = $signed({skew[lane][7], skew[lane]}) - $signed({lane_slips[lane][7], lane_slips[lane]});
       outside[lane] = (offset[lane] > 9'sd60) || (offset[lane] < -9'sd60);
     end
   end

@@ -31,6 +31,7 @@ module tr_input_bank
   logic [5:0] dump_count;
   logic dump;
   logic [3:0] dump_history;
+  logic [LANES-1:0][LANE_BITS-1:0] lane_data_n;
 
   // pin registers
   always_ff @(posedge clock) begin
@@ -85,12 +86,16 @@ module tr_input_bank
     end
   end
 
+  // the stage to the lanes holds the complement, since the kit's flip-flops have only an
+  // inverted output; the lanes then take that output with no inverter per bit
   always_ff @(posedge clock) begin
     for (int lane = 0; lane < LANES; lane++) begin
       for (int sample = 0; sample < SAMPLES; sample++) begin
-        lane_data[lane][sample*SAMPLE_BITS +: SAMPLE_BITS] <= input_data[(sample*LANES + lane)*SAMPLE_BITS +: SAMPLE_BITS];
+        lane_data_n[lane][sample*SAMPLE_BITS +: SAMPLE_BITS] <= ~input_data[(sample*LANES + lane)*SAMPLE_BITS +: SAMPLE_BITS];
       end
     end
   end
+
+  assign lane_data = ~lane_data_n;
 
 endmodule

@@ -39,7 +39,6 @@ module tr_kalman
   localparam logic [1:0] SLIP_NONE = 2'b00;
   localparam logic [1:0] SLIP_REPEAT = 2'b01;
   localparam logic [1:0] SLIP_SKIP = 2'b10;
-  localparam logic signed [PHASE_BITS+1:0] TWO_SAMPLES = (PHASE_BITS+2)'(2 << 20);
 
   localparam logic signed [PHASE_BITS+4:0] PHASE_MAX = (PHASE_BITS+5)'((1 << (PHASE_BITS-1)) - 1);
   localparam logic signed [PHASE_BITS+4:0] PHASE_MIN = -(PHASE_BITS+5)'(1 << (PHASE_BITS-1));
@@ -62,26 +61,29 @@ module tr_kalman
   logic [LANES-1:0] active_4;
   logic [LANES-1:0] active_5;
 
-  // stage 3: low halves of the gains
-  logic signed [SUM_BITS-1:0] sum_3;
-  logic signed [SUM_BITS+8:0] theta_low;
-  logic signed [SUM_BITS+8:0] omega_low;
-  logic signed [SUM_BITS+8:0] coupling_low;
-  logic [LANES-1:0][ERROR_BITS-1:0] error_3;
-  logic signed [ERROR_BITS+8:0] sigma_low [LANES];
+  // stage 3: gains times the low part of each sum
+  localparam int SUM_LOW = 14;
+  localparam int ERROR_LOW = 12;
+
+  logic signed [SUM_BITS-SUM_LOW-1:0] sum_high;
+  logic signed [SUM_LOW+16:0] theta_low;
+  logic signed [SUM_LOW+16:0] omega_low;
+  logic signed [SUM_LOW+16:0] coupling_low;
+  logic [LANES-1:0][ERROR_BITS-ERROR_LOW-1:0] error_high;
+  logic signed [ERROR_LOW+16:0] sigma_low [LANES];
 
   always_ff @(posedge clock) begin
-    sum_3 <= error_sum;
-    error_3 <= lane_error;
-    theta_low <= error_sum * $signed({1'b0, gain_theta[7:0]});
-    omega_low <= error_sum * $signed({1'b0, gain_omega[7:0]});
-    coupling_low <= error_sum * $signed({1'b0, gain_coupling[7:0]});
+    sum_high <= error_sum[SUM_BITS-1:SUM_LOW];
+    theta_low <= $signed(gain_theta) * $signed({1'b0, error_sum[SUM_LOW-1:0]});
+    omega_low <= $signed(gain_omega) * $signed({1'b0, error_sum[SUM_LOW-1:0]});
+    coupling_low <= $signed(gain_coupling) * $signed({1'b0, error_sum[SUM_LOW-1:0]});
     for (int lane = 0; lane < LANES; lane++) begin
-      sigma_low[lane] <= $signed(lane_error[lane]) * $signed({1'b0, gain_sigma[lane][7:0]});
+      error_high[lane] <= lane_error[lane][ERROR_BITS-1:ERROR_LOW];
+      sigma_low[lane] <= $signed(gain_sigma[lane]) * $signed({1'b0, lane_error[lane][ERROR_LOW-1:0]});
     end
   end
 
-  // stage 4: high halves, products shifted down by 16
+  // stage 4: times the high part, products shifted down by 16
   logic signed [SUM_BITS+15:0] theta_product;
   logic signed [SUM_BITS+15:0] omega_product;
   logic signed [SUM_BITS+15:0] coupling_product;
@@ -92,11 +94,11 @@ module tr_kalman
   logic [LANES-1:0][ERROR_BITS-1:0] sigma_correction;
 
   always_comb begin
-    theta_product = ((sum_3 * $signed(gain_theta[15:8])) <<< 8) + (SUM_BITS+16)'(theta_low);
-    omega_product = ((sum_3 * $signed(gain_omega[15:8])) <<< 8) + (SUM_BITS+16)'(omega_low);
-    coupling_product = ((sum_3 * $signed(gain_coupling[15:8])) <<< 8) + (SUM_BITS+16)'(coupling_low);
+    theta_product = ((SUM_BITS+16)'($signed(gain_theta) * sum_high) <<< SUM_LOW) + (SUM_BITS+16)'(theta_low);
+    omega_product = ((SUM_BITS+16)'($signed(gain_omega) * sum_high) <<< SUM_LOW) + (SUM_BITS+16)'(omega_low);
+    coupling_product = ((SUM_BITS+16)'($signed(gain_coupling) * sum_high) <<< SUM_LOW) + (SUM_BITS+16)'(coupling_low);
     for (int lane = 0; lane < LANES; lane++) begin
-      sigma_product[lane] = (($signed(error_3[lane]) * $signed(gain_sigma[lane][15:8])) <<< 8) + (ERROR_BITS+16)'(sigma_low[lane]);
+      sigma_product[lane] = ((ERROR_BITS+16)'($signed(gain_sigma[lane]) * $signed(error_high[lane])) <<< ERROR_LOW) + (ERROR_BITS+16)'(sigma_low[lane]);
     end
   end
 
@@ -130,7 +132,6 @@ module tr_kalman
   logic [LANES-1:0][1:0] lane_wish;
   logic [LANES-1:0][1:0] change_decision;
   logic [LANES-1:0][1:0] send_decision;
-  logic [LANES-1:0][PHASE_BITS:0] phase_sum;
 
   assign threshold = {4'b0001, hysteresis, 8'h00};
   assign common_repeat = $signed(theta) > threshold;
@@ -230,36 +231,14 @@ module tr_kalman
     end
   end
 
-  always_ff @(posedge clock) begin
-    if (valid_5) begin
-      for (int lane = 0; lane < LANES; lane++) begin
-        phase_sum[lane] <= (PHASE_BITS+1)'($signed(theta)) + (PHASE_BITS+1)'($signed(sigma[lane]));
-      end
-    end
-  end
-
   assign decision_valid = valid_6;
 
-  // stage 7: registers to the lanes
-  logic signed [PHASE_BITS+1:0] common_shift;
-  logic signed [PHASE_BITS+1:0] lane_shift [LANES];
+  // stage 7: registers to the lanes, from the state after the slips
   logic signed [PHASE_BITS+4:0] phase_out [LANES];
 
   always_comb begin
-    common_shift = '0;
-    if (common_slip == SLIP_REPEAT) begin
-      common_shift = TWO_SAMPLES;
-    end else if (common_slip == SLIP_SKIP) begin
-      common_shift = -TWO_SAMPLES;
-    end
     for (int lane = 0; lane < LANES; lane++) begin
-      lane_shift[lane] = '0;
-      if (lane_change[lane] == SLIP_REPEAT) begin
-        lane_shift[lane] = TWO_SAMPLES;
-      end else if (lane_change[lane] == SLIP_SKIP) begin
-        lane_shift[lane] = -TWO_SAMPLES;
-      end
-      phase_out[lane] = WIDE'($signed(phase_sum[lane])) - WIDE'(common_shift) - WIDE'(lane_shift[lane]);
+      phase_out[lane] = WIDE'($signed(theta)) + WIDE'($signed(sigma[lane]));
     end
   end
 

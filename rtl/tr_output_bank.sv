@@ -32,6 +32,7 @@ module tr_output_bank
   logic [511:0] word;
   logic data_turn;
   logic output_valid;
+  logic [511:0] tdata_n;
 
   // flags wait for the lanes' read data
   always_ff @(posedge clock) begin
@@ -84,13 +85,16 @@ module tr_output_bank
     end
   end
 
+  // the output register holds the complement, as the stage to the lanes does
   always_ff @(posedge clock) begin
     if (data_turn) begin
-      m_axis_tdata <= word;
+      tdata_n <= ~word;
     end else begin
-      m_axis_tdata <= {456'd0, reply_status, reply_address, reply_data};
+      tdata_n <= ~{456'd0, reply_status, reply_address, reply_data};
     end
   end
+
+  assign m_axis_tdata = ~tdata_n;
 
   // the clock stops while rst_n is low, so the reset term drops tvalid at once
   assign m_axis_tvalid = output_valid & reset_n;

@@ -202,21 +202,26 @@ module tr_parser
     cfg_wdata <= config_data;
   end
 
-  // top registers answer one cycle later
+  // the register file answers from its output register one cycle after the request
   record_t record_top;
+  record_t record_answered;
 
   always_ff @(posedge clock) begin
     if (!reset_n) begin
       record_top <= '0;
     end else begin
       record_top <= record_request;
-      if (record_request.access == ACCESS_TOP) begin
-        record_top.status <= response_status;
-        if (response_status != STATUS_OK) begin
-          record_top.data <= '0;
-        end else if (record_request.read) begin
-          record_top.data <= response_data;
-        end
+    end
+  end
+
+  always_comb begin
+    record_answered = record_top;
+    if (record_top.access == ACCESS_TOP) begin
+      record_answered.status = response_status;
+      if (response_status != STATUS_OK) begin
+        record_answered.data = '0;
+      end else if (record_top.read) begin
+        record_answered.data = response_data;
       end
     end
   end
@@ -234,7 +239,7 @@ module tr_parser
       end
       lane_answer <= '0;
     end else begin
-      record_delay[0] <= record_top;
+      record_delay[0] <= record_answered;
       for (int stage = 1; stage < LANE_CFG_LATENCY; stage++) begin
         record_delay[stage] <= record_delay[stage-1];
       end

@@ -20,6 +20,7 @@ module tr_reduce
   logic [LANES-1:0][ERROR_BITS-1:0] error_in;
   logic [LANES-1:0] active;
   logic signed [ERROR_BITS+2:0] total;
+  logic [LANES-1:0][ERROR_BITS-1:0] masked;
 
   // lane input registers
   always_ff @(posedge clock) begin
@@ -40,13 +41,16 @@ module tr_reduce
   assign active = valid_in & in_reduction;
 
   always_comb begin
-    total = '0;
     for (int lane = 0; lane < LANES; lane++) begin
-      if (active[lane]) begin
-        total = total + (ERROR_BITS+3)'($signed(error_in[lane]));
-      end
+      masked[lane] = active[lane] ? error_in[lane] : '0;
     end
   end
+
+  // eight-input adder tree
+  assign total = (ERROR_BITS+3)'($signed(masked[0])) + (ERROR_BITS+3)'($signed(masked[1]))
+               + (ERROR_BITS+3)'($signed(masked[2])) + (ERROR_BITS+3)'($signed(masked[3]))
+               + (ERROR_BITS+3)'($signed(masked[4])) + (ERROR_BITS+3)'($signed(masked[5]))
+               + (ERROR_BITS+3)'($signed(masked[6])) + (ERROR_BITS+3)'($signed(masked[7]));
 
   always_ff @(posedge clock) begin
     if (!reset_n) begin
@@ -61,7 +65,7 @@ module tr_reduce
   always_ff @(posedge clock) begin
     error_sum <= total;
     for (int lane = 0; lane < LANES; lane++) begin
-      lane_error[lane] <= active[lane] ? error_in[lane] : '0;
+      lane_error[lane] <= masked[lane];
     end
   end
 
