@@ -60,5 +60,17 @@ source scripts/pin_order.tcl
 
 source flow/scan_swap.tcl
 
+# The clock muxes' gates are clock selectors, not power gates: the swap gave every gate scan_en as its
+# test enable, and theirs is tied low again.
+set block [ord::get_db_block]
+set tie [odb::dbInst_create $block [[ord::get_db] findMaster $tie_low_cell] clock_mux_test_enable_tie]
+set tie_net [odb::dbNet_create $block clock_mux_test_enable]
+[$tie findITerm L] connect $tie_net
+foreach gate $clock_mux_gates {
+  set enable [[$block findInst $gate] findITerm SE]
+  $enable disconnect
+  $enable connect $tie_net
+}
+
 report_stage 2_floorplan
 save_stage 2_floorplan

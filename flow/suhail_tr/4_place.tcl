@@ -5,9 +5,6 @@ load_stage 3_pdn
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
-# a buffer on every port that switches
-buffer_ports -inputs -outputs -buffer_cell BUFx4_ASAP7_75t_L
-
 # The channels hold only repeaters and clock branches: a soft blockage over the lanes' rows keeps the
 # placer's logic in the south band, and lets repair put buffers there.
 set band_top [ord::dbu_to_microns [[$block getDieArea] yMax]]
@@ -19,8 +16,8 @@ foreach inst [$block getInsts] {
 create_blockage -soft -region [list 0 [expr {$band_top - $lane_halo}] \
   [ord::dbu_to_microns [[$block getDieArea] xMax]] [ord::dbu_to_microns [[$block getDieArea] yMax]]]
 
-# Stream bank: each s_axis and m_axis pin, its port buffer and its register. The walk follows single
-# loads (inputs) or the driver (outputs) until it meets a register.
+# Stream bank: the register of each s_axis and m_axis pin. The walk follows single loads (inputs) or the
+# driver (outputs) through buffers until it meets a register.
 set bank {}
 foreach bterm [$block getBTerms] {
   set name [$bterm getName]

@@ -49,12 +49,17 @@ set scan_twins {
   DFFHQNx3_ASAP7_75t_L SDFHx3_ASAP7_75t_L
 }
 set scan_exclude {}
+set clock_mux_gates {u_rate_mux.u_gate_0.u_cell u_rate_mux.u_gate_1.u_cell u_test_mux.u_gate_0.u_cell u_test_mux.u_gate_1.u_cell}
+set tie_low_cell TIELOx1_ASAP7_75t_L
 
 # clock tree
 set clock_layer M5
 set cts_root_buffer BUFx12f_ASAP7_75t_L
 set cts_buffers {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
 set clock_skew_limit 80
+set lane_node_buffer BUFx6f_ASAP7_75t_L
+set delay_buffer BUFx2_ASAP7_75t_L
+set delay_step 15.0
 
 # repair
 set setup_margin 0

@@ -1,0 +1,19 @@
+source [file join [file dirname [info script]] clocks.sdc]
+
+# shift: test_mode and scan_en held high
+set_case_analysis 1 [get_ports test_mode]
+# shift enable held for the whole mode
+set_case_analysis 1 [get_ports scan_en]
+
+# the test mux passes scan_clk and holds the rate mux's output
+set_case_analysis 0 [get_pins u_test_mux.u_gate_0.u_cell/ENA]
+# the test mux's scan side is open
+set_case_analysis 1 [get_pins u_test_mux.u_gate_1.u_cell/ENA]
+
+set port_clock scan_clk
+set input_budget {30 2000}
+set output_budget {-20 2000}
+source [file join [file dirname [info script]] interface.sdc]
+source [file join [file dirname [info script]] crossings.sdc]
+source [file join [file dirname [info script]] asynchronous.sdc]
+source [file join [file dirname [info script]] derates.sdc]

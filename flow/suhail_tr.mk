@@ -1,0 +1,94 @@
+.PHONY: suhail_tr suhail_tr-synth suhail_tr-floorplan suhail_tr-pdn suhail_tr-place suhail_tr-scan suhail_tr-cts \
+  suhail_tr-groute suhail_tr-route suhail_tr-eco suhail_tr-finish suhail_tr-gds suhail_tr-picture suhail_tr-pin-order suhail_tr-early \
+  suhail_tr-early-synth suhail_tr-check suhail_tr-signoff suhail_tr-bench
+
+TOP := build/suhail_tr
+
+# sources as sign-off reads them
+TOP_RTL = $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+TOP_SDC := $(wildcard constraints/suhail_tr/*.sdc)
+
+# The lane's hand-off views; TOP_LANE may name another folder that holds views of the same names.
+TOP_LANE ?= $(LANE)
+TOP_LANE_VIEWS = $(TOP_LANE)/tr_lane.lef $(foreach corner,ss tt ff,$(TOP_LANE)/tr_lane_$(corner).lib)
+export TOP_BUILD := $(TOP)
+export TOP_LANE_LEF = $(TOP_LANE)/tr_lane.lef
+export TOP_LANE_LIB_SS = $(TOP_LANE)/tr_lane_ss.lib
+export TOP_LANE_LIB_TT = $(TOP_LANE)/tr_lane_tt.lib
+export TOP_LANE_LIB_FF = $(TOP_LANE)/tr_lane_ff.lib
+TOP_COMMON := flow/common.tcl flow/suhail_tr/settings.tcl $(TOP_SDC) $(wildcard tools/hooks/*.tcl)
+
+# Layout of the top takes four threads while the lane's flow runs beside it.
+TOP_THREADS ?= 4
+$(TOP)/%.odb: PNR_THREADS := $(TOP_THREADS)
+
+# synthesis, with the lane as a black box
+$(TOP)/1_synth.key: FORCE $(TOP_RTL) | $(KIT_LIBS)
+	$(call content_key,$@,$(TOP_RTL) design.json tools/synth.tcl tools/tools.mk $(TOP_SDC))
+
+$(TOP)/1_synth.v: $(TOP)/1_synth.key
+	@mkdir -p $(TOP)/logs
+	$(call synthesize,suhail_tr,suhail_tr,$(TOP_RTL),constraints/suhail_tr/flow.sdc,$(TOP)/synth,,tr_lane,$(TOP)/logs/1_synth.log)
+	cp $(TOP)/synth/1_synth.v $@
+
+suhail_tr-synth: $(TOP)/1_synth.v
+
+# layout stages, each from the database of the one before
+2_floorplan_top_inputs := flow/scan_swap.tcl scripts/pin_order.tcl $(TOP_LANE_VIEWS)
+5_scan_top_inputs := flow/suhail_tr/scan_chains.tcl
+6_cts_top_inputs := flow/suhail_tr/lane_insertion.tcl
+
+# $(call top_stage,STAGE,PREVIOUS_KEY,PREVIOUS_RESULT)
+define top_stage
+$(TOP)/$(1).key: $(TOP)/$(2).key FORCE
+	$$(call content_key,$$@,$(TOP)/$(2).key flow/suhail_tr/$(1).tcl $(TOP_COMMON) $$($(1)_top_inputs))
+
+$(TOP)/$(1).odb: $(TOP)/$(1).key | $(3)
+	@mkdir -p $(TOP)/logs
+	$$(call layout,flow/suhail_tr/$(1).tcl,$(TOP)/logs/$(1).log)
+
+suhail_tr-$(word 2,$(subst _, ,$(1))): $(TOP)/$(1).odb
+endef
+
+$(eval $(call top_stage,2_floorplan,1_synth,$(TOP)/1_synth.v))
+$(eval $(call top_stage,3_pdn,2_floorplan,$(TOP)/2_floorplan.odb))
+$(eval $(call top_stage,4_place,3_pdn,$(TOP)/3_pdn.odb))
+$(eval $(call top_stage,5_scan,4_place,$(TOP)/4_place.odb))
+$(eval $(call top_stage,6_cts,5_scan,$(TOP)/5_scan.odb))
+$(eval $(call top_stage,7_groute,6_cts,$(TOP)/6_cts.odb))
+$(eval $(call top_stage,8_route,7_groute,$(TOP)/7_groute.odb))
+$(eval $(call top_stage,9_eco,8_route,$(TOP)/8_route.odb))
+$(eval $(call top_stage,10_finish,9_eco,$(TOP)/9_eco.odb))
+
+# the pin order as the floorplan placed it
+suhail_tr-pin-order: $(TOP)/2_floorplan.odb
+	cp $(TOP)/pin_order.txt constraints/suhail_tr/pin_order.txt
+
+# GDS: the top's cells and wires with the kit's cells and the lanes' GDS
+$(TOP)/suhail_tr.gds: $(TOP)/10_finish.odb flow/suhail_tr/gds_merge.py $(TOP_LANE)/tr_lane.gds
+	TOP_LANE=$(TOP_LANE) klayout -zz -r flow/suhail_tr/gds_merge.py > $(TOP)/logs/gds_merge.log 2>&1
+
+suhail_tr-gds: $(TOP)/suhail_tr.gds
+suhail_tr: suhail_tr-gds
+
+# layout picture
+$(TOP)/suhail_tr.png: $(TOP)/10_finish.odb flow/suhail_tr/picture.tcl
+	$(call picture,flow/suhail_tr/picture.tcl,$(TOP)/logs/picture.log)
+
+suhail_tr-picture: $(TOP)/suhail_tr.png
+
+# sign-off: the bench, constraints on the synthesized and the placed top, timing between layouts, the whole run
+suhail_tr-bench:
+	$(SIGNOFF) run signoff/suhail_tr.toml -j $(THREADS) --only design,bench --out build/signoff/top_bench
+
+suhail_tr-early-synth: $(TOP)/1_synth.v
+	$(SIGNOFF) run signoff/suhail_tr.toml -j $(THREADS) --early $(TOP)/1_synth.v
+
+suhail_tr-early: $(TOP)/5_scan.odb
+	$(SIGNOFF) run signoff/suhail_tr.toml -j $(THREADS) --early $(TOP)/5_scan.def
+
+suhail_tr-check: $(TOP)/10_finish.odb
+	$(SIGNOFF) run signoff/suhail_tr.toml -j $(THREADS) --only slack,electrical,clocks --out build/signoff/suhail_tr.check
+
+suhail_tr-signoff: $(TOP)/suhail_tr.gds
+	$(SIGNOFF) run signoff/suhail_tr.toml -j $(THREADS)

@@ -1,0 +1,165 @@
+source flow/common.tcl
+source flow/suhail_tr/settings.tcl
+source flow/suhail_tr/lane_insertion.tcl
+load_stage 5_scan
+estimate_parasitics -placement
+
+set block [ord::get_db_block]
+set row_height [ord::dbu_to_microns [[[lindex [$block getRows] 0] getSite] getHeight]]
+
+proc pin_place {iterm} {
+  set box [$iterm getBBox]
+  list [ord::dbu_to_microns [expr {([$box xMin] + [$box xMax]) / 2}]] [ord::dbu_to_microns [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+proc rising {pin} {
+  get_property [get_pins $pin] arrival_max_rise
+}
+
+# registers clocked from a net, through buffers and clock gates
+proc registers_below {net} {
+  set found {}
+  set nets [list $net]
+  while {[llength $nets]} {
+    set nets [lassign $nets net]
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal] && [$iterm getSigType] ne "CLOCK"} continue
+      if {[$iterm isOutputSignal]} continue
+      set inst [$iterm getInst]
+      set master [$inst getMaster]
+      if {[$master getType] eq "BLOCK"} continue
+      set output [$inst getFirstOutput]
+      if {[string match ICG* [$master getName]] || ![$master isSequential]} {
+        if {$output ne "NULL" && [$output getNet] ne "NULL"} {
+          lappend nets [$output getNet]
+        }
+      } else {
+        lappend found "[$inst getName]/[[$iterm getMTerm] getName]"
+      }
+    }
+  }
+  return $found
+}
+
+# The clock tree is built in two parts from clk_core, the test mux's output. The lane trunk reaches a
+# node beside each lane's clock pins, which drives the lane's gate and, through buffers that match the
+# gate's delay, the lane's clk_core pin. The register branch feeds the top's own registers through a
+# delay line at its root, so that they see the clock when the lanes' registers do: lane gate and lane
+# insertion later than the trunk's ends. The tree builder takes neither the lane's insertion nor pin
+# latencies into account.
+set lanes [lsort [lmap inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne $lane_master} continue
+  $inst getName
+}]]
+set core_net [[[$block findInst [lindex $lanes 0]] findITerm clk_core] getNet]
+set mux_place [pin_place [$core_net getFirstOutput]]
+
+set nodes {}
+foreach lane $lanes {
+  set inst [$block findInst $lane]
+  set lane_pin [$inst findITerm clk_lane]
+  set core_pin [$inst findITerm clk_core]
+  set gate [[[$lane_pin getNet] getFirstOutput] getInst]
+  lassign [pin_place $lane_pin] x y
+  set below [expr {[ord::dbu_to_microns [[$inst getBBox] yMin]] - $lane_halo - 3 * $row_height}]
+
+  # the lane's gate under its clock pin, then its node and the clk_core buffer beside it
+  $gate setLocation [ord::microns_to_dbu $x] [ord::microns_to_dbu $below]
+  $gate setPlacementStatus PLACED
+  set node [insert_buffer -buffer_cell $lane_node_buffer -load_pins [list [get_pins [$gate getName]/CLK] [get_pins $lane/clk_core]] \
+    -location [list $x [expr {$below - 2 * $row_height}]] -buffer_name ${lane}_clock_node -net_name ${lane}_clock_node]
+  set match [insert_buffer -buffer_cell $delay_buffer -load_pins [list [get_pins $lane/clk_core]] \
+    -location [list [expr {$x + 2.0}] $below] -buffer_name ${lane}_clock_match -net_name ${lane}_clock_match]
+  lappend nodes [get_full_name $node]
+  dict set lane_gates $lane [$gate getName]
+  dict set lane_matches $lane [list [get_full_name $match]]
+}
+
+set trunk_loads [lmap node $nodes { get_pins $node/A }]
+set trunk [insert_buffer -buffer_cell $cts_root_buffer -load_pins $trunk_loads -location $mux_place \
+  -buffer_name clock_trunk -net_name clock_trunk]
+set register_loads {}
+foreach iterm [$core_net getITerms] {
+  if {[$iterm isInputSignal] && [[$iterm getInst] getName] ne [get_full_name $trunk]} {
+    lappend register_loads [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+  }
+}
+set register_root [insert_buffer -buffer_cell $cts_root_buffer -load_pins $register_loads -location $mux_place \
+  -buffer_name clock_registers -net_name clock_registers]
+set register_net [[[$block findInst [get_full_name $register_root]] getFirstOutput] getNet]
+
+# trees: the trunk to the nodes, the register branch and every other clock net with registers
+set manual [list [$core_net getName]]
+foreach lane $lanes {
+  lappend manual ${lane}_clock_node
+}
+set tree_nets [list [[[$block findInst [get_full_name $trunk]] getFirstOutput] getNet]]
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master getType] eq "BLOCK" || ![$master isSequential]} continue
+  foreach iterm [$inst getITerms] {
+    if {[$iterm getSigType] ne "CLOCK" && ![string match CLK [[$iterm getMTerm] getName]]} continue
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [$net getName] ni $manual && $net ni $tree_nets && [$net getSigType] ne "POWER"} {
+      lappend tree_nets $net
+    }
+  }
+}
+set cts_options [list -clk_nets [lmap net $tree_nets { $net getName }] -root_buf $cts_root_buffer \
+  -buf_list $cts_buffers -sink_clustering_enable]
+run_hook cts
+clock_tree_synthesis {*}$cts_options
+set ::clock_tree_built 1
+read_sdc $sdc
+estimate_parasitics -placement
+
+# the clk_core buffers of each lane, until that pin sees the clock as late as the lane's registers do
+proc lane_arrival {lane port} {
+  set pin $lane/$port
+  expr {[rising $pin] + [insertion $::env(TOP_LANE_LIB_SS) $port [get_property [get_pins $pin] slew_max_rise]]}
+}
+set lane_times {}
+foreach lane $lanes {
+  for {set round 0} {$round < 8} {incr round} {
+    set gap [expr {[lane_arrival $lane clk_lane] - [lane_arrival $lane clk_core]}]
+    if {$gap < $delay_step / 2} break
+    set first [lindex [dict get $lane_matches $lane] 0]
+    set match [insert_buffer -buffer_cell $delay_buffer -load_pins [list [get_pins $first/A]] \
+      -location [pin_place [[$block findInst $first] findITerm A]] -buffer_name ${lane}_clock_match -net_name ${lane}_clock_match]
+    dict set lane_matches $lane [concat [list [get_full_name $match]] [dict get $lane_matches $lane]]
+  }
+  lappend lane_times [lane_arrival $lane clk_lane] [lane_arrival $lane clk_core]
+}
+set lane_mean [expr {[tcl::mathop::+ {*}$lane_times] / [llength $lane_times]}]
+
+# the delay line at the register branch's root, until the top's registers meet the lanes' mean
+set registers [registers_below $register_net]
+proc register_mean {} {
+  set times [lmap pin $::registers { rising $pin }]
+  expr {[tcl::mathop::+ {*}$times] / [llength $times]}
+}
+set first [get_full_name $register_root]
+for {set count 0} {$count < 40} {incr count} {
+  set gap [expr {$lane_mean - [register_mean]}]
+  if {$gap < $delay_step / 2} break
+  set first [get_full_name [insert_buffer -buffer_cell $delay_buffer -load_pins [list [get_pins $first/A]] \
+    -location $mux_place -buffer_name clock_delay -net_name clock_delay]]
+}
+puts [format "clock: lanes' mean %.1f ps, top registers' mean %.1f ps over %d registers, %d delay buffers at the register root" \
+  $lane_mean [register_mean] [llength $registers] $count]
+foreach lane $lanes {
+  puts [format "clock: %s clk_lane %.1f ps, clk_core %.1f ps with %d buffers" $lane \
+    [lane_arrival $lane clk_lane] [lane_arrival $lane clk_core] [llength [dict get $lane_matches $lane]]]
+}
+detailed_placement
+estimate_parasitics -placement
+report_stage 6_cts_tree
+
+# repair behind the tree
+repair_timing -setup -setup_margin $setup_margin
+repair_timing -hold -hold_margin $hold_margin
+detailed_placement
+check_placement
+
+report_stage 6_cts
+save_stage 6_cts

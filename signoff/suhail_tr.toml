@@ -1,0 +1,78 @@
+include = "signoff/suhail_tr.limits.toml"
+design = "design.json"
+patience = 3
+
+[files]
+synth = "build/suhail_tr/1_synth.v"
+def = "build/suhail_tr/10_finish.def"
+gds = "build/suhail_tr/suhail_tr.gds"
+
+# The lanes are hardened: views from the lane's own flow and its sign-off run.
+[[macro]]
+name = "tr_lane"
+lef = "build/tr_lane/tr_lane.lef"
+gds = "build/tr_lane/tr_lane.gds"
+lib = { slow = "build/tr_lane/tr_lane_ss.lib", typical = "build/tr_lane/tr_lane_tt.lib", fast = "build/tr_lane/tr_lane_ff.lib" }
+report = "build/signoff/tr_lane/report.json"
+
+# The SRAM inside each lane: the project's model, and the kit's view without its placeholder internal power.
+[[macro]]
+name = "fakeregfile_128x64"
+lib = { typical = "build/tr_lane/fakeregfile_128x64.lib" }
+model = ["rtl/model/fakeregfile_128x64.v"]
+
+[[mode]]
+name = "func_a"
+sdc = ["constraints/suhail_tr/func_a.sdc"]
+
+[[mode]]
+name = "func_b"
+sdc = ["constraints/suhail_tr/func_b.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/suhail_tr/shift.sdc"]
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "the top's four chains are stitched and its flops swapped for scan flops in layout; the lanes' chains come with their layout"
+
+# Resets, select and the clock muxes' enables cross between clk_a, clk_b, scan_clk and clk_core.
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+modes = ["func_a", "func_b"]
+reason = "an outside pin, asserted at once and released through a two-register synchronizer in each clock domain"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_n"]
+modes = ["shift"]
+reason = "test_mode holds every synchronizer's output released during shift, so rst_n reaches no register's data"
+
+[[crossing]]
+scheme = "static"
+from = ["test_mode"]
+reason = "held for a whole test session; the tester gives four scan_clk cycles after it changes"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["sb_rate_sel", "u_rate_mux.u_sync_0.data_out*", "u_rate_mux.hold_0*", "u_rate_mux.u_sync_1.data_out*", "u_rate_mux.hold_1*"]
+to = ["u_rate_mux.u_sync_0.stage_1*", "u_rate_mux.u_sync_1.stage_1*"]
+gated_by = ["sb_rate_sel"]
+reason = "rate select and each side's shut report, taken by the other side's enable synchronizer"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_test_mux.u_sync_0.data_out*", "u_test_mux.hold_0*", "u_test_mux.u_sync_1.data_out*", "u_test_mux.hold_1*"]
+to = ["u_test_mux.u_sync_0.stage_1*", "u_test_mux.u_sync_1.stage_1*"]
+gated_by = ["test_mode"]
+reason = "each side's shut report of the test mux, taken by the other side's enable synchronizer"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_rate_mux.u_sync_1.data_out*"]
+to = ["u_rate_ack_sync.stage_1*"]
+reason = "the rate now selected, taken into clk_core for sb_rate_ack and the rate-change restart"
