@@ -1,5 +1,5 @@
 source flow/tr_lane/settings.tcl
-set stage [expr {[info exists ::env(STAGE)] ? $::env(STAGE) : "9_finish"}]
+set stage [expr {[info exists ::env(STAGE)] ? $::env(STAGE) : "10_finish"}]
 set picture [expr {[info exists ::env(PICTURE)] ? $::env(PICTURE) : "$build/tr_lane.png"}]
 
 read_lef $tech_lef
@@ -8,9 +8,6 @@ foreach lef [concat $cell_lefs $macro_lefs] {
 }
 read_def $build/$stage.def
 
-gui::set_display_controls "*" visible false
-gui::set_display_controls "Layers/*" visible true
-gui::set_display_controls "Instances/*" visible true
-gui::set_display_controls "Nets/*" visible true
-gui::set_display_controls "Misc/Instances/*" visible true
-save_image -resolution 0.08 $picture
+# cells, clock nets and supplies; the signal wiring would hide the floorplan
+save_image -resolution 0.16 -display_option {Nets/Signal false} -display_option {Nets/Power true} \
+  -display_option {Nets/Clock true} $picture
