@@ -6,9 +6,9 @@ CHECK_PYTHON := python3
 
 # inputs written by the flows
 LANE_FINAL_NETLIST ?= build/tr_lane/10_finish.v
-TOP_FINAL_NETLIST ?= build/suhail_tr/9_finish.v
+TOP_FINAL_NETLIST ?= build/suhail_tr/10_finish.v
 LANE_FINAL_SPEF ?= build/tr_lane/10_finish.spef
-TOP_FINAL_SPEF ?= build/suhail_tr/9_finish.spef
+TOP_FINAL_SPEF ?= build/suhail_tr/10_finish.spef
 LANE_PLACED_DEF ?= build/tr_lane/5_scan.def
 TOP_MODE_SDC = constraints/suhail_tr/$(1).sdc
 SIGNOFF_REPORTS ?= build/signoff
@@ -68,7 +68,7 @@ check-scan-top: $(GATE_MODELS)
 
 # RTL benches of the checks: the design's files in their order, the bench's cell models, then the bench
 DESIGN_FILES = $(shell $(CHECK_PYTHON) -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))' 2>/dev/null)
-RTL_CELLS = $(wildcard tb/cells/*.v)
+RTL_CELLS = $(wildcard tb/cells/*.v) rtl/model/fakeregfile_128x64.v
 STREAM := tb/tr_signal_pkg.sv tests/stream_source.sv
 
 # $(call rtl_bench,NAME,BENCH_TOP,BENCH_FILES,PASS_WORD)
