@@ -83,8 +83,6 @@ module suhail_tr
   logic head_valid;
   logic [56:0] head_data;
   logic reply_pop;
-  logic [LANES-1:0] lane_enable;
-  logic [LANES-1:0] lane_reset;
   logic [11:0] hysteresis;
   logic [15:0] lock_threshold;
   logic [3:0] lock_count;
@@ -113,7 +111,6 @@ module suhail_tr
   logic [LANES-1:0] lane_ready;
   logic [LANES-1:0] in_reduction;
   logic [LANES-1:0] restarting;
-  logic [LANES-1:0] restart_busy;
   logic [LANES-1:0] lock;
   logic read_valid;
   logic read_drop;
@@ -123,6 +120,10 @@ module suhail_tr
   logic [LANES-1:0][INDEX_BITS-1:0] restart_index;
   logic apply_pending;
   logic quiet;
+  logic started;
+  logic control_write;
+  logic [15:0] control_data;
+  logic read_reply;
 
   // resets, released in each clock domain
   tr_reset_sync u_reset_sync_a (
@@ -173,7 +174,8 @@ module suhail_tr
     .enable_1(rate_b_enable)
   );
 
-  // test_mode clears the far side at once; the latch in each gate keeps that glitch-free
+  // test_mode clears the far side at once, which the latch in each gate keeps glitch-free as long
+  // as scan_clk rests low when test_mode falls
   tr_clock_mux u_test_mux (
     .clock_0(clk_rate),
     .clock_1(scan_clk),
@@ -256,6 +258,8 @@ module suhail_tr
   tr_input_bank u_input_bank (
     .clock(clk_core),
     .reset_n(reset_core_n),
+    .started(started),
+    .lane_ready(lane_ready),
     .s_axis_tdata(s_axis_tdata),
     .s_axis_tvalid(s_axis_tvalid),
     .s_axis_tuser(s_axis_tuser),
@@ -291,6 +295,8 @@ module suhail_tr
     .cfg_wdata(lane_cfg_wdata),
     .cfg_rvalid(lane_cfg_rvalid),
     .cfg_rdata(lane_cfg_rdata),
+    .control_write(control_write),
+    .control_data(control_data),
     .reply_valid(reply_valid),
     .reply_last(reply_last),
     .reply_status(reply_status),
@@ -309,7 +315,7 @@ module suhail_tr
     .response_data(response_data),
     .lock(lock),
     .rate(rate),
-    .restart_busy(restart_busy),
+    .restart_busy(restarting),
     .overflow_set(overflow_set),
     .theta(theta),
     .omega(omega),
@@ -317,8 +323,6 @@ module suhail_tr
     .lane_slips(lane_slips),
     .common_repeats(common_repeats),
     .common_skips(common_skips),
-    .lane_enable(lane_enable),
-    .lane_reset(lane_reset),
     .hysteresis(hysteresis),
     .lock_threshold(lock_threshold),
     .lock_count(lock_count),
@@ -371,6 +375,7 @@ module suhail_tr
     .gain_coupling(gain_coupling),
     .gain_sigma(gain_sigma),
     .hysteresis(hysteresis),
+    .lane_ready(lane_ready),
     .ph_valid(lane_ph_valid),
     .ph_phase(lane_ph_phase),
     .ph_freq(lane_ph_freq),
@@ -393,8 +398,9 @@ module suhail_tr
   tr_restart u_restart (
     .clock(clk_core),
     .reset_n(reset_core_n),
-    .lane_enable(lane_enable),
-    .lane_reset(lane_reset),
+    .control_write(control_write),
+    .control_data(control_data),
+    .cfg_sent(lane_cfg_valid),
     .rate(rate),
     .quiet(quiet),
     .sample_valid(sample_valid),
@@ -404,6 +410,7 @@ module suhail_tr
     .lane_active(lane_active),
     .lock_threshold(lock_threshold),
     .lock_count(lock_count),
+    .started(started),
     .rate_change(rate_change),
     .lane_rst_n(lane_rst_n),
     .lane_clock_enable(lane_clock_enable),
@@ -412,7 +419,6 @@ module suhail_tr
     .lane_ready(lane_ready),
     .in_reduction(in_reduction),
     .restarting(restarting),
-    .restart_busy(restart_busy),
     .lock(lock)
   );
 
@@ -424,6 +430,8 @@ module suhail_tr
     .reset_n(reset_core_n),
     .rate_change(rate_change),
     .sample_valid(sample_valid),
+    .config_valid(config_valid),
+    .lane_ready(lane_ready),
     .decision_valid(decision_valid),
     .common_slip(common_slip),
     .lane_change(lane_change),
@@ -435,6 +443,7 @@ module suhail_tr
     .rd_en(lane_rd_en),
     .rd_addr(lane_rd_addr),
     .read_valid(read_valid),
+    .read_reply(read_reply),
     .read_drop(read_drop),
     .read_void(read_void),
     .overflow_set(overflow_set),
@@ -447,6 +456,7 @@ module suhail_tr
     .clock(clk_core),
     .reset_n(reset_core_n),
     .read_valid(read_valid),
+    .read_reply(read_reply),
     .read_drop(read_drop),
     .read_void(read_void),
     .rd_data(lane_rd_data),

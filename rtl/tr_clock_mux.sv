@@ -25,7 +25,8 @@ module tr_clock_mux (
   assign side_reset_0_n = reset_0_n & ~clear_0;
   assign side_reset_1_n = reset_1_n & ~clear_1;
 
-  // a side may open only once the other side has been shut for a full cycle of its own clock
+  // A side opens only once the other side has been shut for a full cycle of its own clock. The
+  // select must then stay put for a few cycles of the slower clock, as a rate select does.
   assign request_0 = ~select & ~busy_1;
   assign request_1 = select & ~busy_0;
 

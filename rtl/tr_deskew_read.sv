@@ -1,8 +1,11 @@
 module tr_deskew_read
   import suhail_tr_pkg::*;
 #(
+  // The lane writes a symbol WRITE_BEATS sample beats after the beat that made it reached its
+  // pins, and wr_index shows it INDEX_CYCLES cycles after the pin stage. Both belong to tr_lane.
   parameter int WRITE_BEATS = 8,
   parameter int INDEX_CYCLES = 4,
+  // reads trail the slot being written by 63 to 65 slots, so skews of -60 to 60 stay within 2 and 126
   parameter int READ_DISTANCE = 63
 ) (
   input  logic clock,
@@ -10,6 +13,8 @@ module tr_deskew_read
   input  logic rate_change,
 
   input  logic sample_valid,
+  input  logic config_valid,
+  input  logic [LANES-1:0] lane_ready,
   input  logic decision_valid,
   input  logic [1:0] common_slip,
   input  logic [LANES-1:0][1:0] lane_change,
@@ -23,6 +28,7 @@ module tr_deskew_read
   output logic [LANES-1:0] rd_en,
   output logic [LANES-1:0][RAM_ADDR_BITS-1:0] rd_addr,
   output logic read_valid,
+  output logic read_reply,
   output logic read_drop,
   output logic [LANES-1:0] read_void,
 
@@ -84,7 +90,7 @@ module tr_deskew_read
 
   always_ff @(posedge clock) begin
     for (int lane = 0; lane < LANES; lane++) begin
-      if (!reset_n || rate_change) begin
+      if (!reset_n) begin
         lane_slips[lane] <= '0;
       end else if (apply_now) begin
         lane_slips[lane] <= add_change(lane_slips[lane], lane_change[lane]);
@@ -149,6 +155,12 @@ module tr_deskew_read
   // read index, two cycles behind the pin stage to leave room for the replies
   logic pin_valid;
   logic read_turn;
+  logic pin_config;
+  logic read_config;
+  logic [LANES-1:0] pin_restarting;
+  logic [LANES-1:0] read_restarting;
+  logic [LANES-1:0] pin_ready;
+  logic [LANES-1:0] read_ready;
   logic [INDEX_BITS-1:0] read_index;
   logic event_hit;
   logic hold;
@@ -160,9 +172,39 @@ module tr_deskew_read
     if (!reset_n) begin
       pin_valid <= 1'b0;
       read_turn <= 1'b0;
+      pin_config <= 1'b0;
+      read_config <= 1'b0;
+      pin_restarting <= '1;
+      read_restarting <= '1;
+      pin_ready <= '0;
+      read_ready <= '0;
     end else begin
       pin_valid <= sample_valid;
       read_turn <= pin_valid;
+      pin_config <= config_valid;
+      read_config <= pin_config;
+      pin_restarting <= restarting;
+      read_restarting <= pin_restarting;
+      pin_ready <= lane_ready;
+      read_ready <= pin_ready;
+    end
+  end
+
+  // a new skew holds from the first sample beat accepted after its write
+  logic [LANES-1:0][7:0] read_skew;
+  logic [LANES-1:0][1:0] skew_wait;
+
+  always_ff @(posedge clock) begin
+    if (!reset_n) begin
+      read_skew <= '0;
+      skew_wait <= '0;
+    end else begin
+      for (int lane = 0; lane < LANES; lane++) begin
+        skew_wait[lane] <= {skew_wait[lane][0], skew_written[lane]};
+        if (skew_wait[lane][1]) begin
+          read_skew[lane] <= skew[lane];
+        end
+      end
     end
   end
 
@@ -192,9 +234,9 @@ module tr_deskew_read
 
   always_comb begin
     for (int lane = 0; lane < LANES; lane++) begin
-      lane_slot[lane] = slot + skew[lane];
+      lane_slot[lane] = slot + read_skew[lane];
       // the jump of a common skip reads past exactly this lane's own void slot when c_i equals s_i
-      passed_over[lane] = (common_slip == SLIP_SKIP) & (skew[lane] == lane_slips[lane]);
+      passed_over[lane] = (common_slip == SLIP_SKIP) & (read_skew[lane] == lane_slips[lane]);
       void_hit[lane] = 1'b0;
       void_valid_next[lane] = void_valid[lane];
       void_slot_next[lane] = void_slot[lane];
@@ -204,7 +246,7 @@ module tr_deskew_read
           void_valid_next[lane][entry] = 1'b0;
         end
       end
-      if (rate_change || skew_written[lane]) begin
+      if (rate_change || skew_wait[lane][1]) begin
         void_valid_next[lane] = '0;
       end
       if (apply_now && lane_send[lane] == SLIP_SKIP && !passed_over[lane]) begin
@@ -236,13 +278,15 @@ module tr_deskew_read
     if (!reset_n) begin
       rd_en <= '0;
       read_valid <= 1'b0;
+      read_reply <= 1'b0;
       read_drop <= 1'b0;
       read_void <= '0;
     end else begin
-      rd_en <= {LANES{read}};
+      rd_en <= {LANES{read}} & read_ready;
       read_valid <= read;
+      read_reply <= read_config;
       read_drop <= jump;
-      read_void <= restarting | void_hit;
+      read_void <= read_restarting | void_hit;
     end
   end
 

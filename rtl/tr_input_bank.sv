@@ -3,6 +3,8 @@ module tr_input_bank
 (
   input  logic clock,
   input  logic reset_n,
+  input  logic started,
+  input  logic [LANES-1:0] lane_ready,
 
   input  logic [511:0] s_axis_tdata,
   input  logic s_axis_tvalid,
@@ -41,7 +43,7 @@ module tr_input_bank
       input_user <= 1'b0;
       input_last <= 1'b0;
     end else begin
-      ready <= 1'b1;
+      ready <= started;
       input_valid <= s_axis_tvalid & s_axis_tready;
       input_user <= s_axis_tuser;
       input_last <= s_axis_tlast;
@@ -75,19 +77,19 @@ module tr_input_bank
 
   assign dump_guard = (dump_count >= 6'd62) | (|dump_history);
 
-  // stage to the lanes, slot k to lane k mod 8
+  // stage to the lanes
   always_ff @(posedge clock) begin
     if (!reset_n) begin
       lane_valid <= '0;
       lane_dump <= '0;
     end else begin
-      lane_valid <= {LANES{sample_valid}};
-      lane_dump <= {LANES{dump}};
+      lane_valid <= {LANES{sample_valid}} & lane_ready;
+      lane_dump <= {LANES{dump}} & lane_ready;
     end
   end
 
-  // the stage to the lanes holds the complement, since the kit's flip-flops have only an
-  // inverted output; the lanes then take that output with no inverter per bit
+  // Slot k goes to lane k mod 8. The stage holds the complement because the kit's flip-flops
+  // have only an inverted output, so the lanes take that output with no inverter per bit.
   always_ff @(posedge clock) begin
     for (int lane = 0; lane < LANES; lane++) begin
       for (int sample = 0; sample < SAMPLES; sample++) begin

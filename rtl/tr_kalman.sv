@@ -15,6 +15,7 @@ module tr_kalman
   input  logic [15:0] gain_coupling,
   input  logic [LANES-1:0][15:0] gain_sigma,
   input  logic [11:0] hysteresis,
+  input  logic [LANES-1:0] lane_ready,
 
   output logic [LANES-1:0] ph_valid,
   output logic [LANES-1:0][PHASE_BITS-1:0] ph_phase,
@@ -247,7 +248,7 @@ module tr_kalman
       ph_valid <= '0;
       ph_slip <= '0;
     end else begin
-      ph_valid <= {LANES{valid_6}};
+      ph_valid <= {LANES{valid_6}} & lane_ready;
       ph_slip <= valid_6 ? lane_send : '0;
     end
   end

@@ -5,6 +5,7 @@ module tr_output_bank
   input  logic reset_n,
 
   input  logic read_valid,
+  input  logic read_reply,
   input  logic read_drop,
   input  logic [LANES-1:0] read_void,
   input  logic [LANES-1:0][LANE_BITS-1:0] rd_data,
@@ -27,6 +28,10 @@ module tr_output_bank
 
   logic [READ_CYCLES-1:0] valid_pipe;
   logic [READ_CYCLES-1:0] drop_pipe;
+  logic [READ_CYCLES-1:0] reply_pipe;
+  logic reply_turn;
+  logic last;
+  logic [9:0] user;
   logic [LANES-1:0] void_pipe [READ_CYCLES];
   logic [LANES-1:0][LANE_BITS-1:0] lane_data;
   logic [511:0] word;
@@ -39,8 +44,10 @@ module tr_output_bank
     if (!reset_n) begin
       valid_pipe <= '0;
       drop_pipe <= '0;
+      reply_pipe <= '0;
     end else begin
       valid_pipe <= {valid_pipe[READ_CYCLES-2:0], read_valid};
+      reply_pipe <= {reply_pipe[READ_CYCLES-2:0], read_reply};
       drop_pipe <= {drop_pipe[READ_CYCLES-2:0], read_drop};
     end
   end
@@ -65,22 +72,23 @@ module tr_output_bank
     end
   end
 
-  // replies take the bubbles
+  // each reply takes the gap that its own request beat left
   assign data_turn = valid_pipe[READ_CYCLES-1];
-  assign reply_pop = ~data_turn & reply_valid;
+  assign reply_turn = reply_pipe[READ_CYCLES-1] & reply_valid;
+  assign reply_pop = reply_turn;
 
   always_ff @(posedge clock) begin
     if (!reset_n) begin
       output_valid <= 1'b0;
-      m_axis_tlast <= 1'b0;
-      m_axis_tuser <= '0;
+      last <= 1'b0;
+      user <= '0;
     end else begin
-      output_valid <= data_turn | reply_valid;
-      m_axis_tlast <= ~data_turn & reply_valid & reply_last;
+      output_valid <= data_turn | reply_turn;
+      last <= reply_turn & reply_last;
       if (data_turn) begin
-        m_axis_tuser <= {void_pipe[READ_CYCLES-1], drop_pipe[READ_CYCLES-1], 1'b0};
+        user <= {void_pipe[READ_CYCLES-1], drop_pipe[READ_CYCLES-1], 1'b0};
       end else begin
-        m_axis_tuser <= {8'h00, 1'b0, reply_valid};
+        user <= {8'h00, 1'b0, reply_turn};
       end
     end
   end
@@ -96,7 +104,9 @@ module tr_output_bank
 
   assign m_axis_tdata = ~tdata_n;
 
-  // the clock stops while rst_n is low, so the reset term drops tvalid at once
+  // the clock stops while rst_n is low, so the reset term clears these at once
   assign m_axis_tvalid = output_valid & reset_n;
+  assign m_axis_tlast = last & reset_n;
+  assign m_axis_tuser = user & {10{reset_n}};
 
 endmodule

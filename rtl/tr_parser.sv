@@ -23,6 +23,9 @@ module tr_parser
   input  logic [LANES-1:0] cfg_rvalid,
   input  logic [LANES-1:0][31:0] cfg_rdata,
 
+  output logic control_write,
+  output logic [15:0] control_data,
+
   output logic reply_valid,
   output logic reply_last,
   output logic [7:0] reply_status,
@@ -175,6 +178,9 @@ module tr_parser
       discard_status <= discard_status_next;
     end
   end
+
+  assign control_write = config_valid & write_packet & (beat.access == ACCESS_TOP) & (address == 16'h0001);
+  assign control_data = config_data[15:0];
 
   // requests to the register file and the lanes
   record_t record_request;

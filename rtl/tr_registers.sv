@@ -22,8 +22,6 @@ module tr_registers
   input  logic [15:0] common_repeats,
   input  logic [15:0] common_skips,
 
-  output logic [LANES-1:0] lane_enable,
-  output logic [LANES-1:0] lane_reset,
   output logic [11:0] hysteresis,
   output logic [15:0] lock_threshold,
   output logic [3:0] lock_count,
@@ -59,6 +57,8 @@ module tr_registers
   localparam logic [7:0] ADDRESS_COMMON_SLIPS = 8'h38;
 
   logic [LANES-1:0] overflow;
+  logic [LANES-1:0] lane_enable;
+  logic [LANES-1:0] lane_reset;
   logic [2:0] lane;
   logic writable;
   logic readable;

@@ -4,8 +4,9 @@ module tr_restart
   input  logic clock,
   input  logic reset_n,
 
-  input  logic [LANES-1:0] lane_enable,
-  input  logic [LANES-1:0] lane_reset,
+  input  logic control_write,
+  input  logic [15:0] control_data,
+  input  logic [LANES-1:0] cfg_sent,
   input  logic rate,
   input  logic quiet,
   input  logic sample_valid,
@@ -17,6 +18,7 @@ module tr_restart
   input  logic [15:0] lock_threshold,
   input  logic [3:0] lock_count,
 
+  output logic started,
   output logic rate_change,
   output logic [LANES-1:0] lane_rst_n,
   output logic [LANES-1:0] lane_clock_enable,
@@ -25,27 +27,33 @@ module tr_restart
   output logic [LANES-1:0] lane_ready,
   output logic [LANES-1:0] in_reduction,
   output logic [LANES-1:0] restarting,
-  output logic [LANES-1:0] restart_busy,
   output logic [LANES-1:0] lock
 );
 
   typedef enum logic [1:0] {
     LANE_OFF,
-    LANE_WAIT,
-    LANE_FILL,
+    LANE_RESTART,
     LANE_RUN
   } lane_state_t;
 
   logic [2:0] startup;
   logic rate_seen;
-  logic [LANES-1:0] lane_held;
-  logic [LANES-1:0] lane_on;
+  logic [LANES-1:0] enable;
+  logic [LANES-1:0] held;
+  logic [LANES-1:0] reset_bits;
+  logic [LANES-1:0] reset_next;
+  logic startup_hold;
+  logic [LANES-1:0] enable_next;
+  logic [LANES-1:0] held_next;
+  logic [LANES-1:0][2:0] cfg_history;
+  logic [LANES-1:0] answer_pending;
   lane_state_t [LANES-1:0] state;
-  logic [LANES-1:0][1:0] on_count;
-  logic [LANES-1:0][7:0] fill_count;
-  logic [LANES-1:0][3:0] good_count;
-  logic [LANES-1:0][3:0] bad_count;
+  logic [LANES-1:0] index_pending;
+  logic [LANES-1:0][1:0] up_count;
+  logic [LANES-1:0][8:0] beat_count;
   logic [LANES-1:0] start_load;
+  logic [LANES-1:0] lane_on;
+  logic [LANES-1:0] lane_on_seen;
 
   // lanes stay in reset a few cycles past the core so their synchronous reset sees clock edges
   always_ff @(posedge clock) begin
@@ -56,36 +64,65 @@ module tr_restart
     end
   end
 
-  // rate change
+  assign started = startup == 3'd7;
+
+  // rate change, acted on in the cycle in which sb_rate_ack changes
   always_ff @(posedge clock) begin
     if (!reset_n) begin
       rate_seen <= 1'b0;
-      rate_change <= 1'b0;
     end else begin
       rate_seen <= rate;
-      rate_change <= rate ^ rate_seen;
     end
   end
 
-  // lane reset and clock gate enables
-  assign lane_held = lane_reset | {LANES{startup != 3'd7}};
+  assign rate_change = rate ^ rate_seen;
+
+  // A CTRL write takes effect on the lanes one cycle after its beat, so the next request sees it.
+  // A reset or a stop waits until the lane has answered the requests already sent to it.
+  assign startup_hold = startup < 3'd6;
+  assign enable_next = control_write ? control_data[7:0] : enable;
+  assign reset_next = control_write ? control_data[15:8] : reset_bits;
+  assign held_next = reset_next | {LANES{startup_hold}};
+
+  always_ff @(posedge clock) begin
+    if (!reset_n) begin
+      enable <= '1;
+      reset_bits <= '0;
+      held <= '1;
+      cfg_history <= '0;
+    end else begin
+      enable <= enable_next;
+      reset_bits <= reset_next;
+      held <= held_next;
+      for (int lane = 0; lane < LANES; lane++) begin
+        cfg_history[lane] <= {cfg_history[lane][1:0], cfg_sent[lane]};
+      end
+    end
+  end
+
+  always_comb begin
+    for (int lane = 0; lane < LANES; lane++) begin
+      answer_pending[lane] = |cfg_history[lane];
+    end
+  end
 
   always_ff @(posedge clock) begin
     if (!reset_n) begin
       lane_rst_n <= '0;
       lane_clock_enable <= '1;
     end else begin
-      lane_rst_n <= ~lane_held;
-      lane_clock_enable <= lane_enable | lane_held;
+      lane_rst_n <= ~held_next | (lane_rst_n & answer_pending);
+      lane_clock_enable <= enable_next | held_next | (lane_clock_enable & answer_pending);
     end
   end
 
-  assign lane_on = lane_rst_n & lane_clock_enable & lane_enable & ~lane_held;
+  assign lane_on = enable & ~held;
+  assign lane_ready = lane_on;
 
-  // restart sequence
+  // restart: from its event through the 256th sample beat after it, with the index loaded early on
   always_comb begin
     for (int lane = 0; lane < LANES; lane++) begin
-      start_load[lane] = (state[lane] == LANE_WAIT) & quiet & sample_valid;
+      start_load[lane] = (state[lane] == LANE_RESTART) & index_pending[lane] & (up_count[lane] == 2'd3) & quiet & sample_valid;
     end
   end
 
@@ -93,40 +130,28 @@ module tr_restart
     for (int lane = 0; lane < LANES; lane++) begin
       if (!reset_n || !lane_on[lane]) begin
         state[lane] <= LANE_OFF;
-        on_count[lane] <= '0;
-        fill_count[lane] <= '0;
+        lane_on_seen[lane] <= 1'b0;
+        index_pending[lane] <= 1'b0;
+        up_count[lane] <= '0;
+        beat_count[lane] <= '0;
       end else begin
-        if (on_count[lane] != 2'd3) begin
-          on_count[lane] <= on_count[lane] + 2'd1;
+        lane_on_seen[lane] <= 1'b1;
+        if (lane_rst_n[lane] && up_count[lane] != 2'd3) begin
+          up_count[lane] <= up_count[lane] + 2'd1;
         end
-        case (state[lane])
-          LANE_OFF: begin
-            if (on_count[lane] == 2'd3) begin
-              state[lane] <= LANE_WAIT;
-            end
+        if (start_load[lane]) begin
+          index_pending[lane] <= 1'b0;
+        end
+        if (!lane_on_seen[lane] || rate_change) begin
+          state[lane] <= LANE_RESTART;
+          index_pending[lane] <= 1'b1;
+          beat_count[lane] <= '0;
+        end else if (state[lane] == LANE_RESTART && sample_valid) begin
+          beat_count[lane] <= beat_count[lane] + 9'd1;
+          if (beat_count[lane] == 9'd255 && !index_pending[lane]) begin
+            state[lane] <= LANE_RUN;
           end
-          LANE_WAIT: begin
-            if (start_load[lane]) begin
-              state[lane] <= LANE_FILL;
-              fill_count[lane] <= '0;
-            end
-          end
-          LANE_FILL: begin
-            if (rate_change) begin
-              state[lane] <= LANE_WAIT;
-            end else if (sample_valid) begin
-              fill_count[lane] <= fill_count[lane] + 8'd1;
-              if (fill_count[lane] == 8'd255) begin
-                state[lane] <= LANE_RUN;
-              end
-            end
-          end
-          default: begin
-            if (rate_change) begin
-              state[lane] <= LANE_WAIT;
-            end
-          end
-        endcase
+        end
       end
     end
   end
@@ -149,16 +174,16 @@ module tr_restart
 
   always_comb begin
     for (int lane = 0; lane < LANES; lane++) begin
-      lane_ready[lane] = lane_on[lane] & (on_count[lane] == 2'd3);
       in_reduction[lane] = state[lane] == LANE_RUN;
       restarting[lane] = state[lane] != LANE_RUN;
-      restart_busy[lane] = (state[lane] == LANE_WAIT) | (state[lane] == LANE_FILL);
     end
   end
 
   // lock on the detector magnitude
   logic [LANES-1:0][ERROR_BITS-1:0] magnitude;
   logic [LANES-1:0] quiet_error;
+  logic [LANES-1:0][3:0] good_count;
+  logic [LANES-1:0][3:0] bad_count;
   logic [LANES-1:0][3:0] good_next;
   logic [LANES-1:0][3:0] bad_next;
   logic [3:0] dumps_needed;
