@@ -1,0 +1,737 @@
+#!/usr/bin/env python3
+import argparse
+import math
+import os
+import sys
+
+# the model runs on one thread
+os.environ.setdefault("OPENBLAS_NUM_THREADS", "1")
+os.environ.setdefault("OMP_NUM_THREADS", "1")
+
+import numpy as np
+
+# formats
+PHASE_FRAC = 20
+PHI_FRAC = 28
+OMEGA_FRAC = 28
+MU_BITS = 12
+HYSTERESIS_FRAC = 12
+GAIN_BITS = 16
+GAIN_SHIFT = 12
+ERROR_BITS = 24
+SUM_BITS = 27
+STATE_BITS = 24
+PHI_BITS = 32
+LOCK_BITS = 16
+
+# structure
+LANES = 8
+DUMP = 64
+WINDOW = 16
+TAPS = 6
+RING = 128
+MAX_SKEW = 60
+
+# loop timing in cycles after the dump (cycle 0)
+LOOP_LIMIT = 14
+LOAD_CYCLE = 9
+EFFECT_CYCLE = 10
+
+# mu register to the detector sum at order 3: 6 interpolator and 4 detector stages
+DETECTOR_LATENCY = 10
+
+# rate switch, restart and lock
+SWITCH_CYCLES = 16
+RESTART_BEATS = 256
+LOCK_DELAY = 3
+LOCK_DUMPS = 8
+LOCK_DUMPS_LEAST = 4
+RELOCK_LIMIT = 4000
+
+# acquisition range
+MAX_PPM = 200.0
+MAX_OFFSET = 2.0
+
+# register defaults that are not derived
+HYSTERESIS = 0x100
+
+# design noise: rms per lane and dump, and random walks per dump, in samples
+MEASUREMENT_NOISE = 0.025
+PHASE_WALK = 0.0
+FREQUENCY_WALK = 0.001
+SKEW_WALK = 0.0175
+LOCK_SIGMAS = 4
+
+# frequency estimate during acquisition, sample per cycle
+OMEGA_BOUND = 0.002
+
+# ring
+READ_MARGIN = 2
+FREE_SLOTS = 1
+
+NOMINAL_SLOPE = float(1 << 18)
+
+
+def lane_model():
+    here = os.path.dirname(os.path.abspath(__file__))
+    if here not in sys.path:
+        sys.path.insert(0, here)
+    import lane_model as model
+    return model
+
+
+def detector():
+    """Slope K_d (ted_error per sample of offset per dump) and the detector's own noise per dump."""
+    model = lane_model()
+    slope = float(model.ted_slope())
+    samples = model.qpsk_samples(DUMP * 40, seed=3)
+    errors = model.run_lane(samples, 0.0)
+    return slope, float(np.std(errors)), float(np.mean(errors))
+
+
+def saturate(value, bits):
+    limit = (1 << (bits - 1)) - 1
+    return np.clip(value, -limit - 1, limit)
+
+
+def fits(value, bits):
+    return -(1 << (bits - 1)) <= value < (1 << (bits - 1))
+
+
+def kalman_gain(q_theta, q_omega, q_sigma, r, iterations=100000):
+    """Steady-state predictor gain of the 10-state filter, per dump, in samples."""
+    states = 2 + LANES
+    transition = np.eye(states)
+    transition[0, 1] = 1.0
+    measurement = np.zeros((LANES, states))
+    measurement[:, 0] = 1.0
+    measurement[:, 2:] = np.eye(LANES)
+    process = np.zeros((states, states))
+    process[0, 0] = q_theta
+    process[1, 1] = q_omega
+    process[2:, 2:] = q_sigma * (np.eye(LANES) - np.ones((LANES, LANES)) / LANES)
+    noise = r * np.eye(LANES)
+
+    covariance = process + np.diag([1.0, 1e-3] + [0.0] * LANES)
+    for _ in range(iterations):
+        innovation = measurement @ covariance @ measurement.T + noise
+        gain = transition @ covariance @ measurement.T @ np.linalg.inv(innovation)
+        updated = transition @ covariance @ transition.T - gain @ innovation @ gain.T + process
+        done = np.max(np.abs(updated - covariance)) < 1e-20
+        covariance = updated
+        if done:
+            break
+    innovation = measurement @ covariance @ measurement.T + noise
+    return transition @ covariance @ measurement.T @ np.linalg.inv(innovation)
+
+
+def gain_structure(gain):
+    """a, b, c, d of G = [a 1'; b 1'; c I + d J] and the largest departure from that form."""
+    a = gain[0, 0]
+    b = gain[1, 0]
+    d = gain[2, 1]
+    c = gain[2, 0] - d
+    ideal = np.zeros_like(gain)
+    ideal[0, :] = a
+    ideal[1, :] = b
+    ideal[2:, :] = c * np.eye(LANES) + d
+    return a, b, c, d, float(np.max(np.abs(gain - ideal)))
+
+
+def register_gains(a, b, c, slope, shift=GAIN_SHIFT):
+    k_theta = int(round(a * 2.0 ** (shift + PHASE_FRAC) / slope))
+    k_omega = int(round(b * 2.0 ** (shift + OMEGA_FRAC) / (DUMP * slope)))
+    k_sigma = int(round(c * 2.0 ** (shift + PHASE_FRAC) / slope / LANES)) * LANES
+    return {"k_theta": k_theta, "k_omega": k_omega, "k_sigma": k_sigma,
+            "k_c": k_sigma // LANES, "shift": shift}
+
+
+def clamp_gains(gains):
+    limit = (1 << (GAIN_BITS - 1)) - 1
+    clamped = dict(gains)
+    for name in ("k_theta", "k_omega", "k_sigma"):
+        clamped[name] = min(gains[name], limit - limit % LANES if name == "k_sigma" else limit)
+    clamped["k_c"] = clamped["k_sigma"] // LANES
+    return clamped
+
+
+def loop_gains(gains, slope, lanes=LANES):
+    """Per-dump gains in samples when `lanes` lanes with equal error are in the reduction."""
+    theta_unit = slope * 2.0 ** -(gains["shift"] + PHASE_FRAC)
+    omega_unit = slope * DUMP * 2.0 ** -(gains["shift"] + OMEGA_FRAC)
+    common = lanes * gains["k_theta"] * theta_unit
+    common += (gains["k_sigma"] - lanes * gains["k_c"]) * theta_unit
+    frequency = lanes * gains["k_omega"] * omega_unit
+    differential = gains["k_sigma"] * theta_unit
+    return common, frequency, differential
+
+
+def window_weights(delay):
+    """Share of a window measured on the old and on the new phase, with their ramp moments."""
+    cycles = np.arange(DUMP)
+    old = cycles < delay
+    new = ~old
+    return (old.mean(), ((cycles + DUMP - delay) / DUMP * old).mean(),
+            new.mean(), ((cycles - delay) / DUMP * new).mean())
+
+
+def loop_matrix(common, frequency, delay):
+    """Per-dump map of [theta_n, omega_n, theta_n-1, omega_n-1] with a linear detector."""
+    w_old, m_old, w_new, m_new = window_weights(delay)
+    error = np.array([w_new, m_new, w_old, m_old])
+    shift = np.array([[1.0, 1.0, 0.0, 0.0],
+                      [0.0, 1.0, 0.0, 0.0],
+                      [1.0, 0.0, 0.0, 0.0],
+                      [0.0, 1.0, 0.0, 0.0]])
+    correction = np.array([common, frequency, 0.0, 0.0])
+    return shift - np.outer(correction, error)
+
+
+def spectral_radius(common, frequency, delay):
+    return float(np.max(np.abs(np.linalg.eigvals(loop_matrix(common, frequency, delay)))))
+
+
+def open_loop(common, frequency, delay, points=20000):
+    w_old, m_old, w_new, m_new = window_weights(delay)
+    omega = np.linspace(1e-4, np.pi, points)
+    inverse = np.exp(-1j * omega)
+    frequency_path = -frequency / (1 - inverse)
+    theta_path = (-common + inverse * frequency_path) / (1 - inverse)
+    measured = inverse * ((w_new + w_old * inverse) * theta_path + (m_new + m_old * inverse) * frequency_path)
+    return omega, -measured
+
+
+def margins(common, frequency, delay):
+    """Phase margin, gain margin and the longest effect delay (cycles) that stays stable."""
+    omega, response = open_loop(common, frequency, delay)
+    magnitude = np.abs(response)
+    phase = np.unwrap(np.angle(response))
+    crossing = np.nonzero((magnitude[:-1] >= 1) & (magnitude[1:] < 1))[0]
+    phase_margin = math.degrees(math.pi + phase[crossing[0]]) if len(crossing) else 180.0
+    scale = 1.0
+    while spectral_radius(common * scale, frequency * scale, delay) < 1 and scale < 64:
+        scale *= 1.01
+    longest = delay
+    while longest < DUMP - 1 and spectral_radius(common, frequency, longest + 1) < 1:
+        longest += 1
+    return phase_margin, scale, longest
+
+
+def differential_radius(differential, delay):
+    w_old = delay / DUMP
+    matrix = np.array([[1 - differential * (1 - w_old), -differential * w_old], [1.0, 0.0]])
+    return float(np.max(np.abs(np.linalg.eigvals(matrix))))
+
+
+def differential_margin(differential, delay):
+    scale = 1.0
+    while differential_radius(differential * scale, delay) < 1 and scale < 64:
+        scale *= 1.01
+    return scale
+
+
+class Loop:
+    """Fixed-point loop, cycle by cycle, for many independent runs at once.
+
+    offsets: (runs, lanes) true timing of each lane in samples at the start.
+    drift: (runs, lanes) true drift in samples per sample beat.
+    """
+
+    def __init__(self, gains, slope, noise, offsets, drift, hysteresis=HYSTERESIS,
+                 lock_threshold=0, lock_dumps=LOCK_DUMPS, latency=DETECTOR_LATENCY, seed=1,
+                 valid_rate=1.0, restart=True, watch_from=0):
+        self.rng = np.random.default_rng(seed)
+        self.gains = gains
+        self.slope = slope
+        self.noise = noise
+        self.offsets = np.array(offsets, dtype=float)
+        self.drift = np.array(drift, dtype=float)
+        self.runs = self.offsets.shape[0]
+        self.hysteresis = hysteresis
+        self.lock_threshold = lock_threshold
+        self.lock_dumps = lock_dumps
+        self.watch_from = watch_from
+        self.valid_rate = valid_rate
+        shape = (self.runs, LANES)
+        never = np.iinfo(np.int64).max
+
+        self.theta = np.zeros(self.runs, dtype=np.int64)
+        self.omega = np.zeros(self.runs, dtype=np.int64)
+        self.sigma = np.zeros(shape, dtype=np.int64)
+        self.phi = np.zeros(shape, dtype=np.int64)
+        self.freq = np.zeros(shape, dtype=np.int64)
+        self.held_phase = np.zeros(shape, dtype=np.int64)
+        self.held_freq = np.zeros(shape, dtype=np.int64)
+        self.held_slip = np.zeros(shape, dtype=np.int64)
+        self.due = np.full(self.runs, never)
+        self.never = never
+        self.total = np.zeros(shape)
+        self.pipe = np.zeros((latency + 1,) + shape)
+        self.beats = self.rng.integers(0, DUMP, self.runs)
+        self.signal_time = np.zeros(self.runs)
+
+        self.in_reduction = np.full(shape, not restart)
+        self.restart_left = np.full(shape, RESTART_BEATS if restart else 0)
+        self.below = np.zeros(shape, dtype=np.int64)
+        self.above = np.zeros(shape, dtype=np.int64)
+        self.locked = np.zeros(shape, dtype=bool)
+        self.lock_cycle = np.full(shape, -1, dtype=np.int64)
+        self.first_lock = np.full(shape, -1, dtype=np.int64)
+        self.unlocks = np.zeros(shape, dtype=np.int64)
+        self.locked_error = 0.0
+        self.late_unlocks = 0
+        self.unlocked_late = np.zeros(shape, dtype=bool)
+
+        self.repeats = np.zeros(self.runs, dtype=np.int64)
+        self.skips = np.zeros(self.runs, dtype=np.int64)
+        self.lane_slips = np.zeros(shape, dtype=np.int64)
+        self.lane_moves = 0
+        self.waits = 0
+        self.cancels = 0
+        self.cycle = 0
+        self.phase_low = 0.0
+        self.phase_high = 0.0
+        self.extremes = {"theta": 0, "sigma": 0, "omega": 0, "sum": 0, "phi": 0}
+
+    def note(self, name, value):
+        self.extremes[name] = max(self.extremes[name], int(np.max(np.abs(value))))
+
+    def timing_error(self):
+        phase = (self.phi >> (PHI_FRAC - MU_BITS)) / float(1 << MU_BITS)
+        offset = phase - (self.offsets + self.drift * self.signal_time[:, None])
+        return (offset + 1.0) % 2.0 - 1.0
+
+    def update(self, dumping, errors):
+        gains = self.gains
+        shift = gains["shift"]
+        errors = np.where(self.in_reduction, errors, 0)
+        total = errors.sum(axis=1)
+        self.note("sum", total)
+        assert np.all(np.abs(total) < (1 << (SUM_BITS - 1)))
+
+        theta = self.theta + (self.omega >> 2) - ((gains["k_theta"] * total) >> shift)
+        omega = self.omega - ((gains["k_omega"] * total) >> shift)
+        coupling = (gains["k_c"] * total) >> shift
+        sigma = self.sigma - ((gains["k_sigma"] * errors) >> shift) + coupling[:, None]
+        sigma = np.where(self.in_reduction, sigma, self.sigma)
+        for value in (theta, omega, sigma):
+            assert np.all(np.abs(value) < (1 << (STATE_BITS - 1)))
+
+        # slips with hysteresis
+        limit = (1 << PHASE_FRAC) + (self.hysteresis << (PHASE_FRAC - HYSTERESIS_FRAC))
+        two = 2 << PHASE_FRAC
+        common = np.where(theta > limit, 1, np.where(theta < -limit, -1, 0)) * dumping
+        theta = theta - two * common
+        lane = np.where(sigma > limit, 1, np.where(sigma < -limit, -1, 0)) * dumping[:, None]
+        same = (lane != 0) & (lane == common[:, None])
+        opposite = (lane != 0) & (lane == -common[:, None])
+        moved = np.where((lane != 0) & ~same, lane, 0)
+        sigma = sigma - two * moved
+        sent = np.where(opposite, 0, np.where(moved != 0, moved, common[:, None]))
+
+        self.theta = np.where(dumping, theta, self.theta)
+        self.omega = np.where(dumping, omega, self.omega)
+        self.sigma = np.where(dumping[:, None], sigma, self.sigma)
+        self.repeats += common > 0
+        self.skips += common < 0
+        self.lane_slips += (moved < 0).astype(np.int64) - (moved > 0)
+        self.lane_moves += int(np.count_nonzero(moved))
+        self.waits += int(same.sum())
+        self.cancels += int(opposite.sum())
+        self.note("theta", self.theta)
+        self.note("sigma", self.sigma)
+        self.note("omega", self.omega)
+        return saturate(self.theta[:, None] + self.sigma, STATE_BITS), sent
+
+    def lock(self, dumping, errors):
+        small = np.abs(errors) < self.lock_threshold
+        counted = dumping[:, None] & self.in_reduction
+        self.below = np.where(counted, np.where(small, self.below + 1, 0), self.below)
+        self.above = np.where(counted, np.where(small, 0, self.above + 1), self.above)
+        rise = counted & ~self.locked & (self.below >= self.lock_dumps)
+        fall = counted & self.locked & (self.above >= self.lock_dumps)
+        self.lock_cycle = np.where(rise, self.cycle + LOCK_DELAY, self.lock_cycle)
+        self.first_lock = np.where(rise & (self.first_lock < 0), self.cycle + LOCK_DELAY, self.first_lock)
+        self.unlocks += fall
+        self.locked = (self.locked | rise) & ~fall
+        if self.cycle >= self.watch_from:
+            self.late_unlocks += int(fall.sum())
+            self.unlocked_late |= counted & ~self.locked
+        if self.cycle >= self.watch_from and np.any(self.locked & counted):
+            error = np.abs(self.timing_error())[self.locked & counted]
+            self.locked_error = max(self.locked_error, float(error.max()))
+
+    def step(self):
+        if self.valid_rate < 1.0:
+            valid = self.rng.random(self.runs) < self.valid_rate
+        else:
+            valid = np.ones(self.runs, dtype=bool)
+        lanes_valid = valid[:, None]
+
+        # phase in force for this symbol
+        phase = (self.phi >> (PHI_FRAC - MU_BITS)) / float(1 << MU_BITS)
+        self.phase_low = min(self.phase_low, float(phase.min()))
+        self.phase_high = max(self.phase_high, float(phase.max()))
+        offset = phase - (self.offsets + self.drift * self.signal_time[:, None])
+        product = self.slope / DUMP * np.sin(np.pi * offset) / np.pi
+
+        # an update waits for a valid beat; a repeat makes no symbol
+        take = (self.cycle >= self.due) & valid
+        take_lanes = take[:, None]
+        making = ~(take_lanes & (self.held_slip == 1))
+        self.phi = np.where(take_lanes, self.held_phase << (PHI_FRAC - PHASE_FRAC),
+                            np.where(lanes_valid, self.phi + self.freq, self.phi))
+        self.freq = np.where(take_lanes, self.held_freq, self.freq)
+        self.due = np.where(take, self.never, self.due)
+        self.note("phi", self.phi)
+        assert self.extremes["phi"] < (1 << (PHI_BITS - 1))
+
+        # detector pipeline, paused with the sample path
+        arriving = self.pipe[-1]
+        shifted = np.concatenate([np.where(making, product, 0.0)[None], self.pipe[:-1]])
+        self.pipe = np.where(lanes_valid[None], shifted, self.pipe)
+        self.signal_time += valid
+        self.restart_left = np.where(lanes_valid, self.restart_left - 1, self.restart_left)
+
+        # dump every 64 sample beats
+        self.beats += valid
+        dumping = valid & (self.beats >= DUMP)
+        self.beats = np.where(dumping, 0, self.beats)
+        lanes_dumping = dumping[:, None]
+        noise = self.rng.normal(0.0, self.noise, self.total.shape) if self.noise > 0 else 0.0
+        errors = saturate(np.floor(self.total + noise), ERROR_BITS).astype(np.int64)
+        self.total = np.where(lanes_dumping, 0.0, self.total) + np.where(lanes_valid, arriving, 0.0)
+        if np.any(dumping):
+            self.in_reduction |= lanes_dumping & (self.restart_left <= 0)
+            errors = np.where(lanes_dumping, errors, 0)
+            self.lock(dumping, errors)
+            phase_sent, slip_sent = self.update(dumping, errors)
+            self.held_phase = np.where(lanes_dumping, phase_sent, self.held_phase)
+            self.held_freq = np.where(lanes_dumping, self.omega[:, None], self.held_freq)
+            self.held_slip = np.where(lanes_dumping, slip_sent, self.held_slip)
+            self.due = np.where(dumping, self.cycle + LOAD_CYCLE, self.due)
+        self.cycle += 1
+
+    def run(self, cycles):
+        for _ in range(cycles):
+            self.step()
+        return self
+
+
+def relock_runs(gains, slope, noise, threshold, runs, seed, offsets=None, ppm=None, cycles=6400,
+                lock_dumps=LOCK_DUMPS):
+    """Rate switch at cycle 0: every lane restarts from theta = omega = sigma = 0."""
+    rng = np.random.default_rng(seed)
+    if offsets is None:
+        offsets = rng.uniform(-MAX_OFFSET, MAX_OFFSET, (runs, LANES))
+    if ppm is None:
+        ppm = rng.uniform(-MAX_PPM, MAX_PPM, runs)
+    drift = np.repeat((2.0 * np.asarray(ppm) * 1e-6)[:, None], LANES, axis=1)
+    loop = Loop(gains, slope, noise, offsets, drift, lock_threshold=threshold, lock_dumps=lock_dumps,
+                seed=seed)
+    loop.run(cycles)
+    final = np.where(loop.locked, loop.lock_cycle, cycles).max(axis=1) + SWITCH_CYCLES
+    return final, loop
+
+
+def slip_runs(gains, slope, noise, threshold, runs, seed, cycles, valid_rate=1.0):
+    """Long runs at the frequency limits with each lane's skew drifting on its own."""
+    rng = np.random.default_rng(seed)
+    offsets = rng.uniform(-MAX_OFFSET, MAX_OFFSET, (runs, LANES))
+    common = rng.choice([-1.0, 1.0], runs) * 2.0 * MAX_PPM * 1e-6
+    skew = rng.uniform(-1.0e-4, 1.0e-4, (runs, LANES))
+    loop = Loop(gains, slope, noise, offsets, common[:, None] + skew, lock_threshold=threshold,
+                seed=seed, valid_rate=valid_rate, restart=False, watch_from=RELOCK_LIMIT * 2)
+    return loop.run(cycles)
+
+
+def window_reach(hysteresis, drift):
+    """Sample positions, relative to the nominal point, that the interpolators can need."""
+    reach = 2.0 * (1.0 + hysteresis / float(1 << HYSTERESIS_FRAC)) + drift
+    low = math.floor(-reach) - (TAPS // 2 - 1)
+    high = math.floor(1.0 + reach) + TAPS // 2
+    return reach, low, high
+
+
+def deskew_alignment(add_slips):
+    """Symbol-level run of the index rule and the read rule through lane and common slips.
+
+    Returns the misaligned reads, the reads of a slot not yet written or already reused,
+    and the range of write-to-read distances.
+    """
+    skew = [60, -60, 0, 10, -10, 30, -30, 5]
+    lane_events = {300: (3, -1), 500: (4, 1), 800: (0, -1), 1000: (1, 1), 1300: (5, 1), 1700: (6, -1)}
+    common_events = {700: 1, 1300: 1, 1500: -1}
+    distance = RING // 2
+    beats = 2200
+
+    write_index = 0
+    slips = [0] * LANES
+    lane_index = [0] * LANES
+    lane_label = [-value for value in skew]
+    memory = [[None] * RING for _ in range(LANES)]
+    written_at = [[-1] * RING for _ in range(LANES)]
+    void = [set() for _ in range(LANES)]
+    misaligned = 0
+    unsafe = 0
+    ages = []
+    read_index = write_index - distance
+
+    for beat in range(1, beats):
+        common = common_events.get(beat, 0)
+        lane, change = lane_events.get(beat, (None, 0))
+        moves = [0] * LANES
+        if lane is not None:
+            moves[lane] = change
+            slips[lane] += change
+
+        # each lane makes the symbol its delay now points at
+        for i in range(LANES):
+            step = 1 + moves[i] - common
+            if step == 0:
+                continue
+            if step == 2:
+                void[i].add(lane_index[i] + 1)
+            lane_index[i] += step
+            lane_label[i] += step
+            slot = lane_index[i] % RING
+            memory[i][slot] = lane_label[i]
+            written_at[i][slot] = beat
+        write_index += 1 - common
+        assert all(lane_index[i] == write_index + slips[i] for i in range(LANES))
+
+        # common read index trails the common write index
+        if write_index - distance == read_index:
+            continue
+        read_index = write_index - distance
+        for i in range(LANES):
+            address = read_index + skew[i] + (slips[i] if add_slips else 0)
+            ages.append(lane_index[i] - address)
+            if address in void[i]:
+                continue
+            slot = address % RING
+            if beat <= RING:
+                continue
+            if memory[i][slot] is None or written_at[i][slot] >= beat - READ_MARGIN + 1:
+                unsafe += 1
+            elif memory[i][slot] != read_index:
+                misaligned += 1
+    return misaligned, unsafe, min(ages), max(ages)
+
+
+def latency_table():
+    return [
+        (0, "lane", "detector sum registered on ted_dump, drives ted_error"),
+        (1, "top", "input register of the eight ted_error"),
+        (2, "top", "sum E, each e_i passed on"),
+        (3, "top", "products, first stage"),
+        (4, "top", "products, second stage"),
+        (5, "top", "state update"),
+        (6, "top", "slip decisions, theta + sigma_i"),
+        (7, "top", "output register to the lanes"),
+        (8, "lane", "ph_* input register"),
+        (9, "lane", "phase accumulator takes the new phase"),
+        (10, "lane", "mu and basepoint registered at the interpolators"),
+    ]
+
+
+def percentile(values, share):
+    return int(np.percentile(values, share))
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--check", action="store_true", help="exit 1 when a derived property fails")
+    parser.add_argument("--runs", type=int, default=2000, help="runs per rate-switch set")
+    parser.add_argument("--gain-shift", type=int, default=GAIN_SHIFT)
+    parser.add_argument("--seed", type=int, default=1)
+    args = parser.parse_args()
+    failures = []
+    passes = []
+
+    def check(condition, text):
+        if condition:
+            passes.append(text)
+        else:
+            failures.append(text)
+            print("FAIL", text)
+
+    # detector
+    slope, self_noise, bias = detector()
+    design_noise = MEASUREMENT_NOISE * slope
+    print("detector")
+    print("  slope K_d                 %.0f per sample per dump (lane model, full-scale QPSK)" % slope)
+    print("  own noise at lock         %.0f rms (%.4f sample), mean %.0f (%.4f sample)"
+          % (self_noise, self_noise / slope, bias, bias / slope))
+    print("  design noise              %.0f rms (%.4f sample)" % (design_noise, MEASUREMENT_NOISE))
+
+    # steady-state gain
+    r = MEASUREMENT_NOISE ** 2
+    gain = kalman_gain(PHASE_WALK ** 2, FREQUENCY_WALK ** 2, SKEW_WALK ** 2, r)
+    a, b, c, d, departure = gain_structure(gain)
+    print("steady-state gain per lane and dump")
+    print("  process noise             theta %.4f, omega %.4f, sigma_i %.4f sample per dump"
+          % (PHASE_WALK, FREQUENCY_WALK, SKEW_WALK))
+    print("  measurement noise         %.4f sample per lane" % MEASUREMENT_NOISE)
+    print("  theta row a               %.6f" % a)
+    print("  omega row b               %.6f sample per dump" % b)
+    print("  sigma rows c I + d J      c %.6f, d %.6f, d/c %.6f" % (c, d, d / c))
+    print("  departure from that form  %.1e" % departure)
+    check(departure < 1e-9, "gain has the 11-coefficient form")
+    check(abs(d / c + 1.0 / LANES) < 1e-6, "k_c is k_sigma / 8")
+
+    gains = register_gains(a, b, c, slope, args.gain_shift)
+    for name in ("k_theta", "k_omega", "k_sigma", "k_c"):
+        in_range = fits(gains[name], GAIN_BITS)
+        check(in_range, "%s = %d fits %d bits at a shift of %d" % (name, gains[name], GAIN_BITS, args.gain_shift))
+    if not all(fits(gains[name], GAIN_BITS) for name in ("k_theta", "k_omega", "k_sigma")):
+        gains = clamp_gains(gains)
+        print("  gains clamped to 16 bits: %s" % gains)
+    common, frequency, differential = loop_gains(gains, slope)
+    limit = (1 << (GAIN_BITS - 1)) - 1
+    headroom = limit / max(gains["k_theta"], gains["k_omega"], gains["k_sigma"])
+    print("registers (>>> %d)" % gains["shift"])
+    for name in ("k_theta", "k_omega", "k_sigma", "k_c"):
+        print("  %-8s %6d  0x%04X" % (name, gains[name], gains[name] & 0xFFFF))
+    print("  loop gains per dump       common %.4f, frequency %.5f, skew %.4f" % (common, frequency, differential))
+    print("  headroom                  %.2f (gains can rise that much for a weaker signal)" % headroom)
+
+    # stability at the implemented delay
+    delay = EFFECT_CYCLE + DETECTOR_LATENCY
+    phase_margin, gain_margin, longest = margins(common, frequency, delay)
+    skew_margin = differential_margin(differential, delay)
+    print("stability, new phase in the detector sum %d cycles after the dump" % delay)
+    print("  common loop               phase margin %.1f deg, gain margin %.2f, stable to %d cycles"
+          % (phase_margin, gain_margin, longest))
+    print("  skew loop                 gain margin %.2f" % skew_margin)
+    check(phase_margin >= 40.0, "common phase margin %.1f deg at least 40" % phase_margin)
+    check(gain_margin >= 3.0, "common gain margin %.2f at least 3" % gain_margin)
+    check(skew_margin >= 3.0, "skew gain margin %.2f at least 3" % skew_margin)
+    check(longest >= DUMP - 1, "stable for any delay within the window")
+    for lanes in range(1, LANES + 1):
+        part_common, part_frequency, _ = loop_gains(gains, slope, lanes)
+        part_phase, part_gain, _ = margins(part_common, part_frequency, delay)
+        check(part_phase >= 30.0 and part_gain >= 2.0,
+              "stable with %d lanes in the reduction (%.1f deg, %.2f)" % (lanes, part_phase, part_gain))
+
+    # lock threshold
+    threshold = int(math.ceil(LOCK_SIGMAS * design_noise / 256.0)) * 256
+    eighth = slope * math.sin(math.pi / 8) / math.pi
+    print("lock threshold")
+    print("  %d = 0x%04X, %.3f sample of offset; %d design sigmas; 1/8 sample gives %.0f"
+          % (threshold, threshold, threshold / slope, LOCK_SIGMAS, eighth))
+    check(threshold < (1 << LOCK_BITS), "lock threshold fits 16 bits")
+    check(threshold <= eighth, "lock threshold within 1/8 sample of offset")
+
+    # relock after a rate switch
+    print("relock after a rate switch, %d runs per set, offsets within +-%.0f samples, +-%.0f ppm"
+          % (args.runs, MAX_OFFSET, MAX_PPM))
+    omega_max = 0
+    for lock_dumps in (LOCK_DUMPS_LEAST, LOCK_DUMPS):
+        for label, noise in (("own noise", self_noise), ("design noise", design_noise)):
+            final, loop = relock_runs(gains, slope, noise, threshold, args.runs, args.seed,
+                                      lock_dumps=lock_dumps)
+            omega_max = max(omega_max, loop.extremes["omega"])
+            glitches = np.count_nonzero(loop.unlocks.sum(axis=1))
+            print("  %d dumps, %-12s worst %d, 99.9%% %d, median %d cycles; sb_lock fell in %.1f%% of runs"
+                  % (lock_dumps, label, final.max(), percentile(final, 99.9), percentile(final, 50),
+                     100.0 * glitches / args.runs))
+            check(final.max() <= RELOCK_LIMIT,
+                  "relock %d within %d cycles (%d dumps, %s)" % (final.max(), RELOCK_LIMIT, lock_dumps, label))
+            if lock_dumps == LOCK_DUMPS:
+                check(glitches <= 0.05 * args.runs, "sb_lock falls after a rise in at most 5% of switches")
+    hard = np.zeros((4 * 64, LANES))
+    hard[:, 0] = 1.0
+    hard[64:128] += 1.0
+    hard[128:192, 1::2] = -1.0
+    hard[192:] = np.random.default_rng(args.seed).uniform(0.95, 1.05, (64, LANES))
+    ppm = np.tile([MAX_PPM, -MAX_PPM], 128)
+    final, loop = relock_runs(gains, slope, self_noise, threshold, len(hard), args.seed + 1, hard, ppm)
+    omega_max = max(omega_max, loop.extremes["omega"])
+    print("  lanes at half a symbol    worst %d cycles" % final.max())
+    check(final.max() <= RELOCK_LIMIT, "relock %d within %d cycles from half a symbol" % (final.max(), RELOCK_LIMIT))
+
+    # long runs through slips
+    print("slips, 200 ppm and skews drifting 1e-4 sample per beat")
+    phase_seen = 0.0
+    for valid_rate in (1.0, 0.9):
+        loop = slip_runs(gains, slope, design_noise, threshold, 32, args.seed + 2, 60000, valid_rate)
+        omega_max = max(omega_max, loop.extremes["omega"])
+        late = loop.late_unlocks + int(np.count_nonzero(loop.unlocked_late))
+        print("  beats %.0f%%: common %d, lane %d, waited %d, cancelled %d; out of lock after %d cycles %d;"
+              " locked error %.3f sample"
+              % (100 * valid_rate, int(loop.repeats.sum() + loop.skips.sum()), loop.lane_moves,
+                 loop.waits, loop.cancels, loop.watch_from, late, loop.locked_error))
+        print("    phase %.3f to %.3f sample, theta %.4f, sigma %.4f sample"
+              % (loop.phase_low, loop.phase_high, loop.extremes["theta"] / 2.0 ** PHASE_FRAC,
+                 loop.extremes["sigma"] / 2.0 ** PHASE_FRAC))
+        check(late == 0, "no lane leaves lock through slips")
+        check(loop.locked_error * slope < threshold, "locked error within the lock threshold")
+        phase_seen = max(phase_seen, -loop.phase_low, loop.phase_high)
+
+    # window
+    omega_seen = omega_max * 2.0 ** -OMEGA_FRAC
+    drift = (DUMP + LOAD_CYCLE + 1) * OMEGA_BOUND
+    print("window")
+    print("  largest omega seen        %.5f sample per cycle (%.1f times 200 ppm), bound %.4f"
+          % (omega_seen, omega_seen / (2 * MAX_PPM * 1e-6), OMEGA_BOUND))
+    check(omega_seen <= OMEGA_BOUND, "omega within its bound")
+    print("  drift between updates     %d cycles, %.3f sample" % (DUMP + LOAD_CYCLE + 1, drift))
+    for label, hysteresis in (("default h", HYSTERESIS), ("largest h", (1 << HYSTERESIS_FRAC) - 1)):
+        reach, low, high = window_reach(hysteresis, drift)
+        nominal_low = -low
+        nominal_high = WINDOW - 1 - high
+        print("  %-10s |d| <= %.3f, samples %+d to %+d of the nominal point, %d of %d, nominal %d to %d"
+              % (label, reach, low, high, high - low + 1, WINDOW, nominal_low, nominal_high))
+        check(high - low + 1 <= WINDOW, "window holds the reach at %s" % label)
+    reach, _, _ = window_reach(HYSTERESIS, drift)
+    check(phase_seen <= reach, "phase seen %.3f within the derived %.3f" % (phase_seen, reach))
+    model = lane_model()
+    if hasattr(model, "BASE_MIN"):
+        most = (-model.BASE_MIN - drift) / 2.0 - 1.0
+        print("  lane basepoint from %d holds h up to %.4f (0x%03X)"
+              % (model.BASE_MIN, most, int(most * (1 << HYSTERESIS_FRAC))))
+
+    # ring
+    spread = 2 * MAX_SKEW
+    print("deskew ring")
+    print("  spread of c_i - s_i %d + write-to-read %d + free %d = %d of %d"
+          % (spread, READ_MARGIN, FREE_SLOTS, spread + READ_MARGIN + FREE_SLOTS, RING))
+    spare = RING - FREE_SLOTS - READ_MARGIN - spread
+    print("  read index trails the write index by %d; c_i - s_i may run from %d to %d"
+          % (RING // 2, RING // 2 - (RING - FREE_SLOTS), RING // 2 - READ_MARGIN))
+    check(spare >= 0, "ring budget within %d" % (RING - FREE_SLOTS))
+    misaligned, unsafe, shortest, longest_age = deskew_alignment(False)
+    print("  read at R + c_i           misaligned %d, unsafe %d, distance %d to %d"
+          % (misaligned, unsafe, shortest, longest_age))
+    check(misaligned == 0 and unsafe == 0, "deskew reads aligned and safe")
+    check(shortest >= READ_MARGIN and longest_age <= RING - FREE_SLOTS, "write-to-read distance within the ring")
+    misaligned, _, _, _ = deskew_alignment(True)
+    print("  read at R + c_i + s_i     misaligned %d (the lane index already counts its slips)" % misaligned)
+
+    # latency
+    table = latency_table()
+    print("loop latency")
+    for cycle, level, step in table:
+        print("  %2d  %-4s  %s" % (cycle, level, step))
+    print("  %d cycles of %d" % (len(table), LOOP_LIMIT))
+    check(len(table) <= LOOP_LIMIT, "loop latency within %d cycles" % LOOP_LIMIT)
+
+    # register defaults
+    print("register defaults")
+    print("  localparam int GAIN_SHIFT = %d;" % gains["shift"])
+    print("  localparam logic [11:0] HYSTERESIS_DEFAULT = 12'h%03X;" % HYSTERESIS)
+    print("  localparam logic [15:0] LOCK_THRESHOLD_DEFAULT = 16'h%04X;" % threshold)
+    print("  localparam logic [3:0] LOCK_COUNT_DEFAULT = 4'd%d;" % LOCK_DUMPS)
+    print("  localparam logic [15:0] GAIN_THETA_DEFAULT = 16'h%04X;" % gains["k_theta"])
+    print("  localparam logic [15:0] GAIN_OMEGA_DEFAULT = 16'h%04X;" % gains["k_omega"])
+    print("  localparam logic [15:0] GAIN_COUPLING_DEFAULT = 16'h%04X;" % gains["k_c"])
+    print("  localparam logic [15:0] GAIN_SIGMA_DEFAULT = 16'h%04X;" % gains["k_sigma"])
+
+    print("%d passed, %d failed" % (len(passes), len(failures)))
+    if args.check and failures:
+        sys.exit(1)
+
+
+if __name__ == "__main__":
+    main()
