@@ -3,7 +3,7 @@ module tr_deskew_read
 #(
   // The lane writes a symbol WRITE_BEATS sample beats after the beat that made it reached its
   // pins, and wr_index shows it INDEX_CYCLES cycles after the pin stage. Both belong to tr_lane.
-  parameter int WRITE_BEATS = 8,
+  parameter int WRITE_BEATS = 7,
   parameter int INDEX_CYCLES = 4,
   // reads trail the slot being written by 63 to 65 slots, so skews of -60 to 60 stay within 2 and 126
   parameter int READ_DISTANCE = 63
