@@ -18,15 +18,18 @@ foreach net {VDD VSS} {
       lappend lane_straps($net) [list [ord::dbu_to_microns [$box yMin]] [ord::dbu_to_microns [$box yMax]]]
     }
   }
-  set lane_straps($net) [lsort -real -index 0 $lane_straps($net)]
+  set lane_straps($net) [lsort -unique -real -index 0 $lane_straps($net)]
 }
-lassign [lindex $lane_straps(VDD) 0] vdd_bottom vdd_top
-lassign [lindex $lane_straps(VSS) 0] vss_bottom vss_top
-set lane_strap_width [expr {$vdd_top - $vdd_bottom}]
-set lane_strap_pitch [expr {[lindex $lane_straps(VDD) 1 0] - $vdd_bottom}]
-set vss_offset [expr {fmod($vss_bottom - $vdd_bottom + $lane_strap_pitch, $lane_strap_pitch)}]
-puts [format "pdn: lane M6 straps %.3f um wide every %.3f um, VSS %.3f um above VDD" \
-  $lane_strap_width $lane_strap_pitch $vss_offset]
+# the net of the lowest strap comes first, the other at a fixed offset above it
+set first_net [expr {[lindex $lane_straps(VDD) 0 0] < [lindex $lane_straps(VSS) 0 0] ? "VDD" : "VSS"}]
+set second_net [expr {$first_net eq "VDD" ? "VSS" : "VDD"}]
+lassign [lindex $lane_straps($first_net) 0] first_bottom first_top
+set lane_strap_width [expr {$first_top - $first_bottom}]
+set lane_strap_pitch [expr {[lindex $lane_straps($first_net) 1 0] - $first_bottom}]
+set second_offset [expr {[lindex $lane_straps($second_net) 0 0] - $first_bottom}]
+set first_kind [dict get {VDD POWER VSS GROUND} $first_net]
+puts [format "pdn: lane M6 straps %.3f um wide every %.3f um from %.3f um, %s first and %s %.3f um above it" \
+  $lane_strap_width $lane_strap_pitch $first_bottom $first_net $second_net $second_offset]
 
 # Core grid: rails on M1 and M2 and M5 straps in the south band and the channels, M9 straps over the
 # whole die, and M8 straps at the lane's strap pitch that join the M5 straps to the M9 ones.
@@ -34,7 +37,7 @@ define_pdn_grid -name core -starts_with POWER -pins M9
 add_pdn_stripe -grid core -layer M1 -width $rail_width -pitch $rail_pitch -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width $rail_width -pitch $rail_pitch -offset 0 -followpins
 add_pdn_stripe -grid core -layer M5 {*}[dict_options $strap5]
-add_pdn_stripe -grid core -layer M8 -width $lane_strap_width -spacing [expr {$vss_offset - $lane_strap_width}] \
+add_pdn_stripe -grid core -layer M8 -width $lane_strap_width -spacing [expr {$second_offset - $lane_strap_width}] \
   -pitch $lane_strap_pitch -offset 1.0
 add_pdn_stripe -grid core -layer M9 {*}[dict_options $strap9]
 add_pdn_connect -grid core -layers {M1 M2}
@@ -49,8 +52,8 @@ define_pdn_grid -name lanes -macro -cells $lane_master -starts_with POWER -halo 
 add_pdn_stripe -grid lanes -layer M7 -width $landing7_width \
   -spacing [expr {[dict get $strap9 pitch] / 2 - $landing7_width}] -pitch [dict get $strap9 pitch] \
   -offset [dict get $strap9 offset]
-add_pdn_stripe -grid lanes -layer M8 -width $lane_strap_width -spacing [expr {$vss_offset - $lane_strap_width}] \
-  -pitch $lane_strap_pitch -offset $vdd_bottom
+add_pdn_stripe -grid lanes -layer M8 -width $lane_strap_width -spacing [expr {$second_offset - $lane_strap_width}] \
+  -pitch $lane_strap_pitch -offset $first_bottom -starts_with $first_kind
 add_pdn_connect -grid lanes -layers {M6 M7} -cut_pitch 0.078
 add_pdn_connect -grid lanes -layers {M7 M8} -cut_pitch 0.078
 add_pdn_connect -grid lanes -layers {M8 M9} -cut_pitch 0.114

@@ -73,10 +73,10 @@ foreach inst [$block getInsts] {
   }
 }
 
-# Cells go west to east, each to the free run of sites nearest its pin; a row up costs twice its height.
-set farthest 0.0
-foreach item [lsort -real -index 0 $bank] {
-  lassign $item target inst
+# Each cell goes to the free run of sites nearest its target on the south edge; a row up costs twice
+# its height. Returns how far the cell's centre lies from the target.
+proc place_beside {inst target} {
+  global bank_rows used site_dbu dbu
   set sites [expr {([[$inst getMaster] getWidth] + $site_dbu - 1) / $site_dbu}]
   set best {}
   foreach row $bank_rows {
@@ -107,10 +107,25 @@ foreach item [lsort -real -index 0 $bank] {
   $inst setLocation [expr {[[$row getBBox] xMin] + $s * $site_dbu}] [[$row getBBox] yMin]
   $inst setPlacementStatus FIRM
   set box [$inst getBBox]
-  set distance [expr {hypot(([$box xMin] + [$box xMax]) / 2.0 - $target * $dbu, ([$box yMin] + [$box yMax]) / 2.0) / $dbu}]
-  set farthest [expr {max($farthest, $distance)}]
+  expr {hypot(([$box xMin] + [$box xMax]) / 2.0 - $target * $dbu, ([$box yMin] + [$box yMax]) / 2.0) / $dbu}
+}
+
+set farthest 0.0
+foreach item [lsort -real -index 0 $bank] {
+  lassign $item target inst
+  set farthest [expr {max($farthest, [place_beside $inst $target])}]
 }
 puts [format "bank: %d cells beside their pins, the farthest %.2f um from its pin" [llength $bank] $farthest]
+
+# The clock muxes sit right above the clock pins, each gate over its own clock's pin and the joins
+# between them, so that the PLL outputs reach them on short wires.
+proc pin_x {name} {
+  lassign [[[ord::get_db_block] findBTerm $name] getFirstPinLocation] found x y
+  ord::dbu_to_microns $x
+}
+foreach {cell pin} $clock_mux_places {
+  place_beside [$block findInst $cell] [pin_x $pin]
+}
 
 # first placement, before the scan chains are stitched
 run_hook place

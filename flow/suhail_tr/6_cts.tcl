@@ -41,24 +41,29 @@ proc registers_below {net} {
   return $found
 }
 
-# The clock tree is built in two parts from clk_core, the test mux's output. The lane trunk reaches a
-# node beside each lane's clock pins, which drives the lane's gate and, through buffers that match the
-# gate's delay, the lane's clk_core pin. The register branch feeds the top's own registers through a
-# delay line at its root, so that they see the clock when the lanes' registers do: lane gate and lane
-# insertion later than the trunk's ends. The tree builder takes neither the lane's insertion nor pin
-# latencies into account.
+# The clock tree is built in two parts from clk_core, the test mux's output. The lane trunk is a spine:
+# one driver for each row of lanes on the die's middle line, each driving a node beside every lane's
+# clock pins in its row. A node drives the lane's gate and, through buffers that match the gate's
+# delay, the lane's clk_core pin. The register branch feeds the top's own registers through a delay
+# line at its root, so that they see the clock when the lanes' registers do, lane gate and lane
+# insertion later than the nodes. The tree builder takes neither the lane's insertion nor pin latencies
+# into account, so both are balanced here on the arrivals that the timer gives.
+proc output_net {inst} {
+  [[[ord::get_db_block] findInst [get_full_name $inst]] getFirstOutput] getNet
+}
+
 set lanes [lsort [lmap inst [$block getInsts] {
   if {[[$inst getMaster] getName] ne $lane_master} continue
   $inst getName
 }]]
 set core_net [[[$block findInst [lindex $lanes 0]] findITerm clk_core] getNet]
 set mux_place [pin_place [$core_net getFirstOutput]]
+set manual [list $core_net]
 
-set nodes {}
+set rows {}
 foreach lane $lanes {
   set inst [$block findInst $lane]
   set lane_pin [$inst findITerm clk_lane]
-  set core_pin [$inst findITerm clk_core]
   set gate [[[$lane_pin getNet] getFirstOutput] getInst]
   lassign [pin_place $lane_pin] x y
   set below [expr {[ord::dbu_to_microns [[$inst getBBox] yMin]] - $lane_halo - 3 * $row_height}]
@@ -68,16 +73,23 @@ foreach lane $lanes {
   $gate setPlacementStatus PLACED
   set node [insert_buffer -buffer_cell $lane_node_buffer -load_pins [list [get_pins [$gate getName]/CLK] [get_pins $lane/clk_core]] \
     -location [list $x [expr {$below - 2 * $row_height}]] -buffer_name ${lane}_clock_node -net_name ${lane}_clock_node]
-  set match [insert_buffer -buffer_cell $delay_buffer -load_pins [list [get_pins $lane/clk_core]] \
-    -location [list [expr {$x + 2.0}] $below] -buffer_name ${lane}_clock_match -net_name ${lane}_clock_match]
-  lappend nodes [get_full_name $node]
-  dict set lane_gates $lane [$gate getName]
-  dict set lane_matches $lane [list [get_full_name $match]]
+  lappend manual [output_net $node]
+  dict lappend rows [format %.1f $below] [get_full_name $node]
+  dict set lane_matches $lane {}
 }
 
-set trunk_loads [lmap node $nodes { get_pins $node/A }]
-set trunk [insert_buffer -buffer_cell $cts_root_buffer -load_pins $trunk_loads -location $mux_place \
-  -buffer_name clock_trunk -net_name clock_trunk]
+# one spine driver for each row of lanes, above the muxes on the die's middle line
+set row_drivers {}
+dict for {row_y row_nodes} $rows {
+  set driver [insert_buffer -buffer_cell $spine_buffer -load_pins [lmap node $row_nodes { get_pins $node/A }] \
+    -location [list [lindex $mux_place 0] $row_y] -buffer_name clock_row -net_name clock_row]
+  lappend manual [output_net $driver]
+  dict set row_drivers [get_full_name $driver] $row_nodes
+}
+set trunk [insert_buffer -buffer_cell $spine_buffer -load_pins [lmap driver [dict keys $row_drivers] { get_pins $driver/A }] \
+  -location $mux_place -buffer_name clock_trunk -net_name clock_trunk]
+lappend manual [output_net $trunk]
+
 set register_loads {}
 foreach iterm [$core_net getITerms] {
   if {[$iterm isInputSignal] && [[$iterm getInst] getName] ne [get_full_name $trunk]} {
@@ -86,21 +98,18 @@ foreach iterm [$core_net getITerms] {
 }
 set register_root [insert_buffer -buffer_cell $cts_root_buffer -load_pins $register_loads -location $mux_place \
   -buffer_name clock_registers -net_name clock_registers]
-set register_net [[[$block findInst [get_full_name $register_root]] getFirstOutput] getNet]
+set register_net [output_net $register_root]
 
-# trees: the trunk to the nodes, the register branch and every other clock net with registers
-set manual [list [$core_net getName]]
-foreach lane $lanes {
-  lappend manual ${lane}_clock_node
-}
-set tree_nets [list [[[$block findInst [get_full_name $trunk]] getFirstOutput] getNet]]
+# trees on every other clock net that reaches registers or clock gates: the register branch, the
+# nets behind the top's own gates, and those of the PLL outputs and scan_clk up to the muxes
+set tree_nets {}
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
   if {[$master getType] eq "BLOCK" || ![$master isSequential]} continue
   foreach iterm [$inst getITerms] {
-    if {[$iterm getSigType] ne "CLOCK" && ![string match CLK [[$iterm getMTerm] getName]]} continue
+    if {[[$iterm getMTerm] getName] ne "CLK"} continue
     set net [$iterm getNet]
-    if {$net ne "NULL" && [$net getName] ni $manual && $net ni $tree_nets && [$net getSigType] ne "POWER"} {
+    if {$net ne "NULL" && $net ni $manual && $net ni $tree_nets} {
       lappend tree_nets $net
     }
   }
@@ -112,6 +121,27 @@ clock_tree_synthesis {*}$cts_options
 set ::clock_tree_built 1
 read_sdc $sdc
 estimate_parasitics -placement
+set row_firsts [dict map {driver nodes} $row_drivers { list $driver }]
+
+# delay buffers in front of the earlier row's driver, until both rows' nodes see the clock together
+proc row_arrival {nodes} {
+  tcl::mathfunc::max {*}[lmap node $nodes { rising $node/A }]
+}
+set drivers [dict keys $row_drivers]
+set step $delay_step
+for {set count 0} {$count < 20} {incr count} {
+  set times [lmap driver $drivers { row_arrival [dict get $row_drivers $driver] }]
+  set gap [expr {abs([lindex $times 0] - [lindex $times 1])}]
+  if {$gap < $step / 2} break
+  set early [lindex $drivers [expr {[lindex $times 0] < [lindex $times 1] ? 0 : 1}]]
+  set first [lindex [dict get $row_firsts $early] end]
+  set before [row_arrival [dict get $row_drivers $early]]
+  set added [insert_buffer -buffer_cell $delay_buffer -load_pins [list [get_pins $first/A]] \
+    -location [pin_place [[$block findInst $first] findITerm A]] -buffer_name clock_row_delay -net_name clock_row_delay]
+  dict lappend row_firsts $early [get_full_name $added]
+  set step [expr {[row_arrival [dict get $row_drivers $early]] - $before}]
+}
+puts [format "clock: spine rows reach their nodes at %s ps, %d delay buffers" [join [lmap time $times { format %.1f $time }] " and "] $count]
 
 # the clk_core buffers of each lane, until that pin sees the clock as late as the lane's registers do
 proc lane_arrival {lane port} {
@@ -124,8 +154,10 @@ foreach lane $lanes {
     set gap [expr {[lane_arrival $lane clk_lane] - [lane_arrival $lane clk_core]}]
     if {$gap < $delay_step / 2} break
     set first [lindex [dict get $lane_matches $lane] 0]
-    set match [insert_buffer -buffer_cell $delay_buffer -load_pins [list [get_pins $first/A]] \
-      -location [pin_place [[$block findInst $first] findITerm A]] -buffer_name ${lane}_clock_match -net_name ${lane}_clock_match]
+    set load [expr {$first eq "" ? "$lane/clk_core" : "$first/A"}]
+    set match [insert_buffer -buffer_cell $delay_buffer -load_pins [list [get_pins $load]] \
+      -location [pin_place [[$block findInst [lindex [split $load /] 0]] findITerm [lindex [split $load /] 1]]] \
+      -buffer_name ${lane}_clock_match -net_name ${lane}_clock_match]
     dict set lane_matches $lane [concat [list [get_full_name $match]] [dict get $lane_matches $lane]]
   }
   lappend lane_times [lane_arrival $lane clk_lane] [lane_arrival $lane clk_core]

@@ -23,7 +23,7 @@ set site asap7sc7p5t
 set lane_master tr_lane
 set lane_channel 12.0
 set edge_margin 5.0
-set band_least 32.0
+set band_least 50.0
 set aspect_ratio 1.4
 set lane_halo 1.0
 set tap_cell TAPCELL_ASAP7_75t_L
@@ -37,7 +37,7 @@ set strap9 {width 1.6 spacing 9.2 pitch 21.6 offset 5.0}
 set landing7_width 0.288
 
 # placement
-set place_density 0.65
+set place_density 0.5
 set bank_depth 8.0
 set dont_use_cells {*xp*_ASAP7_75t_* SDF*x4* DFFHQx4_* DFFL* DHL* DLL* ICG*DC_*}
 
@@ -51,6 +51,10 @@ set scan_twins {
 set scan_exclude {}
 set clock_mux_gates {u_rate_mux.u_gate_0.u_cell u_rate_mux.u_gate_1.u_cell u_test_mux.u_gate_0.u_cell u_test_mux.u_gate_1.u_cell}
 set tie_low_cell TIELOx1_ASAP7_75t_L
+set clock_mux_places {
+  u_rate_mux.u_gate_0.u_cell clk_a u_rate_mux.u_gate_1.u_cell clk_b u_rate_mux.u_join scan_clk
+  u_test_mux.u_gate_1.u_cell scan_clk u_test_mux.u_gate_0.u_cell scan_clk u_test_mux.u_join scan_clk
+}
 
 # clock tree
 set clock_layer M5
@@ -58,8 +62,9 @@ set cts_root_buffer BUFx12f_ASAP7_75t_L
 set cts_buffers {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
 set clock_skew_limit 80
 set lane_node_buffer BUFx6f_ASAP7_75t_L
+set spine_buffer BUFx16f_ASAP7_75t_L
 set delay_buffer BUFx2_ASAP7_75t_L
-set delay_step 15.0
+set delay_step 18.0
 
 # repair
 set setup_margin 0
