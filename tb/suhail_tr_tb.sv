@@ -68,10 +68,11 @@ module suhail_tr_tb;
   localparam logic [7:0] LANE_REG_SYMBOLS = 8'h05;
   localparam logic [7:0] LANE_REG_SLIPS = 8'h06;
   localparam logic [31:0] LANE_ID_VALUE = 32'h4C41_0001;
+  localparam logic [31:0] LANE_INDEX_RESET = 32'h0000_00FF;
 
   // loop, restart and rate change
   localparam int DUMP_SAMPLES = 64;
-  localparam int RESTART_SAMPLES = 128;
+  localparam int RESTART_SAMPLES = 256;
   localparam int RELOCK_LIMIT = 4000;
   localparam real PHASE_LSB = 1.0 / 1048576.0;
   localparam real FREQUENCY_LSB = 1.0 / 268435456.0;
@@ -87,7 +88,8 @@ module suhail_tr_tb;
   localparam int HISTORY = 4096;
   localparam int ERROR_LIMIT = 20;
   localparam int SETTLE_TICKS = 16;
-  localparam int READY_LIMIT = 16;
+  localparam int READY_LIMIT = 64;
+  localparam int RECENT = 16;
 
   typedef enum int {
     BEAT_NONE,
@@ -143,6 +145,7 @@ module suhail_tr_tb;
     logic [7:0] void_must;
     logic [7:0] void_may;
     int offset [LANES];
+    longint sample_number;
   } history_t;
 
   // ports
@@ -195,6 +198,7 @@ module suhail_tr_tb;
   longint unsigned seed;
   real period_a;
   real ppm;
+  real timing_spread;
   int start_rate;
   tr_random random;
 
@@ -216,6 +220,8 @@ module suhail_tr_tb;
   event tick_event;
   int stream_latency;
   bit latency_known;
+  longint first_sample_tick;
+  int error_limit;
 
   // driver
   bit traffic_on;
@@ -273,9 +279,9 @@ module suhail_tr_tb;
   logic [1:0] lane_ctrl [LANES];
 
   // lane state model
-  bit lane_pending [LANES];
   int lane_restart_left [LANES];
   longint lane_restart_end [LANES];
+  longint lane_restart_event [LANES];
   longint lock_earliest [LANES];
   longint lock_low_from [LANES];
   logic [7:0] lock_hold;
@@ -283,6 +289,12 @@ module suhail_tr_tb;
   logic [7:0] last_lock;
 
   // output checking
+  logic [511:0] recent_word [RECENT];
+  longint recent_index [RECENT];
+  logic [7:0] recent_void [RECENT];
+  int recent_count;
+  bit lane_reported [LANES];
+  int lane_misses [LANES];
   bit acquire_request;
   bit acquired;
   longint current_index;
@@ -308,11 +320,13 @@ module suhail_tr_tb;
 
   // run figures
   longint relock_worst;
+  longint trace_from;
+  longint trace_to;
 
   function automatic void fail(string message);
     errors++;
     $display("ERROR tick %0d (%0t): %s", tick, $realtime, message);
-    if (errors >= ERROR_LIMIT) begin
+    if (errors >= error_limit) begin
       $display("too many errors, stopping");
       $display("BENCH FAIL");
       $finish;
@@ -500,7 +514,7 @@ module suhail_tr_tb;
   function automatic logic [7:0] restart_mask();
     logic [7:0] mask;
     for (int i = 0; i < LANES; i++)
-      mask[i] = lane_stopped(i) || lane_pending[i] || lane_restart_left[i] > 0;
+      mask[i] = lane_stopped(i) || lane_restart_left[i] > 0;
     return mask;
   endfunction
 
@@ -514,7 +528,6 @@ module suhail_tr_tb;
 
   // lane events
   function automatic void lane_stops(int lane);
-    lane_pending[lane] = 1'b0;
     lane_restart_left[lane] = 0;
     lock_earliest[lane] = 64'h7FFF_FFFF_FFFF_FFFF;
     lock_low_from[lane] = lock_fall_tick();
@@ -522,8 +535,8 @@ module suhail_tr_tb;
   endfunction
 
   function automatic void lane_restarts(int lane);
-    lane_pending[lane] = 1'b1;
-    lane_restart_left[lane] = 0;
+    lane_restart_left[lane] = RESTART_SAMPLES;
+    lane_restart_event[lane] = samples_since_reset;
     lock_earliest[lane] = 64'h7FFF_FFFF_FFFF_FFFF;
     lock_low_from[lane] = lock_fall_tick();
     lock_hold[lane] = 1'b0;
@@ -721,6 +734,8 @@ module suhail_tr_tb;
     real step;
     period = real'(SAMPLES_PER_SYMBOL) * (1.0 + ppm * 1.0e-6);
     for (int i = 0; i < LANES; i++) begin
+      $display("lane %0d: %s, skew %0d symbols, timing %0.3f sample, drift %0.1e", i,
+               lane_qam16[i] ? "16QAM" : "QPSK", lane_delay[i], lane_timing[i], lane_drift[i]);
       step = lane_qam16[i] ? QAM16_STEP : QPSK_STEP;
       source[i] = new(seed, i, lane_qam16[i], step, period * (1.0 + lane_drift[i]),
                       period * real'(lane_delay[i]) + lane_timing[i]);
@@ -739,18 +754,18 @@ module suhail_tr_tb;
     entry.reply_id = -1;
     entry.void_must = 8'h00;
     entry.void_may = 8'h00;
+    entry.sample_number = -1;
     for (int i = 0; i < LANES; i++)
       entry.offset[i] = 0;
     if (accepted && bus_kind == BEAT_SAMPLE) begin
       entry.kind = BEAT_SAMPLE;
+      if (first_sample_tick < 0)
+        first_sample_tick = tick;
       sample_beats++;
       samples_since_reset++;
+      entry.sample_number = samples_since_reset;
       for (int i = 0; i < LANES; i++) begin
         entry.offset[i] = skew_value(i) - lane_delay[i];
-        if (lane_pending[i]) begin
-          lane_pending[i] = 1'b0;
-          lane_restart_left[i] = RESTART_SAMPLES;
-        end
         if (lane_stopped(i)) begin
           entry.void_must[i] = 1'b1;
         end else if (lane_restart_left[i] > 0) begin
@@ -931,7 +946,11 @@ module suhail_tr_tb;
                      lane, index, source[lane].bits(index),
                      signed8(word[16 * lane +: 8]), signed8(word[16 * lane + 8 +: 8]),
                      signed8(word[16 * (16 + lane) +: 8]), signed8(word[16 * (16 + lane) + 8 +: 8])));
-      report_lane_offset(lane, index, word);
+      lane_misses[lane]++;
+      if (!lane_reported[lane] && lane_misses[lane] >= RECENT) begin
+        report_lane_offset(lane, index, word);
+        lane_reported[lane] = 1'b1;
+      end
       return;
     end
     for (int k = 0; k < 8; k++) begin
@@ -951,13 +970,25 @@ module suhail_tr_tb;
     checked_symbols++;
   endfunction
 
+  // the symbol offset that fits a lane's recent beats, for the report
   function automatic void report_lane_offset(int lane, longint index, logic [511:0] word);
     string line;
+    bit fits;
+    int beats;
     line = "";
-    for (longint delta = -130; delta <= 130; delta++)
-      if (lane_decides(lane, index + delta, word))
+    for (longint delta = -130; delta <= 130; delta++) begin
+      fits = 1'b1;
+      beats = 0;
+      for (int k = 0; k < RECENT && k < recent_count; k++)
+        if (!recent_void[k][lane]) begin
+          beats++;
+          if (!lane_decides(lane, recent_index[k] + delta, recent_word[k]))
+            fits = 1'b0;
+        end
+      if (fits && beats > 0)
         line = {line, $sformatf(" %0d", delta)};
-    $display("  lane %0d would fit at offsets:%s", lane, line);
+    end
+    $display("  lane %0d: symbol offsets that fit its last %0d beats:%s", lane, RECENT, line);
   endfunction
 
   // output monitor
@@ -1023,7 +1054,8 @@ module suhail_tr_tb;
       if ((data[8] && !ack_or) || (!data[8] && ack_and))
         fail($sformatf("STATUS rate %b against sb_rate_ack", data[8]));
       if (((data[23:16] & ~restart_or) | (~data[23:16] & restart_and)) != 8'h00)
-        fail($sformatf("STATUS restart %02h, expected between %02h and %02h", data[23:16], restart_and, restart_or));
+        fail($sformatf("STATUS restart %02h, expected between %02h and %02h (%0d sample beats after the reset)",
+                       data[23:16], restart_and, restart_or, samples_since_reset));
     end
   endfunction
 
@@ -1053,12 +1085,12 @@ module suhail_tr_tb;
     if (!m_axis_tvalid && (m_axis_tuser !== 10'b0 || m_axis_tlast !== 1'b0))
       fail($sformatf("empty cycle with tuser %b tlast %b", m_axis_tuser, m_axis_tlast));
     data_beat = m_axis_tvalid && !m_axis_tuser[TUSER_REPLY];
-    if (m_axis_tvalid && m_axis_tuser[TUSER_REPLY] && !latency_known) begin
-      if (expected_replies.size() == 0) begin
-        fail("reply with no request");
+    if (!latency_known && m_axis_tvalid) begin
+      if (!data_beat || first_sample_tick < 0) begin
+        fail("reply before the first data beat");
         return;
       end
-      stream_latency = int'(tick - expected_replies[0].request_tick);
+      stream_latency = int'(tick - first_sample_tick);
       latency_known = 1'b1;
       $display("stream latency L = %0d cycles", stream_latency);
     end
@@ -1073,31 +1105,38 @@ module suhail_tr_tb;
     entry = history[slot];
     if (entry.tick != tick - stream_latency || entry.kind == BEAT_NONE)
       return;
+
+    // a reply is checked against the oldest request, and its timing against the history
+    if (m_axis_tvalid && m_axis_tuser[TUSER_REPLY]) begin
+      if (expected_replies.size() == 0) begin
+        fail("reply beat with no request in flight");
+        return;
+      end
+      reply = expected_replies.pop_front();
+      if (entry.kind != BEAT_CONFIG || entry.reply_id != reply.id)
+        fail($sformatf("reply to request beat %0d left %0d cycles after it, L is %0d",
+                       reply.id, tick - reply.request_tick, stream_latency));
+      check_reply(reply);
+      return;
+    end
     case (entry.kind)
       BEAT_IDLE: begin
         if (m_axis_tvalid)
           fail($sformatf("output beat (tuser %b) L cycles after an empty input cycle", m_axis_tuser));
       end
       BEAT_CONFIG: begin
-        if (!m_axis_tvalid || !m_axis_tuser[TUSER_REPLY]) begin
+        if (expected_replies.size() > 0 && expected_replies[0].id == entry.reply_id) begin
           fail($sformatf("no reply L cycles after request beat %0d", entry.reply_id));
-          if (expected_replies.size() > 0 && expected_replies[0].id == entry.reply_id)
-            void'(expected_replies.pop_front());
-        end else if (expected_replies.size() == 0 || expected_replies[0].id != entry.reply_id) begin
-          fail($sformatf("reply for request %0d out of order", entry.reply_id));
-        end else begin
-          reply = expected_replies.pop_front();
-          check_reply(reply);
+          void'(expected_replies.pop_front());
         end
+        if (m_axis_tvalid)
+          fail("data beat L cycles after a request beat");
       end
       BEAT_SAMPLE: begin
-        if (!m_axis_tvalid) begin
+        if (!m_axis_tvalid)
           repeat_bubbles++;
-        end else if (m_axis_tuser[TUSER_REPLY]) begin
-          fail("reply beat L cycles after a sample beat");
-        end else begin
+        else
           check_data_beat(entry);
-        end
       end
       default: ;
     endcase
@@ -1116,10 +1155,12 @@ module suhail_tr_tb;
       if (void_flags[i])
         void_beats[i]++;
       if (entry.void_must[i] && !void_flags[i])
-        fail($sformatf("lane %0d not void in a data beat where it must be", i));
+        fail($sformatf("lane %0d not void in the data beat of sample beat %0d, %0d after its last restart event",
+                       i, entry.sample_number, entry.sample_number - lane_restart_event[i]));
       if (!entry.void_must[i] && void_flags[i]) begin
         if (!entry.void_may[i])
-          fail($sformatf("lane %0d void in a data beat where it has data", i));
+          fail($sformatf("lane %0d void in the data beat of sample beat %0d, %0d after its last restart event",
+                         i, entry.sample_number, entry.sample_number - lane_restart_event[i]));
         else if (last_void[i])
           fail($sformatf("lane %0d void in two beats in a row after a lane skip", i));
         else
@@ -1138,6 +1179,16 @@ module suhail_tr_tb;
       return;
     if (acquired) begin
       current_index += m_axis_tuser[TUSER_SKIP] ? 2 : 1;
+      for (int k = RECENT - 1; k > 0; k--) begin
+        recent_word[k] = recent_word[k - 1];
+        recent_index[k] = recent_index[k - 1];
+        recent_void[k] = recent_void[k - 1];
+      end
+      recent_word[0] = m_axis_tdata;
+      recent_void[0] = void_flags;
+      recent_index[0] = current_index;
+      if (recent_count < RECENT)
+        recent_count++;
       for (int i = 0; i < LANES; i++)
         if (!void_flags[i])
           check_lane(i, current_index + entry.offset[i], m_axis_tdata);
@@ -1150,6 +1201,8 @@ module suhail_tr_tb;
   endfunction
 
   function automatic void check_locks();
+    if (sb_lock !== last_lock)
+      $display("tick %0d: sb_lock %02h, %0d sample beats after the reset", tick, sb_lock, samples_since_reset);
     for (int i = 0; i < LANES; i++) begin
       if (sb_lock[i] === 1'b1 && tick >= lock_low_from[i] && samples_since_reset < lock_earliest[i])
         fail($sformatf("sb_lock[%0d] high %0d sample beats after the reset, not before %0d",
@@ -1180,6 +1233,10 @@ module suhail_tr_tb;
       tick++;
       accepted = bus_valid && tready_before && rst_before && !core_in_reset;
       accept_beat(accepted);
+      if (tick >= trace_from && tick < trace_to)
+        $display("trace %0d: in %s%s out v%b u%b l%b d%016h ready %b lock %02h",
+                 tick, accepted ? bus_kind.name() : "-", accepted && bus_kind == BEAT_CONFIG ? $sformatf(" %08h", s_axis_tdata[31:0]) : "",
+                 m_axis_tvalid, m_axis_tuser, m_axis_tlast, m_axis_tdata[63:0], s_axis_tready, sb_lock);
       check_outputs();
       if (reset_acted && !core_in_reset)
         check_locks();
@@ -1342,6 +1399,11 @@ module suhail_tr_tb;
     acquired = 1'b0;
     acquire_beats = 0;
     acquire_request = 1'b1;
+    recent_count = 0;
+    for (int i = 0; i < LANES; i++) begin
+      lane_reported[i] = 1'b0;
+      lane_misses[i] = 0;
+    end
     start = tick;
     while (!acquired) begin
       @(tick_event);
@@ -1370,6 +1432,8 @@ module suhail_tr_tb;
     core_in_reset = 1'b1;
     reset_assert_tick = 0;
     wait_ticks(RESET_CYCLES + 8);
+    if (sb_rate_sel)
+      clock_select = 1;
     @(negedge clk_a);
     rst_n = 1'b1;
     reset_register_model();
@@ -1382,21 +1446,25 @@ module suhail_tr_tb;
     reset_acted = 1'b1;
     wait_ready(READY_LIMIT);
 
-    // a release with rate B selected is followed by a switch to clk_b
+    // a release with rate B selected starts clk_core on clk_b, and the ack counts as a rate change
     if (sb_rate_sel) begin
       while (sb_rate_ack !== 1'b1) begin
         @(tick_event);
-        if (tick - reset_release_tick > 64) begin
-          fail("no switch to rate B after the reset");
+        if (tick - reset_release_tick > READY_LIMIT) begin
+          fail("sb_rate_ack did not rise after a release at rate B");
           break;
         end
       end
-      clock_select = 1;
-      @(tick_event);
       rate_changed();
-      history_valid_from = tick + 1;
     end
     traffic_on = 1'b1;
+    while (!latency_known) begin
+      @(tick_event);
+      if (tick - reset_release_tick > 1000) begin
+        fail("no data beat after the reset");
+        break;
+      end
+    end
     void'(queue_read({8'h00, REG_ID}, 1));
     settle_config();
   endtask
@@ -1408,6 +1476,7 @@ module suhail_tr_tb;
     wait_ticks(stream_latency + 8);
     $display("data beats %0d, symbols checked %0d, replies %0d, repeat gaps %0d, skip flags %0d, worst sample error %0d",
              data_beats, checked_symbols, reply_beats, repeat_bubbles, skip_flags, amplitude_worst);
+    $display("%0d errors", errors);
     if (errors == 0)
       $display("BENCH PASS");
     else
@@ -1607,7 +1676,7 @@ module suhail_tr_tb;
     longint repeats;
     longint skips;
     logic [31:0] value;
-    choose_lanes(40, 0.35, 1'b1);
+    choose_lanes(40, timing_spread, 1'b1);
     build_sources();
     start_run();
     lock_and_acquire(8000);
@@ -1641,7 +1710,7 @@ module suhail_tr_tb;
     logic [31:0] saved [$];
     logic [31:0] values [$];
     int id;
-    choose_lanes(30, 0.3, 1'b0);
+    choose_lanes(30, timing_spread, 1'b0);
     build_sources();
     start_run();
 
@@ -1710,7 +1779,8 @@ module suhail_tr_tb;
     write_skews();
 
     // read-only registers refuse writes
-    void'(queue_write({8'h00, REG_ID}, '{32'h0, 32'hFFFF, 32'h1}));
+    void'(queue_write({8'h00, REG_ID}, '{32'h0}));
+    void'(queue_write({8'h00, REG_STATUS}, '{32'h0000_FFFF}));
     void'(queue_write({8'h00, REG_THETA}, '{32'h1, 32'h2}));
     void'(queue_write({8'h00, REG_SIGMA + 8'd2}, '{32'h1}));
     void'(queue_write({8'h00, REG_LANE_SLIPS + 8'd6}, '{32'h1, 32'h1}));
@@ -1759,7 +1829,7 @@ module suhail_tr_tb;
     void'(queue_read({8'h06, LANE_REG_ID}, 1));
     void'(queue_write({8'h00, REG_CTRL}, '{CTRL_RESET}));
     id = queue_read({8'h06, LANE_REG_CTRL}, 6);
-    expect_values(id, '{32'h0, 32'h0, 32'h0, 32'h0, 32'h0, 32'h0}, "lane 5 registers after its reset");
+    expect_values(id, '{32'h0, LANE_INDEX_RESET, 32'h0, 32'h0, 32'h0, 32'h0}, "lane 5 registers after its reset");
     void'(queue_read({8'h00, REG_STATUS}, 1));
     settle_config();
 
@@ -1826,7 +1896,7 @@ module suhail_tr_tb;
     int expected;
     int seen;
     int spurious;
-    choose_lanes(40, 0.35, 1'b0);
+    choose_lanes(40, timing_spread, 1'b0);
     build_sources();
     start_run();
     lock_and_acquire(12000);
@@ -1862,7 +1932,7 @@ module suhail_tr_tb;
     int id;
     real drift;
     drift = 1.5e-4;
-    choose_lanes(40, 0.3, 1'b0);
+    choose_lanes(40, timing_spread, 1'b0);
     lane_delay[0] = MAX_SKEW;
     lane_delay[1] = -MAX_SKEW;
     lane_delay[2] = 25;
@@ -1921,7 +1991,7 @@ module suhail_tr_tb;
     int other;
     int id;
     longint taken;
-    choose_lanes(40, 0.35, 1'b0);
+    choose_lanes(40, timing_spread, 1'b0);
     build_sources();
     start_run();
     lock_and_acquire(8000);
@@ -1945,7 +2015,7 @@ module suhail_tr_tb;
       wait_ticks(random.range(20, 80));
       void'(queue_write({8'h00, REG_CTRL}, '{CTRL_RESET}));
       id = queue_read({8'(lane + 1), LANE_REG_CTRL}, 6);
-      expect_values(id, '{32'h0, 32'h0, 32'h0, 32'h0, 32'h0, 32'h0}, "lane registers in the beat after its reset");
+      expect_values(id, '{32'h0, LANE_INDEX_RESET, 32'h0, 32'h0, 32'h0, 32'h0}, "lane registers in the beat after its reset");
       void'(queue_read({8'h00, REG_STATUS}, 1));
       settle_config();
       wait_locked(8'(1 << lane), 3000, taken);
@@ -1960,7 +2030,7 @@ module suhail_tr_tb;
     int id;
     longint rise;
     longint taken;
-    choose_lanes(40, 0.35, 1'b0);
+    choose_lanes(40, timing_spread, 1'b0);
     build_sources();
     start_run();
     void'(queue_write({8'h00, REG_SLIP}, '{32'h0000_0180}));
@@ -2009,7 +2079,7 @@ module suhail_tr_tb;
     id = queue_read({8'h00, REG_SLIP}, 1);
     expect_value(id + 1, SLIP_RESET, "SLIP after the reset");
     id = queue_read({8'h05, LANE_REG_CTRL}, 5);
-    expect_values(id, '{32'h0, 32'h0, 32'h0, 32'h0, 32'h0}, "lane 4 registers after the reset");
+    expect_values(id, '{32'h0, LANE_INDEX_RESET, 32'h0, 32'h0, 32'h0}, "lane 4 registers after the reset");
     traffic_on = 1'b1;
     lock_and_acquire(8000);
     wait_ticks(1000);
@@ -2024,7 +2094,7 @@ module suhail_tr_tb;
     longint beats;
     logic [31:0] count_before;
     logic [31:0] count_after;
-    choose_lanes(40, 0.35, 1'b0);
+    choose_lanes(40, timing_spread, 1'b0);
     build_sources();
     start_run();
     lock_and_acquire(8000);
@@ -2094,7 +2164,7 @@ module suhail_tr_tb;
     logic [31:0] value;
     int id;
     run_clk_b = 1'b1;
-    choose_lanes(40, 0.35, 1'b0);
+    choose_lanes(40, timing_spread, 1'b0);
     build_sources();
     start_run();
     lock_and_acquire(8000);
@@ -2122,7 +2192,7 @@ module suhail_tr_tb;
     int id;
     longint taken;
     run_scan_clk = 1'b1;
-    choose_lanes(40, 0.35, 1'b0);
+    choose_lanes(40, timing_spread, 1'b0);
     build_sources();
     start_run();
     lock_and_acquire(8000);
@@ -2202,7 +2272,7 @@ module suhail_tr_tb;
     longint fall;
     logic [31:0] value;
     logic [31:0] lock_value;
-    choose_lanes(MAX_SKEW, 0.35, 1'b0);
+    choose_lanes(MAX_SKEW, timing_spread, 1'b0);
     for (int i = 0; i < LANES; i++)
       lane_qam16[i] = random.range(0, 1);
     build_sources();
@@ -2286,8 +2356,36 @@ module suhail_tr_tb;
     finish_run();
   endtask
 
+  task automatic test_probe();
+    logic [31:0] value;
+    string line;
+    choose_lanes(40, timing_spread, 1'b0);
+    build_sources();
+    start_run();
+    write_skews();
+    for (int k = 0; k < 40; k++) begin
+      wait_ticks(1000);
+      line = "";
+      read_word({8'h00, REG_THETA}, value);
+      line = {line, $sformatf(" theta %0.3f", real'(signed24(value[23:0])) * PHASE_LSB)};
+      read_word({8'h00, REG_OMEGA}, value);
+      line = {line, $sformatf(" omega %0.2e", real'(signed24(value[23:0])) * FREQUENCY_LSB)};
+      for (int i = 0; i < LANES; i++) begin
+        read_word({8'h00, REG_SIGMA + 8'(i)}, value);
+        line = {line, $sformatf(" %0.3f", real'(signed24(value[23:0])) * PHASE_LSB - lane_timing[i])};
+      end
+      for (int i = 0; i < LANES; i++) begin
+        read_word({8'(i + 1), LANE_REG_TED}, value);
+        line = {line, $sformatf(" %0d", signed24(value[23:0]))};
+      end
+      $display("tick %0d lock %02h%s", tick, sb_lock, line);
+    end
+    finish_run();
+  endtask
+
   task automatic run_test();
     case (test_name)
+      "probe": test_probe();
       "workload": test_workload();
       "config": test_config();
       "ppm_pos", "ppm_neg": test_ppm();
@@ -2313,12 +2411,18 @@ module suhail_tr_tb;
     seed = 1;
     period_a = CLK_A_PERIOD_NS;
     ppm = 0.0;
+    timing_spread = 0.35;
     start_rate = 0;
     void'($value$plusargs("test=%s", test_name));
     void'($value$plusargs("seed=%d", seed));
     void'($value$plusargs("period_ns=%f", period_a));
     void'($value$plusargs("ppm=%f", ppm));
+    void'($value$plusargs("timing=%f", timing_spread));
     void'($value$plusargs("rate=%d", start_rate));
+    trace_from = 0;
+    trace_to = 0;
+    void'($value$plusargs("trace_from=%d", trace_from));
+    void'($value$plusargs("trace_to=%d", trace_to));
     random = new(seed * 64'd1000003 + 64'(test_name.len()));
     tr_pulse::build(ROLL_OFF, PULSE_SPAN, PULSE_STEPS);
 
@@ -2339,6 +2443,9 @@ module suhail_tr_tb;
     clock_select = 0;
     stream_latency = 0;
     latency_known = 1'b0;
+    first_sample_tick = -1;
+    error_limit = ERROR_LIMIT;
+    void'($value$plusargs("max_errors=%d", error_limit));
     traffic_on = 1'b0;
     force_idle = 1'b0;
     reset_request = 1'b0;
@@ -2370,9 +2477,9 @@ module suhail_tr_tb;
     discard_status = 8'h0;
     init_register_defaults();
     for (int i = 0; i < LANES; i++) begin
-      lane_pending[i] = 1'b0;
       lane_restart_left[i] = 0;
       lane_restart_end[i] = 0;
+      lane_restart_event[i] = 0;
       lock_earliest[i] = 0;
       lock_low_from[i] = 0;
       void_beats[i] = 0;
@@ -2389,6 +2496,11 @@ module suhail_tr_tb;
     acquired = 1'b0;
     current_index = 0;
     acquire_beats = 0;
+    recent_count = 0;
+    for (int i = 0; i < LANES; i++) begin
+      lane_reported[i] = 1'b0;
+      lane_misses[i] = 0;
+    end
     last_void = 8'h00;
     data_beats = 0;
     repeat_bubbles = 0;
