@@ -139,9 +139,6 @@ module tr_parser
           end else begin
             beat.access = ACCESS_LANE;
           end
-          if (write_packet && beat.status == STATUS_OK) begin
-            beat.data = config_data;
-          end
           if (remaining == 4'd1) begin
             state_next = config_last ? EXPECT_HEADER : EXTRA;
           end
@@ -149,13 +146,14 @@ module tr_parser
       end
       DISCARD: begin
         beat.status = discard_status;
+        address_next = address + 16'd1;
         if (config_last) begin
           state_next = EXPECT_HEADER;
         end
       end
       default: begin
         beat.status = STATUS_UNEXPECTED;
-        address_next = address + 16'd1;
+        beat.address = '0;
         if (config_last) begin
           state_next = EXPECT_HEADER;
         end
@@ -226,7 +224,7 @@ module tr_parser
       record_answered.status = response_status;
       if (response_status != STATUS_OK) begin
         record_answered.data = '0;
-      end else if (record_top.read) begin
+      end else begin
         record_answered.data = response_data;
       end
     end
@@ -264,7 +262,7 @@ module tr_parser
       if (!lane_answer[record_last.lane]) begin
         record_last.status = STATUS_LANE_OFF;
         record_last.data = '0;
-      end else if (record_last.read) begin
+      end else begin
         record_last.data = lane_answer_data[record_last.lane];
       end
     end

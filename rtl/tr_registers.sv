@@ -67,6 +67,7 @@ module tr_registers
   logic [31:0] read_data;
   logic write_enable;
   logic signed [7:0] skew_value;
+  logic [31:0] written_view;
 
   assign lane = request_address[2:0];
   assign skew_value = $signed(request_data[7:0]);
@@ -178,9 +179,42 @@ module tr_registers
 
   assign write_enable = request_valid & request_write & (status == STATUS_OK);
 
+  // a write answers with the register's value after the write
+  always_comb begin
+    written_view = '0;
+    case (request_address[7:3])
+      5'h00: begin
+        if (request_address == ADDRESS_CTRL) begin
+          written_view = {16'h0000, request_data[15:0]};
+        end
+        if (request_address == ADDRESS_OVERFLOW) begin
+          written_view = {24'h000000, (overflow & ~request_data[7:0]) | overflow_set};
+        end
+        if (request_address == ADDRESS_SLIP) begin
+          written_view = {20'h00000, request_data[11:0]};
+        end
+        if (request_address == ADDRESS_LOCK) begin
+          written_view = {12'h000, request_data[19:0]};
+        end
+      end
+      5'h03: begin
+        written_view = {24'h000000, request_data[7:0]};
+      end
+      default: begin
+        written_view = {16'h0000, request_data[15:0]};
+      end
+    endcase
+  end
+
   always_ff @(posedge clock) begin
     response_status <= status;
-    response_data <= (status == STATUS_OK) ? read_data : '0;
+    if (status != STATUS_OK) begin
+      response_data <= '0;
+    end else if (request_write) begin
+      response_data <= written_view;
+    end else begin
+      response_data <= read_data;
+    end
   end
 
   // writable registers
