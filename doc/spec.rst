@@ -1,0 +1,894 @@
+Specification
+=============
+
+suhail-tr recovers the symbol timing of the eight subcarriers of a coherent
+receiver and realigns them to a common symbol. Every beat of the input stream
+carries one symbol of each subcarrier, as two samples per polarization. Each
+subcarrier has its own lane partition, which resamples it with Farrow
+interpolators at a phase set by the timing loop, measures its timing error with
+a Godard detector summed over 64 symbols, and writes the resampled symbols to
+its own deskew memory. The top closes one timing loop over all eight lanes with
+a steady-state Kalman filter, commands whole-symbol slips, and reads the eight
+memories in step, so that every output beat carries the eight subcarriers of
+one common symbol.
+
+The block is built in ASAP7 and signed off at SS (0.63 V, 100 C), with TT and
+FF as the other corners, at 1.0625 GHz in rate A and 750 MHz in rate B. Its
+ports, stream layout, configuration packets and registers are specified in the
+interface. Figures marked (planned) are estimates that the first synthesis and
+placement replace with measured ones. The numbers of the timing loop come from
+the loop model (``model/loop_model.py``), which also checks them.
+
+Normal operation
+----------------
+
+After reset every lane is enabled and restarts. Sample beats arrive in every
+cycle, and the top passes each lane its 64-bit share of the beat one pipeline
+stage after the pins. Every 64 sample beats the top pulses ted_dump to all
+lanes. Each lane answers with its detector sum e_i, and 11 cycles after the
+dump every interpolator works at the new phase that the top has computed from
+the eight sums. Between updates each lane advances its phase by the loop's
+frequency on every sample beat.
+
+When the common phase or a lane's skew moves past one sample plus the
+hysteresis, the top commands a slip of one whole symbol. A repeat makes no
+symbol for one beat and a skip drops one. The top reads each lane's memory a
+fixed distance behind the writes, offset by the lane's configured skew, and
+sends the eight symbols out as one beat. A common repeat leaves an empty
+output cycle and a common skip drops one common symbol, with m_axis_tuser bit 1
+set on the next data beat.
+
+A lane is in lock (sb_lock) once its error has stayed below the lock threshold
+for 8 consecutive dumps. After a rate switch every lane restarts and is back in
+lock within 2,900 cycles in the model, against the specification's 4,000.
+
+Levels and names
+----------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 14 26 22 22
+
+   * - Level
+     - Module
+     - Instances
+     - Own size (planned)
+     - Sign-off configuration
+   * - Top
+     - suhail_tr
+     - 1
+     - about 16,000 cells
+     - signoff/suhail_tr.toml
+   * - Lane partition
+     - tr_lane
+     - u_lane0 to u_lane7, written out
+     - about 25,000 cells and one SRAM
+     - signoff/tr_lane.toml
+
+Every level is timed in func_a, func_b and shift. The SRAM is the kit's
+fakeregfile_128x64 (128 words of 64 bits, write port on wclk, read port on
+rclk, 8.36 x 33.6 um, every signal pin on its west edge on M4, typical Liberty
+only), behind the wrapper dsk_ram as u_lane*/u_ram/u_mem. Its simulation model
+is the project's own, since the kit's has other ports. The Farrow polynomial
+order FARROW_ORDER in suhail_tr_pkg is 3 and may be set from 2 to 4 after the
+first synthesis counts cells. The limits stand in signoff/suhail_tr.limits.toml
+and signoff/tr_lane.limits.toml.
+
+Lane pipeline
+-------------
+
+The lane runs on clk_lane and makes one symbol per sample beat. Only the
+sample path is gated by smp_valid: the window, the phase step, the
+interpolators, the detector's accumulation and the memory write. Port
+registers, configuration registers, the dump and phase-update logic and the
+reset run in every cycle, and every clock gate's enable is ORed with the reset.
+
+1. Input register, then a window of the last 16 samples on each of the four
+   rails (X I, X Q, Y I, Y Q), shifted by 2 on every sample beat. A cycle
+   without a sample pauses the sample path and loses nothing.
+2. Phase accumulator. phi (Q4.28, 32 bits) adds the loop frequency on every
+   sample beat and loads the loop's new phase when an update is applied
+   (ph_phase into phi[31:8], phi[7:0] cleared). mu is phi[27:16] and the
+   basepoint is the integer part. The even output is interpolated at window
+   position P0 + d and the odd output at P0 + 1 + d, where d is the lane's
+   phase and P0 the nominal point.
+3. Slips are whole symbols and only the top commands them, with the phase
+   update. A repeat makes no symbol on the sample beat that applies it and
+   holds the index. A skip drops one symbol and advances the index by 2. The
+   top has already moved the phase it sends by 2.0 samples.
+4. Farrow interpolators, 4 rails by 2 outputs. Each has FARROW_ORDER+1
+   fixed-coefficient branch filters of 6 taps, then Horner's rule in mu with
+   one multiply-add per register stage, rounding, and symmetric saturation to
+   8 bits.
+5. Godard detector. Band-edge filters at plus and minus half the symbol rate
+   (complex, 8 taps) on each polarization, the imaginary part of the upper
+   output times the conjugate of the lower one, summed over both
+   polarizations and over 64 symbols, and registered on ted_dump as
+   ted_error. A positive error means that the lane samples late.
+6. Deskew write. The lane's index counts transmitted symbols (+1 for each
+   symbol made, +2 over a skip, +0 on a repeat), and each symbol is written at
+   index mod 128. The slot passed over by a skip keeps old data, and the top
+   marks it void when it is read.
+7. Read side, on clk_core: rd_en and rd_addr registered, memory read, rd_data
+   registered.
+
+An update that arrives in a cycle without a sample is held and applied on the
+next sample beat, and a newer update replaces a held one.
+
+Top units
+---------
+
+Input bank
+   One register per s_axis pin within 10 um of the pin, then one pipeline
+   stage to each lane's smp_data. Configuration beats go to the parser and
+   reach the lanes as cycles without a sample.
+
+Parser and reply merge
+   Packets, replies and their status codes are given in the interface. Each
+   configuration beat leaves one gap in the output data, a fixed latency later,
+   and its reply takes that gap.
+
+Reduction and Kalman filter
+   The reduction forms E, the sum of e_i over the lanes that are enabled, out
+   of reset and not restarting. A lane outside the reduction enters with
+   e_i = 0 and its sigma_i is frozen. The filter holds the common phase theta,
+   the common frequency omega and one skew sigma_i per lane, and updates them
+   once per dump with 11 products on 11 two-stage multipliers. It predicts 64
+   sample beats ahead and sends theta + sigma_i and omega to each lane. It
+   sits in the middle of the south band.
+
+Slip control
+   theta and each sigma_i are compared with one sample plus the hysteresis
+   after every update. A common slip goes to every lane, and a lane slip to
+   one lane, with the phase update (below).
+
+Deskew read
+   The top keeps the common write index W and the common read index R from its
+   own count of sample beats and the common slips it commands, with no wait on
+   lane feedback. R holds for a common repeat and steps by 2 over a common
+   skip. Lane i is read at (R + c_i) mod 128, with c_i its configured skew. The
+   eight symbols are assembled in the input's slot order, void slots are
+   flagged per lane, and the word is registered in an output bank within 10 um
+   of the pins. Each lane's wr_index is compared with W + s_i, where s_i is its
+   net lane slips (+1 for a skip, -1 for a repeat).
+
+Lane restart
+   After a lane's own reset or a disable, after the core reset and at a rate
+   change, the top loads the lane's index (ix_load) with W + s_i for its next
+   symbol, marks its slots void and keeps it out of the reduction until the
+   restart span of the interface has passed. Lock counting starts with the
+   first dump after it.
+
+Clocks and resets
+   The rate mux, the test mux, the eight lane clock gates and the reset
+   synchronizers (below).
+
+Timing loop
+-----------
+
+Both ends of the loop have registered ports. The loop counts from the cycle in
+which the lane registers its detector sum.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 10 80
+
+   * - Cycle
+     - Where
+     - Step
+   * - 0
+     - lane
+     - Detector sum registered on ted_dump, drives ted_error
+   * - 1
+     - top
+     - Input register of the eight ted_error
+   * - 2
+     - top
+     - Sum E in an 8-input adder tree, each e_i passed along
+   * - 3
+     - top
+     - 11 products, first stage
+   * - 4
+     - top
+     - 11 products, second stage
+   * - 5
+     - top
+     - State update
+   * - 6
+     - top
+     - Slip decisions, theta + sigma_i
+   * - 7
+     - top
+     - Output register to the lanes
+   * - 8
+     - lane
+     - ph_* input register
+   * - 9
+     - lane
+     - Phase accumulator takes the new phase (on the next sample beat if
+       this cycle has none)
+   * - 10
+     - lane
+     - mu and basepoint registered at all 8 interpolators
+
+That is 11 cycles of the 14 that the specification allows. Cycles 0 to 1 and 7
+to 8 are single wire crossings to the farthest lane and get no pipeline stage.
+The new phase reaches the detector sum 10 cycles later (6 interpolator and 4
+detector stages at order 3), so the sum of the next dump sees it from cycle 20
+of its 64 beats. The loop stays stable for any such delay up to the whole
+window.
+
+Update
+~~~~~~
+
+All arithmetic is two's complement and ``>>>`` is an arithmetic shift. Once
+per dump::
+
+    E        = sum of e_i over the reduction                           (27 bits)
+    theta   <- theta + (omega >>> 2) - ((k_theta * E) >>> 12)
+    omega   <- omega - ((k_omega * E) >>> 12)
+    sigma_i <- sigma_i - ((k_sigma_i * e_i) >>> 12) + ((k_c * E) >>> 12)
+
+``omega >>> 2`` is 64 beats of omega in the units of theta. Each product is
+kept to 31 bits after the shift (28 bits for the lane products) and the sums
+saturate to the 24-bit states. Lane i is sent ph_phase = theta + sigma_i,
+saturated to Q4.20, and ph_freq = omega.
+
+Slips
+~~~~~
+
+With h the hysteresis, after the update:
+
+* theta > 1 + h gives a common repeat, and theta is reduced by 2.0.
+* theta < -(1 + h) gives a common skip, and theta is increased by 2.0.
+* Each sigma_i of a lane in the reduction gives a lane slip by the same rule.
+* A lane never takes two slips in one update. A lane slip in the direction of
+  a common slip of the same update waits for the next update. Opposite slips
+  cancel and neither reaches that lane, but both states change by 2.0 and s_i
+  changes.
+
+Numbers
+-------
+
+Formats
+~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 18 58
+
+   * - Quantity
+     - Format
+     - Unit
+   * - theta, sigma_i, ph_phase
+     - signed Q4.20
+     - sample
+   * - omega, ph_freq
+     - signed 24 bits
+     - 2^-28 sample per sample beat
+   * - phi (lane)
+     - signed Q4.28
+     - sample
+   * - mu
+     - 12 bits
+     - 2^-12 sample
+   * - e_i (ted_error)
+     - signed 24 bits, saturating
+     - detector units, K_d per sample of offset
+   * - E
+     - signed 27 bits
+     - detector units
+   * - k_theta, k_omega, k_sigma_i, k_c
+     - signed 16 bits
+     - products shifted right by 12
+   * - h (SLIP)
+     - 12 bits
+     - 2^-12 sample
+   * - lock threshold
+     - 16 bits
+     - detector units
+
+Detector
+~~~~~~~~
+
+The lane model gives the detector's slope at full-scale QPSK as
+K_d = 301,921 per sample of timing offset per dump, and its own pattern noise
+at lock as 3,965 rms (0.013 sample). Its S-curve repeats every symbol (2
+samples), with stable points on the symbol and unstable points half a symbol
+away. The detector reads -6,067 (-0.020 sample) at zero offset, so a lane
+locks 0.020 sample off the symbol instant.
+
+Gain
+~~~~
+
+Per dump, with phases in samples, the filter's model is::
+
+    theta_n+1   = theta_n + w_n                  w = frequency per dump
+    w_n+1       = w_n + q_w,n
+    sigma_i,n+1 = sigma_i,n + q_i,n              sum of sigma_i = 0
+    e_i,n       = K_d (theta_n + sigma_i,n - tau_i,n) + v_i,n
+
+with tau_i the lane's true timing. The gains assume:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Noise
+     - rms per dump
+     - Reason
+   * - Measurement v_i
+     - 0.025 sample
+     - Twice the detector's own noise, for line noise and 16QAM
+   * - Phase (white)
+     - 0
+     - The phase follows the frequency
+   * - Frequency walk q_w
+     - 0.001 sample per dump
+     - Sets the common loop's bandwidth
+   * - Skew walk q_i
+     - 0.0175 sample
+     - Sets the skew loop's bandwidth
+
+The skew walk is projected onto sum(sigma_i) = 0, because a common shift of
+all sigma_i cannot be told from a shift of theta. The steady-state predictor
+gain G (10 x 8) is the fixed point of the Riccati recursion. The filter is
+unchanged by any permutation of the lanes, so G has the form::
+
+    theta row:   a a a a a a a a
+    omega row:   b b b b b b b b
+    sigma rows:  c I + d J,  d = -c/8
+
+with J the all-ones matrix. The constraint on the sum of sigma_i forces
+d = -c/8, which is the coupling k_c = k_sigma / 8 on E. That leaves 11
+coefficients: k_theta, k_omega, k_sigma_0 to k_sigma_7 and k_c. The solution is
+a = 0.058625, b = 0.011136 sample per dump, c = 0.496637 and d = -0.062080,
+and G departs from this form by less than 1e-16. The innovation needs no
+prediction of its own, because each lane already samples at the predicted
+phase and its e_i measures the prediction error. With the shift S = 12 the
+registers are::
+
+    k_theta = a 2^(20+S) / K_d
+    k_omega = b 2^(28+S) / (64 K_d)
+    k_sigma = c 2^(20+S) / K_d      (rounded to a multiple of 8)
+    k_c     = k_sigma / 8
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 16 16 48
+
+   * - Register
+     - Default
+     - Value
+     - Loop gain per dump
+   * - K_THETA
+     - 0x0342
+     - 834
+     - 0.469 on the common phase, summed over 8 lanes
+   * - K_OMEGA
+     - 0x027A
+     - 634
+     - 0.089 sample per dump on the common frequency
+   * - K_SIGMA_i
+     - 0x1B98
+     - 7,064
+     - 0.497 on each lane's skew
+   * - K_C
+     - 0x0373
+     - 883
+     - k_sigma / 8
+   * - SLIP
+     - 0x100
+     - 1/16 sample
+     -
+   * - LOCK
+     - 0x0008_7600
+     - 30,208, 8 dumps
+     -
+
+The gains scale with 1/K_d, which grows with the square of the signal level,
+and can be raised 4.6 times before a register is full. The shift is 12 because
+the skew gain would need k_sigma = 113,040 with a shift of 16. Capped at
+32,760, that gain is 0.144 per dump, and the worst relock in the model rises to
+5,306 cycles.
+
+Stability
+~~~~~~~~~
+
+The model forms the per-dump loop with the new phase in the detector sum from
+cycle 20, so that each sum sees the old phase over its first 20 beats and the
+new one over the rest.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Loop
+     - Margin
+   * - Common phase and frequency
+     - 45.9 degrees of phase, gain 5.8, stable for any delay up to 63 cycles
+   * - Skew of each lane
+     - gain 6.5
+   * - 1 to 7 lanes in the reduction
+     - stable, at least 30 degrees and gain 2
+
+With fewer than 8 lanes in the reduction the coupling no longer cancels the
+skews' common part, and the common phase gain becomes
+N k_theta + k_sigma (1 - N/8) in register units for N lanes.
+
+Lock
+~~~~
+
+The threshold is 4 times the design measurement noise, 4 x 0.025 x K_d =
+30,192, rounded up to 30,208 (0x7600), or an offset of 0.100 sample. It lies
+below the detector's output at 1/8 sample (36,778). The detector also reads
+zero half a symbol away from lock, where the loop drives the lane off slowly
+at first. With 4 dumps, a lane that starts there passes the test and then
+drops out again in 26% of rate switches. With 8 dumps this falls to 1.7%, so
+the count is 8. sb_lock can therefore rise and fall while a lane acquires, and
+the relock time counts to the last rise.
+
+Relock
+~~~~~~
+
+A rate switch clears theta, omega, every sigma_i and every lock and restarts
+every lane. The model counts from the switch, with 16 cycles for the clock
+muxes, the lanes' 256-beat restart, lock counting from the next dump, and
+sample beats in every cycle. Each set draws every lane's offset within one
+symbol (plus or minus 2 samples) and a common frequency within 200 ppm.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 22 15 15 15 15
+
+   * - Lock count
+     - Noise
+     - Switches
+     - Worst
+     - 99.9%
+     - Median
+   * - 8
+     - detector's own
+     - 2,000
+     - 2,433
+     - 2,077
+     - 1,330
+   * - 8
+     - design (0.025)
+     - 2,000
+     - 2,874
+     - 2,193
+     - 1,388
+   * - 4
+     - detector's own
+     - 2,000
+     - 2,501
+     - 2,177
+     - 1,078
+   * - 4
+     - design (0.025)
+     - 2,000
+     - 2,781
+     - 2,298
+     - 1,109
+
+Lanes that start exactly half a symbol off, at plus and minus 200 ppm, relock
+within 1,743 cycles. In long runs at 200 ppm with each lane's skew drifting
+1e-4 sample per beat, with and without 10% of the beats missing, 1,434 slips
+(7 of which waited and 4 cancelled) left every lane in lock, within 0.085
+sample of its timing.
+
+Window
+~~~~~~
+
+After every update theta and each sigma_i lie within plus or minus (1 + h),
+so the phase sent to a lane lies within 2 (1 + h). A lane slip that waits for
+a common slip in the same direction leaves theta + sigma_i near 2h. Between
+updates the lane adds omega on at most 74 sample beats (64, plus 10 when pauses
+move the update's application). The frequency estimate peaks at 0.0017 sample
+per beat during acquisition, 4.3 times the 200 ppm drift, and is bounded here
+by 0.002. Hence:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 33 33
+
+   * -
+     - h = 1/16 (default)
+     - h = 0xFFF (largest)
+   * - Largest abs(d)
+     - 2 x 1.0625 + 74 x 0.002 = 2.273
+     - 2 x 1.9998 + 0.148 = 4.148
+   * - Even output basepoint
+     - -3 to 2
+     - -5 to 4
+   * - Samples used, from P0
+     - -5 to +6 (12 samples)
+     - -7 to +8 (16 samples)
+
+The 6 taps of an output reach from 2 samples before its basepoint to 3 after,
+and the odd output lies one sample later. The 16-sample window therefore holds
+every h if P0 is the 8th sample from the oldest (index 7, counting from 0),
+and the basepoint then runs from -5 to 4. The default h leaves 2 samples
+spare at each end, and the long runs never moved the phase beyond 2.143.
+
+Deskew ring
+~~~~~~~~~~~
+
+A lane's index names transmitted symbols, because it holds over a repeat and
+steps by 2 over a skip. Every lane therefore writes index W + s_i when the
+common write index is W, and the symbol of common index R lies at index
+R + c_i in lane i, whatever slips the lane has taken. Lane slips change only
+the distance between write and read. Adding s_i to the read address as well
+would misread a lane by one symbol for each net slip.
+
+R trails W by 64. At the memory edge that reads slot R + c_i of lane i, the
+lane has just written index R + 64 + s_i, so the slot was written
+64 - (c_i - s_i) edges before. That distance must be at least 2, so that no
+slot is read in the cycle right after its write. wclk and rclk come from
+different branches, and the SRAM's typical-only view gives no time from a
+write to a read of the same word. The distance must also be at most 127,
+because the 128th write after a slot's own reuses its address. That keeps one
+free slot between the newest write and the oldest read.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 70 30
+
+   * - Item
+     - Slots
+   * - Spread of c_i - s_i at the skew limits (-60 to 60)
+     - 120
+   * - Write-to-read latency of the newest read
+     - 2
+   * - Free slot between the newest write and the oldest read
+     - 1
+   * - Total, of 128
+     - 123
+   * - Left for net lane slips beyond the configured skew
+     - 5
+
+The ring is safe for c_i - s_i from -63 to 62. The model runs the index and
+read rules through lane slips at skews of plus and minus 60, common slips and
+a cancelled pair, and finds every read aligned, with distances from 3 to 125.
+
+Clocks
+------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 18 64
+
+   * - Clock
+     - Source
+     - Use
+   * - clk_a
+     - PLL output 0
+     - 1.0625 GHz, rate A, asynchronous to clk_b
+   * - clk_b
+     - PLL output 1
+     - 750 MHz, rate B
+   * - scan_clk
+     - test controller
+     - 200 MHz, shift only
+   * - clk_core
+     - rate mux, then test mux
+     - Top logic, SRAM reads, lane read side
+   * - clk_lane[i]
+     - lane gate i
+     - Lane logic and SRAM writes, in phase with clk_core
+
+Rate mux
+   clk_a and clk_b each pass a clock gate (ICGx*_ASAP7) whose enable comes
+   from a two-register synchronizer in that clock's own domain, qualified by
+   the other side's enable being off, fed back through the synchronizer. An
+   OR2 joins the two gated clocks, and sb_rate_sel selects. Only the mux's own
+   registers see clk_a or clk_b directly, and clk_a and clk_b meet nowhere
+   else.
+
+Test mux
+   The same structure between the rate mux output and scan_clk, selected by
+   test_mode. Its output is clk_core. test_mode low clears the scan side's
+   enable registers asynchronously, which is glitch-free with a latch-based
+   gate. Both muxes' gates are clock selectors: their test enables are tied
+   low and their registers stay out of the scan chains.
+
+Lane gates
+   Eight clock gates at the top: clk_lane[i] is clk_core gated by
+   lane_enable[i] OR lane_reset[i], with scan_en as test enable. The enable
+   register resets to 1. clk_core also goes to each lane's clk_core pin.
+   Synthesis infers further gates on register banks inside the lanes, with
+   scan_en as test enable.
+
+Clock arrival is budgeted at registers, not at pins. Every register and SRAM
+clock pin of both levels arrives 540 ps after clk_a or clk_b at SS, within
+40 ps:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 40
+
+   * - Segment
+     - Delay at SS
+   * - Rate mux and test mux
+     - 120 ps
+   * - Top tree, from the test mux to the lane gates and clk_core pins
+     - 200 ps
+   * - Lane gate, or an equal delay on the clk_core branch
+     - 40 ps
+   * - Lane tree
+     - 180 ps
+   * - Total, against the specification's 600 ps
+     - 540 ps
+
+The top has one tree from the test mux output. Its leaves are the eight lane
+gates, the eight lane clk_core pins and the top's registers. The branch to the
+top's registers gets a delay at its root equal to the lane gate plus the lane's
+measured insertion, because the tree builder does not read pin latencies.
+Inside a lane, clk_lane drives the registers and wclk, and clk_core drives rclk
+and about 80 read-side registers, padded at its root to the clk_lane tree's
+insertion. wclk, rclk and every register of a lane thus arrive within 80 ps,
+and lane-to-top paths within 100 ps.
+
+Resets
+------
+
+rst_n is asynchronous and asserted low. Each clock domain has its own reset
+synchronizer, which asserts at once and releases on its own clock. With
+test_mode high every synchronizer output is held released. The lanes' resets
+are synchronous, from one top register per lane, asserted while the core reset
+is active or CTRL.lane_reset[i] is set.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 34 50
+
+   * - Domain
+     - Logic reset
+     - Effect of that reset alone
+   * - clk_a
+     - Rate mux, side A
+     - Side A closes, so clk_core stops if it carries clk_a.
+   * - clk_b
+     - Rate mux, side B
+     - Side B closes. A switch to rate B waits for the release.
+   * - scan_clk
+     - Test mux, scan side
+     - The scan side stays closed.
+   * - clk_core
+     - The top, and every lane through its rst_n
+     - Every state, count and register returns to its reset value. Each lane
+       restarts after the release.
+   * - clk_lane[i]
+     - Lane i (CTRL.lane_reset[i])
+     - The lane's registers hold their reset values, its slots are void, it
+       is out of the reduction, its sigma_i is frozen and its lock is clear.
+       It restarts when the bit clears.
+
+No port accepts a transfer while the logic behind it is in reset.
+s_axis_tready is low while the clk_core logic is in reset, and the top sends a
+lane in reset no samples, requests, loop updates or reads. What each port
+shows during and after each reset is given in the interface.
+
+A rate change (sb_rate_ack changes) clears every lock, sets theta, omega and
+every sigma_i to 0 and restarts every enabled lane. Configuration registers
+and the slip counts keep their values.
+
+Modes
+-----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 20 66
+
+   * - Mode
+     - clk_core
+     - Held
+   * - func_a
+     - clk_a, 941 ps
+     - test_mode 0, scan_en 0. Case analysis on the enables of all four mux
+       gates lets only clk_a reach clk_core. clk_b and scan_clk are
+       asynchronous to it.
+   * - func_b
+     - clk_b, 1,333 ps
+     - As func_a, with clk_b.
+   * - shift
+     - scan_clk, 5 ns
+     - test_mode 1, scan_en 1. Only the scan side of the test mux is open.
+
+Each level has one SDC per mode, arranged by clock and interface. The lane's
+SDC creates clk_lane and clk_core on its pins with equal periods and no
+exception between them, so lane-to-top paths and the SRAMs are timed as
+synchronous in both functional modes. The asynchronous clock pairs are held
+apart by clock groups rather than by scattered false paths, as described in
+FPGA timing constraints (XDC/SDC), section "Timing exceptions".
+
+Floorplan
+---------
+
+Top
+   A rectangle of 1.4:1 with its long side to the south. The lanes sit in 4
+   columns and 2 rows, all R0, lanes 0 to 3 in the lower row, over a south
+   band that holds the top's logic, with the reduction and Kalman filter in
+   its middle and the clock muxes under the clock pins. Channels between
+   lanes are 10 to 12 um and hold only repeaters and clock branches. The top
+   routes on M1 to M7, and M8 and M9 carry power.
+
+Lanes
+   About 70 x 90 um at 60% utilization (planned), within 2:1, routing on M1
+   to M6. The SRAM is flush with the lane's east edge near its south end, R0,
+   with its pins facing the lane's logic, and the read-side registers sit
+   between it and the south pins. The logic next to the SRAM's pins is kept
+   below 60% for the hold buffers.
+
+Pins
+   Both streams, the sideband and the scan ports are on the south edge, on M5
+   and M7. The stream pins follow the neighbours' order, interleaved by sample
+   slot, so each lane's samples lie at four places spread over the whole edge.
+   Scan and sideband pins are at both ends, and the clocks in the middle above
+   the clock muxes. All lane pins are on the lane's south edge on M5.
+
+Routing
+   The lower row's samples and read data run along the band on M4 and M6. The
+   upper row's go north on M7 over the lower row and are spread along the
+   channel between the rows, then drop to the upper lanes' pins. The loop and
+   configuration nets run to the middle of the band.
+
+Band height
+~~~~~~~~~~~
+
+The band is the larger of two heights.
+
+Routing demand. Each lane's four sample slots lie near 0, 1/4, 1/2 and 3/4 of
+the edge, so at the middle of the band two of them (32 bits in and 32 out) lie
+across the middle from the lane's column. The lower row brings 4 x 64 = 256
+stream nets across the middle, and the upper row's 256 take the channel
+between the rows. Each lane also has 178 loop, configuration and read-control
+nets to the middle, of which 66 are shared by all lanes. A cut just beside the
+middle thus carries 256 + 4 x 112 + 66 = 770 nets. M4 and M6 give 20.8 and
+15.6 horizontal tracks per um. Half of them go to the long nets and the rest to
+the band's own logic and the router's reserve, which gives 18.2 tracks per um
+and a band of 770 / 18.2 = 42 um.
+
+Area. The plan's lane holds 25,000 cells in about 6,300 um2 at 60% beside the
+SRAM, about 0.14 um2 per cell. The top's 16,000 cells then need
+16,000 x 0.14 / 0.6 = 3,700 um2, which is 12 um over the band's length of
+about 316 um.
+
+The band is therefore at least 42 um high (planned). The channel between the
+rows carries 256 stream nets on 12 um, which is 59% of its M4 and M6 tracks.
+With lanes of 70 x 90 um, channels of 12 um and margins of 5 um, the top is
+4 x 70 + 3 x 12 + 10 = 326 um by 2 x 90 + 12 + 42 + 5 = 239 um, which is
+1.36:1, so the outline is widened to 1.4:1 (about 335 x 239 um, planned).
+
+Power
+-----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 64 20
+
+   * - Level
+     - Grid
+     - Static drop
+   * - Lane
+     - M1 and M2 rails, M5 and M6 straps, supply pins on M6, and a macro grid
+       with at least three M5 straps of each supply across the SRAM
+     - 1.0%
+   * - Top
+     - M8 and M9 straps. The M8 straps lie over the lanes' M6 straps and
+       join them through V7 and V6 with M7 landing pads.
+     - 2.0%
+
+The drops of the two levels add, so the 3% of the specification is shared as
+1.0% inside a lane and 2.0% at the top, measured to the lanes' pins. Each SRAM
+counts 3 mW. The kit's view carries placeholder internal power (about 6 mW at
+1.0625 GHz), so sign-off is given a run-time copy of that Liberty without its
+internal power groups, and the 3 mW are added to it.
+
+Registers, clock cells and most logic use LVT cells. SLVT cells are used only
+on paths that need them, at most 25% of each level's cells, and RVT cells
+wherever slack allows.
+
+Test
+----
+
+Full scan with muxed-D scan flops (SDFH, which have an inverted output only,
+so the chains invert). Each lane has 4 chains and the top 4, 36 in all, each
+inside its partition, stitched by location after global placement. Out of the
+chains stay the registers of both clock muxes and the reset synchronizers,
+which would stop clk_core or release a reset while shifting, and the SRAMs'
+contents. Resets are synchronous inside the lanes, and test_mode holds every
+reset released during shift. On entry to test the tester gives 4 scan_clk
+cycles before shifting.
+
+Budgets at 941 ps
+-----------------
+
+A register-to-register path in func_a at SS has about 740 ps of logic after
+clock-to-Q, setup, the 28 ps uncertainty and 5% derates on data and clock. A
+register stage holds at most one 16 x 12 multiply, or one adder tree of four
+carry-save levels and a carry-propagate adder. The SRAM gives data 218 ps
+after rclk at TT, taken as 240 ps with the 10% derate of its typical-only
+view, and its address and write inputs need 50 ps of setup and hold. Registers
+on both sides keep these paths inside the lane. Hold into the SRAM at FF needs
+2 to 5 small buffers per input pin. Every lane port gets 40% of the period
+inside the lane and 60% at the top.
+
+Targets
+-------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 36 38
+
+   * - Target
+     - Limit
+     - Checked by
+   * - Period and uncertainty
+     - Setup uncertainty 28 ps at 941 ps (func_a) and 40 ps at 1,333 ps
+       (func_b), hold uncertainty 8 ps in every mode
+     - Sign-off sdc and slack, SS and FF, at both levels
+   * - Input delay
+     - 425 ps (func_a), 600 ps (func_b), 30 ps min
+     - Sign-off sdc and slack
+   * - Output delay
+     - 375 ps (func_a), 535 ps (func_b), 20 ps hold
+     - Sign-off sdc and slack
+   * - Scan ports
+     - 40% of the shift period
+     - Sign-off sdc and slack
+   * - Lane port budgets
+     - 40% of the period in the lane
+     - Sign-off sdc at the lane
+   * - Timing across the hierarchy
+     - No negative slack, every mode and corner
+     - make check-flat
+   * - Skew
+     - 80 ps within a partition, 100 ps lane to top
+     - Sign-off clocks, make check-clocks
+   * - Insertion delay
+     - 600 ps from each PLL output to any register or SRAM clock pin
+     - make check-clocks
+   * - Timing loop
+     - 14 cycles from dump to new phase at every interpolator
+     - make check-loop, the loop model
+   * - Vt mix
+     - SLVT at most 25% of each level's cells
+     - make check-vt
+   * - Static IR drop
+     - 3% per rail, 1.0% in the lane and 2.0% at the top, 3 mW per SRAM
+     - Sign-off power and ir at both levels, make check-ir
+   * - Rate switch, clock
+     - No high or low phase at clk_core shorter than clk_a's
+     - make check-rate-switch
+   * - Rate switch, relock
+     - Every lane in lock within 4,000 cycles
+     - make check-rate-switch, bench figure relock_cycles; the loop model
+   * - Throughput
+     - 8 symbols in every cycle, 8 out on average
+     - Bench figure out_symbols_per_cycle (at least 7.99)
+   * - Top outline
+     - 1.4:1, channels at most 12 um, M1 to M7
+     - make check-floorplan, sign-off routing
+   * - Lane outline
+     - At most 2:1, 60% utilization, M1 to M6
+     - make check-floorplan, sign-off routing
+   * - Pins
+     - South edge, M5 and M7, the neighbours' order
+     - make check-floorplan
+   * - Size
+     - Lane 25,000 cells, top 16,000 of its own (planned)
+     - Sign-off size
+   * - Scan
+     - Every chain shifts, 4 per lane and 4 at the top
+     - make check-scan
+   * - Reset
+     - No control output unknown after reset, four-state simulation
+     - make check-xprop
+   * - Function
+     - The testbench's runs, including every reset alone in mid-traffic
+     - Sign-off bench, coverage and mutants
+   * - Layout
+     - DRC, LVS, antennas, grid, placement
+     - Sign-off layout and decks at both levels
