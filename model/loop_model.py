@@ -73,6 +73,7 @@ NOMINAL_SLOPE = float(1 << 18)
 
 
 def lane_model():
+    sys.dont_write_bytecode = True
     here = os.path.dirname(os.path.abspath(__file__))
     if here not in sys.path:
         sys.path.insert(0, here)
