@@ -5,8 +5,8 @@ module tr_deskew_read
   // pins, and wr_index shows it INDEX_CYCLES cycles after the pin stage. Both belong to tr_lane.
   parameter int WRITE_BEATS = 7,
   parameter int INDEX_CYCLES = 4,
-  // reads trail the slot being written by 63 to 65 slots, so skews of -60 to 60 stay within 2 and 126
-  parameter int READ_DISTANCE = 63
+  // at the memory edge the read index trails the lanes' common write index by 64
+  parameter int READ_DISTANCE = 65
 ) (
   input  logic clock,
   input  logic reset_n,
@@ -351,11 +351,9 @@ module tr_deskew_read
     end
   end
 
-  // overflow: wr_index off the model, or skew and slips beyond the ring
+  // overflow: wr_index off the model
   logic [LANES-1:0][INDEX_BITS-1:0] written;
   logic [LANES-1:0] mismatch;
-  logic [LANES-1:0] outside;
-  logic signed [8:0] offset [LANES];
 
   always_ff @(posedge clock) begin
     written <= wr_index;
@@ -364,8 +362,6 @@ module tr_deskew_read
   always_comb begin
     for (int lane = 0; lane < LANES; lane++) begin
       mismatch[lane] = written[lane] != late_index + late_slips[lane];
-      offset[lane] = $signed({skew[lane][7], skew[lane]}) - $signed({lane_slips[lane][7], lane_slips[lane]});
-      outside[lane] = (offset[lane] > 9'sd60) || (offset[lane] < -9'sd60);
     end
   end
 
@@ -373,7 +369,7 @@ module tr_deskew_read
     if (!reset_n) begin
       overflow_set <= '0;
     end else begin
-      overflow_set <= ~restarting & (mismatch | outside);
+      overflow_set <= ~restarting & mismatch;
     end
   end
 

@@ -36,15 +36,18 @@ module tr_kalman
 );
 
   localparam int SUM_BITS = ERROR_BITS + 3;
-  localparam int WIDE = PHASE_BITS + 5;
+  localparam int GAIN_SHIFT = 12;
+  localparam int SUM_CORRECTION = SUM_BITS + 16 - GAIN_SHIFT;
+  localparam int ERROR_CORRECTION = ERROR_BITS + 16 - GAIN_SHIFT;
+  localparam int WIDE = PHASE_BITS + 9;
   localparam logic [1:0] SLIP_NONE = 2'b00;
   localparam logic [1:0] SLIP_REPEAT = 2'b01;
   localparam logic [1:0] SLIP_SKIP = 2'b10;
 
-  localparam logic signed [PHASE_BITS+4:0] PHASE_MAX = (PHASE_BITS+5)'((1 << (PHASE_BITS-1)) - 1);
-  localparam logic signed [PHASE_BITS+4:0] PHASE_MIN = -(PHASE_BITS+5)'(1 << (PHASE_BITS-1));
+  localparam logic signed [WIDE-1:0] PHASE_MAX = WIDE'((1 << (PHASE_BITS-1)) - 1);
+  localparam logic signed [WIDE-1:0] PHASE_MIN = -WIDE'(1 << (PHASE_BITS-1));
 
-  function automatic logic [PHASE_BITS-1:0] saturate(input logic signed [PHASE_BITS+4:0] value);
+  function automatic logic [PHASE_BITS-1:0] saturate(input logic signed [WIDE-1:0] value);
     if (value > PHASE_MAX) begin
       return PHASE_MAX[PHASE_BITS-1:0];
     end else if (value < PHASE_MIN) begin
@@ -84,15 +87,15 @@ module tr_kalman
     end
   end
 
-  // stage 4: times the high part, products shifted down by 16
+  // stage 4: times the high part, products shifted down
   logic signed [SUM_BITS+15:0] theta_product;
   logic signed [SUM_BITS+15:0] omega_product;
   logic signed [SUM_BITS+15:0] coupling_product;
   logic signed [ERROR_BITS+15:0] sigma_product [LANES];
-  logic signed [SUM_BITS-1:0] theta_correction;
-  logic signed [SUM_BITS-1:0] omega_correction;
-  logic signed [SUM_BITS-1:0] coupling_correction;
-  logic [LANES-1:0][ERROR_BITS-1:0] sigma_correction;
+  logic signed [SUM_CORRECTION-1:0] theta_correction;
+  logic signed [SUM_CORRECTION-1:0] omega_correction;
+  logic signed [SUM_CORRECTION-1:0] coupling_correction;
+  logic [LANES-1:0][ERROR_CORRECTION-1:0] sigma_correction;
 
   always_comb begin
     theta_product = ((SUM_BITS+16)'($signed(gain_theta) * sum_high) <<< SUM_LOW) + (SUM_BITS+16)'(theta_low);
@@ -104,18 +107,18 @@ module tr_kalman
   end
 
   always_ff @(posedge clock) begin
-    theta_correction <= theta_product[SUM_BITS+15:16];
-    omega_correction <= omega_product[SUM_BITS+15:16];
-    coupling_correction <= coupling_product[SUM_BITS+15:16];
+    theta_correction <= theta_product[SUM_BITS+15:GAIN_SHIFT];
+    omega_correction <= omega_product[SUM_BITS+15:GAIN_SHIFT];
+    coupling_correction <= coupling_product[SUM_BITS+15:GAIN_SHIFT];
     for (int lane = 0; lane < LANES; lane++) begin
-      sigma_correction[lane] <= sigma_product[lane][ERROR_BITS+15:16];
+      sigma_correction[lane] <= sigma_product[lane][ERROR_BITS+15:GAIN_SHIFT];
     end
   end
 
   // stage 5: state update
-  logic signed [PHASE_BITS+4:0] theta_next;
-  logic signed [PHASE_BITS+4:0] omega_next;
-  logic signed [PHASE_BITS+4:0] sigma_next [LANES];
+  logic signed [WIDE-1:0] theta_next;
+  logic signed [WIDE-1:0] omega_next;
+  logic signed [WIDE-1:0] sigma_next [LANES];
 
   always_comb begin
     theta_next = WIDE'($signed(theta)) + WIDE'($signed(omega) >>> 2) - WIDE'(theta_correction);
@@ -235,7 +238,7 @@ module tr_kalman
   assign decision_valid = valid_6;
 
   // stage 7: registers to the lanes, from the state after the slips
-  logic signed [PHASE_BITS+4:0] phase_out [LANES];
+  logic signed [WIDE-1:0] phase_out [LANES];
 
   always_comb begin
     for (int lane = 0; lane < LANES; lane++) begin

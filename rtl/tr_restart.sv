@@ -142,10 +142,11 @@ module tr_restart
         if (start_load[lane]) begin
           index_pending[lane] <= 1'b0;
         end
+        // the sample beat of the event's own cycle is the first of the restart
         if (!lane_on_seen[lane] || rate_change) begin
           state[lane] <= LANE_RESTART;
           index_pending[lane] <= 1'b1;
-          beat_count[lane] <= '0;
+          beat_count[lane] <= {8'd0, sample_valid};
         end else if (state[lane] == LANE_RESTART && sample_valid) begin
           beat_count[lane] <= beat_count[lane] + 9'd1;
           if (beat_count[lane] == 9'd255 && !index_pending[lane]) begin
@@ -174,8 +175,8 @@ module tr_restart
 
   always_comb begin
     for (int lane = 0; lane < LANES; lane++) begin
-      in_reduction[lane] = state[lane] == LANE_RUN;
-      restarting[lane] = state[lane] != LANE_RUN;
+      in_reduction[lane] = (state[lane] == LANE_RUN) & lane_on[lane] & ~rate_change;
+      restarting[lane] = ~in_reduction[lane];
     end
   end
 
