@@ -190,18 +190,16 @@ module tr_deskew_read
     end
   end
 
-  // a new skew holds from the first sample beat accepted after its write
+  // a new skew holds from the first sample beat accepted after its write, whose read comes
+  // three cycles after the register changes
   logic [LANES-1:0][7:0] read_skew;
-  logic [LANES-1:0][1:0] skew_wait;
 
   always_ff @(posedge clock) begin
     if (!reset_n) begin
       read_skew <= '0;
-      skew_wait <= '0;
     end else begin
       for (int lane = 0; lane < LANES; lane++) begin
-        skew_wait[lane] <= {skew_wait[lane][0], skew_written[lane]};
-        if (skew_wait[lane][1]) begin
+        if (skew_written[lane]) begin
           read_skew[lane] <= skew[lane];
         end
       end
@@ -246,7 +244,7 @@ module tr_deskew_read
           void_valid_next[lane][entry] = 1'b0;
         end
       end
-      if (rate_change || skew_wait[lane][1]) begin
+      if (rate_change || skew_written[lane]) begin
         void_valid_next[lane] = '0;
       end
       if (apply_now && lane_send[lane] == SLIP_SKIP && !passed_over[lane]) begin
