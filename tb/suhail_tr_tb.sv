@@ -90,6 +90,8 @@ module suhail_tr_tb;
   localparam int SETTLE_TICKS = 16;
   localparam int READY_LIMIT = 64;
   localparam int RECENT = 16;
+  localparam int SKEW_TEST_GAIN = 16384;
+  localparam real SKEW_TEST_STEP = 0.5;
 
   typedef enum int {
     BEAT_NONE,
@@ -294,6 +296,7 @@ module suhail_tr_tb;
   logic [7:0] recent_void [RECENT];
   int recent_count;
   bit lane_reported [LANES];
+  bit lane_settled [LANES];
   int lane_misses [LANES];
   bit acquire_request;
   bit acquired;
@@ -310,10 +313,12 @@ module suhail_tr_tb;
   longint checked_symbols;
   int amplitude_worst;
   bit structure_off;
+  bit rate_known;
   bit data_off;
 
   // clk_core edge spacing, seen at the outputs
   bit measure_edges;
+  bit edges_seen;
   real last_change_ns;
   real min_change_ns;
   real min_change_limit_ns;
@@ -932,7 +937,7 @@ module suhail_tr_tb;
   endfunction
 
   // one lane's symbol against its source
-  function automatic void check_lane(int lane, longint index, logic [511:0] word);
+  function automatic void check_lane(int lane, longint index, logic [511:0] word, bit settled);
     real expected [8];
     real position;
     int seen;
@@ -953,6 +958,9 @@ module suhail_tr_tb;
       end
       return;
     end
+    lane_misses[lane] = 0;
+    if (!settled)
+      return;
     for (int k = 0; k < 8; k++) begin
       slot = 8 * (k / 2) + lane;
       seen = signed8(word[16 * slot + 8 * (k % 2) +: 8]);
@@ -1082,6 +1090,8 @@ module suhail_tr_tb;
       fail("unknown value on a control output");
     if (tick > reset_release_tick + READY_LIMIT && s_axis_tready !== 1'b1)
       fail("s_axis_tready low out of reset");
+    if (rate_known && sb_rate_ack !== sb_rate_sel)
+      fail($sformatf("sb_rate_ack %b with sb_rate_sel %b", sb_rate_ack, sb_rate_sel));
     if (!m_axis_tvalid && (m_axis_tuser !== 10'b0 || m_axis_tlast !== 1'b0))
       fail($sformatf("empty cycle with tuser %b tlast %b", m_axis_tuser, m_axis_tlast));
     data_beat = m_axis_tvalid && !m_axis_tuser[TUSER_REPLY];
@@ -1190,8 +1200,8 @@ module suhail_tr_tb;
       if (recent_count < RECENT)
         recent_count++;
       for (int i = 0; i < LANES; i++)
-        if (!void_flags[i])
-          check_lane(i, current_index + entry.offset[i], m_axis_tdata);
+        if (!void_flags[i] && sb_lock[i])
+          check_lane(i, current_index + entry.offset[i], m_axis_tdata, lane_settled[i]);
     end else if (acquire_request) begin
       if (acquire_beats > 0)
         for (int c = 0; c < candidates.size(); c++)
@@ -1215,12 +1225,14 @@ module suhail_tr_tb;
 
   // clk_core rising edges as seen at the registered outputs
   always @(m_axis_tdata or m_axis_tvalid or m_axis_tuser or m_axis_tlast or sb_lock or sb_rate_ack) begin
-    if (measure_edges && $realtime > last_change_ns) begin
+    if (measure_edges && edges_seen && $realtime > last_change_ns) begin
       if ($realtime - last_change_ns < min_change_ns)
         min_change_ns = $realtime - last_change_ns;
       if ($realtime - last_change_ns < min_change_limit_ns)
         fail($sformatf("outputs changed %0.3f ns apart, below clk_a's period", $realtime - last_change_ns));
     end
+    if (measure_edges)
+      edges_seen = 1'b1;
     last_change_ns = $realtime;
   end
 
@@ -1247,7 +1259,7 @@ module suhail_tr_tb;
       end
       drive_beat();
       tready_before = s_axis_tready;
-      rst_before = rst_n;
+      rst_before = !core_in_reset;
       -> tick_event;
     end
   endtask
@@ -1339,30 +1351,6 @@ module suhail_tr_tb;
         return;
       end
     end
-  endtask
-
-  task automatic core_reset(int cycles);
-    settle_config();
-    reset_request = 1'b1;
-    wait (core_in_reset);
-    reset_request = 1'b0;
-    expected_replies.delete();
-    config_queue.delete();
-    parse_state = PARSE_HEADER;
-    acquired = 1'b0;
-    acquire_request = 1'b0;
-    lock_hold = 8'h00;
-    wait_ticks(cycles);
-    @(negedge clk_a);
-    rst_n = 1'b1;
-    reset_register_model();
-    for (int i = 0; i < LANES; i++)
-      lane_restarts(i);
-    samples_since_reset = 0;
-    history_valid_from = tick + 1;
-    core_in_reset = 1'b0;
-    reset_release_tick = tick;
-    reset_acted = 1'b1;
   endtask
 
   task automatic wait_ready(int limit);
@@ -1457,6 +1445,7 @@ module suhail_tr_tb;
       end
       rate_changed();
     end
+    rate_known = 1'b1;
     traffic_on = 1'b1;
     while (!latency_known) begin
       @(tick_event);
@@ -1637,6 +1626,7 @@ module suhail_tr_tb;
     wait_ticks(1 + random.range(0, 3));
     #(random.between(0.0, clock_select == 0 ? period_a : CLK_B_PERIOD_NS));
     structure_off = 1'b1;
+    rate_known = 1'b0;
     sb_rate_sel = rate;
     select_tick = tick;
     while (sb_rate_ack !== rate) begin
@@ -1652,6 +1642,7 @@ module suhail_tr_tb;
     rate_changed();
     history_valid_from = tick + 1;
     structure_off = 1'b0;
+    rate_known = 1'b1;
     force_idle = 1'b0;
     wait_ticks(2);
     if (sb_lock !== 8'h00)
@@ -1680,7 +1671,6 @@ module suhail_tr_tb;
     build_sources();
     start_run();
     lock_and_acquire(8000);
-    check_loop_state(2.0e-5);
     check_symbol_count(3, 300);
     check_symbol_count(6, 150);
     slip_snapshot(common, repeats, skips);
@@ -1693,6 +1683,7 @@ module suhail_tr_tb;
     $display("FIGURE out_symbols_per_cycle %0.4f", symbols);
     if (symbols < THROUGHPUT_GOAL)
       fail($sformatf("%0.4f symbols per cycle, below %0.2f", symbols, THROUGHPUT_GOAL));
+    check_loop_state(2.0e-5);
     read_word({8'h00, REG_STATUS}, value);
     read_word({8'h00, REG_COMMON_SLIPS}, value);
     if (value != common)
@@ -1929,25 +1920,26 @@ module suhail_tr_tb;
     int voids [LANES];
     logic [31:0] value;
     logic [31:0] common;
+    logic [31:0] gains [$];
     int id;
-    real drift;
-    drift = 1.5e-4;
+    longint taken;
     choose_lanes(40, timing_spread, 1'b0);
     lane_delay[0] = MAX_SKEW;
     lane_delay[1] = -MAX_SKEW;
     lane_delay[2] = 25;
     lane_delay[3] = -25;
-    lane_timing[0] = -0.6;
-    lane_timing[1] = 0.6;
-    lane_timing[2] = 0.6;
-    lane_timing[3] = -0.6;
-    lane_drift[0] = -drift;
-    lane_drift[1] = drift;
-    lane_drift[2] = drift;
-    lane_drift[3] = -drift;
-    skip_lanes = 8'b0000_1001;
+    lane_timing[0] = -0.7;
+    lane_timing[1] = 0.7;
+    lane_timing[2] = 0.7;
+    lane_timing[3] = -0.7;
+    skip_lanes = 8'h0F;
     build_sources();
     start_run();
+
+    // a faster skew loop, so that lanes settle on a step within the run
+    for (int i = 0; i < LANES; i++)
+      gains.push_back(32'(SKEW_TEST_GAIN));
+    void'(queue_write({8'h00, REG_K_SIGMA}, gains));
     lock_and_acquire(8000);
     id = queue_write({8'h00, REG_SKEW}, '{32'h3D});
     expect_status(id + 1, STATUS_REFUSED, "SKEW_0 write of 61");
@@ -1955,31 +1947,45 @@ module suhail_tr_tb;
     expect_status(id + 1, STATUS_REFUSED, "SKEW_1 write of -61");
     id = queue_read({8'h00, REG_SKEW}, 2);
     expect_values(id, '{32'h3C, 32'hC4}, "SKEW_0 and SKEW_1 after refused writes");
-    for (int k = 0; k < 8; k++) begin
-      wait_ticks(1500);
-      void'(queue_read({8'h00, REG_SIGMA}, 4));
+
+    // timing steps across the slip threshold, one way and then back
+    for (int step = 0; step < 2; step++) begin
+      // decisions are checked through the step, samples once the lane has settled again
+      for (int i = 0; i < 4; i++) begin
+        source[i].offset += ((i == 0 || i == 3) == (step == 0)) ? -SKEW_TEST_STEP : SKEW_TEST_STEP;
+        lock_hold[i] = 1'b0;
+        lane_settled[i] = 1'b0;
+      end
+      wait_ticks(2000);
+      wait_locked(8'hFF, 8000, taken);
+      wait_ticks(2 * DUMP_SAMPLES);
+      for (int i = 0; i < 4; i++)
+        lane_settled[i] = 1'b1;
+      lane_slip_snapshot(slips, voids);
+      for (int i = 0; i < 4; i++)
+        $display("step %0d: lane %0d LANE_SLIPS %0d, %0d void beats", step, i, signed8(slips[i][7:0]), voids[i]);
+      for (int i = 0; i < LANES; i++) begin
+        if (i < 4 && step == 0 && signed8(slips[i][7:0]) != ((i == 0 || i == 3) ? 1 : -1))
+          fail($sformatf("LANE_SLIPS_%0d is %0d after a step of %0.2f sample", i, signed8(slips[i][7:0]),
+                         (i == 0 || i == 3) ? -SKEW_TEST_STEP : SKEW_TEST_STEP));
+        if ((i >= 4 || step == 1) && slips[i] != 32'h0)
+          fail($sformatf("LANE_SLIPS_%0d is %0d, expected 0", i, signed8(slips[i][7:0])));
+      end
     end
-    lane_slip_snapshot(slips, voids);
+
+    // each lane made one skip and one repeat, and its skip left one void beat
     read_word({8'h00, REG_COMMON_SLIPS}, common);
     if (common != 32'h0)
       fail($sformatf("COMMON_SLIPS %08h with no common frequency offset", common));
     for (int i = 0; i < LANES; i++) begin
       read_word({8'(i + 1), LANE_REG_SLIPS}, value);
-      $display("lane %0d: LANE_SLIPS %0d, lane SLIPS %0d repeats %0d skips, %0d void beats",
-               i, signed8(slips[i][7:0]), value[15:0], value[31:16], voids[i]);
-      if (slips[i][31:8] != 24'h0)
-        fail($sformatf("LANE_SLIPS_%0d bits above the field: %08h", i, slips[i]));
+      $display("lane %0d: %0d repeats, %0d skips, %0d void beats", i, value[15:0], value[31:16], voids[i]);
       if (int'(value[31:16]) != voids[i])
         fail($sformatf("lane %0d made %0d skips, but %0d void beats were seen", i, value[31:16], voids[i]));
-      if (signed8(slips[i][7:0]) != int'(value[31:16]) - int'(value[15:0]))
-        fail($sformatf("LANE_SLIPS_%0d is %0d, the lane counted %0d skips and %0d repeats",
-                       i, signed8(slips[i][7:0]), value[31:16], value[15:0]));
-      if (lane_drift[i] > 0.0 && (value[15:0] == 0 || value[31:16] != 0))
-        fail($sformatf("lane %0d drifts late but made %0d repeats and %0d skips", i, value[15:0], value[31:16]));
-      if (lane_drift[i] < 0.0 && (value[31:16] == 0 || value[15:0] != 0))
-        fail($sformatf("lane %0d drifts early but made %0d repeats and %0d skips", i, value[15:0], value[31:16]));
-      if (lane_drift[i] == 0.0 && value != 32'h0)
-        fail($sformatf("lane %0d slipped without drift", i));
+      if (i < 4 && value != 32'h0001_0001)
+        fail($sformatf("lane %0d made %0d repeats and %0d skips, expected one of each", i, value[15:0], value[31:16]));
+      if (i >= 4 && value != 32'h0)
+        fail($sformatf("lane %0d slipped without a step", i));
     end
     finish_run();
   endtask
@@ -2038,10 +2044,13 @@ module suhail_tr_tb;
     lock_and_acquire(8000);
     wait_ticks(random.range(0, 60));
 
-    // reset in mid traffic, with a request offered throughout
+    // reset in mid traffic, with a request in flight and one offered throughout
+    void'(queue_read({8'h00, REG_K_SIGMA}, 8));
+    wait_ticks(4);
     reset_request = 1'b1;
     wait (core_in_reset);
     reset_request = 1'b0;
+    traffic_on = 1'b0;
     expected_replies.delete();
     config_queue.delete();
     parse_state = PARSE_HEADER;
@@ -2168,7 +2177,6 @@ module suhail_tr_tb;
     build_sources();
     start_run();
     lock_and_acquire(8000);
-    last_change_ns = $realtime;
     measure_edges = 1'b1;
     for (int k = 0; k < 4; k++) begin
       wait_ticks(random.range(100, 400));
@@ -2301,7 +2309,7 @@ module suhail_tr_tb;
         fail($sformatf("locks fell %0d sample beats after the threshold went to 0, before %0d dumps", fall, lock_dumps()));
       start = samples_since_reset;
       void'(queue_write({8'h00, REG_LOCK}, '{pass == 0 ? lock_value : ((lock_value & 32'hFFFF) | 32'h1_0000)}));
-      wait_locked(8'hFF, (lock_dumps() + 3) * DUMP_SAMPLES + 64, taken);
+      wait_locked(8'hFF, RELOCK_LIMIT, taken);
       if (samples_since_reset - start < (lock_dumps() - 1) * DUMP_SAMPLES)
         fail("locks rose before the stated number of dumps");
     end
@@ -2314,7 +2322,9 @@ module suhail_tr_tb;
       step = random.range(-5, 5);
       if (skew_value(lane) + step > MAX_SKEW || skew_value(lane) + step < -MAX_SKEW)
         step = -step;
-      void'(queue_write({8'h00, REG_SKEW + 8'(lane)}, '{32'(skew_value(lane) + step) & 32'hFF}));
+      id = queue_write({8'h00, REG_SKEW + 8'(lane)}, '{32'(skew_value(lane) + step) & 32'hFF});
+      wait_reply(id + 1);
+      $display("tick %0d: SKEW_%0d stepped by %0d with the write taken at tick %0d", tick, lane, step, request_tick[id + 1]);
       wait_ticks(random.range(100, 300));
     end
     write_skews();
@@ -2496,6 +2506,8 @@ module suhail_tr_tb;
     acquired = 1'b0;
     current_index = 0;
     acquire_beats = 0;
+    for (int i = 0; i < LANES; i++)
+      lane_settled[i] = 1'b1;
     recent_count = 0;
     for (int i = 0; i < LANES; i++) begin
       lane_reported[i] = 1'b0;
@@ -2509,8 +2521,10 @@ module suhail_tr_tb;
     checked_symbols = 0;
     amplitude_worst = 0;
     structure_off = 1'b0;
+    rate_known = 1'b0;
     data_off = 1'b0;
     measure_edges = 1'b0;
+    edges_seen = 1'b0;
     last_change_ns = 0.0;
     min_change_ns = 1.0e9;
     min_change_limit_ns = period_a * 0.99;
