@@ -117,8 +117,9 @@ $(addprefix $(CHECKS)/flat/,$(addsuffix /slack.txt,$(FLAT_RUNS))): PNR_THREADS :
 # two runs side by side keep to four threads: make -j 2 check-flat
 check-flat: $(addprefix $(CHECKS)/flat/,$(addsuffix /slack.txt,$(FLAT_RUNS)))
 	@failed=0; for run in $(FLAT_RUNS); do \
-	  awk '{ bad = ($$4 < 0 || $$6 < 0 || $$8 > 0); printf "%-4s %s %s setup WNS %s ps, hold WNS %s ps, %s nets without parasitics\n", \
-	    bad ? "FAIL" : "ok", $$1, $$2, $$4, $$6, $$8; exit bad }' $(CHECKS)/flat/$$run/slack.txt || failed=1; \
+	  awk '{ bad = ($$4 < 0 || $$6 < 0 || $$8 > 0); printf "%-4s %s %s setup WNS %s ps, hold WNS %s ps, %s nets without parasitics;" \
+	    " through lane pins %s / %s ps, at top ports %s / %s ps\n", bad ? "FAIL" : "ok", $$1, $$2, $$4, $$6, $$8, $$10, $$14, $$12, $$16; \
+	    exit bad }' $(CHECKS)/flat/$$run/slack.txt || failed=1; \
 	done; exit $$failed
 
 CLOCK_RUNS ?= $(CHECKS)/flat

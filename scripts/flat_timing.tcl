@@ -46,18 +46,48 @@ read_spef $::env(FLAT_TOP_SPEF)
 foreach lane $lanes {
   read_spef -path [get_full_name $lane] $::env(FLAT_LANE_SPEF)
 }
-report_parasitic_annotation > $out/annotation.txt
-set annotation [read [open $out/annotation.txt]]
-if {![regexp {Found (\d+) unannotated drivers} $annotation -> unannotated]} {
+report_parasitic_annotation -report_unannotated > $out/annotation.txt
+set annotation [split [read [open $out/annotation.txt]] \n]
+if {![regexp {Found (\d+) unannotated drivers} [lindex $annotation 0] -> count]} {
   puts "FAIL $mode $corner: no parasitic annotation count"
   exit 1
+}
+
+# a driver with no net, or whose net has no load, needs no parasitics
+set unannotated 0
+foreach line [lrange $annotation 1 end] {
+  set name [string trim $line]
+  if {$name eq "" || [string match Found* $name]} continue
+  set pin [get_pins -quiet [string map {[ \\[ ] \\]} $name]]
+  set net [expr {$pin eq "" ? "" : [get_nets -quiet -of_objects $pin]}]
+  if {$pin eq "" || ($net ne "" && [llength [get_pins -quiet -of_objects $net -filter "direction == input"]] > 0)} {
+    incr unannotated
+  }
 }
 
 # slack
 set setup [worst_slack -max]
 set hold [worst_slack -min]
+# the same split by where paths run: through a lane's pins, or from and to the top's ports
+proc worst {delay args} {
+  set ends [find_timing_paths -path_delay $delay -group_path_count 1 -sort_by_slack {*}$args]
+  if {![llength $ends]} {
+    return none
+  }
+  format %.1f [tcl::mathfunc::min {*}[lmap end $ends { get_property $end slack }]]
+}
+set boundary [get_pins -of_objects $lanes]
+set split {}
+foreach delay {max min} {
+  lappend split [worst $delay -through $boundary]
+  lappend split [tcl::mathfunc::min {*}[lmap slack [list [worst $delay -from [all_inputs]] [worst $delay -to [all_outputs]]] {
+    expr {$slack eq "none" ? 1e9 : $slack}
+  }]]
+}
+
 set stream [open $out/slack.txt w]
-puts $stream [format "%s %s setup_wns_ps %.1f hold_wns_ps %.1f unannotated_nets %s" $mode $corner $setup $hold $unannotated]
+puts $stream [format "%s %s setup_wns_ps %.1f hold_wns_ps %.1f unannotated_nets %s lane_boundary_setup_ps %s port_setup_ps %s lane_boundary_hold_ps %s port_hold_ps %s" \
+  $mode $corner $setup $hold $unannotated {*}$split]
 close $stream
 report_checks -path_delay max -group_path_count 5 -format full_clock_expanded > $out/setup_paths.txt
 report_checks -path_delay min -group_path_count 5 -format full_clock_expanded > $out/hold_paths.txt
