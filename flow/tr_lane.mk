@@ -26,7 +26,7 @@ LANE_COMMON := flow/common.tcl flow/tr_lane/settings.tcl $(LANE_SDC) $(wildcard 
 
 # synthesis
 $(LANE)/1_synth.key: FORCE $(LANE_RTL) | $(KIT_LIBS)
-	$(call content_key,$@,$(LANE_RTL) designs/tr_lane.json tools/synth.tcl tools/tools.mk $(LANE_SDC))
+	$(call content_key,$@,$(LANE_RTL) tools/synth.tcl tools/tools.mk $(LANE_SDC))
 
 $(LANE)/1_synth.v: $(LANE)/1_synth.key
 	@mkdir -p $(LANE)/logs

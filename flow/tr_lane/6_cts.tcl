@@ -62,7 +62,7 @@ foreach {pin root} $sram_clocks {
   set parent [[$leaf findITerm A] getNet]
   set name sram_${pin}_buffer
   set buffer [odb::dbInst_create $block [$leaf getMaster] $name]
-  set net [odb::dbNet_create $block $name]
+  set net [odb::dbNet_create $block sram_$pin]
   $net setSigType CLOCK
   [$buffer findITerm A] connect $parent
   [$buffer findITerm Y] connect $net
@@ -87,7 +87,7 @@ for {set pad 0} {$pad < 12} {incr pad} {
   set port_box [[[$block findBTerm clk_core] getBPins] getBBox]
   insert_buffer -buffer_cell $clock_pad_buffer -net [$core_port_net getName] \
     -location [list [ord::dbu_to_microns [$port_box xMin]] 1.0] \
-    -buffer_name clk_core_pad$pad -net_name clk_core_pad$pad
+    -buffer_name clk_core_pad$pad -net_name clk_core_pad_net$pad
   estimate_parasitics -placement
 }
 detailed_placement

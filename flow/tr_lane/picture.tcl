@@ -9,5 +9,5 @@ foreach lef [concat $cell_lefs $macro_lefs] {
 read_def $build/$stage.def
 
 # cells, clock nets and supplies; the signal wiring would hide the floorplan
-save_image -resolution 0.16 -display_option {Nets/Signal false} -display_option {Nets/Power true} \
+save_image -resolution 0.22 -display_option {Nets/Signal false} -display_option {Nets/Power true} \
   -display_option {Nets/Clock true} $picture
