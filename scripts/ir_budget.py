@@ -29,7 +29,8 @@ def drops(path):
             raise ReportError(f"{path}: {name} has no figure: {item.get('text')}")
         rails[name.split("/", 1)[1]] = float(match.group(1))
     if not rails:
-        raise ReportError(f"{path}: the ir check gives no rail")
+        first = (check.get("items") or [{}])[0]
+        raise ReportError(f"{path}: the ir check ({check.get('status')}) gives no rail: {first.get('text', '')[:200]}")
     return rails
 
 
