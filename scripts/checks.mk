@@ -137,7 +137,7 @@ check-ir:
 
 # floorplan and scan targets on the lane placed with its chains
 check-floorplan: PNR_THREADS := 4
-check-floorplan:
+check-floorplan: | $(KIT_LIBS)
 	@mkdir -p $(CHECKS)/floorplan
 	rm -f $(CHECKS)/floorplan/placed.v
 	status=0; CHECK_DEF=$(LANE_PLACED_DEF) CHECK_OUT=$(CHECKS)/floorplan LANE_BUILD=build/tr_lane \
