@@ -286,6 +286,7 @@ module suhail_tr_tb;
   longint lane_restart_event [LANES];
   longint lock_earliest [LANES];
   longint lock_low_from [LANES];
+  longint lock_rise_delay [LANES];
   logic [7:0] lock_hold;
   logic [7:0] skip_lanes;
   logic [7:0] last_lock;
@@ -302,6 +303,11 @@ module suhail_tr_tb;
   bit acquired;
   longint current_index;
   longint candidates [$];
+  longint acquire_base;
+  logic [511:0] acquire_word [RECENT];
+  logic [7:0] acquire_void [RECENT];
+  longint acquire_step_sum [RECENT];
+  int acquire_offset [RECENT][LANES];
   int acquire_beats;
   logic [7:0] last_void;
   int void_beats [LANES];
@@ -894,6 +900,14 @@ module suhail_tr_tb;
       candidates.delete();
       for (longint n = index_estimate() - 400; n <= index_estimate() + 80; n++)
         candidates.push_back(n);
+      acquire_base = index_estimate();
+    end
+    if (acquire_beats < RECENT) begin
+      acquire_word[acquire_beats] = word;
+      acquire_void[acquire_beats] = void_flags;
+      acquire_step_sum[acquire_beats] = acquire_beats == 0 ? 0 : acquire_step_sum[acquire_beats - 1] + (m_axis_tuser[TUSER_SKIP] ? 2 : 1);
+      for (int i = 0; i < LANES; i++)
+        acquire_offset[acquire_beats][i] = entry.offset[i];
     end
     foreach (candidates[c]) begin
       good = 1'b1;
@@ -906,9 +920,12 @@ module suhail_tr_tb;
     candidates = survivors;
     acquire_beats++;
     if (candidates.size() == 0) begin
-      report_alignment(word, void_flags, entry);
-      fail("no common symbol index fits the lanes' data after lock");
+      if (acquire_beats < RECENT)
+        return;
+      fail($sformatf("no common symbol index fits the lanes' data over %0d beats after lock", RECENT));
+      report_alignment();
       acquire_beats = 0;
+      acquire_request = 1'b0;
       return;
     end
     if (acquire_beats >= 8 && candidates.size() == 1) begin
@@ -919,20 +936,23 @@ module suhail_tr_tb;
     end
   endfunction
 
-  function automatic void report_alignment(logic [511:0] word, logic [7:0] void_flags, history_t entry);
-    longint base;
+  // the symbol index that fits each lane alone over the beats taken so far
+  function automatic void report_alignment();
     string line;
-    base = index_estimate();
+    bit fits;
     for (int i = 0; i < LANES; i++) begin
-      if (void_flags[i])
-        continue;
-      line = $sformatf("lane %0d fits symbols:", i);
-      for (longint n = base - 400; n <= base + 80; n++)
-        if (lane_decides(i, n + entry.offset[i], word))
+      line = "";
+      for (longint n = acquire_base - 400; n <= acquire_base + 80; n++) begin
+        fits = 1'b1;
+        for (int k = 0; k < acquire_beats && k < RECENT && fits; k++)
+          if (!acquire_void[k][i] && !lane_decides(i, n + acquire_step_sum[k] + acquire_offset[k][i], acquire_word[k]))
+            fits = 1'b0;
+        if (fits)
           line = {line, $sformatf(" %0d", n)};
-      if (line.len() > 400)
-        line = line.substr(0, 399);
-      $display("  %s", line);
+      end
+      if (line.len() > 200)
+        line = {line.substr(0, 199), " ..."};
+      $display("  lane %0d fits first symbols:%s", i, line);
     end
   endfunction
 
@@ -1219,6 +1239,8 @@ module suhail_tr_tb;
                        i, samples_since_reset, lock_earliest[i]));
       if (lock_hold[i] && sb_lock[i] !== 1'b1)
         fail($sformatf("sb_lock[%0d] fell in steady state", i));
+      if (sb_lock[i] === 1'b1 && last_lock[i] !== 1'b1)
+        lock_rise_delay[i] = samples_since_reset - lock_earliest[i];
     end
     last_lock = sb_lock;
   endfunction
@@ -2025,7 +2047,13 @@ module suhail_tr_tb;
       void'(queue_read({8'h00, REG_STATUS}, 1));
       settle_config();
       wait_locked(8'(1 << lane), 3000, taken);
-      $display("tick %0d: lane %0d in lock again %0d cycles after its reset", tick, lane, taken);
+      $display("tick %0d: lane %0d in lock again %0d cycles after its reset, %0d sample beats after its lock count allowed",
+               tick, lane, taken, lock_rise_delay[lane]);
+
+      // the lane restarts on its held phase, so its first dumps already count
+      if (lock_rise_delay[lane] >= DUMP_SAMPLES)
+        fail($sformatf("lane %0d relocked %0d sample beats after its restart allowed, later than its first dumps",
+                       lane, lock_rise_delay[lane]));
     end
     check_symbol_count(order[0], 200);
     finish_run();
@@ -2492,6 +2520,7 @@ module suhail_tr_tb;
       lane_restart_event[i] = 0;
       lock_earliest[i] = 0;
       lock_low_from[i] = 0;
+      lock_rise_delay[i] = 0;
       void_beats[i] = 0;
       skip_void_beats[i] = 0;
       lane_delay[i] = 0;
