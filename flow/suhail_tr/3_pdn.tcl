@@ -48,7 +48,7 @@ add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 # Over each lane the M8 straps lie on the lane's M6 straps and join them through V7 and V6 where short
 # M7 landing straps cross both. Vias between the parallel M6 and M8 straps alone would cover them with
 # M7 along their whole length and close M7 to the top's north-south wires.
-define_pdn_grid -name lanes -macro -cells $lane_master -starts_with POWER -halo {0 0 0 0}
+define_pdn_grid -name lanes -macro -cells $lane_master -starts_with POWER -halo [lrepeat 4 $lane_grid_halo]
 add_pdn_stripe -grid lanes -layer M7 -width $landing7_width \
   -spacing [expr {[dict get $strap9 pitch] / 2 - $landing7_width}] -pitch [dict get $strap9 pitch] \
   -offset [dict get $strap9 offset]

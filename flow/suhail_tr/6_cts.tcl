@@ -16,8 +16,8 @@ proc rising {pin} {
   get_property [get_pins $pin] arrival_max_rise
 }
 
-# registers clocked from a net, through buffers and clock gates
-proc registers_below {net} {
+# registers clocked from a net through buffers, and through clock gates where asked
+proc registers_below {net {through_gates 1}} {
   set found {}
   set nets [list $net]
   while {[llength $nets]} {
@@ -29,7 +29,9 @@ proc registers_below {net} {
       set master [$inst getMaster]
       if {[$master getType] eq "BLOCK"} continue
       set output [$inst getFirstOutput]
-      if {[string match ICG* [$master getName]] || ![$master isSequential]} {
+      set gate [string match ICG* [$master getName]]
+      if {$gate && !$through_gates} continue
+      if {$gate || ![$master isSequential]} {
         if {$output ne "NULL" && [$output getNet] ne "NULL"} {
           lappend nets [$output getNet]
         }
@@ -90,15 +92,24 @@ set trunk [insert_buffer -buffer_cell $spine_buffer -load_pins [lmap driver [dic
   -location $mux_place -buffer_name clock_trunk -net_name clock_trunk]
 lappend manual [output_net $trunk]
 
+# The top's own clock gates get a branch of their own, so that their registers can be brought to the
+# same arrival as the ungated ones: the tree builder does not balance gated branches on given nets.
 set register_loads {}
+set gate_loads {}
 foreach iterm [$core_net getITerms] {
-  if {[$iterm isInputSignal] && [[$iterm getInst] getName] ne [get_full_name $trunk]} {
-    lappend register_loads [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+  if {![$iterm isInputSignal] || [[$iterm getInst] getName] eq [get_full_name $trunk]} continue
+  set pin [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+  if {[string match ICG* [[[$iterm getInst] getMaster] getName]]} {
+    lappend gate_loads $pin
+  } else {
+    lappend register_loads $pin
   }
 }
 set register_root [insert_buffer -buffer_cell $cts_root_buffer -load_pins $register_loads -location $mux_place \
   -buffer_name clock_registers -net_name clock_registers]
-set register_net [output_net $register_root]
+set gate_root [insert_buffer -buffer_cell $cts_root_buffer -load_pins $gate_loads -location $mux_place \
+  -buffer_name clock_gates -net_name clock_gates]
+set branch_roots [list $register_root $gate_root]
 
 # trees on every other clock net that reaches registers or clock gates: the register branch, the
 # nets behind the top's own gates, and those of the PLL outputs and scan_clk up to the muxes
@@ -164,21 +175,62 @@ foreach lane $lanes {
 }
 set lane_mean [expr {[tcl::mathop::+ {*}$lane_times] / [llength $lane_times]}]
 
-# the delay line at the register branch's root, until the top's registers meet the lanes' mean
-set registers [registers_below $register_net]
-proc register_mean {} {
-  set times [lmap pin $::registers { rising $pin }]
-  expr {[tcl::mathop::+ {*}$times] / [llength $times]}
+# a delay line at each branch's root, until its registers meet the lanes' mean
+proc mean_arrival {pins} {
+  expr {[tcl::mathop::+ {*}[lmap pin $pins { rising $pin }]] / [llength $pins]}
 }
-set first [get_full_name $register_root]
-for {set count 0} {$count < 40} {incr count} {
-  set gap [expr {$lane_mean - [register_mean]}]
-  if {$gap < $delay_step / 2} break
-  set first [get_full_name [insert_buffer -buffer_cell $delay_buffer -load_pins [list [get_pins $first/A]] \
-    -location $mux_place -buffer_name clock_delay -net_name clock_delay]]
+
+# The gates' own trees differ in depth, so each gate whose registers see the clock early gets delay
+# buffers at its clock pin, until it meets the latest gate.
+proc gates_below {net} {
+  set found {}
+  set nets [list $net]
+  while {[llength $nets]} {
+    set nets [lassign $nets net]
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set inst [$iterm getInst]
+      if {[string match ICG* [[$inst getMaster] getName]]} {
+        lappend found $inst
+      } elseif {![[$inst getMaster] isSequential] && [$inst getFirstOutput] ne "NULL"} {
+        lappend nets [[$inst getFirstOutput] getNet]
+      }
+    }
+  }
+  return $found
 }
-puts [format "clock: lanes' mean %.1f ps, top registers' mean %.1f ps over %d registers, %d delay buffers at the register root" \
-  $lane_mean [register_mean] [llength $registers] $count]
+set gate_means {}
+foreach gate [gates_below [output_net $gate_root]] {
+  set registers [registers_below [[$gate findITerm GCLK] getNet] 1]
+  if {[llength $registers]} {
+    dict set gate_means $gate [mean_arrival $registers]
+  }
+}
+set latest [tcl::mathfunc::max {*}[dict values $gate_means]]
+set padded 0
+dict for {gate mean} $gate_means {
+  set load [$gate getName]/CLK
+  for {set pad [expr {round(($latest - $mean) / $delay_step)}]} {$pad > 0} {incr pad -1} {
+    set buffer [insert_buffer -buffer_cell $delay_buffer -load_pins [list [get_pins $load]] \
+      -location [pin_place [$gate findITerm CLK]] -buffer_name clock_gate_delay -net_name clock_gate_delay]
+    set load [get_full_name $buffer]/A
+    incr padded
+  }
+}
+puts [format "clock: %d gates' registers from %.1f to %.1f ps, %d delay buffers at their clock pins" \
+  [dict size $gate_means] [tcl::mathfunc::min {*}[dict values $gate_means]] $latest $padded]
+foreach root $branch_roots through {0 1} {
+  set registers [registers_below [output_net $root] $through]
+  set first [get_full_name $root]
+  for {set count 0} {$count < 40} {incr count} {
+    set gap [expr {$lane_mean - [mean_arrival $registers]}]
+    if {$gap < $delay_step / 2} break
+    set first [get_full_name [insert_buffer -buffer_cell $delay_buffer -load_pins [list [get_pins $first/A]] \
+      -location $mux_place -buffer_name clock_delay -net_name clock_delay]]
+  }
+  puts [format "clock: lanes' mean %.1f ps, %s branch's mean %.1f ps over %d registers, %d delay buffers at its root" \
+    $lane_mean [get_full_name $root] [mean_arrival $registers] [llength $registers] $count]
+}
 foreach lane $lanes {
   puts [format "clock: %s clk_lane %.1f ps, clk_core %.1f ps with %d buffers" $lane \
     [lane_arrival $lane clk_lane] [lane_arrival $lane clk_core] [llength [dict get $lane_matches $lane]]]

@@ -40,20 +40,27 @@ proc arrival {pin} {
 
 set clock [lindex [get_clocks *] 0]
 set report [open $build/reports/clock_arrival_${stage}_${mode}_$corner.txt w]
+# registers on clk_core; those of the muxes and of the other clocks' reset synchronizers are left out
 set top {}
 foreach pin [all_registers -clock_pins] {
   set cell [get_cells -of_objects $pin]
   if {[get_property $cell is_macro]} continue
+  if {[string match {u_rate_mux.*} [get_full_name $cell]] || [string match {u_test_mux.*} [get_full_name $cell]]} continue
+  if {[regexp {^u_reset_sync_(a|b|scan|rate)\.} [get_full_name $cell]]} continue
   set time [arrival $pin]
   if {$time ne ""} {
-    lappend top $time
+    lappend top [list $time [get_full_name $pin]]
   }
 }
-set top [lsort -real $top]
-set mean [expr {[tcl::mathop::+ {*}$top] / [llength $top]}]
-puts $report [format "%-24s %8.1f %8.1f %8.1f  (%d registers)" "top registers" [lindex $top 0] $mean [lindex $top end] [llength $top]]
+set top [lsort -real -index 0 $top]
+set times [lmap item $top { lindex $item 0 }]
+set mean [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
+set count [llength $times]
+puts $report [format "%-24s %8.1f %8.1f %8.1f  (%d registers; 1%% at %.1f, 99%% at %.1f)" "top registers" \
+  [lindex $times 0] $mean [lindex $times end] $count [lindex $times [expr {$count / 100}]] [lindex $times [expr {$count * 99 / 100}]]]
+puts $report [format "%-24s earliest %s, latest %s" "" [lindex $top 0 1] [lindex $top end 1]]
 
-set all [list [lindex $top 0] [lindex $top end]]
+set all [list [lindex $times 0] [lindex $times end]]
 foreach lane [lsort [lmap cell [get_cells -filter "ref_name == $lane_master" *] { get_full_name $cell }]] {
   foreach port {clk_lane clk_core} {
     set pin [get_pins $lane/$port]

@@ -8,9 +8,5 @@ foreach lef [concat $cell_lefs $macro_lefs] {
 }
 read_def $build/$stage.def
 
-gui::set_display_controls "*" visible false
-gui::set_display_controls "Layers/*" visible true
-gui::set_display_controls "Instances/*" visible true
-gui::set_display_controls "Nets/*" visible true
-gui::set_display_controls "Misc/Instances/*" visible true
-save_image -resolution 0.25 $picture
+# the M9 supply straps hide the layout, so the picture leaves them out
+save_image -resolution 0.75 -display_option {Layers/M9 false} $picture

@@ -35,6 +35,7 @@ set rail_pitch 0.54
 set strap5 {width 0.12 spacing 0.072 pitch 5.4 offset 1.5}
 set strap9 {width 1.6 spacing 9.2 pitch 21.6 offset 5.0}
 set landing7_width 0.288
+set lane_grid_halo 1.0
 
 # placement
 set place_density 0.5
