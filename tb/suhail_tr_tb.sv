@@ -14,7 +14,6 @@ module suhail_tr_tb;
 
   // stream
   localparam int LANES = 8;
-  localparam int SLOTS = 32;
   localparam int SAMPLES_PER_SYMBOL = 2;
   localparam real ROLL_OFF = 0.25;
   localparam int SAMPLE_LIMIT = 127;
@@ -231,7 +230,6 @@ module suhail_tr_tb;
   bit reset_request;
   bit bus_valid;
   beat_kind_t bus_kind;
-  int bus_id;
   bit tready_before;
   bit rst_before;
   longint sample_beats;
@@ -282,7 +280,6 @@ module suhail_tr_tb;
 
   // lane state model
   int lane_restart_left [LANES];
-  longint lane_restart_end [LANES];
   longint lane_restart_event [LANES];
   longint lock_earliest [LANES];
   longint lock_low_from [LANES];
@@ -473,7 +470,6 @@ module suhail_tr_tb;
   endfunction
 
   function automatic void reset_register_model();
-    logic [31:0] field;
     for (int r = 0; r < 256; r++) begin
       top_value[r] = top_default[r];
       top_known[r] = top_default_known[r];
@@ -484,10 +480,7 @@ module suhail_tr_tb;
   endfunction
 
   function automatic void init_register_defaults();
-    logic [31:0] field;
-    access_t access;
     for (int r = 0; r < 256; r++) begin
-      access = top_access(r[7:0], field);
       top_default[r] = 32'h0;
       top_default_known[r] = 32'hFFFF_FFFF;
       if (r == REG_CTRL)
@@ -783,7 +776,6 @@ module suhail_tr_tb;
           entry.void_must[i] = 1'b1;
           lane_restart_left[i]--;
           if (lane_restart_left[i] == 0) begin
-            lane_restart_end[i] = samples_since_reset;
             lock_earliest[i] = DUMP_SAMPLES * ((samples_since_reset + DUMP_SAMPLES - 1) / DUMP_SAMPLES + lock_dumps() - 1);
           end
         end else begin
@@ -973,7 +965,7 @@ module suhail_tr_tb;
                      signed8(word[16 * (16 + lane) +: 8]), signed8(word[16 * (16 + lane) + 8 +: 8])));
       lane_misses[lane]++;
       if (!lane_reported[lane] && lane_misses[lane] >= RECENT) begin
-        report_lane_offset(lane, index, word);
+        report_lane_offset(lane);
         lane_reported[lane] = 1'b1;
       end
       return;
@@ -984,7 +976,8 @@ module suhail_tr_tb;
     for (int k = 0; k < 8; k++) begin
       slot = 8 * (k / 2) + lane;
       seen = signed8(word[16 * slot + 8 * (k % 2) +: 8]);
-      error = seen - int'(expected[k] > 127.0 ? 127.0 : (expected[k] < -127.0 ? -127.0 : expected[k]));
+      error = seen - int'(expected[k] > real'(SAMPLE_LIMIT) ? real'(SAMPLE_LIMIT) :
+                          (expected[k] < -real'(SAMPLE_LIMIT) ? -real'(SAMPLE_LIMIT) : expected[k]));
       if (error < 0)
         error = -error;
       if (error > amplitude_worst)
@@ -999,7 +992,7 @@ module suhail_tr_tb;
   endfunction
 
   // the symbol offset that fits a lane's recent beats, for the report
-  function automatic void report_lane_offset(int lane, longint index, logic [511:0] word);
+  function automatic void report_lane_offset(int lane);
     string line;
     bit fits;
     int beats;
@@ -1091,7 +1084,6 @@ module suhail_tr_tb;
     int slot;
     history_t entry;
     reply_t reply;
-    logic [7:0] void_flags;
     bit data_beat;
     if (!reset_acted || structure_off)
       return;
@@ -1174,9 +1166,8 @@ module suhail_tr_tb;
 
   function automatic void check_data_beat(history_t entry);
     logic [7:0] void_flags;
-    int value;
     data_beats++;
-    void_flags = m_axis_tuser[9:2];
+    void_flags = m_axis_tuser[TUSER_VOID +: LANES];
     if (m_axis_tlast !== 1'b0)
       fail("tlast on a data beat");
     if (m_axis_tuser[TUSER_SKIP])
@@ -1719,7 +1710,6 @@ module suhail_tr_tb;
   endtask
 
   task automatic test_config();
-    logic [31:0] value;
     logic [31:0] saved [$];
     logic [31:0] values [$];
     int id;
@@ -2060,10 +2050,8 @@ module suhail_tr_tb;
   endtask
 
   task automatic test_core_reset();
-    logic [31:0] value;
     int id;
     longint rise;
-    longint taken;
     choose_lanes(40, timing_spread, 1'b0);
     build_sources();
     start_run();
@@ -2394,36 +2382,8 @@ module suhail_tr_tb;
     finish_run();
   endtask
 
-  task automatic test_probe();
-    logic [31:0] value;
-    string line;
-    choose_lanes(40, timing_spread, 1'b0);
-    build_sources();
-    start_run();
-    write_skews();
-    for (int k = 0; k < 40; k++) begin
-      wait_ticks(1000);
-      line = "";
-      read_word({8'h00, REG_THETA}, value);
-      line = {line, $sformatf(" theta %0.3f", real'(signed24(value[23:0])) * PHASE_LSB)};
-      read_word({8'h00, REG_OMEGA}, value);
-      line = {line, $sformatf(" omega %0.2e", real'(signed24(value[23:0])) * FREQUENCY_LSB)};
-      for (int i = 0; i < LANES; i++) begin
-        read_word({8'h00, REG_SIGMA + 8'(i)}, value);
-        line = {line, $sformatf(" %0.3f", real'(signed24(value[23:0])) * PHASE_LSB - lane_timing[i])};
-      end
-      for (int i = 0; i < LANES; i++) begin
-        read_word({8'(i + 1), LANE_REG_TED}, value);
-        line = {line, $sformatf(" %0d", signed24(value[23:0]))};
-      end
-      $display("tick %0d lock %02h%s", tick, sb_lock, line);
-    end
-    finish_run();
-  endtask
-
   task automatic run_test();
     case (test_name)
-      "probe": test_probe();
       "workload": test_workload();
       "config": test_config();
       "ppm_pos", "ppm_neg": test_ppm();
@@ -2489,7 +2449,6 @@ module suhail_tr_tb;
     reset_request = 1'b0;
     bus_valid = 1'b0;
     bus_kind = BEAT_IDLE;
-    bus_id = -1;
     tready_before = 1'b0;
     rst_before = 1'b0;
     sample_beats = 0;
@@ -2516,7 +2475,6 @@ module suhail_tr_tb;
     init_register_defaults();
     for (int i = 0; i < LANES; i++) begin
       lane_restart_left[i] = 0;
-      lane_restart_end[i] = 0;
       lane_restart_event[i] = 0;
       lock_earliest[i] = 0;
       lock_low_from[i] = 0;
