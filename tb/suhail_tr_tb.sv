@@ -91,6 +91,7 @@ module suhail_tr_tb;
   localparam int RECENT = 16;
   localparam int SKEW_TEST_GAIN = 16384;
   localparam real SKEW_TEST_STEP = 0.5;
+  localparam real PHASE_TOLERANCE = 0.05;
 
   typedef enum int {
     BEAT_NONE,
@@ -1523,6 +1524,9 @@ module suhail_tr_tb;
     real spread_low;
     real spread_high;
     real relative;
+    real theta;
+    real sigma;
+    real lane_phase;
     read_word({8'h00, REG_OMEGA}, value);
     omega = real'(signed24(value[23:0])) * FREQUENCY_LSB;
     expected = real'(SAMPLES_PER_SYMBOL) * ppm * 1.0e-6;
@@ -1532,12 +1536,23 @@ module suhail_tr_tb;
     spread_low = 1.0e9;
     spread_high = -1.0e9;
     for (int i = 0; i < LANES; i++) begin
+      read_word({8'h00, REG_THETA}, value);
+      theta = real'(signed24(value[23:0])) * PHASE_LSB;
       read_word({8'h00, REG_SIGMA + 8'(i)}, value);
-      relative = real'(signed24(value[23:0])) * PHASE_LSB - lane_timing[i];
+      sigma = real'(signed24(value[23:0])) * PHASE_LSB;
+      relative = sigma - lane_timing[i];
       if (relative < spread_low)
         spread_low = relative;
       if (relative > spread_high)
         spread_high = relative;
+
+      // the lane runs on the phase it was last sent, plus the frequency since then
+      read_word({8'(i + 1), LANE_REG_PHASE}, value);
+      lane_phase = real'(signed24(value[23:0])) * PHASE_LSB - theta - sigma;
+      lane_phase = lane_phase - 2.0 * $floor((lane_phase + 1.0) / 2.0);
+      if (lane_phase > PHASE_TOLERANCE + 3.0 * DUMP_SAMPLES * (omega > 0.0 ? omega : -omega) ||
+          lane_phase < -PHASE_TOLERANCE - 3.0 * DUMP_SAMPLES * (omega > 0.0 ? omega : -omega))
+        fail($sformatf("lane %0d PHASE is %0.3f sample from THETA + SIGMA_%0d", i, lane_phase, i));
     end
     $display("SIGMA less each lane's timing offset spans %0.3f to %0.3f sample", spread_low, spread_high);
     if (spread_high - spread_low > 0.2)
