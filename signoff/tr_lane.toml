@@ -1,6 +1,9 @@
 include = "signoff/tr_lane.limits.toml"
 design = "designs/tr_lane.json"
 
+# clk_lane is a gated branch of clk_core at the top, so the two keep a fixed phase.
+related_clocks = [["clk_core", "clk_lane"]]
+
 [files]
 synth = "build/tr_lane/1_synth.v"
 def = "build/tr_lane/10_finish.def"
@@ -56,3 +59,8 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan and the four chains stitched after placement; the RTL ties scan_out low"
+
+[[allow]]
+what = "unread_input"
+names = ["cfg_wdata[2]", "cfg_wdata[3]", "cfg_wdata[4]", "cfg_wdata[5]", "cfg_wdata[6]", "cfg_wdata[7]", "cfg_wdata[8]", "cfg_wdata[9]", "cfg_wdata[10]", "cfg_wdata[11]", "cfg_wdata[12]", "cfg_wdata[13]", "cfg_wdata[14]", "cfg_wdata[15]", "cfg_wdata[16]", "cfg_wdata[17]", "cfg_wdata[18]", "cfg_wdata[19]", "cfg_wdata[20]", "cfg_wdata[21]", "cfg_wdata[22]", "cfg_wdata[23]", "cfg_wdata[24]", "cfg_wdata[25]", "cfg_wdata[26]", "cfg_wdata[27]", "cfg_wdata[28]", "cfg_wdata[29]", "cfg_wdata[30]", "cfg_wdata[31]"]
+reason = "the lane's only writable field is CTRL.TED_SHIFT in bits 1:0, so the other bits of a configuration write are dropped"

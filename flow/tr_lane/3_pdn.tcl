@@ -9,11 +9,12 @@ global_connect
 set_voltage_domain -power VDD -ground VSS
 
 # Rails on M1 and M2, straps on M5 and M6. The M6 straps are the lane's supply pins, on which the top
-# lands its own grid.
+# lands its own grid. The M5 straps run to the die's edge, or the rails on the core's south and north
+# edges get no vias.
 define_pdn_grid -name core -pins M6
 add_pdn_stripe -grid core -layer M1 -width $rail_width -pitch $rail_pitch -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width $rail_width -pitch $rail_pitch -offset 0 -followpins
-add_pdn_stripe -grid core -layer M5 {*}[dict_options $strap5]
+add_pdn_stripe -grid core -layer M5 {*}[dict_options $strap5] -extend_to_boundary
 add_pdn_stripe -grid core -layer M6 {*}[dict_options $strap6]
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
