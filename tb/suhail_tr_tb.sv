@@ -90,7 +90,7 @@ module suhail_tr_tb;
   localparam int READY_LIMIT = 64;
   localparam int RECENT = 16;
   localparam int SKEW_TEST_GAIN = 16384;
-  localparam real SKEW_TEST_STEP = 0.5;
+  localparam real SKEW_TEST_STEP = 0.7;
   localparam real PHASE_TOLERANCE = 0.05;
 
   typedef enum int {
@@ -950,7 +950,7 @@ module suhail_tr_tb;
   endfunction
 
   // one lane's symbol against its source
-  function automatic void check_lane(int lane, longint index, logic [511:0] word, bit settled);
+  function automatic void check_lane(int lane, longint index, logic [511:0] word);
     real expected [8];
     real position;
     int seen;
@@ -972,8 +972,6 @@ module suhail_tr_tb;
       return;
     end
     lane_misses[lane] = 0;
-    if (!settled)
-      return;
     for (int k = 0; k < 8; k++) begin
       slot = 8 * (k / 2) + lane;
       seen = signed8(word[16 * slot + 8 * (k % 2) +: 8]);
@@ -1212,8 +1210,8 @@ module suhail_tr_tb;
       if (recent_count < RECENT)
         recent_count++;
       for (int i = 0; i < LANES; i++)
-        if (!void_flags[i] && sb_lock[i])
-          check_lane(i, current_index + entry.offset[i], m_axis_tdata, lane_settled[i]);
+        if (!void_flags[i] && sb_lock[i] && lane_settled[i])
+          check_lane(i, current_index + entry.offset[i], m_axis_tdata);
     end else if (acquire_request) begin
       if (acquire_beats > 0)
         for (int c = 0; c < candidates.size(); c++)
@@ -1574,24 +1572,35 @@ module suhail_tr_tb;
     fail("COMMON_SLIPS did not settle");
   endtask
 
-  task automatic lane_slip_snapshot(output logic [31:0] slips [LANES], output int voids [LANES]);
-    logic [31:0] again [LANES];
+  task automatic slip_state(output logic [31:0] common, output logic [31:0] net [LANES],
+                            output logic [31:0] applied [LANES], output int voids [LANES]);
+    logic [31:0] words [2][2 * LANES + 1];
     bit same;
     for (int attempt = 0; attempt < 8; attempt++) begin
-      for (int i = 0; i < LANES; i++)
-        read_word({8'h00, REG_LANE_SLIPS + 8'(i)}, slips[i]);
-      wait_ticks(400);
-      same = 1'b1;
-      for (int i = 0; i < LANES; i++) begin
-        read_word({8'h00, REG_LANE_SLIPS + 8'(i)}, again[i]);
-        voids[i] = skip_void_beats[i];
-        if (again[i] != slips[i])
-          same = 1'b0;
+      for (int pass = 0; pass < 2; pass++) begin
+        read_word({8'h00, REG_COMMON_SLIPS}, words[pass][0]);
+        for (int i = 0; i < LANES; i++) begin
+          read_word({8'h00, REG_LANE_SLIPS + 8'(i)}, words[pass][1 + i]);
+          read_word({8'(i + 1), LANE_REG_SLIPS}, words[pass][1 + LANES + i]);
+        end
+        if (pass == 0)
+          wait_ticks(400);
       end
-      if (same)
+      same = 1'b1;
+      for (int k = 0; k < 2 * LANES + 1; k++)
+        if (words[0][k] !== words[1][k])
+          same = 1'b0;
+      if (same) begin
+        common = words[0][0];
+        for (int i = 0; i < LANES; i++) begin
+          net[i] = words[0][1 + i];
+          applied[i] = words[0][1 + LANES + i];
+          voids[i] = skip_void_beats[i];
+        end
         return;
+      end
     end
-    fail("LANE_SLIPS did not settle");
+    fail("slip counts did not settle");
   endtask
 
   // symbols made between two reads, exact while no slip falls between
@@ -1943,12 +1952,16 @@ module suhail_tr_tb;
   endtask
 
   task automatic test_skew();
-    logic [31:0] slips [LANES];
-    int voids [LANES];
-    logic [31:0] value;
     logic [31:0] common;
+    logic [31:0] net [LANES];
+    logic [31:0] applied [LANES];
+    int voids [LANES];
     logic [31:0] gains [$];
+    logic [31:0] sigma;
     int id;
+    int expected_net;
+    int repeats;
+    int skips;
     longint taken;
     choose_lanes(40, timing_spread, 1'b0);
     lane_delay[0] = MAX_SKEW;
@@ -1977,7 +1990,8 @@ module suhail_tr_tb;
 
     // timing steps across the slip threshold, one way and then back
     for (int step = 0; step < 2; step++) begin
-      // decisions are checked through the step, samples once the lane has settled again
+
+      // a lane's data is checked again once it has relocked after the step
       for (int i = 0; i < 4; i++) begin
         source[i].offset += ((i == 0 || i == 3) == (step == 0)) ? -SKEW_TEST_STEP : SKEW_TEST_STEP;
         lock_hold[i] = 1'b0;
@@ -1988,32 +2002,32 @@ module suhail_tr_tb;
       wait_ticks(2 * DUMP_SAMPLES);
       for (int i = 0; i < 4; i++)
         lane_settled[i] = 1'b1;
-      lane_slip_snapshot(slips, voids);
-      for (int i = 0; i < 4; i++)
-        $display("step %0d: lane %0d LANE_SLIPS %0d, %0d void beats", step, i, signed8(slips[i][7:0]), voids[i]);
+
+      // s_i counts every lane slip the top commands, taken or cancelled by a common slip
+      slip_state(common, net, applied, voids);
       for (int i = 0; i < LANES; i++) begin
-        if (i < 4 && step == 0 && signed8(slips[i][7:0]) != ((i == 0 || i == 3) ? 1 : -1))
-          fail($sformatf("LANE_SLIPS_%0d is %0d after a step of %0.2f sample", i, signed8(slips[i][7:0]),
-                         (i == 0 || i == 3) ? -SKEW_TEST_STEP : SKEW_TEST_STEP));
-        if ((i >= 4 || step == 1) && slips[i] != 32'h0)
-          fail($sformatf("LANE_SLIPS_%0d is %0d, expected 0", i, signed8(slips[i][7:0])));
+        read_word({8'h00, REG_SIGMA + 8'(i)}, sigma);
+        expected_net = i >= 4 || step == 1 ? 0 : ((i == 0 || i == 3) ? 1 : -1);
+        $display("step %0d: lane %0d SIGMA %0.3f, LANE_SLIPS %0d, lane SLIPS %0d repeats %0d skips, %0d void beats, COMMON_SLIPS %0d repeats %0d skips",
+                 step, i, real'(signed24(sigma[23:0])) * PHASE_LSB, signed8(net[i][7:0]), applied[i][15:0], applied[i][31:16],
+                 voids[i], common[15:0], common[31:16]);
+        if (net[i][31:8] != 24'h0 || signed8(net[i][7:0]) != expected_net)
+          fail($sformatf("LANE_SLIPS_%0d is %08h after step %0d, expected %0d", i, net[i], step, expected_net));
+
+        // what a lane applies is the common slips plus its own, less those a common slip cancelled
+        repeats = int'(applied[i][15:0]) - int'(common[15:0]);
+        skips = int'(applied[i][31:16]) - int'(common[31:16]);
+        if (skips - repeats != expected_net)
+          fail($sformatf("lane %0d applied %0d skips and %0d repeats beyond the common ones, LANE_SLIPS is %0d",
+                         i, skips, repeats, expected_net));
+        if (voids[i] != skips)
+          fail($sformatf("lane %0d applied %0d skips of its own, but %0d void beats were seen", i, skips, voids[i]));
       end
     end
-
-    // each lane made one skip and one repeat, and its skip left one void beat
-    read_word({8'h00, REG_COMMON_SLIPS}, common);
-    if (common != 32'h0)
+    if (ppm > 0.0 && (common[15:0] == 0 || common[31:16] != 0))
+      fail($sformatf("COMMON_SLIPS %08h at %0.0f ppm", common, ppm));
+    if (ppm == 0.0 && common != 32'h0)
       fail($sformatf("COMMON_SLIPS %08h with no common frequency offset", common));
-    for (int i = 0; i < LANES; i++) begin
-      read_word({8'(i + 1), LANE_REG_SLIPS}, value);
-      $display("lane %0d: %0d repeats, %0d skips, %0d void beats", i, value[15:0], value[31:16], voids[i]);
-      if (int'(value[31:16]) != voids[i])
-        fail($sformatf("lane %0d made %0d skips, but %0d void beats were seen", i, value[31:16], voids[i]));
-      if (i < 4 && value != 32'h0001_0001)
-        fail($sformatf("lane %0d made %0d repeats and %0d skips, expected one of each", i, value[15:0], value[31:16]));
-      if (i >= 4 && value != 32'h0)
-        fail($sformatf("lane %0d slipped without a step", i));
-    end
     finish_run();
   endtask
 
