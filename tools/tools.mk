@@ -31,3 +31,35 @@ simulate = $(SIM) sim -f $(1) --top $(2) --threads $(THREADS) > $(3) 2>&1
 
 # $(call simulate_gates,FILE_LIST,TOP,LOG): a netlist with the kit's cell models and no delays
 simulate_gates = $(SIM) sim -f $(1) --top $(2) -nospecify --threads $(THREADS) > $(3) 2>&1
+
+# $(call reference,TOP,FILES,MACRO_LIBS,REMOVED_PORTS,OUT,LOG): the RTL as the golden design of the
+# equivalence check, without the outputs that only the netlist drives
+reference = $(SYNTH) ref --top $(1) $(addprefix --lib ,$(SYNTH_LIBS) $(3)) $(addprefix --remove-port ,$(4)) \
+  -o $(5) --findings $(5).findings $(2) > $(6) 2>&1
+
+# $(call equivalence,FOLDER,TOP,CLOCKS,HELD_INPUT,MACRO_LIBS): proves FOLDER/inputs/netlist.v equal to
+# FOLDER/inputs/ref.v, guided by the synthesis stages in FOLDER/inputs/stages. The checker refuses a path
+# through a link and inputs beside its job, so it runs in the real folder with its inputs one below.
+define equivalence
+	cd $(realpath $(1)) && { \
+	  echo "input_paths:"; \
+	  echo "  - ['inputs/ref.v', 'inputs/ref.v.boxes']"; \
+	  echo "  - ['inputs/netlist.v', 'inputs/ref.v.boxes']"; \
+	  echo "verilog_design1_top: $(2)"; \
+	  echo "verilog_design2_top: $(2)"; \
+	  echo "liberty_files: [$(subst $(eval) ,$(comma) ,$(foreach lib,$(SYNTH_LIBS) $(5),'$(realpath $(lib))'))]"; \
+	  echo "mode: replace"; \
+	  echo "golden_x: free"; \
+	  echo "coarse_cells: true"; \
+	  echo "clock: [$(subst $(eval) ,$(comma) ,$(foreach clock,$(3),'$(clock)'))]"; \
+	  echo "constants: {'$(4)': 0}"; \
+	  echo "control_rule: off"; \
+	  echo "hints: ['inputs/stages']"; \
+	  echo "budget_wall_s: 900"; \
+	  echo "threads: $(THREADS)"; \
+	  echo "report_json: report.json"; \
+	} > job.yaml && $(EQUIV) --config job.yaml > run.log 2>&1 || { tail -3 run.log; exit 1; }
+	@grep Verdict $(1)/run.log | cut -c1-200
+endef
+
+comma := ,
