@@ -1,7 +1,7 @@
 SHELL := /bin/bash
 .SHELLFLAGS := -o pipefail -c
 .DELETE_ON_ERROR:
-.PHONY: all kit signoff clean FORCE
+.PHONY: all kit ci ci-sources signoff clean FORCE
 
 all: tr_lane
 
@@ -38,6 +38,15 @@ include flow/tr_lane.mk
 -include scripts/checks.mk
 
 signoff: tr_lane-signoff
+
+# continuous integration: sign-off's checks of the sources at both levels, the lane through placement
+# with its floorplan and scan check and the equivalence of its placed netlist with the RTL, and the
+# early sign-off of both levels
+ci: ci-sources tr_lane-early tr_lane-equivalence check-floorplan suhail_tr-early-synth
+
+ci-sources:
+	$(SIGNOFF) run signoff/tr_lane.toml -j $(THREADS) --only lock,design,bench,mutants,coverage --out build/signoff/tr_lane.sources
+	$(SIGNOFF) run signoff/suhail_tr.toml -j $(THREADS) --only lock,design,bench,mutants,coverage --out build/signoff/suhail_tr.sources
 
 FORCE:
 

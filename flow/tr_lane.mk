@@ -1,4 +1,4 @@
-.PHONY: tr_lane tr_lane-synth tr_lane-floorplan tr_lane-pdn tr_lane-place tr_lane-scan tr_lane-cts tr_lane-groute \
+.PHONY: tr_lane tr_lane-equivalence tr_lane-synth tr_lane-floorplan tr_lane-pdn tr_lane-place tr_lane-scan tr_lane-cts tr_lane-groute \
   tr_lane-route tr_lane-eco tr_lane-finish tr_lane-abstract tr_lane-picture tr_lane-early tr_lane-check tr_lane-signoff
 
 LANE := build/tr_lane
@@ -64,6 +64,26 @@ $(eval $(call lane_stage,10_finish,9_eco,$(LANE)/9_eco.odb))
 LANE_FINAL_NETLIST := $(LANE)/10_finish.v
 LANE_FINAL_SPEF := $(LANE)/10_finish.spef
 LANE_PLACED_DEF := $(LANE)/5_scan.def
+
+# equivalence of the placed netlist with the RTL, scan held off
+LANE_EQUIV := $(LANE)/equivalence
+
+$(LANE_EQUIV)/inputs/ref.v: $(LANE)/1_synth.v
+	@mkdir -p $(@D)
+	$(call reference,tr_lane,$(LANE_RTL),$(LANE_SRAM_LIB),scan_out,$@,$(LANE)/logs/reference.log)
+	rm -rf $(@D)/stages
+	cp -r $(LANE)/synth/stages $(@D)/stages
+
+$(LANE_EQUIV)/inputs/netlist.v: $(LANE)/5_scan.odb flow/tr_lane/equivalence.tcl
+	@mkdir -p $(@D)
+	EQUIVALENCE_NETLIST=$@ $(call layout,flow/tr_lane/equivalence.tcl,$(LANE)/logs/equivalence_netlist.log)
+
+$(LANE_EQUIV)/pass: $(LANE_EQUIV)/inputs/ref.v $(LANE_EQUIV)/inputs/netlist.v
+	rm -f $@
+	$(call equivalence,$(LANE_EQUIV),tr_lane,clk_lane clk_core,scan_en,$(LANE_SRAM_LIB))
+	touch $@
+
+tr_lane-equivalence: $(LANE_EQUIV)/pass
 
 # hand-off views: LEF, GDS and Liberty at each corner, each corner in a session of its own
 LANE_VIEWS := $(LANE)/tr_lane.lef $(foreach corner,ss tt ff,$(LANE)/tr_lane_$(corner).lib)
