@@ -2084,9 +2084,20 @@ module suhail_tr_tb;
     choose_lanes(40, timing_spread, 1'b0);
     build_sources();
     start_run();
+
+    // defaults first, then registers away from their reset values
+    void'(queue_read({8'h00, REG_LOCK}, 1));
+    void'(queue_read({8'h00, REG_K_THETA}, 3));
+    void'(queue_read({8'h00, REG_K_SIGMA}, 8));
+    settle_config();
     void'(queue_write({8'h00, REG_SLIP}, '{32'h0000_0180}));
+    void'(queue_write({8'h00, REG_LOCK}, '{top_value[REG_LOCK] ^ 32'h0003_0001}));
+    void'(queue_write({8'h00, REG_K_THETA}, '{top_value[REG_K_THETA] + 1, top_value[REG_K_OMEGA] + 1, top_value[REG_K_C] + 1}));
+    void'(queue_write({8'h00, REG_K_SIGMA + 8'd2}, '{top_value[REG_K_SIGMA + 2] + 1}));
     void'(queue_write({8'h05, LANE_REG_CTRL}, '{32'h2}));
     lock_and_acquire(8000);
+    void'(queue_write({8'h00, REG_CTRL}, '{32'h0000_007F}));
+    void'(queue_write({8'h00, REG_OVERFLOW}, '{32'h0000_0000}));
     wait_ticks(random.range(0, 60));
 
     // reset in mid traffic, with a request in flight and one offered throughout
@@ -2130,6 +2141,16 @@ module suhail_tr_tb;
     expect_value(id + 1, STATUS_RESET, "STATUS after the reset");
     id = queue_read({8'h00, REG_SKEW}, 8);
     expect_values(id, '{32'h0, 32'h0, 32'h0, 32'h0, 32'h0, 32'h0, 32'h0, 32'h0}, "SKEW after the reset");
+    void'(queue_read({8'h00, REG_ID}, 6));
+    void'(queue_read({8'h00, REG_K_THETA}, 3));
+    void'(queue_read({8'h00, REG_K_SIGMA}, 8));
+    id = queue_read({8'h00, REG_THETA}, 2);
+    expect_values(id, '{32'h0, 32'h0}, "THETA and OMEGA after the reset");
+    id = queue_read({8'h00, REG_SIGMA}, 15);
+    expect_values(id, '{32'h0, 32'h0, 32'h0, 32'h0, 32'h0, 32'h0, 32'h0, 32'h0, 32'h0, 32'h0, 32'h0, 32'h0, 32'h0, 32'h0, 32'h0},
+                  "SIGMA_i and LANE_SLIPS_i after the reset");
+    id = queue_read({8'h00, REG_COMMON_SLIPS}, 1);
+    expect_value(id + 1, 32'h0, "COMMON_SLIPS after the reset");
     id = queue_read({8'h00, REG_SLIP}, 1);
     expect_value(id + 1, SLIP_RESET, "SLIP after the reset");
     id = queue_read({8'h05, LANE_REG_CTRL}, 5);
