@@ -950,7 +950,7 @@ module suhail_tr_tb;
   endfunction
 
   // one lane's symbol against its source
-  function automatic void check_lane(int lane, longint index, logic [511:0] word);
+  function automatic void check_lane(int lane, longint index, logic [511:0] word, bit samples);
     real expected [8];
     real position;
     int seen;
@@ -972,6 +972,8 @@ module suhail_tr_tb;
       return;
     end
     lane_misses[lane] = 0;
+    if (!samples)
+      return;
     for (int k = 0; k < 8; k++) begin
       slot = 8 * (k / 2) + lane;
       seen = signed8(word[16 * slot + 8 * (k % 2) +: 8]);
@@ -1211,7 +1213,7 @@ module suhail_tr_tb;
         recent_count++;
       for (int i = 0; i < LANES; i++)
         if (!void_flags[i] && sb_lock[i] && lane_settled[i])
-          check_lane(i, current_index + entry.offset[i], m_axis_tdata);
+          check_lane(i, current_index + entry.offset[i], m_axis_tdata, lane_ctrl[i] == 2'b00);
     end else if (acquire_request) begin
       if (acquire_beats > 0)
         for (int c = 0; c < candidates.size(); c++)
@@ -2059,10 +2061,20 @@ module suhail_tr_tb;
       id = queue_read({8'(lane + 1), LANE_REG_ID}, 1);
       expect_status(id + 1, STATUS_LANE_OFF, "read of a lane in the beat after its reset");
       void'(queue_read({8'h00, REG_STATUS}, 1));
+      settle_config();
       wait_ticks(random.range(20, 80));
+      if (k % 2 == 1)
+        queue_gap(GAP_SAMPLE);
+
+      // half the lanes are read in the beats right after the release, the others take samples at once
       void'(queue_write({8'h00, REG_CTRL}, '{CTRL_RESET}));
-      id = queue_read({8'(lane + 1), LANE_REG_CTRL}, 6);
-      expect_values(id, '{32'h0, LANE_INDEX_RESET, 32'h0, 32'h0, 32'h0, 32'h0}, "lane registers in the beat after its reset");
+      if (k % 2 == 0) begin
+        id = queue_read({8'(lane + 1), LANE_REG_CTRL}, 6);
+        expect_values(id, '{32'h0, LANE_INDEX_RESET, 32'h0, 32'h0, 32'h0, 32'h0}, "lane registers in the beat after its reset");
+      end else begin
+        id = queue_read({8'(lane + 1), LANE_REG_CTRL}, 1);
+        expect_value(id + 1, 32'h0, "lane CTRL after its reset");
+      end
       void'(queue_read({8'h00, REG_STATUS}, 1));
       settle_config();
       wait_locked(8'(1 << lane), 3000, taken);
