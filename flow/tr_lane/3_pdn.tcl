@@ -16,6 +16,13 @@ add_pdn_stripe -grid core -layer M1 -width $rail_width -pitch $rail_pitch -offse
 add_pdn_stripe -grid core -layer M2 -width $rail_width -pitch $rail_pitch -offset 0 -followpins
 add_pdn_stripe -grid core -layer M5 {*}[dict_options $strap5] -extend_to_boundary
 add_pdn_stripe -grid core -layer M6 {*}[dict_options $strap6]
+# The periodic straps stop at the SRAM's keep-out, so one more pair runs along its west edge and feeds
+# the rows beside the SRAM at their east ends.
+set sram [[ord::get_db_block] findInst [get_full_name [get_cells -hierarchical -filter "ref_name == $sram_master"]]]
+set sram_left [ord::dbu_to_microns [[$sram getBBox] xMin]]
+add_pdn_stripe -grid core -layer M5 -width [dict get $strap5 width] -spacing [dict get $strap5 spacing] \
+  -pitch [dict get $strap5 pitch] -offset [expr {$sram_left - $sram_halo - $sram_edge_strap_gap}] \
+  -number_of_straps 1 -extend_to_boundary
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}

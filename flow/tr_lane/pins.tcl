@@ -46,16 +46,17 @@ foreach port [get_ports *] {
   }
 }
 
-# free M5 tracks between the core's west edge and the SRAM's halo, clear of the M5 straps
+# Free M5 tracks between the die's west edge and the SRAM's halo. They keep clear of the M5 straps
+# and of the via stacks that join the south rail to them, which the grid leaves out next to a pin.
 dict with strap5 {
   set strap_keepout [list $offset [expr {$offset + 2 * $width + $spacing}]]
 }
 set tracks {}
 set west $pin_edge_clearance
-set east [expr {$sram_left - $sram_halo}]
+set east [expr {$sram_left - $sram_halo - $sram_edge_strap_gap - $pin_strap_clearance}]
 for {set x [expr {$pin_offset + $pin_pitch * ceil(($west - $pin_offset) / $pin_pitch)}]} {$x <= $east} {set x [expr {$x + $pin_pitch}]} {
   set in_pitch [expr {fmod($x, [dict get $strap5 pitch])}]
-  if {$in_pitch >= [lindex $strap_keepout 0] - 0.06 && $in_pitch <= [lindex $strap_keepout 1] + 0.06} continue
+  if {$in_pitch >= [lindex $strap_keepout 0] - $pin_strap_clearance && $in_pitch <= [lindex $strap_keepout 1] + $pin_strap_clearance} continue
   lappend tracks $x
 }
 

@@ -39,6 +39,7 @@ set pin_pitch 0.048
 set pin_offset 0.012
 set pin_length 0.24
 set pin_edge_clearance 0.5
+set pin_strap_clearance 0.2
 
 # power grid
 set rail_width 0.018
@@ -46,6 +47,7 @@ set rail_pitch 0.54
 set strap5 {width 0.12 spacing 0.072 pitch 5.4 offset 0.3}
 set strap6 {width 0.288 spacing 0.096 pitch 5.4 offset 0.513}
 set sram_strap5 {width 0.12 spacing 0.072 pitch 2.4 offset 0.6}
+set sram_edge_strap_gap 0.45
 
 # placement
 set place_density 0.62
