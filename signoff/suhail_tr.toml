@@ -76,3 +76,8 @@ scheme = "synchroniser"
 from = ["u_rate_mux.u_sync_1.data_out*"]
 to = ["u_rate_ack_sync.stage_1*"]
 reason = "the rate now selected, taken into clk_core for sb_rate_ack and the rate-change restart"
+
+# The committed pin order is the one that the floorplan placed.
+[[rebuilt]]
+committed = "constraints/suhail_tr/pin_order.txt"
+built = "build/suhail_tr/pin_order.txt"

@@ -19,6 +19,7 @@ set_output_delay {*}$shift_outside -max 2000 -add_delay $scan_outputs
 set_output_delay {*}$shift_outside -min -20 -add_delay $scan_outputs
 
 source [file join [file dirname [info script]] asynchronous.sdc]
+source [file join [file dirname [info script]] synchronizers.sdc]
 
 # test_mode is static in every mode
 set_max_delay -ignore_clock_latency 941 -from [get_ports test_mode]

@@ -20,4 +20,5 @@ set output_budget {-20 535}
 source [file join [file dirname [info script]] interface.sdc]
 source [file join [file dirname [info script]] crossings.sdc]
 source [file join [file dirname [info script]] asynchronous.sdc]
+source [file join [file dirname [info script]] synchronizers.sdc]
 source [file join [file dirname [info script]] derates.sdc]
