@@ -77,6 +77,32 @@ from = ["u_rate_mux.u_sync_1.data_out*"]
 to = ["u_rate_ack_sync.stage_1*"]
 reason = "the rate now selected, taken into clk_core for sb_rate_ack and the rate-change restart"
 
+# The chip feeds the top through bumps on its M9 straps, 43.2 um apart for each rail in both directions,
+# VSS offset by half a pitch from VDD. The points lie on the straps' centre lines.
+[power]
+mode = "func_a"
+workload = "test=workload"
+sources.VDD = [
+  ["M9", 5.8, 21.6], ["M9", 5.8, 64.8], ["M9", 5.8, 108.0], ["M9", 5.8, 151.2], ["M9", 5.8, 194.4], ["M9", 5.8, 237.6],
+  ["M9", 49.0, 21.6], ["M9", 49.0, 64.8], ["M9", 49.0, 108.0], ["M9", 49.0, 151.2], ["M9", 49.0, 194.4], ["M9", 49.0, 237.6],
+  ["M9", 92.2, 21.6], ["M9", 92.2, 64.8], ["M9", 92.2, 108.0], ["M9", 92.2, 151.2], ["M9", 92.2, 194.4], ["M9", 92.2, 237.6],
+  ["M9", 135.4, 21.6], ["M9", 135.4, 64.8], ["M9", 135.4, 108.0], ["M9", 135.4, 151.2], ["M9", 135.4, 194.4], ["M9", 135.4, 237.6],
+  ["M9", 178.6, 21.6], ["M9", 178.6, 64.8], ["M9", 178.6, 108.0], ["M9", 178.6, 151.2], ["M9", 178.6, 194.4], ["M9", 178.6, 237.6],
+  ["M9", 221.8, 21.6], ["M9", 221.8, 64.8], ["M9", 221.8, 108.0], ["M9", 221.8, 151.2], ["M9", 221.8, 194.4], ["M9", 221.8, 237.6],
+  ["M9", 265.0, 21.6], ["M9", 265.0, 64.8], ["M9", 265.0, 108.0], ["M9", 265.0, 151.2], ["M9", 265.0, 194.4], ["M9", 265.0, 237.6],
+  ["M9", 308.2, 21.6], ["M9", 308.2, 64.8], ["M9", 308.2, 108.0], ["M9", 308.2, 151.2], ["M9", 308.2, 194.4], ["M9", 308.2, 237.6],
+  ["M9", 351.4, 21.6], ["M9", 351.4, 64.8], ["M9", 351.4, 108.0], ["M9", 351.4, 151.2], ["M9", 351.4, 194.4], ["M9", 351.4, 237.6],
+]
+sources.VSS = [
+  ["M9", 38.2, 43.2], ["M9", 38.2, 86.4], ["M9", 38.2, 129.6], ["M9", 38.2, 172.8], ["M9", 38.2, 216.0], ["M9", 81.4, 43.2],
+  ["M9", 81.4, 86.4], ["M9", 81.4, 129.6], ["M9", 81.4, 172.8], ["M9", 81.4, 216.0], ["M9", 124.6, 43.2], ["M9", 124.6, 86.4],
+  ["M9", 124.6, 129.6], ["M9", 124.6, 172.8], ["M9", 124.6, 216.0], ["M9", 167.8, 43.2], ["M9", 167.8, 86.4], ["M9", 167.8, 129.6],
+  ["M9", 167.8, 172.8], ["M9", 167.8, 216.0], ["M9", 211.0, 43.2], ["M9", 211.0, 86.4], ["M9", 211.0, 129.6], ["M9", 211.0, 172.8],
+  ["M9", 211.0, 216.0], ["M9", 254.2, 43.2], ["M9", 254.2, 86.4], ["M9", 254.2, 129.6], ["M9", 254.2, 172.8], ["M9", 254.2, 216.0],
+  ["M9", 297.4, 43.2], ["M9", 297.4, 86.4], ["M9", 297.4, 129.6], ["M9", 297.4, 172.8], ["M9", 297.4, 216.0], ["M9", 340.6, 43.2],
+  ["M9", 340.6, 86.4], ["M9", 340.6, 129.6], ["M9", 340.6, 172.8], ["M9", 340.6, 216.0],
+]
+
 # The committed pin order is the one that the floorplan placed.
 [[rebuilt]]
 committed = "constraints/suhail_tr/pin_order.txt"

@@ -41,16 +41,22 @@ for {set chain 0} {$chain < $chains} {incr chain} {
     set previous [[$inst findITerm QN] getNet]
   }
 
-  # The scan output port was tied low in the netlist; it now reads the chain's last flop.
+  # The scan output port was tied low in the netlist, through a buffer; the tie and the buffer go once
+  # they drive nothing, so that no net keeps the port's name with a driver of its own.
   set port [$block findBTerm "scan_out\[$port_index\]"]
   set tied [$port getNet]
   $port disconnect
-  if {[$tied getITermCount] == 1 && [$tied getBTermCount] == 0} {
+  while {$tied ne "NULL" && [$tied getITermCount] == 1 && [$tied getBTermCount] == 0} {
     set driver [[$tied get1stITerm] getInst]
-    if {[string match TIE* [[$driver getMaster] getName]]} {
-      odb::dbInst_destroy $driver
-      odb::dbNet_destroy $tied
+    set input "NULL"
+    foreach iterm [$driver getITerms] {
+      if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+        set input [$iterm getNet]
+      }
     }
+    odb::dbInst_destroy $driver
+    odb::dbNet_destroy $tied
+    set tied $input
   }
   $port connect $previous
   puts "scan: chain $port_index holds [llength $order] flops"
