@@ -78,29 +78,116 @@ to = ["u_rate_ack_sync.stage_1*"]
 reason = "the rate now selected, taken into clk_core for sb_rate_ack and the rate-change restart"
 
 # The chip feeds the top through bumps on its M9 straps, 43.2 um apart for each rail in both directions,
-# VSS offset by half a pitch from VDD. The points lie on the straps' centre lines.
+# VSS half a pitch off VDD both ways. Each bump lands on its strap over 12 um, given as five points on
+# the strap's centre line.
 [power]
 mode = "func_a"
 workload = "test=workload"
 sources.VDD = [
-  ["M9", 5.8, 21.6], ["M9", 5.8, 64.8], ["M9", 5.8, 108.0], ["M9", 5.8, 151.2], ["M9", 5.8, 194.4], ["M9", 5.8, 237.6],
-  ["M9", 49.0, 21.6], ["M9", 49.0, 64.8], ["M9", 49.0, 108.0], ["M9", 49.0, 151.2], ["M9", 49.0, 194.4], ["M9", 49.0, 237.6],
-  ["M9", 92.2, 21.6], ["M9", 92.2, 64.8], ["M9", 92.2, 108.0], ["M9", 92.2, 151.2], ["M9", 92.2, 194.4], ["M9", 92.2, 237.6],
-  ["M9", 135.4, 21.6], ["M9", 135.4, 64.8], ["M9", 135.4, 108.0], ["M9", 135.4, 151.2], ["M9", 135.4, 194.4], ["M9", 135.4, 237.6],
-  ["M9", 178.6, 21.6], ["M9", 178.6, 64.8], ["M9", 178.6, 108.0], ["M9", 178.6, 151.2], ["M9", 178.6, 194.4], ["M9", 178.6, 237.6],
-  ["M9", 221.8, 21.6], ["M9", 221.8, 64.8], ["M9", 221.8, 108.0], ["M9", 221.8, 151.2], ["M9", 221.8, 194.4], ["M9", 221.8, 237.6],
-  ["M9", 265.0, 21.6], ["M9", 265.0, 64.8], ["M9", 265.0, 108.0], ["M9", 265.0, 151.2], ["M9", 265.0, 194.4], ["M9", 265.0, 237.6],
-  ["M9", 308.2, 21.6], ["M9", 308.2, 64.8], ["M9", 308.2, 108.0], ["M9", 308.2, 151.2], ["M9", 308.2, 194.4], ["M9", 308.2, 237.6],
-  ["M9", 351.4, 21.6], ["M9", 351.4, 64.8], ["M9", 351.4, 108.0], ["M9", 351.4, 151.2], ["M9", 351.4, 194.4], ["M9", 351.4, 237.6],
+  ["M9", 5.0, 4.8], ["M9", 5.0, 7.8], ["M9", 5.0, 10.8], ["M9", 5.0, 13.8], ["M9", 5.0, 16.8],
+  ["M9", 5.0, 48.0], ["M9", 5.0, 51.0], ["M9", 5.0, 54.0], ["M9", 5.0, 57.0], ["M9", 5.0, 60.0],
+  ["M9", 5.0, 91.2], ["M9", 5.0, 94.2], ["M9", 5.0, 97.2], ["M9", 5.0, 100.2], ["M9", 5.0, 103.2],
+  ["M9", 5.0, 134.4], ["M9", 5.0, 137.4], ["M9", 5.0, 140.4], ["M9", 5.0, 143.4], ["M9", 5.0, 146.4],
+  ["M9", 5.0, 177.6], ["M9", 5.0, 180.6], ["M9", 5.0, 183.6], ["M9", 5.0, 186.6], ["M9", 5.0, 189.6],
+  ["M9", 5.0, 220.8], ["M9", 5.0, 223.8], ["M9", 5.0, 226.8], ["M9", 5.0, 229.8], ["M9", 5.0, 232.8],
+  ["M9", 48.2, 4.8], ["M9", 48.2, 7.8], ["M9", 48.2, 10.8], ["M9", 48.2, 13.8], ["M9", 48.2, 16.8],
+  ["M9", 48.2, 48.0], ["M9", 48.2, 51.0], ["M9", 48.2, 54.0], ["M9", 48.2, 57.0], ["M9", 48.2, 60.0],
+  ["M9", 48.2, 91.2], ["M9", 48.2, 94.2], ["M9", 48.2, 97.2], ["M9", 48.2, 100.2], ["M9", 48.2, 103.2],
+  ["M9", 48.2, 134.4], ["M9", 48.2, 137.4], ["M9", 48.2, 140.4], ["M9", 48.2, 143.4], ["M9", 48.2, 146.4],
+  ["M9", 48.2, 177.6], ["M9", 48.2, 180.6], ["M9", 48.2, 183.6], ["M9", 48.2, 186.6], ["M9", 48.2, 189.6],
+  ["M9", 48.2, 220.8], ["M9", 48.2, 223.8], ["M9", 48.2, 226.8], ["M9", 48.2, 229.8], ["M9", 48.2, 232.8],
+  ["M9", 91.4, 4.8], ["M9", 91.4, 7.8], ["M9", 91.4, 10.8], ["M9", 91.4, 13.8], ["M9", 91.4, 16.8],
+  ["M9", 91.4, 48.0], ["M9", 91.4, 51.0], ["M9", 91.4, 54.0], ["M9", 91.4, 57.0], ["M9", 91.4, 60.0],
+  ["M9", 91.4, 91.2], ["M9", 91.4, 94.2], ["M9", 91.4, 97.2], ["M9", 91.4, 100.2], ["M9", 91.4, 103.2],
+  ["M9", 91.4, 134.4], ["M9", 91.4, 137.4], ["M9", 91.4, 140.4], ["M9", 91.4, 143.4], ["M9", 91.4, 146.4],
+  ["M9", 91.4, 177.6], ["M9", 91.4, 180.6], ["M9", 91.4, 183.6], ["M9", 91.4, 186.6], ["M9", 91.4, 189.6],
+  ["M9", 91.4, 220.8], ["M9", 91.4, 223.8], ["M9", 91.4, 226.8], ["M9", 91.4, 229.8], ["M9", 91.4, 232.8],
+  ["M9", 134.6, 4.8], ["M9", 134.6, 7.8], ["M9", 134.6, 10.8], ["M9", 134.6, 13.8], ["M9", 134.6, 16.8],
+  ["M9", 134.6, 48.0], ["M9", 134.6, 51.0], ["M9", 134.6, 54.0], ["M9", 134.6, 57.0], ["M9", 134.6, 60.0],
+  ["M9", 134.6, 91.2], ["M9", 134.6, 94.2], ["M9", 134.6, 97.2], ["M9", 134.6, 100.2], ["M9", 134.6, 103.2],
+  ["M9", 134.6, 134.4], ["M9", 134.6, 137.4], ["M9", 134.6, 140.4], ["M9", 134.6, 143.4], ["M9", 134.6, 146.4],
+  ["M9", 134.6, 177.6], ["M9", 134.6, 180.6], ["M9", 134.6, 183.6], ["M9", 134.6, 186.6], ["M9", 134.6, 189.6],
+  ["M9", 134.6, 220.8], ["M9", 134.6, 223.8], ["M9", 134.6, 226.8], ["M9", 134.6, 229.8], ["M9", 134.6, 232.8],
+  ["M9", 177.8, 4.8], ["M9", 177.8, 7.8], ["M9", 177.8, 10.8], ["M9", 177.8, 13.8], ["M9", 177.8, 16.8],
+  ["M9", 177.8, 48.0], ["M9", 177.8, 51.0], ["M9", 177.8, 54.0], ["M9", 177.8, 57.0], ["M9", 177.8, 60.0],
+  ["M9", 177.8, 91.2], ["M9", 177.8, 94.2], ["M9", 177.8, 97.2], ["M9", 177.8, 100.2], ["M9", 177.8, 103.2],
+  ["M9", 177.8, 134.4], ["M9", 177.8, 137.4], ["M9", 177.8, 140.4], ["M9", 177.8, 143.4], ["M9", 177.8, 146.4],
+  ["M9", 177.8, 177.6], ["M9", 177.8, 180.6], ["M9", 177.8, 183.6], ["M9", 177.8, 186.6], ["M9", 177.8, 189.6],
+  ["M9", 177.8, 220.8], ["M9", 177.8, 223.8], ["M9", 177.8, 226.8], ["M9", 177.8, 229.8], ["M9", 177.8, 232.8],
+  ["M9", 221.0, 4.8], ["M9", 221.0, 7.8], ["M9", 221.0, 10.8], ["M9", 221.0, 13.8], ["M9", 221.0, 16.8],
+  ["M9", 221.0, 48.0], ["M9", 221.0, 51.0], ["M9", 221.0, 54.0], ["M9", 221.0, 57.0], ["M9", 221.0, 60.0],
+  ["M9", 221.0, 91.2], ["M9", 221.0, 94.2], ["M9", 221.0, 97.2], ["M9", 221.0, 100.2], ["M9", 221.0, 103.2],
+  ["M9", 221.0, 134.4], ["M9", 221.0, 137.4], ["M9", 221.0, 140.4], ["M9", 221.0, 143.4], ["M9", 221.0, 146.4],
+  ["M9", 221.0, 177.6], ["M9", 221.0, 180.6], ["M9", 221.0, 183.6], ["M9", 221.0, 186.6], ["M9", 221.0, 189.6],
+  ["M9", 221.0, 220.8], ["M9", 221.0, 223.8], ["M9", 221.0, 226.8], ["M9", 221.0, 229.8], ["M9", 221.0, 232.8],
+  ["M9", 264.2, 4.8], ["M9", 264.2, 7.8], ["M9", 264.2, 10.8], ["M9", 264.2, 13.8], ["M9", 264.2, 16.8],
+  ["M9", 264.2, 48.0], ["M9", 264.2, 51.0], ["M9", 264.2, 54.0], ["M9", 264.2, 57.0], ["M9", 264.2, 60.0],
+  ["M9", 264.2, 91.2], ["M9", 264.2, 94.2], ["M9", 264.2, 97.2], ["M9", 264.2, 100.2], ["M9", 264.2, 103.2],
+  ["M9", 264.2, 134.4], ["M9", 264.2, 137.4], ["M9", 264.2, 140.4], ["M9", 264.2, 143.4], ["M9", 264.2, 146.4],
+  ["M9", 264.2, 177.6], ["M9", 264.2, 180.6], ["M9", 264.2, 183.6], ["M9", 264.2, 186.6], ["M9", 264.2, 189.6],
+  ["M9", 264.2, 220.8], ["M9", 264.2, 223.8], ["M9", 264.2, 226.8], ["M9", 264.2, 229.8], ["M9", 264.2, 232.8],
+  ["M9", 307.4, 4.8], ["M9", 307.4, 7.8], ["M9", 307.4, 10.8], ["M9", 307.4, 13.8], ["M9", 307.4, 16.8],
+  ["M9", 307.4, 48.0], ["M9", 307.4, 51.0], ["M9", 307.4, 54.0], ["M9", 307.4, 57.0], ["M9", 307.4, 60.0],
+  ["M9", 307.4, 91.2], ["M9", 307.4, 94.2], ["M9", 307.4, 97.2], ["M9", 307.4, 100.2], ["M9", 307.4, 103.2],
+  ["M9", 307.4, 134.4], ["M9", 307.4, 137.4], ["M9", 307.4, 140.4], ["M9", 307.4, 143.4], ["M9", 307.4, 146.4],
+  ["M9", 307.4, 177.6], ["M9", 307.4, 180.6], ["M9", 307.4, 183.6], ["M9", 307.4, 186.6], ["M9", 307.4, 189.6],
+  ["M9", 307.4, 220.8], ["M9", 307.4, 223.8], ["M9", 307.4, 226.8], ["M9", 307.4, 229.8], ["M9", 307.4, 232.8],
+  ["M9", 350.6, 4.8], ["M9", 350.6, 7.8], ["M9", 350.6, 10.8], ["M9", 350.6, 13.8], ["M9", 350.6, 16.8],
+  ["M9", 350.6, 48.0], ["M9", 350.6, 51.0], ["M9", 350.6, 54.0], ["M9", 350.6, 57.0], ["M9", 350.6, 60.0],
+  ["M9", 350.6, 91.2], ["M9", 350.6, 94.2], ["M9", 350.6, 97.2], ["M9", 350.6, 100.2], ["M9", 350.6, 103.2],
+  ["M9", 350.6, 134.4], ["M9", 350.6, 137.4], ["M9", 350.6, 140.4], ["M9", 350.6, 143.4], ["M9", 350.6, 146.4],
+  ["M9", 350.6, 177.6], ["M9", 350.6, 180.6], ["M9", 350.6, 183.6], ["M9", 350.6, 186.6], ["M9", 350.6, 189.6],
+  ["M9", 350.6, 220.8], ["M9", 350.6, 223.8], ["M9", 350.6, 226.8], ["M9", 350.6, 229.8], ["M9", 350.6, 232.8],
 ]
 sources.VSS = [
-  ["M9", 38.2, 43.2], ["M9", 38.2, 86.4], ["M9", 38.2, 129.6], ["M9", 38.2, 172.8], ["M9", 38.2, 216.0], ["M9", 81.4, 43.2],
-  ["M9", 81.4, 86.4], ["M9", 81.4, 129.6], ["M9", 81.4, 172.8], ["M9", 81.4, 216.0], ["M9", 124.6, 43.2], ["M9", 124.6, 86.4],
-  ["M9", 124.6, 129.6], ["M9", 124.6, 172.8], ["M9", 124.6, 216.0], ["M9", 167.8, 43.2], ["M9", 167.8, 86.4], ["M9", 167.8, 129.6],
-  ["M9", 167.8, 172.8], ["M9", 167.8, 216.0], ["M9", 211.0, 43.2], ["M9", 211.0, 86.4], ["M9", 211.0, 129.6], ["M9", 211.0, 172.8],
-  ["M9", 211.0, 216.0], ["M9", 254.2, 43.2], ["M9", 254.2, 86.4], ["M9", 254.2, 129.6], ["M9", 254.2, 172.8], ["M9", 254.2, 216.0],
-  ["M9", 297.4, 43.2], ["M9", 297.4, 86.4], ["M9", 297.4, 129.6], ["M9", 297.4, 172.8], ["M9", 297.4, 216.0], ["M9", 340.6, 43.2],
-  ["M9", 340.6, 86.4], ["M9", 340.6, 129.6], ["M9", 340.6, 172.8], ["M9", 340.6, 216.0],
+  ["M9", 37.4, 26.4], ["M9", 37.4, 29.4], ["M9", 37.4, 32.4], ["M9", 37.4, 35.4], ["M9", 37.4, 38.4],
+  ["M9", 37.4, 69.6], ["M9", 37.4, 72.6], ["M9", 37.4, 75.6], ["M9", 37.4, 78.6], ["M9", 37.4, 81.6],
+  ["M9", 37.4, 112.8], ["M9", 37.4, 115.8], ["M9", 37.4, 118.8], ["M9", 37.4, 121.8], ["M9", 37.4, 124.8],
+  ["M9", 37.4, 156.0], ["M9", 37.4, 159.0], ["M9", 37.4, 162.0], ["M9", 37.4, 165.0], ["M9", 37.4, 168.0],
+  ["M9", 37.4, 199.2], ["M9", 37.4, 202.2], ["M9", 37.4, 205.2], ["M9", 37.4, 208.2], ["M9", 37.4, 211.2],
+  ["M9", 37.4, 242.4], ["M9", 37.4, 245.4], ["M9", 37.4, 248.4], ["M9", 37.4, 251.4], ["M9", 37.4, 254.4],
+  ["M9", 80.6, 26.4], ["M9", 80.6, 29.4], ["M9", 80.6, 32.4], ["M9", 80.6, 35.4], ["M9", 80.6, 38.4],
+  ["M9", 80.6, 69.6], ["M9", 80.6, 72.6], ["M9", 80.6, 75.6], ["M9", 80.6, 78.6], ["M9", 80.6, 81.6],
+  ["M9", 80.6, 112.8], ["M9", 80.6, 115.8], ["M9", 80.6, 118.8], ["M9", 80.6, 121.8], ["M9", 80.6, 124.8],
+  ["M9", 80.6, 156.0], ["M9", 80.6, 159.0], ["M9", 80.6, 162.0], ["M9", 80.6, 165.0], ["M9", 80.6, 168.0],
+  ["M9", 80.6, 199.2], ["M9", 80.6, 202.2], ["M9", 80.6, 205.2], ["M9", 80.6, 208.2], ["M9", 80.6, 211.2],
+  ["M9", 80.6, 242.4], ["M9", 80.6, 245.4], ["M9", 80.6, 248.4], ["M9", 80.6, 251.4], ["M9", 80.6, 254.4],
+  ["M9", 123.8, 26.4], ["M9", 123.8, 29.4], ["M9", 123.8, 32.4], ["M9", 123.8, 35.4], ["M9", 123.8, 38.4],
+  ["M9", 123.8, 69.6], ["M9", 123.8, 72.6], ["M9", 123.8, 75.6], ["M9", 123.8, 78.6], ["M9", 123.8, 81.6],
+  ["M9", 123.8, 112.8], ["M9", 123.8, 115.8], ["M9", 123.8, 118.8], ["M9", 123.8, 121.8], ["M9", 123.8, 124.8],
+  ["M9", 123.8, 156.0], ["M9", 123.8, 159.0], ["M9", 123.8, 162.0], ["M9", 123.8, 165.0], ["M9", 123.8, 168.0],
+  ["M9", 123.8, 199.2], ["M9", 123.8, 202.2], ["M9", 123.8, 205.2], ["M9", 123.8, 208.2], ["M9", 123.8, 211.2],
+  ["M9", 123.8, 242.4], ["M9", 123.8, 245.4], ["M9", 123.8, 248.4], ["M9", 123.8, 251.4], ["M9", 123.8, 254.4],
+  ["M9", 167.0, 26.4], ["M9", 167.0, 29.4], ["M9", 167.0, 32.4], ["M9", 167.0, 35.4], ["M9", 167.0, 38.4],
+  ["M9", 167.0, 69.6], ["M9", 167.0, 72.6], ["M9", 167.0, 75.6], ["M9", 167.0, 78.6], ["M9", 167.0, 81.6],
+  ["M9", 167.0, 112.8], ["M9", 167.0, 115.8], ["M9", 167.0, 118.8], ["M9", 167.0, 121.8], ["M9", 167.0, 124.8],
+  ["M9", 167.0, 156.0], ["M9", 167.0, 159.0], ["M9", 167.0, 162.0], ["M9", 167.0, 165.0], ["M9", 167.0, 168.0],
+  ["M9", 167.0, 199.2], ["M9", 167.0, 202.2], ["M9", 167.0, 205.2], ["M9", 167.0, 208.2], ["M9", 167.0, 211.2],
+  ["M9", 167.0, 242.4], ["M9", 167.0, 245.4], ["M9", 167.0, 248.4], ["M9", 167.0, 251.4], ["M9", 167.0, 254.4],
+  ["M9", 210.2, 26.4], ["M9", 210.2, 29.4], ["M9", 210.2, 32.4], ["M9", 210.2, 35.4], ["M9", 210.2, 38.4],
+  ["M9", 210.2, 69.6], ["M9", 210.2, 72.6], ["M9", 210.2, 75.6], ["M9", 210.2, 78.6], ["M9", 210.2, 81.6],
+  ["M9", 210.2, 112.8], ["M9", 210.2, 115.8], ["M9", 210.2, 118.8], ["M9", 210.2, 121.8], ["M9", 210.2, 124.8],
+  ["M9", 210.2, 156.0], ["M9", 210.2, 159.0], ["M9", 210.2, 162.0], ["M9", 210.2, 165.0], ["M9", 210.2, 168.0],
+  ["M9", 210.2, 199.2], ["M9", 210.2, 202.2], ["M9", 210.2, 205.2], ["M9", 210.2, 208.2], ["M9", 210.2, 211.2],
+  ["M9", 210.2, 242.4], ["M9", 210.2, 245.4], ["M9", 210.2, 248.4], ["M9", 210.2, 251.4], ["M9", 210.2, 254.4],
+  ["M9", 253.4, 26.4], ["M9", 253.4, 29.4], ["M9", 253.4, 32.4], ["M9", 253.4, 35.4], ["M9", 253.4, 38.4],
+  ["M9", 253.4, 69.6], ["M9", 253.4, 72.6], ["M9", 253.4, 75.6], ["M9", 253.4, 78.6], ["M9", 253.4, 81.6],
+  ["M9", 253.4, 112.8], ["M9", 253.4, 115.8], ["M9", 253.4, 118.8], ["M9", 253.4, 121.8], ["M9", 253.4, 124.8],
+  ["M9", 253.4, 156.0], ["M9", 253.4, 159.0], ["M9", 253.4, 162.0], ["M9", 253.4, 165.0], ["M9", 253.4, 168.0],
+  ["M9", 253.4, 199.2], ["M9", 253.4, 202.2], ["M9", 253.4, 205.2], ["M9", 253.4, 208.2], ["M9", 253.4, 211.2],
+  ["M9", 253.4, 242.4], ["M9", 253.4, 245.4], ["M9", 253.4, 248.4], ["M9", 253.4, 251.4], ["M9", 253.4, 254.4],
+  ["M9", 296.6, 26.4], ["M9", 296.6, 29.4], ["M9", 296.6, 32.4], ["M9", 296.6, 35.4], ["M9", 296.6, 38.4],
+  ["M9", 296.6, 69.6], ["M9", 296.6, 72.6], ["M9", 296.6, 75.6], ["M9", 296.6, 78.6], ["M9", 296.6, 81.6],
+  ["M9", 296.6, 112.8], ["M9", 296.6, 115.8], ["M9", 296.6, 118.8], ["M9", 296.6, 121.8], ["M9", 296.6, 124.8],
+  ["M9", 296.6, 156.0], ["M9", 296.6, 159.0], ["M9", 296.6, 162.0], ["M9", 296.6, 165.0], ["M9", 296.6, 168.0],
+  ["M9", 296.6, 199.2], ["M9", 296.6, 202.2], ["M9", 296.6, 205.2], ["M9", 296.6, 208.2], ["M9", 296.6, 211.2],
+  ["M9", 296.6, 242.4], ["M9", 296.6, 245.4], ["M9", 296.6, 248.4], ["M9", 296.6, 251.4], ["M9", 296.6, 254.4],
+  ["M9", 339.8, 26.4], ["M9", 339.8, 29.4], ["M9", 339.8, 32.4], ["M9", 339.8, 35.4], ["M9", 339.8, 38.4],
+  ["M9", 339.8, 69.6], ["M9", 339.8, 72.6], ["M9", 339.8, 75.6], ["M9", 339.8, 78.6], ["M9", 339.8, 81.6],
+  ["M9", 339.8, 112.8], ["M9", 339.8, 115.8], ["M9", 339.8, 118.8], ["M9", 339.8, 121.8], ["M9", 339.8, 124.8],
+  ["M9", 339.8, 156.0], ["M9", 339.8, 159.0], ["M9", 339.8, 162.0], ["M9", 339.8, 165.0], ["M9", 339.8, 168.0],
+  ["M9", 339.8, 199.2], ["M9", 339.8, 202.2], ["M9", 339.8, 205.2], ["M9", 339.8, 208.2], ["M9", 339.8, 211.2],
+  ["M9", 339.8, 242.4], ["M9", 339.8, 245.4], ["M9", 339.8, 248.4], ["M9", 339.8, 251.4], ["M9", 339.8, 254.4],
 ]
 
 # The committed pin order is the one that the floorplan placed.

@@ -27,7 +27,10 @@ if {$die_width / $aspect_ratio < $die_height} {
 }
 set die_width [expr {$site_width * ceil($die_width / $site_width)}]
 set die_height [expr {$row_height * ceil($die_height / $row_height)}]
-initialize_floorplan -site $site -die_area [list 0 0 $die_width $die_height] -core_area [list 0 0 $die_width $die_height]
+# The rows start a few rows up from the south edge, clear of the pins, so that the M5 straps reach
+# the first row's rails and the pins keep free tracks.
+initialize_floorplan -site $site -die_area [list 0 0 $die_width $die_height] \
+  -core_area [list 0 [expr {$south_rows * $row_height}] $die_width $die_height]
 source $platform/openRoad/make_tracks.tcl
 set_routing_layers -signal $signal_layers -clock $clock_layers
 run_hook tracks

@@ -23,6 +23,7 @@ set site asap7sc7p5t
 set lane_master tr_lane
 set lane_channel 12.0
 set edge_margin 5.0
+set south_rows 4
 set band_least 50.0
 set aspect_ratio 1.4
 set lane_halo 1.0
@@ -33,8 +34,9 @@ set tap_distance 25
 set rail_width 0.018
 set rail_pitch 0.54
 set strap5 {width 0.12 spacing 0.072 pitch 5.4 offset 1.5}
-set strap9 {width 1.6 spacing 9.2 pitch 21.6 offset 5.0}
-set landing7_width 0.288
+set strap8 {width 0.288 spacing 2.412 pitch 5.4 offset 2.0}
+set strap9 {width 8.0 spacing 2.8 pitch 21.6 offset 5.0}
+set landing7_width 0.544
 set lane_grid_halo 1.0
 
 # placement
