@@ -1,11 +1,12 @@
 run,level,stage,wns_ps,tns_ps,hold_wns_ps,overflow,drc,area_um2
 lane-01-test-mode,tr_lane,5_scan,-102.0,-9244,-5.0,,,4336
 lane-02-first-route,tr_lane,signoff slack,8.8,0,11.4,0,0,4083
-top-01-band39,suhail_tr,global route,-86.5,-3384.5,9.9,10510,,6909
-top-02-density50,suhail_tr,global route,11.1,0,10.1,9487,,
-top-03-band45,suhail_tr,global route,29.6,0,10.1,1971,,
-top-04-band50,suhail_tr,detailed route,12.6,0,10.0,199,157,
-top-05-strap-halo,suhail_tr,finish,10.2,0,11.7,212,0,
-top-06-gate-balance,suhail_tr,finish,16.9,0,10.5,240,0,6876
-top-07-lane-views,suhail_tr,signoff slack,10.2,0,11.9,72,0,6976
+top-02a-band39,suhail_tr,global route,-86.5,-3384.5,9.9,10510,,6909
+top-02b-density50,suhail_tr,global route,11.1,0,10.1,9487,,
+top-02c-band45,suhail_tr,global route,29.6,0,10.1,1971,,
+top-02d-band50,suhail_tr,detailed route,12.6,0,10.0,199,157,
+top-02e-strap-halo,suhail_tr,finish,10.2,0,11.7,212,0,
+top-01-clock-tree,suhail_tr,finish,16.9,0,10.5,240,0,6876
+top-04-signoff-timing,suhail_tr,signoff slack,10.2,0,11.9,72,0,6976
 lane-03-south-rail,tr_lane,signoff power and ir,8.3,0,11.7,0,0,4083
+top-03-power-grid,suhail_tr,finish,27.1,0,11.4,104,0,6990
