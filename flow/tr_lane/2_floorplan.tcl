@@ -14,7 +14,6 @@ initialize_floorplan -site $site \
   -core_area [list 0 $core_inset $die_width [expr {$die_height - $core_inset}]]
 source $platform/openRoad/make_tracks.tcl
 set_routing_layers -signal $signal_layers -clock $clock_layers
-run_hook tracks
 
 # The SRAM sits flush with the east edge at the south end, R0, so that its west pins face the lane's
 # logic and its read data lie next to the south pins.

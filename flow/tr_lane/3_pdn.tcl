@@ -35,7 +35,6 @@ add_pdn_connect -grid sram -layers {M4 M5}
 add_pdn_connect -grid sram -layers {M5 M6}
 
 pdngen
-run_hook pdn
 
 check_power_grid -net VDD
 check_power_grid -net VSS

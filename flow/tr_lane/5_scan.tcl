@@ -8,7 +8,6 @@ source flow/scan_stitch.tcl
 estimate_parasitics -placement
 buffer_ports -inputs -outputs
 repair_design
-run_hook scan
 detailed_placement
 check_placement
 

@@ -94,7 +94,6 @@ detailed_placement
 
 # timing repair behind the tree
 estimate_parasitics -placement
-run_hook cts_repair
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement

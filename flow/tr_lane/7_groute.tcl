@@ -8,16 +8,15 @@ foreach {layer adjustment} $layer_adjustments {
   set_global_routing_layer_adjustment $layer $adjustment
 }
 set_routing_layers -signal $signal_layers -clock $clock_layers
-run_hook groute
 global_route -congestion_report_file $build/reports/7_congestion.rpt -verbose
 
 estimate_parasitics -global_routing
+global_route -start_incremental
 repair_design
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement
 check_placement
-global_route -start_incremental
 global_route -end_incremental -congestion_report_file $build/reports/7_congestion_incremental.rpt
 estimate_parasitics -global_routing
 

@@ -5,10 +5,8 @@ load_stage 7_groute
 
 set_routing_layers -signal $signal_layers -clock $clock_layers
 lassign [split $signal_layers -] bottom_layer top_layer
-set route_options [list -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer \
-  -output_drc $build/reports/8_route_drc.rpt]
-run_hook route
-detailed_route {*}$route_options
+detailed_route -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer \
+  -output_drc $build/reports/8_route_drc.rpt
 
 report_stage 8_route
 save_stage 8_route
