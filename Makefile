@@ -37,7 +37,14 @@ include flow/tr_lane.mk
 -include flow/suhail_tr.mk
 -include scripts/checks.mk
 
-signoff: tr_lane-signoff
+# every level from its sources to sign-off, then the project's own checks; each part runs, and the
+# target fails if any did
+signoff:
+	status=0; \
+	$(MAKE) tr_lane-signoff || status=1; \
+	$(MAKE) suhail_tr-signoff || status=1; \
+	$(MAKE) checks || status=1; \
+	exit $$status
 
 # continuous integration: sign-off's checks of the sources at both levels, the lane through placement
 # with its floorplan and scan check and the equivalence of its placed netlist with the RTL, and the
