@@ -19,7 +19,8 @@ clock_tree_synthesis {*}$cts_options
 set_propagated_clock [all_clocks]
 
 # Each SRAM clock pin gets a buffer of its own beside it, a sibling of the leaf buffer nearest to it on
-# a branch of its clock that passes no clock gate, so that it arrives with the registers.
+# a branch of its clock that passes no clock gate, so that it arrives with the registers. The SRAM's
+# clock pins load 25 fF each, so the buffer is a strong one.
 proc leaf_buffers {root_name} {
   set block [ord::get_db_block]
   set leaves {}
@@ -61,7 +62,7 @@ foreach {pin root} $sram_clocks {
   set leaf [lindex $best 1]
   set parent [[$leaf findITerm A] getNet]
   set name sram_${pin}_buffer
-  set buffer [odb::dbInst_create $block [$leaf getMaster] $name]
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $sram_clock_buffer] $name]
   set net [odb::dbNet_create $block sram_$pin]
   $net setSigType CLOCK
   [$buffer findITerm A] connect $parent

@@ -67,6 +67,7 @@ set clock_layer M5
 set cts_root_buffer BUFx12f_ASAP7_75t_L
 set cts_buffers {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
 set clock_pad_buffer BUFx4_ASAP7_75t_L
+set sram_clock_buffer BUFx12f_ASAP7_75t_L
 set clock_pad_step 24
 
 # repair
