@@ -77,3 +77,10 @@ proc clock_arrival {pin clock corner} {
   }
   error "no rising arrival of $clock at $pin"
 }
+
+# parasitics of the routed wires, handed to the timer through a SPEF file
+proc read_extracted {spef} {
+  extract_parasitics -ext_model_file $::rc_rules
+  write_spef $spef
+  read_spef $spef
+}

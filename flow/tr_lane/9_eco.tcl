@@ -6,7 +6,7 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 lassign [split $signal_layers -] bottom_layer top_layer
 
 # timing on extracted wires
-extract_parasitics -for_timing -ext_model_file $rc_rules
+read_extracted $build/9_eco_before.spef
 report_stage 9_eco_before
 
 # The last setup, hold and slew misses are mended on the routed database: the changed cells are
@@ -20,8 +20,8 @@ if {![run_hook eco]} {
   global_route -end_incremental
   detailed_route -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer \
     -output_drc $build/reports/9_eco_drc.rpt
-  extract_parasitics -for_timing -ext_model_file $rc_rules
 }
+read_extracted $build/9_eco.spef
 
 report_stage 9_eco
 save_stage 9_eco

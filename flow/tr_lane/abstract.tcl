@@ -17,7 +17,7 @@ set ::clock_tree_built 1
 set ::bare_inputs 1
 read_sdc $sdc
 set_wires
-extract_parasitics -for_timing -ext_model_file $rc_rules
+read_extracted $build/${design}_$view.spef
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 write_timing_model -library_name ${design}_$view -cell_name $design $build/${design}_$view.lib
