@@ -1,7 +1,7 @@
 SHELL := /bin/bash
 .SHELLFLAGS := -o pipefail -c
 .DELETE_ON_ERROR:
-.PHONY: all kit ci ci-sources signoff clean FORCE
+.PHONY: all kit ci ci-sources ci-sources-tr_lane ci-sources-suhail_tr signoff clean FORCE
 
 all: tr_lane
 
@@ -51,9 +51,12 @@ signoff:
 # early sign-off of both levels
 ci: ci-sources tr_lane-early tr_lane-equivalence check-floorplan suhail_tr-early-synth
 
+# the two levels' source checks side by side, to keep within CI's time
 ci-sources:
-	$(SIGNOFF) run signoff/tr_lane.toml -j $(THREADS) --only lock,design,bench,mutants,coverage --out build/signoff/tr_lane.sources
-	$(SIGNOFF) run signoff/suhail_tr.toml -j $(THREADS) --only lock,design,bench,mutants,coverage --out build/signoff/suhail_tr.sources
+	$(MAKE) -j 2 ci-sources-tr_lane ci-sources-suhail_tr
+
+ci-sources-%:
+	$(SIGNOFF) run signoff/$*.toml -j $(THREADS) --only lock,design,bench,mutants,coverage --out build/signoff/$*.sources
 
 FORCE:
 
