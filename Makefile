@@ -1,7 +1,7 @@
 SHELL := /bin/bash
 .SHELLFLAGS := -o pipefail -c
 .DELETE_ON_ERROR:
-.PHONY: all kit ci ci-sources ci-sources-tr_lane ci-sources-suhail_tr signoff clean FORCE
+.PHONY: all kit ci ci-sources signoff clean FORCE
 
 all: tr_lane
 
