@@ -43,13 +43,13 @@ proc registers_below {net {through_gates 1}} {
   return $found
 }
 
-# The clock tree is built in two parts from clk_core, the test mux's output. The lane trunk is a spine:
-# one driver for each row of lanes on the die's middle line, each driving a node beside every lane's
-# clock pins in its row. A node drives the lane's gate and, through buffers that match the gate's
-# delay, the lane's clk_core pin. The register branch feeds the top's own registers through a delay
-# line at its root, so that they see the clock when the lanes' registers do, lane gate and lane
-# insertion later than the nodes. The tree builder takes neither the lane's insertion nor pin latencies
-# into account, so both are balanced here on the arrivals that the timer gives.
+# The clock tree is built in three branches from clk_core, the test mux's output. The lane trunk is a
+# spine: one driver for each row of lanes on the die's middle line, each driving a node beside every
+# lane's clock pins in its row. A node drives the lane's gate and, through buffers that match the
+# gate's delay, the lane's clk_core pin. The top's ungated registers and its own clock gates each hang
+# on a root with a delay line in front, so that they see the clock when the lanes' registers do, lane
+# gate and lane insertion later than the nodes. The tree builder takes neither the lane's insertion
+# nor pin latencies into account, so all of this is balanced here on the arrivals that the timer gives.
 proc output_net {inst} {
   [[[ord::get_db_block] findInst [get_full_name $inst]] getFirstOutput] getNet
 }
