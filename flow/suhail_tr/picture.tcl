@@ -9,4 +9,4 @@ foreach lef [concat $cell_lefs $macro_lefs] {
 read_def $build/$stage.def
 
 # the M9 supply straps hide the layout, so the picture leaves them out
-save_image -resolution 0.75 -display_option {Layers/M9 false} $picture
+save_image -resolution 0.8 -display_option {Layers/M9 false} $picture
