@@ -8,7 +8,6 @@ the least-squares fit has the lower error where the signal lies.
 import numpy as np
 
 # interpolator
-TAPS = 6
 MU_BITS = 12
 COEF_FRAC = 8
 BRANCH_FRAC = 6
@@ -24,7 +23,8 @@ BASE_MAX = 5
 
 # detector
 EDGE_TAPS = 8
-EDGE_SCALE = 15
+# window of the band-edge filters; its shape puts the S-curve's zero on the symbol instant
+EDGE_WINDOW = (1, 6, 12, 15, 15, 12, 6, 1)
 TED_BASE_SHIFT = 11
 ACC_BITS = 36
 ERROR_BITS = 24
@@ -71,8 +71,7 @@ def farrow_coefficients(order):
 
 def edge_taps():
     """Real window g of the band-edge filters: upper g[k] j^k, lower g[k] (-j)^k."""
-    k = np.arange(EDGE_TAPS)
-    return np.rint(EDGE_SCALE * np.sin(np.pi * (k + 0.5) / EDGE_TAPS)).astype(np.int64)
+    return np.array(EDGE_WINDOW, dtype=np.int64)
 
 
 def band_edge_taps():
@@ -119,7 +118,8 @@ def clamp_base(basepoint):
 def lane_symbol(window, mu, basepoint, order=3, coef=None):
     """Eight outputs of one symbol.
 
-    window: (4, 16) integers, rails X I, X Q, Y I, Y Q, positions oldest first.
+    window: (4, 16) integers, rails X I, X Q, Y I, Y Q, positions oldest first. The RTL
+    interpolates the phase left by valid beat b in the window left by valid beat b + 1.
     Returns (4, 2) integers: samples X even, X odd, Y even, Y odd, each (I, Q).
     """
     if coef is None:

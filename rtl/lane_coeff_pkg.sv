@@ -21,8 +21,8 @@ package lane_coeff_pkg;
   };
 
   // band-edge halves, newest sample first
-  parameter int EDGE_EVEN [0:3] = '{3, -12, 15, -8};
-  parameter int EDGE_ODD [0:3] = '{8, -15, 12, -3};
+  parameter int EDGE_EVEN [0:3] = '{1, -12, 15, -6};
+  parameter int EDGE_ODD [0:3] = '{6, -15, 12, -1};
 
   // detector sum
   parameter int TED_BASE_SHIFT = 11;
