@@ -9,7 +9,7 @@ module lane_config (
   output logic [31:0] cfg_rdata,
   output logic [1:0]  ted_shift,
   input  logic [7:0]  wr_index,
-  input  logic [31:0] phase,
+  input  logic [23:0] phase,
   input  logic [23:0] ted_error,
   input  logic [31:0] symbol_count,
   input  logic [15:0] repeat_count,
@@ -57,7 +57,7 @@ module lane_config (
       ADDR_ID:      read_value = LANE_ID;
       ADDR_CTRL:    read_value = {30'd0, write_ctrl ? request_data[1:0] : ted_shift};
       ADDR_INDEX:   read_value = {24'd0, wr_index};
-      ADDR_PHASE:   read_value = {8'd0, phase[31:8]};
+      ADDR_PHASE:   read_value = {8'd0, phase};
       ADDR_TED:     read_value = {8'd0, ted_error};
       ADDR_SYMBOLS: read_value = symbol_count;
       ADDR_SLIPS:   read_value = {skip_count, repeat_count};

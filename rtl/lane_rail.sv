@@ -16,7 +16,7 @@ module lane_rail
   logic [3:0]        start;
   logic [3:0]        start_next;
 
-  // window, oldest sample first
+  // window, oldest sample first; cleared in reset so that no unknown sample reaches the detector
   always_ff @(posedge clk)
     if (reset || advance) begin
       for (int p = 0; p < WINDOW - 2; p++)

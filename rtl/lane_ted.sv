@@ -5,14 +5,8 @@ module lane_ted
   input  logic              reset,
   input  logic              advance,
   input  logic              make,
-  input  logic signed [7:0] x_even_i,
-  input  logic signed [7:0] x_even_q,
-  input  logic signed [7:0] x_odd_i,
-  input  logic signed [7:0] x_odd_q,
-  input  logic signed [7:0] y_even_i,
-  input  logic signed [7:0] y_even_q,
-  input  logic signed [7:0] y_odd_i,
-  input  logic signed [7:0] y_odd_q,
+  input  logic signed [7:0] even_sample [4],
+  input  logic signed [7:0] odd_sample [4],
   input  logic [1:0]        ted_shift,
   input  logic              ted_dump,
   output logic              ted_valid,
@@ -24,8 +18,6 @@ module lane_ted
   localparam int ERROR_BITS = 24;
 
   // rails: 0 X I, 1 X Q, 2 Y I, 3 Y Q
-  logic signed [7:0]              current [4];
-  logic signed [7:0]              latest_odd [4];
   logic signed [7:0]              even_history [4][3];
   logic signed [7:0]              odd_history [4][4];
   logic signed [FILTER_BITS-1:0]  even_value [4];
@@ -34,6 +26,7 @@ module lane_ted
   logic signed [FILTER_BITS-1:0]  odd_filter [4];
   logic                           filter_valid;
   logic signed [PRODUCT_BITS-1:0] product [4];
+  logic signed [TED_ACC_BITS-1:0] product_sum;
   logic                           product_valid;
   logic signed [TED_ACC_BITS-1:0] total;
   logic signed [TED_ACC_BITS-1:0] total_base;
@@ -43,23 +36,14 @@ module lane_ted
   logic                           dump;
   logic                           add;
 
-  assign current[0] = x_even_i;
-  assign current[1] = x_even_q;
-  assign current[2] = y_even_i;
-  assign current[3] = y_even_q;
-  assign latest_odd[0] = x_odd_i;
-  assign latest_odd[1] = x_odd_q;
-  assign latest_odd[2] = y_odd_i;
-  assign latest_odd[3] = y_odd_q;
-
-  // history of made symbols, newest first
+  // history of made symbols, newest first; cleared in reset so that no unknown sample reaches the sum
   always_ff @(posedge clk)
     if (reset || (advance && make))
       for (int r = 0; r < 4; r++) begin
-        even_history[r][0] <= reset ? '0 : current[r];
+        even_history[r][0] <= reset ? '0 : even_sample[r];
         even_history[r][1] <= reset ? '0 : even_history[r][0];
         even_history[r][2] <= reset ? '0 : even_history[r][1];
-        odd_history[r][0] <= reset ? '0 : latest_odd[r];
+        odd_history[r][0] <= reset ? '0 : odd_sample[r];
         for (int k = 1; k < 4; k++)
           odd_history[r][k] <= reset ? '0 : odd_history[r][k - 1];
       end
@@ -67,7 +51,7 @@ module lane_ted
   // band-edge halves: upper = even + j odd, lower = even - j odd
   always_comb
     for (int r = 0; r < 4; r++) begin
-      even_value[r] = FILTER_BITS'(EDGE_EVEN[0] * current[r]);
+      even_value[r] = FILTER_BITS'(EDGE_EVEN[0] * even_sample[r]);
       odd_value[r] = '0;
       for (int k = 1; k < 4; k++)
         even_value[r] = even_value[r] + FILTER_BITS'(EDGE_EVEN[k] * even_history[r][k - 1]);
@@ -96,6 +80,12 @@ module lane_ted
       for (int r = 0; r < 4; r++)
         product[r] <= even_filter[r] * odd_filter[r];
 
+  always_comb begin
+    product_sum = '0;
+    for (int r = 0; r < 4; r++)
+      product_sum = product_sum + TED_ACC_BITS'(product[r]);
+  end
+
   // sum since the last dump; the symbol of the dump cycle starts the next sum
   always_ff @(posedge clk)
     dump_request <= ted_dump;
@@ -103,7 +93,7 @@ module lane_ted
   assign dump = dump_request && !reset;
   assign add = advance && product_valid;
   assign total_base = dump ? '0 : total;
-  assign total_next = total_base + (add ? TED_ACC_BITS'(product[0]) + TED_ACC_BITS'(product[1]) + TED_ACC_BITS'(product[2]) + TED_ACC_BITS'(product[3]) : '0);
+  assign total_next = total_base + (add ? product_sum : '0);
 
   always_ff @(posedge clk)
     if (reset || dump || add)

@@ -144,22 +144,16 @@ module tr_lane (
   assign write_data = {odd_out[3], odd_out[2], even_out[3], even_out[2], odd_out[1], odd_out[0], even_out[1], even_out[0]};
 
   lane_ted u_ted (
-    .clk       (clk_lane),
-    .reset     (reset),
-    .advance   (sample_valid),
-    .make      (symbol_ready),
-    .x_even_i  (even_out[0]),
-    .x_even_q  (even_out[1]),
-    .x_odd_i   (odd_out[0]),
-    .x_odd_q   (odd_out[1]),
-    .y_even_i  (even_out[2]),
-    .y_even_q  (even_out[3]),
-    .y_odd_i   (odd_out[2]),
-    .y_odd_q   (odd_out[3]),
-    .ted_shift (ted_shift),
-    .ted_dump  (ted_dump),
-    .ted_valid (ted_valid),
-    .ted_error (ted_error)
+    .clk         (clk_lane),
+    .reset       (reset),
+    .advance     (sample_valid),
+    .make        (symbol_ready),
+    .even_sample (even_out),
+    .odd_sample  (odd_out),
+    .ted_shift   (ted_shift),
+    .ted_dump    (ted_dump),
+    .ted_valid   (ted_valid),
+    .ted_error   (ted_error)
   );
 
   lane_deskew_write u_write (
@@ -188,7 +182,7 @@ module tr_lane (
     .cfg_rdata    (cfg_rdata),
     .ted_shift    (ted_shift),
     .wr_index     (wr_index),
-    .phase        (phase),
+    .phase        (phase[31:8]),
     .ted_error    (ted_error),
     .symbol_count (symbol_count),
     .repeat_count (repeat_count),
