@@ -36,12 +36,12 @@ module tr_registers
   // reset values; the gains are those of the loop's derivation
   localparam logic [31:0] ID_VALUE = 32'h5452_0001;
   localparam logic [11:0] HYSTERESIS_DEFAULT = 12'h100;
-  localparam logic [15:0] LOCK_THRESHOLD_DEFAULT = 16'h7600;
+  localparam logic [15:0] LOCK_THRESHOLD_DEFAULT = 16'h6100;
   localparam logic [3:0] LOCK_COUNT_DEFAULT = 4'd4;
-  localparam logic [15:0] GAIN_THETA_DEFAULT = 16'h0342;
-  localparam logic [15:0] GAIN_OMEGA_DEFAULT = 16'h027A;
-  localparam logic [15:0] GAIN_COUPLING_DEFAULT = 16'h0373;
-  localparam logic [15:0] GAIN_SIGMA_DEFAULT = 16'h1B98;
+  localparam logic [15:0] GAIN_THETA_DEFAULT = 16'h0400;
+  localparam logic [15:0] GAIN_OMEGA_DEFAULT = 16'h030A;
+  localparam logic [15:0] GAIN_COUPLING_DEFAULT = 16'h043D;
+  localparam logic [15:0] GAIN_SIGMA_DEFAULT = 16'h21E8;
 
   localparam logic [7:0] ADDRESS_ID = 8'h00;
   localparam logic [7:0] ADDRESS_CTRL = 8'h01;
