@@ -7,6 +7,7 @@ top-02c-band45,suhail_tr,global route,29.6,0,10.1,1971,,
 top-02d-band50,suhail_tr,detailed route,12.6,0,10.0,199,157,
 top-02e-strap-halo,suhail_tr,finish,10.2,0,11.7,212,0,
 top-01-clock-tree,suhail_tr,finish,16.9,0,10.5,240,0,6876
-top-04-signoff-timing,suhail_tr,signoff slack,10.2,0,11.9,72,0,6976
+top-04a-first-signoff,suhail_tr,signoff timing,10.2,0,11.9,72,0,6976
 lane-03-south-rail,tr_lane,signoff power and ir,8.3,0,11.7,0,0,4083
 top-03-power-grid,suhail_tr,finish,27.1,0,11.4,104,0,6990
+top-04-signoff-timing,suhail_tr,signoff timing,19.2,0,11.3,108,0,6990
