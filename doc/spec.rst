@@ -16,8 +16,9 @@ The block is built in ASAP7 and signed off at SS (0.63 V, 100 C), with TT and
 FF as the other corners, at 1.0625 GHz in rate A and 750 MHz in rate B. Its
 ports, stream layout, configuration packets and registers are specified in the
 interface. Figures marked (planned) are estimates that the first synthesis and
-placement replace with measured ones. The numbers of the timing loop come from
-the loop model (``model/loop_model.py``), which also checks them.
+placement replace with measured ones. The numbers of the timing loop are those
+that the loop model prints (``python3 model/loop_model.py --check``), which
+also checks them.
 
 Normal operation
 ----------------
@@ -40,7 +41,7 @@ set on the next data beat.
 
 A lane is in lock (sb_lock) once its error has stayed below the lock threshold
 for 8 consecutive dumps. After a rate switch every lane restarts and is back in
-lock within 2,900 cycles in the model, against the specification's 4,000.
+lock within 3,000 cycles in the model, against the specification's 4,000.
 
 Levels and names
 ----------------
@@ -146,11 +147,12 @@ Deskew read
    The top keeps the common write index W and the common read index R from its
    own count of sample beats and the common slips it commands, with no wait on
    lane feedback. R holds for a common repeat and steps by 2 over a common
-   skip. Lane i is read at (R + c_i) mod 128, with c_i its configured skew. The
-   eight symbols are assembled in the input's slot order, void slots are
-   flagged per lane, and the word is registered in an output bank within 10 um
-   of the pins. Each lane's wr_index is compared with W + s_i, where s_i is its
-   net lane slips (+1 for a skip, -1 for a repeat).
+   skip. Lane i is read at (R + c_i) mod 128, with c_i its configured skew,
+   because the lane's index already follows its own slips. The eight symbols
+   are assembled in the input's slot order, void slots are flagged per lane,
+   and the word is registered in an output bank within 10 um of the pins.
+   Each lane's wr_index is compared with W + s_i, where s_i is its net lane
+   slips (+1 for a skip, -1 for a repeat).
 
 Lane restart
    After a lane's own reset or a disable, after the core reset and at a rate
@@ -292,11 +294,11 @@ Detector
 ~~~~~~~~
 
 The lane model gives the detector's slope at full-scale QPSK as
-K_d = 301,921 per sample of timing offset per dump, and its own pattern noise
-at lock as 3,965 rms (0.013 sample). Its S-curve repeats every symbol (2
+K_d = 245,817 per sample of timing offset per dump, and its own pattern noise
+at lock as 3,805 rms (0.015 sample). Its S-curve repeats every symbol (2
 samples), with stable points on the symbol and unstable points half a symbol
-away. The detector reads -6,067 (-0.020 sample) at zero offset, so a lane
-locks 0.020 sample off the symbol instant.
+away. The detector reads -566 (-0.002 sample) at zero offset, so a lane
+locks 0.002 sample off the symbol instant.
 
 Gain
 ~~~~
@@ -319,7 +321,7 @@ with tau_i the lane's true timing. The gains assume:
      - Reason
    * - Measurement v_i
      - 0.025 sample
-     - Twice the detector's own noise, for line noise and 16QAM
+     - 1.6 times the detector's own noise, for line noise and 16QAM
    * - Phase (white)
      - 0
      - The phase follows the frequency
@@ -362,35 +364,35 @@ registers are::
      - Value
      - Loop gain per dump
    * - K_THETA
-     - 0x0342
-     - 834
+     - 0x0400
+     - 1,024
      - 0.469 on the common phase, summed over 8 lanes
    * - K_OMEGA
-     - 0x027A
-     - 634
+     - 0x030A
+     - 778
      - 0.089 sample per dump on the common frequency
    * - K_SIGMA_i
-     - 0x1B98
-     - 7,064
+     - 0x21E8
+     - 8,680
      - 0.497 on each lane's skew
    * - K_C
-     - 0x0373
-     - 883
+     - 0x043D
+     - 1,085
      - k_sigma / 8
    * - SLIP
      - 0x100
      - 1/16 sample
      -
    * - LOCK
-     - 0x0008_7600
-     - 30,208, 8 dumps
+     - 0x0008_6100
+     - 24,832, 8 dumps
      -
 
 The gains scale with 1/K_d, which grows with the square of the signal level,
-and can be raised 4.6 times before a register is full. The shift is 12 because
-the skew gain would need k_sigma = 113,040 with a shift of 16. Capped at
-32,760, that gain is 0.144 per dump, and the worst relock in the model rises to
-5,306 cycles.
+and can be raised 3.77 times before a register is full. The shift is 12
+because the skew gain would need k_sigma = 138,840 with a shift of 16. Capped
+at 32,760, that gain is 0.117 per dump, and the worst relock in the model
+(``--gain-shift 16``) rises to 6,416 cycles.
 
 Stability
 ~~~~~~~~~
@@ -420,13 +422,13 @@ Lock
 ~~~~
 
 The threshold is 4 times the design measurement noise, 4 x 0.025 x K_d =
-30,192, rounded up to 30,208 (0x7600), or an offset of 0.100 sample. It lies
-below the detector's output at 1/8 sample (36,778). The detector also reads
-zero half a symbol away from lock, where the loop drives the lane off slowly
-at first. With 4 dumps, a lane that starts there passes the test and then
-drops out again in 26% of rate switches. With 8 dumps this falls to 1.7%, so
-the count is 8. sb_lock can therefore rise and fall while a lane acquires, and
-the relock time counts to the last rise.
+24,582, rounded up to the next multiple of 256 as 24,832 (0x6100), or an
+offset of 0.101 sample. It lies below the detector's output at 1/8 sample
+(29,943). The detector also reads zero half a symbol away from lock, where the
+loop drives the lane off slowly at first. With 4 dumps, a lane that starts
+there passes the test and then drops out again in 26% of rate switches. With 8
+dumps this falls to 2.1%, so the count is 8. sb_lock can therefore rise and
+fall while a lane acquires, and the relock time counts to the last rise.
 
 Relock
 ~~~~~~
@@ -450,30 +452,30 @@ symbol (plus or minus 2 samples) and a common frequency within 200 ppm.
    * - 8
      - detector's own
      - 2,000
-     - 2,433
-     - 2,077
-     - 1,330
+     - 2,250
+     - 2,150
+     - 1,334
    * - 8
      - design (0.025)
      - 2,000
-     - 2,874
-     - 2,193
-     - 1,388
+     - 2,973
+     - 2,475
+     - 1,385
    * - 4
      - detector's own
      - 2,000
-     - 2,501
-     - 2,177
-     - 1,078
+     - 2,640
+     - 1,977
+     - 1,079
    * - 4
      - design (0.025)
      - 2,000
-     - 2,781
-     - 2,298
-     - 1,109
+     - 2,717
+     - 2,256
+     - 1,104
 
 Lanes that start exactly half a symbol off, at plus and minus 200 ppm, relock
-within 1,743 cycles. In long runs at 200 ppm with each lane's skew drifting
+within 1,782 cycles. In long runs at 200 ppm with each lane's skew drifting
 1e-4 sample per beat, with and without 10% of the beats missing, 1,434 slips
 (7 of which waited and 4 cancelled) left every lane in lock, within 0.085
 sample of its timing.
@@ -521,6 +523,15 @@ common write index is W, and the symbol of common index R lies at index
 R + c_i in lane i, whatever slips the lane has taken. Lane slips change only
 the distance between write and read. Adding s_i to the read address as well
 would misread a lane by one symbol for each net slip.
+
+A common skip reaches every lane in the same beat, so each lane drops the
+symbol at its own write index, and that slot is flagged void for the lane when
+it is read (m_axis_tuser[2+i]). The read index steps by 2 over one common
+symbol m, which m_axis_tuser[1] flags on the next data beat. Counted in common
+symbols, lane i's void is common symbol m - (c_i - s_i), where s_i is the
+lane's net slip count (skips less repeats) when the common skip is applied. A
+lane with c_i = s_i therefore shows no void, because the symbol it dropped is
+m itself.
 
 R trails W by 64. At the memory edge that reads slot R + c_i of lane i, the
 lane has just written index R + 64 + s_i, so the slot was written
