@@ -71,7 +71,7 @@ set sram_clock_buffer BUFx12f_ASAP7_75t_L
 set clock_pad_step 24
 
 # repair
-set setup_margin 0
+set setup_margin 10
 set hold_margin 10
 set hold_buffer BUFx2_ASAP7_75t_L
 
