@@ -35,8 +35,10 @@ suhail_tr-synth: $(TOP)/1_synth.v
 
 # layout stages, each from the database of the one before
 2_floorplan_top_inputs := flow/scan_swap.tcl scripts/pin_order.tcl $(TOP_LANE_VIEWS)
+4_place_top_inputs := flow/suhail_tr/stream_bank.tcl
 5_scan_top_inputs := flow/suhail_tr/scan_chains.tcl
 6_cts_top_inputs := flow/suhail_tr/lane_insertion.tcl
+10_finish_top_inputs := flow/suhail_tr/stream_bank.tcl
 
 # $(call top_stage,STAGE,PREVIOUS_KEY,PREVIOUS_RESULT)
 define top_stage

@@ -16,35 +16,18 @@ foreach inst [$block getInsts] {
 create_blockage -soft -region [list 0 [expr {$band_top - $lane_halo}] \
   [ord::dbu_to_microns [[$block getDieArea] xMax]] [ord::dbu_to_microns [[$block getDieArea] yMax]]]
 
-# Stream bank: the register of each s_axis and m_axis pin. The walk follows single loads (inputs) or the
-# driver (outputs) through buffers until it meets a register.
+# stream bank: each s_axis and m_axis pin's register, with the buffers between
+source flow/suhail_tr/stream_bank.tcl
 set bank {}
 foreach bterm [$block getBTerms] {
   set name [$bterm getName]
   if {![string match {[sm]_axis_*} $name]} continue
-  lassign [$bterm getFirstPinLocation] found pin_x pin_y
-  set input [expr {[$bterm getIoType] eq "INPUT"}]
-  set net [$bterm getNet]
-  set cells {}
-  while {[llength $cells] < 3} {
-    set next [lmap iterm [$net getITerms] {
-      if {$input ? ![$iterm isInputSignal] : ![$iterm isOutputSignal]} continue
-      set iterm
-    }]
-    if {[llength $next] != 1} break
-    set inst [[lindex $next 0] getInst]
-    lappend cells $inst
-    if {[[$inst getMaster] isSequential]} break
-    foreach iterm [$inst getITerms] {
-      if {[$iterm getSigType] eq "SIGNAL" && ($input ? [$iterm isOutputSignal] : [$iterm isInputSignal])} {
-        set net [$iterm getNet]
-      }
-    }
-  }
-  if {![llength $cells] || ![[[lindex $cells end] getMaster] isSequential]} {
+  set cells [bank_cells $bterm]
+  if {![llength $cells]} {
     puts "bank: no single register behind $name"
     continue
   }
+  lassign [$bterm getFirstPinLocation] found pin_x pin_y
   foreach inst $cells {
     lappend bank [list [ord::dbu_to_microns $pin_x] $inst]
   }
