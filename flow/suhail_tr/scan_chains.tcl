@@ -1,7 +1,7 @@
 # The top's own chains run from scan_in[32..35] to scan_out[32..35]; chains 0 to 31 belong to the lanes
 # and pass the top as plain wires. The scan flops are cut into as many bands, west to east, of equal
 # counts. A chain runs east through the lower half of its band and back west through the upper half, so
-# that it starts and ends at the band's west side; the two eastern chains run the other way round, since
+# that it starts and ends at the band's west side; the two eastern chains run west and back east, since
 # their pins lie at the east end. SDFH has QN only, so each chain inverts.
 
 set block [ord::get_db_block]
@@ -29,7 +29,7 @@ for {set chain 0} {$chain < $chains} {incr chain} {
   set upper [lsort -integer -decreasing -index 0 [lmap flop $band { if {[lindex $flop 1] <= $middle} continue; set flop }]]
   set order [concat $lower $upper]
   if {$chain >= $chains / 2} {
-    set order [concat [lreverse $upper] [lreverse $lower]]
+    set order [concat [lreverse $lower] [lreverse $upper]]
   }
 
   set previous [[$block findBTerm "scan_in\[$port_index\]"] getNet]
