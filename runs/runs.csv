@@ -12,3 +12,4 @@ lane-03-south-rail,tr_lane,signoff power and ir,8.3,0,11.7,0,0,4083
 top-03-power-grid,suhail_tr,finish,27.1,0,11.4,104,0,6990
 top-04-signoff-timing,suhail_tr,signoff timing,19.2,0,11.3,108,0,6990
 lane-04-margins,tr_lane,10_finish,25.2,0,11.6,0,0,4459
+top-05-repair-cures,suhail_tr,finish,29.5,0,12.2,108,0,5869
