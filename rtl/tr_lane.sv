@@ -131,14 +131,69 @@ module tr_lane (
         odd_taps[r][k] = taps[r][k + 1];
       end
 
-  lane_farrow u_farrow_xi_even (.clk(clk_lane), .advance(sample_valid), .mu(phase[27:16]), .taps(even_taps[0]), .sample(even_out[0]));
-  lane_farrow u_farrow_xi_odd  (.clk(clk_lane), .advance(sample_valid), .mu(phase[27:16]), .taps(odd_taps[0]),  .sample(odd_out[0]));
-  lane_farrow u_farrow_xq_even (.clk(clk_lane), .advance(sample_valid), .mu(phase[27:16]), .taps(even_taps[1]), .sample(even_out[1]));
-  lane_farrow u_farrow_xq_odd  (.clk(clk_lane), .advance(sample_valid), .mu(phase[27:16]), .taps(odd_taps[1]),  .sample(odd_out[1]));
-  lane_farrow u_farrow_yi_even (.clk(clk_lane), .advance(sample_valid), .mu(phase[27:16]), .taps(even_taps[2]), .sample(even_out[2]));
-  lane_farrow u_farrow_yi_odd  (.clk(clk_lane), .advance(sample_valid), .mu(phase[27:16]), .taps(odd_taps[2]),  .sample(odd_out[2]));
-  lane_farrow u_farrow_yq_even (.clk(clk_lane), .advance(sample_valid), .mu(phase[27:16]), .taps(even_taps[3]), .sample(even_out[3]));
-  lane_farrow u_farrow_yq_odd  (.clk(clk_lane), .advance(sample_valid), .mu(phase[27:16]), .taps(odd_taps[3]),  .sample(odd_out[3]));
+  lane_farrow u_farrow_xi_even (
+    .clk     (clk_lane),
+    .advance (sample_valid),
+    .mu      (phase[27:16]),
+    .taps    (even_taps[0]),
+    .sample  (even_out[0])
+  );
+
+  lane_farrow u_farrow_xi_odd (
+    .clk     (clk_lane),
+    .advance (sample_valid),
+    .mu      (phase[27:16]),
+    .taps    (odd_taps[0]),
+    .sample  (odd_out[0])
+  );
+
+  lane_farrow u_farrow_xq_even (
+    .clk     (clk_lane),
+    .advance (sample_valid),
+    .mu      (phase[27:16]),
+    .taps    (even_taps[1]),
+    .sample  (even_out[1])
+  );
+
+  lane_farrow u_farrow_xq_odd (
+    .clk     (clk_lane),
+    .advance (sample_valid),
+    .mu      (phase[27:16]),
+    .taps    (odd_taps[1]),
+    .sample  (odd_out[1])
+  );
+
+  lane_farrow u_farrow_yi_even (
+    .clk     (clk_lane),
+    .advance (sample_valid),
+    .mu      (phase[27:16]),
+    .taps    (even_taps[2]),
+    .sample  (even_out[2])
+  );
+
+  lane_farrow u_farrow_yi_odd (
+    .clk     (clk_lane),
+    .advance (sample_valid),
+    .mu      (phase[27:16]),
+    .taps    (odd_taps[2]),
+    .sample  (odd_out[2])
+  );
+
+  lane_farrow u_farrow_yq_even (
+    .clk     (clk_lane),
+    .advance (sample_valid),
+    .mu      (phase[27:16]),
+    .taps    (even_taps[3]),
+    .sample  (even_out[3])
+  );
+
+  lane_farrow u_farrow_yq_odd (
+    .clk     (clk_lane),
+    .advance (sample_valid),
+    .mu      (phase[27:16]),
+    .taps    (odd_taps[3]),
+    .sample  (odd_out[3])
+  );
 
   // output symbol in the sample order of the input
   assign write_data = {odd_out[3], odd_out[2], even_out[3], even_out[2], odd_out[1], odd_out[0], even_out[1], even_out[0]};
