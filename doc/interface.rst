@@ -238,7 +238,8 @@ and its reply fills it, so replies never compete with data.
      - Lane i's slots in this data beat are void
 
 A lane's slots are void while the lane is disabled, in reset or restarting
-(Lock and restart below), and where a lane skip passed over the symbol. The
+(Lock and restart below), where a lane skip passed over the symbol, and where
+a common skip dropped the lane's symbol (Deskew below). The
 content of a void slot is not specified. Bits 9 to 1 are 0 on a reply beat. A
 common skip that falls just before a reply is flagged on the next data beat.
 
@@ -410,28 +411,27 @@ Top registers
    * - 0x05
      - LOCK
      - RW
-     - loop default
+     - 0x0008_6100
      - 15:0 lock threshold on abs(e_i), 19:16 dumps to lock and to unlock
-       (reset 4)
    * - 0x08
      - K_THETA
      - RW
-     - loop default
+     - 0x0000_0400
      - 15:0 signed
    * - 0x09
      - K_OMEGA
      - RW
-     - loop default
+     - 0x0000_030A
      - 15:0 signed
    * - 0x0A
      - K_C
      - RW
-     - loop default
+     - 0x0000_043D
      - 15:0 signed
    * - 0x10 to 0x17
      - K_SIGMA_i
      - RW
-     - loop default
+     - 0x0000_21E8
      - 15:0 signed, gain of lane i
    * - 0x18 to 0x1F
      - SKEW_i
@@ -466,8 +466,8 @@ Top registers
      - 0
      - 15:0 common repeats, 31:16 common skips, each wrapping
 
-Every other top address gives status 5. The loop defaults are the gain and
-threshold values that the specification derives from the reference model.
+Every other top address gives status 5. The reset values of LOCK and of the
+gains are those that the specification derives for the loop.
 
 A write of 1 to an OVERFLOW bit clears it and a write of 0 leaves it. The reset
 value of STATUS assumes that all lanes are enabled, as CTRL resets them.
@@ -534,9 +534,9 @@ its SIGMA_i is frozen. All arithmetic is two's complement, and ``>>>`` is an
 arithmetic shift::
 
     E       = sum of e_i                                   (27 bits)
-    theta  <- theta + (omega >>> 2) - ((k_theta * E) >>> 16)
-    omega  <- omega - ((k_omega * E) >>> 16)
-    sigma_i <- sigma_i - ((k_sigma_i * e_i) >>> 16) + ((k_c * E) >>> 16)
+    theta  <- theta + (omega >>> 2) - ((k_theta * E) >>> 12)
+    omega  <- omega - ((k_omega * E) >>> 12)
+    sigma_i <- sigma_i - ((k_sigma_i * e_i) >>> 12) + ((k_c * E) >>> 12)
 
 Lane i is then sent the phase theta + sigma_i (saturated to Q4.20) and the
 frequency omega. A positive e_i means that the lane samples late.
@@ -552,21 +552,32 @@ change by 2.0 and s_i still changes.
 At the output a common repeat removes one data beat (an empty cycle), and a
 common skip drops one common symbol and sets m_axis_tuser bit 1 on the next
 data beat. A lane skip leaves the slot it passes over marked void when that
-slot is read.
+slot is read. The voids that a common skip leaves are given under Deskew.
 
 Deskew
 ------
 
-The top keeps the common read index R from its own count of sample beats and
-of the common slips it commands. Each output data beat reads lane i at address
-(R + c_i + s_i) mod 128. The specification derives the write-to-read distance,
-which keeps every read on a symbol already written and not yet overwritten,
-and keeps a read and a write of one memory address out of the same cycle, for
-any skews c_i from -60 to 60.
+The top keeps the common write index W and the common read index R from its
+own count of sample beats and of the common slips it commands. Each output
+data beat reads lane i at address (R + c_i) mod 128. A lane's own index already
+follows its slips, because a repeat holds it and a skip steps it by 2, so s_i
+does not enter the read address. The specification derives the write-to-read
+distance, which keeps every read on a symbol already written and not yet
+overwritten, and keeps a read and a write of one memory address out of the same
+cycle, for any skews c_i from -60 to 60.
 
-The top also compares each lane's wr_index with the index it expects and sets
-that lane's OVERFLOW bit on a mismatch. The comparison is made only while the
-lane is in the reduction.
+The top also compares each lane's wr_index with the index it expects, W + s_i,
+and sets that lane's OVERFLOW bit on a mismatch. The comparison is made only
+while the lane is in the reduction.
+
+A common skip reaches every lane in the same beat, so each lane drops the
+symbol at its own write index, and that slot is flagged void for that lane
+when it is read (m_axis_tuser bit 2 + i). R steps by 2 over one common symbol
+m, which m_axis_tuser bit 1 flags on the next data beat. Counted in common
+symbols, lane i's void falls on common symbol m - (c_i - s_i), with s_i taken
+when the common skip is applied. A lane with c_i = s_i shows no void, because
+the symbol it dropped is m itself. Each common skip therefore costs every
+lane whose c_i differs from s_i one symbol.
 
 Lock and restart
 ----------------
