@@ -55,7 +55,11 @@ module suhail_tr_tb;
   localparam logic [31:0] CTRL_RESET = 32'h0000_00FF;
   localparam logic [31:0] STATUS_RESET = 32'h00FF_0000;
   localparam logic [31:0] SLIP_RESET = 32'h0000_0100;
-  localparam int LOCK_DUMPS_RESET = 4;
+  localparam logic [31:0] LOCK_RESET = 32'h0008_6100;
+  localparam logic [31:0] K_THETA_RESET = 32'h0000_0400;
+  localparam logic [31:0] K_OMEGA_RESET = 32'h0000_030A;
+  localparam logic [31:0] K_C_RESET = 32'h0000_043D;
+  localparam logic [31:0] K_SIGMA_RESET = 32'h0000_21E8;
   localparam int MAX_SKEW = 60;
 
   // lane registers
@@ -92,6 +96,9 @@ module suhail_tr_tb;
   localparam int SKEW_TEST_GAIN = 16384;
   localparam real SKEW_TEST_STEP = 0.7;
   localparam real PHASE_TOLERANCE = 0.05;
+  localparam real SWITCH_PHASE_LIMIT = 0.6;
+  localparam int LEDGER = 256;
+  localparam int VOID_WINDOW = 130;
 
   typedef enum int {
     BEAT_NONE,
@@ -121,9 +128,8 @@ module suhail_tr_tb;
     bit check_address;
     logic [7:0] status;
     bit last;
+    bit read;
     reply_check_t check;
-    logic [15:0] learn_address;
-    bit learn;
     longint request_tick;
   } reply_t;
 
@@ -273,10 +279,7 @@ module suhail_tr_tb;
 
   // register model
   logic [31:0] top_value [256];
-  logic [31:0] top_known [256];
   logic [31:0] top_default [256];
-  logic [31:0] top_default_known [256];
-  bit top_written [256];
   logic [1:0] lane_ctrl [LANES];
 
   // lane state model
@@ -307,9 +310,24 @@ module suhail_tr_tb;
   longint acquire_step_sum [RECENT];
   int acquire_offset [RECENT][LANES];
   int acquire_beats;
-  logic [7:0] last_void;
   int void_beats [LANES];
   int skip_void_beats [LANES];
+  int common_void_beats [LANES];
+
+  // voids against the read sequence: a position per data beat, 2 over a common skip
+  bit position_valid;
+  longint read_position;
+  longint ledger_position [LEDGER];
+  logic [7:0] ledger_void [LEDGER];
+  logic [7:0] ledger_open [LEDGER];
+  logic [7:0] ledger_may [LEDGER];
+  longint ledger_key [LEDGER][LANES];
+  longint void_due [LANES][$];
+  longint void_spare [LANES][$];
+  longint last_skip_void [LANES];
+  int lane_net [LANES];
+  bit lane_net_known [LANES];
+  logic [7:0] cancel_next;
   longint data_beats;
   longint repeat_bubbles;
   longint skip_flags;
@@ -471,30 +489,26 @@ module suhail_tr_tb;
   endfunction
 
   function automatic void reset_register_model();
-    for (int r = 0; r < 256; r++) begin
+    for (int r = 0; r < 256; r++)
       top_value[r] = top_default[r];
-      top_known[r] = top_default_known[r];
-      top_written[r] = 1'b0;
-    end
-    for (int i = 0; i < LANES; i++)
+    for (int i = 0; i < LANES; i++) begin
       lane_ctrl[i] = 2'b00;
+      lane_net[i] = 0;
+      lane_net_known[i] = !skip_lanes[i];
+    end
   endfunction
 
   function automatic void init_register_defaults();
-    for (int r = 0; r < 256; r++) begin
+    for (int r = 0; r < 256; r++)
       top_default[r] = 32'h0;
-      top_default_known[r] = 32'hFFFF_FFFF;
-      if (r == REG_CTRL)
-        top_default[r] = CTRL_RESET;
-      if (r == REG_SLIP)
-        top_default[r] = SLIP_RESET;
-      if (r == REG_LOCK) begin
-        top_default[r] = LOCK_DUMPS_RESET << 16;
-        top_default_known[r] = 32'hFFFF_0000;
-      end
-      if (r == REG_K_THETA || r == REG_K_OMEGA || r == REG_K_C || (r >= REG_K_SIGMA && r < REG_K_SIGMA + 8))
-        top_default_known[r] = 32'hFFFF_0000;
-    end
+    top_default[REG_CTRL] = CTRL_RESET;
+    top_default[REG_SLIP] = SLIP_RESET;
+    top_default[REG_LOCK] = LOCK_RESET;
+    top_default[REG_K_THETA] = K_THETA_RESET;
+    top_default[REG_K_OMEGA] = K_OMEGA_RESET;
+    top_default[REG_K_C] = K_C_RESET;
+    for (int i = 0; i < LANES; i++)
+      top_default[REG_K_SIGMA + i] = K_SIGMA_RESET;
     reset_register_model();
   endfunction
 
@@ -593,8 +607,6 @@ module suhail_tr_tb;
             write_ctrl(data & field);
           else
             top_value[register] = data & field;
-          top_known[register] = 32'hFFFF_FFFF;
-          top_written[register] = 1'b1;
           reply.data = top_value[register];
         end
       end else begin
@@ -602,11 +614,6 @@ module suhail_tr_tb;
           ACCESS_CONST: reply.data = ID_VALUE;
           ACCESS_RW, ACCESS_RW1C: begin
             reply.data = top_value[register];
-            reply.data_mask = top_known[register];
-            if (top_known[register] != 32'hFFFF_FFFF) begin
-              reply.learn = 1'b1;
-              reply.learn_address = address;
-            end
           end
           default: begin
             reply.data_mask = ~field;
@@ -648,9 +655,8 @@ module suhail_tr_tb;
     reply.check_address = 1'b1;
     reply.status = STATUS_OK;
     reply.last = last;
+    reply.read = 1'b0;
     reply.check = CHECK_PLAIN;
-    reply.learn = 1'b0;
-    reply.learn_address = 16'h0;
     reply.request_tick = tick;
     case (parse_state)
       PARSE_HEADER: begin
@@ -686,6 +692,7 @@ module suhail_tr_tb;
           parse_state = PARSE_HEADER;
         end else begin
           word_reply(packet_op == OP_WRITE, address, data, reply);
+          reply.read = packet_op == OP_READ;
           if (reply.status != STATUS_OK)
             reply.data = 32'h0;
           if (packet_word == packet_count - 1)
@@ -1045,15 +1052,10 @@ module suhail_tr_tb;
     if (((data ^ reply.data) & reply.data_mask) !== 32'h0)
       fail($sformatf("reply %0d to address %04h: data %08h, expected %08h under mask %08h",
                      reply.id, reply.address, data, reply.data, reply.data_mask));
-    if (reply.learn && status == STATUS_OK) begin
-      if (!top_written[reply.learn_address[7:0]]) begin
-        top_default[reply.learn_address[7:0]] = data;
-        top_default_known[reply.learn_address[7:0]] = 32'hFFFF_FFFF;
-      end
-      if (top_known[reply.learn_address[7:0]] != 32'hFFFF_FFFF) begin
-        top_value[reply.learn_address[7:0]] = data;
-        top_known[reply.learn_address[7:0]] = 32'hFFFF_FFFF;
-      end
+    if (reply.read && reply.address[15:8] == 8'h00 && reply.address[7:3] == REG_LANE_SLIPS[7:3] && status == STATUS_OK) begin
+      slot = int'(reply.address[2:0]);
+      lane_net[slot] = signed8(data[7:0]);
+      lane_net_known[slot] = !cancel_next[slot] && !skip_lanes[slot];
     end
     if (reply.check == CHECK_STATUS && status == STATUS_OK) begin
       lock_and = 8'hFF;
@@ -1165,6 +1167,146 @@ module suhail_tr_tb;
     endcase
   endfunction
 
+  // read positions start again wherever the output was not followed beat by beat
+  function automatic void new_history();
+    history_valid_from = tick + 1;
+    position_valid = 1'b0;
+    for (int k = 0; k < LEDGER; k++)
+      ledger_position[k] = -1;
+    for (int i = 0; i < LANES; i++) begin
+      void_due[i].delete();
+      void_spare[i].delete();
+      last_skip_void[i] = -10;
+    end
+  endfunction
+
+  function automatic int beat_skew(history_t entry, int lane);
+    return entry.offset[lane] + lane_delay[lane];
+  endfunction
+
+  function automatic int ledger_find(int lane, longint key, longint from, longint to);
+    int slot;
+    for (longint p = from; p <= to; p++) begin
+      slot = int'(p % LEDGER);
+      if (ledger_position[slot] == p && ledger_key[slot][lane] == key)
+        return slot;
+    end
+    return -1;
+  endfunction
+
+  // a void nothing has claimed within the window is a lane skip's, on a lane that may skip, or an error
+  function automatic void settle_position(longint position);
+    int slot;
+    bit spared;
+    slot = int'(position % LEDGER);
+    if (ledger_position[slot] != position)
+      return;
+    for (int i = 0; i < LANES; i++) begin
+      if (!ledger_open[slot][i])
+        continue;
+      spared = 1'b0;
+      foreach (void_spare[i][k])
+        if (!spared && void_spare[i][k] - VOID_WINDOW / 2 <= position && position <= void_spare[i][k] + VOID_WINDOW / 2) begin
+          void_spare[i].delete(k);
+          spared = 1'b1;
+        end
+      if (spared) begin
+        common_void_beats[i]++;
+      end else if (!ledger_may[slot][i]) begin
+        fail($sformatf("lane %0d void at read position %0d, which no restart, lane skip or common skip explains", i, position));
+      end else if (last_skip_void[i] == position - 1) begin
+        fail($sformatf("lane %0d void in two beats in a row after a lane skip", i));
+      end else begin
+        skip_void_beats[i]++;
+        last_skip_void[i] = position;
+      end
+    end
+    ledger_position[slot] = -1;
+  endfunction
+
+  // each lane that takes a common skip drops the symbol at its own write index, and that slot reads void
+  function automatic void expect_common_voids(history_t entry);
+    bit known;
+    longint dropped;
+    longint key;
+    longint here;
+    int slot;
+    for (int i = 0; i < LANES; i++) begin
+      if (cancel_next[i]) begin
+        cancel_next[i] = 1'b0;
+        lane_net_known[i] = 1'b0;
+        continue;
+      end
+      known = lane_net_known[i];
+      if (skip_lanes[i])
+        lane_net_known[i] = 1'b0;
+      if (!known) begin
+        void_spare[i].push_back(read_position);
+        continue;
+      end
+      dropped = read_position - 1;
+      key = dropped + lane_net[i];
+      here = read_position + beat_skew(entry, i);
+      if (key == dropped + beat_skew(entry, i))
+        continue;
+      if (key >= here) begin
+        void_due[i].push_back(key);
+        continue;
+      end
+      slot = ledger_find(i, key, read_position - VOID_WINDOW, read_position - 1);
+      if (slot < 0)
+        continue;
+      if (ledger_open[slot][i]) begin
+        ledger_open[slot][i] = 1'b0;
+        common_void_beats[i]++;
+      end else if (!ledger_void[slot][i]) begin
+        fail($sformatf("lane %0d not void at read position %0d, where the common skip flagged at %0d dropped its symbol (c %0d, s %0d)",
+                       i, ledger_position[slot], read_position, beat_skew(entry, i), lane_net[i]));
+      end
+    end
+  endfunction
+
+  function automatic void track_voids(history_t entry, logic [7:0] void_flags, bit skip);
+    longint previous;
+    longint key;
+    bit due;
+    int slot;
+    previous = read_position;
+    if (!position_valid) begin
+      position_valid = 1'b1;
+      read_position = 0;
+      previous = -1;
+    end else begin
+      read_position += skip ? 2 : 1;
+    end
+    for (longint p = previous - VOID_WINDOW + 1; p <= read_position - VOID_WINDOW; p++)
+      settle_position(p);
+    if (skip && previous >= 0)
+      expect_common_voids(entry);
+    slot = int'(read_position % LEDGER);
+    ledger_position[slot] = read_position;
+    ledger_void[slot] = void_flags;
+    ledger_may[slot] = entry.void_may;
+    ledger_open[slot] = 8'h00;
+    for (int i = 0; i < LANES; i++) begin
+      key = read_position + beat_skew(entry, i);
+      ledger_key[slot][i] = key;
+      while (void_due[i].size() > 0 && void_due[i][0] < key)
+        void'(void_due[i].pop_front());
+      due = void_due[i].size() > 0 && void_due[i][0] == key;
+      if (due)
+        void'(void_due[i].pop_front());
+      if (void_flags[i] && !entry.void_must[i]) begin
+        if (due)
+          common_void_beats[i]++;
+        else
+          ledger_open[slot][i] = 1'b1;
+      end else if (due && !void_flags[i]) begin
+        fail($sformatf("lane %0d not void at read position %0d, which a common skip dropped", i, read_position));
+      end
+    end
+  endfunction
+
   function automatic void check_data_beat(history_t entry);
     logic [7:0] void_flags;
     data_beats++;
@@ -1179,15 +1321,6 @@ module suhail_tr_tb;
       if (entry.void_must[i] && !void_flags[i])
         fail($sformatf("lane %0d not void in the data beat of sample beat %0d, %0d after its last restart event",
                        i, entry.sample_number, entry.sample_number - lane_restart_event[i]));
-      if (!entry.void_must[i] && void_flags[i]) begin
-        if (!entry.void_may[i])
-          fail($sformatf("lane %0d void in the data beat of sample beat %0d, %0d after its last restart event",
-                         i, entry.sample_number, entry.sample_number - lane_restart_event[i]));
-        else if (last_void[i])
-          fail($sformatf("lane %0d void in two beats in a row after a lane skip", i));
-        else
-          skip_void_beats[i]++;
-      end
       if (!void_flags[i])
         for (int j = 0; j < 4; j++) begin
           if (m_axis_tdata[16 * (8 * j + i) +: 8] === 8'h80 || m_axis_tdata[16 * (8 * j + i) + 8 +: 8] === 8'h80)
@@ -1196,7 +1329,7 @@ module suhail_tr_tb;
             fail($sformatf("lane %0d sample %0d unknown", i, j));
         end
     end
-    last_void = void_flags;
+    track_voids(entry, void_flags, m_axis_tuser[TUSER_SKIP]);
     if (data_off)
       return;
     if (acquired) begin
@@ -1442,7 +1575,7 @@ module suhail_tr_tb;
     for (int i = 0; i < LANES; i++)
       lane_restarts(i);
     samples_since_reset = 0;
-    history_valid_from = tick + 1;
+    new_history();
     core_in_reset = 1'b0;
     reset_release_tick = tick;
     reset_acted = 1'b1;
@@ -1679,7 +1812,7 @@ module suhail_tr_tb;
     @(tick_event);
     ack_tick = tick;
     rate_changed();
-    history_valid_from = tick + 1;
+    new_history();
     structure_off = 1'b0;
     rate_known = 1'b1;
     force_idle = 1'b0;
@@ -1925,7 +2058,11 @@ module suhail_tr_tb;
     int expected;
     int seen;
     int spurious;
+    logic [31:0] value;
     choose_lanes(40, timing_spread, 1'b0);
+
+    // a lane whose skew equals its net slips loses no symbol to a common skip
+    lane_delay[7] = 0;
     build_sources();
     start_run();
     lock_and_acquire(12000);
@@ -1950,6 +2087,17 @@ module suhail_tr_tb;
     $display("%0d common slips over %0d sample beats, %0d expected", seen, beats, expected);
     if (seen < expected - 2 || seen > expected + 2 || spurious != 0)
       fail($sformatf("%0d common slips and %0d of the other kind, expected %0d", seen, spurious, expected));
+
+    // every common skip voids one symbol of each lane with c_i other than s_i, checked beat by beat
+    for (int i = 0; i < LANES; i++) begin
+      read_word({8'h00, REG_LANE_SLIPS + 8'(i)}, value);
+      if (value != 32'h0)
+        fail($sformatf("lane %0d slipped at a common frequency offset alone (LANE_SLIPS %08h)", i, value));
+      $display("lane %0d: skew %0d, %0d voids from %0d common skips", i, lane_delay[i], common_void_beats[i], skip_flags);
+      if (lane_delay[i] == 0 ? common_void_beats[i] != 0 :
+          (common_void_beats[i] > skip_flags || common_void_beats[i] + 1 < skip_flags))
+        fail($sformatf("lane %0d showed %0d voids from %0d common skips", i, common_void_beats[i], skip_flags));
+    end
     finish_run();
   endtask
 
@@ -1970,6 +2118,7 @@ module suhail_tr_tb;
     lane_delay[1] = -MAX_SKEW;
     lane_delay[2] = 25;
     lane_delay[3] = -25;
+    lane_delay[7] = 0;
     lane_timing[0] = -0.7;
     lane_timing[1] = 0.7;
     lane_timing[2] = 0.7;
@@ -2026,11 +2175,97 @@ module suhail_tr_tb;
           fail($sformatf("lane %0d applied %0d skips of its own, but %0d void beats were seen", i, skips, voids[i]));
       end
     end
-    if (ppm > 0.0 && (common[15:0] == 0 || common[31:16] != 0))
-      fail($sformatf("COMMON_SLIPS %08h at %0.0f ppm", common, ppm));
-    if (ppm == 0.0 && common != 32'h0)
+    if (common != 32'h0)
       fail($sformatf("COMMON_SLIPS %08h with no common frequency offset", common));
+
+    // a common skip and a slip of lane 0 in one update, against it and then with it
+    skip_lanes = 8'h00;
+    coincident_skip(1'b1);
+    coincident_skip(1'b0);
     finish_run();
+  endtask
+
+  // With the largest hysteresis the lanes are walked to phases where theta and sigma_0 lie beyond the
+  // default threshold, sigma_0 against theta (a repeat that meets the common skip) or with it (a skip
+  // that waits). Restoring SLIP then lets both pass the threshold in one update.
+  task automatic coincident_skip(bit cancel);
+    logic [31:0] common [2];
+    logic [31:0] net [2][LANES];
+    logic [31:0] applied [2][LANES];
+    int voids [2][LANES];
+    int common_voids [LANES];
+    int net_change;
+    int skips;
+    int repeats;
+    int steps;
+    real theta;
+    real sigma [LANES];
+    real largest;
+    real sum;
+    real target [LANES];
+    real step [LANES];
+    longint taken;
+    slip_state(common[0], net[0], applied[0], voids[0]);
+    common_voids = common_void_beats;
+    write_word({8'h00, REG_SLIP}, 32'h0000_0FFF);
+    loop_phases(theta, sigma, largest);
+
+    // no slip moves the sum of sigma_i while the hysteresis is at its largest
+    sum = 0.0;
+    for (int i = 0; i < LANES; i++)
+      sum += sigma[i];
+    steps = 1;
+    for (int i = 0; i < LANES; i++) begin
+      target[i] = -1.5 + (i == 0 ? (cancel ? 1.5 : -1.5) : (sum - (cancel ? 1.5 : -1.5)) / 7.0);
+      step[i] = target[i] - theta - sigma[i];
+      while (step[i] > 0.4 * steps || step[i] < -0.4 * steps)
+        steps++;
+    end
+    lock_hold = 8'h00;
+    lane_settled = '{LANES{1'b0}};
+    for (int k = 0; k < steps; k++) begin
+      for (int i = 0; i < LANES; i++)
+        source[i].offset += step[i] / real'(steps);
+      wait_ticks(6 * DUMP_SAMPLES);
+    end
+    wait_locked(8'hFF, 4000, taken);
+    wait_ticks(2 * DUMP_SAMPLES);
+    loop_phases(theta, sigma, largest);
+    cancel_next[0] = cancel;
+    skip_lanes[0] = !cancel;
+    write_word({8'h00, REG_SLIP}, SLIP_RESET);
+    wait_ticks(8 * DUMP_SAMPLES);
+    wait_locked(8'hFF, 4000, taken);
+    wait_ticks(2 * DUMP_SAMPLES);
+    lane_settled = '{LANES{1'b1}};
+    loop_phases(theta, sigma, largest);
+    skip_lanes[0] = 1'b0;
+    slip_state(common[1], net[1], applied[1], voids[1]);
+
+    // one common skip, and lane 0's own slip cancelled or one update later
+    if (common[1][15:0] != common[0][15:0] || common[1][31:16] != common[0][31:16] + 16'd1)
+      fail($sformatf("COMMON_SLIPS went from %08h to %08h, expected one more skip", common[0], common[1]));
+    for (int i = 0; i < LANES; i++) begin
+      net_change = signed8(net[1][i][7:0]) - signed8(net[0][i][7:0]);
+      skips = int'(applied[1][i][31:16]) - int'(applied[0][i][31:16]);
+      repeats = int'(applied[1][i][15:0]) - int'(applied[0][i][15:0]);
+      $display("%s: lane %0d LANE_SLIPS %0d to %0d, applied %0d skips %0d repeats, %0d common and %0d own void beats",
+               cancel ? "cancel" : "wait", i, signed8(net[0][i][7:0]), signed8(net[1][i][7:0]), skips, repeats,
+               common_void_beats[i] - common_voids[i], voids[1][i] - voids[0][i]);
+      if (i != 0 && (net_change != 0 || skips != 1 || repeats != 0))
+        fail($sformatf("lane %0d: LANE_SLIPS moved by %0d and %0d skips, %0d repeats applied, expected the common skip alone",
+                       i, net_change, skips, repeats));
+      if (i == 0 && cancel && (net_change != -1 || skips != 0 || repeats != 0))
+        fail($sformatf("lane 0: LANE_SLIPS moved by %0d and %0d skips, %0d repeats applied, expected a cancelled repeat",
+                       net_change, skips, repeats));
+      if (i == 0 && !cancel && (net_change != 1 || skips != 2 || repeats != 0))
+        fail($sformatf("lane 0: LANE_SLIPS moved by %0d and %0d skips, %0d repeats applied, expected the common skip and its own",
+                       net_change, skips, repeats));
+      if (common_void_beats[i] - common_voids[i] != (i == 0 && cancel || skew_value(i) == lane_net[i] ? 0 : 1))
+        fail($sformatf("lane %0d showed %0d voids from the common skip", i, common_void_beats[i] - common_voids[i]));
+      if (voids[1][i] - voids[0][i] != (i == 0 && !cancel ? 1 : 0))
+        fail($sformatf("lane %0d showed %0d voids of its own skips", i, voids[1][i] - voids[0][i]));
+    end
   endtask
 
   task automatic test_lane_reset();
@@ -2133,7 +2368,7 @@ module suhail_tr_tb;
     for (int i = 0; i < LANES; i++)
       lane_restarts(i);
     samples_since_reset = 0;
-    history_valid_from = tick + 1;
+    new_history();
     core_in_reset = 1'b0;
     reset_release_tick = tick;
     rise = -1;
@@ -2245,10 +2480,33 @@ module suhail_tr_tb;
     finish_run();
   endtask
 
+  // THETA and SIGMA_i, and the largest lane phase theta + sigma_i
+  task automatic loop_phases(output real theta, output real sigma [LANES], output real largest);
+    logic [31:0] value;
+    string line;
+    read_word({8'h00, REG_THETA}, value);
+    theta = real'(signed24(value[23:0])) * PHASE_LSB;
+    line = "";
+    largest = 0.0;
+    for (int i = 0; i < LANES; i++) begin
+      read_word({8'h00, REG_SIGMA + 8'(i)}, value);
+      sigma[i] = real'(signed24(value[23:0])) * PHASE_LSB;
+      line = {line, $sformatf(" %0.3f", sigma[i])};
+      if (theta + sigma[i] > largest)
+        largest = theta + sigma[i];
+      if (-theta - sigma[i] > largest)
+        largest = -theta - sigma[i];
+    end
+    $display("tick %0d: THETA %0.3f, SIGMA_i:%s", tick, theta, line);
+  endtask
+
   task automatic test_rate_switch();
     longint from_select;
     longint from_ack;
-    logic [31:0] value;
+    longint start;
+    real theta;
+    real sigma [LANES];
+    real largest;
     int id;
     run_clk_b = 1'b1;
     choose_lanes(40, timing_spread, 1'b0);
@@ -2258,6 +2516,19 @@ module suhail_tr_tb;
     measure_edges = 1'b1;
     for (int k = 0; k < 4; k++) begin
       wait_ticks(random.range(100, 400));
+
+      // A rate change clears theta and sigma_i, so a lane whose phase lay beyond one sample relocks a
+      // symbol away from its index. Switch only while every lane is well inside that.
+      start = tick;
+      loop_phases(theta, sigma, largest);
+      while (largest > SWITCH_PHASE_LIMIT) begin
+        wait_ticks(200);
+        loop_phases(theta, sigma, largest);
+        if (tick - start > 12000) begin
+          fail("lane phases did not come within the switch limit");
+          break;
+        end
+      end
       switch_rate(~sb_rate_sel, from_select, from_ack);
       if (from_select > relock_worst)
         relock_worst = from_select;
@@ -2296,7 +2567,7 @@ module suhail_tr_tb;
     repeat (SCAN_ENTRY_CYCLES) @(posedge scan_clk);
     clock_select = 2;
     wait_ticks(2);
-    history_valid_from = tick + 1;
+    new_history();
     structure_off = 1'b0;
     force_idle = 1'b0;
     traffic_on = 1'b0;
@@ -2337,7 +2608,7 @@ module suhail_tr_tb;
     for (int i = 0; i < LANES; i++)
       lane_restarts(i);
     samples_since_reset = 0;
-    history_valid_from = tick + 1;
+    new_history();
     core_in_reset = 1'b0;
     reset_release_tick = tick;
     wait_ready(READY_LIMIT);
@@ -2385,6 +2656,10 @@ module suhail_tr_tb;
       fall = samples_since_reset - start;
       if (fall < (lock_dumps() - 1) * DUMP_SAMPLES)
         fail($sformatf("locks fell %0d sample beats after the threshold went to 0, before %0d dumps", fall, lock_dumps()));
+
+      // long enough for the count of dumps above the threshold to reach its ceiling of 15
+      if (pass == 0)
+        wait_ticks(9 * DUMP_SAMPLES);
       start = samples_since_reset;
       void'(queue_write({8'h00, REG_LOCK}, '{pass == 0 ? lock_value : ((lock_value & 32'hFFFF) | 32'h1_0000)}));
       wait_locked(8'hFF, RELOCK_LIMIT, taken);
@@ -2520,7 +2795,7 @@ module suhail_tr_tb;
     reset_acted = 1'b0;
     reset_release_tick = 0;
     reset_assert_tick = 0;
-    history_valid_from = 0;
+    new_history();
     for (int k = 0; k < HISTORY; k++) begin
       history[k].kind = BEAT_NONE;
       history[k].tick = -1;
@@ -2543,6 +2818,9 @@ module suhail_tr_tb;
       lock_rise_delay[i] = 0;
       void_beats[i] = 0;
       skip_void_beats[i] = 0;
+      common_void_beats[i] = 0;
+      lane_net[i] = 0;
+      lane_net_known[i] = 1'b1;
       lane_delay[i] = 0;
       lane_timing[i] = 0.0;
       lane_drift[i] = 0.0;
@@ -2550,6 +2828,7 @@ module suhail_tr_tb;
     end
     lock_hold = 8'h00;
     skip_lanes = 8'h00;
+    cancel_next = 8'h00;
     last_lock = 8'h00;
     acquire_request = 1'b0;
     acquired = 1'b0;
@@ -2562,7 +2841,6 @@ module suhail_tr_tb;
       lane_reported[i] = 1'b0;
       lane_misses[i] = 0;
     end
-    last_void = 8'h00;
     data_beats = 0;
     repeat_bubbles = 0;
     skip_flags = 0;
