@@ -20,11 +20,16 @@ module lane_deskew_write
 
   logic       make_pipe [DEPTH];
   logic       skip_pipe [DEPTH];
+  logic       load_pipe [DEPTH - 1];
+  logic [7:0] value_pipe [DEPTH - 1];
   logic       load_request;
   logic [7:0] load_request_value;
   logic       load_pending;
   logic [7:0] load_value;
   logic       take;
+  logic       load_tag;
+  logic [7:0] load_tag_value;
+  logic       carry;
   logic       arrive;
   logic [7:0] index;
   logic [7:0] index_next;
@@ -48,29 +53,54 @@ module lane_deskew_write
     load_request_value <= ix_value;
   end
 
-  // restart index, taken by the next symbol made
+  // a load waits for the next sample beat; a newer one replaces it
   assign take = load_request && !reset;
-  assign arrive = advance && make_pipe[DEPTH - 2];
 
   always_ff @(posedge clk)
-    if (reset || take || arrive)
-      load_pending <= !reset && take && !arrive;
+    if (reset || take || advance)
+      load_pending <= !reset && take && !advance;
 
   always_ff @(posedge clk)
     if (take)
       load_value <= load_request_value;
 
+  // The load tags the sample beat in step with the phase tags. A repeat on that beat makes no
+  // symbol, so the tag moves on to the next beat and the index still starts from ix_value.
+  assign carry = load_tag && !make;
+
+  always_ff @(posedge clk)
+    if (reset || advance)
+      load_tag <= !reset && (take || load_pending || carry);
+
+  always_ff @(posedge clk)
+    if (advance && (take || load_pending))
+      load_tag_value <= take ? load_request_value : load_value;
+
+  always_ff @(posedge clk)
+    if (reset || advance) begin
+      load_pipe[0] <= !reset && load_tag && make;
+      for (int s = 1; s < DEPTH - 1; s++)
+        load_pipe[s] <= !reset && load_pipe[s - 1];
+    end
+
+  always_ff @(posedge clk)
+    if (advance) begin
+      value_pipe[0] <= load_tag_value;
+      for (int s = 1; s < DEPTH - 1; s++)
+        value_pipe[s] <= value_pipe[s - 1];
+    end
+
+  // index of the symbol in the output registers
+  assign arrive = advance && make_pipe[DEPTH - 2];
+
   always_comb
-    if (take)
-      index_next = load_request_value;
-    else if (load_pending)
-      index_next = load_value;
+    if (load_pipe[DEPTH - 2])
+      index_next = value_pipe[DEPTH - 2];
     else if (skip_pipe[DEPTH - 2])
       index_next = index + 8'd2;
     else
       index_next = index + 8'd1;
 
-  // index of the symbol in the output registers
   always_ff @(posedge clk)
     if (reset || arrive)
       index <= reset ? 8'hFF : index_next;
