@@ -352,6 +352,7 @@ module suhail_tr
     .clock(clk_core),
     .reset_n(reset_core_n),
     .flush(rate_change),
+    .ted_dump(lane_ted_dump),
     .ted_valid(lane_ted_valid),
     .ted_error(lane_ted_error),
     .in_reduction(in_reduction),

@@ -5,6 +5,7 @@ module tr_reduce
   input  logic reset_n,
   input  logic flush,
 
+  input  logic [LANES-1:0] ted_dump,
   input  logic [LANES-1:0] ted_valid,
   input  logic [LANES-1:0][ERROR_BITS-1:0] ted_error,
   input  logic [LANES-1:0] in_reduction,
@@ -16,18 +17,32 @@ module tr_reduce
   output logic [LANES-1:0] lane_active
 );
 
+  logic [LANES-1:0] dump_sent;
+  logic [LANES-1:0] answer_due;
   logic [LANES-1:0] valid_in;
   logic [LANES-1:0][ERROR_BITS-1:0] error_in;
   logic [LANES-1:0] active;
   logic signed [ERROR_BITS+2:0] total;
   logic [LANES-1:0][ERROR_BITS-1:0] masked;
 
+  // A lane's ted_valid counts only where it answers a dump sent to it. A lane that has just left
+  // its reset or had its clock stopped can show a stale or unknown ted_valid.
+  always_ff @(posedge clock) begin
+    if (!reset_n) begin
+      dump_sent <= '0;
+      answer_due <= '0;
+    end else begin
+      dump_sent <= ted_dump;
+      answer_due <= dump_sent;
+    end
+  end
+
   // lane input registers
   always_ff @(posedge clock) begin
     if (!reset_n) begin
       valid_in <= '0;
     end else begin
-      valid_in <= ted_valid;
+      valid_in <= ted_valid & answer_due;
     end
   end
 
