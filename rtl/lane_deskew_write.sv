@@ -1,5 +1,5 @@
 module lane_deskew_write
-  import suhail_tr_pkg::FARROW_ORDER;
+  import suhail_tr_pkg::LANE_WRITE_BEATS;
 (
   input  logic        clk,
   input  logic        reset,
@@ -16,7 +16,7 @@ module lane_deskew_write
 );
 
   // stages from the phase accumulator to the interpolator outputs
-  localparam int DEPTH = FARROW_ORDER + 4;
+  localparam int DEPTH = LANE_WRITE_BEATS;
 
   logic       make_pipe [DEPTH];
   logic       skip_pipe [DEPTH];

@@ -16,6 +16,11 @@ package suhail_tr_pkg;
   parameter int DUMP_SYMBOLS = 64;
   parameter int LANE_CFG_LATENCY = 3;
 
+  // lane pipeline: sample beats from the lane's pins to its memory write, and cycles from the pins
+  // to wr_index at the top's input register
+  parameter int LANE_WRITE_BEATS = FARROW_ORDER + 4;
+  parameter int LANE_INDEX_CYCLES = 4;
+
   // configuration packets
   parameter logic [7:0] OP_WRITE = 8'h01;
   parameter logic [7:0] OP_READ = 8'h02;

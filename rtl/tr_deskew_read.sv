@@ -2,9 +2,9 @@ module tr_deskew_read
   import suhail_tr_pkg::*;
 #(
   // The lane writes a symbol WRITE_BEATS sample beats after the beat that made it reached its
-  // pins, and wr_index shows it INDEX_CYCLES cycles after the pin stage. Both belong to tr_lane.
-  parameter int WRITE_BEATS = 7,
-  parameter int INDEX_CYCLES = 4,
+  // pins, and wr_index shows it INDEX_CYCLES cycles after the pin stage. Both follow tr_lane.
+  parameter int WRITE_BEATS = LANE_WRITE_BEATS,
+  parameter int INDEX_CYCLES = LANE_INDEX_CYCLES,
   // at the memory edge the read index trails the lanes' common write index by 64
   parameter int READ_DISTANCE = 65
 ) (
