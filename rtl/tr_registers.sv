@@ -37,7 +37,7 @@ module tr_registers
   localparam logic [31:0] ID_VALUE = 32'h5452_0001;
   localparam logic [11:0] HYSTERESIS_DEFAULT = 12'h100;
   localparam logic [15:0] LOCK_THRESHOLD_DEFAULT = 16'h6100;
-  localparam logic [3:0] LOCK_COUNT_DEFAULT = 4'd4;
+  localparam logic [3:0] LOCK_COUNT_DEFAULT = 4'd8;
   localparam logic [15:0] GAIN_THETA_DEFAULT = 16'h0400;
   localparam logic [15:0] GAIN_OMEGA_DEFAULT = 16'h030A;
   localparam logic [15:0] GAIN_COUPLING_DEFAULT = 16'h043D;
