@@ -1,5 +1,5 @@
 .PHONY: suhail_tr suhail_tr-synth suhail_tr-floorplan suhail_tr-pdn suhail_tr-place suhail_tr-scan suhail_tr-cts \
-  suhail_tr-groute suhail_tr-route suhail_tr-eco suhail_tr-finish suhail_tr-gds suhail_tr-picture suhail_tr-pin-order suhail_tr-early \
+  suhail_tr-groute suhail_tr-route suhail_tr-eco suhail_tr-finish suhail_tr-gds suhail_tr-ir suhail_tr-picture suhail_tr-pin-order suhail_tr-early \
   suhail_tr-early-synth suhail_tr-check suhail_tr-signoff suhail_tr-bench
 
 TOP := build/suhail_tr
@@ -45,7 +45,7 @@ define top_stage
 $(TOP)/$(1).key: $(TOP)/$(2).key FORCE
 	$$(call content_key,$$@,$(TOP)/$(2).key flow/suhail_tr/$(1).tcl $(TOP_COMMON) $$($(1)_top_inputs))
 
-$(TOP)/$(1).odb: $(TOP)/$(1).key | $(3)
+$(TOP)/$(1).odb: $(TOP)/$(1).key $(3)
 	@mkdir -p $(TOP)/logs
 	$$(call layout,flow/suhail_tr/$(1).tcl,$(TOP)/logs/$(1).log)
 
@@ -72,6 +72,13 @@ $(TOP)/suhail_tr.gds: $(TOP)/10_finish.odb flow/suhail_tr/gds_merge.py $(TOP_LAN
 
 suhail_tr-gds: $(TOP)/suhail_tr.gds
 suhail_tr: suhail_tr-gds
+
+# static drop estimate between layouts
+$(TOP)/reports/ir.txt: PNR_THREADS := $(TOP_THREADS)
+$(TOP)/reports/ir.txt: $(TOP)/10_finish.odb flow/suhail_tr/ir.tcl signoff/suhail_tr.toml
+	$(call layout,flow/suhail_tr/ir.tcl,$(TOP)/logs/ir.log)
+
+suhail_tr-ir: $(TOP)/reports/ir.txt
 
 # layout picture
 $(TOP)/suhail_tr.png: $(TOP)/10_finish.odb flow/suhail_tr/picture.tcl
