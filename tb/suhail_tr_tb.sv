@@ -1186,7 +1186,7 @@ module suhail_tr_tb;
 
   function automatic int ledger_find(int lane, longint key, longint from, longint to);
     int slot;
-    for (longint p = from; p <= to; p++) begin
+    for (longint p = from < 0 ? 0 : from; p <= to; p++) begin
       slot = int'(p % LEDGER);
       if (ledger_position[slot] == p && ledger_key[slot][lane] == key)
         return slot;
@@ -1198,6 +1198,8 @@ module suhail_tr_tb;
   function automatic void settle_position(longint position);
     int slot;
     bit spared;
+    if (position < 0)
+      return;
     slot = int'(position % LEDGER);
     if (ledger_position[slot] != position)
       return;
@@ -1563,6 +1565,11 @@ module suhail_tr_tb;
   task automatic start_run();
     for (int i = 0; i < LANES; i++)
       lock_low_from[i] = 0;
+
+    // Falling edges on rst_n and on the test mux's scan-side clear, before the first clock edge, so
+    // that every asynchronous reset acts whatever value the simulator gives a register at start.
+    #(IO_DELAY_NS);
+    test_mode = 1'b0;
     rst_n = 1'b0;
     core_in_reset = 1'b1;
     reset_assert_tick = 0;
@@ -2761,13 +2768,13 @@ module suhail_tr_tb;
     random = new(seed * 64'd1000003 + 64'(test_name.len()));
     tr_pulse::build(ROLL_OFF, PULSE_SPAN, PULSE_STEPS);
 
-    rst_n = 1'b0;
+    rst_n = 1'b1;
     s_axis_tdata = '0;
     s_axis_tvalid = 1'b0;
     s_axis_tuser = 1'b0;
     s_axis_tlast = 1'b0;
     sb_rate_sel = 1'b0;
-    test_mode = 1'b0;
+    test_mode = 1'b1;
     scan_en = 1'b0;
     scan_in = '0;
     clk_a = 1'b0;
