@@ -88,6 +88,8 @@ module suhail_tr_tb;
   localparam real QPSK_STEP = 56.0;
   localparam real QAM16_STEP = 20.0;
   localparam int AMPLITUDE_TOLERANCE = 16;
+  localparam real RMS_LIMIT = 9.0;
+  localparam int STATISTICS_SYMBOLS = 500;
   localparam int HISTORY = 4096;
   localparam int ERROR_LIMIT = 20;
   localparam int SETTLE_TICKS = 16;
@@ -334,6 +336,10 @@ module suhail_tr_tb;
   longint reply_beats;
   longint checked_symbols;
   int amplitude_worst;
+  real error_power [LANES][8];
+  longint error_count [LANES][8];
+  logic [63:0] bits_high [LANES];
+  logic [63:0] bits_low [LANES];
   bit structure_off;
   bit rate_known;
   bit data_off;
@@ -986,6 +992,10 @@ module suhail_tr_tb;
       seen = signed8(word[16 * slot + 8 * (k % 2) +: 8]);
       error = seen - int'(expected[k] > real'(SAMPLE_LIMIT) ? real'(SAMPLE_LIMIT) :
                           (expected[k] < -real'(SAMPLE_LIMIT) ? -real'(SAMPLE_LIMIT) : expected[k]));
+      error_power[lane][k] += real'(error * error);
+      error_count[lane][k]++;
+      bits_high[lane][8 * k +: 8] |= seen[7:0];
+      bits_low[lane][8 * k +: 8] |= ~seen[7:0];
       if (error < 0)
         error = -error;
       if (error > amplitude_worst)
@@ -1612,6 +1622,27 @@ module suhail_tr_tb;
     settle_config();
   endtask
 
+  // each interpolated output against its source over the whole run, and every output bit seen both ways
+  function automatic void check_sample_statistics();
+    real rms;
+    real worst;
+    worst = 0.0;
+    for (int i = 0; i < LANES; i++) begin
+      if (error_count[i][0] < STATISTICS_SYMBOLS)
+        continue;
+      for (int k = 0; k < 8; k++) begin
+        rms = $sqrt(error_power[i][k] / real'(error_count[i][k]));
+        if (rms > worst)
+          worst = rms;
+        if (rms > RMS_LIMIT)
+          fail($sformatf("lane %0d sample %0d part %0d is %0.2f LSB rms from its source", i, k / 2, k % 2, rms));
+      end
+      if ((bits_high[i] & bits_low[i]) != '1)
+        fail($sformatf("lane %0d output bits %016h never changed", i, ~(bits_high[i] & bits_low[i])));
+    end
+    $display("worst rms sample error %0.2f LSB", worst);
+  endfunction
+
   task automatic finish_run();
     logic [31:0] value;
     settle_config();
@@ -1619,6 +1650,7 @@ module suhail_tr_tb;
     wait_ticks(stream_latency + 8);
     $display("data beats %0d, symbols checked %0d, replies %0d, repeat gaps %0d, skip flags %0d, worst sample error %0d",
              data_beats, checked_symbols, reply_beats, repeat_bubbles, skip_flags, amplitude_worst);
+    check_sample_statistics();
     $display("%0d errors", errors);
     if (errors == 0)
       $display("BENCH PASS");
@@ -2854,6 +2886,14 @@ module suhail_tr_tb;
     reply_beats = 0;
     checked_symbols = 0;
     amplitude_worst = 0;
+    for (int i = 0; i < LANES; i++) begin
+      bits_high[i] = '0;
+      bits_low[i] = '0;
+      for (int k = 0; k < 8; k++) begin
+        error_power[i][k] = 0.0;
+        error_count[i][k] = 0;
+      end
+    end
     structure_off = 1'b0;
     rate_known = 1'b0;
     data_off = 1'b0;
