@@ -12,10 +12,17 @@ foreach lib [concat $::env(SYNTH_LIBS) $::env(SYNTH_MACRO_LIBS)] {
 
 # Registers map to DFFHQN, whose scan twin SDFH the layout swaps in. Flops and clock gates stay LVT.
 # Cells of the xp family crowd the pins on M1 and M2.
-set_dont_use {
-  *xp*_ASAP7_75t_* SDF* DFFHQx4_* DFFL* DFFASRHQN* DHL* DLL* ICG*DC_*
+set dont_use {
+  *xp*_ASAP7_75t_* SDF* DFFHQx4_* DFFL* DHL* DLL* ICG*DC_*
   DFFHQN*_ASAP7_75t_R DFFHQN*_ASAP7_75t_SL ICG*_ASAP7_75t_R ICG*_ASAP7_75t_SL
 }
+
+# The flop with asynchronous clear has no scan twin. Only the top's clock muxes and reset
+# synchronizers need it, and they stay out of the chains.
+if {$level ne "suhail_tr"} {
+  lappend dont_use DFFASRHQN*
+}
+set_dont_use $dont_use
 
 # sources
 read_rtl -top $top -unit_per_file {*}$::env(SYNTH_FILES)
