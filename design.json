@@ -20,6 +20,7 @@
     "rtl/tr_lane.sv",
     "rtl/tr_output_bank.sv",
     "rtl/tr_parser.sv",
+    "rtl/tr_rate_control.sv",
     "rtl/tr_reduce.sv",
     "rtl/tr_registers.sv",
     "rtl/tr_reply_queue.sv",

@@ -37,6 +37,8 @@ module suhail_tr
   logic reset_core_n;
   logic rate_b_enable;
   logic rate;
+  logic rate_mux_select;
+  logic rate_pause;
 
   // lane pins
   logic [LANES-1:0] lane_rst_n;
@@ -169,7 +171,7 @@ module suhail_tr
     .reset_1_n(reset_b_n),
     .clear_0(1'b0),
     .clear_1(1'b0),
-    .select(sb_rate_sel),
+    .select(rate_mux_select),
     .clock_out(clk_rate),
     .enable_1(rate_b_enable)
   );
@@ -196,6 +198,17 @@ module suhail_tr
   );
 
   assign sb_rate_ack = rate;
+
+  // rate switch handshake
+  tr_rate_control u_rate_control (
+    .clock(clk_core),
+    .reset_n(reset_core_n),
+    .rate_select(sb_rate_sel),
+    .rate(rate),
+    .rate_change(rate_change),
+    .mux_select(rate_mux_select),
+    .pause(rate_pause)
+  );
 
   // lane clock gates
   tr_clock_gate u_lane_gate0 (
@@ -259,6 +272,7 @@ module suhail_tr
     .clock(clk_core),
     .reset_n(reset_core_n),
     .started(started),
+    .pause(rate_pause),
     .lane_ready(lane_ready),
     .s_axis_tdata(s_axis_tdata),
     .s_axis_tvalid(s_axis_tvalid),

@@ -37,4 +37,9 @@ package suhail_tr_pkg;
 
   parameter int MAX_SKEW = 60;
 
+  // rate switch: edges from s_axis_tready falling to the new mux select, at least the stream latency
+  // with margin, and from the change of sb_rate_ack to s_axis_tready rising
+  parameter int RATE_DRAIN_CYCLES = 16;
+  parameter int RATE_SETTLE_CYCLES = 32;
+
 endpackage

@@ -4,6 +4,7 @@ module tr_input_bank
   input  logic clock,
   input  logic reset_n,
   input  logic started,
+  input  logic pause,
   input  logic [LANES-1:0] lane_ready,
 
   input  logic [511:0] s_axis_tdata,
@@ -43,7 +44,7 @@ module tr_input_bank
       input_user <= 1'b0;
       input_last <= 1'b0;
     end else begin
-      ready <= started;
+      ready <= started & ~pause;
       input_valid <= s_axis_tvalid & s_axis_tready;
       input_user <= s_axis_tuser;
       input_last <= s_axis_tlast;
@@ -54,7 +55,9 @@ module tr_input_bank
     input_data <= s_axis_tdata;
   end
 
-  // the clock stops while rst_n is low, so the reset term keeps tready low at once
+  // Every beat is qualified by the registered tready, so inputs that a neighbour drives from another
+  // clock during a rate switch are never taken. The clock stops while rst_n is low, so the reset
+  // term keeps tready low at once.
   assign s_axis_tready = ready & reset_n;
 
   assign sample_valid = input_valid & ~input_user;

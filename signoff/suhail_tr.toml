@@ -59,10 +59,16 @@ reason = "held for a whole test session; the tester gives four scan_clk cycles a
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["sb_rate_sel", "u_rate_mux.u_sync_0.data_out*", "u_rate_mux.hold_0*", "u_rate_mux.u_sync_1.data_out*", "u_rate_mux.hold_1*"]
+from = ["sb_rate_sel", "u_rate_control.select*", "u_rate_control.start*", "u_rate_mux.u_sync_0.data_out*", "u_rate_mux.hold_0*", "u_rate_mux.u_sync_1.data_out*", "u_rate_mux.hold_1*"]
 to = ["u_rate_mux.u_sync_0.stage_1*", "u_rate_mux.u_sync_1.stage_1*"]
-gated_by = ["sb_rate_sel"]
-reason = "rate select and each side's shut report, taken by the other side's enable synchronizer"
+gated_by = ["sb_rate_sel", "u_rate_control.select*", "u_rate_control.start*"]
+reason = "rate select, from the clk_core select register or from sb_rate_sel while the core is in reset, and each side's shut report, taken by the other side's enable synchronizer"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["sb_rate_sel"]
+to = ["u_rate_control.u_select_sync.stage_1*"]
+reason = "the rate request, taken into clk_core for the switch handshake"
 
 [[crossing]]
 scheme = "synchroniser"
