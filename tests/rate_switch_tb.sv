@@ -10,6 +10,10 @@ module rate_switch_tb;
   localparam realtime SHORTEST = CLK_A_HALF - 0.001;
   localparam int RELOCK_LIMIT = 4000;
   localparam int FIRST_LOCK_LIMIT = 8000;
+  localparam int SETTLE_CYCLES = 32;
+  localparam int ACK_CYCLES = 4;
+  localparam int REQUEST_CYCLES = 3;
+  localparam realtime STOP_GAP = 2.0;
 
   int switches = 12;
   int seed = 1;
@@ -119,6 +123,98 @@ module rate_switch_tb;
     end
   end
 
+  // handshake at the stream ports, sampled after each rising edge of clk_core, so that a value
+  // belongs to the cycle that the edge starts
+  longint first_accept = -1;
+  longint first_output = -1;
+  longint latency = -1;
+  longint last_accept = -1;
+  longint ready_fall = -1;
+  longint select_change = -1;
+  longint new_edge = -1;
+  longint ack_change = -1;
+  int ack_changes = 0;
+  int handshake_faults = 0;
+  bit ready_seen = 1'b0;
+  bit select_seen = 1'b0;
+  bit ack_seen = 1'b0;
+  bit muted = 1'b0;
+  bit watch_handshake = 1'b0;
+  realtime last_rise = -1.0;
+
+  task automatic handshake_fault(input string text);
+    if (handshake_faults++ < 10)
+      $display("%.3f ns: cycle %0d: %s", $realtime, core_cycles, text);
+  endtask
+
+  // the first edge after clk_core has stopped is the first of the new clock
+  always @(posedge dut.clk_core) begin
+    if (watch_handshake && select_change >= 0 && new_edge < 0 && last_rise >= 0.0 && $realtime - last_rise > STOP_GAP)
+      new_edge = core_cycles;
+    last_rise = $realtime;
+  end
+
+  always @(negedge dut.clk_core) begin
+    if (rst_n && s_axis_tvalid && s_axis_tready) begin
+      last_accept = core_cycles;
+      if (first_accept < 0)
+        first_accept = core_cycles;
+    end
+    if (rst_n && m_axis_tvalid && first_output < 0 && first_accept >= 0) begin
+      first_output = core_cycles;
+      latency = first_output - first_accept;
+      $display("stream latency %0d cycles", latency);
+    end
+    if (!rst_n || !watch_handshake) begin
+      ready_seen = s_axis_tready;
+      select_seen = dut.rate_mux_select;
+      ack_seen = sb_rate_ack;
+    end else begin
+      if (dut.u_input_bank.input_valid && !ready_seen)
+        handshake_fault("a beat was taken while s_axis_tready was low");
+      if (ready_seen && !s_axis_tready) begin
+        ready_fall = core_cycles;
+        select_change = -1;
+        new_edge = -1;
+      end
+      if (dut.rate_mux_select !== select_seen) begin
+        select_change = core_cycles;
+        if (s_axis_tready || ready_fall < 0)
+          handshake_fault("the mux select changed while s_axis_tready was high");
+        if (latency < 0 || core_cycles <= last_accept + latency)
+          handshake_fault($sformatf("the mux select changed %0d cycles after the last beat was taken, within the latency %0d",
+                                    core_cycles - last_accept, latency));
+        muted = 1'b1;
+      end
+      if (muted && m_axis_tvalid)
+        handshake_fault("an output beat left between the new select and s_axis_tready rising");
+      if (sb_rate_ack !== ack_seen) begin
+        ack_change = core_cycles;
+        ack_changes++;
+        if (select_change >= 0 && (new_edge < 0 || core_cycles - new_edge + 1 > ACK_CYCLES))
+          handshake_fault($sformatf("sb_rate_ack changed %0d cycles after the first edge of the new clock",
+                                    new_edge < 0 ? -1 : core_cycles - new_edge + 1));
+      end
+      if (!ready_seen && s_axis_tready) begin
+        if (muted && core_cycles - ack_change != SETTLE_CYCLES)
+          handshake_fault($sformatf("s_axis_tready rose %0d cycles after sb_rate_ack changed, not %0d",
+                                    core_cycles - ack_change, SETTLE_CYCLES));
+        muted = 1'b0;
+      end
+      ready_seen = s_axis_tready;
+      select_seen = dut.rate_mux_select;
+      ack_seen = sb_rate_ack;
+    end
+  end
+
+  // a request is seen through a two-register synchronizer and drops s_axis_tready at the next edge
+  task automatic expect_ready_fall(input longint from);
+    while (s_axis_tready === 1'b1 && core_cycles - from <= REQUEST_CYCLES + 1)
+      @(negedge dut.clk_core);
+    if (s_axis_tready !== 1'b0 || core_cycles - from > REQUEST_CYCLES)
+      handshake_fault($sformatf("s_axis_tready still high %0d cycles after the change of sb_rate_sel", core_cycles - from));
+  endtask
+
   // cycles of clk_core from a start until every lane is in lock
   task automatic wait_for_lock(input longint start, input int limit, output longint cycles, output bit locked);
     locked = 1'b0;
@@ -134,17 +230,43 @@ module rate_switch_tb;
 
   initial begin
     #(1ps);
-    #(switches * 8us + 20us);
+    #(switches * 8us + 60us);
     $error("RATE FAIL: watchdog");
     $finish;
   end
+
+  // every switch until s_axis_tready has risen after the last expected change of sb_rate_ack
+  task automatic wait_for_switches(input int earlier, input int expected, output bit done);
+    longint start;
+    start = core_cycles;
+    done = 1'b0;
+    while (core_cycles - start < 2000) begin
+      @(negedge dut.clk_core);
+      if (ack_changes >= earlier + expected && s_axis_tready === 1'b1) begin
+        done = 1'b1;
+        break;
+      end
+    end
+  endtask
+
+  realtime a_rise = -1.0;
+  realtime b_rise = -1.0;
+
+  always @(posedge clk_a)
+    a_rise = $realtime;
+
+  always @(posedge clk_b)
+    b_rise = $realtime;
 
   initial begin
     longint cycles;
     longint switched;
     bit locked;
+    bit done;
     longint worst = 0;
+    longint worst_from_select = 0;
     int failures = 0;
+    int resets = 4;
 
     repeat (20) @(posedge clk_b);
     rst_n = 1'b1;
@@ -156,29 +278,41 @@ module rate_switch_tb;
       $error("RATE FAIL: no lock after reset within %0d cycles: sb_lock %b", FIRST_LOCK_LIMIT, sb_lock);
       $finish;
     end
+    watch_handshake = 1'b1;
 
+    // every fourth request is withdrawn during its switch, which makes a second switch back
     for (int switch_index = 0; switch_index < switches; switch_index++) begin
       int pause;
+      int earlier;
+      int back;
+      bit twice;
       pause = draw.range(0, 1500);
+      twice = switch_index % 4 == 3;
       repeat (pause) @(posedge dut.clk_core);
       #(draw.between(0.0, 2.0 * CLK_B_HALF));
+      earlier = ack_changes;
       sb_rate_sel = ~sb_rate_sel;
       switched = core_cycles;
-      // the old locks fall once the switch is seen
-      fork
-        begin
-          wait (sb_lock !== 8'hFF);
-        end
-        begin
-          repeat (200) @(posedge clk_a or posedge clk_b);
-        end
-      join_any
-      disable fork;
-      if (sb_lock === 8'hFF)
-        $display("switch %0d: the locks did not fall", switch_index);
-      wait_for_lock(switched, RELOCK_LIMIT, cycles, locked);
-      $display("switch %0d to rate %s after %0d cycles: sb_rate_ack %b, every lane in lock %0d cycles after the switch",
-               switch_index, sb_rate_sel ? "B" : "A", pause, sb_rate_ack, cycles);
+      expect_ready_fall(switched);
+      if (twice) begin
+        back = draw.range(0, 60);
+        repeat (back) @(posedge clk_a or posedge clk_b);
+        sb_rate_sel = ~sb_rate_sel;
+      end
+      wait_for_switches(earlier, twice ? 2 : 1, done);
+      if (!done) begin
+        $display("switch %0d: sb_rate_ack changed %0d times, s_axis_tready %b", switch_index, ack_changes - earlier,
+                 s_axis_tready);
+        failures++;
+      end
+      if (sb_lock !== 8'h00) begin
+        $display("switch %0d: the locks did not fall at the change of sb_rate_ack: sb_lock %b", switch_index, sb_lock);
+        failures++;
+      end
+      wait_for_lock(ack_change, RELOCK_LIMIT, cycles, locked);
+      $display("switch %0d to rate %s after %0d cycles%s: sb_rate_ack %b, every lane in lock %0d cycles after the ack, %0d after sb_rate_sel",
+               switch_index, sb_rate_sel ? "B" : "A", pause, twice ? $sformatf(", withdrawn after %0d edges", back) : "",
+               sb_rate_ack, cycles, core_cycles - switched);
       if (!locked || cycles > RELOCK_LIMIT) begin
         $display("switch %0d: lanes not in lock after %0d cycles: sb_lock %b", switch_index, cycles, sb_lock);
         failures++;
@@ -188,17 +322,52 @@ module rate_switch_tb;
         failures++;
       end
       worst = (cycles > worst) ? cycles : worst;
+      worst_from_select = (core_cycles - switched > worst_from_select) ? core_cycles - switched : worst_from_select;
     end
 
-    $display("relock_cycles %0d", worst);
+    // rst_n during a switch wins, and clk_core starts again on the clock that sb_rate_sel selects
+    for (int reset_index = 0; reset_index < resets; reset_index++) begin
+      realtime start;
+      repeat (draw.range(100, 400)) @(posedge dut.clk_core);
+      sb_rate_sel = ~sb_rate_sel;
+      repeat (draw.range(2, 60)) @(posedge clk_a or posedge clk_b);
+      watch_handshake = 1'b0;
+      muted = 1'b0;
+      select_change = -1;
+      rst_n = 1'b0;
+      repeat (20) @(posedge clk_b);
+      if (reset_index % 2 == 1)
+        sb_rate_sel = ~sb_rate_sel;
+      #(draw.between(0.0, 2.0 * CLK_B_HALF));
+      rst_n = 1'b1;
+      @(posedge dut.clk_core);
+      start = sb_rate_sel ? b_rise : a_rise;
+      if ($realtime != start) begin
+        $display("reset %0d: clk_core started at %.3f ns, not on a rising edge of clk_%s", reset_index, $realtime,
+                 sb_rate_sel ? "b" : "a");
+        failures++;
+      end
+      wait_for_lock(core_cycles, FIRST_LOCK_LIMIT, cycles, locked);
+      $display("reset %0d during a switch, released at rate %s: sb_rate_ack %b, every lane in lock %0d cycles after the release",
+               reset_index, sb_rate_sel ? "B" : "A", sb_rate_ack, cycles);
+      if (!locked || sb_rate_ack !== sb_rate_sel) begin
+        $display("reset %0d: sb_lock %b, sb_rate_ack %b, sb_rate_sel %b", reset_index, sb_lock, sb_rate_ack, sb_rate_sel);
+        failures++;
+      end
+      watch_handshake = 1'b1;
+    end
+
+    $display("relock_cycles %0d from the change of sb_rate_ack, %0d from the change of sb_rate_sel", worst,
+             worst_from_select);
+    $display("handshake faults over the switches: %0d in %0d changes of sb_rate_ack", handshake_faults, ack_changes);
     $display("shortest clk_core phases: high %.4f ns, low %.4f ns (clk_a's %.4f ns); %0d short or unknown", shortest_high,
              shortest_low, CLK_A_HALF, short_phases);
-    if (short_phases != 0)
+    if (short_phases != 0 || handshake_faults != 0)
       failures++;
     if (failures != 0)
       $error("RATE FAIL: %0d faults over %0d switches", failures, switches);
     else
-      $display("RATE PASS: %0d switches", switches);
+      $display("RATE PASS: %0d switches and %0d resets", switches, resets);
     $finish;
   end
 

@@ -101,11 +101,19 @@ module reset_x_tb;
     repeat (CYCLES) @(posedge clk_b);
   endtask
 
+  // a switch under traffic, watched throughout
+  task automatic switch_and_watch();
+    sb_rate_sel = ~sb_rate_sel;
+    repeat (CYCLES) @(posedge clk_b);
+  endtask
+
   initial begin
     reset_and_watch(1'b0);
     reset_and_watch(1'b1);
+    switch_and_watch();
     watching = 1'b0;
-    $display("control outputs checked at %0d clock edges after reset in rate A and rate B: %0d unknown", samples, unknown);
+    $display("control outputs checked at %0d clock edges after reset in rate A and rate B and through a switch: %0d unknown",
+             samples, unknown);
     if (unknown != 0 || samples == 0)
       $error("XPROP FAIL");
     else
