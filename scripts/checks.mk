@@ -146,3 +146,12 @@ check-floorplan: | $(KIT_LIBS)
 	  $(CHECK_PYTHON) scripts/scan_chains.py --netlist $(CHECKS)/floorplan/placed.v --top tr_lane \
 	    --settings $(CHECKS)/floorplan/scan_settings.txt --report $(CHECKS)/floorplan/chains.txt | tail -3 || status=1; \
 	  exit $$status
+
+# the model's test cases, regenerated in place; fails where they differ from the committed files
+.PHONY: model-cases
+model-cases:
+	OMP_NUM_THREADS=2 OPENBLAS_NUM_THREADS=2 $(CHECK_PYTHON) model/gen_cases.py --out tests/cases
+	@git diff --exit-code --stat HEAD -- tests/cases || { echo "FAIL tests/cases differ from the generator's output"; exit 1; }
+	@extra=$$(git ls-files --others --exclude-standard -- tests/cases); \
+	  test -z "$$extra" || { echo "FAIL tests/cases holds files that are not committed: $$extra"; exit 1; }
+	@echo "ok tests/cases match model/gen_cases.py"
