@@ -129,17 +129,23 @@ delay is at most 600 ps, with at most 80 ps of skew within a partition and
      - 40 ps and 8 ps
 
 sb_rate_sel selects the rate and may change at any time. The block takes it
-asynchronously, stops clk_core for a few cycles while the rate mux changes over
-without a glitch, and reports the new rate on sb_rate_ack. Both PLL outputs
-must run during a switch, and the selected one when rst_n rises. After a switch every lane relocks
-within 4,000 cycles.
+through a synchronizer, lowers s_axis_tready, lets the output drain on the old
+clock, stops clk_core for a few cycles while the rate mux changes over without
+a glitch, and reports the new rate on sb_rate_ack. s_axis_tready rises again
+32 cycles after sb_rate_ack changes. Both PLL outputs must run during a
+switch, and the selected one when rst_n rises. Every lane relocks within 4,000
+cycles of the change of sb_rate_ack.
 
 The stream ports are timed against the PLL output that clk_core carries, so
-the neighbours must change over with the block. The block takes beats only on
-clk_core edges and loses none of them across a switch. The simplest sequence
-for the chip is to stop the input stream, wait until the output has drained
-(the latency L of the interface), change sb_rate_sel and both
-neighbours' clocks, and resume once sb_rate_ack follows.
+the neighbours change over with the block. Both run on the old PLL output
+until sb_rate_ack changes and must run on the new one by the time
+s_axis_tready rises. Between the two, s_axis_tready and m_axis_tvalid are low
+and the block ignores its stream inputs, so a neighbour may move its clock at
+any point and its outputs may glitch meanwhile. A neighbour can take
+sb_rate_ack through a synchronizer of its own, which leaves most of the 32
+cycles for the change. A source that waits on s_axis_tready loses no beat
+across a switch, and the receiver sees every output beat on the old clock or
+on the new one.
 
 Resets
 ------

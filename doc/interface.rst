@@ -70,7 +70,7 @@ Top ports
      - out
      - 1
      - clk_core
-     - Low only while the core logic is in reset
+     - Low while the core logic is in reset and during a rate switch
    * - m_axis_tdata
      - out
      - 512
@@ -173,8 +173,9 @@ Input stream
 ------------
 
 A transfer takes place in every cycle in which s_axis_tvalid and s_axis_tready
-are both high. s_axis_tready is high whenever the core logic is out of reset,
-so the source never waits in operation.
+are both high. s_axis_tready is high whenever the core logic is out of reset
+and no rate switch is in progress, so the source waits only across a switch
+(Rate change below).
 
 .. list-table::
    :header-rows: 1
@@ -605,24 +606,47 @@ they are.
 Rate change
 -----------
 
-sb_rate_sel is taken asynchronously. The rate mux closes the clock it leaves
-and then opens the other, each on its own clock, so clk_core stops low for a
-few cycles of both clocks and never carries a high or low phase shorter than
-clk_a's. sb_rate_sel must stay at its new value until sb_rate_ack shows it. A
-change made before then is carried out after the switch in progress, so the
-mux may switch twice, and neither switch makes a glitch. Both clk_a and clk_b
-must run while a switch is in progress.
+sb_rate_sel is asynchronous. The block takes it through a two-register
+synchronizer on clk_core and compares it with sb_rate_ack, the rate that
+clk_core carries. A difference while no switch is in progress is a request,
+and the switch then runs in the following steps.
 
-sb_rate_ack changes no later than the fourth clk_core cycle after the first
-edge of the new clock. In that cycle the top clears every lock, sets THETA,
-OMEGA and every SIGMA_i to 0, and starts a restart of every enabled lane.
-Configuration registers, the slip counts and the dump count keep their
-values. With sample beats in every cycle, every enabled lane is back in lock
-within 4,000 cycles of the change of sb_rate_ack.
+1. s_axis_tready falls at the next clk_core edge, which is the third after the
+   change of sb_rate_sel, or the fourth where the synchronizer's first
+   register resolves late. The beat transferred on that edge is the last one
+   before the switch.
+2. clk_core stays on the old clock for a drain of 16 cycles, so that every
+   output beat and reply already due leaves on the old clock. m_axis_tvalid is
+   0 from the end of the drain until s_axis_tready rises again.
+3. A clk_core register then moves the rate mux to the new rate. The mux closes
+   the clock it leaves and then opens the other, each on its own clock, so
+   clk_core stops low for a few cycles of both clocks and never carries a high
+   or low phase shorter than clk_a's.
+4. sb_rate_ack changes no later than the fourth clk_core cycle after the first
+   edge of the new clock. In that cycle the top clears every lock, sets THETA,
+   OMEGA and every SIGMA_i to 0, and starts a restart of every enabled lane.
+   Configuration registers, the slip counts and the dump count keep their
+   values.
+5. s_axis_tready rises 32 cycles after the change of sb_rate_ack (the settle
+   time). The first output beat after the switch is the one of the first beat
+   transferred after that rise.
 
-The stream ports follow clk_core through a switch. A beat is transferred on a
-clk_core edge as at any other time, and nothing in flight is lost while
-clk_core is stopped.
+The stream ports are timed against the PLL output that clk_core carries, so
+both neighbours run on the old output until sb_rate_ack changes and must run
+on the new one when s_axis_tready rises. Within the settle time neither stream
+transfers anything. The block ignores its stream inputs until s_axis_tready
+rises, so they may change at any time meanwhile. Both clk_a and clk_b must run
+from the request until sb_rate_ack has changed.
+
+sb_rate_sel may change at any time. A change made during a switch, up to the
+rise of s_axis_tready, is taken once the switch is complete, and it can cause a
+second switch. Neither switch makes a glitch.
+
+With sample beats in every cycle from the rise of s_axis_tready, every enabled
+lane is back in lock within 4,000 cycles of the change of sb_rate_ack. The
+settle time is part of that span, because the lanes restart at the change of
+sb_rate_ack and see their first sample 32 cycles later. The request and the
+drain come before the change and are not counted.
 
 Test mode and scan
 ------------------
@@ -649,9 +673,13 @@ rst_n is asserted asynchronously in every clock domain and released by a
 synchronizer in each domain, on that domain's clock. While it is low both sides
 of the rate mux are closed, so clk_core stops without a short phase, and the
 ports are held at their reset values without a clock. rst_n therefore needs no
-clock and no minimum width beyond the cells' own. After it rises, clk_core
-starts on the clock that sb_rate_sel selects, which must then run. A domain
-whose clock does not run stays in reset until it does.
+clock and no minimum width beyond the cells' own. While the core logic is in
+reset the rate mux follows sb_rate_sel itself, so after rst_n rises clk_core
+starts on the clock that sb_rate_sel selects, which must then run. The
+clk_core select register takes over on the fourth clk_core edge after the core
+reset ends, with no change of select while sb_rate_sel is steady. A change of
+sb_rate_sel near the release is then taken as a request. A domain whose clock
+does not run stays in reset until it does.
 
 .. list-table::
    :header-rows: 1
@@ -687,8 +715,9 @@ whose clock does not run stays in reset until it does.
      - The scan side opens only with test_mode high.
 
 A reset released with sb_rate_sel high starts clk_core on clk_b. sb_rate_ack
-then rises from 0, which counts as a rate change. All requests in flight when rst_n falls are dropped without a reply. In test
-mode rst_n has no effect.
+then rises from 0, which counts as a rate change, and s_axis_tready rises 32
+cycles after it, as after a switch. All requests in flight when rst_n falls
+are dropped without a reply. In test mode rst_n has no effect.
 
 A lane's own reset is CTRL.lane_reset[i]. While it is set, the lane's clock
 runs, its registers are held at their reset values, its slots are void, it is
@@ -866,10 +895,13 @@ reply.
        ends
      - The write wins. The lane is out of the reduction and restarts when
        enabled again.
-   * - A request during a rate switch
-     - Handled as at any other time, with its latency counted in clk_core
-       cycles. A read of THETA, OMEGA or SIGMA_i near the change of
-       sb_rate_ack follows the edge rule.
+   * - A packet that spans a rate switch
+     - Allowed. Each beat transferred before s_axis_tready falls gets its
+       reply on the old clock, and the packet goes on with the first beat
+       after s_axis_tready rises. A read of THETA, OMEGA or SIGMA_i near the
+       change of sb_rate_ack follows the edge rule.
+   * - A beat offered while s_axis_tready is low for a switch
+     - Not transferred, whatever clock drives the inputs
    * - Requests while s_axis_tvalid is low for long stretches
      - Replies still leave L cycles after their request beats, and lanes
        answer because their clocks run. Without sample beats there are no
@@ -887,7 +919,9 @@ reply.
    * - A common slip and a lane slip in the same update
      - As in Timing loop. The lane takes at most one.
    * - sb_rate_sel changing during a switch
-     - Taken after the switch in progress completes
+     - Taken after the switch in progress completes, once s_axis_tready has
+       risen. It can cause a second switch, also without a glitch.
    * - rst_n falling during a rate switch
-     - The reset wins. Both sides close, and after the release clk_core starts
-       on the clock that sb_rate_sel selects.
+     - The reset wins. Both sides close, the mux follows sb_rate_sel while the
+       core logic is in reset, and after the release clk_core starts on the
+       clock that sb_rate_sel selects.

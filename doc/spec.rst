@@ -41,7 +41,8 @@ set on the next data beat.
 
 A lane is in lock (sb_lock) once its error has stayed below the lock threshold
 for 8 consecutive dumps. After a rate switch every lane restarts and is back in
-lock within 3,000 cycles in the model, against the specification's 4,000.
+lock within 3,000 cycles of the change of sb_rate_ack in the model, against the
+specification's 4,000.
 
 Levels and names
 ----------------
@@ -160,6 +161,11 @@ Lane restart
    symbol, marks its slots void and keeps it out of the reduction until the
    restart span of the interface has passed. Lock counting starts with the
    first dump after it.
+
+Rate control
+   The switch sequence of the interface: a synchronizer on sb_rate_sel, one
+   counter for the drain and the settle time, and the register that drives
+   the rate mux's select. It holds s_axis_tready low through the switch.
 
 Clocks and resets
    The rate mux, the test mux, the eight lane clock gates and the reset
@@ -434,9 +440,11 @@ Relock
 ~~~~~~
 
 A rate switch clears theta, omega, every sigma_i and every lock and restarts
-every lane. The model counts from the switch, with 16 cycles for the clock
-muxes, the lanes' 256-beat restart, lock counting from the next dump, and
-sample beats in every cycle. Each set draws every lane's offset within one
+every lane when sb_rate_ack changes. The model counts from that change, with
+33 cycles before the first sample beat (the settle time of 32 cycles, then the
+edge that takes the beat), the lanes' 256-beat restart, lock counting from the
+next dump, and sample beats in every cycle. The drain and the change-over in
+the mux come before the change of sb_rate_ack and are not counted. Each set draws every lane's offset within one
 symbol (plus or minus 2 samples) and a common frequency within 200 ppm.
 
 .. list-table::
@@ -452,30 +460,30 @@ symbol (plus or minus 2 samples) and a common frequency within 200 ppm.
    * - 8
      - detector's own
      - 2,000
-     - 2,250
-     - 2,150
-     - 1,334
+     - 2,267
+     - 2,167
+     - 1,351
    * - 8
      - design (0.025)
      - 2,000
-     - 2,973
-     - 2,475
-     - 1,385
+     - 2,990
+     - 2,492
+     - 1,402
    * - 4
      - detector's own
      - 2,000
-     - 2,640
-     - 1,977
-     - 1,079
+     - 2,657
+     - 1,994
+     - 1,096
    * - 4
      - design (0.025)
      - 2,000
-     - 2,717
-     - 2,256
-     - 1,104
+     - 2,734
+     - 2,273
+     - 1,121
 
 Lanes that start exactly half a symbol off, at plus and minus 200 ppm, relock
-within 1,782 cycles. In long runs at 200 ppm with each lane's skew drifting
+within 1,799 cycles. In long runs at 200 ppm with each lane's skew drifting
 1e-4 sample per beat, with and without 10% of the beats missing, 1,434 slips
 (7 of which waited and 4 cancelled) left every lane in lock, within 0.085
 sample of its timing.
@@ -593,9 +601,33 @@ Rate mux
    clk_a and clk_b each pass a clock gate (ICGx*_ASAP7) whose enable comes
    from a two-register synchronizer in that clock's own domain, qualified by
    the other side's enable being off, fed back through the synchronizer. An
-   OR2 joins the two gated clocks, and sb_rate_sel selects. Only the mux's own
-   registers see clk_a or clk_b directly, and clk_a and clk_b meet nowhere
-   else.
+   OR2 joins the two gated clocks, and the rate control selects. Only the
+   mux's own registers see clk_a or clk_b directly, and clk_a and clk_b meet
+   nowhere else. The select must stay put for a few cycles of the slower
+   clock after each change, because a side's shut report does not include its
+   synchronizer's first register.
+
+Rate control
+   A clk_core register drives the rate mux's select and moves it only at the
+   end of the drain in the interface's switch sequence, so the select then
+   holds for at least the drain and the settle time. The drain
+   (RATE_DRAIN_CYCLES in suhail_tr_pkg) counts edges from the fall of
+   s_axis_tready to the new select. It must be at least the stream latency L
+   of 9 cycles, replies included, so that the last output beat has left when
+   the select changes, and 16 leaves 7 to spare. The old clock still runs for
+   two or three of its cycles while its side closes, with m_axis_tvalid at 0.
+   RATE_SETTLE_CYCLES (32) counts from the change of sb_rate_ack to the rise
+   of s_axis_tready.
+
+   While the core logic is in reset the select is sb_rate_sel itself, so that
+   clk_core starts on the clock it selects. The select register is loaded from
+   the synchronizer of sb_rate_sel in the first three cycles after the release
+   and takes over on the fourth edge. The select is the OR of the register and
+   of sb_rate_sel gated by the handover, so the register's term already holds
+   the value when the direct term drops out, and the handover makes no pulse
+   on the select while sb_rate_sel is steady. These registers reset
+   asynchronously, because clk_core stops while rst_n is low, and stay out of
+   the scan chains like the muxes' own.
 
 Test mux
    The same structure between the rate mux output and scan_clk, selected by

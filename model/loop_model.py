@@ -40,8 +40,9 @@ EFFECT_CYCLE = 10
 # mu register to the detector sum at order 3: 6 interpolator and 4 detector stages
 DETECTOR_LATENCY = 10
 
-# rate switch, restart and lock
-SWITCH_CYCLES = 16
+# rate switch, restart and lock; relock counts from the change of sb_rate_ack, and the first sample
+# beat after it is taken at the edge after s_axis_tready rises, 32 cycles later
+SWITCH_CYCLES = 33
 RESTART_BEATS = 256
 LOCK_DELAY = 3
 LOCK_DUMPS = 8
