@@ -323,8 +323,8 @@ the request beat.
        out, and the packet ends with it.
    * - 4
      - value refused
-     - A write of a value outside the register's range (SKEW_i only). The
-       register keeps its value.
+     - A write of a value outside the register's range (SKEW_i, and SLIP
+       above 0xED0). The register keeps its value.
    * - 5
      - bad address
      - A word whose address is not in the maps below, or a write to a
@@ -408,7 +408,8 @@ Top registers
      - SLIP
      - RW
      - 0x0000_0100
-     - 11:0 hysteresis h, LSB 2^-12 sample
+     - 11:0 hysteresis h, LSB 2^-12 sample, 0 to 0xED0, larger values
+       refused (status 4)
    * - 0x05
      - LOCK
      - RW

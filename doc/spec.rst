@@ -505,22 +505,25 @@ by 0.002. Hence:
 
    * -
      - h = 1/16 (default)
-     - h = 0xFFF (largest)
+     - h = 0xED0 (largest)
    * - Largest abs(d)
      - 2 x 1.0625 + 74 x 0.002 = 2.273
-     - 2 x 1.9998 + 0.148 = 4.148
+     - 2 x 1.9258 + 0.148 = 3.9996
    * - Even output basepoint
      - -3 to 2
-     - -5 to 4
+     - -4 to 3
    * - Samples used, from P0
      - -5 to +6 (12 samples)
-     - -7 to +8 (16 samples)
+     - -6 to +7 (14 samples)
 
 The 6 taps of an output reach from 2 samples before its basepoint to 3 after,
-and the odd output lies one sample later. The 16-sample window therefore holds
-every h if P0 is the 8th sample from the oldest (index 7, counting from 0),
-and the basepoint then runs from -5 to 4. The default h leaves 2 samples
-spare at each end, and the long runs never moved the phase beyond 2.143.
+and the odd output lies one sample later. The lane places P0 at index 6 of
+the 16-sample window, counting from the oldest sample from 0, so the window
+holds samples -6 to +9 of P0 and the basepoint is clamped to -4 to 5. The
+early end binds: the basepoint stays at -4 or above while 2 (1 + h) + 0.148 is
+at most 4, which allows h up to 0.926, or 0xED0 in SLIP's LSB of 2^-12. SLIP
+refuses larger values. The default h leaves 1 sample spare at the early end and
+3 at the late end, and the long runs never moved the phase beyond 2.143.
 
 Deskew ring
 ~~~~~~~~~~~

@@ -42,4 +42,7 @@ package suhail_tr_pkg;
   parameter int RATE_DRAIN_CYCLES = 16;
   parameter int RATE_SETTLE_CYCLES = 32;
 
+  // largest hysteresis whose phase reach stays inside the lane's basepoint range
+  parameter logic [11:0] MAX_HYSTERESIS = 12'hED0;
+
 endpackage

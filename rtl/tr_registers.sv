@@ -97,6 +97,7 @@ module tr_registers
           end
           ADDRESS_SLIP: begin
             writable = 1'b1;
+            refused = request_write & (request_data[11:0] > MAX_HYSTERESIS);
             read_data = {20'h00000, hysteresis};
           end
           ADDRESS_LOCK: begin
