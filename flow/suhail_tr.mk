@@ -1,4 +1,4 @@
-.PHONY: suhail_tr suhail_tr-synth suhail_tr-floorplan suhail_tr-pdn suhail_tr-place suhail_tr-scan suhail_tr-cts \
+.PHONY: handoff suhail_tr suhail_tr-synth suhail_tr-floorplan suhail_tr-pdn suhail_tr-place suhail_tr-scan suhail_tr-cts \
   suhail_tr-groute suhail_tr-route suhail_tr-eco suhail_tr-finish suhail_tr-gds suhail_tr-ir suhail_tr-picture suhail_tr-pin-order suhail_tr-early \
   suhail_tr-early-synth suhail_tr-check suhail_tr-signoff suhail_tr-bench
 
@@ -101,3 +101,52 @@ suhail_tr-check: $(TOP)/10_finish.odb
 
 suhail_tr-signoff: $(TOP)/suhail_tr.gds
 	$(SIGNOFF) run signoff/suhail_tr.toml -j $(THREADS)
+
+# hand-off views of the block, from the routed layouts of both levels
+HANDOFF := build/handoff
+HANDOFF_VIEWS := $(HANDOFF)/suhail_tr.gds $(HANDOFF)/suhail_tr.lef $(HANDOFF)/tr_lane.lef \
+  $(foreach corner,ss tt ff,$(HANDOFF)/suhail_tr_$(corner).lib) \
+  $(foreach mode,func_a func_b shift,$(HANDOFF)/suhail_tr_$(mode).sdc) \
+  $(HANDOFF)/suhail_tr.v $(HANDOFF)/suhail_tr.spef $(HANDOFF)/tr_lane.spef $(HANDOFF)/suhail_tr.pins
+export HANDOFF
+
+$(HANDOFF)/suhail_tr.gds: $(TOP)/suhail_tr.gds
+	@mkdir -p $(@D)
+	cp $< $@
+
+$(HANDOFF)/tr_lane.lef: $(TOP_LANE)/tr_lane.lef
+	@mkdir -p $(@D)
+	cp $< $@
+
+$(HANDOFF)/suhail_tr.lef: PNR_THREADS := $(TOP_THREADS)
+$(HANDOFF)/suhail_tr.lef: $(TOP)/10_finish.odb flow/suhail_tr/handoff.tcl
+	@mkdir -p $(@D)
+	VIEW=lef $(call layout,flow/suhail_tr/handoff.tcl,$(TOP)/logs/handoff_lef.log)
+
+$(HANDOFF)/suhail_tr_%.lib $(HANDOFF)/suhail_tr_%.sdc: PNR_THREADS := $(TOP_THREADS)
+$(HANDOFF)/suhail_tr_%.lib: $(TOP)/10_finish.odb flow/suhail_tr/handoff.tcl $(TOP_SDC)
+	@mkdir -p $(@D)
+	VIEW=$* $(call layout,flow/suhail_tr/handoff.tcl,$(TOP)/logs/handoff_$*.log)
+
+$(HANDOFF)/suhail_tr_%.sdc: $(TOP)/10_finish.odb flow/suhail_tr/handoff.tcl $(TOP_SDC)
+	@mkdir -p $(@D)
+	VIEW=$* $(call layout,flow/suhail_tr/handoff.tcl,$(TOP)/logs/handoff_$*.log)
+
+# the top's routed netlist with the lane's, so that the block reads as one netlist
+$(HANDOFF)/suhail_tr.v: $(TOP)/10_finish.v $(LANE_FINAL_NETLIST)
+	@mkdir -p $(@D)
+	cat $(LANE_FINAL_NETLIST) $(TOP)/10_finish.v > $@
+
+$(HANDOFF)/suhail_tr.spef: $(TOP)/10_finish.odb
+	@mkdir -p $(@D)
+	cp $(TOP)/10_finish.spef $@
+
+$(HANDOFF)/tr_lane.spef: $(LANE)/10_finish.odb
+	@mkdir -p $(@D)
+	cp $(LANE_FINAL_SPEF) $@
+
+$(HANDOFF)/suhail_tr.pins: constraints/suhail_tr/pin_order.txt
+	@mkdir -p $(@D)
+	cp $< $@
+
+handoff: $(HANDOFF_VIEWS)
