@@ -48,8 +48,8 @@ signoff:
 
 # continuous integration: sign-off's checks of the sources at both levels, the lane through placement
 # with its floorplan and scan check and the equivalence of its placed netlist with the RTL, and the
-# early sign-off of both levels
-ci: ci-sources tr_lane-early tr_lane-equivalence check-floorplan suhail_tr-early-synth
+# early sign-off of both levels, and the model's test cases against their generator
+ci: ci-sources model-cases tr_lane-early tr_lane-equivalence check-floorplan suhail_tr-early-synth
 
 # the two levels' source checks side by side, to keep within CI's time
 ci-sources:
