@@ -440,7 +440,8 @@ Top registers
      - RW
      - 0
      - 7:0 signed skew c_i of lane i, -60 to 60, other values refused
-       (status 4)
+       (status 4). A positive c_i is a lane whose symbols reach the input
+       c_i beats after those of the common symbol.
    * - 0x20
      - THETA
      - RO

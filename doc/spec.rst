@@ -306,6 +306,15 @@ samples), with stable points on the symbol and unstable points half a symbol
 away. The detector reads -566 (-0.002 sample) at zero offset, so a lane
 locks 0.002 sample off the symbol instant.
 
+These figures, and the gains and lock threshold derived from them below, hold
+for QPSK at full scale (levels of plus and minus 56) with raised-cosine pulses
+of roll-off 0.25. K_d follows the square of the signal level. For the 16QAM
+signal of the model's test case (levels 20 and 60, the same pulses and 27 dB
+of noise) the model gives K_d = 109,926 and a noise of 1,880 rms (0.017
+sample). With the reset gains the loop then runs at 0.45 of its design gain
+and the lock threshold stands for 0.23 sample, so software that knows its
+signal level loads gains and a threshold scaled by K_d.
+
 Gain
 ~~~~
 
