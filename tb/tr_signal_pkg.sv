@@ -111,6 +111,7 @@ package tr_signal_pkg;
     longint unsigned seed;
     int lane;
     bit qam16;
+    bit same_polarizations;
     real step;
     real period;
     real offset;
@@ -123,10 +124,21 @@ package tr_signal_pkg;
       step = amplitude_step;
       period = symbol_period;
       offset = position_offset;
+      same_polarizations = 1'b0;
     endfunction
 
+    // Y carries the symbols of X when the polarizations are the same
     function logic [7:0] bits(longint index);
-      return symbol_bits(seed, lane, index);
+      logic [7:0] value;
+      value = symbol_bits(seed, lane, index);
+      if (same_polarizations)
+        value[7:4] = value[3:0];
+      return value;
+    endfunction
+
+    // a change of the lane's true delay, effective from the next sample drawn
+    function void move(real samples);
+      offset += samples;
     endfunction
 
     function real symbol_position(longint index);
