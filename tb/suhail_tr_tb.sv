@@ -11,6 +11,8 @@ module suhail_tr_tb;
   localparam int RESET_CYCLES = 16;
   localparam int SCAN_ENTRY_CYCLES = 4;
   localparam int RATE_ACK_CYCLES = 4;
+  localparam int RATE_READY_FALL_CYCLES = 4;
+  localparam int RATE_SETTLE_CYCLES = 32;
 
   // stream
   localparam int LANES = 8;
@@ -61,6 +63,7 @@ module suhail_tr_tb;
   localparam logic [31:0] K_C_RESET = 32'h0000_043D;
   localparam logic [31:0] K_SIGMA_RESET = 32'h0000_21E8;
   localparam int MAX_SKEW = 60;
+  localparam logic [31:0] MAX_SLIP = 32'h0000_0ED0;
 
   // lane registers
   localparam logic [7:0] LANE_REG_ID = 8'h00;
@@ -101,6 +104,13 @@ module suhail_tr_tb;
   localparam real SWITCH_PHASE_LIMIT = 0.6;
   localparam int LEDGER = 256;
   localparam int VOID_WINDOW = 130;
+  localparam real LOUD_STEP = 100.0;
+  localparam int DUMP_GAP = 24;
+  localparam int UPDATE_SETTLE = 48;
+  localparam real LANE_MOVE = 0.5;
+  localparam int ACQUIRE_DUMPS = 5;
+  localparam int SKIP_WALK_SLIP = 12'hB00;
+  localparam real SKIP_WALK_SIGMA = 1.625;
 
   typedef enum int {
     BEAT_NONE,
@@ -223,6 +233,8 @@ module suhail_tr_tb;
   real lane_timing [LANES];
   real lane_drift [LANES];
   bit lane_qam16 [LANES];
+  bit lane_mirror [LANES];
+  bit lane_loud [LANES];
 
   // bench state
   longint tick;
@@ -232,6 +244,7 @@ module suhail_tr_tb;
   bit latency_known;
   longint first_sample_tick;
   int error_limit;
+  bit equal_skews;
 
   // driver
   bit traffic_on;
@@ -247,6 +260,11 @@ module suhail_tr_tb;
   int next_beat_id;
   bit core_in_reset;
   bit reset_acted;
+  longint stop_at_sample;
+  int dump_gap;
+  int gap_left;
+  longint config_beats;
+  longint dropped_requests;
   longint reset_release_tick;
   longint reset_assert_tick;
 
@@ -343,6 +361,20 @@ module suhail_tr_tb;
   bit structure_off;
   bit rate_known;
   bit data_off;
+  bit check_unlocked [LANES];
+  longint decide_from [LANES];
+
+  // common symbols each lane did not deliver, against the common skips over the same beats
+  bit loss_tracking;
+  longint lane_delivered [LANES];
+  longint lane_lost [LANES];
+  longint loss_skips;
+
+  // rate switch, seen at the ports
+  bit switch_stopped;
+  real ack_change_ns;
+  real ready_fall_ns;
+  real ready_rise_ns;
 
   // clk_core edge spacing, seen at the outputs
   bit measure_edges;
@@ -371,6 +403,10 @@ module suhail_tr_tb;
   endfunction
 
   function automatic int signed24(logic [23:0] value);
+    return int'($signed(value));
+  endfunction
+
+  function automatic int signed16(logic [15:0] value);
     return int'($signed(value));
   endfunction
 
@@ -605,6 +641,8 @@ module suhail_tr_tb;
         end else if (register >= REG_SKEW && register < REG_SKEW + 8 &&
                      (signed8(data[7:0]) > MAX_SKEW || signed8(data[7:0]) < -MAX_SKEW)) begin
           reply.status = STATUS_REFUSED;
+        end else if (register == REG_SLIP && (data & field) > MAX_SLIP) begin
+          reply.status = STATUS_REFUSED;
         end else if (access == ACCESS_RW1C) begin
           top_value[register] = top_value[register] & ~(data & field);
           reply.data = top_value[register];
@@ -750,13 +788,20 @@ module suhail_tr_tb;
   function automatic void build_sources();
     real period;
     real step;
+    string kind;
     period = real'(SAMPLES_PER_SYMBOL) * (1.0 + ppm * 1.0e-6);
     for (int i = 0; i < LANES; i++) begin
-      $display("lane %0d: %s, skew %0d symbols, timing %0.3f sample, drift %0.1e", i,
-               lane_qam16[i] ? "16QAM" : "QPSK", lane_delay[i], lane_timing[i], lane_drift[i]);
-      step = lane_qam16[i] ? QAM16_STEP : QPSK_STEP;
+      kind = lane_qam16[i] ? "16QAM" : "QPSK";
+      if (lane_loud[i])
+        kind = {kind, " near full scale"};
+      if (lane_mirror[i])
+        kind = {kind, ", Y a copy of X"};
+      $display("lane %0d: %s, skew %0d symbols, timing %0.3f sample, drift %0.1e", i, kind, lane_delay[i],
+               lane_timing[i], lane_drift[i]);
+      step = lane_loud[i] ? LOUD_STEP : (lane_qam16[i] ? QAM16_STEP : QPSK_STEP);
       source[i] = new(seed, i, lane_qam16[i], step, period * (1.0 + lane_drift[i]),
                       period * real'(lane_delay[i]) + lane_timing[i]);
+      source[i].same_polarizations = lane_mirror[i];
     end
   endfunction
 
@@ -782,6 +827,8 @@ module suhail_tr_tb;
       sample_beats++;
       samples_since_reset++;
       entry.sample_number = samples_since_reset;
+      if (dump_gap > 0 && samples_since_reset % DUMP_SAMPLES == 0)
+        gap_left = dump_gap;
       for (int i = 0; i < LANES; i++) begin
         entry.offset[i] = skew_value(i) - lane_delay[i];
         if (lane_stopped(i)) begin
@@ -798,6 +845,7 @@ module suhail_tr_tb;
       end
     end else if (accepted && bus_kind == BEAT_CONFIG) begin
       beat = config_queue.pop_front();
+      config_beats++;
       request_samples[beat.id] = sample_beats;
       request_tick[beat.id] = tick;
       reply = parse_beat(beat.data, beat.last, beat.id);
@@ -816,6 +864,10 @@ module suhail_tr_tb;
   // driver
   function automatic void drive_beat();
     bit hold;
+    bit sample_allowed;
+    if (gap_left > 0)
+      gap_left--;
+    sample_allowed = traffic_on && gap_left == 0 && (stop_at_sample < 0 || samples_since_reset < stop_at_sample);
     hold = bus_valid && !(tready_before && rst_before) && !reset_request && !core_in_reset;
     if (hold)
       return;
@@ -841,10 +893,10 @@ module suhail_tr_tb;
     end
     if (config_queue.size() > 0) begin
       void'(config_queue.pop_front());
-      if (!traffic_on)
+      if (!sample_allowed)
         return;
     end
-    if (traffic_on) begin
+    if (sample_allowed) begin
       bus_valid = 1'b1;
       bus_kind = BEAT_SAMPLE;
       s_axis_tvalid = 1'b1;
@@ -1113,7 +1165,7 @@ module suhail_tr_tb;
       return;
     if ($isunknown({m_axis_tvalid, m_axis_tuser, m_axis_tlast, sb_lock, sb_rate_ack, s_axis_tready}))
       fail("unknown value on a control output");
-    if (tick > reset_release_tick + READY_LIMIT && s_axis_tready !== 1'b1)
+    if (tick > reset_release_tick + READY_LIMIT && s_axis_tready !== 1'b1 && !switch_stopped)
       fail("s_axis_tready low out of reset");
     if (rate_known && sb_rate_ack !== sb_rate_sel)
       fail($sformatf("sb_rate_ack %b with sb_rate_sel %b", sb_rate_ack, sb_rate_sel));
@@ -1156,7 +1208,10 @@ module suhail_tr_tb;
     end
     case (entry.kind)
       BEAT_IDLE: begin
-        if (m_axis_tvalid)
+        if (m_axis_tvalid && switch_stopped)
+          fail($sformatf("output beat (tuser %b) seen again during the rate switch, with no input beat L cycles before",
+                         m_axis_tuser));
+        else if (m_axis_tvalid)
           fail($sformatf("output beat (tuser %b) L cycles after an empty input cycle", m_axis_tuser));
       end
       BEAT_CONFIG: begin
@@ -1319,13 +1374,36 @@ module suhail_tr_tb;
     end
   endfunction
 
+  // a lane's missing common symbols, counted between the symbols it delivers
+  function automatic void track_loss(logic [7:0] void_flags, bit skip);
+    if (skip)
+      loss_skips++;
+    for (int i = 0; i < LANES; i++)
+      if (!void_flags[i]) begin
+        if (lane_delivered[i] >= 0 && current_index > lane_delivered[i] + 1)
+          lane_lost[i] += current_index - lane_delivered[i] - 1;
+        lane_delivered[i] = current_index;
+      end
+  endfunction
+
+  function automatic void start_loss_count();
+    loss_tracking = 1'b1;
+    loss_skips = 0;
+    for (int i = 0; i < LANES; i++) begin
+      lane_delivered[i] = -1;
+      lane_lost[i] = 0;
+    end
+  endfunction
+
   function automatic void check_data_beat(history_t entry);
     logic [7:0] void_flags;
+    bit skip;
     data_beats++;
     void_flags = m_axis_tuser[TUSER_VOID +: LANES];
+    skip = m_axis_tuser[TUSER_SKIP];
     if (m_axis_tlast !== 1'b0)
       fail("tlast on a data beat");
-    if (m_axis_tuser[TUSER_SKIP])
+    if (skip)
       skip_flags++;
     for (int i = 0; i < LANES; i++) begin
       if (void_flags[i])
@@ -1340,12 +1418,18 @@ module suhail_tr_tb;
           if ($isunknown(m_axis_tdata[16 * (8 * j + i) +: 16]))
             fail($sformatf("lane %0d sample %0d unknown", i, j));
         end
+
+      // the same samples on both polarizations go through interpolators that must agree bit for bit
+      if (!void_flags[i] && lane_mirror[i] &&
+          (m_axis_tdata[16 * i +: 16] !== m_axis_tdata[16 * (16 + i) +: 16] ||
+           m_axis_tdata[16 * (8 + i) +: 16] !== m_axis_tdata[16 * (24 + i) +: 16]))
+        fail($sformatf("lane %0d: Y gives %04h %04h from the samples that give X %04h %04h", i,
+                       m_axis_tdata[16 * (16 + i) +: 16], m_axis_tdata[16 * (24 + i) +: 16],
+                       m_axis_tdata[16 * i +: 16], m_axis_tdata[16 * (8 + i) +: 16]));
     end
-    track_voids(entry, void_flags, m_axis_tuser[TUSER_SKIP]);
-    if (data_off)
-      return;
+    track_voids(entry, void_flags, skip);
     if (acquired) begin
-      current_index += m_axis_tuser[TUSER_SKIP] ? 2 : 1;
+      current_index += skip ? 2 : 1;
       for (int k = RECENT - 1; k > 0; k--) begin
         recent_word[k] = recent_word[k - 1];
         recent_index[k] = recent_index[k - 1];
@@ -1356,10 +1440,19 @@ module suhail_tr_tb;
       recent_index[0] = current_index;
       if (recent_count < RECENT)
         recent_count++;
-      for (int i = 0; i < LANES; i++)
-        if (!void_flags[i] && sb_lock[i] && lane_settled[i])
-          check_lane(i, current_index + entry.offset[i], m_axis_tdata, lane_ctrl[i] == 2'b00);
-    end else if (acquire_request) begin
+      if (loss_tracking)
+        track_loss(void_flags, skip);
+      if (data_off)
+        return;
+      for (int i = 0; i < LANES; i++) begin
+        if (void_flags[i] || !lane_settled[i])
+          continue;
+        if (sb_lock[i] || check_unlocked[i])
+          check_lane(i, current_index + entry.offset[i], m_axis_tdata, lane_ctrl[i] == 2'b00 && !lane_loud[i]);
+        else if (decide_from[i] >= 0 && entry.sample_number >= decide_from[i])
+          check_lane(i, current_index + entry.offset[i], m_axis_tdata, 1'b0);
+      end
+    end else if (acquire_request && !data_off) begin
       if (acquire_beats > 0)
         for (int c = 0; c < candidates.size(); c++)
           candidates[c] += m_axis_tuser[TUSER_SKIP] ? 2 : 1;
@@ -1371,9 +1464,11 @@ module suhail_tr_tb;
     if (sb_lock !== last_lock)
       $display("tick %0d: sb_lock %02h, %0d sample beats after the reset", tick, sb_lock, samples_since_reset);
     for (int i = 0; i < LANES; i++) begin
-      if (sb_lock[i] === 1'b1 && tick >= lock_low_from[i] && samples_since_reset < lock_earliest[i])
+      if (sb_lock[i] === 1'b1 && tick >= lock_low_from[i] && samples_since_reset < lock_earliest[i]) begin
         fail($sformatf("sb_lock[%0d] high %0d sample beats after the reset, not before %0d",
                        i, samples_since_reset, lock_earliest[i]));
+        lock_earliest[i] = 0;
+      end
       if (lock_hold[i] && sb_lock[i] !== 1'b1)
         fail($sformatf("sb_lock[%0d] fell in steady state", i));
       if (sb_lock[i] === 1'b1 && last_lock[i] !== 1'b1)
@@ -1650,6 +1745,12 @@ module suhail_tr_tb;
     wait_ticks(stream_latency + 8);
     $display("data beats %0d, symbols checked %0d, replies %0d, repeat gaps %0d, skip flags %0d, worst sample error %0d",
              data_beats, checked_symbols, reply_beats, repeat_bubbles, skip_flags, amplitude_worst);
+
+    // one reply per request beat, less those a core reset dropped
+    $display("%0d request beats, %0d replies, %0d dropped by a core reset", config_beats, reply_beats, dropped_requests);
+    if (reply_beats + dropped_requests != config_beats)
+      fail($sformatf("%0d replies for %0d request beats, %0d of them dropped by a core reset",
+                     reply_beats, config_beats, dropped_requests));
     check_sample_statistics();
     $display("%0d errors", errors);
     if (errors == 0)
@@ -1666,6 +1767,8 @@ module suhail_tr_tb;
       lane_timing[i] = random.between(-max_timing, max_timing);
       lane_drift[i] = 0.0;
       lane_qam16[i] = qam16_half && i < LANES / 2;
+      lane_mirror[i] = 1'b0;
+      lane_loud[i] = 1'b0;
     end
   endtask
 
@@ -1812,6 +1915,170 @@ module suhail_tr_tb;
       expect_value(first + 1 + k, values[k], $sformatf("%s word %0d", what, k));
   endtask
 
+  // sample beats up to a count since the reset, then an idle stream
+  task automatic run_samples_to(longint count);
+    longint start;
+    stop_at_sample = count;
+    start = tick;
+    while (samples_since_reset < count) begin
+      @(tick_event);
+      if (tick - start > 20000) begin
+        fail($sformatf("sample beat %0d after the reset was not reached", count));
+        break;
+      end
+    end
+  endtask
+
+  // the sample beat of the next dump: its update reaches the lanes in the idle cycles after it
+  function automatic longint after_next_dump();
+    return DUMP_SAMPLES * ((samples_since_reset + DUMP_SAMPLES - 1) / DUMP_SAMPLES);
+  endfunction
+
+  function automatic int saturate24(longint value);
+    if (value > 64'sd8388607)
+      return 8388607;
+    if (value < -64'sd8388608)
+      return -8388608;
+    return int'(value);
+  endfunction
+
+  task automatic read_loop_words(output int theta, output int omega, output int sigma [LANES],
+                                 output logic [31:0] common, output int net [LANES]);
+    int first_theta;
+    int first_sigma;
+    int first_slips;
+    int first_common;
+    first_theta = queue_read({8'h00, REG_THETA}, 2);
+    first_sigma = queue_read({8'h00, REG_SIGMA}, LANES);
+    first_slips = queue_read({8'h00, REG_LANE_SLIPS}, LANES);
+    first_common = queue_read({8'h00, REG_COMMON_SLIPS}, 1);
+    wait_reply(first_common + 1);
+    theta = signed24(reply_value[first_theta + 1][23:0]);
+    omega = signed24(reply_value[first_theta + 2][23:0]);
+    for (int i = 0; i < LANES; i++) begin
+      sigma[i] = signed24(reply_value[first_sigma + 1 + i][23:0]);
+      net[i] = signed8(reply_value[first_slips + 1 + i][7:0]);
+    end
+    common = reply_value[first_common + 1];
+  endtask
+
+  // an update held over idle cycles is applied whole by the next sample beat
+  task automatic check_lane_phases(int theta, int sigma [LANES], logic [7:0] lanes);
+    int first [LANES];
+    int expected;
+    for (int i = 0; i < LANES; i++)
+      if (lanes[i])
+        first[i] = queue_read({8'(i + 1), LANE_REG_PHASE}, 1);
+    settle_config();
+    for (int i = 0; i < LANES; i++)
+      if (lanes[i]) begin
+        expected = saturate24(longint'(theta) + longint'(sigma[i]));
+        if (signed24(reply_value[first[i] + 1][23:0]) != expected)
+          fail($sformatf("lane %0d PHASE %06h one sample beat after a held update, expected %06h (THETA + SIGMA_%0d)",
+                         i, reply_value[first[i] + 1][23:0], 24'(expected), i));
+      end
+  endtask
+
+  // One update of the loop checked bit for bit against its equations, from the states before it and
+  // each lane's TED, with every lane in the reduction.
+  task automatic check_loop_step();
+    int theta [2];
+    int omega [2];
+    int sigma [2][LANES];
+    logic [31:0] common [2];
+    int net [2][LANES];
+    int ted [LANES];
+    int first [LANES];
+    longint stop;
+    longint error_sum;
+    longint common_term;
+    int expected;
+    int slips;
+    if (restart_mask() != 8'h00)
+      fail($sformatf("loop step checked with lanes %02h out of the reduction", restart_mask()));
+    stop = after_next_dump();
+    run_samples_to(stop);
+    wait_ticks(UPDATE_SETTLE);
+    read_loop_words(theta[0], omega[0], sigma[0], common[0], net[0]);
+    run_samples_to(stop + 1);
+    wait_ticks(8);
+    check_lane_phases(theta[0], sigma[0], 8'hFF);
+
+    // the next dump, and its update held again
+    run_samples_to(stop + DUMP_SAMPLES);
+    wait_ticks(UPDATE_SETTLE);
+    for (int i = 0; i < LANES; i++)
+      first[i] = queue_read({8'(i + 1), LANE_REG_TED}, 1);
+    read_loop_words(theta[1], omega[1], sigma[1], common[1], net[1]);
+    error_sum = 0;
+    for (int i = 0; i < LANES; i++) begin
+      ted[i] = signed24(reply_value[first[i] + 1][23:0]);
+      error_sum += ted[i];
+    end
+
+    slips = int'(common[1][31:16] - common[0][31:16]) - int'(common[1][15:0] - common[0][15:0]);
+    expected = saturate24(longint'(theta[0]) + (longint'(omega[0]) >>> 2) -
+                          ((longint'(signed16(top_value[REG_K_THETA][15:0])) * error_sum) >>> 12)) + slips * 2 ** 21;
+    if (theta[1] != expected)
+      fail($sformatf("THETA %0d after an update from %0d with OMEGA %0d and E %0d, expected %0d",
+                     theta[1], theta[0], omega[0], error_sum, expected));
+    expected = saturate24(longint'(omega[0]) - ((longint'(signed16(top_value[REG_K_OMEGA][15:0])) * error_sum) >>> 12));
+    if (omega[1] != expected)
+      fail($sformatf("OMEGA %0d after an update from %0d with E %0d, expected %0d", omega[1], omega[0], error_sum, expected));
+    common_term = (longint'(signed16(top_value[REG_K_C][15:0])) * error_sum) >>> 12;
+    for (int i = 0; i < LANES; i++) begin
+      expected = saturate24(longint'(sigma[0][i]) -
+                            ((longint'(signed16(top_value[REG_K_SIGMA + i][15:0])) * longint'(ted[i])) >>> 12) +
+                            common_term) + (net[1][i] - net[0][i]) * 2 ** 21;
+      if (sigma[1][i] != expected)
+        fail($sformatf("SIGMA_%0d %0d after an update from %0d with TED %0d and E %0d, expected %0d",
+                       i, sigma[1][i], sigma[0][i], ted[i], error_sum, expected));
+    end
+    run_samples_to(stop + DUMP_SAMPLES + 1);
+    wait_ticks(8);
+    check_lane_phases(theta[1], sigma[1], 8'hFF);
+    stop_at_sample = -1;
+    $display("tick %0d: loop update checked, E %0d, THETA %0d to %0d, OMEGA %0d to %0d", tick, error_sum,
+             theta[0], theta[1], omega[0], omega[1]);
+  endtask
+
+  // A restart that ends two sample beats after a dump: that dump's sum was taken while the lane was
+  // restarting, so the lane enters the reduction and its lock count with the next dump.
+  task automatic restart_after_dump(int lane);
+    longint taken;
+    void'(queue_write({8'h00, REG_CTRL}, '{CTRL_RESET | (32'h100 << lane)}));
+    settle_config();
+    run_samples_to(after_next_dump() + 2);
+    void'(queue_write({8'h00, REG_CTRL}, '{CTRL_RESET}));
+    settle_config();
+    stop_at_sample = -1;
+    $display("tick %0d: lane %0d restarts from sample beat %0d, so its restart ends %0d sample beats after a dump",
+             tick, lane, samples_since_reset, (samples_since_reset + RESTART_SAMPLES) % DUMP_SAMPLES);
+    wait_locked(8'(1 << lane), 3000, taken);
+  endtask
+
+  // a lane reset while every lane holds an update: the reset drops the held update
+  task automatic held_update_reset(int lane);
+    int theta;
+    int omega;
+    int sigma [LANES];
+    logic [31:0] common;
+    int net [LANES];
+    int id;
+    run_samples_to(after_next_dump());
+    wait_ticks(UPDATE_SETTLE);
+    read_loop_words(theta, omega, sigma, common, net);
+    void'(queue_write({8'h00, REG_CTRL}, '{CTRL_RESET | (32'h100 << lane)}));
+    void'(queue_write({8'h00, REG_CTRL}, '{CTRL_RESET}));
+    settle_config();
+    run_samples_to(samples_since_reset + 1);
+    wait_ticks(8);
+    id = queue_read({8'(lane + 1), LANE_REG_PHASE}, 1);
+    expect_value(id + 1, 32'h0, "PHASE one sample beat after a lane reset that met a held update");
+    check_lane_phases(theta, sigma, ~(8'h01 << lane));
+    stop_at_sample = -1;
+  endtask
+
   // rate change seen at sb_rate_ack
   function automatic void rate_changed();
     for (int i = 0; i < LANES; i++) begin
@@ -1820,53 +2087,138 @@ module suhail_tr_tb;
       if (!lane_stopped(i))
         lane_restarts(i);
     end
-    acquired = 1'b0;
-    acquire_request = 1'b0;
   endfunction
 
-  task automatic switch_rate(bit rate, output longint from_select, output longint from_ack);
+  // the ports' view of clk_core's edges, for the handshake's spacing
+  always @(posedge sb_rate_ack or negedge sb_rate_ack)
+    ack_change_ns = $realtime;
+
+  always @(posedge s_axis_tready)
+    ready_rise_ns = $realtime;
+
+  always @(negedge s_axis_tready)
+    ready_fall_ns = $realtime;
+
+  // The neighbours run on the PLL output that clk_core carries, keep offering beats and honour
+  // s_axis_tready, and move both streams to the new output at a random time within the settle time after
+  // sb_rate_ack changes. The common symbol index runs on through the switch, so a beat lost or taken
+  // twice at either port shows in the data once the lanes have relocked.
+  task automatic switch_rate(bit rate, bit hold_update, output longint from_select, output longint from_ack);
     longint select_tick;
+    longint fall_tick;
     longint ack_tick;
     longint taken;
+    real old_period;
+    real new_period;
+    real cycles;
+    int packet;
+    int theta;
+    int omega;
+    int sigma [LANES];
+    logic [31:0] common;
+    int net [LANES];
+    int first;
+    logic [31:0] values [$];
     settle_config();
+    old_period = clock_select == 0 ? period_a : CLK_B_PERIOD_NS;
+    new_period = rate == 0 ? period_a : CLK_B_PERIOD_NS;
+
+    // an update held by every lane over the switch is applied whole by the first sample beat after it
+    if (hold_update) begin
+      run_samples_to(after_next_dump());
+      wait_ticks(UPDATE_SETTLE);
+      read_loop_words(theta, omega, sigma, common, net);
+    end
+
+    // a packet whose data beats straddle the switch: gains one above their values, skews as they are
+    for (int i = 0; i < LANES; i++)
+      values.push_back(top_value[REG_K_SIGMA + i] + 32'd1);
+    for (int i = 0; i < LANES - 1; i++)
+      values.push_back(top_value[REG_SKEW + i]);
+    packet = queue_write({8'h00, REG_K_SIGMA}, values);
+    while (!request_tick.exists(packet + 2))
+      @(tick_event);
+
+    // the change falls anywhere before the next edge, and the locks clear at the ack
+    #(random.between(0.0, old_period - 2.0 * IO_DELAY_NS));
     lock_hold = 8'h00;
-    force_idle = 1'b1;
-    data_off = 1'b1;
-    acquired = 1'b0;
-    acquire_request = 1'b0;
-    wait_ticks(1 + random.range(0, 3));
-    #(random.between(0.0, clock_select == 0 ? period_a : CLK_B_PERIOD_NS));
-    structure_off = 1'b1;
+    lane_settled = '{LANES{1'b0}};
     rate_known = 1'b0;
+    switch_stopped = 1'b1;
     sb_rate_sel = rate;
     select_tick = tick;
+
+    // s_axis_tready falls on the third edge, or the fourth, and no beat is taken after it
+    while (s_axis_tready !== 1'b0) begin
+      @(tick_event);
+      if (tick - select_tick > RATE_READY_FALL_CYCLES) begin
+        fail($sformatf("s_axis_tready still high %0d edges after sb_rate_sel changed", tick - select_tick));
+        break;
+      end
+    end
+    fall_tick = tick;
+    if (fall_tick - select_tick < RATE_READY_FALL_CYCLES - 1)
+      fail($sformatf("s_axis_tready fell %0d edges after sb_rate_sel changed, before the synchronizer", fall_tick - select_tick));
     while (sb_rate_ack !== rate) begin
       @(tick_event);
-      if (tick - select_tick > 64) begin
+      if (tick - select_tick > 400) begin
         fail("sb_rate_ack did not follow sb_rate_sel");
         break;
       end
     end
-    clock_select = rate;
-    @(tick_event);
     ack_tick = tick;
     rate_changed();
-    new_history();
-    structure_off = 1'b0;
+    first = 0;
+    for (int k = 0; k <= values.size(); k++)
+      if (request_tick.exists(packet + k))
+        first++;
+    $display("tick %0d: %0d of the packet's %0d beats taken before the switch", tick, first, values.size() + 1);
+    if (first > values.size())
+      fail("the packet meant to straddle the rate switch was taken whole before it");
+
+    // the neighbours move within the settle time, whose end s_axis_tready marks
+    #(random.between(0.0, 0.8 * RATE_SETTLE_CYCLES * new_period));
+    clock_select = rate;
+    while (s_axis_tready !== 1'b1) begin
+      @(tick_event);
+      if (tick - ack_tick > 4 * RATE_SETTLE_CYCLES) begin
+        fail("s_axis_tready did not rise after the rate change");
+        break;
+      end
+    end
+    cycles = (ready_rise_ns - ack_change_ns) / new_period;
+    $display("rate %0d: s_axis_tready low %0d cycles after the select, ack %0d cycles after that, tready high %0.2f cycles of the new clock after the ack",
+             rate, fall_tick - select_tick, ack_tick - fall_tick, cycles);
+    if (cycles < real'(RATE_SETTLE_CYCLES) - 1.01 || cycles > real'(RATE_SETTLE_CYCLES) + 1.01)
+      fail($sformatf("s_axis_tready rose %0.2f cycles after sb_rate_ack changed, expected %0d", cycles, RATE_SETTLE_CYCLES));
+    switch_stopped = 1'b0;
     rate_known = 1'b1;
-    force_idle = 1'b0;
-    wait_ticks(2);
     if (sb_lock !== 8'h00)
       fail($sformatf("sb_lock %02h after the rate change", sb_lock));
+
+    // the states are cleared, and stay so while every lane restarts
+    first = queue_read({8'h00, REG_THETA}, 2);
+    expect_values(first, '{32'h0, 32'h0}, "THETA and OMEGA after the rate change");
+    first = queue_read({8'h00, REG_SIGMA}, LANES);
+    expect_values(first, '{32'h0, 32'h0, 32'h0, 32'h0, 32'h0, 32'h0, 32'h0, 32'h0}, "SIGMA_i after the rate change");
+    if (hold_update) begin
+      run_samples_to(samples_since_reset + 1);
+      wait_ticks(8);
+      check_lane_phases(theta, sigma, 8'hFF);
+      stop_at_sample = -1;
+    end
+    first = queue_read({8'h00, REG_K_SIGMA}, values.size());
+    expect_values(first, values, "the packet that straddled the switch");
     wait_locked(8'hFF, RELOCK_LIMIT + 2000, taken);
-    from_ack = tick - ack_tick;
+    from_ack = longint'(($realtime - IO_DELAY_NS - ack_change_ns) / new_period);
     from_select = tick - select_tick;
-    $display("rate %0d: ack %0d cycles after the select, all lanes in lock %0d cycles after the ack",
-             rate, ack_tick - select_tick, from_ack);
+    $display("rate %0d: all lanes in lock %0d cycles of the new clock after the ack", rate, from_ack);
     if (from_ack > RELOCK_LIMIT)
       fail($sformatf("lanes back in lock %0d cycles after the rate change, limit %0d", from_ack, RELOCK_LIMIT));
-    data_off = 1'b0;
-    acquire(600);
+
+    // every word is checked on the index that ran through the switch, once the lanes have settled
+    wait_ticks(2 * DUMP_SAMPLES);
+    lane_settled = '{LANES{1'b1}};
   endtask
 
   // tests
@@ -1937,6 +2289,16 @@ module suhail_tr_tb;
     id = queue_read({8'h00, REG_SLIP}, 1);
     id = queue_write({8'h00, REG_SLIP}, '{32'hFFFF_F123});
     expect_value(id + 1, 32'h0000_0123, "SLIP write with bits outside the field");
+
+    // the largest hysteresis the lane's window holds is taken, anything above it refused
+    id = queue_write({8'h00, REG_SLIP}, '{MAX_SLIP});
+    expect_value(id + 1, MAX_SLIP, "SLIP write of its largest value");
+    id = queue_write({8'h00, REG_SLIP}, '{MAX_SLIP + 32'd1});
+    expect_status(id + 1, STATUS_REFUSED, "SLIP write above its largest value");
+    id = queue_write({8'h00, REG_SLIP}, '{32'h0000_0FFF});
+    expect_status(id + 1, STATUS_REFUSED, "SLIP write of 0xFFF");
+    id = queue_read({8'h00, REG_SLIP}, 1);
+    expect_value(id + 1, MAX_SLIP, "SLIP after refused writes");
     void'(queue_write({8'h00, REG_SLIP}, '{SLIP_RESET}));
     settle_config();
     saved.delete();
@@ -1953,6 +2315,12 @@ module suhail_tr_tb;
       values.push_back(32'h0000_1111 * (i + 1) ^ 32'h0000_8000);
     void'(queue_write({8'h00, REG_K_SIGMA}, values));
     void'(queue_read({8'h00, REG_K_SIGMA}, 8));
+
+    // every register keeps its value through the writes to the others
+    void'(queue_write({8'h00, REG_SLIP}, '{32'h0000_0ABC}));
+    for (int base = 0; base < 32; base += 8)
+      void'(queue_read(16'(base), 8));
+    void'(queue_write({8'h00, REG_SLIP}, '{SLIP_RESET}));
     void'(queue_write({8'h00, REG_LOCK}, '{saved[REG_LOCK]}));
     void'(queue_write({8'h00, REG_K_THETA}, '{saved[REG_K_THETA], saved[REG_K_OMEGA], saved[REG_K_C]}));
     values.delete();
@@ -2098,18 +2466,31 @@ module suhail_tr_tb;
     int seen;
     int spurious;
     logic [31:0] value;
+    logic [31:0] slips;
+    logic [31:0] net [LANES];
+    logic [31:0] applied [LANES];
+    int voids [LANES];
+    int worst;
     choose_lanes(40, timing_spread, 1'b0);
 
     // a lane whose skew equals its net slips loses no symbol to a common skip
     lane_delay[7] = 0;
+    if (equal_skews)
+      lane_delay = '{LANES{0}};
+
+    // every loop update reaches the lanes in idle cycles and waits there for the next sample beat
+    dump_gap = DUMP_GAP;
     build_sources();
     start_run();
     lock_and_acquire(12000);
+    start_loss_count();
     slip_snapshot(common[0], repeats[0], skips[0]);
     beats = sample_beats;
-    for (int k = 0; k < 6; k++) begin
+    for (int k = 0; k < 10; k++) begin
       wait_ticks(1800);
       void'(queue_read({8'h00, REG_STATUS}, 1));
+      if (k == 4)
+        check_loop_step();
     end
     check_loop_state(0.15 * (ppm > 0 ? ppm : -ppm) * 2.0e-6 + 4.0e-6);
     slip_snapshot(common[1], repeats[1], skips[1]);
@@ -2137,6 +2518,22 @@ module suhail_tr_tb;
           (common_void_beats[i] > skip_flags || common_void_beats[i] + 1 < skip_flags))
         fail($sformatf("lane %0d showed %0d voids from %0d common skips", i, common_void_beats[i], skip_flags));
     end
+
+    // each lane applied every common slip, and no slip of its own
+    slip_state(slips, net, applied, voids);
+    for (int i = 0; i < LANES; i++)
+      if (applied[i] != slips)
+        fail($sformatf("lane %0d SLIPS %0d repeats %0d skips, COMMON_SLIPS %0d repeats %0d skips",
+                       i, applied[i][15:0], applied[i][31:16], slips[15:0], slips[31:16]));
+
+    // common symbols a lane did not deliver, against the common skips over the same beats
+    worst = 0;
+    for (int i = 0; i < LANES; i++) begin
+      $display("lane %0d: skew %0d, %0d common symbols not delivered", i, lane_delay[i], lane_lost[i]);
+      if (lane_lost[i] > lane_lost[worst])
+        worst = i;
+    end
+    $display("skip loss: worst lane %0d symbols over %0d common skips", lane_lost[worst], loss_skips);
     finish_run();
   endtask
 
@@ -2151,6 +2548,7 @@ module suhail_tr_tb;
     int expected_net;
     int repeats;
     int skips;
+    int expected [LANES];
     longint taken;
     choose_lanes(40, timing_spread, 1'b0);
     lane_delay[0] = MAX_SKEW;
@@ -2158,11 +2556,11 @@ module suhail_tr_tb;
     lane_delay[2] = 25;
     lane_delay[3] = -25;
     lane_delay[7] = 0;
-    lane_timing[0] = -0.7;
-    lane_timing[1] = 0.7;
-    lane_timing[2] = 0.7;
-    lane_timing[3] = -0.7;
-    skip_lanes = 8'h0F;
+
+    // lanes 0, 3, 5 and 6 skip on the first step and repeat on the second, the others the other way
+    for (int i = 0; i < LANES; i++)
+      lane_timing[i] = skew_group(i) ? -SKEW_TEST_STEP : SKEW_TEST_STEP;
+    skip_lanes = 8'hFF;
     build_sources();
     start_run();
 
@@ -2181,23 +2579,23 @@ module suhail_tr_tb;
     // timing steps across the slip threshold, one way and then back
     for (int step = 0; step < 2; step++) begin
 
-      // a lane's data is checked again once it has relocked after the step
-      for (int i = 0; i < 4; i++) begin
-        source[i].offset += ((i == 0 || i == 3) == (step == 0)) ? -SKEW_TEST_STEP : SKEW_TEST_STEP;
+      // every word of a lane is checked again from shortly after its slip, in lock or not
+      for (int i = 0; i < LANES; i++) begin
+        source[i].move(skew_group(i) == (step == 0) ? -SKEW_TEST_STEP : SKEW_TEST_STEP);
         lock_hold[i] = 1'b0;
         lane_settled[i] = 1'b0;
+        expected[i] = step == 1 ? 0 : (skew_group(i) ? 1 : -1);
       end
-      wait_ticks(2000);
+      settle_after_slips(expected);
       wait_locked(8'hFF, 8000, taken);
       wait_ticks(2 * DUMP_SAMPLES);
-      for (int i = 0; i < 4; i++)
-        lane_settled[i] = 1'b1;
+      check_unlocked = '{LANES{1'b0}};
 
       // s_i counts every lane slip the top commands, taken or cancelled by a common slip
       slip_state(common, net, applied, voids);
       for (int i = 0; i < LANES; i++) begin
         read_word({8'h00, REG_SIGMA + 8'(i)}, sigma);
-        expected_net = i >= 4 || step == 1 ? 0 : ((i == 0 || i == 3) ? 1 : -1);
+        expected_net = expected[i];
         $display("step %0d: lane %0d SIGMA %0.3f, LANE_SLIPS %0d, lane SLIPS %0d repeats %0d skips, %0d void beats, COMMON_SLIPS %0d repeats %0d skips",
                  step, i, real'(signed24(sigma[23:0])) * PHASE_LSB, signed8(net[i][7:0]), applied[i][15:0], applied[i][31:16],
                  voids[i], common[15:0], common[31:16]);
@@ -2224,6 +2622,44 @@ module suhail_tr_tb;
     finish_run();
   endtask
 
+  function automatic bit skew_group(int lane);
+    return lane == 0 || lane == 3 || lane == 5 || lane == 6;
+  endfunction
+
+  // A lane's words are checked again three dumps after LANE_SLIPS_i reaches its expected count, when
+  // the faster skew loop has pulled the lane in, whether sb_lock has risen again or not.
+  task automatic settle_after_slips(int expected [LANES]);
+    logic [7:0] waiting;
+    logic [31:0] value;
+    longint slipped [LANES];
+    longint start;
+    waiting = 8'hFF;
+    start = tick;
+    while (waiting != 8'h00) begin
+      wait_ticks(DUMP_SAMPLES);
+      for (int i = 0; i < LANES; i++)
+        if (waiting[i]) begin
+          read_word({8'h00, REG_LANE_SLIPS + 8'(i)}, value);
+          if (signed8(value[7:0]) == expected[i]) begin
+            waiting[i] = 1'b0;
+            slipped[i] = samples_since_reset;
+          end
+        end
+      if (tick - start > 6000) begin
+        fail($sformatf("lanes %02h did not reach their LANE_SLIPS count after the step", waiting));
+        break;
+      end
+    end
+    for (int k = 0; k < 8 * DUMP_SAMPLES; k++) begin
+      @(tick_event);
+      for (int i = 0; i < LANES; i++)
+        if (!lane_settled[i] && (waiting[i] || samples_since_reset >= slipped[i] + 3 * DUMP_SAMPLES)) begin
+          lane_settled[i] = 1'b1;
+          check_unlocked[i] = !waiting[i];
+        end
+    end
+  endtask
+
   // With the largest hysteresis the lanes are walked to phases where theta and sigma_0 lie beyond the
   // default threshold, sigma_0 against theta (a repeat that meets the common skip) or with it (a skip
   // that waits). Restoring SLIP then lets both pass the threshold in one update.
@@ -2243,10 +2679,11 @@ module suhail_tr_tb;
     real sum;
     real target [LANES];
     real step [LANES];
+    real miss;
     longint taken;
     slip_state(common[0], net[0], applied[0], voids[0]);
     common_voids = common_void_beats;
-    write_word({8'h00, REG_SLIP}, 32'h0000_0FFF);
+    write_word({8'h00, REG_SLIP}, MAX_SLIP);
     loop_phases(theta, sigma, largest);
 
     // no slip moves the sum of sigma_i while the hysteresis is at its largest
@@ -2255,7 +2692,8 @@ module suhail_tr_tb;
       sum += sigma[i];
     steps = 1;
     for (int i = 0; i < LANES; i++) begin
-      target[i] = -1.5 + (i == 0 ? (cancel ? 1.5 : -1.5) : (sum - (cancel ? 1.5 : -1.5)) / 7.0);
+      target[i] = -1.5 + (i == 0 ? (cancel ? SKIP_WALK_SIGMA : -SKIP_WALK_SIGMA) :
+                                   (sum - (cancel ? SKIP_WALK_SIGMA : -SKIP_WALK_SIGMA)) / 7.0);
       step[i] = target[i] - theta - sigma[i];
       while (step[i] > 0.4 * steps || step[i] < -0.4 * steps)
         steps++;
@@ -2269,7 +2707,28 @@ module suhail_tr_tb;
     end
     wait_locked(8'hFF, 4000, taken);
     wait_ticks(2 * DUMP_SAMPLES);
-    loop_phases(theta, sigma, largest);
+
+    // The walk lands sigma_0 within about 0.1 sample, wider than the band below, so lane 0 is moved on
+    // alone, and theta takes an eighth of each move.
+    for (int round = 0; round < 4; round++) begin
+      loop_phases(theta, sigma, largest);
+      miss = (cancel ? SKIP_WALK_SIGMA : -SKIP_WALK_SIGMA) - sigma[0];
+      if (miss < 0.015 && miss > -0.015)
+        break;
+      source[0].move(miss * 8.0 / 7.0);
+      wait_ticks(6 * DUMP_SAMPLES);
+    end
+
+    // inside a hysteresis of 11/16 sample neither theta at 1.5 nor sigma_0 at 1.625 may slip
+    write_word({8'h00, REG_SLIP}, SKIP_WALK_SLIP);
+    wait_ticks(4 * DUMP_SAMPLES);
+    slip_state(common[1], net[1], applied[1], voids[1]);
+    if (common[1] != common[0])
+      fail($sformatf("COMMON_SLIPS went from %08h to %08h with THETA %0.3f inside the hysteresis", common[0], common[1], theta));
+    for (int i = 0; i < LANES; i++)
+      if (net[1][i] != net[0][i])
+        fail($sformatf("LANE_SLIPS_%0d went from %0d to %0d with SIGMA_%0d %0.3f inside the hysteresis",
+                       i, signed8(net[0][i][7:0]), signed8(net[1][i][7:0]), i, sigma[i]));
     cancel_next[0] = cancel;
     skip_lanes[0] = !cancel;
     write_word({8'h00, REG_SLIP}, SLIP_RESET);
@@ -2313,8 +2772,10 @@ module suhail_tr_tb;
     int swap;
     int other;
     int id;
+    int inflight;
     longint taken;
     choose_lanes(40, timing_spread, 1'b0);
+    lane_mirror = '{LANES{1'b1}};
     build_sources();
     start_run();
     lock_and_acquire(8000);
@@ -2331,9 +2792,16 @@ module suhail_tr_tb;
       id = queue_write({8'(lane + 1), LANE_REG_CTRL}, '{32'h1});
       expect_value(id + 1, 32'h1, "lane CTRL before its reset");
       wait_ticks(random.range(0, 40));
+
+      // a read in flight when the reset is written still gets the lane's answer
+      inflight = queue_read({8'(lane + 1), LANE_REG_CTRL}, 1);
       void'(queue_write({8'h00, REG_CTRL}, '{CTRL_RESET | (32'h100 << lane)}));
       id = queue_read({8'(lane + 1), LANE_REG_ID}, 1);
+      expect_status(inflight + 1, STATUS_OK, "read of a lane in flight when its reset was written");
+      expect_value(inflight + 1, 32'h1, "read of a lane in flight when its reset was written");
       expect_status(id + 1, STATUS_LANE_OFF, "read of a lane in the beat after its reset");
+      id = queue_write({8'(lane + 1), LANE_REG_CTRL}, '{32'h2});
+      expect_status(id + 1, STATUS_LANE_OFF, "write to a lane in reset");
       void'(queue_read({8'h00, REG_STATUS}, 1));
       settle_config();
       wait_ticks(random.range(20, 80));
@@ -2361,6 +2829,11 @@ module suhail_tr_tb;
                        lane, lock_rise_delay[lane]));
     end
     check_symbol_count(order[0], 200);
+
+    // a reset that meets an update the lane holds over idle cycles drops it with the lane's other state
+    held_update_reset(order[1]);
+    wait_locked(8'hFF, 3000, taken);
+    restart_after_dump(order[2]);
     finish_run();
   endtask
 
@@ -2368,6 +2841,10 @@ module suhail_tr_tb;
     int id;
     longint rise;
     choose_lanes(40, timing_spread, 1'b0);
+
+    // both polarizations the same, and lane 7 near full scale
+    lane_mirror = '{LANES{1'b1}};
+    lane_loud[7] = 1'b1;
     build_sources();
     start_run();
 
@@ -2393,6 +2870,7 @@ module suhail_tr_tb;
     wait (core_in_reset);
     reset_request = 1'b0;
     traffic_on = 1'b0;
+    dropped_requests += expected_replies.size();
     expected_replies.delete();
     config_queue.delete();
     parse_state = PARSE_HEADER;
@@ -2447,8 +2925,46 @@ module suhail_tr_tb;
     finish_run();
   endtask
 
+  // A lane's true delay moves by a quarter symbol while the lane is stopped. It restarts on its old phase,
+  // so it must pull in the step as well: the restart span, the rest of that dump window, the acquisition
+  // and the lock count, in sample beats.
+  task automatic lane_restart_moved(int lane);
+    int id;
+    longint start;
+    longint bound;
+    bound = RESTART_SAMPLES + DUMP_SAMPLES + (ACQUIRE_DUMPS + lock_dumps()) * DUMP_SAMPLES;
+    void'(queue_write({8'h00, REG_CTRL}, '{CTRL_RESET & ~(32'h1 << lane)}));
+    settle_config();
+    wait_ticks(random.range(100, 300));
+    source[lane].move(LANE_MOVE);
+    lane_timing[lane] += LANE_MOVE;
+    lane_settled[lane] = 1'b0;
+    wait_ticks(random.range(50, 150));
+    id = queue_write({8'h00, REG_CTRL}, '{CTRL_RESET});
+    wait_reply(id + 1);
+    start = request_samples[id + 1];
+
+    // decisions are checked from the end of the restart and its acquisition on, before the lock
+    decide_from[lane] = start - sample_beats + samples_since_reset + RESTART_SAMPLES + (ACQUIRE_DUMPS + 1) * DUMP_SAMPLES;
+    lane_settled[lane] = 1'b1;
+    while (sb_lock[lane] !== 1'b1) begin
+      @(tick_event);
+      if (sample_beats - start > bound) begin
+        fail($sformatf("lane %0d not in lock %0d sample beats after it was enabled with its delay moved by %0.2f sample",
+                       lane, bound, LANE_MOVE));
+        break;
+      end
+    end
+    $display("tick %0d: lane %0d in lock %0d sample beats after it was enabled with its delay moved, bound %0d",
+             tick, lane, sample_beats - start, bound);
+    lock_hold[lane] = sb_lock[lane];
+    decide_from[lane] = -1;
+  endtask
+
   task automatic test_disable();
     int id;
+    int inflight;
+    logic [31:0] value;
     int first;
     int stop;
     longint taken;
@@ -2460,13 +2976,19 @@ module suhail_tr_tb;
     start_run();
     lock_and_acquire(8000);
 
-    // one lane off and on again
+    // one lane off and on again, with a read in flight when it stops
+    void'(queue_write({8'h07, LANE_REG_CTRL}, '{32'h1}));
     first = queue_read({8'h07, LANE_REG_SYMBOLS}, 1);
     wait_ticks(random.range(0, 30));
+    inflight = queue_read({8'h07, LANE_REG_CTRL}, 1);
     stop = queue_write({8'h00, REG_CTRL}, '{32'h0000_00BF});
     id = queue_read({8'h07, LANE_REG_ID}, 2);
+    expect_status(inflight + 1, STATUS_OK, "read of a lane in flight when it was disabled");
+    expect_value(inflight + 1, 32'h1, "read of a lane in flight when it was disabled");
     expect_status(id + 1, STATUS_LANE_OFF, "read of a disabled lane");
     expect_status(id + 2, STATUS_LANE_OFF, "read of a disabled lane");
+    id = queue_write({8'h07, LANE_REG_CTRL}, '{32'h2});
+    expect_status(id + 1, STATUS_LANE_OFF, "write to a disabled lane");
     void'(queue_read({8'h00, REG_STATUS}, 1));
     wait_ticks(300);
 
@@ -2485,6 +3007,10 @@ module suhail_tr_tb;
     id = queue_read({8'h07, LANE_REG_SYMBOLS}, 1);
     wait_reply(id + 1);
     wait_reply(first + 1);
+    read_word({8'h07, LANE_REG_CTRL}, value);
+    if (value !== 32'h1)
+      fail($sformatf("lane 6 CTRL %08h after it was enabled again, expected 1 from before the refused write", value));
+    void'(queue_write({8'h07, LANE_REG_CTRL}, '{32'h0}));
     beats = request_samples[stop + 1] - request_samples[first + 1];
     count_before = reply_value[first + 1];
     count_after = reply_value[id + 1];
@@ -2515,6 +3041,8 @@ module suhail_tr_tb;
     id = queue_read({8'h02, LANE_REG_SYMBOLS}, 1);
     expect_value(id + 1, 32'h0, "lane 1 SYMBOLS after a reset that ended while it was off");
     wait_locked(8'h02, 3000, taken);
+    wait_ticks(500);
+    lane_restart_moved(3);
     wait_ticks(500);
     finish_run();
   endtask
@@ -2568,9 +3096,10 @@ module suhail_tr_tb;
           break;
         end
       end
-      switch_rate(~sb_rate_sel, from_select, from_ack);
-      if (from_select > relock_worst)
-        relock_worst = from_select;
+      // the third switch meets an update that every lane holds over idle cycles
+      switch_rate(~sb_rate_sel, k == 2, from_select, from_ack);
+      if (from_ack > relock_worst)
+        relock_worst = from_ack;
       id = queue_read({8'h00, REG_STATUS}, 1);
       wait_reply(id + 1);
       if (reply_value.exists(id + 1) && reply_value[id + 1][8] !== sb_rate_sel)
@@ -2635,6 +3164,7 @@ module suhail_tr_tb;
     core_in_reset = 1'b1;
     reset_assert_tick = tick + 4;
     clock_select = 0;
+    dropped_requests += expected_replies.size();
     expected_replies.delete();
     config_queue.delete();
     parse_state = PARSE_HEADER;
@@ -2755,6 +3285,8 @@ module suhail_tr_tb;
       void'(queue_write({8'(i + 1), LANE_REG_CTRL}, '{32'h0}));
     settle_config();
     wait_ticks(1000);
+    check_loop_step();
+    wait_ticks(500);
     finish_run();
   endtask
 
@@ -2820,6 +3352,18 @@ module suhail_tr_tb;
     first_sample_tick = -1;
     error_limit = ERROR_LIMIT;
     void'($value$plusargs("max_errors=%d", error_limit));
+    equal_skews = $test$plusargs("equal_skews");
+    stop_at_sample = -1;
+    dump_gap = 0;
+    gap_left = 0;
+    config_beats = 0;
+    dropped_requests = 0;
+    loss_tracking = 1'b0;
+    loss_skips = 0;
+    switch_stopped = 1'b0;
+    ack_change_ns = 0.0;
+    ready_fall_ns = 0.0;
+    ready_rise_ns = 0.0;
     traffic_on = 1'b0;
     force_idle = 1'b0;
     reset_request = 1'b0;
@@ -2864,6 +3408,12 @@ module suhail_tr_tb;
       lane_timing[i] = 0.0;
       lane_drift[i] = 0.0;
       lane_qam16[i] = 1'b0;
+      lane_mirror[i] = 1'b0;
+      lane_loud[i] = 1'b0;
+      check_unlocked[i] = 1'b0;
+      decide_from[i] = -1;
+      lane_delivered[i] = -1;
+      lane_lost[i] = 0;
     end
     lock_hold = 8'h00;
     skip_lanes = 8'h00;
