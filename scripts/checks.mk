@@ -155,3 +155,28 @@ model-cases:
 	@extra=$$(git ls-files --others --exclude-standard -- tests/cases); \
 	  test -z "$$extra" || { echo "FAIL tests/cases holds files that are not committed: $$extra"; exit 1; }
 	@echo "ok tests/cases match model/gen_cases.py"
+
+# Symbols of the common stream that each lane fails to deliver at a common skip, from the testbench's
+# run at a negative frequency offset with unequal skews. At most one per skip may be lost, the symbol
+# that the read index steps over.
+.PHONY: check-skip-loss
+
+BENCH_SOURCES = $(shell $(CHECK_PYTHON) -c 'import json; print(" ".join(json.load(open("design.json"))["bench"]["files"]))' 2>/dev/null)
+SKIP_LOSS_ARGS ?= +test=ppm_neg +ppm=-500
+
+check-skip-loss:
+	$(need_simulator)
+	@mkdir -p $(CHECKS)/skip_loss
+	@test -f design.json || { echo "check-skip-loss: FAIL design.json is missing"; exit 1; }
+	printf '%s\n' $(RTL_CELLS) $(DESIGN_FILES) $(BENCH_SOURCES) $(SKIP_LOSS_ARGS) > $(CHECKS)/skip_loss/files.f
+	@$(call simulate,$(CHECKS)/skip_loss/files.f,suhail_tr_tb,$(CHECKS)/skip_loss/sim.log) && \
+	  grep -q '^BENCH PASS' $(CHECKS)/skip_loss/sim.log || \
+	  { grep -E 'ERROR|rror' $(CHECKS)/skip_loss/sim.log | head -20; echo "check-skip-loss: FAIL the run did not pass"; exit 1; }
+	@grep -E '^(lane [0-9]: skew .* not delivered|skip loss:)' $(CHECKS)/skip_loss/sim.log
+	@awk '/^skip loss: worst lane/ { lost = $$5; skips = $$8; seen = 1 } \
+	  END { \
+	    if (!seen) { print "check-skip-loss: FAIL the run printed no skip loss"; exit 1 } \
+	    if (skips == 0) { print "check-skip-loss: FAIL the run had no common skip"; exit 1 } \
+	    figure = sprintf("%.2f symbols lost per common skip (worst lane %d over %d skips, limit 1)", lost / skips, lost, skips); \
+	    if (lost > skips) { print "check-skip-loss: FAIL " figure; exit 1 } \
+	    print "check-skip-loss: PASS " figure }' $(CHECKS)/skip_loss/sim.log
