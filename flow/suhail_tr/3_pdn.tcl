@@ -38,7 +38,9 @@ add_pdn_stripe -grid core -layer M1 -width $rail_width -pitch $rail_pitch -offse
 add_pdn_stripe -grid core -layer M2 -width $rail_width -pitch $rail_pitch -offset 0 -followpins
 add_pdn_stripe -grid core -layer M5 {*}[dict_options $strap5]
 add_pdn_stripe -grid core -layer M8 {*}[dict_options $strap8]
-add_pdn_stripe -grid core -layer M9 {*}[dict_options $strap9]
+foreach shift $strap9_group {
+  add_pdn_stripe -grid core -layer M9 {*}[dict_options [dict replace $strap9 offset [expr {[dict get $strap9 offset] + $shift}]]]
+}
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M8} -cut_pitch 0.078

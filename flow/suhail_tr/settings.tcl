@@ -35,7 +35,9 @@ set rail_width 0.018
 set rail_pitch 0.54
 set strap5 {width 0.12 spacing 0.072 pitch 5.4 offset 1.5}
 set strap8 {width 0.288 spacing 2.412 pitch 5.4 offset 2.0}
-set strap9 {width 8.0 spacing 2.8 pitch 21.6 offset 5.0}
+# M9 allows straps of at most 2 um, so each rail's strap is a group of three, 2.8 um apart
+set strap9 {width 1.8 spacing 9.0 pitch 21.6 offset 5.0}
+set strap9_group {-2.8 0.0 2.8}
 set landing7_width 0.544
 set lane_grid_halo 1.0
 
