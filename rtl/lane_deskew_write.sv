@@ -8,6 +8,8 @@ module lane_deskew_write
   input  logic        skip,
   input  logic        ix_load,
   input  logic [7:0]  ix_value,
+  output logic        beat_load,
+  output logic [7:0]  beat_load_index,
   output logic        symbol_ready,
   output logic        write_enable,
   output logic [6:0]  write_address,
@@ -64,17 +66,21 @@ module lane_deskew_write
     if (take)
       load_value <= load_request_value;
 
+  // the load as the phase stage sees it on this beat
+  assign beat_load = take || load_pending;
+  assign beat_load_index = take ? load_request_value : load_value;
+
   // The load tags the sample beat in step with the phase tags. A repeat on that beat makes no
   // symbol, so the tag moves on to the next beat and the index still starts from ix_value.
   assign carry = load_tag && !make;
 
   always_ff @(posedge clk)
     if (reset || advance)
-      load_tag <= !reset && (take || load_pending || carry);
+      load_tag <= !reset && (beat_load || carry);
 
   always_ff @(posedge clk)
-    if (advance && (take || load_pending))
-      load_tag_value <= take ? load_request_value : load_value;
+    if (advance && beat_load)
+      load_tag_value <= beat_load_index;
 
   always_ff @(posedge clk)
     if (reset || advance) begin

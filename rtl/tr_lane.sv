@@ -17,6 +17,7 @@ module tr_lane (
   input  logic [23:0] ph_phase,
   input  logic [23:0] ph_freq,
   input  logic [1:0]  ph_slip,
+  input  logic [7:0]  ph_skip_index,
   input  logic        ix_load,
   input  logic [7:0]  ix_value,
   output logic [7:0]  wr_index,
@@ -38,6 +39,8 @@ module tr_lane (
   logic               phase_skip;
   logic [15:0]        repeat_count;
   logic [15:0]        skip_count;
+  logic               beat_load;
+  logic [7:0]         beat_load_index;
   logic signed [7:0]  taps [4][7];
   logic signed [7:0]  even_taps [4][6];
   logic signed [7:0]  odd_taps [4][6];
@@ -69,18 +72,21 @@ module tr_lane (
   end
 
   lane_phase u_phase (
-    .clk          (clk_lane),
-    .reset        (reset),
-    .advance      (sample_valid),
-    .ph_valid     (ph_valid),
-    .ph_phase     (ph_phase),
-    .ph_freq      (ph_freq),
-    .ph_slip      (ph_slip),
-    .phase        (phase),
-    .make         (phase_make),
-    .skip         (phase_skip),
-    .repeat_count (repeat_count),
-    .skip_count   (skip_count)
+    .clk           (clk_lane),
+    .reset         (reset),
+    .advance       (sample_valid),
+    .ph_valid      (ph_valid),
+    .ph_phase      (ph_phase),
+    .ph_freq       (ph_freq),
+    .ph_slip       (ph_slip),
+    .ph_skip_index (ph_skip_index),
+    .load          (beat_load),
+    .load_index    (beat_load_index),
+    .phase         (phase),
+    .make          (phase_make),
+    .skip          (phase_skip),
+    .repeat_count  (repeat_count),
+    .skip_count    (skip_count)
   );
 
   // rails: X I, X Q, Y I, Y Q; samples: X even, X odd, Y even, Y odd
@@ -212,18 +218,20 @@ module tr_lane (
   );
 
   lane_deskew_write u_write (
-    .clk           (clk_lane),
-    .reset         (reset),
-    .advance       (sample_valid),
-    .make          (phase_make),
-    .skip          (phase_skip),
-    .ix_load       (ix_load),
-    .ix_value      (ix_value),
-    .symbol_ready  (symbol_ready),
-    .write_enable  (write_enable),
-    .write_address (write_address),
-    .wr_index      (wr_index),
-    .symbol_count  (symbol_count)
+    .clk             (clk_lane),
+    .reset           (reset),
+    .advance         (sample_valid),
+    .make            (phase_make),
+    .skip            (phase_skip),
+    .ix_load         (ix_load),
+    .ix_value        (ix_value),
+    .beat_load       (beat_load),
+    .beat_load_index (beat_load_index),
+    .symbol_ready    (symbol_ready),
+    .write_enable    (write_enable),
+    .write_address   (write_address),
+    .wr_index        (wr_index),
+    .symbol_count    (symbol_count)
   );
 
   lane_config u_config (
