@@ -58,6 +58,7 @@ module suhail_tr
   logic [LANES-1:0][PHASE_BITS-1:0] lane_ph_phase;
   logic [PHASE_BITS-1:0] lane_ph_freq;
   logic [LANES-1:0][1:0] lane_ph_slip;
+  logic [LANES-1:0][INDEX_BITS-1:0] lane_ph_skip_index;
   logic [LANES-1:0] lane_ix_load;
   logic [LANES-1:0][INDEX_BITS-1:0] lane_ix_value;
   logic [LANES-1:0][INDEX_BITS-1:0] lane_wr_index;
@@ -121,6 +122,9 @@ module suhail_tr
   logic [LANES-1:0][7:0] lane_slips;
   logic [LANES-1:0][INDEX_BITS-1:0] restart_index;
   logic apply_pending;
+  logic common_hold;
+  logic [LANES-1:0] lane_hold;
+  logic [LANES-1:0] index_start;
   logic quiet;
   logic started;
   logic control_write;
@@ -391,6 +395,8 @@ module suhail_tr
     .gain_sigma(gain_sigma),
     .hysteresis(hysteresis),
     .lane_ready(lane_ready),
+    .common_hold(common_hold),
+    .lane_hold(lane_hold),
     .ph_valid(lane_ph_valid),
     .ph_phase(lane_ph_phase),
     .ph_freq(lane_ph_freq),
@@ -429,6 +435,7 @@ module suhail_tr
     .rate_change(rate_change),
     .lane_rst_n(lane_rst_n),
     .lane_clock_enable(lane_clock_enable),
+    .index_start(index_start),
     .ix_load(lane_ix_load),
     .ix_value(lane_ix_value),
     .lane_ready(lane_ready),
@@ -454,6 +461,7 @@ module suhail_tr
     .skew(skew),
     .skew_written(skew_written),
     .restarting(restarting),
+    .index_load(index_start),
     .wr_index(lane_wr_index),
     .rd_en(lane_rd_en),
     .rd_addr(lane_rd_addr),
@@ -464,6 +472,9 @@ module suhail_tr
     .overflow_set(overflow_set),
     .lane_slips(lane_slips),
     .restart_index(restart_index),
+    .skip_index(lane_ph_skip_index),
+    .common_hold(common_hold),
+    .lane_hold(lane_hold),
     .apply_pending(apply_pending)
   );
 
@@ -507,6 +518,7 @@ module suhail_tr
     .ph_phase(lane_ph_phase[0]),
     .ph_freq(lane_ph_freq),
     .ph_slip(lane_ph_slip[0]),
+    .ph_skip_index(lane_ph_skip_index[0]),
     .ix_load(lane_ix_load[0]),
     .ix_value(lane_ix_value[0]),
     .wr_index(lane_wr_index[0]),
@@ -538,6 +550,7 @@ module suhail_tr
     .ph_phase(lane_ph_phase[1]),
     .ph_freq(lane_ph_freq),
     .ph_slip(lane_ph_slip[1]),
+    .ph_skip_index(lane_ph_skip_index[1]),
     .ix_load(lane_ix_load[1]),
     .ix_value(lane_ix_value[1]),
     .wr_index(lane_wr_index[1]),
@@ -569,6 +582,7 @@ module suhail_tr
     .ph_phase(lane_ph_phase[2]),
     .ph_freq(lane_ph_freq),
     .ph_slip(lane_ph_slip[2]),
+    .ph_skip_index(lane_ph_skip_index[2]),
     .ix_load(lane_ix_load[2]),
     .ix_value(lane_ix_value[2]),
     .wr_index(lane_wr_index[2]),
@@ -600,6 +614,7 @@ module suhail_tr
     .ph_phase(lane_ph_phase[3]),
     .ph_freq(lane_ph_freq),
     .ph_slip(lane_ph_slip[3]),
+    .ph_skip_index(lane_ph_skip_index[3]),
     .ix_load(lane_ix_load[3]),
     .ix_value(lane_ix_value[3]),
     .wr_index(lane_wr_index[3]),
@@ -631,6 +646,7 @@ module suhail_tr
     .ph_phase(lane_ph_phase[4]),
     .ph_freq(lane_ph_freq),
     .ph_slip(lane_ph_slip[4]),
+    .ph_skip_index(lane_ph_skip_index[4]),
     .ix_load(lane_ix_load[4]),
     .ix_value(lane_ix_value[4]),
     .wr_index(lane_wr_index[4]),
@@ -662,6 +678,7 @@ module suhail_tr
     .ph_phase(lane_ph_phase[5]),
     .ph_freq(lane_ph_freq),
     .ph_slip(lane_ph_slip[5]),
+    .ph_skip_index(lane_ph_skip_index[5]),
     .ix_load(lane_ix_load[5]),
     .ix_value(lane_ix_value[5]),
     .wr_index(lane_wr_index[5]),
@@ -693,6 +710,7 @@ module suhail_tr
     .ph_phase(lane_ph_phase[6]),
     .ph_freq(lane_ph_freq),
     .ph_slip(lane_ph_slip[6]),
+    .ph_skip_index(lane_ph_skip_index[6]),
     .ix_load(lane_ix_load[6]),
     .ix_value(lane_ix_value[6]),
     .wr_index(lane_wr_index[6]),
@@ -724,6 +742,7 @@ module suhail_tr
     .ph_phase(lane_ph_phase[7]),
     .ph_freq(lane_ph_freq),
     .ph_slip(lane_ph_slip[7]),
+    .ph_skip_index(lane_ph_skip_index[7]),
     .ix_load(lane_ix_load[7]),
     .ix_value(lane_ix_value[7]),
     .wr_index(lane_wr_index[7]),

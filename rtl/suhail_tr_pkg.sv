@@ -37,12 +37,15 @@ package suhail_tr_pkg;
 
   parameter int MAX_SKEW = 60;
 
+  // common skip: the dropped common symbol lies this far ahead of the common write index
+  parameter int SKIP_LEAD = 72;
+
   // rate switch: edges from s_axis_tready falling to the new mux select, at least the stream latency
   // with margin, and from the change of sb_rate_ack to s_axis_tready rising
   parameter int RATE_DRAIN_CYCLES = 16;
   parameter int RATE_SETTLE_CYCLES = 32;
 
   // largest hysteresis whose phase reach stays inside the lane's basepoint range
-  parameter logic [11:0] MAX_HYSTERESIS = 12'hED0;
+  parameter logic [11:0] MAX_HYSTERESIS = 12'hCB0;
 
 endpackage

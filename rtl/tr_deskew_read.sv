@@ -6,7 +6,8 @@ module tr_deskew_read
   parameter int WRITE_BEATS = LANE_WRITE_BEATS,
   parameter int INDEX_CYCLES = LANE_INDEX_CYCLES,
   // at the memory edge the read index trails the lanes' common write index by 64
-  parameter int READ_DISTANCE = 65
+  parameter int READ_DISTANCE = 65,
+  parameter int LEAD = SKIP_LEAD
 ) (
   input  logic clock,
   input  logic reset_n,
@@ -23,6 +24,7 @@ module tr_deskew_read
   input  logic [LANES-1:0][7:0] skew,
   input  logic [LANES-1:0] skew_written,
   input  logic [LANES-1:0] restarting,
+  input  logic [LANES-1:0] index_load,
   input  logic [LANES-1:0][INDEX_BITS-1:0] wr_index,
 
   output logic [LANES-1:0] rd_en,
@@ -35,12 +37,16 @@ module tr_deskew_read
   output logic [LANES-1:0] overflow_set,
   output logic [LANES-1:0][7:0] lane_slips,
   output logic [LANES-1:0][INDEX_BITS-1:0] restart_index,
+  output logic [LANES-1:0][INDEX_BITS-1:0] skip_index,
+  output logic common_hold,
+  output logic [LANES-1:0] lane_hold,
   output logic apply_pending
 );
 
   localparam logic [1:0] SLIP_NONE = 2'b00;
   localparam logic [1:0] SLIP_REPEAT = 2'b01;
   localparam logic [1:0] SLIP_SKIP = 2'b10;
+  localparam logic [1:0] SLIP_SCHEDULE = 2'b11;
   localparam logic [INDEX_BITS-1:0] INDEX_RESET = '0;
   localparam logic [INDEX_BITS-1:0] READ_RESET = INDEX_BITS'(1 - WRITE_BEATS - READ_DISTANCE);
   localparam logic [INDEX_BITS-1:0] LATE_RESET = INDEX_BITS'(-WRITE_BEATS);
@@ -114,8 +120,10 @@ module tr_deskew_read
   logic [1:0][1:0] event_kind_next;
   logic event_push;
   logic event_pop;
+  logic [INDEX_BITS-1:0] event_symbol;
 
   assign event_push = apply_now & (common_slip != SLIP_NONE);
+  assign event_symbol = common_index + INDEX_BITS'(common_slip == SLIP_SKIP ? LEAD : 1);
 
   always_comb begin
     event_valid_next = event_valid;
@@ -129,11 +137,11 @@ module tr_deskew_read
     if (event_push) begin
       if (!event_valid_next[0]) begin
         event_valid_next[0] = 1'b1;
-        event_slot_next[0] = common_index + INDEX_BITS'(1);
+        event_slot_next[0] = event_symbol;
         event_kind_next[0] = common_slip;
       end else begin
         event_valid_next[1] = 1'b1;
-        event_slot_next[1] = common_index + INDEX_BITS'(1);
+        event_slot_next[1] = event_symbol;
         event_kind_next[1] = common_slip;
       end
     end
@@ -206,6 +214,49 @@ module tr_deskew_read
     end
   end
 
+  // A common skip drops common symbol K = W + LEAD. W steps by 2 when the skip is applied, as
+  // before, and each lane is one behind W + s_i until it passes over its own index K + c_i.
+  logic [INDEX_BITS-1:0] skip_symbol;
+  logic common_waiting;
+  logic [LANES-1:0] lane_waiting;
+  logic [LANES-1:0] schedule_now;
+  logic [LANES-1:0] lane_skip_now;
+
+  always_ff @(posedge clock) begin
+    if (decision_valid && common_slip == SLIP_SKIP) begin
+      skip_symbol <= common_index + INDEX_BITS'(LEAD);
+      for (int lane = 0; lane < LANES; lane++) begin
+        skip_index[lane] <= common_index + INDEX_BITS'(LEAD) + read_skew[lane];
+      end
+    end
+  end
+
+  always_comb begin
+    for (int lane = 0; lane < LANES; lane++) begin
+      schedule_now[lane] = apply_now & (lane_send[lane] == SLIP_SCHEDULE) & lane_ready[lane];
+      lane_skip_now[lane] = sample_valid & lane_waiting[lane] & (common_index + lane_slips[lane] == skip_index[lane])
+        & ~(apply_now & (lane_send[lane] == SLIP_REPEAT));
+    end
+  end
+
+  always_ff @(posedge clock) begin
+    if (!reset_n) begin
+      common_waiting <= 1'b0;
+      lane_waiting <= '0;
+    end else begin
+      if (apply_now && common_slip == SLIP_SKIP) begin
+        common_waiting <= 1'b1;
+      end else if (common_index == skip_symbol) begin
+        common_waiting <= 1'b0;
+      end
+      // a restart's index load takes the skip in the lane
+      lane_waiting <= (schedule_now | (lane_waiting & ~lane_skip_now)) & lane_ready & ~index_load;
+    end
+  end
+
+  assign common_hold = common_waiting | (|lane_waiting);
+  assign lane_hold = lane_waiting;
+
   assign event_hit = event_valid[0] & (read_index == event_slot[0]);
   assign hold = read_turn & event_hit & (event_kind[0] == SLIP_REPEAT);
   assign jump = read_turn & event_hit & (event_kind[0] == SLIP_SKIP);
@@ -225,7 +276,6 @@ module tr_deskew_read
   logic [LANES-1:0][1:0] void_valid;
   logic [LANES-1:0][1:0][INDEX_BITS-1:0] void_slot;
   logic [LANES-1:0][INDEX_BITS-1:0] lane_slot;
-  logic [LANES-1:0] passed_over;
   logic [LANES-1:0] void_hit;
   logic [LANES-1:0][1:0] void_valid_next;
   logic [LANES-1:0][1:0][INDEX_BITS-1:0] void_slot_next;
@@ -233,8 +283,6 @@ module tr_deskew_read
   always_comb begin
     for (int lane = 0; lane < LANES; lane++) begin
       lane_slot[lane] = slot + read_skew[lane];
-      // the jump of a common skip reads past exactly this lane's own void slot when c_i equals s_i
-      passed_over[lane] = (common_slip == SLIP_SKIP) & (read_skew[lane] == lane_slips[lane]);
       void_hit[lane] = 1'b0;
       void_valid_next[lane] = void_valid[lane];
       void_slot_next[lane] = void_slot[lane];
@@ -247,7 +295,7 @@ module tr_deskew_read
       if (rate_change || skew_written[lane]) begin
         void_valid_next[lane] = '0;
       end
-      if (apply_now && lane_send[lane] == SLIP_SKIP && !passed_over[lane]) begin
+      if (apply_now && lane_send[lane] == SLIP_SKIP) begin
         if (!void_valid_next[lane][0]) begin
           void_valid_next[lane][0] = 1'b1;
           void_slot_next[lane][0] = restart_index[lane];
@@ -304,7 +352,12 @@ module tr_deskew_read
   logic [INDEX_BITS-1:0] record_beat;
   logic [INDEX_BITS-1:0] record_step;
   logic [LANES-1:0][1:0] record_change;
+  logic [LANES-1:0] record_schedule;
   logic record_due;
+  logic [LANES-1:0] skip_flight;
+  logic [LANES-1:0][INDEX_BITS-1:0] skip_beat;
+  logic [LANES-1:0] skip_due;
+  logic [LANES-1:0] late_waiting;
 
   assign late_valid = late_pipe[INDEX_CYCLES-2];
   assign record_due = late_valid & record_valid & (late_count - INDEX_BITS'(WRITE_BEATS) == record_beat);
@@ -334,6 +387,29 @@ module tr_deskew_read
       record_beat <= beat_count;
       record_step <= step;
       record_change <= lane_change;
+      record_schedule <= schedule_now;
+    end
+  end
+
+  // each lane's own skip, on its way to the delayed model
+  always_comb begin
+    for (int lane = 0; lane < LANES; lane++) begin
+      skip_due[lane] = late_valid & skip_flight[lane] & (late_count - INDEX_BITS'(WRITE_BEATS) == skip_beat[lane]);
+    end
+  end
+
+  always_ff @(posedge clock) begin
+    for (int lane = 0; lane < LANES; lane++) begin
+      if (!reset_n) begin
+        skip_flight[lane] <= 1'b0;
+      end else if (lane_skip_now[lane]) begin
+        skip_flight[lane] <= 1'b1;
+      end else if (skip_due[lane]) begin
+        skip_flight[lane] <= 1'b0;
+      end
+      if (lane_skip_now[lane]) begin
+        skip_beat[lane] <= beat_count;
+      end
     end
   end
 
@@ -346,6 +422,7 @@ module tr_deskew_read
       end else if (record_valid && record_change[lane] == SLIP_REPEAT) begin
         late_slips[lane] = lane_slips[lane] + 8'd1;
       end
+      late_waiting[lane] = (lane_waiting[lane] | skip_flight[lane]) & ~(record_valid & record_schedule[lane]);
     end
   end
 
@@ -359,7 +436,7 @@ module tr_deskew_read
 
   always_comb begin
     for (int lane = 0; lane < LANES; lane++) begin
-      mismatch[lane] = written[lane] != late_index + late_slips[lane];
+      mismatch[lane] = written[lane] != late_index + late_slips[lane] - INDEX_BITS'(late_waiting[lane]);
     end
   end
 

@@ -16,6 +16,8 @@ module tr_kalman
   input  logic [LANES-1:0][15:0] gain_sigma,
   input  logic [11:0] hysteresis,
   input  logic [LANES-1:0] lane_ready,
+  input  logic common_hold,
+  input  logic [LANES-1:0] lane_hold,
 
   output logic [LANES-1:0] ph_valid,
   output logic [LANES-1:0][PHASE_BITS-1:0] ph_phase,
@@ -43,6 +45,7 @@ module tr_kalman
   localparam logic [1:0] SLIP_NONE = 2'b00;
   localparam logic [1:0] SLIP_REPEAT = 2'b01;
   localparam logic [1:0] SLIP_SKIP = 2'b10;
+  localparam logic [1:0] SLIP_SCHEDULE = 2'b11;
 
   localparam logic signed [WIDE-1:0] PHASE_MAX = WIDE'((1 << (PHASE_BITS-1)) - 1);
   localparam logic signed [WIDE-1:0] PHASE_MIN = -WIDE'(1 << (PHASE_BITS-1));
@@ -138,8 +141,9 @@ module tr_kalman
   logic [LANES-1:0][1:0] send_decision;
 
   assign threshold = {4'b0001, hysteresis, 8'h00};
-  assign common_repeat = $signed(theta) > threshold;
-  assign common_skip = $signed(theta) < -threshold;
+  // no common slip while a scheduled skip is still on its way through the lanes
+  assign common_repeat = !common_hold && $signed(theta) > threshold;
+  assign common_skip = !common_hold && $signed(theta) < -threshold;
 
   always_comb begin
     common_decision = SLIP_NONE;
@@ -152,7 +156,7 @@ module tr_kalman
       lane_wish[lane] = SLIP_NONE;
       if (active_5[lane] && $signed(sigma[lane]) > threshold) begin
         lane_wish[lane] = SLIP_REPEAT;
-      end else if (active_5[lane] && $signed(sigma[lane]) < -threshold) begin
+      end else if (active_5[lane] && !lane_hold[lane] && $signed(sigma[lane]) < -threshold) begin
         lane_wish[lane] = SLIP_SKIP;
       end
       // a lane slip that goes the common way waits one update; one against it cancels
@@ -161,7 +165,7 @@ module tr_kalman
         send_decision[lane] = lane_wish[lane];
       end else if (lane_wish[lane] == SLIP_NONE || lane_wish[lane] == common_decision) begin
         change_decision[lane] = SLIP_NONE;
-        send_decision[lane] = common_decision;
+        send_decision[lane] = (common_decision == SLIP_SKIP) ? SLIP_SCHEDULE : common_decision;
       end else begin
         change_decision[lane] = lane_wish[lane];
         send_decision[lane] = SLIP_NONE;

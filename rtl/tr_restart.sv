@@ -22,6 +22,7 @@ module tr_restart
   output logic rate_change,
   output logic [LANES-1:0] lane_rst_n,
   output logic [LANES-1:0] lane_clock_enable,
+  output logic [LANES-1:0] index_start,
   output logic [LANES-1:0] ix_load,
   output logic [LANES-1:0][INDEX_BITS-1:0] ix_value,
   output logic [LANES-1:0] lane_ready,
@@ -156,6 +157,8 @@ module tr_restart
       end
     end
   end
+
+  assign index_start = start_load;
 
   always_ff @(posedge clock) begin
     if (!reset_n) begin
