@@ -1,5 +1,5 @@
 .PHONY: checks check-scan check-scan-lane check-scan-top check-xprop check-flat check-clocks check-vt check-ir \
-  check-rate-switch check-loop check-floorplan
+  check-rate-switch check-loop check-floorplan check-common-skip
 
 CHECKS := build/checks
 CHECK_PYTHON := python3
@@ -91,6 +91,10 @@ check-rate-switch:
 
 check-loop:
 	$(call rtl_bench,loop,loop_latency_tb,$(STREAM) tests/loop_probe.sv tests/loop_latency_tb.sv,LOOP|loop_cycles|u_lane)
+
+# a common skip at eight unequal skews drops one common symbol on every lane, with no void
+check-common-skip:
+	$(call rtl_bench,common_skip,common_skip_tb,tb/tr_signal_pkg.sv tests/common_skip_tb.sv,SKIP|COMMON_SLIPS|data beats)
 
 # flat timing of the top with every lane's netlist and parasitics, each mode and corner in a session
 # of its own, since a session with both corners mixes the generated clocks' latencies
