@@ -70,6 +70,18 @@ OMEGA_BOUND = 0.002
 READ_MARGIN = 2
 FREE_SLOTS = 1
 
+# common skip: lead of the dropped common symbol K over the common write index, and the SLIP limit
+SKIP_LEAD = 72
+MAX_HYSTERESIS = 0xCB0
+
+# Until the read index meets a common slip's symbol, the write-to-read distance is one slot short
+# after a repeat and, on each lane from its own skip on, one slot long after a skip. That bounds
+# the c_i - s_i that the ring holds.
+REPEAT_SPREAD = 1
+SKIP_SPREAD = 1
+SPREAD_HIGH = RING // 2 - READ_MARGIN - REPEAT_SPREAD
+SPREAD_LOW = RING // 2 + SKIP_SPREAD - (RING - FREE_SLOTS)
+
 NOMINAL_SLOPE = float(1 << 18)
 
 
@@ -241,7 +253,7 @@ class Loop:
 
     def __init__(self, gains, slope, noise, offsets, drift, hysteresis=HYSTERESIS,
                  lock_threshold=0, lock_dumps=LOCK_DUMPS, latency=DETECTOR_LATENCY, seed=1,
-                 valid_rate=1.0, restart=True, watch_from=0):
+                 valid_rate=1.0, restart=True, watch_from=0, skew=None):
         self.rng = np.random.default_rng(seed)
         self.gains = gains
         self.slope = slope
@@ -287,6 +299,16 @@ class Loop:
         self.repeats = np.zeros(self.runs, dtype=np.int64)
         self.skips = np.zeros(self.runs, dtype=np.int64)
         self.lane_slips = np.zeros(shape, dtype=np.int64)
+        self.skew = np.zeros(shape, dtype=np.int64) if skew is None else np.array(skew, dtype=np.int64)
+        self.waiting = np.zeros(shape, dtype=bool)
+        self.skip_left = np.zeros(shape, dtype=np.int64)
+        self.wait_beats = np.zeros(shape, dtype=np.int64)
+        self.common_left = np.zeros(self.runs, dtype=np.int64)
+        self.longest_wait = 0
+        self.scheduled = 0
+        self.held = 0
+        self.spread_low = 0
+        self.spread_high = 0
         self.lane_moves = 0
         self.waits = 0
         self.cancels = 0
@@ -320,16 +342,21 @@ class Loop:
             assert np.all(np.abs(value) < (1 << (STATE_BITS - 1)))
 
         # slips with hysteresis
+        # no common slip while a scheduled skip is on its way, and no lane skip while the lane waits
         limit = (1 << PHASE_FRAC) + (self.hysteresis << (PHASE_FRAC - HYSTERESIS_FRAC))
         two = 2 << PHASE_FRAC
-        common = np.where(theta > limit, 1, np.where(theta < -limit, -1, 0)) * dumping
+        hold = self.waiting.any(axis=1) | (self.common_left > 0)
+        wish = np.where(theta > limit, 1, np.where(theta < -limit, -1, 0)) * dumping
+        self.held += int(np.count_nonzero((wish != 0) & hold))
+        common = np.where(hold, 0, wish)
         theta = theta - two * common
-        lane = np.where(sigma > limit, 1, np.where(sigma < -limit, -1, 0)) * dumping[:, None]
+        lane = np.where(sigma > limit, 1, np.where((sigma < -limit) & ~self.waiting, -1, 0)) * dumping[:, None]
         same = (lane != 0) & (lane == common[:, None])
         opposite = (lane != 0) & (lane == -common[:, None])
         moved = np.where((lane != 0) & ~same, lane, 0)
         sigma = sigma - two * moved
         sent = np.where(opposite, 0, np.where(moved != 0, moved, common[:, None]))
+        sent = np.where((sent == -1) & (common[:, None] == -1) & (moved == 0), 2, sent)
 
         self.theta = np.where(dumping, theta, self.theta)
         self.omega = np.where(dumping, omega, self.omega)
@@ -381,8 +408,29 @@ class Loop:
         take = (self.cycle >= self.due) & valid
         take_lanes = take[:, None]
         making = ~(take_lanes & (self.held_slip == 1))
-        self.phi = np.where(take_lanes, self.held_phase << (PHI_FRAC - PHASE_FRAC),
-                            np.where(lanes_valid, self.phi + self.freq, self.phi))
+
+        # A scheduled skip lands on the lane's symbol K + c_i, SKIP_LEAD - 1 + c_i - s_i symbols after
+        # the beat that applies it. Until then the lane runs 2.0 below the phase it is sent.
+        beat = self.waiting & lanes_valid & making
+        skip_now = beat & (self.skip_left == 0)
+        self.skip_left = np.where(beat & ~skip_now, self.skip_left - 1, self.skip_left)
+        self.wait_beats = np.where(self.waiting & lanes_valid, self.wait_beats + 1, self.wait_beats)
+        if np.any(skip_now):
+            self.longest_wait = max(self.longest_wait, int(self.wait_beats[skip_now].max()))
+        schedule = take_lanes & (self.held_slip == 2)
+        spread = self.skew - self.lane_slips
+        self.spread_low = min(self.spread_low, int(spread.min()))
+        self.spread_high = max(self.spread_high, int(spread.max()))
+        self.skip_left = np.where(schedule, SKIP_LEAD - 2 + spread, self.skip_left)
+        self.wait_beats = np.where(schedule, 0, self.wait_beats)
+        self.scheduled += int(np.count_nonzero(schedule))
+        self.waiting = schedule | (self.waiting & ~skip_now)
+        self.common_left = np.where(schedule.any(axis=1), SKIP_LEAD - 2,
+                                    np.where(valid & (self.common_left > 0), self.common_left - 1, self.common_left))
+        two = 2 << PHI_FRAC
+        loaded = (self.held_phase << (PHI_FRAC - PHASE_FRAC)) - np.where(self.waiting, two, 0)
+        self.phi = np.where(take_lanes, loaded,
+                            np.where(lanes_valid, self.phi + self.freq + np.where(skip_now, two, 0), self.phi))
         self.freq = np.where(take_lanes, self.held_freq, self.freq)
         self.due = np.where(take, self.never, self.due)
         self.note("phi", self.phi)
@@ -442,8 +490,13 @@ def slip_runs(gains, slope, noise, threshold, runs, seed, cycles, valid_rate=1.0
     offsets = rng.uniform(-MAX_OFFSET, MAX_OFFSET, (runs, LANES))
     common = rng.choice([-1.0, 1.0], runs) * 2.0 * MAX_PPM * 1e-6
     skew = rng.uniform(-1.0e-4, 1.0e-4, (runs, LANES))
+    # configured skews leave 6 slots at each end of the ring's range for the lanes' net slips
+    configured = rng.integers(SPREAD_LOW + 6, SPREAD_HIGH - 5, (runs, LANES))
+    configured[:, 0] = SPREAD_LOW + 6
+    configured[:, 1] = SPREAD_HIGH - 6
     loop = Loop(gains, slope, noise, offsets, common[:, None] + skew, lock_threshold=threshold,
-                seed=seed, valid_rate=valid_rate, restart=False, watch_from=RELOCK_LIMIT * 2)
+                seed=seed, valid_rate=valid_rate, restart=False, watch_from=RELOCK_LIMIT * 2,
+                skew=configured)
     return loop.run(cycles)
 
 
@@ -458,14 +511,16 @@ def window_reach(hysteresis, drift):
 def deskew_alignment(add_slips):
     """Symbol-level run of the index rule and the read rule through lane and common slips.
 
-    Returns the misaligned reads, the reads of a slot not yet written or already reused,
-    and the range of write-to-read distances.
+    Returns the misaligned reads, the reads of a slot not yet written or already reused, the range
+    of write-to-read distances, the lanes whose lost symbols differ from the common skips' K plus
+    their own skips, and the void reads that no lane skip explains.
     """
     skew = [60, -60, 0, 10, -10, 30, -30, 5]
-    lane_events = {300: (3, -1), 500: (4, 1), 800: (0, -1), 1000: (1, 1), 1300: (5, 1), 1700: (6, -1)}
-    common_events = {700: 1, 1300: 1, 1500: -1}
+    lane_events = {300: [(3, -1)], 500: [(4, 1)], 800: [(0, -1)], 1000: [(1, 1)], 1300: [(5, 1)],
+                   1550: [(6, -1)], 1700: [(6, -1)], 1900: [(2, -1)], 2400: [(1, -1)]}
+    common_events = {700: 1, 1000: -1, 1300: 1, 1500: -1, 1900: -1, 2300: -1}
     distance = RING // 2
-    beats = 2200
+    beats = 2800
 
     write_index = 0
     slips = [0] * LANES
@@ -474,51 +529,113 @@ def deskew_alignment(add_slips):
     memory = [[None] * RING for _ in range(LANES)]
     written_at = [[-1] * RING for _ in range(LANES)]
     void = [set() for _ in range(LANES)]
+    own_lost = [set() for _ in range(LANES)]
+    waiting = [False] * LANES
+    target = [0] * LANES
+    common_wait = None
+    dropped = set()
+    events = []
+    delivered = [set() for _ in range(LANES)]
+    read_labels = set()
     misaligned = 0
     unsafe = 0
+    stray_voids = 0
     ages = []
-    read_index = write_index - distance
+    read_index = 1 - distance
 
     for beat in range(1, beats):
         common = common_events.get(beat, 0)
-        lane, change = lane_events.get(beat, (None, 0))
-        moves = [0] * LANES
-        if lane is not None:
-            moves[lane] = change
-            slips[lane] += change
+        assert not (common and (common_wait is not None or any(waiting))), \
+            "common slip at beat %d while a skip is on its way" % beat
 
-        # each lane makes the symbol its delay now points at
+        # lane slips: +1 a skip, -1 a repeat; one the common way waits, one against it cancels
+        moves = [0] * LANES
+        cancelled = [False] * LANES
+        for lane, change in lane_events.get(beat, []):
+            if (change == 1 and (waiting[lane] or common == -1)) or (change == -1 and common == 1):
+                lane_events.setdefault(beat + DUMP, []).append((lane, change))
+                continue
+            slips[lane] += change
+            if change == common:
+                cancelled[lane] = True
+            else:
+                moves[lane] = change
+
+        # a common skip drops K on every lane that takes it, at the lane's own index K + c_i
+        if common == -1:
+            skip_symbol = write_index + SKIP_LEAD
+            events.append((skip_symbol, -1))
+            dropped.add(skip_symbol)
+            common_wait = skip_symbol
+            for i in range(LANES):
+                if not cancelled[i]:
+                    waiting[i] = True
+                    target[i] = skip_symbol + skew[i]
+        elif common == 1:
+            events.append((write_index + 1, 1))
+
         for i in range(LANES):
-            step = 1 + moves[i] - common
+            if cancelled[i]:
+                step = 1
+            elif common == 1 or moves[i] == -1:
+                step = 0
+            elif moves[i] == 1:
+                step = 2
+                void[i].add(lane_index[i] + 1)
+                own_lost[i].add(lane_label[i] + 1)
+            else:
+                step = 1
+            if waiting[i] and step == 1 and lane_index[i] + 1 == target[i]:
+                step = 2
+                waiting[i] = False
             if step == 0:
                 continue
-            if step == 2:
-                void[i].add(lane_index[i] + 1)
             lane_index[i] += step
             lane_label[i] += step
             slot = lane_index[i] % RING
             memory[i][slot] = lane_label[i]
             written_at[i][slot] = beat
-        write_index += 1 - common
-        assert all(lane_index[i] == write_index + slips[i] for i in range(LANES))
+        write_index += 1 + (1 if common == -1 else 0) - (1 if common == 1 else 0)
+        if common_wait is not None and write_index >= common_wait:
+            common_wait = None
+        assert all(lane_index[i] == write_index + slips[i] - waiting[i] for i in range(LANES))
 
-        # common read index trails the common write index
-        if write_index - distance == read_index:
-            continue
-        read_index = write_index - distance
+        # the read index holds over a common repeat and steps over K
+        if events and events[0][0] == read_index:
+            _, kind = events.pop(0)
+            if kind == 1:
+                continue
+            read_index += 1
         for i in range(LANES):
             address = read_index + skew[i] + (slips[i] if add_slips else 0)
             ages.append(lane_index[i] - address)
-            if address in void[i]:
-                continue
-            slot = address % RING
             if beat <= RING:
                 continue
+            read_labels.add(read_index)
+            if address in void[i]:
+                if read_index not in own_lost[i]:
+                    stray_voids += 1
+                continue
+            slot = address % RING
             if memory[i][slot] is None or written_at[i][slot] >= beat - READ_MARGIN + 1:
                 unsafe += 1
             elif memory[i][slot] != read_index:
                 misaligned += 1
-    return misaligned, unsafe, min(ages), max(ages)
+            else:
+                delivered[i].add(read_index)
+        read_index += 1
+
+    # every lane loses exactly the common skips' K and the symbols of its own skips
+    first = min(read_labels)
+    last = max(read_labels)
+    span = set(range(first, last + 1))
+    lossy = 0
+    for i in range(LANES):
+        lost = span - delivered[i]
+        expected = (dropped | own_lost[i]) & span
+        if lost != expected:
+            lossy += 1
+    return misaligned, unsafe, min(ages), max(ages), lossy, stray_voids, len(dropped & span)
 
 
 def latency_table():
@@ -656,6 +773,7 @@ def main():
     # long runs through slips
     print("slips, 200 ppm and skews drifting 1e-4 sample per beat")
     phase_seen = 0.0
+    longest_wait = 0
     for valid_rate in (1.0, 0.9):
         loop = slip_runs(gains, slope, design_noise, threshold, 32, args.seed + 2, 60000, valid_rate)
         omega_max = max(omega_max, loop.extremes["omega"])
@@ -667,19 +785,29 @@ def main():
         print("    phase %.3f to %.3f sample, theta %.4f, sigma %.4f sample"
               % (loop.phase_low, loop.phase_high, loop.extremes["theta"] / 2.0 ** PHASE_FRAC,
                  loop.extremes["sigma"] / 2.0 ** PHASE_FRAC))
+        print("    scheduled skips %d, longest wait %d beats, c_i - s_i %d to %d, common slips held %d"
+              % (loop.scheduled, loop.longest_wait, loop.spread_low, loop.spread_high, loop.held))
+        check(SPREAD_LOW <= loop.spread_low and loop.spread_high <= SPREAD_HIGH,
+              "c_i - s_i within the ring's range in the long runs")
+        check(loop.longest_wait <= SKIP_LEAD - 1 + loop.spread_high,
+              "every scheduled skip within SKIP_LEAD - 1 + (c_i - s_i) beats")
+        longest_wait = max(longest_wait, loop.longest_wait)
         check(late == 0, "no lane leaves lock through slips")
         check(loop.locked_error * slope < threshold, "locked error within the lock threshold")
         phase_seen = max(phase_seen, -loop.phase_low, loop.phase_high)
 
     # window
     omega_seen = omega_max * 2.0 ** -OMEGA_FRAC
-    drift = (DUMP + LOAD_CYCLE + 1) * OMEGA_BOUND
+    wait_bound = SKIP_LEAD - 1 + SPREAD_HIGH
+    drift = (DUMP + LOAD_CYCLE + 1 + wait_bound) * OMEGA_BOUND
     print("window")
     print("  largest omega seen        %.5f sample per cycle (%.1f times 200 ppm), bound %.4f"
           % (omega_seen, omega_seen / (2 * MAX_PPM * 1e-6), OMEGA_BOUND))
     check(omega_seen <= OMEGA_BOUND, "omega within its bound")
-    print("  drift between updates     %d cycles, %.3f sample" % (DUMP + LOAD_CYCLE + 1, drift))
-    for label, hysteresis in (("default h", HYSTERESIS), ("largest h", (1 << HYSTERESIS_FRAC) - 1)):
+    print("  drift between updates     %d beats, and %d while a scheduled skip waits (%d seen), %.3f sample"
+          % (DUMP + LOAD_CYCLE + 1, wait_bound, longest_wait, drift))
+    check(longest_wait <= wait_bound, "longest wait %d within %d beats" % (longest_wait, wait_bound))
+    for label, hysteresis in (("default h", HYSTERESIS), ("largest h", MAX_HYSTERESIS)):
         reach, low, high = window_reach(hysteresis, drift)
         nominal_low = -low
         nominal_high = WINDOW - 1 - high
@@ -691,24 +819,31 @@ def main():
     model = lane_model()
     if hasattr(model, "BASE_MIN"):
         most = (-model.BASE_MIN - drift) / 2.0 - 1.0
-        print("  lane basepoint from %d holds h up to %.4f (0x%03X)"
-              % (model.BASE_MIN, most, int(most * (1 << HYSTERESIS_FRAC))))
+        print("  lane basepoint from %d holds h up to %.4f (0x%03X); SLIP limit 0x%03X"
+              % (model.BASE_MIN, most, int(most * (1 << HYSTERESIS_FRAC)), MAX_HYSTERESIS))
+        check(MAX_HYSTERESIS <= most * (1 << HYSTERESIS_FRAC), "SLIP limit within the basepoint range")
 
     # ring
     spread = 2 * MAX_SKEW
+    used = spread + REPEAT_SPREAD + SKIP_SPREAD + READ_MARGIN + FREE_SLOTS
     print("deskew ring")
-    print("  spread of c_i - s_i %d + write-to-read %d + free %d = %d of %d"
-          % (spread, READ_MARGIN, FREE_SLOTS, spread + READ_MARGIN + FREE_SLOTS, RING))
-    spare = RING - FREE_SLOTS - READ_MARGIN - spread
-    print("  read index trails the write index by %d; c_i - s_i may run from %d to %d"
-          % (RING // 2, RING // 2 - (RING - FREE_SLOTS), RING // 2 - READ_MARGIN))
-    check(spare >= 0, "ring budget within %d" % (RING - FREE_SLOTS))
-    misaligned, unsafe, shortest, longest_age = deskew_alignment(False)
-    print("  read at R + c_i           misaligned %d, unsafe %d, distance %d to %d"
-          % (misaligned, unsafe, shortest, longest_age))
+    print("  spread of c_i - s_i %d + repeat %d + skip %d + write-to-read %d + free %d = %d of %d"
+          % (spread, REPEAT_SPREAD, SKIP_SPREAD, READ_MARGIN, FREE_SLOTS, used, RING))
+    spare = RING - used
+    print("  read index trails the write index by %d; c_i - s_i may run from %d to %d, %d slots for net lane slips"
+          % (RING // 2, SPREAD_LOW, SPREAD_HIGH, spare))
+    check(spare >= 0, "ring budget within %d" % RING)
+    check(SPREAD_HIGH - SPREAD_LOW - spread == spare, "range of c_i - s_i matches the budget")
+    check(2 - SPREAD_LOW <= SKIP_LEAD and SKIP_LEAD - 1 + SPREAD_HIGH < 1 << 8,
+          "SKIP_LEAD puts every target after the applying beat and within 256 symbols")
+    misaligned, unsafe, shortest, longest_age, lossy, stray, skips = deskew_alignment(False)
+    print("  read at R + c_i           misaligned %d, unsafe %d, distance %d to %d" % (misaligned, unsafe, shortest, longest_age))
+    print("  %d common skips: lanes losing other than K and their own skips %d, voids without a lane skip %d"
+          % (skips, lossy, stray))
     check(misaligned == 0 and unsafe == 0, "deskew reads aligned and safe")
     check(shortest >= READ_MARGIN and longest_age <= RING - FREE_SLOTS, "write-to-read distance within the ring")
-    misaligned, _, _, _ = deskew_alignment(True)
+    check(skips >= 3 and lossy == 0 and stray == 0, "every lane loses exactly K at each common skip, none void")
+    misaligned = deskew_alignment(True)[0]
     print("  read at R + c_i + s_i     misaligned %d (the lane index already counts its slips)" % misaligned)
 
     # latency
