@@ -239,8 +239,8 @@ and its reply fills it, so replies never compete with data.
      - Lane i's slots in this data beat are void
 
 A lane's slots are void while the lane is disabled, in reset or restarting
-(Lock and restart below), where a lane skip passed over the symbol, and where
-a common skip dropped the lane's symbol (Deskew below). The
+(Lock and restart below), and where a lane skip passed over the symbol. A
+common skip drops the same common symbol on every lane and leaves no void. The
 content of a void slot is not specified. Bits 9 to 1 are 0 on a reply beat. A
 common skip that falls just before a reply is flagged on the next data beat.
 
@@ -324,7 +324,7 @@ the request beat.
    * - 4
      - value refused
      - A write of a value outside the register's range (SKEW_i, and SLIP
-       above 0xED0). The register keeps its value.
+       above 0xCB0). The register keeps its value.
    * - 5
      - bad address
      - A word whose address is not in the maps below, or a write to a
@@ -408,7 +408,7 @@ Top registers
      - SLIP
      - RW
      - 0x0000_0100
-     - 11:0 hysteresis h, LSB 2^-12 sample, 0 to 0xED0, larger values
+     - 11:0 hysteresis h, LSB 2^-12 sample, 0 to 0xCB0, larger values
        refused (status 4)
    * - 0x05
      - LOCK
@@ -549,37 +549,41 @@ skip and theta is increased by 2.0. Each sigma_i gives lane slips to lane i by
 the same rule. A lane never takes two slips in one update. A lane slip in the
 same direction as a common slip of the same update waits for the next update.
 Opposite slips cancel and neither reaches the lane, though both states still
-change by 2.0 and s_i still changes.
+change by 2.0 and s_i still changes. A common skip reaches each lane as a
+scheduled skip that the lane takes some symbols later (Deskew). While lane i's
+skip waits, a lane skip of lane i waits and a lane repeat acts at once, and no
+common slip is decided until every lane has taken its skip and W has
+reached K.
 
 At the output a common repeat removes one data beat (an empty cycle), and a
-common skip drops one common symbol and sets m_axis_tuser bit 1 on the next
-data beat. A lane skip leaves the slot it passes over marked void when that
-slot is read. The voids that a common skip leaves are given under Deskew.
+common skip drops one common symbol on every lane and sets m_axis_tuser bit 1
+on the next data beat. A lane skip leaves the slot it passes over marked void
+when that slot is read.
 
 Deskew
 ------
 
-The top keeps the common write index W and the common read index R from its
-own count of sample beats and of the common slips it commands. Each output
-data beat reads lane i at address (R + c_i) mod 128. A lane's own index already
+The top keeps the common write index W and the common read index R from its own
+count of sample beats and of the common slips it commands. Each output data
+beat reads lane i at address (R + c_i) mod 128. A lane's own index already
 follows its slips, because a repeat holds it and a skip steps it by 2, so s_i
 does not enter the read address. The specification derives the write-to-read
 distance, which keeps every read on a symbol already written and not yet
 overwritten, and keeps a read and a write of one memory address out of the same
-cycle, for any skews c_i from -60 to 60.
+cycle, for any c_i - s_i from -62 to 61. Skews c_i from -60 to 60 leave room
+for 3 net lane slips in all.
 
-The top also compares each lane's wr_index with the index it expects, W + s_i,
-and sets that lane's OVERFLOW bit on a mismatch. The comparison is made only
-while the lane is in the reduction.
+A common skip drops common symbol K = W + 72 on every lane, with W taken on
+the sample beat that applies the update. Lane i is sent ph_slip 11 with
+ph_skip_index = (K + c_i) mod 256, and passes over that index of its own, which
+holds common symbol K. R steps by 2 over K, which m_axis_tuser bit 1 flags on
+the next data beat, and no lane shows a void from it. W steps by 2 on the
+applying beat.
 
-A common skip reaches every lane in the same beat, so each lane drops the
-symbol at its own write index, and that slot is flagged void for that lane
-when it is read (m_axis_tuser bit 2 + i). R steps by 2 over one common symbol
-m, which m_axis_tuser bit 1 flags on the next data beat. Counted in common
-symbols, lane i's void falls on common symbol m - (c_i - s_i), with s_i taken
-when the common skip is applied. A lane with c_i = s_i shows no void, because
-the symbol it dropped is m itself. Each common skip therefore costs every
-lane whose c_i differs from s_i one symbol.
+The top also compares each lane's wr_index with the index it expects and sets
+that lane's OVERFLOW bit on a mismatch. The expected index is W + s_i, less 1
+from the applying beat of a common skip until the lane has passed over its
+target. The comparison is made only while the lane is in the reduction.
 
 Lock and restart
 ----------------
@@ -602,7 +606,9 @@ set while the lane is restarting, disabled or in reset. Lock counting starts
 with the first dump after the restart ends.
 
 A restart leaves SIGMA_i, LANE_SLIPS_i and every lane register except INDEX as
-they are.
+they are. A lane that restarts while its scheduled skip waits comes back
+aligned: the top loads the index that follows the skip, and the lane takes
+the skip on the loaded beat, or has lost it to its own reset.
 
 Rate change
 -----------
@@ -795,9 +801,19 @@ input pins to its output pins.
      - in
      - 1, 24, 24, 2
      - Phase Q4.20, frequency with LSB 2^-28 sample per sample, slip 00
-       none, 01 repeat, 10 skip, 11 treated as none. The update takes effect
+       none, 01 repeat, 10 skip, 11 scheduled skip. The update takes effect
        with the first sample at the pins in the cycle of ph_valid or later. A
        second ph_valid before then replaces the first.
+   * - ph_skip_index
+     - in
+     - 8
+     - Target of a scheduled skip, taken with ph_valid and ph_slip 11. Until
+       the skip is taken every phase that the lane loads is 2.0 samples
+       lower. The sample beat that would make the symbol of this index makes
+       the next one instead, with the phase raised by 2.0 and the index
+       advanced by 2. A repeat on that beat moves the skip to the next beat,
+       an index load takes it on the loaded beat, and the lane's reset clears
+       it.
    * - ix_load, ix_value
      - in
      - 1, 8
@@ -826,10 +842,10 @@ input pins to its output pins.
      - 4, 4
      - Chain ends
 
-The lane's index counts symbols mod 256. It steps by 1 for each symbol made,
-by 2 over a skip and by 0 on a repeat, and each symbol is written at address
-index mod 128. From ted_valid to the new phase registered at every
-interpolator the loop takes 11 cycles, against 14 allowed.
+The lane's index counts symbols mod 256. It steps by 1 for each symbol made, by
+2 over a skip (scheduled or not) and by 0 on a repeat, and each symbol is
+written at address index mod 128. From ted_valid to the new phase registered at
+every interpolator the loop takes 11 cycles, against 14 allowed.
 
 Requests that meet
 ------------------
@@ -919,6 +935,10 @@ reply.
      - Held and applied with the next sample
    * - A common slip and a lane slip in the same update
      - As in Timing loop. The lane takes at most one.
+   * - A write to SKEW_i while a common skip waits
+     - Lane i keeps the target that it was sent, so it drops the symbol of
+       the old skew. Its data steps by the change as for any skew write,
+       and the slot it passed over may be read unflagged once.
    * - sb_rate_sel changing during a switch
      - Taken after the switch in progress completes, once s_axis_tready has
        risen. It can cause a second switch, also without a glitch.

@@ -96,8 +96,15 @@ reset run in every cycle, and every clock gate's enable is ORed with the reset.
    phase and P0 the nominal point.
 3. Slips are whole symbols and only the top commands them, with the phase
    update. A repeat makes no symbol on the sample beat that applies it and
-   holds the index. A skip drops one symbol and advances the index by 2. The
-   top has already moved the phase it sends by 2.0 samples.
+   holds the index. A lane skip drops one symbol and advances the index by 2.
+   The top has already moved the phase it sends by 2.0 samples. A common skip
+   arrives as a scheduled skip (ph_slip 11) with a target index. The lane
+   keeps it waiting and loads every phase 2.0 samples lower while it waits.
+   The sample beat that would make the symbol of the target index instead
+   makes the next one, with the phase raised by 2.0 and the index advanced by
+   2, exactly as a lane skip. A repeat on that beat moves the skip to the next
+   beat. An index load while a skip waits takes the skip on the loaded beat.
+   The lane's reset clears a waiting skip.
 4. Farrow interpolators, 4 rails by 2 outputs. Each has FARROW_ORDER+1
    fixed-coefficient branch filters of 6 taps, then Horner's rule in mu with
    one multiply-add per register stage, rounding, and symmetric saturation to
@@ -109,8 +116,9 @@ reset run in every cycle, and every clock gate's enable is ORed with the reset.
    ted_error. A positive error means that the lane samples late.
 6. Deskew write. The lane's index counts transmitted symbols (+1 for each
    symbol made, +2 over a skip, +0 on a repeat), and each symbol is written at
-   index mod 128. The slot passed over by a skip keeps old data, and the top
-   marks it void when it is read.
+   index mod 128. The slot passed over by a lane skip keeps old data, and the
+   top marks it void when it is read. The slot passed over by a scheduled skip
+   is never read.
 7. Read side, on clk_core: rd_en and rd_addr registered, memory read, rd_data
    registered.
 
@@ -141,26 +149,31 @@ Reduction and Kalman filter
 
 Slip control
    theta and each sigma_i are compared with one sample plus the hysteresis
-   after every update. A common slip goes to every lane, and a lane slip to
-   one lane, with the phase update (below).
+   after every update. A common repeat and a lane slip go out with the phase
+   update, and a common skip goes to every lane as a scheduled skip (below).
 
 Deskew read
    The top keeps the common write index W and the common read index R from its
    own count of sample beats and the common slips it commands, with no wait on
-   lane feedback. R holds for a common repeat and steps by 2 over a common
-   skip. Lane i is read at (R + c_i) mod 128, with c_i its configured skew,
-   because the lane's index already follows its own slips. The eight symbols
-   are assembled in the input's slot order, void slots are flagged per lane,
-   and the word is registered in an output bank within 10 um of the pins.
-   Each lane's wr_index is compared with W + s_i, where s_i is its net lane
-   slips (+1 for a skip, -1 for a repeat).
+   lane feedback. R holds for a common repeat and steps by 2 over the common
+   symbol K of a common skip. Lane i is read at (R + c_i) mod 128, with c_i
+   its configured skew, because the lane's index already follows its own
+   slips. The eight symbols are assembled in the input's slot order, void
+   slots are flagged per lane, and the word is registered in an output bank
+   within 10 um of the pins. Each lane's wr_index is compared with its
+   expected index, W + s_i, where s_i is its net lane slips (+1 for a skip,
+   -1 for a repeat), less 1 while the lane's scheduled skip waits. The unit
+   repeats each lane's index compare to know when the lane takes its skip.
 
 Lane restart
    After a lane's own reset or a disable, after the core reset and at a rate
    change, the top loads the lane's index (ix_load) with W + s_i for its next
    symbol, marks its slots void and keeps it out of the reduction until the
    restart span of the interface has passed. Lock counting starts with the
-   first dump after it.
+   first dump after it. The load value is the index after the skip, because
+   a lane that still has a skip waiting takes it on the loaded beat, and the
+   top counts the lane's skip as taken from the load on. A reset or a disable
+   ends the wait in the top's model at once.
 
 Rate control
    The switch sequence of the interface: a synchronizer on sb_rate_sel, one
@@ -254,6 +267,49 @@ With h the hysteresis, after the update:
   a common slip of the same update waits for the next update. Opposite slips
   cancel and neither reaches that lane, but both states change by 2.0 and s_i
   changes.
+* A lane skip waits while that lane has a scheduled skip waiting. A lane
+  repeat acts at once and the lane's target still holds, because the target
+  names a transmitted symbol.
+* No common slip is decided while any lane's scheduled skip waits or before W
+  has reached K.
+
+Common skip
+~~~~~~~~~~~
+
+A common skip drops one common symbol K on every lane. At the update that
+decides it, the top takes K = W + D, with W the common write index of the
+beat that applies the update and D = 72 (SKIP_LEAD in suhail_tr_pkg). Lane i
+is sent the target X_i = (K + c_i) mod 256 on ph_skip_index with ph_slip 11.
+The lane's index names transmitted symbols, so its index K + c_i holds common
+symbol K whatever slips it has taken, and R steps over K. No lane drops any
+other symbol and R never reads a dropped slot, so a common skip leaves no
+void. m_axis_tuser bit 1 still marks the step on the next data beat.
+
+The update is applied on the same sample beat in the top's model and in the
+lane, because both count from the first beat at the lane's pins in the cycle
+of ph_valid or later, and W does not move between the decision and that beat.
+The command therefore costs no beats of lead. The applying beat makes lane i's
+index W + 1 + s_i, so the lane passes over its target D - 1 + (c_i - s_i)
+symbols later. The target must lie at least one symbol beyond the applying
+beat, because the lane compares it from the next beat on, which needs
+D >= 2 - min(c_i - s_i) = 64 over the ring's range of c_i - s_i (-62 to 61,
+under Deskew ring). D = 72 keeps 8 symbols more, so that a lane up to 8 slips
+below that range still takes its skip within the wait and not 256 symbols
+later. The longest wait, from the applying beat to the last lane's skip, is
+P = D - 1 + 61 = 132 sample beats, about 2.1 dumps. A lane repeat during the
+wait adds its beat to the wait and 1 to c_i - s_i alike. The target also lies less than 256 symbols
+ahead, so the 8-bit compare meets it once.
+
+W steps by 2 on the applying beat, as before. Lane i is expected at
+W + s_i - 1 from that beat until it passes over its target, and at W + s_i
+after it. The top sets OVERFLOW only where wr_index differs from that, so a
+lane that skips at any other index is flagged. R meets K about 70 beats
+after W does, and common slips are held until W reaches K, so the two-entry
+queue of common slips for the read index stays in the order of their slots.
+After a skip the next common slip comes two updates later at the earliest,
+and a third one more update later, about 186 beats after the skip, when R has
+passed K for some 45 beats. The queue therefore never holds more than two
+entries.
 
 Numbers
 -------
@@ -486,7 +542,8 @@ Lanes that start exactly half a symbol off, at plus and minus 200 ppm, relock
 within 1,799 cycles. In long runs at 200 ppm with each lane's skew drifting
 1e-4 sample per beat, with and without 10% of the beats missing, 1,434 slips
 (7 of which waited and 4 cancelled) left every lane in lock, within 0.085
-sample of its timing.
+sample of its timing. Those runs give the lanes configured skews from -56 to
+55, and a lane waited at most 129 sample beats for its scheduled skip.
 
 Window
 ~~~~~~
@@ -495,9 +552,13 @@ After every update theta and each sigma_i lie within plus or minus (1 + h),
 so the phase sent to a lane lies within 2 (1 + h). A lane slip that waits for
 a common slip in the same direction leaves theta + sigma_i near 2h. Between
 updates the lane adds omega on at most 74 sample beats (64, plus 10 when pauses
-move the update's application). The frequency estimate peaks at 0.0017 sample
+move the update's application). While a scheduled skip waits, the lane runs
+at theta + sigma_i - 2.0, which is the phase it would have had without the
+slip, and no common slip is decided. The phase then drifts for up to the
+longest wait P = 132 sample beats more (Common skip, with c_i - s_i at most 61)
+before a slip brings it back. The frequency estimate peaks at 0.0017 sample
 per beat during acquisition, 4.3 times the 200 ppm drift, and is bounded here
-by 0.002. Hence:
+by 0.002, so the drift is at most (74 + 132) x 0.002 = 0.412 sample. Hence:
 
 .. list-table::
    :header-rows: 1
@@ -505,10 +566,10 @@ by 0.002. Hence:
 
    * -
      - h = 1/16 (default)
-     - h = 0xED0 (largest)
+     - h = 0xCB0 (largest)
    * - Largest abs(d)
-     - 2 x 1.0625 + 74 x 0.002 = 2.273
-     - 2 x 1.9258 + 0.148 = 3.9996
+     - 2 x 1.0625 + 0.412 = 2.537
+     - 2 x 1.7930 + 0.412 = 3.998
    * - Even output basepoint
      - -3 to 2
      - -4 to 3
@@ -520,29 +581,27 @@ The 6 taps of an output reach from 2 samples before its basepoint to 3 after,
 and the odd output lies one sample later. The lane places P0 at index 6 of
 the 16-sample window, counting from the oldest sample from 0, so the window
 holds samples -6 to +9 of P0 and the basepoint is clamped to -4 to 5. The
-early end binds: the basepoint stays at -4 or above while 2 (1 + h) + 0.148 is
-at most 4, which allows h up to 0.926, or 0xED0 in SLIP's LSB of 2^-12. SLIP
-refuses larger values. The default h leaves 1 sample spare at the early end and
-3 at the late end, and the long runs never moved the phase beyond 2.143.
+early end binds: the basepoint stays at -4 or above while 2 (1 + h) + 0.412 is
+at most 4, which allows h up to 0.794, or 0xCB0 in SLIP's LSB of 2^-12 rounded
+down to a multiple of 16. SLIP refuses larger values. The default h leaves 1
+sample spare at the early end and 3 at the late end, and the long runs never
+moved the phase beyond 2.171.
 
 Deskew ring
 ~~~~~~~~~~~
 
 A lane's index names transmitted symbols, because it holds over a repeat and
 steps by 2 over a skip. Every lane therefore writes index W + s_i when the
-common write index is W, and the symbol of common index R lies at index
-R + c_i in lane i, whatever slips the lane has taken. Lane slips change only
-the distance between write and read. Adding s_i to the read address as well
-would misread a lane by one symbol for each net slip.
+common write index is W (one less while its scheduled skip waits), and the
+symbol of common index R lies at index R + c_i in lane i, whatever slips the
+lane has taken. Lane slips change only the distance between write and read.
+Adding s_i to the read address as well would misread a lane by one symbol for
+each net slip.
 
-A common skip reaches every lane in the same beat, so each lane drops the
-symbol at its own write index, and that slot is flagged void for the lane when
-it is read (m_axis_tuser[2+i]). The read index steps by 2 over one common
-symbol m, which m_axis_tuser[1] flags on the next data beat. Counted in common
-symbols, lane i's void is common symbol m - (c_i - s_i), where s_i is the
-lane's net slip count (skips less repeats) when the common skip is applied. A
-lane with c_i = s_i therefore shows no void, because the symbol it dropped is
-m itself.
+A common skip drops common symbol K on every lane, at lane i's index K + c_i,
+and the read index steps over K, which m_axis_tuser[1] flags on the next data
+beat. The slot that a lane passes over is never read, so a common skip leaves
+no void. Only a lane skip leaves one, on that lane alone.
 
 R trails W by 64. At the memory edge that reads slot R + c_i of lane i, the
 lane has just written index R + 64 + s_i, so the slot was written
@@ -553,6 +612,13 @@ write to a read of the same word. The distance must also be at most 127,
 because the 128th write after a slot's own reuses its address. That keeps one
 free slot between the newest write and the oldest read.
 
+A common slip moves the distance by one slot until R meets its symbol. After
+a common repeat every lane has held its index while R goes on to the repeat's
+slot, so the distance is one short. After a common skip a lane that has
+passed over K + c_i is one ahead until R steps over K, so the distance is one
+long. The lanes pass over their targets at different times, but each lane's
+distance stays within one slot of 64 - (c_i - s_i).
+
 .. list-table::
    :header-rows: 1
    :widths: 70 30
@@ -561,18 +627,27 @@ free slot between the newest write and the oldest read.
      - Slots
    * - Spread of c_i - s_i at the skew limits (-60 to 60)
      - 120
+   * - Common repeat, distance one short
+     - 1
+   * - Common skip, distance one long
+     - 1
    * - Write-to-read latency of the newest read
      - 2
    * - Free slot between the newest write and the oldest read
      - 1
    * - Total, of 128
-     - 123
+     - 125
    * - Left for net lane slips beyond the configured skew
-     - 5
+     - 3
 
-The ring is safe for c_i - s_i from -63 to 62. The model runs the index and
-read rules through lane slips at skews of plus and minus 60, common slips and
-a cancelled pair, and finds every read aligned, with distances from 3 to 125.
+The ring is safe for c_i - s_i from -62 to 61. SKEW_i stays limited to plus
+and minus 60, so a lane at skew 60 can take one net repeat and a lane at -60
+two net skips. The model runs the index and read rules through lane slips at
+skews of plus and minus 60, four common skips, two common repeats, a lane
+repeat while its skip waits and a lane repeat cancelled against a common
+skip. It finds every read aligned, with distances from 2 to 126, and every
+lane losing exactly the K of each common skip and the symbols of its own
+skips, with no other void.
 
 Clocks
 ------
