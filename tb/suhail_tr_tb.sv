@@ -100,6 +100,7 @@ module suhail_tr_tb;
   localparam int RECENT = 16;
   localparam int SKEW_TEST_GAIN = 16384;
   localparam real SKEW_TEST_STEP = 0.7;
+  localparam real SKEW_FAR_STEP = 0.65;
   localparam real PHASE_TOLERANCE = 0.05;
   localparam real SWITCH_PHASE_LIMIT = 0.6;
   localparam int LEDGER = 256;
@@ -1997,6 +1998,18 @@ module suhail_tr_tb;
     if (restart_mask() != 8'h00)
       fail($sformatf("loop step checked with lanes %02h out of the reduction", restart_mask()));
     stop = after_next_dump();
+    if (stop - 1 <= samples_since_reset)
+      stop += DUMP_SAMPLES;
+
+    // one sample beat short of a dump nothing moves over idle cycles, since a dump needs a sample beat
+    run_samples_to(stop - 1);
+    wait_ticks(UPDATE_SETTLE);
+    read_loop_words(theta[0], omega[0], sigma[0], common[0], net[0]);
+    wait_ticks(2 * UPDATE_SETTLE);
+    read_loop_words(theta[1], omega[1], sigma[1], common[1], net[1]);
+    if (theta[1] != theta[0] || omega[1] != omega[0] || sigma[1] != sigma[0] || common[1] != common[0] || net[1] != net[0])
+      fail($sformatf("the loop states moved over idle cycles one sample beat before a dump (THETA %0d to %0d)", theta[0], theta[1]));
+
     run_samples_to(stop);
     wait_ticks(UPDATE_SETTLE);
     read_loop_words(theta[0], omega[0], sigma[0], common[0], net[0]);
@@ -2576,15 +2589,22 @@ module suhail_tr_tb;
     id = queue_read({8'h00, REG_SKEW}, 2);
     expect_values(id, '{32'h3C, 32'hC4}, "SKEW_0 and SKEW_1 after refused writes");
 
-    // timing steps across the slip threshold, one way and then back
-    for (int step = 0; step < 2; step++) begin
+    // Timing steps across the slip threshold, one way and then back, then across the far threshold in
+    // three moves that the loop follows one by one, and back. Every lane so leaves a count of 0 by a skip
+    // and by a repeat.
+    for (int step = 0; step < 4; step++) begin
 
       // every word of a lane is checked again from shortly after its slip, in lock or not
       for (int i = 0; i < LANES; i++) begin
-        source[i].move(skew_group(i) == (step == 0) ? -SKEW_TEST_STEP : SKEW_TEST_STEP);
         lock_hold[i] = 1'b0;
         lane_settled[i] = 1'b0;
-        expected[i] = step == 1 ? 0 : (skew_group(i) ? 1 : -1);
+        expected[i] = step % 2 == 1 ? 0 : ((skew_group(i) == (step == 0)) ? 1 : -1);
+      end
+      for (int move = 0; move < (step < 2 ? 1 : 3); move++) begin
+        if (move > 0)
+          wait_ticks(4 * DUMP_SAMPLES);
+        for (int i = 0; i < LANES; i++)
+          source[i].move((skew_group(i) == (step == 0 || step == 3) ? -1.0 : 1.0) * (step < 2 ? SKEW_TEST_STEP : SKEW_FAR_STEP));
       end
       settle_after_slips(expected);
       wait_locked(8'hFF, 8000, taken);
@@ -2626,7 +2646,7 @@ module suhail_tr_tb;
     return lane == 0 || lane == 3 || lane == 5 || lane == 6;
   endfunction
 
-  // A lane's words are checked again three dumps after LANE_SLIPS_i reaches its expected count, when
+  // A lane's words are checked again five dumps after LANE_SLIPS_i reaches its expected count, when
   // the faster skew loop has pulled the lane in, whether sb_lock has risen again or not.
   task automatic settle_after_slips(int expected [LANES]);
     logic [7:0] waiting;
@@ -2653,7 +2673,7 @@ module suhail_tr_tb;
     for (int k = 0; k < 8 * DUMP_SAMPLES; k++) begin
       @(tick_event);
       for (int i = 0; i < LANES; i++)
-        if (!lane_settled[i] && (waiting[i] || samples_since_reset >= slipped[i] + 3 * DUMP_SAMPLES)) begin
+        if (!lane_settled[i] && (waiting[i] || samples_since_reset >= slipped[i] + 5 * DUMP_SAMPLES)) begin
           lane_settled[i] = 1'b1;
           check_unlocked[i] = !waiting[i];
         end
