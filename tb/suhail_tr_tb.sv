@@ -63,7 +63,7 @@ module suhail_tr_tb;
   localparam logic [31:0] K_C_RESET = 32'h0000_043D;
   localparam logic [31:0] K_SIGMA_RESET = 32'h0000_21E8;
   localparam int MAX_SKEW = 60;
-  localparam logic [31:0] MAX_SLIP = 32'h0000_0ED0;
+  localparam logic [31:0] MAX_SLIP = 32'h0000_0CB0;
 
   // lane registers
   localparam logic [7:0] LANE_REG_ID = 8'h00;
@@ -110,8 +110,9 @@ module suhail_tr_tb;
   localparam int UPDATE_SETTLE = 48;
   localparam real LANE_MOVE = 0.5;
   localparam int ACQUIRE_DUMPS = 5;
-  localparam int SKIP_WALK_SLIP = 12'hB00;
-  localparam real SKIP_WALK_SIGMA = 1.625;
+  localparam int SKIP_WALK_SLIP = 12'h300;
+  localparam real SKIP_WALK_THETA = 1.125;
+  localparam real SKIP_WALK_SIGMA = 1.125;
 
   typedef enum int {
     BEAT_NONE,
@@ -333,22 +334,14 @@ module suhail_tr_tb;
   int acquire_beats;
   int void_beats [LANES];
   int skip_void_beats [LANES];
-  int common_void_beats [LANES];
 
   // voids against the read sequence: a position per data beat, 2 over a common skip
   bit position_valid;
   longint read_position;
   longint ledger_position [LEDGER];
-  logic [7:0] ledger_void [LEDGER];
   logic [7:0] ledger_open [LEDGER];
   logic [7:0] ledger_may [LEDGER];
-  longint ledger_key [LEDGER][LANES];
-  longint void_due [LANES][$];
-  longint void_spare [LANES][$];
   longint last_skip_void [LANES];
-  int lane_net [LANES];
-  bit lane_net_known [LANES];
-  logic [7:0] cancel_next;
   longint data_beats;
   longint repeat_bubbles;
   longint skip_flags;
@@ -536,8 +529,6 @@ module suhail_tr_tb;
       top_value[r] = top_default[r];
     for (int i = 0; i < LANES; i++) begin
       lane_ctrl[i] = 2'b00;
-      lane_net[i] = 0;
-      lane_net_known[i] = !skip_lanes[i];
     end
   endfunction
 
@@ -1115,11 +1106,6 @@ module suhail_tr_tb;
     if (((data ^ reply.data) & reply.data_mask) !== 32'h0)
       fail($sformatf("reply %0d to address %04h: data %08h, expected %08h under mask %08h",
                      reply.id, reply.address, data, reply.data, reply.data_mask));
-    if (reply.read && reply.address[15:8] == 8'h00 && reply.address[7:3] == REG_LANE_SLIPS[7:3] && status == STATUS_OK) begin
-      slot = int'(reply.address[2:0]);
-      lane_net[slot] = signed8(data[7:0]);
-      lane_net_known[slot] = !cancel_next[slot] && !skip_lanes[slot];
-    end
     if (reply.check == CHECK_STATUS && status == STATUS_OK) begin
       lock_and = 8'hFF;
       lock_or = 8'h00;
@@ -1239,31 +1225,14 @@ module suhail_tr_tb;
     position_valid = 1'b0;
     for (int k = 0; k < LEDGER; k++)
       ledger_position[k] = -1;
-    for (int i = 0; i < LANES; i++) begin
-      void_due[i].delete();
-      void_spare[i].delete();
+    for (int i = 0; i < LANES; i++)
       last_skip_void[i] = -10;
-    end
   endfunction
 
-  function automatic int beat_skew(history_t entry, int lane);
-    return entry.offset[lane] + lane_delay[lane];
-  endfunction
-
-  function automatic int ledger_find(int lane, longint key, longint from, longint to);
-    int slot;
-    for (longint p = from < 0 ? 0 : from; p <= to; p++) begin
-      slot = int'(p % LEDGER);
-      if (ledger_position[slot] == p && ledger_key[slot][lane] == key)
-        return slot;
-    end
-    return -1;
-  endfunction
-
-  // a void nothing has claimed within the window is a lane skip's, on a lane that may skip, or an error
+  // A void that no restart explains is a lane skip's, on a lane that may skip, or an error. A common skip
+  // drops the same common symbol on every lane and leaves no void.
   function automatic void settle_position(longint position);
     int slot;
-    bit spared;
     if (position < 0)
       return;
     slot = int'(position % LEDGER);
@@ -1272,19 +1241,11 @@ module suhail_tr_tb;
     for (int i = 0; i < LANES; i++) begin
       if (!ledger_open[slot][i])
         continue;
-      spared = 1'b0;
-      foreach (void_spare[i][k])
-        if (!spared && void_spare[i][k] - VOID_WINDOW / 2 <= position && position <= void_spare[i][k] + VOID_WINDOW / 2) begin
-          void_spare[i].delete(k);
-          spared = 1'b1;
-        end
-      if (spared) begin
-        common_void_beats[i]++;
-      end else if (!ledger_may[slot][i]) begin
-        fail($sformatf("lane %0d void at read position %0d, which no restart, lane skip or common skip explains", i, position));
-      end else if (last_skip_void[i] == position - 1) begin
+      if (!ledger_may[slot][i])
+        fail($sformatf("lane %0d void at read position %0d, which no restart or lane skip explains", i, position));
+      else if (last_skip_void[i] == position - 1)
         fail($sformatf("lane %0d void in two beats in a row after a lane skip", i));
-      end else begin
+      else begin
         skip_void_beats[i]++;
         last_skip_void[i] = position;
       end
@@ -1292,52 +1253,8 @@ module suhail_tr_tb;
     ledger_position[slot] = -1;
   endfunction
 
-  // each lane that takes a common skip drops the symbol at its own write index, and that slot reads void
-  function automatic void expect_common_voids(history_t entry);
-    bit known;
-    longint dropped;
-    longint key;
-    longint here;
-    int slot;
-    for (int i = 0; i < LANES; i++) begin
-      if (cancel_next[i]) begin
-        cancel_next[i] = 1'b0;
-        lane_net_known[i] = 1'b0;
-        continue;
-      end
-      known = lane_net_known[i];
-      if (skip_lanes[i])
-        lane_net_known[i] = 1'b0;
-      if (!known) begin
-        void_spare[i].push_back(read_position);
-        continue;
-      end
-      dropped = read_position - 1;
-      key = dropped + lane_net[i];
-      here = read_position + beat_skew(entry, i);
-      if (key == dropped + beat_skew(entry, i))
-        continue;
-      if (key >= here) begin
-        void_due[i].push_back(key);
-        continue;
-      end
-      slot = ledger_find(i, key, read_position - VOID_WINDOW, read_position - 1);
-      if (slot < 0)
-        continue;
-      if (ledger_open[slot][i]) begin
-        ledger_open[slot][i] = 1'b0;
-        common_void_beats[i]++;
-      end else if (!ledger_void[slot][i]) begin
-        fail($sformatf("lane %0d not void at read position %0d, where the common skip flagged at %0d dropped its symbol (c %0d, s %0d)",
-                       i, ledger_position[slot], read_position, beat_skew(entry, i), lane_net[i]));
-      end
-    end
-  endfunction
-
   function automatic void track_voids(history_t entry, logic [7:0] void_flags, bit skip);
     longint previous;
-    longint key;
-    bit due;
     int slot;
     previous = read_position;
     if (!position_valid) begin
@@ -1349,30 +1266,11 @@ module suhail_tr_tb;
     end
     for (longint p = previous - VOID_WINDOW + 1; p <= read_position - VOID_WINDOW; p++)
       settle_position(p);
-    if (skip && previous >= 0)
-      expect_common_voids(entry);
     slot = int'(read_position % LEDGER);
     ledger_position[slot] = read_position;
-    ledger_void[slot] = void_flags;
     ledger_may[slot] = entry.void_may;
-    ledger_open[slot] = 8'h00;
-    for (int i = 0; i < LANES; i++) begin
-      key = read_position + beat_skew(entry, i);
-      ledger_key[slot][i] = key;
-      while (void_due[i].size() > 0 && void_due[i][0] < key)
-        void'(void_due[i].pop_front());
-      due = void_due[i].size() > 0 && void_due[i][0] == key;
-      if (due)
-        void'(void_due[i].pop_front());
-      if (void_flags[i] && !entry.void_must[i]) begin
-        if (due)
-          common_void_beats[i]++;
-        else
-          ledger_open[slot][i] = 1'b1;
-      end else if (due && !void_flags[i]) begin
-        fail($sformatf("lane %0d not void at read position %0d, which a common skip dropped", i, read_position));
-      end
-    end
+    for (int i = 0; i < LANES; i++)
+      ledger_open[slot][i] = void_flags[i] && !entry.void_must[i];
   endfunction
 
   // a lane's missing common symbols, counted between the symbols it delivers
@@ -1963,8 +1861,9 @@ module suhail_tr_tb;
     common = reply_value[first_common + 1];
   endtask
 
-  // an update held over idle cycles is applied whole by the next sample beat
-  task automatic check_lane_phases(int theta, int sigma [LANES], logic [7:0] lanes);
+  // An update held over idle cycles is applied whole by the next sample beat. While a scheduled skip
+  // waits, the lane loads every phase 2.0 samples lower.
+  task automatic check_lane_phases(int theta, int sigma [LANES], logic [7:0] lanes, bit skip_waits);
     int first [LANES];
     int expected;
     for (int i = 0; i < LANES; i++)
@@ -1974,9 +1873,11 @@ module suhail_tr_tb;
     for (int i = 0; i < LANES; i++)
       if (lanes[i]) begin
         expected = saturate24(longint'(theta) + longint'(sigma[i]));
+        if (skip_waits)
+          expected = 24'(expected - 2 ** 21);
         if (signed24(reply_value[first[i] + 1][23:0]) != expected)
-          fail($sformatf("lane %0d PHASE %06h one sample beat after a held update, expected %06h (THETA + SIGMA_%0d)",
-                         i, reply_value[first[i] + 1][23:0], 24'(expected), i));
+          fail($sformatf("lane %0d PHASE %06h one sample beat after a held update, expected %06h (THETA + SIGMA_%0d%s)",
+                         i, reply_value[first[i] + 1][23:0], 24'(expected), i, skip_waits ? " - 2.0" : ""));
       end
   endtask
 
@@ -1997,25 +1898,36 @@ module suhail_tr_tb;
     int slips;
     if (restart_mask() != 8'h00)
       fail($sformatf("loop step checked with lanes %02h out of the reduction", restart_mask()));
-    stop = after_next_dump();
-    if (stop - 1 <= samples_since_reset)
-      stop += DUMP_SAMPLES;
 
-    // one sample beat short of a dump nothing moves over idle cycles, since a dump needs a sample beat
-    run_samples_to(stop - 1);
-    wait_ticks(UPDATE_SETTLE);
-    read_loop_words(theta[0], omega[0], sigma[0], common[0], net[0]);
-    wait_ticks(2 * UPDATE_SETTLE);
-    read_loop_words(theta[1], omega[1], sigma[1], common[1], net[1]);
-    if (theta[1] != theta[0] || omega[1] != omega[0] || sigma[1] != sigma[0] || common[1] != common[0] || net[1] != net[0])
-      fail($sformatf("the loop states moved over idle cycles one sample beat before a dump (THETA %0d to %0d)", theta[0], theta[1]));
+    // A common skip still waiting in some lane moves its phase by 2.0, so the step starts again after
+    // every skip that COMMON_SLIPS counts has shown at the output.
+    for (int attempt = 0; attempt < 8; attempt++) begin
+      stop = after_next_dump();
+      if (stop - 1 <= samples_since_reset)
+        stop += DUMP_SAMPLES;
 
-    run_samples_to(stop);
-    wait_ticks(UPDATE_SETTLE);
-    read_loop_words(theta[0], omega[0], sigma[0], common[0], net[0]);
+      // one sample beat short of a dump nothing moves over idle cycles, since a dump needs a sample beat
+      run_samples_to(stop - 1);
+      wait_ticks(UPDATE_SETTLE);
+      read_loop_words(theta[0], omega[0], sigma[0], common[0], net[0]);
+      wait_ticks(2 * UPDATE_SETTLE);
+      read_loop_words(theta[1], omega[1], sigma[1], common[1], net[1]);
+      if (theta[1] != theta[0] || omega[1] != omega[0] || sigma[1] != sigma[0] || common[1] != common[0] || net[1] != net[0])
+        fail($sformatf("the loop states moved over idle cycles one sample beat before a dump (THETA %0d to %0d)", theta[0], theta[1]));
+
+      run_samples_to(stop);
+      wait_ticks(UPDATE_SETTLE);
+      read_loop_words(theta[0], omega[0], sigma[0], common[0], net[0]);
+      if (common[0][31:16] == 16'(skip_flags))
+        break;
+      stop_at_sample = -1;
+      if (attempt == 7)
+        fail($sformatf("COMMON_SLIPS counts %0d skips, the output flagged %0d", common[0][31:16], skip_flags));
+      wait_ticks(3 * DUMP_SAMPLES);
+    end
     run_samples_to(stop + 1);
     wait_ticks(8);
-    check_lane_phases(theta[0], sigma[0], 8'hFF);
+    check_lane_phases(theta[0], sigma[0], 8'hFF, 1'b0);
 
     // the next dump, and its update held again
     run_samples_to(stop + DUMP_SAMPLES);
@@ -2049,7 +1961,7 @@ module suhail_tr_tb;
     end
     run_samples_to(stop + DUMP_SAMPLES + 1);
     wait_ticks(8);
-    check_lane_phases(theta[1], sigma[1], 8'hFF);
+    check_lane_phases(theta[1], sigma[1], 8'hFF, common[1][31:16] != common[0][31:16]);
     stop_at_sample = -1;
     $display("tick %0d: loop update checked, E %0d, THETA %0d to %0d, OMEGA %0d to %0d", tick, error_sum,
              theta[0], theta[1], omega[0], omega[1]);
@@ -2088,7 +2000,7 @@ module suhail_tr_tb;
     wait_ticks(8);
     id = queue_read({8'(lane + 1), LANE_REG_PHASE}, 1);
     expect_value(id + 1, 32'h0, "PHASE one sample beat after a lane reset that met a held update");
-    check_lane_phases(theta, sigma, ~(8'h01 << lane));
+    check_lane_phases(theta, sigma, ~(8'h01 << lane), 1'b0);
     stop_at_sample = -1;
   endtask
 
@@ -2217,7 +2129,7 @@ module suhail_tr_tb;
     if (hold_update) begin
       run_samples_to(samples_since_reset + 1);
       wait_ticks(8);
-      check_lane_phases(theta, sigma, 8'hFF);
+      check_lane_phases(theta, sigma, 8'hFF, 1'b0);
       stop_at_sample = -1;
     end
     first = queue_read({8'h00, REG_K_SIGMA}, values.size());
@@ -2484,10 +2396,8 @@ module suhail_tr_tb;
     logic [31:0] applied [LANES];
     int voids [LANES];
     int worst;
+    int voids_after_lock [LANES];
     choose_lanes(40, timing_spread, 1'b0);
-
-    // a lane whose skew equals its net slips loses no symbol to a common skip
-    lane_delay[7] = 0;
     if (equal_skews)
       lane_delay = '{LANES{0}};
 
@@ -2497,6 +2407,7 @@ module suhail_tr_tb;
     start_run();
     lock_and_acquire(12000);
     start_loss_count();
+    voids_after_lock = void_beats;
     slip_snapshot(common[0], repeats[0], skips[0]);
     beats = sample_beats;
     for (int k = 0; k < 10; k++) begin
@@ -2521,15 +2432,13 @@ module suhail_tr_tb;
     if (seen < expected - 2 || seen > expected + 2 || spurious != 0)
       fail($sformatf("%0d common slips and %0d of the other kind, expected %0d", seen, spurious, expected));
 
-    // every common skip voids one symbol of each lane with c_i other than s_i, checked beat by beat
+    // no lane slips, and the void ledger has seen no void from the common skips on any lane
     for (int i = 0; i < LANES; i++) begin
       read_word({8'h00, REG_LANE_SLIPS + 8'(i)}, value);
       if (value != 32'h0)
         fail($sformatf("lane %0d slipped at a common frequency offset alone (LANE_SLIPS %08h)", i, value));
-      $display("lane %0d: skew %0d, %0d voids from %0d common skips", i, lane_delay[i], common_void_beats[i], skip_flags);
-      if (lane_delay[i] == 0 ? common_void_beats[i] != 0 :
-          (common_void_beats[i] > skip_flags || common_void_beats[i] + 1 < skip_flags))
-        fail($sformatf("lane %0d showed %0d voids from %0d common skips", i, common_void_beats[i], skip_flags));
+      if (void_beats[i] != voids_after_lock[i])
+        fail($sformatf("lane %0d showed %0d void beats across %0d common skips", i, void_beats[i] - voids_after_lock[i], skip_flags));
     end
 
     // each lane applied every common slip, and no slip of its own
@@ -2688,7 +2597,6 @@ module suhail_tr_tb;
     logic [31:0] net [2][LANES];
     logic [31:0] applied [2][LANES];
     int voids [2][LANES];
-    int common_voids [LANES];
     int net_change;
     int skips;
     int repeats;
@@ -2700,9 +2608,9 @@ module suhail_tr_tb;
     real target [LANES];
     real step [LANES];
     real miss;
+    real common_miss;
     longint taken;
     slip_state(common[0], net[0], applied[0], voids[0]);
-    common_voids = common_void_beats;
     write_word({8'h00, REG_SLIP}, MAX_SLIP);
     loop_phases(theta, sigma, largest);
 
@@ -2712,7 +2620,7 @@ module suhail_tr_tb;
       sum += sigma[i];
     steps = 1;
     for (int i = 0; i < LANES; i++) begin
-      target[i] = -1.5 + (i == 0 ? (cancel ? SKIP_WALK_SIGMA : -SKIP_WALK_SIGMA) :
+      target[i] = -SKIP_WALK_THETA + (i == 0 ? (cancel ? SKIP_WALK_SIGMA : -SKIP_WALK_SIGMA) :
                                    (sum - (cancel ? SKIP_WALK_SIGMA : -SKIP_WALK_SIGMA)) / 7.0);
       step[i] = target[i] - theta - sigma[i];
       while (step[i] > 0.4 * steps || step[i] < -0.4 * steps)
@@ -2728,18 +2636,21 @@ module suhail_tr_tb;
     wait_locked(8'hFF, 4000, taken);
     wait_ticks(2 * DUMP_SAMPLES);
 
-    // The walk lands sigma_0 within about 0.1 sample, wider than the band below, so lane 0 is moved on
-    // alone, and theta takes an eighth of each move.
-    for (int round = 0; round < 4; round++) begin
+    // The walk lands within about 0.1 sample, wider than the band below, so every lane is moved on
+    // for theta and lane 0 alone for sigma_0, of whose moves theta takes an eighth.
+    for (int round = 0; round < 6; round++) begin
       loop_phases(theta, sigma, largest);
       miss = (cancel ? SKIP_WALK_SIGMA : -SKIP_WALK_SIGMA) - sigma[0];
-      if (miss < 0.015 && miss > -0.015)
+      common_miss = -SKIP_WALK_THETA - theta;
+      if (miss < 0.015 && miss > -0.015 && common_miss < 0.015 && common_miss > -0.015)
         break;
-      source[0].move(miss * 8.0 / 7.0);
+      for (int i = 0; i < LANES; i++)
+        source[i].move(common_miss - (i == 0 ? 0.0 : miss / 7.0));
+      source[0].move(miss);
       wait_ticks(6 * DUMP_SAMPLES);
     end
 
-    // inside a hysteresis of 11/16 sample neither theta at 1.5 nor sigma_0 at 1.625 may slip
+    // inside a hysteresis of 3/16 sample neither theta nor sigma_0, both at 1.125, may slip
     write_word({8'h00, REG_SLIP}, SKIP_WALK_SLIP);
     wait_ticks(4 * DUMP_SAMPLES);
     slip_state(common[1], net[1], applied[1], voids[1]);
@@ -2749,7 +2660,6 @@ module suhail_tr_tb;
       if (net[1][i] != net[0][i])
         fail($sformatf("LANE_SLIPS_%0d went from %0d to %0d with SIGMA_%0d %0.3f inside the hysteresis",
                        i, signed8(net[0][i][7:0]), signed8(net[1][i][7:0]), i, sigma[i]));
-    cancel_next[0] = cancel;
     skip_lanes[0] = !cancel;
     write_word({8'h00, REG_SLIP}, SLIP_RESET);
     wait_ticks(8 * DUMP_SAMPLES);
@@ -2767,9 +2677,9 @@ module suhail_tr_tb;
       net_change = signed8(net[1][i][7:0]) - signed8(net[0][i][7:0]);
       skips = int'(applied[1][i][31:16]) - int'(applied[0][i][31:16]);
       repeats = int'(applied[1][i][15:0]) - int'(applied[0][i][15:0]);
-      $display("%s: lane %0d LANE_SLIPS %0d to %0d, applied %0d skips %0d repeats, %0d common and %0d own void beats",
+      $display("%s: lane %0d LANE_SLIPS %0d to %0d, applied %0d skips %0d repeats, %0d void beats of its own",
                cancel ? "cancel" : "wait", i, signed8(net[0][i][7:0]), signed8(net[1][i][7:0]), skips, repeats,
-               common_void_beats[i] - common_voids[i], voids[1][i] - voids[0][i]);
+               voids[1][i] - voids[0][i]);
       if (i != 0 && (net_change != 0 || skips != 1 || repeats != 0))
         fail($sformatf("lane %0d: LANE_SLIPS moved by %0d and %0d skips, %0d repeats applied, expected the common skip alone",
                        i, net_change, skips, repeats));
@@ -2779,8 +2689,6 @@ module suhail_tr_tb;
       if (i == 0 && !cancel && (net_change != 1 || skips != 2 || repeats != 0))
         fail($sformatf("lane 0: LANE_SLIPS moved by %0d and %0d skips, %0d repeats applied, expected the common skip and its own",
                        net_change, skips, repeats));
-      if (common_void_beats[i] - common_voids[i] != (i == 0 && cancel || skew_value(i) == lane_net[i] ? 0 : 1))
-        fail($sformatf("lane %0d showed %0d voids from the common skip", i, common_void_beats[i] - common_voids[i]));
       if (voids[1][i] - voids[0][i] != (i == 0 && !cancel ? 1 : 0))
         fail($sformatf("lane %0d showed %0d voids of its own skips", i, voids[1][i] - voids[0][i]));
     end
@@ -3421,9 +3329,6 @@ module suhail_tr_tb;
       lock_rise_delay[i] = 0;
       void_beats[i] = 0;
       skip_void_beats[i] = 0;
-      common_void_beats[i] = 0;
-      lane_net[i] = 0;
-      lane_net_known[i] = 1'b1;
       lane_delay[i] = 0;
       lane_timing[i] = 0.0;
       lane_drift[i] = 0.0;
@@ -3437,7 +3342,6 @@ module suhail_tr_tb;
     end
     lock_hold = 8'h00;
     skip_lanes = 8'h00;
-    cancel_next = 8'h00;
     last_lock = 8'h00;
     acquire_request = 1'b0;
     acquired = 1'b0;
