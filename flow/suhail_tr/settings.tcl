@@ -35,9 +35,10 @@ set rail_width 0.018
 set rail_pitch 0.54
 set strap5 {width 0.12 spacing 0.072 pitch 5.4 offset 1.5}
 set strap8 {width 0.288 spacing 2.412 pitch 5.4 offset 2.0}
-# M9 allows straps of at most 2 um, so each rail's strap is a group of three, 2.8 um apart
+# M9 allows straps of at most 2 um, so each rail's strap is a pair, 6 um apart. The grid builder
+# drops a strap that lies within about 3 um of one it has already laid, so a third between them is lost.
 set strap9 {width 1.8 spacing 9.0 pitch 21.6 offset 5.0}
-set strap9_group {-2.8 0.0 2.8}
+set strap9_group {-3.0 3.0}
 set landing7_width 0.544
 set lane_grid_halo 1.0
 

@@ -34,7 +34,7 @@ set control [ports_named {
   cfg_valid cfg_write cfg_addr* cfg_wdata* cfg_rvalid cfg_rdata*
   ix_load ix_value* wr_index* rd_en rd_addr* rst_n smp_valid
   clk_lane clk_core
-  ted_dump ted_valid ted_error* ph_valid ph_slip* ph_phase* ph_freq*
+  ted_dump ted_valid ted_error* ph_valid ph_slip* ph_skip_index* ph_phase* ph_freq*
   test_mode scan_en scan_in* scan_out*
 }]
 set groups [list [sample_group 0] [sample_group 1] $control [sample_group 2] [sample_group 3]]
