@@ -132,3 +132,87 @@ the sign-off checks.
      - The table counts every stage. The loop takes 11 cycles of the 14.
      - The testbench's loop-latency assertion, active in every run
        (test=workload among them)
+
+Second review
+-------------
+
+A second reading of the plan against the requirements gave the cases below.
+Each has a directed test or check on the design as built.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 32 25
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - S1
+     - Lane 1 takes a lane skip at symbol 1000 and its read address became
+       R + c_1 + s_1. Its index had already absorbed the skip, so from then
+       on it delivered symbol R + 1 beside the other lanes' R, and a repeat
+       misread it the other way. Nothing was flagged.
+     - serious
+     - Every lane is read at (R + c_i) mod 128. s_i enters only the expected
+       write index and the ring budget.
+     - test=skew, where every lane leaves its count by a skip and by a
+       repeat at skews of plus and minus 60 and 25 and every word is checked
+       at R + c_i afterwards, and the model's deskew ring run
+   * - S2
+     - A lane disabled while its skew moves by a quarter symbol would be held
+       void with sigma_i frozen until it had locked again, and could not lock
+       while sigma_i stayed frozen.
+     - serious
+     - The restart is a fixed span, through the 256th sample beat after its
+       start, and does not wait for lock. sigma_i is frozen only during that
+       span, so the skew loop closes as soon as it ends.
+     - test=disable, where lane 3's delay moves by 0.5 sample while it is
+       off and it must be in lock within 1,152 sample beats of the enable
+   * - S3
+     - With port delays counted from clk_a at the pin, registers clocked
+       540 ps after clk_a miss the 375 ps output budget before clock-to-Q,
+       and the inputs need some 510 ps of hold delay.
+     - none
+     - No change. The port budgets count from the mean clock arrival at the
+       block's port registers, which the block's Liberty gives, and the
+       neighbours balance their clocks to it (Integration notes, Port
+       budgets).
+     - Sign-off slack and sdc in func_a and func_b at both corners, and
+       make check-flat
+   * - S4
+     - Software reads a register of a disabled lane. The lane's clock is
+       stopped, so no reply would come and later replies would be matched
+       to the wrong requests.
+     - serious
+     - The top answers every request to a lane that is disabled or in reset
+       with status 6 and sends the lane nothing. A request in flight when a
+       CTRL write stops the lane completes first, because the top holds the
+       lane's clock and reset until it is answered.
+     - test=disable and test=lane_reset, with reads and writes while the
+       lane is off or in reset and a read in flight at the CTRL write, and
+       every run's count of replies against request beats
+   * - S5
+     - sb_rate_sel drove the rate mux directly. clk_core stopped while
+       s_axis_tready stayed high, so a neighbour still on clk_a completed
+       transfers that were never taken, and a frozen m_axis_tvalid repeated
+       a beat.
+     - serious
+     - A rate switch is a handshake. tready falls first, the output drains
+       on the old clock for 16 cycles, a clk_core register then moves the
+       mux, and tready rises 32 cycles after sb_rate_ack changes, by which
+       time the neighbours must be on the new PLL output.
+     - test=rate_switch, with the stream neighbours on the PLL output and a
+       packet straddling each switch, and make check-rate-switch
+   * - S6
+     - With unequal skews a common skip made every lane drop the symbol at
+       its own write index, while R stepped over another one. A lane with
+       c_i different from s_i lost two symbols at each skip.
+     - serious
+     - The top names one common symbol K = W + 72 at each common skip. Lane
+       i takes the skip at its own index K + c_i, loading every phase
+       2.0 samples lower until then, and R steps over K. No void is left,
+       the ring is safe for c_i - s_i from -62 to 61, and SLIP is limited to
+       0xCB0.
+     - test=ppm_neg and test=skew, make check-common-skip (eight skews from
+       -60 to 60) and make check-skip-loss, and the model's long runs
