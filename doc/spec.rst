@@ -891,6 +891,36 @@ With lanes of 70 x 90 um, channels of 12 um and margins of 5 um, the top is
 4 x 70 + 3 x 12 + 10 = 326 um by 2 x 90 + 12 + 42 + 5 = 239 um, which is
 1.36:1, so the outline is widened to 1.4:1 (about 335 x 239 um, planned).
 
+
+Outlines at RTL freeze
+~~~~~~~~~~~~~~~~~~~~~~
+
+The RTL was frozen at commit ad56789, and the outlines below are fixed with
+it. A later RTL change needs a reason from a report, a review or a failing
+test, named in its commit.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 20 60
+
+   * - Level
+     - Die (um)
+     - Derivation
+   * - tr_lane
+     - 75.168 x 96.120
+     - The routed lane's cells take 4,143 um2 (sign-off, run lane-05). The
+       core of 7,185 um2 less the SRAM and its halo (about 300 um2) holds
+       them at 60%. The height is 356 rows, which gives 1.28:1.
+   * - suhail_tr
+     - 362.988 x 259.470
+     - Four lanes, three channels of at most 12 um and two margins of 5 um
+       give 346.7 um. Two lane rows, the channel between them, the band of
+       at least 50 um and the north margin give 259.2 um. The width is then
+       raised to 1.4 times the height and both are rounded up to the site
+       and row grid. On the placement grid the channels are 11.66 um between
+       columns and 11.88 um between rows, the band is 50.2 um high and the
+       widening goes to the east and west margins (13.8 and 13.5 um).
+
 Power
 -----
 
