@@ -57,11 +57,13 @@ scheme = "static"
 from = ["test_mode"]
 reason = "held for a whole test session; the tester gives four scan_clk cycles after it changes"
 
+# The structural check reads each side's shut report (enable OR hold) as a join of two foreign
+# signals that can glitch, though only one of them changes at a time. The mux is checked instead by
+# make check-rate-switch, which measures every clk_core phase through switches at random phases.
 [[crossing]]
-scheme = "synchroniser"
+scheme = "other"
 from = ["sb_rate_sel", "u_rate_control.select*", "u_rate_control.start*", "u_rate_mux.u_sync_0.data_out*", "u_rate_mux.hold_0*", "u_rate_mux.u_sync_1.data_out*", "u_rate_mux.hold_1*"]
 to = ["u_rate_mux.u_sync_0.stage_1*", "u_rate_mux.u_sync_1.stage_1*"]
-gated_by = ["sb_rate_sel", "u_rate_control.select*", "u_rate_control.start*"]
 reason = "rate select, from the clk_core select register or from sb_rate_sel while the core is in reset, and each side's shut report, taken by the other side's enable synchronizer"
 
 [[crossing]]

@@ -24,8 +24,8 @@ set_output_delay {*}$lane -max $outside [get_ports {cfg_rvalid cfg_rdata[*]}]
 set_output_delay {*}$lane -min $output_hold [get_ports {cfg_rvalid cfg_rdata[*]}]
 
 # timing loop
-set_input_delay {*}$lane -max $outside [get_ports {ted_dump ph_valid ph_phase[*] ph_freq[*] ph_slip[*]}]
-set_input_delay {*}$lane -min $input_hold [get_ports {ted_dump ph_valid ph_phase[*] ph_freq[*] ph_slip[*]}]
+set_input_delay {*}$lane -max $outside [get_ports {ted_dump ph_valid ph_phase[*] ph_freq[*] ph_slip[*] ph_skip_index[*]}]
+set_input_delay {*}$lane -min $input_hold [get_ports {ted_dump ph_valid ph_phase[*] ph_freq[*] ph_slip[*] ph_skip_index[*]}]
 set_output_delay {*}$lane -max $outside [get_ports {ted_valid ted_error[*]}]
 set_output_delay {*}$lane -min $output_hold [get_ports {ted_valid ted_error[*]}]
 
