@@ -1814,6 +1814,13 @@ module suhail_tr_tb;
       expect_value(first + 1 + k, values[k], $sformatf("%s word %0d", what, k));
   endtask
 
+  task automatic wait_samples(longint count);
+    longint target;
+    target = samples_since_reset + count;
+    while (samples_since_reset < target)
+      @(tick_event);
+  endtask
+
   // sample beats up to a count since the reset, then an idle stream
   task automatic run_samples_to(longint count);
     longint start;
@@ -2483,6 +2490,9 @@ module suhail_tr_tb;
     for (int i = 0; i < LANES; i++)
       lane_timing[i] = skew_group(i) ? -SKEW_TEST_STEP : SKEW_TEST_STEP;
     skip_lanes = 8'hFF;
+
+    // every lane slip reaches its lane in idle cycles and waits there for the next sample beat
+    dump_gap = DUMP_GAP;
     build_sources();
     start_run();
 
@@ -2511,7 +2521,7 @@ module suhail_tr_tb;
       end
       for (int move = 0; move < (step < 2 ? 1 : 3); move++) begin
         if (move > 0)
-          wait_ticks(4 * DUMP_SAMPLES);
+          wait_samples(5 * DUMP_SAMPLES);
         for (int i = 0; i < LANES; i++)
           source[i].move((skew_group(i) == (step == 0 || step == 3) ? -1.0 : 1.0) * (step < 2 ? SKEW_TEST_STEP : SKEW_FAR_STEP));
       end
