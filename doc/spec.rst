@@ -908,9 +908,10 @@ test, named in its commit.
      - Derivation
    * - tr_lane
      - 75.168 x 96.120
-     - The routed lane's cells take 4,143 um2 (sign-off, run lane-05). The
-       core of 7,185 um2 less the SRAM and its halo (about 300 um2) holds
-       them at 60%. The height is 356 rows, which gives 1.28:1.
+     - The routed lane's cells take 4,161 um2 (sign-off, run lane-05). The
+       core of 7,185 um2 less the SRAM's 281 um2 holds them at 60.3%, which
+       sign-off reports as 62.3% utilization. The height is 356 rows, which
+       gives 1.28:1.
    * - suhail_tr
      - 362.988 x 259.470
      - Four lanes, three channels of at most 12 um and two margins of 5 um

@@ -1,6 +1,6 @@
 name,figure,value
 tr_lane,bench_out_symbols_per_cycle,8
-tr_lane,bench_relock_cycles,1296
+tr_lane,bench_relock_cycles,1405
 tr_lane,cell_area_um2,4143.46
 tr_lane,core_area_um2,7184.56
 tr_lane,die_area_um2,7225.15
@@ -12,4 +12,4 @@ tr_lane,power_mw,23.6925
 tr_lane,setup_slack_ns,0.032702
 tr_lane,synth_cells,25320
 tr_lane,timed_endpoints,24186
-tr_lane,wire_length_um,106371
+tr_lane,wire_length_um,109323
