@@ -14,3 +14,5 @@ top-04-signoff-timing,suhail_tr,signoff timing,19.2,0,11.3,108,0,6990
 lane-04-margins,tr_lane,10_finish,25.2,0,11.6,0,0,4459
 top-05-repair-cures,suhail_tr,finish,29.5,0,12.2,108,0,5869
 top-06-flat-timing,suhail_tr,flat timing,22.8,0,10.7,108,0,7088
+lane-05-first-full-pass,tr_lane,signoff,32.0,0,9.6,0,0,4161
+top-07-first-full-pass,suhail_tr,signoff,27.6,0,10.4,0,0,7021
