@@ -700,9 +700,11 @@ Rate control
    holds for at least the drain and the settle time. The drain
    (RATE_DRAIN_CYCLES in suhail_tr_pkg) counts edges from the fall of
    s_axis_tready to the new select. It must be at least the stream latency L
-   of 9 cycles, replies included, so that the last output beat has left when
-   the select changes, and 16 leaves 7 to spare. The old clock still runs for
-   two or three of its cycles while its side closes, with m_axis_tvalid at 0.
+   of 8 cycles, replies included, so that the last output beat has left when
+   the select changes, and 16 leaves 8 to spare. The bench measures L at the
+   ports in every run and checks each output beat and reply against it. The
+   old clock still runs for two or three of its cycles while its side closes,
+   with m_axis_tvalid at 0.
    RATE_SETTLE_CYCLES (32) counts from the change of sb_rate_ack to the rise
    of s_axis_tready.
 
@@ -832,6 +834,54 @@ exception between them, so lane-to-top paths and the SRAMs are timed as
 synchronous in both functional modes. The asynchronous clock pairs are held
 apart by clock groups rather than by scattered false paths, as described in
 FPGA timing constraints (XDC/SDC), section "Timing exceptions".
+
+Hold exception on sb_rate_ack
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The synchronizer of sb_rate_ack (u_rate_ack_sync) samples rate_b_enable, the
+enable register of the rate mux's clk_b gate (u_rate_mux.u_sync_1), on
+clk_core. In func_b both ends run on clk_b, and the capture edge arrives some
+400 to 520 ps after the launch edge, behind both muxes and the top tree. A hold
+fix would only fill the synchronizer's input with delay, so the path keeps the
+941 ps bound of the crossing and is false for hold. This is safe because clk_b
+reaches clk_core only through the gate u_gate_1, whose latch is transparent
+while clk_b is low and holds its enable through each high phase.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 22 60
+
+   * - rate_b_enable at clk_b edge k
+     - clk_b pulses on clk_core
+     - Effect of a hold race into u_rate_ack_sync
+   * - Rises
+     - From edge k+1 on
+     - None. Edge k makes no pulse, so nothing captures on the launch edge.
+   * - Falls
+     - Up to edge k
+     - The first stage takes the 0 at edge k instead of at the next clk_core
+       edge, and sb_rate_ack falls one clk_core edge sooner.
+
+When rate_b_enable rises, side A has been shut for at least one cycle of each
+clock, so clk_core has no edge between edges k and k+1, and edge k+1 takes the
+new value a full cycle after its launch. When it falls, the next clk_core edge
+is the first clk_a pulse after side A opens. The select stays put through the
+change-over, as the rate mux requires, so rate_b_enable cannot rise again
+before then.
+clk_core stops meanwhile for at least one clk_b cycle and two clk_a cycles, and
+a first stage that goes metastable at edge k resolves long before the second
+stage samples it. Either value it settles to gives a correct sequence.
+tr_rate_control waits in RATE_SWITCH until sb_rate_ack equals the target, and
+tr_restart acts on the change of sb_rate_ack in whichever cycle it comes, so a
+switch to rate A passes through the same states one edge earlier. A fall of
+rate_b_enable by reset is not launched by clk_b, and rst_n resets
+u_rate_ack_sync at the same time, so it makes no race.
+
+The rate-switch check (make check-rate-switch) asserts both premises at every
+change of rate_b_enable: no clk_b pulse at the edge of a rise, and none after a
+fall until the next rise. It then runs the switches again with the first stage forced to 0 just
+after the last clk_b pulse of every fall (+early_ack), and every check of that
+bench must still pass.
 
 Floorplan
 ---------

@@ -20,6 +20,9 @@ module tr_reduce
   logic [LANES-1:0] dump_sent;
   logic [LANES-1:0] answer_due;
   logic [LANES-1:0] valid_in;
+  logic [LANES-1:0] member_sent;
+  logic [LANES-1:0] member_due;
+  logic [LANES-1:0] member_in;
   logic [LANES-1:0][ERROR_BITS-1:0] error_in;
   logic [LANES-1:0] active;
   logic signed [ERROR_BITS+2:0] total;
@@ -37,12 +40,26 @@ module tr_reduce
     end
   end
 
+  // A lane's membership is taken in the cycle of the dump, so that a lane whose restart ends
+  // while its answer is on the way joins the reduction and its lock count only at the next dump.
+  always_ff @(posedge clock) begin
+    if (!reset_n) begin
+      member_sent <= '0;
+      member_due <= '0;
+    end else begin
+      member_sent <= ted_dump & in_reduction;
+      member_due <= member_sent;
+    end
+  end
+
   // lane input registers
   always_ff @(posedge clock) begin
     if (!reset_n) begin
       valid_in <= '0;
+      member_in <= '0;
     end else begin
       valid_in <= ted_valid & answer_due;
+      member_in <= ted_valid & member_due;
     end
   end
 
@@ -52,8 +69,8 @@ module tr_reduce
 
   assign capture_valid = |valid_in;
 
-  // lanes outside the reduction enter with zero
-  assign active = valid_in & in_reduction;
+  // lanes outside the reduction, at the dump or now, enter with zero
+  assign active = member_in & in_reduction;
 
   always_comb begin
     for (int lane = 0; lane < LANES; lane++) begin
