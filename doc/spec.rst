@@ -867,21 +867,20 @@ clock, so clk_core has no edge between edges k and k+1, and edge k+1 takes the
 new value a full cycle after its launch. When it falls, the next clk_core edge
 is the first clk_a pulse after side A opens. The select stays put through the
 change-over, as the rate mux requires, so rate_b_enable cannot rise again
-before then.
-clk_core stops meanwhile for at least one clk_b cycle and two clk_a cycles, and
-a first stage that goes metastable at edge k resolves long before the second
-stage samples it. Either value it settles to gives a correct sequence.
-tr_rate_control waits in RATE_SWITCH until sb_rate_ack equals the target, and
-tr_restart acts on the change of sb_rate_ack in whichever cycle it comes, so a
-switch to rate A passes through the same states one edge earlier. A fall of
-rate_b_enable by reset is not launched by clk_b, and rst_n resets
+before then. clk_core stops meanwhile for at least one clk_b cycle and two
+clk_a cycles, and a first stage that goes metastable at edge k resolves long
+before the second stage samples it. Either value it settles to gives a correct
+sequence. tr_rate_control waits in RATE_SWITCH until sb_rate_ack equals the
+target, and tr_restart acts on the change of sb_rate_ack in whichever cycle it
+comes, so a switch to rate A passes through the same states one edge earlier. A
+fall of rate_b_enable by reset is not launched by clk_b, and rst_n resets
 u_rate_ack_sync at the same time, so it makes no race.
 
 The rate-switch check (make check-rate-switch) asserts both premises at every
 change of rate_b_enable: no clk_b pulse at the edge of a rise, and none after a
-fall until the next rise. It then runs the switches again with the first stage forced to 0 just
-after the last clk_b pulse of every fall (+early_ack), and every check of that
-bench must still pass.
+fall until the next rise. It then runs the switches again with the first stage
+forced to 0 just after the last clk_b pulse of every fall (+early_ack), and
+every check of that bench must still pass.
 
 Floorplan
 ---------

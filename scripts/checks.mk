@@ -86,8 +86,13 @@ endef
 check-xprop:
 	$(call rtl_bench,xprop,reset_x_tb,$(STREAM) tests/reset_x_tb.sv,XPROP)
 
+# the second run takes each fall of rate_b_enable into u_rate_ack_sync at the last clk_b pulse, as
+# the hold exception on that synchronizer allows
+RATE_SWITCH_WORDS := RATE|relock_cycles|switch|shortest|rate_b_enable
+
 check-rate-switch:
-	$(call rtl_bench,rate_switch,rate_switch_tb,$(STREAM) tests/rate_switch_tb.sv,RATE|relock_cycles|switch|shortest)
+	$(call rtl_bench,rate_switch,rate_switch_tb,$(STREAM) tests/rate_switch_tb.sv,$(RATE_SWITCH_WORDS))
+	$(call rtl_bench,rate_switch_early,rate_switch_tb,$(STREAM) tests/rate_switch_tb.sv +early_ack,$(RATE_SWITCH_WORDS))
 
 check-loop:
 	$(call rtl_bench,loop,loop_latency_tb,$(STREAM) tests/loop_probe.sv tests/loop_latency_tb.sv,LOOP|loop_cycles|u_lane)

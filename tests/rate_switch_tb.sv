@@ -258,6 +258,92 @@ module rate_switch_tb;
   always @(posedge clk_b)
     b_rise = $realtime;
 
+  // clk_b gate of the rate mux
+  logic enable_seen = 1'bx;
+  bit early_ack = 1'b0;
+  bit opening = 1'b0;
+  bit b_pulse = 1'b0;
+  bit b_shut = 1'b1;
+  realtime shut_time = 0.0;
+  int openings = 0;
+  int closings = 0;
+  int reset_closings = 0;
+  int gate_faults = 0;
+  int early_captures = 0;
+  int early_acks = 0;
+  int early_resets = 0;
+  int early_faults = 0;
+
+  initial
+    early_ack = $test$plusargs("early_ack");
+
+  task automatic gate_fault(input string text);
+    if (gate_faults++ < 10)
+      $error("%.3f ns: FAIL %s", $realtime, text);
+  endtask
+
+  task automatic early_fault(input string text);
+    if (early_faults++ < 10)
+      $error("%.3f ns: FAIL %s", $realtime, text);
+  endtask
+
+  always @(posedge dut.u_rate_mux.gated_1) begin
+    b_pulse = 1'b1;
+    if (b_shut && $realtime > shut_time && dut.u_rate_mux.gated_1 === 1'b1)
+      gate_fault("gated_1 rose after rate_b_enable fell and before it rose again");
+  end
+
+  always @(negedge clk_b) begin
+    if (opening && b_pulse)
+      gate_fault("gated_1 passed the clk_b edge at which rate_b_enable rose");
+    opening = 1'b0;
+    b_pulse = 1'b0;
+  end
+
+  // The hold exception on u_rate_ack_sync lets stage_1 take the fall of rate_b_enable at the last
+  // clk_b pulse on clk_core. With +early_ack it is forced to 0 just after that pulse.
+  task automatic take_early();
+    #(0.001);
+    if (dut.u_rate_ack_sync.stage_1 !== 1'b1)
+      return;
+    force dut.u_rate_ack_sync.stage_1 = 1'b0;
+    release dut.u_rate_ack_sync.stage_1;
+    if (dut.u_rate_ack_sync.stage_1 !== 1'b0) begin
+      early_fault("stage_1 of u_rate_ack_sync did not take the forced 0");
+      return;
+    end
+    early_captures++;
+    @(posedge dut.clk_core or negedge rst_n);
+    #(0.001);
+    if (rst_n !== 1'b1)
+      early_resets++;
+    else if (sb_rate_ack === 1'b0)
+      early_acks++;
+    else
+      early_fault("sb_rate_ack did not fall at the first clk_core edge after the early capture");
+  endtask
+
+  always @(dut.u_rate_mux.enable_1) begin
+    if (enable_seen === 1'b0 && dut.u_rate_mux.enable_1 === 1'b1) begin
+      openings++;
+      opening = 1'b1;
+      b_shut = 1'b0;
+    end else if (enable_seen === 1'b1 && dut.u_rate_mux.enable_1 === 1'b0) begin
+      b_shut = 1'b1;
+      shut_time = $realtime;
+      if (dut.reset_b_n === 1'b1 && b_rise == $realtime) begin
+        closings++;
+        if (early_ack && last_rise == $realtime)
+          fork
+            take_early();
+          join_none
+      end else begin
+        reset_closings++;
+      end
+    end
+    enable_seen = dut.u_rate_mux.enable_1;
+  end
+
   initial begin
     longint cycles;
     longint switched;
@@ -362,12 +448,21 @@ module rate_switch_tb;
     $display("handshake faults over the switches: %0d in %0d changes of sb_rate_ack", handshake_faults, ack_changes);
     $display("shortest clk_core phases: high %.4f ns, low %.4f ns (clk_a's %.4f ns); %0d short or unknown", shortest_high,
              shortest_low, CLK_A_HALF, short_phases);
+    $display("rate_b_enable: %0d rises and %0d falls at a clk_b edge (%0d more in reset) checked at u_gate_1, %0d clk_b pulses out of place",
+             openings, closings, reset_closings, gate_faults);
+    if (early_ack)
+      $display("rate_b_enable taken early at %0d of %0d falls: sb_rate_ack fell at the next clk_core edge after %0d, a reset came first after %0d, %0d faults",
+               early_captures, closings, early_acks, early_resets, early_faults);
     if (short_phases != 0 || handshake_faults != 0)
+      failures++;
+    if (gate_faults != 0 || openings == 0 || closings == 0)
+      failures++;
+    if (early_ack && (early_captures == 0 || early_faults != 0))
       failures++;
     if (failures != 0)
       $error("RATE FAIL: %0d faults over %0d switches", failures, switches);
     else
-      $display("RATE PASS: %0d switches and %0d resets", switches, resets);
+      $display("RATE PASS: %0d switches and %0d resets%s", switches, resets, early_ack ? ", rate_b_enable taken early" : "");
     $finish;
   end
 
