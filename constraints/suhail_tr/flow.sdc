@@ -6,12 +6,13 @@ set_clock_uncertainty -setup 28 [get_clocks clk_a]
 # the muxes; the sign-off modes time the mux crossings themselves.
 set_clock_groups -logically_exclusive -group clk_a -group clk_b -group scan_clk
 
-# Output hold is repaired against 45 ps rather than 20: timed flat with the lanes' netlists, the ports
-# count from a lane register near the mean of both levels, whose late clock at the fast corner lies
-# some 25 ps beyond the early clock of the top's output registers.
+# Outputs are repaired against 45 ps of hold rather than 20, and 410 ps of setup rather than 375. Timed
+# flat with the lanes' netlists, the ports count from a lane register near the mean of both levels,
+# whose clock lies some 25 ps beyond the top's registers at the fast corner and some 30 ps before
+# them at the slow one.
 set port_clock clk_a
 set input_budget {30 425}
-set output_budget {-45 375}
+set output_budget {-45 410}
 source [file join [file dirname [info script]] interface.sdc]
 
 # shift timing of the scan ports and the shift enable
