@@ -700,11 +700,13 @@ Rate control
    holds for at least the drain and the settle time. The drain
    (RATE_DRAIN_CYCLES in suhail_tr_pkg) counts edges from the fall of
    s_axis_tready to the new select. It must be at least the stream latency L
-   of 8 cycles, replies included, so that the last output beat has left when
-   the select changes, and 16 leaves 8 to spare. The bench measures L at the
-   ports in every run and checks each output beat and reply against it. The
-   old clock still runs for two or three of its cycles while its side closes,
-   with m_axis_tvalid at 0.
+   of 9 cycles, replies included, so that the last output beat has left when
+   the select changes, and 16 leaves 7 to spare. A beat taken at edge k
+   leaves the port register at edge k + 8 and is seen in the cycle after it.
+   The main testbench counts those 8 edges and prints them as L, and checks
+   every output beat and reply against that count. The old clock still runs
+   for two or three of its cycles while its side closes, with m_axis_tvalid
+   at 0.
    RATE_SETTLE_CYCLES (32) counts from the change of sb_rate_ack to the rise
    of s_axis_tready.
 

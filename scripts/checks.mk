@@ -1,5 +1,5 @@
 .PHONY: checks check-scan check-scan-lane check-scan-top check-xprop check-flat check-clocks check-vt check-ir \
-  check-rate-switch check-loop check-floorplan check-common-skip
+  check-rate-switch check-loop check-floorplan check-common-skip check-model-case
 
 CHECKS := build/checks
 CHECK_PYTHON := python3
@@ -26,7 +26,8 @@ define input_key
 	@if cmp -s $(1).new $(1); then rm $(1).new; else mv $(1).new $(1); fi
 endef
 
-checks: check-scan check-xprop check-flat check-clocks check-vt check-ir check-rate-switch check-loop check-floorplan
+checks: check-scan check-xprop check-flat check-clocks check-vt check-ir check-rate-switch check-loop check-floorplan \
+  check-model-case
 
 # kit cell models in every Vt flavor: the kit ships RVT models only, so run-time copies are renamed
 KIT_VERILOG := $(PLATFORM_DIR)/verilog/stdcell
@@ -100,6 +101,10 @@ check-loop:
 # a common skip at eight unequal skews drops one common symbol on every lane, with no void
 check-common-skip:
 	$(call rtl_bench,common_skip,common_skip_tb,tb/tr_signal_pkg.sv tests/common_skip_tb.sv,SKIP|COMMON_SLIPS|data beats)
+
+# the model's dp16qam case against the RTL, within the case's own tolerances
+check-model-case:
+	$(call rtl_bench,model_case,model_case_tb,tests/case_source.sv tests/model_case_tb.sv,MODEL|^model case|^case |stream latency|registers after)
 
 # flat timing of the top with every lane's netlist and parasitics, each mode and corner in a session
 # of its own, since a session with both corners mixes the generated clocks' latencies
