@@ -17,3 +17,4 @@ top-06-flat-timing,suhail_tr,flat timing,22.8,0,10.7,108,0,7088
 lane-05-first-full-pass,tr_lane,signoff,32.0,0,9.6,0,0,4161
 top-07-first-full-pass,suhail_tr,signoff,27.6,0,10.4,0,0,7021
 lane-06-signed-off,tr_lane,signoff,32.0,0,9.6,0,0,4161
+top-08-signed-off,suhail_tr,signoff,14.6,0,10.0,0,0,7153

@@ -1,4 +1,19 @@
 name,figure,value
+suhail_tr,bench_out_symbols_per_cycle,8
+suhail_tr,bench_relock_cycles,1405
+suhail_tr,cell_area_um2,7152.93
+suhail_tr,core_area_um2,93792.5
+suhail_tr,die_area_um2,94184.5
+suhail_tr,excepted_endpoints,124
+suhail_tr,exceptions,22
+suhail_tr,hold_slack_ns,0.010022
+suhail_tr,max_delays_ns,0.941
+suhail_tr,period_ns,0.941176
+suhail_tr,power_mw,214.908
+suhail_tr,setup_slack_ns,0.014618
+suhail_tr,synth_cells,27276
+suhail_tr,timed_endpoints,42494
+suhail_tr,wire_length_um,684871
 tr_lane,bench_out_symbols_per_cycle,8
 tr_lane,bench_relock_cycles,1405
 tr_lane,cell_area_um2,4143.46
