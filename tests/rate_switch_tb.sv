@@ -11,6 +11,7 @@ module rate_switch_tb;
   localparam int RELOCK_LIMIT = 4000;
   localparam int FIRST_LOCK_LIMIT = 8000;
   localparam int SETTLE_CYCLES = 32;
+  localparam int DRAIN_CYCLES = 16;
   localparam int ACK_CYCLES = 4;
   localparam int REQUEST_CYCLES = 3;
   localparam realtime STOP_GAP = 2.0;
@@ -147,6 +148,30 @@ module rate_switch_tb;
       $display("%.3f ns: cycle %0d: %s", $realtime, core_cycles, text);
   endtask
 
+  // drain from the fall of s_axis_tready to the new select
+  longint drain_start = -1;
+  int drains = 0;
+  int drains_withdrawn = 0;
+  int drain_faults = 0;
+  longint shortest_drain = -1;
+  longint longest_drain = -1;
+
+  task automatic drain_fault(input string text);
+    if (drain_faults++ < 10)
+      $error("%.3f ns: cycle %0d: FAIL %s", $realtime, core_cycles, text);
+  endtask
+
+  task automatic drain_ended(input longint edges);
+    drains++;
+    if (sb_rate_sel !== dut.rate_mux_select)
+      drains_withdrawn++;
+    shortest_drain = (shortest_drain < 0 || edges < shortest_drain) ? edges : shortest_drain;
+    longest_drain = (edges > longest_drain) ? edges : longest_drain;
+    if (edges != DRAIN_CYCLES)
+      drain_fault($sformatf("the mux select changed %0d clk_core edges after s_axis_tready fell, not %0d", edges,
+                            DRAIN_CYCLES));
+  endtask
+
   // the first edge after clk_core has stopped is the first of the new clock
   always @(posedge dut.clk_core) begin
     if (watch_handshake && select_change >= 0 && new_edge < 0 && last_rise >= 0.0 && $realtime - last_rise > STOP_GAP)
@@ -169,6 +194,7 @@ module rate_switch_tb;
       ready_seen = s_axis_tready;
       select_seen = dut.rate_mux_select;
       ack_seen = sb_rate_ack;
+      drain_start = -1;
     end else begin
       if (dut.u_input_bank.input_valid && !ready_seen)
         handshake_fault("a beat was taken while s_axis_tready was low");
@@ -201,6 +227,23 @@ module rate_switch_tb;
                                     core_cycles - ack_change, SETTLE_CYCLES));
         muted = 1'b0;
       end
+
+      // A withdrawn request still runs its whole drain to the rate it asked for, and the return of
+      // sb_rate_sel makes a second switch with a drain of its own, so every fall starts one.
+      if (dut.rate_mux_select !== select_seen) begin
+        if (drain_start < 0)
+          drain_fault("the mux select changed with no fall of s_axis_tready before it");
+        else
+          drain_ended(core_cycles - drain_start);
+        drain_start = -1;
+      end else if (drain_start >= 0 && s_axis_tready) begin
+        drain_fault($sformatf("s_axis_tready rose %0d clk_core edges after it fell, with no new select",
+                              core_cycles - drain_start));
+        drain_start = -1;
+      end
+      if (ready_seen && !s_axis_tready)
+        drain_start = core_cycles;
+
       ready_seen = s_axis_tready;
       select_seen = dut.rate_mux_select;
       ack_seen = sb_rate_ack;
@@ -453,7 +496,20 @@ module rate_switch_tb;
     if (early_ack)
       $display("rate_b_enable taken early at %0d of %0d falls: sb_rate_ack fell at the next clk_core edge after %0d, a reset came first after %0d, %0d faults",
                early_captures, closings, early_acks, early_resets, early_faults);
+    if (drain_start >= 0)
+      drain_fault($sformatf("the mux select had not changed %0d clk_core edges after s_axis_tready fell",
+                            core_cycles - drain_start));
+    if (drains == 0)
+      $error("FAIL drain: no switch was measured from the fall of s_axis_tready to the new select");
+    else if (drain_faults == 0)
+      $display("drain: %0d switches (%0d with sb_rate_sel already back), every one %0d clk_core edges", drains,
+               drains_withdrawn, DRAIN_CYCLES);
+    else
+      $error("FAIL drain: %0d switches (%0d with sb_rate_sel already back), %0d to %0d clk_core edges, not %0d: %0d faults",
+               drains, drains_withdrawn, shortest_drain, longest_drain, DRAIN_CYCLES, drain_faults);
     if (short_phases != 0 || handshake_faults != 0)
+      failures++;
+    if (drains == 0 || drain_faults != 0)
       failures++;
     if (gate_faults != 0 || openings == 0 || closings == 0)
       failures++;
