@@ -51,9 +51,11 @@ signoff:
 # early sign-off of both levels, and the model's test cases against their generator
 ci: ci-sources model-cases tr_lane-early tr_lane-equivalence check-floorplan suhail_tr-early-synth
 
-# the two levels' source checks side by side, to keep within CI's time
+# the two levels' source checks side by side, each on half the cores, to keep within CI's time
+CI_THREADS ?= $(shell cores=$$(nproc); echo $$(( cores > 8 ? cores / 2 : 4 )))
+
 ci-sources:
-	$(MAKE) -j 2 ci-sources-tr_lane ci-sources-suhail_tr
+	$(MAKE) -j 2 ci-sources-tr_lane ci-sources-suhail_tr THREADS=$(CI_THREADS)
 
 ci-sources-%:
 	$(SIGNOFF) run signoff/$*.toml -j $(THREADS) --only lock,design,bench,mutants,coverage --out build/signoff/$*.sources
