@@ -75,3 +75,9 @@ min = 7.99
 [[goal]]
 figure = "bench_max_relock_cycles"       # FIGURE relock_cycles, worst run: rate switch to every lane locked
 max = 4000
+
+# Outline fixed at RTL freeze: 362.988 x 259.470 um (1.40:1, channels of at most 12 um).
+[[goal]]
+figure = "die_area_um2"
+min = 94180.0
+max = 94190.0

@@ -31,3 +31,9 @@ name = ["*"]
 modes = ["shift"]
 period_ns = 5.0
 uncertainty_ns = [0.008, 0.040]
+
+# Outline fixed at RTL freeze: 75.168 x 96.120 um (60% utilization of the core less the SRAM, 1.28:1).
+[[goal]]
+figure = "die_area_um2"
+min = 7224.0
+max = 7227.0
