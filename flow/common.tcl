@@ -1,11 +1,10 @@
-# tool-specific steps stand in tools/hooks; returns whether there was one
+# tool-specific steps stand in tools/hooks; a stage stops if the one it calls is missing
 proc run_hook {name} {
   set hook $::env(FLOW_HOOKS)/$name.tcl
   if {![file exists $hook]} {
-    return 0
+    error "hook $name is missing from $::env(FLOW_HOOKS)"
   }
   uplevel #0 [list source $hook]
-  return 1
 }
 
 proc read_kit {corners} {

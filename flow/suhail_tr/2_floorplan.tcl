@@ -33,7 +33,6 @@ initialize_floorplan -site $site -die_area [list 0 0 $die_width $die_height] \
   -core_area [list 0 [expr {$south_rows * $row_height}] $die_width $die_height]
 source $platform/openRoad/make_tracks.tcl
 set_routing_layers -signal $signal_layers -clock $clock_layers
-run_hook tracks
 
 # Lanes 0 to 3 form the lower row and 4 to 7 the upper one, west to east, all R0. Lane corners sit on a
 # 0.432 um grid, a whole number of sites and of M5 tracks, so the lanes' pins fall on the top's tracks;

@@ -70,7 +70,6 @@ add_pdn_connect -grid lanes -layers {M7 M8} -cut_pitch 0.078
 add_pdn_connect -grid lanes -layers {M8 M9} -cut_pitch 0.114
 
 pdngen
-run_hook pdn
 
 check_power_grid -net VDD
 check_power_grid -net VSS

@@ -111,7 +111,6 @@ foreach {cell pin} $clock_mux_places {
 }
 
 # first placement, before the scan chains are stitched
-run_hook place
 global_placement -timing_driven -routability_driven -density $place_density
 
 report_stage 4_place

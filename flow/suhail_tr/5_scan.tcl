@@ -8,7 +8,6 @@ source flow/suhail_tr/scan_chains.tcl
 estimate_parasitics -placement
 buffer_ports -inputs -outputs -buffer_cell BUFx4_ASAP7_75t_L
 repair_design
-run_hook scan
 detailed_placement
 check_placement
 

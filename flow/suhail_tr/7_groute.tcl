@@ -8,7 +8,6 @@ foreach {layer adjustment} $layer_adjustments {
   set_global_routing_layer_adjustment $layer $adjustment
 }
 set_routing_layers -signal $signal_layers -clock $clock_layers
-run_hook groute
 global_route -congestion_report_file $build/reports/7_congestion.rpt -verbose
 
 # repair on the global routes' parasitics

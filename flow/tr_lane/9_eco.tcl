@@ -11,16 +11,7 @@ report_stage 9_eco_before
 
 # The last setup, hold and slew misses are mended on the routed database: the changed cells are
 # placed, their nets routed again and the rest of the wiring kept.
-if {![run_hook eco]} {
-  global_route -start_incremental
-  repair_design
-  repair_timing -setup -setup_margin $setup_margin
-  repair_timing -hold -hold_margin $hold_margin
-  detailed_placement
-  global_route -end_incremental
-  detailed_route -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer \
-    -output_drc $build/reports/9_eco_drc.rpt
-}
+run_hook eco
 read_extracted $build/9_eco.spef
 
 report_stage 9_eco
