@@ -9,7 +9,9 @@ units meet the wires to all eight lanes::
   M2   5022
   M4   2952
   M6   2363
-  [INFO GRT-9011] Tightest area (179.0, 37.6) (181.3, 39.9) um: 127% of what detailed routing can fill; 1.3% of the die is above 100%.
+
+The router put the tightest area at (179.0, 37.6) to (181.3, 39.9) um, at 127% of what detailed
+routing can fill, with 1.3% of the die above 100% (its message is quoted in the tools' log excerpts).
 
 The placer had also packed the logic into the middle 220 um of the band at 70 to 80% density,
 leaving both ends empty, and its long control wires to the stream banks at the two ends missed

@@ -2,10 +2,9 @@ top-05: crosstalk cures in the repair on global routes
 ======================================================
 
 After global routing, the top's repair inserted 16,575 buffers in 15,468 nets, although it found
-only 6 slew, 1 capacitance and 1,221 wire-length violations::
-
-  [INFO RSZ-9972] Found 15496 net(s) into or over blocks that need sharper edges.
-  [INFO RSZ-0038] Inserted 16575 buffers in 15468 nets.
+only 6 slew, 1 capacitance and 1,221 wire-length violations. The layout tool reported 15,496 nets
+into or over the lanes that it cured for sharper edges (its messages are quoted in the tools' log
+excerpts).
 
 The layout tool cures nets that run into or over hardened blocks against switching neighbours,
 whether or not any limit asks for it, and at the top almost every net runs into a lane or over one.
@@ -28,3 +27,8 @@ global-route overflow       108             108
 
 The power is the layout tool's estimate at an activity of 0.2. No limit of sign-off asks for the
 cures; crosstalk is not judged there.
+
+The hook that turns the cures off was not committed with this record. The top's stage called it,
+found no file and went on, so the layouts of top-06 to top-08 were built with the cures on; the
+signed-off netlist of top-08 holds 19,581 BUFx2. The hook landed later, and a missing hook now stops
+the stage.
