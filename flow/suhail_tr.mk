@@ -36,7 +36,7 @@ suhail_tr-synth: $(TOP)/1_synth.v
 # layout stages, each from the database of the one before
 2_floorplan_top_inputs := flow/scan_swap.tcl scripts/pin_order.tcl $(TOP_LANE_VIEWS)
 4_place_top_inputs := flow/suhail_tr/stream_bank.tcl
-5_scan_top_inputs := flow/suhail_tr/scan_chains.tcl
+5_scan_top_inputs := flow/suhail_tr/scan_chains.tcl flow/suhail_tr/stream_bank.tcl
 6_cts_top_inputs := flow/suhail_tr/lane_insertion.tcl
 10_finish_top_inputs := flow/suhail_tr/stream_bank.tcl
 
@@ -100,7 +100,7 @@ suhail_tr-check: $(TOP)/10_finish.odb
 	$(SIGNOFF) run signoff/suhail_tr.toml -j $(THREADS) --only slack,electrical,clocks --out build/signoff/suhail_tr.check
 
 suhail_tr-signoff: $(TOP)/suhail_tr.gds
-	$(SIGNOFF) run signoff/suhail_tr.toml -j $(THREADS)
+	$(SIGNOFF) run signoff/suhail_tr.toml -j $(SIGNOFF_THREADS) $(SIGNOFF_FLAGS)
 
 # hand-off views of the block, from the routed layouts of both levels
 HANDOFF := build/handoff

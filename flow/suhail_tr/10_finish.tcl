@@ -16,21 +16,29 @@ check_antennas -report_file $build/reports/10_antenna.rpt
 detailed_route -check_only -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer \
   -output_drc $build/reports/10_finish_drc.rpt
 
-# each stream pin's register, and the farthest of them from its pin
+# the farthest register from its pin in each port group
 source flow/suhail_tr/stream_bank.tcl
-set farthest {0.0 none}
+set farthest [dict create]
 foreach bterm [[ord::get_db_block] getBTerms] {
-  if {![string match {[sm]_axis_*} [$bterm getName]]} continue
-  set register [lindex [bank_cells $bterm] end]
-  if {$register eq ""} continue
-  lassign [$bterm getFirstPinLocation] found pin_x pin_y
-  set box [$register getBBox]
-  set distance [expr {hypot(([$box xMin] + [$box xMax]) / 2.0 - $pin_x, ([$box yMin] + [$box yMax]) / 2.0 - $pin_y) / [[ord::get_db_block] getDbUnitsPerMicron]}]
-  if {$distance > [lindex $farthest 0]} {
-    set farthest [list $distance [$bterm getName]]
+  set group [port_group [$bterm getName]]
+  if {$group eq ""} continue
+  set register [lindex [port_cells $bterm 12] end]
+  if {$register eq ""} {
+    puts "ports: no single register behind [$bterm getName]"
+    continue
+  }
+  set distance [register_distance $bterm $register]
+  if {![dict exists $farthest $group] || $distance > [lindex [dict get $farthest $group] 0]} {
+    dict set farthest $group [list $distance [$bterm getName] [$register getName]]
   }
 }
-puts [format "bank: the farthest stream register lies %.2f um from its pin %s" {*}$farthest]
+set report [open $build/reports/10_port_registers.txt w]
+dict for {group worst} $farthest {
+  set line [format "ports: %-16s farthest register %.2f um from its pin %s (%s)" $group {*}$worst]
+  puts $line
+  puts $report $line
+}
+close $report
 
 # hand-off netlist and parasitics
 extract_parasitics -ext_model_file $rc_rules

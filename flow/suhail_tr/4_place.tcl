@@ -16,19 +16,28 @@ foreach inst [$block getInsts] {
 create_blockage -soft -region [list 0 [expr {$band_top - $lane_halo}] \
   [ord::dbu_to_microns [[$block getDieArea] xMax]] [ord::dbu_to_microns [[$block getDieArea] yMax]]]
 
-# stream bank: each s_axis and m_axis pin's register, with the buffers between
+# Bank: each stream and sideband pin's register, with the buffers between. A sideband register that is a
+# synchronizer stage brings its other stage, so that the pair stays together at the pin.
 source flow/suhail_tr/stream_bank.tcl
 set bank {}
 foreach bterm [$block getBTerms] {
   set name [$bterm getName]
-  if {![string match {[sm]_axis_*} $name]} continue
-  set cells [bank_cells $bterm]
+  if {![regexp {^([sm]_axis_|sb_)} $name]} continue
+  set cells [port_cells $bterm]
   if {![llength $cells]} {
     puts "bank: no single register behind $name"
     continue
   }
+  if {[string match sb_* $name]} {
+    lappend cells {*}[synchronizer_stage [lindex $cells end] [expr {[$bterm getIoType] eq "INPUT"}]]
+  }
   lassign [$bterm getFirstPinLocation] found pin_x pin_y
   foreach inst $cells {
+    if {[info exists banked($inst)]} {
+      puts "bank: [$inst getName] serves $name and $banked($inst), and stays with the first"
+      continue
+    }
+    set banked($inst) $name
     lappend bank [list [ord::dbu_to_microns $pin_x] $inst]
   }
 }
