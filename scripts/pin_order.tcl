@@ -1,6 +1,3 @@
-# South-edge pin order of suhail_tr: writes the order file named by ::pin_order_file and places every port.
-# Each place along the edge holds an input on M5 and an output on M7.
-
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set die_width [expr {[[$block getDieArea] xMax] / double($dbu)}]

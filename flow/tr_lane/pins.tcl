@@ -1,8 +1,3 @@
-# Every signal pin sits on the south edge, on M5, in five groups from west to east: samples 0 and 1,
-# control with the clocks near its middle, samples 2 and 3. A sample group holds smp_data and rd_data
-# of that sample, in the bit order of the top's interleaved bus, so the top's wires reach each group
-# without crossing.
-
 proc bus_bits {bus first last} {
   set bits {}
   foreach port [get_ports -quiet ${bus}*] {
@@ -37,6 +32,8 @@ set control [ports_named {
   ted_dump ted_valid ted_error* ph_valid ph_slip* ph_skip_index* ph_phase* ph_freq*
   test_mode scan_en scan_in* scan_out*
 }]
+# Five groups on M5 from west to east: samples 0 and 1, control with the clocks, samples 2 and 3. A sample
+# group keeps the bit order of the top's interleaved bus, so the top's wires reach it without crossing.
 set groups [list [sample_group 0] [sample_group 1] $control [sample_group 2] [sample_group 3]]
 
 set placed [concat {*}$groups]
