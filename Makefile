@@ -37,6 +37,11 @@ include flow/tr_lane.mk
 -include flow/suhail_tr.mk
 -include scripts/checks.mk
 
+# Whole sign-off runs apply the release bars; a release also records its figures with
+# SIGNOFF_FLAGS="--release --record".
+SIGNOFF_FLAGS ?= --release
+SIGNOFF_THREADS ?= 6
+
 # every level from its sources to sign-off, then the project's own checks; each part runs, and the
 # target fails if any did
 signoff:

@@ -111,4 +111,4 @@ tr_lane-check: $(LANE)/10_finish.odb $(LANE_SRAM_BARE)
 	$(SIGNOFF) run signoff/tr_lane.toml -j $(THREADS) --only slack,electrical,clocks --out $(LANE_SIGNOFF)/tr_lane.check
 
 tr_lane-signoff: $(LANE)/10_finish.odb $(LANE_VIEWS) $(LANE_SRAM_BARE)
-	$(SIGNOFF) run signoff/tr_lane.toml -j $(THREADS)
+	$(SIGNOFF) run signoff/tr_lane.toml -j $(SIGNOFF_THREADS) $(SIGNOFF_FLAGS)
