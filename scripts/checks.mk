@@ -87,13 +87,58 @@ endef
 check-xprop:
 	$(call rtl_bench,xprop,reset_x_tb,$(STREAM) tests/reset_x_tb.sv,XPROP)
 
-# the second run takes each fall of rate_b_enable into u_rate_ack_sync at the last clk_b pulse, as
-# the hold exception on that synchronizer allows
-RATE_SWITCH_WORDS := RATE|relock_cycles|switch|shortest|rate_b_enable
+# sixteen seeds of clock phases and request times, each run again with every fall of rate_b_enable
+# taken into u_rate_ack_sync at the last clk_b pulse, as the hold exception on that synchronizer allows
+RATE_SWITCH_WORDS := ^relock|^shortest|^crossing|^RATE
 
 check-rate-switch:
-	$(call rtl_bench,rate_switch,rate_switch_tb,$(STREAM) tests/rate_switch_tb.sv,$(RATE_SWITCH_WORDS))
-	$(call rtl_bench,rate_switch_early,rate_switch_tb,$(STREAM) tests/rate_switch_tb.sv +early_ack,$(RATE_SWITCH_WORDS))
+	$(need_simulator)
+	@test -f design.json || { echo "FAIL design.json is missing"; exit 1; }
+	@rm -rf $(CHECKS)/rate_switch
+	@failed=0; runs=0; \
+	for seed in $$(seq 1 16); do \
+	  for variant in plain early; do \
+	    run=$(CHECKS)/rate_switch/seed_$${seed}_$$variant; mkdir -p $$run; runs=$$((runs + 1)); \
+	    printf '%s\n' $(RTL_CELLS) $(DESIGN_FILES) $(STREAM) tests/rate_switch_tb.sv +seed=$$seed \
+	      $$([ $$variant = early ] && echo +early_ack) > $$run/files.f; \
+	    if $(call simulate,$$run/files.f,rate_switch_tb,$$run/sim.log) && grep -q '^RATE PASS' $$run/sim.log; then \
+	      grep -E '$(RATE_SWITCH_WORDS)' $$run/sim.log | sed "s/^/seed $$seed $$variant: /"; \
+	    else \
+	      echo "FAIL seed $$seed $$variant, $$run/sim.log:"; grep -E 'FAIL|rror' $$run/sim.log | head -20; \
+	      failed=$$((failed + 1)); \
+	    fi; \
+	  done; \
+	done; \
+	if [ $$failed -ne 0 ]; then echo "RATE FAIL: $$failed of $$runs runs failed"; exit 1; fi; \
+	cat $(CHECKS)/rate_switch/seed_*/sim.log | awk -v runs=$$runs ' \
+	  function numbers(line, found,   count, position) { \
+	    count = 0; split(line, words, /[ (),;]+/); \
+	    for (position = 1; position in words; position++) if (words[position] ~ /^[0-9.]+$$/) found[++count] = words[position] + 0; \
+	    return count } \
+	  function most(slot, value) { if (!(slot in worst) || value > worst[slot]) worst[slot] = value } \
+	  function least(slot, value) { if (!(slot in worst) || value < worst[slot]) worst[slot] = value } \
+	  /^relock_cycles/ { if (numbers($$0, n) == 5) { for (k = 1; k <= 4; k++) most("ack" k, n[k]); limit_ack = n[5]; parsed++ } } \
+	  /^relock from the change of sb_rate_sel/ { if (numbers($$0, n) == 6) { for (k = 1; k <= 4; k++) most("sel" k, n[k]); \
+	    limit_sel = n[5]; limit_withdrawn = n[6]; parsed++ } } \
+	  /^request to sb_rate_ack/ { if (numbers($$0, n) == 6) { for (k = 1; k <= 4; k++) most("span" k, n[k]); parsed++ } } \
+	  /^shortest clk_core phases/ { if (numbers($$0, n) >= 3) { least("high", n[1]); least("low", n[2]); limit_phase = n[3]; parsed++ } } \
+	  /^crossing:/ { if (numbers($$0, n) >= 8) { switches += n[1]; to_b += n[2]; to_a += n[3]; least("gap0", n[5]); least("gap1", n[7]); parsed++ } } \
+	  END { \
+	    if (parsed != 5 * runs) { print "FAIL " parsed " of " 5 * runs " summary lines parsed"; exit 1 } \
+	    printf "relock_cycles %d from the change of sb_rate_ack over %d runs (to A %d, to B %d, withdrawn %d), limit %d\n", \
+	      worst["ack1"], runs, worst["ack2"], worst["ack3"], worst["ack4"], limit_ack; \
+	    printf "relock from the change of sb_rate_sel %d over %d runs (to A %d, to B %d, withdrawn %d), limits %d and %d withdrawn\n", \
+	      worst["sel1"], runs, worst["sel2"], worst["sel3"], worst["sel4"], limit_sel, limit_withdrawn; \
+	    printf "request to sb_rate_ack at most %d cycles over %d runs (to A %d, to B %d, withdrawn %d)\n", worst["span1"], runs, \
+	      worst["span2"], worst["span3"], worst["span4"]; \
+	    printf "shortest clk_core phases over %d runs: high %.3f ps, low %.3f ps, limit %.3f ps\n", runs, worst["high"], \
+	      worst["low"], limit_phase; \
+	    printf "crossing over %d runs: %d switches of the select (%d to B, %d to A), closest busy %.3f ns at u_sync_0, %.3f ns at u_sync_1\n", \
+	      runs, switches, to_b, to_a, worst["gap0"], worst["gap1"]; \
+	    bad = worst["ack1"] > limit_ack || worst["sel2"] > limit_sel || worst["sel3"] > limit_sel || \
+	      worst["sel4"] > limit_withdrawn || worst["high"] < limit_phase || worst["low"] < limit_phase || to_a == 0 || to_b == 0; \
+	    if (bad) { print "RATE FAIL: a worst figure over the runs is beyond its limit"; exit 1 } \
+	    printf "RATE PASS: %d runs, %d switches of the select\n", runs, switches }'
 
 check-loop:
 	$(call rtl_bench,loop,loop_latency_tb,$(STREAM) tests/loop_probe.sv tests/loop_latency_tb.sv,LOOP|loop_cycles|u_lane)

@@ -14,7 +14,13 @@ module rate_switch_tb;
   localparam int DRAIN_CYCLES = 16;
   localparam int ACK_CYCLES = 4;
   localparam int REQUEST_CYCLES = 3;
+  localparam int OLD_CLOCK_CYCLES = 3;
   localparam realtime STOP_GAP = 2.0;
+
+  // sb_rate_sel to sb_rate_ack: the fall of s_axis_tready at the fourth edge at the latest, the drain,
+  // the old clock while its side closes and the new clock up to the ack
+  localparam int REQUEST_TO_ACK = REQUEST_CYCLES + 1 + DRAIN_CYCLES + OLD_CLOCK_CYCLES + ACK_CYCLES;
+  localparam int WITHDRAWN_TO_ACK = 2 * REQUEST_TO_ACK + SETTLE_CYCLES;
 
   int switches = 12;
   int seed = 1;
@@ -106,7 +112,7 @@ module rate_switch_tb;
     realtime length;
     if ($isunknown(dut.clk_core)) begin
       if (rst_n && short_phases++ < 10)
-        $display("%t: clk_core is unknown", $realtime);
+        $error("%.3f ns: FAIL clk_core is unknown", $realtime);
     end else begin
       if (last_edge >= 0.0) begin
         length = $realtime - last_edge;
@@ -116,7 +122,8 @@ module rate_switch_tb;
         else
           shortest_high = (length < shortest_high) ? length : shortest_high;
         if (length < SHORTEST && short_phases++ < 10)
-          $display("%t: clk_core %s phase of %.4f ns", $realtime, dut.clk_core ? "low" : "high", length);
+          $error("%.3f ns: FAIL clk_core %s phase of %.3f ps, limit %.3f ps", $realtime, dut.clk_core ? "low" : "high",
+                 length * 1000.0, SHORTEST * 1000.0);
       end
       last_edge = $realtime;
       if (dut.clk_core)
@@ -145,7 +152,7 @@ module rate_switch_tb;
 
   task automatic handshake_fault(input string text);
     if (handshake_faults++ < 10)
-      $display("%.3f ns: cycle %0d: %s", $realtime, core_cycles, text);
+      $error("%.3f ns: cycle %0d: FAIL %s", $realtime, core_cycles, text);
   endtask
 
   // drain from the fall of s_axis_tready to the new select
@@ -387,16 +394,192 @@ module rate_switch_tb;
     enable_seen = dut.u_rate_mux.enable_1;
   end
 
+  // inputs of the rate mux's enable synchronizers: request_0 = ~select & ~busy_1 into u_sync_0 on
+  // clk_a, request_1 = select & ~busy_0 into u_sync_1 on clk_b. Moves are kept only while rst_n is
+  // high and, for the mux's own registers, while both sides are out of reset, since a synchronizer
+  // in reset samples nothing.
+  realtime select_moves[$];
+  bit select_values[$];
+  realtime reset_falls[$];
+  realtime busy_0_moves[$];
+  realtime busy_1_moves[$];
+  realtime request_0_moves[$];
+  realtime request_1_moves[$];
+  int crossing_faults = 0;
+
+  function automatic bit mux_running();
+    return rst_n === 1'b1 && dut.reset_a_n === 1'b1 && dut.reset_b_n === 1'b1;
+  endfunction
+
+  always @(dut.rate_mux_select)
+    if (rst_n === 1'b1 && !$isunknown(dut.rate_mux_select)) begin
+      select_moves.push_back($realtime);
+      select_values.push_back(dut.rate_mux_select);
+    end
+
+  always @(negedge rst_n)
+    reset_falls.push_back($realtime);
+
+  always @(dut.u_rate_mux.busy_0)
+    if (mux_running())
+      busy_0_moves.push_back($realtime);
+
+  always @(dut.u_rate_mux.busy_1)
+    if (mux_running())
+      busy_1_moves.push_back($realtime);
+
+  always @(dut.u_rate_mux.request_0)
+    if (mux_running())
+      request_0_moves.push_back($realtime);
+
+  always @(dut.u_rate_mux.request_1)
+    if (mux_running())
+      request_1_moves.push_back($realtime);
+
+  task automatic crossing_fault(input string text);
+    if (crossing_faults++ < 10)
+      $error("FAIL crossing: %s", text);
+  endtask
+
+  function automatic int moves_within(input realtime moves[$], input realtime from, input realtime to);
+    int count = 0;
+    foreach (moves[index])
+      if (moves[index] >= from && moves[index] < to)
+        count++;
+    return count;
+  endfunction
+
+  function automatic realtime first_move(input realtime moves[$], input realtime from, input realtime to);
+    foreach (moves[index])
+      if (moves[index] >= from && moves[index] < to)
+        return moves[index];
+    return -1.0;
+  endfunction
+
+  function automatic realtime nearest_move(input realtime moves[$], input realtime at);
+    realtime gap;
+    realtime nearest = 1.0e9;
+    foreach (moves[index]) begin
+      gap = (moves[index] > at) ? moves[index] - at : at - moves[index];
+      nearest = (gap < nearest) ? gap : nearest;
+    end
+    return nearest;
+  endfunction
+
+  // Every move of the select opens a switch that lasts until the next one. In a switch each request
+  // moves once: the old side's with the select, the new side's with the fall of the old side's busy,
+  // at least one cycle of the new side's clock later. Neither busy moves within one cycle of the
+  // clock of the synchronizer it feeds from a move of the select.
+  int crossing_switches = 0;
+  int crossing_cut = 0;
+  int crossing_to_b = 0;
+  realtime closest_0 = 1.0e9;
+  realtime closest_1 = 1.0e9;
+
+  task automatic check_crossing();
+    realtime start;
+    realtime stop;
+    realtime reset_at;
+    realtime gap_0;
+    realtime gap_1;
+    int moves_0;
+    int moves_1;
+    int late_moves;
+    realtime old_move;
+    realtime new_move;
+    realtime busy_gap;
+    realtime period;
+    string name;
+
+    if (select_moves.size() > 0) begin
+      moves_0 = moves_within(request_0_moves, 0.0, select_moves[0]);
+      moves_1 = moves_within(request_1_moves, 0.0, select_moves[0]);
+      if (moves_0 + moves_1 != 0)
+        crossing_fault($sformatf("request_0 moved %0d times and request_1 %0d times before the first switch", moves_0,
+                                 moves_1));
+    end
+    foreach (select_moves[index]) begin
+      start = select_moves[index];
+      stop = (index + 1 < select_moves.size()) ? select_moves[index + 1] : $realtime;
+      name = $sformatf("the switch at %.3f ns", start);
+
+      // a reset ends the switch, and no request moves from then until the next switch
+      reset_at = stop;
+      foreach (reset_falls[reset_index])
+        if (reset_falls[reset_index] >= start && reset_falls[reset_index] < reset_at)
+          reset_at = reset_falls[reset_index];
+      moves_0 = moves_within(request_0_moves, start, reset_at);
+      moves_1 = moves_within(request_1_moves, start, reset_at);
+      late_moves = moves_within(request_0_moves, reset_at, stop) + moves_within(request_1_moves, reset_at, stop);
+      if (late_moves != 0)
+        crossing_fault($sformatf("the requests moved %0d times after rst_n ended %s", late_moves, name));
+      if (reset_at < stop && moves_0 <= 1 && moves_1 <= 1 && moves_0 + moves_1 < 2) begin
+        crossing_cut++;
+      end else begin
+        crossing_switches++;
+        if (select_values[index])
+          crossing_to_b++;
+        if (moves_0 != 1)
+          crossing_fault($sformatf("request_0 into u_sync_0 moved %0d times in %s, not once", moves_0, name));
+        if (moves_1 != 1)
+          crossing_fault($sformatf("request_1 into u_sync_1 moved %0d times in %s, not once", moves_1, name));
+        if (moves_0 == 1 && moves_1 == 1) begin
+          if (select_values[index]) begin
+            old_move = first_move(request_0_moves, start, reset_at);
+            new_move = first_move(request_1_moves, start, reset_at);
+            busy_gap = nearest_move(busy_0_moves, new_move);
+            period = 2.0 * CLK_B_HALF;
+          end else begin
+            old_move = first_move(request_1_moves, start, reset_at);
+            new_move = first_move(request_0_moves, start, reset_at);
+            busy_gap = nearest_move(busy_1_moves, new_move);
+            period = 2.0 * CLK_A_HALF;
+          end
+          if (old_move != start)
+            crossing_fault($sformatf("the old side's request moved %.3f ns after the select in %s, not with it",
+                                     old_move - start, name));
+          if (new_move - start < period)
+            crossing_fault($sformatf("request_%0d moved %.3f ns after the select in %s, within one clk_%s cycle",
+                                     select_values[index] ? 1 : 0, new_move - start, name, select_values[index] ? "b" : "a"));
+          if (busy_gap != 0.0)
+            crossing_fault($sformatf("request_%0d moved %.3f ns after the select in %s, not with the fall of busy_%0d",
+                                     select_values[index] ? 1 : 0, new_move - start, name, select_values[index] ? 0 : 1));
+        end
+      end
+
+      gap_0 = nearest_move(busy_1_moves, start);
+      gap_1 = nearest_move(busy_0_moves, start);
+      closest_0 = (gap_0 < closest_0) ? gap_0 : closest_0;
+      closest_1 = (gap_1 < closest_1) ? gap_1 : closest_1;
+      if (gap_0 < 2.0 * CLK_A_HALF)
+        crossing_fault($sformatf("busy_1 moved %.3f ns from the select in %s, within one clk_a cycle at u_sync_0", gap_0,
+                                 name));
+      if (gap_1 < 2.0 * CLK_B_HALF)
+        crossing_fault($sformatf("busy_0 moved %.3f ns from the select in %s, within one clk_b cycle at u_sync_1", gap_1,
+                                 name));
+    end
+  endtask
+
+  // relock by kind of switch: to rate A, to rate B, withdrawn
+  longint relock_from_ack[3] = '{0, 0, 0};
+  longint relock_from_select[3] = '{0, 0, 0};
+  longint request_to_ack[3] = '{0, 0, 0};
+  int kind_switches[3] = '{0, 0, 0};
+
   initial begin
     longint cycles;
     longint switched;
+    longint from_select;
+    longint span;
+    longint span_limit;
     bit locked;
     bit done;
-    longint worst = 0;
-    longint worst_from_select = 0;
-    int failures = 0;
-    int resets = 4;
+    int kind;
+    int failures;
+    int resets;
 
+    failures = 0;
+    resets = 4;
     repeat (20) @(posedge clk_b);
     rst_n = 1'b1;
     repeat (40) @(posedge clk_b);
@@ -404,7 +587,7 @@ module rate_switch_tb;
     wait_for_lock(core_cycles, FIRST_LOCK_LIMIT, cycles, locked);
     $display("first lock after %0d cycles", cycles);
     if (!locked) begin
-      $error("RATE FAIL: no lock after reset within %0d cycles: sb_lock %b", FIRST_LOCK_LIMIT, sb_lock);
+      $error("RATE FAIL: seed %0d, no lock after reset within %0d cycles: sb_lock %b", seed, FIRST_LOCK_LIMIT, sb_lock);
       $finish;
     end
     watch_handshake = 1'b1;
@@ -430,28 +613,40 @@ module rate_switch_tb;
       end
       wait_for_switches(earlier, twice ? 2 : 1, done);
       if (!done) begin
-        $display("switch %0d: sb_rate_ack changed %0d times, s_axis_tready %b", switch_index, ack_changes - earlier,
+        $display("FAIL switch %0d: sb_rate_ack changed %0d times, s_axis_tready %b", switch_index, ack_changes - earlier,
                  s_axis_tready);
         failures++;
       end
       if (sb_lock !== 8'h00) begin
-        $display("switch %0d: the locks did not fall at the change of sb_rate_ack: sb_lock %b", switch_index, sb_lock);
+        $display("FAIL switch %0d: the locks did not fall at the change of sb_rate_ack: sb_lock %b", switch_index, sb_lock);
         failures++;
       end
       wait_for_lock(ack_change, RELOCK_LIMIT, cycles, locked);
-      $display("switch %0d to rate %s after %0d cycles%s: sb_rate_ack %b, every lane in lock %0d cycles after the ack, %0d after sb_rate_sel",
+      from_select = core_cycles - switched;
+      span = ack_change - switched;
+      span_limit = twice ? WITHDRAWN_TO_ACK : REQUEST_TO_ACK;
+      $display("switch %0d to rate %s after %0d cycles%s: sb_rate_ack %b %0d cycles after sb_rate_sel, every lane in lock %0d cycles after the ack, %0d after sb_rate_sel",
                switch_index, sb_rate_sel ? "B" : "A", pause, twice ? $sformatf(", withdrawn after %0d edges", back) : "",
-               sb_rate_ack, cycles, core_cycles - switched);
+               sb_rate_ack, span, cycles, from_select);
       if (!locked || cycles > RELOCK_LIMIT) begin
-        $display("switch %0d: lanes not in lock after %0d cycles: sb_lock %b", switch_index, cycles, sb_lock);
+        $display("FAIL switch %0d: lanes not in lock %0d cycles after the change of sb_rate_ack, limit %0d: sb_lock %b",
+                 switch_index, cycles, RELOCK_LIMIT, sb_lock);
+        failures++;
+      end
+      if (span > span_limit || from_select > RELOCK_LIMIT + span_limit) begin
+        $display("FAIL switch %0d: sb_rate_ack changed %0d cycles after sb_rate_sel, limit %0d, and every lane was in lock after %0d, limit %0d",
+                 switch_index, span, span_limit, from_select, RELOCK_LIMIT + span_limit);
         failures++;
       end
       if (sb_rate_ack !== sb_rate_sel) begin
-        $display("switch %0d: sb_rate_ack %b after relock, sb_rate_sel %b", switch_index, sb_rate_ack, sb_rate_sel);
+        $display("FAIL switch %0d: sb_rate_ack %b after relock, sb_rate_sel %b", switch_index, sb_rate_ack, sb_rate_sel);
         failures++;
       end
-      worst = (cycles > worst) ? cycles : worst;
-      worst_from_select = (core_cycles - switched > worst_from_select) ? core_cycles - switched : worst_from_select;
+      kind = twice ? 2 : int'(sb_rate_sel);
+      kind_switches[kind]++;
+      relock_from_ack[kind] = (cycles > relock_from_ack[kind]) ? cycles : relock_from_ack[kind];
+      relock_from_select[kind] = (from_select > relock_from_select[kind]) ? from_select : relock_from_select[kind];
+      request_to_ack[kind] = (span > request_to_ack[kind]) ? span : request_to_ack[kind];
     end
 
     // rst_n during a switch wins, and clk_core starts again on the clock that sb_rate_sel selects
@@ -472,7 +667,7 @@ module rate_switch_tb;
       @(posedge dut.clk_core);
       start = sb_rate_sel ? b_rise : a_rise;
       if ($realtime != start) begin
-        $display("reset %0d: clk_core started at %.3f ns, not on a rising edge of clk_%s", reset_index, $realtime,
+        $display("FAIL reset %0d: clk_core started at %.3f ns, not on a rising edge of clk_%s", reset_index, $realtime,
                  sb_rate_sel ? "b" : "a");
         failures++;
       end
@@ -480,17 +675,24 @@ module rate_switch_tb;
       $display("reset %0d during a switch, released at rate %s: sb_rate_ack %b, every lane in lock %0d cycles after the release",
                reset_index, sb_rate_sel ? "B" : "A", sb_rate_ack, cycles);
       if (!locked || sb_rate_ack !== sb_rate_sel) begin
-        $display("reset %0d: sb_lock %b, sb_rate_ack %b, sb_rate_sel %b", reset_index, sb_lock, sb_rate_ack, sb_rate_sel);
+        $display("FAIL reset %0d: sb_lock %b, sb_rate_ack %b, sb_rate_sel %b", reset_index, sb_lock, sb_rate_ack,
+                 sb_rate_sel);
         failures++;
       end
       watch_handshake = 1'b1;
     end
 
-    $display("relock_cycles %0d from the change of sb_rate_ack, %0d from the change of sb_rate_sel", worst,
-             worst_from_select);
+    $display("relock_cycles %0d from the change of sb_rate_ack (to A %0d, to B %0d, withdrawn %0d), limit %0d",
+             relock_from_ack.max()[0], relock_from_ack[0], relock_from_ack[1], relock_from_ack[2], RELOCK_LIMIT);
+    $display("relock from the change of sb_rate_sel %0d (to A %0d, to B %0d, withdrawn %0d), limits %0d and %0d withdrawn",
+             relock_from_select.max()[0], relock_from_select[0], relock_from_select[1], relock_from_select[2],
+             RELOCK_LIMIT + REQUEST_TO_ACK, RELOCK_LIMIT + WITHDRAWN_TO_ACK);
+    $display("request to sb_rate_ack at most %0d cycles (to A %0d, to B %0d, withdrawn %0d), limits %0d and %0d withdrawn",
+             request_to_ack.max()[0], request_to_ack[0], request_to_ack[1], request_to_ack[2], REQUEST_TO_ACK,
+             WITHDRAWN_TO_ACK);
     $display("handshake faults over the switches: %0d in %0d changes of sb_rate_ack", handshake_faults, ack_changes);
-    $display("shortest clk_core phases: high %.4f ns, low %.4f ns (clk_a's %.4f ns); %0d short or unknown", shortest_high,
-             shortest_low, CLK_A_HALF, short_phases);
+    $display("shortest clk_core phases: high %.3f ps, low %.3f ps, limit %.3f ps (clk_a's less 1 ps); %0d short or unknown",
+             shortest_high * 1000.0, shortest_low * 1000.0, SHORTEST * 1000.0, short_phases);
     $display("rate_b_enable: %0d rises and %0d falls at a clk_b edge (%0d more in reset) checked at u_gate_1, %0d clk_b pulses out of place",
              openings, closings, reset_closings, gate_faults);
     if (early_ack)
@@ -507,6 +709,16 @@ module rate_switch_tb;
     else
       $error("FAIL drain: %0d switches (%0d with sb_rate_sel already back), %0d to %0d clk_core edges, not %0d: %0d faults",
                drains, drains_withdrawn, shortest_drain, longest_drain, DRAIN_CYCLES, drain_faults);
+
+    check_crossing();
+    if (crossing_switches == 0 || crossing_to_b == 0 || crossing_to_b == crossing_switches)
+      crossing_fault("the select did not move both ways outside reset");
+    $display("crossing: %0d switches of the select (%0d to B, %0d to A, %0d more cut by rst_n); busy_1 at least %.3f ns (%.2f clk_a cycles) from the select at u_sync_0, busy_0 at least %.3f ns (%.2f clk_b cycles) at u_sync_1; %0d faults",
+             crossing_switches, crossing_to_b, crossing_switches - crossing_to_b, crossing_cut, closest_0,
+             closest_0 / (2.0 * CLK_A_HALF), closest_1, closest_1 / (2.0 * CLK_B_HALF), crossing_faults);
+    if (kind_switches[0] == 0 || kind_switches[1] == 0)
+      $display("FAIL no switch to rate %s", kind_switches[0] == 0 ? "A" : "B");
+
     if (short_phases != 0 || handshake_faults != 0)
       failures++;
     if (drains == 0 || drain_faults != 0)
@@ -515,10 +727,13 @@ module rate_switch_tb;
       failures++;
     if (early_ack && (early_captures == 0 || early_faults != 0))
       failures++;
+    if (crossing_faults != 0 || kind_switches[0] == 0 || kind_switches[1] == 0)
+      failures++;
     if (failures != 0)
-      $error("RATE FAIL: %0d faults over %0d switches", failures, switches);
+      $error("RATE FAIL: seed %0d, %0d faults over %0d switches", seed, failures, switches);
     else
-      $display("RATE PASS: %0d switches and %0d resets%s", switches, resets, early_ack ? ", rate_b_enable taken early" : "");
+      $display("RATE PASS: seed %0d, %0d switches and %0d resets%s", seed, switches, resets,
+               early_ack ? ", rate_b_enable taken early" : "");
     $finish;
   end
 
