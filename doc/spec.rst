@@ -692,7 +692,8 @@ Rate mux
    mux's own registers see clk_a or clk_b directly, and clk_a and clk_b meet
    nowhere else. The select must stay put for a few cycles of the slower
    clock after each change, because a side's shut report does not include its
-   synchronizer's first register.
+   synchronizer's first register. Why each synchronizer's input is safe to
+   sample is given under Inputs of the rate mux's synchronizers.
 
 Rate control
    A clk_core register drives the rate mux's select and moves it only at the
@@ -709,6 +710,14 @@ Rate control
    at 0.
    RATE_SETTLE_CYCLES (32) counts from the change of sb_rate_ack to the rise
    of s_axis_tready.
+
+   Counted from the change of sb_rate_sel, a switch takes at most 27 clk_core
+   cycles to the change of sb_rate_ack: up to 4 to the fall of s_axis_tready,
+   the drain of 16, up to 3 of the old clock while its side closes and up to
+   4 of the new clock. Every lane is therefore in lock within 4,027 cycles of
+   the request. A request withdrawn during its switch is answered by a second
+   switch after the settle time, so its span is 2 x 27 + 32 = 86 cycles and
+   its relock limit 4,086 cycles from the first change of sb_rate_sel.
 
    While the core logic is in reset the select is sb_rate_sel itself, so that
    clk_core starts on the clock it selects. The select register is loaded from
@@ -837,6 +846,70 @@ synchronous in both functional modes. The asynchronous clock pairs are held
 apart by clock groups rather than by scattered false paths, as described in
 FPGA timing constraints (XDC/SDC), section "Timing exceptions".
 
+Inputs of the rate mux's synchronizers
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each enable synchronizer of the rate mux samples the AND of the select and of
+the other side's shut report, two signals from different domains. The
+structural crossing check cannot prove such a join, so sign-off lists it as a
+crossing of scheme "other", and the rate-switch check asserts the argument
+below instead.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 12 62
+
+   * - Synchronizer
+     - Clock
+     - Input
+   * - u_rate_mux.u_sync_0
+     - clk_a
+     - request_0 = ~select & ~busy_1
+   * - u_rate_mux.u_sync_1
+     - clk_b
+     - request_1 = select & ~busy_0
+
+The select is rate_mux_select, driven by the clk_core select register of
+tr_rate_control, or by sb_rate_sel while the core logic is in reset. busy_0 is
+enable_0 OR hold_0, both registers on clk_a, and hold_0 takes enable_0 one
+edge later. busy_0 therefore rises with enable_0 and falls one edge after it,
+and only one of its two terms moves at any edge. busy_1 is the same on clk_b.
+
+The argument rests on each synchronizer's input moving at most once per
+switch, and on the select and the busy it is combined with never moving in the
+same cycle of that synchronizer's clock. A switch starts only from
+RATE_STEADY, which follows the change of sb_rate_ack and the settle time, so
+when the select moves the old side's busy is 1, the new side's is 0 and both
+have been steady for at least 48 cycles. In a switch to rate B the select
+rises while busy_1 is 0, so request_0 falls with it, and request_1 stays 0
+because busy_0 is still 1. enable_0 falls at the second clk_a edge after the
+select and hold_0 at the third, so busy_0 falls three clk_a edges later. That
+is 2.8 ns in the RTL, and about 2.3 ns in the layout, where the clk_core tree
+launches the select 540 ps late, more than one clk_b cycle in both. request_1
+rises then, with the select steady, and side B opens two clk_b edges later.
+busy_1 rises while the select holds request_0 at 0. A switch to rate A is the
+mirror image, with busy_1 falling three clk_b edges (4.0 ns) after the select.
+The select register moves again only at the end of the next drain, after
+sb_rate_ack and the settle time, so no move of the select can overtake a shut
+report still on its way. Each first register therefore sees a single change
+that cannot glitch, and a metastable capture only delays its side's enable by
+one cycle.
+
+While rst_n is low every register of both sides is held in reset and the
+synchronizers sample nothing. From the release of rst_n to the fourth clk_core
+edge after the core reset ends, the select is sb_rate_sel itself, and the
+argument then holds only while sb_rate_sel stays put for a few cycles of the
+slower clock after each change. The rate-switch check does not exercise a
+change of sb_rate_sel in that window.
+
+The rate-switch check (make check-rate-switch) asserts at every move of the
+select outside reset that each request moves exactly once, the old side's with
+the select and the new side's with the fall of the old side's busy at least
+one cycle of the new side's clock later, and that neither busy moves less than
+one cycle of its synchronizer's clock from a move of the select. Over 16 seeds
+with and without the early capture below, the closest moves are 2.824 ns (2.12
+clk_b cycles) at u_sync_1 and 4.000 ns (4.25 clk_a cycles) at u_sync_0.
+
 Hold exception on sb_rate_ack
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
@@ -878,11 +951,12 @@ comes, so a switch to rate A passes through the same states one edge earlier. A
 fall of rate_b_enable by reset is not launched by clk_b, and rst_n resets
 u_rate_ack_sync at the same time, so it makes no race.
 
-The rate-switch check (make check-rate-switch) asserts both premises at every
-change of rate_b_enable: no clk_b pulse at the edge of a rise, and none after a
-fall until the next rise. It then runs the switches again with the first stage
-forced to 0 just after the last clk_b pulse of every fall (+early_ack), and
-every check of that bench must still pass.
+The rate-switch check asserts both premises at every change of rate_b_enable:
+no clk_b pulse at the edge of a rise, and none after a fall until the next
+rise. It runs each of its 16 seeds of clock phases and request times twice,
+the second time with the first stage forced to 0 just after the last clk_b
+pulse of every fall (+early_ack), and every check of that bench must pass in
+both runs.
 
 Floorplan
 ---------
@@ -1075,7 +1149,8 @@ Targets
      - No high or low phase at clk_core shorter than clk_a's
      - make check-rate-switch
    * - Rate switch, relock
-     - Every lane in lock within 4,000 cycles
+     - Every lane in lock within 4,000 cycles of the change of sb_rate_ack,
+       4,027 of the change of sb_rate_sel (4,086 for a withdrawn request)
      - make check-rate-switch, bench figure relock_cycles; the loop model
    * - Throughput
      - 8 symbols in every cycle, 8 out on average
