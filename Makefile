@@ -42,11 +42,16 @@ include flow/tr_lane.mk
 SIGNOFF_FLAGS ?= --release
 SIGNOFF_THREADS ?= 6
 
-# every level from its sources to sign-off, then the project's own checks; each part runs, and the
-# target fails if any did
+# Every level from its sources to sign-off, then the project's own checks. The top is laid out while
+# the lane's sign-off runs, since it needs only the lane's views; the top's sign-off waits for the
+# lane's report. Each part runs, and the target fails if any did.
 signoff:
 	status=0; \
-	$(MAKE) tr_lane-signoff || status=1; \
+	$(MAKE) tr_lane tr_lane-picture || status=1; \
+	$(MAKE) tr_lane-signoff > build/tr_lane-signoff.log 2>&1 & lane=$$!; \
+	$(MAKE) suhail_tr suhail_tr-picture || status=1; \
+	wait $$lane || status=1; \
+	cat build/tr_lane-signoff.log; \
 	$(MAKE) suhail_tr-signoff || status=1; \
 	$(MAKE) checks || status=1; \
 	exit $$status
