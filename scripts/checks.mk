@@ -164,7 +164,6 @@ $(CHECKS)/flat/%/slack.txt: $(CHECKS)/flat/inputs.key
 	@mkdir -p $(@D)
 	rm -f $@
 	FLAT_MODE=$(firstword $(subst _SS, ,$(subst _FF, ,$*))) FLAT_CORNER=$(lastword $(subst _, ,$*)) FLAT_OUT=$(@D) \
-	  FLAT_CLOCKS=$(if $(filter func_a_SS func_b_SS,$*),1,0) \
 	  FLAT_TOP_NETLIST=$(TOP_FINAL_NETLIST) FLAT_LANE_NETLIST=$(LANE_FINAL_NETLIST) \
 	  FLAT_TOP_SPEF=$(TOP_FINAL_SPEF) FLAT_LANE_SPEF=$(LANE_FINAL_SPEF) \
 	  FLAT_SDC="$(call TOP_MODE_SDC,$(firstword $(subst _SS, ,$(subst _FF, ,$*))))" \
@@ -183,9 +182,10 @@ check-flat: $(addprefix $(CHECKS)/flat/,$(addsuffix /slack.txt,$(FLAT_RUNS)))
 
 CLOCK_RUNS ?= $(CHECKS)/flat
 
-check-clocks: $(CLOCK_RUNS)/func_a_SS/slack.txt $(CLOCK_RUNS)/func_b_SS/slack.txt
-	$(CHECK_PYTHON) scripts/clock_budget.py --run func_a=$(CLOCK_RUNS)/func_a_SS --run func_b=$(CLOCK_RUNS)/func_b_SS \
-	  --insertion 600 --partition 80 --boundary 100
+# insertion and skew in every mode at both corners, from the flat runs' clock arrivals
+check-clocks: $(addprefix $(CLOCK_RUNS)/,$(addsuffix /slack.txt,$(FLAT_RUNS)))
+	$(CHECK_PYTHON) scripts/clock_budget.py $(foreach run,$(FLAT_RUNS),--run $(run)=$(CLOCK_RUNS)/$(run)) \
+	  --scan-mode shift --insertion 600 --partition 80 --boundary 100
 
 check-vt:
 	$(CHECK_PYTHON) scripts/vt_mix.py --limit 25 --level tr_lane=$(LANE_FINAL_NETLIST) --level suhail_tr=$(TOP_FINAL_NETLIST)

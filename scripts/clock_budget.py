@@ -78,44 +78,42 @@ def clock_pin(end, sinks, by_instance):
     return None
 
 
-def judge(mode, folder, limits):
+def judge(mode, corner, folder, limits):
+    """One line for a mode at a corner: insertion, the worst lane skew and the worst lane-to-top skew."""
+    name = f"{mode} {corner}"
     sinks, gates = read_sinks(os.path.join(folder, "clock_pins.txt"))
     gates |= read_gates(os.path.join(folder, "clock_gates.txt"))
     ports = read_ports(os.path.join(folder, "lane_ports.txt"))
     by_instance = {}
     for pin in sinks:
         by_instance.setdefault(pin.rpartition("/")[0], []).append(pin)
-    lines, failed = [], False
 
-    # insertion from the PLL outputs
-    timed = {pin: value for pin, value in sinks.items() if any(clock not in ("-", "scan_clk") for clock in value[3])}
-    unclocked = len(sinks) - len(timed)
+    # scan_clk builds the tree in shift only; in the functional modes it reaches the test mux alone
+    left_out = {"-"} if mode == limits.scan_mode else {"-", "scan_clk"}
+    timed = {pin: value for pin, value in sinks.items() if any(clock not in left_out for clock in value[3])}
     if not timed:
-        raise BudgetError(f"{mode}: no clock pin is reached by a functional clock")
+        raise BudgetError(f"{name}: no clock pin is reached by a clock of the mode")
+    clocks = sorted({clock for value in timed.values() for clock in value[3]} - left_out)
+
+    # insertion
     worst = max(timed, key=lambda pin: timed[pin][0])
     insertion = timed[worst][0]
-    ok = insertion <= limits.insertion
-    failed |= not ok
-    clocks = sorted({clock for value in timed.values() for clock in value[3]})
-    lines.append(f"{'ok' if ok else 'FAIL':<4} {mode} insertion {insertion:.1f} ps at {worst} (limit {limits.insertion:g});"
-                 f" {len(timed)} pins on {','.join(clocks)}, {unclocked} on scan_clk or none")
 
     # skew within each lane
-    lanes = sorted({partition(pin) for pin in timed} - {"top"}, key=lambda name: int(name[6:]))
+    lanes = sorted({partition(pin) for pin in timed} - {"top"}, key=lambda lane: int(lane[6:]))
     if len(lanes) != 8:
-        raise BudgetError(f"{mode}: clock pins found in {len(lanes)} lanes, expected 8")
+        raise BudgetError(f"{name}: clock pins found in {len(lanes)} lanes, expected 8")
+    inner = (-1.0, None, None, None)
     for lane in lanes:
         pins = [pin for pin in timed if partition(pin) == lane]
         late = max(pins, key=lambda pin: timed[pin][0])
         early = min(pins, key=lambda pin: timed[pin][0])
         skew = timed[late][0] - timed[early][0]
-        ok = skew <= limits.partition
-        failed |= not ok
-        lines.append(f"{'ok' if ok else 'FAIL':<4} {mode} {lane} skew {skew:.1f} ps over {len(pins)} pins,"
-                     f" {timed[early][0]:.1f} at {early} to {timed[late][0]:.1f} at {late} (limit {limits.partition:g})")
+        if skew > inner[0]:
+            inner = (skew, lane, early, late)
 
     # skew between the lanes' port registers and the top registers they talk to
-    worst_by_lane, missing = {}, set()
+    boundary, reached, missing = (-1.0, None), set(), set()
     for port, ends in ports.items():
         sides = {}
         for side in ("top", "lane"):
@@ -133,27 +131,32 @@ def judge(mode, folder, limits):
         if not sides["top"] or not sides["lane"]:
             continue
         top = [timed[pin][0] for pin in sides["top"]]
-        inner = [timed[pin][0] for pin in sides["lane"]]
-        skew = max(max(top) - min(inner), max(inner) - min(top))
-        lane = partition(port)
-        if skew > worst_by_lane.get(lane, (-1e9, ""))[0]:
-            worst_by_lane[lane] = (skew, port)
+        lane = [timed[pin][0] for pin in sides["lane"]]
+        skew = max(max(top) - min(lane), max(lane) - min(top))
+        reached.add(partition(port))
+        if skew > boundary[0]:
+            boundary = (skew, port)
     if missing:
         some = ", ".join(sorted(missing)[:3])
-        raise BudgetError(f"{mode}: {len(missing)} path ends with no clock pin, such as {some}")
-    if sorted(worst_by_lane) != sorted(lanes):
-        raise BudgetError(f"{mode}: lane-to-top paths found for {len(worst_by_lane)} lanes, expected 8")
-    for lane in lanes:
-        skew, port = worst_by_lane[lane]
-        ok = skew <= limits.boundary
-        failed |= not ok
-        lines.append(f"{'ok' if ok else 'FAIL':<4} {mode} {lane} lane-to-top skew {skew:.1f} ps at {port} (limit {limits.boundary:g})")
-    return lines, failed
+        raise BudgetError(f"{name}: {len(missing)} path ends with no clock pin, such as {some}")
+    if sorted(reached) != sorted(lanes):
+        raise BudgetError(f"{name}: lane-to-top paths found for {len(reached)} lanes, expected 8")
+
+    over = [part for part, ok in (("insertion", insertion <= limits.insertion), ("lane skew", inner[0] <= limits.partition),
+                                   ("lane-to-top skew", boundary[0] <= limits.boundary)) if not ok]
+    line = (f"{'FAIL' if over else 'ok':<4} {name}: insertion {insertion:.1f} ps at {worst} (limit {limits.insertion:g}),"
+            f" lane skew {inner[0]:.1f} ps in {inner[1]} from {inner[2]} to {inner[3]} (limit {limits.partition:g}),"
+            f" lane-to-top skew {boundary[0]:.1f} ps at {boundary[1]} (limit {limits.boundary:g});"
+            f" {len(timed)} pins on {','.join(clocks)}, {len(sinks) - len(timed)} outside the tree")
+    if over:
+        line += f"; over the limit: {', '.join(over)}"
+    return line, bool(over)
 
 
 def main():
     parser = argparse.ArgumentParser(description="clock insertion and skew from flat timing")
-    parser.add_argument("--run", action="append", required=True, metavar="MODE=FOLDER")
+    parser.add_argument("--run", action="append", required=True, metavar="MODE_CORNER=FOLDER")
+    parser.add_argument("--scan-mode", default="shift", help="the mode in which scan_clk drives the tree")
     parser.add_argument("--insertion", type=float, default=600.0)
     parser.add_argument("--partition", type=float, default=80.0)
     parser.add_argument("--boundary", type=float, default=100.0)
@@ -161,12 +164,13 @@ def main():
 
     failed = False
     for run in limits.run:
-        mode, folder = run.split("=", 1)
         try:
-            lines, missed = judge(mode, folder, limits)
+            name, folder = run.split("=", 1)
+            mode, corner = name.rsplit("_", 1)
+            line, missed = judge(mode, corner, folder, limits)
         except (BudgetError, ValueError, OSError) as error:
-            lines, missed = [f"FAIL {error}"], True
-        print("\n".join(lines))
+            line, missed = f"FAIL {run}: {error}", True
+        print(line)
         failed |= missed
     sys.exit(1 if failed else 0)
 

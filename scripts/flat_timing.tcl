@@ -85,65 +85,65 @@ foreach delay {max min} {
   }]]
 }
 
-set stream [open $out/slack.txt w]
-puts $stream [format "%s %s setup_wns_ps %.1f hold_wns_ps %.1f unannotated_nets %s lane_boundary_setup_ps %s port_setup_ps %s lane_boundary_hold_ps %s port_hold_ps %s" \
-  $mode $corner $setup $hold $unannotated {*}$split]
-close $stream
 report_checks -path_delay max -group_path_count 5 -format full_clock_expanded > $out/setup_paths.txt
 report_checks -path_delay min -group_path_count 5 -format full_clock_expanded > $out/hold_paths.txt
 report_check_types -violators > $out/violators.txt
 
 # clock arrival at every register and SRAM clock pin, and the registers on each lane port's paths
-if {[info exists ::env(FLAT_CLOCKS)] && $::env(FLAT_CLOCKS)} {
-  set sinks [all_registers -clock_pins]
-  set srams [get_cells -hierarchical -filter "ref_name == fakeregfile_128x64" *]
-  if {[llength $srams] != 8} {
-    puts "FAIL $mode $corner: [llength $srams] SRAMs, expected 8"
-    exit 1
-  }
-  foreach sram $srams {
-    lappend sinks [get_pins [get_full_name $sram]/wclk] [get_pins [get_full_name $sram]/rclk]
-  }
-  set stream [open $out/clock_pins.txt w]
-  foreach pin $sinks {
-    set clocks [lmap clock [get_property $pin clocks] { get_full_name $clock }]
-    if {![llength $clocks]} {
-      set clocks -
-    }
-    set cell [get_property [get_cells -of_objects $pin] ref_name]
-    puts $stream [format "%s %s %.2f %.2f %s" [get_full_name $pin] $cell \
-      [get_property $pin arrival_max_rise] [get_property $pin arrival_min_rise] [join $clocks ,]]
-  }
-  close $stream
-
-  set stream [open $out/clock_gates.txt w]
-  foreach gate [get_cells -hierarchical -filter "ref_name =~ ICG*" *] {
-    puts $stream [get_full_name $gate]
-  }
-  close $stream
-
-  set stream [open $out/lane_ports.txt w]
-  foreach lane $lanes {
-    set name [get_full_name $lane]
-    foreach pin [get_pins $name/*] {
-      if {[regexp {^(clk_lane|clk_core|test_mode|scan_en|scan_in|scan_out)} [get_name $pin]]} {
-        continue
-      }
-      if {[get_property $pin direction] eq "input"} {
-        set top_side [get_fanin -to $pin -startpoints_only -flat]
-        set lane_side [get_fanout -from $pin -endpoints_only -flat]
-      } else {
-        set top_side [get_fanout -from $pin -endpoints_only -flat]
-        set lane_side [get_fanin -to $pin -startpoints_only -flat]
-      }
-      puts $stream "port [get_full_name $pin]"
-      foreach end $top_side {
-        puts $stream "top [get_full_name $end]"
-      }
-      foreach end $lane_side {
-        puts $stream "lane [get_full_name $end]"
-      }
-    }
-  }
-  close $stream
+set sinks [all_registers -clock_pins]
+set srams [get_cells -hierarchical -filter "ref_name == fakeregfile_128x64" *]
+if {[llength $srams] != 8} {
+  puts "FAIL $mode $corner: [llength $srams] SRAMs, expected 8"
+  exit 1
 }
+foreach sram $srams {
+  lappend sinks [get_pins [get_full_name $sram]/wclk] [get_pins [get_full_name $sram]/rclk]
+}
+set stream [open $out/clock_pins.txt w]
+foreach pin $sinks {
+  set clocks [lmap clock [get_property $pin clocks] { get_full_name $clock }]
+  if {![llength $clocks]} {
+    set clocks -
+  }
+  set cell [get_property [get_cells -of_objects $pin] ref_name]
+  puts $stream [format "%s %s %.2f %.2f %s" [get_full_name $pin] $cell \
+    [get_property $pin arrival_max_rise] [get_property $pin arrival_min_rise] [join $clocks ,]]
+}
+close $stream
+
+set stream [open $out/clock_gates.txt w]
+foreach gate [get_cells -hierarchical -filter "ref_name =~ ICG*" *] {
+  puts $stream [get_full_name $gate]
+}
+close $stream
+
+set stream [open $out/lane_ports.txt w]
+foreach lane $lanes {
+  set name [get_full_name $lane]
+  foreach pin [get_pins $name/*] {
+    if {[regexp {^(clk_lane|clk_core|test_mode|scan_en|scan_in|scan_out)} [get_name $pin]]} {
+      continue
+    }
+    if {[get_property $pin direction] eq "input"} {
+      set top_side [get_fanin -to $pin -startpoints_only -flat]
+      set lane_side [get_fanout -from $pin -endpoints_only -flat]
+    } else {
+      set top_side [get_fanout -from $pin -endpoints_only -flat]
+      set lane_side [get_fanin -to $pin -startpoints_only -flat]
+    }
+    puts $stream "port [get_full_name $pin]"
+    foreach end $top_side {
+      puts $stream "top [get_full_name $end]"
+    }
+    foreach end $lane_side {
+      puts $stream "lane [get_full_name $end]"
+    }
+  }
+}
+close $stream
+
+# slack last, since make takes it as the mark of a whole run
+set stream [open $out/slack.txt w]
+puts $stream [format "%s %s setup_wns_ps %.1f hold_wns_ps %.1f unannotated_nets %s lane_boundary_setup_ps %s port_setup_ps %s lane_boundary_hold_ps %s port_hold_ps %s" \
+  $mode $corner $setup $hold $unannotated {*}$split]
+close $stream
