@@ -1,5 +1,5 @@
-.PHONY: checks check-scan check-scan-lane check-scan-top check-xprop check-flat check-clocks check-vt check-ir \
-  check-rate-switch check-loop check-floorplan check-common-skip check-model-case
+.PHONY: checks check-scan check-scan-lane check-scan-top check-xprop check-flat check-clocks check-vt check-vt-lane \
+  check-vt-top check-ir check-ir-top check-rate-switch check-loop check-floorplan check-common-skip check-model-case
 
 CHECKS := build/checks
 CHECK_PYTHON := python3
@@ -187,12 +187,27 @@ check-clocks: $(addprefix $(CLOCK_RUNS)/,$(addsuffix /slack.txt,$(FLAT_RUNS)))
 	$(CHECK_PYTHON) scripts/clock_budget.py $(foreach run,$(FLAT_RUNS),--run $(run)=$(CLOCK_RUNS)/$(run)) \
 	  --scan-mode shift --insertion 600 --partition 80 --boundary 100
 
-check-vt:
-	$(CHECK_PYTHON) scripts/vt_mix.py --limit 25 --level tr_lane=$(LANE_FINAL_NETLIST) --level suhail_tr=$(TOP_FINAL_NETLIST)
+# SLVT share a level at a time, so that the lane's sign-off can check its own before the top is laid out
+check-vt: check-vt-lane check-vt-top
+
+check-vt-lane:
+	$(CHECK_PYTHON) scripts/vt_mix.py --limit 25 --level tr_lane=$(LANE_FINAL_NETLIST)
+
+check-vt-top:
+	$(CHECK_PYTHON) scripts/vt_mix.py --limit 25 --level suhail_tr=$(TOP_FINAL_NETLIST)
 
 check-ir:
 	$(CHECK_PYTHON) scripts/ir_budget.py --limit 3 --report tr_lane=$(SIGNOFF_REPORTS)/tr_lane/report.json \
 	  --report suhail_tr=$(SIGNOFF_REPORTS)/suhail_tr/report.json
+
+# The same sum while the top's whole sign-off run is still going, since that run writes its report only
+# at the end. The top's drop comes from a run of sign-off's ir check alone, on two cores.
+check-ir-top:
+	@mkdir -p $(CHECKS)
+	$(SIGNOFF) run signoff/suhail_tr.toml --only ir -j 2 --out $(CHECKS)/ir_top > $(CHECKS)/ir_top.log 2>&1 || \
+	  { tail -4 $(CHECKS)/ir_top.log; exit 1; }
+	$(CHECK_PYTHON) scripts/ir_budget.py --limit 3 --report tr_lane=$(SIGNOFF_REPORTS)/tr_lane/report.json \
+	  --report suhail_tr=$(CHECKS)/ir_top/report.json
 
 # floorplan and scan targets on the lane placed with its chains
 check-floorplan: PNR_THREADS := 4
