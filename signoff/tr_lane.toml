@@ -71,3 +71,36 @@ reason = "scan flops are swapped in after the floorplan and the four chains stit
 what = "unread_input"
 names = ["cfg_wdata[2]", "cfg_wdata[3]", "cfg_wdata[4]", "cfg_wdata[5]", "cfg_wdata[6]", "cfg_wdata[7]", "cfg_wdata[8]", "cfg_wdata[9]", "cfg_wdata[10]", "cfg_wdata[11]", "cfg_wdata[12]", "cfg_wdata[13]", "cfg_wdata[14]", "cfg_wdata[15]", "cfg_wdata[16]", "cfg_wdata[17]", "cfg_wdata[18]", "cfg_wdata[19]", "cfg_wdata[20]", "cfg_wdata[21]", "cfg_wdata[22]", "cfg_wdata[23]", "cfg_wdata[24]", "cfg_wdata[25]", "cfg_wdata[26]", "cfg_wdata[27]", "cfg_wdata[28]", "cfg_wdata[29]", "cfg_wdata[30]", "cfg_wdata[31]"]
 reason = "the lane's only writable field is CTRL.TED_SHIFT in bits 1:0, so the other bits of a configuration write are dropped"
+
+# Bad inputs of the project's own checks, each planted in a copy of the lane's build. Only the lane
+# is built at this point of make signoff, so faults that need the top's layout stand in suhail_tr.
+[[fault]]
+name = "sram_flipped"
+build = "python3 tests/faults/sram_flipped.py build/tr_lane/5_scan.def build/tr_lane/5_scan.def"
+command = "make check-floorplan"
+says = "orientation MX (expected R0)"
+needs = ["build/tr_lane/5_scan.def"]
+
+[[fault]]
+name = "scan_enable_cut_lane"
+build = "python3 tests/faults/scan_enable_cut.py build/tr_lane/10_finish.v build/tr_lane/10_finish.v"
+command = "make check-scan-lane"
+says = "SCAN FAIL"
+needs = ["build/tr_lane/10_finish.v"]
+
+[[fault]]
+name = "all_slvt_lane"
+build = "python3 tests/faults/all_slvt.py build/tr_lane/10_finish.v build/tr_lane/10_finish.v"
+command = "make check-vt-lane"
+says = "FAIL tr_lane: SLVT"
+needs = ["build/tr_lane/10_finish.v"]
+
+[[fault]]
+patch = "tests/faults/loop_extra_stages.patch"
+command = "make check-loop"
+says = "LOOP FAIL"
+
+[[fault]]
+patch = "tests/faults/farrow_coarse_mu.patch"
+command = "make check-model-case"
+says = "MODEL FAIL"

@@ -1,5 +1,8 @@
 #!/usr/bin/env python3
 # deliberate test bug: every standard cell of a copied netlist is swapped for its SLVT flavor
+# in the lane's final netlist, make check-vt-lane fails with:
+#   FAIL tr_lane: SLVT 27474 of 27474 cells, 100.0% (limit 25%)
+# and in the top's, make check-vt with the same line for suhail_tr
 import os
 import re
 import sys

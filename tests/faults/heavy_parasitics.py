@@ -1,6 +1,8 @@
 #!/usr/bin/env python3
 # deliberate test bug: every capacitance of a copied SPEF is forty times too large, as if the lane
 # were extracted in the wrong units
+# in the lane's final SPEF, make check-flat fails in every mode and corner, such as:
+#   FAIL func_a SS setup WNS -8842.6 ps, hold WNS -888.2 ps
 import os
 import re
 import sys

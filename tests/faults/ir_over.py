@@ -1,5 +1,7 @@
 #!/usr/bin/env python3
 # deliberate test bug: a copied sign-off report whose every rail drops 2.5 points more
+# in the lane's finished report, make check-ir-top fails with:
+#   FAIL VDD: tr_lane 2.844% + suhail_tr 1.517% = 4.362% (limit 3%)
 import json
 import os
 import re

@@ -1,6 +1,9 @@
 #!/usr/bin/env python3
 # deliberate test bug: a copy of a flat timing run in which one lane register's clock arrives
 # 300 ps late, as a tree with a missing branch buffer would give
+# in the func_a SS run, make check-clocks fails with:
+#   FAIL func_a SS: insertion 769.9 ps, lane skew 304.1 ps in u_lane3, lane-to-top skew 270.2 ps
+# (the line names the pins and limits too)
 import os
 import shutil
 import sys

@@ -1,6 +1,10 @@
 #!/usr/bin/env python3
 # deliberate test bug: one scan flop of a copied netlist loses its scan enable, so its chain
 # breaks in shift while the chain's wiring still traces
+# in the lane's final netlist, make check-scan-lane fails with:
+#   chain 1: length 958, inverting 0, out 1, 65 bits checked, 40 wrong
+#   SCAN FAIL: 1 of 4 chains or the return to functional mode failed
+# and in the top's, make check-scan with chain 33 of 36
 import os
 import re
 import sys

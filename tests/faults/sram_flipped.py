@@ -1,6 +1,8 @@
 #!/usr/bin/env python3
 # deliberate test bug: the SRAM of a copied placed DEF is mirrored about the x axis (FS), so its
 # pins no longer face the logic as the floorplan plans
+# in the lane's placed DEF, make check-floorplan fails with:
+#   FAIL u_ram.u_mem orientation MX (expected R0)
 import os
 import re
 import sys
