@@ -13,6 +13,9 @@ module suhail_tr_tb;
   localparam int RATE_ACK_CYCLES = 4;
   localparam int RATE_READY_FALL_CYCLES = 4;
   localparam int RATE_SETTLE_CYCLES = 32;
+  localparam int RATE_DRAIN_EDGES = 16;
+  localparam int RATE_CLOSE_EDGES = 3;
+  localparam int RATE_OPEN_EDGES = 4;
 
   // stream
   localparam int LANES = 8;
@@ -84,6 +87,11 @@ module suhail_tr_tb;
   localparam real FREQUENCY_LSB = 1.0 / 268435456.0;
   localparam real THROUGHPUT_GOAL = 7.99;
 
+  // detector, from the lane model
+  localparam int EDGE_TAPS = 8;
+  localparam int EDGE_WINDOW [EDGE_TAPS] = '{1, 6, 12, 15, 15, 12, 6, 1};
+  localparam int TED_BASE_SHIFT = 11;
+
   // bench choices, not from the specification
   localparam real IO_DELAY_NS = 0.1;
   localparam int PULSE_SPAN = 8;
@@ -113,6 +121,14 @@ module suhail_tr_tb;
   localparam int SKIP_WALK_SLIP = 12'h300;
   localparam real SKIP_WALK_THETA = 1.125;
   localparam real SKIP_WALK_SIGMA = 1.125;
+  localparam int ARRIVAL_GAP = 10;
+  localparam int HELD_SLIP_DUMPS = 80;
+  localparam int LOCK_HOLD_DUMPS = 3;
+  localparam int SYMBOL_RING = 512;
+  localparam int DETECTOR_DUMPS = 4;
+  localparam int DETECTOR_LAG = 3;
+  localparam int READ_DISTANCE = 64;
+  localparam int LOOP_STEPS = 3;
 
   typedef enum int {
     BEAT_NONE,
@@ -376,6 +392,15 @@ module suhail_tr_tb;
   real last_change_ns;
   real min_change_ns;
   real min_change_limit_ns;
+
+  // each lane's output symbols by their common write index, for the detector
+  bit symbol_tracking;
+  longint made_position [LANES][SYMBOL_RING];
+  logic [63:0] made_symbol [LANES][SYMBOL_RING];
+
+  // clock edges of a rate switch, counted at the clock pins
+  bit switch_marked;
+  int switch_new_edges;
 
   // run figures
   longint relock_worst;
@@ -1307,6 +1332,8 @@ module suhail_tr_tb;
     for (int i = 0; i < LANES; i++) begin
       if (void_flags[i])
         void_beats[i]++;
+      if (symbol_tracking && !void_flags[i])
+        keep_symbol(i, entry.sample_number - READ_DISTANCE + longint'(skew_value(i)));
       if (entry.void_must[i] && !void_flags[i])
         fail($sformatf("lane %0d not void in the data beat of sample beat %0d, %0d after its last restart event",
                        i, entry.sample_number, entry.sample_number - lane_restart_event[i]));
@@ -1803,6 +1830,129 @@ module suhail_tr_tb;
                      request_samples[second + 1] - request_samples[first + 1]));
   endtask
 
+  function automatic void keep_symbol(int lane, longint position);
+    int slot;
+    slot = int'(position % SYMBOL_RING);
+    made_position[lane][slot] = position;
+    for (int j = 0; j < 4; j++)
+      made_symbol[lane][slot][16 * j +: 16] = m_axis_tdata[16 * (8 * j + lane) +: 16];
+  endfunction
+
+  // The lane model's detector product of the symbol at a position: Im(U conj(L)) of the upper and lower
+  // band-edge filters over its even output and the seven outputs before it, both polarizations.
+  function automatic longint detector_product(int lane, longint position, output bit known);
+    longint product;
+    longint upper_re;
+    longint upper_im;
+    longint lower_re;
+    longint lower_im;
+    longint weight;
+    longint re;
+    longint im;
+    int slot;
+    logic [15:0] sample;
+    known = 1'b1;
+    for (int k = 0; k <= EDGE_TAPS / 2; k++)
+      if (made_position[lane][int'((position - k) % SYMBOL_RING)] != position - k)
+        known = 1'b0;
+    if (!known)
+      return 0;
+    product = 0;
+    for (int pol = 0; pol < 2; pol++) begin
+      upper_re = 0;
+      upper_im = 0;
+      lower_re = 0;
+      lower_im = 0;
+      for (int k = 0; k < EDGE_TAPS; k++) begin
+        slot = int'((position - (k + 1) / 2) % SYMBOL_RING);
+        sample = made_symbol[lane][slot][16 * (2 * pol + k % 2) +: 16];
+        re = longint'(signed8(sample[7:0]));
+        im = longint'(signed8(sample[15:8]));
+        weight = longint'(EDGE_WINDOW[k]);
+
+        // upper taps g[k] j^k, lower taps g[k] (-j)^k
+        case (k % 4)
+          0: begin
+            upper_re += weight * re;
+            upper_im += weight * im;
+            lower_re += weight * re;
+            lower_im += weight * im;
+          end
+          1: begin
+            upper_re -= weight * im;
+            upper_im += weight * re;
+            lower_re += weight * im;
+            lower_im -= weight * re;
+          end
+          2: begin
+            upper_re -= weight * re;
+            upper_im -= weight * im;
+            lower_re -= weight * re;
+            lower_im -= weight * im;
+          end
+          default: begin
+            upper_re += weight * im;
+            upper_im -= weight * re;
+            lower_re -= weight * im;
+            lower_im += weight * re;
+          end
+        endcase
+      end
+      product += upper_im * lower_re - upper_re * lower_im;
+    end
+    return product;
+  endfunction
+
+  // TED of the dump at a sample beat, from the symbols the lane put out. The detector's pipeline moves each
+  // window three symbols back from its dump.
+  function automatic bit detector_sum(int lane, longint dump, output int value);
+    longint total;
+    bit known;
+    total = 0;
+    for (longint p = dump - DETECTOR_LAG - DUMP_SAMPLES + 1; p <= dump - DETECTOR_LAG; p++) begin
+      total += detector_product(lane, p, known);
+      if (!known)
+        return 1'b0;
+    end
+    value = saturate24(total >>> (TED_BASE_SHIFT + int'(lane_ctrl[lane])));
+    return 1'b1;
+  endfunction
+
+  // Each lane's TED, read between two dumps, bit for bit against the lane model's detector over the symbols
+  // that the lane put out. The symbol read with sample beat n carries the common write index n - 64 + c_i.
+  task automatic check_detector_sums(int dumps);
+    int first [DETECTOR_DUMPS][LANES];
+    longint dump_at [DETECTOR_DUMPS];
+    longint middle;
+    int expected;
+    int seen;
+    symbol_tracking = 1'b1;
+    wait_samples(2 * DUMP_SAMPLES);
+    for (int k = 0; k < dumps; k++) begin
+      // halfway between two dumps, so that every read sees the same one
+      middle = after_next_dump() - DUMP_SAMPLES / 2;
+      if (middle <= samples_since_reset)
+        middle += DUMP_SAMPLES;
+      wait_samples(middle - samples_since_reset);
+      dump_at[k] = middle - DUMP_SAMPLES / 2;
+      for (int i = 0; i < LANES; i++)
+        first[k][i] = queue_read({8'(i + 1), LANE_REG_TED}, 1);
+      settle_config();
+    end
+    wait_samples(3 * DUMP_SAMPLES);
+    symbol_tracking = 1'b0;
+    for (int k = 0; k < dumps; k++)
+      for (int i = 0; i < LANES; i++) begin
+        seen = signed24(reply_value[first[k][i] + 1][23:0]);
+        if (!detector_sum(i, dump_at[k], expected))
+          fail($sformatf("lane %0d: the symbols of the dump at sample beat %0d did not all reach the output", i, dump_at[k]));
+        else if (expected != seen)
+          fail($sformatf("lane %0d TED %0d for the dump at sample beat %0d, the lane model gives %0d from its output",
+                         i, seen, dump_at[k], expected));
+      end
+    $display("tick %0d: TED of every lane checked against the lane model over %0d dumps", tick, dumps);
+  endtask
+
   task automatic expect_value(int id, logic [31:0] value, string what);
     wait_reply(id);
     if (reply_value.exists(id) && reply_value[id] !== value)
@@ -1888,7 +2038,7 @@ module suhail_tr_tb;
       end
   endtask
 
-  // One update of the loop checked bit for bit against its equations, from the states before it and
+  // Updates of the loop checked bit for bit against their equations, each from the states before it and
   // each lane's TED, with every lane in the reduction.
   task automatic check_loop_step();
     int theta [2];
@@ -1903,6 +2053,7 @@ module suhail_tr_tb;
     longint common_term;
     int expected;
     int slips;
+    bit skipped;
     if (restart_mask() != 8'h00)
       fail($sformatf("loop step checked with lanes %02h out of the reduction", restart_mask()));
 
@@ -1936,42 +2087,54 @@ module suhail_tr_tb;
     wait_ticks(8);
     check_lane_phases(theta[0], sigma[0], 8'hFF, 1'b0);
 
-    // the next dump, and its update held again
-    run_samples_to(stop + DUMP_SAMPLES);
-    wait_ticks(UPDATE_SETTLE);
-    for (int i = 0; i < LANES; i++)
-      first[i] = queue_read({8'(i + 1), LANE_REG_TED}, 1);
-    read_loop_words(theta[1], omega[1], sigma[1], common[1], net[1]);
-    error_sum = 0;
-    for (int i = 0; i < LANES; i++) begin
-      ted[i] = signed24(reply_value[first[i] + 1][23:0]);
-      error_sum += ted[i];
-    end
+    // the next dumps, each update held again
+    for (int step = 1; step <= LOOP_STEPS; step++) begin
+      run_samples_to(stop + step * DUMP_SAMPLES);
+      wait_ticks(UPDATE_SETTLE);
+      for (int i = 0; i < LANES; i++)
+        first[i] = queue_read({8'(i + 1), LANE_REG_TED}, 1);
+      read_loop_words(theta[1], omega[1], sigma[1], common[1], net[1]);
+      error_sum = 0;
+      for (int i = 0; i < LANES; i++) begin
+        ted[i] = signed24(reply_value[first[i] + 1][23:0]);
+        error_sum += ted[i];
+      end
 
-    slips = int'(common[1][31:16] - common[0][31:16]) - int'(common[1][15:0] - common[0][15:0]);
-    expected = saturate24(longint'(theta[0]) + (longint'(omega[0]) >>> 2) -
-                          ((longint'(signed16(top_value[REG_K_THETA][15:0])) * error_sum) >>> 12)) + slips * 2 ** 21;
-    if (theta[1] != expected)
-      fail($sformatf("THETA %0d after an update from %0d with OMEGA %0d and E %0d, expected %0d",
-                     theta[1], theta[0], omega[0], error_sum, expected));
-    expected = saturate24(longint'(omega[0]) - ((longint'(signed16(top_value[REG_K_OMEGA][15:0])) * error_sum) >>> 12));
-    if (omega[1] != expected)
-      fail($sformatf("OMEGA %0d after an update from %0d with E %0d, expected %0d", omega[1], omega[0], error_sum, expected));
-    common_term = (longint'(signed16(top_value[REG_K_C][15:0])) * error_sum) >>> 12;
-    for (int i = 0; i < LANES; i++) begin
-      expected = saturate24(longint'(sigma[0][i]) -
-                            ((longint'(signed16(top_value[REG_K_SIGMA + i][15:0])) * longint'(ted[i])) >>> 12) +
-                            common_term) + (net[1][i] - net[0][i]) * 2 ** 21;
-      if (sigma[1][i] != expected)
-        fail($sformatf("SIGMA_%0d %0d after an update from %0d with TED %0d and E %0d, expected %0d",
-                       i, sigma[1][i], sigma[0][i], ted[i], error_sum, expected));
+      slips = int'(common[1][31:16] - common[0][31:16]) - int'(common[1][15:0] - common[0][15:0]);
+      expected = saturate24(longint'(theta[0]) + (longint'(omega[0]) >>> 2) -
+                            ((longint'(signed16(top_value[REG_K_THETA][15:0])) * error_sum) >>> 12)) + slips * 2 ** 21;
+      if (theta[1] != expected)
+        fail($sformatf("THETA %0d after an update from %0d with OMEGA %0d and E %0d, expected %0d",
+                       theta[1], theta[0], omega[0], error_sum, expected));
+      expected = saturate24(longint'(omega[0]) - ((longint'(signed16(top_value[REG_K_OMEGA][15:0])) * error_sum) >>> 12));
+      if (omega[1] != expected)
+        fail($sformatf("OMEGA %0d after an update from %0d with E %0d, expected %0d", omega[1], omega[0], error_sum, expected));
+      common_term = (longint'(signed16(top_value[REG_K_C][15:0])) * error_sum) >>> 12;
+      for (int i = 0; i < LANES; i++) begin
+        expected = saturate24(longint'(sigma[0][i]) -
+                              ((longint'(signed16(top_value[REG_K_SIGMA + i][15:0])) * longint'(ted[i])) >>> 12) +
+                              common_term) + (net[1][i] - net[0][i]) * 2 ** 21;
+        if (sigma[1][i] != expected)
+          fail($sformatf("SIGMA_%0d %0d after an update from %0d with TED %0d and E %0d, expected %0d",
+                         i, sigma[1][i], sigma[0][i], ted[i], error_sum, expected));
+      end
+      skipped = common[1][31:16] != common[0][31:16];
+      run_samples_to(stop + step * DUMP_SAMPLES + 1);
+      wait_ticks(8);
+      check_lane_phases(theta[1], sigma[1], 8'hFF, skipped);
+      $display("tick %0d: loop update checked, E %0d, THETA %0d to %0d, OMEGA %0d to %0d", tick, error_sum,
+               theta[0], theta[1], omega[0], omega[1]);
+
+      // a common skip moves the phases of the lanes that still wait for it, so the updates end with one
+      if (skipped)
+        break;
+      theta[0] = theta[1];
+      omega[0] = omega[1];
+      sigma[0] = sigma[1];
+      common[0] = common[1];
+      net[0] = net[1];
     end
-    run_samples_to(stop + DUMP_SAMPLES + 1);
-    wait_ticks(8);
-    check_lane_phases(theta[1], sigma[1], 8'hFF, common[1][31:16] != common[0][31:16]);
     stop_at_sample = -1;
-    $display("tick %0d: loop update checked, E %0d, THETA %0d to %0d, OMEGA %0d to %0d", tick, error_sum,
-             theta[0], theta[1], omega[0], omega[1]);
   endtask
 
   // A restart that ends two sample beats after a dump: that dump's sum was taken while the lane was
@@ -2031,6 +2194,32 @@ module suhail_tr_tb;
   always @(negedge s_axis_tready)
     ready_fall_ns = $realtime;
 
+  // The old clock carries the drain's edges from the fall of s_axis_tready to the new select, and then
+  // two more while its side's two-register synchronizer shuts it and one while its shut report clears.
+  // The new side's synchronizer opens on the second edge of the new clock after that, its first pulse
+  // follows, and sb_rate_ack's synchronizer shows the new rate on the edge after it. A fall of
+  // rate_b_enable may be taken one clk_core edge sooner (Hold exception on sb_rate_ack).
+  task automatic watch_switch_edges(bit rate);
+    switch_marked = 1'b0;
+    switch_new_edges = 0;
+    @(negedge s_axis_tready);
+    repeat (RATE_DRAIN_EDGES + RATE_CLOSE_EDGES) begin
+      if (rate)
+        @(posedge clk_a);
+      else
+        @(posedge clk_b);
+    end
+    switch_marked = 1'b1;
+    while (sb_rate_ack !== rate && switch_new_edges < 4 * RATE_OPEN_EDGES) begin
+      if (rate)
+        @(posedge clk_b);
+      else
+        @(posedge clk_a);
+      #(IO_DELAY_NS);
+      switch_new_edges++;
+    end
+  endtask
+
   // The neighbours run on the PLL output that clk_core carries, keep offering beats and honour
   // s_axis_tready, and move both streams to the new output at a random time within the settle time after
   // sb_rate_ack changes. The common symbol index runs on through the switch, so a beat lost or taken
@@ -2079,6 +2268,9 @@ module suhail_tr_tb;
     switch_stopped = 1'b1;
     sb_rate_sel = rate;
     select_tick = tick;
+    fork
+      watch_switch_edges(rate);
+    join_none
 
     // s_axis_tready falls on the third edge, or the fourth, and no beat is taken after it
     while (s_axis_tready !== 1'b0) begin
@@ -2125,6 +2317,12 @@ module suhail_tr_tb;
       fail($sformatf("s_axis_tready rose %0.2f cycles after sb_rate_ack changed, expected %0d", cycles, RATE_SETTLE_CYCLES));
     switch_stopped = 1'b0;
     rate_known = 1'b1;
+    $display("rate %0d: sb_rate_ack changed on edge %0d of the new clock after edge %0d of the old one from the fall of s_axis_tready",
+             rate, switch_new_edges, RATE_DRAIN_EDGES + RATE_CLOSE_EDGES);
+    if (!switch_marked || switch_new_edges > RATE_OPEN_EDGES || switch_new_edges < RATE_OPEN_EDGES - (rate ? 0 : 1))
+      fail($sformatf("sb_rate_ack changed on edge %0d of the new clock after edge %0d of the old one from the fall of s_axis_tready, expected %0d%0s, so the drain is not %0d edges",
+                     switch_new_edges, RATE_DRAIN_EDGES + RATE_CLOSE_EDGES, RATE_OPEN_EDGES, rate ? "" : " or one sooner",
+                     RATE_DRAIN_EDGES));
     if (sb_lock !== 8'h00)
       fail($sformatf("sb_lock %02h after the rate change", sb_lock));
 
@@ -2179,6 +2377,7 @@ module suhail_tr_tb;
     if (symbols < THROUGHPUT_GOAL)
       fail($sformatf("%0.4f symbols per cycle, below %0.2f", symbols, THROUGHPUT_GOAL));
     check_loop_state(2.0e-5);
+    check_detector_sums(DETECTOR_DUMPS);
     read_word({8'h00, REG_STATUS}, value);
     read_word({8'h00, REG_COMMON_SLIPS}, value);
     if (value != common)
@@ -2408,8 +2607,10 @@ module suhail_tr_tb;
     if (equal_skews)
       lane_delay = '{LANES{0}};
 
-    // every loop update reaches the lanes in idle cycles and waits there for the next sample beat
-    dump_gap = DUMP_GAP;
+    // Every loop update reaches the lanes in idle cycles and waits there for the next sample beat. At a
+    // negative offset the stream resumes in the cycle after the update reaches the lanes, so that each
+    // scheduled skip is held for one cycle only.
+    dump_gap = ppm < 0.0 ? ARRIVAL_GAP : DUMP_GAP;
     build_sources();
     start_run();
     lock_and_acquire(12000);
@@ -2463,7 +2664,42 @@ module suhail_tr_tb;
         worst = i;
     end
     $display("skip loss: worst lane %0d symbols over %0d common skips", lane_lost[worst], loss_skips);
+    if (ppm > 0.0)
+      restart_on_held_slip(random.range(0, LANES - 1));
     finish_run();
+  endtask
+
+  // A lane whose reset ends while an update with a common slip is held over idle cycles restarts with
+  // that slip in the common index, so its symbols must line up with the other lanes' again.
+  task automatic restart_on_held_slip(int lane);
+    logic [31:0] common_before;
+    logic [31:0] common_after;
+    longint stop;
+    longint taken;
+    void'(queue_write({8'h00, REG_CTRL}, '{CTRL_RESET | (32'h100 << lane)}));
+    settle_config();
+    read_word({8'h00, REG_COMMON_SLIPS}, common_before);
+    common_after = common_before;
+    for (int dumps = 0; dumps < HELD_SLIP_DUMPS && common_after == common_before; dumps++) begin
+      stop = after_next_dump();
+      if (stop <= samples_since_reset)
+        stop += DUMP_SAMPLES;
+      run_samples_to(stop);
+      wait_ticks(UPDATE_SETTLE);
+      read_word({8'h00, REG_COMMON_SLIPS}, common_after);
+      if (common_after == common_before)
+        stop_at_sample = -1;
+    end
+    if (common_after == common_before)
+      fail($sformatf("no common slip in %0d dumps", HELD_SLIP_DUMPS));
+    $display("tick %0d: lane %0d released while an update with a common slip is held (COMMON_SLIPS %08h to %08h)",
+             tick, lane, common_before, common_after);
+    void'(queue_write({8'h00, REG_CTRL}, '{CTRL_RESET}));
+    settle_config();
+    wait_ticks(8);
+    stop_at_sample = -1;
+    wait_locked(8'(1 << lane), 3000, taken);
+    wait_ticks(4 * DUMP_SAMPLES);
   endtask
 
   task automatic test_skew();
@@ -3133,7 +3369,8 @@ module suhail_tr_tb;
     int step;
     longint taken;
     longint start;
-    longint fall;
+    longint fall [LANES];
+    logic [7:0] fallen;
     logic [31:0] value;
     logic [31:0] lock_value;
     choose_lanes(MAX_SKEW, timing_spread, 1'b0);
@@ -3153,16 +3390,25 @@ module suhail_tr_tb;
       lock_hold = 8'h00;
       start = samples_since_reset;
       void'(queue_write({8'h00, REG_LOCK}, '{(lock_value & 32'hF_0000) | (pass == 0 ? 32'h0 : 32'h0)}));
-      while (sb_lock !== 8'h00) begin
+
+      // every lane counts its own dumps above the threshold from a quiet one
+      fallen = 8'h00;
+      while (fallen !== 8'hFF) begin
         @(tick_event);
+        for (int i = 0; i < LANES; i++)
+          if (!fallen[i] && sb_lock[i] !== 1'b1) begin
+            fallen[i] = 1'b1;
+            fall[i] = samples_since_reset - start;
+          end
         if (samples_since_reset - start > (lock_dumps() + 2) * DUMP_SAMPLES) begin
-          fail("sb_lock did not fall with a lock threshold of 0");
+          fail($sformatf("sb_lock %02h did not fall with a lock threshold of 0", sb_lock));
           break;
         end
       end
-      fall = samples_since_reset - start;
-      if (fall < (lock_dumps() - 1) * DUMP_SAMPLES)
-        fail($sformatf("locks fell %0d sample beats after the threshold went to 0, before %0d dumps", fall, lock_dumps()));
+      for (int i = 0; i < LANES; i++)
+        if (fallen[i] && fall[i] < (lock_dumps() - 1) * DUMP_SAMPLES)
+          fail($sformatf("lane %0d lock fell %0d sample beats after the threshold went to 0, before %0d dumps",
+                         i, fall[i], lock_dumps()));
 
       // long enough for the count of dumps above the threshold to reach its ceiling of 15
       if (pass == 0)
@@ -3172,6 +3418,10 @@ module suhail_tr_tb;
       wait_locked(8'hFF, RELOCK_LIMIT, taken);
       if (samples_since_reset - start < (lock_dumps() - 1) * DUMP_SAMPLES)
         fail("locks rose before the stated number of dumps");
+
+      // with a count of 1 a lane in lock stays there through quiet dumps
+      if (pass == 1)
+        wait_samples(LOCK_HOLD_DUMPS * DUMP_SAMPLES);
     end
     void'(queue_write({8'h00, REG_LOCK}, '{lock_value}));
     settle_config();
@@ -3349,7 +3599,12 @@ module suhail_tr_tb;
       decide_from[i] = -1;
       lane_delivered[i] = -1;
       lane_lost[i] = 0;
+      for (int k = 0; k < SYMBOL_RING; k++)
+        made_position[i][k] = -1;
     end
+    symbol_tracking = 1'b0;
+    switch_marked = 1'b0;
+    switch_new_edges = 0;
     lock_hold = 8'h00;
     skip_lanes = 8'h00;
     last_lock = 8'h00;
