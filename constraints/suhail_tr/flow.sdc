@@ -6,12 +6,13 @@ set_clock_uncertainty -setup 28 [get_clocks clk_a]
 # the muxes; the sign-off modes time the mux crossings themselves.
 set_clock_groups -logically_exclusive -group clk_a -group clk_b -group scan_clk
 
-# Outputs are repaired against 45 ps of hold rather than 20, and 410 ps of setup rather than 375. Timed
-# flat with the lanes' netlists, the ports count from a lane register near the mean of both levels,
-# whose clock lies some 25 ps beyond the top's registers at the fast corner and some 30 ps before
-# them at the slow one.
+# Inputs are repaired with a minimum delay of 0 ps rather than 30, outputs against 45 ps of hold rather
+# than 20, and outputs against 410 ps of setup rather than 375. Timed flat with the lanes' netlists, the
+# ports count from a lane register near the mean of both levels, whose clock lies some 25 ps beyond
+# the top's registers at the fast corner and some 20 ps before them at the slow one; the input
+# registers at the east end of the bank sit on the tree's latest leaves.
 set port_clock clk_a
-set input_budget {30 425}
+set input_budget {0 425}
 set output_budget {-45 410}
 source [file join [file dirname [info script]] interface.sdc]
 

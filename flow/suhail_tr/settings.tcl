@@ -73,7 +73,7 @@ set delay_buffer BUFx2_ASAP7_75t_L
 set delay_step 18.0
 
 # repair
-set setup_margin 0
+set setup_margin 25
 set hold_margin 10
 set hold_buffer BUFx2_ASAP7_75t_L
 
