@@ -3,81 +3,136 @@ Integration notes
 
 suhail_tr is placed once on the chip, between the block that delivers the
 receiver's sample stream and the block that takes the aligned subcarriers. It
-is delivered as one hard block. Inside it, eight copies of the lane partition
-(tr_lane, each with its own two-clock SRAM) sit in two rows of four over a band
-along the south edge that holds the top's own logic and the clock muxes. What
-the ports carry, and how they behave, is given in the interface.
+is delivered as one hard block of 362.988 x 259.470 um. Inside it, eight copies
+of the lane partition (tr_lane, each with its own two-clock SRAM) sit in two
+rows of four over a band along the south edge, which holds the top's own logic
+and the clock muxes. Every signal pin is on the south edge. The ports and their
+behaviour are specified in the Interface, and the clocks, resets and floorplan
+in the Specification.
 
-Hand-off views
---------------
+Measured figures in these notes are those of release 1.0. They come from the
+routed layouts of both levels that the hand-off views are written from, from
+flat timing of the whole block across both levels, and from each level's
+sign-off.
 
-``make handoff`` produces the views below from the last routed layout of both
-levels, into build/handoff/. Nothing there is committed.
+Outline and layers
+------------------
+
+The outline is fixed at RTL freeze. Lanes 0 to 3 form the lower row from
+y = 50.22 um and lanes 4 to 7 the upper row from y = 158.22 um, in columns at
+x = 13.824, 100.656, 187.488 and 274.320 um, all unrotated.
 
 .. list-table::
    :header-rows: 1
-   :widths: 30 70
+   :widths: 14 86
 
-   * - File
-     - Content
-   * - suhail_tr.gds
-     - Layout of the whole block, with the eight lanes merged in from the
-       lane's own layout
-   * - tr_lane.lef
-     - Abstract of the lane partition as the top was placed and routed
-       against it
-   * - suhail_tr.lef
-     - Abstract of the block, with its outline, pins, obstructions and
-       supply straps
-   * - suhail_tr_ss.lib, suhail_tr_tt.lib, suhail_tr_ff.lib
-     - Timing model of the block at the slow (0.63 V, 100 C), typical and
-       fast corners
-   * - suhail_tr.v
-     - Routed, scan-stitched netlist of the top, with the tr_lane module
-   * - suhail_tr.spef, tr_lane.spef
-     - Extracted parasitics of the top and of the lane
-   * - suhail_tr_func_a.sdc, suhail_tr_func_b.sdc, suhail_tr_shift.sdc
-     - Constraints for each mode
-   * - suhail_tr.pins
-     - Pin order along the south edge, from west to east
+   * - Layer
+     - Use
+   * - M1
+     - Cell rails only
+   * - M2 to M4
+     - Signals, and cell rails on M2
+   * - M5
+     - Signals, input pins, and power straps in the band and the channels
+   * - M6
+     - Signals, and the lanes' own power straps
+   * - M7
+     - Signals, output and clock pins, and north-south power straps over the
+       lanes, under the M9 straps, that join the lanes' M6 straps to M8
+   * - M8
+     - Power straps only
+   * - M9
+     - Power straps only, which are the block's supply pins
 
-The kit gives the SRAM (fakeregfile_128x64) an abstract and a typical Liberty
-view but no layout. Each of the eight memories is therefore an empty cell of
-that name in suhail_tr.gds, which must be replaced by the memory's layout, and
-DRC and LVS see it as a black box.
+The top routes signals on M2 to M7 and its clock nets on M4 to M7. Inside the
+lanes, signals stay on M2 to M6.
 
-Outline and pins
-----------------
+Blockages and the upper layers
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The block is a rectangle of 1.4:1 with its long side to the south. Its outline
-is fixed at RTL freeze and given by suhail_tr.lef. The block routes its signals
-on M1 to M7 and its power grid on M8 and M9, so the chip routes no signals over
-it.
+The abstract obstructs every layer from M1 to M9 over the whole outline. The
+chip therefore routes nothing across the block and reaches the signal pins from
+the south only. Neither M8 nor M9 is left free for the chip's signals, and the
+chip's grid lands on the M9 straps. The straps of release 1.0, read from the
+routed top:
 
-Every signal pin is on the south edge, on M5 and M7. The pins follow the
-neighbours' order, which interleaves the streams by sample slot across all
-eight lanes. Slot k of the 512-bit words belongs to lane k mod 8, so each
-lane's samples lie at four places spread over the whole edge. The clock pins
-are in the middle of the edge, above the clock muxes, and the scan and sideband
-pins are at both ends. suhail_tr.pins is the reference for the order, and
-suhail_tr.lef for each pin's layer and position.
+.. list-table::
+   :header-rows: 1
+   :widths: 14 22 64
 
-Power
------
+   * - Straps
+     - Direction, width
+     - Positions
+   * - M9, VDD
+     - North-south, 1.8 um
+     - Pairs with centres at x = 2.0 and 8.0 um, repeated every 21.6 um to
+       347.6 and 353.6 um (34 straps)
+   * - M9, VSS
+     - North-south, 1.8 um
+     - Pairs with centres at x = 12.8 and 18.8 um, repeated every 21.6 um
+       (33 straps, the easternmost at 358.4 um without its partner)
+   * - M8
+     - East-west, 0.288 um
+     - Every 2.7 um, VDD and VSS in turn, across the band and the channel
+       between the lane rows. Over each lane a VSS and a VDD strap with
+       centres 0.384 um apart repeat every 5.4 um, on the lane's own M6
+       straps.
 
-The block has one supply (VDD) and one ground (VSS) and carries its grid on M8
-and M9 straps. The chip's grid lands on the M9 straps, which suhail_tr.lef
-gives as the supply pins. The M8 straps lie over the lanes' M6 straps and join
-them through stacked vias.
+The gaps between M9 straps are 4.2 um within a pair and 3.0 um between pairs.
+The M9 straps run from y = 1.071 um to 259.479 um, 9 nm beyond the north edge
+of the outline, so the block is not abutted to a neighbour on that side.
 
-The specification's static IR-drop limit is 3% per rail, counted from the
-block's straps to every cell. It is shared out between the levels, since their
-drops add: 2.0% at the top, down to the lanes' supply pins, and 1.0% inside
-each lane. Each SRAM is counted at 3 mW, as the requirements state. The drop
-on the chip's grid up to the M9 straps is outside this budget.
+Pins
+----
 
-Clocks and modes
-----------------
+The 1,128 signal pins are on the south edge, each 0.6 um deep from the edge.
+Inputs are on M5 (0.024 um wide), except the three clocks, which are on M7 like
+every output (0.032 um wide). The order follows the neighbours' order, in which
+slot k of the stream words belongs to lane k mod 8 (Interface, Samples and
+slots). Each input bit of the streams lies beside the output bit of the same
+number, and each lane's 64 bits of a stream lie at four places spread over
+the edge.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 20 62
+
+   * - Group
+     - x (um)
+     - Pins
+   * - West end
+     - 5.244 to 15.760
+     - Scan chains of lanes 0, 1, 4 and 5 and chains 32 and 33,
+       sb_rate_sel, test_mode, sb_lock[0], [1], [4] and [5]
+   * - Stream, west
+     - 17.292 to 172.688
+     - s_axis_tdata and m_axis_tdata, bits 0 to 255, about 0.61 um apart
+   * - Stream control
+     - 174.224 to 175.760
+     - s_axis_tvalid, s_axis_tuser, s_axis_tlast, s_axis_tready,
+       m_axis_tvalid, m_axis_tuser[0], m_axis_tlast, rst_n
+   * - Clocks
+     - 178.000 to 181.968
+     - clk_a, scan_clk and clk_b, about 2 um apart, above the clock muxes
+   * - Beat flags
+     - 184.272 to 188.240
+     - m_axis_tuser[9:1]
+   * - Stream, east
+     - 189.776 to 345.180
+     - s_axis_tdata and m_axis_tdata, bits 256 to 511
+   * - East end
+     - 346.768 to 357.756
+     - sb_lock[2], [3], [6] and [7], scan_en, sb_rate_ack, scan chains of
+       lanes 2, 3, 6 and 7 and chains 34 and 35
+
+suhail_tr.pins lists every pin with its position, layer, direction and group,
+and suhail_tr.lef gives its shape. Every stream and sideband port has its
+register next to its pin. In release 1.0 the farthest lies 2.80 um from its
+pin among the stream inputs, 2.85 um among the stream outputs and 1.73 um
+among the sideband ports.
+
+Clocks
+------
 
 .. list-table::
    :header-rows: 1
@@ -91,27 +146,56 @@ Clocks and modes
      - PLL output 0, rate A (func_a)
    * - clk_b
      - 750 MHz
-     - PLL output 1, rate B (func_b)
+     - PLL output 1, rate B (func_b), asynchronous to clk_a
    * - scan_clk
      - 200 MHz
      - Chip test controller, scan test only
 
-clk_a and clk_b are asynchronous to each other and meet only at the rate mux,
-which makes clk_core from one of them. A second mux puts scan_clk on clk_core in
-test. Every register and SRAM of the block runs on clk_core or on a gated branch
-of it. From each PLL output to any register or SRAM clock pin the insertion
-delay is at most 600 ps, with at most 80 ps of skew within a partition and
-100 ps between lanes and top. The block's Liberty carries its insertion.
+clk_a and clk_b meet only at the rate mux, whose output passes the test mux to
+become clk_core. Apart from the muxes' own registers and the reset
+synchronizers, every register and SRAM of the block runs on clk_core or on a
+gated branch of it (Specification, Clocks).
 
 .. list-table::
    :header-rows: 1
-   :widths: 14 16 14 14 42
+   :widths: 22 34 44
+
+   * - Clock in
+     - Cell
+     - Function
+   * - clk_a
+     - u_rate_mux.u_gate_0.u_cell, ICGx2
+     - Side A of the rate mux, test enable tied low
+   * - clk_b
+     - u_rate_mux.u_gate_1.u_cell, ICGx2
+     - Side B of the rate mux, test enable tied low
+   * - Both sides
+     - u_rate_mux.u_join, OR2x2
+     - Rate mux output
+   * - Rate mux output
+     - u_test_mux.u_gate_0.u_cell, ICGx2
+     - Functional side of the test mux, open while test_mode is low
+   * - scan_clk
+     - u_test_mux.u_gate_1.u_cell, ICGx2
+     - Scan side of the test mux, open while test_mode is high
+   * - Both sides
+     - u_test_mux.u_join, OR2x2
+     - clk_core, to the top's tree, the lane gates and each lane's clk_core
+       pin
+   * - clk_core
+     - u_lane_gate0.u_cell to u_lane_gate7.u_cell, ICGx4
+     - clk_lane of lane i, enabled by lane_enable[i] OR lane_reset[i], with
+       scan_en as test enable
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 16 16 18 36
 
    * - Mode
      - clk_core
      - test_mode
      - scan_en
-     - Setup and hold uncertainty in the SDC
+     - Setup and hold uncertainty
    * - func_a
      - clk_a
      - 0
@@ -125,69 +209,125 @@ delay is at most 600 ps, with at most 80 ps of skew within a partition and
    * - shift
      - scan_clk
      - 1
-     - 1
+     - Timed as a scan input
      - 40 ps and 8 ps
 
-sb_rate_sel selects the rate and may change at any time. The block takes it
-through a synchronizer, lowers s_axis_tready, lets the output drain on the old
-clock, stops clk_core for a few cycles while the rate mux changes over without
-a glitch, and reports the new rate on sb_rate_ack. s_axis_tready rises again
-32 cycles after sb_rate_ack changes. Both PLL outputs must run during a
-switch, and the selected one when rst_n rises. Every lane relocks within 4,000
-cycles of the change of sb_rate_ack.
+Insertion delay
+~~~~~~~~~~~~~~~
 
-The stream ports are timed against the PLL output that clk_core carries, so
-the neighbours change over with the block. Both run on the old PLL output
-until sb_rate_ack changes and must run on the new one by the time
-s_axis_tready rises. Between the two, s_axis_tready and m_axis_tvalid are low
-and the block ignores its stream inputs, so a neighbour may move its clock at
-any point and its outputs may glitch meanwhile. A neighbour can take
-sb_rate_ack through a synchronizer of its own, which leaves most of the 32
-cycles for the change. A source that waits on s_axis_tready loses no beat
-across a switch, and the receiver sees every output beat on the old clock or
-on the new one.
+The chip's clock tree balances the block against the arrivals below, counted
+from each clock pin of the block. They come from the clock arrivals of the
+flat timing of release 1.0, from which make check-clocks reports both skews
+and, in the functional modes, the latest register. The specification allows
+600 ps of insertion, 80 ps of skew within a lane and 100 ps between a lane and
+the top.
 
-Resets
-------
+.. list-table::
+   :header-rows: 1
+   :widths: 11 9 12 16 18 16 18
 
-rst_n is asserted low and may come from any domain. It enters the block only
-through reset synchronizers, one for each of clk_a, clk_b, scan_clk and
-clk_core, which assert at once and release on their own clock. While it is
-low clk_core is stopped and the ports are held at their reset values, so it
-needs no clock and no minimum width beyond the cells' own. After it rises,
-clk_core starts on the clock that sb_rate_sel selects, the lanes take their
-synchronous reset in the first few cycles, and s_axis_tready rises when the
-block is ready for the first beat. With test_mode high every reset is
-held released, so the state left by a scan test must be cleared by rst_n
-before functional use.
+   * - Mode
+     - Corner
+     - Tree clock
+     - Latest register (ps)
+     - Mean at the top's registers (ps)
+     - Skew within a lane (ps)
+     - Skew lane to top (ps)
+   * - func_a
+     - SS
+     - clk_a
+     - 505.6
+     - 446.7
+     - 13.9
+     - 49.9
+   * - func_a
+     - FF
+     - clk_a
+     - 291.2
+     - 257.0
+     - 10.6
+     - 17.9
+   * - func_b
+     - SS
+     - clk_b
+     - 507.6
+     - 448.3
+     - 13.9
+     - 49.9
+   * - func_b
+     - FF
+     - clk_b
+     - 292.0
+     - 257.6
+     - 10.6
+     - 17.9
+   * - shift
+     - SS
+     - scan_clk
+     - 437.0
+     - 383.5
+     - 13.9
+     - 49.9
+   * - shift
+     - FF
+     - scan_clk
+     - 252.3
+     - 220.9
+     - 10.6
+     - 17.9
 
-Scan
-----
+In func_a, clk_b reaches only the five registers of the rate mux's side B,
+at most 28.9 ps after its pin at SS, and in func_b clk_a reaches side A's
+alike, at most 27.8 ps. In shift, clk_a and clk_b each reach only ten
+registers, those of the rate mux and of the test mux's functional side, the
+latest 458.2 ps after the pin at SS and 264.8 ps at FF, which make
+check-clocks reports as that mode's insertion.
 
-The block has 36 chains, four in each lane (scan_in[4i+3:4i] and
-scan_out[4i+3:4i] for lane i) and four in the top (bits 35 to 32). Chains stay
-inside their partition and are stitched by location. They shift on scan_clk
-with scan_en high and test_mode high, and the tester must give 4 scan_clk
-cycles after test_mode rises before the first shift.
+The block's Liberty gives each clock pin a min_clock_tree_path and a
+max_clock_tree_path. These span from the rate mux's own registers, next to
+the pin, to the latest register of the tree, so the tree builder is given the
+mean arrival above as the pin's insertion instead.
 
-The scan flops are muxed-D flops (SDFH) with an inverted output only, so each
-flop inverts the data passing through it, and a chain with an odd number of
-flops delivers the complement of what was shifted in. The netlist gives every
-chain's order and length, and the patterns must follow each chain's polarity.
+Inside each lane, the registers see the clock after the mean arrivals below,
+counted from the lane's own clock pins (lane sign-off, release 1.0, the same
+in every mode).
 
-Not scanned are the registers of the two clock muxes and the reset
-synchronizers, which would stop clk_core or release a reset if shifted, and
-the contents of the SRAMs. The gates of the clock muxes have their test enables
-tied low. Every other clock gate opens with scan_en.
+.. list-table::
+   :header-rows: 1
+   :widths: 28 24 24 24
 
-Port budgets
-------------
+   * - Lane pin
+     - SS (ps)
+     - TT (ps)
+     - FF (ps)
+   * - clk_lane
+     - 141.9
+     - 105.0
+     - 84.5
+   * - clk_core
+     - 137.9
+     - 101.7
+     - 80.6
 
-The budgets below are the specification's. They count from the mean arrival of
-the clock at the block's port registers, so a neighbour balances its clock to
-that arrival, which the block's Liberty gives. Every stream pin has its
-register within 10 um of the pin. Sign-off drives each input with a BUFx4_ASAP7_75t_L and loads each output
-with 5 fF.
+Port timing
+-----------
+
+The port budgets count from the mean clock arrival at the top's registers,
+not from the clock pins. At each corner, sign-off takes each register's
+arrival midway between its early and late arrival and averages over the
+registers of the port's clock. Every input and output delay then refers to the
+clock pin of the register that lies nearest that mean, and the hand-off
+constraints name that register. The table under Insertion delay gives the
+mean.
+
+A neighbour meets these budgets when its registers on the port paths are
+clocked at that mean arrival, from the PLL output that clk_core carries (clk_a
+in func_a, clk_b in func_b, scan_clk in shift). In func_a at SS the mean
+lies 446.7 ps after the edge at the block's clk_a pin (release 1.0). Where a
+neighbour's registers are clocked later than the mean, the difference comes
+out of the setup budget of the paths into the block and out of the hold
+margin of the paths out of it. Where they are clocked earlier, it comes out of
+the other two checks.
 
 .. list-table::
    :header-rows: 1
@@ -214,25 +354,292 @@ with 5 fF.
      - 2.0 ns
      - 20 ps
 
-In shift, the 2.0 ns is 40% of the 5 ns scan_clk period and applies to the
-scan ports.
+An input changes at the pin no sooner than 30 ps and no later than the
+maximum input delay after the reference edge. The output delay is what the
+neighbour needs after the pin before its next edge, and every output holds its
+value until at least 20 ps after the reference edge. In the functional modes
+the budgets apply to the stream ports, the sideband outputs (sb_rate_ack,
+sb_lock) and the scan ports. In shift they apply to the same ports and to
+scan_en, against scan_clk, and 2.0 ns is 40% of the 5 ns period. Sign-off
+drives each input with a BUFx4_ASAP7_75t_L and loads each output with 5 fF.
 
-Estimates and results
----------------------
+rst_n and sb_rate_sel are asynchronous and end on synchronizers, so they need
+no timing from the chip. test_mode is static.
 
-Some figures rest on views that are not exact and are estimates:
+Rate switch
+-----------
 
-* The SRAM has a typical Liberty view only. Its timing at the slow and fast
-  corners is that view with a 10% derate, so every path through a memory, and
-  the memory's share of each timing model, is an estimate. These paths are
-  registered on both sides inside the lane and do not reach the block's ports.
-* Each SRAM's power is the 3 mW of the requirements, not a model's figure, so
-  the block's power and static IR drop rest on that number.
-* The top is placed, routed and checked against the lane's abstract. Its
-  timing across the lane boundary is confirmed by flat timing across the
-  hierarchy, and its other figures rest on the abstract.
+sb_rate_sel requests the rate and may change at any time. The block answers on
+sb_rate_ack, and the stream neighbours change their clock between the two
+(Interface, Rate change).
 
-The figures that the runs measure (timing, insertion and skew, area, power, IR
-drop, cell counts) are recorded in runs/, in one table and a record for each
-run that decided something. The README's table sets them against the targets
-and says whether the block is signed off.
+1. The block takes sb_rate_sel through a two-register synchronizer, and
+   s_axis_tready falls at the third clk_core edge after its change, or at the
+   fourth. The beat taken at that edge is the last one on the old clock.
+2. The output drains on the old clock. The rate mux's select moves exactly 16
+   clk_core edges after the fall of s_axis_tready, when every output beat and
+   reply already due has left. m_axis_tvalid is low from the end of the drain
+   until s_axis_tready rises again.
+3. The rate mux closes the old clock and opens the new one, each on its own
+   clock, and clk_core stops low meanwhile without a short phase.
+4. sb_rate_ack changes no later than the fourth clk_core cycle on the new
+   clock, at most 27 cycles after the change of sb_rate_sel. Every enabled
+   lane restarts.
+5. s_axis_tready rises 32 cycles after the change of sb_rate_ack.
+
+Both neighbours run on the old PLL output until sb_rate_ack changes, and on
+the new one when s_axis_tready rises. Between the two, neither stream moves
+and the block ignores its stream inputs, so a neighbour may change its clock
+at any point and its outputs may glitch. A neighbour can take sb_rate_ack
+through a synchronizer of its own, which leaves most of the 32 cycles for the
+change. clk_a and clk_b must both run from the request until sb_rate_ack has
+changed. A source that waits on s_axis_tready loses no beat across a switch,
+and the receiver must take every beat, since there is no m_axis_tready.
+
+Every enabled lane is back in lock within 4,000 cycles of the change of
+sb_rate_ack, or 4,027 cycles of the change of sb_rate_sel. A request withdrawn
+during its switch is answered by a second switch, and its bound is 4,086
+cycles from the first change of sb_rate_sel.
+
+Resets
+------
+
+rst_n is asserted low and may come from any domain. It enters the block only
+through five two-register synchronizers, which assert at once and release on
+their own clock.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 22 52
+
+   * - Synchronizer
+     - Clock
+     - Logic that it releases
+   * - u_reset_sync_a
+     - clk_a
+     - Rate mux, side A
+   * - u_reset_sync_b
+     - clk_b
+     - Rate mux, side B
+   * - u_reset_sync_rate
+     - Rate mux output
+     - Test mux, functional side
+   * - u_reset_sync_scan
+     - scan_clk
+     - Test mux, scan side
+   * - u_reset_sync_core
+     - clk_core
+     - The top, and through their rst_n every lane
+
+While rst_n is low both sides of the rate mux are closed, so clk_core stops
+and the ports hold their reset values with no clock. rst_n therefore needs no
+clock and no width beyond the cells' own. The chip releases it in this order:
+
+1. The clock that sb_rate_sel selects runs, and sb_rate_sel stays put until
+   s_axis_tready has risen, because the rate mux follows sb_rate_sel itself
+   until the fourth clk_core edge after the core reset ends.
+2. rst_n rises. The side of the rate mux that sb_rate_sel selects opens on its
+   own clock, and clk_core starts.
+3. The core synchronizer releases on clk_core, the lanes take their
+   synchronous reset in the first few cycles, and s_axis_tready rises once
+   they are out of it.
+
+A release with sb_rate_sel high starts clk_core on clk_b. sb_rate_ack then
+rises from 0, which counts as a rate change, and s_axis_tready rises 32 cycles
+after it. A domain whose clock does not run stays in reset until it does, and
+a switch to rate B waits for clk_b's release. With test_mode high every
+synchronizer is held released and rst_n has no effect (Interface, Resets).
+
+Test mode and scan
+------------------
+
+test_mode is static for a whole test session. When it rises, the test mux
+moves clk_core from the rate mux to scan_clk without a glitch and every reset
+is held released. After every change of test_mode the tester gives four
+scan_clk cycles before anything else, so scan_en stays low for four cycles
+after test_mode rises. scan_clk must rest low when test_mode falls, because
+the scan side of the test mux is then cleared at once. The state left by a
+scan test has no meaning, so rst_n is applied before functional operation
+resumes.
+
+scan_en high shifts every chain and opens every lane and register-bank clock
+gate. With scan_en low and test_mode high, a scan_clk edge is a capture cycle.
+scan_en is timed in shift as a scan input against scan_clk, within 40% of the
+shift period (2.0 ns) and no sooner than 30 ps after the reference edge, like
+scan_in.
+
+The block has 36 chains. Each lane has four (scan_in[4i+3:4i] and
+scan_out[4i+3:4i] for lane i), which pass through the top with only buffers
+and none of its flops. The top has four of its own, 32 to 35. The scan flops
+(SDFH) have an inverted output only, so every flop inverts the bit passing
+through it, and a chain with an odd number of flops delivers the complement of
+what was shifted in. Release 1.0 has the chains below, traced through the
+routed netlists of both levels.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 20 14 36
+
+   * - Chains
+     - Partition
+     - Flops
+     - At scan_out
+   * - 4i (0, 4, 8 ... 28)
+     - Lane i
+     - 957
+     - Complement
+   * - 4i+1 to 4i+3
+     - Lane i
+     - 958
+     - As shifted in
+   * - 32
+     - Top
+     - 1,529
+     - Complement
+   * - 33, 34 and 35
+     - Top
+     - 1,530
+     - As shifted in
+
+A full load therefore takes 1,530 scan_clk cycles. The netlist gives each
+chain's order. Not scanned are 31 of the top's 6,150 flops and the contents
+of the SRAMs. Those flops are the registers of both clock muxes and of the
+rate control, the reset synchronizers, and the synchronizers of sb_rate_sel
+and sb_rate_ack, which would stop clk_core or release a reset if shifted.
+Every flop of the lane is on a chain.
+
+Power
+-----
+
+The block has one supply (VDD) and one ground (VSS), and its M9 straps are
+their pins. The M8 straps join the M9 straps to the M5 straps of the band
+and the channels and, over the lanes, to the lanes' M6 straps.
+
+The static drop was measured with the chip's bumps on the M9 straps, 43.2 um
+apart for each rail in both directions. Each bump lands on both straps of its
+rail's pair over 12 um of their length.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 26 20 20 20
+
+   * - Rail
+     - First bump centre (um)
+     - Columns
+     - Rows
+     - Bumps
+   * - VDD
+     - 5.0, 10.8
+     - 9
+     - 6
+     - 54
+   * - VSS
+     - 37.4, 32.4
+     - 8
+     - 6
+     - 48
+
+A chip whose bumps lie farther apart, or off these straps, gives more drop
+than sign-off measured. The drop on the chip's grid and bumps up to the M9
+straps is outside the block's budget.
+
+The specification's 3% per rail is shared between the levels, because their
+drops add. The top has 2.0%, down to the lanes' supply pins, and each lane
+1.0% inside it. Sign-off measures the drop on the func_a workload's power, with
+each SRAM at 3 mW.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - Static drop (release 1.0)
+     - Limit
+     - VDD
+     - VSS
+   * - Lane, from its M6 supply pins
+     - 1.0%
+     - 0.344%
+     - 0.315%
+   * - Top, from the bumps to its cells and the lanes' pins
+     - 2.0%
+     - 1.517%
+     - 1.532%
+   * - Both levels (make check-ir)
+     - 3%
+     - 1.862%
+     - 1.846%
+
+Hand-off views
+--------------
+
+``make handoff`` writes the views below into build/handoff/ from the routed
+layouts of both levels. Nothing there is committed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 66
+
+   * - File
+     - View
+   * - suhail_tr.gds
+     - Layout of the whole block, with the eight lanes merged in
+   * - tr_lane.gds
+     - Layout of the lane, as merged into the block
+   * - suhail_tr.lef
+     - Abstract of the block, with its outline, signal pins, supply pins on
+       M9 and obstructions on M1 to M9
+   * - tr_lane.lef
+     - Abstract of the lane, as the top was placed and routed against it
+   * - suhail_tr_ss.lib, suhail_tr_tt.lib, suhail_tr_ff.lib
+     - Timing model of the block in func_a, at SS (0.63 V, 100 C), TT
+       (0.70 V, 25 C) and FF (0.77 V, 0 C)
+   * - tr_lane_ss.lib, tr_lane_tt.lib, tr_lane_ff.lib
+     - Timing model of the lane at the same corners, as the top's sign-off
+       reads it
+   * - suhail_tr.v
+     - Routed, scan-stitched netlist of the block, with the tr_lane module
+   * - tr_lane.v
+     - Routed, scan-stitched netlist of the lane alone
+   * - suhail_tr_ss.spef, suhail_tr_tt.spef, suhail_tr_ff.spef
+     - Parasitics of the top level, with the lanes as instances
+   * - tr_lane_ss.spef, tr_lane_tt.spef, tr_lane_ff.spef
+     - Parasitics of one lane, for each of the eight instances
+   * - suhail_tr_func_a.sdc, suhail_tr_func_b.sdc, suhail_tr_shift.sdc
+     - Constraints of each mode as the routed block reads them, with every
+       value a plain number and each port delay referred to its reference
+       register
+   * - suhail_tr.pins
+     - Pin order along the south edge, from west to east
+   * - MANIFEST.txt
+     - Every file with its view, the run that it comes from (named by the
+       last commit of its sources) and its SHA-256, and the sign-off verdict
+       of each level
+
+The kit's extraction rules have one corner, so the three SPEF files of a
+level carry the same parasitics. Times in the constraints and models are in
+ps and capacitances in fF. The block's Liberty models func_a only. Timing in
+func_b and shift, and timing across both levels, reads suhail_tr.v with both
+levels' parasitics and that mode's constraints, and without the lane's
+Liberty, since some timers link a Liberty cell in place of a module of the
+same name.
+
+The kit gives the SRAM (fakeregfile_128x64) an abstract and a typical Liberty
+view but no layout. The memory is therefore an empty cell of that name in
+tr_lane.gds and in each of the eight lanes of suhail_tr.gds, which must be
+replaced by the memory's layout, and DRC and LVS see it as a black box.
+
+Estimates
+---------
+
+Some figures rest on views that are not exact:
+
+* The SRAM has a typical Liberty view only. Its timing at SS and FF is that
+  view with a 10% derate, so every path through a memory, and the memory's
+  share of each timing model, is an estimate. These paths are registered on
+  both sides inside the lane and do not reach the block's ports.
+* Each SRAM's power is the 3 mW of the requirements, in place of the kit
+  view's placeholder internal power, so the block's power and static drop
+  rest on that number.
+* The top is placed, routed and signed off against the lane's abstract and
+  Liberty. Flat timing of both levels confirms its timing across the lane
+  boundary and gives the clock figures above.
