@@ -837,7 +837,9 @@ Modes
      - As func_a, with clk_b.
    * - shift
      - scan_clk, 5 ns
-     - test_mode 1, scan_en 1. Only the scan side of the test mux is open.
+     - test_mode 1. Only the scan side of the test mux is open. scan_en is
+       not held, and is timed as a scan input against scan_clk with the
+       shift port budget.
 
 Each level has one SDC per mode, arranged by clock and interface. The lane's
 SDC creates clk_lane and clk_core on its pins with equal periods and no

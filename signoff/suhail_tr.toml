@@ -85,9 +85,9 @@ from = ["u_rate_mux.u_sync_1.data_out*"]
 to = ["u_rate_ack_sync.stage_1*"]
 reason = "the rate now selected, taken into clk_core for sb_rate_ack and the rate-change restart"
 
-# The chip feeds the top through bumps on its M9 straps, 43.2 um apart for each rail in both directions,
-# VSS half a pitch off VDD both ways. Each bump lands on the pair of straps of its rail over 12 um,
-# given as five points on each strap's centre line.
+# The chip feeds the top through bumps on its M9 straps, 43.2 um apart for each rail in both directions.
+# VSS lies half a pitch north of VDD and 32.4 um east, on the nearest pair of VSS straps. Each bump
+# lands on the pair of straps of its rail over 12 um, given as five points on each strap's centre line.
 [power]
 mode = "func_a"
 workload = "test=workload"
