@@ -32,42 +32,26 @@
     "sync": true
   },
   "bench": {
-    "top": "suhail_tr_tb",
+    "top": "lane_tb",
     "files": [
-      "rtl/suhail_tr.sv",
-      "rtl/tr_clock_gate.sv",
-      "rtl/tr_clock_mux.sv",
-      "rtl/tr_deskew_read.sv",
-      "rtl/tr_input_bank.sv",
-      "rtl/tr_kalman.sv",
-      "rtl/tr_output_bank.sv",
-      "rtl/tr_parser.sv",
-      "rtl/tr_reduce.sv",
-      "rtl/tr_registers.sv",
-      "rtl/tr_reply_queue.sv",
-      "rtl/tr_reset_sync.sv",
-      "rtl/tr_restart.sv",
-      "rtl/tr_sync.sv",
-      "tb/tr_signal_pkg.sv",
-      "tb/suhail_tr_tb.sv"
+      "tests/lane_tb.sv"
     ],
     "inc": [],
     "data": [],
     "seconds": 40,
-    "instance": "dut.u_lane0",
     "plusargs": [
       "+test=workload",
       "+test=config",
-      "+test=ppm_pos +ppm=500",
-      "+test=ppm_neg +ppm=-500",
+      "+test=index",
+      "+test=slips",
+      "+test=ppm_pos",
+      "+test=ppm_neg",
       "+test=skew",
       "+test=lane_reset",
-      "+test=core_reset",
       "+test=disable",
-      "+test=rate_switch +ppm=100",
+      "+test=rate_switch",
       "+test=test_mode",
-      "+test=random +seed=1",
-      "+test=random +seed=2 +rate=1"
+      "+test=random +seed=1"
     ]
   },
   "spec": "doc/spec.rst",

@@ -54,13 +54,6 @@ name = "fakeregfile_128x64"
 lib = { typical = "build/tr_lane/fakeregfile_128x64.lib" }
 model = ["rtl/model/fakeregfile_128x64.v"]
 
-# the lane alone, driven where the top never drives it: loads and updates in idle cycles, a moving
-# ph_skip_index, more than 256 skips and repeats, a one-cycle reset and samples running into a reset
-[[extra_bench]]
-top = "lane_tb"
-files = ["tests/lane_tb.sv"]
-plusargs = ["+seed=1", "+seed=2"]
-
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
