@@ -104,20 +104,32 @@ suhail_tr-signoff: $(TOP)/suhail_tr.gds
 
 # hand-off views of the block, from the routed layouts of both levels
 HANDOFF := build/handoff
-HANDOFF_VIEWS := $(HANDOFF)/suhail_tr.gds $(HANDOFF)/suhail_tr.lef $(HANDOFF)/tr_lane.lef \
-  $(foreach corner,ss tt ff,$(HANDOFF)/suhail_tr_$(corner).lib) \
-  $(foreach mode,func_a func_b shift,$(HANDOFF)/suhail_tr_$(mode).sdc) \
-  $(HANDOFF)/suhail_tr.v $(HANDOFF)/suhail_tr.spef $(HANDOFF)/tr_lane.spef $(HANDOFF)/suhail_tr.pins
+HANDOFF_VIEWS := $(HANDOFF)/suhail_tr.gds $(HANDOFF)/tr_lane.gds $(HANDOFF)/suhail_tr.lef $(HANDOFF)/tr_lane.lef \
+  $(foreach corner,ss tt ff,$(HANDOFF)/suhail_tr_$(corner).lib $(HANDOFF)/tr_lane_$(corner).lib) \
+  $(foreach corner,ss tt ff,$(HANDOFF)/suhail_tr_$(corner).spef $(HANDOFF)/tr_lane_$(corner).spef) \
+  $(HANDOFF)/suhail_tr.v $(HANDOFF)/tr_lane.v $(foreach mode,func_a func_b shift,$(HANDOFF)/suhail_tr_$(mode).sdc) \
+  $(HANDOFF)/suhail_tr.pins
 export HANDOFF
 
+# layouts, and the lane's GDS that the top's merge took
 $(HANDOFF)/suhail_tr.gds: $(TOP)/suhail_tr.gds
 	@mkdir -p $(@D)
 	cp $< $@
 
+$(HANDOFF)/tr_lane.gds: $(TOP)/suhail_tr.gds
+	@mkdir -p $(@D)
+	cp $(TOP_LANE)/tr_lane.gds $@
+
+# the lane's abstract and timing models, as the top was built against them
 $(HANDOFF)/tr_lane.lef: $(TOP_LANE)/tr_lane.lef
 	@mkdir -p $(@D)
 	cp $< $@
 
+$(HANDOFF)/tr_lane_%.lib: $(TOP_LANE)/tr_lane_%.lib
+	@mkdir -p $(@D)
+	cp $< $@
+
+# the top's abstract, timing models and mode constraints, each in a session of its own
 $(HANDOFF)/suhail_tr.lef: PNR_THREADS := $(TOP_THREADS)
 $(HANDOFF)/suhail_tr.lef: $(TOP)/10_finish.odb flow/suhail_tr/handoff.tcl
 	@mkdir -p $(@D)
@@ -128,20 +140,28 @@ $(HANDOFF)/suhail_tr_%.lib: $(TOP)/10_finish.odb flow/suhail_tr/handoff.tcl $(TO
 	@mkdir -p $(@D)
 	VIEW=$* $(call layout,flow/suhail_tr/handoff.tcl,$(TOP)/logs/handoff_$*.log)
 
-$(HANDOFF)/suhail_tr_%.sdc: $(TOP)/10_finish.odb flow/suhail_tr/handoff.tcl $(TOP_SDC)
-	@mkdir -p $(@D)
+# each mode's constraints with its atomic keys, which the check compares with the written file
+$(HANDOFF)/suhail_tr_%.sdc $(TOP)/handoff/suhail_tr_%.keys: $(TOP)/10_finish.odb flow/suhail_tr/handoff.tcl \
+  scripts/constraint_keys.tcl $(TOP_SDC)
+	@mkdir -p $(HANDOFF) $(TOP)/handoff
 	VIEW=$* $(call layout,flow/suhail_tr/handoff.tcl,$(TOP)/logs/handoff_$*.log)
 
-# the top's routed netlist with the lane's, so that the block reads as one netlist
-$(HANDOFF)/suhail_tr.v: $(TOP)/10_finish.v $(LANE_FINAL_NETLIST)
+# netlists: the block as one netlist across both levels, and the lane's alone
+$(HANDOFF)/suhail_tr.v: $(TOP)/10_finish.odb $(LANE)/10_finish.odb
 	@mkdir -p $(@D)
 	cat $(LANE_FINAL_NETLIST) $(TOP)/10_finish.v > $@
 
-$(HANDOFF)/suhail_tr.spef: $(TOP)/10_finish.odb
+$(HANDOFF)/tr_lane.v: $(LANE)/10_finish.odb
+	@mkdir -p $(@D)
+	cp $(LANE_FINAL_NETLIST) $@
+
+# The kit's extraction rules hold one corner. Each level still gets a SPEF per corner, as a chip's
+# timing sets take them, and the manifest says that the three carry the same parasitics.
+$(HANDOFF)/suhail_tr_%.spef: $(TOP)/10_finish.odb
 	@mkdir -p $(@D)
 	cp $(TOP)/10_finish.spef $@
 
-$(HANDOFF)/tr_lane.spef: $(LANE)/10_finish.odb
+$(HANDOFF)/tr_lane_%.spef: $(LANE)/10_finish.odb
 	@mkdir -p $(@D)
 	cp $(LANE_FINAL_SPEF) $@
 
@@ -149,4 +169,23 @@ $(HANDOFF)/suhail_tr.pins: constraints/suhail_tr/pin_order.txt
 	@mkdir -p $(@D)
 	cp $< $@
 
-handoff: $(HANDOFF_VIEWS)
+# The manifest names each level's run by the last commit of the sources that its layout is built
+# from, with a mark where the checkout holds changes to them.
+LANE_LAYOUT_SOURCES = $(LANE_RTL) designs/tr_lane.json tools/synth.tcl tools/tools.mk $(LANE_COMMON) \
+  $(wildcard flow/tr_lane/[0-9]*.tcl) $(2_floorplan_inputs) $(5_scan_inputs) flow/tr_lane/abstract.tcl
+TOP_LAYOUT_SOURCES = $(LANE_LAYOUT_SOURCES) $(TOP_RTL) design.json $(TOP_COMMON) $(wildcard flow/suhail_tr/[0-9]*.tcl) \
+  $(filter-out $(TOP_LANE_VIEWS),$(foreach stage,2_floorplan 4_place 5_scan 6_cts 10_finish,$($(stage)_top_inputs))) \
+  flow/suhail_tr/gds_merge.py
+HANDOFF_SOURCES = flow/suhail_tr/handoff.tcl scripts/constraint_keys.tcl flow/suhail_tr.mk
+source_commit = $$(git log -1 --format=%h -- $(sort $(1)))$$(git diff --quiet HEAD -- $(sort $(1)) || echo +changes)
+
+$(HANDOFF)/MANIFEST.txt: $(HANDOFF_VIEWS) scripts/handoff.py
+	rm -f $(filter-out $(HANDOFF_VIEWS) $@,$(wildcard $(HANDOFF)/*))
+	@echo "python3 scripts/handoff.py manifest > $@"
+	@python3 scripts/handoff.py manifest --handoff $(HANDOFF) --signoff $(SIGNOFF_REPORTS) \
+	  --run tr_lane=$(call source_commit,$(LANE_LAYOUT_SOURCES)) \
+	  --run suhail_tr=$(call source_commit,$(TOP_LAYOUT_SOURCES)) \
+	  --run handoff=$(call source_commit,$(TOP_LAYOUT_SOURCES) $(HANDOFF_SOURCES)) > $@.new
+	@mv $@.new $@
+
+handoff: $(HANDOFF_VIEWS) $(HANDOFF)/MANIFEST.txt

@@ -10,16 +10,35 @@ if {$view eq "lef"} {
   exit
 }
 
-# each mode's constraints as the routed block reads them, with the arrivals at the port registers
-# resolved to plain numbers
-if {[string match func_* $view] || $view eq "shift"} {
+# Each mode's constraints as the routed block reads them. The port budgets count from the register
+# that at_mean_arrival picks by its routed clock arrival, so the parasitics come before the SDC.
+if {$view in {func_a func_b shift}} {
   read_kit ss
   read_db $build/10_finish.odb
-  set ::clock_tree_built 1
-  read_sdc constraints/suhail_tr/$view.sdc
   set_wires
   read_spef $build/10_finish.spef
-  write_sdc -digits 4 $handoff/${design}_$view.sdc
+  set ::clock_tree_built 1
+  source scripts/constraint_keys.tcl
+  read_sdc constraints/suhail_tr/$view.sdc
+  file mkdir $build/handoff
+  constraint_keys::write $build/handoff/${design}_$view.keys
+
+  set sdc $handoff/${design}_$view.sdc
+  write_sdc -digits 4 $sdc
+  set stream [open $sdc]
+  set lines [split [string trimright [read $stream] \n] \n]
+  close $stream
+
+  # The SDC carries no unit of its own, and its numbers are in the kit's ps and fF. set_units makes
+  # a session with other units warn at the first line rather than read 941 ps as 941 ns.
+  set at [lsearch -exact $lines "current_design $design"]
+  if {$at < 0} {
+    error "write_sdc wrote no current_design line to $sdc"
+  }
+  set units "set_units -time [sta::unit_scale_abbreviation time]s -capacitance [sta::unit_scale_abbreviation capacitance]F"
+  set stream [open $sdc w]
+  puts $stream [join [linsert $lines [expr {$at + 1}] $units] \n]
+  close $stream
   exit
 }
 
@@ -27,11 +46,11 @@ if {[string match func_* $view] || $view eq "shift"} {
 # leave out the input drivers, whose delay would else be counted into every arc.
 read_kit $view
 read_db $build/10_finish.odb
+set_wires
+read_spef $build/10_finish.spef
 set ::clock_tree_built 1
 set ::bare_inputs 1
 read_sdc constraints/suhail_tr/func_a.sdc
-set_wires
-read_spef $build/10_finish.spef
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 write_timing_model -library_name ${design}_$view -cell_name $design $handoff/${design}_$view.lib
