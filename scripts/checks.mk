@@ -254,3 +254,24 @@ check-skip-loss:
 	    figure = sprintf("%.2f symbols lost per common skip (worst lane %d over %d skips, limit 1)", lost / skips, lost, skips); \
 	    if (lost > skips) { print "check-skip-loss: FAIL " figure; exit 1 } \
 	    print "check-skip-loss: PASS " figure }' $(CHECKS)/skip_loss/sim.log
+
+# The hand-off views, each read as its user reads it: every mode with the block's netlist and both
+# levels' parasitics at each corner, then the abstracts, timing models, GDS, pin order and manifest.
+# Slack between registers is held against the flat check. The hand-off SDC counts the port budgets
+# from one named register of the top, and the flat check from a lane register, so port slack is
+# shown but not compared.
+HANDOFF_CHECK ?= $(CHECKS)/handoff
+HANDOFF_RUNS := $(foreach mode,func_a func_b shift,$(foreach corner,SS TT FF,$(mode)_$(corner)))
+
+.PHONY: handoff-check
+handoff-check: $(addprefix $(CHECKS)/flat/,$(addsuffix /slack.txt,$(FLAT_RUNS)))
+	@test -n "$(PYTHON_EXE)" || { echo "FAIL PYTHON_EXE names no Python with the klayout module"; exit 1; }
+	rm -rf $(HANDOFF_CHECK)
+	mkdir -p $(HANDOFF_CHECK)
+	for run in $(HANDOFF_RUNS); do \
+	  HANDOFF_MODE=$${run%_*} HANDOFF_CORNER=$${run##*_} HANDOFF_CHECK=$(HANDOFF_CHECK) \
+	    $(call layout,scripts/handoff_timing.tcl,$(HANDOFF_CHECK)/$$run.log) || grep -h '^FAIL' $(HANDOFF_CHECK)/$$run.log || true; \
+	done
+	HANDOFF_CHECK=$(HANDOFF_CHECK) $(call layout,scripts/handoff_views.tcl,$(HANDOFF_CHECK)/views.log) || true
+	$(PYTHON_EXE) scripts/handoff.py check --handoff $(HANDOFF) --out $(HANDOFF_CHECK) --keys $(TOP)/handoff \
+	  --flat $(CHECKS)/flat --signoff $(SIGNOFF_REPORTS)
