@@ -111,6 +111,9 @@ HANDOFF_VIEWS := $(HANDOFF)/suhail_tr.gds $(HANDOFF)/tr_lane.gds $(HANDOFF)/suha
   $(HANDOFF)/suhail_tr.pins
 export HANDOFF
 
+# The top's floorplan key reads the lane's views, which a clean checkout has yet to build.
+$(TOP)/2_floorplan.key: | $(TOP_LANE_VIEWS)
+
 # layouts, and the lane's GDS that the top's merge took
 $(HANDOFF)/suhail_tr.gds: $(TOP)/suhail_tr.gds
 	@mkdir -p $(@D)
