@@ -50,8 +50,14 @@ proc constraint_keys::parse {command words} {
   for {set index 0} {$index < [llength $words]} {incr index} {
     set word [lindex $words $index]
     if {[string match -* $word] && ![string is double -strict $word]} {
-      # -clock takes a value except on set_timing_derate
-      if {$word in $flags && !($word eq "-clock" && $command ne "set_timing_derate")} {
+      # -clock and -source take a value except on set_timing_derate and set_clock_latency
+      set flag [expr {$word in $flags}]
+      if {$word eq "-clock"} {
+        set flag [expr {$command eq "set_timing_derate"}]
+      } elseif {$word eq "-source"} {
+        set flag [expr {$command eq "set_clock_latency"}]
+      }
+      if {$flag} {
         dict set options $word 1
       } else {
         incr index
