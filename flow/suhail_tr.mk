@@ -182,7 +182,8 @@ TOP_LAYOUT_SOURCES = $(LANE_LAYOUT_SOURCES) $(TOP_RTL) design.json $(TOP_COMMON)
 HANDOFF_SOURCES = flow/suhail_tr/handoff.tcl scripts/constraint_keys.tcl flow/suhail_tr.mk
 source_commit = $$(git log -1 --format=%h -- $(sort $(1)))$$(git diff --quiet HEAD -- $(sort $(1)) || echo +changes)
 
-$(HANDOFF)/MANIFEST.txt: $(HANDOFF_VIEWS) scripts/handoff.py
+# The SRAM's bare view is among the files that the lane's sign-off hashed.
+$(HANDOFF)/MANIFEST.txt: $(HANDOFF_VIEWS) scripts/handoff.py $(LANE_SRAM_BARE)
 	rm -f $(filter-out $(HANDOFF_VIEWS) $@,$(wildcard $(HANDOFF)/*))
 	@echo "python3 scripts/handoff.py manifest > $@"
 	@python3 scripts/handoff.py manifest --handoff $(HANDOFF) --signoff $(SIGNOFF_REPORTS) \

@@ -66,7 +66,8 @@ def signoff_state(reports):
         if report.get("verdict") != "PASS":
             states[level] = (False, f"{level}'s sign-off says {report.get('verdict')}")
         elif changed:
-            states[level] = (False, f"{level}'s sign-off ran on other files ({len(changed)} differ, {changed[0]} first)")
+            states[level] = (False, f"{level}'s sign-off ran on other files ({' '.join(changed[:3])}"
+                                    + (" and more)" if len(changed) > 3 else ")"))
         else:
             states[level] = (True, f"{level} PASS on these layouts ({len(report['inputs'])} files hashed by the run, none changed)")
     return states
