@@ -14,8 +14,6 @@ suhail_tr,setup_slack_ns,0.051127
 suhail_tr,synth_cells,27276
 suhail_tr,timed_endpoints,48671
 suhail_tr,wire_length_um,674447
-tr_lane,bench_out_symbols_per_cycle,8
-tr_lane,bench_relock_cycles,1405
 tr_lane,cell_area_um2,4161.04
 tr_lane,core_area_um2,7184.56
 tr_lane,die_area_um2,7225.15
