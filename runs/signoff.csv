@@ -9,7 +9,7 @@ suhail_tr,exceptions,21
 suhail_tr,hold_slack_ns,0.009433
 suhail_tr,max_delays_ns,0.941
 suhail_tr,period_ns,0.941176
-suhail_tr,power_mw,214.908
+suhail_tr,power_mw,220.618
 suhail_tr,setup_slack_ns,0.051127
 suhail_tr,synth_cells,27276
 suhail_tr,timed_endpoints,48671
