@@ -558,16 +558,16 @@ each SRAM at 3 mW.
      - VSS
    * - Lane, from its M6 supply pins
      - 1.0%
-     - 0.344%
-     - 0.315%
+     - 0.355%
+     - 0.317%
    * - Top, from the bumps to its cells and the lanes' pins
      - 2.0%
-     - 1.517%
-     - 1.532%
+     - 1.579%
+     - 1.592%
    * - Both levels (make check-ir)
      - 3%
-     - 1.862%
-     - 1.846%
+     - 1.934%
+     - 1.909%
 
 Hand-off views
 --------------

@@ -18,3 +18,5 @@ lane-05-first-full-pass,tr_lane,signoff,32.0,0,9.6,0,0,4161
 top-07-first-full-pass,suhail_tr,signoff,27.6,0,10.4,0,0,7021
 lane-06-signed-off,tr_lane,signoff,32.0,0,9.6,0,0,4161
 top-08-signed-off,suhail_tr,signoff,14.6,0,10.0,0,0,7153
+release-1.0,tr_lane,signoff,32.0,0,9.6,0,0,4161
+release-1.0,suhail_tr,signoff,51.1,0,9.4,0,0,5938
