@@ -178,6 +178,8 @@ check-flat: $(addprefix $(CHECKS)/flat/,$(addsuffix /slack.txt,$(FLAT_RUNS)))
 	  awk '{ bad = ($$4 < 0 || $$6 < 0 || $$8 > 0); printf "%-4s %s %s setup WNS %s ps, hold WNS %s ps, %s nets without parasitics;" \
 	    " through lane pins %s / %s ps, at top ports %s / %s ps\n", bad ? "FAIL" : "ok", $$1, $$2, $$4, $$6, $$8, $$10, $$14, $$12, $$16; \
 	    exit bad }' $(CHECKS)/flat/$$run/slack.txt || failed=1; \
+	  awk 'NF == 10 { printf "     %s %s SRAM read setup %s ps, hold %s ps; write setup %s ps, hold %s ps\n", $$1, $$2, $$4, $$6, $$8, $$10; \
+	    next } { print "FAIL unparsed " FILENAME; exit 1 }' $(CHECKS)/flat/$$run/sram_slack.txt || failed=1; \
 	done; exit $$failed
 
 CLOCK_RUNS ?= $(CHECKS)/flat

@@ -3,6 +3,7 @@ set corner $::env(FLAT_CORNER)
 set out $::env(FLAT_OUT)
 set platform $::env(PLATFORM_DIR)
 file mkdir $out
+file delete $out/sram_paths.txt
 
 foreach name {FLAT_TOP_NETLIST FLAT_LANE_NETLIST FLAT_TOP_SPEF FLAT_LANE_SPEF FLAT_SDC} {
   foreach path $::env($name) {
@@ -85,17 +86,31 @@ foreach delay {max min} {
   }]]
 }
 
+# worst paths out of and into the SRAMs
+set srams [get_cells -hierarchical -filter "ref_name == fakeregfile_128x64" *]
+if {[llength $srams] != 8} {
+  puts "FAIL $mode $corner: [llength $srams] SRAMs, expected 8"
+  exit 1
+}
+set sram_slack {}
+foreach {side delay} {-from max -from min -to max -to min} {
+  lappend sram_slack [worst $delay $side $srams]
+  report_checks -path_delay $delay $side $srams -format full_clock_expanded >> $out/sram_paths.txt
+}
+if {"none" in $sram_slack} {
+  puts "FAIL $mode $corner: no timed path out of or into an SRAM ($sram_slack)"
+  exit 1
+}
+set stream [open $out/sram_slack.txt w]
+puts $stream [format "%s %s read_setup_ps %s read_hold_ps %s write_setup_ps %s write_hold_ps %s" $mode $corner {*}$sram_slack]
+close $stream
+
 report_checks -path_delay max -group_path_count 5 -format full_clock_expanded > $out/setup_paths.txt
 report_checks -path_delay min -group_path_count 5 -format full_clock_expanded > $out/hold_paths.txt
 report_check_types -violators > $out/violators.txt
 
 # clock arrival at every register and SRAM clock pin, and the registers on each lane port's paths
 set sinks [all_registers -clock_pins]
-set srams [get_cells -hierarchical -filter "ref_name == fakeregfile_128x64" *]
-if {[llength $srams] != 8} {
-  puts "FAIL $mode $corner: [llength $srams] SRAMs, expected 8"
-  exit 1
-}
 foreach sram $srams {
   lappend sinks [get_pins [get_full_name $sram]/wclk] [get_pins [get_full_name $sram]/rclk]
 }
