@@ -154,8 +154,9 @@ check-model-case:
 # flat timing of the top with every lane's netlist and parasitics, each mode and corner in a session
 # of its own, since a session with both corners mixes the generated clocks' latencies
 FLAT_RUNS := $(foreach mode,func_a func_b shift,$(foreach corner,SS FF,$(mode)_$(corner)))
+FLAT_LANE_DERATES := constraints/tr_lane/clocks.sdc
 FLAT_INPUTS = $(TOP_FINAL_NETLIST) $(LANE_FINAL_NETLIST) $(TOP_FINAL_SPEF) $(LANE_FINAL_SPEF) scripts/flat_timing.tcl \
-  $(wildcard constraints/suhail_tr/*.sdc)
+  $(wildcard constraints/suhail_tr/*.sdc) $(FLAT_LANE_DERATES)
 
 $(CHECKS)/flat/inputs.key: FORCE
 	$(call input_key,$@,$(FLAT_INPUTS))
@@ -166,7 +167,7 @@ $(CHECKS)/flat/%/slack.txt: $(CHECKS)/flat/inputs.key
 	FLAT_MODE=$(firstword $(subst _SS, ,$(subst _FF, ,$*))) FLAT_CORNER=$(lastword $(subst _, ,$*)) FLAT_OUT=$(@D) \
 	  FLAT_TOP_NETLIST=$(TOP_FINAL_NETLIST) FLAT_LANE_NETLIST=$(LANE_FINAL_NETLIST) \
 	  FLAT_TOP_SPEF=$(TOP_FINAL_SPEF) FLAT_LANE_SPEF=$(LANE_FINAL_SPEF) \
-	  FLAT_SDC="$(call TOP_MODE_SDC,$(firstword $(subst _SS, ,$(subst _FF, ,$*))))" \
+	  FLAT_LANE_DERATES=$(FLAT_LANE_DERATES) FLAT_SDC="$(call TOP_MODE_SDC,$(firstword $(subst _SS, ,$(subst _FF, ,$*))))" \
 	  $(call layout,scripts/flat_timing.tcl,$(@D)/flat.log) || { grep -E 'FAIL|Error|ERROR' $(@D)/flat.log | head; exit 1; }
 	@test -s $@ || { echo "FAIL flat timing of $* wrote no slack"; exit 1; }
 

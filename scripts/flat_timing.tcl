@@ -5,7 +5,7 @@ set platform $::env(PLATFORM_DIR)
 file mkdir $out
 file delete $out/sram_paths.txt
 
-foreach name {FLAT_TOP_NETLIST FLAT_LANE_NETLIST FLAT_TOP_SPEF FLAT_LANE_SPEF FLAT_SDC} {
+foreach name {FLAT_TOP_NETLIST FLAT_LANE_NETLIST FLAT_TOP_SPEF FLAT_LANE_SPEF FLAT_SDC FLAT_LANE_DERATES} {
   foreach path $::env($name) {
     if {![file isfile $path]} {
       puts "FAIL $mode $corner: $path is missing"
@@ -41,6 +41,20 @@ if {[llength $lanes] != 8} {
 set ::clock_tree_built 1
 foreach sdc $::env(FLAT_SDC) {
   read_sdc $sdc
+}
+
+# The lane's sign-off derates its SRAM's typical-only view. The same lines are taken from the lane's
+# clocks, so that the SRAM paths are timed flat as the lane times them.
+set derates 0
+foreach line [split [read [open $::env(FLAT_LANE_DERATES)]] \n] {
+  if {[string match "set_timing_derate * \\\[get_lib_cells */fakeregfile_128x64\\\]" $line]} {
+    eval $line
+    incr derates
+  }
+}
+if {$derates != 2} {
+  puts "FAIL $mode $corner: $derates SRAM derates in $::env(FLAT_LANE_DERATES), expected early and late"
+  exit 1
 }
 
 read_spef $::env(FLAT_TOP_SPEF)
