@@ -1,5 +1,6 @@
 .PHONY: checks check-scan check-scan-lane check-scan-top check-xprop check-flat check-clocks check-vt check-vt-lane \
-  check-vt-top check-ir check-ir-top check-rate-switch check-loop check-floorplan check-common-skip check-model-case
+  check-vt-top check-ir check-ir-top check-rate-switch check-loop check-floorplan check-common-skip check-model-case \
+  report-over-lanes
 
 CHECKS := build/checks
 CHECK_PYTHON := python3
@@ -27,7 +28,7 @@ define input_key
 endef
 
 checks: check-scan check-xprop check-flat check-clocks check-vt check-ir check-rate-switch check-loop check-floorplan \
-  check-model-case
+  check-model-case report-over-lanes
 
 # kit cell models in every Vt flavor: the kit ships RVT models only, so run-time copies are renamed
 KIT_VERILOG := $(PLATFORM_DIR)/verilog/stdcell
@@ -182,6 +183,12 @@ check-flat: $(addprefix $(CHECKS)/flat/,$(addsuffix /slack.txt,$(FLAT_RUNS)))
 	  awk 'NF == 10 { printf "     %s %s SRAM read setup %s ps, hold %s ps; write setup %s ps, hold %s ps\n", $$1, $$2, $$4, $$6, $$8, $$10; \
 	    next } { print "FAIL unparsed " FILENAME; exit 1 }' $(CHECKS)/flat/$$run/sram_slack.txt || failed=1; \
 	done; exit $$failed
+
+# the top's wiring over and into the lanes, by layer, which no crosstalk analysis covers
+report-over-lanes:
+	@mkdir -p $(CHECKS)
+	$(CHECK_PYTHON) scripts/over_lanes.py --def build/suhail_tr/10_finish.def --lef build/tr_lane/tr_lane.lef \
+	  --out $(CHECKS)/over_lanes.txt
 
 CLOCK_RUNS ?= $(CHECKS)/flat
 
