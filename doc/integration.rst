@@ -396,10 +396,9 @@ change. clk_a and clk_b must both run from the request until sb_rate_ack has
 changed. A source that waits on s_axis_tready loses no beat across a switch,
 and the receiver must take every beat, since there is no m_axis_tready.
 
-Every enabled lane is back in lock within 4,000 cycles of the change of
-sb_rate_ack, or 4,027 cycles of the change of sb_rate_sel. A request withdrawn
-during its switch is answered by a second switch, and its bound is 4,086
-cycles from the first change of sb_rate_sel.
+Every enabled lane is back in lock within 4,000 cycles of the last change of
+sb_rate_sel. A request withdrawn during its switch is answered by a second
+switch, and the 4,000 cycles then count from the withdrawal.
 
 Resets
 ------

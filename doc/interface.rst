@@ -651,10 +651,11 @@ rise of s_axis_tready, is taken once the switch is complete, and it can cause a
 second switch. Neither switch makes a glitch.
 
 With sample beats in every cycle from the rise of s_axis_tready, every enabled
-lane is back in lock within 4,000 cycles of the change of sb_rate_ack. The
-settle time is part of that span, because the lanes restart at the change of
-sb_rate_ack and see their first sample 32 cycles later. The request and the
-drain come before the change and are not counted.
+lane is back in lock within 4,000 clk_core cycles of the last change of
+sb_rate_sel. For a request withdrawn during its switch that is the withdrawal.
+The whole switch is part of that span: the request, the drain, the change of
+clock and the settle time, since the lanes restart at the change of
+sb_rate_ack and see their first sample 32 cycles later.
 
 Test mode and scan
 ------------------

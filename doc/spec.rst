@@ -40,9 +40,9 @@ output cycle and a common skip drops one common symbol, with m_axis_tuser bit 1
 set on the next data beat.
 
 A lane is in lock (sb_lock) once its error has stayed below the lock threshold
-for 8 consecutive dumps. After a rate switch every lane restarts and is back in
-lock within 3,000 cycles of the change of sb_rate_ack in the model, against the
-specification's 4,000.
+for 8 consecutive dumps. After a rate switch every lane restarts and must be
+back in lock within 4,000 cycles of the last change of sb_rate_sel, which the
+model meets with a margin (Relock).
 
 Levels and names
 ----------------
@@ -508,9 +508,9 @@ A rate switch clears theta, omega, every sigma_i and every lock and restarts
 every lane when sb_rate_ack changes. The model counts from that change, with
 33 cycles before the first sample beat (the settle time of 32 cycles, then the
 edge that takes the beat), the lanes' 256-beat restart, lock counting from the
-next dump, and sample beats in every cycle. The drain and the change-over in
-the mux come before the change of sb_rate_ack and are not counted. Each set draws every lane's offset within one
-symbol (plus or minus 2 samples) and a common frequency within 200 ppm.
+next dump, and sample beats in every cycle. Each set draws every lane's offset
+within one symbol (plus or minus 2 samples) and a common frequency within
+200 ppm.
 
 .. list-table::
    :header-rows: 1
@@ -546,6 +546,11 @@ symbol (plus or minus 2 samples) and a common frequency within 200 ppm.
      - 2,734
      - 2,273
      - 1,121
+
+The requirement counts from the last change of sb_rate_sel, and sb_rate_ack
+changes at most 86 cycles after it (Rate control). The worst relock in the
+table is therefore 2,990 + 86 = 3,076 cycles from that change, within the
+4,000 allowed.
 
 Lanes that start exactly half a symbol off, at plus and minus 200 ppm, relock
 within 1,799 cycles. In long runs at 200 ppm with each lane's skew drifting
@@ -714,10 +719,12 @@ Rate control
    Counted from the change of sb_rate_sel, a switch takes at most 27 clk_core
    cycles to the change of sb_rate_ack: up to 4 to the fall of s_axis_tready,
    the drain of 16, up to 3 of the old clock while its side closes and up to
-   4 of the new clock. Every lane is therefore in lock within 4,027 cycles of
-   the request. A request withdrawn during its switch is answered by a second
-   switch after the settle time, so its span is 2 x 27 + 32 = 86 cycles and
-   its relock limit 4,086 cycles from the first change of sb_rate_sel.
+   4 of the new clock. A request withdrawn during its switch is answered by a
+   second switch after the settle time, so sb_rate_ack settles at most
+   2 x 27 + 32 = 86 cycles after the first change of sb_rate_sel. Every lane
+   must be back in lock within 4,000 cycles of the last change of sb_rate_sel,
+   which for a withdrawn request is its withdrawal. The switch's own span
+   counts against that limit.
 
    While the core logic is in reset the select is sb_rate_sel itself, so that
    clk_core starts on the clock it selects. The select register is loaded from
@@ -1151,8 +1158,8 @@ Targets
      - No high or low phase at clk_core shorter than clk_a's
      - make check-rate-switch
    * - Rate switch, relock
-     - Every lane in lock within 4,000 cycles of the change of sb_rate_ack,
-       4,027 of the change of sb_rate_sel (4,086 for a withdrawn request)
+     - Every lane in lock within 4,000 cycles of the last change of
+       sb_rate_sel (for a withdrawn request, its withdrawal)
      - make check-rate-switch, bench figure relock_cycles; the loop model
    * - Throughput
      - 8 symbols in every cycle, 8 out on average

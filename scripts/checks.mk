@@ -118,26 +118,26 @@ check-rate-switch:
 	    return count } \
 	  function most(slot, value) { if (!(slot in worst) || value > worst[slot]) worst[slot] = value } \
 	  function least(slot, value) { if (!(slot in worst) || value < worst[slot]) worst[slot] = value } \
-	  /^relock_cycles/ { if (numbers($$0, n) == 5) { for (k = 1; k <= 4; k++) most("ack" k, n[k]); limit_ack = n[5]; parsed++ } } \
-	  /^relock from the change of sb_rate_sel/ { if (numbers($$0, n) == 6) { for (k = 1; k <= 4; k++) most("sel" k, n[k]); \
-	    limit_sel = n[5]; limit_withdrawn = n[6]; parsed++ } } \
+	  /^relock_cycles/ { if (numbers($$0, n) == 5) { for (k = 1; k <= 4; k++) most("sel" k, n[k]); limit_sel = n[5]; parsed++ } } \
+	  /^relock from the change of sb_rate_ack/ { if (numbers($$0, n) == 4) { for (k = 1; k <= 4; k++) most("ack" k, n[k]); \
+	    parsed++ } } \
 	  /^request to sb_rate_ack/ { if (numbers($$0, n) == 6) { for (k = 1; k <= 4; k++) most("span" k, n[k]); parsed++ } } \
 	  /^shortest clk_core phases/ { if (numbers($$0, n) >= 3) { least("high", n[1]); least("low", n[2]); limit_phase = n[3]; parsed++ } } \
 	  /^crossing:/ { if (numbers($$0, n) >= 8) { switches += n[1]; to_b += n[2]; to_a += n[3]; least("gap0", n[5]); least("gap1", n[7]); parsed++ } } \
 	  END { \
 	    if (parsed != 5 * runs) { print "FAIL " parsed " of " 5 * runs " summary lines parsed"; exit 1 } \
-	    printf "relock_cycles %d from the change of sb_rate_ack over %d runs (to A %d, to B %d, withdrawn %d), limit %d\n", \
-	      worst["ack1"], runs, worst["ack2"], worst["ack3"], worst["ack4"], limit_ack; \
-	    printf "relock from the change of sb_rate_sel %d over %d runs (to A %d, to B %d, withdrawn %d), limits %d and %d withdrawn\n", \
-	      worst["sel1"], runs, worst["sel2"], worst["sel3"], worst["sel4"], limit_sel, limit_withdrawn; \
+	    printf "relock_cycles %d from the last change of sb_rate_sel over %d runs (to A %d, to B %d, withdrawn %d), limit %d\n", \
+	      worst["sel1"], runs, worst["sel2"], worst["sel3"], worst["sel4"], limit_sel; \
+	    printf "relock from the change of sb_rate_ack %d over %d runs (to A %d, to B %d, withdrawn %d)\n", \
+	      worst["ack1"], runs, worst["ack2"], worst["ack3"], worst["ack4"]; \
 	    printf "request to sb_rate_ack at most %d cycles over %d runs (to A %d, to B %d, withdrawn %d)\n", worst["span1"], runs, \
 	      worst["span2"], worst["span3"], worst["span4"]; \
 	    printf "shortest clk_core phases over %d runs: high %.3f ps, low %.3f ps, limit %.3f ps\n", runs, worst["high"], \
 	      worst["low"], limit_phase; \
 	    printf "crossing over %d runs: %d switches of the select (%d to B, %d to A), closest busy %.3f ns at u_sync_0, %.3f ns at u_sync_1\n", \
 	      runs, switches, to_b, to_a, worst["gap0"], worst["gap1"]; \
-	    bad = worst["ack1"] > limit_ack || worst["sel2"] > limit_sel || worst["sel3"] > limit_sel || \
-	      worst["sel4"] > limit_withdrawn || worst["high"] < limit_phase || worst["low"] < limit_phase || to_a == 0 || to_b == 0; \
+	    bad = worst["sel1"] > limit_sel || \
+	      worst["high"] < limit_phase || worst["low"] < limit_phase || to_a == 0 || to_b == 0; \
 	    if (bad) { print "RATE FAIL: a worst figure over the runs is beyond its limit"; exit 1 } \
 	    printf "RATE PASS: %d runs, %d switches of the select\n", runs, switches }'
 

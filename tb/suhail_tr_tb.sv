@@ -2342,9 +2342,11 @@ module suhail_tr_tb;
     wait_locked(8'hFF, RELOCK_LIMIT + 2000, taken);
     from_ack = longint'(($realtime - IO_DELAY_NS - ack_change_ns) / new_period);
     from_select = tick - select_tick;
-    $display("rate %0d: all lanes in lock %0d cycles of the new clock after the ack", rate, from_ack);
-    if (from_ack > RELOCK_LIMIT)
-      fail($sformatf("lanes back in lock %0d cycles after the rate change, limit %0d", from_ack, RELOCK_LIMIT));
+    $display("rate %0d: all lanes in lock %0d clk_core cycles after the change of sb_rate_sel, %0d cycles of the new clock after the ack",
+             rate, from_select, from_ack);
+    if (from_select > RELOCK_LIMIT)
+      fail($sformatf("lanes back in lock %0d cycles after the change of sb_rate_sel, limit %0d", from_select,
+                     RELOCK_LIMIT));
 
     // every word is checked on the index that ran through the switch, once the lanes have settled
     wait_ticks(2 * DUMP_SAMPLES);
@@ -3272,8 +3274,8 @@ module suhail_tr_tb;
       end
       // the third switch meets an update that every lane holds over idle cycles
       switch_rate(~sb_rate_sel, k == 2, from_select, from_ack);
-      if (from_ack > relock_worst)
-        relock_worst = from_ack;
+      if (from_select > relock_worst)
+        relock_worst = from_select;
       id = queue_read({8'h00, REG_STATUS}, 1);
       wait_reply(id + 1);
       if (reply_value.exists(id + 1) && reply_value[id + 1][8] !== sb_rate_sel)

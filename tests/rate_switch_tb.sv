@@ -7,7 +7,10 @@ module rate_switch_tb;
   localparam realtime CLK_A_HALF = 0.941176 / 2;
   localparam realtime CLK_B_HALF = 1.333333 / 2;
   localparam realtime SCAN_HALF = 2.5;
-  localparam realtime SHORTEST = CLK_A_HALF - 0.001;
+
+  // Phases are compared in whole femtoseconds, the bench's time precision, because a difference of
+  // two $realtime values in ns can come out a few attoseconds short of clk_a's own half period.
+  localparam longint SHORTEST_FS = longint'(CLK_A_HALF * 1.0e6);
   localparam int RELOCK_LIMIT = 4000;
   localparam int FIRST_LOCK_LIMIT = 8000;
   localparam int SETTLE_CYCLES = 32;
@@ -102,30 +105,32 @@ module rate_switch_tb;
   );
 
   // every high and low phase of clk_core
-  realtime last_edge = -1.0;
-  realtime shortest_high = 1.0e9;
-  realtime shortest_low = 1.0e9;
+  longint last_edge_fs = -1;
+  longint shortest_high = 64'sd1_000_000_000;
+  longint shortest_low = 64'sd1_000_000_000;
   int short_phases = 0;
   longint core_cycles = 0;
 
   always @(dut.clk_core) begin
-    realtime length;
+    longint now_fs;
+    longint length;
+    now_fs = longint'($realtime * 1.0e6);
     if ($isunknown(dut.clk_core)) begin
       if (rst_n && short_phases++ < 10)
         $error("%.3f ns: FAIL clk_core is unknown", $realtime);
     end else begin
-      if (last_edge >= 0.0) begin
-        length = $realtime - last_edge;
+      if (last_edge_fs >= 0) begin
+        length = now_fs - last_edge_fs;
         // the phase that just ended is the opposite of the new level
         if (dut.clk_core)
           shortest_low = (length < shortest_low) ? length : shortest_low;
         else
           shortest_high = (length < shortest_high) ? length : shortest_high;
-        if (length < SHORTEST && short_phases++ < 10)
+        if (length < SHORTEST_FS && short_phases++ < 10)
           $error("%.3f ns: FAIL clk_core %s phase of %.3f ps, limit %.3f ps", $realtime, dut.clk_core ? "low" : "high",
-                 length * 1000.0, SHORTEST * 1000.0);
+                 real'(length) / 1000.0, real'(SHORTEST_FS) / 1000.0);
       end
-      last_edge = $realtime;
+      last_edge_fs = now_fs;
       if (dut.clk_core)
         core_cycles++;
     end
@@ -569,7 +574,8 @@ module rate_switch_tb;
   initial begin
     longint cycles;
     longint switched;
-    longint from_select;
+    longint last_select;
+    longint from_ack;
     longint span;
     longint span_limit;
     bit locked;
@@ -605,11 +611,13 @@ module rate_switch_tb;
       earlier = ack_changes;
       sb_rate_sel = ~sb_rate_sel;
       switched = core_cycles;
+      last_select = switched;
       expect_ready_fall(switched);
       if (twice) begin
         back = draw.range(0, 60);
         repeat (back) @(posedge clk_a or posedge clk_b);
         sb_rate_sel = ~sb_rate_sel;
+        last_select = core_cycles;
       end
       wait_for_switches(earlier, twice ? 2 : 1, done);
       if (!done) begin
@@ -621,21 +629,21 @@ module rate_switch_tb;
         $display("FAIL switch %0d: the locks did not fall at the change of sb_rate_ack: sb_lock %b", switch_index, sb_lock);
         failures++;
       end
-      wait_for_lock(ack_change, RELOCK_LIMIT, cycles, locked);
-      from_select = core_cycles - switched;
+      wait_for_lock(last_select, RELOCK_LIMIT, cycles, locked);
+      from_ack = core_cycles - ack_change;
       span = ack_change - switched;
       span_limit = twice ? WITHDRAWN_TO_ACK : REQUEST_TO_ACK;
-      $display("switch %0d to rate %s after %0d cycles%s: sb_rate_ack %b %0d cycles after sb_rate_sel, every lane in lock %0d cycles after the ack, %0d after sb_rate_sel",
+      $display("switch %0d to rate %s after %0d cycles%s: sb_rate_ack %b %0d cycles after sb_rate_sel, every lane in lock %0d cycles after the last change of sb_rate_sel, %0d after the ack",
                switch_index, sb_rate_sel ? "B" : "A", pause, twice ? $sformatf(", withdrawn after %0d edges", back) : "",
-               sb_rate_ack, span, cycles, from_select);
+               sb_rate_ack, span, cycles, from_ack);
       if (!locked || cycles > RELOCK_LIMIT) begin
-        $display("FAIL switch %0d: lanes not in lock %0d cycles after the change of sb_rate_ack, limit %0d: sb_lock %b",
+        $display("FAIL switch %0d: lanes not in lock %0d cycles after the last change of sb_rate_sel, limit %0d: sb_lock %b",
                  switch_index, cycles, RELOCK_LIMIT, sb_lock);
         failures++;
       end
-      if (span > span_limit || from_select > RELOCK_LIMIT + span_limit) begin
-        $display("FAIL switch %0d: sb_rate_ack changed %0d cycles after sb_rate_sel, limit %0d, and every lane was in lock after %0d, limit %0d",
-                 switch_index, span, span_limit, from_select, RELOCK_LIMIT + span_limit);
+      if (span > span_limit) begin
+        $display("FAIL switch %0d: sb_rate_ack changed %0d cycles after the first change of sb_rate_sel, at most %0d expected",
+                 switch_index, span, span_limit);
         failures++;
       end
       if (sb_rate_ack !== sb_rate_sel) begin
@@ -644,8 +652,8 @@ module rate_switch_tb;
       end
       kind = twice ? 2 : int'(sb_rate_sel);
       kind_switches[kind]++;
-      relock_from_ack[kind] = (cycles > relock_from_ack[kind]) ? cycles : relock_from_ack[kind];
-      relock_from_select[kind] = (from_select > relock_from_select[kind]) ? from_select : relock_from_select[kind];
+      relock_from_select[kind] = (cycles > relock_from_select[kind]) ? cycles : relock_from_select[kind];
+      relock_from_ack[kind] = (from_ack > relock_from_ack[kind]) ? from_ack : relock_from_ack[kind];
       request_to_ack[kind] = (span > request_to_ack[kind]) ? span : request_to_ack[kind];
     end
 
@@ -682,17 +690,17 @@ module rate_switch_tb;
       watch_handshake = 1'b1;
     end
 
-    $display("relock_cycles %0d from the change of sb_rate_ack (to A %0d, to B %0d, withdrawn %0d), limit %0d",
-             relock_from_ack.max()[0], relock_from_ack[0], relock_from_ack[1], relock_from_ack[2], RELOCK_LIMIT);
-    $display("relock from the change of sb_rate_sel %0d (to A %0d, to B %0d, withdrawn %0d), limits %0d and %0d withdrawn",
+    $display("relock_cycles %0d from the last change of sb_rate_sel (to A %0d, to B %0d, withdrawn %0d), limit %0d",
              relock_from_select.max()[0], relock_from_select[0], relock_from_select[1], relock_from_select[2],
-             RELOCK_LIMIT + REQUEST_TO_ACK, RELOCK_LIMIT + WITHDRAWN_TO_ACK);
+             RELOCK_LIMIT);
+    $display("relock from the change of sb_rate_ack %0d (to A %0d, to B %0d, withdrawn %0d)", relock_from_ack.max()[0],
+             relock_from_ack[0], relock_from_ack[1], relock_from_ack[2]);
     $display("request to sb_rate_ack at most %0d cycles (to A %0d, to B %0d, withdrawn %0d), limits %0d and %0d withdrawn",
              request_to_ack.max()[0], request_to_ack[0], request_to_ack[1], request_to_ack[2], REQUEST_TO_ACK,
              WITHDRAWN_TO_ACK);
     $display("handshake faults over the switches: %0d in %0d changes of sb_rate_ack", handshake_faults, ack_changes);
-    $display("shortest clk_core phases: high %.3f ps, low %.3f ps, limit %.3f ps (clk_a's less 1 ps); %0d short or unknown",
-             shortest_high * 1000.0, shortest_low * 1000.0, SHORTEST * 1000.0, short_phases);
+    $display("shortest clk_core phases: high %.3f ps, low %.3f ps, limit %.3f ps (clk_a's own); %0d short or unknown",
+             real'(shortest_high) / 1000.0, real'(shortest_low) / 1000.0, real'(SHORTEST_FS) / 1000.0, short_phases);
     $display("rate_b_enable: %0d rises and %0d falls at a clk_b edge (%0d more in reset) checked at u_gate_1, %0d clk_b pulses out of place",
              openings, closings, reset_closings, gate_faults);
     if (early_ack)
