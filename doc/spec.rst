@@ -239,6 +239,12 @@ detector stages at order 3), so the sum of the next dump sees it from cycle 20
 of its 64 beats. The loop stays stable for any such delay up to the whole
 window.
 
+The dump-to-lane latency is 9 cycles. ted_dump comes with the 64th sample beat
+of the dump, and both are in the lane's input registers in cycle 0. The lanes'
+ph_* registers take the update in cycle 8, and the phase accumulator takes it
+from them in cycle 9. A lane with no sample beat in cycle 9 holds the update
+until its next sample beat.
+
 Update
 ~~~~~~
 
@@ -355,21 +361,47 @@ Formats
 Detector
 ~~~~~~~~
 
-The lane model gives the detector's slope at full-scale QPSK as
-K_d = 245,817 per sample of timing offset per dump, and its own pattern noise
-at lock as 3,805 rms (0.015 sample). Its S-curve repeats every symbol (2
-samples), with stable points on the symbol and unstable points half a symbol
-away. The detector reads -566 (-0.002 sample) at zero offset, so a lane
-locks 0.002 sample off the symbol instant.
+The detector's figures depend on the signal level. Full scale at the sample
+port puts the largest sample at 127, the largest value of the 8-bit samples.
+With raised-cosine pulses of roll-off 0.25 the largest sample of QPSK is 1.93
+times its symbol level, so full-scale QPSK has a symbol level of 65.76. The
+lane model gives the detector's slope K_d, per sample of timing offset per
+dump, and its own pattern noise at lock:
 
-These figures, and the gains and lock threshold derived from them below, hold
-for QPSK at full scale (levels of plus and minus 56) with raised-cosine pulses
-of roll-off 0.25. K_d follows the square of the signal level. For the 16QAM
-signal of the model's test case (levels 20 and 60, the same pulses and 27 dB
-of noise) the model gives K_d = 109,926 and a noise of 1,880 rms (0.017
-sample). With the reset gains the loop then runs at 0.45 of its design gain
-and the lock threshold stands for 0.23 sample, so software that knows its
-signal level loads gains and a threshold scaled by K_d.
+.. list-table::
+   :header-rows: 1
+   :widths: 40 16 18 26
+
+   * - Signal
+     - Symbol level
+     - K_d
+     - Own noise, rms
+   * - QPSK at full scale
+     - 65.76
+     - 245,817
+     - 3,805 (0.015 sample)
+   * - QPSK at the testbenches' level
+     - 56
+     - 169,239
+     - 2,746 (0.016 sample)
+   * - 16QAM of the model's test case, 27 dB of noise
+     - 20 and 60
+     - 109,926
+     - 1,880 (0.017 sample)
+
+The S-curve repeats every symbol (2 samples), with stable points on the symbol
+and unstable points half a symbol away. For QPSK at full scale the detector
+reads 29,943 at 1/8 sample of offset, which the loop model takes as
+K_d sin(pi/8) / pi, and -566 (-0.002 sample) at zero offset, so a lane locks
+0.002 sample off the symbol instant.
+
+The gains and the lock threshold below are derived from the full-scale K_d and
+hold for that level. K_d grows about as the square of the symbol level, so with
+the reset gains the loop runs at 0.69 of its design gain for QPSK at 56 and at
+0.45 for the 16QAM case, and the lock threshold stands for 0.147 and 0.23
+sample. The testbenches drive ordinary QPSK at 56, so their lock and relock
+figures come from the weaker loop. Software that knows its signal level loads
+gains and a threshold scaled by K_d.
 
 Gain
 ~~~~
@@ -459,8 +491,8 @@ registers are::
      - 24,832, 8 dumps
      -
 
-The gains scale with 1/K_d, which grows with the square of the signal level,
-and can be raised 3.77 times before a register is full. The shift is 12
+The gains scale with 1/K_d, which grows about as the square of the signal
+level, and can be raised 3.77 times before a register is full. The shift is 12
 because the skew gain would need k_sigma = 138,840 with a shift of 16. Capped
 at 32,760, that gain is 0.117 per dump, and the worst relock in the model
 (``--gain-shift 16``) rises to 6,416 cycles.
@@ -494,12 +526,13 @@ Lock
 
 The threshold is 4 times the design measurement noise, 4 x 0.025 x K_d =
 24,582, rounded up to the next multiple of 256 as 24,832 (0x6100), or an
-offset of 0.101 sample. It lies below the detector's output at 1/8 sample
-(29,943). The detector also reads zero half a symbol away from lock, where the
-loop drives the lane off slowly at first. With 4 dumps, a lane that starts
-there passes the test and then drops out again in 26% of rate switches. With 8
-dumps this falls to 2.1%, so the count is 8. sb_lock can therefore rise and
-fall while a lane acquires, and the relock time counts to the last rise.
+offset of 0.101 sample. It lies below the detector's reading at 1/8 sample of
+offset at full scale (Detector). The detector also reads zero half a symbol
+away from lock, where the loop drives the lane off slowly at first. With 4
+dumps, a lane that starts there passes the test and then drops out again in
+26% of rate switches. With 8 dumps this falls to 2.1%, so the count is 8.
+sb_lock can therefore rise and fall while a lane acquires, and the relock time
+counts to the last rise.
 
 Relock
 ~~~~~~

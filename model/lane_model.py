@@ -210,12 +210,12 @@ def raised_cosine(t, roll_off=ROLL_OFF):
     return np.where(edge, np.pi / 4 * np.sinc(1 / (2 * roll_off)), value)
 
 
-def qpsk_samples(symbols, offset=0.0, seed=1, span=24):
+def qpsk_samples(symbols, offset=0.0, seed=1, span=24, level=None):
     """QPSK with a raised-cosine pulse at 2 samples per symbol, full scale on both polarizations.
 
     Returns (4, 2 * symbols) integers on the rails X I, X Q, Y I, Y Q; symbol instants on even
     samples, moved later by offset samples. The amplitude puts the largest sample of the
-    unshifted signal at FULL_SCALE.
+    unshifted signal at FULL_SCALE, or else sets the symbol level to level.
     """
     rng = np.random.default_rng(seed)
     data = rng.choice([-1.0, 1.0], size=(4, symbols))
@@ -230,7 +230,7 @@ def qpsk_samples(symbols, offset=0.0, seed=1, span=24):
             wave[:, valid] += data[:, k[valid]] * raised_cosine(time[valid] - k[valid])
         return wave
 
-    scale = FULL_SCALE / np.max(np.abs(shape(0.0)[:, 4 * span:-4 * span]))
+    scale = FULL_SCALE / np.max(np.abs(shape(0.0)[:, 4 * span:-4 * span])) if level is None else level
     return np.clip(np.rint(scale * shape(offset)), -127, 127).astype(np.int64)
 
 
@@ -253,9 +253,9 @@ def run_lane(samples, delay, order=3, dumps=None):
     return np.array(errors[1:])
 
 
-def ted_slope(order=3, symbols=64 * 40, offset=0.05):
+def ted_slope(order=3, symbols=64 * 40, offset=0.05, level=None):
     """Mean ted_error per sample of timing offset; positive when the lane samples late."""
-    samples = qpsk_samples(symbols)
+    samples = qpsk_samples(symbols, level=level)
     late = run_lane(samples, offset, order).mean()
     early = run_lane(samples, -offset, order).mean()
     return (late - early) / (2 * offset)

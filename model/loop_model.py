@@ -40,14 +40,20 @@ EFFECT_CYCLE = 10
 # mu register to the detector sum at order 3: 6 interpolator and 4 detector stages
 DETECTOR_LATENCY = 10
 
-# rate switch, restart and lock; relock counts from the change of sb_rate_ack, and the first sample
-# beat after it is taken at the edge after s_axis_tready rises, 32 cycles later
+# rate switch, restart and lock; the runs count relock from the change of sb_rate_ack, and the first
+# sample beat after it is taken at the edge after s_axis_tready rises, 32 cycles later. The limit
+# counts from the last change of sb_rate_sel, up to SWITCH_SPAN cycles before sb_rate_ack changes
+# (a withdrawn request, 2 x 27 + 32).
 SWITCH_CYCLES = 33
+SWITCH_SPAN = 86
 RESTART_BEATS = 256
 LOCK_DELAY = 3
 LOCK_DUMPS = 8
 LOCK_DUMPS_LEAST = 4
 RELOCK_LIMIT = 4000
+
+# symbol level of the testbenches' QPSK
+BENCH_LEVEL = 56.0
 
 # acquisition range
 MAX_PPM = 200.0
@@ -94,11 +100,11 @@ def lane_model():
     return model
 
 
-def detector():
+def detector(level=None):
     """Slope K_d (ted_error per sample of offset per dump) and the detector's own noise per dump."""
     model = lane_model()
-    slope = float(model.ted_slope())
-    samples = model.qpsk_samples(DUMP * 40, seed=3)
+    slope = float(model.ted_slope(level=level))
+    samples = model.qpsk_samples(DUMP * 40, seed=3, level=level)
     errors = model.run_lane(samples, 0.0)
     return slope, float(np.std(errors)), float(np.mean(errors))
 
@@ -683,6 +689,9 @@ def main():
     print("  own noise at lock         %.0f rms (%.4f sample), mean %.0f (%.4f sample)"
           % (self_noise, self_noise / slope, bias, bias / slope))
     print("  design noise              %.0f rms (%.4f sample)" % (design_noise, MEASUREMENT_NOISE))
+    bench_slope, bench_noise, _ = detector(BENCH_LEVEL)
+    print("  QPSK at level %.0f          K_d %.0f, own noise %.0f rms (%.4f sample), %.2f of the design gain"
+          % (BENCH_LEVEL, bench_slope, bench_noise, bench_noise / bench_slope, bench_slope / slope))
 
     # steady-state gain
     r = MEASUREMENT_NOISE ** 2
@@ -755,8 +764,9 @@ def main():
             print("  %d dumps, %-12s worst %d, 99.9%% %d, median %d cycles; sb_lock fell in %.1f%% of runs"
                   % (lock_dumps, label, final.max(), percentile(final, 99.9), percentile(final, 50),
                      100.0 * glitches / args.runs))
-            check(final.max() <= RELOCK_LIMIT,
-                  "relock %d within %d cycles (%d dumps, %s)" % (final.max(), RELOCK_LIMIT, lock_dumps, label))
+            check(final.max() + SWITCH_SPAN <= RELOCK_LIMIT,
+                  "relock %d + %d within %d cycles (%d dumps, %s)"
+                  % (final.max(), SWITCH_SPAN, RELOCK_LIMIT, lock_dumps, label))
             if lock_dumps == LOCK_DUMPS:
                 check(glitches <= 0.05 * args.runs, "sb_lock falls after a rise in at most 5% of switches")
     hard = np.zeros((4 * 64, LANES))
@@ -768,7 +778,8 @@ def main():
     final, loop = relock_runs(gains, slope, self_noise, threshold, len(hard), args.seed + 1, hard, ppm)
     omega_max = max(omega_max, loop.extremes["omega"])
     print("  lanes at half a symbol    worst %d cycles" % final.max())
-    check(final.max() <= RELOCK_LIMIT, "relock %d within %d cycles from half a symbol" % (final.max(), RELOCK_LIMIT))
+    check(final.max() + SWITCH_SPAN <= RELOCK_LIMIT,
+          "relock %d + %d within %d cycles from half a symbol" % (final.max(), SWITCH_SPAN, RELOCK_LIMIT))
 
     # long runs through slips
     print("slips, 200 ppm and skews drifting 1e-4 sample per beat")

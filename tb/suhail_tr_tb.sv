@@ -121,7 +121,11 @@ module suhail_tr_tb;
   localparam int SKIP_WALK_SLIP = 12'h300;
   localparam real SKIP_WALK_THETA = 1.125;
   localparam real SKIP_WALK_SIGMA = 1.125;
-  localparam int ARRIVAL_GAP = 10;
+  // A loop update reaches the lanes in cycle 9 after the dump. The dump's last beat comes through the same
+  // registers and is at the lanes in cycle 0, so a beat sent ARRIVAL_GAP edges after it arrives in cycle 10
+  // and the update waits one cycle for it.
+  localparam int DUMP_TO_LANE_CYCLES = 9;
+  localparam int ARRIVAL_GAP = DUMP_TO_LANE_CYCLES + 1;
   localparam int HELD_SLIP_DUMPS = 80;
   localparam int LOCK_HOLD_DUMPS = 3;
   localparam int SYMBOL_RING = 512;

@@ -39,12 +39,17 @@ module lane_tb;
   localparam int DETECTOR_SHIFT = 11;
   localparam int EDGE_WINDOW [8] = '{1, 6, 12, 15, 15, 12, 6, 1};
 
-  // Detector readings for full-scale QPSK, 1/8 sample late and on the symbol. Full scale puts the
-  // largest sample of the signal at 127, which is a level of 65.8.
+  // detector readings of full-scale QPSK, whose largest sample is 127
   localparam real FULL_SCALE_STEP = 65.76;
-  localparam real DETECTOR_EIGHTH = 29943.0;
-  localparam real DETECTOR_ZERO = -566.0;
-  localparam real DETECTOR_TOLERANCE = 10000.0;
+  localparam real FULL_SCALE_READING_EIGHTH = 29943.0;
+  localparam real FULL_SCALE_READING_ZERO = -566.0;
+  localparam real READING_TOLERANCE = 10000.0;
+
+  // At TED_SHIFT 0 a band-edge tone of samples at 127 takes ted_error past its 24-bit range after 116
+  // symbols and the 36-bit sum past its own after about 460, so dumps of 256 beats saturate with room
+  // on both sides.
+  localparam int SATURATION_BEATS = 256;
+  localparam int SATURATION_DUMPS = 3;
 
   // signal
   localparam real ROLL_OFF = 0.25;
@@ -1995,12 +2000,17 @@ module lane_tb;
       for (int d = first_dump; d < first_dump + 4; d++)
         readings[k] += real'($signed(ted_errors[d])) / 4.0;
     end
-    if (readings[0] < DETECTOR_EIGHTH - DETECTOR_TOLERANCE || readings[0] > DETECTOR_EIGHTH + DETECTOR_TOLERANCE)
-      fail($sformatf("detector reads %0.0f at 1/8 sample late, expected %0.0f", readings[0], DETECTOR_EIGHTH));
-    if (readings[1] > -DETECTOR_EIGHTH + DETECTOR_TOLERANCE || readings[1] < -DETECTOR_EIGHTH - DETECTOR_TOLERANCE)
-      fail($sformatf("detector reads %0.0f at 1/8 sample early, expected %0.0f", readings[1], -DETECTOR_EIGHTH));
-    if (readings[2] < DETECTOR_ZERO - DETECTOR_TOLERANCE || readings[2] > DETECTOR_ZERO + DETECTOR_TOLERANCE)
-      fail($sformatf("detector reads %0.0f on the symbol, expected %0.0f", readings[2], DETECTOR_ZERO));
+    if (readings[0] < FULL_SCALE_READING_EIGHTH - READING_TOLERANCE ||
+        readings[0] > FULL_SCALE_READING_EIGHTH + READING_TOLERANCE)
+      fail($sformatf("detector reads %0.0f at 1/8 sample late, expected %0.0f", readings[0],
+                     FULL_SCALE_READING_EIGHTH));
+    if (readings[1] > -FULL_SCALE_READING_EIGHTH + READING_TOLERANCE ||
+        readings[1] < -FULL_SCALE_READING_EIGHTH - READING_TOLERANCE)
+      fail($sformatf("detector reads %0.0f at 1/8 sample early, expected %0.0f", readings[1],
+                     -FULL_SCALE_READING_EIGHTH));
+    if (readings[2] < FULL_SCALE_READING_ZERO - READING_TOLERANCE ||
+        readings[2] > FULL_SCALE_READING_ZERO + READING_TOLERANCE)
+      fail($sformatf("detector reads %0.0f on the symbol, expected %0.0f", readings[2], FULL_SCALE_READING_ZERO));
 
     // 16QAM on Y, a timing that wanders, reads of the registers and a new detector shift
     new_source(1'b0, 1'b1, 1'b0, 150.0, lane_phase_next());
@@ -2016,6 +2026,58 @@ module lane_tb;
     report("workload", errors_before, $sformatf("detector %0.0f, %0.0f and %0.0f at +1/8, -1/8 and 0 sample; %s",
                                                 readings[0], readings[1], readings[2],
                                                 datapath_summary("workload", start, 1800, 0, 30)));
+  endtask
+
+  // samples A, -A, -A, A repeated make a positive detector sum, and A, A, -A, -A a negative one
+  function automatic logic [63:0] band_edge_word(int beat, bit positive);
+    logic [7:0] sample [2];
+    for (int half = 0; half < 2; half++) begin
+      int position;
+      bit high;
+      position = (2 * beat + half) % 4;
+      high = positive ? position == 0 || position == 3 : position < 2;
+      sample[half] = high ? 8'h7F : 8'h81;
+    end
+    return {2{sample[1], sample[1], sample[0], sample[0]}};
+  endfunction
+
+  // The largest band-edge tone on every rail, first with a positive and then with a negative sum, at
+  // the lane's reset phase. Every dump must read the saturated value and match the model.
+  task automatic case_saturation();
+    int errors_before;
+    counts_t start;
+    int saturated [2];
+    logic [23:0] limits [2];
+    string summary;
+    errors_before = errors;
+    start = counts_now();
+
+    reset_lane(3);
+    idle(2);
+    stream_defaults();
+    ted_errors.delete();
+    for (int tone = 0; tone < 2; tone++)
+      for (int b = 0; b < SATURATION_DUMPS * SATURATION_BEATS; b++) begin
+        next_cycle();
+        put_beat(band_edge_word(b, tone == 0));
+        ted_dump = (b + 1) % SATURATION_BEATS == 0;
+      end
+    drain("saturation");
+
+    limits = '{24'h7F_FFFF, 24'h80_0000};
+    saturated = '{0, 0};
+    if (ted_errors.size() != 2 * SATURATION_DUMPS)
+      fail($sformatf("saturation: %0d dumps seen, %0d sent", ted_errors.size(), 2 * SATURATION_DUMPS));
+    foreach (ted_errors[d])
+      if (d < 2 * SATURATION_DUMPS && ted_errors[d] === limits[d / SATURATION_DUMPS])
+        saturated[d / SATURATION_DUMPS]++;
+    foreach (saturated[tone])
+      if (saturated[tone] != SATURATION_DUMPS)
+        fail($sformatf("saturation: %0d of the %s tone's %0d dumps read %h", saturated[tone],
+                       tone == 0 ? "positive" : "negative", SATURATION_DUMPS, limits[tone]));
+    summary = datapath_summary("saturation", start, 0, 4 * SATURATION_BEATS, 2 * SATURATION_DUMPS);
+    report("saturation", errors_before, $sformatf("%0d dumps at %h and %0d at %h; %s", saturated[0], limits[0],
+                                                  saturated[1], limits[1], summary));
   endtask
 
   // A frequency offset moves the timing through the slip thresholds: repeats at a positive offset,
@@ -2431,6 +2493,7 @@ module lane_tb;
       "config": begin
         case_registers();
         case_requests();
+        case_saturation();
       end
       "index": begin
         case_index_load();
