@@ -1,7 +1,7 @@
 SHELL := /bin/bash
 .SHELLFLAGS := -o pipefail -c
 .DELETE_ON_ERROR:
-.PHONY: all kit ci ci-sources signoff clean FORCE
+.PHONY: all kit ci ci-lane ci-top signoff clean FORCE
 
 all: tr_lane
 
@@ -59,13 +59,24 @@ signoff:
 # continuous integration: sign-off's checks of the sources at both levels, the lane through placement
 # with its floorplan and scan check and the equivalence of its placed netlist with the RTL, and the
 # early sign-off of both levels, and the model's test cases against their generator
-ci: ci-sources model-cases tr_lane-early tr_lane-equivalence check-floorplan suhail_tr-early-synth
+ci:
+	$(MAKE) kit
+	$(MAKE) -j 4 ci-sources-suhail_tr ci-sources-tr_lane ci-lane ci-top
 
-# the two levels' source checks side by side, each on half the cores, to keep within CI's time
-CI_THREADS ?= $(shell cores=$$(nproc); echo $$(( cores > 8 ? cores / 2 : 4 )))
+# Four branches side by side, after the kit's Liberty is unpacked once for all of them. The top's
+# mutants are the longest part, so its source checks take the cores that the other three leave.
+CI_CORES ?= $(shell nproc)
+CI_SHARE = $(shell echo $$(( $(CI_CORES) > 8 ? $(CI_CORES) / 4 : 2 )))
+CI_TOP_SHARE = $(shell echo $$(( $(CI_CORES) > 8 ? $(CI_CORES) - 3 * ($(CI_CORES) / 4) : 2 )))
 
-ci-sources:
-	$(MAKE) -j 2 ci-sources-tr_lane ci-sources-suhail_tr THREADS=$(CI_THREADS)
+ci-sources-suhail_tr: THREADS = $(CI_TOP_SHARE)
+ci-sources-tr_lane: THREADS = $(CI_SHARE)
+
+ci-lane:
+	$(MAKE) tr_lane-early tr_lane-equivalence check-floorplan THREADS=$(CI_SHARE) PNR_THREADS=$(CI_SHARE)
+
+ci-top:
+	$(MAKE) model-cases suhail_tr-early-synth THREADS=$(CI_SHARE) PNR_THREADS=$(CI_SHARE)
 
 ci-sources-%:
 	$(SIGNOFF) run signoff/$*.toml -j $(THREADS) --only lock,design,bench,mutants,coverage --out build/signoff/$*.sources
