@@ -130,6 +130,7 @@ module suhail_tr_tb;
   localparam int LOCK_HOLD_DUMPS = 3;
   localparam int SYMBOL_RING = 512;
   localparam int DETECTOR_DUMPS = 4;
+  localparam int DETECTOR_SERIES = 100;
   localparam int DETECTOR_LAG = 3;
   localparam int READ_DISTANCE = 64;
   localparam int LOOP_STEPS = 3;
@@ -245,6 +246,7 @@ module suhail_tr_tb;
   tr_random random;
 
   // clock control
+  bit run_clk_a = 1'b1;
   bit run_clk_b;
   bit run_scan_clk;
   int clock_select;
@@ -373,6 +375,7 @@ module suhail_tr_tb;
   logic [63:0] bits_high [LANES];
   logic [63:0] bits_low [LANES];
   bit structure_off;
+  bit resets_held;
   bit rate_known;
   bit data_off;
   bit check_unlocked [LANES];
@@ -438,7 +441,10 @@ module suhail_tr_tb;
     clk_a = 1'b0;
     forever begin
       #(period_a / 2.0);
-      clk_a = ~clk_a;
+      if (run_clk_a)
+        clk_a = ~clk_a;
+      else
+        clk_a = 1'b0;
     end
   endtask
 
@@ -630,7 +636,7 @@ module suhail_tr_tb;
       was_stopped[i] = lane_stopped(i);
     top_value[REG_CTRL] = value & 32'h0000_FFFF;
     for (int i = 0; i < LANES; i++) begin
-      if (lane_reset()[i])
+      if (lane_reset()[i] && !resets_held)
         lane_ctrl[i] = 2'b00;
       if (!was_stopped[i] && lane_stopped(i))
         lane_stops(i);
@@ -2042,6 +2048,22 @@ module suhail_tr_tb;
       end
   endtask
 
+  // A held update carries its frequency as well, so the sample beat after the one that applies it moves
+  // every lane's phase by the OMEGA of that update, even where OMEGA has since been cleared.
+  task automatic check_held_frequency(int theta, int omega, int sigma [LANES]);
+    int first [LANES];
+    logic [23:0] expected;
+    for (int i = 0; i < LANES; i++)
+      first[i] = queue_read({8'(i + 1), LANE_REG_PHASE}, 1);
+    settle_config();
+    for (int i = 0; i < LANES; i++) begin
+      expected = 24'(((longint'(saturate24(longint'(theta) + longint'(sigma[i]))) <<< 8) + longint'(omega)) >>> 8);
+      if (reply_value[first[i] + 1][23:0] !== expected)
+        fail($sformatf("lane %0d PHASE %06h one sample beat after a held update was applied, expected %06h (THETA + SIGMA_%0d + OMEGA %0d / 256)",
+                       i, reply_value[first[i] + 1][23:0], expected, i, omega));
+    end
+  endtask
+
   // Updates of the loop checked bit for bit against their equations, each from the states before it and
   // each lane's TED, with every lane in the reduction.
   task automatic check_loop_step();
@@ -2339,6 +2361,9 @@ module suhail_tr_tb;
       run_samples_to(samples_since_reset + 1);
       wait_ticks(8);
       check_lane_phases(theta, sigma, 8'hFF, 1'b0);
+      run_samples_to(samples_since_reset + 1);
+      wait_ticks(8);
+      check_held_frequency(theta, omega, sigma);
       stop_at_sample = -1;
     end
     first = queue_read({8'h00, REG_K_SIGMA}, values.size());
@@ -2355,6 +2380,54 @@ module suhail_tr_tb;
     // every word is checked on the index that ran through the switch, once the lanes have settled
     wait_ticks(2 * DUMP_SAMPLES);
     lane_settled = '{LANES{1'b1}};
+  endtask
+
+  // The same comparison over a long series of dumps, each checked once its symbols have left the output.
+  // A sum that differs only below the detector's shift shows in a few dumps in a hundred.
+  task automatic check_detector_series(int dumps);
+    int first [$];
+    longint dump_at [$];
+    longint middle;
+    int expected;
+    int seen;
+    int compared;
+    symbol_tracking = 1'b1;
+    compared = 0;
+    wait_samples(2 * DUMP_SAMPLES);
+    for (int k = 0; k <= dumps; k++) begin
+      if (k < dumps) begin
+        middle = after_next_dump() - DUMP_SAMPLES / 2;
+        if (middle <= samples_since_reset)
+          middle += DUMP_SAMPLES;
+        wait_samples(middle - samples_since_reset);
+        dump_at.push_back(middle - DUMP_SAMPLES / 2);
+        for (int i = 0; i < LANES; i++)
+          first.push_back(queue_read({8'(i + 1), LANE_REG_TED}, 1));
+        settle_config();
+      end else begin
+        wait_samples(3 * DUMP_SAMPLES);
+      end
+
+      // dumps whose symbols have all reached the output
+      while (dump_at.size() > 0 && (k == dumps || dump_at[0] + 3 * DUMP_SAMPLES <= samples_since_reset)) begin
+        for (int i = 0; i < LANES; i++) begin
+          seen = signed24(reply_value[first[i] + 1][23:0]);
+          if (!detector_sum(i, dump_at[0], expected))
+            fail($sformatf("lane %0d: the symbols of the dump at sample beat %0d did not all reach the output", i, dump_at[0]));
+          else if (expected != seen)
+            fail($sformatf("lane %0d TED %0d for the dump at sample beat %0d, the lane model gives %0d from its output",
+                           i, seen, dump_at[0], expected));
+        end
+        compared++;
+        void'(dump_at.pop_front());
+        for (int i = 0; i < LANES; i++)
+          void'(first.pop_front());
+      end
+    end
+    symbol_tracking = 1'b0;
+    if (compared != dumps)
+      fail($sformatf("TED compared over %0d of %0d dumps", compared, dumps));
+    $display("tick %0d: TED of every lane checked against the lane model over a series of %0d dumps", tick, compared);
   endtask
 
   // tests
@@ -2384,6 +2457,7 @@ module suhail_tr_tb;
       fail($sformatf("%0.4f symbols per cycle, below %0.2f", symbols, THROUGHPUT_GOAL));
     check_loop_state(2.0e-5);
     check_detector_sums(DETECTOR_DUMPS);
+    check_detector_series(DETECTOR_SERIES);
     read_word({8'h00, REG_STATUS}, value);
     read_word({8'h00, REG_COMMON_SLIPS}, value);
     if (value != common)
@@ -2754,6 +2828,10 @@ module suhail_tr_tb;
     // three moves that the loop follows one by one, and back. Every lane so leaves a count of 0 by a skip
     // and by a repeat.
     for (int step = 0; step < 4; step++) begin
+
+      // The way back runs without the idle cycles, so that each lane slip is applied by the sample beat
+      // of its decision. OVERFLOW, read at the end of the run, must stay 0 through it.
+      dump_gap = step == 1 ? 0 : DUMP_GAP;
 
       // every word of a lane is checked again from shortly after its slip, in lock or not
       for (int i = 0; i < LANES; i++) begin
@@ -3310,7 +3388,12 @@ module suhail_tr_tb;
     data_off = 1'b1;
     acquired = 1'b0;
     structure_off = 1'b1;
-    #(random.between(0.0, period_a));
+
+    // clk_a stopped low, so that nothing but test_mode can shut the rate side of the test mux
+    clock_select = 2;
+    @(posedge clk_a);
+    run_clk_a = 1'b0;
+    #(random.between(0.0, period_a) + period_a);
     test_mode = 1'b1;
     repeat (SCAN_ENTRY_CYCLES) @(posedge scan_clk);
     clock_select = 2;
@@ -3325,10 +3408,23 @@ module suhail_tr_tb;
     expect_value(id + 1, ID_VALUE, "ID in test mode");
     id = queue_read({8'h04, LANE_REG_ID}, 1);
     expect_value(id + 1, LANE_ID_VALUE, "lane 3 ID in test mode");
+    run_clk_a = 1'b1;
     rst_n = 1'b0;
     wait_ticks(24);
     id = queue_read({8'h00, REG_ID}, 1);
     expect_value(id + 1, ID_VALUE, "ID in test mode with rst_n low");
+
+    // lane resets are held released as well, so each lane keeps its CTRL through lane_reset
+    resets_held = 1'b1;
+    for (int i = 0; i < LANES; i++)
+      void'(queue_write({8'(i + 1), LANE_REG_CTRL}, '{32'(i % 3 + 1)}));
+    void'(queue_write({8'h00, REG_CTRL}, '{32'h0000_FFFF}));
+    wait_ticks(16);
+    void'(queue_write({8'h00, REG_CTRL}, '{32'h0000_00FF}));
+    for (int i = 0; i < LANES; i++) begin
+      id = queue_read({8'(i + 1), LANE_REG_CTRL}, 1);
+      expect_value(id + 1, 32'(i % 3 + 1), $sformatf("lane %0d CTRL after lane_reset in test mode", i));
+    end
     settle_config();
 
     // shift, then leave test mode with the reset applied
@@ -3341,6 +3437,7 @@ module suhail_tr_tb;
     scan_en = 1'b0;
     wait_ticks(2);
     test_mode = 1'b0;
+    resets_held = 1'b0;
     core_in_reset = 1'b1;
     reset_assert_tick = tick + 4;
     clock_select = 0;

@@ -51,6 +51,10 @@ module lane_tb;
   localparam int SATURATION_BEATS = 256;
   localparam int SATURATION_DUMPS = 3;
 
+  // mirrored samples between 104 and 127 in magnitude
+  localparam int NEAR_LIMIT_BEATS = 1536;
+  localparam int NEAR_LIMIT_LEAST = 2;
+
   // signal
   localparam real ROLL_OFF = 0.25;
   localparam int PULSE_SPAN = 8;
@@ -545,6 +549,7 @@ module lane_tb;
   longint symbols_read = 0;
   longint symbols_checked = 0;
   longint mirrors_checked = 0;
+  int near_limit [8][2];
   int worst_sample = 0;
   real error_power = 0.0;
   longint error_count = 0;
@@ -734,6 +739,12 @@ module lane_tb;
       if (value[63:32] !== value[31:0])
         fail($sformatf("symbol %h of beat %0d: X %h and Y %h differ, from the same samples", symbol.index,
                        symbol.beat, value[31:0], value[63:32]));
+      for (int k = 0; k < 8; k++) begin
+        if (value[8 * k +: 8] == 8'h7E)
+          near_limit[k][0]++;
+        if (value[8 * k +: 8] == 8'h82)
+          near_limit[k][1]++;
+      end
     end
     if (window_from_source(symbol))
       compare_with_source(symbol, value);
@@ -2080,6 +2091,49 @@ module lane_tb;
                                                   saturated[1], limits[1], summary));
   endtask
 
+  // Random samples close to full scale, the same on both polarizations. Every sample of the output
+  // must meet 126 and -126 a few times, one step inside each limit, and X must still equal Y there.
+  task automatic case_near_limits();
+    int errors_before;
+    counts_t start;
+    int earlier [8][2];
+    int least;
+    string summary;
+    errors_before = errors;
+    start = counts_now();
+    earlier = near_limit;
+
+    reset_lane(3);
+    idle(2);
+    stream_defaults();
+    for (int b = 0; b < NEAR_LIMIT_BEATS; b++) begin
+      logic [31:0] half;
+      next_cycle();
+      for (int k = 0; k < 4; k++) begin
+        int level;
+        level = $urandom_range(127, 104);
+        half[8 * k +: 8] = 8'((b / 32) % 2 == 0 ? level : -level);
+      end
+      put_beat({half, half});
+    end
+    drain("near_limits");
+
+    least = NEAR_LIMIT_BEATS;
+    for (int k = 0; k < 8; k++)
+      for (int sign = 0; sign < 2; sign++) begin
+        int seen;
+        seen = near_limit[k][sign] - earlier[k][sign];
+        if (seen < least)
+          least = seen;
+        if (seen < NEAR_LIMIT_LEAST)
+          fail($sformatf("near_limits: byte %0d read %0d %0d times, at least %0d expected", k,
+                         sign == 0 ? 126 : -126, seen, NEAR_LIMIT_LEAST));
+      end
+    summary = datapath_summary("near_limits", start, 0, NEAR_LIMIT_BEATS / 2, 0);
+    report("near_limits", errors_before, $sformatf("each sample at 126 and at -126 at least %0d times; %s", least,
+                                                   summary));
+  endtask
+
   // A frequency offset moves the timing through the slip thresholds: repeats at a positive offset,
   // lane skips and scheduled skips at a negative one.
   task automatic case_tracking(real ppm);
@@ -2494,6 +2548,7 @@ module lane_tb;
         case_registers();
         case_requests();
         case_saturation();
+        case_near_limits();
       end
       "index": begin
         case_index_load();
