@@ -1,6 +1,6 @@
 name,figure,value
 suhail_tr,bench_out_symbols_per_cycle,8
-suhail_tr,bench_relock_cycles,1405
+suhail_tr,bench_relock_cycles,1533
 suhail_tr,cell_area_um2,5937.81
 suhail_tr,core_area_um2,93792.5
 suhail_tr,die_area_um2,94184.5
