@@ -216,3 +216,80 @@ Each has a directed test or check on the design as built.
        0xCB0.
      - test=ppm_neg and test=skew, make check-common-skip (eight skews from
        -60 to 60) and make check-skip-loss, and the model's long runs
+
+Release review
+--------------
+
+Release 1.0 was read as chip integration reads a hand-off, and its sign-off
+was repeated from a clean checkout. The clean rebuild gave every figure of
+the record exactly. The other findings below are covered in release 1.1 by
+the runs named, and runs/release-1.1.rst records each.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 32 25
+
+   * - #
+     - Finding
+     - Severity
+     - Fix
+     - Covered by
+   * - V1
+     - Sign-off's DRC deck and its mutants run on one draw of windows and
+       mutants, so windows and mutants outside that draw were never checked.
+     - minor
+     - Two further draws at each level (--seed 11 and 12), with every new
+       survivor either caught by a better test or shown to leave every port
+       unchanged. The design and the draw are unchanged.
+     - signoff run --only drc,mutants --seed 11 and 12 at both levels, and
+       scripts/drc_windows.py for the windows the draws checked together
+   * - V2
+     - make check-flat timed the SRAM's read arc without the lane's 10%
+       derate on the SRAM's typical-only view, so the rd_data paths were
+       timed flat about 11 ps more optimistically than in the lane's
+       sign-off.
+     - minor
+     - Flat timing takes the lane's two SRAM derate lines from the lane's
+       clock constraints and stops if either is missing.
+     - make check-flat, which prints the worst SRAM read and write paths of
+       every mode and corner
+   * - V3
+     - Relock was limited to 4,000 cycles from sb_rate_ack, and to 4,027
+       from sb_rate_sel (4,086 for a withdrawn request), which loosened the
+       requirement by the switch's own span. The shortest clk_core phase was
+       held to clk_a's less 1 ps.
+     - minor
+     - Relock is held to 4,000 cycles from the last change of sb_rate_sel
+       everywhere, and the phase to clk_a's own 470.588 ps, compared in
+       whole femtoseconds.
+     - make check-rate-switch, the bench figure relock_cycles
+       (test=rate_switch) and the loop model's relock checks
+   * - V4
+     - The Detector section gave K_d for QPSK at levels of plus and minus 56
+       and called that full scale, while the model's figure holds for a
+       largest sample of 127 (symbol level 65.76). The lane's bench left the
+       detector's saturation uncovered, and test=ppm_neg took its resume gap
+       from the pipeline.
+     - minor
+     - The specification defines full scale at the port and gives K_d for
+       each signal from the model. The lane's bench drives the detector into
+       saturation both ways. The dump-to-lane latency is stated once and the
+       bench derives its gap from it.
+     - The lane's bench, test=config and test=workload, the top's bench,
+       test=ppm_neg, and python3 model/loop_model.py --check
+   * - V5
+     - The README and the integration notes did not say that crosstalk is
+       not analysed, that part of sign-off's equivalence rests on random
+       cycles, which mode the block's Liberty models, or how much slew and
+       capacitance margin remains.
+     - minor
+     - Each is stated under Known limits and in the integration notes, with
+       the nets into and over the lanes by layer, and the worst slew and
+       capacitance at each level from sign-off's electrical items.
+     - make checks (report-over-lanes) and the release's sign-off runs
+   * - V6
+     - make ci took 32 minutes on a loaded machine, against an aim of 20.
+     - minor
+     - CI runs its four parts side by side.
+     - make ci on a clean clone on an idle machine, timed in the README
+

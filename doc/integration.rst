@@ -10,7 +10,8 @@ and the clock muxes. Every signal pin is on the south edge. The ports and their
 behaviour are specified in the Interface, and the clocks, resets and floorplan
 in the Specification.
 
-Measured figures in these notes are those of release 1.0. They come from the
+Measured figures in these notes are those of release 1.0 unless a section
+names release 1.1, whose layouts are the same. They come from the
 routed layouts of both levels that the hand-off views are written from, from
 flat timing of the whole block across both levels, and from each level's
 sign-off.
@@ -46,6 +47,56 @@ x = 13.824, 100.656, 187.488 and 274.320 um, all unrotated.
 
 The top routes signals on M2 to M7 and its clock nets on M4 to M7. Inside the
 lanes, signals stay on M2 to M6.
+
+Nets into and over the lanes
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The lanes' abstracts obstruct M1 to M6, so the top reaches a lane only at its
+pins and can cross it only on M7. The top's repair on global routes runs
+without the router's cures against switching neighbours on these nets, which
+would add about 16,600 buffers to the top for no gain in routability, and
+nothing in the flow or in sign-off analyses crosstalk. The nets below are
+therefore unanalysed for coupled noise and for the delay that coupling adds.
+The figures are those of make checks (report-over-lanes) on the routed top of
+release 1.0.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - Nets
+     - Into the lanes
+     - More than 1 um over a lane
+     - Length over the lanes, M7 (um)
+   * - smp_data, the sample stream
+     - 512
+     - 13
+     - 1,249.6
+   * - Repair buffers on the upper row's long nets
+     - 0
+     - 8
+     - 769.0
+   * - scan_in
+     - 32
+     - 2
+     - 192.2
+   * - rd_data
+     - 512
+     - 1
+     - 96.1
+   * - cfg_rdata
+     - 256
+     - 1
+     - 96.1
+   * - Every other lane port
+     - 1,301
+     - 0
+     - 0
+
+Every net that runs over a lane serves the upper row (lanes 4 to 7) and
+crosses a lane of the lower row from south to north. The 2,613 nets into the
+lanes end at the lane pins on M5 and otherwise run in the band and the
+channels between the lanes, on M2 to M7.
 
 Blockages and the upper layers
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -616,11 +667,21 @@ layouts of both levels. Nothing there is committed.
 
 The kit's extraction rules have one corner, so the three SPEF files of a
 level carry the same parasitics. Times in the constraints and models are in
-ps and capacitances in fF. The block's Liberty models func_a only. Timing in
-func_b and shift, and timing across both levels, reads suhail_tr.v with both
-levels' parasitics and that mode's constraints, and without the lane's
-Liberty, since some timers link a Liberty cell in place of a module of the
-same name.
+ps and capacitances in fF. The block's Liberty is written from the func_a
+constraints, one corner a session, so every arc of the stream, sideband and
+register ports is related to clk_a at 941 ps. The view has no scan arcs, and
+clk_b and scan_clk appear in it only through the rate mux's registers and
+their clock-tree paths. Timing in func_b and shift, and timing across both
+levels, reads suhail_tr.v with both levels' parasitics and that mode's
+constraints, and without the lane's Liberty, since some timers link a Liberty
+cell in place of a module of the same name.
+
+An integrator who times rate B through the Liberty view instead must relate
+each clk_a arc to clk_b, with clk_b's period and uncertainty. In func_b the
+same tree behind the rate mux clocks the port registers, but from the clk_b
+pin the mean arrival is 1.6 ps later at SS and 0.6 ps later at FF (Insertion
+delay), so clock-to-output and hold arcs must each grow by that difference and
+setup arcs shrink by it. Shift cannot be timed through the view at all.
 
 The kit gives the SRAM (fakeregfile_128x64) an abstract and a typical Liberty
 view but no layout. The memory is therefore an empty cell of that name in
