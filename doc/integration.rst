@@ -688,6 +688,38 @@ view but no layout. The memory is therefore an empty cell of that name in
 tr_lane.gds and in each of the eight lanes of suhail_tr.gds, which must be
 replaced by the memory's layout, and DRC and LVS see it as a black box.
 
+Slew and capacitance
+--------------------
+
+Both levels are repaired with no slew or capacitance margin. Sign-off's
+electrical items of release 1.1 give the worst pins in func_a (the other
+modes are the same) against the Liberty limits:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 10 37 37
+
+   * - Level
+     - Corner
+     - Worst slew (limit)
+     - Worst capacitance (limit)
+   * - tr_lane
+     - SS
+     - 185.3 ps (320 ps)
+     - 4.53 fF (23.04 fF)
+   * - tr_lane
+     - FF
+     - 8.4 ps at the SRAM's rdata_out (227 ps)
+     - 5.38 fF (23.04 fF)
+   * - suhail_tr
+     - SS
+     - 185.8 ps (320 ps)
+     - 9.13 fF (23.04 fF)
+   * - suhail_tr
+     - FF
+     - 133.0 ps (320 ps)
+     - 10.82 fF (23.04 fF)
+
 Estimates
 ---------
 

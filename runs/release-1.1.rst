@@ -1,0 +1,113 @@
+release-1.1: the review's fixes on release 1.0's layouts, the top not signed off
+==============================================================================
+
+Release 1.1 changes no RTL and no layout. Its flow inputs differ from release
+1.0 only in the comment of the top's repair hook, which changes every stage's
+key, so both levels were rebuilt from a clean checkout of commit 6d783f5
+with an empty build folder by ``make signoff SIGNOFF_THREADS=11``. The rebuilt
+DEF, netlist and SPEF of both levels are byte for byte those of release 1.0.
+The lane gives SIGNOFF PASS with the release bars. The top fails one item,
+the gate-level simulation of the routed netlist in test=test_mode, so release
+1.1 is not signed off at the top::
+
+  SIGNOFF PASS tr_lane: 30 passed; not applicable: frozen, antenna, rebuilt, levels
+  FAIL  gatesim      23 of 24 items passed, 1211 s
+          fail final/test=test_mode: fails from seed1, seed2, seed3, ones: BENCH FAIL, after: ERROR tick 1160 (1784959): sb_lock[1] high 911 sample beats after the reset, not before 9223372036854775807
+  SIGNOFF FAIL suhail_tr (not signed off): 31 passed; failed: gatesim; not applicable: frozen, antenna
+
+The failing check came with the bench's new test-mode step (commit 679c07d),
+which stops clk_a before test_mode rises and writes every lane's CTRL and
+lane_reset while in test mode with rst_n low. The same run passes on the RTL
+and on the synthesized netlist, but on the routed netlist, from every initial
+state tried, sb_lock of lanes 1 to 7 rises in test mode before any sample
+beat after the reset, where the bench allows no lock. Whether the bench's
+expectation or the routed netlist is wrong was not found before the session
+ended. The check stays in as a listed miss, and release 1.0 (commit ffda8a3)
+remains the signed-off release of the top.
+
+The whole outputs are in runs/reports/release-1.1-lane-signoff.txt and
+runs/reports/release-1.1-top-signoff.txt. make signoff took 81 minutes on 15 cores
+(the lane's whole run about 17 minutes, the top's about 58, of which its DRC windows took 35 and its faults 24), and
+ended with make checks, which passed.
+
+What changed since release 1.0
+-------------------------------
+
+=========================================  ==============================================================
+finding                                    change, and the run that shows it
+=========================================  ==============================================================
+one draw of DRC windows and mutants        two further draws at each level (review-01); with the
+                                           release draw, DRC checked 63 of the lane's 80 windows and
+                                           318 of the top's 962, all clean
+flat timing without the SRAM derate        make check-flat applies the lane's 10% derate; worst SRAM
+                                           read in func_a at SS +644.3 to +633.4 ps, hold at FF
+                                           +196.8 to +185.9 ps; writes unchanged
+relock counted from sb_rate_ack            4,000 cycles from the last change of sb_rate_sel; make
+                                           check-rate-switch 2,104 over 32 runs, bench 1,533
+clk_core phase held to clk_a's less 1 ps   held to clk_a's 470.588 ps, compared in femtoseconds
+detector full scale and saturation         full scale defined at the port, K_d given for each level;
+                                           the lane bench's saturation case takes its coverage from
+                                           98.4% / 98.7% to 100% / 100%
+ppm_neg gap from the pipeline              derived from the stated dump-to-lane latency of 9 cycles
+unsaid limits                              crosstalk, random-cycle equivalence, the Liberty's mode
+                                           and the slew and capacitance margins, in the README and
+                                           the integration notes
+CI time                                    four parts side by side; not timed on an idle machine
+=========================================  ==============================================================
+
+Recorded figures
+----------------
+
+The top's bench figure relock_cycles now counts from sb_rate_sel, and the
+bench's new checks lengthen the rate-switch run, so it was recorded again
+before the release (1,405 from sb_rate_ack became 1,533 from sb_rate_sel)
+with ``signoff run --only lock,design,bench,mutants,coverage --record``. The
+lane's bench records no figure.
+
+Slew and capacitance
+--------------------
+
+repair_design runs with no slew or capacitance margin. Sign-off's electrical
+items give the worst pins against the Liberty limits:
+
+========  ======  ====================================  ===========================
+level     corner  worst slew (limit)                    worst capacitance (limit)
+========  ======  ====================================  ===========================
+tr_lane   SS      185.3 ps (320 ps)                     4.53 fF (23.04 fF)
+tr_lane   FF      8.4 ps at the SRAM's rdata (227 ps)   5.38 fF (23.04 fF)
+suhail_tr SS      185.8 ps (320 ps)                     9.13 fF (23.04 fF)
+suhail_tr FF      133.0 ps (320 ps)                     10.82 fF (23.04 fF)
+========  ======  ====================================  ===========================
+
+Own checks
+----------
+
+make checks ran last in make signoff and passed, with the same figures as
+release 1.0 except where the checks changed::
+
+  ok   func_a SS setup WNS 23.5 ps, hold WNS 20.2 ps, 0 nets without parasitics; through lane pins 97.2 / 78.5 ps, at top ports 58.7 / 56.0 ps
+       func_a SS SRAM read setup 633.4 ps, hold 184.6 ps; write setup 551.6 ps, hold 92.1 ps
+       func_a FF SRAM read setup 649.0 ps, hold 185.9 ps; write setup 720.0 ps, hold 20.1 ps
+  relock_cycles 2104 from the last change of sb_rate_sel over 32 runs (to A 2104, to B 1823, withdrawn 2003), limit 4000
+  shortest clk_core phases over 32 runs: high 470.588 ps, low 470.588 ps, limit 470.588 ps
+  RATE PASS: 32 runs, 504 switches of the select
+  46188 routed nets, 2613 into the 8 lanes, 25 running over a lane for more than 1 um
+
+The top's sign-off figures equal release 1.0's: setup +51.1 ps, hold +9.4 ps,
+5,937.8 um2 of cells, 27,276 cells after synthesis, and 220.0 mW with the
+lanes. make handoff was not run for release 1.1; the views of release 1.0
+come from the same layouts.
+
+Not checked, or weak
+--------------------
+
+* The top's gate-level test=test_mode fails, as above.
+* make ci has not been timed on an idle machine since its parts run side by
+  side. The release's sign-off took the machine for the time left.
+* The review draws' survivors that are not caught, and the arguments that
+  rest on reasoning alone, are listed in review-01.
+* The lane bench's detector-gain check cannot tell full scale from the
+  benches' level of 56 (a tolerance of 10,000 around 29,943).
+* The other weaknesses of release 1.0 stand: SRAM timing and power from a
+  typical-only view, no LVS deck or antenna rules in the kit, one set of RC
+  rules for every corner, and the block's Liberty from func_a alone.
