@@ -72,8 +72,11 @@ CI_TOP_SHARE = $(shell echo $$(( $(CI_CORES) > 8 ? $(CI_CORES) - 3 * ($(CI_CORES
 ci-sources-suhail_tr: THREADS = $(CI_TOP_SHARE)
 ci-sources-tr_lane: THREADS = $(CI_SHARE)
 
+# The floorplan check reads the placed DEF that the early run builds, and names no prerequisite of
+# its own (it also serves make checks on a finished lane): it runs after the other two.
 ci-lane:
-	$(MAKE) tr_lane-early tr_lane-equivalence check-floorplan THREADS=$(CI_SHARE) PNR_THREADS=$(CI_SHARE)
+	$(MAKE) tr_lane-early tr_lane-equivalence THREADS=$(CI_SHARE) PNR_THREADS=$(CI_SHARE)
+	$(MAKE) check-floorplan THREADS=$(CI_SHARE) PNR_THREADS=$(CI_SHARE)
 
 ci-top:
 	$(MAKE) model-cases suhail_tr-early-synth THREADS=$(CI_SHARE) PNR_THREADS=$(CI_SHARE)
