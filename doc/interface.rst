@@ -667,6 +667,10 @@ scan_en high shifts every chain and opens every lane and register-bank clock
 gate. The gates of the two clock muxes have their test enables tied low. With
 scan_en low and test_mode high, a scan_clk edge is a capture cycle.
 
+While scan_en is high, every register in a chain shifts, and the outputs
+that registers drive, sb_lock among them, show the chains' data. They carry
+no meaning from the first shift cycle until rst_n has acted.
+
 When test_mode falls, the scan side of the test mux is cleared at once and
 clk_core returns to the rate mux. The state left by a scan test has no
 meaning, so rst_n must be applied before functional operation resumes.

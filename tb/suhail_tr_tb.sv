@@ -376,6 +376,9 @@ module suhail_tr_tb;
   logic [63:0] bits_low [LANES];
   bit structure_off;
   bit resets_held;
+  // from the first shift cycle until the reset after test mode has acted, every register holds chain
+  // data, so sb_lock carries no meaning (Test mode and scan in the interface description)
+  bit scan_state;
   bit rate_known;
   bit data_off;
   bit check_unlocked [LANES];
@@ -1398,7 +1401,12 @@ module suhail_tr_tb;
 
   function automatic void check_locks();
     if (sb_lock !== last_lock)
-      $display("tick %0d: sb_lock %02h, %0d sample beats after the reset", tick, sb_lock, samples_since_reset);
+      $display("tick %0d: sb_lock %02h, %0d sample beats after the reset%s", tick, sb_lock, samples_since_reset,
+               scan_state ? " (chain data)" : "");
+    if (scan_state) begin
+      last_lock = sb_lock;
+      return;
+    end
     for (int i = 0; i < LANES; i++) begin
       if (sb_lock[i] === 1'b1 && tick >= lock_low_from[i] && samples_since_reset < lock_earliest[i]) begin
         fail($sformatf("sb_lock[%0d] high %0d sample beats after the reset, not before %0d",
@@ -3429,6 +3437,7 @@ module suhail_tr_tb;
 
     // shift, then leave test mode with the reset applied
     structure_off = 1'b1;
+    scan_state = 1'b1;
     scan_en = 1'b1;
     for (int k = 0; k < 40; k++) begin
       scan_in = {4'(random.next()), 32'(random.next())};
@@ -3446,6 +3455,7 @@ module suhail_tr_tb;
     config_queue.delete();
     parse_state = PARSE_HEADER;
     wait_ticks(RESET_CYCLES + 8);
+    scan_state = 1'b0;
     structure_off = 1'b0;
     wait_ticks(4);
     @(negedge clk_a);
