@@ -290,6 +290,19 @@ the runs named, and runs/release-1.1.rst records each.
    * - V6
      - make ci took 32 minutes on a loaded machine, against an aim of 20.
      - minor
-     - CI runs its four parts side by side.
-     - make ci on a clean clone on an idle machine, timed in the README
+     - CI runs its four parts side by side, with the lane's floorplan check
+       after its placement.
+     - .ci/run from a clean clone, 13 minutes 18 seconds on 15 cores
+       (README, Building and testing)
+   * - V7
+     - The bench's new test-mode step expected sb_lock to stay low while
+       the chains shift, so the routed netlist, whose sb_lock registers lie
+       on the chains, failed gate-level test=test_mode from every initial
+       state. The RTL and the synthesized netlist have no chains and passed.
+     - major
+     - The interface description states that outputs carry no meaning from
+       the first shift cycle until rst_n has acted, and the bench's lock
+       check rests over that span.
+     - Sign-off gatesim at the top (final/test=test_mode, seeds 1 to 3 and
+       ones) in the release 1.1 run
 

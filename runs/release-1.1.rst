@@ -1,34 +1,60 @@
-release-1.1: the review's fixes on release 1.0's layouts, the top not signed off
-==============================================================================
+release-1.1: the review's fixes on release 1.0's layouts, signed off at both levels
+===================================================================================
 
 Release 1.1 changes no RTL and no layout. Its flow inputs differ from release
 1.0 only in the comment of the top's repair hook, which changes every stage's
 key, so both levels were rebuilt from a clean checkout of commit 6d783f5
 with an empty build folder by ``make signoff SIGNOFF_THREADS=11``. The rebuilt
 DEF, netlist and SPEF of both levels are byte for byte those of release 1.0.
-The lane gives SIGNOFF PASS with the release bars. The top fails one item,
-the gate-level simulation of the routed netlist in test=test_mode, so release
-1.1 is not signed off at the top::
 
-  SIGNOFF PASS tr_lane: 30 passed; not applicable: frozen, antenna, rebuilt, levels
+That first run gave SIGNOFF PASS for the lane and failed one item at the top,
+the gate-level simulation of the routed netlist in test=test_mode::
+
   FAIL  gatesim      23 of 24 items passed, 1211 s
           fail final/test=test_mode: fails from seed1, seed2, seed3, ones: BENCH FAIL, after: ERROR tick 1160 (1784959): sb_lock[1] high 911 sample beats after the reset, not before 9223372036854775807
   SIGNOFF FAIL suhail_tr (not signed off): 31 passed; failed: gatesim; not applicable: frozen, antenna
 
-The failing check came with the bench's new test-mode step (commit 679c07d),
-which stops clk_a before test_mode rises and writes every lane's CTRL and
-lane_reset while in test mode with rst_n low. The same run passes on the RTL
-and on the synthesized netlist, but on the routed netlist, from every initial
-state tried, sb_lock of lanes 1 to 7 rises in test mode before any sample
-beat after the reset, where the bench allows no lock. Whether the bench's
-expectation or the routed netlist is wrong was not found before the session
-ended. The check stays in as a listed miss, and release 1.0 (commit ffda8a3)
-remains the signed-off release of the top.
+Cause and fix
+-------------
 
-The whole outputs are in runs/reports/release-1.1-lane-signoff.txt and
-runs/reports/release-1.1-top-signoff.txt. make signoff took 81 minutes on 15 cores
-(the lane's whole run about 17 minutes, the top's about 58, of which its DRC windows took 35 and its faults 24), and
-ended with make checks, which passed.
+The failure came with the bench's new test-mode step (commit 679c07d), which
+stops clk_a before test_mode rises and writes every lane's CTRL and
+lane_reset while in test mode with rst_n low. Those writes stop the lanes in
+the bench's model, so the model expects sb_lock to stay low until the next
+restart. The same step then shifts the chains for 40 scan_clk cycles. In the
+routed netlist the registers that drive sb_lock lie on the chains, and from
+tick 1160 to 1200 sb_lock shows the shifted data (fe, 83, 2d, ...), then
+falls to 00 with the first capture. The RTL and the synthesized netlist have
+no chains, so they passed. The netlist does what the design intends, and the
+bench's expectation was wrong: the state during and after a shift has no
+meaning until rst_n has acted.
+
+Commit 405d4f6 states this in the interface description (Test mode and scan)
+and rests the bench's lock check from the first shift cycle until the reset
+after test mode has acted. Every other check of the step stays, including
+sb_lock low in capture cycles once the lanes are stopped and every output
+at its reset value while rst_n acts. The routed netlist's test=test_mode then
+passed from seeds 1 to 3 and from ones in a bench build of its own, before
+the sign-off below.
+
+Release run
+-----------
+
+Release 1.1 is commit 405d4f6. Its flow inputs are those of 6d783f5, so the
+layouts of the first run were kept, and sign-off ran with the release bars
+at each level on that checkout (the top with 10 threads, the lane with 4 beside
+it, into a folder of its own)::
+
+  PASS  gatesim      24 of 24 items passed, 943 s
+  SIGNOFF PASS suhail_tr: 32 passed; not applicable: frozen, antenna
+  SIGNOFF PASS tr_lane: 30 passed; not applicable: frozen, antenna, rebuilt, levels
+
+The top took about 75 minutes, 32 of them in its faults once the rest had
+passed, and the lane about 29. The whole outputs are in
+runs/reports/release-1.1-top-signoff.txt and release-1.1-lane-signoff.txt,
+and those of the first run in the same folder with -6d783f5 in their names.
+make handoff, make handoff-check and make checks then ran on the same
+checkout and layouts (below).
 
 What changed since release 1.0
 -------------------------------
@@ -52,7 +78,9 @@ ppm_neg gap from the pipeline              derived from the stated dump-to-lane 
 unsaid limits                              crosstalk, random-cycle equivalence, the Liberty's mode
                                            and the slew and capacitance margins, in the README and
                                            the integration notes
-CI time                                    four parts side by side; not timed on an idle machine
+CI time                                    four parts side by side, the floorplan check after the
+                                           lane's placement; 13 min 18 s from a clean clone of
+                                           91ff3bc on 15 cores
 =========================================  ==============================================================
 
 Recorded figures
@@ -82,8 +110,9 @@ suhail_tr FF      133.0 ps (320 ps)                     10.82 fF (23.04 fF)
 Own checks
 ----------
 
-make checks ran last in make signoff and passed, with the same figures as
-release 1.0 except where the checks changed::
+make checks ran last in make signoff of 6d783f5, and again on the release
+checkout after make handoff-check. Both passed with the same figures, equal to
+release 1.0's except where the checks changed::
 
   ok   func_a SS setup WNS 23.5 ps, hold WNS 20.2 ps, 0 nets without parasitics; through lane pins 97.2 / 78.5 ps, at top ports 58.7 / 56.0 ps
        func_a SS SRAM read setup 633.4 ps, hold 184.6 ps; write setup 551.6 ps, hold 92.1 ps
@@ -95,15 +124,27 @@ release 1.0 except where the checks changed::
 
 The top's sign-off figures equal release 1.0's: setup +51.1 ps, hold +9.4 ps,
 5,937.8 um2 of cells, 27,276 cells after synthesis, and 220.0 mW with the
-lanes. make handoff was not run for release 1.1; the views of release 1.0
-come from the same layouts.
+lanes.
+
+make handoff and make handoff-check ran on the release checkout after its
+sign-off. Every view passed, with the same lines as release 1.0 but for the
+manifest, which names the layouts' source commit 746c68a and both levels'
+SIGNOFF PASS on the same files (runs/reports/release-1.1-handoff-check.txt)::
+
+  ok   suhail_tr_func_a.sdc at SS: setup +23.48 ps, hold +20.16 ps, 0 unconstrained endpoints (sign-off 0, 1 more timed by a path delay alone); between registers +23.48 / +20.16 ps, flat check +23.5 ps / +20.2 ps
+  ok   MANIFEST.txt: 22 files with their SHA-256, all match; runs 746c68a; tr_lane PASS on these layouts (23 files hashed by the run, none changed); suhail_tr PASS on these layouts (50 files hashed by the run, none changed)
 
 Not checked, or weak
 --------------------
 
-* The top's gate-level test=test_mode fails, as above.
-* make ci has not been timed on an idle machine since its parts run side by
-  side. The release's sign-off took the machine for the time left.
+* The release sign-off ran on layouts built from 6d783f5, not from a clean
+  checkout of 405d4f6. The two commits have the same flow inputs, and the
+  build's content keys rebuilt nothing.
+* The lane's release run shared the machine with the top's and wrote into a
+  folder of its own. The top read the lane's report of the 6d783f5 run, whose
+  items and figures are the same.
+* make ci was timed with one four-job simulator build beside it for most of
+  its 13 minutes, not on an idle machine.
 * The review draws' survivors that are not caught, and the arguments that
   rest on reasoning alone, are listed in review-01.
 * The lane bench's detector-gain check cannot tell full scale from the

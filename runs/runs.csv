@@ -20,5 +20,7 @@ lane-06-signed-off,tr_lane,signoff,32.0,0,9.6,0,0,4161
 top-08-signed-off,suhail_tr,signoff,14.6,0,10.0,0,0,7153
 release-1.0,tr_lane,signoff,32.0,0,9.6,0,0,4161
 release-1.0,suhail_tr,signoff,51.1,0,9.4,0,0,5938
+release-1.1-6d783f5,tr_lane,signoff,32.0,0,9.6,0,0,4161
+release-1.1-6d783f5,suhail_tr,signoff (gatesim fails),51.1,0,9.4,0,0,5938
 release-1.1,tr_lane,signoff,32.0,0,9.6,0,0,4161
-release-1.1,suhail_tr,signoff (gatesim fails),51.1,0,9.4,0,0,5938
+release-1.1,suhail_tr,signoff,51.1,0,9.4,0,0,5938
