@@ -147,8 +147,9 @@ Not checked, or weak
   its 13 minutes, not on an idle machine.
 * The review draws' survivors that are not caught, and the arguments that
   rest on reasoning alone, are listed in review-01.
-* The lane bench's detector-gain check cannot tell full scale from the
-  benches' level of 56 (a tolerance of 10,000 around 29,943).
+* In release 1.1 the lane bench's detector-gain check cannot tell full scale
+  from the benches' level of 56 (a tolerance of 10,000 around 29,943). A
+  later slope check closes that (review-02).
 * The other weaknesses of release 1.0 stand: SRAM timing and power from a
   typical-only view, no LVS deck or antenna rules in the kit, one set of RC
   rules for every corner, and the block's Liberty from func_a alone.

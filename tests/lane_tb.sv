@@ -45,6 +45,10 @@ module lane_tb;
   localparam real FULL_SCALE_READING_ZERO = -566.0;
   localparam real READING_TOLERANCE = 10000.0;
 
+  // The two offsets' readings scatter by up to 4,000 with the symbols drawn, but their half
+  // difference stays within 3,000 of the model's, while a level of 56 reads about 21,000.
+  localparam real SLOPE_TOLERANCE = 5000.0;
+
   // At TED_SHIFT 0 a band-edge tone of samples at 127 takes ted_error past its 24-bit range after 116
   // symbols and the 36-bit sum past its own after about 460, so dumps of 256 beats saturate with room
   // on both sides.
@@ -1986,6 +1990,7 @@ module lane_tb;
     counts_t start;
     real offsets [3];
     real readings [3];
+    real slope;
     int first_dump;
     errors_before = errors;
     start = counts_now();
@@ -2022,6 +2027,10 @@ module lane_tb;
     if (readings[2] < FULL_SCALE_READING_ZERO - READING_TOLERANCE ||
         readings[2] > FULL_SCALE_READING_ZERO + READING_TOLERANCE)
       fail($sformatf("detector reads %0.0f on the symbol, expected %0.0f", readings[2], FULL_SCALE_READING_ZERO));
+    slope = (readings[0] - readings[1]) / 2.0;
+    if (slope < FULL_SCALE_READING_EIGHTH - SLOPE_TOLERANCE || slope > FULL_SCALE_READING_EIGHTH + SLOPE_TOLERANCE)
+      fail($sformatf("detector slope %0.0f per 1/8 sample, expected %0.0f at full scale", slope,
+                     FULL_SCALE_READING_EIGHTH));
 
     // 16QAM on Y, a timing that wanders, reads of the registers and a new detector shift
     new_source(1'b0, 1'b1, 1'b0, 150.0, lane_phase_next());
@@ -2034,8 +2043,8 @@ module lane_tb;
     request_percent = 0;
     drain("workload");
 
-    report("workload", errors_before, $sformatf("detector %0.0f, %0.0f and %0.0f at +1/8, -1/8 and 0 sample; %s",
-                                                readings[0], readings[1], readings[2],
+    report("workload", errors_before, $sformatf("detector %0.0f, %0.0f and %0.0f at +1/8, -1/8 and 0 sample, slope %0.0f; %s",
+                                                readings[0], readings[1], readings[2], slope,
                                                 datapath_summary("workload", start, 1800, 0, 30)));
   endtask
 
