@@ -2706,7 +2706,11 @@ module suhail_tr_tb;
     voids_after_lock = void_beats;
     slip_snapshot(common[0], repeats[0], skips[0]);
     beats = sample_beats;
-    for (int k = 0; k < 10; k++) begin
+    for (int k = 0; k < (ppm < 0.0 ? 15 : 10); k++) begin
+      // The last common skips at a negative offset come with no idle cycles, so that each update is applied
+      // as it arrives while the one last held in the lanes still carries an older skip target.
+      if (k == 10)
+        dump_gap = 0;
       wait_ticks(1800);
       void'(queue_read({8'h00, REG_STATUS}, 1));
       if (k == 4)
