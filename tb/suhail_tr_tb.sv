@@ -259,6 +259,8 @@ module suhail_tr_tb;
   bit lane_qam16 [LANES];
   bit lane_mirror [LANES];
   bit lane_loud [LANES];
+  int lane_twin [LANES];
+  bit twin_check;
 
   // bench state
   longint tick;
@@ -826,10 +828,12 @@ module suhail_tr_tb;
         kind = {kind, " near full scale"};
       if (lane_mirror[i])
         kind = {kind, ", Y a copy of X"};
+      if (lane_twin[i] >= 0)
+        kind = {kind, $sformatf(", a copy of lane %0d", lane_twin[i])};
       $display("lane %0d: %s, skew %0d symbols, timing %0.3f sample, drift %0.1e", i, kind, lane_delay[i],
                lane_timing[i], lane_drift[i]);
       step = lane_loud[i] ? LOUD_STEP : (lane_qam16[i] ? QAM16_STEP : QPSK_STEP);
-      source[i] = new(seed, i, lane_qam16[i], step, period * (1.0 + lane_drift[i]),
+      source[i] = new(seed, lane_twin[i] >= 0 ? lane_twin[i] : i, lane_qam16[i], step, period * (1.0 + lane_drift[i]),
                       period * real'(lane_delay[i]) + lane_timing[i]);
       source[i].same_polarizations = lane_mirror[i];
     end
@@ -1366,6 +1370,15 @@ module suhail_tr_tb;
                        m_axis_tdata[16 * (16 + i) +: 16], m_axis_tdata[16 * (24 + i) +: 16],
                        m_axis_tdata[16 * i +: 16], m_axis_tdata[16 * (8 + i) +: 16]));
     end
+
+    // a lane fed the same samples as its twin, with the same skew, must put out the same words
+    if (twin_check)
+      for (int i = 0; i < LANES; i++)
+        if (lane_twin[i] >= 0 && !void_flags[i] && !void_flags[lane_twin[i]])
+          for (int j = 0; j < 4; j++)
+            if (m_axis_tdata[16 * (8 * j + i) +: 16] !== m_axis_tdata[16 * (8 * j + lane_twin[i]) +: 16])
+              fail($sformatf("lane %0d sample %0d is %04h, its twin lane %0d gives %04h", i, j,
+                             m_axis_tdata[16 * (8 * j + i) +: 16], lane_twin[i], m_axis_tdata[16 * (8 * j + lane_twin[i]) +: 16]));
     track_voids(entry, void_flags, skip);
     if (acquired) begin
       current_index += skip ? 2 : 1;
@@ -1713,6 +1726,7 @@ module suhail_tr_tb;
       lane_qam16[i] = qam16_half && i < LANES / 2;
       lane_mirror[i] = 1'b0;
       lane_loud[i] = 1'b0;
+      lane_twin[i] = -1;
     end
   endtask
 
@@ -2695,6 +2709,17 @@ module suhail_tr_tb;
     if (equal_skews)
       lane_delay = '{LANES{0}};
 
+    // At a positive offset every odd lane is a copy of the even lane below it, so that each pair takes
+    // the common repeats on the same beats and must stay bit for bit equal through them.
+    if (ppm > 0.0) begin
+      for (int i = 1; i < LANES; i += 2) begin
+        lane_twin[i] = i - 1;
+        lane_delay[i] = lane_delay[i - 1];
+        lane_timing[i] = lane_timing[i - 1];
+      end
+      twin_check = 1'b1;
+    end
+
     // Every loop update reaches the lanes in idle cycles and waits there for the next sample beat. At a
     // negative offset the stream resumes in the cycle after the update reaches the lanes, so that each
     // scheduled skip is held for one cycle only.
@@ -2716,6 +2741,8 @@ module suhail_tr_tb;
       if (k == 4)
         check_loop_step();
     end
+    if (twin_check)
+      compare_twins();
     check_loop_state(0.15 * (ppm > 0 ? ppm : -ppm) * 2.0e-6 + 4.0e-6);
     slip_snapshot(common[1], repeats[1], skips[1]);
     beats = sample_beats - beats;
@@ -2759,6 +2786,46 @@ module suhail_tr_tb;
     if (ppm > 0.0)
       restart_on_held_slip(random.range(0, LANES - 1));
     finish_run();
+  endtask
+
+  // Each pair of twin lanes, held one sample beat short of a dump: INDEX, PHASE, TED, SYMBOLS, SLIPS,
+  // SIGMA_i and LANE_SLIPS_i must agree.
+  task automatic compare_twins();
+    int first [LANES];
+    int sigma_first;
+    int slips_first;
+    int compared;
+    longint stop;
+    string names [5] = '{"INDEX", "PHASE", "TED", "SYMBOLS", "SLIPS"};
+    stop = after_next_dump();
+    if (stop - 1 <= samples_since_reset)
+      stop += DUMP_SAMPLES;
+    run_samples_to(stop - 1);
+    wait_ticks(UPDATE_SETTLE);
+    for (int i = 0; i < LANES; i++)
+      first[i] = queue_read({8'(i + 1), LANE_REG_INDEX}, 5);
+    sigma_first = queue_read({8'h00, REG_SIGMA}, LANES);
+    slips_first = queue_read({8'h00, REG_LANE_SLIPS}, LANES);
+    settle_config();
+    compared = 0;
+    for (int i = 0; i < LANES; i++) begin
+      if (lane_twin[i] < 0)
+        continue;
+      for (int k = 0; k < 5; k++)
+        if (reply_value[first[i] + 1 + k] !== reply_value[first[lane_twin[i]] + 1 + k])
+          fail($sformatf("lane %0d %s %08h, its twin lane %0d reads %08h", i, names[k], reply_value[first[i] + 1 + k],
+                         lane_twin[i], reply_value[first[lane_twin[i]] + 1 + k]));
+      if (reply_value[sigma_first + 1 + i] !== reply_value[sigma_first + 1 + lane_twin[i]])
+        fail($sformatf("SIGMA_%0d %06h, SIGMA_%0d of its twin %06h", i, reply_value[sigma_first + 1 + i][23:0],
+                       lane_twin[i], reply_value[sigma_first + 1 + lane_twin[i]][23:0]));
+      if (reply_value[slips_first + 1 + i] !== reply_value[slips_first + 1 + lane_twin[i]])
+        fail($sformatf("LANE_SLIPS_%0d %02h, LANE_SLIPS_%0d of its twin %02h", i, reply_value[slips_first + 1 + i][7:0],
+                       lane_twin[i], reply_value[slips_first + 1 + lane_twin[i]][7:0]));
+      compared++;
+    end
+    stop_at_sample = -1;
+    twin_check = 1'b0;
+    $display("tick %0d: %0d lanes compared with their twins after %0d repeat gaps", tick, compared, repeat_bubbles);
   endtask
 
   // A lane whose reset ends while an update with a common slip is held over idle cycles restarts with
@@ -3712,6 +3779,7 @@ module suhail_tr_tb;
       lane_qam16[i] = 1'b0;
       lane_mirror[i] = 1'b0;
       lane_loud[i] = 1'b0;
+      lane_twin[i] = -1;
       check_unlocked[i] = 1'b0;
       decide_from[i] = -1;
       lane_delivered[i] = -1;
