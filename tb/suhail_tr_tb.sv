@@ -134,6 +134,9 @@ module suhail_tr_tb;
   localparam int DETECTOR_LAG = 3;
   localparam int READ_DISTANCE = 64;
   localparam int LOOP_STEPS = 3;
+  localparam real DOUBLE_SKIP_OFFSET = 0.5;
+  localparam real DOUBLE_SKIP_FIRST = -1.5;
+  localparam real DOUBLE_SKIP_SECOND = -4.06;
 
   typedef enum int {
     BEAT_NONE,
@@ -366,6 +369,8 @@ module suhail_tr_tb;
   logic [7:0] ledger_open [LEDGER];
   logic [7:0] ledger_may [LEDGER];
   longint last_skip_void [LANES];
+  bit void_log;
+  longint void_position [LANES][$];
   longint data_beats;
   longint repeat_bubbles;
   longint skip_flags;
@@ -1290,6 +1295,8 @@ module suhail_tr_tb;
       else begin
         skip_void_beats[i]++;
         last_skip_void[i] = position;
+        if (void_log)
+          void_position[i].push_back(position);
       end
     end
     ledger_position[slot] = -1;
@@ -2881,6 +2888,11 @@ module suhail_tr_tb;
     lane_delay[3] = -25;
     lane_delay[7] = 0;
 
+    // lanes 4 to 6 at skews of 0 or less, so that each can hold two voids at once
+    for (int i = 4; i < 7; i++)
+      if (lane_delay[i] > 0)
+        lane_delay[i] = -lane_delay[i];
+
     // lanes 0, 3, 5 and 6 skip on the first step and repeat on the second, the others the other way
     for (int i = 0; i < LANES; i++)
       lane_timing[i] = skew_group(i) ? -SKEW_TEST_STEP : SKEW_TEST_STEP;
@@ -2957,6 +2969,7 @@ module suhail_tr_tb;
     skip_lanes = 8'h00;
     coincident_skip(1'b1);
     coincident_skip(1'b0);
+    double_skip();
     finish_run();
   endtask
 
@@ -3101,6 +3114,222 @@ module suhail_tr_tb;
       if (voids[1][i] - voids[0][i] != (i == 0 && !cancel ? 1 : 0))
         fail($sformatf("lane %0d showed %0d voids of its own skips", i, voids[1][i] - voids[0][i]));
     end
+  endtask
+
+  // the stream held one sample beat short of a dump that many dumps ahead, every earlier update applied
+  task automatic hold_before_dump(int dumps, output longint stop);
+    stop = after_next_dump() + longint'(dumps - 1) * DUMP_SAMPLES;
+    if (stop - 1 <= samples_since_reset)
+      stop += DUMP_SAMPLES;
+    run_samples_to(stop - 1);
+    wait_ticks(UPDATE_SETTLE);
+  endtask
+
+  // K_C and K_SIGMA_i for the next update, so that it takes every SIGMA_i to one value for the TEDs given
+  task automatic set_skew_kick(real target, int ted [LANES], int sigma [LANES]);
+    longint error_sum;
+    longint change [LANES];
+    longint mean;
+    longint common_term;
+    int coupling;
+    int gain;
+    logic [31:0] gains [$];
+    error_sum = 0;
+    mean = 0;
+    for (int i = 0; i < LANES; i++) begin
+      error_sum += ted[i];
+      change[i] = longint'(target / PHASE_LSB) - longint'(sigma[i]);
+      mean += change[i];
+    end
+    mean /= LANES;
+    coupling = int'((real'(mean) * 4096.0) / real'(error_sum));
+    coupling = coupling > 32767 ? 32767 : (coupling < -32768 ? -32768 : coupling);
+    common_term = (longint'(coupling) * error_sum) >>> 12;
+    for (int i = 0; i < LANES; i++) begin
+      gain = ted[i] == 0 ? 0 : int'((real'(common_term - change[i]) * 4096.0) / real'(ted[i]));
+      gain = gain > 32767 ? 32767 : (gain < -32768 ? -32768 : gain);
+      gains.push_back(32'(gain) & 32'hFFFF);
+    end
+    void'(queue_write({8'h00, REG_K_C}, '{32'(coupling) & 32'hFFFF}));
+    void'(queue_write({8'h00, REG_K_SIGMA}, gains));
+    settle_config();
+  endtask
+
+  task automatic read_teds(output int ted [LANES], output int theta, output int sigma [LANES], output logic [31:0] net [LANES]);
+    int first [LANES];
+    int theta_first;
+    int sigma_first;
+    int slips_first;
+    for (int i = 0; i < LANES; i++)
+      first[i] = queue_read({8'(i + 1), LANE_REG_TED}, 1);
+    theta_first = queue_read({8'h00, REG_THETA}, 1);
+    sigma_first = queue_read({8'h00, REG_SIGMA}, LANES);
+    slips_first = queue_read({8'h00, REG_LANE_SLIPS}, LANES);
+    settle_config();
+    theta = signed24(reply_value[theta_first + 1][23:0]);
+    for (int i = 0; i < LANES; i++) begin
+      ted[i] = signed24(reply_value[first[i] + 1][23:0]);
+      sigma[i] = signed24(reply_value[sigma_first + 1 + i][23:0]);
+      net[i] = reply_value[slips_first + 1 + i];
+    end
+  endtask
+
+  // One update that takes every SIGMA_i to a target, the loop frozen before and after it. Each TED of the
+  // kick's dump is taken from the two dumps before it, because OMEGA still moves the lanes off their
+  // symbols by the same amount at every dump.
+  task automatic skew_kick(real target, int hold_dumps, logic [31:0] slip, output int theta [2], output int sigma [2][LANES],
+                           output logic [31:0] net [2][LANES]);
+    int ted [2][LANES];
+    int predicted [LANES];
+    longint stop;
+    hold_before_dump(hold_dumps, stop);
+    read_teds(ted[0], theta[0], sigma[0], net[0]);
+    stop_at_sample = -1;
+    hold_before_dump(1, stop);
+    read_teds(ted[1], theta[0], sigma[0], net[0]);
+    for (int i = 0; i < LANES; i++)
+      predicted[i] = 2 * ted[1][i] - ted[0][i];
+    set_skew_kick(target, predicted, sigma[0]);
+    write_word({8'h00, REG_SLIP}, slip);
+    run_samples_to(stop);
+    wait_ticks(UPDATE_SETTLE);
+    void'(queue_write({8'h00, REG_K_C}, '{32'h0}));
+    void'(queue_write({8'h00, REG_K_SIGMA}, '{LANES{32'h0}}));
+    settle_config();
+    read_teds(ted[0], theta[1], sigma[1], net[1]);
+  endtask
+
+  // a lane's timing moved since the first state, in samples, with 2.0 added back for each of its slips
+  function automatic real timing_moved(int theta [2], int sigma [2][LANES], logic [31:0] net [2][LANES], int lane);
+    return real'(theta[1] - theta[0] + sigma[1][lane] - sigma[0][lane]) * PHASE_LSB -
+           2.0 * real'(signed8(net[1][lane][7:0]) - signed8(net[0][lane][7:0]));
+  endfunction
+
+  // Every lane skips in two updates in a row, so that a lane with c_i - s_i of 0 or less records its second
+  // void before R has read its first. The loop is frozen with every gain at 0 and every lane held
+  // DOUBLE_SKIP_OFFSET off its symbol, so that each TED stays near its peak. One update then takes every
+  // SIGMA_i to DOUBLE_SKIP_FIRST under the largest SLIP, and the sources follow the lanes. A later one, with
+  // SLIP restored, takes them to DOUBLE_SKIP_SECOND, so every lane skips and is left below the threshold.
+  // The next update, with every gain at 0, skips every lane again.
+  task automatic double_skip();
+    logic [31:0] common [2];
+    logic [31:0] net [2][LANES];
+    logic [31:0] applied [2][LANES];
+    int voids [2][LANES];
+    logic [31:0] saved_gains [$];
+    logic [31:0] saved_sigma_gains [$];
+    logic [31:0] saved_slip;
+    int ted [LANES];
+    int theta [2];
+    int sigma [2][LANES];
+    logic [31:0] slips [2][LANES];
+    int kick_theta [2];
+    int kick_sigma [2][LANES];
+    logic [31:0] kick_slips [2][LANES];
+    int last_theta [2];
+    int last_sigma [2][LANES];
+    logic [31:0] last_slips [2][LANES];
+    real moved [LANES];
+    longint stop;
+    longint taken;
+    int skips;
+    int repeats;
+    int doubled;
+    slip_state(common[0], net[0], applied[0], voids[0]);
+    for (int k = 0; k < 3; k++)
+      saved_gains.push_back(top_value[REG_K_THETA + 8'(k)]);
+    for (int i = 0; i < LANES; i++)
+      saved_sigma_gains.push_back(top_value[REG_K_SIGMA + 8'(i)]);
+    saved_slip = top_value[REG_SLIP];
+    lock_hold = 8'h00;
+    lane_settled = '{LANES{1'b0}};
+    skip_lanes = 8'hFF;
+    void_log = 1'b1;
+    for (int i = 0; i < LANES; i++)
+      void_position[i].delete();
+
+    // frozen loop, every lane off its symbol
+    hold_before_dump(1, stop);
+    void'(queue_write({8'h00, REG_K_THETA}, '{32'h0, 32'h0, 32'h0}));
+    void'(queue_write({8'h00, REG_K_SIGMA}, '{LANES{32'h0}}));
+    void'(queue_write({8'h00, REG_SLIP}, '{MAX_SLIP}));
+    settle_config();
+    read_teds(ted, theta[0], sigma[0], slips[0]);
+    for (int i = 0; i < LANES; i++) begin
+      moved[i] = DOUBLE_SKIP_OFFSET;
+      source[i].move(DOUBLE_SKIP_OFFSET);
+    end
+    stop_at_sample = -1;
+
+    // first move, within the largest hysteresis, followed by the sources
+    skew_kick(DOUBLE_SKIP_FIRST, 3, MAX_SLIP, kick_theta, kick_sigma, kick_slips);
+    for (int i = 0; i < LANES; i++) begin
+      source[i].move(timing_moved(kick_theta, kick_sigma, kick_slips, i));
+      moved[i] += timing_moved(kick_theta, kick_sigma, kick_slips, i);
+    end
+    stop_at_sample = -1;
+
+    // second move and its skip, then the skip of the next update
+    skew_kick(DOUBLE_SKIP_SECOND, 3, SLIP_RESET, last_theta, last_sigma, last_slips);
+    stop = stop_at_sample;
+    run_samples_to(stop + DUMP_SAMPLES);
+    wait_ticks(UPDATE_SETTLE);
+    read_teds(ted, theta[1], sigma[1], slips[1]);
+
+    // LANE_SLIPS_i counts a slip from the sample beat that applies it
+    run_samples_to(stop + DUMP_SAMPLES + 2);
+    wait_ticks(UPDATE_SETTLE);
+    read_teds(ted, theta[1], sigma[1], slips[1]);
+    doubled = 0;
+    for (int i = 0; i < LANES; i++) begin
+      $display("double skip: lane %0d skew %0d, SIGMA %0.3f, %0.3f, %0.3f, %0.3f, %0.3f, LANE_SLIPS %0d, %0d, %0d, %0d",
+               i, skew_value(i), real'(sigma[0][i]) * PHASE_LSB, real'(kick_sigma[0][i]) * PHASE_LSB,
+               real'(kick_sigma[1][i]) * PHASE_LSB, real'(last_sigma[1][i]) * PHASE_LSB, real'(sigma[1][i]) * PHASE_LSB,
+               signed8(slips[0][i][7:0]), signed8(kick_slips[1][i][7:0]), signed8(last_slips[0][i][7:0]),
+               signed8(slips[1][i][7:0]));
+      if (signed8(slips[1][i][7:0]) == signed8(last_slips[0][i][7:0]) + 2 && last_sigma[1][i] < -(1 << 20) - (1 << 16) &&
+          skew_value(i) - signed8(slips[1][i][7:0]) <= 0)
+        doubled++;
+    end
+    if (doubled == 0)
+      fail("no lane with c_i - s_i of 0 or less took two skips in a row");
+
+    // back on the symbol
+    for (int i = 0; i < LANES; i++)
+      source[i].move(timing_moved(theta, sigma, slips, i) - moved[i]);
+    void'(queue_write({8'h00, REG_K_THETA}, saved_gains));
+    void'(queue_write({8'h00, REG_K_SIGMA}, saved_sigma_gains));
+    void'(queue_write({8'h00, REG_SLIP}, '{saved_slip}));
+    settle_config();
+    stop_at_sample = -1;
+
+    // relock, with sb_lock left unjudged while the lanes settle
+    wait_ticks(12 * DUMP_SAMPLES);
+    wait_locked(8'hFF, 4000, taken);
+    lock_hold = 8'h00;
+    wait_ticks(4 * DUMP_SAMPLES);
+    lane_settled = '{LANES{1'b1}};
+    wait_ticks(4 * DUMP_SAMPLES);
+    slip_state(common[1], net[1], applied[1], voids[1]);
+    void_log = 1'b0;
+
+    // Each lane skip leaves one void, and the two skips of a lane, applied 64 sample beats apart, pass over
+    // indices 65 apart, since the second also counts the first.
+    if (common[1] != common[0])
+      fail($sformatf("COMMON_SLIPS went from %08h to %08h with the common loop frozen", common[0], common[1]));
+    for (int i = 0; i < LANES; i++) begin
+      skips = int'(applied[1][i][31:16]) - int'(applied[0][i][31:16]);
+      repeats = int'(applied[1][i][15:0]) - int'(applied[0][i][15:0]);
+      if (skips - repeats != signed8(net[1][i][7:0]) - signed8(net[0][i][7:0]))
+        fail($sformatf("lane %0d applied %0d skips and %0d repeats, LANE_SLIPS moved by %0d", i, skips, repeats,
+                       signed8(net[1][i][7:0]) - signed8(net[0][i][7:0])));
+      if (voids[1][i] - voids[0][i] != skips)
+        fail($sformatf("lane %0d applied %0d skips, but %0d void beats were seen", i, skips, voids[1][i] - voids[0][i]));
+      if (skips == 2 && void_position[i].size() == 2 && void_position[i][1] - void_position[i][0] != 65)
+        fail($sformatf("lane %0d voids at read positions %0d and %0d, expected 65 apart", i, void_position[i][0],
+                       void_position[i][1]));
+    end
+    $display("tick %0d: %0d lanes with c_i - s_i of 0 or less took two skips in a row", tick, doubled);
   endtask
 
   task automatic test_lane_reset();
