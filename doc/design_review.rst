@@ -242,7 +242,9 @@ the runs named, and runs/release-1.1.rst records each.
        survivor either caught by a better test or shown to leave every port
        unchanged. The design and the draw are unchanged.
      - signoff run --only drc,mutants --seed 11 and 12 at both levels, and
-       scripts/drc_windows.py for the windows the draws checked together
+       scripts/drc_windows.py for the windows the draws checked together.
+       After release 1.1, test=ppm_neg, ppm_pos and skew catch four more
+       survivors, and both top draws pass (28 and 26 of 30)
    * - V2
      - make check-flat timed the SRAM's read arc without the lane's 10%
        derate on the SRAM's typical-only view, so the rd_data paths were

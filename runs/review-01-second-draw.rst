@@ -52,40 +52,61 @@ L11    lane_read read_done stuck at 1                                equivalent:
                                                                      (port traces equal in all 12 lane runs)
 L11    lane_farrow saturation bound 127 read as 125                  caught, lane config: samples at 126
 T11    lane 2 symbol_count bit 29 stuck at 0                         not visible: needs 2^29 symbols after reset
-T11    deskew read, read inverted in void_hit                        not caught (second void entry, below)
+T11    deskew read, read inverted in void_hit                        caught, skew: two lane skips in a row
 T11    lane 2 detector product_sum bit 0 stuck at 0                  caught, workload: TED over 100 dumps
 T11    reduce, answer_due reset value of lane 2                      not visible: the extra capture adds zeros while
                                                                      every lane restarts (12 runs' output equal)
 T11    test mux hold_0 never reset                                   caught, test_mode: clk_a stopped
 T11    deskew read, record_change on the wrong cycle                 caught, skew: step back without idle cycles
-T11    restart quiet condition inverted                              not caught; argued a freedom of the load's cycle
+T11    restart quiet condition inverted                              not caught: differs only in void words and an
+                                                                     INDEX read inside a restart span (below)
 T11    lane 4 held_freq load inverted                                caught, rate_switch: held frequency
-T11    deskew read, void_slot compare inverted                       not caught (second void entry, below)
-T12    lane 4 detector product_valid stuck at 1                      not caught at the top; the lane's bench catches
-                                                                     the same fault by hand (slips)
+T11    deskew read, void_slot compare inverted                       caught, skew: two lane skips in a row
+T12    lane 4 detector product_valid stuck at 1                      caught, ppm_pos: twin lanes
 T12    lane 5 config reset ignores test_mode                         caught, test_mode: CTRL kept through lane_reset
-T12    restart quiet ignores sum_valid                               not caught; the index load moves by one beat,
-                                                                     and its value is the same on either beat
+T12    restart quiet ignores sum_valid                               not visible: port traces equal in all 12 runs
 T12    reset synchronizer a ignores test_mode                        not visible in legal use: only with rst_n low
                                                                      in test mode, where side A reaches nothing
-T12    lane 0 load_tag ignores reset                                 not caught at the top; the lane's bench catches
-                                                                     the same fault by hand (lane_reset)
+T12    lane 0 load_tag ignores reset                                 not visible at the top: port traces equal in all
+                                                                     12 runs; the lane's bench catches it
 T12    deskew read_turn never reset                                  equivalent: all it feeds is reset one edge later
-T12    lane 0 skip_target loaded on every cycle                      not caught, and not explained
+T12    lane 0 skip_target loaded on every cycle                      caught, ppm_neg: skips without idle cycles
 T12    core reset synchronizer first stage stuck at 1                not visible against the interface: the core
                                                                      leaves reset one clk_core cycle sooner
 =====  ============================================================  ==============================================
 
+The void-slot, skip_target and product_valid survivors were caught after
+release 1.1 (commits 857a9f6, 5347513 and dd06e87), and both draws were then
+run again through sign-off (review-03).
+
 The two void-slot survivors touch only a lane's second void entry, which is
 used only when a lane takes a second lane skip before the void of its first
-has been read, so on two loop updates in a row with c_i below s_i. No run
-reaches it (17 lane skips in test=skew, checked with a monitor). A test would
-need a skew gain high enough to move sigma_i by more than 1.2 samples in one
-update, and a check of where the void falls.
+has been read. test=skew now ends with the loop frozen and K_C and K_SIGMA_i
+set for single updates, so that every lane skips in two updates in a row,
+and checks one void beat for each skip and the two voids of a lane exactly 65
+read positions apart.
 
-Rerun by hand on the seed 12 draw's mutated netlist, the changed bench catches
-25 of 30 of the whole logic, one short of the bar; the draw was not rerun
-through sign-off. Not done: tests for the two void-slot mutants, the lane 4
-product_valid and lane 0 load_tag mutants at the top, and the skip_target
-mutant; the arguments for the restart's quiet condition and the core reset
-synchronizer rest on reasoning, not on compared traces.
+The skip_target survivor follows the held skip index except in the cycle that
+brings a new update. Every common skip of the old bench came over idle cycles,
+so the held update always named the current target. test=ppm_neg now ends
+with 9,000 cycles of sample beats in every cycle.
+
+The product_valid survivor adds a product on a beat without a symbol, which
+the old bench accepted within its sample tolerance. test=ppm_pos now gives
+every odd lane a copy of the even lane below it, and each pair must give
+equal words and equal lane registers. The specification has no rule for
+twin lanes. The check rests on the lanes being the same partition driven by
+the same update equations, as the bench's check of X against Y does.
+
+The two restart survivors move the index load within the restart span. With
+sum_valid ignored, the port traces of all 12 runs are equal, from zeros and
+from random initial states. With the condition inverted, they differ only in
+the words of lanes flagged void while they restart, and in one INDEX reply of
+test=config read while lane 0 restarts (0x1d against 0x1e). The
+specification loads the index within the span and leaves the words and INDEX
+there open, so no check can judge either without a rule of its own. The
+load_tag survivor acts only when a reset finds a load pending or a tagged
+load comes on a beat without a symbol. The top sends ix_load only with a
+sample beat to that lane, so neither happens, and the port traces of all 12
+runs are equal. The argument for the core reset synchronizer still rests on
+reasoning.
