@@ -145,8 +145,10 @@ Not checked, or weak
   items and figures are the same.
 * make ci was timed with one four-job simulator build beside it for most of
   its 13 minutes, not on an idle machine.
-* The review draws' survivors that are not caught, and the arguments that
-  rest on reasoning alone, are listed in review-01.
+* On release 1.1's bench the two review draws of top mutants fail the bar
+  (25 and 24 of 30). Bench checks after the release bring them to 28 and 26
+  (review-03). The survivors left, and the arguments that rest on reasoning
+  alone, are listed in review-01.
 * In release 1.1 the lane bench's detector-gain check cannot tell full scale
   from the benches' level of 56 (a tolerance of 10,000 around 29,943). A
   later slope check closes that (review-02).

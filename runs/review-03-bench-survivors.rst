@@ -39,7 +39,8 @@ run                                            result
 =============================================  ==========================================
 --only lock,design,gatesim                     PASS, 24 of 24 (routed netlist, new bench)
 --only lock,design,bench,mutants,coverage      PASS, bench 17 of 17, mutants 29 of 30 and
-                                               18 of 20 (the release draw, as before)
+                                               18 of 20 (the release draw, as before),
+                                               coverage 98.5% / 98.6% (was 98.3% / 98.3%)
 --only lock,design,mutants --seed 11           PASS, 28 of 30 and 19 of 20 (was 25 of 30)
 --only lock,design,mutants --seed 12           PASS, 26 of 30 and 19 of 20 (was 24 of 30)
 =============================================  ==========================================
