@@ -294,7 +294,7 @@ the runs named, and runs/release-1.1.rst records each.
      - minor
      - CI runs its four parts side by side, with the lane's floorplan check
        after its placement.
-     - .ci/run from a clean clone, 13 minutes 18 seconds on 15 cores
+     - .ci/run from a clean clone, 13 minutes 33 seconds on 15 cores
        (README, Building and testing)
    * - V7
      - The bench's new test-mode step expected sb_lock to stay low while

@@ -79,8 +79,8 @@ unsaid limits                              crosstalk, random-cycle equivalence, 
                                            and the slew and capacitance margins, in the README and
                                            the integration notes
 CI time                                    four parts side by side, the floorplan check after the
-                                           lane's placement; 13 min 18 s from a clean clone of
-                                           91ff3bc on 15 cores
+                                           lane's placement; 13 min 33 s from a clean clone of
+                                           34334da on 15 cores, the machine otherwise idle
 =========================================  ==============================================================
 
 Recorded figures
@@ -143,8 +143,6 @@ Not checked, or weak
 * The lane's release run shared the machine with the top's and wrote into a
   folder of its own. The top read the lane's report of the 6d783f5 run, whose
   items and figures are the same.
-* make ci was timed with one four-job simulator build beside it for most of
-  its 13 minutes, not on an idle machine.
 * On release 1.1's bench the two review draws of top mutants fail the bar
   (25 and 24 of 30). Bench checks after the release bring them to 28 and 26
   (review-03). The survivors left, and the arguments that rest on reasoning
