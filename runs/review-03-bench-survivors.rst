@@ -53,4 +53,13 @@ never reset and the core reset synchronizer's first stage. None of them is
 caught, and the arguments for the core reset synchronizer and answer_due
 rest on reasoning and compared traces, not on a proof.
 
-These commits come after release 1.1 and are not part of its sign-off.
+These commits come after release 1.1 and are not part of its sign-off. The
+whole sign-off with the release bars was run again on commit 6311584, which
+holds them and the lane bench's slope check, on the release layouts. Both
+levels passed, with the same figures as release 1.1::
+
+  SIGNOFF PASS suhail_tr: 32 passed; not applicable: frozen, antenna
+  SIGNOFF PASS tr_lane: 30 passed; not applicable: frozen, antenna, rebuilt, levels
+
+The outputs are runs/reports/after-1.1-top-signoff.txt and
+after-1.1-lane-signoff.txt.

@@ -24,3 +24,5 @@ release-1.1-6d783f5,tr_lane,signoff,32.0,0,9.6,0,0,4161
 release-1.1-6d783f5,suhail_tr,signoff (gatesim fails),51.1,0,9.4,0,0,5938
 release-1.1,tr_lane,signoff,32.0,0,9.6,0,0,4161
 release-1.1,suhail_tr,signoff,51.1,0,9.4,0,0,5938
+after-1.1,tr_lane,signoff,32.0,0,9.6,0,0,4161
+after-1.1,suhail_tr,signoff,51.1,0,9.4,0,0,5938
