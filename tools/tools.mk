@@ -32,10 +32,11 @@ simulate = $(SIM) sim -f $(1) --top $(2) --threads $(THREADS) > $(3) 2>&1
 # $(call simulate_gates,FILE_LIST,TOP,LOG): a netlist with the kit's cell models and no delays
 simulate_gates = $(SIM) sim -f $(1) --top $(2) -nospecify --threads $(THREADS) > $(3) 2>&1
 
-# $(call reference,TOP,FILES,MACRO_LIBS,REMOVED_PORTS,OUT,LOG): the RTL as the golden design of the
-# equivalence check, without the outputs that only the netlist drives
+# $(call reference,TOP,FILES,MACRO_LIBS,REMOVED_PORTS,OUT,LOG,BLACKBOXES): the RTL as the golden design
+# of the equivalence check, without the outputs that only the netlist drives, and with hardened blocks
+# compared at their pins
 reference = $(SYNTH) ref --top $(1) $(addprefix --lib ,$(SYNTH_LIBS) $(3)) $(addprefix --remove-port ,$(4)) \
-  -o $(5) --findings $(5).findings $(2) > $(6) 2>&1
+  $(addprefix --blackbox ,$(7)) -o $(5) --findings $(5).findings $(2) > $(6) 2>&1
 
 # $(call equivalence,FOLDER,TOP,CLOCKS,HELD_INPUT,MACRO_LIBS): proves FOLDER/inputs/netlist.v equal to
 # FOLDER/inputs/ref.v, guided by the synthesis stages in FOLDER/inputs/stages. The checker refuses a path
