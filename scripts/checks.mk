@@ -1,6 +1,6 @@
 .PHONY: checks check-scan check-scan-lane check-scan-top check-xprop check-flat check-clocks check-vt check-vt-lane \
   check-vt-top check-ir check-ir-top check-rate-switch check-loop check-floorplan check-common-skip check-model-case \
-  report-over-lanes
+  report-over-lanes check-equivalence check-equivalence-lane check-equivalence-top
 
 CHECKS := build/checks
 CHECK_PYTHON := python3
@@ -28,7 +28,7 @@ define input_key
 endef
 
 checks: check-scan check-xprop check-flat check-clocks check-vt check-ir check-rate-switch check-loop check-floorplan \
-  check-model-case report-over-lanes
+  check-model-case report-over-lanes check-equivalence
 
 # kit cell models in every Vt flavor: the kit ships RVT models only, so run-time copies are renamed
 KIT_VERILOG := $(PLATFORM_DIR)/verilog/stdcell
@@ -196,6 +196,34 @@ CLOCK_RUNS ?= $(CHECKS)/flat
 check-clocks: $(addprefix $(CLOCK_RUNS)/,$(addsuffix /slack.txt,$(FLAT_RUNS)))
 	$(CHECK_PYTHON) scripts/clock_budget.py $(foreach run,$(FLAT_RUNS),--run $(run)=$(CLOCK_RUNS)/$(run)) \
 	  --scan-mode shift --insertion 600 --partition 80 --boundary 100
+
+# Equivalence of each level's routed netlist with its RTL, with scan_en held at 0. The scan outputs
+# leave both sides, since the RTL ties them low and the chains drive them. At the top the lanes are
+# compared at their pins. The synthesis stages guide the proof.
+EQUIVALENCE := $(CHECKS)/equivalence
+
+check-equivalence: check-equivalence-lane check-equivalence-top
+
+# The inputs of each level's proof are made in full before its job, which names their real folder.
+$(EQUIVALENCE)/tr_lane/inputs/netlist.v: FORCE | $(KIT_LIBS)
+	rm -rf $(@D)
+	@mkdir -p $(@D)
+	$(call reference,tr_lane,$(LANE_RTL),$(LANE_SRAM_LIB),scan_out,$(@D)/ref.v,$(@D)/../reference.log)
+	cp -r $(LANE)/synth/stages $(@D)/stages
+	$(CHECK_PYTHON) scripts/equivalence_netlist.py --netlist $(LANE_FINAL_NETLIST) --top tr_lane --port scan_out --out $@
+
+$(EQUIVALENCE)/suhail_tr/inputs/netlist.v: FORCE | $(KIT_LIBS)
+	rm -rf $(@D)
+	@mkdir -p $(@D)
+	$(call reference,suhail_tr,$(TOP_RTL),,scan_out,$(@D)/ref.v,$(@D)/../reference.log,tr_lane)
+	cp -r $(TOP)/synth/stages $(@D)/stages
+	$(CHECK_PYTHON) scripts/equivalence_netlist.py --netlist $(TOP_FINAL_NETLIST) --top suhail_tr --port scan_out --out $@
+
+check-equivalence-lane: $(EQUIVALENCE)/tr_lane/inputs/netlist.v
+	$(call equivalence,$(EQUIVALENCE)/tr_lane,tr_lane,clk_lane clk_core,scan_en,$(LANE_SRAM_LIB))
+
+check-equivalence-top: $(EQUIVALENCE)/suhail_tr/inputs/netlist.v
+	$(call equivalence,$(EQUIVALENCE)/suhail_tr,suhail_tr,clk_a clk_b scan_clk,scan_en,)
 
 # SLVT share a level at a time, so that the lane's sign-off can check its own before the top is laid out
 check-vt: check-vt-lane check-vt-top

@@ -266,3 +266,11 @@ build = "python3 tests/faults/ir_over.py build/signoff/tr_lane/report.json build
 command = "make check-ir-top"
 says = "FAIL VDD: tr_lane"
 needs = ["build/suhail_tr/10_finish.def"]
+
+# The proof of the routed top against its RTL, on a netlist with one output driver inverted.
+[[fault]]
+name = "output_inverted"
+build = "python3 tests/faults/output_inverted.py build/suhail_tr/10_finish.v build/suhail_tr/10_finish.v 'm_axis_tdata[0]'"
+command = "make check-equivalence-top"
+says = "Verdict: NOT-EQUIVALENT"
+needs = ["build/suhail_tr/10_finish.v", "build/suhail_tr/synth/stages/*"]
