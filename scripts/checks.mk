@@ -1,6 +1,6 @@
 .PHONY: checks check-scan check-scan-lane check-scan-top check-xprop check-flat check-clocks check-vt check-vt-lane \
   check-vt-top check-ir check-ir-top check-rate-switch check-loop check-floorplan check-common-skip check-model-case \
-  report-over-lanes check-equivalence check-equivalence-lane check-equivalence-top
+  report-over-lanes check-equivalence check-equivalence-lane check-equivalence-top check-crosstalk
 
 CHECKS := build/checks
 CHECK_PYTHON := python3
@@ -27,8 +27,8 @@ define input_key
 	@if cmp -s $(1).new $(1); then rm $(1).new; else mv $(1).new $(1); fi
 endef
 
-checks: check-scan check-xprop check-flat check-clocks check-vt check-ir check-rate-switch check-loop check-floorplan \
-  check-model-case report-over-lanes check-equivalence
+checks: check-scan check-xprop check-flat check-crosstalk check-clocks check-vt check-ir check-rate-switch check-loop \
+  check-floorplan check-model-case report-over-lanes check-equivalence
 
 # kit cell models in every Vt flavor: the kit ships RVT models only, so run-time copies are renamed
 KIT_VERILOG := $(PLATFORM_DIR)/verilog/stdcell
@@ -184,7 +184,16 @@ check-flat: $(addprefix $(CHECKS)/flat/,$(addsuffix /slack.txt,$(FLAT_RUNS)))
 	    next } { print "FAIL unparsed " FILENAME; exit 1 }' $(CHECKS)/flat/$$run/sram_slack.txt || failed=1; \
 	done; exit $$failed
 
-# the top's wiring over and into the lanes, by layer, which no crosstalk analysis covers
+# the same runs with switching neighbours counted on the coupling capacitance of both levels' SPEF
+check-crosstalk: $(addprefix $(CHECKS)/flat/,$(addsuffix /slack.txt,$(FLAT_RUNS)))
+	@failed=0; for run in $(FLAT_RUNS); do \
+	  awk 'NF == 14 { bad = ($$8 < 0 || $$10 < 0); \
+	    printf "%-4s %s %s coupled setup WNS %s ps (quiet %s), hold WNS %s ps (quiet %s), TNS %s ps, %s failing setup ends\n", \
+	      bad ? "FAIL" : "ok", $$1, $$2, $$8, $$4, $$10, $$6, $$12, $$14; exit bad } \
+	    { print "FAIL unparsed " FILENAME; exit 1 }' $(CHECKS)/flat/$$run/crosstalk.txt || failed=1; \
+	done; exit $$failed
+
+# the top's wiring over and into the lanes, by layer
 report-over-lanes:
 	@mkdir -p $(CHECKS)
 	$(CHECK_PYTHON) scripts/over_lanes.py --def build/suhail_tr/10_finish.def --lef build/tr_lane/tr_lane.lef \

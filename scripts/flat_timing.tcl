@@ -171,6 +171,20 @@ foreach lane $lanes {
 }
 close $stream
 
+# The same paths with switching neighbours counted on the coupling capacitance of both SPEF files,
+# which the quiet figures above leave out. Worst setup and hold, and the setup ends that fail.
+source flow/common.tcl
+run_hook crosstalk
+set coupled_setup [worst_slack -max]
+set coupled_hold [worst_slack -min]
+set failing [llength [find_timing_paths -path_delay max -slack_max 0 -group_path_count 100000 -endpoint_path_count 1]]
+set stream [open $out/crosstalk.txt w]
+puts $stream [format "%s %s quiet_setup_ps %.1f quiet_hold_ps %.1f coupled_setup_ps %.1f coupled_hold_ps %.1f coupled_tns_ps %.1f failing_setup_ends %d" \
+  $mode $corner $setup $hold $coupled_setup $coupled_hold [total_negative_slack -max] $failing]
+close $stream
+report_checks -path_delay max -group_path_count 5 -format full_clock_expanded > $out/crosstalk_setup_paths.txt
+report_checks -path_delay min -group_path_count 5 -format full_clock_expanded > $out/crosstalk_hold_paths.txt
+
 # slack last, since make takes it as the mark of a whole run
 set stream [open $out/slack.txt w]
 puts $stream [format "%s %s setup_wns_ps %.1f hold_wns_ps %.1f unannotated_nets %s lane_boundary_setup_ps %s port_setup_ps %s lane_boundary_hold_ps %s port_hold_ps %s" \

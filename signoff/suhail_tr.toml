@@ -212,6 +212,14 @@ command = "make check-flat"
 says = "FAIL func_a SS setup WNS"
 needs = ["build/tr_lane/10_finish.v", "build/tr_lane/10_finish.spef", "build/suhail_tr/10_finish.v", "build/suhail_tr/10_finish.spef"]
 
+# Coupling eight times too large in the lane's parasitics, seen by the flat run's coupled slack.
+[[fault]]
+name = "heavy_coupling"
+build = "python3 tests/faults/heavy_coupling.py build/tr_lane/10_finish.spef build/tr_lane/10_finish.spef"
+command = "make check-crosstalk FLAT_RUNS=func_a_SS"
+says = "FAIL func_a SS coupled setup WNS"
+needs = ["build/tr_lane/10_finish.v", "build/tr_lane/10_finish.spef", "build/suhail_tr/10_finish.v", "build/suhail_tr/10_finish.spef"]
+
 # The clock arrivals are damaged after the flat run that wrote them, which make then keeps.
 [[fault]]
 name = "late_clock_pin"

@@ -12,6 +12,7 @@ global_route -congestion_report_file $build/reports/7_congestion.rpt -verbose
 
 # repair on the global routes' parasitics
 estimate_parasitics -global_routing
+run_hook crosstalk
 run_hook groute_repair
 repair_design
 repair_timing -setup -setup_margin $setup_margin

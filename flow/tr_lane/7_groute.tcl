@@ -11,6 +11,7 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 global_route -congestion_report_file $build/reports/7_congestion.rpt -verbose
 
 estimate_parasitics -global_routing
+run_hook crosstalk
 global_route -start_incremental
 repair_design
 repair_timing -setup -setup_margin $setup_margin
