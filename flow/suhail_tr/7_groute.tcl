@@ -2,6 +2,7 @@ source flow/common.tcl
 source flow/suhail_tr/settings.tcl
 set ::clock_tree_built 1
 load_stage 6_cts
+set_dont_use $repair_dont_use
 
 # global routes, with room kept on the lower layers for the band's local wiring
 foreach {layer adjustment} $layer_adjustments {

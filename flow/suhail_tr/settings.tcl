@@ -76,6 +76,9 @@ set delay_step 18.0
 set setup_margin 25
 set hold_margin 10
 set hold_buffer BUFx2_ASAP7_75t_L
+# With switching neighbours counted, the repairs from global routing on took the top to 29.9% SLVT
+# cells against 25%. They size with LVT and RVT cells only.
+set repair_dont_use {*_ASAP7_75t_SL}
 
 # routing
 set signal_layers M2-M7
