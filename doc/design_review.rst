@@ -308,3 +308,39 @@ the runs named, and runs/release-1.1.rst records each.
      - Sign-off gatesim at the top (final/test=test_mode, seeds 1 to 3 and
        ones) in the release 1.1 run
 
+
+Review of release 1.1
+---------------------
+
+Release 1.1 was read again for what its sign-off leaves out. Release 1.2
+covers both findings, and runs/top-09-crosstalk.rst records the first.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 32 25
+
+   * - #
+     - Finding
+     - Severity
+     - Fix
+     - Covered by
+   * - W1
+     - Timed with switching neighbours counted on the coupling capacitance
+       of both levels' SPEF files, the flat block missed setup in func_a at
+       SS by 111.8 ps at 997 endpoints, on the Kalman filter's long buffered
+       wires in the band. The quiet slack was +23.5 ps.
+     - serious
+     - Both levels repair with coupled timing from global routing on, and
+       the top's repairs from then on take no SLVT cells, which would
+       otherwise raise its SLVT share to 29.9%.
+     - make check-crosstalk in every mode at SS and FF, make check-vt, and
+       the release 1.2 sign-off runs
+   * - W2
+     - Sign-off's equivalence of the routed netlists with the RTL left 1,021
+       of the lane's compare points and 503 of the top's to random cycles,
+       and only the lane's placed netlist was proven in full.
+     - minor
+     - The equivalence checker proves each level's routed netlist against
+       its RTL in full, with scan_en at 0, and at the top with the lanes
+       compared at their pins.
+     - make check-equivalence, and the top's fault output_inverted

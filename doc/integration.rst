@@ -10,8 +10,7 @@ and the clock muxes. Every signal pin is on the south edge. The ports and their
 behaviour are specified in the Interface, and the clocks, resets and floorplan
 in the Specification.
 
-Measured figures in these notes are those of release 1.0 unless a section
-names release 1.1, whose layouts are the same. They come from the
+Measured figures in these notes are those of release 1.2. They come from the
 routed layouts of both levels that the hand-off views are written from, from
 flat timing of the whole block across both levels, and from each level's
 sign-off.
@@ -52,13 +51,13 @@ Nets into and over the lanes
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The lanes' abstracts obstruct M1 to M6, so the top reaches a lane only at its
-pins and can cross it only on M7. The top's repair on global routes runs
-without the router's cures against switching neighbours on these nets, which
-would add about 16,600 buffers to the top for no gain in routability, and
-nothing in the flow or in sign-off analyses crosstalk. The nets below are
-therefore unanalysed for coupled noise and for the delay that coupling adds.
-The figures are those of make checks (report-over-lanes) on the routed top of
-release 1.0.
+pins and can cross it only on M7 (and on M5 for less than 2 um at a lane's
+edge). Both levels are repaired with the delay that switching neighbours add,
+and make check-crosstalk times the flat block with it in every mode and
+corner (Crosstalk below). The top's repair does not cure nets against the
+glitches that neighbours put on them, which would add about 16,600 buffers to
+the top for no gain in routability. The figures below are those of make
+checks (report-over-lanes) on the routed top of release 1.2.
 
 .. list-table::
    :header-rows: 1
@@ -67,34 +66,34 @@ release 1.0.
    * - Nets
      - Into the lanes
      - More than 1 um over a lane
-     - Length over the lanes, M7 (um)
+     - Length over the lanes (um)
    * - smp_data, the sample stream
      - 512
-     - 13
-     - 1,249.6
-   * - Repair buffers on the upper row's long nets
-     - 0
-     - 8
-     - 769.0
-   * - scan_in
-     - 32
-     - 2
-     - 192.2
+     - 38
+     - 3,654.4
    * - rd_data
      - 512
-     - 1
-     - 96.1
-   * - cfg_rdata
-     - 256
-     - 1
-     - 96.1
+     - 36
+     - 3,462.0
+   * - Repair buffers on the upper row's long nets
+     - 0
+     - 66
+     - 6,343.9
+   * - scan_in
+     - 32
+     - 9
+     - 865.5
+   * - scan_out, ph_valid and scan_en
+     - 47
+     - 3
+     - 288.6
    * - Every other lane port
-     - 1,301
+     - 1,484
      - 0
      - 0
 
 Every net that runs over a lane serves the upper row (lanes 4 to 7) and
-crosses a lane of the lower row from south to north. The 2,613 nets into the
+crosses a lane of the lower row from south to north. The 2,587 nets into the
 lanes end at the lane pins on M5 and otherwise run in the band and the
 channels between the lanes, on M2 to M7.
 
@@ -104,7 +103,7 @@ Blockages and the upper layers
 The abstract obstructs every layer from M1 to M9 over the whole outline. The
 chip therefore routes nothing across the block and reaches the signal pins from
 the south only. Neither M8 nor M9 is left free for the chip's signals, and the
-chip's grid lands on the M9 straps. The straps of release 1.0, read from the
+chip's grid lands on the M9 straps. The straps of release 1.2, read from the
 routed top:
 
 .. list-table::
@@ -178,7 +177,7 @@ the edge.
 
 suhail_tr.pins lists every pin with its position, layer, direction and group,
 and suhail_tr.lef gives its shape. Every stream and sideband port has its
-register next to its pin. In release 1.0 the farthest lies 2.80 um from its
+register next to its pin. In release 1.2 the farthest lies 2.80 um from its
 pin among the stream inputs, 2.85 um among the stream outputs and 1.73 um
 among the sideband ports.
 
@@ -268,7 +267,7 @@ Insertion delay
 
 The chip's clock tree balances the block against the arrivals below, counted
 from each clock pin of the block. They come from the clock arrivals of the
-flat timing of release 1.0, from which make check-clocks reports both skews
+flat timing of release 1.2, from which make check-clocks reports both skews
 and, in the functional modes, the latest register. The specification allows
 600 ps of insertion, 80 ps of skew within a lane and 100 ps between a lane and
 the top.
@@ -287,51 +286,51 @@ the top.
    * - func_a
      - SS
      - clk_a
-     - 505.6
-     - 446.7
-     - 13.9
-     - 49.9
+     - 497.7
+     - 436.5
+     - 12.5
+     - 37.5
    * - func_a
      - FF
      - clk_a
-     - 291.2
-     - 257.0
-     - 10.6
-     - 17.9
+     - 291.8
+     - 252.2
+     - 11.8
+     - 17.7
    * - func_b
      - SS
      - clk_b
-     - 507.6
-     - 448.3
-     - 13.9
-     - 49.9
+     - 499.2
+     - 437.7
+     - 12.5
+     - 37.5
    * - func_b
      - FF
      - clk_b
-     - 292.0
-     - 257.6
-     - 10.6
-     - 17.9
+     - 292.3
+     - 252.6
+     - 11.8
+     - 17.7
    * - shift
      - SS
      - scan_clk
-     - 437.0
-     - 383.5
-     - 13.9
-     - 49.9
+     - 428.8
+     - 372.9
+     - 12.5
+     - 37.5
    * - shift
      - FF
      - scan_clk
-     - 252.3
-     - 220.9
-     - 10.6
-     - 17.9
+     - 252.6
+     - 215.8
+     - 11.8
+     - 17.7
 
 In func_a, clk_b reaches only the five registers of the rate mux's side B,
-at most 28.9 ps after its pin at SS, and in func_b clk_a reaches side A's
-alike, at most 27.8 ps. In shift, clk_a and clk_b each reach only ten
+at most 28.7 ps after its pin at SS, and in func_b clk_a reaches side A's
+alike, at most 27.6 ps. In shift, clk_a and clk_b each reach only ten
 registers, those of the rate mux and of the test mux's functional side, the
-latest 458.2 ps after the pin at SS and 264.8 ps at FF, which make
+latest 458.7 ps after the pin at SS and 265.5 ps at FF, which make
 check-clocks reports as that mode's insertion.
 
 The block's Liberty gives each clock pin a min_clock_tree_path and a
@@ -340,7 +339,7 @@ the pin, to the latest register of the tree, so the tree builder is given the
 mean arrival above as the pin's insertion instead.
 
 Inside each lane, the registers see the clock after the mean arrivals below,
-counted from the lane's own clock pins (lane sign-off, release 1.0, the same
+counted from the lane's own clock pins (lane sign-off, release 1.2, the same
 in every mode).
 
 .. list-table::
@@ -352,13 +351,13 @@ in every mode).
      - TT (ps)
      - FF (ps)
    * - clk_lane
-     - 141.9
-     - 105.0
-     - 84.5
+     - 142.0
+     - 105.2
+     - 84.6
    * - clk_core
-     - 137.9
-     - 101.7
-     - 80.6
+     - 136.9
+     - 100.8
+     - 79.7
 
 Port timing
 -----------
@@ -374,7 +373,7 @@ mean.
 A neighbour meets these budgets when its registers on the port paths are
 clocked at that mean arrival, from the PLL output that clk_core carries (clk_a
 in func_a, clk_b in func_b, scan_clk in shift). In func_a at SS the mean
-lies 446.7 ps after the edge at the block's clk_a pin (release 1.0). Where a
+lies 436.5 ps after the edge at the block's clk_a pin (release 1.2). Where a
 neighbour's registers are clocked later than the mean, the difference comes
 out of the setup budget of the paths into the block and out of the hold
 margin of the paths out of it. Where they are clocked earlier, it comes out of
@@ -602,22 +601,22 @@ each SRAM at 3 mW.
    :header-rows: 1
    :widths: 40 20 20 20
 
-   * - Static drop (release 1.0)
+   * - Static drop (release 1.2)
      - Limit
      - VDD
      - VSS
    * - Lane, from its M6 supply pins
      - 1.0%
-     - 0.355%
-     - 0.317%
+     - 0.351%
+     - 0.323%
    * - Top, from the bumps to its cells and the lanes' pins
      - 2.0%
-     - 1.579%
-     - 1.592%
+     - 1.602%
+     - 1.616%
    * - Both levels (make check-ir)
      - 3%
-     - 1.934%
-     - 1.909%
+     - 1.953%
+     - 1.939%
 
 Hand-off views
 --------------
@@ -679,7 +678,7 @@ cell in place of a module of the same name.
 An integrator who times rate B through the Liberty view instead must relate
 each clk_a arc to clk_b, with clk_b's period and uncertainty. In func_b the
 same tree behind the rate mux clocks the port registers, but from the clk_b
-pin the mean arrival is 1.6 ps later at SS and 0.6 ps later at FF (Insertion
+pin the mean arrival is 1.2 ps later at SS and 0.4 ps later at FF (Insertion
 delay), so clock-to-output and hold arcs must each grow by that difference and
 setup arcs shrink by it. Shift cannot be timed through the view at all.
 
@@ -692,7 +691,7 @@ Slew and capacitance
 --------------------
 
 Both levels are repaired with no slew or capacitance margin. Sign-off's
-electrical items of release 1.1 give the worst pins in func_a (the other
+electrical items of release 1.2 give the worst pins in func_a (the other
 modes are the same) against the Liberty limits:
 
 .. list-table::
@@ -705,20 +704,80 @@ modes are the same) against the Liberty limits:
      - Worst capacitance (limit)
    * - tr_lane
      - SS
-     - 185.3 ps (320 ps)
-     - 4.53 fF (23.04 fF)
+     - 189.8 ps (320 ps)
+     - 10.58 fF (23.04 fF)
    * - tr_lane
      - FF
-     - 8.4 ps at the SRAM's rdata_out (227 ps)
-     - 5.38 fF (23.04 fF)
+     - 113.0 ps (320 ps)
+     - 12.38 fF (23.04 fF)
    * - suhail_tr
      - SS
-     - 185.8 ps (320 ps)
-     - 9.13 fF (23.04 fF)
+     - 227.3 ps (320 ps)
+     - 9.66 fF (23.04 fF)
    * - suhail_tr
      - FF
-     - 133.0 ps (320 ps)
-     - 10.82 fF (23.04 fF)
+     - 195.0 ps (320 ps)
+     - 11.34 fF (23.04 fF)
+
+Crosstalk
+---------
+
+Sign-off times both levels without the delay that switching neighbours add.
+make check-crosstalk times the flat block of make check-flat a second time
+with that delay, counted on the coupling capacitance of both levels' SPEF
+files, where the neighbours' timing windows meet. Release 1.2 gives:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 10 19 19 19 19
+
+   * - Mode
+     - Corner
+     - Setup, quiet (ps)
+     - Setup, coupled (ps)
+     - Hold, quiet (ps)
+     - Hold, coupled (ps)
+   * - func_a
+     - SS
+     - 38.1
+     - 15.0
+     - 24.6
+     - 18.3
+   * - func_a
+     - FF
+     - 296.0
+     - 240.0
+     - 10.5
+     - 6.8
+   * - func_b
+     - SS
+     - 311.5
+     - 229.8
+     - 24.6
+     - 18.3
+   * - func_b
+     - FF
+     - 500.8
+     - 444.8
+     - 10.5
+     - 6.8
+   * - shift
+     - SS
+     - 555.7
+     - 344.3
+     - 24.6
+     - 17.2
+   * - shift
+     - FF
+     - 761.0
+     - 653.4
+     - 10.5
+     - 5.7
+
+Each level is extracted alone, the top against the lane's abstract, so the
+coupling between the top's wires over a lane (mostly M7) and the lane's own
+wires below is in neither SPEF file and is not counted. The analysis finds
+delay only, not the glitches that neighbours put on quiet nets.
 
 Estimates
 ---------

@@ -1116,7 +1116,8 @@ internal power groups, and the 3 mW are added to it.
 
 Registers, clock cells and most logic use LVT cells. SLVT cells are used only
 on paths that need them, at most 25% of each level's cells, and RVT cells
-wherever slack allows.
+wherever slack allows. The top's repairs from global routing on use LVT and
+RVT cells only (see Budgets at 941 ps).
 
 Test
 ----
@@ -1142,6 +1143,13 @@ view, and its address and write inputs need 50 ps of setup and hold. Registers
 on both sides keep these paths inside the lane. Hold into the SRAM at FF needs
 2 to 5 small buffers per input pin. Every lane port gets 40% of the period
 inside the lane and 60% at the top.
+
+Long wires in the band and over the lanes couple strongly to their
+neighbours. Timed with the delay that switching neighbours add, the layouts
+of release 1.1 missed setup in func_a at SS by 111.8 ps although they met it
+without. Both levels are therefore repaired with that delay counted from
+global routing on, and the flat block must meet setup and hold with it in
+every mode and corner. Sign-off times without it, so its slack is the larger.
 
 Targets
 -------
@@ -1172,6 +1180,10 @@ Targets
    * - Timing across the hierarchy
      - No negative slack, every mode and corner
      - make check-flat
+   * - Timing with crosstalk
+     - No negative slack with the delay of switching neighbours, every mode
+       and corner, across the hierarchy
+     - make check-crosstalk
    * - Skew
      - 80 ps within a partition, 100 ps lane to top
      - Sign-off clocks, make check-clocks
@@ -1218,6 +1230,9 @@ Targets
    * - Function
      - The testbench's runs, including every reset alone in mid-traffic
      - Sign-off bench, coverage and mutants
+   * - Equivalence
+     - Each level's routed netlist equal to its RTL, with scan_en at 0
+     - make check-equivalence, sign-off rtl and equiv
    * - Layout
      - DRC, LVS, antennas, grid, placement
      - Sign-off layout and decks at both levels
