@@ -26,3 +26,8 @@ release-1.1,tr_lane,signoff,32.0,0,9.6,0,0,4161
 release-1.1,suhail_tr,signoff,51.1,0,9.4,0,0,5938
 after-1.1,tr_lane,signoff,32.0,0,9.6,0,0,4161
 after-1.1,suhail_tr,signoff,51.1,0,9.4,0,0,5938
+top-09-crosstalk,suhail_tr,flat coupled (release 1.1 layouts),-111.8,-21898,3.2,,0,5938
+top-09-crosstalk,suhail_tr,flat coupled (coupled repair),15.2,0,5.1,,0,
+top-09-crosstalk,suhail_tr,flat coupled (top repairs without SLVT),15.0,0,5.7,,0,6417
+release-1.2,tr_lane,signoff,41.3,0,11.1,0,0,4201
+release-1.2,suhail_tr,signoff,61.5,0,10.3,0,0,6417
