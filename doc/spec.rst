@@ -1144,10 +1144,9 @@ on both sides keep these paths inside the lane. Hold into the SRAM at FF needs
 2 to 5 small buffers per input pin. Every lane port gets 40% of the period
 inside the lane and 60% at the top.
 
-Long wires in the band and over the lanes couple strongly to their
-neighbours. Timed with the delay that switching neighbours add, the layouts
-of release 1.1 missed setup in func_a at SS by 111.8 ps although they met it
-without. Both levels are therefore repaired with that delay counted from
+Long wires in the band couple strongly to their neighbours. Timed with the
+delay that switching neighbours add, the layouts of release 1.1 missed setup
+in func_a at SS by 111.8 ps although they met it without. Both levels are therefore repaired with that delay counted from
 global routing on, and the flat block must meet setup and hold with it in
 every mode and corner. Sign-off times without it, so its slack is the larger.
 
