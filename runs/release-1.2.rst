@@ -73,6 +73,9 @@ Not checked
 
 Glitches from switching neighbours, and the coupling between the top's wires
 over a lane and the lane's own wires, are not analysed (README, Known
-limits). Sign-off's DRC deck ran on the draw of windows of its default seed
-only, 36 of the lane's 80 and 193 of the top's 962; the review draws of
-release 1.1 were not repeated on these layouts.
+limits). Sign-off's DRC deck checks a draw of windows. The release run's
+draw and two more (``signoff run --only drc --seed 11`` and ``--seed 12``)
+found no violation at either level, and together checked 64 of the lane's 80
+windows and 316 of the top's 962 (runs/reports/release-1.2-drc-draws.txt).
+The other windows were not checked. The mutant draws of release 1.1's review
+were not repeated, since the RTL and the bench are unchanged.
