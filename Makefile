@@ -32,6 +32,36 @@ define content_key
 	@if cmp -s $(1).new $(1); then rm $(1).new; else mv $(1).new $(1); fi
 endef
 
+# Speed grades of rate A, from constraints/grades.tcl. The layout is built at LAYOUT_GRADE, the fastest;
+# sign-off and the checks run at GRADE, and make signoff at every grade. The released design files
+# hold the first grade; the others' are generated from them (make grade-designs).
+GRADES := $(shell python3 scripts/grades.py list)
+LAYOUT_GRADE := $(shell python3 scripts/grades.py layout)
+BASE_GRADE := $(firstword $(GRADES))
+GRADE ?= $(BASE_GRADE)
+export GRADE
+GRADE_PERIOD_NS = $(shell python3 scripts/grades.py period $(GRADE) --ns)
+GRADE_DESIGNS := $(foreach grade,$(filter-out $(BASE_GRADE),$(GRADES)),designs/suhail_tr-$(grade).json designs/tr_lane-$(grade).json)
+
+# $(call grade_design,GRADE,BASE,OUT,CLOCKS)
+grade_design = python3 scripts/grades.py design --grade $(1) --base $(2) --base-grade $(BASE_GRADE) \
+  $(addprefix --clock ,$(4)) --out $(3)
+
+.PHONY: grade-designs
+grade-designs:
+	$(foreach grade,$(filter-out $(BASE_GRADE),$(GRADES)),\
+	  $(call grade_design,$(grade),design.json,designs/suhail_tr-$(grade).json,clk_a) && \
+	  $(call grade_design,$(grade),designs/tr_lane.json,designs/tr_lane-$(grade).json,clk_lane clk_core) &&) true
+
+# the same files written under build/grades, which sign-off compares with the committed ones
+build/grades/suhail_tr-%.json: design.json constraints/grades.tcl scripts/grades.py
+	@mkdir -p $(@D)
+	$(call grade_design,$*,design.json,$@,clk_a)
+
+build/grades/tr_lane-%.json: designs/tr_lane.json constraints/grades.tcl scripts/grades.py
+	@mkdir -p $(@D)
+	$(call grade_design,$*,designs/tr_lane.json,$@,clk_lane clk_core)
+
 include tools/tools.mk
 include flow/tr_lane.mk
 -include flow/suhail_tr.mk

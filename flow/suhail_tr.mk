@@ -6,7 +6,10 @@ TOP := build/suhail_tr
 
 # sources as sign-off reads them
 TOP_RTL = $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
-TOP_SDC := $(wildcard constraints/suhail_tr/*.sdc)
+TOP_SDC := $(wildcard constraints/suhail_tr/*.sdc) constraints/grades.tcl
+
+# every step of the top's layout reads the constraints at the layout's grade
+$(TOP)/%: export GRADE := $(LAYOUT_GRADE)
 
 # The lane's hand-off views; TOP_LANE may name another folder that holds views of the same names.
 TOP_LANE ?= $(LANE)
@@ -87,20 +90,20 @@ $(TOP)/suhail_tr.png: $(TOP)/10_finish.odb flow/suhail_tr/picture.tcl
 suhail_tr-picture: $(TOP)/suhail_tr.png
 
 # sign-off: the bench, constraints on the synthesized and the placed top, timing between layouts, the whole run
-suhail_tr-bench:
-	$(SIGNOFF) run signoff/suhail_tr.toml -j $(THREADS) --only design,bench --out build/signoff/top_bench
+suhail_tr-bench: $(GRADE_FILES)
+	$(SIGNOFF) run signoff/suhail_tr.toml -D grade=$(GRADE) -j $(THREADS) --only design,bench --out build/signoff/top_bench-$(GRADE)
 
-suhail_tr-early-synth: $(TOP)/1_synth.v
-	$(SIGNOFF) run signoff/suhail_tr.toml -j $(THREADS) --early $(TOP)/1_synth.v
+suhail_tr-early-synth: $(TOP)/1_synth.v $(GRADE_FILES)
+	$(SIGNOFF) run signoff/suhail_tr.toml -D grade=$(GRADE) -j $(THREADS) --early $(TOP)/1_synth.v
 
-suhail_tr-early: $(TOP)/5_scan.odb
-	$(SIGNOFF) run signoff/suhail_tr.toml -j $(THREADS) --early $(TOP)/5_scan.def
+suhail_tr-early: $(TOP)/5_scan.odb $(GRADE_FILES)
+	$(SIGNOFF) run signoff/suhail_tr.toml -D grade=$(GRADE) -j $(THREADS) --early $(TOP)/5_scan.def
 
-suhail_tr-check: $(TOP)/10_finish.odb
-	$(SIGNOFF) run signoff/suhail_tr.toml -j $(THREADS) --only slack,electrical,clocks --out build/signoff/suhail_tr.check
+suhail_tr-check: $(TOP)/10_finish.odb $(GRADE_FILES)
+	$(SIGNOFF) run signoff/suhail_tr.toml -D grade=$(GRADE) -j $(THREADS) --only slack,electrical,clocks --out build/signoff/suhail_tr-$(GRADE).check
 
-suhail_tr-signoff: $(TOP)/suhail_tr.gds
-	$(SIGNOFF) run signoff/suhail_tr.toml -j $(SIGNOFF_THREADS) $(SIGNOFF_FLAGS)
+suhail_tr-signoff: $(TOP)/suhail_tr.gds $(GRADE_FILES)
+	$(SIGNOFF) run signoff/suhail_tr.toml -D grade=$(GRADE) -j $(SIGNOFF_THREADS) $(SIGNOFF_FLAGS)
 
 # hand-off views of the block, from the routed layouts of both levels
 HANDOFF := build/handoff

@@ -6,7 +6,10 @@ LANE_SIGNOFF := build/signoff
 
 # sources as sign-off reads them
 LANE_RTL = $(if $(wildcard designs/tr_lane.json),$(shell python3 -c 'import json; print(" ".join(json.load(open("designs/tr_lane.json"))["files"]))'))
-LANE_SDC := constraints/tr_lane/flow.sdc constraints/tr_lane/clocks.sdc constraints/tr_lane/ports.sdc
+LANE_SDC := constraints/tr_lane/flow.sdc constraints/tr_lane/clocks.sdc constraints/tr_lane/ports.sdc constraints/grades.tcl
+
+# every step of the lane's layout reads the constraints at the layout's grade
+$(LANE)/%: export GRADE := $(LAYOUT_GRADE)
 LANE_SRAM_LIB := $(PLATFORM_DIR)/lib/NLDM/fakeregfile_128x64.lib
 
 # The SRAM's view carries placeholder internal power. Sign-off gets a copy without it, and adds the
@@ -104,11 +107,15 @@ $(LANE)/tr_lane.png: $(LANE)/10_finish.odb flow/tr_lane/picture.tcl
 tr_lane-picture: $(LANE)/tr_lane.png
 
 # sign-off: constraints on the placed lane, timing between layouts, and the whole run
-tr_lane-early: $(LANE)/5_scan.odb $(LANE_SRAM_BARE)
-	$(SIGNOFF) run signoff/tr_lane.toml -j $(THREADS) --early $(LANE)/5_scan.def
+# at GRADE: make tr_lane-signoff GRADE=g1125
+GRADE_FILES = $(if $(filter-out $(BASE_GRADE),$(GRADE)),build/grades/suhail_tr-$(GRADE).json build/grades/tr_lane-$(GRADE).json)
 
-tr_lane-check: $(LANE)/10_finish.odb $(LANE_SRAM_BARE)
-	$(SIGNOFF) run signoff/tr_lane.toml -j $(THREADS) --only slack,electrical,clocks --out $(LANE_SIGNOFF)/tr_lane.check
+tr_lane-early: $(LANE)/5_scan.odb $(LANE_SRAM_BARE) $(GRADE_FILES)
+	$(SIGNOFF) run signoff/tr_lane.toml -D grade=$(GRADE) -j $(THREADS) --early $(LANE)/5_scan.def
 
-tr_lane-signoff: $(LANE)/10_finish.odb $(LANE_VIEWS) $(LANE_SRAM_BARE)
-	$(SIGNOFF) run signoff/tr_lane.toml -j $(SIGNOFF_THREADS) $(SIGNOFF_FLAGS)
+tr_lane-check: $(LANE)/10_finish.odb $(LANE_SRAM_BARE) $(GRADE_FILES)
+	$(SIGNOFF) run signoff/tr_lane.toml -D grade=$(GRADE) -j $(THREADS) --only slack,electrical,clocks \
+	  --out $(LANE_SIGNOFF)/tr_lane-$(GRADE).check
+
+tr_lane-signoff: $(LANE)/10_finish.odb $(LANE_VIEWS) $(LANE_SRAM_BARE) $(GRADE_FILES)
+	$(SIGNOFF) run signoff/tr_lane.toml -D grade=$(GRADE) -j $(SIGNOFF_THREADS) $(SIGNOFF_FLAGS)

@@ -1,5 +1,10 @@
-include = "signoff/suhail_tr.limits.toml"
-design = "design.json"
+# One layout, signed off at each speed grade of rate A: -D grade=g1125 for the faster one. The grade's
+# file adds its design file and its clock entry; the lanes' reports are those of the same grade.
+include = ["signoff/suhail_tr.limits.toml", "signoff/grades/suhail_tr-$grade.toml"]
+name = "suhail_tr-$grade"
+
+[vars]
+grade = "g1062"
 patience = 3
 
 [files]
@@ -13,7 +18,7 @@ name = "tr_lane"
 lef = "build/tr_lane/tr_lane.lef"
 gds = "build/tr_lane/tr_lane.gds"
 lib = { slow = "build/tr_lane/tr_lane_ss.lib", typical = "build/tr_lane/tr_lane_tt.lib", fast = "build/tr_lane/tr_lane_ff.lib" }
-report = "build/signoff/tr_lane/report.json"
+report = "build/signoff/tr_lane-$grade/report.json"
 
 # The SRAM inside each lane: the project's model, and the kit's view without its placeholder internal power.
 [[macro]]
@@ -24,14 +29,17 @@ model = ["rtl/model/fakeregfile_128x64.v"]
 [[mode]]
 name = "func_a"
 sdc = ["constraints/suhail_tr/func_a.sdc"]
+vars = { GRADE = "$grade" }
 
 [[mode]]
 name = "func_b"
 sdc = ["constraints/suhail_tr/func_b.sdc"]
+vars = { GRADE = "$grade" }
 
 [[mode]]
 name = "shift"
 sdc = ["constraints/suhail_tr/shift.sdc"]
+vars = { GRADE = "$grade" }
 
 [[inserted]]
 hold = { scan_en = 0 }

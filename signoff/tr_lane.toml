@@ -1,5 +1,10 @@
-include = "signoff/tr_lane.limits.toml"
-design = "designs/tr_lane.json"
+# One layout, signed off at each speed grade of rate A: -D grade=g1125 for the faster one. The grade's
+# file adds its design file, its clock entry and its port budgets in func_a.
+include = ["signoff/tr_lane.limits.toml", "signoff/grades/tr_lane-$grade.toml"]
+name = "tr_lane-$grade"
+
+[vars]
+grade = "g1062"
 
 # clk_lane is a gated branch of clk_core at the top, so the two keep a fixed phase.
 related_clocks = [["clk_core", "clk_lane"]]
@@ -12,24 +17,21 @@ gds = "build/tr_lane/tr_lane.gds"
 [[mode]]
 name = "func_a"
 sdc = ["constraints/tr_lane/func_a.sdc"]
+vars = { GRADE = "$grade" }
 
 [[mode]]
 name = "func_b"
 sdc = ["constraints/tr_lane/func_b.sdc"]
+vars = { GRADE = "$grade" }
 
 [[mode]]
 name = "shift"
 sdc = ["constraints/tr_lane/shift.sdc"]
+vars = { GRADE = "$grade" }
 
-# The lane's port budgets: 40% of the period inside the lane and 60% at the top, on every port.
-# Minimum delays are the top's: 30 ps into the lane, 20 ps of hold at the top's registers.
-[[timing.port]]
-name = ["*"]
-modes = ["func_a"]
-input_ns = [0.030, 0.5647]
-output_ns = [-0.020, 0.5647]
-driver = "BUFx4_ASAP7_75t_L"
-load_ff = 5.0
+# The lane's port budgets: 40% of the period inside the lane and 60% at the top, on every port; func_a's
+# stand in the grade's file. Minimum delays are the top's: 30 ps into the lane, 20 ps of hold at the
+# top's registers.
 
 [[timing.port]]
 name = ["*"]

@@ -3,7 +3,7 @@
 foreach launch {clk_a clk_b scan_clk} {
   foreach capture {clk_a clk_b scan_clk} {
     if {$launch eq $capture} continue
-    set_max_delay -ignore_clock_latency 941 -from [get_clocks $launch] -to [get_clocks $capture]
+    set_max_delay -ignore_clock_latency $clk_a_period -from [get_clocks $launch] -to [get_clocks $capture]
     set_false_path -hold -from [get_clocks $launch] -to [get_clocks $capture]
   }
 }

@@ -1,4 +1,6 @@
-set period 941.176
+# clk_a's period at the speed grade (GRADE in the environment): the lane's clocks are branches of its tree
+source constraints/grades.tcl
+set period $clk_a_period
 set setup_uncertainty 28
 set hold_uncertainty 8
 source constraints/tr_lane/clocks.sdc
