@@ -40,6 +40,9 @@ set_reset_inputs $::env(SYNTH_RESETS)
 # clock gates on register banks
 set_clock_gating -cells $::env(SYNTH_CLOCK_GATE) -min_bits 4
 
+# The constraints source the speed grades from constraints/, above their own folder, which the SDC
+# reader opens only as DESIGN_HOME.
+set ::env(DESIGN_HOME) [file normalize constraints]
 read_sdc -read_dir /opt/signoff $::env(SYNTH_SDC)
 
 synthesize -effort $::env(SYNTH_EFFORT) -stages $out/stages
