@@ -19,6 +19,12 @@ define need_simulator
 	$(if $(and $(value simulate),$(value simulate_gates)),@true,@echo "FAIL simulate and simulate_gates are not defined in tools/tools.mk"; exit 1)
 endef
 
+# The benches take clk_a's period at GRADE as +period_ns, from constraints/grades.tcl. A grade that the
+# file does not hold gives no period, and the check fails before the simulator starts.
+define need_grade
+	@test -n "$(GRADE_PERIOD_NS)" || { echo "FAIL GRADE=$(GRADE) is not a grade of constraints/grades.tcl"; exit 1; }
+endef
+
 # $(call input_key,KEY,FILES): KEY changes only when the content of FILES does; a missing file fails
 define input_key
 	@mkdir -p $(dir $(1))
@@ -46,11 +52,12 @@ check-scan: check-scan-lane check-scan-top
 
 check-scan-lane: $(GATE_MODELS)
 	$(need_simulator)
+	$(need_grade)
 	@mkdir -p $(CHECKS)/scan_lane
 	$(CHECK_PYTHON) scripts/scan_chains.py --netlist $(LANE_FINAL_NETLIST) --top tr_lane --chains 4 \
 	  --report $(CHECKS)/scan_lane/chains.txt --header $(CHECKS)/scan_lane/scan_chains.svh
 	printf '%s\n' +incdir+$(CHECKS)/scan_lane $(GATE_MODELS) $(LANE_FINAL_NETLIST) tests/lane_scan_shift_tb.sv \
-	  > $(CHECKS)/scan_lane/files.f
+	  +period_ns=$(GRADE_PERIOD_NS) > $(CHECKS)/scan_lane/files.f
 	$(call simulate_gates,$(CHECKS)/scan_lane/files.f,lane_scan_shift_tb,$(CHECKS)/scan_lane/sim.log) || \
 	  { grep -E 'chain|FAIL|rror' $(CHECKS)/scan_lane/sim.log | head -20; exit 1; }
 	grep -E '^chain|SCAN' $(CHECKS)/scan_lane/sim.log
@@ -58,11 +65,12 @@ check-scan-lane: $(GATE_MODELS)
 
 check-scan-top: $(GATE_MODELS)
 	$(need_simulator)
+	$(need_grade)
 	@mkdir -p $(CHECKS)/scan_top
 	$(CHECK_PYTHON) scripts/scan_chains.py --netlist $(LANE_FINAL_NETLIST) --netlist $(TOP_FINAL_NETLIST) \
 	  --top suhail_tr --chains 36 --report $(CHECKS)/scan_top/chains.txt --header $(CHECKS)/scan_top/scan_chains.svh
 	printf '%s\n' +incdir+$(CHECKS)/scan_top $(GATE_MODELS) $(LANE_FINAL_NETLIST) $(TOP_FINAL_NETLIST) \
-	  tests/scan_shift_tb.sv > $(CHECKS)/scan_top/files.f
+	  tests/scan_shift_tb.sv +period_ns=$(GRADE_PERIOD_NS) > $(CHECKS)/scan_top/files.f
 	$(call simulate_gates,$(CHECKS)/scan_top/files.f,scan_shift_tb,$(CHECKS)/scan_top/sim.log) || \
 	  { grep -E 'chain|FAIL|rror' $(CHECKS)/scan_top/sim.log | head -40; exit 1; }
 	grep -E '^chain|SCAN' $(CHECKS)/scan_top/sim.log
@@ -76,9 +84,10 @@ STREAM := tb/tr_signal_pkg.sv tests/stream_source.sv
 # $(call rtl_bench,NAME,BENCH_TOP,BENCH_FILES,PASS_WORD)
 define rtl_bench
 	$(need_simulator)
+	$(need_grade)
 	@mkdir -p $(CHECKS)/$(1)
 	@test -f design.json || { echo "FAIL design.json is missing"; exit 1; }
-	printf '%s\n' $(RTL_CELLS) $(DESIGN_FILES) $(3) > $(CHECKS)/$(1)/files.f
+	printf '%s\n' $(RTL_CELLS) $(DESIGN_FILES) $(3) +period_ns=$(GRADE_PERIOD_NS) > $(CHECKS)/$(1)/files.f
 	$(call simulate,$(CHECKS)/$(1)/files.f,$(2),$(CHECKS)/$(1)/sim.log) || \
 	  { grep -E 'FAIL|rror' $(CHECKS)/$(1)/sim.log | head -20; exit 1; }
 	grep -E '$(4)' $(CHECKS)/$(1)/sim.log
@@ -94,13 +103,14 @@ RATE_SWITCH_WORDS := ^relock|^shortest|^crossing|^RATE
 
 check-rate-switch:
 	$(need_simulator)
+	$(need_grade)
 	@test -f design.json || { echo "FAIL design.json is missing"; exit 1; }
 	@rm -rf $(CHECKS)/rate_switch
 	@failed=0; runs=0; \
 	for seed in $$(seq 1 16); do \
 	  for variant in plain early; do \
 	    run=$(CHECKS)/rate_switch/seed_$${seed}_$$variant; mkdir -p $$run; runs=$$((runs + 1)); \
-	    printf '%s\n' $(RTL_CELLS) $(DESIGN_FILES) $(STREAM) tests/rate_switch_tb.sv +seed=$$seed \
+	    printf '%s\n' $(RTL_CELLS) $(DESIGN_FILES) $(STREAM) tests/rate_switch_tb.sv +seed=$$seed +period_ns=$(GRADE_PERIOD_NS) \
 	      $$([ $$variant = early ] && echo +early_ack) > $$run/files.f; \
 	    if $(call simulate,$$run/files.f,rate_switch_tb,$$run/sim.log) && grep -q '^RATE PASS' $$run/sim.log; then \
 	      grep -E '$(RATE_SWITCH_WORDS)' $$run/sim.log | sed "s/^/seed $$seed $$variant: /"; \
@@ -287,9 +297,11 @@ SKIP_LOSS_ARGS ?= +test=ppm_neg +ppm=-500
 
 check-skip-loss:
 	$(need_simulator)
+	$(need_grade)
 	@mkdir -p $(CHECKS)/skip_loss
 	@test -f design.json || { echo "check-skip-loss: FAIL design.json is missing"; exit 1; }
-	printf '%s\n' $(RTL_CELLS) $(DESIGN_FILES) $(BENCH_SOURCES) $(SKIP_LOSS_ARGS) > $(CHECKS)/skip_loss/files.f
+	printf '%s\n' $(RTL_CELLS) $(DESIGN_FILES) $(BENCH_SOURCES) $(SKIP_LOSS_ARGS) \
+	  +period_ns=$(GRADE_PERIOD_NS) > $(CHECKS)/skip_loss/files.f
 	@$(call simulate,$(CHECKS)/skip_loss/files.f,suhail_tr_tb,$(CHECKS)/skip_loss/sim.log) && \
 	  grep -q '^BENCH PASS' $(CHECKS)/skip_loss/sim.log || \
 	  { grep -E 'ERROR|rror' $(CHECKS)/skip_loss/sim.log | head -20; echo "check-skip-loss: FAIL the run did not pass"; exit 1; }

@@ -4,14 +4,14 @@ module lane_scan_shift_tb;
 
   `include "scan_chains.svh"
 
-  localparam realtime FUNCTIONAL_HALF = 0.941176 / 2;
   localparam realtime SCAN_HALF = 2.5;
   localparam int EXTRA = 64;
   localparam int SHIFTS = LONGEST + EXTRA;
 
   // the top's clock mux hands clk_core from the functional clock to scan_clk
   logic clock = 1'b0;
-  realtime half = FUNCTIONAL_HALF;
+  realtime functional_half;
+  realtime half;
   logic rst_n = 1'b0;
   logic test_mode = 1'b0;
   logic scan_en = 1'b0;
@@ -25,7 +25,15 @@ module lane_scan_shift_tb;
   wire [7:0] wr_index;
   wire [63:0] rd_data;
 
-  always #(half) clock = ~clock;
+  // the functional clock at the grade under test
+  initial begin
+    real period_ns;
+    if (!$value$plusargs("period_ns=%f", period_ns) || period_ns <= 0.0)
+      $fatal(1, "FAIL +period_ns is missing: clk_a's period in ns at the grade under test");
+    functional_half = period_ns / 2.0;
+    half = functional_half;
+    forever #(half) clock = ~clock;
+  end
 
   tr_lane dut (
     .clk_lane(clock),
@@ -110,7 +118,7 @@ module lane_scan_shift_tb;
     scan_en = 1'b0;
     @(negedge clock);
     test_mode = 1'b0;
-    half = FUNCTIONAL_HALF;
+    half = functional_half;
     functional_reset(50);
 
     for (int c = 0; c < CHAINS; c++) begin

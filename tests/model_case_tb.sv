@@ -2,7 +2,6 @@
 
 module model_case_tb;
 
-  localparam realtime CLK_A_HALF = 0.941176 / 2;
   localparam realtime CLK_B_HALF = 1.333333 / 2;
   localparam realtime SCAN_HALF = 2.5;
   localparam realtime WATCHDOG = 40us;
@@ -37,7 +36,17 @@ module model_case_tb;
   wire [7:0] sb_lock;
   wire [35:0] scan_out;
 
-  always #(CLK_A_HALF) clk_a = ~clk_a;
+  // clk_a at the grade under test
+  realtime clk_a_half;
+
+  initial begin
+    real period_ns;
+    if (!$value$plusargs("period_ns=%f", period_ns) || period_ns <= 0.0)
+      $fatal(1, "FAIL +period_ns is missing: clk_a's period in ns at the grade under test");
+    clk_a_half = period_ns / 2.0;
+    forever #(clk_a_half) clk_a = ~clk_a;
+  end
+
   always #(CLK_B_HALF) clk_b = ~clk_b;
   always #(SCAN_HALF) scan_clk = ~scan_clk;
 

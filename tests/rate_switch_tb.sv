@@ -4,13 +4,8 @@ module rate_switch_tb;
 
   import tr_signal_pkg::*;
 
-  localparam realtime CLK_A_HALF = 0.941176 / 2;
   localparam realtime CLK_B_HALF = 1.333333 / 2;
   localparam realtime SCAN_HALF = 2.5;
-
-  // Phases are compared in whole femtoseconds, the bench's time precision, because a difference of
-  // two $realtime values in ns can come out a few attoseconds short of clk_a's own half period.
-  localparam longint SHORTEST_FS = longint'(CLK_A_HALF * 1.0e6);
   localparam int RELOCK_LIMIT = 4000;
   localparam int FIRST_LOCK_LIMIT = 8000;
   localparam int SETTLE_CYCLES = 32;
@@ -52,17 +47,29 @@ module rate_switch_tb;
   realtime start_a;
   realtime start_b;
 
+  // Phases are compared in whole femtoseconds, the bench's time precision, because a difference of
+  // two $realtime values in ns can come out a few attoseconds short of clk_a's own half period. The
+  // half period is cut to whole femtoseconds as well, so that the clock and its limit agree where a
+  // grade's half period falls between two steps (444.4445 ps at 888.889 ps).
+  longint shortest_fs;
+  realtime clk_a_half;
+
   initial begin
+    real period_ns;
+    if (!$value$plusargs("period_ns=%f", period_ns) || period_ns <= 0.0)
+      $fatal(1, "FAIL +period_ns is missing: clk_a's period in ns at the grade under test");
+    shortest_fs = longint'(period_ns * 1.0e6) / 2;
+    clk_a_half = real'(shortest_fs) / 1.0e6;
     void'($value$plusargs("seed=%d", seed));
     void'($value$plusargs("switches=%d", switches));
     draw = new(seed);
-    start_a = draw.between(0.0, 2.0 * CLK_A_HALF);
+    start_a = draw.between(0.0, 2.0 * clk_a_half);
     start_b = draw.between(0.0, 2.0 * CLK_B_HALF);
   end
 
   initial begin
     #(start_a + 0.001);
-    forever #(CLK_A_HALF) clk_a = ~clk_a;
+    forever #(clk_a_half) clk_a = ~clk_a;
   end
 
   initial begin
@@ -126,9 +133,9 @@ module rate_switch_tb;
           shortest_low = (length < shortest_low) ? length : shortest_low;
         else
           shortest_high = (length < shortest_high) ? length : shortest_high;
-        if (length < SHORTEST_FS && short_phases++ < 10)
+        if (length < shortest_fs && short_phases++ < 10)
           $error("%.3f ns: FAIL clk_core %s phase of %.3f ps, limit %.3f ps", $realtime, dut.clk_core ? "low" : "high",
-                 real'(length) / 1000.0, real'(SHORTEST_FS) / 1000.0);
+                 real'(length) / 1000.0, real'(shortest_fs) / 1000.0);
       end
       last_edge_fs = now_fs;
       if (dut.clk_core)
@@ -538,7 +545,7 @@ module rate_switch_tb;
             old_move = first_move(request_1_moves, start, reset_at);
             new_move = first_move(request_0_moves, start, reset_at);
             busy_gap = nearest_move(busy_1_moves, new_move);
-            period = 2.0 * CLK_A_HALF;
+            period = 2.0 * clk_a_half;
           end
           if (old_move != start)
             crossing_fault($sformatf("the old side's request moved %.3f ns after the select in %s, not with it",
@@ -556,7 +563,7 @@ module rate_switch_tb;
       gap_1 = nearest_move(busy_0_moves, start);
       closest_0 = (gap_0 < closest_0) ? gap_0 : closest_0;
       closest_1 = (gap_1 < closest_1) ? gap_1 : closest_1;
-      if (gap_0 < 2.0 * CLK_A_HALF)
+      if (gap_0 < 2.0 * clk_a_half)
         crossing_fault($sformatf("busy_1 moved %.3f ns from the select in %s, within one clk_a cycle at u_sync_0", gap_0,
                                  name));
       if (gap_1 < 2.0 * CLK_B_HALF)
@@ -700,7 +707,7 @@ module rate_switch_tb;
              WITHDRAWN_TO_ACK);
     $display("handshake faults over the switches: %0d in %0d changes of sb_rate_ack", handshake_faults, ack_changes);
     $display("shortest clk_core phases: high %.3f ps, low %.3f ps, limit %.3f ps (clk_a's own); %0d short or unknown",
-             real'(shortest_high) / 1000.0, real'(shortest_low) / 1000.0, real'(SHORTEST_FS) / 1000.0, short_phases);
+             real'(shortest_high) / 1000.0, real'(shortest_low) / 1000.0, real'(shortest_fs) / 1000.0, short_phases);
     $display("rate_b_enable: %0d rises and %0d falls at a clk_b edge (%0d more in reset) checked at u_gate_1, %0d clk_b pulses out of place",
              openings, closings, reset_closings, gate_faults);
     if (early_ack)
@@ -723,7 +730,7 @@ module rate_switch_tb;
       crossing_fault("the select did not move both ways outside reset");
     $display("crossing: %0d switches of the select (%0d to B, %0d to A, %0d more cut by rst_n); busy_1 at least %.3f ns (%.2f clk_a cycles) from the select at u_sync_0, busy_0 at least %.3f ns (%.2f clk_b cycles) at u_sync_1; %0d faults",
              crossing_switches, crossing_to_b, crossing_switches - crossing_to_b, crossing_cut, closest_0,
-             closest_0 / (2.0 * CLK_A_HALF), closest_1, closest_1 / (2.0 * CLK_B_HALF), crossing_faults);
+             closest_0 / (2.0 * clk_a_half), closest_1, closest_1 / (2.0 * CLK_B_HALF), crossing_faults);
     if (kind_switches[0] == 0 || kind_switches[1] == 0)
       $display("FAIL no switch to rate %s", kind_switches[0] == 0 ? "A" : "B");
 

@@ -2,7 +2,6 @@
 
 module reset_x_tb;
 
-  localparam realtime CLK_A_HALF = 0.941176 / 2;
   localparam realtime CLK_B_HALF = 1.333333 / 2;
   localparam realtime SCAN_HALF = 2.5;
   localparam int CYCLES = 1500;
@@ -27,9 +26,16 @@ module reset_x_tb;
   wire [7:0] sb_lock;
   wire [35:0] scan_out;
 
+  // clk_a at the grade under test
+  realtime clk_a_half;
+
   initial begin
+    real period_ns;
+    if (!$value$plusargs("period_ns=%f", period_ns) || period_ns <= 0.0)
+      $fatal(1, "FAIL +period_ns is missing: clk_a's period in ns at the grade under test");
+    clk_a_half = period_ns / 2.0;
     #(0.31);
-    forever #(CLK_A_HALF) clk_a = ~clk_a;
+    forever #(clk_a_half) clk_a = ~clk_a;
   end
 
   initial begin

@@ -4,7 +4,6 @@ module scan_shift_tb;
 
   `include "scan_chains.svh"
 
-  localparam realtime CLK_A_HALF = 0.941176 / 2;
   localparam realtime CLK_B_HALF = 1.333333 / 2;
   localparam realtime SCAN_HALF = 2.5;
   localparam int EXTRA = 64;
@@ -32,7 +31,17 @@ module scan_shift_tb;
   wire sb_rate_ack;
   wire [7:0] sb_lock;
 
-  always #(CLK_A_HALF) clk_a = ~clk_a;
+  // clk_a at the grade under test
+  realtime clk_a_half;
+
+  initial begin
+    real period_ns;
+    if (!$value$plusargs("period_ns=%f", period_ns) || period_ns <= 0.0)
+      $fatal(1, "FAIL +period_ns is missing: clk_a's period in ns at the grade under test");
+    clk_a_half = period_ns / 2.0;
+    forever #(clk_a_half) clk_a = ~clk_a;
+  end
+
   always #(CLK_B_HALF) clk_b = ~clk_b;
   always #(SCAN_HALF) scan_clk = ~scan_clk;
 
