@@ -2,7 +2,9 @@
   check-vt-top check-ir check-ir-top check-rate-switch check-loop check-floorplan check-common-skip check-model-case \
   report-over-lanes check-equivalence check-equivalence-lane check-equivalence-top check-crosstalk
 
-CHECKS := build/checks
+# each grade's checks in a folder of its own (make checks GRADE=g1125)
+CHECKS_ROOT := build/checks
+CHECKS := $(CHECKS_ROOT)/$(GRADE)
 CHECK_PYTHON := python3
 
 # inputs written by the flows
@@ -167,25 +169,35 @@ check-model-case:
 FLAT_RUNS := $(foreach mode,func_a func_b shift,$(foreach corner,SS FF,$(mode)_$(corner)))
 FLAT_LANE_DERATES := constraints/tr_lane/clocks.sdc
 FLAT_INPUTS = $(TOP_FINAL_NETLIST) $(LANE_FINAL_NETLIST) $(TOP_FINAL_SPEF) $(LANE_FINAL_SPEF) scripts/flat_timing.tcl \
-  $(wildcard constraints/suhail_tr/*.sdc) $(FLAT_LANE_DERATES)
+  $(wildcard constraints/suhail_tr/*.sdc) constraints/grades.tcl $(FLAT_LANE_DERATES)
 
-$(CHECKS)/flat/inputs.key: FORCE
-	$(call input_key,$@,$(FLAT_INPUTS))
+# $(call flat_slack,GRADE,RUNS): the files that mark each run as done
+flat_slack = $(foreach run,$(2),$(CHECKS_ROOT)/$(1)/flat/$(run)/slack.txt)
+flat_mode = $(firstword $(subst _SS, ,$(subst _FF, ,$(1))))
 
-$(CHECKS)/flat/%/slack.txt: $(CHECKS)/flat/inputs.key
-	@mkdir -p $(@D)
-	rm -f $@
-	FLAT_MODE=$(firstword $(subst _SS, ,$(subst _FF, ,$*))) FLAT_CORNER=$(lastword $(subst _, ,$*)) FLAT_OUT=$(@D) \
-	  FLAT_TOP_NETLIST=$(TOP_FINAL_NETLIST) FLAT_LANE_NETLIST=$(LANE_FINAL_NETLIST) \
-	  FLAT_TOP_SPEF=$(TOP_FINAL_SPEF) FLAT_LANE_SPEF=$(LANE_FINAL_SPEF) \
-	  FLAT_LANE_DERATES=$(FLAT_LANE_DERATES) FLAT_SDC="$(call TOP_MODE_SDC,$(firstword $(subst _SS, ,$(subst _FF, ,$*))))" \
-	  $(call layout,scripts/flat_timing.tcl,$(@D)/flat.log) || { grep -E 'FAIL|Error|ERROR' $(@D)/flat.log | head; exit 1; }
-	@test -s $@ || { echo "FAIL flat timing of $* wrote no slack"; exit 1; }
+# Each grade's runs have rules of their own, so that one make can time several grades. The mode SDCs
+# take clk_a's period from GRADE, which a run sets to the grade of its folder.
+define flat_grade
+$(CHECKS_ROOT)/$(1)/flat/inputs.key: FORCE
+	$$(call input_key,$$@,$$(FLAT_INPUTS))
 
-$(addprefix $(CHECKS)/flat/,$(addsuffix /slack.txt,$(FLAT_RUNS))): PNR_THREADS := 2
+$(CHECKS_ROOT)/$(1)/flat/%/slack.txt: $(CHECKS_ROOT)/$(1)/flat/inputs.key
+	@mkdir -p $$(@D)
+	rm -f $$@
+	GRADE=$(1) FLAT_MODE=$$(call flat_mode,$$*) FLAT_CORNER=$$(lastword $$(subst _, ,$$*)) FLAT_OUT=$$(@D) \
+	  FLAT_TOP_NETLIST=$$(TOP_FINAL_NETLIST) FLAT_LANE_NETLIST=$$(LANE_FINAL_NETLIST) \
+	  FLAT_TOP_SPEF=$$(TOP_FINAL_SPEF) FLAT_LANE_SPEF=$$(LANE_FINAL_SPEF) \
+	  FLAT_LANE_DERATES=$$(FLAT_LANE_DERATES) FLAT_SDC="$$(call TOP_MODE_SDC,$$(call flat_mode,$$*))" \
+	  $$(call layout,scripts/flat_timing.tcl,$$(@D)/flat.log) || { grep -E 'FAIL|Error|ERROR' $$(@D)/flat.log | head; exit 1; }
+	@test -s $$@ || { echo "FAIL flat timing of $$* at $(1) wrote no slack"; exit 1; }
+
+$(call flat_slack,$(1),$(FLAT_RUNS)): PNR_THREADS := 2
+endef
+
+$(foreach grade,$(GRADES),$(eval $(call flat_grade,$(grade))))
 
 # two runs side by side keep to four threads: make -j 2 check-flat
-check-flat: $(addprefix $(CHECKS)/flat/,$(addsuffix /slack.txt,$(FLAT_RUNS)))
+check-flat: $(call flat_slack,$(GRADE),$(FLAT_RUNS))
 	@failed=0; for run in $(FLAT_RUNS); do \
 	  awk '{ bad = ($$4 < 0 || $$6 < 0 || $$8 > 0); printf "%-4s %s %s setup WNS %s ps, hold WNS %s ps, %s nets without parasitics;" \
 	    " through lane pins %s / %s ps, at top ports %s / %s ps\n", bad ? "FAIL" : "ok", $$1, $$2, $$4, $$6, $$8, $$10, $$14, $$12, $$16; \
@@ -195,7 +207,7 @@ check-flat: $(addprefix $(CHECKS)/flat/,$(addsuffix /slack.txt,$(FLAT_RUNS)))
 	done; exit $$failed
 
 # the same runs with switching neighbours counted on the coupling capacitance of both levels' SPEF
-check-crosstalk: $(addprefix $(CHECKS)/flat/,$(addsuffix /slack.txt,$(FLAT_RUNS)))
+check-crosstalk: $(call flat_slack,$(GRADE),$(FLAT_RUNS))
 	@failed=0; for run in $(FLAT_RUNS); do \
 	  awk 'NF == 14 { bad = ($$8 < 0 || $$10 < 0); \
 	    printf "%-4s %s %s coupled setup WNS %s ps (quiet %s), hold WNS %s ps (quiet %s), TNS %s ps, %s failing setup ends\n", \
@@ -254,16 +266,16 @@ check-vt-top:
 	$(CHECK_PYTHON) scripts/vt_mix.py --limit 25 --level suhail_tr=$(TOP_FINAL_NETLIST)
 
 check-ir:
-	$(CHECK_PYTHON) scripts/ir_budget.py --limit 3 --report tr_lane=$(SIGNOFF_REPORTS)/tr_lane/report.json \
-	  --report suhail_tr=$(SIGNOFF_REPORTS)/suhail_tr/report.json
+	$(CHECK_PYTHON) scripts/ir_budget.py --limit 3 --report tr_lane=$(SIGNOFF_REPORTS)/tr_lane-$(GRADE)/report.json \
+	  --report suhail_tr=$(SIGNOFF_REPORTS)/suhail_tr-$(GRADE)/report.json
 
 # The same sum while the top's whole sign-off run is still going, since that run writes its report only
 # at the end. The top's drop comes from a run of sign-off's ir check alone, on two cores.
 check-ir-top:
 	@mkdir -p $(CHECKS)
-	$(SIGNOFF) run signoff/suhail_tr.toml --only ir -j 2 --out $(CHECKS)/ir_top > $(CHECKS)/ir_top.log 2>&1 || \
+	$(SIGNOFF) run signoff/suhail_tr.toml -D grade=$(GRADE) --only ir -j 2 --out $(CHECKS)/ir_top > $(CHECKS)/ir_top.log 2>&1 || \
 	  { tail -4 $(CHECKS)/ir_top.log; exit 1; }
-	$(CHECK_PYTHON) scripts/ir_budget.py --limit 3 --report tr_lane=$(SIGNOFF_REPORTS)/tr_lane/report.json \
+	$(CHECK_PYTHON) scripts/ir_budget.py --limit 3 --report tr_lane=$(SIGNOFF_REPORTS)/tr_lane-$(GRADE)/report.json \
 	  --report suhail_tr=$(CHECKS)/ir_top/report.json
 
 # floorplan and scan targets on the lane placed with its chains

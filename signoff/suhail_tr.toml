@@ -212,11 +212,13 @@ committed = "constraints/suhail_tr/pin_order.txt"
 built = "build/suhail_tr/pin_order.txt"
 
 # Bad inputs of the project's own checks that need the top's layout or both levels, and the top's
-# RTL faults. Each is planted in a copy of the project and both levels' builds.
+# RTL faults. Each is planted in a copy of the project and both levels' builds. $grade is expanded in
+# a fault's build and command as anywhere in this file, so the checks run at the grade of the run
+# even when it was started without make.
 [[fault]]
 name = "heavy_parasitics"
-build = "python3 tests/faults/heavy_parasitics.py build/tr_lane/10_finish.spef build/checks/heavy.spef && mv build/checks/heavy.spef build/tr_lane/10_finish.spef"
-command = "make check-flat"
+build = "python3 tests/faults/heavy_parasitics.py build/tr_lane/10_finish.spef build/tr_lane/heavy.spef && mv build/tr_lane/heavy.spef build/tr_lane/10_finish.spef"
+command = "make check-flat GRADE=$grade"
 says = "FAIL func_a SS setup WNS"
 needs = ["build/tr_lane/10_finish.v", "build/tr_lane/10_finish.spef", "build/suhail_tr/10_finish.v", "build/suhail_tr/10_finish.spef"]
 
@@ -224,62 +226,62 @@ needs = ["build/tr_lane/10_finish.v", "build/tr_lane/10_finish.spef", "build/suh
 [[fault]]
 name = "heavy_coupling"
 build = "python3 tests/faults/heavy_coupling.py build/tr_lane/10_finish.spef build/tr_lane/10_finish.spef"
-command = "make check-crosstalk FLAT_RUNS=func_a_SS"
+command = "make check-crosstalk FLAT_RUNS=func_a_SS GRADE=$grade"
 says = "FAIL func_a SS coupled setup WNS"
 needs = ["build/tr_lane/10_finish.v", "build/tr_lane/10_finish.spef", "build/suhail_tr/10_finish.v", "build/suhail_tr/10_finish.spef"]
 
 # The clock arrivals are damaged after the flat run that wrote them, which make then keeps.
 [[fault]]
 name = "late_clock_pin"
-build = "make build/checks/flat/func_a_SS/slack.txt && python3 tests/faults/late_clock_pin.py build/checks/flat/func_a_SS build/checks/late_clock_pin && rm -r build/checks/flat/func_a_SS && mv build/checks/late_clock_pin build/checks/flat/func_a_SS"
-command = "make check-clocks"
+build = "make build/checks/$grade/flat/func_a_SS/slack.txt GRADE=$grade && python3 tests/faults/late_clock_pin.py build/checks/$grade/flat/func_a_SS build/checks/$grade/late_clock_pin && rm -r build/checks/$grade/flat/func_a_SS && mv build/checks/$grade/late_clock_pin build/checks/$grade/flat/func_a_SS"
+command = "make check-clocks GRADE=$grade"
 says = "FAIL func_a SS"
 needs = ["build/tr_lane/10_finish.v", "build/tr_lane/10_finish.spef", "build/suhail_tr/10_finish.v", "build/suhail_tr/10_finish.spef"]
 
 [[fault]]
 name = "all_slvt_top"
 build = "python3 tests/faults/all_slvt.py build/suhail_tr/10_finish.v build/suhail_tr/10_finish.v"
-command = "make check-vt"
+command = "make check-vt GRADE=$grade"
 says = "FAIL suhail_tr: SLVT"
 needs = ["build/tr_lane/10_finish.v", "build/suhail_tr/10_finish.v"]
 
 [[fault]]
 name = "scan_enable_cut_top"
 build = "python3 tests/faults/scan_enable_cut.py build/suhail_tr/10_finish.v build/suhail_tr/10_finish.v"
-command = "make check-scan"
+command = "make check-scan GRADE=$grade"
 says = "SCAN FAIL: 1 of 36 chains"
 needs = ["build/tr_lane/10_finish.v", "build/suhail_tr/10_finish.v"]
 
 [[fault]]
 patch = "tests/faults/rate_ack_unreset.patch"
-command = "make check-xprop"
+command = "make check-xprop GRADE=$grade"
 says = "XPROP FAIL"
 
 [[fault]]
 patch = "tests/faults/mux_overlap.patch"
-command = "make check-rate-switch"
+command = "make check-rate-switch GRADE=$grade"
 says = "RATE FAIL"
 
 [[fault]]
 patch = "tests/faults/rate_drain_short.patch"
-command = "make check-rate-switch"
+command = "make check-rate-switch GRADE=$grade"
 says = "clk_core edges after s_axis_tready fell, not 16"
 
 [[fault]]
 patch = "tests/faults/rate_gate_late_shut.patch"
-command = "make check-rate-switch"
+command = "make check-rate-switch GRADE=$grade"
 says = "FAIL gated_1 rose after rate_b_enable fell"
 
 [[fault]]
 patch = "tests/faults/rate_gate_unlatched.patch"
-command = "make check-rate-switch"
+command = "make check-rate-switch GRADE=$grade"
 says = "FAIL gated_1 passed the clk_b edge at which rate_b_enable rose"
 
 # The lane's finished report is raised, and the top's drop comes from a run of the ir check alone.
 [[fault]]
 name = "ir_over"
-build = "python3 tests/faults/ir_over.py build/signoff/tr_lane/report.json build/signoff/tr_lane/report.json"
-command = "make check-ir-top"
+build = "python3 tests/faults/ir_over.py build/signoff/tr_lane-$grade/report.json build/signoff/tr_lane-$grade/report.json"
+command = "make check-ir-top GRADE=$grade"
 says = "FAIL VDD: tr_lane"
 needs = ["build/suhail_tr/10_finish.def"]
 
@@ -287,6 +289,6 @@ needs = ["build/suhail_tr/10_finish.def"]
 [[fault]]
 name = "output_inverted"
 build = "python3 tests/faults/output_inverted.py build/suhail_tr/10_finish.v build/suhail_tr/10_finish.v 'm_axis_tdata[0]'"
-command = "make check-equivalence-top"
+command = "make check-equivalence-top GRADE=$grade"
 says = "Verdict: NOT-EQUIVALENT"
 needs = ["build/suhail_tr/10_finish.v", "build/suhail_tr/synth/stages/*"]

@@ -69,33 +69,35 @@ reason = "the lane's only writable field is CTRL.TED_SHIFT in bits 1:0, so the o
 
 # Bad inputs of the project's own checks, each planted in a copy of the lane's build. Only the lane
 # is built at this point of make signoff, so faults that need the top's layout stand in suhail_tr.
+# $grade is expanded in a fault's command as anywhere in this file, so the checks run at the grade of
+# the run even when it was started without make.
 [[fault]]
 name = "sram_flipped"
 build = "python3 tests/faults/sram_flipped.py build/tr_lane/5_scan.def build/tr_lane/5_scan.def"
-command = "make check-floorplan"
+command = "make check-floorplan GRADE=$grade"
 says = "orientation MX (expected R0)"
 needs = ["build/tr_lane/5_scan.def"]
 
 [[fault]]
 name = "scan_enable_cut_lane"
 build = "python3 tests/faults/scan_enable_cut.py build/tr_lane/10_finish.v build/tr_lane/10_finish.v"
-command = "make check-scan-lane"
+command = "make check-scan-lane GRADE=$grade"
 says = "SCAN FAIL"
 needs = ["build/tr_lane/10_finish.v"]
 
 [[fault]]
 name = "all_slvt_lane"
 build = "python3 tests/faults/all_slvt.py build/tr_lane/10_finish.v build/tr_lane/10_finish.v"
-command = "make check-vt-lane"
+command = "make check-vt-lane GRADE=$grade"
 says = "FAIL tr_lane: SLVT"
 needs = ["build/tr_lane/10_finish.v"]
 
 [[fault]]
 patch = "tests/faults/loop_extra_stages.patch"
-command = "make check-loop"
+command = "make check-loop GRADE=$grade"
 says = "LOOP FAIL"
 
 [[fault]]
 patch = "tests/faults/farrow_coarse_mu.patch"
-command = "make check-model-case"
+command = "make check-model-case GRADE=$grade"
 says = "MODEL FAIL"

@@ -24,10 +24,11 @@ foreach net {VDD VSS} volts {0.7 0.0} {
   close $sources
 }
 
-# each lane at its own run's power, or at the 24 mW of its first run before there is one
+# each lane at its own run's power at GRADE, or at the 24 mW of its first run before there is one
 set lane_power_mw 24.0
-if {[file exists build/signoff/tr_lane/report.json]} {
-  regexp {"power_mw": ([0-9.]+)} [read [open build/signoff/tr_lane/report.json]] -> lane_power_mw
+set lane_report build/signoff/tr_lane-$::env(GRADE)/report.json
+if {[file exists $lane_report]} {
+  regexp {"power_mw": ([0-9.]+)} [read [open $lane_report]] -> lane_power_mw
 }
 foreach inst [[ord::get_db_block] getInsts] {
   if {[[$inst getMaster] getName] eq $lane_master} {
