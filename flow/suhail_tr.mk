@@ -107,10 +107,16 @@ suhail_tr-signoff: $(TOP)/suhail_tr.gds $(GRADE_FILES)
 
 # hand-off views of the block, from the routed layouts of both levels
 HANDOFF := build/handoff
+
+# Every mode's constraints at the base grade, and func_a's again at each other grade, named by it
+# (suhail_tr_func_a_g1125.sdc). func_b and shift do not depend on the grade.
+HANDOFF_SDC_VIEWS := func_a $(addprefix func_a_,$(filter-out $(BASE_GRADE),$(GRADES))) func_b shift
+handoff_grade = $(or $(firstword $(foreach grade,$(GRADES),$(if $(filter %_$(grade),$(1)),$(grade)))),$(BASE_GRADE))
+
 HANDOFF_VIEWS := $(HANDOFF)/suhail_tr.gds $(HANDOFF)/tr_lane.gds $(HANDOFF)/suhail_tr.lef $(HANDOFF)/tr_lane.lef \
   $(foreach corner,ss tt ff,$(HANDOFF)/suhail_tr_$(corner).lib $(HANDOFF)/tr_lane_$(corner).lib) \
   $(foreach corner,ss tt ff,$(HANDOFF)/suhail_tr_$(corner).spef $(HANDOFF)/tr_lane_$(corner).spef) \
-  $(HANDOFF)/suhail_tr.v $(HANDOFF)/tr_lane.v $(foreach mode,func_a func_b shift,$(HANDOFF)/suhail_tr_$(mode).sdc) \
+  $(HANDOFF)/suhail_tr.v $(HANDOFF)/tr_lane.v $(foreach view,$(HANDOFF_SDC_VIEWS),$(HANDOFF)/suhail_tr_$(view).sdc) \
   $(HANDOFF)/suhail_tr.pins
 export HANDOFF
 
@@ -141,16 +147,18 @@ $(HANDOFF)/suhail_tr.lef: $(TOP)/10_finish.odb flow/suhail_tr/handoff.tcl
 	@mkdir -p $(@D)
 	VIEW=lef $(call layout,flow/suhail_tr/handoff.tcl,$(TOP)/logs/handoff_lef.log)
 
+# The timing models are made at the base grade, and each SDC at the grade that its name ends in or
+# else at the base grade, so that make handoff writes the same views whatever GRADE it is given.
 $(HANDOFF)/suhail_tr_%.lib $(HANDOFF)/suhail_tr_%.sdc: PNR_THREADS := $(TOP_THREADS)
 $(HANDOFF)/suhail_tr_%.lib: $(TOP)/10_finish.odb flow/suhail_tr/handoff.tcl $(TOP_SDC)
 	@mkdir -p $(@D)
-	VIEW=$* $(call layout,flow/suhail_tr/handoff.tcl,$(TOP)/logs/handoff_$*.log)
+	GRADE=$(BASE_GRADE) VIEW=$* $(call layout,flow/suhail_tr/handoff.tcl,$(TOP)/logs/handoff_$*.log)
 
 # each mode's constraints with its atomic keys, which the check compares with the written file
 $(HANDOFF)/suhail_tr_%.sdc $(TOP)/handoff/suhail_tr_%.keys: $(TOP)/10_finish.odb flow/suhail_tr/handoff.tcl \
   scripts/constraint_keys.tcl $(TOP_SDC)
 	@mkdir -p $(HANDOFF) $(TOP)/handoff
-	VIEW=$* $(call layout,flow/suhail_tr/handoff.tcl,$(TOP)/logs/handoff_$*.log)
+	GRADE=$(call handoff_grade,$*) VIEW=$* $(call layout,flow/suhail_tr/handoff.tcl,$(TOP)/logs/handoff_$*.log)
 
 # netlists: the block as one netlist across both levels, and the lane's alone
 $(HANDOFF)/suhail_tr.v: $(TOP)/10_finish.odb $(LANE)/10_finish.odb
@@ -186,7 +194,7 @@ HANDOFF_SOURCES = flow/suhail_tr/handoff.tcl scripts/constraint_keys.tcl flow/su
 source_commit = $$(git log -1 --format=%h -- $(sort $(1)))$$(git diff --quiet HEAD -- $(sort $(1)) || echo +changes)
 
 # The SRAM's bare view is among the files that the lane's sign-off hashed.
-$(HANDOFF)/MANIFEST.txt: $(HANDOFF_VIEWS) scripts/handoff.py $(LANE_SRAM_BARE)
+$(HANDOFF)/MANIFEST.txt: $(HANDOFF_VIEWS) scripts/handoff.py scripts/grades.py constraints/grades.tcl $(LANE_SRAM_BARE)
 	rm -f $(filter-out $(HANDOFF_VIEWS) $@,$(wildcard $(HANDOFF)/*))
 	@echo "python3 scripts/handoff.py manifest > $@"
 	@python3 scripts/handoff.py manifest --handoff $(HANDOFF) --signoff $(SIGNOFF_REPORTS) \

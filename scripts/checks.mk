@@ -326,16 +326,19 @@ check-skip-loss:
 	    if (lost > skips) { print "check-skip-loss: FAIL " figure; exit 1 } \
 	    print "check-skip-loss: PASS " figure }' $(CHECKS)/skip_loss/sim.log
 
-# The hand-off views, each read as its user reads it: every mode with the block's netlist and both
+# The hand-off views, each read as its user reads it: every SDC with the block's netlist and both
 # levels' parasitics at each corner, then the abstracts, timing models, GDS, pin order and manifest.
-# Slack between registers is held against the flat check. The hand-off SDC counts the port budgets
-# from one named register of the top, and the flat check from a lane register, so port slack is
-# shown but not compared.
-HANDOFF_CHECK ?= $(CHECKS)/handoff
-HANDOFF_RUNS := $(foreach mode,func_a func_b shift,$(foreach corner,SS TT FF,$(mode)_$(corner)))
+# Slack between registers is held against the flat check at the SDC's grade, which for func_a is
+# each grade in turn. The hand-off SDC counts the port budgets from one named register of the top,
+# and the flat check from a lane register, so port slack is shown but not compared. The check covers
+# every grade, so its folder is shared by all of them.
+HANDOFF_CHECK ?= $(CHECKS_ROOT)/handoff
+HANDOFF_RUNS = $(foreach view,$(HANDOFF_SDC_VIEWS),$(foreach corner,SS TT FF,$(view)_$(corner)))
+HANDOFF_FLAT = $(call flat_slack,$(BASE_GRADE),$(FLAT_RUNS)) \
+  $(foreach grade,$(filter-out $(BASE_GRADE),$(GRADES)),$(call flat_slack,$(grade),func_a_SS func_a_FF))
 
 .PHONY: handoff-check
-handoff-check: $(addprefix $(CHECKS)/flat/,$(addsuffix /slack.txt,$(FLAT_RUNS)))
+handoff-check: $(HANDOFF_FLAT)
 	@test -n "$(PYTHON_EXE)" || { echo "FAIL PYTHON_EXE names no Python with the klayout module"; exit 1; }
 	rm -rf $(HANDOFF_CHECK)
 	mkdir -p $(HANDOFF_CHECK)
@@ -345,4 +348,4 @@ handoff-check: $(addprefix $(CHECKS)/flat/,$(addsuffix /slack.txt,$(FLAT_RUNS)))
 	done
 	HANDOFF_CHECK=$(HANDOFF_CHECK) $(call layout,scripts/handoff_views.tcl,$(HANDOFF_CHECK)/views.log) || true
 	$(PYTHON_EXE) scripts/handoff.py check --handoff $(HANDOFF) --out $(HANDOFF_CHECK) --keys $(TOP)/handoff \
-	  --flat $(CHECKS)/flat --signoff $(SIGNOFF_REPORTS)
+	  $(foreach grade,$(GRADES),--flat $(grade)=$(CHECKS_ROOT)/$(grade)/flat) --signoff $(SIGNOFF_REPORTS)

@@ -7,6 +7,10 @@ import sys
 from collections import Counter
 from pathlib import Path
 
+sys.dont_write_bytecode = True
+sys.path.insert(0, str(Path(__file__).resolve().parent))
+from grades import read_grades  # noqa: E402
+
 MODES = ("func_a", "func_b", "shift")
 CORNERS = ("ss", "tt", "ff")
 CORNER_NAMES = {"ss": "slow", "tt": "typical", "ff": "fast"}
@@ -18,8 +22,22 @@ TOLERANCE_PS = 0.2
 OVERHANG_UM = 0.05
 
 
+def sdc_views():
+    """(name, mode, grade) of every hand-off SDC: each mode at the base grade, the first of
+    constraints/grades.tcl, and func_a again at each other grade, named by it."""
+    base, *others = read_grades()[0]
+    rows = []
+    for mode in MODES:
+        rows.append((mode, mode, base))
+        if mode == "func_a":
+            rows += [(f"func_a_{grade}", mode, grade) for grade in others]
+    return rows
+
+
 def views():
     """(file, view, run) of every hand-off file, in the manifest's order."""
+    periods = read_grades()[0]
+    base = next(iter(periods))
     rows = [
         ("suhail_tr.gds", "GDS of the block, with the eight lanes merged in", "suhail_tr"),
         ("tr_lane.gds", "GDS of the lane, as merged into the block", "tr_lane"),
@@ -27,7 +45,8 @@ def views():
         ("tr_lane.lef", "abstract of the lane", "tr_lane"),
     ]
     for corner in CORNERS:
-        rows.append((f"suhail_tr_{corner}.lib", f"timing model of the block, {CORNER_NAMES[corner]} corner (func_a)", "handoff"))
+        rows.append((f"suhail_tr_{corner}.lib", f"timing model of the block, {CORNER_NAMES[corner]} corner (func_a at {base})",
+                     "handoff"))
     for corner in CORNERS:
         rows.append((f"tr_lane_{corner}.lib", f"timing model of the lane, {CORNER_NAMES[corner]} corner", "tr_lane"))
     rows += [
@@ -38,8 +57,9 @@ def views():
         rows.append((f"suhail_tr_{corner}.spef", f"parasitics of the top level, {CORNER_NAMES[corner]} corner", "suhail_tr"))
     for corner in CORNERS:
         rows.append((f"tr_lane_{corner}.spef", f"parasitics of each lane, {CORNER_NAMES[corner]} corner", "tr_lane"))
-    for mode in MODES:
-        rows.append((f"suhail_tr_{mode}.sdc", f"constraints of mode {mode}", "handoff"))
+    for name, mode, grade in sdc_views():
+        clock = f", clk_a at {periods[grade]:g} ps ({grade})" if mode == "func_a" else ""
+        rows.append((f"suhail_tr_{name}.sdc", f"constraints of mode {mode}{clock}", "handoff"))
     rows.append(("suhail_tr.pins", "pin order along the south edge, west to east", "suhail_tr"))
     return rows
 
@@ -53,23 +73,25 @@ def sha256(path):
 
 
 def signoff_state(reports):
-    """Per level, whether its sign-off passed on exactly the files that are here now."""
+    """Per level and grade, whether its sign-off passed on exactly the files that are here now."""
     states = {}
     for level in ("tr_lane", "suhail_tr"):
-        path = Path(reports) / level / "report.json"
-        if not path.is_file():
-            states[level] = (False, f"{level} has no sign-off report in {reports}")
-            continue
-        report = json.loads(path.read_text())
-        changed = [name for name, digest in report.get("inputs", {}).items()
-                   if not Path(name).is_file() or sha256(name) != digest]
-        if report.get("verdict") != "PASS":
-            states[level] = (False, f"{level}'s sign-off says {report.get('verdict')}")
-        elif changed:
-            states[level] = (False, f"{level}'s sign-off ran on other files ({' '.join(changed[:3])}"
-                                    + (" and more)" if len(changed) > 3 else ")"))
-        else:
-            states[level] = (True, f"{level} PASS on these layouts ({len(report['inputs'])} files hashed by the run, none changed)")
+        for grade in read_grades()[0]:
+            run = f"{level}-{grade}"
+            path = Path(reports) / run / "report.json"
+            if not path.is_file():
+                states[run] = (False, f"{run} has no sign-off report in {reports}")
+                continue
+            report = json.loads(path.read_text())
+            changed = [name for name, digest in report.get("inputs", {}).items()
+                       if not Path(name).is_file() or sha256(name) != digest]
+            if report.get("verdict") != "PASS":
+                states[run] = (False, f"{run}'s sign-off says {report.get('verdict')}")
+            elif changed:
+                states[run] = (False, f"{run}'s sign-off ran on other files ({' '.join(changed[:3])}"
+                                      + (" and more)" if len(changed) > 3 else ")"))
+            else:
+                states[run] = (True, f"{run} PASS on these layouts ({len(report['inputs'])} files hashed by the run, none changed)")
     return states
 
 
@@ -117,8 +139,8 @@ def read_figures(path):
     return figures
 
 
-def signoff_unconstrained(reports, mode):
-    report = json.loads((Path(reports) / "suhail_tr" / "report.json").read_text())
+def signoff_unconstrained(reports, mode, grade):
+    report = json.loads((Path(reports) / f"suhail_tr-{grade}" / "report.json").read_text())
     for item in report["checks"]["constrained"]["items"]:
         if item["name"] == f"endpoints/{mode}":
             return int(item["text"].split()[0])
@@ -138,43 +160,49 @@ KINDS = {"clocks": "clocks", "generated_clocks": "generated clocks", "case_analy
          "other": "loads, drivers and clock settings"}
 
 
-def check_constraints(check, mode, expected_path, found_path, figures):
+def check_constraints(check, view, expected_path, found_path, figures):
+    name, mode, grade = view
+    source = f"constraints/suhail_tr/{mode}.sdc at {grade}"
     if not expected_path.is_file() or not found_path.is_file():
-        check.say(False, f"suhail_tr_{mode}.sdc: {found_path if expected_path.is_file() else expected_path} is missing")
+        check.say(False, f"suhail_tr_{name}.sdc: {found_path if expected_path.is_file() else expected_path} is missing")
         return
     expected = set(expected_path.read_text().splitlines())
     found = set(found_path.read_text().splitlines())
     counts = dict(re.findall(r"(\w+) (\d+)", figures.get("constraints", "")))
     described = ", ".join(f"{counts.get(kind, 0)} {label}" for kind, label in KINDS.items())
     if expected == found:
-        check.say(True, f"suhail_tr_{mode}.sdc: {described}, exactly as the flow read constraints/suhail_tr/{mode}.sdc; "
-                        "constraint commands alone")
+        check.say(True, f"suhail_tr_{name}.sdc: {described}, exactly as the flow read {source}; constraint commands alone")
     else:
         lost = sorted(expected - found)
         added = sorted(found - expected)
-        check.say(False, f"suhail_tr_{mode}.sdc: {len(lost)} constraints lost and {len(added)} added against "
-                         f"constraints/suhail_tr/{mode}.sdc, {(lost or added)[0]} first")
+        check.say(False, f"suhail_tr_{name}.sdc: {len(lost)} constraints lost and {len(added)} added against "
+                         f"{source}, {(lost or added)[0]} first")
 
 
-def check_session(check, arguments, mode, corner, figures):
+def check_session(check, arguments, view, corner, figures):
+    name, mode, grade = view
     setup, hold = float(figures["setup_all"]), float(figures["hold_all"])
     inside = (float(figures["setup_inside"]), float(figures["hold_inside"]))
     unconstrained = int(figures["unconstrained"].split()[0])
     delay_only = int(figures["path_delay_only"].split()[0])
     good = True
-    text = (f"suhail_tr_{mode}.sdc at {corner.upper()}: setup {setup:+.2f} ps, hold {hold:+.2f} ps, "
+    text = (f"suhail_tr_{name}.sdc at {corner.upper()}: setup {setup:+.2f} ps, hold {hold:+.2f} ps, "
             f"{unconstrained} unconstrained endpoints")
     try:
-        expected = signoff_unconstrained(arguments.signoff, mode)
+        expected = signoff_unconstrained(arguments.signoff, mode, grade)
         good &= unconstrained == expected
-        text += f" (sign-off {expected}"
+        text += f" (sign-off at {grade} {expected}"
     except (OSError, KeyError, ValueError) as error:
         good = False
-        text += f" (no sign-off count: {error}"
+        text += f" (no sign-off count at {grade}: {error}"
     text += f", {delay_only} more timed by a path delay alone)" if delay_only else ")"
-    flat = Path(arguments.flat) / f"{mode}_{corner.upper()}" / "slack.txt"
+    flats = dict(entry.split("=", 1) for entry in arguments.flat)
+    flat = Path(flats.get(grade, ".")) / f"{mode}_{corner.upper()}" / "slack.txt"
     if corner == "tt":
         text += "; the flat check has no TT run"
+    elif grade not in flats:
+        good = False
+        text += f"; no flat runs at {grade} were named"
     elif not flat.is_file():
         good = False
         text += f"; {flat} is missing"
@@ -191,23 +219,25 @@ def check_session(check, arguments, mode, corner, figures):
 def check_timing(check, arguments):
     out = Path(arguments.out)
     unannotated = {corner: [] for corner in CORNERS}
-    for mode in MODES:
+    sdcs = sdc_views()
+    for view in sdcs:
         for corner in CORNERS:
-            name = f"{mode}_{corner.upper()}"
+            session = f"{view[0]}_{corner.upper()}"
             try:
-                figures = read_figures(out / f"{name}.txt")
+                figures = read_figures(out / f"{session}.txt")
                 if corner == "ss":
-                    check_constraints(check, mode, Path(arguments.keys) / f"suhail_tr_{mode}.keys", out / f"{name}.keys", figures)
-                check_session(check, arguments, mode, corner, figures)
+                    check_constraints(check, view, Path(arguments.keys) / f"suhail_tr_{view[0]}.keys", out / f"{session}.keys",
+                                      figures)
+                check_session(check, arguments, view, corner, figures)
                 unannotated[corner].append(int(figures["unannotated"]))
             except (OSError, KeyError, ValueError, IndexError):
-                check.say(False, f"suhail_tr_{mode}.sdc at {corner.upper()}: no figures from the timing session ({name}.log)")
+                check.say(False, f"suhail_tr_{view[0]}.sdc at {corner.upper()}: no figures from the timing session ({session}.log)")
                 unannotated[corner].append(None)
     for corner, counts in unannotated.items():
-        good = counts == [0] * len(MODES)
+        good = counts == [0] * len(sdcs)
         check.say(good, f"suhail_tr_{corner}.spef with tr_lane_{corner}.spef on each of the {LANES} lanes: "
                         + ("every loaded net has parasitics" if good else f"loaded nets without parasitics {counts}")
-                        + f" in the {' '.join(MODES)} sessions")
+                        + f" in the {' '.join(name for name, _, _ in sdcs)} sessions")
 
 
 def module_text(path, name):
@@ -360,7 +390,8 @@ def main():
     read.add_argument("--handoff", required=True)
     read.add_argument("--out", required=True)
     read.add_argument("--keys", required=True, help="the constraint keys that the hand-off wrote")
-    read.add_argument("--flat", required=True, help="the flow's flat timing runs")
+    read.add_argument("--flat", action="append", required=True, metavar="GRADE=FOLDER",
+                      help="the flat timing runs of the checks at a grade")
     read.add_argument("--signoff", required=True)
     arguments = parser.parse_args()
     if arguments.command == "manifest":

@@ -10,16 +10,19 @@ if {$view eq "lef"} {
   exit
 }
 
-# Each mode's constraints as the routed block reads them. The port budgets count from the register
+# Each mode's constraints as the routed block reads them, at the grade in GRADE. A view named after
+# its grade (func_a_g1125) holds that grade's constraints. The port budgets count from the register
 # that at_mean_arrival picks by its routed clock arrival, so the parasitics come before the SDC.
-if {$view in {func_a func_b shift}} {
+set grade $::env(GRADE)
+set mode [regsub "_$grade\$" $view ""]
+if {$mode in {func_a func_b shift}} {
   read_kit ss
   read_db $build/10_finish.odb
   set_wires
   read_spef $build/10_finish.spef
   set ::clock_tree_built 1
   source scripts/constraint_keys.tcl
-  read_sdc constraints/suhail_tr/$view.sdc
+  read_sdc constraints/suhail_tr/$mode.sdc
   file mkdir $build/handoff
   constraint_keys::write $build/handoff/${design}_$view.keys
 
@@ -35,11 +38,18 @@ if {$view in {func_a func_b shift}} {
   if {$at < 0} {
     error "write_sdc wrote no current_design line to $sdc"
   }
-  set units "set_units -time [sta::unit_scale_abbreviation time]s -capacitance [sta::unit_scale_abbreviation capacitance]F"
+  set added [list "set_units -time [sta::unit_scale_abbreviation time]s -capacitance [sta::unit_scale_abbreviation capacitance]F"]
+  if {$mode eq "func_a"} {
+    lappend added "# clk_a at speed grade $grade"
+  }
   set stream [open $sdc w]
-  puts $stream [join [linsert $lines [expr {$at + 1}] $units] \n]
+  puts $stream [join [linsert $lines [expr {$at + 1}] {*}$added] \n]
   close $stream
   exit
+}
+
+if {$view ni {ss tt ff}} {
+  error "VIEW $view is neither a mode at grade $grade nor a corner"
 }
 
 # One corner a session, or every view would get the slow corner's clock-to-output. The constraints
