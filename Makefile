@@ -72,23 +72,30 @@ include flow/tr_lane.mk
 SIGNOFF_FLAGS ?= --release
 SIGNOFF_THREADS ?= 6
 
-# Every level from its sources to sign-off, then the project's own checks. The top is laid out while
-# the lane's sign-off runs, since it needs only the lane's views; the top's sign-off waits for the
-# lane's report. Each part runs, and the target fails if any did.
+# Every level from its sources to sign-off at each grade, then the project's own checks at each grade.
+# The top is laid out while the lane's sign-off runs, since it needs only the lane's views; the top's
+# sign-off at a grade waits for the lane's report at that grade. Each part runs, and the target fails
+# if any did.
 signoff:
-	status=0; \
+	status=0; lanes=; tops=; \
 	$(MAKE) tr_lane tr_lane-picture || status=1; \
-	$(MAKE) tr_lane-signoff > build/tr_lane-signoff.log 2>&1 & lane=$$!; \
+	for grade in $(GRADES); do \
+	  $(MAKE) tr_lane-signoff GRADE=$$grade > build/tr_lane-signoff-$$grade.log 2>&1 & lanes="$$lanes $$!"; \
+	done; \
 	$(MAKE) suhail_tr suhail_tr-picture || status=1; \
-	wait $$lane || status=1; \
-	cat build/tr_lane-signoff.log; \
-	$(MAKE) suhail_tr-signoff || status=1; \
-	$(MAKE) checks || status=1; \
+	for lane in $$lanes; do wait $$lane || status=1; done; \
+	for grade in $(GRADES); do cat build/tr_lane-signoff-$$grade.log; done; \
+	for grade in $(GRADES); do \
+	  $(MAKE) suhail_tr-signoff GRADE=$$grade > build/suhail_tr-signoff-$$grade.log 2>&1 & tops="$$tops $$!"; \
+	done; \
+	for top in $$tops; do wait $$top || status=1; done; \
+	for grade in $(GRADES); do cat build/suhail_tr-signoff-$$grade.log; done; \
+	for grade in $(GRADES); do $(MAKE) checks GRADE=$$grade || status=1; done; \
 	exit $$status
 
 # continuous integration: sign-off's checks of the sources at both levels, the lane through placement
-# with its floorplan and scan check and the equivalence of its placed netlist with the RTL, and the
-# early sign-off of both levels, and the model's test cases against their generator
+# with its floorplan and scan check and the equivalence of its placed netlist with the RTL, the early
+# sign-off of both levels at every grade, and the model's test cases against their generator
 ci:
 	$(MAKE) kit
 	$(MAKE) -j 4 ci-sources-suhail_tr ci-sources-tr_lane ci-lane ci-top
@@ -106,10 +113,12 @@ ci-sources-tr_lane: THREADS = $(CI_SHARE)
 # its own (it also serves make checks on a finished lane): it runs after the other two.
 ci-lane:
 	$(MAKE) tr_lane-early tr_lane-equivalence THREADS=$(CI_SHARE) PNR_THREADS=$(CI_SHARE)
+	$(foreach grade,$(filter-out $(BASE_GRADE),$(GRADES)),$(MAKE) tr_lane-early GRADE=$(grade) THREADS=$(CI_SHARE) PNR_THREADS=$(CI_SHARE);)
 	$(MAKE) check-floorplan THREADS=$(CI_SHARE) PNR_THREADS=$(CI_SHARE)
 
 ci-top:
 	$(MAKE) model-cases suhail_tr-early-synth THREADS=$(CI_SHARE) PNR_THREADS=$(CI_SHARE)
+	$(foreach grade,$(filter-out $(BASE_GRADE),$(GRADES)),$(MAKE) suhail_tr-early-synth GRADE=$(grade) THREADS=$(CI_SHARE) PNR_THREADS=$(CI_SHARE);)
 
 ci-sources-%:
 	$(SIGNOFF) run signoff/$*.toml -j $(THREADS) --only lock,design,bench,mutants,coverage --out build/signoff/$*.sources
