@@ -2,6 +2,7 @@ source flow/common.tcl
 source flow/tr_lane/settings.tcl
 set ::clock_tree_built 1
 load_stage 6_cts
+set_dont_use $repair_dont_use
 
 # global routes, then repair on their parasitics
 foreach {layer adjustment} $layer_adjustments {

@@ -2,6 +2,7 @@ source flow/common.tcl
 source flow/tr_lane/settings.tcl
 set ::clock_tree_built 1
 load_stage 8_route
+set_dont_use $repair_dont_use
 set_routing_layers -signal $signal_layers -clock $clock_layers
 lassign [split $signal_layers -] bottom_layer top_layer
 

@@ -74,6 +74,9 @@ set clock_pad_step 24
 set setup_margin 10
 set hold_margin 10
 set hold_buffer BUFx2_ASAP7_75t_L
+# At g1125, with switching neighbours counted, the repairs on global routes took the lane from 20% SLVT
+# cells after the tree to 27.1% against 25%. From global routing on they size with LVT and RVT only.
+set repair_dont_use {*_ASAP7_75t_SL}
 
 # routing
 set signal_layers M2-M6
