@@ -55,6 +55,7 @@ set dont_use_cells {*xp*_ASAP7_75t_* SDF*x4* DFFHQx4_* DFFL* DFFASRHQN* DHL* DLL
 
 # scan
 set scan_chains 4
+set scan_port_clock clk_lane
 set scan_twins {
   DFFHQNx1_ASAP7_75t_L SDFHx1_ASAP7_75t_L
   DFFHQNx2_ASAP7_75t_L SDFHx2_ASAP7_75t_L
