@@ -61,6 +61,13 @@ modes = ["shift"]
 reason = "test_mode holds every synchronizer's output released during shift, so rst_n reaches no register's data"
 
 [[crossing]]
+scheme = "other"
+from = ["scan_in"]
+to = ["u_lane*.scan_in"]
+modes = ["func_a", "func_b"]
+reason = "scan_in reaches only the scan flops' SI pins, which scan_en at 0 leaves unselected, so the functional modes take it off timing; it is timed in shift"
+
+[[crossing]]
 scheme = "static"
 from = ["test_mode"]
 reason = "held for a whole test session; the tester gives four scan_clk cycles after it changes"

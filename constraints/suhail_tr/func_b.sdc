@@ -18,6 +18,12 @@ set port_clock clk_b
 set input_budget {30 600}
 set output_budget {-20 535}
 source [file join [file dirname [info script]] interface.sdc]
+
+# With scan_en at 0 the scan flops select D, so scan_in reaches no register. The timer still times
+# their SI arcs, which carry no condition in the kit's Liberty. make check-equivalence proves, with
+# scan_en at 0, that both levels' netlists equal the RTL, which reads no scan_in.
+set_false_path -from $scan_inputs
+
 source [file join [file dirname [info script]] crossings.sdc]
 source [file join [file dirname [info script]] asynchronous.sdc]
 source [file join [file dirname [info script]] synchronizers.sdc]
