@@ -105,7 +105,6 @@ reason = "the rate now selected, taken into clk_core for sb_rate_ack and the rat
 # lands on the pair of straps of its rail over 12 um, given as five points on each strap's centre line.
 [power]
 mode = "func_a"
-workload = "test=workload"
 sources.VDD = [
   ["M9", 2.0, 4.8], ["M9", 2.0, 7.8], ["M9", 2.0, 10.8], ["M9", 2.0, 13.8], ["M9", 2.0, 16.8], ["M9", 8.0, 4.8], ["M9", 8.0, 7.8], ["M9", 8.0, 10.8], ["M9", 8.0, 13.8], ["M9", 8.0, 16.8],
   ["M9", 2.0, 48.0], ["M9", 2.0, 51.0], ["M9", 2.0, 54.0], ["M9", 2.0, 57.0], ["M9", 2.0, 60.0], ["M9", 8.0, 48.0], ["M9", 8.0, 51.0], ["M9", 8.0, 54.0], ["M9", 8.0, 57.0], ["M9", 8.0, 60.0],

@@ -12,3 +12,7 @@ uncertainty_ns = [0.008, 0.028]
 [[rebuilt]]
 committed = "designs/suhail_tr-g1125.json"
 built = "build/grades/suhail_tr-g1125.json"
+
+# power from the bench's workload run at the grade's clk_a
+[power]
+workload = "test=workload,period_ns=0.888889"
