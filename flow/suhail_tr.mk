@@ -31,7 +31,7 @@ $(TOP)/1_synth.key: FORCE $(TOP_RTL) | $(KIT_LIBS)
 
 $(TOP)/1_synth.v: $(TOP)/1_synth.key
 	@mkdir -p $(TOP)/logs
-	$(call synthesize,suhail_tr,suhail_tr,$(TOP_RTL),constraints/suhail_tr/flow.sdc,$(TOP)/synth,,tr_lane,$(TOP)/logs/1_synth.log)
+	$(call synthesize,suhail_tr,suhail_tr,$(TOP_RTL),constraints/suhail_tr/synthesis.sdc,$(TOP)/synth,,tr_lane,$(TOP)/logs/1_synth.log)
 	cp $(TOP)/synth/1_synth.v $@
 
 suhail_tr-synth: $(TOP)/1_synth.v
