@@ -14,11 +14,13 @@ THREADS := 4
 # layout hooks: the flow's scripts source tools/hooks/NAME.tcl where one exists
 export FLOW_HOOKS := $(CURDIR)/tools/hooks
 
-# $(call synthesize,LEVEL,TOP,FILES,SDC,OUT,MACRO_LIBS,BLACKBOXES,LOG)
+# $(call synthesize,LEVEL,TOP,FILES,SDC,OUT,MACRO_LIBS,BLACKBOXES,LOG): a constraint that the
+# synthesis tool could not run is only a warning there (SDC-002), and fails the step here
 synthesize = SYNTH_LEVEL=$(1) SYNTH_TOP=$(2) SYNTH_FILES="$(3)" SYNTH_SDC=$(4) SYNTH_OUT=$(5) \
   SYNTH_LIBS="$(SYNTH_LIBS)" SYNTH_MACRO_LIBS="$(6)" SYNTH_BLACKBOXES="$(7)" \
   SYNTH_RESETS=rst_n SYNTH_CLOCK_GATE=ICGx2_ASAP7_75t_L SYNTH_EFFORT=high SYNTH_THREADS=$(THREADS) \
-  $(SYNTH) tools/synth.tcl > $(8) 2>&1
+  $(SYNTH) tools/synth.tcl > $(8) 2>&1 && \
+  { ! grep 'SDC-002' $(8) || { echo "FAIL synthesis could not run every constraint, $(8)"; false; }; }
 
 # $(call layout,SCRIPT,LOG): one stage in a session of its own
 layout = $(PNR) -threads $(PNR_THREADS) -no_splash -exit $(1) > $(2) 2>&1
