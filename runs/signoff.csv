@@ -1,28 +1,53 @@
 name,figure,value
-suhail_tr,bench_out_symbols_per_cycle,8
-suhail_tr,bench_relock_cycles,1533
-suhail_tr,cell_area_um2,6417.42
-suhail_tr,core_area_um2,93792.5
-suhail_tr,die_area_um2,94184.5
-suhail_tr,excepted_endpoints,124
-suhail_tr,exceptions,21
-suhail_tr,hold_slack_ns,0.010327
-suhail_tr,max_delays_ns,0.941
-suhail_tr,period_ns,0.941176
-suhail_tr,power_mw,223.119
-suhail_tr,setup_slack_ns,0.061533
-suhail_tr,synth_cells,27276
-suhail_tr,timed_endpoints,48671
-suhail_tr,wire_length_um,675166
-tr_lane,cell_area_um2,4201.07
-tr_lane,core_area_um2,7184.56
-tr_lane,die_area_um2,7225.15
-tr_lane,excepted_endpoints,0
-tr_lane,exceptions,3
-tr_lane,hold_slack_ns,0.011106
-tr_lane,period_ns,0.941176
-tr_lane,power_mw,25.1138
-tr_lane,setup_slack_ns,0.041257
-tr_lane,synth_cells,25699
-tr_lane,timed_endpoints,28475
-tr_lane,wire_length_um,110667
+suhail_tr-g1062,bench_out_symbols_per_cycle,8
+suhail_tr-g1062,bench_relock_cycles,1533
+suhail_tr-g1062,cell_area_um2,6631.76
+suhail_tr-g1062,core_area_um2,93792.5
+suhail_tr-g1062,die_area_um2,94184.5
+suhail_tr-g1062,excepted_endpoints,196
+suhail_tr-g1062,exceptions,23
+suhail_tr-g1062,hold_slack_ns,0.006213
+suhail_tr-g1062,max_delays_ns,0.941176
+suhail_tr-g1062,period_ns,0.941176
+suhail_tr-g1062,setup_slack_ns,0.089062
+suhail_tr-g1062,synth_cells,27447
+suhail_tr-g1062,timed_endpoints,48599
+suhail_tr-g1062,wire_length_um,682463
+suhail_tr-g1125,bench_out_symbols_per_cycle,8
+suhail_tr-g1125,bench_relock_cycles,1531
+suhail_tr-g1125,cell_area_um2,6631.76
+suhail_tr-g1125,core_area_um2,93792.5
+suhail_tr-g1125,die_area_um2,94184.5
+suhail_tr-g1125,excepted_endpoints,196
+suhail_tr-g1125,exceptions,23
+suhail_tr-g1125,hold_slack_ns,0.006213
+suhail_tr-g1125,max_delays_ns,0.888889
+suhail_tr-g1125,period_ns,0.888889
+suhail_tr-g1125,setup_slack_ns,0.036775
+suhail_tr-g1125,synth_cells,27447
+suhail_tr-g1125,timed_endpoints,48599
+suhail_tr-g1125,wire_length_um,682463
+tr_lane-g1062,cell_area_um2,4374.26
+tr_lane-g1062,core_area_um2,7184.56
+tr_lane-g1062,die_area_um2,7225.15
+tr_lane-g1062,excepted_endpoints,8
+tr_lane-g1062,exceptions,5
+tr_lane-g1062,hold_slack_ns,0.011553
+tr_lane-g1062,period_ns,0.941176
+tr_lane-g1062,power_mw,25.4787
+tr_lane-g1062,setup_slack_ns,0.091153
+tr_lane-g1062,synth_cells,25812
+tr_lane-g1062,timed_endpoints,28467
+tr_lane-g1062,wire_length_um,112094
+tr_lane-g1125,cell_area_um2,4374.26
+tr_lane-g1125,core_area_um2,7184.56
+tr_lane-g1125,die_area_um2,7225.15
+tr_lane-g1125,excepted_endpoints,8
+tr_lane-g1125,exceptions,5
+tr_lane-g1125,hold_slack_ns,0.011553
+tr_lane-g1125,period_ns,0.888889
+tr_lane-g1125,power_mw,26.834
+tr_lane-g1125,setup_slack_ns,0.038866
+tr_lane-g1125,synth_cells,25812
+tr_lane-g1125,timed_endpoints,28467
+tr_lane-g1125,wire_length_um,112094
