@@ -344,3 +344,69 @@ covers both findings, and runs/top-09-crosstalk.rst records the first.
        its RTL in full, with scan_en at 0, and at the top with the lanes
        compared at their pins.
      - make check-equivalence, and the top's fault output_inverted
+
+
+Review of speed grade g1125
+---------------------------
+
+Closing the design at g1125 and signing it off at both grades brought up
+the findings below. runs/grade-01-start.rst to runs/grade-03-classes.rst
+record them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 32 25
+
+   * - #
+     - Finding
+     - Severity
+     - Fix
+     - Covered by
+   * - G1
+     - The constraints read clk_a's period from constraints/grades.tcl, which
+       synthesis's SDC reader could not open, so the first lane built at
+       g1125 was synthesized for area with no clock.
+     - serious
+     - The synthesis script lets the constraints read constraints/, and a
+       synthesis step fails when a constraint could not run.
+     - Every synthesis of both levels (seen to fail with GRADE naming no
+       grade), and the flat and sign-off timing at g1125
+   * - G2
+     - The release 1.2 layouts missed g1125 in the lane's Farrow
+       interpolators by 11.0 ps in sign-off and 40.1 ps flat with
+       switching neighbours.
+     - serious
+     - Both levels are synthesized and laid out at g1125, the fastest
+       grade, and signed off at both.
+     - make signoff at both grades, make check-flat and check-crosstalk at
+       both grades
+   * - G3
+     - At g1125 the lane's repairs on global routes raised its SLVT share to
+       27.1%, against 25%.
+     - major
+     - The lane's repairs from global routing on use LVT and RVT cells
+       only, as the top's do.
+     - make check-vt, and the lane's fault all_slvt_lane
+   * - G4
+     - A lane scan chain ended on a clk_core register, which made a crossing
+       at scan_out, timed against clk_lane.
+     - major
+     - Chains start and end on clk_lane registers.
+     - Sign-off crossings at the lane
+   * - G5
+     - The kit's scan flops carry no condition on the SI arc, so scan_in was
+       timed in the functional modes and set the flat block's coupled
+       slack (-69.8 ps) on paths that carry no function there.
+     - major
+     - Both levels' functional modes take scan_in off timing, and a
+       crossing entry names scan_in into the lanes at the top.
+     - make check-equivalence (scan_en at 0, which proves that no register
+       depends on scan_in), and shift timing of every scan port
+   * - G6
+     - The top's Kalman filter keeps little margin at g1125 once switching
+       neighbours are counted.
+     - minor
+     - The top is synthesized with 32 ps more setup uncertainty on clk_a
+       than the layout uses.
+     - make check-crosstalk at g1125; the margin stays thin (Known limits
+       in the README)

@@ -192,8 +192,8 @@ Clocks
      - Frequency
      - Source and use
    * - clk_a
-     - 1.0625 GHz
-     - PLL output 0, rate A (func_a)
+     - 1.0625 GHz (g1062) or 1.125 GHz (g1125)
+     - PLL output 0, rate A (func_a), at the speed grade's frequency
    * - clk_b
      - 750 MHz
      - PLL output 1, rate B (func_b), asynchronous to clk_a
@@ -656,7 +656,9 @@ layouts of both levels. Nothing there is committed.
    * - suhail_tr_func_a.sdc, suhail_tr_func_b.sdc, suhail_tr_shift.sdc
      - Constraints of each mode as the routed block reads them, with every
        value a plain number and each port delay referred to its reference
-       register
+       register, at speed grade g1062
+   * - suhail_tr_func_a_g1125.sdc
+     - The same for func_a at speed grade g1125, with clk_a at 888.889 ps
    * - suhail_tr.pins
      - Pin order along the south edge, from west to east
    * - MANIFEST.txt
@@ -667,8 +669,9 @@ layouts of both levels. Nothing there is committed.
 The kit's extraction rules have one corner, so the three SPEF files of a
 level carry the same parasitics. Times in the constraints and models are in
 ps and capacitances in fF. The block's Liberty is written from the func_a
-constraints, one corner a session, so every arc of the stream, sideband and
-register ports is related to clk_a at 941 ps. The view has no scan arcs, and
+constraints of g1062, one corner a session, so every arc of the stream,
+sideband and register ports is related to clk_a at 941 ps. The arcs are
+delays and serve g1125 as well, with clk_a's period taken as 888.889 ps. The view has no scan arcs, and
 clk_b and scan_clk appear in it only through the rate mux's registers and
 their clock-tree paths. Timing in func_b and shift, and timing across both
 levels, reads suhail_tr.v with both levels' parasitics and that mode's

@@ -10,7 +10,7 @@ out in step. Configuration travels in-band on the same streams.
 
 Every port except the clocks, rst_n, sb_rate_sel, test_mode and the scan ports
 is synchronous to clk_core. In func_a clk_core carries clk_a (rate A,
-1.0625 GHz), in func_b it carries clk_b (rate B, 750 MHz), and in test it
+1.0625 GHz at speed grade g1062 and 1.125 GHz at g1125), in func_b it carries clk_b (rate B, 750 MHz), and in test it
 carries scan_clk. A cycle in this document is a clk_core cycle.
 
 Top ports
@@ -29,7 +29,7 @@ Top ports
      - in
      - 1
      - clock
-     - PLL output 0, 1.0625 GHz, rate A
+     - PLL output 0, 1.0625 GHz (g1062) or 1.125 GHz (g1125), rate A
    * - clk_b
      - in
      - 1

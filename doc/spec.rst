@@ -13,7 +13,8 @@ memories in step, so that every output beat carries the eight subcarriers of
 one common symbol.
 
 The block is built in ASAP7 and signed off at SS (0.63 V, 100 C), with TT and
-FF as the other corners, at 1.0625 GHz in rate A and 750 MHz in rate B. Its
+FF as the other corners, at 750 MHz in rate B and at two speed grades of rate
+A, 1.0625 GHz and 1.125 GHz, from one layout. Its
 ports, stream layout, configuration packets and registers are specified in the
 interface. Figures marked (planned) are estimates that the first synthesis and
 placement replace with measured ones. The numbers of the timing loop are those
@@ -708,7 +709,7 @@ Clocks
      - Use
    * - clk_a
      - PLL output 0
-     - 1.0625 GHz, rate A, asynchronous to clk_b
+     - 1.0625 GHz or 1.125 GHz by speed grade, rate A, asynchronous to clk_b
    * - clk_b
      - PLL output 1
      - 750 MHz, rate B
@@ -813,6 +814,46 @@ and about 80 read-side registers, padded at its root to the clk_lane tree's
 insertion. wclk, rclk and every register of a lane thus arrive within 80 ps,
 and lane-to-top paths within 100 ps.
 
+Speed grades
+------------
+
+Rate A comes in two speed grades, which differ only in clk_a. Rate B and
+shift are the same in both.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 18 18 18 32
+
+   * - Grade
+     - Rate A
+     - clk_a
+     - Period
+     - Shortest clk_core phase
+   * - g1062
+     - 8.5 GBd
+     - 1.0625 GHz
+     - 941.176 ps
+     - 470.588 ps
+   * - g1125
+     - 9 GBd
+     - 1.125 GHz
+     - 888.889 ps
+     - 444.444 ps
+
+The uncertainty in func_a (28 ps setup, 8 ps hold), the top's port budgets
+in ps and every other limit are the same at both grades. The lane's port
+budgets follow the period, so a lane port has 355.6 ps inside the lane at
+g1125. Power, static drop, the rate switch and the flat timing are measured
+at each grade's clk_a. Both levels are synthesized and laid out once, at
+g1125, and that layout is signed off at both grades.
+
+clk_a's period is given once, in constraints/grades.tcl. The constraints read
+it through the environment variable GRADE, and the grade's design files, the
+testbench's period (+period_ns) and the project's checks take it from there.
+Each level's sign-off configuration has a variable grade (g1062 unless
+-D grade=g1125 is given), and the file of that grade under signoff/grades adds
+its design file, its func_a clock entry and the lane's port budgets.
+
 Resets
 ------
 
@@ -868,7 +909,7 @@ Modes
      - clk_core
      - Held
    * - func_a
-     - clk_a, 941 ps
+     - clk_a, 941 ps (g1062) or 889 ps (g1125)
      - test_mode 0, scan_en 0. Case analysis on the enables of all four mux
        gates lets only clk_a reach clk_core. clk_b and scan_clk are
        asynchronous to it.
@@ -960,7 +1001,7 @@ enable register of the rate mux's clk_b gate (u_rate_mux.u_sync_1), on
 clk_core. In func_b both ends run on clk_b, and the capture edge arrives some
 400 to 520 ps after the launch edge, behind both muxes and the top tree. A hold
 fix would only fill the synchronizer's input with delay, so the path keeps the
-941 ps bound of the crossing and is false for hold. This is safe because clk_b
+crossing's bound of one clk_a period and is false for hold. This is safe because clk_b
 reaches clk_core only through the gate u_gate_1, whose latch is transparent
 while clk_b is low and holds its enable through each high phase.
 
@@ -1117,7 +1158,7 @@ internal power groups, and the 3 mW are added to it.
 Registers, clock cells and most logic use LVT cells. SLVT cells are used only
 on paths that need them, at most 25% of each level's cells, and RVT cells
 wherever slack allows. The top's repairs from global routing on use LVT and
-RVT cells only (see Budgets at 941 ps).
+RVT cells only, as do the lane's (see Budgets).
 
 Test
 ----
@@ -1131,24 +1172,37 @@ contents. Resets are synchronous inside the lanes, and test_mode holds every
 reset released during shift. On entry to test the tester gives 4 scan_clk
 cycles before shifting.
 
-Budgets at 941 ps
------------------
+Budgets
+-------
 
-A register-to-register path in func_a at SS has about 740 ps of logic after
-clock-to-Q, setup, the 28 ps uncertainty and 5% derates on data and clock. A
-register stage holds at most one 16 x 12 multiply, or one adder tree of four
-carry-save levels and a carry-propagate adder. The SRAM gives data 218 ps
-after rclk at TT, taken as 240 ps with the 10% derate of its typical-only
-view, and its address and write inputs need 50 ps of setup and hold. Registers
-on both sides keep these paths inside the lane. Hold into the SRAM at FF needs
-2 to 5 small buffers per input pin. Every lane port gets 40% of the period
-inside the lane and 60% at the top.
+A register-to-register path in func_a at SS has about 740 ps of logic at
+g1062 and 690 ps at g1125, after clock-to-Q, setup, the 28 ps uncertainty and
+5% derates on data and clock. A register stage holds at most one 16 x 12
+multiply, or one adder tree of four carry-save levels and a carry-propagate
+adder. The SRAM gives data 218 ps after rclk at TT, taken as 240 ps with the
+10% derate of its typical-only view, and its address and write inputs need
+50 ps of setup and hold. Registers on both sides keep these paths inside the
+lane. Hold into the SRAM at FF needs 2 to 5 small buffers per input pin. Every
+lane port gets 40% of the period inside the lane and 60% at the top.
 
 Long wires in the band couple strongly to their neighbours. Timed with the
 delay that switching neighbours add, the layouts of release 1.1 missed setup
-in func_a at SS by 111.8 ps although they met it without. Both levels are therefore repaired with that delay counted from
-global routing on, and the flat block must meet setup and hold with it in
-every mode and corner. Sign-off times without it, so its slack is the larger.
+in func_a at SS by 111.8 ps although they met it without. Both levels are
+therefore repaired with that delay counted from global routing on, and the
+flat block must meet setup and hold with it in every mode and corner at each
+grade. Sign-off times without it, so its slack is the larger. With the delay
+counted, the repairs on global routes reached for SLVT cells beyond the 25%
+of a level, so from global routing on both levels repair with LVT and RVT
+cells only. Synthesis sees no neighbours at all, and the top's Kalman filter
+lost 32 ps to them on its longest paths, so the top is synthesized with 60 ps
+of setup uncertainty on clk_a instead of 28.
+
+In func_a and func_b, scan_en is held at 0, so every scan flop selects D and
+scan_in reaches no register. The kit's scan flops carry no condition on
+their SI arcs, so the timer still times scan_in into each chain's first
+register. Those paths are false in both functional modes at both levels, and
+timed in shift. The equivalence check proves this: with scan_en at 0, each
+level's routed netlist equals its RTL, which reads no scan_in.
 
 Targets
 -------
@@ -1161,8 +1215,9 @@ Targets
      - Limit
      - Checked by
    * - Period and uncertainty
-     - Setup uncertainty 28 ps at 941 ps (func_a) and 40 ps at 1,333 ps
-       (func_b), hold uncertainty 8 ps in every mode
+     - Setup uncertainty 28 ps at 941 ps (func_a, g1062) or 889 ps (func_a,
+       g1125) and 40 ps at 1,333 ps (func_b), hold uncertainty 8 ps in every
+       mode
      - Sign-off sdc and slack, SS and FF, at both levels
    * - Input delay
      - 425 ps (func_a), 600 ps (func_b), 30 ps min
@@ -1177,11 +1232,11 @@ Targets
      - 40% of the period in the lane
      - Sign-off sdc at the lane
    * - Timing across the hierarchy
-     - No negative slack, every mode and corner
+     - No negative slack, every mode and corner, at each grade
      - make check-flat
    * - Timing with crosstalk
      - No negative slack with the delay of switching neighbours, every mode
-       and corner, across the hierarchy
+       and corner, across the hierarchy, at each grade
      - make check-crosstalk
    * - Skew
      - 80 ps within a partition, 100 ps lane to top
@@ -1199,7 +1254,8 @@ Targets
      - 3% per rail, 1.0% in the lane and 2.0% at the top, 3 mW per SRAM
      - Sign-off power and ir at both levels, make check-ir
    * - Rate switch, clock
-     - No high or low phase at clk_core shorter than clk_a's
+     - No high or low phase at clk_core shorter than clk_a's (470.588 ps at
+       g1062, 444.444 ps at g1125)
      - make check-rate-switch
    * - Rate switch, relock
      - Every lane in lock within 4,000 cycles of the last change of
