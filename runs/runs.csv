@@ -31,3 +31,11 @@ top-09-crosstalk,suhail_tr,flat coupled (coupled repair),15.2,0,5.1,,0,
 top-09-crosstalk,suhail_tr,flat coupled (top repairs without SLVT),15.0,0,5.7,,0,6417
 release-1.2,tr_lane,signoff,41.3,0,11.1,0,0,4201
 release-1.2,suhail_tr,signoff,61.5,0,10.3,0,0,6417
+grade-01-start,tr_lane,signoff slack at g1125 (release 1.2 layouts),-11.0,-137,11.1,,,4201
+grade-01-start,suhail_tr,flat coupled at g1125 (release 1.2 layouts),-40.1,-49709,18.3,,,6417
+grade-02-layout-at-grade,tr_lane,signoff slack at g1125,44.0,0,11.7,,,4232
+grade-02-layout-at-grade,suhail_tr,flat coupled at g1125,2.6,0,,,,
+grade-03-classes,suhail_tr,flat coupled at g1125 (no SLVT in lane repairs),-69.8,-322,3.3,,,
+grade-03-classes,suhail_tr,flat coupled at g1125 (scan_in false in functional modes),-10.8,,,,,
+grade-03-classes,tr_lane,signoff slack at g1125 (chain ends on clk_lane),38.9,0,11.6,,,4374
+grade-03-classes,suhail_tr,flat coupled at g1125 (top synthesized with 60 ps uncertainty),2.1,0,5.6,,,6632

@@ -9,6 +9,7 @@ suhail_tr-g1062,exceptions,23
 suhail_tr-g1062,hold_slack_ns,0.006213
 suhail_tr-g1062,max_delays_ns,0.941176
 suhail_tr-g1062,period_ns,0.941176
+suhail_tr-g1062,power_mw,226.36
 suhail_tr-g1062,setup_slack_ns,0.089062
 suhail_tr-g1062,synth_cells,27447
 suhail_tr-g1062,timed_endpoints,48599
@@ -23,6 +24,7 @@ suhail_tr-g1125,exceptions,23
 suhail_tr-g1125,hold_slack_ns,0.006213
 suhail_tr-g1125,max_delays_ns,0.888889
 suhail_tr-g1125,period_ns,0.888889
+suhail_tr-g1125,power_mw,238.57
 suhail_tr-g1125,setup_slack_ns,0.036775
 suhail_tr-g1125,synth_cells,27447
 suhail_tr-g1125,timed_endpoints,48599
