@@ -185,6 +185,7 @@ def check_session(check, arguments, view, corner, figures):
     inside = (float(figures["setup_inside"]), float(figures["hold_inside"]))
     unconstrained = int(figures["unconstrained"].split()[0])
     delay_only = int(figures["path_delay_only"].split()[0])
+    false_only = int(figures["false_path_only"].split()[0])
     good = True
     text = (f"suhail_tr_{name}.sdc at {corner.upper()}: setup {setup:+.2f} ps, hold {hold:+.2f} ps, "
             f"{unconstrained} unconstrained endpoints")
@@ -195,7 +196,8 @@ def check_session(check, arguments, view, corner, figures):
     except (OSError, KeyError, ValueError) as error:
         good = False
         text += f" (no sign-off count at {grade}: {error}"
-    text += f", {delay_only} more timed by a path delay alone)" if delay_only else ")"
+    text += f", {delay_only} more timed by a path delay alone" if delay_only else ""
+    text += f", {false_only} more reached only from ports that a false path takes off timing)" if false_only else ")"
     flats = dict(entry.split("=", 1) for entry in arguments.flat)
     flat = Path(flats.get(grade, ".")) / f"{mode}_{corner.upper()}" / "slack.txt"
     if corner == "tt":

@@ -27,7 +27,8 @@ set continued 0
 set number 0
 foreach line [split $text \n] {
   incr number
-  set word [lindex [split [string trim $line]] 0]
+  # write_sdc puts the continuation right after a command without options (set_false_path\)
+  set word [string trimright [lindex [split [string trim $line]] 0] \\]
   if {!$continued && $word ne "" && ![string match #* $word] &&
       ![regexp {^(set_[a-z_]+|create_clock|create_generated_clock|current_design|group_path)$} $word]} {
     fail "$sdc line $number runs $word, which is no constraint"
@@ -36,6 +37,16 @@ foreach line [split $text \n] {
     fail "$sdc line $number names a file"
   }
   set continued [string match {*\\} $line]
+}
+
+# ports that a false path takes off timing as a whole, with no -to, -through or edge of its own
+set false_ports {}
+foreach command [split [string map {"\\\n" " "} $text] \n] {
+  if {[lindex [split [string trim $command]] 0] ne "set_false_path"} continue
+  if {[regexp -- {-(to|through|rise|fall|setup|hold)\M} $command]} continue
+  foreach {-> names} [regexp -all -inline {get_ports \{([^\}]+)\}} $command] {
+    lappend false_ports {*}$names
+  }
 }
 
 # the kit's cells and SRAM at the corner, then the block as one netlist across both levels
@@ -101,10 +112,27 @@ foreach delay {max min} {
   dict set figures $delay $worst
 }
 
+# Startpoints behind a pin. The timer's fan-in walk stops at a lane's boundary, so where an input pin's
+# net is a lane port the walk goes on from that lane pin.
+proc start_points {pin} {
+  set starts [lmap start [get_fanin -to $pin -startpoints_only] { get_full_name $start }]
+  foreach found [get_fanin -to $pin] {
+    if {[get_property $found direction] ne "input"} continue
+    set net [get_nets -quiet -of_objects $found]
+    if {$net eq ""} continue
+    set boundary [get_pins -quiet [string map {[ \\[ ] \\]} [get_full_name $net]]]
+    if {$boundary ne "" && [get_full_name $boundary] ne [get_full_name $found]} {
+      lappend starts {*}[lmap start [get_fanin -to $boundary -startpoints_only] { get_full_name $start }]
+    }
+  }
+  lsort -unique $starts
+}
+
 # endpoints without a check, and those that only a path delay times
 set report [captured unconstrained {check_setup -verbose -unconstrained_endpoints}]
 set unconstrained {}
 set delay_only {}
+set excepted {}
 foreach line [split $report \n] {
   set name [string trim $line]
   if {$name eq "" || [string match *unconstrained* $name]} continue
@@ -113,8 +141,11 @@ foreach line [split $report \n] {
     set pin [get_ports -quiet [string map {[ \\[ ] \\]} $name]]
   }
   set timed [expr {$pin eq "" ? {} : [find_timing_paths -to $pin -path_delay max]}]
+  set starts [expr {$pin eq "" ? {} : [start_points $pin]}]
   if {[llength $timed] && [get_property [lindex $timed 0] slack] < 1e29} {
     lappend delay_only $name
+  } elseif {[llength $starts] && [llength [lmap start $starts { if {$start in $false_ports} continue; set start }]] == 0} {
+    lappend excepted $name
   } else {
     lappend unconstrained $name
   }
@@ -130,6 +161,7 @@ foreach {delay name} {max setup min hold} {
 }
 puts $stream "unconstrained [llength $unconstrained] [join $unconstrained]"
 puts $stream "path_delay_only [llength $delay_only] [join $delay_only]"
+puts $stream "false_path_only [llength $excepted] [join $excepted]"
 puts $stream "unannotated $unannotated"
 puts $stream "constraints [constraint_keys::kinds [constraint_keys::lines]]"
 close $stream
