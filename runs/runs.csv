@@ -39,3 +39,7 @@ grade-03-classes,suhail_tr,flat coupled at g1125 (no SLVT in lane repairs),-69.8
 grade-03-classes,suhail_tr,flat coupled at g1125 (scan_in false in functional modes),-10.8,,,,,
 grade-03-classes,tr_lane,signoff slack at g1125 (chain ends on clk_lane),38.9,0,11.6,,,4374
 grade-03-classes,suhail_tr,flat coupled at g1125 (top synthesized with 60 ps uncertainty),2.1,0,5.6,,,6632
+release-1.3,tr_lane,signoff g1062,91.2,0,11.6,0,0,4374
+release-1.3,tr_lane,signoff g1125,38.9,0,11.6,0,0,4374
+release-1.3,suhail_tr,signoff g1062,89.1,0,6.2,,0,6632
+release-1.3,suhail_tr,signoff g1125,36.8,0,6.2,,0,6632
