@@ -10,10 +10,12 @@ and the clock muxes. Every signal pin is on the south edge. The ports and their
 behaviour are specified in the Interface, and the clocks, resets and floorplan
 in the Specification.
 
-Measured figures in these notes are those of release 1.2. They come from the
-routed layouts of both levels that the hand-off views are written from, from
-flat timing of the whole block across both levels, and from each level's
-sign-off.
+Measured figures in these notes are those of release 1.3, at speed grade
+g1062 unless g1125 is named, and the few that a section marks as release 1.2
+were not measured again. They come from the routed layouts of both levels that
+the hand-off views are written from, from flat timing of the whole block
+across both levels, and from each level's sign-off. Release 1.3 keeps release
+1.2's floorplans and power grids.
 
 Outline and layers
 ------------------
@@ -57,7 +59,7 @@ and make check-crosstalk times the flat block with it in every mode and
 corner (Crosstalk below). The top's repair does not cure nets against the
 glitches that neighbours put on them, which would add about 16,600 buffers to
 the top for no gain in routability. The figures below are those of make
-checks (report-over-lanes) on the routed top of release 1.2.
+checks (report-over-lanes) on the routed top of release 1.3.
 
 .. list-table::
    :header-rows: 1
@@ -69,31 +71,35 @@ checks (report-over-lanes) on the routed top of release 1.2.
      - Length over the lanes (um)
    * - smp_data, the sample stream
      - 512
-     - 38
-     - 3,654.4
+     - 17
+     - 1,634.9
    * - rd_data
      - 512
-     - 36
-     - 3,462.0
+     - 16
+     - 1,538.7
    * - Repair buffers on the upper row's long nets
      - 0
-     - 66
-     - 6,343.9
+     - 43
+     - 4,133.2
    * - scan_in
      - 32
-     - 9
-     - 865.5
-   * - scan_out, ph_valid and scan_en
-     - 47
-     - 3
-     - 288.6
+     - 12
+     - 1,154.0
+   * - ph_phase
+     - 192
+     - 8
+     - 769.3
+   * - ix_value, rd_addr, ph_skip_index and cfg_valid
+     - 192
+     - 8
+     - 769.4
    * - Every other lane port
-     - 1,484
+     - 1,133
      - 0
      - 0
 
 Every net that runs over a lane serves the upper row (lanes 4 to 7) and
-crosses a lane of the lower row from south to north. The 2,587 nets into the
+crosses a lane of the lower row from south to north. The 2,573 nets into the
 lanes end at the lane pins on M5 and otherwise run in the band and the
 channels between the lanes, on M2 to M7.
 
@@ -104,7 +110,7 @@ The abstract obstructs every layer from M1 to M9 over the whole outline. The
 chip therefore routes nothing across the block and reaches the signal pins from
 the south only. Neither M8 nor M9 is left free for the chip's signals, and the
 chip's grid lands on the M9 straps. The straps of release 1.2, read from the
-routed top:
+routed top, which release 1.3 keeps:
 
 .. list-table::
    :header-rows: 1
@@ -177,9 +183,11 @@ the edge.
 
 suhail_tr.pins lists every pin with its position, layer, direction and group,
 and suhail_tr.lef gives its shape. Every stream and sideband port has its
-register next to its pin. In release 1.2 the farthest lies 2.80 um from its
+register next to its pin. In release 1.2 the farthest lay 2.80 um from its
 pin among the stream inputs, 2.85 um among the stream outputs and 1.73 um
-among the sideband ports.
+among the sideband ports. Release 1.3 did not measure them again, because the
+layout's report now traces some outputs through their last gate to the
+reset synchronizer instead of the bank register.
 
 Clocks
 ------
@@ -266,8 +274,8 @@ Insertion delay
 ~~~~~~~~~~~~~~~
 
 The chip's clock tree balances the block against the arrivals below, counted
-from each clock pin of the block. They come from the clock arrivals of the
-flat timing of release 1.2, from which make check-clocks reports both skews
+from each clock pin of the block, and are the same at both grades. They come
+from the clock arrivals of the flat timing of release 1.3, from which make check-clocks reports both skews
 and, in the functional modes, the latest register. The specification allows
 600 ps of insertion, 80 ps of skew within a lane and 100 ps between a lane and
 the top.
@@ -286,51 +294,51 @@ the top.
    * - func_a
      - SS
      - clk_a
-     - 497.7
-     - 436.5
-     - 12.5
-     - 37.5
+     - 507.8
+     - 447.1
+     - 15.2
+     - 43.6
    * - func_a
      - FF
      - clk_a
-     - 291.8
-     - 252.2
-     - 11.8
-     - 17.7
+     - 298.1
+     - 257.2
+     - 12.1
+     - 22.2
    * - func_b
      - SS
      - clk_b
-     - 499.2
-     - 437.7
-     - 12.5
-     - 37.5
+     - 506.8
+     - 445.9
+     - 15.2
+     - 43.6
    * - func_b
      - FF
      - clk_b
-     - 292.3
-     - 252.6
-     - 11.8
-     - 17.7
+     - 297.4
+     - 256.4
+     - 12.1
+     - 22.2
    * - shift
      - SS
      - scan_clk
-     - 428.8
-     - 372.9
-     - 12.5
-     - 37.5
+     - 429.7
+     - 374.9
+     - 15.2
+     - 43.6
    * - shift
      - FF
      - scan_clk
-     - 252.6
-     - 215.8
-     - 11.8
-     - 17.7
+     - 253.8
+     - 216.0
+     - 12.1
+     - 22.2
 
 In func_a, clk_b reaches only the five registers of the rate mux's side B,
-at most 28.7 ps after its pin at SS, and in func_b clk_a reaches side A's
-alike, at most 27.6 ps. In shift, clk_a and clk_b each reach only ten
+at most 34.5 ps after its pin at SS, and in func_b clk_a reaches side A's
+alike, at most 35.4 ps. In shift, clk_a and clk_b each reach only ten
 registers, those of the rate mux and of the test mux's functional side, the
-latest 458.7 ps after the pin at SS and 265.5 ps at FF, which make
+latest 465.9 ps after the pin at SS and 269.4 ps at FF, which make
 check-clocks reports as that mode's insertion.
 
 The block's Liberty gives each clock pin a min_clock_tree_path and a
@@ -339,8 +347,8 @@ the pin, to the latest register of the tree, so the tree builder is given the
 mean arrival above as the pin's insertion instead.
 
 Inside each lane, the registers see the clock after the mean arrivals below,
-counted from the lane's own clock pins (lane sign-off, release 1.2, the same
-in every mode).
+counted from the lane's own clock pins (release 1.3, the lane's routed
+parasitics with its func_a constraints, the same in every mode).
 
 .. list-table::
    :header-rows: 1
@@ -352,12 +360,12 @@ in every mode).
      - FF (ps)
    * - clk_lane
      - 142.0
-     - 105.2
-     - 84.6
+     - 105.4
+     - 85.1
    * - clk_core
-     - 136.9
-     - 100.8
-     - 79.7
+     - 139.6
+     - 102.9
+     - 81.5
 
 Port timing
 -----------
@@ -373,7 +381,7 @@ mean.
 A neighbour meets these budgets when its registers on the port paths are
 clocked at that mean arrival, from the PLL output that clk_core carries (clk_a
 in func_a, clk_b in func_b, scan_clk in shift). In func_a at SS the mean
-lies 436.5 ps after the edge at the block's clk_a pin (release 1.2). Where a
+lies 447.1 ps after the edge at the block's clk_a pin, at both grades. Where a
 neighbour's registers are clocked later than the mean, the difference comes
 out of the setup budget of the paths into the block and out of the hold
 margin of the paths out of it. Where they are clocked earlier, it comes out of
@@ -412,6 +420,13 @@ the budgets apply to the stream ports, the sideband outputs (sb_rate_ack,
 sb_lock) and the scan ports. In shift they apply to the same ports and to
 scan_en, against scan_clk, and 2.0 ns is 40% of the 5 ns period. Sign-off
 drives each input with a BUFx4_ASAP7_75t_L and loads each output with 5 fF.
+
+The budgets are the same in ps at both speed grades, so at g1125 the block's
+own share of each port path is 52.3 ps shorter. Timed flat in func_a, the
+block's port paths keep 145.2 ps of setup at g1062 and 92.9 ps at g1125 at
+SS, and 70.2 ps of hold at SS and 28.6 ps at FF at both grades (make
+check-flat, at top ports). In the functional modes scan_in is not timed
+(Specification, Budgets), and scan_out keeps its budget.
 
 rst_n and sb_rate_sel are asynchronous and end on synchronizers, so they need
 no timing from the chip. test_mode is static.
@@ -599,24 +614,40 @@ each SRAM at 3 mW.
 
 .. list-table::
    :header-rows: 1
-   :widths: 40 20 20 20
+   :widths: 40 14 23 23
 
-   * - Static drop (release 1.2)
+   * - Static drop (release 1.3)
      - Limit
-     - VDD
-     - VSS
+     - g1062, VDD / VSS
+     - g1125, VDD / VSS
    * - Lane, from its M6 supply pins
      - 1.0%
-     - 0.351%
-     - 0.323%
+     - 0.381% / 0.368%
+     - 0.405% / 0.390%
    * - Top, from the bumps to its cells and the lanes' pins
      - 2.0%
-     - 1.602%
-     - 1.616%
+     - 1.626% / 1.639%
+     - 1.712% / 1.726%
    * - Both levels (make check-ir)
      - 3%
-     - 1.953%
-     - 1.939%
+     - 2.007% / 2.007%
+     - 2.117% / 2.116%
+
+The drop follows the workload's power, which grows with clk_a:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Power, func_a workload (release 1.3)
+     - g1062
+     - g1125
+   * - One lane
+     - 25.5 mW
+     - 26.8 mW
+   * - The block, with its eight lanes
+     - 226.4 mW
+     - 238.6 mW
 
 Hand-off views
 --------------
@@ -681,9 +712,9 @@ cell in place of a module of the same name.
 An integrator who times rate B through the Liberty view instead must relate
 each clk_a arc to clk_b, with clk_b's period and uncertainty. In func_b the
 same tree behind the rate mux clocks the port registers, but from the clk_b
-pin the mean arrival is 1.2 ps later at SS and 0.4 ps later at FF (Insertion
-delay), so clock-to-output and hold arcs must each grow by that difference and
-setup arcs shrink by it. Shift cannot be timed through the view at all.
+pin the mean arrival is 1.2 ps earlier at SS and 0.8 ps earlier at FF
+(Insertion delay), so clock-to-output and hold arcs must each shrink by that
+difference and setup arcs grow by it. Shift cannot be timed through the view at all.
 
 The kit gives the SRAM (fakeregfile_128x64) an abstract and a typical Liberty
 view but no layout. The memory is therefore an empty cell of that name in
@@ -694,8 +725,8 @@ Slew and capacitance
 --------------------
 
 Both levels are repaired with no slew or capacitance margin. Sign-off's
-electrical items of release 1.2 give the worst pins in func_a (the other
-modes are the same) against the Liberty limits:
+electrical items of release 1.3 give the worst pins in func_a (the other
+modes and both grades are the same), each the pin nearest its Liberty limit:
 
 .. list-table::
    :header-rows: 1
@@ -707,20 +738,20 @@ modes are the same) against the Liberty limits:
      - Worst capacitance (limit)
    * - tr_lane
      - SS
-     - 189.8 ps (320 ps)
-     - 10.58 fF (23.04 fF)
+     - 203.1 ps (320 ps)
+     - 11.79 fF (23.04 fF)
    * - tr_lane
      - FF
-     - 113.0 ps (320 ps)
-     - 12.38 fF (23.04 fF)
+     - 8.4 ps at an SRAM output (227 ps)
+     - 13.72 fF (23.04 fF)
    * - suhail_tr
      - SS
-     - 227.3 ps (320 ps)
-     - 9.66 fF (23.04 fF)
+     - 254.1 ps (320 ps)
+     - 4.65 fF (23.04 fF)
    * - suhail_tr
      - FF
-     - 195.0 ps (320 ps)
-     - 11.34 fF (23.04 fF)
+     - 213.6 ps (320 ps)
+     - 5.37 fF (23.04 fF)
 
 Crosstalk
 ---------
@@ -728,54 +759,59 @@ Crosstalk
 Sign-off times both levels without the delay that switching neighbours add.
 make check-crosstalk times the flat block of make check-flat a second time
 with that delay, counted on the coupling capacitance of both levels' SPEF
-files, where the neighbours' timing windows meet. Release 1.2 gives:
+files, where the neighbours' timing windows meet. Release 1.3 gives, at each
+grade (hold is the same at both):
 
 .. list-table::
    :header-rows: 1
-   :widths: 14 10 19 19 19 19
+   :widths: 12 10 22 22 17 17
 
    * - Mode
      - Corner
-     - Setup, quiet (ps)
-     - Setup, coupled (ps)
+     - Setup at g1062, quiet / coupled (ps)
+     - Setup at g1125, quiet / coupled (ps)
      - Hold, quiet (ps)
      - Hold, coupled (ps)
    * - func_a
      - SS
-     - 38.1
-     - 15.0
-     - 24.6
-     - 18.3
+     - 81.6 / 56.5
+     - 29.3 / 2.1
+     - 28.4
+     - 20.6
    * - func_a
      - FF
-     - 296.0
-     - 240.0
-     - 10.5
-     - 6.8
+     - 315.8 / 259.1
+     - 263.5 / 206.8
+     - 8.5
+     - 5.6
    * - func_b
      - SS
-     - 311.5
-     - 229.8
-     - 24.6
-     - 18.3
+     - 365.4 / 287.1
+     - 365.4 / 287.1
+     - 28.4
+     - 20.6
    * - func_b
      - FF
-     - 500.8
-     - 444.8
-     - 10.5
-     - 6.8
+     - 535.9 / 479.0
+     - 535.9 / 479.0
+     - 8.5
+     - 5.6
    * - shift
      - SS
-     - 555.7
-     - 344.3
-     - 24.6
-     - 17.2
+     - 566.8 / 362.9
+     - 514.5 / 310.6
+     - 28.4
+     - 19.7
    * - shift
      - FF
-     - 761.0
-     - 653.4
-     - 10.5
-     - 5.7
+     - 766.2 / 661.5
+     - 713.9 / 609.2
+     - 8.5
+     - 3.2
+
+At g1125 the worst coupled path runs inside the top's Kalman filter
+(u_kalman.error_high to u_kalman.sigma_correction), and the lanes' Farrow
+interpolators follow with 8.7 ps.
 
 Each level is extracted alone, the top against the lane's abstract, so the
 coupling between the top's wires over a lane (mostly M7) and the lane's own
