@@ -410,3 +410,13 @@ record them.
        than the layout uses.
      - make check-crosstalk at g1125; the margin stays thin (Known limits
        in the README)
+   * - G7
+     - make handoff-check refused the written constraints, where the scan_in
+       false path continues straight after the command's name, and then
+       counted the 36 first scan registers that only scan_in reaches as
+       unconstrained endpoints.
+     - minor
+     - The check reads that continuation, and counts endpoints that only
+       false-pathed ports reach apart from unconstrained ones.
+     - make handoff-check in the release 1.3 run (seen to fail with one
+       output's delays removed)
