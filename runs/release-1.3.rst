@@ -81,6 +81,10 @@ The first run of the check failed, because its reading of the written
 constraints did not take the new false path, and its second run counted the
 36 first scan registers that only scan_in reaches as unconstrained.
 
+CI (.ci/run) passed from a clean clone of commit 452db4f in 9 minutes 46
+seconds on 15 cores of an otherwise idle machine, with the early sign-off of
+both levels at g1125 among its parts.
+
 Not checked
 -----------
 
