@@ -14,18 +14,18 @@ flat block by the flat run of make check-flat and make check-crosstalk at
 
 By class, the worst setup slack in func_a at SS:
 
-===============================================  ===============  ============================================================
-class                                            setup slack      worst path
-===============================================  ===============  ============================================================
-inside the lane, lane sign-off                   -11.0 ps         u_farrow_xq_even.differences[2][0] to partial[0][15]
-inside the lane, flat, quiet                     -14.2 ps         u_farrow_xq_even.offsets[1][2] to partial[2][7], every lane
-inside the lane, flat, coupled                   -40.1 ps         u_farrow_yi_odd.offsets[0][2] to partial[1][15], lane 4
-lane ports, lane sign-off                        +138.6 ps        u_read.rd_data[9] to rd_data[9]
+===============================================  ====================  ============================================================
+class                                            setup slack           worst path
+===============================================  ====================  ============================================================
+inside the lane, lane sign-off                   -11.0 ps              u_farrow_xq_even.differences[2][0] to partial[0][15]
+inside the lane, flat, quiet                     -14.2 ps              u_farrow_xq_even.offsets[1][2] to partial[2][7], every lane
+inside the lane, flat, coupled                   -40.1 ps              u_farrow_yi_odd.offsets[0][2] to partial[1][15], lane 4
+lane ports, lane sign-off                        +138.6 ps             u_read.rd_data[9] to rd_data[9]
 lane to top and top to lane, flat                +83.9 ps
-top, Kalman theta path, top sign-off             +9.2 ps          u_kalman.sum_high[1] to theta_correction[22]
+top, Kalman theta path, top sign-off             +9.2 ps               u_kalman.sum_high[1] to theta_correction[22]
 top ports, flat                                  +39.1 ps
 SRAM read and write, flat                        +581.1 / +458.7 ps
-===============================================  ===============  ============================================================
+===============================================  ====================  ============================================================
 
 The lane missed at 43 of 7,996 setup ends, by 137 ps in all. Flat with
 switching neighbours counted, 2,319 ends missed, by 49,709 ps in all. The top
