@@ -92,8 +92,10 @@ The coupled margin at g1125 is 2.1 ps in the top's Kalman filter and 8.7 ps in
 the lanes' Farrow interpolators. Glitches from switching neighbours, and the
 coupling between the top's wires over a lane and the lane's own wires, are not
 analysed (README, Known limits). Sign-off's DRC deck checked the draw of the
-release run, 36 of the lane's 80 windows and 193 of the top's 962, with no
-violation, and the other windows were not checked on these layouts. The layout
+release run and two more (``signoff run --only drc --seed 11`` and ``--seed
+12``) with no violation, 65 of the lane's 80 windows and 313 of the top's 962
+together (runs/reports/release-1.3-drc-draws.txt). The other windows were
+not checked on these layouts. The layout
 report of the distance from each stream and sideband pin to its register
 found the reset synchronizer behind some outputs' last gate instead of the
 bank register, so that distance was not measured.
