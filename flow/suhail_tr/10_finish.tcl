@@ -16,29 +16,10 @@ check_antennas -report_file $build/reports/10_antenna.rpt
 detailed_route -check_only -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer \
   -output_drc $build/reports/10_finish_drc.rpt
 
-# the farthest register from its pin in each port group
+# the register behind each port group's pins, and the farthest from its pin
 source flow/suhail_tr/stream_bank.tcl
-set farthest [dict create]
-foreach bterm [[ord::get_db_block] getBTerms] {
-  set group [port_group [$bterm getName]]
-  if {$group eq ""} continue
-  set register [lindex [port_cells $bterm 12] end]
-  if {$register eq ""} {
-    puts "ports: no single register behind [$bterm getName]"
-    continue
-  }
-  set distance [register_distance $bterm $register]
-  if {![dict exists $farthest $group] || $distance > [lindex [dict get $farthest $group] 0]} {
-    dict set farthest $group [list $distance [$bterm getName] [$register getName]]
-  }
-}
-set report [open $build/reports/10_port_registers.txt w]
-dict for {group worst} $farthest {
-  set line [format "ports: %-16s farthest register %.2f um from its pin %s (%s)" $group {*}$worst]
-  puts $line
-  puts $report $line
-}
-close $report
+source flow/suhail_tr/port_registers.tcl
+report_port_registers $build/reports/10_port_registers.txt 12
 
 # hand-off netlist and parasitics
 extract_parasitics -ext_model_file $rc_rules
