@@ -183,11 +183,12 @@ the edge.
 
 suhail_tr.pins lists every pin with its position, layer, direction and group,
 and suhail_tr.lef gives its shape. Every stream and sideband port has its
-register next to its pin. In release 1.2 the farthest lay 2.80 um from its
-pin among the stream inputs, 2.85 um among the stream outputs and 1.73 um
-among the sideband ports. Release 1.3 did not measure them again, because the
-layout's report now traces some outputs through their last gate to the
-reset synchronizer instead of the bank register.
+register next to its pin. In the release 1.3 layout the farthest lies
+2.45 um from its pin among the stream inputs, 2.85 um among the stream
+outputs and 1.73 um among the sideband ports, and the first and last
+registers of the top's own scan chains lie within 9.69 um of theirs (the
+layout's finish report, run again on that layout at commit a370f4e:
+runs/reports/release-1.3-port-registers.txt).
 
 Clocks
 ------

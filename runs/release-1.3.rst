@@ -98,4 +98,9 @@ together (runs/reports/release-1.3-drc-draws.txt). The other windows were
 not checked on these layouts. The layout
 report of the distance from each stream and sideband pin to its register
 found the reset synchronizer behind some outputs' last gate instead of the
-bank register, so that distance was not measured.
+bank register, so that distance was not measured in the release run. The
+report's trace was mended afterwards (commit a370f4e) and run again on the
+top's release layout, whose DEF, netlist, SPEF and database came out byte for
+byte the same: the farthest register lies 2.85 um from its pin among the
+stream outputs, 2.45 um among the stream inputs and 1.73 um among the
+sideband ports (runs/reports/release-1.3-port-registers.txt).
