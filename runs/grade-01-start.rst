@@ -51,6 +51,18 @@ flat setup WNS, quiet       +38.1 ps            -14.2 ps
 flat setup WNS, coupled     +15.0 ps            -40.1 ps
 flat setup TNS, coupled     0                   -49,709 ps
 SLVT share, lane / top      20.3% / 8.2%        20.3% / 8.2%
+lane power, workload        25.1 mW             26.4 mW
+lane static drop, VDD/VSS   0.351 / 0.323%      0.372 / 0.343%
+top power with lanes        223.1 mW            235.1 mW (sum)
+top static drop, VDD/VSS    1.602 / 1.616%      not measured
 ==========================  ==================  ==================
 
-Power and static drop were not measured at g1125 on these layouts.
+Power and static drop at g1125 were measured after release 1.3, at commit
+9beea67, on copies of these layouts, by ``signoff run signoff/NAME.toml -D
+grade=g1125 --only power,ir``: the lane first, then the top. The lane gave
+26.4 mW and 0.372% on VDD. The top counts a lane's power from the lane's
+whole sign-off run, which was not made on these layouts at g1125, so its own
+cells alone gave 23.6 mW; the 235.1 mW above adds eight lanes at 26.4 mW to
+them by hand. Its static drop of 0.846% on VDD and 1.383% on VSS carries no
+current of the lanes, and is not comparable with the figure at g1062, which
+does. The figures at g1062 are those of runs/release-1.2.rst.

@@ -66,7 +66,10 @@ relock, worst of 32 runs           2,104 cycles           2,104 cycles          
 
 Release 1.2's layouts timed at g1125 missed setup by 11.0 ps in the lane and
 by 40.1 ps flat with neighbours counted (runs/grade-01-start.rst). Their power
-and static drop at g1125 were not measured.
+at g1125, measured after the release, was 26.4 mW in the lane and 235.1 mW at
+the top with eight such lanes added by hand, and the lane's static drop
+0.372% on VDD and 0.343% on VSS. The top's static drop at g1125 was not
+measured with the lanes' currents (runs/grade-01-start.rst).
 
 Other checks
 ------------
@@ -80,6 +83,15 @@ sign-off hashed at both grades (runs/reports/release-1.3-handoff-check.txt).
 The first run of the check failed, because its reading of the written
 constraints did not take the new false path, and its second run counted the
 36 first scan registers that only scan_in reaches as unconstrained.
+
+``signoff validate`` read each level's configuration at both grades after the
+release, at commit 9beea67, whose configuration files are those of the
+release: signoff/tr_lane.toml and signoff/suhail_tr.toml as committed, which
+select g1062, and a copy of each with the grade variable set to g1125, since
+validate takes no -D. Each answered "The keys, types and limits are valid. No
+check was run." The grade files under signoff/grades are parts of a
+configuration, with no kind of their own, and validate reads them only
+through the configuration that includes them.
 
 CI (.ci/run) passed from a clean clone of commit 452db4f in 9 minutes 46
 seconds on 15 cores of an otherwise idle machine, with the early sign-off of
