@@ -350,8 +350,8 @@ Review of speed grade g1125
 ---------------------------
 
 Closing the design at g1125 and signing it off at both grades brought up
-the findings below. runs/grade-01-start.rst to runs/grade-03-classes.rst
-record them.
+the findings below. runs/grade-01-start.rst to runs/grade-03-classes.rst and
+runs/release-1.3.rst record them.
 
 .. list-table::
    :header-rows: 1
@@ -420,3 +420,15 @@ record them.
        false-pathed ports reach apart from unconstrained ones.
      - make handoff-check in the release 1.3 run (seen to fail with one
        output's delays removed)
+   * - G8
+     - Hold buffers on the top's output paths made the reset input of an
+       output's last gate the shorter way back, so the finish report's
+       trace ended at the core's reset synchronizer, and the release 1.3
+       run gave no distance from the stream and sideband pins to their
+       registers.
+     - minor
+     - The report's trace follows the gate input with the fewest loads, and
+       the finish stage stops where a port has no register within 12 cells.
+     - The finish stage, run again on the release 1.3 layout (every port
+       on its bank register); seen to stop with m_axis_tuser[9] cut from
+       its driver
