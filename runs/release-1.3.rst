@@ -106,8 +106,11 @@ coupling between the top's wires over a lane and the lane's own wires, are not
 analysed (README, Known limits). Sign-off's DRC deck checked the draw of the
 release run and two more (``signoff run --only drc --seed 11`` and ``--seed
 12``) with no violation, 65 of the lane's 80 windows and 313 of the top's 962
-together (runs/reports/release-1.3-drc-draws.txt). The other windows were
-not checked on these layouts. The layout
+together (runs/reports/release-1.3-drc-draws.txt). After the release, draws
+with seeds 13 to 16 at the lane and 13 to 21 at the top, on the same
+layouts, found no violation either, and took the windows checked to 73 of
+the lane's 80 and 623 of the top's 962. The lane's last three draws added one
+window between them. The other windows were not checked on these layouts. The layout
 report of the distance from each stream and sideband pin to its register
 found the reset synchronizer behind some outputs' last gate instead of the
 bank register, so that distance was not measured in the release run. The
