@@ -51,7 +51,8 @@ grade_design = python3 scripts/grades.py design --grade $(1) --base $(2) --base-
 grade-designs:
 	$(foreach grade,$(filter-out $(BASE_GRADE),$(GRADES)),\
 	  $(call grade_design,$(grade),design.json,designs/suhail_tr-$(grade).json,clk_a) && \
-	  $(call grade_design,$(grade),designs/tr_lane.json,designs/tr_lane-$(grade).json,clk_lane clk_core) &&) true
+	  $(call grade_design,$(grade),designs/tr_lane.json,designs/tr_lane-$(grade).json,clk_lane clk_core) && \
+	  $(call grade_design,$(grade),designs/suhail_tr_eco.json,designs/suhail_tr_eco-$(grade).json,clk_a) &&) true
 
 # the same files written under build/grades, which sign-off compares with the committed ones
 build/grades/suhail_tr-%.json: design.json constraints/grades.tcl scripts/grades.py
@@ -62,9 +63,14 @@ build/grades/tr_lane-%.json: designs/tr_lane.json constraints/grades.tcl scripts
 	@mkdir -p $(@D)
 	$(call grade_design,$*,designs/tr_lane.json,$@,clk_lane clk_core)
 
+build/grades/suhail_tr_eco-%.json: designs/suhail_tr_eco.json constraints/grades.tcl scripts/grades.py
+	@mkdir -p $(@D)
+	$(call grade_design,$*,designs/suhail_tr_eco.json,$@,clk_a)
+
 include tools/tools.mk
 include flow/tr_lane.mk
 -include flow/suhail_tr.mk
+-include flow/suhail_tr_eco.mk
 -include scripts/checks.mk
 
 # Whole sign-off runs apply the release bars; a release also records its figures with

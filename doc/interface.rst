@@ -415,6 +415,12 @@ Top registers
      - RW
      - 0x0008_6100
      - 15:0 lock threshold on abs(e_i), 19:16 dumps to lock and to unlock
+   * - 0x06
+     - LOCK_LOST
+     - RW1C
+     - 0
+     - 7:0, bit i set when lane i leaves lock while it is enabled and out
+       of reset (from release 1.4)
    * - 0x08
      - K_THETA
      - RW
@@ -472,8 +478,10 @@ Top registers
 Every other top address gives status 5. The reset values of LOCK and of the
 gains are those that the specification derives for the loop.
 
-A write of 1 to an OVERFLOW bit clears it and a write of 0 leaves it. The reset
-value of STATUS assumes that all lanes are enabled, as CTRL resets them.
+A write of 1 to an OVERFLOW or LOCK_LOST bit clears it and a write of 0 leaves
+it. The reset value of STATUS assumes that all lanes are enabled, as CTRL
+resets them. Release 1.3 and earlier have no LOCK_LOST and answer address 0x06
+with status 5.
 
 Lane registers
 ~~~~~~~~~~~~~~
@@ -594,6 +602,23 @@ the LOCK threshold for LOCK[19:16] consecutive dumps. It falls once abs(e_i)
 has been at or above the threshold for as many consecutive dumps, and at once
 when the lane is disabled, reset or restarted, or the rate changes. A count of
 0 in LOCK[19:16] acts as 1. STATUS.lock shows the same bits.
+
+STATUS.lock is a live value, so a lane that leaves lock and locks again
+between two reads is not seen there. LOCK_LOST keeps such losses. Bit i is set
+one clk_core cycle after sb_lock[i] falls, when the lane left lock while it
+was enabled and out of reset, which happens in two ways:
+
+* abs(e_i) stayed at or above the threshold for LOCK[19:16] consecutive
+  dumps, also after a write to LOCK.
+* The rate changed. Every lane that was in lock then sets its bit on the
+  second clk_core edge after the edge on which sb_rate_ack changes, because
+  its output stops and it must acquire again.
+
+A lane that is disabled or reset through CTRL while in lock leaves the
+reduction one cycle before its lock clears, so its bit is not set. A restart
+sets no bit either, since the lane is not in lock while it restarts. The bits
+stay set until a write of 1 clears them, through lane resets, disables and
+restarts. Only the global reset clears LOCK_LOST without a write.
 
 A lane restarts when the core reset ends, when its own reset ends, when it is
 enabled again and when the rate changes. From that event through the 256th
@@ -884,9 +909,20 @@ reply.
        sets it
      - The mismatch wins and the bit stays set. The write's reply shows it
        set.
-   * - A read of THETA, OMEGA, SIGMA_i, LANE_SLIPS_i, COMMON_SLIPS, STATUS or
-       OVERFLOW while the hardware updates it
-     - The value before or after the update, by the edge rule above
+   * - A write of 1 to a LOCK_LOST bit in the cycle in which a new loss of
+       lock sets it
+     - The loss wins and the bit stays set. The write's reply shows it set.
+   * - A read of THETA, OMEGA, SIGMA_i, LANE_SLIPS_i, COMMON_SLIPS, STATUS,
+       OVERFLOW or LOCK_LOST while the hardware updates it
+     - The value before or after the update, by the edge rule above. A read
+       sampled on the edge that sets a LOCK_LOST bit returns it clear, and
+       the next read returns it set.
+   * - A CTRL write that disables or resets lane i while it is in lock
+     - sb_lock[i] falls and LOCK_LOST[i] is not set. A loss already decided
+       by the dump before the write takes effect still sets it.
+   * - A rate switch with lanes in lock
+     - LOCK_LOST is set for every lane that was in lock when sb_rate_ack
+       changed, and for no other lane.
    * - A read of a lane register (INDEX, PHASE, TED, SYMBOLS, SLIPS) while
        the lane updates it
      - The same rule, at the lane's sampling edge
@@ -930,7 +966,8 @@ reply.
        answer because their clocks run. Without sample beats there are no
        dumps, so the loop states, the lock and the slip counts hold.
    * - A request in the first cycle after a reset ends
-     - Answered normally, with reset values
+     - Answered normally, with reset values. After the global reset
+       LOCK_LOST reads 0. After a lane's own reset it keeps every bit.
    * - rst_n falling with requests in flight
      - They are dropped without replies, and the output is empty from the
        next clk_core edge on.
