@@ -298,3 +298,43 @@ build = "python3 tests/faults/output_inverted.py build/eco/suhail_tr/10_finish.v
 command = "make eco-check-equivalence-top GRADE=$grade"
 says = "Verdict: NOT-EQUIVALENT"
 needs = ["build/eco/suhail_tr/10_finish.v", "build/eco/suhail_tr/synth/stages/*"]
+
+
+# The ECO starts from the routed top of release 1.3 and keeps its ports, pins, outline, placement and
+# clock tree. The sixteen new registers join the tree.
+[frozen]
+start = "build/suhail_tr/10_finish.def"
+keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
+reason = "the registers of LOCK_LOST and of its loss detection are new, each a sink of the clock tree"
+except = [
+  "u_registers.lock_lost[0]$_SDFF_PP0_",
+  "u_registers.lock_lost[1]$_SDFF_PP0_",
+  "u_registers.lock_lost[2]$_SDFF_PP0_",
+  "u_registers.lock_lost[3]$_SDFF_PP0_",
+  "u_registers.lock_lost[4]$_SDFF_PP0_",
+  "u_registers.lock_lost[5]$_SDFF_PP0_",
+  "u_registers.lock_lost[6]$_SDFF_PP0_",
+  "u_registers.lock_lost[7]$_SDFF_PP0_",
+  "u_restart.lock_running[0]$_SDFF_PP0_",
+  "u_restart.lock_running[1]$_SDFF_PP0_",
+  "u_restart.lock_running[2]$_SDFF_PP0_",
+  "u_restart.lock_running[3]$_SDFF_PP0_",
+  "u_restart.lock_running[4]$_SDFF_PP0_",
+  "u_restart.lock_running[5]$_SDFF_PP0_",
+  "u_restart.lock_running[6]$_SDFF_PP0_",
+  "u_restart.lock_running[7]$_SDFF_PP0_",
+]
+
+# The ECO's own targets, set from the patch that flow/suhail_tr_eco/patch_netlist.py finds (65 gates and
+# 16 registers, 177 nets whose pins it changes): no start cell moves, and at most twice each count.
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+[[goal]]
+figure = "cells_added"
+max = 162
+
+[[goal]]
+figure = "nets_rerouted"
+max = 354
