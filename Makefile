@@ -79,9 +79,10 @@ SIGNOFF_FLAGS ?= --release
 SIGNOFF_THREADS ?= 6
 
 # Every level from its sources to sign-off at each grade, then the project's own checks at each grade.
-# The top is laid out while the lane's sign-off runs, since it needs only the lane's views; the top's
-# sign-off at a grade waits for the lane's report at that grade. Each part runs, and the target fails
-# if any did.
+# Release 1.4 is the lane and the ECO's top: the release 1.3 top is laid out first, unchanged, since the
+# ECO starts from its routed database, and the ECO's top is signed off and checked in its place. The top
+# is laid out while the lane's sign-off runs, since it needs only the lane's views; the top's sign-off
+# at a grade waits for the lane's report at that grade. Each part runs, and the target fails if any did.
 signoff:
 	status=0; lanes=; tops=; \
 	$(MAKE) tr_lane tr_lane-picture || status=1; \
@@ -89,30 +90,33 @@ signoff:
 	  $(MAKE) tr_lane-signoff GRADE=$$grade > build/tr_lane-signoff-$$grade.log 2>&1 & lanes="$$lanes $$!"; \
 	done; \
 	$(MAKE) suhail_tr suhail_tr-picture || status=1; \
+	$(MAKE) eco eco-picture || status=1; \
 	for lane in $$lanes; do wait $$lane || status=1; done; \
 	for grade in $(GRADES); do cat build/tr_lane-signoff-$$grade.log; done; \
 	for grade in $(GRADES); do \
-	  $(MAKE) suhail_tr-signoff GRADE=$$grade > build/suhail_tr-signoff-$$grade.log 2>&1 & tops="$$tops $$!"; \
+	  $(MAKE) eco-signoff GRADE=$$grade > build/suhail_tr_eco-signoff-$$grade.log 2>&1 & tops="$$tops $$!"; \
 	done; \
 	for top in $$tops; do wait $$top || status=1; done; \
-	for grade in $(GRADES); do cat build/suhail_tr-signoff-$$grade.log; done; \
-	for grade in $(GRADES); do $(MAKE) checks GRADE=$$grade || status=1; done; \
+	for grade in $(GRADES); do cat build/suhail_tr_eco-signoff-$$grade.log; done; \
+	for grade in $(GRADES); do $(MAKE) checks-eco GRADE=$$grade || status=1; done; \
 	exit $$status
 
 # continuous integration: sign-off's checks of the sources at both levels, the lane through placement
 # with its floorplan and scan check and the equivalence of its placed netlist with the RTL, the early
 # sign-off of both levels at every grade, and the model's test cases against their generator
 ci:
-	$(MAKE) kit
-	$(MAKE) -j 4 ci-sources-suhail_tr ci-sources-tr_lane ci-lane ci-top
+	$(MAKE) kit eco-src
+	$(MAKE) -j 5 ci-sources-suhail_tr ci-sources-suhail_tr_eco ci-sources-tr_lane ci-lane ci-top
 
-# Four branches side by side, after the kit's Liberty is unpacked once for all of them. The top's
-# mutants are the longest part, so its source checks take the cores that the other three leave.
+# Five branches side by side, after the kit's Liberty is unpacked and the ECO's sources patched once for
+# all of them. The two tops' mutants are the longest parts, so their source checks share the cores that
+# the other three leave.
 CI_CORES ?= $(shell nproc)
-CI_SHARE = $(shell echo $$(( $(CI_CORES) > 8 ? $(CI_CORES) / 4 : 2 )))
-CI_TOP_SHARE = $(shell echo $$(( $(CI_CORES) > 8 ? $(CI_CORES) - 3 * ($(CI_CORES) / 4) : 2 )))
+CI_SHARE = $(shell echo $$(( $(CI_CORES) > 10 ? $(CI_CORES) / 5 : 2 )))
+CI_TOP_SHARE = $(shell echo $$(( $(CI_CORES) > 10 ? ($(CI_CORES) - 3 * ($(CI_CORES) / 5)) / 2 : 2 )))
 
 ci-sources-suhail_tr: THREADS = $(CI_TOP_SHARE)
+ci-sources-suhail_tr_eco: THREADS = $(CI_TOP_SHARE)
 ci-sources-tr_lane: THREADS = $(CI_SHARE)
 
 # The floorplan check reads the placed DEF that the early run builds, and names no prerequisite of

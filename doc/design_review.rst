@@ -432,3 +432,90 @@ runs/release-1.3.rst record them.
      - The finish stage, run again on the release 1.3 layout (every port
        on its bank register); seen to stop with m_axis_tuser[9] cut from
        its driver
+
+Review of the LOCK_LOST change
+------------------------------
+
+The change of release 1.4 was read against the interface's new register and
+against the routed release 1.3 top that it is made on. Each case below was
+worked through the RTL or run on the layout.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 32 25
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - L1
+     - A loss taken as sb_lock falling while CTRL shows the lane enabled
+       and out of reset: lane 2, in lock, is disabled by one CTRL write and
+       enabled by the next two beats later. Its lock clears two cycles after
+       the first write, when CTRL already shows it enabled, and LOCK_LOST[2]
+       is set for a lane that never lost lock while it ran.
+     - serious
+     - The restart logic registers that the lane was in lock, enabled, out
+       of reset and in state RUN, and a loss is that register set with the
+       lock clear. A stopped lane leaves RUN a cycle before its lock
+       clears.
+     - test=lock_lost (disable and reset of a locked lane)
+   * - L2
+     - A write of 1 to LOCK_LOST in the cycle in which a loss sets the same
+       bit. If the write wins, the loss is never seen.
+     - serious
+     - The loss wins and the write's reply shows the bit set, as for
+       OVERFLOW.
+     - test=lock_lost (writes swept across the cycle of a loss)
+   * - L3
+     - A rate switch clears every lock. The interface did not say whether
+       that is a loss, and firmware polling after a switch could not tell a
+       lane that dropped out later.
+     - medium
+     - A rate change sets the bit of every lane that was in lock, two
+       cycles after sb_rate_ack changes. Firmware that commands the switch
+       clears LOCK_LOST after it.
+     - test=lock_lost (rate switch under traffic)
+   * - L4
+     - The released bench's test=config writes address 0x06 and expects
+       status 5, and its register sweep expects 0x06 to be refused, so the
+       released bench fails on release 1.4.
+     - minor
+     - The patch changes those expectations only, with the reason in the
+       patch. The failure of the released bench on the patched RTL is
+       recorded.
+     - runs/release-1.4.rst
+   * - L5
+     - Copied whole from the patched synthesis, the cones of the ten
+       changed response registers came to 276 gates, replaced 270, and
+       missed setup at g1125 by 1,264 ps with the layout's constraints.
+     - serious
+     - LOCK_LOST's decode and read value are kept as nets through
+       synthesis, and the patch joins each old cone at its end with one
+       gate: 65 gates, none removed.
+     - runs/eco-01-patch.rst, sign-off slack at both grades
+   * - L6
+     - New gates on the release's nets, such as the inverter behind each
+       lane's lock register, slowed release paths: sb_lock's output group
+       went from +14.7 to -207.9 ps with the layout's constraints.
+     - serious
+     - Every release net that feeds new gates does so through a tap buffer
+       at its driver, and the repair holds and locks every release cell.
+     - runs/eco-01-patch.rst, sign-off slack, make check-flat and make
+       check-crosstalk on the ECO's layout
+   * - L7
+     - The sixteen new registers must be scan flops in a top chain, and a
+       chain that gains registers changes length in the integration notes.
+     - minor
+     - Each enters its nearest peer's chain just ahead of it, on the peer's
+       clock net and scan enable.
+     - make check-scan on the ECO's layout; chain lengths in the
+       integration notes
+   * - L8
+     - The block's Liberty held func_a's arcs only, so an integrator could
+       not time rate B or shift through it.
+     - medium
+     - The hand-off holds a Liberty view for each mode at each corner, each
+       written in a session of its own.
+     - make handoff-check, each view against the flat check of its mode

@@ -56,10 +56,12 @@ foreach {name master pins} $eco_gates {
 }
 
 # A new register takes the clock net and the scan enable of its nearest peer, which shares its clock
-# in synthesis, and enters that peer's chain just ahead of it.
+# in synthesis, and enters that peer's chain just ahead of it. Its name escapes the brackets of its
+# bit, as the database holds the release's register names, so that the netlist and the parasitics
+# written later name it alike.
 set new_registers {}
 foreach {name master pins peers} $eco_registers {
-  set inst [odb::dbInst_create $block [$db findMaster $master] $name]
+  set inst [odb::dbInst_create $block [$db findMaster $master] [string map {[ \\[ ] \\]} $name]]
   foreach {pin net} $pins {
     [$inst findITerm $pin] connect [find_net $net]
   }
