@@ -81,7 +81,10 @@ $(ECO_TOP)/suhail_tr.gds: $(ECO_TOP)/10_finish.odb flow/suhail_tr/gds_merge.py $
 $(ECO_TOP)/suhail_tr.png: $(ECO_TOP)/10_finish.odb flow/suhail_tr/picture.tcl
 	$(call picture,flow/suhail_tr/picture.tcl,$(ECO_TOP)/logs/picture.log)
 
-eco-picture: $(ECO_TOP)/suhail_tr.png
+$(ECO_TOP)/suhail_tr_eco.png: $(ECO_TOP)/10_finish.odb flow/suhail_tr_eco/patch_picture.py
+	python3 flow/suhail_tr_eco/patch_picture.py $(ECO_TOP)/10_finish.def $@
+
+eco-picture: $(ECO_TOP)/suhail_tr.png $(ECO_TOP)/suhail_tr_eco.png
 eco: $(ECO_TOP)/suhail_tr.gds
 
 # sign-off of the ECO's top at GRADE, beside the lane's report of the same grade
