@@ -89,9 +89,9 @@ eco: $(ECO_TOP)/suhail_tr.gds
 
 # sign-off of the ECO's top at GRADE, beside the lane's report of the same grade
 .PHONY: eco-signoff eco-check
-eco-signoff: $(ECO_TOP)/suhail_tr.gds $(ECO_SRC)/.applied
+eco-signoff: $(ECO_TOP)/suhail_tr.gds $(ECO_SRC)/.applied $(GRADE_FILES)
 	$(SIGNOFF) run signoff/suhail_tr_eco.toml -D grade=$(GRADE) -j $(SIGNOFF_THREADS) $(SIGNOFF_FLAGS)
 
-eco-check: $(ECO_TOP)/10_finish.odb $(ECO_SRC)/.applied
+eco-check: $(ECO_TOP)/10_finish.odb $(ECO_SRC)/.applied $(GRADE_FILES)
 	$(SIGNOFF) run signoff/suhail_tr_eco.toml -D grade=$(GRADE) -j $(THREADS) --only frozen,slack,electrical,clocks \
 	  --out build/signoff/suhail_tr_eco-$(GRADE).check
