@@ -342,8 +342,8 @@ registers, those of the rate mux and of the test mux's functional side, the
 latest 465.9 ps after the pin at SS and 269.4 ps at FF, which make
 check-clocks reports as that mode's insertion.
 
-The block's Liberty gives each clock pin a min_clock_tree_path and a
-max_clock_tree_path. These span from the rate mux's own registers, next to
+Each of the block's timing models gives each clock pin a min_clock_tree_path
+and a max_clock_tree_path. These span from the rate mux's own registers, next to
 the pin, to the latest register of the tree, so the tree builder is given the
 mean arrival above as the pin's insertion instead.
 
@@ -654,7 +654,11 @@ Hand-off views
 --------------
 
 ``make handoff`` writes the views below into build/handoff/ from the routed
-layouts of both levels. Nothing there is committed.
+layouts of both levels. Nothing there is committed. The top's layout comes
+from build/suhail_tr unless HANDOFF_TOP names another folder. For release 1.4,
+``make handoff-eco`` writes the same views from the ECO's top
+(build/eco/suhail_tr) into build/eco/handoff/, and its manifest reads the
+ECO's sign-off reports (suhail_tr_eco).
 
 .. list-table::
    :header-rows: 1
@@ -671,9 +675,16 @@ layouts of both levels. Nothing there is committed.
        M9 and obstructions on M1 to M9
    * - tr_lane.lef
      - Abstract of the lane, as the top was placed and routed against it
-   * - suhail_tr_ss.lib, suhail_tr_tt.lib, suhail_tr_ff.lib
+   * - suhail_tr_func_a_ss.lib, suhail_tr_func_a_tt.lib,
+       suhail_tr_func_a_ff.lib
      - Timing model of the block in func_a, at SS (0.63 V, 100 C), TT
-       (0.70 V, 25 C) and FF (0.77 V, 0 C)
+       (0.70 V, 25 C) and FF (0.77 V, 0 C), for both speed grades
+   * - suhail_tr_func_b_ss.lib, suhail_tr_func_b_tt.lib,
+       suhail_tr_func_b_ff.lib
+     - Timing model of the block in func_b at the same corners
+   * - suhail_tr_shift_ss.lib, suhail_tr_shift_tt.lib,
+       suhail_tr_shift_ff.lib
+     - Timing model of the block in shift at the same corners
    * - tr_lane_ss.lib, tr_lane_tt.lib, tr_lane_ff.lib
      - Timing model of the lane at the same corners, as the top's sign-off
        reads it
@@ -700,27 +711,118 @@ layouts of both levels. Nothing there is committed.
 
 The kit's extraction rules have one corner, so the three SPEF files of a
 level carry the same parasitics. Times in the constraints and models are in
-ps and capacitances in fF. The block's Liberty is written from the func_a
-constraints of g1062, one corner a session, so every arc of the stream,
-sideband and register ports is related to clk_a at 941 ps. The arcs are
-delays and serve g1125 as well, with clk_a's period taken as 888.889 ps. The view has no scan arcs, and
-clk_b and scan_clk appear in it only through the rate mux's registers and
-their clock-tree paths. Timing in func_b and shift, and timing across both
-levels, reads suhail_tr.v with both levels' parasitics and that mode's
-constraints, and without the lane's Liberty, since some timers link a Liberty
-cell in place of a module of the same name.
-
-An integrator who times rate B through the Liberty view instead must relate
-each clk_a arc to clk_b, with clk_b's period and uncertainty. In func_b the
-same tree behind the rate mux clocks the port registers, but from the clk_b
-pin the mean arrival is 1.2 ps earlier at SS and 0.8 ps earlier at FF
-(Insertion delay), so clock-to-output and hold arcs must each shrink by that
-difference and setup arcs grow by it. Shift cannot be timed through the view at all.
+ps and capacitances in fF.
 
 The kit gives the SRAM (fakeregfile_128x64) an abstract and a typical Liberty
 view but no layout. The memory is therefore an empty cell of that name in
 tr_lane.gds and in each of the eight lanes of suhail_tr.gds, which must be
 replaced by the memory's layout, and DRC and LVS see it as a black box.
+
+Timing models
+~~~~~~~~~~~~~
+
+Each timing model is written from the routed top in a layout session of its
+own corner and mode, with that mode's constraints and without input drivers.
+A session that holds several corners gives the fast model the slow corner's
+delays. In each model the arcs of the stream, sideband and scan ports are
+related to the mode's own clock (clk_a in func_a, clk_b in func_b, scan_clk in
+shift), and the other two clocks appear only through the rate mux's registers
+and their clock-tree paths. In func_a and func_b scan_in has no arcs, since
+those modes take it off timing. The shift model also gives scan_en its setup
+and hold arcs. A chip's timing set takes the model of the mode and corner
+that it times, with its own clocks and port constraints.
+
+func_a has one model per corner for both speed grades. Its arcs are delays
+and constraints counted from the clk_a pin, and a grade changes only clk_a's
+period, which the chip's constraints give. The models are written with
+g1062's constraints. Written with g1125's instead, the SS model gives the same
+hold figures in the context below and setup figures within 1.5 ps, which
+comes from where the writer samples its tables.
+
+``make handoff-check`` times each model at SS and FF in a context of one
+instance, with the mode's clocks, input drivers, loads and port budgets, and
+compares it with the flat block of make check-flat in the same mode, func_a at
+each grade. Both count the budgets from the register that the flat run refers
+them to, and the flat figures here leave out the credit for the clock path
+that this register shares with the port registers, which a context around a
+model cannot give. The model must time the same inputs and outputs as the
+flat block, and each of its four figures may lie at most 15 ps above the flat
+one and at most 10% of the mode's clock period below it. Release 1.3 gives
+(model / flat, in ps):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 10 19 19 19 17
+
+   * - Mode
+     - Corner
+     - Input setup
+     - Input hold
+     - Output setup
+     - Output hold
+   * - func_a, g1062
+     - SS
+     - 152.5 / 176.3
+     - 59.0 / 70.2
+     - 71.3 / 122.5
+     - 89.5 / 79.9
+   * - func_a, g1062
+     - FF
+     - 325.1 / 338.9
+     - 43.1 / 49.4
+     - 265.8 / 304.0
+     - 28.1 / 16.9
+   * - func_a, g1125
+     - SS
+     - 100.2 / 124.0
+     - 59.0 / 70.2
+     - 19.0 / 70.2
+     - 89.5 / 79.9
+   * - func_a, g1125
+     - FF
+     - 272.9 / 286.6
+     - 43.1 / 49.4
+     - 213.5 / 251.8
+     - 28.1 / 16.9
+   * - func_b
+     - SS
+     - 359.4 / 381.0
+     - 58.6 / 69.8
+     - 294.2 / 342.2
+     - 89.0 / 79.5
+   * - func_b
+     - FF
+     - 530.7 / 543.8
+     - 42.9 / 49.1
+     - 485.5 / 524.0
+     - 27.8 / 16.6
+   * - shift
+     - SS
+     - 879.6 / 1,245.1
+     - 59.9 / 81.3
+     - 2,506.4 / 2,571.5
+     - 96.9 / 91.0
+   * - shift
+     - FF
+     - 1,903.7 / 2,078.5
+     - 39.8 / 53.2
+     - 2,695.1 / 2,738.0
+     - 31.8 / 22.6
+
+Every model times the 515 stream inputs and 570 outputs of the functional
+modes, and in shift also the 36 scan inputs and scan_en, as the flat block
+does. Setup and input hold through the models are pessimistic, by up to
+51.2 ps in the functional modes and by 365.5 ps for scan_en in shift. The
+shortest clock-to-output arcs are longer than the netlist's shortest paths,
+so the models give the outputs 5.9 to 11.2 ps more hold than the flat block.
+A chip that times hold at the block's outputs through a model must keep
+12 ps of hold margin there, or time that interface with suhail_tr.v and both
+levels' parasitics. The TT models are read for their pins and arcs but not
+timed, because the flat check has no TT run.
+
+Timing across both levels reads suhail_tr.v with both levels' parasitics and
+the mode's constraints, and without the lane's Liberty, since some timers
+link a Liberty cell in place of a module of the same name.
 
 Slew and capacitance
 --------------------

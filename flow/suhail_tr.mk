@@ -105,16 +105,25 @@ suhail_tr-check: $(TOP)/10_finish.odb $(GRADE_FILES)
 suhail_tr-signoff: $(TOP)/suhail_tr.gds $(GRADE_FILES)
 	$(SIGNOFF) run signoff/suhail_tr.toml -D grade=$(GRADE) -j $(SIGNOFF_THREADS) $(SIGNOFF_FLAGS)
 
-# hand-off views of the block, from the routed layouts of both levels
+# Hand-off views of the block, from the routed layouts of both levels. HANDOFF_TOP names the top's
+# final layout and TOP_SIGNOFF_RUN its sign-off configuration, whose reports the manifest reads.
 HANDOFF := build/handoff
+HANDOFF_TOP ?= $(TOP)
+TOP_SIGNOFF_RUN ?= suhail_tr
+HANDOFF_LAYOUT_SOURCES ?= $(TOP_LAYOUT_SOURCES)
 
 # Every mode's constraints at the base grade, and func_a's again at each other grade, named by it
 # (suhail_tr_func_a_g1125.sdc). func_b and shift do not depend on the grade.
 HANDOFF_SDC_VIEWS := func_a $(addprefix func_a_,$(filter-out $(BASE_GRADE),$(GRADES))) func_b shift
 handoff_grade = $(or $(firstword $(foreach grade,$(GRADES),$(if $(filter %_$(grade),$(1)),$(grade)))),$(BASE_GRADE))
 
+# a timing model of each mode at each corner (suhail_tr_func_b_ff.lib)
+HANDOFF_MODES := func_a func_b shift
+HANDOFF_LIB_VIEWS := $(foreach mode,$(HANDOFF_MODES),$(foreach corner,ss tt ff,$(mode)_$(corner)))
+
 HANDOFF_VIEWS := $(HANDOFF)/suhail_tr.gds $(HANDOFF)/tr_lane.gds $(HANDOFF)/suhail_tr.lef $(HANDOFF)/tr_lane.lef \
-  $(foreach corner,ss tt ff,$(HANDOFF)/suhail_tr_$(corner).lib $(HANDOFF)/tr_lane_$(corner).lib) \
+  $(foreach view,$(HANDOFF_LIB_VIEWS),$(HANDOFF)/suhail_tr_$(view).lib) \
+  $(foreach corner,ss tt ff,$(HANDOFF)/tr_lane_$(corner).lib) \
   $(foreach corner,ss tt ff,$(HANDOFF)/suhail_tr_$(corner).spef $(HANDOFF)/tr_lane_$(corner).spef) \
   $(HANDOFF)/suhail_tr.v $(HANDOFF)/tr_lane.v $(foreach view,$(HANDOFF_SDC_VIEWS),$(HANDOFF)/suhail_tr_$(view).sdc) \
   $(HANDOFF)/suhail_tr.pins
@@ -124,11 +133,11 @@ export HANDOFF
 $(TOP)/2_floorplan.key: | $(TOP_LANE_VIEWS)
 
 # layouts, and the lane's GDS that the top's merge took
-$(HANDOFF)/suhail_tr.gds: $(TOP)/suhail_tr.gds
+$(HANDOFF)/suhail_tr.gds: $(HANDOFF_TOP)/suhail_tr.gds
 	@mkdir -p $(@D)
 	cp $< $@
 
-$(HANDOFF)/tr_lane.gds: $(TOP)/suhail_tr.gds
+$(HANDOFF)/tr_lane.gds: $(HANDOFF_TOP)/suhail_tr.gds
 	@mkdir -p $(@D)
 	cp $(TOP_LANE)/tr_lane.gds $@
 
@@ -143,27 +152,29 @@ $(HANDOFF)/tr_lane_%.lib: $(TOP_LANE)/tr_lane_%.lib
 
 # the top's abstract, timing models and mode constraints, each in a session of its own
 $(HANDOFF)/suhail_tr.lef: PNR_THREADS := $(TOP_THREADS)
-$(HANDOFF)/suhail_tr.lef: $(TOP)/10_finish.odb flow/suhail_tr/handoff.tcl
-	@mkdir -p $(@D)
-	VIEW=lef $(call layout,flow/suhail_tr/handoff.tcl,$(TOP)/logs/handoff_lef.log)
+$(HANDOFF)/suhail_tr.lef: $(HANDOFF_TOP)/10_finish.odb flow/suhail_tr/handoff.tcl
+	@mkdir -p $(@D) $(HANDOFF_TOP)/logs
+	TOP_BUILD=$(HANDOFF_TOP) VIEW=lef $(call layout,flow/suhail_tr/handoff.tcl,$(HANDOFF_TOP)/logs/handoff_lef.log)
 
 # The timing models are made at the base grade, and each SDC at the grade that its name ends in or
 # else at the base grade, so that make handoff writes the same views whatever GRADE it is given.
 $(HANDOFF)/suhail_tr_%.lib $(HANDOFF)/suhail_tr_%.sdc: PNR_THREADS := $(TOP_THREADS)
-$(HANDOFF)/suhail_tr_%.lib: $(TOP)/10_finish.odb flow/suhail_tr/handoff.tcl $(TOP_SDC)
-	@mkdir -p $(@D)
-	GRADE=$(BASE_GRADE) VIEW=$* $(call layout,flow/suhail_tr/handoff.tcl,$(TOP)/logs/handoff_$*.log)
+$(HANDOFF)/suhail_tr_%.lib: $(HANDOFF_TOP)/10_finish.odb $(HANDOFF_TOP)/10_finish.spef flow/suhail_tr/handoff.tcl $(TOP_SDC)
+	@mkdir -p $(@D) $(HANDOFF_TOP)/logs
+	GRADE=$(BASE_GRADE) TOP_BUILD=$(HANDOFF_TOP) VIEW=$* \
+	  $(call layout,flow/suhail_tr/handoff.tcl,$(HANDOFF_TOP)/logs/handoff_$*.log)
 
 # each mode's constraints with its atomic keys, which the check compares with the written file
-$(HANDOFF)/suhail_tr_%.sdc $(TOP)/handoff/suhail_tr_%.keys: $(TOP)/10_finish.odb flow/suhail_tr/handoff.tcl \
-  scripts/constraint_keys.tcl $(TOP_SDC)
-	@mkdir -p $(HANDOFF) $(TOP)/handoff
-	GRADE=$(call handoff_grade,$*) VIEW=$* $(call layout,flow/suhail_tr/handoff.tcl,$(TOP)/logs/handoff_$*.log)
+$(HANDOFF)/suhail_tr_%.sdc $(HANDOFF_TOP)/handoff/suhail_tr_%.keys: $(HANDOFF_TOP)/10_finish.odb \
+  $(HANDOFF_TOP)/10_finish.spef flow/suhail_tr/handoff.tcl scripts/constraint_keys.tcl $(TOP_SDC)
+	@mkdir -p $(HANDOFF) $(HANDOFF_TOP)/handoff $(HANDOFF_TOP)/logs
+	GRADE=$(call handoff_grade,$*) TOP_BUILD=$(HANDOFF_TOP) VIEW=$* \
+	  $(call layout,flow/suhail_tr/handoff.tcl,$(HANDOFF_TOP)/logs/handoff_$*.log)
 
 # netlists: the block as one netlist across both levels, and the lane's alone
-$(HANDOFF)/suhail_tr.v: $(TOP)/10_finish.odb $(LANE)/10_finish.odb
+$(HANDOFF)/suhail_tr.v: $(HANDOFF_TOP)/10_finish.odb $(LANE)/10_finish.odb
 	@mkdir -p $(@D)
-	cat $(LANE_FINAL_NETLIST) $(TOP)/10_finish.v > $@
+	cat $(LANE_FINAL_NETLIST) $(HANDOFF_TOP)/10_finish.v > $@
 
 $(HANDOFF)/tr_lane.v: $(LANE)/10_finish.odb
 	@mkdir -p $(@D)
@@ -171,9 +182,9 @@ $(HANDOFF)/tr_lane.v: $(LANE)/10_finish.odb
 
 # The kit's extraction rules hold one corner. Each level still gets a SPEF per corner, as a chip's
 # timing sets take them, and the manifest says that the three carry the same parasitics.
-$(HANDOFF)/suhail_tr_%.spef: $(TOP)/10_finish.odb
+$(HANDOFF)/suhail_tr_%.spef: $(HANDOFF_TOP)/10_finish.odb
 	@mkdir -p $(@D)
-	cp $(TOP)/10_finish.spef $@
+	cp $(HANDOFF_TOP)/10_finish.spef $@
 
 $(HANDOFF)/tr_lane_%.spef: $(LANE)/10_finish.odb
 	@mkdir -p $(@D)
@@ -197,10 +208,10 @@ source_commit = $$(git log -1 --format=%h -- $(sort $(1)))$$(git diff --quiet HE
 $(HANDOFF)/MANIFEST.txt: $(HANDOFF_VIEWS) scripts/handoff.py scripts/grades.py constraints/grades.tcl $(LANE_SRAM_BARE)
 	rm -f $(filter-out $(HANDOFF_VIEWS) $@,$(wildcard $(HANDOFF)/*))
 	@echo "python3 scripts/handoff.py manifest > $@"
-	@python3 scripts/handoff.py manifest --handoff $(HANDOFF) --signoff $(SIGNOFF_REPORTS) \
+	@python3 scripts/handoff.py manifest --handoff $(HANDOFF) --signoff $(SIGNOFF_REPORTS) --top-run $(TOP_SIGNOFF_RUN) \
 	  --run tr_lane=$(call source_commit,$(LANE_LAYOUT_SOURCES)) \
-	  --run suhail_tr=$(call source_commit,$(TOP_LAYOUT_SOURCES)) \
-	  --run handoff=$(call source_commit,$(TOP_LAYOUT_SOURCES) $(HANDOFF_SOURCES)) > $@.new
+	  --run suhail_tr=$(call source_commit,$(HANDOFF_LAYOUT_SOURCES)) \
+	  --run handoff=$(call source_commit,$(HANDOFF_LAYOUT_SOURCES) $(HANDOFF_SOURCES)) > $@.new
 	@mv $@.new $@
 
 handoff: $(HANDOFF_VIEWS) $(HANDOFF)/MANIFEST.txt

@@ -2,16 +2,24 @@
   check-vt-top check-ir check-ir-top check-rate-switch check-loop check-floorplan check-common-skip check-model-case \
   report-over-lanes check-equivalence check-equivalence-lane check-equivalence-top check-crosstalk
 
+# The design under check: the top's final layout, its design file, the root of the sources that the
+# benches and the reference are read from, and the top's sign-off run (TOP_SIGNOFF_RUN, from
+# flow/suhail_tr.mk). The defaults check release 1.3; make checks-eco sets them for the ECO.
+CHECK_TOP ?= build/suhail_tr
+CHECK_DESIGN ?= design.json
+CHECK_SOURCES ?= .
+from_sources = $(if $(filter .,$(CHECK_SOURCES)),$(1),$(addprefix $(CHECK_SOURCES)/,$(1)))
+
 # each grade's checks in a folder of its own (make checks GRADE=g1125)
-CHECKS_ROOT := build/checks
+CHECKS_ROOT ?= build/checks
 CHECKS := $(CHECKS_ROOT)/$(GRADE)
 CHECK_PYTHON := python3
 
 # inputs written by the flows
 LANE_FINAL_NETLIST ?= build/tr_lane/10_finish.v
-TOP_FINAL_NETLIST ?= build/suhail_tr/10_finish.v
+TOP_FINAL_NETLIST ?= $(CHECK_TOP)/10_finish.v
 LANE_FINAL_SPEF ?= build/tr_lane/10_finish.spef
-TOP_FINAL_SPEF ?= build/suhail_tr/10_finish.spef
+TOP_FINAL_SPEF ?= $(CHECK_TOP)/10_finish.spef
 LANE_PLACED_DEF ?= build/tr_lane/5_scan.def
 TOP_MODE_SDC = constraints/suhail_tr/$(1).sdc
 SIGNOFF_REPORTS ?= build/signoff
@@ -46,8 +54,8 @@ $(CHECKS)/cells/kit_%.v: $(KIT_MODELS)
 	@mkdir -p $(@D)
 	sed -e 's/_ASAP7_75t_R\b/_ASAP7_75t_$*/g' $(KIT_MODELS) > $@
 
-GATE_MODELS = $(CHECKS)/cells/kit_R.v $(CHECKS)/cells/kit_L.v $(CHECKS)/cells/kit_SL.v tests/cells/physical_cells.v \
-  rtl/model/fakeregfile_128x64.v
+GATE_MODELS = $(CHECKS)/cells/kit_R.v $(CHECKS)/cells/kit_L.v $(CHECKS)/cells/kit_SL.v \
+  $(call from_sources,tests/cells/physical_cells.v rtl/model/fakeregfile_128x64.v)
 
 # scan shift through every chain, lane alone and the whole chip
 check-scan: check-scan-lane check-scan-top
@@ -58,7 +66,7 @@ check-scan-lane: $(GATE_MODELS)
 	@mkdir -p $(CHECKS)/scan_lane
 	$(CHECK_PYTHON) scripts/scan_chains.py --netlist $(LANE_FINAL_NETLIST) --top tr_lane --chains 4 \
 	  --report $(CHECKS)/scan_lane/chains.txt --header $(CHECKS)/scan_lane/scan_chains.svh
-	printf '%s\n' +incdir+$(CHECKS)/scan_lane $(GATE_MODELS) $(LANE_FINAL_NETLIST) tests/lane_scan_shift_tb.sv \
+	printf '%s\n' +incdir+$(CHECKS)/scan_lane $(GATE_MODELS) $(LANE_FINAL_NETLIST) $(call from_sources,tests/lane_scan_shift_tb.sv) \
 	  +period_ns=$(GRADE_PERIOD_NS) > $(CHECKS)/scan_lane/files.f
 	$(call simulate_gates,$(CHECKS)/scan_lane/files.f,lane_scan_shift_tb,$(CHECKS)/scan_lane/sim.log) || \
 	  { grep -E 'chain|FAIL|rror' $(CHECKS)/scan_lane/sim.log | head -20; exit 1; }
@@ -72,23 +80,23 @@ check-scan-top: $(GATE_MODELS)
 	$(CHECK_PYTHON) scripts/scan_chains.py --netlist $(LANE_FINAL_NETLIST) --netlist $(TOP_FINAL_NETLIST) \
 	  --top suhail_tr --chains 36 --report $(CHECKS)/scan_top/chains.txt --header $(CHECKS)/scan_top/scan_chains.svh
 	printf '%s\n' +incdir+$(CHECKS)/scan_top $(GATE_MODELS) $(LANE_FINAL_NETLIST) $(TOP_FINAL_NETLIST) \
-	  tests/scan_shift_tb.sv +period_ns=$(GRADE_PERIOD_NS) > $(CHECKS)/scan_top/files.f
+	  $(call from_sources,tests/scan_shift_tb.sv) +period_ns=$(GRADE_PERIOD_NS) > $(CHECKS)/scan_top/files.f
 	$(call simulate_gates,$(CHECKS)/scan_top/files.f,scan_shift_tb,$(CHECKS)/scan_top/sim.log) || \
 	  { grep -E 'chain|FAIL|rror' $(CHECKS)/scan_top/sim.log | head -40; exit 1; }
 	grep -E '^chain|SCAN' $(CHECKS)/scan_top/sim.log
 	grep -q 'SCAN PASS' $(CHECKS)/scan_top/sim.log
 
 # RTL benches of the checks: the design's files in their order, the bench's cell models, then the bench
-DESIGN_FILES = $(shell $(CHECK_PYTHON) -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))' 2>/dev/null)
-RTL_CELLS = $(wildcard tb/cells/*.v) rtl/model/fakeregfile_128x64.v
-STREAM := tb/tr_signal_pkg.sv tests/stream_source.sv
+DESIGN_FILES = $(shell $(CHECK_PYTHON) -c 'import json; print(" ".join(json.load(open("$(CHECK_DESIGN)"))["files"]))' 2>/dev/null)
+RTL_CELLS = $(wildcard $(call from_sources,tb/cells/*.v)) $(call from_sources,rtl/model/fakeregfile_128x64.v)
+STREAM = $(call from_sources,tb/tr_signal_pkg.sv tests/stream_source.sv)
 
 # $(call rtl_bench,NAME,BENCH_TOP,BENCH_FILES,PASS_WORD)
 define rtl_bench
 	$(need_simulator)
 	$(need_grade)
 	@mkdir -p $(CHECKS)/$(1)
-	@test -f design.json || { echo "FAIL design.json is missing"; exit 1; }
+	@test -f $(CHECK_DESIGN) || { echo "FAIL $(CHECK_DESIGN) is missing"; exit 1; }
 	printf '%s\n' $(RTL_CELLS) $(DESIGN_FILES) $(3) +period_ns=$(GRADE_PERIOD_NS) > $(CHECKS)/$(1)/files.f
 	$(call simulate,$(CHECKS)/$(1)/files.f,$(2),$(CHECKS)/$(1)/sim.log) || \
 	  { grep -E 'FAIL|rror' $(CHECKS)/$(1)/sim.log | head -20; exit 1; }
@@ -97,7 +105,7 @@ define rtl_bench
 endef
 
 check-xprop:
-	$(call rtl_bench,xprop,reset_x_tb,$(STREAM) tests/reset_x_tb.sv,XPROP)
+	$(call rtl_bench,xprop,reset_x_tb,$(STREAM) $(call from_sources,tests/reset_x_tb.sv),XPROP)
 
 # sixteen seeds of clock phases and request times, each run again with every fall of rate_b_enable
 # taken into u_rate_ack_sync at the last clk_b pulse, as the hold exception on that synchronizer allows
@@ -106,13 +114,13 @@ RATE_SWITCH_WORDS := ^relock|^shortest|^crossing|^RATE
 check-rate-switch:
 	$(need_simulator)
 	$(need_grade)
-	@test -f design.json || { echo "FAIL design.json is missing"; exit 1; }
+	@test -f $(CHECK_DESIGN) || { echo "FAIL $(CHECK_DESIGN) is missing"; exit 1; }
 	@rm -rf $(CHECKS)/rate_switch
 	@failed=0; runs=0; \
 	for seed in $$(seq 1 16); do \
 	  for variant in plain early; do \
 	    run=$(CHECKS)/rate_switch/seed_$${seed}_$$variant; mkdir -p $$run; runs=$$((runs + 1)); \
-	    printf '%s\n' $(RTL_CELLS) $(DESIGN_FILES) $(STREAM) tests/rate_switch_tb.sv +seed=$$seed +period_ns=$(GRADE_PERIOD_NS) \
+	    printf '%s\n' $(RTL_CELLS) $(DESIGN_FILES) $(STREAM) $(call from_sources,tests/rate_switch_tb.sv) +seed=$$seed +period_ns=$(GRADE_PERIOD_NS) \
 	      $$([ $$variant = early ] && echo +early_ack) > $$run/files.f; \
 	    if $(call simulate,$$run/files.f,rate_switch_tb,$$run/sim.log) && grep -q '^RATE PASS' $$run/sim.log; then \
 	      grep -E '$(RATE_SWITCH_WORDS)' $$run/sim.log | sed "s/^/seed $$seed $$variant: /"; \
@@ -154,15 +162,15 @@ check-rate-switch:
 	    printf "RATE PASS: %d runs, %d switches of the select\n", runs, switches }'
 
 check-loop:
-	$(call rtl_bench,loop,loop_latency_tb,$(STREAM) tests/loop_probe.sv tests/loop_latency_tb.sv,LOOP|loop_cycles|u_lane)
+	$(call rtl_bench,loop,loop_latency_tb,$(STREAM) $(call from_sources,tests/loop_probe.sv tests/loop_latency_tb.sv),LOOP|loop_cycles|u_lane)
 
 # a common skip at eight unequal skews drops one common symbol on every lane, with no void
 check-common-skip:
-	$(call rtl_bench,common_skip,common_skip_tb,tb/tr_signal_pkg.sv tests/common_skip_tb.sv,SKIP|COMMON_SLIPS|data beats)
+	$(call rtl_bench,common_skip,common_skip_tb,$(call from_sources,tb/tr_signal_pkg.sv tests/common_skip_tb.sv),SKIP|COMMON_SLIPS|data beats)
 
 # the model's dp16qam case against the RTL, within the case's own tolerances
 check-model-case:
-	$(call rtl_bench,model_case,model_case_tb,tests/case_source.sv tests/model_case_tb.sv,MODEL|^model case|^case |stream latency|registers after)
+	$(call rtl_bench,model_case,model_case_tb,$(call from_sources,tests/case_source.sv tests/model_case_tb.sv),MODEL|^model case|^case |stream latency|registers after)
 
 # flat timing of the top with every lane's netlist and parasitics, each mode and corner in a session
 # of its own, since a session with both corners mixes the generated clocks' latencies
@@ -218,7 +226,7 @@ check-crosstalk: $(call flat_slack,$(GRADE),$(FLAT_RUNS))
 # the top's wiring over and into the lanes, by layer
 report-over-lanes:
 	@mkdir -p $(CHECKS)
-	$(CHECK_PYTHON) scripts/over_lanes.py --def build/suhail_tr/10_finish.def --lef build/tr_lane/tr_lane.lef \
+	$(CHECK_PYTHON) scripts/over_lanes.py --def $(CHECK_TOP)/10_finish.def --lef build/tr_lane/tr_lane.lef \
 	  --out $(CHECKS)/over_lanes.txt
 
 CLOCK_RUNS ?= $(CHECKS)/flat
@@ -246,8 +254,8 @@ $(EQUIVALENCE)/tr_lane/inputs/netlist.v: FORCE | $(KIT_LIBS)
 $(EQUIVALENCE)/suhail_tr/inputs/netlist.v: FORCE | $(KIT_LIBS)
 	rm -rf $(@D)
 	@mkdir -p $(@D)
-	$(call reference,suhail_tr,$(TOP_RTL),,scan_out,$(@D)/ref.v,$(@D)/../reference.log,tr_lane)
-	cp -r $(TOP)/synth/stages $(@D)/stages
+	$(call reference,suhail_tr,$(DESIGN_FILES),,scan_out,$(@D)/ref.v,$(@D)/../reference.log,tr_lane)
+	cp -r $(CHECK_TOP)/synth/stages $(@D)/stages
 	$(CHECK_PYTHON) scripts/equivalence_netlist.py --netlist $(TOP_FINAL_NETLIST) --top suhail_tr --port scan_out --out $@
 
 check-equivalence-lane: $(EQUIVALENCE)/tr_lane/inputs/netlist.v
@@ -267,13 +275,13 @@ check-vt-top:
 
 check-ir:
 	$(CHECK_PYTHON) scripts/ir_budget.py --limit 3 --report tr_lane=$(SIGNOFF_REPORTS)/tr_lane-$(GRADE)/report.json \
-	  --report suhail_tr=$(SIGNOFF_REPORTS)/suhail_tr-$(GRADE)/report.json
+	  --report suhail_tr=$(SIGNOFF_REPORTS)/$(TOP_SIGNOFF_RUN)-$(GRADE)/report.json
 
 # The same sum while the top's whole sign-off run is still going, since that run writes its report only
 # at the end. The top's drop comes from a run of sign-off's ir check alone, on two cores.
 check-ir-top:
 	@mkdir -p $(CHECKS)
-	$(SIGNOFF) run signoff/suhail_tr.toml -D grade=$(GRADE) --only ir -j 2 --out $(CHECKS)/ir_top > $(CHECKS)/ir_top.log 2>&1 || \
+	$(SIGNOFF) run signoff/$(TOP_SIGNOFF_RUN).toml -D grade=$(GRADE) --only ir -j 2 --out $(CHECKS)/ir_top > $(CHECKS)/ir_top.log 2>&1 || \
 	  { tail -4 $(CHECKS)/ir_top.log; exit 1; }
 	$(CHECK_PYTHON) scripts/ir_budget.py --limit 3 --report tr_lane=$(SIGNOFF_REPORTS)/tr_lane-$(GRADE)/report.json \
 	  --report suhail_tr=$(CHECKS)/ir_top/report.json
@@ -304,14 +312,14 @@ model-cases:
 # that the read index steps over.
 .PHONY: check-skip-loss
 
-BENCH_SOURCES = $(shell $(CHECK_PYTHON) -c 'import json; print(" ".join(json.load(open("design.json"))["bench"]["files"]))' 2>/dev/null)
+BENCH_SOURCES = $(shell $(CHECK_PYTHON) -c 'import json; print(" ".join(json.load(open("$(CHECK_DESIGN)"))["bench"]["files"]))' 2>/dev/null)
 SKIP_LOSS_ARGS ?= +test=ppm_neg +ppm=-500
 
 check-skip-loss:
 	$(need_simulator)
 	$(need_grade)
 	@mkdir -p $(CHECKS)/skip_loss
-	@test -f design.json || { echo "check-skip-loss: FAIL design.json is missing"; exit 1; }
+	@test -f $(CHECK_DESIGN) || { echo "check-skip-loss: FAIL $(CHECK_DESIGN) is missing"; exit 1; }
 	printf '%s\n' $(RTL_CELLS) $(DESIGN_FILES) $(BENCH_SOURCES) $(SKIP_LOSS_ARGS) \
 	  +period_ns=$(GRADE_PERIOD_NS) > $(CHECKS)/skip_loss/files.f
 	@$(call simulate,$(CHECKS)/skip_loss/files.f,suhail_tr_tb,$(CHECKS)/skip_loss/sim.log) && \
@@ -327,13 +335,18 @@ check-skip-loss:
 	    print "check-skip-loss: PASS " figure }' $(CHECKS)/skip_loss/sim.log
 
 # The hand-off views, each read as its user reads it: every SDC with the block's netlist and both
-# levels' parasitics at each corner, then the abstracts, timing models, GDS, pin order and manifest.
-# Slack between registers is held against the flat check at the SDC's grade, which for func_a is
-# each grade in turn. The hand-off SDC counts the port budgets from one named register of the top,
-# and the flat check from a lane register, so port slack is shown but not compared. The check covers
-# every grade, so its folder is shared by all of them.
+# levels' parasitics at each corner, each mode's timing model alone in a context of the mode's port
+# constraints, then the abstracts, timing models, GDS, pin order and manifest. Slack between
+# registers is held against the flat check at the SDC's grade, which for func_a is each grade in
+# turn. The hand-off SDC counts the port budgets from one named register of the top, and the flat
+# check from a lane register, so the SDC sessions show port slack without comparing it. The timing
+# models are held against the flat check's port slack instead, counted from the flat run's own
+# reference register at SS and FF, func_a's at every grade. The check covers every grade, so its
+# folder is shared by all of them.
 HANDOFF_CHECK ?= $(CHECKS_ROOT)/handoff
 HANDOFF_RUNS = $(foreach view,$(HANDOFF_SDC_VIEWS),$(foreach corner,SS TT FF,$(view)_$(corner)))
+HANDOFF_LIB_RUNS = $(foreach grade,$(GRADES),$(foreach corner,SS FF,func_a_$(grade)_$(corner))) \
+  $(foreach mode,func_b shift,$(foreach corner,SS FF,$(mode)_$(BASE_GRADE)_$(corner)))
 HANDOFF_FLAT = $(call flat_slack,$(BASE_GRADE),$(FLAT_RUNS)) \
   $(foreach grade,$(filter-out $(BASE_GRADE),$(GRADES)),$(call flat_slack,$(grade),func_a_SS func_a_FF))
 
@@ -346,6 +359,40 @@ handoff-check: $(HANDOFF_FLAT)
 	  HANDOFF_MODE=$${run%_*} HANDOFF_CORNER=$${run##*_} HANDOFF_CHECK=$(HANDOFF_CHECK) \
 	    $(call layout,scripts/handoff_timing.tcl,$(HANDOFF_CHECK)/$$run.log) || grep -h '^FAIL' $(HANDOFF_CHECK)/$$run.log || true; \
 	done
+	for run in $(HANDOFF_LIB_RUNS); do \
+	  corner=$${run##*_}; grade=$${run%_*}; grade=$${grade##*_}; mode=$${run%_*_*}; \
+	  GRADE=$$grade HANDOFF_MODE=$$mode HANDOFF_CORNER=$$corner HANDOFF_FLAT=$(CHECKS_ROOT)/$$grade/flat/$${mode}_$$corner \
+	    HANDOFF_CHECK=$(HANDOFF_CHECK) $(call layout,scripts/handoff_liberty.tcl,$(HANDOFF_CHECK)/liberty_$$run.log) || \
+	    grep -h '^FAIL' $(HANDOFF_CHECK)/liberty_$$run.log || true; \
+	done
 	HANDOFF_CHECK=$(HANDOFF_CHECK) $(call layout,scripts/handoff_views.tcl,$(HANDOFF_CHECK)/views.log) || true
-	$(PYTHON_EXE) scripts/handoff.py check --handoff $(HANDOFF) --out $(HANDOFF_CHECK) --keys $(TOP)/handoff \
-	  $(foreach grade,$(GRADES),--flat $(grade)=$(CHECKS_ROOT)/$(grade)/flat) --signoff $(SIGNOFF_REPORTS)
+	$(PYTHON_EXE) scripts/handoff.py check --handoff $(HANDOFF) --out $(HANDOFF_CHECK) --keys $(HANDOFF_TOP)/handoff \
+	  $(foreach grade,$(GRADES),--flat $(grade)=$(CHECKS_ROOT)/$(grade)/flat) --signoff $(SIGNOFF_REPORTS) --top-run $(TOP_SIGNOFF_RUN)
+
+# Release 1.4: the same checks on the ECO's layout and on the patched sources, in a folder of their
+# own (make checks-eco GRADE=g1125, or make eco-check-scan-top for one). ECO_CHECK_TOP may name
+# another folder that holds a final top under the same file names.
+.PHONY: checks-eco
+ECO_CHECK_TOP ?= $(ECO)/suhail_tr
+ECO_CHECKS_ROOT ?= build/checks/eco
+ECO_CHECK_VARIABLES = CHECK_TOP=$(ECO_CHECK_TOP) CHECK_DESIGN=$(ECO_DESIGN) CHECK_SOURCES=$(ECO_SRC) \
+  CHECKS_ROOT=$(ECO_CHECKS_ROOT) TOP_SIGNOFF_RUN=suhail_tr_eco
+
+checks-eco: eco-src
+	$(MAKE) checks $(ECO_CHECK_VARIABLES)
+
+eco-check-%: eco-src
+	$(MAKE) check-$* $(ECO_CHECK_VARIABLES)
+
+# the hand-off views of release 1.4, from the ECO's top and its sign-off reports, and their check
+.PHONY: handoff-eco handoff-check-eco
+ECO_LAYOUT_SOURCES = $(ECO_PATCH) $(ECO_DESIGN) flow/suhail_tr_eco.mk $(wildcard flow/suhail_tr_eco/*)
+ECO_HANDOFF ?= $(ECO)/handoff
+ECO_HANDOFF_VARIABLES = HANDOFF=$(ECO_HANDOFF) HANDOFF_TOP=$(ECO_CHECK_TOP) TOP_SIGNOFF_RUN=suhail_tr_eco \
+  HANDOFF_LAYOUT_SOURCES='$$(TOP_LAYOUT_SOURCES) $(ECO_LAYOUT_SOURCES)'
+
+handoff-eco:
+	$(MAKE) handoff $(ECO_HANDOFF_VARIABLES)
+
+handoff-check-eco: eco-src
+	$(MAKE) handoff-check $(ECO_CHECK_VARIABLES) $(ECO_HANDOFF_VARIABLES)

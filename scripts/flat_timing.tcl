@@ -100,6 +100,33 @@ foreach delay {max min} {
   }]]
 }
 
+# The port budgets count from the register that the mode's constraints name, whose clock pin ends
+# $outside. Its early and late clock arrival go out with the worst slack from the budgeted inputs and
+# to the outputs, and the number of those ports that are timed, against which make handoff-check
+# times the block's timing models. A context around a model cannot share its clock paths with the
+# reference register, so these figures are taken without clock reconvergence pessimism removal.
+set reference [lindex $outside end]
+if {[lindex $outside end-1] ne "-reference_pin"} {
+  puts "FAIL $mode $corner: the port delays name no reference register ($outside)"
+  exit 1
+}
+set budget_inputs [concat $stream_inputs $scan_inputs]
+if {$mode eq "shift"} {
+  lappend budget_inputs {*}[get_ports scan_en]
+}
+set budget_outputs [concat $stream_outputs $sideband_outputs $scan_outputs]
+proc timed_ports {side ports} {
+  llength [lmap port $ports { expr {[llength [find_timing_paths -path_delay max $side $port]] ? $port : [continue]} }]
+}
+set ::sta_crpr_enabled 0
+set stream [open $out/ports.txt w]
+puts $stream [format "%s %s reference %s early_ps %.2f late_ps %.2f input_setup_ps %s input_hold_ps %s output_setup_ps %s output_hold_ps %s timed_inputs %d timed_outputs %d" \
+  $mode $corner [get_full_name $reference] [get_property $reference arrival_min_rise] [get_property $reference arrival_max_rise] \
+  [worst max -from $budget_inputs] [worst min -from $budget_inputs] [worst max -to $budget_outputs] [worst min -to $budget_outputs] \
+  [timed_ports -from $budget_inputs] [timed_ports -to $budget_outputs]]
+close $stream
+set ::sta_crpr_enabled 1
+
 # worst paths out of and into the SRAMs
 set srams [get_cells -hierarchical -filter "ref_name == fakeregfile_128x64" *]
 if {[llength $srams] != 8} {

@@ -17,6 +17,14 @@ CORNER_NAMES = {"ss": "slow", "tt": "typical", "ff": "fast"}
 LANES = 8
 # flat timing of the flow reports figures to 0.1 ps
 TOLERANCE_PS = 0.2
+# A timing model in a context of its port constraints may give at most this much more slack than the
+# flat block, whose shortest output paths its clock-to-output arcs overstate by some 11 ps, and at most
+# this share of the port clock's period less.
+MODEL_OPTIMISM_PS = 15.0
+MODEL_PESSIMISM = 0.10
+PORT_CLOCKS = {"func_a": "clk_a", "func_b": "clk_b", "shift": "scan_clk"}
+PORT_FIGURES = (("input_setup_ps", "input setup"), ("input_hold_ps", "input hold"), ("output_setup_ps", "output setup"),
+                ("output_hold_ps", "output hold"))
 # The kit's cells reach past their own outlines (rails, gate cuts, via enclosures), so a layout whose
 # rows meet its edge does too, by some 0.02 um. Beyond this the GDS and LEF disagree on the outline.
 OVERHANG_UM = 0.05
@@ -37,16 +45,16 @@ def sdc_views():
 def views():
     """(file, view, run) of every hand-off file, in the manifest's order."""
     periods = read_grades()[0]
-    base = next(iter(periods))
     rows = [
         ("suhail_tr.gds", "GDS of the block, with the eight lanes merged in", "suhail_tr"),
         ("tr_lane.gds", "GDS of the lane, as merged into the block", "tr_lane"),
         ("suhail_tr.lef", "abstract of the block", "handoff"),
         ("tr_lane.lef", "abstract of the lane", "tr_lane"),
     ]
-    for corner in CORNERS:
-        rows.append((f"suhail_tr_{corner}.lib", f"timing model of the block, {CORNER_NAMES[corner]} corner (func_a at {base})",
-                     "handoff"))
+    for mode in MODES:
+        for corner in CORNERS:
+            rows.append((f"suhail_tr_{mode}_{corner}.lib", f"timing model of the block in {mode}, {CORNER_NAMES[corner]} corner",
+                         "handoff"))
     for corner in CORNERS:
         rows.append((f"tr_lane_{corner}.lib", f"timing model of the lane, {CORNER_NAMES[corner]} corner", "tr_lane"))
     rows += [
@@ -72,10 +80,10 @@ def sha256(path):
     return digest.hexdigest()
 
 
-def signoff_state(reports):
+def signoff_state(reports, top_run):
     """Per level and grade, whether its sign-off passed on exactly the files that are here now."""
     states = {}
-    for level in ("tr_lane", "suhail_tr"):
+    for level in ("tr_lane", top_run):
         for grade in read_grades()[0]:
             run = f"{level}-{grade}"
             path = Path(reports) / run / "report.json"
@@ -100,7 +108,7 @@ def manifest(arguments):
     runs = dict(run.split("=", 1) for run in arguments.run)
     commit_names = {"tr_lane": f"tr_lane layout {runs['tr_lane']}", "suhail_tr": f"suhail_tr layout {runs['suhail_tr']}",
                     "handoff": f"suhail_tr hand-off {runs['handoff']}"}
-    states = signoff_state(arguments.signoff)
+    states = signoff_state(arguments.signoff, arguments.top_run)
     print("suhail_tr hand-off views")
     print()
     print("Each file comes from a run of the flow, named by the last commit of the sources that it was built from.")
@@ -139,8 +147,8 @@ def read_figures(path):
     return figures
 
 
-def signoff_unconstrained(reports, mode, grade):
-    report = json.loads((Path(reports) / f"suhail_tr-{grade}" / "report.json").read_text())
+def signoff_unconstrained(reports, top_run, mode, grade):
+    report = json.loads((Path(reports) / f"{top_run}-{grade}" / "report.json").read_text())
     for item in report["checks"]["constrained"]["items"]:
         if item["name"] == f"endpoints/{mode}":
             return int(item["text"].split()[0])
@@ -190,7 +198,7 @@ def check_session(check, arguments, view, corner, figures):
     text = (f"suhail_tr_{name}.sdc at {corner.upper()}: setup {setup:+.2f} ps, hold {hold:+.2f} ps, "
             f"{unconstrained} unconstrained endpoints")
     try:
-        expected = signoff_unconstrained(arguments.signoff, mode, grade)
+        expected = signoff_unconstrained(arguments.signoff, arguments.top_run, mode, grade)
         good &= unconstrained == expected
         text += f" (sign-off at {grade} {expected}"
     except (OSError, KeyError, ValueError) as error:
@@ -240,6 +248,52 @@ def check_timing(check, arguments):
         check.say(good, f"suhail_tr_{corner}.spef with tr_lane_{corner}.spef on each of the {LANES} lanes: "
                         + ("every loaded net has parasitics" if good else f"loaded nets without parasitics {counts}")
                         + f" in the {' '.join(name for name, _, _ in sdcs)} sessions")
+
+
+def read_pairs(path, leading):
+    """The figures of a one-line run file: its leading words, then names and values in turn."""
+    words = path.read_text().split()
+    return dict(zip(words[leading::2], words[leading + 1::2]))
+
+
+def check_models(check, arguments):
+    """Each mode's timing model in a context of the mode's port constraints, against the flat check's
+    port slack, both counted from the flat run's reference register."""
+    out = Path(arguments.out)
+    flats = dict(entry.split("=", 1) for entry in arguments.flat)
+    base = next(iter(read_grades()[0]))
+    runs = [("func_a", grade) for grade in read_grades()[0]] + [(mode, base) for mode in ("func_b", "shift")]
+    for mode, grade in runs:
+        for corner in ("SS", "FF"):
+            name = f"suhail_tr_{mode}_{corner.lower()}.lib"
+            session = out / f"liberty_{mode}_{grade}_{corner}.txt"
+            flat = Path(flats.get(grade, ".")) / f"{mode}_{corner}" / "ports.txt"
+            try:
+                model = read_pairs(session, 3)
+                reference = read_pairs(flat, 2)
+                period = float(model["period_ps"])
+            except (OSError, KeyError, ValueError) as error:
+                check.say(False, f"{name} in {mode} at {grade} {corner}: no figures to compare ({session.name}, {flat}: {error})")
+                continue
+            good = True
+            parts = []
+            try:
+                for key, label in PORT_FIGURES:
+                    found, expected = float(model[key]), float(reference[key])
+                    difference = found - expected
+                    good &= -MODEL_PESSIMISM * period <= difference <= MODEL_OPTIMISM_PS
+                    parts.append(f"{label} {found:+.1f} ps (flat {expected:+.1f}, {difference:+.1f})")
+                timed = [(int(model[key]), int(reference[key])) for key in ("timed_inputs", "timed_outputs")]
+            except (KeyError, ValueError):
+                good = False
+                parts.append("a figure is missing or not a number, the model's ports may be untimed "
+                             f"({model.get('timed_inputs', '?')} inputs and {model.get('timed_outputs', '?')} outputs timed)")
+                timed = []
+            for (found, expected), side in zip(timed, ("inputs", "outputs")):
+                good &= found == expected
+                parts.append(f"{found} {side} timed (flat {expected})")
+            check.say(good, f"{model.get('library', name)} in {mode} at {grade} {corner} on {PORT_CLOCKS[mode]} against the "
+                            f"flat check: {', '.join(parts)}")
 
 
 def module_text(path, name):
@@ -335,7 +389,7 @@ def check_gds(check, handoff, out):
                         + ("the same on every layer" if same else "not the same") + " as the tr_lane cell in suhail_tr.gds")
 
 
-def check_manifest(check, handoff, reports):
+def check_manifest(check, handoff, reports, top_run):
     path = handoff / "MANIFEST.txt"
     if not path.is_file():
         check.say(False, "MANIFEST.txt is missing")
@@ -348,7 +402,7 @@ def check_manifest(check, handoff, reports):
     present = {file.name for file in handoff.iterdir() if file.name != "MANIFEST.txt"}
     wrong = sorted(name for name in present | set(listed) if name not in listed or name not in present
                    or sha256(handoff / name) != listed[name])
-    states = signoff_state(reports)
+    states = signoff_state(reports, top_run)
     signed = all(good for good, _ in states.values())
     commits = sorted(set(re.findall(r"(?:layout|hand-off) ([0-9a-f]{7,}\S*)", path.read_text())))
     check.say(not wrong and signed,
@@ -377,7 +431,8 @@ def check(arguments):
             return 1
     check_netlists(result, handoff)
     check_timing(result, arguments)
-    check_manifest(result, handoff, arguments.signoff)
+    check_models(result, arguments)
+    check_manifest(result, handoff, arguments.signoff, arguments.top_run)
     return 1 if result.failed else 0
 
 
@@ -387,6 +442,7 @@ def main():
     write = commands.add_parser("manifest")
     write.add_argument("--handoff", required=True)
     write.add_argument("--signoff", required=True)
+    write.add_argument("--top-run", default="suhail_tr", help="the name of the top's sign-off run, before its grade")
     write.add_argument("--run", action="append", required=True, help="NAME=COMMIT")
     read = commands.add_parser("check")
     read.add_argument("--handoff", required=True)
@@ -395,6 +451,7 @@ def main():
     read.add_argument("--flat", action="append", required=True, metavar="GRADE=FOLDER",
                       help="the flat timing runs of the checks at a grade")
     read.add_argument("--signoff", required=True)
+    read.add_argument("--top-run", default="suhail_tr", help="the name of the top's sign-off run, before its grade")
     arguments = parser.parse_args()
     if arguments.command == "manifest":
         manifest(arguments)

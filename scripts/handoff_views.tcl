@@ -3,6 +3,8 @@ set platform $::env(PLATFORM_DIR)
 set lines [open $::env(HANDOFF_CHECK)/views.txt w]
 set sizes [open $::env(HANDOFF_CHECK)/lef_sizes.txt w]
 set failed 0
+set port_clocks {func_a clk_a func_b clk_b shift scan_clk}
+set block_libs [concat {*}[lmap mode [dict keys $port_clocks] { lmap corner {ss tt ff} { string cat suhail_tr_${mode}_$corner.lib } }]]
 
 proc say {status text} {
   puts $::lines [format "%-4s %s" $status $text]
@@ -17,8 +19,7 @@ proc finish {} {
   exit $::failed
 }
 
-foreach name {suhail_tr.lef tr_lane.lef suhail_tr_ss.lib suhail_tr_tt.lib suhail_tr_ff.lib tr_lane_ss.lib
-  tr_lane_tt.lib tr_lane_ff.lib tr_lane.v suhail_tr.pins} {
+foreach name [concat suhail_tr.lef tr_lane.lef $block_libs tr_lane_ss.lib tr_lane_tt.lib tr_lane_ff.lib tr_lane.v suhail_tr.pins] {
   if {![file isfile $handoff/$name]} {
     say FAIL "$name is missing"
   }
@@ -117,8 +118,9 @@ if {[dict exists $macro_pins suhail_tr]} {
   }
 }
 
-# timing models: a library each, read as a timer reads it
-foreach file {suhail_tr_ss.lib suhail_tr_tt.lib suhail_tr_ff.lib tr_lane_ss.lib tr_lane_tt.lib tr_lane_ff.lib} {
+# timing models: a library each, read as a timer reads it, a mode's model with most of its setup arcs
+# against that mode's port clock
+foreach file [concat $block_libs tr_lane_ss.lib tr_lane_tt.lib tr_lane_ff.lib] {
   if {[catch {read_liberty $handoff/$file} message]} {
     say FAIL "$file can't be read: $message"
     continue
@@ -151,6 +153,16 @@ foreach file {suhail_tr_ss.lib suhail_tr_tt.lib suhail_tr_ff.lib tr_lane_ss.lib 
   }]
   set text "$file: library $library, cell $design, [llength $pins] pins, [tcl::mathop::+ {*}[dict values $roles]] arc sets\
     ($arcs arcs) of which [join $described {, }], setup against [join [lsort -unique $clocks] /]"
+  if {[regexp {^suhail_tr_(func_a|func_b|shift)_} $file -> mode]} {
+    set counts [lsort -stride 2 -index 1 -integer -decreasing [concat {*}[lmap clock [lsort -unique $clocks] {
+      list $clock [llength [lsearch -all -exact $clocks $clock]] }]]]
+    set expected [dict get $port_clocks $mode]
+    if {[lindex $counts 0] ne $expected} {
+      say FAIL "$text; most setup arcs against [lindex $counts 0] ([lindex $counts 1]), expected $expected in $mode"
+      continue
+    }
+    append text " ([lindex $counts 1] against $expected)"
+  }
   if {![dict exists $macro_pins $design]} {
     say FAIL "$text; no abstract to hold its pins against"
     continue

@@ -242,7 +242,7 @@ name = "late_clock_pin"
 build = "make eco-check-flat FLAT_RUNS=func_a_SS GRADE=$grade && python3 tests/faults/late_clock_pin.py build/checks/eco/$grade/flat/func_a_SS build/checks/eco/$grade/late_clock_pin && rm -r build/checks/eco/$grade/flat/func_a_SS && mv build/checks/eco/$grade/late_clock_pin build/checks/eco/$grade/flat/func_a_SS"
 command = "make eco-check-clocks GRADE=$grade"
 says = "FAIL func_a SS"
-needs = ["build/tr_lane/10_finish.v", "build/tr_lane/10_finish.spef", "build/eco/suhail_tr/10_finish.v", "build/eco/suhail_tr/10_finish.spef"]
+needs = ["build/tr_lane/10_finish.v", "build/tr_lane/10_finish.spef", "build/eco/suhail_tr/10_finish.v", "build/eco/suhail_tr/10_finish.spef", "build/checks/eco/$grade/flat/*/clock_pins.txt"]
 
 [[fault]]
 name = "all_slvt_top"
@@ -289,7 +289,7 @@ name = "ir_over"
 build = "python3 tests/faults/ir_over.py build/signoff/tr_lane-$grade/report.json build/signoff/tr_lane-$grade/report.json"
 command = "make eco-check-ir-top GRADE=$grade"
 says = "FAIL VDD: tr_lane"
-needs = ["build/eco/suhail_tr/10_finish.def"]
+needs = ["build/eco/suhail_tr/10_finish.def", "build/eco/suhail_tr/10_finish.v", "build/eco/suhail_tr/10_finish.spef", "build/eco/suhail_tr/10_finish.odb"]
 
 # The proof of the ECO's routed top against the patched RTL, on a netlist with one output driver inverted.
 [[fault]]

@@ -48,19 +48,19 @@ if {$mode in {func_a func_b shift}} {
   exit
 }
 
-if {$view ni {ss tt ff}} {
-  error "VIEW $view is neither a mode at grade $grade nor a corner"
+# Timing models, one mode and one corner a session (func_b_ff): with several corners loaded the
+# fast view gets the slow corner's clock-to-output. The constraints leave out the input drivers,
+# whose delay would else be counted into every arc.
+if {![regexp {^(func_a|func_b|shift)_(ss|tt|ff)$} $view -> mode corner]} {
+  error "VIEW $view is neither a mode at grade $grade nor a mode at a corner"
 }
-
-# One corner a session, or every view would get the slow corner's clock-to-output. The constraints
-# leave out the input drivers, whose delay would else be counted into every arc.
-read_kit $view
+read_kit $corner
 read_db $build/10_finish.odb
 set_wires
 read_spef $build/10_finish.spef
 set ::clock_tree_built 1
 set ::bare_inputs 1
-read_sdc constraints/suhail_tr/func_a.sdc
+read_sdc constraints/suhail_tr/$mode.sdc
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 write_timing_model -library_name ${design}_$view -cell_name $design $handoff/${design}_$view.lib
