@@ -242,7 +242,7 @@ name = "late_clock_pin"
 build = "make eco-check-flat FLAT_RUNS=func_a_SS GRADE=$grade && python3 tests/faults/late_clock_pin.py build/checks/eco/$grade/flat/func_a_SS build/checks/eco/$grade/late_clock_pin && rm -r build/checks/eco/$grade/flat/func_a_SS && mv build/checks/eco/$grade/late_clock_pin build/checks/eco/$grade/flat/func_a_SS"
 command = "make eco-check-clocks GRADE=$grade"
 says = "FAIL func_a SS"
-needs = ["build/tr_lane/10_finish.v", "build/tr_lane/10_finish.spef", "build/eco/suhail_tr/10_finish.v", "build/eco/suhail_tr/10_finish.spef", "build/checks/eco/$grade/flat/*/clock_pins.txt"]
+needs = ["build/tr_lane/10_finish.v", "build/tr_lane/10_finish.spef", "build/eco/suhail_tr/10_finish.v", "build/eco/suhail_tr/10_finish.spef", "build/checks/eco/$grade/flat/func_a_SS/clock_pins.txt", "build/checks/eco/$grade/flat/func_a_FF/clock_pins.txt", "build/checks/eco/$grade/flat/func_b_SS/clock_pins.txt", "build/checks/eco/$grade/flat/func_b_FF/clock_pins.txt", "build/checks/eco/$grade/flat/shift_SS/clock_pins.txt", "build/checks/eco/$grade/flat/shift_FF/clock_pins.txt"]
 
 [[fault]]
 name = "all_slvt_top"
