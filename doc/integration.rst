@@ -538,8 +538,9 @@ scan_out[4i+3:4i] for lane i), which pass through the top with only buffers
 and none of its flops. The top has four of its own, 32 to 35. The scan flops
 (SDFH) have an inverted output only, so every flop inverts the bit passing
 through it, and a chain with an odd number of flops delivers the complement of
-what was shifted in. Release 1.0 has the chains below, traced through the
-routed netlists of both levels.
+what was shifted in. Release 1.4 has the chains below, traced through the
+routed netlists of both levels. Its sixteen new registers lengthen chains 32
+to 34, which release 1.3 had at 1,529 and 1,530 flops.
 
 .. list-table::
    :header-rows: 1
@@ -559,15 +560,23 @@ routed netlists of both levels.
      - As shifted in
    * - 32
      - Top
-     - 1,529
+     - 1,531
      - Complement
-   * - 33, 34 and 35
+   * - 33
+     - Top
+     - 1,538
+     - As shifted in
+   * - 34
+     - Top
+     - 1,536
+     - As shifted in
+   * - 35
      - Top
      - 1,530
      - As shifted in
 
-A full load therefore takes 1,530 scan_clk cycles. The netlist gives each
-chain's order. Not scanned are 31 of the top's 6,150 flops and the contents
+A full load therefore takes 1,538 scan_clk cycles. The netlist gives each
+chain's order. Not scanned are 31 of the top's 6,166 flops and the contents
 of the SRAMs. Those flops are the registers of both clock muxes and of the
 rate control, the reset synchronizers, and the synchronizers of sb_rate_sel
 and sb_rate_ack, which would stop clk_core or release a reset if shifted.
