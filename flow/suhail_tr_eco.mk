@@ -87,11 +87,13 @@ $(ECO_TOP)/suhail_tr_eco.png: $(ECO_TOP)/10_finish.odb flow/suhail_tr_eco/patch_
 eco-picture: $(ECO_TOP)/suhail_tr.png $(ECO_TOP)/suhail_tr_eco.png
 eco: $(ECO_TOP)/suhail_tr.gds
 
-# sign-off of the ECO's top at GRADE, beside the lane's report of the same grade
+# Sign-off of the ECO's top at GRADE, beside the lane's report of the same grade. It takes the patched
+# sources as make eco left them: runs at both grades start side by side, and two makes that patch the
+# copy at once would clash over it.
 .PHONY: eco-signoff eco-check
-eco-signoff: $(ECO_TOP)/suhail_tr.gds $(ECO_SRC)/.applied $(GRADE_FILES)
+eco-signoff: $(ECO_TOP)/suhail_tr.gds $(GRADE_FILES)
 	$(SIGNOFF) run signoff/suhail_tr_eco.toml -D grade=$(GRADE) -j $(SIGNOFF_THREADS) $(SIGNOFF_FLAGS)
 
-eco-check: $(ECO_TOP)/10_finish.odb $(ECO_SRC)/.applied $(GRADE_FILES)
+eco-check: $(ECO_TOP)/10_finish.odb $(GRADE_FILES)
 	$(SIGNOFF) run signoff/suhail_tr_eco.toml -D grade=$(GRADE) -j $(THREADS) --only frozen,slack,electrical,clocks \
 	  --out build/signoff/suhail_tr_eco-$(GRADE).check
