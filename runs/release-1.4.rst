@@ -1,0 +1,96 @@
+release-1.4: LOCK_LOST as a functional ECO on the routed top of release 1.3
+===========================================================================
+
+Release 1.4 adds LOCK_LOST, the sticky register of the lanes' losses of lock,
+at top address 0x06. The change is made as a functional ECO on the routed top
+of release 1.3 (runs/eco-01-patch.rst). The lane is that of release 1.3.
+
+Release 1.3 kept
+----------------
+
+make rebuilt the release 1.3 layouts that the ECO starts from. The top's
+10_finish DEF, netlist, SPEF and database and the lane's database, abstract and
+three timing views came out byte for byte equal to those of the release 1.3
+run from a clean clone of 239c9ba.
+
+Bench and model
+---------------
+
+The patch changes the bench's register model and the released config run's
+expectations at 0x06, and adds a lock_lost run after config in the same
+sign-off entry, since sign-off takes at most 12 bench runs. The released
+bench, run unchanged on the patched RTL, fails as intended at its first read
+of 0x06::
+
+  ERROR tick 80 (74989): reply 9 to address 0006: status 0, expected 5
+
+Eight wrong copies of the new RTL were each seen to fail the patched bench: a
+write of 1 that wins over a loss, a bit also set by a disable or a lane reset,
+the bit set a cycle late, LOCK_LOST without reset, the register decoded at
+0x07, the loss inverted, the write's reply without the loss, and two bits
+swapped in the read value. The loop model gives each lane the sticky flag,
+and its check confirms that a rate switch sets it for exactly the lanes in
+lock and that no restart sets it (51 passed, 0 failed).
+
+Recording runs
+--------------
+
+``signoff run signoff/suhail_tr_eco.toml -D grade=GRADE --record`` ran on the
+ECO's layout at both grades (runs/reports/release-1.4-top-record-GRADE.txt)::
+
+  SIGNOFF FAIL suhail_tr_eco-g1062 (not signed off): 31 passed; failed: faults; not applicable: antenna, record
+  SIGNOFF FAIL suhail_tr_eco-g1125 (not signed off): 30 passed; failed: rebuilt, faults; not applicable: antenna, record
+
+At both grades eleven of the twelve faults were caught. late_clock_pin could
+not run clean, because sign-off's copy of the project (over 3 GB) leaves out
+files over 1 MB and the fault had not named the flat runs' clock files; it
+now names them. At g1125 the grade's design file had not been written under
+build/grades, which the ECO's sign-off now makes first. Every other check
+passed, [frozen] with the ECO's targets among them.
+
+make checks-eco at both grades passed every check but the static drop of both
+levels, which reads the top's sign-off report and ran before the recording
+runs had written one (runs/reports/release-1.4-checks.txt). Its routed top is
+proven equal to the patched RTL (eqcheck, EQUIVALENT).
+
+Figures
+-------
+
+===================================  =====================  =====================  =====================
+figure                               release 1.3, g1062     release 1.4, g1062     release 1.4, g1125
+===================================  =====================  =====================  =====================
+top func_a SS setup (sign-off)       +89.1 ps               +89.1 ps               +36.8 ps
+top hold, FF                         +6.2 ps                +6.2 ps                +6.2 ps
+top cells, synthesis                 27,447                 27,689                 the same
+top cells, placed                    49,185                 49,330                 the same
+top cell area                        6,632 um2              6,650 um2              the same
+top power with lanes                 226.4 mW               226.4 mW               238.6 mW
+flat func_a SS setup, quiet          +81.6 ps               +81.5 ps               +29.2 ps
+flat func_a SS setup, coupled        +56.5 ps               +56.3 ps               +1.9 ps
+flat hold, FF, quiet / coupled       +8.5 / +3.2 ps         +8.5 / +3.2 ps         +8.5 / +3.2 ps
+insertion, func_a SS                 507.8 ps               508.1 ps               the same
+skew in a lane / lane to top, SS     15.2 / 43.6 ps         15.2 / 43.6 ps         the same
+SLVT share of the top                5.4%                   5.4%                   the same
+longest top scan chain               1,530                  1,538                  the same
+relock in the bench                  1,533 cycles           1,492 cycles           1,491 cycles
+cells added / removed / resized      -                      145 / 0 / 0            the same
+cells moved / nets rerouted          -                      0 / 320                the same
+mutants, top                         29 of 30, 18 of 20     29 of 30, 18 of 20     the same
+===================================  =====================  =====================  =====================
+
+The ECO's targets (signoff/suhail_tr_eco.toml) were set from the patch before
+its first layout: at most 162 cells added (twice the 81 cells of the patch)
+and at most 354 nets rerouted (twice the 177 nets whose pins the patch
+changes). The layout added 145 and rerouted 320, and moved no cell. The
+setup figures of the top are those of the release's own Kalman path. The
+relock figure moved because the rate switch run now reads LOCK_LOST between
+switches, which shifts the later switches in time.
+
+Release runs
+------------
+
+``make eco-signoff GRADE=GRADE`` with the release bars was started on the same
+layouts at both grades after the recording runs. Their verdicts are not part
+of this record, which was written while they ran. The static drop of both
+levels (make eco-check-ir) waits for their reports, and the hand-off views of
+release 1.4 (make handoff-eco) were not written.
