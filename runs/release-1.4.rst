@@ -89,8 +89,13 @@ switches, which shifts the later switches in time.
 Release runs
 ------------
 
-``make eco-signoff GRADE=GRADE`` with the release bars was started on the same
-layouts at both grades after the recording runs. Their verdicts are not part
-of this record, which was written while they ran. The static drop of both
-levels (make eco-check-ir) waits for their reports, and the hand-off views of
-release 1.4 (make handoff-eco) were not written.
+``make eco-signoff GRADE=GRADE`` then ran with the release bars on the same
+layouts at both grades (runs/reports/release-1.4-top-signoff-GRADE.txt)::
+
+  SIGNOFF PASS suhail_tr_eco-g1062: 33 passed; not applicable: antenna
+  SIGNOFF PASS suhail_tr_eco-g1125: 33 passed; not applicable: antenna
+
+Every fault was caught and the record held. make eco-check-ir then read the
+release runs' reports: the drop of both levels is 2.007% / 2.007% (VDD / VSS)
+at g1062 and 2.117% / 2.116% at g1125, against 3%, the same as release 1.3. The
+hand-off views of release 1.4 (make handoff-eco) were not written in this run.

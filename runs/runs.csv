@@ -45,5 +45,5 @@ release-1.3,suhail_tr,signoff g1062,89.1,0,6.2,,0,6632
 release-1.3,suhail_tr,signoff g1125,36.8,0,6.2,,0,6632
 eco-01-patch whole cones,suhail_tr,eco_2_route g1125 layout,-1264.3,-476001.9,1.3,191,0,
 eco-01-patch joined with taps,suhail_tr,9_eco g1125 layout,-185.8,-141127.3,2.3,209,0,
-release-1.4,suhail_tr_eco,signoff g1062 record,89.1,0,6.2,,0,6650
-release-1.4,suhail_tr_eco,signoff g1125 record,36.8,0,6.2,,0,6650
+release-1.4,suhail_tr_eco,signoff g1062,89.1,0,6.2,,0,6650
+release-1.4,suhail_tr_eco,signoff g1125,36.8,0,6.2,,0,6650
