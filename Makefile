@@ -25,11 +25,13 @@ $(KIT_LIB_DIR)/%.lib:
 	else cp $(PLATFORM_DIR)/lib/NLDM/$*.lib $@; fi
 
 # $(call content_key,FILE,INPUTS): FILE changes only when the content of INPUTS does, so stages
-# restart from the first one whose inputs changed
+# restart from the first one whose inputs changed. Each make writes its own scratch file, named by
+# its shell's process number, since make signoff runs a level's sign-off at both grades side by side
+# and each of them checks the same keys.
 define content_key
 	@mkdir -p $(dir $(1))
-	@cat $(2) | sha256sum > $(1).new
-	@if cmp -s $(1).new $(1); then rm $(1).new; else mv $(1).new $(1); fi
+	@new=$(1).new.$$$$; cat $(2) | sha256sum > $$new && \
+	  if cmp -s $$new $(1); then rm $$new; else mv $$new $(1); fi
 endef
 
 # Speed grades of rate A, from constraints/grades.tcl. The layout is built at LAYOUT_GRADE, the fastest;
