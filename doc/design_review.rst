@@ -519,3 +519,13 @@ worked through the RTL or run on the layout.
      - The hand-off holds a Liberty view for each mode at each corner, each
        written in a session of its own.
      - make handoff-check, each view against the flat check of its mode
+   * - L9
+     - A tap buffer still loads its driver once: on sb_lock[3], whose driver
+       feeds new logic, the flat block's worst output setup at SS fell by
+       6.6 ps (122.5 to 115.9 ps at g1062).
+     - minor
+     - Accepted: the output keeps 115.9 ps over its budget at g1062 and
+       63.6 ps at g1125, and the hand-off models' output arcs moved by
+       0.2 ps. The tap stays the smallest load that a release net takes.
+     - make handoff-check-eco (flat output setup); runs/release-1.4.rst,
+       Hand-off views

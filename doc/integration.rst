@@ -756,8 +756,10 @@ them to, and the flat figures here leave out the credit for the clock path
 that this register shares with the port registers, which a context around a
 model cannot give. The model must time the same inputs and outputs as the
 flat block, and each of its four figures may lie at most 15 ps above the flat
-one and at most 10% of the mode's clock period below it. Release 1.3 gives
-(model / flat, in ps):
+one and at most 10% of the mode's clock period below it. Release 1.4's views,
+written from the ECO's top by make handoff-eco and read by make
+handoff-check-eco, give (model / flat, in ps;
+runs/reports/release-1.4-handoff-check.txt):
 
 .. list-table::
    :header-rows: 1
@@ -773,57 +775,58 @@ one and at most 10% of the mode's clock period below it. Release 1.3 gives
      - SS
      - 152.5 / 176.3
      - 59.0 / 70.2
-     - 71.3 / 122.5
-     - 89.5 / 79.9
+     - 71.5 / 115.9
+     - 89.6 / 79.9
    * - func_a, g1062
      - FF
-     - 325.1 / 338.9
+     - 325.2 / 338.9
      - 43.1 / 49.4
-     - 265.8 / 304.0
-     - 28.1 / 16.9
+     - 265.7 / 301.0
+     - 28.0 / 16.9
    * - func_a, g1125
      - SS
      - 100.2 / 124.0
      - 59.0 / 70.2
-     - 19.0 / 70.2
-     - 89.5 / 79.9
+     - 19.2 / 63.6
+     - 89.6 / 79.9
    * - func_a, g1125
      - FF
      - 272.9 / 286.6
      - 43.1 / 49.4
-     - 213.5 / 251.8
-     - 28.1 / 16.9
+     - 213.4 / 248.7
+     - 28.0 / 16.9
    * - func_b
      - SS
-     - 359.4 / 381.0
+     - 359.4 / 381.1
      - 58.6 / 69.8
-     - 294.2 / 342.2
-     - 89.0 / 79.5
+     - 294.1 / 335.6
+     - 89.1 / 79.5
    * - func_b
      - FF
      - 530.7 / 543.8
-     - 42.9 / 49.1
-     - 485.5 / 524.0
+     - 42.8 / 49.1
+     - 485.4 / 520.9
      - 27.8 / 16.6
    * - shift
      - SS
-     - 879.6 / 1,245.1
+     - 878.8 / 1,244.7
      - 59.9 / 81.3
-     - 2,506.4 / 2,571.5
-     - 96.9 / 91.0
+     - 2,506.7 / 2,571.6
+     - 97.0 / 91.0
    * - shift
      - FF
-     - 1,903.7 / 2,078.5
+     - 1,903.4 / 2,078.3
      - 39.8 / 53.2
-     - 2,695.1 / 2,738.0
+     - 2,695.1 / 2,738.1
      - 31.8 / 22.6
 
 Every model times the 515 stream inputs and 570 outputs of the functional
 modes, and in shift also the 36 scan inputs and scan_en, as the flat block
 does. Setup and input hold through the models are pessimistic, by up to
-51.2 ps in the functional modes and by 365.5 ps for scan_en in shift. The
+44.4 ps in the functional modes and by 365.9 ps for scan_en in shift. The
 shortest clock-to-output arcs are longer than the netlist's shortest paths,
-so the models give the outputs 5.9 to 11.2 ps more hold than the flat block.
+so the models give the outputs 6.0 to 11.2 ps more hold than the flat block
+(release 1.3's views: 5.9 to 11.2 ps).
 A chip that times hold at the block's outputs through a model must keep
 12 ps of hold margin there, or time that interface with suhail_tr.v and both
 levels' parasitics. The TT models are read for their pins and arcs but not

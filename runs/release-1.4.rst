@@ -56,27 +56,40 @@ proven equal to the patched RTL (eqcheck, EQUIVALENT).
 Figures
 -------
 
-===================================  =====================  =====================  =====================
-figure                               release 1.3, g1062     release 1.4, g1062     release 1.4, g1125
-===================================  =====================  =====================  =====================
-top func_a SS setup (sign-off)       +89.1 ps               +89.1 ps               +36.8 ps
-top hold, FF                         +6.2 ps                +6.2 ps                +6.2 ps
-top cells, synthesis                 27,447                 27,689                 the same
-top cells, placed                    49,185                 49,330                 the same
-top cell area                        6,632 um2              6,650 um2              the same
-top power with lanes                 226.4 mW               226.4 mW               238.6 mW
-flat func_a SS setup, quiet          +81.6 ps               +81.5 ps               +29.2 ps
-flat func_a SS setup, coupled        +56.5 ps               +56.3 ps               +1.9 ps
-flat hold, FF, quiet / coupled       +8.5 / +3.2 ps         +8.5 / +3.2 ps         +8.5 / +3.2 ps
-insertion, func_a SS                 507.8 ps               508.1 ps               the same
-skew in a lane / lane to top, SS     15.2 / 43.6 ps         15.2 / 43.6 ps         the same
-SLVT share of the top                5.4%                   5.4%                   the same
-longest top scan chain               1,530                  1,538                  the same
-relock in the bench                  1,533 cycles           1,492 cycles           1,491 cycles
-cells added / removed / resized      -                      145 / 0 / 0            the same
-cells moved / nets rerouted          -                      0 / 320                the same
-mutants, top                         29 of 30, 18 of 20     29 of 30, 18 of 20     the same
-===================================  =====================  =====================  =====================
+==================================  ==================  ==================  ==================  ==================
+figure                              1.3, g1062          1.4, g1062          1.3, g1125          1.4, g1125
+==================================  ==================  ==================  ==================  ==================
+top func_a SS setup WNS (sign-off)  +89.1 ps            +89.1 ps            +36.8 ps            +36.8 ps
+top setup TNS, every mode           0                   0                   0                   0
+top hold WNS, FF                    +6.2 ps             +6.2 ps             +6.2 ps             +6.2 ps
+top hold TNS                        0                   0                   0                   0
+top cells, synthesis                27,447              27,689              27,447              27,689
+top cells, placed                   49,185              49,330              49,185              49,330
+top cell area                       6,632 um2           6,650 um2           6,632 um2           6,650 um2
+cells added / removed / resized     -                   145 / 0 / 0         -                   145 / 0 / 0
+cells moved / nets rerouted         -                   0 / 320             -                   0 / 320
+DRC (deck / router)                 0 / 0               0 / 0               0 / 0               0 / 0
+top static drop (sign-off)          1.639%              1.639%              1.726%              1.726%
+both levels' drop, VDD / VSS        2.007 / 2.007%      2.007 / 2.007%      2.117 / 2.116%      2.117 / 2.116%
+top power with lanes                226.4 mW            226.4 mW            238.6 mW            238.6 mW
+flat func_a SS setup, quiet         +81.6 ps            +81.5 ps            +29.3 ps            +29.2 ps
+flat func_a SS setup, coupled       +56.5 ps            +56.3 ps            +2.1 ps             +1.9 ps
+flat hold, FF, quiet / coupled      +8.5 / +3.2 ps      +8.5 / +3.2 ps      +8.5 / +3.2 ps      +8.5 / +3.2 ps
+insertion, func_a SS                507.8 ps            508.1 ps            507.8 ps            508.1 ps
+skew in a lane / lane to top, SS    15.2 / 43.6 ps      15.2 / 43.6 ps      15.2 / 43.6 ps      15.2 / 43.6 ps
+SLVT share of the top               5.4%                5.4%                5.4%                5.4%
+longest top scan chain              1,530               1,538               1,530               1,538
+relock in the bench                 1,533 cycles        1,492 cycles        1,531 cycles        1,491 cycles
+mutants, top                        29 of 30, 18 of 20  29 of 30, 18 of 20  29 of 30, 18 of 20  29 of 30, 18 of 20
+==================================  ==================  ==================  ==================  ==================
+
+Release 1.3's columns come from its sign-off runs (runs/release-1.3.rst) and
+release 1.4's from the ECO's recording and release runs and make checks-eco.
+TNS is 0 wherever the worst slack is positive. DRC counts the markers of
+rules that sign-off holds (drc_violations) and the router's violations. The
+markers of rules that the kit's own blocks also break, which sign-off counts
+apart as drc_stock_markers, are not in it: 104,667 for release 1.3 and
+105,156 for release 1.4.
 
 The ECO's targets (signoff/suhail_tr_eco.toml) were set from the patch before
 its first layout: at most 162 cells added (twice the 81 cells of the patch)
@@ -98,4 +111,35 @@ layouts at both grades (runs/reports/release-1.4-top-signoff-GRADE.txt)::
 Every fault was caught and the record held. make eco-check-ir then read the
 release runs' reports: the drop of both levels is 2.007% / 2.007% (VDD / VSS)
 at g1062 and 2.117% / 2.116% at g1125, against 3%, the same as release 1.3. The
-hand-off views of release 1.4 (make handoff-eco) were not written in this run.
+hand-off views of release 1.4 were written later (below).
+
+Hand-off views
+--------------
+
+``make handoff-eco`` wrote release 1.4's views from the ECO's top in the same
+build folder (commit ada5a8d): both levels' GDS, abstracts, netlists and
+parasitics, the SDC of each mode, and a timing model for each mode at each
+corner, each in a session of its own. ``make handoff-check-eco`` then read
+every one of them and passed all 48 items
+(runs/reports/release-1.4-handoff-check.txt). Its manifest holds the 29 files
+with their SHA-256 and finds both levels' sign-off runs on these layouts,
+suhail_tr_eco at both grades among them.
+
+The models against the flat block (doc/integration.rst, Timing models) are
+those of release 1.3 within 0.3 ps, but for the flat block's worst output
+setup at SS, which fell by 6.6 ps (122.5 to 115.9 ps at g1062, 70.2 to 63.6
+ps at g1125). A timing report of that path on both layouts shows the cause:
+it runs from the core's reset synchronizer to sb_lock[3], and the ECO's tap
+buffer on the net of its driver (_30799_, which now drives two loads) adds
+4.9 ps there and 1.7 ps in the three buffers after it. The model's output
+setup moved by 0.2 ps, since its worst arc is another output. The margin to
+the port budget stays 115.9 ps, and the models' pessimism on output setup
+shrank from 51.2 to 44.4 ps.
+
+CI
+--
+
+CI's run of commit ada5a8d, from a clean checkout, passed in 790 s (13
+minutes 10 seconds), within the aim of 20 minutes. That commit's make ci runs
+the five parts side by side, the ECO's source checks (lock, design, bench,
+coverage and mutants on signoff/suhail_tr_eco.toml) among them.
