@@ -51,7 +51,7 @@ passed, [frozen] with the ECO's targets among them.
 make checks-eco at both grades passed every check but the static drop of both
 levels, which reads the top's sign-off report and ran before the recording
 runs had written one (runs/reports/release-1.4-checks.txt). Its routed top is
-proven equal to the patched RTL (eqcheck, EQUIVALENT).
+proven equal to the patched RTL (make check-equivalence).
 
 Figures
 -------

@@ -258,10 +258,26 @@ $(EQUIVALENCE)/suhail_tr/inputs/netlist.v: FORCE | $(KIT_LIBS)
 	cp -r $(CHECK_TOP)/synth/stages $(@D)/stages
 	$(CHECK_PYTHON) scripts/equivalence_netlist.py --netlist $(TOP_FINAL_NETLIST) --top suhail_tr --port scan_out --out $@
 
+# Each proof runs in a make of its own, whose output goes to job.log beside the checker's run.log.
+# The verdict is then read from run.log and given in the project's words: only a proof of equality
+# passes, and a crash, a time-out or an undecided proof fails.
+EQUIVALENCE_VERDICT = python3 tools/equivalence_verdict.py
+
 check-equivalence-lane: $(EQUIVALENCE)/tr_lane/inputs/netlist.v
-	$(call equivalence,$(EQUIVALENCE)/tr_lane,tr_lane,clk_lane clk_core,scan_en,$(LANE_SRAM_LIB))
+	rm -f $(EQUIVALENCE)/tr_lane/run.log
+	$(MAKE) --no-print-directory equivalence-job-lane > $(EQUIVALENCE)/tr_lane/job.log 2>&1 || true
+	$(EQUIVALENCE_VERDICT) $(EQUIVALENCE)/tr_lane tr_lane
 
 check-equivalence-top: $(EQUIVALENCE)/suhail_tr/inputs/netlist.v
+	rm -f $(EQUIVALENCE)/suhail_tr/run.log
+	$(MAKE) --no-print-directory equivalence-job-top > $(EQUIVALENCE)/suhail_tr/job.log 2>&1 || true
+	$(EQUIVALENCE_VERDICT) $(EQUIVALENCE)/suhail_tr suhail_tr
+
+.PHONY: equivalence-job-lane equivalence-job-top
+equivalence-job-lane:
+	$(call equivalence,$(EQUIVALENCE)/tr_lane,tr_lane,clk_lane clk_core,scan_en,$(LANE_SRAM_LIB))
+
+equivalence-job-top:
 	$(call equivalence,$(EQUIVALENCE)/suhail_tr,suhail_tr,clk_a clk_b scan_clk,scan_en,)
 
 # SLVT share a level at a time, so that the lane's sign-off can check its own before the top is laid out
@@ -380,6 +396,25 @@ ECO_CHECK_VARIABLES = CHECK_TOP=$(ECO_CHECK_TOP) CHECK_DESIGN=$(ECO_DESIGN) CHEC
 
 checks-eco: eco-src
 	$(MAKE) checks $(ECO_CHECK_VARIABLES)
+
+# DRC where sign-off's windows did not reach: the ECO's new cells outside every window that its DRC
+# checked at GRADE (and in the runs that ECO_DRC_DRAWS names, such as --seed draws), each box of them
+# held against the release's GDS with the platform's deck. Every rule that sign-off judges must keep
+# its release count; rules that its run lists as broken by stock blocks too are printed only.
+ECO_DRC_DRAWS ?=
+ECO_DRC_GAPS = $(ECO_CHECKS_ROOT)/drc_gaps
+.PHONY: eco-drc-gaps
+eco-drc-gaps:
+	@test -n "$(PYTHON_EXE)" || { echo "FAIL PYTHON_EXE names no Python with the klayout module"; exit 1; }
+	rm -rf $(ECO_DRC_GAPS)
+	mkdir -p $(ECO_DRC_GAPS)
+	set -o pipefail; $(PYTHON_EXE) scripts/eco_drc_windows.py --boxes $(ECO_DRC_GAPS)/boxes.txt $(ECO_TOP)/10_finish.def $(TOP)/10_finish.def \
+	  build/signoff/suhail_tr_eco-$(GRADE)/drc $(foreach run,$(ECO_DRC_DRAWS),build/signoff/$(run)/drc) | tee $(ECO_DRC_GAPS)/windows.txt
+	if [ -s $(ECO_DRC_GAPS)/boxes.txt ]; then \
+	  PLATFORM_DIR=$(PLATFORM_DIR) $(PYTHON_EXE) scripts/eco_drc_diff.py \
+	    --not-judged build/signoff/suhail_tr_eco-$(GRADE)/drc/violations.txt $(ECO_TOP)/suhail_tr.gds $(TOP)/suhail_tr.gds $(ECO_DRC_GAPS) \
+	    $$(cat $(ECO_DRC_GAPS)/boxes.txt) | tee $(ECO_DRC_GAPS)/diff.txt; exit $${PIPESTATUS[0]}; \
+	fi
 
 eco-check-%: eco-src
 	$(MAKE) check-$* $(ECO_CHECK_VARIABLES)

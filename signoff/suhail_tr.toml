@@ -296,5 +296,5 @@ needs = ["build/suhail_tr/10_finish.def"]
 name = "output_inverted"
 build = "python3 tests/faults/output_inverted.py build/suhail_tr/10_finish.v build/suhail_tr/10_finish.v 'm_axis_tdata[0]'"
 command = "make check-equivalence-top GRADE=$grade"
-says = "Verdict: NOT-EQUIVALENT"
+says = "EQUIVALENCE FAIL suhail_tr: the routed netlist differs from the RTL"
 needs = ["build/suhail_tr/10_finish.v", "build/suhail_tr/synth/stages/*"]

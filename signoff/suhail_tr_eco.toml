@@ -296,7 +296,7 @@ needs = ["build/eco/suhail_tr/10_finish.def", "build/eco/suhail_tr/10_finish.v",
 name = "output_inverted"
 build = "python3 tests/faults/output_inverted.py build/eco/suhail_tr/10_finish.v build/eco/suhail_tr/10_finish.v 'm_axis_tdata[0]'"
 command = "make eco-check-equivalence-top GRADE=$grade"
-says = "Verdict: NOT-EQUIVALENT"
+says = "EQUIVALENCE FAIL suhail_tr: the routed netlist differs from the RTL"
 needs = ["build/eco/suhail_tr/10_finish.v", "build/eco/suhail_tr/synth/stages/*"]
 
 

@@ -1,7 +1,7 @@
 #!/usr/bin/env python3
 # deliberate test bug: the buffer that drives one output port of a copied netlist becomes an inverter
 # in the top's final netlist, make check-equivalence-top fails with:
-#   Verdict: NOT-EQUIVALENT (exit 1)
+#   EQUIVALENCE FAIL suhail_tr: the routed netlist differs from the RTL
 import os
 import re
 import sys
