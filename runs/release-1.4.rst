@@ -136,6 +136,55 @@ setup moved by 0.2 ps, since its worst arc is another output. The margin to
 the port budget stays 115.9 ps, and the models' pessimism on output setup
 shrank from 51.2 to 44.4 ps.
 
+DRC round the ECO
+-----------------
+
+Sign-off's DRC of the top checks 193 of the die's 962 windows. The ECO's
+sign-off at both grades drew the same windows, and a run of the DRC alone
+with ``--seed 11`` (``signoff run signoff/suhail_tr_eco.toml --only drc --seed
+11``, PASS, 104,779 markers in the rules that stock blocks also break) drew
+others. scripts/eco_drc_windows.py counts the new cells inside them: 137 of
+the 145 new logic cells and 259 of the 315 new fill and decap cells lie in a
+checked window. The eight logic cells outside both draws are tap buffers, seven
+near the die's south-west corner and one at (318.2, 12.7) um.
+
+``make eco-drc-gaps`` then ran the platform's KLayout deck on four boxes that
+hold every new cell outside the windows, cut from the ECO's GDS and from
+release 1.3's, and compared the markers rule by rule
+(runs/reports/release-1.4-drc-gaps.txt). No rule that sign-off judges gained a
+marker. One box has three more markers of V5.M6.AUX.2 (121 against 124), a
+rule that the kit's stock blocks break too and that sign-off counts apart. The
+comparison was seen to fail on a copy of the ECO's GDS with an M2 sliver of 8
+nm added in one box (M2.W.1, 0 to 3 markers).
+
+Clean clone
+-----------
+
+``make signoff SIGNOFF_THREADS=6`` ran from a clean clone of commit 347d1f7
+into an empty build folder, and took 89 minutes 57 seconds on 15 cores
+(runs/reports/release-1.4-make-signoff.txt). It built both levels, applied the
+ECO, and gave::
+
+  SIGNOFF PASS tr_lane-g1062: 30 passed; not applicable: frozen, antenna, rebuilt, levels
+  SIGNOFF PASS tr_lane-g1125: 31 passed; not applicable: frozen, antenna, levels
+  SIGNOFF PASS suhail_tr_eco-g1062: 33 passed; not applicable: antenna
+  SIGNOFF PASS suhail_tr_eco-g1125: 33 passed; not applicable: antenna
+
+and make checks-eco passed every check at both grades. Its release 1.3
+layouts (the top's and the lane's DEF, netlist, SPEF and database, and the
+lane's timing views) are byte for byte those of the release 1.3 clean-clone
+build, and its ECO top's DEF, netlist, SPEF and database those from which the
+figures above were recorded. The ECO's GDS differs from that one only in the
+dates that the GDS merge writes: KLayout's layout comparison finds the two
+identical.
+
+A first attempt from a clean clone of ada5a8d failed in make, not in
+sign-off: make signoff runs a level's sign-off at both grades side by side,
+both makes checked the same content keys, and one removed the other's scratch
+file (``cannot stat 'build/eco/suhail_tr/1_synth.key.new'``). Each make now
+writes its own scratch file (commit 347d1f7); paired runs of the key rule
+clashed in 3 of 20 tries before and in none of 20 after.
+
 CI
 --
 

@@ -5,9 +5,11 @@ the run's drc folder. A window's extent is taken as the box of its top cell's sh
 layer (1/0), which the clip leaves inside the window plus the overhang of the cells that it cuts.
 A new cell counts as checked when its origin lies inside one such box of any of the runs given.
 
-  $PYTHON_EXE scripts/eco_drc_windows.py ECO.def RELEASE.def DRC_FOLDER [DRC_FOLDER ...]
+  $PYTHON_EXE scripts/eco_drc_windows.py [--boxes FILE] ECO.def RELEASE.def DRC_FOLDER [DRC_FOLDER ...]
 
-It prints the counts, and the new logic cells outside every window by name. It exits 1 when a DEF
+It prints the counts, and the new logic cells outside every window by name. --boxes writes a box
+of 4 um around each new cell outside every window, fill and decap cells too, boxes that overlap merged, one X1,Y1,X2,Y2 a line in um, for
+scripts/eco_drc_diff.py (an empty file when every new cell was checked). It exits 1 when a DEF
 has no components, a folder has no window, or no new cell is found: a count that could not be
 made is never reported as coverage.
 """
@@ -61,13 +63,18 @@ def windows(folder):
 
 
 def main():
-    if len(sys.argv) < 4:
+    arguments = sys.argv[1:]
+    boxes_file = None
+    if arguments[:1] == ["--boxes"]:
+        boxes_file, arguments = arguments[1], arguments[2:]
+    if len(arguments) < 3:
         sys.exit(__doc__)
-    eco, release = components(sys.argv[1]), components(sys.argv[2])
+    folders = arguments[2:]
+    eco, release = components(arguments[0]), components(arguments[1])
     new = {name: cell for name, cell in eco.items() if name not in release}
     if not new:
         sys.exit("FAIL no cell of the ECO's DEF is new against the release's")
-    boxes = [box for folder in sys.argv[3:] for box in windows(folder)]
+    boxes = [box for folder in folders for box in windows(folder)]
 
     def checked(cell):
         _, x, y = cell
@@ -75,12 +82,33 @@ def main():
 
     logic = {name: cell for name, cell in new.items() if not NOT_LOGIC.match(cell[0])}
     fill = {name: cell for name, cell in new.items() if name not in logic}
-    print(f"{len(boxes)} windows from {len(sys.argv) - 3} run(s)")
+    print(f"{len(boxes)} windows from {len(folders)} run(s)")
     print(f"new logic cells: {sum(map(checked, logic.values()))} of {len(logic)} inside a checked window")
     print(f"new fill and decap cells: {sum(map(checked, fill.values()))} of {len(fill)} inside a checked window")
+    outside = []
     for name, cell in sorted(logic.items()):
         if not checked(cell):
             print(f"outside: {name} {cell[0]} at ({cell[1]:.3f}, {cell[2]:.3f})")
+    for name, cell in sorted(new.items()):
+        if not checked(cell):
+            outside.append(db.DBox(cell[1] - 4, cell[2] - 4, cell[1] + 4, cell[2] + 4))
+    if boxes_file is not None:
+        merged = list(outside)
+        joined = True
+        while joined:
+            joined = False
+            for first in range(len(merged)):
+                for second in range(first + 1, len(merged)):
+                    if merged[first].overlaps(merged[second]):
+                        merged[first] = merged[first] + merged.pop(second)
+                        joined = True
+                        break
+                if joined:
+                    break
+        with open(boxes_file, "w") as stream:
+            for box in merged:
+                stream.write(f"{box.left:.3f},{box.bottom:.3f},{box.right:.3f},{box.top:.3f}\n")
+        print(f"{len(merged)} boxes around the {len(outside)} new cells outside every window: {boxes_file}")
 
 
 if __name__ == "__main__":
