@@ -116,12 +116,14 @@ hand-off views of release 1.4 were written later (below).
 Hand-off views
 --------------
 
-``make handoff-eco`` wrote release 1.4's views from the ECO's top in the same
-build folder (commit ada5a8d): both levels' GDS, abstracts, netlists and
+``make handoff-eco`` wrote release 1.4's views from the ECO's top, first in
+the working build folder (commit ada5a8d) and then in the clean clone after
+its sign-off runs (commit b7180b9), where every view but the GDS came out
+byte for byte the same and the GDS differs only in its dates: both levels' GDS, abstracts, netlists and
 parasitics, the SDC of each mode, and a timing model for each mode at each
 corner, each in a session of its own. ``make handoff-check-eco`` then read
-every one of them and passed all 48 items
-(runs/reports/release-1.4-handoff-check.txt). Its manifest holds the 29 files
+every one of them and passed all 48 items, with the same lines in both
+folders (runs/reports/release-1.4-handoff-check.txt, from the clean clone). Its manifest holds the 29 files
 with their SHA-256 and finds both levels' sign-off runs on these layouts,
 suhail_tr_eco at both grades among them.
 
@@ -135,6 +137,26 @@ buffer on the net of its driver (_30799_, which now drives two loads) adds
 setup moved by 0.2 ps, since its worst arc is another output. The margin to
 the port budget stays 115.9 ps, and the models' pessimism on output setup
 shrank from 51.2 to 44.4 ps.
+
+Release runs at the release commit
+----------------------------------
+
+Commit e991313 gives make check-equivalence the project's own verdict line
+and has the output_inverted fault of the ECO's configuration expect it. It
+changes no input of a layout. ``make eco-signoff GRADE=GRADE`` ran again in
+the clean clone, at e991313, on the layouts that its make signoff had built
+(runs/reports/release-1.4-top-release-GRADE.txt)::
+
+  SIGNOFF PASS suhail_tr_eco-g1062: 33 passed; not applicable: antenna
+  SIGNOFF PASS suhail_tr_eco-g1125: 33 passed; not applicable: antenna
+
+Every fault was caught, output_inverted by the new line, and the record held.
+The first start at g1125 stopped in make: both grades' runs were started side
+by side, the changed fault script had made the patched sources stale, and both
+makes patched them at once (``cp: cannot create directory
+'build/eco/src/rtl': File exists``). make signoff patches them once, before
+the two runs. The copy that the g1062 run used was compared with a fresh
+application of the patch and is the same, and g1125 was started again alone.
 
 DRC round the ECO
 -----------------
@@ -155,7 +177,10 @@ release 1.3's, and compared the markers rule by rule
 marker. One box has three more markers of V5.M6.AUX.2 (121 against 124), a
 rule that the kit's stock blocks break too and that sign-off counts apart. The
 comparison was seen to fail on a copy of the ECO's GDS with an M2 sliver of 8
-nm added in one box (M2.W.1, 0 to 3 markers).
+nm added in one box (M2.W.1, 0 to 3 markers). In the clean clone, make
+eco-drc-gaps GRADE=g1062 with the release run's draw alone (the same 8 taps
+and 67 fill cells outside it, in four boxes) passed as well, with
+V5.M6.AUX.2 gaining 3 and 2 markers in two boxes.
 
 Clean clone
 -----------
