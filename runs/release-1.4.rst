@@ -216,4 +216,6 @@ CI
 CI's run of commit ada5a8d, from a clean checkout, passed in 790 s (13
 minutes 10 seconds), within the aim of 20 minutes. That commit's make ci runs
 the five parts side by side, the ECO's source checks (lock, design, bench,
-coverage and mutants on signoff/suhail_tr_eco.toml) among them.
+coverage and mutants on signoff/suhail_tr_eco.toml) among them. .ci/run from
+a clean clone of commit 34af210, with an empty HOME and nothing else running
+on the 15 cores, passed in 14 minutes 57 seconds.
