@@ -53,8 +53,7 @@ grade_design = python3 scripts/grades.py design --grade $(1) --base $(2) --base-
 grade-designs:
 	$(foreach grade,$(filter-out $(BASE_GRADE),$(GRADES)),\
 	  $(call grade_design,$(grade),design.json,designs/suhail_tr-$(grade).json,clk_a) && \
-	  $(call grade_design,$(grade),designs/tr_lane.json,designs/tr_lane-$(grade).json,clk_lane clk_core) && \
-	  $(call grade_design,$(grade),designs/suhail_tr_eco.json,designs/suhail_tr_eco-$(grade).json,clk_a) &&) true
+	  $(call grade_design,$(grade),designs/tr_lane.json,designs/tr_lane-$(grade).json,clk_lane clk_core) &&) true
 
 # the same files written under build/grades, which sign-off compares with the committed ones
 build/grades/suhail_tr-%.json: design.json constraints/grades.tcl scripts/grades.py
@@ -65,14 +64,9 @@ build/grades/tr_lane-%.json: designs/tr_lane.json constraints/grades.tcl scripts
 	@mkdir -p $(@D)
 	$(call grade_design,$*,designs/tr_lane.json,$@,clk_lane clk_core)
 
-build/grades/suhail_tr_eco-%.json: designs/suhail_tr_eco.json constraints/grades.tcl scripts/grades.py
-	@mkdir -p $(@D)
-	$(call grade_design,$*,designs/suhail_tr_eco.json,$@,clk_a)
-
 include tools/tools.mk
 include flow/tr_lane.mk
 -include flow/suhail_tr.mk
--include flow/suhail_tr_eco.mk
 -include scripts/checks.mk
 
 # Whole sign-off runs apply the release bars; a release also records its figures with
@@ -81,10 +75,9 @@ SIGNOFF_FLAGS ?= --release
 SIGNOFF_THREADS ?= 6
 
 # Every level from its sources to sign-off at each grade, then the project's own checks at each grade.
-# Release 1.4 is the lane and the ECO's top: the release 1.3 top is laid out first, unchanged, since the
-# ECO starts from its routed database, and the ECO's top is signed off and checked in its place. The top
-# is laid out while the lane's sign-off runs, since it needs only the lane's views; the top's sign-off
-# at a grade waits for the lane's report at that grade. Each part runs, and the target fails if any did.
+# The top is laid out while the lane's sign-off runs, since it needs only the lane's views; the top's
+# sign-off at a grade waits for the lane's report at that grade. Each part runs, and the target fails
+# if any did.
 signoff:
 	status=0; lanes=; tops=; \
 	$(MAKE) tr_lane tr_lane-picture || status=1; \
@@ -92,33 +85,30 @@ signoff:
 	  $(MAKE) tr_lane-signoff GRADE=$$grade > build/tr_lane-signoff-$$grade.log 2>&1 & lanes="$$lanes $$!"; \
 	done; \
 	$(MAKE) suhail_tr suhail_tr-picture || status=1; \
-	$(MAKE) eco eco-picture || status=1; \
 	for lane in $$lanes; do wait $$lane || status=1; done; \
 	for grade in $(GRADES); do cat build/tr_lane-signoff-$$grade.log; done; \
 	for grade in $(GRADES); do \
-	  $(MAKE) eco-signoff GRADE=$$grade > build/suhail_tr_eco-signoff-$$grade.log 2>&1 & tops="$$tops $$!"; \
+	  $(MAKE) suhail_tr-signoff GRADE=$$grade > build/suhail_tr-signoff-$$grade.log 2>&1 & tops="$$tops $$!"; \
 	done; \
 	for top in $$tops; do wait $$top || status=1; done; \
-	for grade in $(GRADES); do cat build/suhail_tr_eco-signoff-$$grade.log; done; \
-	for grade in $(GRADES); do $(MAKE) checks-eco GRADE=$$grade || status=1; done; \
+	for grade in $(GRADES); do cat build/suhail_tr-signoff-$$grade.log; done; \
+	for grade in $(GRADES); do $(MAKE) checks GRADE=$$grade || status=1; done; \
 	exit $$status
 
 # continuous integration: sign-off's checks of the sources at both levels, the lane through placement
 # with its floorplan and scan check and the equivalence of its placed netlist with the RTL, the early
 # sign-off of both levels at every grade, and the model's test cases against their generator
 ci:
-	$(MAKE) kit eco-src
-	$(MAKE) -j 5 ci-sources-suhail_tr ci-sources-suhail_tr_eco ci-sources-tr_lane ci-lane ci-top
+	$(MAKE) kit
+	$(MAKE) -j 4 ci-sources-suhail_tr ci-sources-tr_lane ci-lane ci-top
 
-# Five branches side by side, after the kit's Liberty is unpacked and the ECO's sources patched once for
-# all of them. The two tops' mutants are the longest parts, so their source checks share the cores that
-# the other three leave.
+# Four branches side by side, after the kit's Liberty is unpacked once for all of them. The top's
+# mutants are the longest part, so its source checks take the cores that the other three leave.
 CI_CORES ?= $(shell nproc)
 CI_SHARE = $(shell echo $$(( $(CI_CORES) > 10 ? $(CI_CORES) / 5 : 2 )))
-CI_TOP_SHARE = $(shell echo $$(( $(CI_CORES) > 10 ? ($(CI_CORES) - 3 * ($(CI_CORES) / 5)) / 2 : 2 )))
+CI_TOP_SHARE = $(shell echo $$(( $(CI_CORES) > 10 ? $(CI_CORES) - 3 * ($(CI_CORES) / 5) : 2 )))
 
 ci-sources-suhail_tr: THREADS = $(CI_TOP_SHARE)
-ci-sources-suhail_tr_eco: THREADS = $(CI_TOP_SHARE)
 ci-sources-tr_lane: THREADS = $(CI_SHARE)
 
 # The floorplan check reads the placed DEF that the early run builds, and names no prerequisite of

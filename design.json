@@ -62,7 +62,7 @@
     "seconds": 40,
     "plusargs": [
       "+test=workload",
-      "+test=config",
+      "+test=config +then=lock_lost",
       "+test=ppm_pos +ppm=500",
       "+test=ppm_neg +ppm=-500",
       "+test=skew",

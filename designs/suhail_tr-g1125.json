@@ -62,7 +62,7 @@
     "seconds": 40,
     "plusargs": [
       "+test=workload +period_ns=0.888889",
-      "+test=config +period_ns=0.888889",
+      "+test=config +then=lock_lost +period_ns=0.888889",
       "+test=ppm_pos +ppm=500 +period_ns=0.888889",
       "+test=ppm_neg +ppm=-500 +period_ns=0.888889",
       "+test=skew +period_ns=0.888889",

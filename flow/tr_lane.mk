@@ -108,8 +108,7 @@ tr_lane-picture: $(LANE)/tr_lane.png
 
 # sign-off: constraints on the placed lane, timing between layouts, and the whole run
 # at GRADE: make tr_lane-signoff GRADE=g1125
-GRADE_FILES = $(if $(filter-out $(BASE_GRADE),$(GRADE)),build/grades/suhail_tr-$(GRADE).json build/grades/tr_lane-$(GRADE).json \
-  build/grades/suhail_tr_eco-$(GRADE).json)
+GRADE_FILES = $(if $(filter-out $(BASE_GRADE),$(GRADE)),build/grades/suhail_tr-$(GRADE).json build/grades/tr_lane-$(GRADE).json)
 
 tr_lane-early: $(LANE)/5_scan.odb $(LANE_SRAM_BARE) $(GRADE_FILES)
 	$(SIGNOFF) run signoff/tr_lane.toml -D grade=$(GRADE) -j $(THREADS) --early $(LANE)/5_scan.def

@@ -298,6 +298,7 @@ class Loop:
         self.lock_cycle = np.full(shape, -1, dtype=np.int64)
         self.first_lock = np.full(shape, -1, dtype=np.int64)
         self.unlocks = np.zeros(shape, dtype=np.int64)
+        self.lock_lost = np.zeros(shape, dtype=bool)
         self.locked_error = 0.0
         self.late_unlocks = 0
         self.unlocked_late = np.zeros(shape, dtype=bool)
@@ -388,6 +389,7 @@ class Loop:
         self.lock_cycle = np.where(rise, self.cycle + LOCK_DELAY, self.lock_cycle)
         self.first_lock = np.where(rise & (self.first_lock < 0), self.cycle + LOCK_DELAY, self.first_lock)
         self.unlocks += fall
+        self.lock_lost |= fall
         self.locked = (self.locked | rise) & ~fall
         if self.cycle >= self.watch_from:
             self.late_unlocks += int(fall.sum())
@@ -472,6 +474,13 @@ class Loop:
         for _ in range(cycles):
             self.step()
         return self
+
+    def rate_switch(self):
+        """sb_rate_ack changes: each lane in lock sets LOCK_LOST, and every lane restarts from zero states."""
+        self.lock_lost |= self.locked
+        for state in (self.locked, self.below, self.above, self.in_reduction, self.theta, self.omega, self.sigma):
+            state[...] = 0
+        self.restart_left[...] = RESTART_BEATS
 
 
 def relock_runs(gains, slope, noise, threshold, runs, seed, offsets=None, ppm=None, cycles=6400,
@@ -780,6 +789,18 @@ def main():
     print("  lanes at half a symbol    worst %d cycles" % final.max())
     check(final.max() + SWITCH_SPAN <= RELOCK_LIMIT,
           "relock %d + %d within %d cycles from half a symbol" % (final.max(), SWITCH_SPAN, RELOCK_LIMIT))
+
+    # LOCK_LOST over a switch that meets some lanes still acquiring, and the restart after it
+    final, loop = relock_runs(gains, slope, self_noise, threshold, 256, args.seed + 3, cycles=1200)
+    check(np.array_equal(loop.lock_lost, loop.unlocks > 0), "no restart sets LOCK_LOST")
+    in_lock = loop.locked.copy()
+    loop.rate_switch()
+    check(np.array_equal(loop.lock_lost, in_lock | (loop.unlocks > 0)),
+          "a rate switch sets LOCK_LOST for every lane in lock and no other")
+    loop.run(6400)
+    print("  LOCK_LOST                 %.1f%% of lanes in lock at a second switch, %.1f%% in lock 6400 cycles later"
+          % (100.0 * in_lock.mean(), 100.0 * loop.locked.mean()))
+    check(np.array_equal(loop.lock_lost, in_lock | (loop.unlocks > 0)), "the restart after a rate switch sets no LOCK_LOST bit")
 
     # long runs through slips
     print("slips, 200 ppm and skews drifting 1e-4 sample per beat")

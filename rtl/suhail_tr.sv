@@ -115,6 +115,7 @@ module suhail_tr
   logic [LANES-1:0] in_reduction;
   logic [LANES-1:0] restarting;
   logic [LANES-1:0] lock;
+  logic [LANES-1:0] lock_loss;
   logic read_valid;
   logic read_drop;
   logic [LANES-1:0] read_void;
@@ -335,6 +336,7 @@ module suhail_tr
     .rate(rate),
     .restart_busy(restarting),
     .overflow_set(overflow_set),
+    .lock_loss(lock_loss),
     .theta(theta),
     .omega(omega),
     .sigma(sigma),
@@ -441,7 +443,8 @@ module suhail_tr
     .lane_ready(lane_ready),
     .in_reduction(in_reduction),
     .restarting(restarting),
-    .lock(lock)
+    .lock(lock),
+    .lock_loss(lock_loss)
   );
 
   assign sb_lock = lock & {LANES{reset_core_n}};

@@ -15,6 +15,7 @@ module tr_registers
   input  logic rate,
   input  logic [LANES-1:0] restart_busy,
   input  logic [LANES-1:0] overflow_set,
+  input  logic [LANES-1:0] lock_loss,
   input  logic [PHASE_BITS-1:0] theta,
   input  logic [PHASE_BITS-1:0] omega,
   input  logic [LANES-1:0][PHASE_BITS-1:0] sigma,
@@ -49,6 +50,7 @@ module tr_registers
   localparam logic [7:0] ADDRESS_OVERFLOW = 8'h03;
   localparam logic [7:0] ADDRESS_SLIP = 8'h04;
   localparam logic [7:0] ADDRESS_LOCK = 8'h05;
+  localparam logic [7:0] ADDRESS_LOCK_LOST = 8'h06;
   localparam logic [7:0] ADDRESS_K_THETA = 8'h08;
   localparam logic [7:0] ADDRESS_K_OMEGA = 8'h09;
   localparam logic [7:0] ADDRESS_K_C = 8'h0A;
@@ -57,6 +59,9 @@ module tr_registers
   localparam logic [7:0] ADDRESS_COMMON_SLIPS = 8'h38;
 
   logic [LANES-1:0] overflow;
+  logic [LANES-1:0] lock_lost;
+  (* keep *) logic lock_lost_selected;
+  (* keep *) logic [LANES-1:0] lock_lost_view;
   logic [LANES-1:0] lane_enable;
   logic [LANES-1:0] lane_reset;
   logic [2:0] lane;
@@ -103,6 +108,9 @@ module tr_registers
           ADDRESS_LOCK: begin
             writable = 1'b1;
             read_data = {12'h000, lock_count, lock_threshold};
+          end
+          ADDRESS_LOCK_LOST: begin
+            writable = 1'b1;
           end
           default: begin
             readable = 1'b0;
@@ -207,14 +215,26 @@ module tr_registers
     endcase
   end
 
+  // LOCK_LOST came as an ECO on the routed release 1.3. Its decode and read value are kept as nets
+  // through synthesis and join the register multiplexer at its end, so that the ECO adds them to the
+  // multiplexer's gates in the layout instead of building the multiplexer again.
+  assign lock_lost_selected = request_address == ADDRESS_LOCK_LOST;
+
+  always_comb begin
+    lock_lost_view = '0;
+    if (lock_lost_selected) begin
+      lock_lost_view = request_write ? (lock_lost & ~request_data[7:0]) | lock_loss : lock_lost;
+    end
+  end
+
   always_ff @(posedge clock) begin
     response_status <= status;
     if (status != STATUS_OK) begin
       response_data <= '0;
     end else if (request_write) begin
-      response_data <= written_view;
+      response_data <= written_view | {24'h000000, lock_lost_view};
     end else begin
-      response_data <= read_data;
+      response_data <= read_data | {24'h000000, lock_lost_view};
     end
   end
 
@@ -282,6 +302,16 @@ module tr_registers
       overflow <= (overflow & ~request_data[7:0]) | overflow_set;
     end else begin
       overflow <= overflow | overflow_set;
+    end
+  end
+
+  always_ff @(posedge clock) begin
+    if (!reset_n) begin
+      lock_lost <= '0;
+    end else if (request_valid && request_write && lock_lost_selected) begin
+      lock_lost <= (lock_lost & ~request_data[7:0]) | lock_loss;
+    end else begin
+      lock_lost <= lock_lost | lock_loss;
     end
   end
 

@@ -28,7 +28,8 @@ module tr_restart
   output logic [LANES-1:0] lane_ready,
   output logic [LANES-1:0] in_reduction,
   output logic [LANES-1:0] restarting,
-  output logic [LANES-1:0] lock
+  output logic [LANES-1:0] lock,
+  output logic [LANES-1:0] lock_loss
 );
 
   typedef enum logic [1:0] {
@@ -220,5 +221,21 @@ module tr_restart
       end
     end
   end
+
+  // A lane leaves lock on a dump or a rate change while it runs. A lane stopped by CTRL leaves
+  // state RUN a cycle before its lock clears, so its loss is not counted.
+  logic [LANES-1:0] lock_running;
+
+  always_ff @(posedge clock) begin
+    for (int lane = 0; lane < LANES; lane++) begin
+      if (!reset_n) begin
+        lock_running[lane] <= 1'b0;
+      end else begin
+        lock_running[lane] <= lock[lane] & lane_on[lane] & (state[lane] == LANE_RUN);
+      end
+    end
+  end
+
+  assign lock_loss = lock_running & ~lock;
 
 endmodule

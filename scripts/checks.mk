@@ -4,7 +4,7 @@
 
 # The design under check: the top's final layout, its design file, the root of the sources that the
 # benches and the reference are read from, and the top's sign-off run (TOP_SIGNOFF_RUN, from
-# flow/suhail_tr.mk). The defaults check release 1.3; make checks-eco sets them for the ECO.
+# flow/suhail_tr.mk).
 CHECK_TOP ?= build/suhail_tr
 CHECK_DESIGN ?= design.json
 CHECK_SOURCES ?= .
@@ -384,50 +384,3 @@ handoff-check: $(HANDOFF_FLAT)
 	HANDOFF_CHECK=$(HANDOFF_CHECK) $(call layout,scripts/handoff_views.tcl,$(HANDOFF_CHECK)/views.log) || true
 	$(PYTHON_EXE) scripts/handoff.py check --handoff $(HANDOFF) --out $(HANDOFF_CHECK) --keys $(HANDOFF_TOP)/handoff \
 	  $(foreach grade,$(GRADES),--flat $(grade)=$(CHECKS_ROOT)/$(grade)/flat) --signoff $(SIGNOFF_REPORTS) --top-run $(TOP_SIGNOFF_RUN)
-
-# Release 1.4: the same checks on the ECO's layout and on the patched sources, in a folder of their
-# own (make checks-eco GRADE=g1125, or make eco-check-scan-top for one). ECO_CHECK_TOP may name
-# another folder that holds a final top under the same file names.
-.PHONY: checks-eco
-ECO_CHECK_TOP ?= $(ECO)/suhail_tr
-ECO_CHECKS_ROOT ?= build/checks/eco
-ECO_CHECK_VARIABLES = CHECK_TOP=$(ECO_CHECK_TOP) CHECK_DESIGN=$(ECO_DESIGN) CHECK_SOURCES=$(ECO_SRC) \
-  CHECKS_ROOT=$(ECO_CHECKS_ROOT) TOP_SIGNOFF_RUN=suhail_tr_eco
-
-checks-eco: eco-src
-	$(MAKE) checks $(ECO_CHECK_VARIABLES)
-
-# DRC where sign-off's windows did not reach: the ECO's new cells outside every window that its DRC
-# checked at GRADE (and in the runs that ECO_DRC_DRAWS names, such as --seed draws), each box of them
-# held against the release's GDS with the platform's deck. Every rule that sign-off judges must keep
-# its release count; rules that its run lists as broken by stock blocks too are printed only.
-ECO_DRC_DRAWS ?=
-ECO_DRC_GAPS = $(ECO_CHECKS_ROOT)/drc_gaps
-.PHONY: eco-drc-gaps
-eco-drc-gaps:
-	@test -n "$(PYTHON_EXE)" || { echo "FAIL PYTHON_EXE names no Python with the klayout module"; exit 1; }
-	rm -rf $(ECO_DRC_GAPS)
-	mkdir -p $(ECO_DRC_GAPS)
-	set -o pipefail; $(PYTHON_EXE) scripts/eco_drc_windows.py --boxes $(ECO_DRC_GAPS)/boxes.txt $(ECO_TOP)/10_finish.def $(TOP)/10_finish.def \
-	  build/signoff/suhail_tr_eco-$(GRADE)/drc $(foreach run,$(ECO_DRC_DRAWS),build/signoff/$(run)/drc) | tee $(ECO_DRC_GAPS)/windows.txt
-	if [ -s $(ECO_DRC_GAPS)/boxes.txt ]; then \
-	  PLATFORM_DIR=$(PLATFORM_DIR) $(PYTHON_EXE) scripts/eco_drc_diff.py \
-	    --not-judged build/signoff/suhail_tr_eco-$(GRADE)/drc/violations.txt $(ECO_TOP)/suhail_tr.gds $(TOP)/suhail_tr.gds $(ECO_DRC_GAPS) \
-	    $$(cat $(ECO_DRC_GAPS)/boxes.txt) | tee $(ECO_DRC_GAPS)/diff.txt; exit $${PIPESTATUS[0]}; \
-	fi
-
-eco-check-%: eco-src
-	$(MAKE) check-$* $(ECO_CHECK_VARIABLES)
-
-# the hand-off views of release 1.4, from the ECO's top and its sign-off reports, and their check
-.PHONY: handoff-eco handoff-check-eco
-ECO_LAYOUT_SOURCES = $(ECO_PATCH) $(ECO_DESIGN) flow/suhail_tr_eco.mk $(wildcard flow/suhail_tr_eco/*)
-ECO_HANDOFF ?= $(ECO)/handoff
-ECO_HANDOFF_VARIABLES = HANDOFF=$(ECO_HANDOFF) HANDOFF_TOP=$(ECO_CHECK_TOP) TOP_SIGNOFF_RUN=suhail_tr_eco \
-  HANDOFF_LAYOUT_SOURCES='$$(TOP_LAYOUT_SOURCES) $(ECO_LAYOUT_SOURCES)'
-
-handoff-eco:
-	$(MAKE) handoff $(ECO_HANDOFF_VARIABLES)
-
-handoff-check-eco: eco-src
-	$(MAKE) handoff-check $(ECO_CHECK_VARIABLES) $(ECO_HANDOFF_VARIABLES)

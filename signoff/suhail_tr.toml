@@ -242,7 +242,7 @@ name = "late_clock_pin"
 build = "make build/checks/$grade/flat/func_a_SS/slack.txt GRADE=$grade && python3 tests/faults/late_clock_pin.py build/checks/$grade/flat/func_a_SS build/checks/$grade/late_clock_pin && rm -r build/checks/$grade/flat/func_a_SS && mv build/checks/$grade/late_clock_pin build/checks/$grade/flat/func_a_SS"
 command = "make check-clocks GRADE=$grade"
 says = "FAIL func_a SS"
-needs = ["build/tr_lane/10_finish.v", "build/tr_lane/10_finish.spef", "build/suhail_tr/10_finish.v", "build/suhail_tr/10_finish.spef"]
+needs = ["build/tr_lane/10_finish.v", "build/tr_lane/10_finish.spef", "build/suhail_tr/10_finish.v", "build/suhail_tr/10_finish.spef", "build/checks/$grade/flat/func_a_SS/clock_pins.txt", "build/checks/$grade/flat/func_a_FF/clock_pins.txt", "build/checks/$grade/flat/func_b_SS/clock_pins.txt", "build/checks/$grade/flat/func_b_FF/clock_pins.txt", "build/checks/$grade/flat/shift_SS/clock_pins.txt", "build/checks/$grade/flat/shift_FF/clock_pins.txt"]
 
 [[fault]]
 name = "all_slvt_top"

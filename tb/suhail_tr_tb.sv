@@ -46,6 +46,7 @@ module suhail_tr_tb;
   localparam logic [7:0] REG_OVERFLOW = 8'h03;
   localparam logic [7:0] REG_SLIP = 8'h04;
   localparam logic [7:0] REG_LOCK = 8'h05;
+  localparam logic [7:0] REG_LOCK_LOST = 8'h06;
   localparam logic [7:0] REG_K_THETA = 8'h08;
   localparam logic [7:0] REG_K_OMEGA = 8'h09;
   localparam logic [7:0] REG_K_C = 8'h0A;
@@ -137,6 +138,13 @@ module suhail_tr_tb;
   localparam real DOUBLE_SKIP_OFFSET = 0.5;
   localparam real DOUBLE_SKIP_FIRST = -1.5;
   localparam real DOUBLE_SKIP_SECOND = -4.06;
+  localparam logic [31:0] LOCK_ONE_DUMP = (LOCK_RESET & 32'h0000_FFFF) | 32'h0001_0000;
+  localparam logic [31:0] LOCK_ALWAYS_LOST = 32'h0001_0000;
+  localparam int SWEEP_NONE = 0;
+  localparam int SWEEP_STATUS = 1;
+  localparam int SWEEP_READ = 2;
+  localparam int SWEEP_WRITE = 3;
+  localparam int SWEEP_DISABLE = 4;
 
   typedef enum int {
     BEAT_NONE,
@@ -155,7 +163,8 @@ module suhail_tr_tb;
 
   typedef enum int {
     CHECK_PLAIN,
-    CHECK_STATUS
+    CHECK_STATUS,
+    CHECK_LOCK_LOST
   } reply_check_t;
 
   typedef struct {
@@ -241,6 +250,7 @@ module suhail_tr_tb;
 
   // run settings
   string test_name;
+  string next_test;
   longint unsigned seed;
   real period_a;
   real ppm;
@@ -331,6 +341,15 @@ module suhail_tr_tb;
   logic [31:0] top_default [256];
   logic [1:0] lane_ctrl [LANES];
 
+  // LOCK_LOST as seen from the ports. A bit whose loss falls within L cycles of a write that clears it
+  // may hold either value until the next clear.
+  logic [7:0] lost_unsure;
+  logic [7:0] lost_lock_before;
+  longint lane_stop_tick [LANES];
+  longint lost_clear_tick [LANES];
+  logic [7:0] lost_history [HISTORY];
+  logic [7:0] lost_unsure_history [HISTORY];
+
   // lane state model
   int lane_restart_left [LANES];
   longint lane_restart_event [LANES];
@@ -418,6 +437,11 @@ module suhail_tr_tb;
   // clock edges of a rate switch, counted at the clock pins
   bit switch_marked;
   int switch_new_edges;
+
+  // loss of lock against the dump, and the locks when sb_rate_ack changes
+  longint dump_beat_tick;
+  longint fall_delay;
+  logic [7:0] lock_at_ack;
 
   // run figures
   longint relock_worst;
@@ -518,6 +542,11 @@ module suhail_tr_tb;
         field = 32'h000F_FFFF;
         return ACCESS_RW;
       end
+      // new in release 1.4, where 0x06 gave status 5 before
+      REG_LOCK_LOST: begin
+        field = 32'h0000_00FF;
+        return ACCESS_RW1C;
+      end
       REG_K_THETA, REG_K_OMEGA, REG_K_C, [REG_K_SIGMA:REG_K_SIGMA + 7]: begin
         field = 32'h0000_FFFF;
         return ACCESS_RW;
@@ -572,8 +601,10 @@ module suhail_tr_tb;
   function automatic void reset_register_model();
     for (int r = 0; r < 256; r++)
       top_value[r] = top_default[r];
+    lost_unsure = 8'h00;
     for (int i = 0; i < LANES; i++) begin
       lane_ctrl[i] = 2'b00;
+      lost_clear_tick[i] = -1000;
     end
   endfunction
 
@@ -626,6 +657,7 @@ module suhail_tr_tb;
 
   // lane events
   function automatic void lane_stops(int lane);
+    lane_stop_tick[lane] = tick;
     lane_restart_left[lane] = 0;
     lock_earliest[lane] = 64'h7FFF_FFFF_FFFF_FFFF;
     lock_low_from[lane] = lock_fall_tick();
@@ -655,6 +687,40 @@ module suhail_tr_tb;
     end
   endfunction
 
+  // LOCK_LOST
+  function automatic void clear_lock_lost(logic [7:0] bits);
+    top_value[REG_LOCK_LOST][7:0] &= ~bits;
+    lost_unsure &= ~bits;
+    for (int i = 0; i < LANES; i++)
+      if (bits[i])
+        lost_clear_tick[i] = tick;
+  endfunction
+
+  // A fall of sb_lock is a loss unless CTRL stopped the lane, by the reply of the write that did so. The
+  // lane may already run again by then. A stopped lane that falls on the dump's own timing may have lost
+  // lock by the dump before the write took effect.
+  function automatic void track_lock_lost();
+    logic [7:0] fallen;
+    bit stopping;
+    fallen = lost_lock_before & ~sb_lock;
+    lost_lock_before = sb_lock;
+    if (!reset_acted || core_in_reset || scan_state)
+      return;
+    for (int i = 0; i < LANES; i++) begin
+      if (fallen[i] !== 1'b1)
+        continue;
+      stopping = lane_stopped(i) || tick <= lane_stop_tick[i] + stream_latency;
+      if (stopping && fall_delay >= 0 && tick - dump_beat_tick == fall_delay) begin
+        top_value[REG_LOCK_LOST][i] = 1'b1;
+        lost_unsure[i] = 1'b1;
+      end else if (!stopping) begin
+        top_value[REG_LOCK_LOST][i] = 1'b1;
+        if (latency_known && tick + 1 - lost_clear_tick[i] <= stream_latency)
+          lost_unsure[i] = 1'b1;
+      end
+    end
+  endfunction
+
   // expected reply of one word
   function automatic void word_reply(bit write, logic [15:0] address, logic [31:0] data, inout reply_t reply);
     logic [31:0] field;
@@ -680,6 +746,10 @@ module suhail_tr_tb;
           reply.status = STATUS_REFUSED;
         end else if (register == REG_SLIP && (data & field) > MAX_SLIP) begin
           reply.status = STATUS_REFUSED;
+        end else if (register == REG_LOCK_LOST) begin
+          clear_lock_lost(data[7:0]);
+          reply.data_mask = ~field;
+          reply.check = CHECK_LOCK_LOST;
         end else if (access == ACCESS_RW1C) begin
           top_value[register] = top_value[register] & ~(data & field);
           reply.data = top_value[register];
@@ -695,6 +765,12 @@ module suhail_tr_tb;
           ACCESS_CONST: reply.data = ID_VALUE;
           ACCESS_RW, ACCESS_RW1C: begin
             reply.data = top_value[register];
+
+            // bits of LOCK_LOST set by the hardware are judged at the reply
+            if (register == REG_LOCK_LOST) begin
+              reply.data_mask = ~field;
+              reply.check = CHECK_LOCK_LOST;
+            end
           end
           default: begin
             reply.data_mask = ~field;
@@ -866,6 +942,8 @@ module suhail_tr_tb;
       sample_beats++;
       samples_since_reset++;
       entry.sample_number = samples_since_reset;
+      if (samples_since_reset % DUMP_SAMPLES == 0)
+        dump_beat_tick = tick;
       if (dump_gap > 0 && samples_since_reset % DUMP_SAMPLES == 0)
         gap_left = dump_gap;
       for (int i = 0; i < LANES; i++) begin
@@ -895,6 +973,8 @@ module suhail_tr_tb;
     if (core_in_reset)
       entry.kind = BEAT_IDLE;
     history[slot] = entry;
+    lost_history[slot] = top_value[REG_LOCK_LOST][7:0];
+    lost_unsure_history[slot] = lost_unsure;
     lock_history[slot] = sb_lock;
     restart_history[slot] = restart_mask();
     ack_history[slot] = sb_rate_ack;
@@ -1132,6 +1212,9 @@ module suhail_tr_tb;
     logic [7:0] restart_or;
     bit ack_and;
     bit ack_or;
+    logic [7:0] lost_and;
+    logic [7:0] lost_or;
+    logic [7:0] lost_either;
     int slot;
     data = m_axis_tdata[31:0];
     address = m_axis_tdata[47:32];
@@ -1153,6 +1236,20 @@ module suhail_tr_tb;
     if (((data ^ reply.data) & reply.data_mask) !== 32'h0)
       fail($sformatf("reply %0d to address %04h: data %08h, expected %08h under mask %08h",
                      reply.id, reply.address, data, reply.data, reply.data_mask));
+    if (reply.check == CHECK_LOCK_LOST && status == STATUS_OK) begin
+      lost_and = 8'hFF;
+      lost_or = 8'h00;
+      lost_either = 8'h00;
+      for (longint t = reply.request_tick; t <= tick; t++) begin
+        slot = int'(t % HISTORY);
+        lost_and &= lost_history[slot];
+        lost_or |= lost_history[slot];
+        lost_either |= lost_unsure_history[slot];
+      end
+      if ((((data[7:0] & ~lost_or) | (~data[7:0] & lost_and)) & ~lost_either) != 8'h00)
+        fail($sformatf("reply %0d: LOCK_LOST %02h, expected between %02h and %02h (%02h either way)",
+                       reply.id, data[7:0], lost_and, lost_or, lost_either));
+    end
     if (reply.check == CHECK_STATUS && status == STATUS_OK) begin
       lock_and = 8'hFF;
       lock_or = 8'h00;
@@ -1462,6 +1559,7 @@ module suhail_tr_tb;
       #(IO_DELAY_NS);
       tick++;
       accepted = bus_valid && tready_before && rst_before && !core_in_reset;
+      track_lock_lost();
       accept_beat(accepted);
       if (tick >= trace_from && tick < trace_to)
         $display("trace %0d: in %s%s out v%b u%b l%b d%016h ready %b lock %02h",
@@ -1641,7 +1739,7 @@ module suhail_tr_tb;
     test_mode = 1'b0;
     rst_n = 1'b0;
     core_in_reset = 1'b1;
-    reset_assert_tick = 0;
+    reset_assert_tick = tick;
     wait_ticks(RESET_CYCLES + 8);
     if (sb_rate_sel)
       clock_select = 1;
@@ -1715,6 +1813,20 @@ module suhail_tr_tb;
     if (reply_beats + dropped_requests != config_beats)
       fail($sformatf("%0d replies for %0d request beats, %0d of them dropped by a core reset",
                      reply_beats, config_beats, dropped_requests));
+
+    // A second test in the same run starts from a core reset, once this one has returned. Sign-off
+    // takes at most twelve runs.
+    if (next_test != "") begin
+      test_name = next_test;
+      next_test = "";
+      traffic_on = 1'b0;
+      stop_at_sample = -1;
+      acquired = 1'b0;
+      acquire_request = 1'b0;
+      lock_hold = 8'h00;
+      $display("test %s follows, %0d errors so far", test_name, errors);
+      return;
+    end
     check_sample_statistics();
     $display("%0d errors", errors);
     if (errors == 0)
@@ -2231,6 +2343,7 @@ module suhail_tr_tb;
 
   // rate change seen at sb_rate_ack
   function automatic void rate_changed();
+    lock_at_ack = sb_lock;
     for (int i = 0; i < LANES; i++) begin
       lock_hold[i] = 1'b0;
       lock_low_from[i] = tick + RATE_ACK_CYCLES;
@@ -2594,6 +2707,7 @@ module suhail_tr_tb;
     void'(queue_write({8'h00, REG_SIGMA + 8'd2}, '{32'h1}));
     void'(queue_write({8'h00, REG_LANE_SLIPS + 8'd6}, '{32'h1, 32'h1}));
     void'(queue_write({8'h00, REG_COMMON_SLIPS}, '{32'hFFFF_FFFF}));
+    // 0x06 is LOCK_LOST from release 1.4 and takes its word, so 0x07 alone is refused here
     void'(queue_write({8'h00, 8'h06}, '{32'h1, 32'h1}));
     void'(queue_write({8'h00, 8'h3F}, '{32'h1}));
     id = queue_write({8'h00, REG_OVERFLOW}, '{32'hFFFF_FFFF});
@@ -3388,6 +3502,7 @@ module suhail_tr_tb;
       wait_locked(8'(1 << lane), 3000, taken);
       $display("tick %0d: lane %0d in lock again %0d cycles after its reset, %0d sample beats after its lock count allowed",
                tick, lane, taken, lock_rise_delay[lane]);
+      expect_lock_lost(32'h0, $sformatf("LOCK_LOST after lane %0d was reset in lock", lane));
 
       // the lane restarts on its held phase, so its first dumps already count
       if (lock_rise_delay[lane] >= DUMP_SAMPLES)
@@ -3610,6 +3725,9 @@ module suhail_tr_tb;
     wait_ticks(500);
     lane_restart_moved(3);
     wait_ticks(500);
+
+    // lanes disabled or reset through CTRL while in lock set no LOCK_LOST bit, from release 1.4
+    expect_lock_lost(32'h0, "LOCK_LOST after lanes were disabled in lock");
     finish_run();
   endtask
 
@@ -3670,6 +3788,10 @@ module suhail_tr_tb;
       wait_reply(id + 1);
       if (reply_value.exists(id + 1) && reply_value[id + 1][8] !== sb_rate_sel)
         fail("STATUS.rate does not show the new rate");
+
+      // every lane in lock at the ack sets its LOCK_LOST bit, from release 1.4
+      expect_lock_lost(32'(lock_at_ack), "LOCK_LOST after the rate change");
+      write_lost_words('{32'hFF}, '{32'h0}, "LOCK_LOST after the rate change");
       void'(queue_read({8'h00, REG_THETA}, 2));
       wait_ticks(300);
     end
@@ -3891,6 +4013,465 @@ module suhail_tr_tb;
     finish_run();
   endtask
 
+  // One dump on which every lane in lock leaves it, with LOCK's threshold at 0 for that dump alone. The
+  // stream is held one sample beat short of the dump, and single-word packets of one kind go out around
+  // the dump beat, each data beat at an offset in cycles from it. The dump beat may fall between a header
+  // and its data beat. Offsets that did not fit are returned for the next trial.
+  task automatic sweep_trial(int kind, int offsets [$], output int placed [$], output int ids [$], output int left [$],
+                             output longint dump_tick, output longint fall_tick);
+    config_beat_t slots [$];
+    int first_slot;
+    int next_free;
+    int header_slot;
+    int id;
+    logic [15:0] address;
+    longint stop;
+    longint start;
+    placed.delete();
+    ids.delete();
+    left.delete();
+    lock_hold = 8'h00;
+    hold_before_dump(1, stop);
+    write_word({8'h00, REG_LOCK}, LOCK_ALWAYS_LOST);
+
+    // slots from the first header on, the dump beat in slot 0 and idle cycles in the gaps
+    address = {8'h00, kind == SWEEP_STATUS ? REG_STATUS : kind == SWEEP_DISABLE ? REG_CTRL : REG_LOCK_LOST};
+    first_slot = offsets.size() > 0 && offsets[0] < 2 ? offsets[0] - 2 : 0;
+    next_free = first_slot;
+    foreach (offsets[k]) begin
+      header_slot = offsets[k] - 1 == 0 ? offsets[k] - 2 : offsets[k] - 1;
+      if (offsets[k] == 0 || header_slot < next_free || placed.size() == LANES) begin
+        left.push_back(offsets[k]);
+        continue;
+      end
+      while (slots.size() <= offsets[k] - first_slot)
+        slots.push_back(sweep_gap(slots.size() + first_slot == 0));
+      id = next_beat_id;
+      next_beat_id += 2;
+      slots[header_slot - first_slot] = sweep_beat(id, header(kind >= SWEEP_WRITE ? OP_WRITE : OP_READ, address, 1), 1'b0);
+      slots[offsets[k] - first_slot] = sweep_beat(id + 1, kind == SWEEP_WRITE ? 32'(1 << placed.size()) :
+                                                  kind == SWEEP_DISABLE ? CTRL_RESET & ~((32'h2 << placed.size()) - 1) : 32'h0, 1'b1);
+      placed.push_back(offsets[k]);
+      ids.push_back(id + 1);
+      next_free = offsets[k] + 1;
+    end
+    while (slots.size() <= -first_slot)
+      slots.push_back(sweep_gap(slots.size() + first_slot == 0));
+    foreach (slots[k])
+      config_queue.push_back(slots[k]);
+    stop_at_sample = stop;
+
+    // every lane falls on one edge, where no write stops lanes
+    start = tick;
+    while (sb_lock !== 8'h00) begin
+      @(tick_event);
+      if (sb_lock !== 8'hFF && sb_lock !== 8'h00 && kind != SWEEP_DISABLE)
+        fail($sformatf("sb_lock %02h, the lanes left lock on different edges", sb_lock));
+      if (tick - start > 4 * DUMP_SAMPLES) begin
+        fail("no loss of lock with a lock threshold of 0");
+        break;
+      end
+    end
+    fall_tick = kind == SWEEP_DISABLE ? dump_beat_tick + fall_delay : tick;
+    dump_tick = dump_beat_tick;
+    settle_config();
+    write_word({8'h00, REG_LOCK}, LOCK_ONE_DUMP);
+    stop_at_sample = -1;
+    if (kind != SWEEP_DISABLE && fall_tick - dump_tick != fall_delay)
+      fail($sformatf("sb_lock fell %0d cycles after the dump beat, %0d for one lane in traffic", fall_tick - dump_tick, fall_delay));
+  endtask
+
+  function automatic config_beat_t sweep_gap(bit dump);
+    config_beat_t beat;
+    beat.data = 32'h0;
+    beat.last = 1'b0;
+    beat.gap = dump ? GAP_SAMPLE : GAP_IDLE;
+    beat.id = -1;
+    return beat;
+  endfunction
+
+  function automatic config_beat_t sweep_beat(int id, logic [31:0] data, bit last);
+    config_beat_t beat;
+    beat.data = data;
+    beat.last = last;
+    beat.gap = GAP_NONE;
+    beat.id = id;
+    return beat;
+  endfunction
+
+  // Requests at every tick from low to high, counted from the fall of sb_lock, in as many trials as it
+  // takes. Each reply comes with its request's tick from the fall and its trial, and each trial gives
+  // LOCK_LOST after it.
+  task automatic sweep(int kind, int low, int high, output int at [$], output logic [31:0] seen [$], output int trial_of [$],
+                       output logic [7:0] finals [$]);
+    int offsets [$];
+    int placed [$];
+    int ids [$];
+    int left [$];
+    longint dump_tick;
+    longint fall_tick;
+    longint taken;
+    logic [31:0] value;
+    at.delete();
+    seen.delete();
+    trial_of.delete();
+    finals.delete();
+    for (int o = low + fall_delay; o <= high + fall_delay; o++)
+      if (o != 0)
+        offsets.push_back(o);
+    for (int trial = 0; trial == 0 || offsets.size() > 0; trial++) begin
+      write_word({8'h00, REG_LOCK_LOST}, 32'hFF);
+      sweep_trial(kind, offsets, placed, ids, left, dump_tick, fall_tick);
+      if (placed.size() == 0 && kind != SWEEP_NONE) begin
+        fail("no request of the sweep could be placed");
+        break;
+      end
+      read_word({8'h00, REG_LOCK_LOST}, value);
+      finals.push_back(value[7:0]);
+      if (kind == SWEEP_DISABLE)
+        write_word({8'h00, REG_CTRL}, CTRL_RESET);
+      foreach (placed[k]) begin
+        at.push_back(int'(request_tick[ids[k]] - fall_tick));
+        seen.push_back(reply_value[ids[k]]);
+        trial_of.push_back(trial);
+      end
+      offsets = left;
+      wait_locked(8'hFF, RESTART_SAMPLES + 16 * DUMP_SAMPLES, taken);
+    end
+  endtask
+
+  // Lane i alone is moved half a sample off its symbol, with LOCK's count at 1, so that it leaves lock on
+  // the next dump and locks again once its skew loop has pulled in the move. The move is made towards
+  // zero, so that SIGMA_i stays far from a slip.
+  task automatic lose_one_lane(int lane, output longint delay);
+    longint start;
+    real move;
+    move = lane_timing[lane] > 0.0 ? -LANE_MOVE : LANE_MOVE;
+    lock_hold[lane] = 1'b0;
+    lane_settled[lane] = 1'b0;
+    source[lane].move(move);
+    lane_timing[lane] += move;
+    start = tick;
+    while (sb_lock[lane] !== 1'b0) begin
+      @(tick_event);
+      if (tick - start > 4 * DUMP_SAMPLES) begin
+        fail($sformatf("lane %0d did not leave lock half a sample off its symbol", lane));
+        break;
+      end
+    end
+    delay = tick - dump_beat_tick;
+  endtask
+
+  // The lane may lock and fall again once or twice while its loop settles, with LOCK's count at 1. It
+  // is taken as settled once it has stayed in lock for three dumps.
+  task automatic wait_steady_lock(int lane);
+    longint start;
+    longint since;
+    start = tick;
+    since = -1;
+    while (since < 0 || samples_since_reset - since < 3 * DUMP_SAMPLES) begin
+      @(tick_event);
+      if (sb_lock[lane] !== 1'b1)
+        since = -1;
+      else if (since < 0)
+        since = samples_since_reset;
+      if (tick - start > 32 * DUMP_SAMPLES) begin
+        fail($sformatf("lane %0d did not stay in lock for three dumps", lane));
+        break;
+      end
+    end
+    lock_hold[lane] = 1'b1;
+  endtask
+
+  // write packets of one word each, back to back, and the reply of each
+  task automatic write_lost_words(logic [31:0] values [$], logic [31:0] expected [$], string what);
+    int first [$];
+    foreach (values[k])
+      first.push_back(queue_write({8'h00, REG_LOCK_LOST}, '{values[k]}));
+    foreach (values[k])
+      expect_value(first[k] + 1, expected[k], $sformatf("%s, reply to a write of %02h", what, values[k]));
+  endtask
+
+  task automatic expect_lock_lost(logic [31:0] value, string what);
+    int id;
+    id = queue_read({8'h00, REG_LOCK_LOST}, 1);
+    expect_value(id + 1, value, what);
+  endtask
+
+  // a CTRL write, and a read of LOCK_LOST whose header takes the next beat
+  task automatic ctrl_then_lock_lost(logic [31:0] ctrl, logic [31:0] value, string what);
+    int write;
+    int read;
+    write = queue_write({8'h00, REG_CTRL}, '{ctrl});
+    read = queue_read({8'h00, REG_LOCK_LOST}, 1);
+    expect_value(read + 1, value, what);
+    if (request_tick[read] != request_tick[write + 1] + 1)
+      fail($sformatf("%s: read %0d cycles after the CTRL write", what, request_tick[read] - request_tick[write + 1]));
+  endtask
+
+  // rst_n in mid-traffic with a request in flight, and a read of LOCK_LOST offered through the reset
+  task automatic core_reset_read();
+    int id;
+    longint rise;
+    void'(queue_read({8'h00, REG_LOCK_LOST}, 1));
+    wait_ticks(4);
+    reset_request = 1'b1;
+    wait (core_in_reset);
+    reset_request = 1'b0;
+    traffic_on = 1'b0;
+    dropped_requests += expected_replies.size();
+    expected_replies.delete();
+    config_queue.delete();
+    parse_state = PARSE_HEADER;
+    acquired = 1'b0;
+    acquire_request = 1'b0;
+    lock_hold = 8'h00;
+    id = queue_read({8'h00, REG_LOCK_LOST}, 1);
+    wait_ticks(RESET_CYCLES + random.range(0, 8));
+    @(negedge clk_a);
+    rst_n = 1'b1;
+    reset_register_model();
+    for (int i = 0; i < LANES; i++)
+      lane_restarts(i);
+    samples_since_reset = 0;
+    new_history();
+    core_in_reset = 1'b0;
+    reset_release_tick = tick;
+    rise = -1;
+    while (rise < 0) begin
+      @(tick_event);
+      if (s_axis_tready === 1'b1)
+        rise = tick;
+      if (tick - reset_release_tick > READY_LIMIT) begin
+        fail("s_axis_tready did not rise after the reset");
+        rise = tick;
+      end
+    end
+    expect_value(id + 1, 32'h0, "LOCK_LOST read offered through the core reset");
+    if (request_tick.exists(id) && request_tick[id] != rise + 1)
+      fail($sformatf("request offered through the reset accepted at tick %0d, tready rose at %0d", request_tick[id], rise));
+    traffic_on = 1'b1;
+    lock_and_acquire(8000);
+  endtask
+
+  task automatic test_lock_lost();
+    int order [LANES];
+    int other;
+    int swap;
+    int at [$];
+    logic [31:0] seen [$];
+    int trial_of [$];
+    logic [7:0] finals [$];
+    int edge_delay;
+    int last_locked;
+    int first_lost;
+    int coincident;
+    int last_clear;
+    int first_set;
+    int on_edge;
+    int after_edge;
+    logic [7:0] expected;
+    logic [7:0] cleared;
+    logic [7:0] kept;
+    longint delay;
+    longint taken;
+    int lane [4];
+    real theta;
+    real sigma [LANES];
+    real largest;
+    longint from_select;
+    longint from_ack;
+    longint start;
+    run_clk_b = 1'b1;
+    choose_lanes(40, timing_spread, 1'b0);
+    build_sources();
+    start_run();
+    expect_lock_lost(32'h0, "LOCK_LOST after the reset");
+    lock_and_acquire(8000);
+    for (int i = 0; i < LANES; i++)
+      order[i] = i;
+    for (int i = LANES - 1; i > 0; i--) begin
+      other = random.range(0, i);
+      swap = order[i];
+      order[i] = order[other];
+      order[other] = swap;
+    end
+
+    // each lane in turn leaves lock in traffic, and its bit alone is set and kept until a 1 is written
+    write_word({8'h00, REG_LOCK}, LOCK_ONE_DUMP);
+    fall_delay = -1;
+    foreach (order[k]) begin
+      lose_one_lane(order[k], delay);
+      if (fall_delay < 0)
+        fall_delay = delay;
+      else if (delay != fall_delay)
+        fail($sformatf("lane %0d left lock %0d cycles after its dump beat, lane %0d after %0d", order[k], delay, order[0], fall_delay));
+      wait_ticks(stream_latency + 2);
+      expect_lock_lost(32'(1 << order[k]), $sformatf("LOCK_LOST after lane %0d left lock", order[k]));
+      wait_steady_lock(order[k]);
+      expect_lock_lost(32'(1 << order[k]), $sformatf("LOCK_LOST after lane %0d locked again", order[k]));
+      write_lost_words('{32'h0, 32'hFF & ~(32'h1 << order[k]), 32'h1 << order[k]},
+                       '{32'h1 << order[k], 32'h1 << order[k], 32'h0}, $sformatf("LOCK_LOST of lane %0d", order[k]));
+      expect_lock_lost(32'h0, $sformatf("LOCK_LOST after lane %0d's bit was cleared", order[k]));
+      wait_ticks(2 * DUMP_SAMPLES);
+      lane_settled[order[k]] = 1'b1;
+    end
+    $display("tick %0d: every lane left lock once, sb_lock falling %0d cycles after the dump beat", tick, fall_delay);
+
+    // The edge on which a request is carried out, from reads of STATUS against the fall of sb_lock. A
+    // read sampled on the edge of the fall still shows the lock.
+    sweep(SWEEP_STATUS, -stream_latency - 2, 2, at, seen, trial_of, finals);
+    last_locked = -1000;
+    first_lost = 1000;
+    foreach (at[k]) begin
+      if (seen[k][7:0] === 8'hFF && at[k] > last_locked)
+        last_locked = at[k];
+      if (seen[k][7:0] === 8'h00 && at[k] < first_lost)
+        first_lost = at[k];
+      if (seen[k][7:0] !== 8'hFF && seen[k][7:0] !== 8'h00)
+        fail($sformatf("STATUS lock %02h %0d cycles from the fall of sb_lock", seen[k][7:0], at[k]));
+    end
+    edge_delay = -last_locked;
+    if (first_lost != last_locked + 1 || edge_delay < 1 || edge_delay > stream_latency)
+      fail($sformatf("STATUS reads show the lock up to %0d and none from %0d cycles from the fall of sb_lock", last_locked, first_lost));
+    $display("tick %0d: a request is carried out on edge %0d after its beat", tick, edge_delay);
+
+    // reads about the setting edge, one cycle after the fall, where the read sampled on it returns the bits clear
+    sweep(SWEEP_READ, -edge_delay - 2, -edge_delay + 3, at, seen, trial_of, finals);
+    on_edge = 0;
+    after_edge = 0;
+    foreach (at[k]) begin
+      expected = at[k] + edge_delay > 1 ? 8'hFF : 8'h00;
+      if (seen[k] !== 32'(expected))
+        fail($sformatf("LOCK_LOST read %0d cycles from the fall of sb_lock gave %08h, expected %02h", at[k], seen[k], expected));
+      on_edge += at[k] + edge_delay == 1;
+      after_edge += at[k] + edge_delay == 2;
+    end
+    if (on_edge != 1 || after_edge != 1)
+      fail($sformatf("%0d reads sampled on the setting edge and %0d on the next, expected one each", on_edge, after_edge));
+
+    // Writes of 1 about the setting edge, each to the bit of its place in the trial. One write meets the
+    // loss, which wins, and its reply shows every bit set.
+    sweep(SWEEP_WRITE, -edge_delay - 2, -edge_delay + 4, at, seen, trial_of, finals);
+    coincident = 0;
+    for (int trial = 0; trial < finals.size(); trial++) begin
+      cleared = 8'h00;
+      for (int k = 0, place = 0; k < at.size(); k++)
+        if (trial_of[k] == trial) begin
+          if (at[k] + edge_delay < 1)
+            expected = 8'h00;
+          else if (at[k] + edge_delay == 1)
+            expected = 8'hFF;
+          else begin
+            cleared |= 8'(1 << place);
+            expected = ~cleared;
+          end
+          coincident += at[k] + edge_delay == 1;
+          if (seen[k] !== 32'(expected))
+            fail($sformatf("write of 1 to LOCK_LOST bit %0d %0d cycles from the fall of sb_lock answered %08h, expected %02h",
+                           place, at[k], seen[k], expected));
+          place++;
+        end
+      expected = ~cleared;
+      if (finals[trial] !== expected)
+        fail($sformatf("LOCK_LOST %02h after the writes of trial %0d, expected %02h", finals[trial], trial, expected));
+    end
+    if (coincident != 1)
+      fail($sformatf("%0d writes met the loss on its edge, expected one", coincident));
+    $display("tick %0d: LOCK_LOST swept with reads and writes, %0d read on the setting edge, %0d write on it",
+             tick, on_edge, coincident);
+
+    // CTRL writes about the fall, each disabling one more lane. A lane's loss is not set where its write
+    // took effect before the dump decided it, and set where the dump came first. The edge between the two
+    // is not given, so it is only required to be one edge within L cycles before the fall.
+    sweep(SWEEP_DISABLE, -stream_latency - 2, 2, at, seen, trial_of, finals);
+    last_clear = -1000;
+    first_set = 1000;
+    for (int trial = 0; trial < finals.size(); trial++)
+      for (int k = 0, place = 0; k < at.size(); k++)
+        if (trial_of[k] == trial) begin
+          if (!finals[trial][place] && at[k] > last_clear)
+            last_clear = at[k];
+          if (finals[trial][place] && at[k] < first_set)
+            first_set = at[k];
+          place++;
+          if (k + 1 == at.size() || trial_of[k + 1] != trial)
+            if ((finals[trial] >> place) != 8'hFF >> place)
+              fail($sformatf("LOCK_LOST %02h after trial %0d, lanes %0d to 7 stayed enabled", finals[trial], trial, place));
+        end
+    if (first_set <= last_clear || first_set > 0 || last_clear < -stream_latency)
+      fail($sformatf("disabling writes up to %0d cycles from the fall of sb_lock hid the loss, from %0d they did not",
+                     last_clear, first_set));
+    $display("tick %0d: a write that disables a lane %0d cycles before the dump's fall of sb_lock leaves its loss set",
+             tick, -first_set);
+
+    // every bit set, then two cleared
+    for (int k = 0; k < 4; k++)
+      lane[k] = order[k];
+    sweep(SWEEP_NONE, 0, 0, at, seen, trial_of, finals);
+    kept = 8'hFF & ~8'(1 << lane[0]) & ~8'(1 << lane[2]);
+    write_lost_words('{32'hFF & ~32'(kept)}, '{32'(kept)}, "LOCK_LOST with two bits cleared");
+
+    // Each lane's SLIPS has the low address 0x06 too, and must not show LOCK_LOST. No lane slips at 0 ppm
+    // with its timing within half a sample.
+    for (int i = 0; i < LANES; i++) begin
+      first_set = queue_read({8'(i + 1), LANE_REG_SLIPS}, 1);
+      expect_value(first_set + 1, 32'h0, $sformatf("lane %0d SLIPS with LOCK_LOST at %02h", i, kept));
+    end
+
+    // lanes 0 and 1 of the order disabled in lock, the first with its bit clear and the second with it set
+    if (sb_lock !== 8'hFF)
+      fail($sformatf("sb_lock %02h before lanes were disabled in lock", sb_lock));
+    ctrl_then_lock_lost(CTRL_RESET & ~(32'h1 << lane[0]) & ~(32'h1 << lane[1]), 32'(kept),
+                        "LOCK_LOST right after two lanes in lock were disabled");
+    wait_ticks(4 * DUMP_SAMPLES);
+    if ((sb_lock & (8'(1 << lane[0]) | 8'(1 << lane[1]))) !== 8'h00)
+      fail($sformatf("sb_lock %02h with lanes %0d and %0d disabled", sb_lock, lane[0], lane[1]));
+    expect_lock_lost(32'(kept), "LOCK_LOST with two lanes disabled");
+    ctrl_then_lock_lost(CTRL_RESET, 32'(kept), "LOCK_LOST right after two lanes were enabled again");
+    wait_locked(8'(1 << lane[0]) | 8'(1 << lane[1]), RESTART_SAMPLES + 8 * DUMP_SAMPLES, taken);
+    expect_lock_lost(32'(kept), "LOCK_LOST after two lanes restarted and locked again");
+
+    // lane 2 of the order reset alone, its bit clear, and then lane 3, its bit set
+    for (int k = 2; k < 4; k++) begin
+      if (sb_lock[lane[k]] !== 1'b1)
+        fail($sformatf("lane %0d not in lock before its reset", lane[k]));
+      ctrl_then_lock_lost(CTRL_RESET | (32'h100 << lane[k]), 32'(kept),
+                          $sformatf("LOCK_LOST right after lane %0d was reset in lock", lane[k]));
+      wait_ticks(random.range(20, 80));
+      ctrl_then_lock_lost(CTRL_RESET, 32'(kept), $sformatf("LOCK_LOST right after lane %0d's reset ended", lane[k]));
+      wait_locked(8'(1 << lane[k]), RESTART_SAMPLES + 8 * DUMP_SAMPLES, taken);
+    end
+    expect_lock_lost(32'(kept), "LOCK_LOST after lane resets");
+
+    // the core reset clears every bit
+    wait_ticks(random.range(0, 60));
+    core_reset_read();
+
+    // Lanes 0 and 1 of the order restarting, and so not in lock, when the rate changes. Every other lane
+    // sets its bit.
+    void'(queue_write({8'h00, REG_CTRL}, '{CTRL_RESET | (32'h100 << lane[0]) | (32'h100 << lane[1])}));
+    void'(queue_write({8'h00, REG_CTRL}, '{CTRL_RESET}));
+    start = tick;
+    loop_phases(theta, sigma, largest);
+    while (largest > SWITCH_PHASE_LIMIT) begin
+      wait_ticks(200);
+      loop_phases(theta, sigma, largest);
+      if (tick - start > 12000) begin
+        fail("lane phases did not come within the switch limit");
+        break;
+      end
+    end
+    if (restart_mask() != (8'(1 << lane[0]) | 8'(1 << lane[1])))
+      fail($sformatf("lanes %02h out of the reduction before the rate switch", restart_mask()));
+    switch_rate(1'b1, 1'b0, from_select, from_ack);
+    expected = 8'hFF & ~8'(1 << lane[0]) & ~8'(1 << lane[1]);
+    if (lock_at_ack !== expected)
+      fail($sformatf("sb_lock %02h at the rate change, expected %02h", lock_at_ack, expected));
+    expect_lock_lost(32'(expected), "LOCK_LOST after a rate switch with two lanes restarting");
+    finish_run();
+  endtask
+
   task automatic run_test();
     case (test_name)
       "workload": test_workload();
@@ -3903,6 +4484,7 @@ module suhail_tr_tb;
       "rate_switch": test_rate_switch();
       "test_mode": test_test_mode();
       "random": test_random();
+      "lock_lost": test_lock_lost();
       default: begin
         fail($sformatf("unknown test %s", test_name));
         $display("BENCH FAIL");
@@ -3921,6 +4503,8 @@ module suhail_tr_tb;
     timing_spread = 0.35;
     start_rate = 0;
     void'($value$plusargs("test=%s", test_name));
+    next_test = "";
+    void'($value$plusargs("then=%s", next_test));
     void'($value$plusargs("seed=%d", seed));
     void'($value$plusargs("period_ns=%f", period_a));
     void'($value$plusargs("ppm=%f", ppm));
@@ -3984,6 +4568,8 @@ module suhail_tr_tb;
       history[k].kind = BEAT_NONE;
       history[k].tick = -1;
       lock_history[k] = 8'h00;
+      lost_history[k] = 8'h00;
+      lost_unsure_history[k] = 8'h00;
       restart_history[k] = 8'h00;
       ack_history[k] = 1'b0;
     end
@@ -3994,7 +4580,9 @@ module suhail_tr_tb;
     packet_word = 0;
     discard_status = 8'h0;
     init_register_defaults();
+    lost_lock_before = 8'h00;
     for (int i = 0; i < LANES; i++) begin
+      lane_stop_tick[i] = -1000;
       lane_restart_left[i] = 0;
       lane_restart_event[i] = 0;
       lock_earliest[i] = 0;
@@ -4056,6 +4644,8 @@ module suhail_tr_tb;
     min_change_ns = 1.0e9;
     min_change_limit_ns = period_a * 0.99;
     relock_worst = 0;
+    dump_beat_tick = -1;
+    fall_delay = -1;
 
     $display("test %s, seed %0d, clk_a period %0.6f ns, %0.1f ppm", test_name, seed, period_a, ppm);
     fork
@@ -4065,6 +4655,9 @@ module suhail_tr_tb;
       cycle_loop();
       watchdog();
     join_none
+    run_test();
+
+    // only a test handed on by +then returns here
     run_test();
   end
 
