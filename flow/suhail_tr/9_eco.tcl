@@ -13,7 +13,8 @@ run_hook eco
 # switching neighbours and the repair above does not reach, since its quick extraction puts the Kalman
 # filter far below them. Each output port below carries hold buffers behind the gate that clears it
 # with the core reset, so the reset's long path pays for the register's short one. The buffers move
-# onto the gate's register input, where they keep the hold of the register's path alone.
+# onto the gate's register input, where they keep the hold of the register's path alone, all but the
+# one that drives the pin, since a port must not meet logic without a buffer.
 set eco_output_ports {m_axis_tuser[3]}
 
 # A short path into a register behind a clock gate, timed in shift at FF, gets one delay buffer at
@@ -69,12 +70,13 @@ foreach port $eco_output_ports {
       lappend data_inputs $iterm
     }
   }
-  if {![llength $chain] || [llength $data_inputs] != 1 || [llength [signal_inputs $gate]] != 2} {
+  if {[llength $chain] < 2 || [llength $data_inputs] != 1 || [llength [signal_inputs $gate]] != 2} {
     error "ECO: $port is not driven through buffers by a two-input gate with one register input"
   }
-  set masters [lmap inst $chain { [$inst getMaster] getName }]
-  remove_buffers [lmap inst $chain { get_cells [string map {[ \\[ ] \\]} [$inst getName]] }]
-  lappend touched [$bterm getNet]
+  set moved [lrange $chain 1 end]
+  set masters [lmap inst $moved { [$inst getMaster] getName }]
+  remove_buffers [lmap inst $moved { get_cells [string map {[ \\[ ] \\]} [$inst getName]] }]
+  lappend touched [$driver getNet]
   set load [pin_of [lindex $data_inputs 0]]
   foreach master [lreverse $masters] {
     lappend added [insert_buffer -buffer_cell $master -load_pins $load -location [centre $gate] \
