@@ -529,3 +529,8 @@ worked through the RTL or run on the layout.
        0.2 ps. The tap stays the smallest load that a release net takes.
      - make handoff-check-eco (flat output setup); runs/release-1.4.rst,
        Hand-off views
+
+From release 1.5 the top is laid out from RTL that holds LOCK_LOST, so L5,
+L6, L7 and L9, which concern the patch of the routed netlist, apply to
+release 1.4 alone. The runs that cover L1 to L3 and L8 are the same on the
+release 1.5 layout (runs/release-1.5.rst).

@@ -1130,34 +1130,24 @@ test, named in its commit.
        columns and 11.88 um between rows, the band is 50.2 um high and the
        widening goes to the east and west margins (13.8 and 13.5 um).
 
-Release 1.4: LOCK_LOST
-----------------------
+Loss of lock
+------------
 
-Release 1.4 adds one top register, LOCK_LOST (interface, Lock and restart),
-as a functional ECO on the routed top of release 1.3. The lane, the outlines,
-the pins, the placement of every release cell and the clock tree stay as
-they are. The change to the RTL, the model and the bench is a patch
-(eco/lock_lost.patch) that the build applies to a copy of the frozen sources.
+LOCK_LOST (interface, Lock and restart) holds a sticky bit for each lane that
+has left lock. A lane leaves lock in one of three ways: through its dumps or a
+rate change while it runs, or because CTRL stops or resets it. Only the first
+two count. The restart logic registers, for each lane, that it was in lock,
+enabled, out of reset and in state RUN (lock_running), and a loss is that
+register set while the lock is clear. A stopped lane leaves state RUN one
+cycle before its lock clears, so the register is already clear when the lock
+falls. A detector that looked at CTRL in the cycle of the fall would set the
+bit for a lane disabled and enabled again by two writes two beats apart. The
+bit is set one cycle after sb_lock falls, and a write of 1 in the same cycle
+as a loss leaves it set, as for OVERFLOW.
 
-A lane leaves lock in one of three ways: through its dumps or a rate change
-while it runs, or because CTRL stops or resets it. Only the first two count.
-The restart logic registers, for each lane, that it was in lock, enabled,
-out of reset and in state RUN (lock_running), and a loss is that register
-set while the lock is clear. A stopped lane leaves state RUN one cycle before
-its lock clears, so the register is already clear when the lock falls. A
-detector that looked at CTRL in the cycle of the fall would set the bit for
-a lane disabled and enabled again by two writes two beats apart. The bit is
-set one cycle after sb_lock falls, and a write of 1 in the same cycle as a
-loss leaves it set, as for OVERFLOW.
-
-The patch joins the register multiplexer of release 1.3 at its end, so that
-the layout keeps the multiplexer's gates. LOCK_LOST's address decode and read
-value are kept as nets through synthesis, each changed response bit takes
-the old bit ORed with the read value, and the status bits take the old ones
-with the address 0x06 masked. That is 65 gates and 16 registers, against 276
-gates for cones copied whole, which missed setup by over a nanosecond at
-g1125 (runs/eco-01-patch.rst). The new gates read the release's nets through
-tap buffers placed at the drivers.
+Release 1.4 added the register as a functional ECO on the routed top of
+release 1.3 (runs/eco-01-patch.rst). From release 1.5 the top is laid out
+from RTL that holds it, by the flow of every other release.
 
 Power
 -----
@@ -1199,9 +1189,7 @@ chains stay the registers of both clock muxes and the reset synchronizers,
 which would stop clk_core or release a reset while shifting, and the SRAMs'
 contents. Resets are synchronous inside the lanes, and test_mode holds every
 reset released during shift. On entry to test the tester gives 4 scan_clk
-cycles before shifting. The sixteen registers of release 1.4 are scan flops
-that enter the top's chains, each just ahead of the nearest register that
-shares its clock.
+cycles before shifting.
 
 Budgets
 -------
