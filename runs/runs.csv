@@ -47,3 +47,9 @@ eco-01-patch whole cones,suhail_tr,eco_2_route g1125 layout,-1264.3,-476001.9,1.
 eco-01-patch joined with taps,suhail_tr,9_eco g1125 layout,-185.8,-141127.3,2.3,209,0,
 release-1.4,suhail_tr_eco,signoff g1062,89.1,0,6.2,,0,6650
 release-1.4,suhail_tr_eco,signoff g1125,36.8,0,6.2,,0,6650
+top-10-lock-lost-layout first layout,suhail_tr,flat coupled at g1125,-17.4,-17.4,-0.8,243,0,
+top-10-lock-lost-layout routed ECO,suhail_tr,flat coupled at g1125,3.3,0,6.6,243,0,
+release-1.5,suhail_tr,signoff g1062,89.1,0,9.9,,0,6560
+release-1.5,suhail_tr,signoff g1125,36.8,0,9.9,,0,6560
+release-1.5,tr_lane,signoff g1062,91.2,0,11.6,0,0,4374
+release-1.5,tr_lane,signoff g1125,38.9,0,11.6,0,0,4374
