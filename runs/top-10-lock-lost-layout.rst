@@ -36,8 +36,8 @@ The routed repair reaches neither end. Its quick extraction puts the Kalman
 filter some 180 ps short (as for every release since top-09, where the SPEF
 of the same layout meets it), and it ends its rounds with the rest
 unchanged. Asked to close every end within reach though the worst stays out
-of it, the repair gave the same database byte for byte. That try is not
-kept.
+of it, the repair gave the same rounds, and the finish report the same worst
+slack and TNS (-180.8 ps and -132,210 ps). That try is not kept.
 
 Fix
 ---
