@@ -4,7 +4,7 @@ release-1.5: the top laid out from RTL with LOCK_LOST
 Release 1.5 has the function of release 1.4. Its RTL, bench and model are
 release 1.4's, taken as the design's own sources instead of a patch on
 release 1.3's, and the top is laid out from them by the ordinary flow. The
-lane is release 1.3's, rebuilt byte for byte. The top's layout is new, and
+lane is release 1.3's, rebuilt from unchanged sources. The top's layout is new, and
 its repair stage ends with a targeted ECO on the routed database
 (runs/top-10-lock-lost-layout.rst).
 
