@@ -10,12 +10,14 @@ and the clock muxes. Every signal pin is on the south edge. The ports and their
 behaviour are specified in the Interface, and the clocks, resets and floorplan
 in the Specification.
 
-Measured figures in these notes are those of release 1.3, at speed grade
-g1062 unless g1125 is named, and the few that a section marks as release 1.2
-were not measured again. They come from the routed layouts of both levels that
-the hand-off views are written from, from flat timing of the whole block
-across both levels, and from each level's sign-off. Release 1.3 keeps release
-1.2's floorplans and power grids.
+Measured figures in these notes are those of release 1.5, at speed grade
+g1062 unless g1125 is named. They come from the routed layouts of both levels
+that the hand-off views are written from, from flat timing of the whole block
+across both levels, and from each level's sign-off. Release 1.5 lays out the
+top again and keeps the lane of release 1.3, rebuilt from unchanged sources,
+whose sign-off gives release 1.3's figures. The few figures that a section
+marks as those of an earlier release were not measured again. Release 1.5
+keeps release 1.2's floorplans and power grids.
 
 Outline and layers
 ------------------
@@ -57,9 +59,10 @@ pins and can cross it only on M7 (and on M5 for less than 2 um at a lane's
 edge). Both levels are repaired with the delay that switching neighbours add,
 and make check-crosstalk times the flat block with it in every mode and
 corner (Crosstalk below). The top's repair does not cure nets against the
-glitches that neighbours put on them, which would add about 16,600 buffers to
-the top for no gain in routability. The figures below are those of make
-checks (report-over-lanes) on the routed top of release 1.3.
+glitches that neighbours put on them. With those cures, a trial before release
+1.0 added about 16,600 buffers to the top for no gain in routability
+(runs/top-05-repair-cures.rst). The figures below are those of make checks
+(report-over-lanes) on the routed top of release 1.5.
 
 .. list-table::
    :header-rows: 1
@@ -71,35 +74,48 @@ checks (report-over-lanes) on the routed top of release 1.3.
      - Length over the lanes (um)
    * - smp_data, the sample stream
      - 512
-     - 17
-     - 1,634.9
+     - 77
+     - 7,404.9
    * - rd_data
      - 512
-     - 16
-     - 1,538.7
+     - 48
+     - 4,616.1
    * - Repair buffers on the upper row's long nets
      - 0
-     - 43
-     - 4,133.2
-   * - scan_in
-     - 32
-     - 12
-     - 1,154.0
+     - 59
+     - 5,671.1
+   * - ted_error
+     - 192
+     - 24
+     - 2,308.0
    * - ph_phase
      - 192
-     - 8
-     - 769.3
-   * - ix_value, rd_addr, ph_skip_index and cfg_valid
-     - 192
-     - 8
-     - 769.4
+     - 23
+     - 2,211.9
+   * - cfg_rdata
+     - 256
+     - 14
+     - 1,346.4
+   * - scan_in
+     - 32
+     - 9
+     - 865.5
+   * - ph_skip_index, ix_value, cfg_wdata, wr_index, rd_addr, cfg_valid and
+       ph_slip
+     - 528
+     - 32
+     - 3,077.4
+   * - cfg_addr, cfg_rvalid, ph_valid, rd_en, smp_valid and ted_valid
+     - 98
+     - 6
+     - 577.2
    * - Every other lane port
-     - 1,133
+     - 255
      - 0
      - 0
 
 Every net that runs over a lane serves the upper row (lanes 4 to 7) and
-crosses a lane of the lower row from south to north. The 2,573 nets into the
+crosses a lane of the lower row from south to north. The 2,577 nets into the
 lanes end at the lane pins on M5 and otherwise run in the band and the
 channels between the lanes, on M2 to M7.
 
@@ -109,8 +125,8 @@ Blockages and the upper layers
 The abstract obstructs every layer from M1 to M9 over the whole outline. The
 chip therefore routes nothing across the block and reaches the signal pins from
 the south only. Neither M8 nor M9 is left free for the chip's signals, and the
-chip's grid lands on the M9 straps. The straps of release 1.2, read from the
-routed top, which release 1.3 keeps:
+chip's grid lands on the M9 straps. The straps, read from the routed top of
+release 1.5, are those of release 1.2:
 
 .. list-table::
    :header-rows: 1
@@ -183,12 +199,12 @@ the edge.
 
 suhail_tr.pins lists every pin with its position, layer, direction and group,
 and suhail_tr.lef gives its shape. Every stream and sideband port has its
-register next to its pin. In the release 1.3 layout the farthest lies
-2.45 um from its pin among the stream inputs, 2.85 um among the stream
-outputs and 1.73 um among the sideband ports, and the first and last
-registers of the top's own scan chains lie within 9.69 um of theirs (the
-layout's finish report, run again on that layout at commit a370f4e:
-runs/reports/release-1.3-port-registers.txt).
+register next to its pin. In the release 1.5 layout the farthest lies
+2.45 um from its pin among the stream inputs, 2.77 um among the stream
+outputs and 1.73 um among the sideband ports (the layout's finish report).
+The first and last registers of the top's own scan chains lie within
+18.05 um of their pins, except the first register of chain 34
+(u_input_bank.input_data[334]), which lies 119.07 um from scan_in[34].
 
 Clocks
 ------
@@ -276,10 +292,10 @@ Insertion delay
 
 The chip's clock tree balances the block against the arrivals below, counted
 from each clock pin of the block, and are the same at both grades. They come
-from the clock arrivals of the flat timing of release 1.3, from which make check-clocks reports both skews
-and, in the functional modes, the latest register. The specification allows
-600 ps of insertion, 80 ps of skew within a lane and 100 ps between a lane and
-the top.
+from the clock arrivals of the flat timing of release 1.5, from which make
+check-clocks reports both skews and, in the functional modes, the latest
+register. The specification allows 600 ps of insertion, 80 ps of skew within
+a lane and 100 ps between a lane and the top.
 
 .. list-table::
    :header-rows: 1
@@ -295,51 +311,51 @@ the top.
    * - func_a
      - SS
      - clk_a
-     - 507.8
-     - 447.1
+     - 502.8
+     - 439.0
      - 15.2
-     - 43.6
+     - 35.1
    * - func_a
      - FF
      - clk_a
-     - 298.1
-     - 257.2
+     - 301.4
+     - 253.6
      - 12.1
-     - 22.2
+     - 28.9
    * - func_b
      - SS
      - clk_b
-     - 506.8
-     - 445.9
+     - 505.4
+     - 441.2
      - 15.2
-     - 43.6
+     - 35.1
    * - func_b
      - FF
      - clk_b
-     - 297.4
-     - 256.4
+     - 302.7
+     - 254.7
      - 12.1
-     - 22.2
+     - 28.9
    * - shift
      - SS
      - scan_clk
-     - 429.7
-     - 374.9
+     - 433.2
+     - 374.8
      - 15.2
-     - 43.6
+     - 35.1
    * - shift
      - FF
      - scan_clk
-     - 253.8
-     - 216.0
+     - 261.9
+     - 216.9
      - 12.1
-     - 22.2
+     - 28.9
 
 In func_a, clk_b reaches only the five registers of the rate mux's side B,
-at most 34.5 ps after its pin at SS, and in func_b clk_a reaches side A's
-alike, at most 35.4 ps. In shift, clk_a and clk_b each reach only ten
+at most 30.5 ps after its pin at SS, and in func_b clk_a reaches side A's
+alike, at most 28.5 ps. In shift, clk_a and clk_b each reach only ten
 registers, those of the rate mux and of the test mux's functional side, the
-latest 465.9 ps after the pin at SS and 269.4 ps at FF, which make
+latest 462.3 ps after the pin at SS and 267.0 ps at FF, which make
 check-clocks reports as that mode's insertion.
 
 Each of the block's timing models gives each clock pin a min_clock_tree_path
@@ -348,8 +364,10 @@ the pin, to the latest register of the tree, so the tree builder is given the
 mean arrival above as the pin's insertion instead.
 
 Inside each lane, the registers see the clock after the mean arrivals below,
-counted from the lane's own clock pins (release 1.3, the lane's routed
-parasitics with its func_a constraints, the same in every mode).
+counted from the lane's own clock pins (the lane's routed parasitics with
+its func_a constraints, the same in every mode). They were measured on the
+lane of release 1.3 and not again for release 1.5, whose lane is rebuilt
+from the same sources.
 
 .. list-table::
    :header-rows: 1
@@ -382,7 +400,7 @@ mean.
 A neighbour meets these budgets when its registers on the port paths are
 clocked at that mean arrival, from the PLL output that clk_core carries (clk_a
 in func_a, clk_b in func_b, scan_clk in shift). In func_a at SS the mean
-lies 447.1 ps after the edge at the block's clk_a pin, at both grades. Where a
+lies 439.0 ps after the edge at the block's clk_a pin, at both grades. Where a
 neighbour's registers are clocked later than the mean, the difference comes
 out of the setup budget of the paths into the block and out of the hold
 margin of the paths out of it. Where they are clocked earlier, it comes out of
@@ -424,8 +442,8 @@ drives each input with a BUFx4_ASAP7_75t_L and loads each output with 5 fF.
 
 The budgets are the same in ps at both speed grades, so at g1125 the block's
 own share of each port path is 52.3 ps shorter. Timed flat in func_a, the
-block's port paths keep 145.2 ps of setup at g1062 and 92.9 ps at g1125 at
-SS, and 70.2 ps of hold at SS and 28.6 ps at FF at both grades (make
+block's port paths keep 135.4 ps of setup at g1062 and 83.1 ps at g1125 at
+SS, and 75.3 ps of hold at SS and 37.0 ps at FF at both grades (make
 check-flat, at top ports). In the functional modes scan_in is not timed
 (Specification, Budgets), and scan_out keeps its budget.
 
@@ -538,9 +556,9 @@ scan_out[4i+3:4i] for lane i), which pass through the top with only buffers
 and none of its flops. The top has four of its own, 32 to 35. The scan flops
 (SDFH) have an inverted output only, so every flop inverts the bit passing
 through it, and a chain with an odd number of flops delivers the complement of
-what was shifted in. Release 1.4 has the chains below, traced through the
-routed netlists of both levels. Its sixteen new registers lengthen chains 32
-to 34, which release 1.3 had at 1,529 and 1,530 flops.
+what was shifted in. Release 1.5 has the chains below, traced through the
+routed netlists of both levels. The top's registers, those of LOCK_LOST
+among them, are stitched by location like any other.
 
 .. list-table::
    :header-rows: 1
@@ -560,22 +578,14 @@ to 34, which release 1.3 had at 1,529 and 1,530 flops.
      - As shifted in
    * - 32
      - Top
-     - 1,531
+     - 1,533
      - Complement
-   * - 33
+   * - 33 to 35
      - Top
-     - 1,538
-     - As shifted in
-   * - 34
-     - Top
-     - 1,536
-     - As shifted in
-   * - 35
-     - Top
-     - 1,530
+     - 1,534
      - As shifted in
 
-A full load therefore takes 1,538 scan_clk cycles. The netlist gives each
+A full load therefore takes 1,534 scan_clk cycles. The netlist gives each
 chain's order. Not scanned are 31 of the top's 6,166 flops and the contents
 of the SRAMs. Those flops are the registers of both clock muxes and of the
 rate control, the reset synchronizers, and the synchronizers of sb_rate_sel
@@ -626,7 +636,7 @@ each SRAM at 3 mW.
    :header-rows: 1
    :widths: 40 14 23 23
 
-   * - Static drop (release 1.3)
+   * - Static drop (release 1.5)
      - Limit
      - g1062, VDD / VSS
      - g1125, VDD / VSS
@@ -636,11 +646,11 @@ each SRAM at 3 mW.
      - 0.405% / 0.390%
    * - Top, from the bumps to its cells and the lanes' pins
      - 2.0%
-     - 1.626% / 1.639%
+     - 1.626% / 1.638%
      - 1.712% / 1.726%
    * - Both levels (make check-ir)
      - 3%
-     - 2.007% / 2.007%
+     - 2.007% / 2.006%
      - 2.117% / 2.116%
 
 The drop follows the workload's power, which grows with clk_a:
@@ -649,25 +659,22 @@ The drop follows the workload's power, which grows with clk_a:
    :header-rows: 1
    :widths: 40 30 30
 
-   * - Power, func_a workload (release 1.3)
+   * - Power, func_a workload (release 1.5)
      - g1062
      - g1125
    * - One lane
      - 25.5 mW
      - 26.8 mW
    * - The block, with its eight lanes
-     - 226.4 mW
-     - 238.6 mW
+     - 226.1 mW
+     - 238.3 mW
 
 Hand-off views
 --------------
 
 ``make handoff`` writes the views below into build/handoff/ from the routed
 layouts of both levels. Nothing there is committed. The top's layout comes
-from build/suhail_tr unless HANDOFF_TOP names another folder. For release 1.4,
-``make handoff-eco`` writes the same views from the ECO's top
-(build/eco/suhail_tr) into build/eco/handoff/, and its manifest reads the
-ECO's sign-off reports (suhail_tr_eco).
+from build/suhail_tr unless HANDOFF_TOP names another folder.
 
 .. list-table::
    :header-rows: 1
@@ -744,9 +751,10 @@ that it times, with its own clocks and port constraints.
 func_a has one model per corner for both speed grades. Its arcs are delays
 and constraints counted from the clk_a pin, and a grade changes only clk_a's
 period, which the chip's constraints give. The models are written with
-g1062's constraints. Written with g1125's instead, the SS model gives the same
-hold figures in the context below and setup figures within 1.5 ps, which
-comes from where the writer samples its tables.
+g1062's constraints. On the layout of release 1.3, an SS model written with
+g1125's instead gave the same hold figures in the context below and setup
+figures within 1.5 ps, which comes from where the writer samples its tables.
+This was not measured again for release 1.5.
 
 ``make handoff-check`` times each model at SS and FF in a context of one
 instance, with the mode's clocks, input drivers, loads and port budgets, and
@@ -756,10 +764,9 @@ them to, and the flat figures here leave out the credit for the clock path
 that this register shares with the port registers, which a context around a
 model cannot give. The model must time the same inputs and outputs as the
 flat block, and each of its four figures may lie at most 15 ps above the flat
-one and at most 10% of the mode's clock period below it. Release 1.4's views,
-written from the ECO's top by make handoff-eco and read by make
-handoff-check-eco, give (model / flat, in ps;
-runs/reports/release-1.4-handoff-check.txt):
+one and at most 10% of the mode's clock period below it. Release 1.5's views,
+written by make handoff and read by make handoff-check, give (model / flat,
+in ps):
 
 .. list-table::
    :header-rows: 1
@@ -773,64 +780,64 @@ runs/reports/release-1.4-handoff-check.txt):
      - Output hold
    * - func_a, g1062
      - SS
-     - 152.5 / 176.3
-     - 59.0 / 70.2
-     - 71.5 / 115.9
-     - 89.6 / 79.9
+     - 147.8 / 169.3
+     - 65.5 / 75.3
+     - 79.5 / 113.4
+     - 92.5 / 99.5
    * - func_a, g1062
      - FF
-     - 325.2 / 338.9
-     - 43.1 / 49.4
-     - 265.7 / 301.0
-     - 28.0 / 16.9
+     - 316.9 / 328.9
+     - 47.0 / 52.3
+     - 285.1 / 317.6
+     - 28.3 / 25.7
    * - func_a, g1125
      - SS
-     - 100.2 / 124.0
-     - 59.0 / 70.2
-     - 19.2 / 63.6
-     - 89.6 / 79.9
+     - 95.6 / 117.0
+     - 65.5 / 75.3
+     - 27.2 / 61.1
+     - 92.5 / 99.5
    * - func_a, g1125
      - FF
-     - 272.9 / 286.6
-     - 43.1 / 49.4
-     - 213.4 / 248.7
-     - 28.0 / 16.9
+     - 264.6 / 276.6
+     - 47.0 / 52.3
+     - 232.8 / 265.3
+     - 28.3 / 25.7
    * - func_b
      - SS
-     - 359.4 / 381.1
-     - 58.6 / 69.8
-     - 294.1 / 335.6
-     - 89.1 / 79.5
+     - 354.0 / 373.7
+     - 64.7 / 74.6
+     - 300.7 / 332.8
+     - 91.9 / 98.8
    * - func_b
      - FF
-     - 530.7 / 543.8
-     - 42.8 / 49.1
-     - 485.4 / 520.9
-     - 27.8 / 16.6
+     - 523.0 / 533.6
+     - 46.5 / 51.8
+     - 504.9 / 537.2
+     - 27.9 / 25.2
    * - shift
      - SS
-     - 878.8 / 1,244.7
-     - 59.9 / 81.3
-     - 2,506.7 / 2,571.6
-     - 97.0 / 91.0
+     - 582.7 / 784.9
+     - 50.7 / 81.8
+     - 2,515.5 / 2,577.0
+     - 99.6 / 109.7
    * - shift
      - FF
-     - 1,903.4 / 2,078.3
-     - 39.8 / 53.2
-     - 2,695.1 / 2,738.1
-     - 31.8 / 22.6
+     - 1,778.3 / 1,892.3
+     - 42.6 / 57.5
+     - 2,709.1 / 2,744.6
+     - 32.0 / 30.9
 
 Every model times the 515 stream inputs and 570 outputs of the functional
 modes, and in shift also the 36 scan inputs and scan_en, as the flat block
 does. Setup and input hold through the models are pessimistic, by up to
-44.4 ps in the functional modes and by 365.9 ps for scan_en in shift. The
-shortest clock-to-output arcs are longer than the netlist's shortest paths,
-so the models give the outputs 6.0 to 11.2 ps more hold than the flat block
-(release 1.3's views: 5.9 to 11.2 ps).
-A chip that times hold at the block's outputs through a model must keep
-12 ps of hold margin there, or time that interface with suhail_tr.v and both
-levels' parasitics. The TT models are read for their pins and arcs but not
-timed, because the flat check has no TT run.
+33.9 ps in the functional modes and by 202.2 ps in shift, where scan_en is
+the model's worst input. Output hold is pessimistic at SS, by 6.9 to 10.1 ps.
+At FF the shortest clock-to-output arcs are longer than the netlist's
+shortest paths, and the models give the outputs 1.1 to 2.7 ps more hold than
+the flat block. A chip that times hold at the block's outputs through a model
+must keep 3 ps of hold margin there, or time that interface with
+suhail_tr.v and both levels' parasitics. The TT models are read for their
+pins and arcs but not timed, because the flat check has no TT run.
 
 Timing across both levels reads suhail_tr.v with both levels' parasitics and
 the mode's constraints, and without the lane's Liberty, since some timers
@@ -840,7 +847,7 @@ Slew and capacitance
 --------------------
 
 Both levels are repaired with no slew or capacitance margin. Sign-off's
-electrical items of release 1.3 give the worst pins in func_a (the other
+electrical items of release 1.5 give the worst pins in func_a (the other
 modes and both grades are the same), each the pin nearest its Liberty limit:
 
 .. list-table::
@@ -861,12 +868,12 @@ modes and both grades are the same), each the pin nearest its Liberty limit:
      - 13.72 fF (23.04 fF)
    * - suhail_tr
      - SS
-     - 254.1 ps (320 ps)
-     - 4.65 fF (23.04 fF)
+     - 258.5 ps (320 ps)
+     - 4.26 fF (23.04 fF)
    * - suhail_tr
      - FF
-     - 213.6 ps (320 ps)
-     - 5.37 fF (23.04 fF)
+     - 238.5 ps (320 ps)
+     - 5.08 fF (23.04 fF)
 
 Crosstalk
 ---------
@@ -874,7 +881,7 @@ Crosstalk
 Sign-off times both levels without the delay that switching neighbours add.
 make check-crosstalk times the flat block of make check-flat a second time
 with that delay, counted on the coupling capacitance of both levels' SPEF
-files, where the neighbours' timing windows meet. Release 1.3 gives, at each
+files, where the neighbours' timing windows meet. Release 1.5 gives, at each
 grade (hold is the same at both):
 
 .. list-table::
@@ -889,44 +896,47 @@ grade (hold is the same at both):
      - Hold, coupled (ps)
    * - func_a
      - SS
-     - 81.6 / 56.5
-     - 29.3 / 2.1
+     - 82.4 / 57.2
+     - 30.1 / 3.3
      - 28.4
-     - 20.6
+     - 26.1
    * - func_a
      - FF
-     - 315.8 / 259.1
-     - 263.5 / 206.8
-     - 8.5
-     - 5.6
+     - 328.9 / 275.7
+     - 276.6 / 223.4
+     - 10.4
+     - 7.3
    * - func_b
      - SS
-     - 365.4 / 287.1
-     - 365.4 / 287.1
+     - 355.5 / 289.5
+     - 355.5 / 289.5
      - 28.4
-     - 20.6
+     - 26.1
    * - func_b
      - FF
-     - 535.9 / 479.0
-     - 535.9 / 479.0
-     - 8.5
-     - 5.6
+     - 533.6 / 495.9
+     - 533.6 / 495.9
+     - 10.4
+     - 7.3
    * - shift
      - SS
-     - 566.8 / 362.9
-     - 514.5 / 310.6
+     - 567.8 / 372.9
+     - 515.5 / 320.6
      - 28.4
-     - 19.7
+     - 25.9
    * - shift
      - FF
-     - 766.2 / 661.5
-     - 713.9 / 609.2
-     - 8.5
-     - 3.2
+     - 768.6 / 670.0
+     - 716.3 / 617.7
+     - 10.4
+     - 6.6
 
 At g1125 the worst coupled path runs inside the top's Kalman filter
-(u_kalman.error_high to u_kalman.sigma_correction), and the lanes' Farrow
-interpolators follow with 8.7 ps.
+(u_kalman.sum_high[1] to u_kalman.omega_correction[28]), and so do the next
+four that the check lists, with at most 5.7 ps. The lanes' Farrow
+interpolators, which followed the filter with 8.7 ps in release 1.3, are not
+among the paths listed for release 1.5, and their slack was not measured
+again.
 
 Each level is extracted alone, the top against the lane's abstract, so the
 coupling between the top's wires over a lane (mostly M7) and the lane's own

@@ -86,7 +86,8 @@ shift through all 36 chains, four-state simulation after reset, flat timing
 with and without switching neighbours in every mode and corner, clocks, Vt
 mix, static drop of both levels, rate switch over 16 seeds, loop latency,
 floorplan, model case, the top's nets over the lanes, and the equivalence of
-both routed netlists with the RTL). The rate switch gave shortest clk_core
+both routed netlists with the RTL), runs/reports/release-1.5-checks.txt.
+The rate switch gave shortest clk_core
 phases of 470.588 ps at g1062 and 444.444 ps at g1125, and relock within
 2,104 cycles of the last change of sb_rate_sel. The finish report puts the
 farthest stream output register 2.77 um from its pin, the farthest stream
@@ -94,6 +95,17 @@ input register 2.45 um and the farthest sideband register 1.73 um. The top's
 first scan register lies 119.07 um from scan_in[34], where release 1.3 had
 9.69 um at most; scan_in is timed in shift alone, with +515.5 ps of setup at
 g1125.
+
+Hand-off views
+--------------
+
+``make handoff`` wrote the views from the working build folder after the
+recording runs, and ``make handoff-check`` read every one of them and passed
+all 52 items (runs/reports/release-1.5-handoff-check.txt). Its manifest
+finds both levels' sign-off runs at both grades on these layouts. The
+models give the outputs 1.1 to 2.7 ps more hold than the flat block at FF
+(6.0 to 11.2 ps for release 1.4), and are pessimistic on setup by up to
+33.9 ps in the functional modes (44.4 ps for release 1.4).
 
 Not run
 -------

@@ -5,9 +5,9 @@ Release 1.5 takes the RTL, bench and model of release 1.4 as the design's own
 sources, so the top is laid out from RTL that holds LOCK_LOST by the ordinary
 flow, and the functional ECO of release 1.4 leaves the build. The lane's
 sources and flow did not change, and its rebuilt layout gives release
-1.3's sign-off figures to the last digit. The top's
-synthesis gave 27,697 cells (27,689 for the ECO's patched RTL in release
-1.4), and every stage of the top ran as before.
+1.3's sign-off figures to the last digit. Sign-off counts
+27,689 cells from the top's synthesis, as for the ECO's patched RTL in
+release 1.4, and every stage of the top ran as before.
 
 First layout
 ------------
