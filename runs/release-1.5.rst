@@ -107,6 +107,12 @@ models give the outputs 1.1 to 2.7 ps more hold than the flat block at FF
 (6.0 to 11.2 ps for release 1.4), and are pessimistic on setup by up to
 33.9 ps in the functional modes (44.4 ps for release 1.4).
 
+CI
+--
+
+.ci/run passed from a clean clone of commit e380a90 in 13 minutes 55
+seconds on 15 cores, while make signoff ran beside it in another clone.
+
 Not run
 -------
 
