@@ -113,8 +113,10 @@ CI
 .ci/run passed from a clean clone of commit e380a90 in 13 minutes 55
 seconds on 15 cores, while make signoff ran beside it in another clone.
 
-Not run
--------
+DRC draws
+---------
 
-The DRC deck was run on sign-off's own draw of windows only. No further
-draws were made for this layout.
+One further draw of the DRC deck (seed 11) on the top found no violation
+either. With the recording run's draw it has checked 261 distinct windows
+of the top's 962 (runs/reports/release-1.5-drc-draws.txt). The other 701
+windows were not checked on this layout.
