@@ -78,6 +78,26 @@ meets by the same margin. The worst hold at FF, the same in every mode, is
 inside the Kalman filter (u_kalman.sigma_low[1][26] to sigma_low[1][28],
 +9.9 ps), where release 1.4 had +6.2 ps.
 
+Release runs
+------------
+
+make signoff then ran from a clean clone of commit e380a90, which holds
+the recorded figures, into an empty build folder. It built both levels and
+ran the whole sign-off with the release bars at both grades
+(runs/reports/release-1.5-lane-signoff-GRADE.txt and
+release-1.5-top-signoff-GRADE.txt)::
+
+  SIGNOFF PASS tr_lane-g1062: 30 passed; not applicable: frozen, antenna, rebuilt, levels
+  SIGNOFF PASS tr_lane-g1125: 31 passed; not applicable: frozen, antenna, levels
+  SIGNOFF PASS suhail_tr-g1062: 32 passed; not applicable: frozen, antenna
+  SIGNOFF PASS suhail_tr-g1125: 32 passed; not applicable: frozen, antenna
+
+Every fault was caught and the record held. The clone's DEF, netlist and
+SPEF of both levels, and the lane's abstract, timing view and GDS, are byte
+for byte those of the working build folder that the recording runs and
+make checks read. The top's GDS has the same length and differs in 3,084
+of its 122 million bytes. It was not compared shape by shape.
+
 Own checks
 ----------
 
