@@ -98,6 +98,10 @@ for byte those of the working build folder that the recording runs and
 make checks read. The top's GDS has the same length and differs in 3,084
 of its 122 million bytes. It was not compared shape by shape.
 
+make signoff then ran make checks in the clone at both grades, and every
+check passed with the figures given below (runs/reports/release-1.5-make-signoff.txt).
+The whole make signoff took 91 minutes 56 seconds on 15 cores.
+
 Own checks
 ----------
 
