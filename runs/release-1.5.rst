@@ -140,7 +140,8 @@ seconds on 15 cores, while make signoff ran beside it in another clone.
 DRC draws
 ---------
 
-One further draw of the DRC deck (seed 11) on the top found no violation
-either. With the recording run's draw it has checked 261 distinct windows
-of the top's 962 (runs/reports/release-1.5-drc-draws.txt). The other 701
-windows were not checked on this layout.
+Two further draws of the DRC deck (seeds 11 and 12) on the top found no
+violation either. With the recording run's draw they have checked 312
+distinct windows of the top's 962, the second adding 51 new ones
+(runs/reports/release-1.5-drc-draws.txt). The other 650 windows were not
+checked on this layout.
