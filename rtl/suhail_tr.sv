@@ -105,6 +105,7 @@ module suhail_tr
   logic [LANES-1:0][1:0] lane_change;
   logic [LANES-1:0][1:0] lane_send;
   logic kalman_busy;
+  logic acquiring;
   logic [PHASE_BITS-1:0] theta;
   logic [PHASE_BITS-1:0] omega;
   logic [LANES-1:0][PHASE_BITS-1:0] sigma;
@@ -408,6 +409,7 @@ module suhail_tr
     .lane_change(lane_change),
     .lane_send(lane_send),
     .busy(kalman_busy),
+    .acquiring(acquiring),
     .theta(theta),
     .omega(omega),
     .sigma(sigma),
@@ -424,11 +426,13 @@ module suhail_tr
     .control_write(control_write),
     .control_data(control_data),
     .cfg_sent(lane_cfg_valid),
+    .dump_sent(lane_ted_dump),
     .rate(rate),
     .quiet(quiet),
     .sample_valid(sample_valid),
     .restart_index(restart_index),
     .lock_valid(sum_valid),
+    .acquiring(acquiring),
     .lane_error(lane_error),
     .lane_active(lane_active),
     .lock_threshold(lock_threshold),

@@ -94,11 +94,19 @@ module tr_deskew_read
     end
   end
 
+  // A rate change starts the net lane slips again, since SKEW_i gives each lane's whole skew at the
+  // new rate. A slip of an update held over the change reaches the lane before its index load, which
+  // overwrites it, so slips count again only from that load.
+  logic [LANES-1:0] rate_restart;
+
   always_ff @(posedge clock) begin
     for (int lane = 0; lane < LANES; lane++) begin
-      if (!reset_n) begin
+      if (!reset_n || rate_change) begin
+        rate_restart[lane] <= reset_n;
         lane_slips[lane] <= '0;
-      end else if (apply_now) begin
+      end else if (index_load[lane]) begin
+        rate_restart[lane] <= 1'b0;
+      end else if (apply_now && !rate_restart[lane]) begin
         lane_slips[lane] <= add_change(lane_slips[lane], lane_change[lane]);
       end
     end
@@ -272,36 +280,58 @@ module tr_deskew_read
     end
   end
 
-  // slots that a lane skip passed over
-  logic [LANES-1:0][1:0] void_valid;
-  logic [LANES-1:0][1:0][INDEX_BITS-1:0] void_slot;
+  // Slots that a lane skip or a scheduled skip passed over. Each entry is kept in the lane's own
+  // index space, where a SKEW_i write does not move it, and a lowered skew can read a slot twice, so
+  // an entry is retired by age alone. The last read of a slot comes up to 137 symbols after the lane
+  // passed it, with two common skips waiting for the read index, and the index comes round again
+  // after 256.
+  localparam int VOID_ENTRIES = 4;
+  localparam logic [INDEX_BITS-1:0] VOID_LIFE = INDEX_BITS'(192);
+
+  logic [LANES-1:0][VOID_ENTRIES-1:0] void_valid;
+  logic [LANES-1:0][VOID_ENTRIES-1:0][INDEX_BITS-1:0] void_slot;
   logic [LANES-1:0][INDEX_BITS-1:0] lane_slot;
+  logic [LANES-1:0][INDEX_BITS-1:0] lane_written;
   logic [LANES-1:0] void_hit;
-  logic [LANES-1:0][1:0] void_valid_next;
-  logic [LANES-1:0][1:0][INDEX_BITS-1:0] void_slot_next;
+  logic [LANES-1:0] void_push;
+  logic [LANES-1:0][INDEX_BITS-1:0] void_symbol;
+  logic [LANES-1:0][VOID_ENTRIES-1:0] void_valid_next;
+  logic [LANES-1:0][VOID_ENTRIES-1:0][INDEX_BITS-1:0] void_slot_next;
+  logic [LANES-1:0] void_placed;
 
   always_comb begin
     for (int lane = 0; lane < LANES; lane++) begin
       lane_slot[lane] = slot + read_skew[lane];
+      lane_written[lane] = common_index + lane_slips[lane];
       void_hit[lane] = 1'b0;
       void_valid_next[lane] = void_valid[lane];
       void_slot_next[lane] = void_slot[lane];
-      for (int entry = 0; entry < 2; entry++) begin
+      for (int entry = 0; entry < VOID_ENTRIES; entry++) begin
         if (read && void_valid[lane][entry] && void_slot[lane][entry] == lane_slot[lane]) begin
           void_hit[lane] = 1'b1;
+        end
+        if (lane_written[lane] - void_slot[lane][entry] >= VOID_LIFE) begin
           void_valid_next[lane][entry] = 1'b0;
         end
       end
-      if (rate_change || skew_written[lane]) begin
+      if (rate_change) begin
         void_valid_next[lane] = '0;
       end
+
+      void_push[lane] = 1'b0;
+      void_symbol[lane] = restart_index[lane];
       if (apply_now && lane_send[lane] == SLIP_SKIP) begin
-        if (!void_valid_next[lane][0]) begin
-          void_valid_next[lane][0] = 1'b1;
-          void_slot_next[lane][0] = restart_index[lane];
-        end else begin
-          void_valid_next[lane][1] = 1'b1;
-          void_slot_next[lane][1] = restart_index[lane];
+        void_push[lane] = 1'b1;
+      end else if (lane_skip_now[lane]) begin
+        void_push[lane] = 1'b1;
+        void_symbol[lane] = skip_index[lane];
+      end
+      void_placed[lane] = 1'b0;
+      for (int entry = 0; entry < VOID_ENTRIES; entry++) begin
+        if (void_push[lane] && !void_placed[lane] && !void_valid_next[lane][entry]) begin
+          void_valid_next[lane][entry] = 1'b1;
+          void_slot_next[lane][entry] = void_symbol[lane];
+          void_placed[lane] = 1'b1;
         end
       end
     end
@@ -398,14 +428,25 @@ module tr_deskew_read
     end
   end
 
+  // flight_first: the pass in flight came before the schedule in flight
+  logic [LANES-1:0] flight_first;
+
   always_ff @(posedge clock) begin
     for (int lane = 0; lane < LANES; lane++) begin
       if (!reset_n) begin
         skip_flight[lane] <= 1'b0;
-      end else if (lane_skip_now[lane]) begin
-        skip_flight[lane] <= 1'b1;
-      end else if (skip_due[lane]) begin
-        skip_flight[lane] <= 1'b0;
+        flight_first[lane] <= 1'b0;
+      end else begin
+        if (lane_skip_now[lane]) begin
+          skip_flight[lane] <= 1'b1;
+        end else if (skip_due[lane]) begin
+          skip_flight[lane] <= 1'b0;
+        end
+        if (lane_skip_now[lane]) begin
+          flight_first[lane] <= 1'b0;
+        end else if (schedule_now[lane]) begin
+          flight_first[lane] <= skip_flight[lane] & ~skip_due[lane];
+        end
       end
       if (lane_skip_now[lane]) begin
         skip_beat[lane] <= beat_count;
@@ -422,7 +463,17 @@ module tr_deskew_read
       end else if (record_valid && record_change[lane] == SLIP_REPEAT) begin
         late_slips[lane] = lane_slips[lane] + 8'd1;
       end
-      late_waiting[lane] = (lane_waiting[lane] | skip_flight[lane]) & ~(record_valid & record_schedule[lane]);
+      // A pass still on its way keeps the lane waiting until the delayed model reaches it, unless the
+      // schedule that it ends is itself still on its way.
+      if (skip_flight[lane] && record_valid && record_schedule[lane]) begin
+        late_waiting[lane] = flight_first[lane];
+      end else if (skip_flight[lane]) begin
+        late_waiting[lane] = 1'b1;
+      end else if (record_valid && record_schedule[lane]) begin
+        late_waiting[lane] = 1'b0;
+      end else begin
+        late_waiting[lane] = lane_waiting[lane];
+      end
     end
   end
 

@@ -29,6 +29,7 @@ module tr_kalman
   output logic [LANES-1:0][1:0] lane_change,
   output logic [LANES-1:0][1:0] lane_send,
   output logic busy,
+  output logic acquiring,
 
   output logic [PHASE_BITS-1:0] theta,
   output logic [PHASE_BITS-1:0] omega,
@@ -79,8 +80,18 @@ module tr_kalman
   logic [LANES-1:0][ERROR_BITS-ERROR_LOW-1:0] error_high;
   logic signed [ERROR_LOW+16:0] sigma_low [LANES];
 
+  // the gains are taken once per update, so a write between the two stages cannot mix them
+  logic [15:0] theta_gain;
+  logic [15:0] omega_gain;
+  logic [15:0] coupling_gain;
+  logic [LANES-1:0][15:0] sigma_gain;
+
   always_ff @(posedge clock) begin
     sum_high <= error_sum[SUM_BITS-1:SUM_LOW];
+    theta_gain <= gain_theta;
+    omega_gain <= gain_omega;
+    coupling_gain <= gain_coupling;
+    sigma_gain <= gain_sigma;
     theta_low <= $signed(gain_theta) * $signed({1'b0, error_sum[SUM_LOW-1:0]});
     omega_low <= $signed(gain_omega) * $signed({1'b0, error_sum[SUM_LOW-1:0]});
     coupling_low <= $signed(gain_coupling) * $signed({1'b0, error_sum[SUM_LOW-1:0]});
@@ -101,11 +112,11 @@ module tr_kalman
   logic [LANES-1:0][ERROR_CORRECTION-1:0] sigma_correction;
 
   always_comb begin
-    theta_product = ((SUM_BITS+16)'($signed(gain_theta) * sum_high) <<< SUM_LOW) + (SUM_BITS+16)'(theta_low);
-    omega_product = ((SUM_BITS+16)'($signed(gain_omega) * sum_high) <<< SUM_LOW) + (SUM_BITS+16)'(omega_low);
-    coupling_product = ((SUM_BITS+16)'($signed(gain_coupling) * sum_high) <<< SUM_LOW) + (SUM_BITS+16)'(coupling_low);
+    theta_product = ((SUM_BITS+16)'($signed(theta_gain) * sum_high) <<< SUM_LOW) + (SUM_BITS+16)'(theta_low);
+    omega_product = ((SUM_BITS+16)'($signed(omega_gain) * sum_high) <<< SUM_LOW) + (SUM_BITS+16)'(omega_low);
+    coupling_product = ((SUM_BITS+16)'($signed(coupling_gain) * sum_high) <<< SUM_LOW) + (SUM_BITS+16)'(coupling_low);
     for (int lane = 0; lane < LANES; lane++) begin
-      sigma_product[lane] = ((ERROR_BITS+16)'($signed(gain_sigma[lane]) * $signed(error_high[lane])) <<< ERROR_LOW) + (ERROR_BITS+16)'(sigma_low[lane]);
+      sigma_product[lane] = ((ERROR_BITS+16)'($signed(sigma_gain[lane]) * $signed(error_high[lane])) <<< ERROR_LOW) + (ERROR_BITS+16)'(sigma_low[lane]);
     end
   end
 
@@ -173,32 +184,58 @@ module tr_kalman
     end
   end
 
-  // state registers
+  // After the core reset and a rate change the frequency and the skew loops wait while the common
+  // phase settles alone, so that every lane settles on the symbol nearest the common phase and not on
+  // the one nearest 0, and the frequency does not chase lanes that are still spread over a symbol.
+  localparam int ACQUIRE_UPDATES = 10;
+
+  logic [3:0] acquire_left;
+
   always_ff @(posedge clock) begin
     if (!reset_n || clear) begin
+      acquire_left <= 4'(ACQUIRE_UPDATES);
+    end else if (valid_4 && (|active_4) && acquire_left != 4'd0) begin
+      acquire_left <= acquire_left - 4'd1;
+    end
+  end
+
+  assign acquiring = acquire_left != 4'd0;
+
+  // State registers. A rate change keeps theta, so the common index runs on through it, and a slip
+  // already decided still moves theta, since it still reaches the read index.
+  always_ff @(posedge clock) begin
+    if (!reset_n) begin
       theta <= '0;
       omega <= '0;
       sigma <= '0;
-    end else if (valid_4) begin
-      theta <= saturate(theta_next);
-      omega <= saturate(omega_next);
-      for (int lane = 0; lane < LANES; lane++) begin
-        if (active_4[lane]) begin
-          sigma[lane] <= saturate(sigma_next[lane]);
+    end else begin
+      if (valid_4 && !clear) begin
+        theta <= saturate(theta_next);
+        if (!acquiring) begin
+          omega <= saturate(omega_next);
+        end
+        for (int lane = 0; lane < LANES; lane++) begin
+          if (active_4[lane] && !acquiring) begin
+            sigma[lane] <= saturate(sigma_next[lane]);
+          end
+        end
+      end else if (valid_5) begin
+        if (common_decision == SLIP_REPEAT) begin
+          theta <= theta - PHASE_BITS'(2 << 20);
+        end else if (common_decision == SLIP_SKIP) begin
+          theta <= theta + PHASE_BITS'(2 << 20);
+        end
+        for (int lane = 0; lane < LANES; lane++) begin
+          if (change_decision[lane] == SLIP_REPEAT) begin
+            sigma[lane] <= sigma[lane] - PHASE_BITS'(2 << 20);
+          end else if (change_decision[lane] == SLIP_SKIP) begin
+            sigma[lane] <= sigma[lane] + PHASE_BITS'(2 << 20);
+          end
         end
       end
-    end else if (valid_5) begin
-      if (common_decision == SLIP_REPEAT) begin
-        theta <= theta - PHASE_BITS'(2 << 20);
-      end else if (common_decision == SLIP_SKIP) begin
-        theta <= theta + PHASE_BITS'(2 << 20);
-      end
-      for (int lane = 0; lane < LANES; lane++) begin
-        if (change_decision[lane] == SLIP_REPEAT) begin
-          sigma[lane] <= sigma[lane] - PHASE_BITS'(2 << 20);
-        end else if (change_decision[lane] == SLIP_SKIP) begin
-          sigma[lane] <= sigma[lane] + PHASE_BITS'(2 << 20);
-        end
+      if (clear) begin
+        omega <= '0;
+        sigma <= '0;
       end
     end
   end

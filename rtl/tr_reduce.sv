@@ -69,8 +69,8 @@ module tr_reduce
 
   assign capture_valid = |valid_in;
 
-  // lanes outside the reduction, at the dump or now, enter with zero
-  assign active = member_in & in_reduction;
+  // lanes outside the reduction at the dump enter with zero
+  assign active = member_in;
 
   always_comb begin
     for (int lane = 0; lane < LANES; lane++) begin

@@ -7,12 +7,14 @@ module tr_restart
   input  logic control_write,
   input  logic [15:0] control_data,
   input  logic [LANES-1:0] cfg_sent,
+  input  logic [LANES-1:0] dump_sent,
   input  logic rate,
   input  logic quiet,
   input  logic sample_valid,
   input  logic [LANES-1:0][INDEX_BITS-1:0] restart_index,
 
   input  logic lock_valid,
+  input  logic acquiring,
   input  logic [LANES-1:0][ERROR_BITS-1:0] lane_error,
   input  logic [LANES-1:0] lane_active,
   input  logic [15:0] lock_threshold,
@@ -48,7 +50,12 @@ module tr_restart
   logic [LANES-1:0] enable_next;
   logic [LANES-1:0] held_next;
   logic [LANES-1:0][2:0] cfg_history;
+  logic [LANES-1:0] dump_history;
   logic [LANES-1:0] answer_pending;
+  logic [LANES-1:0] reset_owed;
+  logic [LANES-1:0] reset_owed_next;
+  logic [LANES-1:0] owed_acting;
+  logic [LANES-1:0] lane_rst_n_next;
   lane_state_t [LANES-1:0] state;
   logic [LANES-1:0] index_pending;
   logic [LANES-1:0][1:0] up_count;
@@ -80,31 +87,42 @@ module tr_restart
   assign rate_change = rate ^ rate_seen;
 
   // A CTRL write takes effect on the lanes one cycle after its beat, so the next request sees it.
-  // A reset or a stop waits until the lane has answered the requests already sent to it.
+  // A reset or a stop waits until the lane has answered the requests and the dump already sent to
+  // it. A reset that had to wait is owed until it has acted, even where lane_reset has been cleared
+  // meanwhile, and the lane counts as held until its reset is over.
   assign startup_hold = startup < 3'd6;
   assign enable_next = control_write ? control_data[7:0] : enable;
   assign reset_next = control_write ? control_data[15:8] : reset_bits;
   assign held_next = reset_next | {LANES{startup_hold}};
+
+  always_comb begin
+    for (int lane = 0; lane < LANES; lane++) begin
+      answer_pending[lane] = (|cfg_history[lane]) | dump_history[lane] | dump_sent[lane];
+    end
+  end
+
+  assign lane_rst_n_next = ~(held_next | reset_owed) | (lane_rst_n & answer_pending);
+  assign reset_owed_next = (held_next | reset_owed) & lane_rst_n_next;
 
   always_ff @(posedge clock) begin
     if (!reset_n) begin
       enable <= '1;
       reset_bits <= '0;
       held <= '1;
+      reset_owed <= '0;
+      owed_acting <= '0;
       cfg_history <= '0;
+      dump_history <= '0;
     end else begin
       enable <= enable_next;
       reset_bits <= reset_next;
-      held <= held_next;
+      held <= held_next | reset_owed_next | ~lane_rst_n_next;
+      reset_owed <= reset_owed_next;
+      owed_acting <= reset_owed & ~lane_rst_n_next;
+      dump_history <= dump_sent;
       for (int lane = 0; lane < LANES; lane++) begin
         cfg_history[lane] <= {cfg_history[lane][1:0], cfg_sent[lane]};
       end
-    end
-  end
-
-  always_comb begin
-    for (int lane = 0; lane < LANES; lane++) begin
-      answer_pending[lane] = |cfg_history[lane];
     end
   end
 
@@ -113,8 +131,9 @@ module tr_restart
       lane_rst_n <= '0;
       lane_clock_enable <= '1;
     end else begin
-      lane_rst_n <= ~held_next | (lane_rst_n & answer_pending);
-      lane_clock_enable <= enable_next | held_next | (lane_clock_enable & answer_pending);
+      lane_rst_n <= lane_rst_n_next;
+      lane_clock_enable <= enable_next | held_next | reset_owed_next | ~lane_rst_n_next | owed_acting
+                         | (lane_clock_enable & answer_pending);
     end
   end
 
@@ -204,28 +223,47 @@ module tr_restart
     end
   end
 
+  // The dump decides the loss of every lane in its reduction, also of one stopped since, whose lock
+  // has already cleared. A stopped lane keeps its counts until that dump's sum has been judged.
+  logic [LANES-1:0] lock_stopped;
+  logic [LANES-1:0] dump_loss;
+  logic [LANES-1:0] lock_running;
+
   always_ff @(posedge clock) begin
     for (int lane = 0; lane < LANES; lane++) begin
-      if (!reset_n || state[lane] != LANE_RUN || rate_change) begin
+      if (!reset_n || rate_change) begin
         lock[lane] <= 1'b0;
+        lock_stopped[lane] <= 1'b0;
         good_count[lane] <= '0;
         bad_count[lane] <= '0;
-      end else if (lock_valid && lane_active[lane]) begin
-        good_count[lane] <= good_next[lane];
-        bad_count[lane] <= bad_next[lane];
-        if (!lock[lane] && good_next[lane] >= dumps_needed) begin
-          lock[lane] <= 1'b1;
-        end else if (lock[lane] && bad_next[lane] >= dumps_needed) begin
+        dump_loss[lane] <= 1'b0;
+      end else begin
+        dump_loss[lane] <= lock_valid & lane_active[lane] & (lock[lane] | lock_stopped[lane])
+                         & (bad_next[lane] >= dumps_needed);
+        if (state[lane] != LANE_RUN) begin
           lock[lane] <= 1'b0;
+          lock_stopped[lane] <= lock_stopped[lane] | lock[lane];
+        end
+        if (lock_valid) begin
+          lock_stopped[lane] <= 1'b0;
+          if (lane_active[lane] && !acquiring) begin
+            good_count[lane] <= good_next[lane];
+            bad_count[lane] <= bad_next[lane];
+            if (state[lane] == LANE_RUN && !lock[lane] && good_next[lane] >= dumps_needed) begin
+              lock[lane] <= 1'b1;
+            end else if (state[lane] == LANE_RUN && lock[lane] && bad_next[lane] >= dumps_needed) begin
+              lock[lane] <= 1'b0;
+            end
+          end else if (state[lane] != LANE_RUN) begin
+            good_count[lane] <= '0;
+            bad_count[lane] <= '0;
+          end
         end
       end
     end
   end
 
-  // A lane leaves lock on a dump or a rate change while it runs. A lane stopped by CTRL leaves
-  // state RUN a cycle before its lock clears, so its loss is not counted.
-  logic [LANES-1:0] lock_running;
-
+  // a rate change clears the lock of every running lane
   always_ff @(posedge clock) begin
     for (int lane = 0; lane < LANES; lane++) begin
       if (!reset_n) begin
@@ -236,6 +274,6 @@ module tr_restart
     end
   end
 
-  assign lock_loss = lock_running & ~lock;
+  assign lock_loss = (lock_running & ~lock) | dump_loss;
 
 endmodule

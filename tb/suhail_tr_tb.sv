@@ -111,7 +111,16 @@ module suhail_tr_tb;
   localparam real SKEW_TEST_STEP = 0.7;
   localparam real SKEW_FAR_STEP = 0.65;
   localparam real PHASE_TOLERANCE = 0.05;
-  localparam real SWITCH_PHASE_LIMIT = 0.6;
+  localparam real ACQUIRE_TIMINGS [4] = '{0.8, -0.8, 0.9, -0.9};
+  localparam real CONTROL_TIMING = 0.5;
+  localparam real LANE_SPREAD = 0.3;
+  localparam real SPLIT_THETA = 0.85;
+  localparam real WALK_STEP = 0.25;
+  localparam real WALK_TOLERANCE = 0.04;
+  localparam int WALK_DUMPS = 3;
+  localparam int WALK_ATTEMPTS = 20;
+  localparam real DRIFT_STEP = 0.05;
+  localparam real DRIFT_LIMIT = 2.0;
   localparam int LEDGER = 256;
   localparam int VOID_WINDOW = 130;
   localparam real LOUD_STEP = 100.0;
@@ -698,7 +707,8 @@ module suhail_tr_tb;
 
   // A fall of sb_lock is a loss unless CTRL stopped the lane, by the reply of the write that did so. The
   // lane may already run again by then. A stopped lane that falls on the dump's own timing may have lost
-  // lock by the dump before the write took effect.
+  // lock by the dump before the write took effect, and so may a lane stopped by a write accepted between
+  // the dump beat and that fall, since the dump decides the loss of every lane in its reduction.
   function automatic void track_lock_lost();
     logic [7:0] fallen;
     bit stopping;
@@ -710,7 +720,8 @@ module suhail_tr_tb;
       if (fallen[i] !== 1'b1)
         continue;
       stopping = lane_stopped(i) || tick <= lane_stop_tick[i] + stream_latency;
-      if (stopping && fall_delay >= 0 && tick - dump_beat_tick == fall_delay) begin
+      if (stopping && fall_delay >= 0 && (tick - dump_beat_tick == fall_delay ||
+          (lane_stop_tick[i] > dump_beat_tick && lane_stop_tick[i] - dump_beat_tick <= fall_delay))) begin
         top_value[REG_LOCK_LOST][i] = 1'b1;
         lost_unsure[i] = 1'b1;
       end else if (!stopping) begin
@@ -2343,7 +2354,6 @@ module suhail_tr_tb;
 
   // rate change seen at sb_rate_ack
   function automatic void rate_changed();
-    lock_at_ack = sb_lock;
     for (int i = 0; i < LANES; i++) begin
       lock_hold[i] = 1'b0;
       lock_low_from[i] = tick + RATE_ACK_CYCLES;
@@ -2353,8 +2363,13 @@ module suhail_tr_tb;
   endfunction
 
   // the ports' view of clk_core's edges, for the handshake's spacing
-  always @(posedge sb_rate_ack or negedge sb_rate_ack)
+  always @(posedge sb_rate_ack or negedge sb_rate_ack) begin
     ack_change_ns = $realtime;
+
+    // sb_lock falls one edge of the new clock after the ack, which can fall in the same cycle of the old
+    // clock that the neighbours still run on, so the locks are taken at the ack's own change
+    lock_at_ack = sb_lock;
+  end
 
   always @(posedge s_axis_tready)
     ready_rise_ns = $realtime;
@@ -2408,6 +2423,7 @@ module suhail_tr_tb;
     int net [LANES];
     int first;
     logic [31:0] values [$];
+    int theta_read;
     settle_config();
     old_period = clock_select == 0 ? period_a : CLK_B_PERIOD_NS;
     new_period = rate == 0 ? period_a : CLK_B_PERIOD_NS;
@@ -2418,6 +2434,13 @@ module suhail_tr_tb;
       wait_ticks(UPDATE_SETTLE);
       read_loop_words(theta, omega, sigma, common, net);
     end
+
+    // THETA keeps its value through the switch. It is read once the last update has landed, and the
+    // packet follows the read at once, so no sample beat and no dump falls between the read and the
+    // fall of s_axis_tready.
+    while (tick - dump_beat_tick < UPDATE_SETTLE || samples_since_reset % DUMP_SAMPLES > DUMP_SAMPLES - 4)
+      @(tick_event);
+    theta_read = queue_read({8'h00, REG_THETA}, 1);
 
     // a packet whose data beats straddle the switch: gains one above their values, skews as they are
     for (int i = 0; i < LANES; i++)
@@ -2494,11 +2517,14 @@ module suhail_tr_tb;
     if (sb_lock !== 8'h00)
       fail($sformatf("sb_lock %02h after the rate change", sb_lock));
 
-    // the states are cleared, and stay so while every lane restarts
+    // OMEGA, SIGMA_i and LANE_SLIPS_i are cleared and THETA kept, and so they stay while every lane restarts
+    wait_reply(theta_read + 1);
     first = queue_read({8'h00, REG_THETA}, 2);
-    expect_values(first, '{32'h0, 32'h0}, "THETA and OMEGA after the rate change");
+    expect_values(first, '{reply_value[theta_read + 1], 32'h0}, "THETA and OMEGA after the rate change");
     first = queue_read({8'h00, REG_SIGMA}, LANES);
     expect_values(first, '{32'h0, 32'h0, 32'h0, 32'h0, 32'h0, 32'h0, 32'h0, 32'h0}, "SIGMA_i after the rate change");
+    first = queue_read({8'h00, REG_LANE_SLIPS}, LANES);
+    expect_values(first, '{32'h0, 32'h0, 32'h0, 32'h0, 32'h0, 32'h0, 32'h0, 32'h0}, "LANE_SLIPS_i after the rate change");
     if (hold_update) begin
       run_samples_to(samples_since_reset + 1);
       wait_ticks(8);
@@ -2521,6 +2547,7 @@ module suhail_tr_tb;
 
     // every word is checked on the index that ran through the switch, once the lanes have settled
     wait_ticks(2 * DUMP_SAMPLES);
+    check_common_symbol($sformatf("after the switch to rate %s", rate ? "B" : "A"));
     lane_settled = '{LANES{1'b1}};
   endtask
 
@@ -2808,6 +2835,7 @@ module suhail_tr_tb;
     wait_ticks(100);
     traffic_on = 1'b1;
     wait_ticks(200);
+    reset_around_read(1);
     finish_run();
   endtask
 
@@ -2904,8 +2932,11 @@ module suhail_tr_tb;
         worst = i;
     end
     $display("skip loss: worst lane %0d symbols over %0d common skips", lane_lost[worst], loss_skips);
-    if (ppm > 0.0)
+    if (ppm > 0.0) begin
+      gain_write_updates();
       restart_on_held_slip(random.range(0, LANES - 1));
+    end else
+      skew_writes_near_skips();
     finish_run();
   endtask
 
@@ -3603,6 +3634,8 @@ module suhail_tr_tb;
     traffic_on = 1'b1;
     lock_and_acquire(8000);
     wait_ticks(1000);
+    foreach (ACQUIRE_TIMINGS[k])
+      acquire_at_timing(ACQUIRE_TIMINGS[k]);
     finish_run();
   endtask
 
@@ -3754,7 +3787,6 @@ module suhail_tr_tb;
   task automatic test_rate_switch();
     longint from_select;
     longint from_ack;
-    longint start;
     real theta;
     real sigma [LANES];
     real largest;
@@ -3768,18 +3800,10 @@ module suhail_tr_tb;
     for (int k = 0; k < 4; k++) begin
       wait_ticks(random.range(100, 400));
 
-      // A rate change clears theta and sigma_i, so a lane whose phase lay beyond one sample relocks a
-      // symbol away from its index. Switch only while every lane is well inside that.
-      start = tick;
+      // lane phases at the switch, for the record
       loop_phases(theta, sigma, largest);
-      while (largest > SWITCH_PHASE_LIMIT) begin
-        wait_ticks(200);
-        loop_phases(theta, sigma, largest);
-        if (tick - start > 12000) begin
-          fail("lane phases did not come within the switch limit");
-          break;
-        end
-      end
+      $display("tick %0d: switch %0d with the largest lane phase at %0.3f sample", tick, k + 1, largest);
+
       // the third switch meets an update that every lane holds over idle cycles
       switch_rate(~sb_rate_sel, k == 2, from_select, from_ack);
       if (from_select > relock_worst)
@@ -3795,10 +3819,310 @@ module suhail_tr_tb;
       void'(queue_read({8'h00, REG_THETA}, 2));
       wait_ticks(300);
     end
+    switch_beyond_sample();
+    switch_after_lane_slip(3);
     measure_edges = 1'b0;
     $display("shortest spacing of output changes %0.3f ns", min_change_ns);
     $display("FIGURE relock_cycles %0d", relock_worst);
     finish_run();
+  endtask
+
+  // Each lane's symbol over RECENT data beats is fitted for the lane alone and compared with the common
+  // index, or before one is acquired with the symbol that most lanes carry.
+  task automatic check_common_symbol(string what);
+    logic [511:0] word [RECENT];
+    logic [7:0] void_flags [RECENT];
+    int offset [RECENT][LANES];
+    longint step_sum [RECENT];
+    history_t entry;
+    longint base;
+    longint fit [LANES];
+    int fits [LANES];
+    longint reference;
+    int votes;
+    int most;
+    int beats;
+    longint start;
+    bit good;
+    bit apart;
+    bit fitted;
+    bit off;
+    bit listed [LANES];
+    string line;
+    string group;
+
+    // data beats as they leave
+    beats = 0;
+    start = tick;
+    while (beats < RECENT) begin
+      @(tick_event);
+      if (tick - start > 4000) begin
+        fail($sformatf("%s: no data beats to find the lanes' symbols in", what));
+        return;
+      end
+      if (!latency_known || m_axis_tvalid !== 1'b1 || m_axis_tuser[TUSER_REPLY] !== 1'b0)
+        continue;
+      entry = history[int'((tick - stream_latency) % HISTORY)];
+      if (entry.tick != tick - stream_latency || entry.kind != BEAT_SAMPLE)
+        continue;
+      if (beats == 0)
+        base = acquired ? current_index : index_estimate();
+      word[beats] = m_axis_tdata;
+      void_flags[beats] = m_axis_tuser[TUSER_VOID +: LANES];
+      step_sum[beats] = beats == 0 ? 0 : step_sum[beats - 1] + (m_axis_tuser[TUSER_SKIP] ? 2 : 1);
+      offset[beats] = entry.offset;
+      beats++;
+    end
+
+    // the symbols that fit each lane alone
+    for (int i = 0; i < LANES; i++) begin
+      fits[i] = 0;
+      fit[i] = 0;
+      for (longint n = base - (acquired ? 130 : 400); n <= base + (acquired ? 130 : 80); n++) begin
+        good = 1'b1;
+        for (int k = 0; k < RECENT && good; k++)
+          if (!void_flags[k][i] && !lane_decides(i, n + step_sum[k] + offset[k][i], word[k]))
+            good = 1'b0;
+        if (good) begin
+          fits[i]++;
+          fit[i] = n;
+        end
+      end
+    end
+
+    reference = base;
+    if (!acquired) begin
+      most = 0;
+      for (int i = LANES - 1; i >= 0; i--) begin
+        votes = 0;
+        for (int j = 0; j < LANES; j++)
+          if (fits[i] == 1 && fits[j] == 1 && fit[j] == fit[i])
+            votes++;
+        if (votes > 0 && votes >= most) begin
+          most = votes;
+          reference = fit[i];
+        end
+      end
+    end
+
+    fitted = 1'b1;
+    apart = 1'b0;
+    off = 1'b0;
+    for (int i = 0; i < LANES; i++) begin
+      listed[i] = 1'b0;
+      if (fits[i] != 1) begin
+        fail($sformatf("%s: lane %0d fits %0d symbols over %0d data beats, not one", what, i, fits[i], RECENT));
+        fitted = 1'b0;
+        listed[i] = 1'b1;
+      end else if (fit[i] != reference) begin
+        off = 1'b1;
+      end
+      for (int j = 0; j < i; j++)
+        if (fits[i] == 1 && fits[j] == 1 && fit[j] != fit[i])
+          apart = 1'b1;
+    end
+    if (fitted && !off)
+      $display("tick %0d: every lane on one common symbol %s", tick, what);
+    if (!off)
+      return;
+
+    // lanes grouped by the symbol they carry, against n
+    line = "";
+    for (int i = 0; i < LANES; i++) begin
+      if (listed[i])
+        continue;
+      group = "";
+      votes = 0;
+      for (int j = i; j < LANES; j++)
+        if (!listed[j] && fit[j] == fit[i]) begin
+          group = {group, $sformatf(" %0d", j)};
+          listed[j] = 1'b1;
+          votes++;
+        end
+      if (fit[i] == reference)
+        group = {votes > 1 ? "lanes" : "lane", group, votes > 1 ? " carry n" : " carries n"};
+      else
+        group = {votes > 1 ? "lanes" : "lane", group, $sformatf(" %s n %s %0d", votes > 1 ? "carry" : "carries",
+                 fit[i] > reference ? "+" : "-",
+                 fit[i] > reference ? fit[i] - reference : reference - fit[i])};
+      line = {line, line == "" ? "" : ", ", group};
+    end
+    if (apart || !acquired)
+      fail($sformatf("%s: lanes a whole symbol apart, %s%s", what, line,
+                     acquired ? " (n the common index)" : ""));
+    else
+      fail($sformatf("%s: every lane a whole symbol off the common index n, %s", what, line));
+  endtask
+
+  // Every lane is walked in steps of at most WALK_STEP until its theta + sigma_i lies within
+  // WALK_TOLERANCE of its target. Each step takes half the distance left, because the loop overshoots a
+  // step and is still settling at the next reading, and leads by the phase that the frequency offset adds
+  // until then. The lane's words are checked again once it has settled.
+  task automatic walk_phases(real target [LANES]);
+    real theta;
+    real sigma [LANES];
+    real largest;
+    real move [LANES];
+    real lead;
+    longint read_at;
+    bit there;
+    longint taken;
+    lock_hold = 8'h00;
+    lane_settled = '{LANES{1'b0}};
+    there = 1'b0;
+    read_at = samples_since_reset - WALK_DUMPS * DUMP_SAMPLES;
+    for (int attempt = 0; attempt < WALK_ATTEMPTS; attempt++) begin
+      loop_phases(theta, sigma, largest);
+      lead = real'(SAMPLES_PER_SYMBOL) * ppm * 1.0e-6 * real'(samples_since_reset - read_at);
+      read_at = samples_since_reset;
+      there = 1'b1;
+      for (int i = 0; i < LANES; i++) begin
+        move[i] = target[i] - theta - sigma[i];
+        if (move[i] > WALK_TOLERANCE || move[i] < -WALK_TOLERANCE)
+          there = 1'b0;
+      end
+      if (there)
+        break;
+      for (int i = 0; i < LANES; i++) begin
+        move[i] = 0.5 * move[i] - lead;
+        if (move[i] > WALK_STEP)
+          move[i] = WALK_STEP;
+        else if (move[i] < -WALK_STEP)
+          move[i] = -WALK_STEP;
+        source[i].move(move[i]);
+        lane_timing[i] += move[i];
+      end
+      wait_samples(WALK_DUMPS * DUMP_SAMPLES);
+    end
+    if (!there)
+      fail($sformatf("lane phases not within %0.2f sample of their targets after %0d steps", WALK_TOLERANCE, WALK_ATTEMPTS));
+    wait_locked(8'hFF, 8000, taken);
+    wait_ticks(2 * DUMP_SAMPLES);
+    lane_settled = '{LANES{1'b1}};
+  endtask
+
+  // Lanes 0 to 3 are walked beyond one sample and lanes 4 to 7 inside it, on the side of zero that the
+  // frequency offset moves them to, and the rate is switched with the signal unchanged.
+  task automatic switch_beyond_sample();
+    real theta;
+    real sigma [LANES];
+    real largest;
+    real side;
+    real target [LANES];
+    longint from_select;
+    longint from_ack;
+    loop_phases(theta, sigma, largest);
+    if (ppm != 0.0)
+      side = ppm > 0.0 ? 1.0 : -1.0;
+    else
+      side = theta < 0.0 ? -1.0 : 1.0;
+    for (int i = 0; i < LANES; i++)
+      target[i] = side * (SPLIT_THETA + (i < LANES / 2 ? LANE_SPREAD : -LANE_SPREAD));
+    walk_phases(target);
+    loop_phases(theta, sigma, largest);
+    for (int i = 0; i < LANES; i++)
+      if ((side * (theta + sigma[i]) > 1.0) != (i < LANES / 2))
+        fail($sformatf("lane %0d at %0.3f sample before the switch, meant to lie %s one sample", i, theta + sigma[i],
+                       i < LANES / 2 ? "beyond" : "within"));
+    switch_rate(~sb_rate_sel, 1'b0, from_select, from_ack);
+  endtask
+
+  // Every lane is walked to one timing and the lane's delay then drifts until its skew loop gives it a
+  // lane slip. At the new rate the lane's delay is back where SKEW_i puts it, and the move is made at
+  // the change of sb_rate_ack, while no sample beat is taken.
+  task automatic switch_after_lane_slip(int lane);
+    real target [LANES];
+    real moved;
+    logic [31:0] value;
+    logic [31:0] expected [$];
+    longint taken;
+    longint from_select;
+    longint from_ack;
+    int id;
+    target = '{LANES{0.0}};
+    walk_phases(target);
+
+    // drift until the slip
+    skip_lanes[lane] = 1'b1;
+    lock_hold[lane] = 1'b0;
+    lane_settled[lane] = 1'b0;
+    moved = 0.0;
+    value = 32'h0;
+    while (value[7:0] == 8'h00 && moved < DRIFT_LIMIT) begin
+      source[lane].move(DRIFT_STEP);
+      lane_timing[lane] += DRIFT_STEP;
+      moved += DRIFT_STEP;
+      wait_samples(DUMP_SAMPLES / 2);
+      read_word({8'h00, REG_LANE_SLIPS + 8'(lane)}, value);
+    end
+    if (value[7:0] == 8'h00)
+      fail($sformatf("lane %0d took no lane slip with its delay moved by %0.2f sample", lane, moved));
+    $display("tick %0d: lane %0d took a lane slip (LANE_SLIPS_%0d %0d) with its delay moved by %0.2f sample",
+             tick, lane, lane, signed8(value[7:0]), moved);
+
+    // The pull-in after the slip can still end the lane's lock within one lock count, so its lock is
+    // awaited after that.
+    wait_samples((lock_dumps() + 2) * DUMP_SAMPLES);
+    wait_locked(8'(1 << lane), 8000, taken);
+    wait_ticks(2 * DUMP_SAMPLES);
+    lane_settled[lane] = 1'b1;
+    for (int i = 0; i < LANES; i++)
+      expected.push_back(i == lane ? value : 32'h0);
+    id = queue_read({8'h00, REG_LANE_SLIPS}, LANES);
+    expect_values(id, expected, "LANE_SLIPS_i after the lane slip");
+    wait_samples(2 * DUMP_SAMPLES);
+
+    fork
+      begin
+        @(sb_rate_ack);
+        source[lane].move(-moved);
+        lane_timing[lane] -= moved;
+      end
+    join_none
+    switch_rate(~sb_rate_sel, 1'b0, from_select, from_ack);
+    skip_lanes[lane] = 1'b0;
+  endtask
+
+  // A core reset with the lanes around one common timing, lanes 0 to 3 LANE_SPREAD after it and lanes 4
+  // to 7 as much before it, QPSK at the usual level and every SKEW_i at 0
+  task automatic acquire_at_timing(real common);
+    longint taken;
+    int errors_before;
+    settle_config();
+    reset_request = 1'b1;
+    wait (core_in_reset);
+    reset_request = 1'b0;
+    traffic_on = 1'b0;
+    acquired = 1'b0;
+    acquire_request = 1'b0;
+    lock_hold = 8'h00;
+    for (int i = 0; i < LANES; i++) begin
+      lane_delay[i] = 0;
+      lane_timing[i] = common + (i < LANES / 2 ? LANE_SPREAD : -LANE_SPREAD);
+      lane_qam16[i] = 1'b0;
+      lane_loud[i] = 1'b0;
+    end
+    build_sources();
+    wait_ticks(RESET_CYCLES);
+    @(negedge clk_a);
+    rst_n = 1'b1;
+    reset_register_model();
+    for (int i = 0; i < LANES; i++)
+      lane_restarts(i);
+    samples_since_reset = 0;
+    new_history();
+    core_in_reset = 1'b0;
+    reset_release_tick = tick;
+    wait_ready(READY_LIMIT);
+    traffic_on = 1'b1;
+    wait_locked(8'hFF, 8000, taken);
+    $display("tick %0d: all lanes in lock %0d cycles after a reset at a common timing of %0.2f sample", tick, taken, common);
+    errors_before = errors;
+    check_common_symbol($sformatf("after the acquisition at a common timing of %0.2f sample", common));
+    if (errors == errors_before) begin
+      acquire(600);
+      wait_samples(DUMP_SAMPLES);
+    end
   endtask
 
   task automatic test_test_mode();
@@ -3895,6 +4219,7 @@ module suhail_tr_tb;
     id = queue_read({8'h00, REG_STATUS}, 1);
     lock_and_acquire(8000);
     wait_ticks(500);
+    acquire_at_timing(CONTROL_TIMING);
     finish_run();
   endtask
 
@@ -4276,12 +4601,8 @@ module suhail_tr_tb;
     longint delay;
     longint taken;
     int lane [4];
-    real theta;
-    real sigma [LANES];
-    real largest;
     longint from_select;
     longint from_ack;
-    longint start;
     run_clk_b = 1'b1;
     choose_lanes(40, timing_spread, 1'b0);
     build_sources();
@@ -4381,9 +4702,9 @@ module suhail_tr_tb;
     $display("tick %0d: LOCK_LOST swept with reads and writes, %0d read on the setting edge, %0d write on it",
              tick, on_edge, coincident);
 
-    // CTRL writes about the fall, each disabling one more lane. A lane's loss is not set where its write
-    // took effect before the dump decided it, and set where the dump came first. The edge between the two
-    // is not given, so it is only required to be one edge within L cycles before the fall.
+    // CTRL writes about the fall, each disabling one more lane. The dump decides the loss of every lane in
+    // its reduction, so a lane's loss is set where its write was accepted after the dump beat and not set
+    // where the write came at or before it.
     sweep(SWEEP_DISABLE, -stream_latency - 2, 2, at, seen, trial_of, finals);
     last_clear = -1000;
     first_set = 1000;
@@ -4399,11 +4720,15 @@ module suhail_tr_tb;
             if ((finals[trial] >> place) != 8'hFF >> place)
               fail($sformatf("LOCK_LOST %02h after trial %0d, lanes %0d to 7 stayed enabled", finals[trial], trial, place));
         end
-    if (first_set <= last_clear || first_set > 0 || last_clear < -stream_latency)
-      fail($sformatf("disabling writes up to %0d cycles from the fall of sb_lock hid the loss, from %0d they did not",
-                     last_clear, first_set));
+    if (first_set != 1 - fall_delay || last_clear != -1 - fall_delay)
+      fail($sformatf("disabling writes up to %0d cycles from the dump beat hid the loss, from %0d they did not, expected up to -1 and from 1",
+                     last_clear + fall_delay, first_set + fall_delay));
     $display("tick %0d: a write that disables a lane %0d cycles before the dump's fall of sb_lock leaves its loss set",
              tick, -first_set);
+    for (int k = 0; k < 4; k++)
+      stop_after_dump(order[k], k + 1, 1'b0);
+    stop_after_dump(order[4], 2, 1'b1);
+    stop_after_dump(order[5], 4, 1'b1);
 
     // every bit set, then two cleared
     for (int k = 0; k < 4; k++)
@@ -4452,16 +4777,7 @@ module suhail_tr_tb;
     // sets its bit.
     void'(queue_write({8'h00, REG_CTRL}, '{CTRL_RESET | (32'h100 << lane[0]) | (32'h100 << lane[1])}));
     void'(queue_write({8'h00, REG_CTRL}, '{CTRL_RESET}));
-    start = tick;
-    loop_phases(theta, sigma, largest);
-    while (largest > SWITCH_PHASE_LIMIT) begin
-      wait_ticks(200);
-      loop_phases(theta, sigma, largest);
-      if (tick - start > 12000) begin
-        fail("lane phases did not come within the switch limit");
-        break;
-      end
-    end
+    settle_config();
     if (restart_mask() != (8'(1 << lane[0]) | 8'(1 << lane[1])))
       fail($sformatf("lanes %02h out of the reduction before the rate switch", restart_mask()));
     switch_rate(1'b1, 1'b0, from_select, from_ack);
@@ -4470,6 +4786,498 @@ module suhail_tr_tb;
       fail($sformatf("sb_lock %02h at the rate change, expected %02h", lock_at_ack, expected));
     expect_lock_lost(32'(expected), "LOCK_LOST after a rate switch with two lanes restarting");
     finish_run();
+  endtask
+
+  // stops, gain writes and skew writes near a dump
+  localparam int SKEW_REWRITE_BEATS = 20;
+  localparam int SKEW_RAISE = 3;
+  localparam int SKEW_RAISE_BEATS = 60;
+  localparam real LANE_SKIP_MOVE = 0.5;
+  localparam int LANE_SKIP_MOVES = 5;
+  localparam int GAIN_CHANGE = 1500;
+  localparam int SERIES_SKEW = 54;
+  localparam real SERIES_OFFSET = 0.5;
+  localparam int SERIES_UPDATES = 24;
+  // OMEGA of -5 * 2^20, so that theta falls 1.25 sample per update and every second update skips
+  localparam int SERIES_OMEGA = -5242880;
+
+  // K_THETA, K_OMEGA, K_C and K_SIGMA_i, in that order
+  function automatic void current_gains(output int gains [3 + LANES]);
+    for (int k = 0; k < 3; k++)
+      gains[k] = signed16(top_value[REG_K_THETA + 8'(k)][15:0]);
+    for (int i = 0; i < LANES; i++)
+      gains[3 + i] = signed16(top_value[REG_K_SIGMA + 8'(i)][15:0]);
+  endfunction
+
+  function automatic void loop_update(int gains [3 + LANES], int theta, int omega, int sigma [LANES], int ted [LANES],
+                                      output int next_theta, output int next_omega, output int next_sigma [LANES]);
+    longint error_sum;
+    longint common_term;
+    error_sum = 0;
+    for (int i = 0; i < LANES; i++)
+      error_sum += ted[i];
+    next_theta = saturate24(longint'(theta) + (longint'(omega) >>> 2) - ((longint'(gains[0]) * error_sum) >>> 12));
+    next_omega = saturate24(longint'(omega) - ((longint'(gains[1]) * error_sum) >>> 12));
+    common_term = (longint'(gains[2]) * error_sum) >>> 12;
+    for (int i = 0; i < LANES; i++)
+      next_sigma[i] = saturate24(longint'(sigma[i]) - ((longint'(gains[3 + i]) * longint'(ted[i])) >>> 12) + common_term);
+  endfunction
+
+  // A single-word write whose data beat is accepted that many cycles after the dump beat, with the stream
+  // held one sample beat short of the dump. The id of the data beat is returned.
+  function automatic int queue_after_dump(logic [15:0] address, logic [31:0] value, int offset, longint stop);
+    int id;
+    if (offset == 1) begin
+      id = queue_beat(header(OP_WRITE, address, 1), 1'b0);
+      queue_gap(GAP_SAMPLE);
+    end else begin
+      queue_gap(GAP_SAMPLE);
+      repeat (offset - 2)
+        queue_gap(GAP_IDLE);
+      id = queue_beat(header(OP_WRITE, address, 1), 1'b0);
+    end
+    void'(queue_beat(value, 1'b1));
+    stop_at_sample = stop;
+    return id + 1;
+  endfunction
+
+  task automatic check_after_dump(int id, int offset, string what);
+    if (request_tick[id] - dump_beat_tick != offset)
+      fail($sformatf("%s: the write was accepted %0d cycles after the dump beat, not %0d", what, request_tick[id] - dump_beat_tick, offset));
+  endtask
+
+  // A read of the lane in flight while its reset is set and cleared in the next beats. The reset waits for
+  // the read's answer and must then act, so with the stream idle from the packets on every lane register
+  // reads its reset value afterwards.
+  task automatic reset_around_read(int lane);
+    int id;
+    longint taken;
+    logic [31:0] reset_values [6] = '{32'h0, LANE_INDEX_RESET, 32'h0, 32'h0, 32'h0, 32'h0};
+    string names [6] = '{"CTRL", "INDEX", "PHASE", "TED", "SYMBOLS", "SLIPS"};
+    for (int words = 1; words <= 7; words++) begin
+      traffic_on = 1'b1;
+      write_word({8'(lane + 1), LANE_REG_CTRL}, 32'h2);
+      wait_ticks(random.range(40, 120));
+
+      // one idle cycle in all between the three packets, or none
+      void'(queue_read({8'(lane + 1), LANE_REG_ID}, words));
+      if (words % 3 == 1)
+        queue_gap(GAP_IDLE);
+      void'(queue_write({8'h00, REG_CTRL}, '{CTRL_RESET | (32'h100 << lane)}));
+      if (words % 3 == 2)
+        queue_gap(GAP_IDLE);
+      void'(queue_write({8'h00, REG_CTRL}, '{CTRL_RESET}));
+      traffic_on = 1'b0;
+      settle_config();
+      wait_ticks(2 * stream_latency);
+
+      // PHASE is left out, since the lane may take a phase held for it
+      id = queue_read({8'(lane + 1), LANE_REG_CTRL}, 6);
+      settle_config();
+      for (int k = 0; k < 6; k++)
+        if (k != 2 && reply_status[id + 1 + k] == STATUS_OK && reply_value[id + 1 + k] !== reset_values[k])
+          fail($sformatf("lane %0d %s %08h after its reset was set and cleared behind a read of %0d words in flight, expected %08h",
+                         lane, names[k], reply_value[id + 1 + k], words, reset_values[k]));
+    end
+    traffic_on = 1'b1;
+    wait_locked(8'(1 << lane), 3000, taken);
+    $display("tick %0d: lane %0d reset behind reads of 1 to 7 words in flight, its registers read at reset values", tick, lane);
+  endtask
+
+  // A CTRL write that stops one lane a few cycles after the 64th sample beat of a dump whose sum ends every
+  // lane's lock. The dump alone decides the membership, so the lane is in that update with its e_i and the
+  // dump sets its LOCK_LOST bit. A disabled lane still holds that dump's TED when it is enabled again.
+  task automatic stop_after_dump(int lane, int offset, bit reset);
+    int theta [2];
+    int omega [2];
+    int sigma [2][LANES];
+    logic [31:0] common [2];
+    int net [2][LANES];
+    int ted [LANES];
+    int first [LANES];
+    int gains [3 + LANES];
+    int next_theta [2];
+    int next_omega [2];
+    int next_sigma [2][LANES];
+    int slips;
+    int id;
+    longint stop;
+    longint taken;
+    logic [31:0] lock_value;
+    logic [31:0] value;
+    string what;
+    what = $sformatf("lane %0d %s %0d cycles after the dump beat", lane, reset ? "reset" : "disabled", offset);
+    lock_value = top_value[REG_LOCK];
+    write_word({8'h00, REG_LOCK_LOST}, 32'hFF);
+    lock_hold = 8'h00;
+    hold_before_dump(1, stop);
+    read_loop_words(theta[0], omega[0], sigma[0], common[0], net[0]);
+    write_word({8'h00, REG_LOCK}, LOCK_ALWAYS_LOST);
+    id = queue_after_dump({8'h00, REG_CTRL}, reset ? CTRL_RESET | (32'h100 << lane) : CTRL_RESET & ~(32'h1 << lane),
+                          offset, stop);
+    settle_config();
+    wait_ticks(UPDATE_SETTLE);
+    check_after_dump(id, offset, what);
+    for (int i = 0; i < LANES; i++)
+      if (i != lane)
+        first[i] = queue_read({8'(i + 1), LANE_REG_TED}, 1);
+    read_loop_words(theta[1], omega[1], sigma[1], common[1], net[1]);
+    read_word({8'h00, REG_LOCK_LOST}, value);
+    if (value !== 32'hFF)
+      fail($sformatf("LOCK_LOST %02h after a dump that ended every lane's lock, %s, expected FF", value[7:0], what));
+    write_word({8'h00, REG_LOCK}, lock_value);
+    write_word({8'h00, REG_CTRL}, CTRL_RESET);
+
+    // the update from the states before the dump, with and without the stopped lane's sum
+    if (!reset) begin
+      read_word({8'(lane + 1), LANE_REG_TED}, value);
+      for (int i = 0; i < LANES; i++)
+        ted[i] = i == lane ? signed24(value[23:0]) : signed24(reply_value[first[i] + 1][23:0]);
+      current_gains(gains);
+      loop_update(gains, theta[0], omega[0], sigma[0], ted, next_theta[0], next_omega[0], next_sigma[0]);
+      ted[lane] = 0;
+      loop_update(gains, theta[0], omega[0], sigma[0], ted, next_theta[1], next_omega[1], next_sigma[1]);
+      next_sigma[1][lane] = sigma[0][lane];
+      slips = int'(common[1][31:16] - common[0][31:16]) - int'(common[1][15:0] - common[0][15:0]);
+      if (theta[1] != next_theta[0] + slips * 2 ** 21)
+        fail($sformatf("THETA %0d after the update, %s, expected %0d with its e_i %0d in E, %0d without it",
+                       theta[1], what, next_theta[0] + slips * 2 ** 21, signed24(value[23:0]), next_theta[1] + slips * 2 ** 21));
+      if (omega[1] != next_omega[0])
+        fail($sformatf("OMEGA %0d after the update, %s, expected %0d with its e_i in E, %0d without it",
+                       omega[1], what, next_omega[0], next_omega[1]));
+      for (int i = 0; i < LANES; i++)
+        if (sigma[1][i] != next_sigma[0][i] + (net[1][i] - net[0][i]) * 2 ** 21) begin
+          fail($sformatf("SIGMA_%0d %0d after the update, %s, expected %0d with its e_i in E, %0d without it", i, sigma[1][i],
+                         what, next_sigma[0][i] + (net[1][i] - net[0][i]) * 2 ** 21, next_sigma[1][i] + (net[1][i] - net[0][i]) * 2 ** 21));
+          break;
+        end
+    end
+    stop_at_sample = -1;
+    wait_locked(8'hFF, RESTART_SAMPLES + 16 * DUMP_SAMPLES, taken);
+    $display("tick %0d: update and LOCK_LOST checked, %s", tick, what);
+  endtask
+
+  function automatic string gain_name(logic [7:0] register);
+    case (register)
+      REG_K_THETA: return "K_THETA";
+      REG_K_OMEGA: return "K_OMEGA";
+      REG_K_C: return "K_C";
+      default: return $sformatf("K_SIGMA_%0d", register - REG_K_SIGMA);
+    endcase
+  endfunction
+
+  // One gain written a few cycles after the dump beat. The update reads every gain once, so its states
+  // follow the equations with either the old or the new value of that gain throughout.
+  task automatic gain_write_trial(logic [7:0] register, int offset);
+    int theta [2];
+    int omega [2];
+    int sigma [2][LANES];
+    logic [31:0] common [2];
+    int net [2][LANES];
+    int ted [LANES];
+    int first [LANES];
+    int gains [3 + LANES];
+    int next_theta [2];
+    int next_omega [2];
+    int next_sigma [2][LANES];
+    int slips;
+    int id;
+    bit fits [2];
+    string names [2 + LANES];
+    int seen [2 + LANES];
+    int expected [2][2 + LANES];
+    longint stop;
+    logic [31:0] old_value;
+    logic [31:0] new_value;
+    string what;
+    old_value = top_value[register];
+    new_value = 32'(signed16(old_value[15:0]) + GAIN_CHANGE) & 32'hFFFF;
+    what = $sformatf("%s written from %0d to %0d %0d cycles after the dump beat", gain_name(register),
+                     signed16(old_value[15:0]), signed16(new_value[15:0]), offset);
+    hold_before_dump(1, stop);
+    read_loop_words(theta[0], omega[0], sigma[0], common[0], net[0]);
+    id = queue_after_dump({8'h00, register}, new_value, offset, stop);
+    settle_config();
+    wait_ticks(UPDATE_SETTLE);
+    check_after_dump(id, offset, what);
+    for (int i = 0; i < LANES; i++)
+      first[i] = queue_read({8'(i + 1), LANE_REG_TED}, 1);
+    read_loop_words(theta[1], omega[1], sigma[1], common[1], net[1]);
+    write_word({8'h00, register}, old_value);
+    stop_at_sample = -1;
+    for (int i = 0; i < LANES; i++)
+      ted[i] = signed24(reply_value[first[i] + 1][23:0]);
+    slips = int'(common[1][31:16] - common[0][31:16]) - int'(common[1][15:0] - common[0][15:0]);
+    current_gains(gains);
+    for (int pass = 0; pass < 2; pass++) begin
+      if (pass == 1)
+        gains[register < REG_K_SIGMA ? register - REG_K_THETA : 3 + register - REG_K_SIGMA] = signed16(new_value[15:0]);
+      loop_update(gains, theta[0], omega[0], sigma[0], ted, next_theta[pass], next_omega[pass], next_sigma[pass]);
+      fits[pass] = theta[1] == next_theta[pass] + slips * 2 ** 21 && omega[1] == next_omega[pass];
+      for (int i = 0; i < LANES; i++)
+        if (sigma[1][i] != next_sigma[pass][i] + (net[1][i] - net[0][i]) * 2 ** 21)
+          fits[pass] = 1'b0;
+    end
+    if (fits[0] || fits[1])
+      return;
+
+    // the first state that neither gain explains
+    names[0] = "THETA";
+    seen[0] = theta[1];
+    expected[0][0] = next_theta[0] + slips * 2 ** 21;
+    expected[1][0] = next_theta[1] + slips * 2 ** 21;
+    names[1] = "OMEGA";
+    seen[1] = omega[1];
+    expected[0][1] = next_omega[0];
+    expected[1][1] = next_omega[1];
+    for (int i = 0; i < LANES; i++) begin
+      names[2 + i] = $sformatf("SIGMA_%0d", i);
+      seen[2 + i] = sigma[1][i];
+      for (int pass = 0; pass < 2; pass++)
+        expected[pass][2 + i] = next_sigma[pass][i] + (net[1][i] - net[0][i]) * 2 ** 21;
+    end
+    for (int k = 0; k < 2 + LANES; k++)
+      if (seen[k] != expected[0][k] && seen[k] != expected[1][k]) begin
+        fail($sformatf("%s: %s %0d after the update, expected %0d with the old gain or %0d with the new one",
+                       what, names[k], seen[k], expected[0][k], expected[1][k]));
+        return;
+      end
+    fail($sformatf("%s: the states after the update follow the old gain in part and the new one in part", what));
+  endtask
+
+  task automatic gain_write_updates();
+    for (int offset = 3; offset <= 7; offset++) begin
+      gain_write_trial(REG_K_THETA, offset);
+      gain_write_trial(REG_K_OMEGA, offset);
+      gain_write_trial(REG_K_C, offset);
+      gain_write_trial(REG_K_SIGMA + 8'(offset), offset);
+    end
+    $display("tick %0d: gains written 3 to 7 cycles after the dump beat, each update with the old or the new gain", tick);
+  endtask
+
+  // the lane with the most negative skew, outside a mask
+  function automatic int low_skew_lane(logic [7:0] exclude);
+    int lane;
+    lane = -1;
+    for (int i = 0; i < LANES; i++)
+      if (!exclude[i] && (lane < 0 || skew_value(i) < skew_value(lane)))
+        lane = i;
+    return lane;
+  endfunction
+
+  // A lane walked earlier until it takes a lane skip, with K_SIGMA_i raised so that its loop follows within a
+  // few dumps, and the stream held over each dump so that the skip is seen at the beat that applies it.
+  // SKEW_i is written with its own value some sample beats after the skip, before the read reaches the slot
+  // the skip passed over, and that slot must still be void.
+  task automatic lane_skip_rewrite(int lane);
+    logic [31:0] previous;
+    logic [31:0] value;
+    logic [31:0] gain;
+    int voids [LANES];
+    int moves;
+    longint stop;
+    longint skipped;
+    longint taken;
+    voids = void_beats;
+    skip_lanes[lane] = 1'b1;
+    lock_hold[lane] = 1'b0;
+    lane_settled[lane] = 1'b0;
+    gain = top_value[REG_K_SIGMA + 8'(lane)];
+    write_word({8'h00, REG_K_SIGMA + 8'(lane)}, 32'(SKEW_TEST_GAIN));
+    read_word({8'h00, REG_LANE_SLIPS + 8'(lane)}, previous);
+    skipped = -1;
+    moves = 0;
+    for (int dump = 0; dump < 3 * LANE_SKIP_MOVES + 3 && skipped < 0; dump++) begin
+      hold_before_dump(1, stop);
+      if (dump % 3 == 0 && moves < LANE_SKIP_MOVES) begin
+        source[lane].move(-LANE_SKIP_MOVE);
+        lane_timing[lane] -= LANE_SKIP_MOVE;
+        moves++;
+      end
+      run_samples_to(stop);
+      wait_ticks(UPDATE_SETTLE);
+      run_samples_to(stop + 1);
+      wait_ticks(stream_latency + 4);
+      read_word({8'h00, REG_LANE_SLIPS + 8'(lane)}, value);
+      if (value != previous) begin
+        skipped = samples_since_reset;
+        if (8'(value - previous) != 8'd1)
+          fail($sformatf("LANE_SLIPS_%0d went from %0d to %0d, expected one skip", lane, signed8(previous[7:0]), signed8(value[7:0])));
+        run_samples_to(stop + 1 + SKEW_REWRITE_BEATS);
+        write_word({8'h00, REG_SKEW + 8'(lane)}, 32'(skew_value(lane)) & 32'hFF);
+      end
+      stop_at_sample = -1;
+    end
+    write_word({8'h00, REG_K_SIGMA + 8'(lane)}, gain);
+    if (skipped < 0)
+      fail($sformatf("lane %0d took no lane skip after %0d moves of %0.2f sample", lane, moves, -LANE_SKIP_MOVE));
+    wait_samples(3 * DUMP_SAMPLES);
+    if (void_beats[lane] - voids[lane] != 1)
+      fail($sformatf("lane %0d showed %0d void beats for its lane skip, with SKEW_%0d rewritten with its own value %0d sample beats after the skip, expected 1",
+                     lane, void_beats[lane] - voids[lane], lane, SKEW_REWRITE_BEATS));
+    for (int i = 0; i < LANES; i++)
+      if (i != lane && void_beats[i] != voids[i])
+        fail($sformatf("lane %0d showed %0d void beats while lane %0d took a lane skip", i, void_beats[i] - voids[i], lane));
+    skip_lanes[lane] = 1'b0;
+    wait_locked(8'(1 << lane), 4000, taken);
+    wait_ticks(4 * DUMP_SAMPLES);
+    lane_settled[lane] = 1'b1;
+    $display("tick %0d: lane %0d took a lane skip at sample beat %0d, SKEW_%0d rewritten %0d sample beats later", tick, lane,
+             skipped, lane, SKEW_REWRITE_BEATS);
+  endtask
+
+  // SKEW_j raised by 3 while a common skip waits. The read R = K - 3 then meets lane j's index K + c_j, the
+  // slot its scheduled skip passed over, which must be void. That is the data beat four read positions
+  // before the one that flags the skip.
+  task automatic common_skip_raise(int lane);
+    logic [31:0] previous;
+    logic [31:0] value;
+    int id;
+    int voids [LANES];
+    longint dump;
+    longint start;
+    longint flag;
+    longint void_at [$];
+    string line;
+    read_word({8'h00, REG_COMMON_SLIPS}, previous);
+    value = previous;
+    start = tick;
+    while (value[31:16] == previous[31:16]) begin
+      id = queue_read({8'h00, REG_COMMON_SLIPS}, 1);
+      wait_reply(id + 1);
+      value = reply_value[id + 1];
+      if (tick - start > 6000) begin
+        fail("no common skip decided within 6000 cycles");
+        return;
+      end
+    end
+    dump = DUMP_SAMPLES * ((samples_since_reset - (sample_beats - request_samples[id + 1])) / DUMP_SAMPLES);
+    if (dump + SKEW_RAISE_BEATS > samples_since_reset)
+      wait_samples(dump + SKEW_RAISE_BEATS - samples_since_reset);
+    skip_lanes[lane] = 1'b1;
+    voids = void_beats;
+    void'(queue_write({8'h00, REG_SKEW + 8'(lane)}, '{32'(skew_value(lane) + SKEW_RAISE) & 32'hFF}));
+    flag = -1;
+    start = tick;
+    while (flag < 0 || read_position < flag + 8) begin
+      @(tick_event);
+      if (m_axis_tvalid && !m_axis_tuser[TUSER_REPLY]) begin
+        if (m_axis_tuser[TUSER_VOID + lane])
+          void_at.push_back(read_position);
+        if (m_axis_tuser[TUSER_SKIP] && flag < 0)
+          flag = read_position;
+      end
+      if (tick - start > 1000) begin
+        fail($sformatf("no common skip flagged within 1000 cycles of the SKEW_%0d write", lane));
+        break;
+      end
+    end
+    line = "";
+    foreach (void_at[k])
+      line = {line, $sformatf(" %0d", void_at[k])};
+    if (void_at.size() != 1 || void_at[0] != flag - 4)
+      fail($sformatf("lane %0d void at read positions {%s } after SKEW_%0d was raised by %0d while a common skip waited, expected only %0d, the slot its skip passed over (skip flagged at %0d)",
+                     lane, line, lane, SKEW_RAISE, flag - 4, flag));
+    for (int i = 0; i < LANES; i++)
+      if (i != lane && void_beats[i] != voids[i])
+        fail($sformatf("lane %0d showed %0d void beats across a common skip", i, void_beats[i] - voids[i]));
+    skip_lanes[lane] = 1'b0;
+    $display("tick %0d: SKEW_%0d raised by %0d in a common skip's wait, void at read position %0d, skip flagged at %0d",
+             tick, lane, SKEW_RAISE, void_at.size() > 0 ? void_at[0] : -1, flag);
+  endtask
+
+  // a source's symbol period changed from the next sample beat on, with its timing kept at that beat
+  function automatic void retime_source(int lane, real period);
+    real position;
+    real symbol;
+    position = real'(SAMPLES_PER_SYMBOL * sample_beats);
+    symbol = (position - source[lane].offset) / source[lane].period;
+    source[lane].period = period;
+    source[lane].offset = position - period * symbol;
+  endfunction
+
+  // Every gain but K_OMEGA at 0, every lane held SERIES_OFFSET late, and K_OMEGA set for single updates
+  // until OMEGA reaches SERIES_OMEGA. The sources follow each new OMEGA, so every lane stays late and each
+  // sum is known from the one before. With OMEGA then held, a common skip comes every second update and
+  // lane 2, at SKEW_2 = 54, passes over each target 125 sample beats after its applying beat, 3 before the
+  // next skip is applied. OVERFLOW must stay 0. Data is not judged from here on.
+  task automatic skip_series_overflow();
+    logic [31:0] common [2];
+    logic [31:0] value;
+    logic [31:0] net [LANES];
+    int ted [LANES];
+    int theta;
+    int sigma [LANES];
+    int omega;
+    int gain;
+    int skips;
+    int repeats;
+    longint error_sum;
+    longint stop;
+    data_off = 1'b1;
+    lock_hold = 8'h00;
+    skip_lanes[2] = 1'b1;
+    hold_before_dump(1, stop);
+    void'(queue_write({8'h00, REG_K_THETA}, '{32'h0, 32'h0, 32'h0}));
+    void'(queue_write({8'h00, REG_K_SIGMA}, '{LANES{32'h0}}));
+    void'(queue_write({8'h00, REG_SKEW + 8'd2}, '{32'(SERIES_SKEW)}));
+    settle_config();
+    for (int i = 0; i < LANES; i++)
+      source[i].move(-SERIES_OFFSET);
+    stop_at_sample = -1;
+    wait_samples(2 * DUMP_SAMPLES);
+    read_word({8'h00, REG_OMEGA}, value);
+    omega = signed24(value[23:0]);
+    for (int kick = 0; kick < 4 && omega > SERIES_OMEGA; kick++) begin
+      hold_before_dump(1, stop);
+      read_teds(ted, theta, sigma, net);
+      error_sum = 0;
+      for (int i = 0; i < LANES; i++)
+        error_sum += ted[i];
+      if (error_sum <= 0) begin
+        fail($sformatf("E %0d with every lane %0.2f sample late", error_sum, SERIES_OFFSET));
+        break;
+      end
+      gain = int'(real'(longint'(omega) - longint'(SERIES_OMEGA)) * 4096.0 / real'(error_sum)) + 1;
+      gain = gain > 32767 ? 32767 : gain;
+      write_word({8'h00, REG_K_OMEGA}, 32'(gain) & 32'hFFFF);
+      run_samples_to(stop);
+      wait_ticks(UPDATE_SETTLE);
+      write_word({8'h00, REG_K_OMEGA}, 32'h0);
+      read_word({8'h00, REG_OMEGA}, value);
+      omega = signed24(value[23:0]);
+      for (int i = 0; i < LANES; i++)
+        retime_source(i, real'(SAMPLES_PER_SYMBOL) + real'(omega) * FREQUENCY_LSB);
+      $display("tick %0d: K_OMEGA %0d for one update with E %0d, OMEGA now %0d", tick, gain, error_sum, omega);
+      stop_at_sample = -1;
+    end
+    if (omega > SERIES_OMEGA)
+      fail($sformatf("OMEGA %0d after the kicks, not at or below %0d", omega, SERIES_OMEGA));
+
+    // the series, with sample beats in every cycle and no request in flight
+    read_word({8'h00, REG_COMMON_SLIPS}, common[0]);
+    wait_samples(SERIES_UPDATES * DUMP_SAMPLES);
+    read_word({8'h00, REG_COMMON_SLIPS}, common[1]);
+    skips = int'(common[1][31:16] - common[0][31:16]);
+    repeats = int'(common[1][15:0] - common[0][15:0]);
+    if (skips < SERIES_UPDATES / 2 - 1 || repeats != 0)
+      fail($sformatf("%0d common skips and %0d repeats over %0d updates with OMEGA at %0d, expected a skip every second update",
+                     skips, repeats, SERIES_UPDATES, omega));
+    read_word({8'h00, REG_OVERFLOW}, value);
+    if (value !== 32'h0)
+      fail($sformatf("OVERFLOW %02h after %0d common skips, one every second update, with SKEW_2 at %0d, expected 0",
+                     value[7:0], skips, SERIES_SKEW));
+    $display("tick %0d: %0d common skips over %0d updates with SKEW_2 at %0d, OVERFLOW %02h", tick, skips, SERIES_UPDATES,
+             SERIES_SKEW, value[7:0]);
+    skip_lanes[2] = 1'b0;
+  endtask
+
+  task automatic skew_writes_near_skips();
+    int lane;
+    lane = low_skew_lane(8'h04);
+    lane_skip_rewrite(lane);
+    common_skip_raise(low_skew_lane(8'h04 | 8'(1 << lane)));
+    skip_series_overflow();
   endtask
 
   task automatic run_test();
