@@ -52,6 +52,11 @@ LOCK_DUMPS = 8
 LOCK_DUMPS_LEAST = 4
 RELOCK_LIMIT = 4000
 
+# After the core reset and a rate change omega and every sigma_i hold for this many updates with a lane
+# in the reduction, and no lane counts towards lock, so that theta settles alone first and each lane
+# then takes the symbol nearest to it.
+ACQUIRE_UPDATES = 10
+
 # symbol level of the testbenches' QPSK
 BENCH_LEVEL = 56.0
 
@@ -68,6 +73,21 @@ PHASE_WALK = 0.0
 FREQUENCY_WALK = 0.001
 SKEW_WALK = 0.0175
 LOCK_SIGMAS = 4
+
+# lane alignment sweep, in samples and cycles; lane 3's drift per beat gives it one lane slip
+ALIGN_STEP = 1.0 / 64
+ALIGN_SPREAD = 0.3
+ALIGN_RANDOM = 2
+ALIGN_SEEDS = 3
+ALIGN_SWITCH_SEEDS = 2
+ALIGN_CYCLES = 4800
+ALIGN_LISTED = 40
+SLIP_DRIFT = 3e-4
+
+# Within this distance of +-1 the common timing puts theta's start at 0 near the unstable point of the
+# common detector, where noise alone decides how soon theta leaves it. Misaligned lanes there are
+# counted, not failed, because no finite hold rules them out.
+UNSTABLE_BAND = 0.125
 
 # frequency estimate during acquisition, sample per cycle
 OMEGA_BOUND = 0.002
@@ -259,7 +279,7 @@ class Loop:
 
     def __init__(self, gains, slope, noise, offsets, drift, hysteresis=HYSTERESIS,
                  lock_threshold=0, lock_dumps=LOCK_DUMPS, latency=DETECTOR_LATENCY, seed=1,
-                 valid_rate=1.0, restart=True, watch_from=0, skew=None):
+                 valid_rate=1.0, restart=True, watch_from=0, skew=None, acquire=ACQUIRE_UPDATES):
         self.rng = np.random.default_rng(seed)
         self.gains = gains
         self.slope = slope
@@ -290,6 +310,8 @@ class Loop:
         self.beats = self.rng.integers(0, DUMP, self.runs)
         self.signal_time = np.zeros(self.runs)
 
+        self.acquire = acquire
+        self.acquire_left = np.full(self.runs, acquire, dtype=np.int64)
         self.in_reduction = np.full(shape, not restart)
         self.restart_left = np.full(shape, RESTART_BEATS if restart else 0)
         self.below = np.zeros(shape, dtype=np.int64)
@@ -344,7 +366,9 @@ class Loop:
         omega = self.omega - ((gains["k_omega"] * total) >> shift)
         coupling = (gains["k_c"] * total) >> shift
         sigma = self.sigma - ((gains["k_sigma"] * errors) >> shift) + coupling[:, None]
-        sigma = np.where(self.in_reduction, sigma, self.sigma)
+        acquiring = self.acquire_left > 0
+        sigma = np.where(self.in_reduction & ~acquiring[:, None], sigma, self.sigma)
+        omega = np.where(acquiring, self.omega, omega)
         for value in (theta, omega, sigma):
             assert np.all(np.abs(value) < (1 << (STATE_BITS - 1)))
 
@@ -377,11 +401,13 @@ class Loop:
         self.note("theta", self.theta)
         self.note("sigma", self.sigma)
         self.note("omega", self.omega)
+        counted = dumping & self.in_reduction.any(axis=1)
+        self.acquire_left = np.where(counted & acquiring, self.acquire_left - 1, self.acquire_left)
         return saturate(self.theta[:, None] + self.sigma, STATE_BITS), sent
 
     def lock(self, dumping, errors):
         small = np.abs(errors) < self.lock_threshold
-        counted = dumping[:, None] & self.in_reduction
+        counted = dumping[:, None] & self.in_reduction & (self.acquire_left == 0)[:, None]
         self.below = np.where(counted, np.where(small, self.below + 1, 0), self.below)
         self.above = np.where(counted, np.where(small, 0, self.above + 1), self.above)
         rise = counted & ~self.locked & (self.below >= self.lock_dumps)
@@ -476,16 +502,32 @@ class Loop:
         return self
 
     def rate_switch(self):
-        """sb_rate_ack changes: each lane in lock sets LOCK_LOST, and every lane restarts from zero states."""
+        """sb_rate_ack changes: each lane in lock sets LOCK_LOST and every lane restarts.
+
+        theta runs on, while omega, every sigma_i and every net lane slip s_i start again from 0.
+        """
         self.lock_lost |= self.locked
-        for state in (self.locked, self.below, self.above, self.in_reduction, self.theta, self.omega, self.sigma):
+        for state in (self.locked, self.below, self.above, self.in_reduction, self.omega, self.sigma,
+                      self.lane_slips):
             state[...] = 0
         self.restart_left[...] = RESTART_BEATS
+        self.acquire_left[...] = self.acquire
+
+    def symbol_offsets(self):
+        """Whole symbols from the symbol that each lane's index names to the one it samples."""
+        phase = (self.theta[:, None] + self.sigma) / float(1 << PHASE_FRAC)
+        unwrapped = phase + 2.0 * (self.repeats - self.skips)[:, None] - 2.0 * self.lane_slips
+        timing = self.offsets + self.drift * self.signal_time[:, None]
+        return np.round((unwrapped - timing) / 2.0).astype(np.int64)
 
 
 def relock_runs(gains, slope, noise, threshold, runs, seed, offsets=None, ppm=None, cycles=6400,
-                lock_dumps=LOCK_DUMPS):
-    """Rate switch at cycle 0: every lane restarts from theta = omega = sigma = 0."""
+                lock_dumps=LOCK_DUMPS, acquire=ACQUIRE_UPDATES):
+    """Rate switch at cycle 0: every lane restarts from omega = sigma = 0.
+
+    theta keeps its value at a switch, but the lanes' offsets are drawn over a whole symbol, so theta = 0
+    stands for any value it may keep.
+    """
     rng = np.random.default_rng(seed)
     if offsets is None:
         offsets = rng.uniform(-MAX_OFFSET, MAX_OFFSET, (runs, LANES))
@@ -493,13 +535,13 @@ def relock_runs(gains, slope, noise, threshold, runs, seed, offsets=None, ppm=No
         ppm = rng.uniform(-MAX_PPM, MAX_PPM, runs)
     drift = np.repeat((2.0 * np.asarray(ppm) * 1e-6)[:, None], LANES, axis=1)
     loop = Loop(gains, slope, noise, offsets, drift, lock_threshold=threshold, lock_dumps=lock_dumps,
-                seed=seed)
+                seed=seed, acquire=acquire)
     loop.run(cycles)
     final = np.where(loop.locked, loop.lock_cycle, cycles).max(axis=1) + SWITCH_CYCLES
     return final, loop
 
 
-def slip_runs(gains, slope, noise, threshold, runs, seed, cycles, valid_rate=1.0):
+def slip_runs(gains, slope, noise, threshold, runs, seed, cycles, valid_rate=1.0, acquire=ACQUIRE_UPDATES):
     """Long runs at the frequency limits with each lane's skew drifting on its own."""
     rng = np.random.default_rng(seed)
     offsets = rng.uniform(-MAX_OFFSET, MAX_OFFSET, (runs, LANES))
@@ -511,8 +553,79 @@ def slip_runs(gains, slope, noise, threshold, runs, seed, cycles, valid_rate=1.0
     configured[:, 1] = SPREAD_HIGH - 6
     loop = Loop(gains, slope, noise, offsets, common[:, None] + skew, lock_threshold=threshold,
                 seed=seed, valid_rate=valid_rate, restart=False, watch_from=RELOCK_LIMIT * 2,
-                skew=configured)
+                skew=configured, acquire=acquire)
     return loop.run(cycles)
+
+
+def alignment_cases(rng, hysteresis=HYSTERESIS):
+    """Common timings over -(1 + h) to 1 + h, each with lanes split at +-0.3 around it and with random spreads."""
+    count = int(round((1.0 + hysteresis / float(1 << HYSTERESIS_FRAC)) / ALIGN_STEP))
+    timings = np.arange(-count, count + 1) * ALIGN_STEP
+    split = np.where(np.arange(LANES) < LANES // 2, ALIGN_SPREAD, -ALIGN_SPREAD)
+    spreads = [np.tile(split, (len(timings), 1))]
+    spreads += [rng.uniform(-ALIGN_SPREAD, ALIGN_SPREAD, (len(timings), LANES)) for _ in range(ALIGN_RANDOM)]
+    kinds = ["split"] * len(timings) + ["random"] * (len(timings) * ALIGN_RANDOM)
+    common = np.tile(timings, len(spreads))
+    return common, common[:, None] + np.concatenate(spreads), kinds
+
+
+def several_symbols(offsets):
+    return np.any(offsets != offsets[:, :1], axis=1)
+
+
+def alignment_runs(gains, slope, noise, threshold, seed, acquire):
+    """Power-up at a fixed timing: lock and each lane's symbol offset at the end."""
+    rng = np.random.default_rng(seed)
+    common, offsets, kinds = alignment_cases(rng)
+    loop = Loop(gains, slope, noise, offsets, np.zeros_like(offsets), lock_threshold=threshold, seed=seed,
+                acquire=acquire)
+    loop.run(ALIGN_CYCLES)
+    return common, kinds, loop.locked.all(axis=1), loop.symbol_offsets()
+
+
+def switch_alignment_runs(gains, slope, noise, threshold, seed, acquire):
+    """Steady lock, then a rate switch that meets the swept timing, the signal running on unchanged.
+
+    Each run powers up at a common timing within half a sample of 0, and a common drift within 200 ppm
+    brings it to the swept timing, plus whole symbols, at the switch.
+    """
+    rng = np.random.default_rng(seed)
+    common, offsets, kinds = alignment_cases(rng)
+    before = ALIGN_CYCLES + int(rng.integers(0, 4 * DUMP))
+    start = rng.uniform(-0.5, 0.5, len(common))
+    reach = 2.0 * MAX_PPM * 1e-6 * before
+    turns = rng.integers(np.ceil((start - common - reach) / 2.0), np.floor((start - common + reach) / 2.0) + 1)
+    drift = np.repeat(((common - start + 2.0 * turns) / before)[:, None], LANES, axis=1)
+    offsets = offsets - common[:, None] + start[:, None]
+    loop = Loop(gains, slope, noise, offsets, drift, lock_threshold=threshold, seed=seed, acquire=acquire)
+    loop.run(before)
+    locked_before = loop.locked.all(axis=1)
+    offsets_before = loop.symbol_offsets()
+    loop.rate_switch()
+    loop.run(ALIGN_CYCLES)
+    return (common, kinds, locked_before, offsets_before, loop.locked.all(axis=1), loop.symbol_offsets())
+
+
+def slipped_lane_runs(gains, slope, noise, threshold, seed, acquire):
+    """Lane 3 drifts to one lane slip and stops, and after a rate switch arrives with the other lanes again."""
+    count = int(round(0.5 / ALIGN_STEP))
+    timings = np.tile(np.arange(-count, count + 1) * ALIGN_STEP, 2)
+    offsets = np.repeat(timings[:, None], LANES, axis=1)
+    drift = np.zeros_like(offsets)
+    drift[:, 3] = np.where(np.arange(len(timings)) < len(timings) // 2, SLIP_DRIFT, -SLIP_DRIFT)
+    loop = Loop(gains, slope, noise, offsets, drift, lock_threshold=threshold, seed=seed, acquire=acquire)
+    loop.run(ALIGN_CYCLES)
+
+    # hold lane 3 where it is
+    loop.offsets = loop.offsets + loop.drift * loop.signal_time[:, None]
+    loop.drift = np.zeros_like(drift)
+    loop.run(16 * DUMP)
+    slipped = loop.lane_slips[:, 3] != 0
+    offsets_before = loop.symbol_offsets()
+    loop.rate_switch()
+    loop.offsets = np.repeat(timings[:, None], LANES, axis=1)
+    loop.run(ALIGN_CYCLES)
+    return timings, slipped, offsets_before, loop.locked.all(axis=1), loop.symbol_offsets()
 
 
 def window_reach(hysteresis, drift):
@@ -679,6 +792,8 @@ def main():
     parser.add_argument("--runs", type=int, default=2000, help="runs per rate-switch set")
     parser.add_argument("--gain-shift", type=int, default=GAIN_SHIFT)
     parser.add_argument("--seed", type=int, default=1)
+    parser.add_argument("--acquire-updates", type=int, default=ACQUIRE_UPDATES,
+                        help="updates for which the skew loops hold after a start or a rate switch")
     args = parser.parse_args()
     failures = []
     passes = []
@@ -767,7 +882,7 @@ def main():
     for lock_dumps in (LOCK_DUMPS_LEAST, LOCK_DUMPS):
         for label, noise in (("own noise", self_noise), ("design noise", design_noise)):
             final, loop = relock_runs(gains, slope, noise, threshold, args.runs, args.seed,
-                                      lock_dumps=lock_dumps)
+                                      lock_dumps=lock_dumps, acquire=args.acquire_updates)
             omega_max = max(omega_max, loop.extremes["omega"])
             glitches = np.count_nonzero(loop.unlocks.sum(axis=1))
             print("  %d dumps, %-12s worst %d, 99.9%% %d, median %d cycles; sb_lock fell in %.1f%% of runs"
@@ -784,14 +899,16 @@ def main():
     hard[128:192, 1::2] = -1.0
     hard[192:] = np.random.default_rng(args.seed).uniform(0.95, 1.05, (64, LANES))
     ppm = np.tile([MAX_PPM, -MAX_PPM], 128)
-    final, loop = relock_runs(gains, slope, self_noise, threshold, len(hard), args.seed + 1, hard, ppm)
+    final, loop = relock_runs(gains, slope, self_noise, threshold, len(hard), args.seed + 1, hard, ppm,
+                              acquire=args.acquire_updates)
     omega_max = max(omega_max, loop.extremes["omega"])
     print("  lanes at half a symbol    worst %d cycles" % final.max())
     check(final.max() + SWITCH_SPAN <= RELOCK_LIMIT,
           "relock %d + %d within %d cycles from half a symbol" % (final.max(), SWITCH_SPAN, RELOCK_LIMIT))
 
     # LOCK_LOST over a switch that meets some lanes still acquiring, and the restart after it
-    final, loop = relock_runs(gains, slope, self_noise, threshold, 256, args.seed + 3, cycles=1200)
+    final, loop = relock_runs(gains, slope, self_noise, threshold, 256, args.seed + 3, cycles=1200,
+                              acquire=args.acquire_updates)
     check(np.array_equal(loop.lock_lost, loop.unlocks > 0), "no restart sets LOCK_LOST")
     in_lock = loop.locked.copy()
     loop.rate_switch()
@@ -802,12 +919,78 @@ def main():
           % (100.0 * in_lock.mean(), 100.0 * loop.locked.mean()))
     check(np.array_equal(loop.lock_lost, in_lock | (loop.unlocks > 0)), "the restart after a rate switch sets no LOCK_LOST bit")
 
+    # lane alignment after power-up and after a rate switch
+    reach = 1.0 + HYSTERESIS / float(1 << HYSTERESIS_FRAC)
+    print("lane alignment, common timing -%.4f to %.4f sample in steps of 1/%d, lanes within +-%.1f of it,"
+          " frequency and skew loops held for %d updates" % (reach, reach, round(1.0 / ALIGN_STEP), ALIGN_SPREAD, args.acquire_updates))
+    listed = []
+
+    def note_case(text):
+        if len(listed) < ALIGN_LISTED:
+            print("    %s" % text)
+        listed.append(text)
+
+    def symbols(offsets):
+        return " ".join("%+d" % value for value in offsets)
+
+    runs = apart = near = near_apart = unlocked = 0
+    near_timings = []
+    for seed in range(args.seed + 10, args.seed + 10 + ALIGN_SEEDS):
+        common, kinds, locked, offsets = alignment_runs(gains, slope, design_noise, threshold, seed,
+                                                        args.acquire_updates)
+        failed = several_symbols(offsets) | ~locked
+        edge = np.abs(np.abs(common) - 1.0) <= UNSTABLE_BAND
+        runs += len(common)
+        apart += int(np.count_nonzero(failed & ~edge))
+        near += int(np.count_nonzero(edge))
+        near_apart += int(np.count_nonzero(failed & edge))
+        unlocked += int(np.count_nonzero(~locked))
+        near_timings += list(np.abs(common[failed & edge]))
+        for i in np.nonzero(failed & ~edge)[0]:
+            note_case("power-up %+.4f %-6s seed %d: %s%s"
+                      % (common[i], kinds[i], seed, symbols(offsets[i]), "" if locked[i] else ", not in lock"))
+    print("  power-up          %d runs, not in lock %d; a symbol apart %d of the %d within %.3f sample of +-1,"
+          " %d elsewhere" % (runs, unlocked, near_apart, near, UNSTABLE_BAND, apart))
+    if near_timings:
+        print("    near +-1 at abs(timing) %.4f to %.4f" % (min(near_timings), max(near_timings)))
+    check(apart == 0, "every lane on one symbol after power-up where the common timing is more than %.3f sample"
+          " from +-1" % UNSTABLE_BAND)
+
+    runs = apart = moved = 0
+    for seed in range(args.seed + 20, args.seed + 20 + ALIGN_SWITCH_SEEDS):
+        common, kinds, locked_before, before, locked_after, after = switch_alignment_runs(
+            gains, slope, design_noise, threshold, seed, args.acquire_updates)
+        failed = several_symbols(before) | several_symbols(after) | ~locked_before | ~locked_after
+        changed = ~failed & (before[:, 0] != after[:, 0])
+        runs += len(common)
+        apart += int(np.count_nonzero(failed))
+        moved += int(np.count_nonzero(changed))
+        for i in np.nonzero(failed | changed)[0]:
+            note_case("switch   %+.4f %-6s seed %d: %s before, %s after"
+                      % (common[i], kinds[i], seed, symbols(before[i]), symbols(after[i])))
+    print("  rate switch       %d runs, a symbol apart or out of lock %d, common symbol changed %d"
+          % (runs, apart, moved))
+    check(apart == 0 and moved == 0, "every lane on the same common symbol before and after a rate switch")
+
+    timings, slipped, before, locked, after = slipped_lane_runs(gains, slope, design_noise, threshold,
+                                                                args.seed + 30, args.acquire_updates)
+    failed = several_symbols(before) | several_symbols(after) | ~locked
+    for i in np.nonzero(failed)[0]:
+        note_case("slipped  %+.4f        seed %d: %s before, %s after"
+                  % (timings[i], args.seed + 30, symbols(before[i]), symbols(after[i])))
+    print("  lane 3 slipped    %d of %d runs took a lane slip before the switch, %d a symbol apart after it"
+          % (int(np.count_nonzero(slipped)), len(timings), int(np.count_nonzero(failed))))
+    check(slipped.all() and not failed.any(), "a lane that slipped before a rate switch joins the others after it")
+    if len(listed) > ALIGN_LISTED:
+        print("    %d more cases a symbol apart" % (len(listed) - ALIGN_LISTED))
+
     # long runs through slips
     print("slips, 200 ppm and skews drifting 1e-4 sample per beat")
     phase_seen = 0.0
     longest_wait = 0
     for valid_rate in (1.0, 0.9):
-        loop = slip_runs(gains, slope, design_noise, threshold, 32, args.seed + 2, 60000, valid_rate)
+        loop = slip_runs(gains, slope, design_noise, threshold, 32, args.seed + 2, 60000, valid_rate,
+                         args.acquire_updates)
         omega_max = max(omega_max, loop.extremes["omega"])
         late = loop.late_unlocks + int(np.count_nonzero(loop.unlocked_late))
         print("  beats %.0f%%: common %d, lane %d, waited %d, cancelled %d; out of lock after %d cycles %d;"
