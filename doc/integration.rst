@@ -453,9 +453,10 @@ no timing from the chip. test_mode is static.
 Rate switch
 -----------
 
-sb_rate_sel requests the rate and may change at any time. The block answers on
-sb_rate_ack, and the stream neighbours change their clock between the two
-(Interface, Rate change).
+sb_rate_sel requests the rate and may change at any time, except from the
+release of rst_n until s_axis_tready has risen (Resets below). The block
+answers on sb_rate_ack, and the stream neighbours change their clock between
+the two (Interface, Rate change).
 
 1. The block takes sb_rate_sel through a two-register synchronizer, and
    s_axis_tready falls at the third clk_core edge after its change, or at the
@@ -468,7 +469,9 @@ sb_rate_ack, and the stream neighbours change their clock between the two
    clock, and clk_core stops low meanwhile without a short phase.
 4. sb_rate_ack changes no later than the fourth clk_core cycle on the new
    clock, at most 27 cycles after the change of sb_rate_sel. Every enabled
-   lane restarts.
+   lane restarts, and every LANE_SLIPS_i starts again from 0, so each SKEW_i
+   must give its lane's whole skew at the new rate (Interface, Top
+   registers).
 5. s_axis_tready rises 32 cycles after the change of sb_rate_ack.
 
 Both neighbours run on the old PLL output until sb_rate_ack changes, and on

@@ -167,7 +167,8 @@ finds its four samples in slots i, i+8, i+16 and i+24.
 
 The output word has the same layout. A lane's output symbol is its four
 interpolated samples in the same order of j. Output samples are rounded and
-saturated symmetrically to the range -127 to 127, so -128 never appears.
+saturated symmetrically to the range -127 to 127, so -128 never appears. At
+phase 0 an output sample lies within 1 LSB of its input sample.
 
 Input stream
 ------------
@@ -239,10 +240,11 @@ and its reply fills it, so replies never compete with data.
      - Lane i's slots in this data beat are void
 
 A lane's slots are void while the lane is disabled, in reset or restarting
-(Lock and restart below), and where a lane skip passed over the symbol. A
-common skip drops the same common symbol on every lane and leaves no void. The
-content of a void slot is not specified. Bits 9 to 1 are 0 on a reply beat. A
-common skip that falls just before a reply is flagged on the next data beat.
+(Lock and restart below), and where the slot read is one that a lane skip or a
+scheduled skip passed over. A common skip drops the same common symbol on every
+lane and, while the skews stay unchanged, leaves no void. The content of a void
+slot is not specified. Bits 9 to 1 are 0 on a reply beat. A common skip that
+falls just before a reply is flagged on the next data beat.
 
 m_axis_tlast is 0 on data beats. While m_axis_tvalid is low, m_axis_tuser and
 m_axis_tlast are 0 and m_axis_tdata is not specified.
@@ -419,8 +421,8 @@ Top registers
      - LOCK_LOST
      - RW1C
      - 0
-     - 7:0, bit i set when lane i leaves lock while it is enabled and out
-       of reset (from release 1.4)
+     - 7:0, bit i set when lane i leaves lock through its dumps or a rate
+       change (Lock and restart)
    * - 0x08
      - K_THETA
      - RW
@@ -447,7 +449,10 @@ Top registers
      - 0
      - 7:0 signed skew c_i of lane i, -60 to 60, other values refused
        (status 4). A positive c_i is a lane whose symbols reach the input
-       c_i beats after those of the common symbol.
+       c_i beats after those of the common symbol. After the core reset and
+       after a rate change, where LANE_SLIPS_i starts from 0, c_i is the
+       lane's whole skew at the rate in use. Lane slips then follow the
+       lane's drift with SKEW_i unchanged.
    * - 0x20
      - THETA
      - RO
@@ -468,7 +473,9 @@ Top registers
      - RO
      - 0
      - 7:0 signed net lane slips s_i, +1 for a skip and -1 for a repeat,
-       wrapping
+       wrapping. s_i changes on the sample beat that applies the update,
+       which can come after SIGMA_i and COMMON_SLIPS have changed. A rate
+       change clears it to 0.
    * - 0x38
      - COMMON_SLIPS
      - RO
@@ -529,7 +536,8 @@ Lane registers
      - SLIPS
      - RO
      - 0
-     - 15:0 repeats, 31:16 skips applied by the lane, each wrapping
+     - 15:0 repeats, 31:16 skips applied by the lane, each wrapping. A
+       scheduled skip that the lane takes on a loaded beat is not counted.
 
 Lane addresses above 0x06 give status 5. Both the global reset and the lane's
 own reset (CTRL.lane_reset) return every lane register to its reset value.
@@ -538,11 +546,18 @@ Timing loop
 -----------
 
 Every 64 sample beats, counted from the end of the core reset, the top sends a
-dump to all lanes. Each lane answers with its detector sum e_i, and the top
-updates its states once. A lane is in the reduction while it is enabled, out of
-reset and not restarting. A lane outside the reduction enters with e_i = 0 and
-its SIGMA_i is frozen. All arithmetic is two's complement, and ``>>>`` is an
-arithmetic shift::
+dump to every lane that is enabled and out of reset. Each lane answers with its
+detector sum e_i, and the top updates its states once. A dump that no lane
+answers, because every lane is disabled or in reset, makes no update, and every
+state holds.
+
+A lane is in the reduction while it is enabled, out of reset and not
+restarting, and the reduction takes that membership at the dump alone. A lane
+stopped by a CTRL write accepted after the dump's 64th sample beat is therefore
+in that update with its e_i, as if it were still enabled, and a write accepted
+at or before that beat keeps it out. A lane outside the reduction enters with
+e_i = 0 and its SIGMA_i is frozen. All arithmetic is two's complement, and
+``>>>`` is an arithmetic shift::
 
     E       = sum of e_i                                   (27 bits)
     theta  <- theta + (omega >>> 2) - ((k_theta * E) >>> 12)
@@ -550,7 +565,26 @@ arithmetic shift::
     sigma_i <- sigma_i - ((k_sigma_i * e_i) >>> 12) + ((k_c * E) >>> 12)
 
 Lane i is then sent the phase theta + sigma_i (saturated to Q4.20) and the
-frequency omega. A positive e_i means that the lane samples late.
+frequency omega. A positive e_i means that the lane samples late. The first
+sample beat at the new phase, the one that applies the update, is the first
+sample beat accepted 9 or more cycles after the dump's 64th sample beat. With
+sample beats in every cycle it is the ninth sample beat after the 64th, whatever
+slips the update carries.
+
+After the core reset and after a rate change the loop holds for the first 10
+updates in which a lane is in the reduction, and THETA acquires alone. In
+those updates OMEGA and every SIGMA_i keep their values, because no k_omega,
+k_sigma_i or k_c term is applied, no lane slip is decided, and THETA follows
+its equation with OMEGA at 0. No lane counts towards lock during the hold
+(Lock and restart). From the 11th such update on the equations apply in full.
+
+Once in lock, every lane whose symbols reach the input as its SKEW_i says
+carries the common symbol. After a rate change this holds whatever the common
+timing where the signal's timing runs on through the switch, because THETA
+keeps its value. After the core reset it holds except where the common timing
+lies near plus or minus 1 sample. THETA then starts near an unstable point of
+the common detector, and lanes can settle a whole symbol apart (Specification,
+Lane alignment).
 
 A slip is a whole symbol. With h from SLIP, theta above 1.0 + h gives a common
 repeat and theta is reduced by 2.0, and theta below -(1.0 + h) gives a common
@@ -566,8 +600,9 @@ reached K.
 
 At the output a common repeat removes one data beat (an empty cycle), and a
 common skip drops one common symbol on every lane and sets m_axis_tuser bit 1
-on the next data beat. A lane skip leaves the slot it passes over marked void
-when that slot is read.
+on the next data beat. A slot that a lane skip or a scheduled skip passed over
+is void whenever it is read, also after a SKEW_i write, until the lane writes
+that address again.
 
 Deskew
 ------
@@ -584,10 +619,11 @@ for 3 net lane slips in all.
 
 A common skip drops common symbol K = W + 72 on every lane, with W taken on
 the sample beat that applies the update. Lane i is sent ph_slip 11 with
-ph_skip_index = (K + c_i) mod 256, and passes over that index of its own, which
-holds common symbol K. R steps by 2 over K, which m_axis_tuser bit 1 flags on
-the next data beat, and no lane shows a void from it. W steps by 2 on the
-applying beat.
+ph_skip_index X_i = (K + c_i) mod 256, and passes over that index of its own,
+which holds common symbol K. X_i takes the SKEW_i in force when the update is
+decided. R steps by 2 over K, which m_axis_tuser bit 1 flags on the next data
+beat, and while the skews stay unchanged no lane shows a void from it. W steps
+by 2 on the applying beat.
 
 The top also compares each lane's wr_index with the index it expects and sets
 that lane's OVERFLOW bit on a mismatch. The expected index is W + s_i, less 1
@@ -601,21 +637,25 @@ sb_lock[i] rises once lane i is in the reduction and abs(e_i) has been below
 the LOCK threshold for LOCK[19:16] consecutive dumps. It falls once abs(e_i)
 has been at or above the threshold for as many consecutive dumps, and at once
 when the lane is disabled, reset or restarted, or the rate changes. A count of
-0 in LOCK[19:16] acts as 1. STATUS.lock shows the same bits.
+0 in LOCK[19:16] acts as 1, and a write to LOCK does not restart the counts of
+consecutive dumps. STATUS.lock shows the same bits.
 
 STATUS.lock is a live value, so a lane that leaves lock and locks again
 between two reads is not seen there. LOCK_LOST keeps such losses. Bit i is set
-one clk_core cycle after sb_lock[i] falls, when the lane left lock while it
-was enabled and out of reset, which happens in two ways:
+in two ways:
 
-* abs(e_i) stayed at or above the threshold for LOCK[19:16] consecutive
-  dumps, also after a write to LOCK.
+* A dump that holds lane i in its reduction ends its lock, because abs(e_i)
+  stayed at or above the threshold for LOCK[19:16] consecutive dumps, also
+  after a write to LOCK. The bit is set one clk_core cycle after the dump
+  clears the lock. A lane stopped by a CTRL write accepted after the dump's
+  64th sample beat sets its bit in that same cycle, although its sb_lock
+  already fell at the stop.
 * The rate changed. Every lane that was in lock then sets its bit on the
   second clk_core edge after the edge on which sb_rate_ack changes, because
   its output stops and it must acquire again.
 
-A lane that is disabled or reset through CTRL while in lock leaves the
-reduction one cycle before its lock clears, so its bit is not set. A restart
+A CTRL write that disables or resets a lane in lock sets no bit by itself, and
+only a dump that holds the lane in its reduction can still set it. A restart
 sets no bit either, since the lane is not in lock while it restarts. The bits
 stay set until a write of 1 clears them, through lane resets, disables and
 restarts. Only the global reset clears LOCK_LOST without a write.
@@ -623,16 +663,21 @@ restarts. Only the global reset clears LOCK_LOST without a write.
 A lane restarts when the core reset ends, when its own reset ends, when it is
 enabled again and when the rate changes. From that event through the 256th
 sample beat accepted after it, the lane is restarting. Its slots are void, it
-is out of the reduction and its lock is clear. Within that span the top loads
-the lane's index, so that the lane's next symbols line up with the common
-index, and the lane rewrites its whole deskew memory. The output beat of the
-257th sample beat is therefore the first in which the lane's slots can be
+is out of the reduction and its lock is clear. Early in that span the top
+loads the lane's index, so that the lane's next symbols line up with the
+common index, and the lane rewrites its whole deskew memory. A scheduled skip
+applied after the load waits and is taken at its target. The output beat of
+the 257th sample beat is therefore the first in which the lane's slots can be
 valid. A new event during a restart starts the span again. STATUS.restart[i] is
 set while the lane is restarting, disabled or in reset. Lock counting starts
-with the first dump after the restart ends.
+with the first dump after the restart ends, and after the core reset or a rate
+change not before the first update after the loop's hold (Timing loop). A lane
+whose restart ends with the 64th sample beat of a dump is in that dump's
+reduction, and outside the hold its lock count starts there.
 
 A restart leaves SIGMA_i, LANE_SLIPS_i and every lane register except INDEX as
-they are. A lane that restarts while its scheduled skip waits comes back
+they are, except that a rate change clears SIGMA_i and LANE_SLIPS_i (Rate
+change). A lane that restarts while its scheduled skip waits comes back
 aligned: the top loads the index that follows the skip, and the lane takes
 the skip on the loaded beat, or has lost it to its own reset.
 
@@ -656,10 +701,11 @@ and the switch then runs in the following steps.
    clk_core stops low for a few cycles of both clocks and never carries a high
    or low phase shorter than clk_a's.
 4. sb_rate_ack changes no later than the fourth clk_core cycle after the first
-   edge of the new clock. In that cycle the top clears every lock, sets THETA,
-   OMEGA and every SIGMA_i to 0, and starts a restart of every enabled lane.
-   Configuration registers, the slip counts and the dump count keep their
-   values.
+   edge of the new clock. In that cycle the top clears every lock, sets OMEGA,
+   every SIGMA_i and every LANE_SLIPS_i to 0, and starts a restart of every
+   enabled lane. THETA keeps its value, so the common symbol index runs on
+   through the switch. Configuration registers, COMMON_SLIPS, the lanes' SLIPS
+   registers and the dump count keep their values.
 5. s_axis_tready rises 32 cycles after the change of sb_rate_ack (the settle
    time). The first output beat after the switch is the one of the first beat
    transferred after that rise.
@@ -671,7 +717,8 @@ transfers anything. The block ignores its stream inputs until s_axis_tready
 rises, so they may change at any time meanwhile. Both clk_a and clk_b must run
 from the request until sb_rate_ack has changed.
 
-sb_rate_sel may change at any time. A change made during a switch, up to the
+sb_rate_sel may change at any time, except from the release of rst_n until
+s_axis_tready has risen (Resets). A change made during a switch, up to the
 rise of s_axis_tready, is taken once the switch is complete, and it can cause a
 second switch. Neither switch makes a glitch.
 
@@ -715,9 +762,11 @@ clock and no minimum width beyond the cells' own. While the core logic is in
 reset the rate mux follows sb_rate_sel itself, so after rst_n rises clk_core
 starts on the clock that sb_rate_sel selects, which must then run. The
 clk_core select register takes over on the fourth clk_core edge after the core
-reset ends, with no change of select while sb_rate_sel is steady. A change of
-sb_rate_sel near the release is then taken as a request. A domain whose clock
-does not run stays in reset until it does.
+reset ends, with no change of select while sb_rate_sel is steady. sb_rate_sel
+must not change from the release of rst_n until s_axis_tready has risen,
+because until the handover the select is sb_rate_sel itself, and the rate mux
+needs its select steady for a few cycles of the slower clock after each change.
+A domain whose clock does not run stays in reset until it does.
 
 .. list-table::
    :header-rows: 1
@@ -734,9 +783,10 @@ does not run stays in reset until it does.
        are 0.
      - The lanes stay in reset for the first few clk_core cycles, so that
        their synchronous reset sees clock edges, and s_axis_tready rises once
-       they are out of it. The first beat offered with tready high is
-       accepted and handled as at any other time, and every register holds
-       its reset value. Every enabled lane restarts.
+       they are out of it, on the tenth clk_core edge after clk_core starts.
+       The first beat offered with tready high is accepted and handled as at
+       any other time, and every register holds its reset value. Every
+       enabled lane restarts.
    * - clk_a
      - Rate mux, side A
      - Side A is closed.
@@ -753,9 +803,10 @@ does not run stays in reset until it does.
      - The scan side opens only with test_mode high.
 
 A reset released with sb_rate_sel high starts clk_core on clk_b. sb_rate_ack
-then rises from 0, which counts as a rate change, and s_axis_tready rises 32
-cycles after it, as after a switch. All requests in flight when rst_n falls
-are dropped without a reply. In test mode rst_n has no effect.
+then rises from 0 on the fourth clk_core edge, which counts as a rate change,
+and s_axis_tready rises 32 cycles after it, on the 36th edge, as after a
+switch. All requests in flight when rst_n falls are dropped without a reply.
+In test mode rst_n has no effect.
 
 A lane's own reset is CTRL.lane_reset[i]. While it is set, the lane's clock
 runs, its registers are held at their reset values, its slots are void, it is
@@ -763,7 +814,15 @@ out of the reduction and its lock is clear. Requests to its space are refused
 with status 6, the top sends it no samples, loop updates or reads, and no
 lane port takes a transfer. A request to the lane in the beat right after the
 write that clears lane_reset[i] is answered normally and sees the reset
-values. The lane's restart counts from that write.
+values, unless the reset still waits (below). The lane's restart counts from
+that write, or from the end of a reset that had to wait.
+
+A reset or a stop through CTRL reaches the lane once it has answered the
+requests and the dump already sent to it, and until then the top keeps the
+lane's clock running and its reset released. A reset that waits is kept until
+it has acted, even where lane_reset[i] is cleared meanwhile. Until that reset
+is over the lane counts as in reset, so requests to it are refused with status
+6, and it then restarts with every lane register at its reset value.
 
 Clearing CTRL.lane_enable[i] stops the lane's clock. The lane keeps its state,
 its slots are void, it is out of the reduction, its lock is clear, and its
@@ -918,8 +977,9 @@ reply.
        sampled on the edge that sets a LOCK_LOST bit returns it clear, and
        the next read returns it set.
    * - A CTRL write that disables or resets lane i while it is in lock
-     - sb_lock[i] falls and LOCK_LOST[i] is not set. A loss already decided
-       by the dump before the write takes effect still sets it.
+     - sb_lock[i] falls, and the write sets no LOCK_LOST bit. A write
+       accepted after a dump's 64th sample beat leaves the lane in that
+       dump's update, and LOCK_LOST[i] is set if that dump ends its lock.
    * - A rate switch with lanes in lock
      - LOCK_LOST is set for every lane that was in lock when sb_rate_ack
        changed, and for no other lane.
@@ -930,26 +990,31 @@ reply.
      - Each word is sampled on its own edge. A packet is not a snapshot and
        may span a loop update.
    * - A write to a gain, SLIP or LOCK near a loop update
-     - Each update reads each register once. The update next to the write
-       uses the old or the new value, and every later update the new one. A
-       packet that writes several gains may span one update.
+     - Each update reads each register once, and reads K_THETA, K_OMEGA,
+       K_C and every K_SIGMA_i in the cycle of its first multiplier stage
+       (Specification, Timing loop). The update next to the write uses the
+       old or the new value of each, never a mix, and every later update the
+       new one. A packet that writes several gains may span one update.
    * - A write to SKEW_i while reads of lane i are in flight
      - Reads already issued complete at the old address. The first output
        data beat with the new skew is the one of the first sample beat
-       accepted after the write. Lane i's data steps by the change, with no
-       void flag.
+       accepted after the write. Lane i's data steps by the change, and the
+       write voids no slot.
    * - A CTRL write that resets or disables lane i while a request to lane
        i is in flight
      - The request completes with status 0 and the lane's answer, because
-       the top holds the lane's clock and reset until its earlier requests
-       are answered.
+       the top holds the lane's clock and reset until the lane has answered
+       its earlier requests and the dump already sent to it.
    * - A request to lane i after a CTRL write that resets or disables it
      - Refused with status 6, also within the same packet
    * - A request to lane i in the beat after a CTRL write that enables it or
        releases its reset
-     - Answered normally
+     - Answered normally, unless a reset that waits for the lane's answers
+       has not acted yet (status 6, Resets)
    * - lane_reset[i] set and cleared again in consecutive beats
-     - The lane is reset once and then restarts.
+     - The lane is reset once, every lane register returns to its reset
+       value, and it restarts, also where the reset waits for the lane's
+       answers (Resets).
    * - A CTRL write that disables a lane in the cycle in which its restart
        ends
      - The write wins. The lane is out of the reduction and restarts when
@@ -957,8 +1022,8 @@ reply.
    * - A packet that spans a rate switch
      - Allowed. Each beat transferred before s_axis_tready falls gets its
        reply on the old clock, and the packet goes on with the first beat
-       after s_axis_tready rises. A read of THETA, OMEGA or SIGMA_i near the
-       change of sb_rate_ack follows the edge rule.
+       after s_axis_tready rises. A read of OMEGA, SIGMA_i or LANE_SLIPS_i
+       near the change of sb_rate_ack follows the edge rule.
    * - A beat offered while s_axis_tready is low for a switch
      - Not transferred, whatever clock drives the inputs
    * - Requests while s_axis_tvalid is low for long stretches
@@ -981,7 +1046,7 @@ reply.
    * - A write to SKEW_i while a common skip waits
      - Lane i keeps the target that it was sent, so it drops the symbol of
        the old skew. Its data steps by the change as for any skew write,
-       and the slot it passed over may be read unflagged once.
+       and the slot it passed over is void when it is read.
    * - sb_rate_sel changing during a switch
      - Taken after the switch in progress completes, once s_axis_tready has
        risen. It can cause a second switch, also without a glitch.

@@ -117,9 +117,9 @@ reset run in every cycle, and every clock gate's enable is ORed with the reset.
    ted_error. A positive error means that the lane samples late.
 6. Deskew write. The lane's index counts transmitted symbols (+1 for each
    symbol made, +2 over a skip, +0 on a repeat), and each symbol is written at
-   index mod 128. The slot passed over by a lane skip keeps old data, and the
-   top marks it void when it is read. The slot passed over by a scheduled skip
-   is never read.
+   index mod 128. The slot passed over by a lane skip or a scheduled skip
+   keeps old data, and the top marks it void whenever it is read, also after a
+   SKEW_i write, until the lane writes that address again.
 7. Read side, on clk_core: rd_en and rd_addr registered, memory read, rd_data
    registered.
 
@@ -140,11 +140,13 @@ Parser and reply merge
    and its reply takes that gap.
 
 Reduction and Kalman filter
-   The reduction forms E, the sum of e_i over the lanes that are enabled, out
-   of reset and not restarting. A lane outside the reduction enters with
-   e_i = 0 and its sigma_i is frozen. The filter holds the common phase theta,
-   the common frequency omega and one skew sigma_i per lane, and updates them
-   once per dump with 11 products on 11 two-stage multipliers. It predicts 64
+   The reduction forms E, the sum of e_i over the lanes that were enabled, out
+   of reset and not restarting at the dump, whatever CTRL does to them after
+   it. A lane outside the reduction enters with e_i = 0 and its sigma_i is
+   frozen. The filter holds the common phase theta, the common frequency omega
+   and one skew sigma_i per lane, and updates them once per dump that a lane
+   answers, with 11 products on 11 two-stage multipliers. Each gain register
+   is read once per update, in the first multiplier stage. It predicts 64
    sample beats ahead and sends theta + sigma_i and omega to each lane. It
    sits in the middle of the south band.
 
@@ -209,7 +211,7 @@ which the lane registers its detector sum.
      - Sum E in an 8-input adder tree, each e_i passed along
    * - 3
      - top
-     - 11 products, first stage
+     - 11 products, first stage, which reads the gains
    * - 4
      - top
      - 11 products, second stage
@@ -250,7 +252,7 @@ Update
 ~~~~~~
 
 All arithmetic is two's complement and ``>>>`` is an arithmetic shift. Once
-per dump::
+per dump that a lane answers::
 
     E        = sum of e_i over the reduction                           (27 bits)
     theta   <- theta + (omega >>> 2) - ((k_theta * E) >>> 12)
@@ -260,7 +262,35 @@ per dump::
 ``omega >>> 2`` is 64 beats of omega in the units of theta. Each product is
 kept to 31 bits after the shift (28 bits for the lane products) and the sums
 saturate to the 24-bit states. Lane i is sent ph_phase = theta + sigma_i,
-saturated to Q4.20, and ph_freq = omega.
+saturated to Q4.20, and ph_freq = omega. A dump that no lane answers, because
+every lane is disabled or in reset, makes no update, and every state holds.
+
+After the core reset and after a rate change the filter holds omega and every
+sigma_i for the first 10 updates in which a lane is in the reduction
+(ACQUIRE_UPDATES, a local parameter of the filter). None of the k_omega,
+k_sigma_i and k_c terms is applied in those updates, so no lane slip is
+decided, and theta acquires alone by its equation with omega at 0. No lane
+counts towards lock during the hold, and lock counting starts with the first
+update after it. From the 11th such update on the equations apply in full.
+
+The skew loop's gain per dump (0.497) is as large as the common phase's
+(0.469). Without the hold each lane would settle on the stable point of its
+detector nearest phase 0. Where the common timing lies near half a symbol from
+0, lanes on either side of that point would then settle a whole symbol apart
+with theta and every sigma_i inside plus or minus (1 + h), and no slip would
+join them. With the hold the common phase settles first, and every lane then
+settles on the symbol nearest it. The frequency loop holds as well, because it
+would otherwise chase lanes that are still spread over a symbol, and lock
+counting holds because a lane that locked during the hold could fall out of
+lock when the other loops start.
+
+A rate change keeps theta, so where the signal's timing runs on through the
+switch the common phase is already settled when the hold begins. After the
+core reset theta starts at 0. Where the common timing lies within about 1/16
+sample of plus or minus 1 sample, that start is near an unstable point of the
+common detector, and only the noise moves theta away from it. Lanes can then
+settle a whole symbol apart, and no hold length rules this out (Lane
+alignment).
 
 Slips
 ~~~~~
@@ -289,8 +319,9 @@ beat that applies the update and D = 72 (SKIP_LEAD in suhail_tr_pkg). Lane i
 is sent the target X_i = (K + c_i) mod 256 on ph_skip_index with ph_slip 11.
 The lane's index names transmitted symbols, so its index K + c_i holds common
 symbol K whatever slips it has taken, and R steps over K. No lane drops any
-other symbol and R never reads a dropped slot, so a common skip leaves no
-void. m_axis_tuser bit 1 still marks the step on the next data beat.
+other symbol, and while the skews stay unchanged R reads no dropped slot, so a
+common skip leaves no void. m_axis_tuser bit 1 still marks the step on the
+next data beat.
 
 The update is applied on the same sample beat in the top's model and in the
 lane, because both count from the first beat at the lane's pins in the cycle
@@ -362,12 +393,22 @@ Formats
 Detector
 ~~~~~~~~
 
-The detector's figures depend on the signal level. Full scale at the sample
-port puts the largest sample at 127, the largest value of the 8-bit samples.
-With raised-cosine pulses of roll-off 0.25 the largest sample of QPSK is 1.93
-times its symbol level, so full-scale QPSK has a symbol level of 65.76. The
-lane model gives the detector's slope K_d, per sample of timing offset per
-dump, and its own pattern noise at lock:
+The detector's figures depend on the signal level. The lane model takes them
+on random dual-polarization QPSK, with independent symbols of plus or minus 1
+on each of the four rails, raised-cosine pulses of roll-off 0.25 truncated at
+24 symbols each side, 2 samples per symbol, and the samples rounded and
+clipped to 8 bits. A run is 2,560 symbols, and each figure is averaged over
+its 38 complete dumps after the first. Full scale at the sample port puts the
+largest sample at 127, the largest value of the 8-bit samples. With these
+pulses the largest sample of QPSK is 1.93 times its symbol level (seed 1, away
+from the ends of the run), so full-scale QPSK has a symbol level of 65.76.
+
+The detector's slope K_d, per sample of timing offset per dump, is the mean
+reading at +0.05 sample less that at -0.05 sample, over 0.1 sample, on the
+signal of seed 1. Its own pattern noise at lock is the rms of the readings at
+zero offset on the signal of seed 3. The 16QAM row is the signal of the
+model's test case (Reference models, Test cases), with K_d taken over 20 dumps
+per lane and the noise over every lane's dumps at its true timing.
 
 .. list-table::
    :header-rows: 1
@@ -391,9 +432,10 @@ dump, and its own pattern noise at lock:
      - 1,880 (0.017 sample)
 
 The S-curve repeats every symbol (2 samples), with stable points on the symbol
-and unstable points half a symbol away. For QPSK at full scale the detector
-reads 29,943 at 1/8 sample of offset, which the loop model takes as
-K_d sin(pi/8) / pi, and -566 (-0.002 sample) at zero offset, so a lane locks
+and unstable points half a symbol away. The loop model takes the reading at
+1/8 sample of offset as K_d sin(pi/8) / pi, which is 29,943 for QPSK at full
+scale, and the lane model reads 29,338 there on the signal of seed 1. At zero
+offset it reads -566 (-0.002 sample) on the signal of seed 3, so a lane locks
 0.002 sample off the symbol instant.
 
 The gains and the lock threshold below are derived from the full-scale K_d and
@@ -495,8 +537,9 @@ registers are::
 The gains scale with 1/K_d, which grows about as the square of the signal
 level, and can be raised 3.77 times before a register is full. The shift is 12
 because the skew gain would need k_sigma = 138,840 with a shift of 16. Capped
-at 32,760, that gain is 0.117 per dump, and the worst relock in the model
-(``--gain-shift 16``) rises to 6,416 cycles.
+at 32,760, that gain is 0.117 per dump, and in the model
+(``--gain-shift 16``) some lanes are still out of lock at the end of its
+6,400-cycle relock runs.
 
 Stability
 ~~~~~~~~~
@@ -529,26 +572,28 @@ The threshold is 4 times the design measurement noise, 4 x 0.025 x K_d =
 24,582, rounded up to the next multiple of 256 as 24,832 (0x6100), or an
 offset of 0.101 sample. It lies below the detector's reading at 1/8 sample of
 offset at full scale (Detector). The detector also reads zero half a symbol
-away from lock, where the loop drives the lane off slowly at first. With 4
-dumps, a lane that starts there passes the test and then drops out again in
-26% of rate switches. With 8 dumps this falls to 2.1%, so the count is 8.
-sb_lock can therefore rise and fall while a lane acquires, and the relock time
-counts to the last rise.
+away from lock, where the loop drives the lane off slowly at first. A lane
+that starts there can pass the test and then drop out again, which happens
+in almost a fifth of the model's rate switches with 4 dumps and in about 1%
+with 8 (Relock), so the count is 8. sb_lock can therefore rise and fall
+while a lane acquires, and the relock time counts to the last rise.
 
 Relock
 ~~~~~~
 
-A rate switch clears theta, omega, every sigma_i and every lock and restarts
-every lane when sb_rate_ack changes. The model counts from that change, with
-33 cycles before the first sample beat (the settle time of 32 cycles, then the
-edge that takes the beat), the lanes' 256-beat restart, lock counting from the
-next dump, and sample beats in every cycle. Each set draws every lane's offset
-within one symbol (plus or minus 2 samples) and a common frequency within
-200 ppm.
+A rate switch clears omega, every sigma_i, every s_i and every lock and
+restarts every lane when sb_rate_ack changes, and theta keeps its value. The
+model counts from that change, with 33 cycles before the first sample beat
+(the settle time of 32 cycles, then the edge that takes the beat), the lanes'
+256-beat restart, the loop's hold for 10 updates, lock counting from the first
+update after it, and sample beats in every cycle. Each set draws every lane's
+offset within one symbol (plus or minus 2 samples) and a common frequency
+within 200 ppm, so the model's start from theta = 0 stands for any value that
+theta keeps.
 
 .. list-table::
    :header-rows: 1
-   :widths: 18 22 15 15 15 15
+   :widths: 14 20 14 13 13 13 13
 
    * - Lock count
      - Noise
@@ -556,42 +601,104 @@ within one symbol (plus or minus 2 samples) and a common frequency within
      - Worst
      - 99.9%
      - Median
+     - sb_lock fell after a rise
    * - 8
      - detector's own
      - 2,000
-     - 2,267
-     - 2,167
-     - 1,351
+     - 2,783
+     - 2,615
+     - 1,906
+     - 0.8%
    * - 8
      - design (0.025)
      - 2,000
-     - 2,990
-     - 2,492
-     - 1,402
+     - 2,889
+     - 2,693
+     - 1,936
+     - 1.1%
    * - 4
      - detector's own
      - 2,000
-     - 2,657
-     - 1,994
-     - 1,096
+     - 2,785
+     - 2,668
+     - 1,654
+     - 18.9%
    * - 4
      - design (0.025)
      - 2,000
-     - 2,734
-     - 2,273
-     - 1,121
+     - 2,856
+     - 2,739
+     - 1,670
+     - 18.4%
 
-The requirement counts from the last change of sb_rate_sel, and sb_rate_ack
-changes at most 86 cycles after it (Rate control). The worst relock in the
-table is therefore 2,990 + 86 = 3,076 cycles from that change, within the
-4,000 allowed.
+The model allows sb_lock to fall after a rise in
+at most 5% of the switches at the default count of 8 dumps. The requirement
+counts from the last change of sb_rate_sel, and sb_rate_ack changes at most 86
+cycles after it (Rate control). The worst relock in the table is therefore
+2,889 + 86 = 2,975 cycles from that change, within the 4,000 allowed.
 
 Lanes that start exactly half a symbol off, at plus and minus 200 ppm, relock
-within 1,799 cycles. In long runs at 200 ppm with each lane's skew drifting
-1e-4 sample per beat, with and without 10% of the beats missing, 1,434 slips
-(7 of which waited and 4 cancelled) left every lane in lock, within 0.085
+within 2,077 cycles. In long runs at 200 ppm with each lane's skew drifting
+1e-4 sample per beat, with and without 10% of the beats missing, 1,410 slips
+(5 of which waited and 5 cancelled) left every lane in lock, within 0.085
 sample of its timing. Those runs give the lanes configured skews from -56 to
 55, and a lane waited at most 129 sample beats for its scheduled skip.
+
+Lane alignment
+~~~~~~~~~~~~~~
+
+For each lane the model takes the whole-symbol offset between the symbol that
+the lane samples and the one that its index names. The offset is formed from
+theta + sigma_i, plus 2.0 for each net repeat and less 2.0 for each net skip,
+common and lane, against the lane's true timing. The lanes of a run are
+aligned when every lane is in lock with the same offset at the end of the run,
+4,800 cycles after its start or after its rate switch.
+
+The sweep takes the common timing from -1.0625 to 1.0625 sample, plus or minus
+(1 + h), in steps of 1/64 sample, so that 0 and plus or minus 1 are among the
+points. At each point one run places lanes 0 to 3 at 0.3 sample after the
+common timing and lanes 4 to 7 at 0.3 sample before it, and two more draw each
+lane within plus or minus 0.3 sample of it. Every run has the design noise.
+The power-up runs start from theta = sigma_i = 0 with no frequency offset,
+over 3 seeds. The rate-switch runs power up within half a sample of the common timing
+0, drift within 200 ppm to the swept timing, and switch at a random moment of
+steady lock with the signal running on unchanged, over 2 seeds. In the last
+set every lane has the same timing, from -0.5 to 0.5 sample, and lane 3
+drifts by 3e-4 sample per beat until it has taken one lane slip and then
+stops. After the rate switch lane 3 arrives with the other lanes again, as
+SKEW_3 says.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 46 12 21 21
+
+   * - Runs
+     - Count
+     - Not aligned, hold of 10 updates
+     - Not aligned, without the hold
+   * - Power-up, common timing more than 1/8 sample from plus or minus 1
+     - 999
+     - 0
+     - 100
+   * - Power-up, common timing within 1/8 sample of plus or minus 1
+     - 234
+     - 37
+     - 219
+   * - Rate switch, also counting a changed common symbol
+     - 822
+     - 0
+     - 0
+   * - Lane 3 slipped once before a rate switch
+     - 130
+     - 0
+     - 0
+
+Every power-up run ends in lock. The 37 runs with lanes a symbol apart lie at
+common timings from 0.9375 to 1.0469 sample from 0, where theta starts near the
+unstable point of the common detector (Update). The loop model's check counts
+those runs within 1/8 sample of plus or minus 1 and fails on any other run
+that is not aligned. The column without the hold is the same model run with
+``--acquire-updates 0``.
 
 Window
 ~~~~~~
@@ -604,9 +711,9 @@ move the update's application). While a scheduled skip waits, the lane runs
 at theta + sigma_i - 2.0, which is the phase it would have had without the
 slip, and no common slip is decided. The phase then drifts for up to the
 longest wait P = 132 sample beats more (Common skip, with c_i - s_i at most 61)
-before a slip brings it back. The frequency estimate peaks at 0.0017 sample
-per beat during acquisition, 4.3 times the 200 ppm drift, and is bounded here
-by 0.002, so the drift is at most (74 + 132) x 0.002 = 0.412 sample. Hence:
+before a slip brings it back. The frequency estimate peaks at 0.0011 sample
+per beat, 2.7 times the 200 ppm drift, and is bounded here by 0.002, so the
+drift is at most (74 + 132) x 0.002 = 0.412 sample. Hence:
 
 .. list-table::
    :header-rows: 1
@@ -633,7 +740,7 @@ early end binds: the basepoint stays at -4 or above while 2 (1 + h) + 0.412 is
 at most 4, which allows h up to 0.794, or 0xCB0 in SLIP's LSB of 2^-12 rounded
 down to a multiple of 16. SLIP refuses larger values. The default h leaves 1
 sample spare at the early end and 3 at the late end, and the long runs never
-moved the phase beyond 2.171.
+moved the phase beyond 2.182.
 
 Deskew ring
 ~~~~~~~~~~~
@@ -648,8 +755,11 @@ each net slip.
 
 A common skip drops common symbol K on every lane, at lane i's index K + c_i,
 and the read index steps over K, which m_axis_tuser[1] flags on the next data
-beat. The slot that a lane passes over is never read, so a common skip leaves
-no void. Only a lane skip leaves one, on that lane alone.
+beat. While the skews stay unchanged the slot that a lane passes over is not
+read, so a common skip leaves no void, and only a lane skip leaves one, on
+that lane alone. A SKEW_i write during the wait can bring the read to the slot
+that lane i passed over, and that slot is then void, as is every slot that a
+lane skip passed over.
 
 R trails W by 64. At the memory edge that reads slot R + c_i of lane i, the
 lane has just written index R + 64 + s_i, so the slot was written
@@ -887,16 +997,19 @@ is active or CTRL.lane_reset[i] is set.
      - Lane i (CTRL.lane_reset[i])
      - The lane's registers hold their reset values, its slots are void, it
        is out of the reduction, its sigma_i is frozen and its lock is clear.
-       It restarts when the bit clears.
+       It restarts when the bit clears, or where its reset had to wait for
+       the lane's answers, once that reset has acted.
 
 No port accepts a transfer while the logic behind it is in reset.
 s_axis_tready is low while the clk_core logic is in reset, and the top sends a
 lane in reset no samples, requests, loop updates or reads. What each port
 shows during and after each reset is given in the interface.
 
-A rate change (sb_rate_ack changes) clears every lock, sets theta, omega and
-every sigma_i to 0 and restarts every enabled lane. Configuration registers
-and the slip counts keep their values.
+A rate change (sb_rate_ack changes) clears every lock, sets omega, every
+sigma_i and every s_i to 0 and restarts every enabled lane. theta keeps its
+value, so the common symbol index runs on through the switch. Configuration
+registers, the common slip counts and the lanes' own slip counts keep their
+values.
 
 Modes
 -----
@@ -925,9 +1038,10 @@ Modes
 Each level has one SDC per mode, arranged by clock and interface. The lane's
 SDC creates clk_lane and clk_core on its pins with equal periods and no
 exception between them, so lane-to-top paths and the SRAMs are timed as
-synchronous in both functional modes. The asynchronous clock pairs are held
-apart by clock groups rather than by scattered false paths, as described in
-FPGA timing constraints (XDC/SDC), section "Timing exceptions".
+synchronous in both functional modes. In every mode each pair of clk_a, clk_b
+and scan_clk is bounded to one clk_a period and false for hold, since only
+synchronizers take these crossings. The constraints of synthesis and layout
+hold the three apart as logically exclusive clock groups instead.
 
 Inputs of the rate mux's synchronizers
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -982,8 +1096,9 @@ While rst_n is low every register of both sides is held in reset and the
 synchronizers sample nothing. From the release of rst_n to the fourth clk_core
 edge after the core reset ends, the select is sb_rate_sel itself, and the
 argument then holds only while sb_rate_sel stays put for a few cycles of the
-slower clock after each change. The rate-switch check does not exercise a
-change of sb_rate_sel in that window.
+slower clock after each change. The interface therefore requires sb_rate_sel
+to stay put from the release of rst_n until s_axis_tready has risen, and the
+rate-switch check does not change it in that window.
 
 The rate-switch check (make check-rate-switch) asserts at every move of the
 select outside reset that each request moves exactly once, the old side's with
@@ -1136,14 +1251,19 @@ Loss of lock
 LOCK_LOST (interface, Lock and restart) holds a sticky bit for each lane that
 has left lock. A lane leaves lock in one of three ways: through its dumps or a
 rate change while it runs, or because CTRL stops or resets it. Only the first
-two count. The restart logic registers, for each lane, that it was in lock,
-enabled, out of reset and in state RUN (lock_running), and a loss is that
-register set while the lock is clear. A stopped lane leaves state RUN one
-cycle before its lock clears, so the register is already clear when the lock
-falls. A detector that looked at CTRL in the cycle of the fall would set the
-bit for a lane disabled and enabled again by two writes two beats apart. The
-bit is set one cycle after sb_lock falls, and a write of 1 in the same cycle
-as a loss leaves it set, as for OVERFLOW.
+two count, and a dump counts for every lane in its reduction. The restart
+logic registers, for each lane, that it was in lock, enabled, out of reset and
+in state RUN (lock_running), and a loss is that register set while the lock is
+clear. A stopped lane leaves state RUN one cycle before its lock clears, so the
+register is already clear when the lock falls. A detector that looked at CTRL
+in the cycle of the fall would set the bit for a lane disabled and enabled
+again by two writes two beats apart. A lane stopped after the dump's 64th
+sample beat is still in that dump's reduction, so the dump's sum also flags a
+loss for it where it ends a lock that the stop has already cleared. A stopped
+lane keeps its dump counts until that sum has been judged, and its flag comes
+in the cycle in which a running lane's lock would clear. Either way the bit is
+set one cycle after the lock clears, and a write of 1 in the same cycle as a
+loss leaves it set, as for OVERFLOW.
 
 Release 1.4 added the register as a functional ECO on the routed top of
 release 1.3 (runs/eco-01-patch.rst). From release 1.5 the top is laid out

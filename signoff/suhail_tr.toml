@@ -79,7 +79,7 @@ reason = "held for a whole test session; the tester gives four scan_clk cycles a
 scheme = "other"
 from = ["sb_rate_sel", "u_rate_control.select*", "u_rate_control.start*", "u_rate_mux.u_sync_0.data_out*", "u_rate_mux.hold_0*", "u_rate_mux.u_sync_1.data_out*", "u_rate_mux.hold_1*"]
 to = ["u_rate_mux.u_sync_0.stage_1*", "u_rate_mux.u_sync_1.stage_1*"]
-reason = "rate select, from the clk_core select register or from sb_rate_sel while the core is in reset, and each side's shut report, taken by the other side's enable synchronizer"
+reason = "rate select, from the clk_core select register or from sb_rate_sel while the core is in reset, and each side's shut report, taken by the other side's enable synchronizer. sb_rate_sel must not change from the release of rst_n until s_axis_tready has risen (interface, Resets), so the select moves only at the end of a drain, which is the case that the rate-switch check exercises"
 
 [[crossing]]
 scheme = "synchroniser"
