@@ -534,3 +534,67 @@ From release 1.5 the top is laid out from RTL that holds LOCK_LOST, so L5,
 L6, L7 and L9, which concern the patch of the routed netlist, apply to
 release 1.4 alone. The runs that cover L1 to L3 and L8 are the same on the
 release 1.5 layout (runs/release-1.5.rst).
+
+Release 1.6
+-----------
+
+The RTL mends of release 1.6 (the acquisition hold, the rate change that
+keeps theta, the void entries, the owed lane reset, membership at the dump,
+the gains taken once and the delayed OVERFLOW compare) were reviewed the
+same way before layout, against the interface and the changed RTL, by
+working cases through it cycle by cycle and in simulation. The first two
+rows below were fixed before layout, the third changed the interface, and
+the last is older than the mends.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 32 25
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - M1
+     - A void entry was retired on its first read. With SKEW_i lowered by 4
+       or 5 right after the lane's void beat, the read came back to the
+       slot 7 beats later and delivered the previous pass's symbol
+       unflagged.
+     - medium
+     - An entry retires by age alone, four entries a lane.
+     - test=ppm_neg, the lowered skew after a lane skip
+   * - M2
+     - A void entry lived 128 + WRITE_BEATS = 135 symbols, and its last
+       read comes at up to 73 - (c_i - s_i) symbols, 135 at c_i - s_i = -62,
+       one more with a common skip waiting for the read index.
+     - medium
+     - 192 symbols, below the 256 after which the index comes round.
+     - reasoning alone; no bench run reaches c_i - s_i = -62 with a skip
+       waiting
+   * - M3
+     - A request to a lane in the beat after the write that releases its
+       reset is refused with status 6 where that reset still waits for the
+       lane's answers, since a request that met the reset would be lost.
+     - medium
+     - None in the RTL. The interface states the refusal (Resets, Requests
+       that meet).
+     - test=config checks the reset values after such a reset; the refusal
+       itself is argued, not run
+   * - M4
+     - A lane stopped 1 to 3 cycles after a dump whose update carries its
+       lane slip and is held over a rate switch showed LANE_SLIPS_i = +-1
+       after the switch, until it was enabled again.
+     - minor
+     - Slips count again only from the lane's index load after a rate
+       change.
+     - test=rate_switch reads every LANE_SLIPS_i as 0 after each switch;
+       the corner itself is argued
+   * - M5
+     - Two common skips two updates apart: the second is applied before the
+       read index has stepped over the first dropped symbol, so a lane at
+       c_i - s_i = -62 that has passed the second target is read at a
+       distance of 128 for about 7 beats, from slots it has rewritten.
+     - minor
+     - None. The ring's budget (Specification, Deskew ring) counts one
+       waiting skip. Listed under Known limits in the README.
+     - reasoning alone

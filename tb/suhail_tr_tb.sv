@@ -3115,6 +3115,9 @@ module suhail_tr_tb;
     coincident_skip(1'b1);
     coincident_skip(1'b0);
     double_skip();
+
+    // lanes 0 and 1 sit at the skew limits
+    lane_skip_lower(low_skew_lane(8'h03));
     finish_run();
   endtask
 
@@ -4792,6 +4795,8 @@ module suhail_tr_tb;
   localparam int SKEW_REWRITE_BEATS = 20;
   localparam int SKEW_RAISE = 3;
   localparam int SKEW_RAISE_BEATS = 60;
+  localparam int SKEW_LOWER = 5;
+  localparam int REREAD_SPAN = 24;
   localparam real LANE_SKIP_MOVE = 0.5;
   localparam int LANE_SKIP_MOVES = 5;
   localparam int GAIN_CHANGE = 1500;
@@ -5124,6 +5129,105 @@ module suhail_tr_tb;
     lane_settled[lane] = 1'b1;
     $display("tick %0d: lane %0d took a lane skip at sample beat %0d, SKEW_%0d rewritten %0d sample beats later", tick, lane,
              skipped, lane, SKEW_REWRITE_BEATS);
+  endtask
+
+  // A lane walked earlier until it takes a lane skip, and SKEW_i lowered by SKEW_LOWER once the data beat
+  // that read the passed-over slot has left, so that the read comes back over that slot SKEW_LOWER data
+  // beats later. Both reads must be void. The stream is stepped one sample beat at a time near the first
+  // read, so that no read at the old skew is in flight when the write is taken.
+  task automatic lane_skip_lower(int lane);
+    logic [31:0] previous;
+    logic [31:0] value;
+    int voids [LANES];
+    int skew;
+    int moves;
+    longint stop;
+    longint skipped;
+    longint first_read;
+    longint first_position;
+    longint taken;
+    string line;
+    skew = skew_value(lane);
+    voids = void_beats;
+    skip_lanes = 8'(1 << lane);
+    lock_hold[lane] = 1'b0;
+    lane_settled[lane] = 1'b0;
+    void_log = 1'b1;
+    void_position[lane].delete();
+
+    // walk until the skip, and keep the stream stopped on its applying beat
+    read_word({8'h00, REG_LANE_SLIPS + 8'(lane)}, previous);
+    value = previous;
+    skipped = -1;
+    moves = 0;
+    for (int dump = 0; dump < 3 * LANE_SKIP_MOVES + 3 && skipped < 0; dump++) begin
+      hold_before_dump(1, stop);
+      if (dump % 3 == 0 && moves < LANE_SKIP_MOVES) begin
+        source[lane].move(-LANE_SKIP_MOVE);
+        lane_timing[lane] -= LANE_SKIP_MOVE;
+        moves++;
+      end
+      run_samples_to(stop);
+      wait_ticks(UPDATE_SETTLE);
+      run_samples_to(stop + 1);
+      wait_ticks(stream_latency + 4);
+      read_word({8'h00, REG_LANE_SLIPS + 8'(lane)}, value);
+      if (value != previous)
+        skipped = samples_since_reset;
+      else
+        stop_at_sample = -1;
+    end
+    if (skipped < 0) begin
+      fail($sformatf("lane %0d took no lane skip after %0d moves of %0.2f sample", lane, moves, -LANE_SKIP_MOVE));
+      stop_at_sample = -1;
+      skip_lanes = 8'h00;
+      void_log = 1'b0;
+      return;
+    end
+    if (8'(value - previous) != 8'd1)
+      fail($sformatf("LANE_SLIPS_%0d went from %0d to %0d, expected one skip", lane, signed8(previous[7:0]), signed8(value[7:0])));
+
+    // The passed-over index is W + s_i - 1 of the applying beat, so R + c_i meets it no sooner than
+    // READ_DISTANCE - c_i + s_i - 1 sample beats later. The lane's own pipeline adds some beats to that.
+    first_read = skipped + READ_DISTANCE - skew + signed8(value[7:0]) - 1;
+    run_samples_to(first_read - 2);
+    wait_ticks(stream_latency + 2);
+    while (void_beats[lane] == voids[lane] && samples_since_reset < first_read + REREAD_SPAN) begin
+      run_samples_to(samples_since_reset + 1);
+      wait_ticks(stream_latency + 2);
+    end
+    first_position = read_position;
+    if (void_beats[lane] == voids[lane])
+      fail($sformatf("lane %0d not void in the %0d sample beats from sample beat %0d, where its read can first meet the slot its lane skip passed over",
+                     lane, REREAD_SPAN, first_read));
+
+    // the lowered skew, from the next sample beat on
+    write_word({8'h00, REG_SKEW + 8'(lane)}, 32'(skew - SKEW_LOWER) & 32'hFF);
+    stop_at_sample = -1;
+    wait_samples(3 * DUMP_SAMPLES);
+
+    // the lane is checked at the lowered skew once it has relocked, and then at its own skew again
+    wait_locked(8'(1 << lane), 4000, taken);
+    wait_ticks(4 * DUMP_SAMPLES);
+    lane_settled[lane] = 1'b1;
+    wait_samples(2 * DUMP_SAMPLES);
+    write_word({8'h00, REG_SKEW + 8'(lane)}, 32'(skew) & 32'hFF);
+    wait_samples(2 * DUMP_SAMPLES);
+    void_log = 1'b0;
+    skip_lanes = 8'h00;
+
+    line = "";
+    for (int k = 0; k < void_position[lane].size(); k++)
+      line = {line, $sformatf(" %0d", void_position[lane][k])};
+    if (void_beats[lane] - voids[lane] != 2 || void_position[lane].size() != 2 || void_position[lane][0] != first_position ||
+        void_position[lane][1] != first_position + SKEW_LOWER)
+      fail($sformatf("lane %0d void at read positions {%s } after a lane skip, with SKEW_%0d lowered from %0d to %0d right after the void read at %0d, expected %0d and %0d, the same slot read twice",
+                     lane, line, lane, skew, skew - SKEW_LOWER, first_position, first_position, first_position + SKEW_LOWER));
+    for (int i = 0; i < LANES; i++)
+      if (i != lane && void_beats[i] != voids[i])
+        fail($sformatf("lane %0d showed %0d void beats while lane %0d took a lane skip", i, void_beats[i] - voids[i], lane));
+    $display("tick %0d: lane %0d took a lane skip at sample beat %0d, SKEW_%0d lowered from %0d to %0d, void at read positions {%s }",
+             tick, lane, skipped, lane, skew, skew - SKEW_LOWER, line);
   endtask
 
   // SKEW_j raised by 3 while a common skip waits. The read R = K - 3 then meets lane j's index K + c_j, the
