@@ -907,10 +907,11 @@ def main():
           "relock %d + %d within %d cycles from half a symbol" % (final.max(), SWITCH_SPAN, RELOCK_LIMIT))
 
     # LOCK_LOST over a switch that meets some lanes still acquiring, and the restart after it
-    final, loop = relock_runs(gains, slope, self_noise, threshold, 256, args.seed + 3, cycles=1200,
+    final, loop = relock_runs(gains, slope, self_noise, threshold, 256, args.seed + 3, cycles=1600,
                               acquire=args.acquire_updates)
     check(np.array_equal(loop.lock_lost, loop.unlocks > 0), "no restart sets LOCK_LOST")
     in_lock = loop.locked.copy()
+    check(0.1 < in_lock.mean() < 0.9, "the second switch meets lanes in lock and lanes still acquiring")
     loop.rate_switch()
     check(np.array_equal(loop.lock_lost, in_lock | (loop.unlocks > 0)),
           "a rate switch sets LOCK_LOST for every lane in lock and no other")
