@@ -53,3 +53,10 @@ release-1.5,suhail_tr,signoff g1062,89.1,0,9.9,,0,6560
 release-1.5,suhail_tr,signoff g1125,36.8,0,9.9,,0,6560
 release-1.5,tr_lane,signoff g1062,91.2,0,11.6,0,0,4374
 release-1.5,tr_lane,signoff g1125,38.9,0,11.6,0,0,4374
+top-11-loop-mends first layout,suhail_tr,9_eco (targeted ECO stopped),,,,,,
+top-11-loop-mends second layout,suhail_tr,signoff timing g1062,102.3,0,8.3,,,
+top-11-loop-mends second layout,suhail_tr,signoff timing g1125,50.0,0,8.3,,,
+top-11-loop-mends release layout,suhail_tr,flat quiet at g1062,85.5,0,10.6,430,0,
+top-11-loop-mends release layout,suhail_tr,flat coupled at g1062,66.0,0,8.8,430,0,
+top-11-loop-mends release layout,suhail_tr,flat quiet at g1125,33.2,0,10.6,430,0,
+top-11-loop-mends release layout,suhail_tr,flat coupled at g1125,11.0,0,8.8,430,0,
