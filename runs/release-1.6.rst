@@ -1,0 +1,70 @@
+release-1.6: the top laid out from the mended RTL
+=================================================
+
+Release 1.6 mends six faults of release 1.5's top RTL and lays the top out
+again from the mended RTL by the ordinary flow (runs/top-11-loop-mends.rst).
+The lane is release 1.3's, rebuilt from unchanged sources. The top's repair
+stage ends without the targeted ECO of release 1.5, whose script stays in the
+tree outside the build.
+
+Lane
+----
+
+The lane's whole sign-off with the release bars ran on the rebuilt lane at
+both grades (runs/reports/release-1.6-lane-signoff-GRADE.txt)::
+
+  SIGNOFF PASS tr_lane-g1062: 30 passed; not applicable: frozen, antenna, rebuilt, levels
+  SIGNOFF PASS tr_lane-g1125: 31 passed; not applicable: frozen, antenna, levels
+
+Its figures are those of release 1.3: setup +91.2 ps at g1062 and +38.9 ps
+at g1125, hold +11.6 ps, 25,812 cells from synthesis. While they ran, the
+package suhail_tr_pkg carried for a few minutes a parameter of the top's
+hold, which the lane does not read, and the lane's first four layout stages
+were rebuilt from it and again from the reverted package. The later stages,
+whose keys did not change, were not rebuilt, so the layout that the runs
+judged is the one that the release commit builds.
+
+Top
+---
+
+``signoff run signoff/suhail_tr.toml -D grade=GRADE --record`` started on
+the release layout at both grades at 11:31. When this record was written,
+three hours on, neither had ended (runs/reports/release-1.6-top-record-GRADE.txt
+holds the lines printed so far). Every check that had reported passed, among
+them timing at every mode and corner, slack, electrical, parasitics,
+crossings, equivalence, LVS, grid and placement. The rest waited on the
+compiles of the bench for the RTL, its coverage, its mutants and the two
+netlists, each of which took 40 to 50 minutes of one core, against about
+17 minutes for release 1.5's smaller bench. Two runs with the release bars,
+started beside them, were stopped by the machine's memory and then by hand
+to give the recording runs the cores. A make signoff from a clean clone was
+not run.
+
+Sign-off's timing of the top, read from the recording runs' reports:
+
+==================================  ==================  ==================  ==================  ==================
+figure                              1.5, g1062          1.6, g1062          1.5, g1125          1.6, g1125
+==================================  ==================  ==================  ==================  ==================
+top func_a SS setup WNS (sign-off)  +89.1 ps            +137.4 ps           +36.8 ps            +85.1 ps
+top hold WNS, FF                    +9.9 ps             +10.5 ps            +9.9 ps             +10.5 ps
+top cells, synthesis                27,689              29,364              27,689              29,364
+top cells, placed (check-vt)        48,808              51,091              48,808              51,091
+flat func_a SS setup, quiet         +82.4 ps            +85.5 ps            +30.1 ps            +33.2 ps
+flat func_a SS setup, coupled       +57.2 ps            +66.0 ps            +3.3 ps             +11.0 ps
+flat hold, FF, quiet / coupled      +10.4 / +6.6 ps     +10.6 / +8.8 ps     +10.4 / +6.6 ps     +10.6 / +8.8 ps
+insertion, func_a SS                502.8 ps            491.8 ps            502.8 ps            491.8 ps
+skew in a lane / lane to top, SS    15.2 / 35.1 ps      15.2 / 34.7 ps      15.2 / 35.1 ps      15.2 / 34.7 ps
+SLVT share of the top               4.9%                12.0%               4.9%                12.0%
+longest top scan chain              1,534               1,629               1,534               1,629
+relock, bench / check-rate-switch   1,492 / 2,104       1,876 / 2,666       1,491 / 2,104       not run / 2,666
+global-route overflow               243 on 242 edges    430 on 429 edges    the same            the same
+==================================  ==================  ==================  ==================  ==================
+
+The setup figure of release 1.6 is the worst path of sign-off's setup report
+for func_a at SS, and the hold figure the worst of its hold reports, which
+equalled the reported figures on the second layout. The top's SLVT share rose
+from 4.9% to 12.0%, within the 25% limit; the repair of the new layout took
+more of them. make checks passes at both grades (runs/reports/release-1.6-checks.txt)
+but for check-ir, which needs the top's sign-off report. The hand-off views
+were written (make handoff); make handoff-check compares them with that
+report too, and failed only where it was missing.
