@@ -10,13 +10,13 @@ and the clock muxes. Every signal pin is on the south edge. The ports and their
 behaviour are specified in the Interface, and the clocks, resets and floorplan
 in the Specification.
 
-Measured figures in these notes are those of release 1.5, at speed grade
+Measured figures in these notes are those of release 1.6, at speed grade
 g1062 unless g1125 is named. They come from the routed layouts of both levels
 that the hand-off views are written from, from flat timing of the whole block
-across both levels, and from each level's sign-off. Release 1.5 lays out the
+across both levels, and from each level's sign-off. Release 1.6 lays out the
 top again and keeps the lane of release 1.3, rebuilt from unchanged sources,
 whose sign-off gives release 1.3's figures. The few figures that a section
-marks as those of an earlier release were not measured again. Release 1.5
+marks as those of an earlier release were not measured again. Release 1.6
 keeps release 1.2's floorplans and power grids.
 
 Outline and layers
@@ -62,7 +62,7 @@ corner (Crosstalk below). The top's repair does not cure nets against the
 glitches that neighbours put on them. With those cures, a trial before release
 1.0 added about 16,600 buffers to the top for no gain in routability
 (runs/top-05-repair-cures.rst). The figures below are those of make checks
-(report-over-lanes) on the routed top of release 1.5.
+(report-over-lanes) on the routed top of release 1.6.
 
 .. list-table::
    :header-rows: 1
@@ -72,50 +72,33 @@ glitches that neighbours put on them. With those cures, a trial before release
      - Into the lanes
      - More than 1 um over a lane
      - Length over the lanes (um)
-   * - smp_data, the sample stream
-     - 512
-     - 77
-     - 7,404.9
-   * - rd_data
-     - 512
-     - 48
-     - 4,616.1
    * - Repair buffers on the upper row's long nets
      - 0
-     - 59
-     - 5,671.1
-   * - ted_error
-     - 192
-     - 24
-     - 2,308.0
-   * - ph_phase
-     - 192
-     - 23
-     - 2,211.9
-   * - cfg_rdata
-     - 256
-     - 14
-     - 1,346.4
+     - 32
+     - 3,075.8
+   * - rd_data
+     - 512
+     - 12
+     - 1,154.0
    * - scan_in
      - 32
      - 9
      - 865.5
-   * - ph_skip_index, ix_value, cfg_wdata, wr_index, rd_addr, cfg_valid and
-       ph_slip
-     - 528
-     - 32
-     - 3,077.4
-   * - cfg_addr, cfg_rvalid, ph_valid, rd_en, smp_valid and ted_valid
-     - 98
+   * - smp_data, the sample stream
+     - 512
      - 6
-     - 577.2
+     - 577.0
+   * - test_mode
+     - 5
+     - 1
+     - 96.2
    * - Every other lane port
-     - 255
+     - 1,526
      - 0
      - 0
 
 Every net that runs over a lane serves the upper row (lanes 4 to 7) and
-crosses a lane of the lower row from south to north. The 2,577 nets into the
+crosses a lane of the lower row from south to north. The 2,587 nets into the
 lanes end at the lane pins on M5 and otherwise run in the band and the
 channels between the lanes, on M2 to M7.
 
@@ -126,7 +109,7 @@ The abstract obstructs every layer from M1 to M9 over the whole outline. The
 chip therefore routes nothing across the block and reaches the signal pins from
 the south only. Neither M8 nor M9 is left free for the chip's signals, and the
 chip's grid lands on the M9 straps. The straps, read from the routed top of
-release 1.5, are those of release 1.2:
+release 1.6, are those of release 1.2:
 
 .. list-table::
    :header-rows: 1
@@ -198,13 +181,17 @@ the edge.
        lanes 2, 3, 6 and 7 and chains 34 and 35
 
 suhail_tr.pins lists every pin with its position, layer, direction and group,
-and suhail_tr.lef gives its shape. Every stream and sideband port has its
-register next to its pin. In the release 1.5 layout the farthest lies
-2.45 um from its pin among the stream inputs, 2.77 um among the stream
-outputs and 1.73 um among the sideband ports (the layout's finish report).
-The first and last registers of the top's own scan chains lie within
-18.05 um of their pins, except the first register of chain 34
-(u_input_bank.input_data[334]), which lies 119.07 um from scan_in[34].
+and suhail_tr.lef gives its shape. Every stream port has its register next
+to its pin. In the release 1.6 layout the farthest lies 2.45 um from its pin
+among the stream inputs and 2.85 um among the stream outputs (the layout's
+finish report). The sideband ports have their registers within 1.96 um of
+their pins, except sb_lock[0] to sb_lock[3]. The lock registers behind these
+four (u_restart.lock[0] to [3]) are not next to their pins and lie 75.7 to
+170.2 um from them, because the placement's walk from these pins passed the
+AND gate that clears sb_lock with the reset and took the core's reset
+synchronizer instead. The finish report measures that synchronizer, and so
+gives 332.57 um for sb_lock[2]. The first and last registers of the top's own
+scan chains lie within 12.46 um of their pins.
 
 Clocks
 ------
@@ -292,7 +279,7 @@ Insertion delay
 
 The chip's clock tree balances the block against the arrivals below, counted
 from each clock pin of the block, and are the same at both grades. They come
-from the clock arrivals of the flat timing of release 1.5, from which make
+from the clock arrivals of the flat timing of release 1.6, from which make
 check-clocks reports both skews and, in the functional modes, the latest
 register. The specification allows 600 ps of insertion, 80 ps of skew within
 a lane and 100 ps between a lane and the top.
@@ -311,51 +298,51 @@ a lane and 100 ps between a lane and the top.
    * - func_a
      - SS
      - clk_a
-     - 502.8
-     - 439.0
+     - 491.8
+     - 432.0
      - 15.2
-     - 35.1
+     - 34.7
    * - func_a
      - FF
      - clk_a
-     - 301.4
-     - 253.6
+     - 293.6
+     - 249.5
      - 12.1
-     - 28.9
+     - 23.7
    * - func_b
      - SS
      - clk_b
-     - 505.4
-     - 441.2
+     - 493.2
+     - 433.0
      - 15.2
-     - 35.1
+     - 34.7
    * - func_b
      - FF
      - clk_b
-     - 302.7
-     - 254.7
+     - 294.3
+     - 249.9
      - 12.1
-     - 28.9
+     - 23.7
    * - shift
      - SS
      - scan_clk
-     - 433.2
-     - 374.8
+     - 424.7
+     - 370.1
      - 15.2
-     - 35.1
+     - 34.7
    * - shift
      - FF
      - scan_clk
-     - 261.9
-     - 216.9
+     - 255.6
+     - 214.2
      - 12.1
-     - 28.9
+     - 23.7
 
 In func_a, clk_b reaches only the five registers of the rate mux's side B,
-at most 30.5 ps after its pin at SS, and in func_b clk_a reaches side A's
-alike, at most 28.5 ps. In shift, clk_a and clk_b each reach only ten
+at most 26.7 ps after its pin at SS, and in func_b clk_a reaches side A's
+alike, at most 25.4 ps. In shift, clk_a and clk_b each reach only ten
 registers, those of the rate mux and of the test mux's functional side, the
-latest 462.3 ps after the pin at SS and 267.0 ps at FF, which make
+latest 451.4 ps after the pin at SS and 260.3 ps at FF, which make
 check-clocks reports as that mode's insertion.
 
 Each of the block's timing models gives each clock pin a min_clock_tree_path
@@ -366,7 +353,7 @@ mean arrival above as the pin's insertion instead.
 Inside each lane, the registers see the clock after the mean arrivals below,
 counted from the lane's own clock pins (the lane's routed parasitics with
 its func_a constraints, the same in every mode). They were measured on the
-lane of release 1.3 and not again for release 1.5, whose lane is rebuilt
+lane of release 1.3 and not again for release 1.6, whose lane is rebuilt
 from the same sources.
 
 .. list-table::
@@ -400,7 +387,7 @@ mean.
 A neighbour meets these budgets when its registers on the port paths are
 clocked at that mean arrival, from the PLL output that clk_core carries (clk_a
 in func_a, clk_b in func_b, scan_clk in shift). In func_a at SS the mean
-lies 439.0 ps after the edge at the block's clk_a pin, at both grades. Where a
+lies 432.0 ps after the edge at the block's clk_a pin, at both grades. Where a
 neighbour's registers are clocked later than the mean, the difference comes
 out of the setup budget of the paths into the block and out of the hold
 margin of the paths out of it. Where they are clocked earlier, it comes out of
@@ -442,8 +429,8 @@ drives each input with a BUFx4_ASAP7_75t_L and loads each output with 5 fF.
 
 The budgets are the same in ps at both speed grades, so at g1125 the block's
 own share of each port path is 52.3 ps shorter. Timed flat in func_a, the
-block's port paths keep 135.4 ps of setup at g1062 and 83.1 ps at g1125 at
-SS, and 75.3 ps of hold at SS and 37.0 ps at FF at both grades (make
+block's port paths keep 155.7 ps of setup at g1062 and 103.4 ps at g1125 at
+SS, and 92.3 ps of hold at SS and 38.6 ps at FF at both grades (make
 check-flat, at top ports). In the functional modes scan_in is not timed
 (Specification, Budgets), and scan_out keeps its budget.
 
@@ -559,7 +546,7 @@ scan_out[4i+3:4i] for lane i), which pass through the top with only buffers
 and none of its flops. The top has four of its own, 32 to 35. The scan flops
 (SDFH) have an inverted output only, so every flop inverts the bit passing
 through it, and a chain with an odd number of flops delivers the complement of
-what was shifted in. Release 1.5 has the chains below, traced through the
+what was shifted in. Release 1.6 has the chains below, traced through the
 routed netlists of both levels. The top's registers, those of LOCK_LOST
 among them, are stitched by location like any other.
 
@@ -581,15 +568,15 @@ among them, are stitched by location like any other.
      - As shifted in
    * - 32
      - Top
-     - 1,533
-     - Complement
+     - 1,628
+     - As shifted in
    * - 33 to 35
      - Top
-     - 1,534
-     - As shifted in
+     - 1,629
+     - Complement
 
-A full load therefore takes 1,534 scan_clk cycles. The netlist gives each
-chain's order. Not scanned are 31 of the top's 6,166 flops and the contents
+A full load therefore takes 1,629 scan_clk cycles. The netlist gives each
+chain's order. Not scanned are 31 of the top's 6,546 flops and the contents
 of the SRAMs. Those flops are the registers of both clock muxes and of the
 rate control, the reset synchronizers, and the synchronizers of sb_rate_sel
 and sb_rate_ack, which would stop clk_core or release a reset if shifted.
@@ -757,7 +744,7 @@ period, which the chip's constraints give. The models are written with
 g1062's constraints. On the layout of release 1.3, an SS model written with
 g1125's instead gave the same hold figures in the context below and setup
 figures within 1.5 ps, which comes from where the writer samples its tables.
-This was not measured again for release 1.5.
+This was not measured again for release 1.6.
 
 ``make handoff-check`` times each model at SS and FF in a context of one
 instance, with the mode's clocks, input drivers, loads and port budgets, and
@@ -767,7 +754,7 @@ them to, and the flat figures here leave out the credit for the clock path
 that this register shares with the port registers, which a context around a
 model cannot give. The model must time the same inputs and outputs as the
 flat block, and each of its four figures may lie at most 15 ps above the flat
-one and at most 10% of the mode's clock period below it. Release 1.5's views,
+one and at most 10% of the mode's clock period below it. Release 1.6's views,
 written by make handoff and read by make handoff-check, give (model / flat,
 in ps):
 
@@ -783,62 +770,62 @@ in ps):
      - Output hold
    * - func_a, g1062
      - SS
-     - 147.8 / 169.3
-     - 65.5 / 75.3
-     - 79.5 / 113.4
-     - 92.5 / 99.5
+     - 135.5 / 155.7
+     - 82.3 / 92.3
+     - 111.4 / 138.8
+     - 71.7 / 81.0
    * - func_a, g1062
      - FF
-     - 316.9 / 328.9
-     - 47.0 / 52.3
-     - 285.1 / 317.6
-     - 28.3 / 25.7
+     - 318.6 / 329.9
+     - 47.7 / 52.1
+     - 276.5 / 298.9
+     - 28.9 / 24.2
    * - func_a, g1125
      - SS
-     - 95.6 / 117.0
-     - 65.5 / 75.3
-     - 27.2 / 61.1
-     - 92.5 / 99.5
+     - 83.2 / 103.4
+     - 82.3 / 92.3
+     - 59.2 / 86.5
+     - 71.7 / 81.0
    * - func_a, g1125
      - FF
-     - 264.6 / 276.6
-     - 47.0 / 52.3
-     - 232.8 / 265.3
-     - 28.3 / 25.7
+     - 266.3 / 277.6
+     - 47.7 / 52.1
+     - 224.2 / 246.7
+     - 28.9 / 24.2
    * - func_b
      - SS
-     - 354.0 / 373.7
-     - 64.7 / 74.6
-     - 300.7 / 332.8
-     - 91.9 / 98.8
+     - 340.7 / 360.1
+     - 81.6 / 91.6
+     - 334.5 / 358.2
+     - 71.0 / 80.3
    * - func_b
      - FF
-     - 523.0 / 533.6
-     - 46.5 / 51.8
-     - 504.9 / 537.2
-     - 27.9 / 25.2
+     - 523.4 / 534.6
+     - 47.2 / 51.6
+     - 496.6 / 518.6
+     - 28.5 / 23.7
    * - shift
      - SS
-     - 582.7 / 784.9
-     - 50.7 / 81.8
-     - 2,515.5 / 2,577.0
-     - 99.6 / 109.7
+     - 689.4 / 1,002.3
+     - 84.7 / 102.2
+     - 2,540.7 / 2,592.1
+     - 77.8 / 87.8
    * - shift
      - FF
-     - 1,778.3 / 1,892.3
-     - 42.6 / 57.5
-     - 2,709.1 / 2,744.6
-     - 32.0 / 30.9
+     - 1,839.7 / 1,989.8
+     - 38.5 / 57.1
+     - 2,707.0 / 2,736.6
+     - 32.4 / 29.2
 
 Every model times the 515 stream inputs and 570 outputs of the functional
 modes, and in shift also the 36 scan inputs and scan_en, as the flat block
 does. Setup and input hold through the models are pessimistic, by up to
-33.9 ps in the functional modes and by 202.2 ps in shift, where scan_en is
-the model's worst input. Output hold is pessimistic at SS, by 6.9 to 10.1 ps.
+27.4 ps in the functional modes and by 312.9 ps in shift, where scan_en is
+the model's worst input. Output hold is pessimistic at SS, by 9.3 to 10.0 ps.
 At FF the shortest clock-to-output arcs are longer than the netlist's
-shortest paths, and the models give the outputs 1.1 to 2.7 ps more hold than
+shortest paths, and the models give the outputs 3.2 to 4.8 ps more hold than
 the flat block. A chip that times hold at the block's outputs through a model
-must keep 3 ps of hold margin there, or time that interface with
+must keep 5 ps of hold margin there, or time that interface with
 suhail_tr.v and both levels' parasitics. The TT models are read for their
 pins and arcs but not timed, because the flat check has no TT run.
 
@@ -884,7 +871,7 @@ Crosstalk
 Sign-off times both levels without the delay that switching neighbours add.
 make check-crosstalk times the flat block of make check-flat a second time
 with that delay, counted on the coupling capacitance of both levels' SPEF
-files, where the neighbours' timing windows meet. Release 1.5 gives, at each
+files, where the neighbours' timing windows meet. Release 1.6 gives, at each
 grade (hold is the same at both):
 
 .. list-table::
@@ -899,47 +886,45 @@ grade (hold is the same at both):
      - Hold, coupled (ps)
    * - func_a
      - SS
-     - 82.4 / 57.2
-     - 30.1 / 3.3
-     - 28.4
-     - 26.1
+     - 85.5 / 66.0
+     - 33.2 / 11.0
+     - 24.6
+     - 21.6
    * - func_a
      - FF
-     - 328.9 / 275.7
-     - 276.6 / 223.4
-     - 10.4
-     - 7.3
+     - 310.1 / 266.7
+     - 257.8 / 214.5
+     - 10.6
+     - 9.1
    * - func_b
      - SS
-     - 355.5 / 289.5
-     - 355.5 / 289.5
-     - 28.4
-     - 26.1
+     - 360.1 / 319.3
+     - 360.1 / 319.3
+     - 24.6
+     - 21.6
    * - func_b
      - FF
-     - 533.6 / 495.9
-     - 533.6 / 495.9
-     - 10.4
-     - 7.3
+     - 530.2 / 486.7
+     - 530.2 / 486.7
+     - 10.6
+     - 9.1
    * - shift
      - SS
-     - 567.8 / 372.9
-     - 515.5 / 320.6
-     - 28.4
-     - 25.9
+     - 541.1 / 355.7
+     - 488.8 / 303.4
+     - 24.6
+     - 21.2
    * - shift
      - FF
-     - 768.6 / 670.0
-     - 716.3 / 617.7
-     - 10.4
-     - 6.6
+     - 751.9 / 657.1
+     - 699.6 / 604.8
+     - 10.6
+     - 8.8
 
-At g1125 the worst coupled path runs inside the top's Kalman filter
-(u_kalman.sum_high[1] to u_kalman.omega_correction[28]), and so do the next
-four that the check lists, with at most 5.7 ps. The lanes' Farrow
-interpolators, which followed the filter with 8.7 ps in release 1.3, are not
-among the paths listed for release 1.5, and their slack was not measured
-again.
+At g1125 the worst coupled path runs inside lane 7's Farrow interpolator
+(u_farrow_yi_odd.sums[2][6] to u_farrow_yi_odd.rest[0][2][15]), and the next
+four that the check lists are the same path in lanes 4, 5, 6 and 0, with at
+most 11.4 ps.
 
 Each level is extracted alone, the top against the lane's abstract, so the
 coupling between the top's wires over a lane (mostly M7) and the lane's own
