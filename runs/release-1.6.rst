@@ -29,10 +29,14 @@ Top
 
 ``signoff run signoff/suhail_tr.toml -D grade=GRADE --record`` started on
 the release layout at both grades at 11:31. When this record was written,
-three hours on, neither had ended (runs/reports/release-1.6-top-record-GRADE.txt
-holds the lines printed so far). Every check that had reported passed, among
-them timing at every mode and corner, slack, electrical, parasitics,
-crossings, equivalence, LVS, grid and placement. The rest waited on the
+three and a half hours on, neither had ended
+(runs/reports/release-1.6-top-record-GRADE.txt holds the lines printed so
+far). Every check that had reported passed: 25 at g1125 and 21 at g1062,
+among them timing at every mode and corner, slack, electrical, crossings,
+equivalence, the bench on the RTL and on both netlists (gatesim), power, the
+static drop (1.63% on VDD at g1062, 1.71% at g1125), LVS, grid and routing.
+Coverage, mutants, DRC, the planted faults and the record check had not
+reported. The rest waited on the
 compiles of the bench for the RTL, its coverage, its mutants and the two
 netlists, each of which took 40 to 50 minutes of one core, against about
 17 minutes for release 1.5's smaller bench. Two runs with the release bars,
