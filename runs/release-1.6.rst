@@ -28,21 +28,29 @@ Top
 ---
 
 ``signoff run signoff/suhail_tr.toml -D grade=GRADE --record`` started on
-the release layout at both grades at 11:31. When this record was written,
-three and a half hours on, neither had ended
-(runs/reports/release-1.6-top-record-GRADE.txt holds the lines printed so
-far). Every check that had reported passed: 25 at g1125 and 21 at g1062,
-among them timing at every mode and corner, slack, electrical, crossings,
-equivalence, the bench on the RTL and on both netlists (gatesim), power, the
-static drop (1.63% on VDD at g1062, 1.71% at g1125), LVS, grid and routing.
-Coverage, mutants, DRC, the planted faults and the record check had not
-reported. The rest waited on the
-compiles of the bench for the RTL, its coverage, its mutants and the two
-netlists, each of which took 40 to 50 minutes of one core, against about
-17 minutes for release 1.5's smaller bench. Two runs with the release bars,
-started beside them, were stopped by the machine's memory and then by hand
-to give the recording runs the cores. A make signoff from a clean clone was
-not run.
+the release layout at both grades at 11:31. The run at g1125 ended at 16:39
+(runs/reports/release-1.6-top-record-g1125.txt)::
+
+  ERROR coverage     1 of 2 items passed, 4275 s
+          error run: make had not finished after 60 minutes (patience = 3 triples every time-out)
+  ERROR faults       11 of 12 items passed, 3994 s
+          error ir_over: bash had not finished after 60 minutes (patience = 3 triples every time-out)
+  SIGNOFF FAIL suhail_tr-g1125 (not signed off): 29 passed; failed: coverage, faults; not applicable: frozen, antenna, record
+
+Both failures are time-outs. Each compile of the bench for the RTL, its
+coverage, its mutants and the two netlists took 40 to 50 minutes of one core,
+against about 17 minutes for release 1.5's smaller bench, while the two
+recording runs, a run of the source checks and two runs with the release bars
+shared the machine at first. The coverage build's compile did not end within
+its 60 minutes, and neither did the planted fault ir_over, whose command runs
+a sign-off of the static drop of its own on two cores. The two runs with the
+release bars were stopped, first by the machine's memory and then by hand, to
+give the recording runs the cores. Every other check passed, the mutants at
+28 of 30 (one more proved equivalent) and 18 of 20. The run at g1062 had
+passed 29 checks and failed none when this record was written
+(runs/reports/release-1.6-top-record-g1062.txt). Both time-outs stand in
+signoff/pending until the runs are repeated on a quieter machine, or with
+more patience. A make signoff from a clean clone was not run.
 
 Sign-off's timing of the top, read from the recording runs' reports:
 
@@ -51,7 +59,9 @@ figure                              1.5, g1062          1.6, g1062          1.5,
 ==================================  ==================  ==================  ==================  ==================
 top func_a SS setup WNS (sign-off)  +89.1 ps            +137.4 ps           +36.8 ps            +85.1 ps
 top hold WNS, FF                    +9.9 ps             +10.5 ps            +9.9 ps             +10.5 ps
-top cells, synthesis                27,689              29,364              27,689              29,364
+top cells, synthesis (sign-off)     27,689              not reported        27,689              29,356
+top power with lanes                226.1 mW            not reported        238.3 mW            239.6 mW
+top static drop (sign-off), VDD     1.626%              1.63%               1.712%              1.712%
 top cells, placed (check-vt)        48,808              51,091              48,808              51,091
 flat func_a SS setup, quiet         +82.4 ps            +85.5 ps            +30.1 ps            +33.2 ps
 flat func_a SS setup, coupled       +57.2 ps            +66.0 ps            +3.3 ps             +11.0 ps
