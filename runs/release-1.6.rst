@@ -28,8 +28,9 @@ Top
 ---
 
 ``signoff run signoff/suhail_tr.toml -D grade=GRADE --record`` started on
-the release layout at both grades at 11:31. The run at g1125 ended at 16:39
-(runs/reports/release-1.6-top-record-g1125.txt)::
+the release layout at both grades at 11:31, and both ended after five hours
+with the same verdict (runs/reports/release-1.6-top-record-GRADE.txt). At
+g1125::
 
   ERROR coverage     1 of 2 items passed, 4275 s
           error run: make had not finished after 60 minutes (patience = 3 triples every time-out)
@@ -46,9 +47,8 @@ its 60 minutes, and neither did the planted fault ir_over, whose command runs
 a sign-off of the static drop of its own on two cores. The two runs with the
 release bars were stopped, first by the machine's memory and then by hand, to
 give the recording runs the cores. Every other check passed, the mutants at
-28 of 30 (one more proved equivalent) and 18 of 20. The run at g1062 had
-passed 29 checks and failed none when this record was written
-(runs/reports/release-1.6-top-record-g1062.txt). Both time-outs stand in
+28 of 30 (one more proved equivalent) and 18 of 20, at both grades. Both
+time-outs stand in
 signoff/pending until the runs are repeated on a quieter machine, or with
 more patience. A make signoff from a clean clone was not run.
 
@@ -59,8 +59,8 @@ figure                              1.5, g1062          1.6, g1062          1.5,
 ==================================  ==================  ==================  ==================  ==================
 top func_a SS setup WNS (sign-off)  +89.1 ps            +137.4 ps           +36.8 ps            +85.1 ps
 top hold WNS, FF                    +9.9 ps             +10.5 ps            +9.9 ps             +10.5 ps
-top cells, synthesis (sign-off)     27,689              not reported        27,689              29,356
-top power with lanes                226.1 mW            not reported        238.3 mW            239.6 mW
+top cells, synthesis (sign-off)     27,689              29,356              27,689              29,356
+top power with lanes                226.1 mW            227.3 mW            238.3 mW            239.6 mW
 top static drop (sign-off), VDD     1.626%              1.63%               1.712%              1.712%
 top cells, placed (check-vt)        48,808              51,091              48,808              51,091
 flat func_a SS setup, quiet         +82.4 ps            +85.5 ps            +30.1 ps            +33.2 ps
@@ -70,7 +70,7 @@ insertion, func_a SS                502.8 ps            491.8 ps            502.
 skew in a lane / lane to top, SS    15.2 / 35.1 ps      15.2 / 34.7 ps      15.2 / 35.1 ps      15.2 / 34.7 ps
 SLVT share of the top               4.9%                12.0%               4.9%                12.0%
 longest top scan chain              1,534               1,629               1,534               1,629
-relock, bench / check-rate-switch   1,492 / 2,104       1,876 / 2,666       1,491 / 2,104       not run / 2,666
+relock, bench / check-rate-switch   1,492 / 2,104       1,876 / 2,666       1,491 / 2,104       1,877 / 2,666
 global-route overflow               243 on 242 edges    430 on 429 edges    the same            the same
 ==================================  ==================  ==================  ==================  ==================
 
