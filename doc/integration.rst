@@ -626,7 +626,7 @@ each SRAM at 3 mW.
    :header-rows: 1
    :widths: 40 14 23 23
 
-   * - Static drop (release 1.5)
+   * - Static drop (release 1.6)
      - Limit
      - g1062, VDD / VSS
      - g1125, VDD / VSS
@@ -636,12 +636,12 @@ each SRAM at 3 mW.
      - 0.405% / 0.390%
    * - Top, from the bumps to its cells and the lanes' pins
      - 2.0%
-     - 1.626% / 1.638%
-     - 1.712% / 1.726%
+     - 1.626% / 1.641%
+     - 1.712% / 1.729%
    * - Both levels (make check-ir)
      - 3%
-     - 2.007% / 2.006%
-     - 2.117% / 2.116%
+     - 2.007% / 2.009%
+     - 2.117% / 2.119%
 
 The drop follows the workload's power, which grows with clk_a:
 
@@ -649,15 +649,15 @@ The drop follows the workload's power, which grows with clk_a:
    :header-rows: 1
    :widths: 40 30 30
 
-   * - Power, func_a workload (release 1.5)
+   * - Power, func_a workload (release 1.6)
      - g1062
      - g1125
    * - One lane
      - 25.5 mW
      - 26.8 mW
    * - The block, with its eight lanes
-     - 226.1 mW
-     - 238.3 mW
+     - 227.3 mW
+     - 239.6 mW
 
 Hand-off views
 --------------

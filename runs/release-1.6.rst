@@ -78,7 +78,8 @@ The setup figure of release 1.6 is the worst path of sign-off's setup report
 for func_a at SS, and the hold figure the worst of its hold reports, which
 equalled the reported figures on the second layout. The top's SLVT share rose
 from 4.9% to 12.0%, within the 25% limit; the repair of the new layout took
-more of them. make checks passes at both grades (runs/reports/release-1.6-checks.txt)
-but for check-ir, which needs the top's sign-off report. The hand-off views
+more of them. make checks passes at both grades (runs/reports/release-1.6-checks.txt),
+with check-ir run once the sign-off reports were written (2.007% and 2.117%
+on VDD for both levels together, against 3%). The hand-off views
 were written (make handoff); make handoff-check compares them with that
 report too, and failed only where it was missing.
