@@ -81,5 +81,7 @@ from 4.9% to 12.0%, within the 25% limit; the repair of the new layout took
 more of them. make checks passes at both grades (runs/reports/release-1.6-checks.txt),
 with check-ir run once the sign-off reports were written (2.007% and 2.117%
 on VDD for both levels together, against 3%). The hand-off views
-were written (make handoff); make handoff-check compares them with that
-report too, and failed only where it was missing.
+were written (make handoff), and make handoff-check passes 47 of its 48
+items (runs/reports/release-1.6-handoff-check.txt). The one that fails is the
+manifest, because it reports the top's sign-off verdict at each grade, which
+is FAIL.
