@@ -5384,26 +5384,55 @@ module suhail_tr_tb;
     skip_series_overflow();
   endtask
 
+  // Each test runs in a process of its own, so that no single routine of the compiled bench holds every
+  // test's code, which multiplies its compile time.
+  typedef enum int {NO_TEST, WORKLOAD_TEST, CONFIG_TEST, PPM_TEST, SKEW_TEST, LANE_RESET_TEST, CORE_RESET_TEST, DISABLE_TEST, RATE_SWITCH_TEST, TEST_MODE_TEST, RANDOM_TEST, LOCK_LOST_TEST} test_t;
+  test_t test_request = NO_TEST;
+  int tests_done = 0;
+
   task automatic run_test();
+    int done;
+    done = tests_done;
     case (test_name)
-      "workload": test_workload();
-      "config": test_config();
-      "ppm_pos", "ppm_neg": test_ppm();
-      "skew": test_skew();
-      "lane_reset": test_lane_reset();
-      "core_reset": test_core_reset();
-      "disable": test_disable();
-      "rate_switch": test_rate_switch();
-      "test_mode": test_test_mode();
-      "random": test_random();
-      "lock_lost": test_lock_lost();
+      "workload": test_request = WORKLOAD_TEST;
+      "config": test_request = CONFIG_TEST;
+      "ppm_pos", "ppm_neg": test_request = PPM_TEST;
+      "skew": test_request = SKEW_TEST;
+      "lane_reset": test_request = LANE_RESET_TEST;
+      "core_reset": test_request = CORE_RESET_TEST;
+      "disable": test_request = DISABLE_TEST;
+      "rate_switch": test_request = RATE_SWITCH_TEST;
+      "test_mode": test_request = TEST_MODE_TEST;
+      "random": test_request = RANDOM_TEST;
+      "lock_lost": test_request = LOCK_LOST_TEST;
       default: begin
         fail($sformatf("unknown test %s", test_name));
         $display("BENCH FAIL");
         $finish;
       end
     endcase
+    wait (tests_done != done);
   endtask
+
+`define TEST_PROCESS(code, body) \
+  initial forever begin \
+    wait (test_request == code); \
+    body; \
+    test_request = NO_TEST; \
+    tests_done++; \
+  end
+
+  `TEST_PROCESS(WORKLOAD_TEST, test_workload())
+  `TEST_PROCESS(CONFIG_TEST, test_config())
+  `TEST_PROCESS(PPM_TEST, test_ppm())
+  `TEST_PROCESS(SKEW_TEST, test_skew())
+  `TEST_PROCESS(LANE_RESET_TEST, test_lane_reset())
+  `TEST_PROCESS(CORE_RESET_TEST, test_core_reset())
+  `TEST_PROCESS(DISABLE_TEST, test_disable())
+  `TEST_PROCESS(RATE_SWITCH_TEST, test_rate_switch())
+  `TEST_PROCESS(TEST_MODE_TEST, test_test_mode())
+  `TEST_PROCESS(RANDOM_TEST, test_random())
+  `TEST_PROCESS(LOCK_LOST_TEST, test_lock_lost())
 
   initial begin
     errors = 0;
