@@ -5,7 +5,7 @@ name = "suhail_tr-$grade"
 
 [vars]
 grade = "g1062"
-patience = 3
+patience = 5
 
 [files]
 synth = "build/suhail_tr/1_synth.v"
