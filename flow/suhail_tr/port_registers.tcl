@@ -1,69 +1,7 @@
 # The register behind each stream, sideband and top scan port on the routed layout, and the farthest of
 # each port group from its pin.
 #
-# The placement's walk (stream_bank.tcl) stops within three cells. After hold repair an output's data
-# path holds several buffers more than its reset and test gating, so a walk that takes the shortest way
-# through the output's last gate can end at the core's reset synchronizer. Here, at a gate with several
-# inputs, the walk follows the input whose net has the fewest loads: the reset and test nets fan out to
-# every gated output, and a data register's path reaches the gate alone. An equal count goes to the
-# shorter path.
-
-proc net_loads {net} {
-  set count 0
-  foreach iterm [$net getITerms] {
-    if {[$iterm isInputSignal]} {
-      incr count
-    }
-  }
-  expr {$count + [$net getBTermCount]}
-}
-
-# {cells loads}: the cells from NET back to its register, and the loads on the chosen input of the
-# gate on the way (0 with no such gate); {} where no register lies within DEPTH cells
-proc data_path {net depth {gates 1}} {
-  if {$depth == 0 || $net eq "NULL"} {
-    return {}
-  }
-  set drivers [lmap iterm [$net getITerms] {
-    if {![$iterm isOutputSignal]} continue
-    set iterm
-  }]
-  if {[llength $drivers] != 1} {
-    return {}
-  }
-  set inst [[lindex $drivers 0] getInst]
-  if {[[$inst getMaster] isSequential]} {
-    return [list [list $inst] 0]
-  }
-  set inputs [lmap iterm [$inst getITerms] {
-    if {[$iterm getSigType] ne "SIGNAL" || ![$iterm isInputSignal]} continue
-    set iterm
-  }]
-  set gate [expr {[llength $inputs] > 1}]
-  if {$gate} {
-    if {$gates == 0} {
-      return {}
-    }
-    incr gates -1
-  }
-  set best {}
-  foreach iterm $inputs {
-    set path [data_path [$iterm getNet] [expr {$depth - 1}] $gates]
-    if {![llength $path]} continue
-    lassign $path cells loads
-    if {$gate} {
-      set loads [net_loads [$iterm getNet]]
-    }
-    if {![llength $best] || $loads < [lindex $best 1] ||
-        ($loads == [lindex $best 1] && [llength $cells] < [llength [lindex $best 0]])} {
-      set best [list $cells $loads]
-    }
-  }
-  if {![llength $best]} {
-    return {}
-  }
-  list [concat [list $inst] [lindex $best 0]] [lindex $best 1]
-}
+# The walk is the placement's (stream_bank.tcl), with a deeper limit once repair has added buffers.
 
 # the register behind a port, or {} where there is none within DEPTH cells
 proc port_register {bterm depth} {

@@ -11,6 +11,17 @@ proc centre {inst} {
   list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
 }
 
+# A chain's end flop is moved to its scan pin, so an end that the bank holds at another port's pin
+# gives way to the next flop of the chain.
+proc free_end {order} {
+  for {set index 0} {$index < [llength $order]} {incr index} {
+    if {[[lindex $order $index 2] getPlacementStatus] ne "FIRM"} {
+      return [concat [list [lindex $order $index]] [lreplace $order $index $index]]
+    }
+  }
+  return $order
+}
+
 set flops {}
 foreach inst [$block getInsts] {
   if {![string match SDFH* [[$inst getMaster] getName]]} continue
@@ -31,6 +42,7 @@ for {set chain 0} {$chain < $chains} {incr chain} {
   if {$chain >= $chains / 2} {
     set order [concat [lreverse $lower] [lreverse $upper]]
   }
+  set order [lreverse [free_end [lreverse [free_end $order]]]]
 
   set previous [[$block findBTerm "scan_in\[$port_index\]"] getNet]
   foreach flop $order {

@@ -1,6 +1,5 @@
 # The cells from a port to its register: an input's walk follows single loads through buffers, and an
-# output's goes back through drivers, taking the shortest way to a register through one gate's inputs,
-# so that an output gated with the reset keeps its data register. Empty where no register lies within three
+# output's goes back through drivers and at most one gate. Empty where no register lies within three
 # cells, or within DEPTH once repair has added buffers.
 proc bank_cells {bterm {depth 3}} {
   if {[$bterm getIoType] eq "INPUT"} {
@@ -31,7 +30,44 @@ proc input_cells {net depth} {
   return {}
 }
 
-proc output_cells {net depth {gates 1}} {
+# loads of a register's outputs, counted through buffers and inverters
+proc register_fanout {register} {
+  set count 0
+  foreach iterm [$register getITerms] {
+    if {[$iterm getSigType] eq "SIGNAL" && [$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+      incr count [tree_loads [$iterm getNet] 0]
+    }
+  }
+  return $count
+}
+
+proc tree_loads {net level} {
+  set count [$net getBTermCount]
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set inst [$iterm getInst]
+    set outputs [lmap other [$inst getITerms] {
+      if {[$other getSigType] ne "SIGNAL" || ![$other isOutputSignal] || [$other getNet] eq "NULL"} continue
+      set other
+    }]
+    set inputs [lmap other [$inst getITerms] {
+      if {[$other getSigType] ne "SIGNAL" || ![$other isInputSignal]} continue
+      set other
+    }]
+    if {$level < 16 && [llength $inputs] == 1 && [llength $outputs] == 1 && ![[$inst getMaster] isSequential]} {
+      incr count [tree_loads [[lindex $outputs 0] getNet] [expr {$level + 1}]]
+    } else {
+      incr count
+    }
+  }
+  return $count
+}
+
+# {cells fanout}: the cells from NET back to its register, and at the gate on the way the fanout of the
+# chosen register (0 with no gate); {} where no register lies within DEPTH cells. At a gate the walk
+# takes the register with the smallest fanout, then the shorter path, because the reset and test
+# gating of an output comes from registers that reach every gated output and far more.
+proc data_path {net depth {gates 1}} {
   if {$depth == 0 || $net eq "NULL"} {
     return {}
   }
@@ -44,13 +80,14 @@ proc output_cells {net depth {gates 1}} {
   }
   set inst [[lindex $drivers 0] getInst]
   if {[[$inst getMaster] isSequential]} {
-    return [list $inst]
+    return [list [list $inst] 0]
   }
   set inputs [lmap iterm [$inst getITerms] {
     if {[$iterm getSigType] ne "SIGNAL" || ![$iterm isInputSignal]} continue
     set iterm
   }]
-  if {[llength $inputs] > 1} {
+  set gate [expr {[llength $inputs] > 1}]
+  if {$gate} {
     if {$gates == 0} {
       return {}
     }
@@ -58,15 +95,25 @@ proc output_cells {net depth {gates 1}} {
   }
   set best {}
   foreach iterm $inputs {
-    set path [output_cells [$iterm getNet] [expr {$depth - 1}] $gates]
-    if {[llength $path] && (![llength $best] || [llength $path] < [llength $best])} {
-      set best $path
+    set path [data_path [$iterm getNet] [expr {$depth - 1}] $gates]
+    if {![llength $path]} continue
+    lassign $path cells fanout
+    if {$gate} {
+      set fanout [register_fanout [lindex $cells end]]
+    }
+    if {![llength $best] || $fanout < [lindex $best 1] ||
+        ($fanout == [lindex $best 1] && [llength $cells] < [llength [lindex $best 0]])} {
+      set best [list $cells $fanout]
     }
   }
   if {![llength $best]} {
     return {}
   }
-  concat [list $inst] $best
+  list [concat [list $inst] [lindex $best 0]] [lindex $best 1]
+}
+
+proc output_cells {net depth} {
+  lindex [data_path $net $depth] 0
 }
 
 # A synchronizer's other stage, where the bank register's only neighbour on that side is a register,
