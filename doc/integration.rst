@@ -72,35 +72,51 @@ glitches that neighbours put on them. With those cures, a trial before release
      - Into the lanes
      - More than 1 um over a lane
      - Length over the lanes (um)
-   * - Repair buffers on the upper row's long nets
-     - 0
-     - 32
-     - 3,075.8
-   * - rd_data
-     - 512
-     - 12
-     - 1,154.0
-   * - scan_in
-     - 32
-     - 9
-     - 865.5
    * - smp_data, the sample stream
      - 512
-     - 6
-     - 577.0
-   * - test_mode
-     - 5
-     - 1
-     - 96.2
+     - 77
+     - 7,404.9
+   * - Repair buffers on the upper row's long nets
+     - 0
+     - 49
+     - 4,709.9
+   * - rd_data
+     - 512
+     - 42
+     - 4,039.1
+   * - ph_phase
+     - 192
+     - 28
+     - 2,692.7
+   * - cfg_rdata
+     - 256
+     - 15
+     - 1,442.5
+   * - ted_error
+     - 192
+     - 10
+     - 961.7
+   * - ph_skip_index
+     - 64
+     - 9
+     - 865.5
+   * - scan_in
+     - 32
+     - 8
+     - 769.3
+   * - wr_index, scan_en, rd_addr, cfg_rvalid, ix_load, rst_n and ted_dump
+     - 159
+     - 10
+     - 961.8
    * - Every other lane port
-     - 1,526
+     - 657
      - 0
      - 0
 
 Every net that runs over a lane serves the upper row (lanes 4 to 7) and
-crosses a lane of the lower row from south to north. The 2,587 nets into the
-lanes end at the lane pins on M5 and otherwise run in the band and the
-channels between the lanes, on M2 to M7.
+crosses a lane of the lower row from south to north, almost all of it on M7.
+The 2,576 nets into the lanes end at the lane pins on M5 and otherwise run in
+the band and the channels between the lanes, on M2 to M7.
 
 Blockages and the upper layers
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -181,17 +197,11 @@ the edge.
        lanes 2, 3, 6 and 7 and chains 34 and 35
 
 suhail_tr.pins lists every pin with its position, layer, direction and group,
-and suhail_tr.lef gives its shape. Every stream port has its register next
-to its pin. In the release 1.6 layout the farthest lies 2.45 um from its pin
-among the stream inputs and 2.85 um among the stream outputs (the layout's
-finish report). The sideband ports have their registers within 1.96 um of
-their pins, except sb_lock[0] to sb_lock[3]. The lock registers behind these
-four (u_restart.lock[0] to [3]) are not next to their pins and lie 75.7 to
-170.2 um from them, because the placement's walk from these pins passed the
-AND gate that clears sb_lock with the reset and took the core's reset
-synchronizer instead. The finish report measures that synchronizer, and so
-gives 332.57 um for sb_lock[2]. The first and last registers of the top's own
-scan chains lie within 12.46 um of their pins.
+and suhail_tr.lef gives its shape. Every stream, sideband and top scan port
+has its register next to its pin. In the release 1.6 layout the farthest lies
+2.45 um from its pin among the stream inputs, 2.85 um among the stream
+outputs, 1.73 um among the sideband ports and 2.28 um among the top's scan
+ports (the layout's finish report).
 
 Clocks
 ------
@@ -298,51 +308,51 @@ a lane and 100 ps between a lane and the top.
    * - func_a
      - SS
      - clk_a
-     - 491.8
-     - 432.0
+     - 479.2
+     - 430.9
      - 15.2
-     - 34.7
+     - 28.3
    * - func_a
      - FF
      - clk_a
-     - 293.6
-     - 249.5
+     - 290.7
+     - 249.3
      - 12.1
-     - 23.7
+     - 24.2
    * - func_b
      - SS
      - clk_b
-     - 493.2
-     - 433.0
+     - 480.4
+     - 431.8
      - 15.2
-     - 34.7
+     - 28.3
    * - func_b
      - FF
      - clk_b
-     - 294.3
-     - 249.9
+     - 291.0
+     - 249.3
      - 12.1
-     - 23.7
+     - 24.2
    * - shift
      - SS
      - scan_clk
-     - 424.7
-     - 370.1
+     - 411.8
+     - 368.4
      - 15.2
-     - 34.7
+     - 28.3
    * - shift
      - FF
      - scan_clk
-     - 255.6
-     - 214.2
+     - 252.3
+     - 213.4
      - 12.1
-     - 23.7
+     - 24.2
 
 In func_a, clk_b reaches only the five registers of the rate mux's side B,
-at most 26.7 ps after its pin at SS, and in func_b clk_a reaches side A's
-alike, at most 25.4 ps. In shift, clk_a and clk_b each reach only ten
+at most 26.8 ps after its pin at SS, and in func_b clk_a reaches side A's
+alike, at most 26.3 ps. In shift, clk_a and clk_b each reach only ten
 registers, those of the rate mux and of the test mux's functional side, the
-latest 451.4 ps after the pin at SS and 260.3 ps at FF, which make
+latest 458.5 ps after the pin at SS and 264.7 ps at FF, which make
 check-clocks reports as that mode's insertion.
 
 Each of the block's timing models gives each clock pin a min_clock_tree_path
@@ -387,7 +397,7 @@ mean.
 A neighbour meets these budgets when its registers on the port paths are
 clocked at that mean arrival, from the PLL output that clk_core carries (clk_a
 in func_a, clk_b in func_b, scan_clk in shift). In func_a at SS the mean
-lies 432.0 ps after the edge at the block's clk_a pin, at both grades. Where a
+lies 430.9 ps after the edge at the block's clk_a pin, at both grades. Where a
 neighbour's registers are clocked later than the mean, the difference comes
 out of the setup budget of the paths into the block and out of the hold
 margin of the paths out of it. Where they are clocked earlier, it comes out of
@@ -429,8 +439,8 @@ drives each input with a BUFx4_ASAP7_75t_L and loads each output with 5 fF.
 
 The budgets are the same in ps at both speed grades, so at g1125 the block's
 own share of each port path is 52.3 ps shorter. Timed flat in func_a, the
-block's port paths keep 155.7 ps of setup at g1062 and 103.4 ps at g1125 at
-SS, and 92.3 ps of hold at SS and 38.6 ps at FF at both grades (make
+block's port paths keep 142.6 ps of setup at g1062 and 90.3 ps at g1125 at
+SS, and 97.6 ps of hold at SS and 37.4 ps at FF at both grades (make
 check-flat, at top ports). In the functional modes scan_in is not timed
 (Specification, Budgets), and scan_out keeps its budget.
 
@@ -636,12 +646,12 @@ each SRAM at 3 mW.
      - 0.405% / 0.390%
    * - Top, from the bumps to its cells and the lanes' pins
      - 2.0%
-     - 1.626% / 1.641%
-     - 1.712% / 1.729%
+     - 1.626% / 1.640%
+     - 1.712% / 1.727%
    * - Both levels (make check-ir)
      - 3%
-     - 2.007% / 2.009%
-     - 2.117% / 2.119%
+     - 2.007% / 2.007%
+     - 2.117% / 2.117%
 
 The drop follows the workload's power, which grows with clk_a:
 
@@ -656,8 +666,8 @@ The drop follows the workload's power, which grows with clk_a:
      - 25.5 mW
      - 26.8 mW
    * - The block, with its eight lanes
-     - 227.3 mW
-     - 239.6 mW
+     - 227.1 mW
+     - 239.3 mW
 
 Hand-off views
 --------------
@@ -770,61 +780,61 @@ in ps):
      - Output hold
    * - func_a, g1062
      - SS
-     - 135.5 / 155.7
-     - 82.3 / 92.3
-     - 111.4 / 138.8
-     - 71.7 / 81.0
+     - 127.4 / 142.6
+     - 95.5 / 111.9
+     - 120.5 / 164.0
+     - 63.8 / 76.0
    * - func_a, g1062
      - FF
-     - 318.6 / 329.9
-     - 47.7 / 52.1
-     - 276.5 / 298.9
-     - 28.9 / 24.2
+     - 317.5 / 328.1
+     - 50.4 / 56.9
+     - 291.4 / 318.1
+     - 28.5 / 26.2
    * - func_a, g1125
      - SS
-     - 83.2 / 103.4
-     - 82.3 / 92.3
-     - 59.2 / 86.5
-     - 71.7 / 81.0
+     - 75.1 / 90.3
+     - 95.5 / 111.9
+     - 68.3 / 111.7
+     - 63.8 / 76.0
    * - func_a, g1125
      - FF
-     - 266.3 / 277.6
-     - 47.7 / 52.1
-     - 224.2 / 246.7
-     - 28.9 / 24.2
+     - 265.2 / 275.9
+     - 50.4 / 56.9
+     - 239.1 / 265.8
+     - 28.5 / 26.2
    * - func_b
      - SS
-     - 340.7 / 360.1
-     - 81.6 / 91.6
-     - 334.5 / 358.2
-     - 71.0 / 80.3
+     - 333.4 / 347.2
+     - 94.9 / 111.4
+     - 348.9 / 383.6
+     - 63.3 / 75.4
    * - func_b
      - FF
-     - 523.4 / 534.6
-     - 47.2 / 51.6
-     - 496.6 / 518.6
-     - 28.5 / 23.7
+     - 522.7 / 533.0
+     - 50.1 / 56.6
+     - 510.9 / 537.9
+     - 28.2 / 25.9
    * - shift
      - SS
-     - 689.4 / 1,002.3
-     - 84.7 / 102.2
-     - 2,540.7 / 2,592.1
-     - 77.8 / 87.8
+     - 397.6 / 554.8
+     - 88.9 / 121.9
+     - 2,555.5 / 2,605.0
+     - 70.7 / 85.9
    * - shift
      - FF
-     - 1,839.7 / 1,989.8
-     - 38.5 / 57.1
-     - 2,707.0 / 2,736.6
-     - 32.4 / 29.2
+     - 1,748.0 / 1,814.7
+     - 43.5 / 62.0
+     - 2,714.8 / 2,745.0
+     - 30.6 / 31.3
 
 Every model times the 515 stream inputs and 570 outputs of the functional
 modes, and in shift also the 36 scan inputs and scan_en, as the flat block
 does. Setup and input hold through the models are pessimistic, by up to
-27.4 ps in the functional modes and by 312.9 ps in shift, where scan_en is
-the model's worst input. Output hold is pessimistic at SS, by 9.3 to 10.0 ps.
-At FF the shortest clock-to-output arcs are longer than the netlist's
-shortest paths, and the models give the outputs 3.2 to 4.8 ps more hold than
-the flat block. A chip that times hold at the block's outputs through a model
+43.5 ps in the functional modes and by 157.2 ps in shift. Output hold is
+pessimistic at SS, by 12.1 to 15.2 ps, and in shift at FF by 0.7 ps. In
+func_a and func_b at FF the shortest clock-to-output arcs are longer than the
+netlist's shortest paths, and the models give the outputs 2.3 ps more hold
+than the flat block. A chip that times hold at the block's outputs through a model
 must keep 5 ps of hold margin there, or time that interface with
 suhail_tr.v and both levels' parasitics. The TT models are read for their
 pins and arcs but not timed, because the flat check has no TT run.
@@ -837,8 +847,8 @@ Slew and capacitance
 --------------------
 
 Both levels are repaired with no slew or capacitance margin. Sign-off's
-electrical items of release 1.5 give the worst pins in func_a (the other
-modes and both grades are the same), each the pin nearest its Liberty limit:
+electrical items give the worst pins in func_a (the other modes and both
+grades are the same), each the pin nearest its Liberty limit:
 
 .. list-table::
    :header-rows: 1
@@ -858,12 +868,12 @@ modes and both grades are the same), each the pin nearest its Liberty limit:
      - 13.72 fF (23.04 fF)
    * - suhail_tr
      - SS
-     - 258.5 ps (320 ps)
-     - 4.26 fF (23.04 fF)
+     - 250.9 ps (320 ps)
+     - 9.36 fF (23.04 fF)
    * - suhail_tr
      - FF
-     - 238.5 ps (320 ps)
-     - 5.08 fF (23.04 fF)
+     - 235.7 ps (320 ps)
+     - 11.05 fF (23.04 fF)
 
 Crosstalk
 ---------
@@ -886,45 +896,45 @@ grade (hold is the same at both):
      - Hold, coupled (ps)
    * - func_a
      - SS
-     - 85.5 / 66.0
-     - 33.2 / 11.0
-     - 24.6
-     - 21.6
+     - 85.5 / 65.9
+     - 33.2 / 10.5
+     - 24.9
+     - 17.7
    * - func_a
      - FF
-     - 310.1 / 266.7
-     - 257.8 / 214.5
-     - 10.6
-     - 9.1
+     - 328.1 / 278.9
+     - 275.9 / 225.8
+     - 9.6
+     - 5.6
    * - func_b
      - SS
-     - 360.1 / 319.3
-     - 360.1 / 319.3
-     - 24.6
-     - 21.6
+     - 347.2 / 333.5
+     - 347.2 / 333.5
+     - 24.9
+     - 17.7
    * - func_b
      - FF
-     - 530.2 / 486.7
-     - 530.2 / 486.7
-     - 10.6
-     - 9.1
+     - 533.0 / 498.2
+     - 533.0 / 498.2
+     - 9.6
+     - 5.6
    * - shift
      - SS
-     - 541.1 / 355.7
-     - 488.8 / 303.4
-     - 24.6
-     - 21.2
+     - 545.1 / 341.0
+     - 492.9 / 288.8
+     - 24.9
+     - 16.1
    * - shift
      - FF
-     - 751.9 / 657.1
-     - 699.6 / 604.8
-     - 10.6
-     - 8.8
+     - 759.9 / 659.0
+     - 707.6 / 606.7
+     - 9.6
+     - 5.2
 
-At g1125 the worst coupled path runs inside lane 7's Farrow interpolator
+At g1125 the worst coupled path runs inside lane 4's Farrow interpolator
 (u_farrow_yi_odd.sums[2][6] to u_farrow_yi_odd.rest[0][2][15]), and the next
-four that the check lists are the same path in lanes 4, 5, 6 and 0, with at
-most 11.4 ps.
+four that the check lists are the same path in lanes 7, 3, 0 and 6, with at
+most 11.0 ps.
 
 Each level is extracted alone, the top against the lane's abstract, so the
 coupling between the top's wires over a lane (mostly M7) and the lane's own

@@ -5,7 +5,10 @@ Release 1.6 mends six faults of release 1.5's top RTL and lays the top out
 again from the mended RTL by the ordinary flow (runs/top-11-loop-mends.rst).
 The lane is release 1.3's, rebuilt from unchanged sources. The top's repair
 stage ends without the targeted ECO of release 1.5, whose script stays in the
-tree outside the build.
+tree outside the build. The first layout's sign-off timed out twice and left
+the lock registers behind sb_lock[0] to [3] away from their pins. The second
+layout, from commit c4cf14f, gives SIGNOFF PASS with the release bars at both
+grades (runs/top-12-port-walk.rst).
 
 Lane
 ----
@@ -24,8 +27,8 @@ were rebuilt from it and again from the reverted package. The later stages,
 whose keys did not change, were not rebuilt, so the layout that the runs
 judged is the one that the release commit builds.
 
-Top
----
+Top, first layout
+-----------------
 
 ``signoff run signoff/suhail_tr.toml -D grade=GRADE --record`` started on
 the release layout at both grades at 11:31, and both ended after five hours
@@ -85,3 +88,62 @@ were written (make handoff), and make handoff-check passes 47 of its 48
 items (runs/reports/release-1.6-handoff-check.txt). The one that fails is the
 manifest, because it reports the top's sign-off verdict at each grade, which
 is FAIL.
+
+Top, second layout
+------------------
+
+The second layout changes the placement's walk to the port registers and
+holds the top chains' end flops at their pins (runs/top-12-port-walk.rst),
+and the bench runs each test in a process of its own, which cut its compile
+from an hour or more to about two minutes. The synthesized netlist is the
+first layout's, and the layout was rebuilt from placement on. The figures
+that move were recorded first, with ``--record --only
+placement,routing,power,slack,constrained,exceptions`` at both grades, since
+a run with the release bars compares with runs/signoff.csv and cannot write
+it. Then ``signoff run signoff/suhail_tr.toml -D grade=GRADE --release`` ran
+at both grades side by side on six cores each, from 19:59 to 21:51 and 21:56
+(runs/reports/release-1.6-top-release-GRADE.txt)::
+
+  PASS  coverage     3 of 3 items passed, 1257 s
+  PASS  mutants      2 of 2 items passed, 4338 s
+  PASS  faults       12 of 12 items passed, 2086 s
+  PASS  record       17 of 17 items passed, 0 s
+  SIGNOFF PASS suhail_tr-g1062: 32 passed; not applicable: frozen, antenna
+  SIGNOFF PASS suhail_tr-g1125: 32 passed; not applicable: frozen, antenna
+
+With the patience raised from 3 to 5, the ir_over fault's nested sign-off of
+the static drop took about 15 minutes on its clean copy and again on the
+planted one, well inside its time. The coverage build compiled in minutes.
+Lines are covered at 99.3% and branches at 99.2%. The mutants are 28 of 30
+(one more proved equivalent) and 18 of 20 at both grades, with the survivors
+of the first layout's runs, and signoff/pending is empty.
+
+==================================  ==============  ==============  ==============  ==============
+figure                              first, g1062    second, g1062   first, g1125    second, g1125
+==================================  ==============  ==============  ==============  ==============
+top func_a SS setup WNS (sign-off)  +137.4 ps       +140.1 ps       +85.1 ps        +87.8 ps
+top hold WNS, FF                    +10.5 ps        +9.4 ps         +10.5 ps        +9.4 ps
+top power with lanes                227.3 mW        227.1 mW        239.6 mW        239.3 mW
+top static drop (sign-off), VDD     1.626%          1.626%          1.712%          1.712%
+both levels' drop (check-ir), VDD   2.007%          2.007%          2.117%          2.117%
+top wire length                     698,730 um      684,721 um      the same        the same
+top cells, placed (check-vt)        51,091          51,546          the same        the same
+SLVT share of the top               12.0%           10.6%           the same        the same
+flat func_a SS setup, quiet         +85.5 ps        +85.5 ps        +33.2 ps        +33.2 ps
+flat func_a SS setup, coupled       +66.0 ps        +65.9 ps        +11.0 ps        +10.5 ps
+flat hold, FF, quiet / coupled      +10.6 / +8.8    +9.6 / +5.2     the same        the same
+insertion, func_a SS                491.8 ps        479.2 ps        the same        the same
+skew in a lane / lane to top, SS    15.2 / 34.7 ps  15.2 / 28.3 ps  the same        the same
+farthest sideband register          170.2 um        1.73 um         the same        the same
+farthest top scan register          12.46 um        2.28 um         the same        the same
+global-route overflow               430 on 429      271 on 270      the same        the same
+DRC windows checked, violations     193, 0          193, 0          193, 0          193, 0
+==================================  ==============  ==============  ==============  ==============
+
+The flat setup without neighbours is set by a lane path and did not move. The
+coupled hold fell from 8.8 to 5.2 ps, in shift at FF, and stays positive.
+make checks passes at both grades (runs/reports/top-12-checks.txt), with
+check-ir run again once the release runs had written their reports. CI's
+test command, .ci/run from a clean clone of commit 9c9212a, passed in 1,130 s
+while the two release runs shared the machine, against 6,830 s for the same
+command on the first layout's sources.

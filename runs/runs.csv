@@ -60,3 +60,13 @@ top-11-loop-mends release layout,suhail_tr,flat quiet at g1062,85.5,0,10.6,430,0
 top-11-loop-mends release layout,suhail_tr,flat coupled at g1062,66.0,0,8.8,430,0,
 top-11-loop-mends release layout,suhail_tr,flat quiet at g1125,33.2,0,10.6,430,0,
 top-11-loop-mends release layout,suhail_tr,flat coupled at g1125,11.0,0,8.8,430,0,
+top-12-port-walk release 1.6 flow rebuilt,suhail_tr,layout report at g1125,-116.0,-64303,-2.0,430,0,65046
+top-12-port-walk walk by port loads,suhail_tr,layout finish (sb_lock[2] 201.8 um),,,,,0,
+top-12-port-walk walk by fanout,suhail_tr,layout report at g1125 (scan_out[34] 35.8 um),-107.6,-43504,2.3,265,0,64979
+top-12-port-walk ends fixed,suhail_tr,layout report at g1125,-102.8,-42435,0.5,271,0,65029
+top-12-port-walk ends fixed,suhail_tr,flat quiet at g1062,85.5,0,9.6,271,0,
+top-12-port-walk ends fixed,suhail_tr,flat coupled at g1062,65.9,0,5.2,271,0,
+top-12-port-walk ends fixed,suhail_tr,flat quiet at g1125,33.2,0,9.6,271,0,
+top-12-port-walk ends fixed,suhail_tr,flat coupled at g1125,10.5,0,5.2,271,0,
+release-1.6 second layout,suhail_tr,signoff g1062 (release bars),140.1,0,9.4,271,0,6954
+release-1.6 second layout,suhail_tr,signoff g1125 (release bars),87.8,0,9.4,271,0,6954
