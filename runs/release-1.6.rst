@@ -143,7 +143,10 @@ DRC windows checked, violations     193, 0          193, 0          193, 0      
 The flat setup without neighbours is set by a lane path and did not move. The
 coupled hold fell from 8.8 to 5.2 ps, in shift at FF, and stays positive.
 make checks passes at both grades (runs/reports/top-12-checks.txt), with
-check-ir run again once the release runs had written their reports. CI's
+check-ir run again once the release runs had written their reports. make
+handoff wrote the views from the second layout, and make handoff-check then
+passed all 48 items, the manifest with both levels' SIGNOFF PASS at both
+grades among them (runs/reports/top-12-handoff-check.txt). CI's
 test command, .ci/run from a clean clone of commit 9c9212a, passed in 1,130 s
 while the two release runs shared the machine, against 6,830 s for the same
 command on the first layout's sources.
