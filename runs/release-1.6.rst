@@ -150,3 +150,9 @@ grades among them (runs/reports/top-12-handoff-check.txt). CI's
 test command, .ci/run from a clean clone of commit 9c9212a, passed in 1,130 s
 while the two release runs shared the machine, against 6,830 s for the same
 command on the first layout's sources.
+
+Two further draws of sign-off's DRC on the second layout at g1062 (``--only
+drc --seed 11`` and ``--seed 12``) passed with no violation. With the
+release run's draw they checked 312 distinct windows of the top's 962
+(scripts/drc_windows.py, runs/reports/top-12-drc-draws.txt). The other 650
+windows were not checked.
