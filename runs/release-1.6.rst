@@ -149,7 +149,8 @@ passed all 48 items, the manifest with both levels' SIGNOFF PASS at both
 grades among them (runs/reports/top-12-handoff-check.txt). CI's
 test command, .ci/run from a clean clone of commit 9c9212a, passed in 1,130 s
 while the two release runs shared the machine, against 6,830 s for the same
-command on the first layout's sources.
+command on the first layout's sources. From a clean clone of commit 8581aea,
+with nothing else running, it passed in 919 s.
 
 Two further draws of sign-off's DRC on the second layout at g1062 (``--only
 drc --seed 11`` and ``--seed 12``) passed with no violation. With the
