@@ -784,6 +784,8 @@ A domain whose clock does not run stays in reset until it does.
      - The lanes stay in reset for the first few clk_core cycles, so that
        their synchronous reset sees clock edges, and s_axis_tready rises once
        they are out of it, on the tenth clk_core edge after clk_core starts.
+       With sb_rate_sel low that is the 17th or 18th rising edge of clk_a
+       after rst_n rises.
        The first beat offered with tready high is accepted and handled as at
        any other time, and every register holds its reset value. Every
        enabled lane restarts.
@@ -803,9 +805,9 @@ A domain whose clock does not run stays in reset until it does.
      - The scan side opens only with test_mode high.
 
 A reset released with sb_rate_sel high starts clk_core on clk_b. sb_rate_ack
-then rises from 0 on the fourth clk_core edge, which counts as a rate change,
-and s_axis_tready rises 32 cycles after it, on the 36th edge, as after a
-switch. All requests in flight when rst_n falls are dropped without a reply.
+then rises from 0 on the fourth clk_core edge, the 12th rising edge of clk_b
+after rst_n rises, which counts as a rate change. s_axis_tready rises 32
+cycles after it, on the 44th rising edge of clk_b, as after a switch. All requests in flight when rst_n falls are dropped without a reply.
 In test mode rst_n has no effect.
 
 A lane's own reset is CTRL.lane_reset[i]. While it is set, the lane's clock
