@@ -574,17 +574,18 @@ slips the update carries.
 After the core reset and after a rate change the loop holds for the first 10
 updates in which a lane is in the reduction, and THETA acquires alone. In
 those updates OMEGA and every SIGMA_i keep their values, because no k_omega,
-k_sigma_i or k_c term is applied, no lane slip is decided, and THETA follows
-its equation with OMEGA at 0. No lane counts towards lock during the hold
-(Lock and restart). From the 11th such update on the equations apply in full.
+k_sigma_i or k_c term is applied, and no lane slip is decided. No lane counts
+towards lock during the hold (Lock and restart). The first four updates probe
+the common detector: THETA holds, each lane is sent THETA + SIGMA_i + 0.5
+sample after the first two, and where E of the third is negative THETA steps
+by 1.0 towards 0 in that update. In the last six THETA follows its equation
+with OMEGA at 0. From the 11th such update on the equations apply in full.
 
 Once in lock, every lane whose symbols reach the input as its SKEW_i says
-carries the common symbol. After a rate change this holds whatever the common
-timing where the signal's timing runs on through the switch, because THETA
-keeps its value. After the core reset it holds except where the common timing
-lies near plus or minus 1 sample. THETA then starts near an unstable point of
-the common detector, and lanes can settle a whole symbol apart (Specification,
-Lane alignment).
+carries the common symbol, whatever the common timing of the signal and
+whatever the timing of the signal after a rate change, provided that every
+lane's timing lies within less than 0.5 sample of the lanes' common timing
+(Specification, Update).
 
 A slip is a whole symbol. With h from SLIP, theta above 1.0 + h gives a common
 repeat and theta is reduced by 2.0, and theta below -(1.0 + h) gives a common

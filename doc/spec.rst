@@ -269,28 +269,38 @@ After the core reset and after a rate change the filter holds omega and every
 sigma_i for the first 10 updates in which a lane is in the reduction
 (ACQUIRE_UPDATES, a local parameter of the filter). None of the k_omega,
 k_sigma_i and k_c terms is applied in those updates, so no lane slip is
-decided, and theta acquires alone by its equation with omega at 0. No lane
-counts towards lock during the hold, and lock counting starts with the first
-update after it. From the 11th such update on the equations apply in full.
+decided. No lane counts towards lock during the hold, and lock counting starts
+with the first update after it. From the 11th such update on the equations
+apply in full.
+
+The hold opens with a probe of four updates, in which theta holds. The first
+two send each lane theta + 0.5 sample, a quarter symbol, so the sum of the
+third update is taken wholly at that phase. It reads the slope of the common
+detector at theta, K_d / pi times the sum of cos(pi (theta - tau_i)) over the
+lanes in the reduction. Where that sum is negative, theta steps by one sample
+towards 0 in the same update (theta - 1.0 from theta >= 0, theta + 1.0 below
+it). The fourth update's sum is still partly taken at the probe's phase and is
+not applied. In the last six updates of the hold theta acquires alone by its
+equation with omega at 0.
 
 The skew loop's gain per dump (0.497) is as large as the common phase's
 (0.469). Without the hold each lane would settle on the stable point of its
-detector nearest phase 0. Where the common timing lies near half a symbol from
-0, lanes on either side of that point would then settle a whole symbol apart
+detector nearest the phase that it starts from. Lanes on either side of an
+unstable point of the common detector would then settle a whole symbol apart
 with theta and every sigma_i inside plus or minus (1 + h), and no slip would
-join them. With the hold the common phase settles first, and every lane then
-settles on the symbol nearest it. The frequency loop holds as well, because it
-would otherwise chase lanes that are still spread over a symbol, and lock
-counting holds because a lane that locked during the hold could fall out of
-lock when the other loops start.
-
-A rate change keeps theta, so where the signal's timing runs on through the
-switch the common phase is already settled when the hold begins. After the
-core reset theta starts at 0. Where the common timing lies within about 1/16
-sample of plus or minus 1 sample, that start is near an unstable point of the
-common detector, and only the noise moves theta away from it. Lanes can then
-settle a whole symbol apart, and no hold length rules this out (Lane
-alignment).
+join them. theta itself can start at such a point, since it starts at 0 after
+the core reset and a rate change keeps it whatever the new signal's timing.
+There the lanes pull E in opposite directions, E stays near 0, and theta
+hardly moves. The probe finds that case by the sign of the slope, and the step
+puts theta within half a sample of the lanes' common timing. theta then
+settles on it, and every lane settles on the symbol nearest it. This holds for
+lanes whose timings lie within less than 0.5 sample of their common timing.
+Lanes further apart are, sample for sample, the same signal as lanes closer
+together of which some carry the next symbol, so no loop can tell the two
+apart. The frequency loop holds as well, because it would otherwise chase
+lanes that are still spread over a symbol, and lock counting holds because a
+lane that locked during the hold could fall out of lock when the other loops
+start.
 
 Slips
 ~~~~~
@@ -574,8 +584,8 @@ offset of 0.101 sample. It lies below the detector's reading at 1/8 sample of
 offset at full scale (Detector). The detector also reads zero half a symbol
 away from lock, where the loop drives the lane off slowly at first. A lane
 that starts there can pass the test and then drop out again, which happens
-in almost a fifth of the model's rate switches with 4 dumps and in about 1%
-with 8 (Relock), so the count is 8. sb_lock can therefore rise and fall
+in about one in seven of the model's rate switches with 4 dumps and in under
+1% with 8 (Relock), so the count is 8. sb_lock can therefore rise and fall
 while a lane acquires, and the relock time counts to the last rise.
 
 Relock
@@ -605,42 +615,42 @@ theta keeps.
    * - 8
      - detector's own
      - 2,000
-     - 2,783
-     - 2,615
-     - 1,906
-     - 0.8%
+     - 2,981
+     - 2,692
+     - 1,863
+     - 0.7%
    * - 8
      - design (0.025)
      - 2,000
-     - 2,889
-     - 2,693
-     - 1,936
-     - 1.1%
+     - 2,903
+     - 2,722
+     - 1,894
+     - 0.7%
    * - 4
      - detector's own
      - 2,000
-     - 2,785
-     - 2,668
-     - 1,654
-     - 18.9%
+     - 3,304
+     - 2,775
+     - 1,613
+     - 14.5%
    * - 4
      - design (0.025)
      - 2,000
-     - 2,856
-     - 2,739
-     - 1,670
-     - 18.4%
+     - 3,460
+     - 2,647
+     - 1,623
+     - 13.9%
 
 The model allows sb_lock to fall after a rise in
 at most 5% of the switches at the default count of 8 dumps. The requirement
 counts from the last change of sb_rate_sel, and sb_rate_ack changes at most 86
 cycles after it (Rate control). The worst relock in the table is therefore
-2,889 + 86 = 2,975 cycles from that change, within the 4,000 allowed.
+3,460 + 86 = 3,546 cycles from that change, within the 4,000 allowed.
 
 Lanes that start exactly half a symbol off, at plus and minus 200 ppm, relock
-within 2,077 cycles. In long runs at 200 ppm with each lane's skew drifting
-1e-4 sample per beat, with and without 10% of the beats missing, 1,410 slips
-(5 of which waited and 5 cancelled) left every lane in lock, within 0.085
+within 2,078 cycles. In long runs at 200 ppm with each lane's skew drifting
+1e-4 sample per beat, with and without 10% of the beats missing, 1,421 slips
+(3 of which waited and 4 cancelled) left every lane in lock, within 0.085
 sample of its timing. Those runs give the lanes configured skews from -56 to
 55, and a lane waited at most 129 sample beats for its scheduled skip.
 
@@ -660,59 +670,79 @@ points. At each point one run places lanes 0 to 3 at 0.3 sample after the
 common timing and lanes 4 to 7 at 0.3 sample before it, and two more draw each
 lane within plus or minus 0.3 sample of it. Every run has the design noise.
 The power-up runs start from theta = sigma_i = 0 with no frequency offset,
-over 3 seeds. The rate-switch runs power up within half a sample of the common timing
-0, drift within 200 ppm to the swept timing, and switch at a random moment of
-steady lock with the signal running on unchanged, over 2 seeds. In the last
-set every lane has the same timing, from -0.5 to 0.5 sample, and lane 3
-drifts by 3e-4 sample per beat until it has taken one lane slip and then
-stops. After the rate switch lane 3 arrives with the other lanes again, as
-SKEW_3 says.
+over 3 seeds. The rate-switch runs power up within half a sample of the common
+timing 0, drift within 200 ppm to the swept timing, and switch at a random
+moment of steady lock with the signal running on unchanged, over 2 seeds. The
+new-signal runs power up in the same way with every lane within 0.2 sample of
+it, and at the switch the signal of a new line rate takes over, with the swept
+timing counted from the theta that the switch keeps and a new frequency
+within 200 ppm, over 2 seeds. In the last set every lane has the same timing,
+from -0.5 to 0.5 sample, and lane 3 drifts by 3e-4 sample per beat until it
+has taken one lane slip and then stops. After the rate switch lane 3 arrives
+with the other lanes again, as SKEW_3 says.
+
+The loop model's check fails on every run that is not aligned. The columns
+give the same sweep with the hold but without the probe
+(``--probe-updates 0``) and without the hold (``--acquire-updates 0``).
 
 .. list-table::
    :header-rows: 1
-   :widths: 46 12 21 21
+   :widths: 40 10 17 17 16
 
    * - Runs
      - Count
-     - Not aligned, hold of 10 updates
-     - Not aligned, without the hold
+     - Not aligned
+     - Hold without the probe
+     - Without the hold
    * - Power-up, common timing more than 1/8 sample from plus or minus 1
      - 999
+     - 0
      - 0
      - 100
    * - Power-up, common timing within 1/8 sample of plus or minus 1
      - 234
+     - 0
      - 37
      - 219
-   * - Rate switch, also counting a changed common symbol
+   * - Rate switch, signal running on, also counting a changed common symbol
      - 822
      - 0
      - 0
+     - 0
+   * - Rate switch to a new signal, more than 1/8 sample from plus or minus 1
+       from theta
+     - 666
+     - 0
+     - 2
+     - 73
+   * - Rate switch to a new signal, within 1/8 sample of plus or minus 1 from
+       theta
+     - 156
+     - 0
+     - 11
+     - 149
    * - Lane 3 slipped once before a rate switch
      - 130
      - 0
      - 0
+     - 0
 
-Every power-up run ends in lock. The 37 runs with lanes a symbol apart lie at
-common timings from 0.9375 to 1.0469 sample from 0, where theta starts near the
-unstable point of the common detector (Update). The loop model's check counts
-those runs within 1/8 sample of plus or minus 1 and fails on any other run
-that is not aligned. The column without the hold is the same model run with
-``--acquire-updates 0``.
+Every run ends in lock.
 
 Window
 ~~~~~~
 
 After every update theta and each sigma_i lie within plus or minus (1 + h),
-so the phase sent to a lane lies within 2 (1 + h). A lane slip that waits for
+so the phase sent to a lane lies within 2 (1 + h). The probe's phase, theta +
+0.5 with every sigma_i at 0, lies inside that. A lane slip that waits for
 a common slip in the same direction leaves theta + sigma_i near 2h. Between
 updates the lane adds omega on at most 74 sample beats (64, plus 10 when pauses
 move the update's application). While a scheduled skip waits, the lane runs
 at theta + sigma_i - 2.0, which is the phase it would have had without the
 slip, and no common slip is decided. The phase then drifts for up to the
 longest wait P = 132 sample beats more (Common skip, with c_i - s_i at most 61)
-before a slip brings it back. The frequency estimate peaks at 0.0011 sample
-per beat, 2.7 times the 200 ppm drift, and is bounded here by 0.002, so the
+before a slip brings it back. The frequency estimate peaks at 0.0009 sample
+per beat, 2.3 times the 200 ppm drift, and is bounded here by 0.002, so the
 drift is at most (74 + 132) x 0.002 = 0.412 sample. Hence:
 
 .. list-table::

@@ -57,6 +57,11 @@ RELOCK_LIMIT = 4000
 # then takes the symbol nearest to it.
 ACQUIRE_UPDATES = 10
 
+# The hold opens with a probe: theta holds for its four updates, the lanes are sent theta + 0.5 sample
+# for the first two, and the sum of the third, taken wholly at that phase, reads the common detector's
+# slope at theta. A negative slope steps theta one sample towards 0.
+PROBE_UPDATES = 4
+
 # symbol level of the testbenches' QPSK
 BENCH_LEVEL = 56.0
 
@@ -84,10 +89,8 @@ ALIGN_CYCLES = 4800
 ALIGN_LISTED = 40
 SLIP_DRIFT = 3e-4
 
-# Within this distance of +-1 the common timing puts theta's start at 0 near the unstable point of the
-# common detector, where noise alone decides how soon theta leaves it. Misaligned lanes there are
-# counted, not failed, because no finite hold rules them out.
-UNSTABLE_BAND = 0.125
+# runs within this distance of +-1 sample start theta near an unstable point of the common detector
+EDGE_BAND = 0.125
 
 # frequency estimate during acquisition, sample per cycle
 OMEGA_BOUND = 0.002
@@ -311,6 +314,7 @@ class Loop:
         self.signal_time = np.zeros(self.runs)
 
         self.acquire = acquire
+        self.probe = PROBE_UPDATES if acquire >= PROBE_UPDATES else 0
         self.acquire_left = np.full(self.runs, acquire, dtype=np.int64)
         self.in_reduction = np.full(shape, not restart)
         self.restart_left = np.full(shape, RESTART_BEATS if restart else 0)
@@ -369,6 +373,12 @@ class Loop:
         acquiring = self.acquire_left > 0
         sigma = np.where(self.in_reduction & ~acquiring[:, None], sigma, self.sigma)
         omega = np.where(acquiring, self.omega, omega)
+        probing = acquiring & (self.acquire_left > self.acquire - self.probe)
+        counted = dumping & self.in_reduction.any(axis=1)
+        probe_read = probing & counted & (self.acquire_left == self.acquire - 2)
+        one = 1 << PHASE_FRAC
+        stepped = np.where(self.theta < 0, self.theta + one, self.theta - one)
+        theta = np.where(probing, np.where(probe_read & (total < 0), stepped, self.theta), theta)
         for value in (theta, omega, sigma):
             assert np.all(np.abs(value) < (1 << (STATE_BITS - 1)))
 
@@ -401,9 +411,10 @@ class Loop:
         self.note("theta", self.theta)
         self.note("sigma", self.sigma)
         self.note("omega", self.omega)
-        counted = dumping & self.in_reduction.any(axis=1)
         self.acquire_left = np.where(counted & acquiring, self.acquire_left - 1, self.acquire_left)
-        return saturate(self.theta[:, None] + self.sigma, STATE_BITS), sent
+        probe_sent = (self.probe > 0) & (self.acquire_left > self.acquire - 3) & (self.acquire_left < self.acquire)
+        probe = np.where(probe_sent, 1 << (PHASE_FRAC - 1), 0)
+        return saturate(self.theta[:, None] + self.sigma + probe[:, None], STATE_BITS), sent
 
     def lock(self, dumping, errors):
         small = np.abs(errors) < self.lock_threshold
@@ -606,6 +617,33 @@ def switch_alignment_runs(gains, slope, noise, threshold, seed, acquire):
     return (common, kinds, locked_before, offsets_before, loop.locked.all(axis=1), loop.symbol_offsets())
 
 
+def new_signal_runs(gains, slope, noise, threshold, seed, acquire):
+    """Steady lock, then a rate switch to a new signal whose common timing lies at the swept distance from theta.
+
+    The new line rate's signal has no relation to the old one's, so the sweep counts from the theta that
+    the switch keeps, and the new signal brings its own frequency within 200 ppm.
+    """
+    rng = np.random.default_rng(seed)
+    distance, offsets, kinds = alignment_cases(rng)
+    spread = offsets - distance[:, None]
+    before = ALIGN_CYCLES + int(rng.integers(0, 4 * DUMP))
+    start = rng.uniform(-0.5, 0.5, len(distance))
+    ppm = rng.uniform(-MAX_PPM, MAX_PPM, len(distance))
+    offsets = start[:, None] + rng.uniform(-0.2, 0.2, (len(distance), LANES))
+    drift = np.repeat((2.0 * ppm * 1e-6)[:, None], LANES, axis=1)
+    loop = Loop(gains, slope, noise, offsets, drift, lock_threshold=threshold, seed=seed, acquire=acquire)
+    loop.run(before)
+    locked_before = loop.locked.all(axis=1)
+    offsets_before = loop.symbol_offsets()
+    loop.rate_switch()
+    kept = loop.theta / float(1 << PHASE_FRAC)
+    ppm = rng.uniform(-MAX_PPM, MAX_PPM, len(distance))
+    loop.drift = np.repeat((2.0 * ppm * 1e-6)[:, None], LANES, axis=1)
+    loop.offsets = (kept + distance)[:, None] + spread - loop.drift * loop.signal_time[:, None]
+    loop.run(ALIGN_CYCLES)
+    return (distance, kinds, locked_before, offsets_before, loop.locked.all(axis=1), loop.symbol_offsets())
+
+
 def slipped_lane_runs(gains, slope, noise, threshold, seed, acquire):
     """Lane 3 drifts to one lane slip and stops, and after a rate switch arrives with the other lanes again."""
     count = int(round(0.5 / ALIGN_STEP))
@@ -787,6 +825,7 @@ def percentile(values, share):
 
 
 def main():
+    global PROBE_UPDATES
     parser = argparse.ArgumentParser()
     parser.add_argument("--check", action="store_true", help="exit 1 when a derived property fails")
     parser.add_argument("--runs", type=int, default=2000, help="runs per rate-switch set")
@@ -794,7 +833,10 @@ def main():
     parser.add_argument("--seed", type=int, default=1)
     parser.add_argument("--acquire-updates", type=int, default=ACQUIRE_UPDATES,
                         help="updates for which the skew loops hold after a start or a rate switch")
+    parser.add_argument("--probe-updates", type=int, default=PROBE_UPDATES, choices=(0, PROBE_UPDATES),
+                        help="updates at the start of the hold that probe the common detector's slope")
     args = parser.parse_args()
+    PROBE_UPDATES = args.probe_updates
     failures = []
     passes = []
 
@@ -935,27 +977,22 @@ def main():
         return " ".join("%+d" % value for value in offsets)
 
     runs = apart = near = near_apart = unlocked = 0
-    near_timings = []
     for seed in range(args.seed + 10, args.seed + 10 + ALIGN_SEEDS):
         common, kinds, locked, offsets = alignment_runs(gains, slope, design_noise, threshold, seed,
                                                         args.acquire_updates)
         failed = several_symbols(offsets) | ~locked
-        edge = np.abs(np.abs(common) - 1.0) <= UNSTABLE_BAND
+        edge = np.abs(np.abs(common) - 1.0) <= EDGE_BAND
         runs += len(common)
-        apart += int(np.count_nonzero(failed & ~edge))
+        apart += int(np.count_nonzero(failed))
         near += int(np.count_nonzero(edge))
         near_apart += int(np.count_nonzero(failed & edge))
         unlocked += int(np.count_nonzero(~locked))
-        near_timings += list(np.abs(common[failed & edge]))
-        for i in np.nonzero(failed & ~edge)[0]:
+        for i in np.nonzero(failed)[0]:
             note_case("power-up %+.4f %-6s seed %d: %s%s"
                       % (common[i], kinds[i], seed, symbols(offsets[i]), "" if locked[i] else ", not in lock"))
-    print("  power-up          %d runs, not in lock %d; a symbol apart %d of the %d within %.3f sample of +-1,"
-          " %d elsewhere" % (runs, unlocked, near_apart, near, UNSTABLE_BAND, apart))
-    if near_timings:
-        print("    near +-1 at abs(timing) %.4f to %.4f" % (min(near_timings), max(near_timings)))
-    check(apart == 0, "every lane on one symbol after power-up where the common timing is more than %.3f sample"
-          " from +-1" % UNSTABLE_BAND)
+    print("  power-up          %d runs, not in lock %d, a symbol apart or out of lock %d, %d of them among the"
+          " %d within %.3f sample of +-1" % (runs, unlocked, apart, near_apart, near, EDGE_BAND))
+    check(apart == 0, "every lane in lock and on one symbol after power-up")
 
     runs = apart = moved = 0
     for seed in range(args.seed + 20, args.seed + 20 + ALIGN_SWITCH_SEEDS):
@@ -972,6 +1009,23 @@ def main():
     print("  rate switch       %d runs, a symbol apart or out of lock %d, common symbol changed %d"
           % (runs, apart, moved))
     check(apart == 0 and moved == 0, "every lane on the same common symbol before and after a rate switch")
+
+    runs = apart = near = near_apart = 0
+    for seed in range(args.seed + 40, args.seed + 40 + ALIGN_SWITCH_SEEDS):
+        distance, kinds, locked_before, before, locked_after, after = new_signal_runs(
+            gains, slope, design_noise, threshold, seed, args.acquire_updates)
+        failed = several_symbols(before) | several_symbols(after) | ~locked_before | ~locked_after
+        edge = np.abs(np.abs(distance) - 1.0) <= EDGE_BAND
+        runs += len(distance)
+        apart += int(np.count_nonzero(failed))
+        near += int(np.count_nonzero(edge))
+        near_apart += int(np.count_nonzero(failed & edge))
+        for i in np.nonzero(failed)[0]:
+            note_case("new signal %+.4f %-6s seed %d: %s before, %s after"
+                      % (distance[i], kinds[i], seed, symbols(before[i]), symbols(after[i])))
+    print("  new signal        %d runs, a symbol apart or out of lock %d, %d of them among the %d within %.3f"
+          " sample of +-1 from theta" % (runs, apart, near_apart, near, EDGE_BAND))
+    check(apart == 0, "every lane in lock and on one symbol after a rate switch to a new signal")
 
     timings, slipped, before, locked, after = slipped_lane_runs(gains, slope, design_noise, threshold,
                                                                 args.seed + 30, args.acquire_updates)

@@ -120,7 +120,10 @@ module tr_kalman
     end
   end
 
+  logic sum_negative;
+
   always_ff @(posedge clock) begin
+    sum_negative <= sum_high[SUM_BITS-SUM_LOW-1];
     theta_correction <= theta_product[SUM_BITS+15:GAIN_SHIFT];
     omega_correction <= omega_product[SUM_BITS+15:GAIN_SHIFT];
     coupling_correction <= coupling_product[SUM_BITS+15:GAIN_SHIFT];
@@ -189,7 +192,19 @@ module tr_kalman
   // the one nearest 0, and the frequency does not chase lanes that are still spread over a symbol.
   localparam int ACQUIRE_UPDATES = 10;
 
+  // The hold opens with a probe of four updates, in which theta holds. The lanes are sent theta plus
+  // half a sample for two updates, so the second sum is taken wholly a quarter symbol late and reads
+  // the slope of the common detector at theta. A negative slope puts theta on the far side of the
+  // lanes, near an unstable point where lanes on either side cancel in E, so theta steps one sample
+  // towards 0 and onto the stable side. The fourth sum is still partly from the probe and is dropped.
+  localparam int PROBE_UPDATES = 4;
+  localparam logic [PHASE_BITS-1:0] QUARTER_SYMBOL = PHASE_BITS'(1 << 19);
+  localparam logic [PHASE_BITS-1:0] HALF_SYMBOL = PHASE_BITS'(1 << 20);
+
   logic [3:0] acquire_left;
+  logic probing;
+  logic probe_sent;
+  logic probe_read;
 
   always_ff @(posedge clock) begin
     if (!reset_n || clear) begin
@@ -200,6 +215,9 @@ module tr_kalman
   end
 
   assign acquiring = acquire_left != 4'd0;
+  assign probing = acquire_left > 4'(ACQUIRE_UPDATES - PROBE_UPDATES);
+  assign probe_read = valid_4 && (|active_4) && acquire_left == 4'(ACQUIRE_UPDATES - 2);
+  assign probe_sent = acquire_left > 4'(ACQUIRE_UPDATES - 3) && acquire_left < 4'(ACQUIRE_UPDATES);
 
   // State registers. A rate change keeps theta, so the common index runs on through it, and a slip
   // already decided still moves theta, since it still reaches the read index.
@@ -210,7 +228,11 @@ module tr_kalman
       sigma <= '0;
     end else begin
       if (valid_4 && !clear) begin
-        theta <= saturate(theta_next);
+        if (!probing) begin
+          theta <= saturate(theta_next);
+        end else if (probe_read && sum_negative) begin
+          theta <= theta[PHASE_BITS-1] ? theta + HALF_SYMBOL : theta - HALF_SYMBOL;
+        end
         if (!acquiring) begin
           omega <= saturate(omega_next);
         end
@@ -283,7 +305,7 @@ module tr_kalman
 
   always_comb begin
     for (int lane = 0; lane < LANES; lane++) begin
-      phase_out[lane] = WIDE'($signed(theta)) + WIDE'($signed(sigma[lane]));
+      phase_out[lane] = WIDE'($signed(theta)) + WIDE'($signed(sigma[lane])) + (probe_sent ? WIDE'(QUARTER_SYMBOL) : '0);
     end
   end
 

@@ -108,10 +108,17 @@ module suhail_tr_tb;
   localparam int READY_LIMIT = 64;
   localparam int RECENT = 16;
   localparam int SKEW_TEST_GAIN = 16384;
-  localparam real SKEW_TEST_STEP = 0.7;
-  localparam real SKEW_FAR_STEP = 0.65;
+  // Lanes start 0.4 sample either side of 0, within half a symbol of each other, so that the acquisition
+  // after the core reset puts them on one symbol. A step of 0.85 sample from there ends 0.1875 beyond the
+  // default slip threshold of 1.0625 and stays 0.15 short of the lane detector's unstable point.
+  localparam real SKEW_TEST_TIMING = 0.4;
+  localparam real SKEW_TEST_STEP = 0.85;
+  localparam real SKEW_FAR_STEP = 0.4;
   localparam real PHASE_TOLERANCE = 0.05;
   localparam real ACQUIRE_TIMINGS [4] = '{0.8, -0.8, 0.9, -0.9};
+  localparam real UNSTABLE_TIMINGS [4] = '{1.0, -1.0, 0.97, -1.03};
+  localparam int ALIGNED_DUMPS = 4;
+  localparam int NEW_SIGNAL_DUMPS = 5;
   localparam real CONTROL_TIMING = 0.5;
   localparam real LANE_SPREAD = 0.3;
   localparam real SPLIT_THETA = 0.85;
@@ -283,6 +290,7 @@ module suhail_tr_tb;
   bit lane_loud [LANES];
   int lane_twin [LANES];
   bit twin_check;
+  real switch_signal_side;
 
   // bench state
   longint tick;
@@ -2483,6 +2491,12 @@ module suhail_tr_tb;
     end
     ack_tick = tick;
     rate_changed();
+
+    // the neighbours' new signal, placed against the THETA read before the switch
+    if (switch_signal_side != 0.0) begin
+      wait_reply(theta_read + 1);
+      new_line_signal(signed24(reply_value[theta_read + 1][23:0]), switch_signal_side);
+    end
     first = 0;
     for (int k = 0; k <= values.size(); k++)
       if (request_tick.exists(packet + k))
@@ -3025,6 +3039,7 @@ module suhail_tr_tb;
     int repeats;
     int skips;
     int expected [LANES];
+    real distance;
     longint taken;
     choose_lanes(40, timing_spread, 1'b0);
     lane_delay[0] = MAX_SKEW;
@@ -3040,7 +3055,7 @@ module suhail_tr_tb;
 
     // lanes 0, 3, 5 and 6 skip on the first step and repeat on the second, the others the other way
     for (int i = 0; i < LANES; i++)
-      lane_timing[i] = skew_group(i) ? -SKEW_TEST_STEP : SKEW_TEST_STEP;
+      lane_timing[i] = skew_group(i) ? -SKEW_TEST_TIMING : SKEW_TEST_TIMING;
     skip_lanes = 8'hFF;
 
     // every lane slip reaches its lane in idle cycles and waits there for the next sample beat
@@ -3062,7 +3077,9 @@ module suhail_tr_tb;
 
     // Timing steps across the slip threshold, one way and then back, then across the far threshold in
     // three moves that the loop follows one by one, and back. Every lane so leaves a count of 0 by a skip
-    // and by a repeat.
+    // and by a repeat. The first two far moves take each lane to the mirror of its start, so that the two
+    // groups stay within one sample of each other until the step across, and the return from the far side
+    // starts with that step.
     for (int step = 0; step < 4; step++) begin
 
       // The way back runs without the idle cycles, so that each lane slip is applied by the sample beat
@@ -3075,11 +3092,16 @@ module suhail_tr_tb;
         lane_settled[i] = 1'b0;
         expected[i] = step % 2 == 1 ? 0 : ((skew_group(i) == (step == 0)) ? 1 : -1);
       end
+
+      // The lane detector is weak 0.85 sample off the symbol, and a lane can take four updates to pass the
+      // threshold after the step across. Moves are 8 dumps apart, so that no lane meets the next move short
+      // of its slip, which would leave it near the unstable point.
       for (int move = 0; move < (step < 2 ? 1 : 3); move++) begin
         if (move > 0)
-          wait_samples(5 * DUMP_SAMPLES);
+          wait_samples(8 * DUMP_SAMPLES);
+        distance = (step < 2 || move == (step == 2 ? 2 : 0)) ? SKEW_TEST_STEP : SKEW_FAR_STEP;
         for (int i = 0; i < LANES; i++)
-          source[i].move((skew_group(i) == (step == 0 || step == 3) ? -1.0 : 1.0) * (step < 2 ? SKEW_TEST_STEP : SKEW_FAR_STEP));
+          source[i].move((skew_group(i) == (step == 0 || step == 3) ? -1.0 : 1.0) * distance);
       end
       settle_after_slips(expected);
       wait_locked(8'hFF, 8000, taken);
@@ -3639,6 +3661,11 @@ module suhail_tr_tb;
     wait_ticks(1000);
     foreach (ACQUIRE_TIMINGS[k])
       acquire_at_timing(ACQUIRE_TIMINGS[k]);
+
+    // theta starts near the unstable point of the common detector, with X and Y independent
+    lane_mirror = '{LANES{1'b0}};
+    foreach (UNSTABLE_TIMINGS[k])
+      acquire_at_timing(UNSTABLE_TIMINGS[k], ALIGNED_DUMPS);
     finish_run();
   endtask
 
@@ -3824,6 +3851,10 @@ module suhail_tr_tb;
     end
     switch_beyond_sample();
     switch_after_lane_slip(3);
+
+    // new signals one sample either way from the kept THETA
+    switch_new_signal(1.0);
+    switch_new_signal(-1.0);
     measure_edges = 1'b0;
     $display("shortest spacing of output changes %0.3f ns", min_change_ns);
     $display("FIGURE relock_cycles %0d", relock_worst);
@@ -4086,11 +4117,74 @@ module suhail_tr_tb;
     skip_lanes[lane] = 1'b0;
   endtask
 
+  // The neighbours' signal at the new line rate: new symbols, an unrelated symbol index and a common
+  // timing one sample from the THETA that the switch keeps. At 100 ppm the timing moves 0.0128 sample a
+  // dump, so it is placed for the fifth dump after the lanes' restart, inside the loop's hold. Placed for
+  // the end of the restart, it is already past the unstable point when theta starts to move.
+  function automatic void new_line_signal(int theta_word, real side);
+    real theta;
+    real common;
+    longint start;
+    longint first_symbol;
+    longint unsigned symbols;
+    theta = real'(theta_word) * PHASE_LSB;
+
+    // common timing within one symbol of zero
+    common = theta + side;
+    if (common > real'(SAMPLES_PER_SYMBOL) || common < -real'(SAMPLES_PER_SYMBOL))
+      common = theta - side;
+    $display("tick %0d: new signal, common timing %0.3f sample at dump %0d after the restart, THETA %0.3f",
+             tick, common, NEW_SIGNAL_DUMPS, theta);
+    for (int i = 0; i < LANES; i++)
+      lane_timing[i] = common + (i < LANES / 2 ? LANE_SPREAD : -LANE_SPREAD);
+    build_sources();
+
+    // The index is set back by 40 to 240 symbols, which keeps it inside the window that the acquisition
+    // searches.
+    start = sample_beats + RESTART_SAMPLES + NEW_SIGNAL_DUMPS * DUMP_SAMPLES;
+    first_symbol = longint'($floor(real'(SAMPLES_PER_SYMBOL * start) / source[0].period)) - random.range(40, 240);
+    symbols = random.next();
+    for (int i = 0; i < LANES; i++) begin
+      source[i].seed = symbols;
+      source[i].move(real'(SAMPLES_PER_SYMBOL * start) - source[i].period * real'(first_symbol));
+    end
+
+    // the beat held over the switch is drawn again, since the block ignores it until tready rises
+    if (bus_valid && bus_kind == BEAT_SAMPLE)
+      s_axis_tdata = sample_word(sample_beats);
+    acquired = 1'b0;
+    acquire_request = 1'b0;
+  endfunction
+
+  // rate switch to a new signal, then a fresh acquisition
+  task automatic switch_new_signal(real side);
+    longint from_select;
+    longint from_ack;
+    int errors_before;
+    real theta;
+    real sigma [LANES];
+    real largest;
+    errors_before = errors;
+    switch_signal_side = side;
+    switch_rate(~sb_rate_sel, 1'b0, from_select, from_ack);
+    switch_signal_side = 0.0;
+    if (errors == errors_before) begin
+      acquire(600);
+      wait_samples(ALIGNED_DUMPS * DUMP_SAMPLES);
+    end else begin
+      loop_phases(theta, sigma, largest);
+    end
+  endtask
+
   // A core reset with the lanes around one common timing, lanes 0 to 3 LANE_SPREAD after it and lanes 4
-  // to 7 as much before it, QPSK at the usual level and every SKEW_i at 0
-  task automatic acquire_at_timing(real common);
+  // to 7 as much before it, QPSK at the usual level and every SKEW_i at 0. Every data beat is checked on
+  // the common symbol for the given number of dumps after it is found.
+  task automatic acquire_at_timing(real common, int dumps = 1);
     longint taken;
     int errors_before;
+    real theta;
+    real sigma [LANES];
+    real largest;
     settle_config();
     reset_request = 1'b1;
     wait (core_in_reset);
@@ -4124,7 +4218,9 @@ module suhail_tr_tb;
     check_common_symbol($sformatf("after the acquisition at a common timing of %0.2f sample", common));
     if (errors == errors_before) begin
       acquire(600);
-      wait_samples(DUMP_SAMPLES);
+      wait_samples(dumps * DUMP_SAMPLES);
+    end else begin
+      loop_phases(theta, sigma, largest);
     end
   endtask
 
@@ -5487,6 +5583,7 @@ module suhail_tr_tb;
     loss_tracking = 1'b0;
     loss_skips = 0;
     switch_stopped = 1'b0;
+    switch_signal_side = 0.0;
     ack_change_ns = 0.0;
     ready_fall_ns = 0.0;
     ready_rise_ns = 0.0;
