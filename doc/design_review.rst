@@ -598,3 +598,72 @@ the last is older than the mends.
      - None. The ring's budget (Specification, Deskew ring) counts one
        waiting skip. Listed under Known limits in the README.
      - reasoning alone
+
+Release 1.7
+-----------
+
+The probe that opens the acquisition hold in release 1.7 was reviewed the
+same way, against the interface and the changed RTL, after the first layout
+of the change and before its sign-off with the release bars. Cases were
+worked through the RTL cycle by cycle, in the loop model and in simulation.
+N1 and N2 changed the interface and the model, N3 is a comment, and N4 came
+from the testbench work on the change.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 32 25
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - N1
+     - Lanes spread to within a few hundredths of 0.5 sample of their
+       common timing. The probe's sum is then small against the detector's
+       noise, and a false step put a theta that already lay on the common
+       timing onto the unstable point: 3 of 20 core resets apart with the
+       lanes at plus and minus 0.49 sample about 0, and 5 of 20 at plus and
+       minus 0.45 about 0.35. Release 1.6's RTL aligned all of them.
+     - major
+     - The interface bounds the lanes to 0.4 sample of their common
+       timing, where 40 of 40 resets at 0.40 and 40 of 40 at 0.43 aligned.
+       The README lists the cases beyond it.
+     - the loop model's alignment sweep with lanes within 0.4 sample;
+       test=skew, whose lanes start 0.4 sample either side of 0
+   * - N2
+     - The loop model drew the same noise for every offset. The lane model
+       gives 0.016 sample at lock and 0.070 at half a sample (QPSK at 56),
+       where the probe reads, so the model found none of N1.
+     - medium
+     - The model adds the detector's pattern noise, measured on the lane
+       model at half a sample and scaled by sin(pi x) at offset x.
+     - python3 model/loop_model.py --check
+   * - N3
+     - A comment in the Kalman filter counted the probe's sums from the
+       first probe update, where the specification counts updates.
+     - minor
+     - The comment counts updates.
+     - reading
+   * - N4
+     - test=skew started its lanes 1.4 sample apart. Such lanes are, sample
+       for sample, lanes 0.6 sample apart of which some carry the next
+       symbol, and the run passed only because theta started on that set's
+       unstable point. The probe stepped it, and the bench then read the
+       lanes a symbol apart.
+     - medium
+     - The run starts its lanes 0.4 sample either side of 0 and crosses the
+       thresholds with steps of 0.85 sample.
+     - test=skew
+
+The probe's timing held in traces with sample beats in every cycle and with
+24 idle cycles after each dump and 10% of the beats missing: the third
+update's sum was taken wholly at the probe's phase. 16QAM at common timings
+of 1.0 and -0.97 sample, plus and minus 200 ppm at plus and minus 1.0
+sample, and lane spreads of 0.40 and 0.43 sample all aligned in simulation.
+In the model, a rate switch during the probe, two switches 40 cycles apart,
+and a switch at the largest SLIP with theta kept up to 1.79 sample aligned
+every run. Lanes disabled, reset or joining the reduction during the probe,
+CTRL writes during the hold and a core reset during the probe were argued
+from the RTL and not simulated. Gains other than the defaults were not
+tried.

@@ -584,7 +584,7 @@ with OMEGA at 0. From the 11th such update on the equations apply in full.
 Once in lock, every lane whose symbols reach the input as its SKEW_i says
 carries the common symbol, whatever the common timing of the signal and
 whatever the timing of the signal after a rate change, provided that every
-lane's timing lies within less than 0.5 sample of the lanes' common timing
+lane's timing lies within 0.4 sample of the lanes' common timing
 (Specification, Update).
 
 A slip is a whole symbol. With h from SLIP, theta above 1.0 + h gives a common

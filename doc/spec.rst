@@ -294,10 +294,11 @@ There the lanes pull E in opposite directions, E stays near 0, and theta
 hardly moves. The probe finds that case by the sign of the slope, and the step
 puts theta within half a sample of the lanes' common timing. theta then
 settles on it, and every lane settles on the symbol nearest it. This holds for
-lanes whose timings lie within less than 0.5 sample of their common timing.
-Lanes further apart are, sample for sample, the same signal as lanes closer
-together of which some carry the next symbol, so no loop can tell the two
-apart. The frequency loop holds as well, because it would otherwise chase
+lanes whose timings lie within 0.4 sample of their common timing. Lanes more
+than 0.5 sample from it are, sample for sample, the same signal as lanes
+closer together of which some carry the next symbol, so no loop can tell the
+two apart. Between 0.4 and 0.5 sample the probe's sum shrinks towards the
+detector's noise, which grows with the offset from lock (Lane alignment). The frequency loop holds as well, because it would otherwise chase
 lanes that are still spread over a symbol, and lock counting holds because a
 lane that locked during the hold could fall out of lock when the other loops
 start.
@@ -448,6 +449,13 @@ scale, and the lane model reads 29,338 there on the signal of seed 1. At zero
 offset it reads -566 (-0.002 sample) on the signal of seed 3, so a lane locks
 0.002 sample off the symbol instant.
 
+Away from lock the detector's noise grows, because the data pattern's share
+of the sum grows with the offset. On the signal of seed 3 its variance at an
+offset x is close to the variance at lock plus (p sin(pi x))^2, with p =
+13,642 (0.056 sample) for QPSK at full scale. For QPSK at 56 the rms reaches
+0.070 sample at half a sample of offset, against 0.016 at lock. The loop
+model adds that part to the noise of every run.
+
 The gains and the lock threshold below are derived from the full-scale K_d and
 hold for that level. K_d grows about as the square of the symbol level, so with
 the reset gains the loop runs at 0.69 of its design gain for QPSK at 56 and at
@@ -584,7 +592,7 @@ offset of 0.101 sample. It lies below the detector's reading at 1/8 sample of
 offset at full scale (Detector). The detector also reads zero half a symbol
 away from lock, where the loop drives the lane off slowly at first. A lane
 that starts there can pass the test and then drop out again, which happens
-in about one in seven of the model's rate switches with 4 dumps and in under
+in about one in seven of the model's rate switches with 4 dumps and in about
 1% with 8 (Relock), so the count is 8. sb_lock can therefore rise and fall
 while a lane acquires, and the relock time counts to the last rise.
 
@@ -615,31 +623,31 @@ theta keeps.
    * - 8
      - detector's own
      - 2,000
-     - 2,981
-     - 2,692
-     - 1,863
-     - 0.7%
+     - 3,460
+     - 2,712
+     - 1,869
+     - 0.8%
    * - 8
      - design (0.025)
      - 2,000
-     - 2,903
-     - 2,722
-     - 1,894
-     - 0.7%
+     - 2,717
+     - 2,633
+     - 1,906
+     - 1.0%
    * - 4
      - detector's own
      - 2,000
-     - 3,304
-     - 2,775
-     - 1,613
-     - 14.5%
+     - 3,204
+     - 2,749
+     - 1,617
+     - 15.2%
    * - 4
      - design (0.025)
      - 2,000
-     - 3,460
-     - 2,647
-     - 1,623
-     - 13.9%
+     - 3,135
+     - 2,560
+     - 1,627
+     - 14.4%
 
 The model allows sb_lock to fall after a rise in
 at most 5% of the switches at the default count of 8 dumps. The requirement
@@ -649,8 +657,8 @@ cycles after it (Rate control). The worst relock in the table is therefore
 
 Lanes that start exactly half a symbol off, at plus and minus 200 ppm, relock
 within 2,078 cycles. In long runs at 200 ppm with each lane's skew drifting
-1e-4 sample per beat, with and without 10% of the beats missing, 1,421 slips
-(3 of which waited and 4 cancelled) left every lane in lock, within 0.085
+1e-4 sample per beat, with and without 10% of the beats missing, 1,414 slips
+(1 of which waited and 4 cancelled) left every lane in lock, within 0.090
 sample of its timing. Those runs give the lanes configured skews from -56 to
 55, and a lane waited at most 129 sample beats for its scheduled skip.
 
@@ -666,9 +674,10 @@ aligned when every lane is in lock with the same offset at the end of the run,
 
 The sweep takes the common timing from -1.0625 to 1.0625 sample, plus or minus
 (1 + h), in steps of 1/64 sample, so that 0 and plus or minus 1 are among the
-points. At each point one run places lanes 0 to 3 at 0.3 sample after the
-common timing and lanes 4 to 7 at 0.3 sample before it, and two more draw each
-lane within plus or minus 0.3 sample of it. Every run has the design noise.
+points. At each point one run places lanes 0 to 3 at 0.4 sample after the
+common timing and lanes 4 to 7 at 0.4 sample before it, and two more draw each
+lane within plus or minus 0.4 sample of it. Every run has the design noise
+and the pattern noise (Detector).
 The power-up runs start from theta = sigma_i = 0 with no frequency offset,
 over 3 seeds. The rate-switch runs power up within half a sample of the common
 timing 0, drift within 200 ppm to the swept timing, and switch at a random
@@ -697,37 +706,37 @@ give the same sweep with the hold but without the probe
    * - Power-up, common timing more than 1/8 sample from plus or minus 1
      - 999
      - 0
-     - 0
-     - 100
+     - 3
+     - 193
    * - Power-up, common timing within 1/8 sample of plus or minus 1
      - 234
      - 0
-     - 37
-     - 219
+     - 93
+     - 225
    * - Rate switch, signal running on, also counting a changed common symbol
      - 822
      - 0
      - 0
-     - 0
+     - 4
    * - Rate switch to a new signal, more than 1/8 sample from plus or minus 1
        from theta
      - 666
      - 0
-     - 2
-     - 73
+     - 21
+     - 140
    * - Rate switch to a new signal, within 1/8 sample of plus or minus 1 from
        theta
      - 156
      - 0
-     - 11
-     - 149
+     - 31
+     - 151
    * - Lane 3 slipped once before a rate switch
      - 130
      - 0
      - 0
      - 0
 
-Every run ends in lock.
+With the probe every run ends in lock.
 
 Window
 ~~~~~~

@@ -81,7 +81,7 @@ LOCK_SIGMAS = 4
 
 # lane alignment sweep, in samples and cycles; lane 3's drift per beat gives it one lane slip
 ALIGN_STEP = 1.0 / 64
-ALIGN_SPREAD = 0.3
+ALIGN_SPREAD = 0.4
 ALIGN_RANDOM = 2
 ALIGN_SEEDS = 3
 ALIGN_SWITCH_SEEDS = 2
@@ -91,6 +91,10 @@ SLIP_DRIFT = 3e-4
 
 # runs within this distance of +-1 sample start theta near an unstable point of the common detector
 EDGE_BAND = 0.125
+
+# The detector's noise grows with the lane's offset from its symbol, as the data pattern's share of the
+# sum does. The runs add that part, measured on the lane model at half a sample, to their noise at lock.
+PATTERN_NOISE = 0.0
 
 # frequency estimate during acquisition, sample per cycle
 OMEGA_BOUND = 0.002
@@ -124,12 +128,16 @@ def lane_model():
 
 
 def detector(level=None):
-    """Slope K_d (ted_error per sample of offset per dump) and the detector's own noise per dump."""
+    """Slope K_d (ted_error per sample of offset per dump), the detector's own noise per dump at lock and
+    its mean there, and the part of its noise that grows as sin(pi x) with the offset x, read at half a
+    sample off, where it peaks."""
     model = lane_model()
     slope = float(model.ted_slope(level=level))
     samples = model.qpsk_samples(DUMP * 40, seed=3, level=level)
     errors = model.run_lane(samples, 0.0)
-    return slope, float(np.std(errors)), float(np.mean(errors))
+    off = model.run_lane(samples, 0.5)
+    pattern = math.sqrt(max(float(np.var(off)) - float(np.var(errors)), 0.0))
+    return slope, float(np.std(errors)), float(np.mean(errors)), pattern
 
 
 def saturate(value, bits):
@@ -287,6 +295,7 @@ class Loop:
         self.gains = gains
         self.slope = slope
         self.noise = noise
+        self.pattern = PATTERN_NOISE
         self.offsets = np.array(offsets, dtype=float)
         self.drift = np.array(drift, dtype=float)
         self.runs = self.offsets.shape[0]
@@ -493,7 +502,11 @@ class Loop:
         dumping = valid & (self.beats >= DUMP)
         self.beats = np.where(dumping, 0, self.beats)
         lanes_dumping = dumping[:, None]
-        noise = self.rng.normal(0.0, self.noise, self.total.shape) if self.noise > 0 else 0.0
+        if self.noise > 0:
+            spread = np.hypot(self.noise, self.pattern * np.sin(np.pi * self.timing_error()))
+            noise = self.rng.normal(0.0, 1.0, self.total.shape) * spread
+        else:
+            noise = 0.0
         errors = saturate(np.floor(self.total + noise), ERROR_BITS).astype(np.int64)
         self.total = np.where(lanes_dumping, 0.0, self.total) + np.where(lanes_valid, arriving, 0.0)
         if np.any(dumping):
@@ -569,7 +582,7 @@ def slip_runs(gains, slope, noise, threshold, runs, seed, cycles, valid_rate=1.0
 
 
 def alignment_cases(rng, hysteresis=HYSTERESIS):
-    """Common timings over -(1 + h) to 1 + h, each with lanes split at +-0.3 around it and with random spreads."""
+    """Common timings over -(1 + h) to 1 + h, each with lanes split at +-ALIGN_SPREAD around it and with random spreads."""
     count = int(round((1.0 + hysteresis / float(1 << HYSTERESIS_FRAC)) / ALIGN_STEP))
     timings = np.arange(-count, count + 1) * ALIGN_STEP
     split = np.where(np.arange(LANES) < LANES // 2, ALIGN_SPREAD, -ALIGN_SPREAD)
@@ -825,7 +838,7 @@ def percentile(values, share):
 
 
 def main():
-    global PROBE_UPDATES
+    global PROBE_UPDATES, PATTERN_NOISE
     parser = argparse.ArgumentParser()
     parser.add_argument("--check", action="store_true", help="exit 1 when a derived property fails")
     parser.add_argument("--runs", type=int, default=2000, help="runs per rate-switch set")
@@ -848,14 +861,17 @@ def main():
             print("FAIL", text)
 
     # detector
-    slope, self_noise, bias = detector()
+    slope, self_noise, bias, pattern = detector()
+    PATTERN_NOISE = pattern
     design_noise = MEASUREMENT_NOISE * slope
     print("detector")
     print("  slope K_d                 %.0f per sample per dump (lane model, full-scale QPSK)" % slope)
     print("  own noise at lock         %.0f rms (%.4f sample), mean %.0f (%.4f sample)"
           % (self_noise, self_noise / slope, bias, bias / slope))
     print("  design noise              %.0f rms (%.4f sample)" % (design_noise, MEASUREMENT_NOISE))
-    bench_slope, bench_noise, _ = detector(BENCH_LEVEL)
+    print("  pattern noise off lock    %.0f rms x sin(pi x) at offset x (%.4f sample), added to either"
+          % (pattern, pattern / slope))
+    bench_slope, bench_noise, _, _ = detector(BENCH_LEVEL)
     print("  QPSK at level %.0f          K_d %.0f, own noise %.0f rms (%.4f sample), %.2f of the design gain"
           % (BENCH_LEVEL, bench_slope, bench_noise, bench_noise / bench_slope, bench_slope / slope))
 

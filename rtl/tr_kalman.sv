@@ -192,11 +192,11 @@ module tr_kalman
   // the one nearest 0, and the frequency does not chase lanes that are still spread over a symbol.
   localparam int ACQUIRE_UPDATES = 10;
 
-  // The hold opens with a probe of four updates, in which theta holds. The lanes are sent theta plus
-  // half a sample for two updates, so the second sum is taken wholly a quarter symbol late and reads
-  // the slope of the common detector at theta. A negative slope puts theta on the far side of the
-  // lanes, near an unstable point where lanes on either side cancel in E, so theta steps one sample
-  // towards 0 and onto the stable side. The fourth sum is still partly from the probe and is dropped.
+  // The hold opens with a probe of four updates, in which theta holds. The first two send the lanes
+  // theta plus half a sample, so the third update's sum is taken wholly a quarter symbol late and
+  // reads the slope of the common detector at theta. A negative slope means theta lies nearer an
+  // unstable point, where lanes on either side cancel in E, so theta steps one sample towards 0.
+  // The fourth update's sum is still partly from the probe and is dropped.
   localparam int PROBE_UPDATES = 4;
   localparam logic [PHASE_BITS-1:0] QUARTER_SYMBOL = PHASE_BITS'(1 << 19);
   localparam logic [PHASE_BITS-1:0] HALF_SYMBOL = PHASE_BITS'(1 << 20);
