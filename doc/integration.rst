@@ -10,13 +10,13 @@ and the clock muxes. Every signal pin is on the south edge. The ports and their
 behaviour are specified in the Interface, and the clocks, resets and floorplan
 in the Specification.
 
-Measured figures in these notes are those of release 1.6, at speed grade
+Measured figures in these notes are those of release 1.7, at speed grade
 g1062 unless g1125 is named. They come from the routed layouts of both levels
 that the hand-off views are written from, from flat timing of the whole block
-across both levels, and from each level's sign-off. Release 1.6 lays out the
+across both levels, and from each level's sign-off. Release 1.7 lays out the
 top again and keeps the lane of release 1.3, rebuilt from unchanged sources,
 whose sign-off gives release 1.3's figures. The few figures that a section
-marks as those of an earlier release were not measured again. Release 1.6
+marks as those of an earlier release were not measured again. Release 1.7
 keeps release 1.2's floorplans and power grids.
 
 Outline and layers
@@ -62,7 +62,7 @@ corner (Crosstalk below). The top's repair does not cure nets against the
 glitches that neighbours put on them. With those cures, a trial before release
 1.0 added about 16,600 buffers to the top for no gain in routability
 (runs/top-05-repair-cures.rst). The figures below are those of make checks
-(report-over-lanes) on the routed top of release 1.6.
+(report-over-lanes) on the routed top of release 1.7.
 
 .. list-table::
    :header-rows: 1
@@ -74,48 +74,49 @@ glitches that neighbours put on them. With those cures, a trial before release
      - Length over the lanes (um)
    * - smp_data, the sample stream
      - 512
-     - 77
-     - 7,404.9
+     - 69
+     - 6,635.6
    * - Repair buffers on the upper row's long nets
      - 0
-     - 49
-     - 4,709.9
+     - 54
+     - 5,190.5
    * - rd_data
      - 512
-     - 42
-     - 4,039.1
-   * - ph_phase
-     - 192
-     - 28
-     - 2,692.7
+     - 35
+     - 3,365.9
    * - cfg_rdata
      - 256
-     - 15
-     - 1,442.5
-   * - ted_error
+     - 11
+     - 1,057.8
+   * - ph_phase
      - 192
-     - 10
-     - 961.7
-   * - ph_skip_index
+     - 8
+     - 769.3
+   * - ix_value
      - 64
-     - 9
-     - 865.5
+     - 8
+     - 769.3
    * - scan_in
      - 32
      - 8
      - 769.3
-   * - wr_index, scan_en, rd_addr, cfg_rvalid, ix_load, rst_n and ted_dump
-     - 159
-     - 10
-     - 961.8
+   * - ph_skip_index
+     - 64
+     - 7
+     - 673.2
+   * - ted_error, wr_index, cfg_wdata, cfg_valid, ix_load, ph_valid, rst_n and
+       smp_valid
+     - 549
+     - 11
+     - 1,057.8
    * - Every other lane port
-     - 657
+     - 391
      - 0
      - 0
 
 Every net that runs over a lane serves the upper row (lanes 4 to 7) and
 crosses a lane of the lower row from south to north, almost all of it on M7.
-The 2,576 nets into the lanes end at the lane pins on M5 and otherwise run in
+The 2,572 nets into the lanes end at the lane pins on M5 and otherwise run in
 the band and the channels between the lanes, on M2 to M7.
 
 Blockages and the upper layers
@@ -125,7 +126,7 @@ The abstract obstructs every layer from M1 to M9 over the whole outline. The
 chip therefore routes nothing across the block and reaches the signal pins from
 the south only. Neither M8 nor M9 is left free for the chip's signals, and the
 chip's grid lands on the M9 straps. The straps, read from the routed top of
-release 1.6, are those of release 1.2:
+release 1.7, are those of release 1.2:
 
 .. list-table::
    :header-rows: 1
@@ -198,9 +199,9 @@ the edge.
 
 suhail_tr.pins lists every pin with its position, layer, direction and group,
 and suhail_tr.lef gives its shape. Every stream, sideband and top scan port
-has its register next to its pin. In the release 1.6 layout the farthest lies
-2.45 um from its pin among the stream inputs, 2.85 um among the stream
-outputs, 1.73 um among the sideband ports and 2.28 um among the top's scan
+has its register next to its pin. In the release 1.7 layout the farthest lies
+2.49 um from its pin among the stream inputs, 2.77 um among the stream
+outputs, 1.73 um among the sideband ports and 2.56 um among the top's scan
 ports (the layout's finish report).
 
 Clocks
@@ -289,7 +290,7 @@ Insertion delay
 
 The chip's clock tree balances the block against the arrivals below, counted
 from each clock pin of the block, and are the same at both grades. They come
-from the clock arrivals of the flat timing of release 1.6, from which make
+from the clock arrivals of the flat timing of release 1.7, from which make
 check-clocks reports both skews and, in the functional modes, the latest
 register. The specification allows 600 ps of insertion, 80 ps of skew within
 a lane and 100 ps between a lane and the top.
@@ -308,51 +309,51 @@ a lane and 100 ps between a lane and the top.
    * - func_a
      - SS
      - clk_a
-     - 479.2
-     - 430.9
+     - 493.9
+     - 434.4
      - 15.2
-     - 28.3
+     - 34.9
    * - func_a
      - FF
      - clk_a
-     - 290.7
-     - 249.3
+     - 295.9
+     - 249.9
      - 12.1
-     - 24.2
+     - 26.1
    * - func_b
      - SS
      - clk_b
-     - 480.4
-     - 431.8
+     - 495.1
+     - 435.3
      - 15.2
-     - 28.3
+     - 35.0
    * - func_b
      - FF
      - clk_b
-     - 291.0
-     - 249.3
+     - 296.8
+     - 250.5
      - 12.1
-     - 24.2
+     - 26.1
    * - shift
      - SS
      - scan_clk
-     - 411.8
-     - 368.4
+     - 427.4
+     - 373.2
      - 15.2
-     - 28.3
+     - 34.9
    * - shift
      - FF
      - scan_clk
-     - 252.3
-     - 213.4
+     - 258.2
+     - 214.9
      - 12.1
-     - 24.2
+     - 26.1
 
 In func_a, clk_b reaches only the five registers of the rate mux's side B,
-at most 26.8 ps after its pin at SS, and in func_b clk_a reaches side A's
-alike, at most 26.3 ps. In shift, clk_a and clk_b each reach only ten
+at most 27.6 ps after its pin at SS, and in func_b clk_a reaches side A's
+alike, at most 26.2 ps. In shift, clk_a and clk_b each reach only ten
 registers, those of the rate mux and of the test mux's functional side, the
-latest 458.5 ps after the pin at SS and 264.7 ps at FF, which make
+latest 460.2 ps after the pin at SS and 266.0 ps at FF, which make
 check-clocks reports as that mode's insertion.
 
 Each of the block's timing models gives each clock pin a min_clock_tree_path
@@ -363,7 +364,7 @@ mean arrival above as the pin's insertion instead.
 Inside each lane, the registers see the clock after the mean arrivals below,
 counted from the lane's own clock pins (the lane's routed parasitics with
 its func_a constraints, the same in every mode). They were measured on the
-lane of release 1.3 and not again for release 1.6, whose lane is rebuilt
+lane of release 1.3 and not again for release 1.7, whose lane is rebuilt
 from the same sources.
 
 .. list-table::
@@ -397,7 +398,7 @@ mean.
 A neighbour meets these budgets when its registers on the port paths are
 clocked at that mean arrival, from the PLL output that clk_core carries (clk_a
 in func_a, clk_b in func_b, scan_clk in shift). In func_a at SS the mean
-lies 430.9 ps after the edge at the block's clk_a pin, at both grades. Where a
+lies 434.4 ps after the edge at the block's clk_a pin, at both grades. Where a
 neighbour's registers are clocked later than the mean, the difference comes
 out of the setup budget of the paths into the block and out of the hold
 margin of the paths out of it. Where they are clocked earlier, it comes out of
@@ -439,8 +440,8 @@ drives each input with a BUFx4_ASAP7_75t_L and loads each output with 5 fF.
 
 The budgets are the same in ps at both speed grades, so at g1125 the block's
 own share of each port path is 52.3 ps shorter. Timed flat in func_a, the
-block's port paths keep 142.6 ps of setup at g1062 and 90.3 ps at g1125 at
-SS, and 97.6 ps of hold at SS and 37.4 ps at FF at both grades (make
+block's port paths keep 123.3 ps of setup at g1062 and 71.0 ps at g1125 at
+SS, and 81.5 ps of hold at SS and 38.5 ps at FF at both grades (make
 check-flat, at top ports). In the functional modes scan_in is not timed
 (Specification, Budgets), and scan_out keeps its budget.
 
@@ -556,7 +557,7 @@ scan_out[4i+3:4i] for lane i), which pass through the top with only buffers
 and none of its flops. The top has four of its own, 32 to 35. The scan flops
 (SDFH) have an inverted output only, so every flop inverts the bit passing
 through it, and a chain with an odd number of flops delivers the complement of
-what was shifted in. Release 1.6 has the chains below, traced through the
+what was shifted in. Release 1.7 has the chains below, traced through the
 routed netlists of both levels. The top's registers, those of LOCK_LOST
 among them, are stitched by location like any other.
 
@@ -576,17 +577,13 @@ among them, are stitched by location like any other.
      - Lane i
      - 958
      - As shifted in
-   * - 32
-     - Top
-     - 1,628
-     - As shifted in
-   * - 33 to 35
+   * - 32 to 35
      - Top
      - 1,629
      - Complement
 
 A full load therefore takes 1,629 scan_clk cycles. The netlist gives each
-chain's order. Not scanned are 31 of the top's 6,546 flops and the contents
+chain's order. Not scanned are 31 of the top's 6,547 flops and the contents
 of the SRAMs. Those flops are the registers of both clock muxes and of the
 rate control, the reset synchronizers, and the synchronizers of sb_rate_sel
 and sb_rate_ack, which would stop clk_core or release a reset if shifted.
@@ -636,7 +633,7 @@ each SRAM at 3 mW.
    :header-rows: 1
    :widths: 40 14 23 23
 
-   * - Static drop (release 1.6)
+   * - Static drop (release 1.7)
      - Limit
      - g1062, VDD / VSS
      - g1125, VDD / VSS
@@ -646,12 +643,12 @@ each SRAM at 3 mW.
      - 0.405% / 0.390%
    * - Top, from the bumps to its cells and the lanes' pins
      - 2.0%
-     - 1.626% / 1.640%
-     - 1.712% / 1.727%
+     - 1.626% / 1.642%
+     - 1.713% / 1.729%
    * - Both levels (make check-ir)
      - 3%
-     - 2.007% / 2.007%
-     - 2.117% / 2.117%
+     - 2.007% / 2.009%
+     - 2.117% / 2.119%
 
 The drop follows the workload's power, which grows with clk_a:
 
@@ -659,15 +656,15 @@ The drop follows the workload's power, which grows with clk_a:
    :header-rows: 1
    :widths: 40 30 30
 
-   * - Power, func_a workload (release 1.6)
+   * - Power, func_a workload (release 1.7)
      - g1062
      - g1125
    * - One lane
      - 25.5 mW
      - 26.8 mW
    * - The block, with its eight lanes
-     - 227.1 mW
-     - 239.3 mW
+     - 227.2 mW
+     - 239.4 mW
 
 Hand-off views
 --------------
@@ -754,7 +751,7 @@ period, which the chip's constraints give. The models are written with
 g1062's constraints. On the layout of release 1.3, an SS model written with
 g1125's instead gave the same hold figures in the context below and setup
 figures within 1.5 ps, which comes from where the writer samples its tables.
-This was not measured again for release 1.6.
+This was not measured again for release 1.7.
 
 ``make handoff-check`` times each model at SS and FF in a context of one
 instance, with the mode's clocks, input drivers, loads and port budgets, and
@@ -764,7 +761,7 @@ them to, and the flat figures here leave out the credit for the clock path
 that this register shares with the port registers, which a context around a
 model cannot give. The model must time the same inputs and outputs as the
 flat block, and each of its four figures may lie at most 15 ps above the flat
-one and at most 10% of the mode's clock period below it. Release 1.6's views,
+one and at most 10% of the mode's clock period below it. Release 1.7's views,
 written by make handoff and read by make handoff-check, give (model / flat,
 in ps):
 
@@ -780,61 +777,61 @@ in ps):
      - Output hold
    * - func_a, g1062
      - SS
-     - 127.4 / 142.6
-     - 95.5 / 111.9
-     - 120.5 / 164.0
-     - 63.8 / 76.0
+     - 141.1 / 161.5
+     - 72.3 / 81.5
+     - 83.6 / 101.7
+     - 80.2 / 93.2
    * - func_a, g1062
      - FF
-     - 317.5 / 328.1
-     - 50.4 / 56.9
-     - 291.4 / 318.1
-     - 28.5 / 26.2
+     - 316.1 / 327.6
+     - 52.2 / 57.3
+     - 282.2 / 301.9
+     - 30.4 / 27.4
    * - func_a, g1125
      - SS
-     - 75.1 / 90.3
-     - 95.5 / 111.9
-     - 68.3 / 111.7
-     - 63.8 / 76.0
+     - 88.8 / 109.2
+     - 72.3 / 81.5
+     - 31.3 / 49.4
+     - 80.2 / 93.2
    * - func_a, g1125
      - FF
-     - 265.2 / 275.9
-     - 50.4 / 56.9
-     - 239.1 / 265.8
-     - 28.5 / 26.2
+     - 263.8 / 275.3
+     - 52.2 / 57.3
+     - 229.9 / 249.6
+     - 30.4 / 27.4
    * - func_b
      - SS
-     - 333.4 / 347.2
-     - 94.9 / 111.4
-     - 348.9 / 383.6
-     - 63.3 / 75.4
+     - 346.9 / 365.9
+     - 71.5 / 80.7
+     - 304.5 / 321.0
+     - 79.5 / 92.4
    * - func_b
      - FF
-     - 522.7 / 533.0
-     - 50.1 / 56.6
-     - 510.9 / 537.9
-     - 28.2 / 25.9
+     - 521.0 / 532.2
+     - 51.7 / 56.7
+     - 502.0 / 521.5
+     - 29.8 / 26.8
    * - shift
      - SS
-     - 397.6 / 554.8
-     - 88.9 / 121.9
-     - 2,555.5 / 2,605.0
-     - 70.7 / 85.9
+     - 683.8 / 1,106.2
+     - 76.7 / 91.3
+     - 2,525.8 / 2,579.3
+     - 87.1 / 103.0
    * - shift
      - FF
-     - 1,748.0 / 1,814.7
-     - 43.5 / 62.0
-     - 2,714.8 / 2,745.0
-     - 30.6 / 31.3
+     - 1,847.7 / 2,033.6
+     - 47.8 / 62.2
+     - 2,706.5 / 2,739.0
+     - 33.8 / 32.3
 
 Every model times the 515 stream inputs and 570 outputs of the functional
 modes, and in shift also the 36 scan inputs and scan_en, as the flat block
 does. Setup and input hold through the models are pessimistic, by up to
-43.5 ps in the functional modes and by 157.2 ps in shift. Output hold is
-pessimistic at SS, by 12.1 to 15.2 ps, and in shift at FF by 0.7 ps. In
-func_a and func_b at FF the shortest clock-to-output arcs are longer than the
-netlist's shortest paths, and the models give the outputs 2.3 ps more hold
-than the flat block. A chip that times hold at the block's outputs through a model
+20.4 ps in the functional modes and by 422.4 ps in shift. Output hold is
+pessimistic at SS, by 12.9 to 15.9 ps. At FF the shortest clock-to-output arcs
+are longer than the netlist's shortest paths, and the models give the outputs
+3.0 ps more hold than the flat block in func_a and func_b and 1.5 ps more in
+shift. A chip that times hold at the block's outputs through a model
 must keep 5 ps of hold margin there, or time that interface with
 suhail_tr.v and both levels' parasitics. The TT models are read for their
 pins and arcs but not timed, because the flat check has no TT run.
@@ -868,12 +865,12 @@ grades are the same), each the pin nearest its Liberty limit:
      - 13.72 fF (23.04 fF)
    * - suhail_tr
      - SS
-     - 250.9 ps (320 ps)
-     - 9.36 fF (23.04 fF)
+     - 235.9 ps (320 ps)
+     - 8.35 fF (23.04 fF)
    * - suhail_tr
      - FF
-     - 235.7 ps (320 ps)
-     - 11.05 fF (23.04 fF)
+     - 216.4 ps (320 ps)
+     - 9.78 fF (23.04 fF)
 
 Crosstalk
 ---------
@@ -881,7 +878,7 @@ Crosstalk
 Sign-off times both levels without the delay that switching neighbours add.
 make check-crosstalk times the flat block of make check-flat a second time
 with that delay, counted on the coupling capacitance of both levels' SPEF
-files, where the neighbours' timing windows meet. Release 1.6 gives, at each
+files, where the neighbours' timing windows meet. Release 1.7 gives, at each
 grade (hold is the same at both):
 
 .. list-table::
@@ -896,45 +893,46 @@ grade (hold is the same at both):
      - Hold, coupled (ps)
    * - func_a
      - SS
-     - 85.5 / 65.9
-     - 33.2 / 10.5
-     - 24.9
-     - 17.7
+     - 85.5 / 63.2
+     - 33.2 / 7.3
+     - 28.2
+     - 21.2
    * - func_a
      - FF
-     - 328.1 / 278.9
-     - 275.9 / 225.8
-     - 9.6
-     - 5.6
+     - 313.0 / 269.6
+     - 260.7 / 217.4
+     - 11.2
+     - 7.2
    * - func_b
      - SS
-     - 347.2 / 333.5
-     - 347.2 / 333.5
-     - 24.9
-     - 17.7
+     - 343.5 / 290.8
+     - 343.5 / 290.8
+     - 28.2
+     - 21.2
    * - func_b
      - FF
-     - 533.0 / 498.2
-     - 533.0 / 498.2
-     - 9.6
-     - 5.6
+     - 532.2 / 487.6
+     - 532.2 / 487.6
+     - 11.2
+     - 7.2
    * - shift
      - SS
-     - 545.1 / 341.0
-     - 492.9 / 288.8
-     - 24.9
-     - 16.1
+     - 539.2 / 329.5
+     - 486.9 / 277.2
+     - 28.2
+     - 20.1
    * - shift
      - FF
-     - 759.9 / 659.0
-     - 707.6 / 606.7
-     - 9.6
-     - 5.2
+     - 756.7 / 653.1
+     - 704.4 / 600.9
+     - 11.2
+     - 6.9
 
-At g1125 the worst coupled path runs inside lane 4's Farrow interpolator
+At g1125 the worst coupled path runs inside lane 0's Farrow interpolator
 (u_farrow_yi_odd.sums[2][6] to u_farrow_yi_odd.rest[0][2][15]), and the next
-four that the check lists are the same path in lanes 7, 3, 0 and 6, with at
-most 11.0 ps.
+three that the check lists are the same path in lanes 2, 3 and 1, with at most
+7.9 ps. The fifth, with 8.4 ps, also lies inside a Farrow interpolator, from
+u_farrow_yq_odd.offsets[0][3] to u_farrow_yq_odd.partial[1][14] in lane 2.
 
 Each level is extracted alone, the top against the lane's abstract, so the
 coupling between the top's wires over a lane (mostly M7) and the lane's own

@@ -70,3 +70,10 @@ top-12-port-walk ends fixed,suhail_tr,flat quiet at g1125,33.2,0,9.6,271,0,
 top-12-port-walk ends fixed,suhail_tr,flat coupled at g1125,10.5,0,5.2,271,0,
 release-1.6 second layout,suhail_tr,signoff g1062 (release bars),140.1,0,9.4,271,0,6954
 release-1.6 second layout,suhail_tr,signoff g1125 (release bars),87.8,0,9.4,271,0,6954
+top-13-acquisition-probe,suhail_tr,layout finish at g1125,-135.0,-80453.3,1.7,382,0,
+top-13-acquisition-probe,suhail_tr,flat quiet at g1062,85.5,0,11.2,382,0,
+top-13-acquisition-probe,suhail_tr,flat coupled at g1062,63.2,0,6.9,382,0,
+top-13-acquisition-probe,suhail_tr,flat quiet at g1125,33.2,0,11.2,382,0,
+top-13-acquisition-probe,suhail_tr,flat coupled at g1125,7.3,0,6.9,382,0,
+release-1.7,suhail_tr,signoff g1062 (release bars),101.9,0,10.7,382,0,7054
+release-1.7,suhail_tr,signoff g1125 (release bars),49.6,0,10.7,382,0,7054
