@@ -106,3 +106,12 @@ worst path at both grades, and was not investigated further. The flat setup with
 path and did not move. make checks passes at both grades
 (runs/reports/top-13-checks.txt), with check-ir run once the release runs had
 written their reports.
+
+make handoff wrote the views from the new layout, and the manifest again once
+the release runs had written their reports. make handoff-check then passed
+all 48 items, the manifest with both levels' SIGNOFF PASS at both grades among
+them (runs/reports/release-1.7-handoff-check.txt). The timing models now give
+the outputs 3.0 ps more hold than the flat block at FF in func_a and func_b,
+against 2.3 ps on release 1.6. CI's test command, .ci/run from a clean clone
+of commit 3832da7, passed in 15 minutes 13 seconds while the two release runs
+were in their planted faults.
