@@ -115,3 +115,9 @@ the outputs 3.0 ps more hold than the flat block at FF in func_a and func_b,
 against 2.3 ps on release 1.6. CI's test command, .ci/run from a clean clone
 of commit 3832da7, passed in 15 minutes 13 seconds while the two release runs
 were in their planted faults.
+
+Two further draws of sign-off's DRC on the layout at g1062 (``--only drc
+--seed 11`` and ``--seed 12``) passed with no violation. With the release
+run's draw they checked 307 distinct windows of the top's 962
+(scripts/drc_windows.py, runs/reports/top-13-drc-draws.txt). The other 655
+windows were not checked.
