@@ -119,6 +119,11 @@ module suhail_tr_tb;
   localparam real UNSTABLE_TIMINGS [4] = '{1.0, -1.0, 0.97, -1.03};
   localparam int ALIGNED_DUMPS = 4;
   localparam int NEW_SIGNAL_DUMPS = 5;
+  // Lanes 0.45 sample either side of a common timing 0.35 or 0.65 sample from theta's start give the
+  // probe at the start of the acquisition hold small sums against the detector's noise.
+  localparam real PROBE_SPREAD = 0.45;
+  localparam real PROBE_DISTANCES [4] = '{0.35, -0.35, 0.65, -0.65};
+  localparam int PROBE_TRIALS = 8;
   localparam real CONTROL_TIMING = 0.5;
   localparam real LANE_SPREAD = 0.3;
   localparam real SPLIT_THETA = 0.85;
@@ -290,7 +295,8 @@ module suhail_tr_tb;
   bit lane_loud [LANES];
   int lane_twin [LANES];
   bit twin_check;
-  real switch_signal_side;
+  real switch_signal_distance;
+  real switch_signal_spread;
 
   // bench state
   longint tick;
@@ -1870,7 +1876,7 @@ module suhail_tr_tb;
 
   task automatic watchdog();
     real limit_ns;
-    limit_ns = 120000.0;
+    limit_ns = 300000.0;
     void'($value$plusargs("limit_ns=%f", limit_ns));
     #(limit_ns);
     $display("ERROR: watchdog expired at %0t, tick %0d", $realtime, tick);
@@ -2493,9 +2499,9 @@ module suhail_tr_tb;
     rate_changed();
 
     // the neighbours' new signal, placed against the THETA read before the switch
-    if (switch_signal_side != 0.0) begin
+    if (switch_signal_distance != 0.0) begin
       wait_reply(theta_read + 1);
-      new_line_signal(signed24(reply_value[theta_read + 1][23:0]), switch_signal_side);
+      new_line_signal(signed24(reply_value[theta_read + 1][23:0]), switch_signal_distance, switch_signal_spread);
     end
     first = 0;
     for (int k = 0; k <= values.size(); k++)
@@ -3666,6 +3672,11 @@ module suhail_tr_tb;
     lane_mirror = '{LANES{1'b0}};
     foreach (UNSTABLE_TIMINGS[k])
       acquire_at_timing(UNSTABLE_TIMINGS[k], ALIGNED_DUMPS);
+
+    // lanes 0.45 sample either side of a common timing 0.35 or 0.65 sample from theta's start
+    foreach (PROBE_DISTANCES[k])
+      for (int trial = 0; trial < PROBE_TRIALS; trial++)
+        acquire_at_timing(PROBE_DISTANCES[k], ALIGNED_DUMPS, PROBE_SPREAD);
     finish_run();
   endtask
 
@@ -3820,6 +3831,7 @@ module suhail_tr_tb;
     real theta;
     real sigma [LANES];
     real largest;
+    real centre [LANES];
     int id;
     run_clk_b = 1'b1;
     choose_lanes(40, timing_spread, 1'b0);
@@ -3853,11 +3865,19 @@ module suhail_tr_tb;
     switch_after_lane_slip(3);
 
     // new signals one sample either way from the kept THETA
-    switch_new_signal(1.0);
-    switch_new_signal(-1.0);
+    switch_new_signal(1.0, LANE_SPREAD);
+    switch_new_signal(-1.0, LANE_SPREAD);
     measure_edges = 1'b0;
     $display("shortest spacing of output changes %0.3f ns", min_change_ns);
     $display("FIGURE relock_cycles %0d", relock_worst);
+
+    // new signals 0.35 and 0.65 sample from a kept THETA near 0, lanes 0.45 sample either side
+    centre = '{LANES{0.0}};
+    foreach (PROBE_DISTANCES[k])
+      for (int trial = 0; trial < PROBE_TRIALS; trial++) begin
+        walk_phases(centre);
+        switch_new_signal(PROBE_DISTANCES[k], PROBE_SPREAD);
+      end
     finish_run();
   endtask
 
@@ -3944,23 +3964,20 @@ module suhail_tr_tb;
     off = 1'b0;
     for (int i = 0; i < LANES; i++) begin
       listed[i] = 1'b0;
-      if (fits[i] != 1) begin
-        fail($sformatf("%s: lane %0d fits %0d symbols over %0d data beats, not one", what, i, fits[i], RECENT));
+      if (fits[i] != 1)
         fitted = 1'b0;
-        listed[i] = 1'b1;
-      end else if (fit[i] != reference) begin
+      else if (fit[i] != reference)
         off = 1'b1;
-      end
       for (int j = 0; j < i; j++)
         if (fits[i] == 1 && fits[j] == 1 && fit[j] != fit[i])
           apart = 1'b1;
     end
-    if (fitted && !off)
+    if (fitted && !off) begin
       $display("tick %0d: every lane on one common symbol %s", tick, what);
-    if (!off)
       return;
+    end
 
-    // lanes grouped by the symbol they carry, against n
+    // lanes grouped by the symbols they fit, against n
     line = "";
     for (int i = 0; i < LANES; i++) begin
       if (listed[i])
@@ -3968,12 +3985,16 @@ module suhail_tr_tb;
       group = "";
       votes = 0;
       for (int j = i; j < LANES; j++)
-        if (!listed[j] && fit[j] == fit[i]) begin
+        if (!listed[j] && fits[j] == fits[i] && (fits[i] != 1 || fit[j] == fit[i])) begin
           group = {group, $sformatf(" %0d", j)};
           listed[j] = 1'b1;
           votes++;
         end
-      if (fit[i] == reference)
+      if (fits[i] == 0)
+        group = {votes > 1 ? "lanes" : "lane", group, votes > 1 ? " fit no symbol" : " fits no symbol"};
+      else if (fits[i] > 1)
+        group = {votes > 1 ? "lanes" : "lane", group, $sformatf(" %s %0d symbols", votes > 1 ? "fit" : "fits", fits[i])};
+      else if (fit[i] == reference)
         group = {votes > 1 ? "lanes" : "lane", group, votes > 1 ? " carry n" : " carries n"};
       else
         group = {votes > 1 ? "lanes" : "lane", group, $sformatf(" %s n %s %0d", votes > 1 ? "carry" : "carries",
@@ -3981,7 +4002,10 @@ module suhail_tr_tb;
                  fit[i] > reference ? fit[i] - reference : reference - fit[i])};
       line = {line, line == "" ? "" : ", ", group};
     end
-    if (apart || !acquired)
+    if (!fitted)
+      fail($sformatf("%s: lanes not on one common symbol over %0d data beats, %s%s", what, RECENT, line,
+                     acquired ? " (n the common index)" : ""));
+    else if (apart || !acquired)
       fail($sformatf("%s: lanes a whole symbol apart, %s%s", what, line,
                      acquired ? " (n the common index)" : ""));
     else
@@ -4118,10 +4142,10 @@ module suhail_tr_tb;
   endtask
 
   // The neighbours' signal at the new line rate: new symbols, an unrelated symbol index and a common
-  // timing one sample from the THETA that the switch keeps. At 100 ppm the timing moves 0.0128 sample a
-  // dump, so it is placed for the fifth dump after the lanes' restart, inside the loop's hold. Placed for
-  // the end of the restart, it is already past the unstable point when theta starts to move.
-  function automatic void new_line_signal(int theta_word, real side);
+  // timing at the given distance from the THETA that the switch keeps. At 100 ppm the timing moves 0.0128
+  // sample a dump, so it is placed for the fifth dump after the lanes' restart, inside the loop's hold.
+  // Placed for the end of the restart, it is already past the unstable point when theta starts to move.
+  function automatic void new_line_signal(int theta_word, real distance, real spread);
     real theta;
     real common;
     longint start;
@@ -4130,13 +4154,13 @@ module suhail_tr_tb;
     theta = real'(theta_word) * PHASE_LSB;
 
     // common timing within one symbol of zero
-    common = theta + side;
+    common = theta + distance;
     if (common > real'(SAMPLES_PER_SYMBOL) || common < -real'(SAMPLES_PER_SYMBOL))
-      common = theta - side;
+      common = theta - distance;
     $display("tick %0d: new signal, common timing %0.3f sample at dump %0d after the restart, THETA %0.3f",
              tick, common, NEW_SIGNAL_DUMPS, theta);
     for (int i = 0; i < LANES; i++)
-      lane_timing[i] = common + (i < LANES / 2 ? LANE_SPREAD : -LANE_SPREAD);
+      lane_timing[i] = common + (i < LANES / 2 ? spread : -spread);
     build_sources();
 
     // The index is set back by 40 to 240 symbols, which keeps it inside the window that the acquisition
@@ -4157,7 +4181,7 @@ module suhail_tr_tb;
   endfunction
 
   // rate switch to a new signal, then a fresh acquisition
-  task automatic switch_new_signal(real side);
+  task automatic switch_new_signal(real distance, real spread);
     longint from_select;
     longint from_ack;
     int errors_before;
@@ -4165,9 +4189,10 @@ module suhail_tr_tb;
     real sigma [LANES];
     real largest;
     errors_before = errors;
-    switch_signal_side = side;
+    switch_signal_distance = distance;
+    switch_signal_spread = spread;
     switch_rate(~sb_rate_sel, 1'b0, from_select, from_ack);
-    switch_signal_side = 0.0;
+    switch_signal_distance = 0.0;
     if (errors == errors_before) begin
       acquire(600);
       wait_samples(ALIGNED_DUMPS * DUMP_SAMPLES);
@@ -4176,10 +4201,10 @@ module suhail_tr_tb;
     end
   endtask
 
-  // A core reset with the lanes around one common timing, lanes 0 to 3 LANE_SPREAD after it and lanes 4
-  // to 7 as much before it, QPSK at the usual level and every SKEW_i at 0. Every data beat is checked on
+  // A core reset with the lanes around one common timing, lanes 0 to 3 the given spread after it and lanes
+  // 4 to 7 as much before it, QPSK at the usual level and every SKEW_i at 0. Every data beat is checked on
   // the common symbol for the given number of dumps after it is found.
-  task automatic acquire_at_timing(real common, int dumps = 1);
+  task automatic acquire_at_timing(real common, int dumps = 1, real spread = LANE_SPREAD);
     longint taken;
     int errors_before;
     real theta;
@@ -4195,7 +4220,7 @@ module suhail_tr_tb;
     lock_hold = 8'h00;
     for (int i = 0; i < LANES; i++) begin
       lane_delay[i] = 0;
-      lane_timing[i] = common + (i < LANES / 2 ? LANE_SPREAD : -LANE_SPREAD);
+      lane_timing[i] = common + (i < LANES / 2 ? spread : -spread);
       lane_qam16[i] = 1'b0;
       lane_loud[i] = 1'b0;
     end
@@ -5583,7 +5608,8 @@ module suhail_tr_tb;
     loss_tracking = 1'b0;
     loss_skips = 0;
     switch_stopped = 1'b0;
-    switch_signal_side = 0.0;
+    switch_signal_distance = 0.0;
+    switch_signal_spread = LANE_SPREAD;
     ack_change_ns = 0.0;
     ready_fall_ns = 0.0;
     ready_rise_ns = 0.0;
