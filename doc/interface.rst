@@ -575,17 +575,18 @@ After the core reset and after a rate change the loop holds for the first 10
 updates in which a lane is in the reduction, and THETA acquires alone. In
 those updates OMEGA and every SIGMA_i keep their values, because no k_omega,
 k_sigma_i or k_c term is applied, and no lane slip is decided. No lane counts
-towards lock during the hold (Lock and restart). The first four updates probe
-the common detector: THETA holds, each lane is sent THETA + SIGMA_i + 0.5
-sample after the first two, and where E of the third is negative THETA steps
-by 1.0 towards 0 in that update. In the last six THETA follows its equation
-with OMEGA at 0. From the 11th such update on the equations apply in full.
+towards lock during the hold (Lock and restart). The first eight updates
+probe the common detector. THETA holds, but each lane is sent THETA + SIGMA_i
++ 0.5 sample after the first three, and in the seventh THETA steps towards
+the lanes' common timing by 0, 0.25, 0.5, 0.75 or 1.0 sample, as E of the
+third, fourth, sixth and seventh updates gives it (Specification, Update). In
+the last two THETA follows its equation with OMEGA at 0. From the 11th such update on the
+equations apply in full.
 
 Once in lock, every lane whose symbols reach the input as its SKEW_i says
 carries the common symbol, whatever the common timing of the signal and
-whatever the timing of the signal after a rate change, provided that every
-lane's timing lies within 0.4 sample of the lanes' common timing
-(Specification, Update).
+whatever the timing of the signal after a rate change, provided that the
+lanes' timings lie within 0.9 sample of each other (Specification, Update).
 
 A slip is a whole symbol. With h from SLIP, theta above 1.0 + h gives a common
 repeat and theta is reduced by 2.0, and theta below -(1.0 + h) gives a common

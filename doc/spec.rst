@@ -273,15 +273,42 @@ decided. No lane counts towards lock during the hold, and lock counting starts
 with the first update after it. From the 11th such update on the equations
 apply in full.
 
-The hold opens with a probe of four updates, in which theta holds. The first
-two send each lane theta + 0.5 sample, a quarter symbol, so the sum of the
-third update is taken wholly at that phase. It reads the slope of the common
-detector at theta, K_d / pi times the sum of cos(pi (theta - tau_i)) over the
-lanes in the reduction. Where that sum is negative, theta steps by one sample
-towards 0 in the same update (theta - 1.0 from theta >= 0, theta + 1.0 below
-it). The fourth update's sum is still partly taken at the probe's phase and is
-not applied. In the last six updates of the hold theta acquires alone by its
-equation with omega at 0.
+The hold opens with a probe of eight updates, in which theta holds but for
+one step. The first three updates send each lane theta + 0.5 sample, a
+quarter symbol, so the sums of the third and fourth are taken wholly at that
+phase. Together they read the cosine part of the common detector at theta,
+C = 2 K_d / pi times the sum of cos(pi (theta - tau_i)) over the lanes in the
+reduction. The lanes are then sent theta again, and the sums of the sixth and
+seventh updates, taken wholly at theta, read the sine part, S = 2 K_d / pi
+times the sum of sin(pi (theta - tau_i)). The angle of the point (C, -S) is
+pi times the lanes' common timing less theta, and in the seventh update theta
+steps by that distance, rounded to a quarter sample. The filter compares
+abs(S) with T1 = abs(C) / 4 + abs(C) / 8 + abs(C) / 32 + abs(C) / 128, which
+stands for tan(pi / 8) abs(C), and with T2 = 2 abs(C) + T1, which stands for
+tan(3 pi / 8) abs(C). Each shift rounds down.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 50
+
+   * - Sums
+     - Step of theta
+   * - abs(S) <= T1, C >= 0
+     - none
+   * - abs(S) <= T1, C < 0
+     - 1.0 towards 0 (-1.0 from theta >= 0, +1.0 below it)
+   * - T1 < abs(S) < T2, C >= 0
+     - 0.25
+   * - abs(S) >= T2
+     - 0.5
+   * - T1 < abs(S) < T2, C < 0
+     - 0.75
+
+A step of less than a whole sample is upwards where S is negative and
+downwards otherwise, and the update's slips then apply to theta as after any
+update (Slips). The sums of the fifth and eighth updates are partly taken at
+another phase and are not applied. In the last two updates of the hold theta
+acquires alone by its equation with omega at 0.
 
 The skew loop's gain per dump (0.497) is as large as the common phase's
 (0.469). Without the hold each lane would settle on the stable point of its
@@ -291,14 +318,18 @@ with theta and every sigma_i inside plus or minus (1 + h), and no slip would
 join them. theta itself can start at such a point, since it starts at 0 after
 the core reset and a rate change keeps it whatever the new signal's timing.
 There the lanes pull E in opposite directions, E stays near 0, and theta
-hardly moves. The probe finds that case by the sign of the slope, and the step
-puts theta within half a sample of the lanes' common timing. theta then
-settles on it, and every lane settles on the symbol nearest it. This holds for
-lanes whose timings lie within 0.4 sample of their common timing. Lanes more
-than 0.5 sample from it are, sample for sample, the same signal as lanes
-closer together of which some carry the next symbol, so no loop can tell the
-two apart. Between 0.4 and 0.5 sample the probe's sum shrinks towards the
-detector's noise, which grows with the offset from lock (Lane alignment). The frequency loop holds as well, because it would otherwise chase
+hardly moves. The probe's step puts theta near the lanes' common timing
+wherever it starts, and a wrong reading of the sums costs only the reading's
+error, not a whole sample. theta then settles on the common timing, and every
+lane settles on the symbol nearest it. This holds for lanes whose timings lie
+within 0.9 sample of each other, that is, within 0.45 sample of the midpoint
+of the earliest and the latest (the lanes' common timing). Lanes more than 0.5
+sample from it are, sample for sample, the same signal as lanes closer
+together of which some carry the next symbol, so no loop can tell the two
+apart. For lanes split evenly at plus and minus a from the common timing both
+sums shrink by cos(pi a), to 0.16 of their value for lanes that lie together
+at a = 0.45, while the detector's noise grows with the offset from lock (Lane
+alignment). The frequency loop holds as well, because it would otherwise chase
 lanes that are still spread over a symbol, and lock counting holds because a
 lane that locked during the hold could fall out of lock when the other loops
 start.
@@ -623,41 +654,41 @@ theta keeps.
    * - 8
      - detector's own
      - 2,000
-     - 3,460
-     - 2,712
-     - 1,869
+     - 2,636
+     - 2,622
+     - 1,864
      - 0.8%
    * - 8
      - design (0.025)
      - 2,000
-     - 2,717
-     - 2,633
-     - 1,906
-     - 1.0%
+     - 3,056
+     - 2,726
+     - 1,895
+     - 0.8%
    * - 4
      - detector's own
      - 2,000
-     - 3,204
-     - 2,749
-     - 1,617
-     - 15.2%
+     - 3,004
+     - 2,853
+     - 1,613
+     - 13.1%
    * - 4
      - design (0.025)
      - 2,000
-     - 3,135
-     - 2,560
-     - 1,627
-     - 14.4%
+     - 2,800
+     - 2,643
+     - 1,622
+     - 13.5%
 
 The model allows sb_lock to fall after a rise in
 at most 5% of the switches at the default count of 8 dumps. The requirement
 counts from the last change of sb_rate_sel, and sb_rate_ack changes at most 86
 cycles after it (Rate control). The worst relock in the table is therefore
-3,460 + 86 = 3,546 cycles from that change, within the 4,000 allowed.
+3,056 + 86 = 3,142 cycles from that change, within the 4,000 allowed.
 
 Lanes that start exactly half a symbol off, at plus and minus 200 ppm, relock
-within 2,078 cycles. In long runs at 200 ppm with each lane's skew drifting
-1e-4 sample per beat, with and without 10% of the beats missing, 1,414 slips
+within 2,351 cycles. In long runs at 200 ppm with each lane's skew drifting
+1e-4 sample per beat, with and without 10% of the beats missing, 1,417 slips
 (1 of which waited and 4 cancelled) left every lane in lock, within 0.090
 sample of its timing. Those runs give the lanes configured skews from -56 to
 55, and a lane waited at most 129 sample beats for its scheduled skip.
@@ -674,9 +705,9 @@ aligned when every lane is in lock with the same offset at the end of the run,
 
 The sweep takes the common timing from -1.0625 to 1.0625 sample, plus or minus
 (1 + h), in steps of 1/64 sample, so that 0 and plus or minus 1 are among the
-points. At each point one run places lanes 0 to 3 at 0.4 sample after the
-common timing and lanes 4 to 7 at 0.4 sample before it, and two more draw each
-lane within plus or minus 0.4 sample of it. Every run has the design noise
+points. At each point one run places lanes 0 to 3 at 0.45 sample after the
+common timing and lanes 4 to 7 at 0.45 sample before it, and two more draw
+each lane within plus or minus 0.45 sample of it. Every run has the design noise
 and the pattern noise (Detector).
 The power-up runs start from theta = sigma_i = 0 with no frequency offset,
 over 3 seeds. The rate-switch runs power up within half a sample of the common
@@ -706,30 +737,30 @@ give the same sweep with the hold but without the probe
    * - Power-up, common timing more than 1/8 sample from plus or minus 1
      - 999
      - 0
-     - 3
-     - 193
+     - 50
+     - 235
    * - Power-up, common timing within 1/8 sample of plus or minus 1
      - 234
      - 0
-     - 93
-     - 225
+     - 106
+     - 227
    * - Rate switch, signal running on, also counting a changed common symbol
      - 822
      - 0
-     - 0
-     - 4
+     - 8
+     - 10
    * - Rate switch to a new signal, more than 1/8 sample from plus or minus 1
        from theta
      - 666
      - 0
-     - 21
-     - 140
+     - 49
+     - 168
    * - Rate switch to a new signal, within 1/8 sample of plus or minus 1 from
        theta
      - 156
      - 0
-     - 31
-     - 151
+     - 51
+     - 155
    * - Lane 3 slipped once before a rate switch
      - 130
      - 0
@@ -750,8 +781,8 @@ move the update's application). While a scheduled skip waits, the lane runs
 at theta + sigma_i - 2.0, which is the phase it would have had without the
 slip, and no common slip is decided. The phase then drifts for up to the
 longest wait P = 132 sample beats more (Common skip, with c_i - s_i at most 61)
-before a slip brings it back. The frequency estimate peaks at 0.0009 sample
-per beat, 2.3 times the 200 ppm drift, and is bounded here by 0.002, so the
+before a slip brings it back. The frequency estimate peaks at 0.0008 sample
+per beat, 1.9 times the 200 ppm drift, and is bounded here by 0.002, so the
 drift is at most (74 + 132) x 0.002 = 0.412 sample. Hence:
 
 .. list-table::

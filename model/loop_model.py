@@ -57,10 +57,15 @@ RELOCK_LIMIT = 4000
 # then takes the symbol nearest to it.
 ACQUIRE_UPDATES = 10
 
-# The hold opens with a probe: theta holds for its four updates, the lanes are sent theta + 0.5 sample
-# for the first two, and the sum of the third, taken wholly at that phase, reads the common detector's
-# slope at theta. A negative slope steps theta one sample towards 0.
-PROBE_UPDATES = 4
+# The hold opens with a probe: theta holds for its eight updates but for one step. The lanes are sent
+# theta + 0.5 sample after the first three, so that the sums of the third and fourth read the common
+# detector's cosine part at theta and those of the sixth and seventh, at theta again, its sine part.
+# In the seventh update theta steps to the lanes' common timing, to the nearest quarter sample by
+# comparing the two against tan(pi/8) and tan(3 pi/8), and a whole sample towards 0.
+PROBE_UPDATES = 8
+PROBE_SENT = 3
+PROBE_COSINE = (3, 4)
+PROBE_SINE = (6, 7)
 
 # symbol level of the testbenches' QPSK
 BENCH_LEVEL = 56.0
@@ -81,7 +86,7 @@ LOCK_SIGMAS = 4
 
 # lane alignment sweep, in samples and cycles; lane 3's drift per beat gives it one lane slip
 ALIGN_STEP = 1.0 / 64
-ALIGN_SPREAD = 0.4
+ALIGN_SPREAD = 0.45
 ALIGN_RANDOM = 2
 ALIGN_SEEDS = 3
 ALIGN_SWITCH_SEEDS = 2
@@ -325,6 +330,8 @@ class Loop:
         self.acquire = acquire
         self.probe = PROBE_UPDATES if acquire >= PROBE_UPDATES else 0
         self.acquire_left = np.full(self.runs, acquire, dtype=np.int64)
+        self.cosine = np.zeros(self.runs, dtype=np.int64)
+        self.sine = np.zeros(self.runs, dtype=np.int64)
         self.in_reduction = np.full(shape, not restart)
         self.restart_left = np.full(shape, RESTART_BEATS if restart else 0)
         self.below = np.zeros(shape, dtype=np.int64)
@@ -384,10 +391,13 @@ class Loop:
         omega = np.where(acquiring, self.omega, omega)
         probing = acquiring & (self.acquire_left > self.acquire - self.probe)
         counted = dumping & self.in_reduction.any(axis=1)
-        probe_read = probing & counted & (self.acquire_left == self.acquire - 2)
-        one = 1 << PHASE_FRAC
-        stepped = np.where(self.theta < 0, self.theta + one, self.theta - one)
-        theta = np.where(probing, np.where(probe_read & (total < 0), stepped, self.theta), theta)
+        count = self.acquire - self.acquire_left + 1
+        reading = probing & counted
+        self.cosine = np.where(reading & (count == PROBE_COSINE[0]), total,
+                               np.where(reading & (count == PROBE_COSINE[1]), self.cosine + total, self.cosine))
+        self.sine = np.where(reading & (count == PROBE_SINE[0]), total, self.sine)
+        step = reading & (count == PROBE_SINE[1])
+        theta = np.where(probing, np.where(step, self.theta + self.probe_step(self.sine + total), self.theta), theta)
         for value in (theta, omega, sigma):
             assert np.all(np.abs(value) < (1 << (STATE_BITS - 1)))
 
@@ -421,9 +431,23 @@ class Loop:
         self.note("sigma", self.sigma)
         self.note("omega", self.omega)
         self.acquire_left = np.where(counted & acquiring, self.acquire_left - 1, self.acquire_left)
-        probe_sent = (self.probe > 0) & (self.acquire_left > self.acquire - 3) & (self.acquire_left < self.acquire)
+        done = self.acquire - self.acquire_left
+        probe_sent = (self.probe > 0) & (done >= 1) & (done <= PROBE_SENT)
         probe = np.where(probe_sent, 1 << (PHASE_FRAC - 1), 0)
         return saturate(self.theta[:, None] + self.sigma + probe[:, None], STATE_BITS), sent
+
+    def probe_step(self, sine):
+        """theta's step from the sine sum and the kept cosine sum, in register units."""
+        one = 1 << PHASE_FRAC
+        quarter = one >> 2
+        cosine = np.abs(self.cosine)
+        low = (cosine >> 2) + (cosine >> 3) + (cosine >> 5) + (cosine >> 7)
+        high = 2 * cosine + low
+        up = np.where(sine < 0, 1, -1)
+        whole = np.where(self.cosine < 0, np.where(self.theta < 0, one, -one), 0)
+        return np.where(np.abs(sine) <= low, whole,
+                        np.where(np.abs(sine) >= high, 2 * quarter * up,
+                                 np.where(self.cosine < 0, 3 * quarter, quarter) * up))
 
     def lock(self, dumping, errors):
         small = np.abs(errors) < self.lock_threshold
@@ -847,7 +871,7 @@ def main():
     parser.add_argument("--acquire-updates", type=int, default=ACQUIRE_UPDATES,
                         help="updates for which the skew loops hold after a start or a rate switch")
     parser.add_argument("--probe-updates", type=int, default=PROBE_UPDATES, choices=(0, PROBE_UPDATES),
-                        help="updates at the start of the hold that probe the common detector's slope")
+                        help="updates at the start of the hold that probe the common detector")
     args = parser.parse_args()
     PROBE_UPDATES = args.probe_updates
     failures = []
@@ -980,7 +1004,7 @@ def main():
 
     # lane alignment after power-up and after a rate switch
     reach = 1.0 + HYSTERESIS / float(1 << HYSTERESIS_FRAC)
-    print("lane alignment, common timing -%.4f to %.4f sample in steps of 1/%d, lanes within +-%.1f of it,"
+    print("lane alignment, common timing -%.4f to %.4f sample in steps of 1/%d, lanes within +-%.2f of it,"
           " frequency and skew loops held for %d updates" % (reach, reach, round(1.0 / ALIGN_STEP), ALIGN_SPREAD, args.acquire_updates))
     listed = []
 

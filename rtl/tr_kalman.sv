@@ -121,6 +121,13 @@ module tr_kalman
   end
 
   logic sum_negative;
+  logic signed [SUM_BITS-1:0] sum_3;
+  logic signed [SUM_BITS-1:0] sum_4;
+
+  always_ff @(posedge clock) begin
+    sum_3 <= error_sum;
+    sum_4 <= sum_3;
+  end
 
   always_ff @(posedge clock) begin
     sum_negative <= sum_high[SUM_BITS-SUM_LOW-1];
@@ -192,19 +199,24 @@ module tr_kalman
   // the one nearest 0, and the frequency does not chase lanes that are still spread over a symbol.
   localparam int ACQUIRE_UPDATES = 10;
 
-  // The hold opens with a probe of four updates, in which theta holds. The first two send the lanes
-  // theta plus half a sample, so the third update's sum is taken wholly a quarter symbol late and
-  // reads the slope of the common detector at theta. A negative slope means theta lies nearer an
-  // unstable point, where lanes on either side cancel in E, so theta steps one sample towards 0.
-  // The fourth update's sum is still partly from the probe and is dropped.
-  localparam int PROBE_UPDATES = 4;
+  // The hold opens with a probe of eight updates, in which theta holds but for one step. The first
+  // three send the lanes theta plus half a sample, so the sums of the third and fourth, taken wholly a
+  // quarter symbol late, read the common detector's cosine part at theta. The sums of the sixth and
+  // seventh, taken wholly at theta again, read its sine part. Together they place the lanes' common
+  // timing to the nearest quarter sample, and theta steps there in the seventh update, a whole sample
+  // towards 0. The fifth and eighth sums are partly from another phase and are dropped.
+  localparam int PROBE_UPDATES = 8;
+  localparam int PROBE_BITS = SUM_BITS + 1;
+  localparam int BOUND_BITS = SUM_BITS + 3;
   localparam logic [PHASE_BITS-1:0] QUARTER_SYMBOL = PHASE_BITS'(1 << 19);
-  localparam logic [PHASE_BITS-1:0] HALF_SYMBOL = PHASE_BITS'(1 << 20);
+  localparam logic signed [WIDE-1:0] QUARTER_SAMPLE = WIDE'(1 << 18);
+  localparam logic signed [WIDE-1:0] ONE_SAMPLE = WIDE'(1 << 20);
 
   logic [3:0] acquire_left;
   logic probing;
   logic probe_sent;
-  logic probe_read;
+  logic probe_update;
+  logic [3:0] probe_count;
 
   always_ff @(posedge clock) begin
     if (!reset_n || clear) begin
@@ -216,8 +228,67 @@ module tr_kalman
 
   assign acquiring = acquire_left != 4'd0;
   assign probing = acquire_left > 4'(ACQUIRE_UPDATES - PROBE_UPDATES);
-  assign probe_read = valid_4 && (|active_4) && acquire_left == 4'(ACQUIRE_UPDATES - 2);
-  assign probe_sent = acquire_left > 4'(ACQUIRE_UPDATES - 3) && acquire_left < 4'(ACQUIRE_UPDATES);
+  assign probe_update = valid_4 && (|active_4) && probing;
+  assign probe_count = 4'(ACQUIRE_UPDATES + 1) - acquire_left;
+  assign probe_sent = acquire_left > 4'(ACQUIRE_UPDATES - 4) && acquire_left < 4'(ACQUIRE_UPDATES);
+
+  // cosine sum of the third and fourth updates, sine sum of the sixth and seventh
+  logic signed [PROBE_BITS-1:0] cosine;
+  logic signed [PROBE_BITS-1:0] sine;
+
+  always_ff @(posedge clock) begin
+    if (probe_update) begin
+      case (probe_count)
+        4'd3: cosine <= PROBE_BITS'(sum_4);
+        4'd4: cosine <= cosine + PROBE_BITS'(sum_4);
+        4'd6: sine <= PROBE_BITS'(sum_4);
+        default: ;
+      endcase
+    end
+  end
+
+  // bounds at tan(pi/8) and tan(3 pi/8) of the cosine sum, settled long before the sine sum ends
+  logic [PROBE_BITS-1:0] cosine_magnitude;
+  logic signed [BOUND_BITS-1:0] low_bound;
+  logic signed [BOUND_BITS-1:0] high_bound;
+
+  always_ff @(posedge clock) begin
+    cosine_magnitude <= cosine[PROBE_BITS-1] ? PROBE_BITS'(-cosine) : PROBE_BITS'(cosine);
+    low_bound <= BOUND_BITS'((cosine_magnitude >> 2) + (cosine_magnitude >> 3) + (cosine_magnitude >> 5)
+        + (cosine_magnitude >> 7));
+    high_bound <= BOUND_BITS'({cosine_magnitude, 1'b0}) + low_bound;
+  end
+
+  // the seventh update's sine sum against the bounds
+  logic signed [PROBE_BITS-1:0] sine_total;
+  logic signed [BOUND_BITS-1:0] sine_wide;
+  logic sine_small;
+  logic sine_large;
+  logic sine_negative;
+
+  assign sine_wide = BOUND_BITS'(sine_total);
+
+  always_ff @(posedge clock) begin
+    sine_total <= sine + PROBE_BITS'(error_sum);
+    sine_small <= sine_wide <= low_bound && sine_wide >= -low_bound;
+    sine_large <= sine_wide >= high_bound || sine_wide <= -high_bound;
+    sine_negative <= sine_total[PROBE_BITS-1];
+  end
+
+  // the sine part is that of theta less the common timing, so a negative sum steps theta up
+  logic signed [WIDE-1:0] probe_step;
+
+  always_comb begin
+    if (sine_small) begin
+      probe_step = !cosine[PROBE_BITS-1] ? '0 : theta[PHASE_BITS-1] ? ONE_SAMPLE : -ONE_SAMPLE;
+    end else if (sine_large) begin
+      probe_step = sine_negative ? 2 * QUARTER_SAMPLE : -2 * QUARTER_SAMPLE;
+    end else if (cosine[PROBE_BITS-1]) begin
+      probe_step = sine_negative ? 3 * QUARTER_SAMPLE : -3 * QUARTER_SAMPLE;
+    end else begin
+      probe_step = sine_negative ? QUARTER_SAMPLE : -QUARTER_SAMPLE;
+    end
+  end
 
   // State registers. A rate change keeps theta, so the common index runs on through it, and a slip
   // already decided still moves theta, since it still reaches the read index.
@@ -230,8 +301,8 @@ module tr_kalman
       if (valid_4 && !clear) begin
         if (!probing) begin
           theta <= saturate(theta_next);
-        end else if (probe_read && sum_negative) begin
-          theta <= theta[PHASE_BITS-1] ? theta + HALF_SYMBOL : theta - HALF_SYMBOL;
+        end else if (probe_update && probe_count == 4'd7) begin
+          theta <= saturate(WIDE'($signed(theta)) + probe_step);
         end
         if (!acquiring) begin
           omega <= saturate(omega_next);
