@@ -124,6 +124,14 @@ module suhail_tr_tb;
   localparam real PROBE_SPREAD = 0.45;
   localparam real PROBE_DISTANCES [4] = '{0.35, -0.35, 0.65, -0.65};
   localparam int PROBE_TRIALS = 8;
+  // One or two lone lanes lie 0.45 sample from the rest, on the side that the frequency offset moves every
+  // lane to, so that the drift through the hold carries them furthest from theta.
+  localparam real UNEVEN_TIMINGS [8] = '{-0.875, -0.625, -0.375, -0.125, 0.125, 0.375, 0.625, 0.875};
+  localparam real UNEVEN_PPM = 200.0;
+  // Lanes 4 to 7, disabled after the core reset, are enabled at these sample beats. Their restart ends in
+  // the dump window of the hold's 4th, 5th, 6th or 7th update, and a lane joins the reduction with the
+  // dump that ends its window.
+  localparam int JOIN_SAMPLES [4] = '{160, 224, 288, 352};
   localparam real CONTROL_TIMING = 0.5;
   localparam real LANE_SPREAD = 0.3;
   localparam real SPLIT_THETA = 0.85;
@@ -297,6 +305,7 @@ module suhail_tr_tb;
   bit twin_check;
   real switch_signal_distance;
   real switch_signal_spread;
+  logic [7:0] switch_signal_late;
 
   // bench state
   longint tick;
@@ -2501,7 +2510,8 @@ module suhail_tr_tb;
     // the neighbours' new signal, placed against the THETA read before the switch
     if (switch_signal_distance != 0.0) begin
       wait_reply(theta_read + 1);
-      new_line_signal(signed24(reply_value[theta_read + 1][23:0]), switch_signal_distance, switch_signal_spread);
+      new_line_signal(signed24(reply_value[theta_read + 1][23:0]), switch_signal_distance, switch_signal_spread,
+                      switch_signal_late);
     end
     first = 0;
     for (int k = 0; k <= values.size(); k++)
@@ -3583,6 +3593,7 @@ module suhail_tr_tb;
   task automatic test_core_reset();
     int id;
     longint rise;
+    real run_ppm;
     choose_lanes(40, timing_spread, 1'b0);
 
     // both polarizations the same, and lane 7 near full scale
@@ -3677,6 +3688,16 @@ module suhail_tr_tb;
     foreach (PROBE_DISTANCES[k])
       for (int trial = 0; trial < PROBE_TRIALS; trial++)
         acquire_at_timing(PROBE_DISTANCES[k], ALIGNED_DUMPS, PROBE_SPREAD);
+
+    // one or two lone lanes 0.45 sample from the rest, at 200 ppm either way
+    run_ppm = ppm;
+    foreach (UNEVEN_TIMINGS[n])
+      for (int lone = 1; lone <= 2; lone++)
+        for (int side = 0; side < 2; side++) begin
+          ppm = side == 0 ? UNEVEN_PPM : -UNEVEN_PPM;
+          acquire_at_timing(UNEVEN_TIMINGS[n], ALIGNED_DUMPS, PROBE_SPREAD, lone_late(n + 4 * side, lone, ppm));
+        end
+    ppm = run_ppm;
     finish_run();
   endtask
 
@@ -3802,6 +3823,12 @@ module suhail_tr_tb;
 
     // lanes disabled or reset through CTRL while in lock set no LOCK_LOST bit, from release 1.4
     expect_lock_lost(32'h0, "LOCK_LOST after lanes were disabled in lock");
+
+    // lanes 4 to 7 joining the reduction during the probe after a core reset, 0.45 sample before a common
+    // timing of 0.35 sample and 0.45 after one of -0.35
+    for (int k = 0; k < 2; k++)
+      foreach (JOIN_SAMPLES[j])
+        acquire_at_timing(PROBE_DISTANCES[k], ALIGNED_DUMPS, PROBE_SPREAD, k == 0 ? 8'h0F : 8'hF0, JOIN_SAMPLES[j]);
     finish_run();
   endtask
 
@@ -3832,6 +3859,7 @@ module suhail_tr_tb;
     real sigma [LANES];
     real largest;
     real centre [LANES];
+    real run_ppm;
     int id;
     run_clk_b = 1'b1;
     choose_lanes(40, timing_spread, 1'b0);
@@ -3878,6 +3906,16 @@ module suhail_tr_tb;
         walk_phases(centre);
         switch_new_signal(PROBE_DISTANCES[k], PROBE_SPREAD);
       end
+
+    // One or two lone lanes 0.45 sample from the rest, at 200 ppm either way. THETA is kept where the last
+    // acquisition left it.
+    run_ppm = ppm;
+    foreach (UNEVEN_TIMINGS[n])
+      for (int lone = 1; lone <= 2; lone++) begin
+        ppm = (n + lone) % 2 == 0 ? UNEVEN_PPM : -UNEVEN_PPM;
+        switch_new_signal(UNEVEN_TIMINGS[n], PROBE_SPREAD, lone_late(n, lone, ppm));
+      end
+    ppm = run_ppm;
     finish_run();
   endtask
 
@@ -4145,7 +4183,7 @@ module suhail_tr_tb;
   // timing at the given distance from the THETA that the switch keeps. At 100 ppm the timing moves 0.0128
   // sample a dump, so it is placed for the fifth dump after the lanes' restart, inside the loop's hold.
   // Placed for the end of the restart, it is already past the unstable point when theta starts to move.
-  function automatic void new_line_signal(int theta_word, real distance, real spread);
+  function automatic void new_line_signal(int theta_word, real distance, real spread, logic [7:0] late);
     real theta;
     real common;
     longint start;
@@ -4157,10 +4195,10 @@ module suhail_tr_tb;
     common = theta + distance;
     if (common > real'(SAMPLES_PER_SYMBOL) || common < -real'(SAMPLES_PER_SYMBOL))
       common = theta - distance;
-    $display("tick %0d: new signal, common timing %0.3f sample at dump %0d after the restart, THETA %0.3f",
-             tick, common, NEW_SIGNAL_DUMPS, theta);
+    $display("tick %0d: new signal, common timing %0.3f sample at dump %0d after the restart, THETA %0.3f, lanes %02h after it, %0.0f ppm",
+             tick, common, NEW_SIGNAL_DUMPS, theta, late, ppm);
     for (int i = 0; i < LANES; i++)
-      lane_timing[i] = common + (i < LANES / 2 ? spread : -spread);
+      lane_timing[i] = common + (late[i] ? spread : -spread);
     build_sources();
 
     // The index is set back by 40 to 240 symbols, which keeps it inside the window that the acquisition
@@ -4181,7 +4219,7 @@ module suhail_tr_tb;
   endfunction
 
   // rate switch to a new signal, then a fresh acquisition
-  task automatic switch_new_signal(real distance, real spread);
+  task automatic switch_new_signal(real distance, real spread, logic [7:0] late = 8'h0F);
     longint from_select;
     longint from_ack;
     int errors_before;
@@ -4191,6 +4229,7 @@ module suhail_tr_tb;
     errors_before = errors;
     switch_signal_distance = distance;
     switch_signal_spread = spread;
+    switch_signal_late = late;
     switch_rate(~sb_rate_sel, 1'b0, from_select, from_ack);
     switch_signal_distance = 0.0;
     if (errors == errors_before) begin
@@ -4201,15 +4240,33 @@ module suhail_tr_tb;
     end
   endtask
 
-  // A core reset with the lanes around one common timing, lanes 0 to 3 the given spread after it and lanes
-  // 4 to 7 as much before it, QPSK at the usual level and every SKEW_i at 0. Every data beat is checked on
-  // the common symbol for the given number of dumps after it is found.
-  task automatic acquire_at_timing(real common, int dumps = 1, real spread = LANE_SPREAD);
+  // The lanes placed after the common timing: the lone lanes at a positive frequency offset, every other
+  // lane at a negative one.
+  function automatic logic [7:0] lone_late(int first, int count, real offset_ppm);
+    logic [7:0] lone;
+    lone = 8'h00;
+    for (int k = 0; k < count; k++)
+      lone[(first + 3 * k) % LANES] = 1'b1;
+    return offset_ppm > 0.0 ? lone : ~lone;
+  endfunction
+
+  // A core reset with the lanes around one common timing, the late lanes (0 to 3 unless given) the spread
+  // after it and the others as much before it, QPSK at the usual level and every SKEW_i at 0. Every data
+  // beat is checked on the common symbol for the given number of dumps after it is found. With join_at,
+  // lanes 4 to 7 are disabled right after the reset and enabled at that sample beat.
+  task automatic acquire_at_timing(real common, int dumps = 1, real spread = LANE_SPREAD, logic [7:0] late = 8'h0F,
+                                   longint join_at = -1);
     longint taken;
     int errors_before;
     real theta;
     real sigma [LANES];
     real largest;
+    string placed;
+    placed = $sformatf("a common timing of %0.2f sample", common);
+    if (late != 8'h0F || ppm != 0.0)
+      placed = {placed, $sformatf(", lanes %02h after it, %0.0f ppm", late, ppm)};
+    if (join_at >= 0)
+      placed = {placed, $sformatf(", lanes 4 to 7 enabled at sample beat %0d", join_at)};
     settle_config();
     reset_request = 1'b1;
     wait (core_in_reset);
@@ -4220,7 +4277,7 @@ module suhail_tr_tb;
     lock_hold = 8'h00;
     for (int i = 0; i < LANES; i++) begin
       lane_delay[i] = 0;
-      lane_timing[i] = common + (i < LANES / 2 ? spread : -spread);
+      lane_timing[i] = common + (late[i] ? spread : -spread);
       lane_qam16[i] = 1'b0;
       lane_loud[i] = 1'b0;
     end
@@ -4237,10 +4294,15 @@ module suhail_tr_tb;
     reset_release_tick = tick;
     wait_ready(READY_LIMIT);
     traffic_on = 1'b1;
+    if (join_at >= 0) begin
+      void'(queue_write({8'h00, REG_CTRL}, '{32'h0000_000F}));
+      wait_samples(join_at - samples_since_reset);
+      void'(queue_write({8'h00, REG_CTRL}, '{CTRL_RESET}));
+    end
     wait_locked(8'hFF, 8000, taken);
-    $display("tick %0d: all lanes in lock %0d cycles after a reset at a common timing of %0.2f sample", tick, taken, common);
+    $display("tick %0d: all lanes in lock %0d cycles after a reset at %s", tick, taken, placed);
     errors_before = errors;
-    check_common_symbol($sformatf("after the acquisition at a common timing of %0.2f sample", common));
+    check_common_symbol({"after the acquisition at ", placed});
     if (errors == errors_before) begin
       acquire(600);
       wait_samples(dumps * DUMP_SAMPLES);
@@ -5610,6 +5672,7 @@ module suhail_tr_tb;
     switch_stopped = 1'b0;
     switch_signal_distance = 0.0;
     switch_signal_spread = LANE_SPREAD;
+    switch_signal_late = 8'h0F;
     ack_change_ns = 0.0;
     ready_fall_ns = 0.0;
     ready_rise_ns = 0.0;
