@@ -626,11 +626,14 @@ from the testbench work on the change.
        lanes at plus and minus 0.49 sample about 0, and 5 of 20 at plus and
        minus 0.45 about 0.35. Release 1.6's RTL aligned all of them.
      - major
-     - The interface bounds the lanes to 0.4 sample of their common
-       timing, where 40 of 40 resets at 0.40 and 40 of 40 at 0.43 aligned.
-       The README lists the cases beyond it.
-     - the loop model's alignment sweep with lanes within 0.4 sample;
-       test=skew, whose lanes start 0.4 sample either side of 0
+     - The probe reads the common detector's cosine and sine parts over two
+       dumps each and steps theta to the lanes' common timing, to the
+       nearest quarter sample (Specification, Update). The interface
+       states alignment for lanes within 0.9 sample of each other.
+     - the loop model's alignment sweep with lanes at plus and minus 0.45
+       sample; test=core_reset and test=rate_switch, each with 32
+       acquisitions of lanes 0.45 sample either side of a common timing
+       0.35 or 0.65 sample from theta's start
    * - N2
      - The loop model drew the same noise for every offset. The lane model
        gives 0.016 sample at lock and 0.070 at half a sample (QPSK at 56),
@@ -667,3 +670,92 @@ every run. Lanes disabled, reset or joining the reduction during the probe,
 CTRL writes during the hold and a core reset during the probe were argued
 from the RTL and not simulated. Gains other than the defaults were not
 tried.
+
+Release 1.8
+-----------
+
+The acquisition of release 1.8 was reviewed the same way, on the RTL of its
+first form, which read each part of the common detector from one dump in a
+probe of six updates, and on its second, which read each part from two dumps
+in a probe of eight within a hold of 10. Cases were run on a copy of the
+bench with a monitor on the Kalman filter, which set lanes evenly or unevenly
+about a common timing swept over plus and minus 1 sample, with frequency
+offsets, idle cycles, 16QAM, other gains and SLIP values. N5 to N7 changed
+the RTL, N8 the specification and N9 the model.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 32 25
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - N5
+     - One or two lanes 0.45 sample from the rest, with a frequency offset
+       that carries them away from theta. The probe's angle is the
+       direction of the lanes' summed detector, 0.43 sample from the
+       midpoint for one lane against seven, so the lone lane started its
+       skew loop 0.88 to 0.96 sample from theta, and with omega held
+       through the hold it was carried past its detector's unstable point:
+       804 of 820 core resets at +200 ppm ended with that lane a symbol off
+       or on no symbol, and 111 of 328 rate switches at 100 ppm.
+       Release 1.7's RTL failed 50 of 328 of the same resets at 0.40
+       sample.
+     - major
+     - omega acquires with theta in the last ten updates of a hold of 18,
+       and the skew loops start once theta follows the drift
+       (Specification, Update).
+     - test=core_reset (32 resets at plus and minus 200 ppm) and
+       test=rate_switch (16 switches), with one or two lanes apart; the
+       loop model's uneven set, its power-up runs at plus and minus 200 ppm
+   * - N6
+     - Lanes evenly at plus and minus 0.45 sample with plus or minus 200
+       ppm: 20 of 3,075 core resets apart with one dump for each part, 6
+       of 4,100 with two.
+     - medium
+     - Each part is read from two dumps, and omega acquires in the hold's
+       last ten updates (N5).
+     - the loop model's power-up runs at plus and minus 200 ppm
+   * - N7
+     - Lanes that join the reduction during the probe. The cosine part then
+       comes from fewer lanes than the sine part, theta stepped a whole
+       sample, and the lanes ended a symbol apart in 8 of 8 resets with
+       lanes 4 to 7 joining between the two readings. Release 1.7's RTL
+       failed the same case.
+     - medium
+     - A lane that joins or leaves the reduction in the second to eighth
+       update of the probe starts the hold again.
+     - test=disable, 8 resets with lanes 4 to 7 joining in the 4th to 7th
+       update
+   * - N8
+     - The specification said that theta settles on the lanes' common
+       timing, which holds only for lanes spread evenly about it, and its
+       alignment sweep still gave the lanes at 0.4 sample.
+     - minor
+     - The specification gives the probe's target as the direction of the
+       summed detector, with its distance from the midpoint, and the sweep
+       and its table as run.
+     - reading
+   * - N9
+     - The loop model's power-up runs had no frequency offset, and one run
+       in three split the lanes evenly, so it could not see N5 and N6.
+     - minor
+     - The sweep adds one, two or three lanes apart at each point, and the
+       power-up runs have plus or minus 200 ppm.
+     - python3 model/loop_model.py --check
+
+On the RTL of release 1.8 the review's monitor counted no acquisition apart
+in 168 core resets each with one lane apart at 0 ppm, at +100 ppm and at
++200 ppm (two seeds), two lanes apart at +200 ppm, seven at -200 ppm, 492
+resets split evenly at +200 ppm, 126 rate switches with one lane apart at
++200 ppm, and 8 resets with lanes joining in the probe. With one lane 0.47
+sample from the rest at +200 ppm, beyond the interface's bound, 11 of 168
+ended apart. The review found the probe's arithmetic sound: the model's step
+agreed with the RTL's in 10,647 trials, the magnitudes and bounds do not
+overflow, the sums are taken wholly at their phase with idle cycles and
+missing beats, and theta kept up to 1.79 sample at the largest SLIP steps
+and slips inside the phase window. A core reset or a rate switch during the
+probe was argued from the RTL and not simulated, and K_OMEGA, K_C and test
+mode were not varied.

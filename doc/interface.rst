@@ -571,17 +571,18 @@ sample beat accepted 9 or more cycles after the dump's 64th sample beat. With
 sample beats in every cycle it is the ninth sample beat after the 64th, whatever
 slips the update carries.
 
-After the core reset and after a rate change the loop holds for the first 10
-updates in which a lane is in the reduction, and THETA acquires alone. In
-those updates OMEGA and every SIGMA_i keep their values, because no k_omega,
-k_sigma_i or k_c term is applied, and no lane slip is decided. No lane counts
-towards lock during the hold (Lock and restart). The first eight updates
-probe the common detector. THETA holds, but each lane is sent THETA + SIGMA_i
-+ 0.5 sample after the first three, and in the seventh THETA steps towards
-the lanes' common timing by 0, 0.25, 0.5, 0.75 or 1.0 sample, as E of the
-third, fourth, sixth and seventh updates gives it (Specification, Update). In
-the last two THETA follows its equation with OMEGA at 0. From the 11th such update on the
-equations apply in full.
+After the core reset and after a rate change the loop holds for the first 18
+updates in which a lane is in the reduction. In those updates every SIGMA_i
+keeps its value, because no k_sigma_i or k_c term is applied, and no lane slip
+is decided. No lane counts towards lock during the hold (Lock and restart).
+The first eight updates probe the common detector, and OMEGA keeps its value
+through them. THETA holds, but each lane is sent THETA + SIGMA_i + 0.5 sample
+after the first three, and in the seventh THETA steps towards the lanes'
+common timing by 0, 0.25, 0.5, 0.75 or 1.0 sample, as E of the third, fourth,
+sixth and seventh updates gives it (Specification, Update). A lane that joins
+or leaves the reduction during the probe starts the hold again. In the last
+ten updates of the hold THETA and OMEGA follow their equations. From the 19th
+such update on the equations apply in full.
 
 Once in lock, every lane whose symbols reach the input as its SKEW_i says
 carries the common symbol, whatever the common timing of the signal and

@@ -265,13 +265,14 @@ saturate to the 24-bit states. Lane i is sent ph_phase = theta + sigma_i,
 saturated to Q4.20, and ph_freq = omega. A dump that no lane answers, because
 every lane is disabled or in reset, makes no update, and every state holds.
 
-After the core reset and after a rate change the filter holds omega and every
-sigma_i for the first 10 updates in which a lane is in the reduction
-(ACQUIRE_UPDATES, a local parameter of the filter). None of the k_omega,
-k_sigma_i and k_c terms is applied in those updates, so no lane slip is
-decided. No lane counts towards lock during the hold, and lock counting starts
-with the first update after it. From the 11th such update on the equations
-apply in full.
+After the core reset and after a rate change the filter holds every sigma_i
+for the first 18 updates in which a lane is in the reduction
+(ACQUIRE_UPDATES, a local parameter of the filter), and omega for the first
+eight of them, the probe. None of the k_sigma_i and k_c terms is applied in
+the hold, so no lane slip is decided, and no k_omega term in the probe. No
+lane counts towards lock during the hold, and lock counting starts with the
+first update after it. From the 19th such update on the equations apply in
+full.
 
 The hold opens with a probe of eight updates, in which theta holds but for
 one step. The first three updates send each lane theta + 0.5 sample, a
@@ -307,8 +308,10 @@ tan(3 pi / 8) abs(C). Each shift rounds down.
 A step of less than a whole sample is upwards where S is negative and
 downwards otherwise, and the update's slips then apply to theta as after any
 update (Slips). The sums of the fifth and eighth updates are partly taken at
-another phase and are not applied. In the last two updates of the hold theta
-acquires alone by its equation with omega at 0.
+another phase and are not applied. A lane that joins or leaves the reduction
+in the second to eighth update of the probe starts the hold again in that
+update, so that C and S come from the same lanes. In the last ten updates of
+the hold theta and omega acquire by their equations.
 
 The skew loop's gain per dump (0.497) is as large as the common phase's
 (0.469). Without the hold each lane would settle on the stable point of its
@@ -318,18 +321,26 @@ with theta and every sigma_i inside plus or minus (1 + h), and no slip would
 join them. theta itself can start at such a point, since it starts at 0 after
 the core reset and a rate change keeps it whatever the new signal's timing.
 There the lanes pull E in opposite directions, E stays near 0, and theta
-hardly moves. The probe's step puts theta near the lanes' common timing
-wherever it starts, and a wrong reading of the sums costs only the reading's
-error, not a whole sample. theta then settles on the common timing, and every
-lane settles on the symbol nearest it. This holds for lanes whose timings lie
-within 0.9 sample of each other, that is, within 0.45 sample of the midpoint
-of the earliest and the latest (the lanes' common timing). Lanes more than 0.5
-sample from it are, sample for sample, the same signal as lanes closer
-together of which some carry the next symbol, so no loop can tell the two
-apart. For lanes split evenly at plus and minus a from the common timing both
-sums shrink by cos(pi a), to 0.16 of their value for lanes that lie together
-at a = 0.45, while the detector's noise grows with the offset from lock (Lane
-alignment). The frequency loop holds as well, because it would otherwise chase
+hardly moves. The probe's step puts theta near the lanes' timings wherever
+it starts, and a wrong reading of the sums costs only the reading's error,
+not a whole sample. The angle of (C, -S) is the direction of the lanes'
+summed detector, which lies between the earliest and the latest lane and
+nearer the larger group: with one lane 0.9 sample from seven others it lies
+0.43 sample from their midpoint, so the lone lane starts its skew loop about
+0.88 sample from theta, near the unstable point of its own detector. Under a
+frequency offset theta would lag the lanes' drift by the probe's eight
+updates and carry that lane beyond the point. omega therefore acquires with
+theta for the last ten updates of the hold, and the skew loops start once
+theta follows the drift. Every lane then settles on the symbol nearest
+theta. This holds for lanes whose timings lie within 0.9 sample of each
+other, that is, within 0.45 sample of the midpoint of the earliest and the
+latest (the lanes' common timing). Lanes more than 0.5 sample from it are,
+sample for sample, the same signal as lanes closer together of which some
+carry the next symbol, so no loop can tell the two apart. For lanes split
+evenly at plus and minus a from the common timing both sums shrink by
+cos(pi a), to 0.16 of their value for lanes that lie together at a = 0.45,
+while the detector's noise grows with the offset from lock (Lane alignment).
+The frequency loop holds through the probe, because it would otherwise chase
 lanes that are still spread over a symbol, and lock counting holds because a
 lane that locked during the hold could fall out of lock when the other loops
 start.
@@ -634,7 +645,7 @@ A rate switch clears omega, every sigma_i, every s_i and every lock and
 restarts every lane when sb_rate_ack changes, and theta keeps its value. The
 model counts from that change, with 33 cycles before the first sample beat
 (the settle time of 32 cycles, then the edge that takes the beat), the lanes'
-256-beat restart, the loop's hold for 10 updates, lock counting from the first
+256-beat restart, the loop's hold for 18 updates, lock counting from the first
 update after it, and sample beats in every cycle. Each set draws every lane's
 offset within one symbol (plus or minus 2 samples) and a common frequency
 within 200 ppm, so the model's start from theta = 0 stands for any value that
@@ -654,42 +665,42 @@ theta keeps.
    * - 8
      - detector's own
      - 2,000
-     - 2,636
-     - 2,622
-     - 1,864
-     - 0.8%
+     - 3,369
+     - 3,287
+     - 2,369
+     - 0.9%
    * - 8
      - design (0.025)
      - 2,000
-     - 3,056
-     - 2,726
-     - 1,895
-     - 0.8%
+     - 3,532
+     - 3,369
+     - 2,384
+     - 0.7%
    * - 4
      - detector's own
      - 2,000
-     - 3,004
-     - 2,853
-     - 1,613
-     - 13.1%
+     - 3,460
+     - 3,216
+     - 2,117
+     - 14.5%
    * - 4
      - design (0.025)
      - 2,000
-     - 2,800
-     - 2,643
-     - 1,622
-     - 13.5%
+     - 3,276
+     - 3,134
+     - 2,125
+     - 13.1%
 
 The model allows sb_lock to fall after a rise in
 at most 5% of the switches at the default count of 8 dumps. The requirement
 counts from the last change of sb_rate_sel, and sb_rate_ack changes at most 86
 cycles after it (Rate control). The worst relock in the table is therefore
-3,056 + 86 = 3,142 cycles from that change, within the 4,000 allowed.
+3,532 + 86 = 3,618 cycles from that change, within the 4,000 allowed.
 
 Lanes that start exactly half a symbol off, at plus and minus 200 ppm, relock
-within 2,351 cycles. In long runs at 200 ppm with each lane's skew drifting
-1e-4 sample per beat, with and without 10% of the beats missing, 1,417 slips
-(1 of which waited and 4 cancelled) left every lane in lock, within 0.090
+within 3,267 cycles. In long runs at 200 ppm with each lane's skew drifting
+1e-4 sample per beat, with and without 10% of the beats missing, 1,401 slips
+(1 of which waited and 7 cancelled) left every lane in lock, within 0.090
 sample of its timing. Those runs give the lanes configured skews from -56 to
 55, and a lane waited at most 129 sample beats for its scheduled skip.
 
@@ -706,10 +717,12 @@ aligned when every lane is in lock with the same offset at the end of the run,
 The sweep takes the common timing from -1.0625 to 1.0625 sample, plus or minus
 (1 + h), in steps of 1/64 sample, so that 0 and plus or minus 1 are among the
 points. At each point one run places lanes 0 to 3 at 0.45 sample after the
-common timing and lanes 4 to 7 at 0.45 sample before it, and two more draw
-each lane within plus or minus 0.45 sample of it. Every run has the design noise
-and the pattern noise (Detector).
-The power-up runs start from theta = sigma_i = 0 with no frequency offset,
+common timing and lanes 4 to 7 at 0.45 sample before it, one places one, two
+or three lanes at 0.45 sample on one side and the others on the other side
+(the count, the lanes and the side change from point to point), and two more
+draw each lane within plus or minus 0.45 sample of it. Every run has the
+design noise and the pattern noise (Detector).
+The power-up runs start from theta = sigma_i = 0 at plus or minus 200 ppm,
 over 3 seeds. The rate-switch runs power up within half a sample of the common
 timing 0, drift within 200 ppm to the swept timing, and switch at a random
 moment of steady lock with the signal running on unchanged, over 2 seeds. The
@@ -723,7 +736,8 @@ with the other lanes again, as SKEW_3 says.
 
 The loop model's check fails on every run that is not aligned. The columns
 give the same sweep with the hold but without the probe
-(``--probe-updates 0``) and without the hold (``--acquire-updates 0``).
+(``--probe-updates 0``, where omega acquires through the whole hold) and
+without the hold (``--acquire-updates 0``).
 
 .. list-table::
    :header-rows: 1
@@ -735,32 +749,32 @@ give the same sweep with the hold but without the probe
      - Hold without the probe
      - Without the hold
    * - Power-up, common timing more than 1/8 sample from plus or minus 1
-     - 999
+     - 1,332
      - 0
-     - 50
-     - 235
+     - 65
+     - 357
    * - Power-up, common timing within 1/8 sample of plus or minus 1
-     - 234
+     - 312
      - 0
-     - 106
-     - 227
+     - 0
+     - 290
    * - Rate switch, signal running on, also counting a changed common symbol
-     - 822
+     - 1,096
      - 0
-     - 8
-     - 10
+     - 46
+     - 14
    * - Rate switch to a new signal, more than 1/8 sample from plus or minus 1
        from theta
-     - 666
+     - 888
      - 0
-     - 49
-     - 168
+     - 37
+     - 262
    * - Rate switch to a new signal, within 1/8 sample of plus or minus 1 from
        theta
-     - 156
+     - 208
      - 0
-     - 51
-     - 155
+     - 5
+     - 206
    * - Lane 3 slipped once before a rate switch
      - 130
      - 0
@@ -781,8 +795,8 @@ move the update's application). While a scheduled skip waits, the lane runs
 at theta + sigma_i - 2.0, which is the phase it would have had without the
 slip, and no common slip is decided. The phase then drifts for up to the
 longest wait P = 132 sample beats more (Common skip, with c_i - s_i at most 61)
-before a slip brings it back. The frequency estimate peaks at 0.0008 sample
-per beat, 1.9 times the 200 ppm drift, and is bounded here by 0.002, so the
+before a slip brings it back. The frequency estimate peaks at 0.0012 sample
+per beat, 2.9 times the 200 ppm drift, and is bounded here by 0.002, so the
 drift is at most (74 + 132) x 0.002 = 0.412 sample. Hence:
 
 .. list-table::

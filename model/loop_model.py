@@ -52,16 +52,17 @@ LOCK_DUMPS = 8
 LOCK_DUMPS_LEAST = 4
 RELOCK_LIMIT = 4000
 
-# After the core reset and a rate change omega and every sigma_i hold for this many updates with a lane
-# in the reduction, and no lane counts towards lock, so that theta settles alone first and each lane
-# then takes the symbol nearest to it.
-ACQUIRE_UPDATES = 10
+# After the core reset and a rate change every sigma_i holds for this many updates with a lane in the
+# reduction, and no lane counts towards lock, so that theta and omega settle first and each lane then
+# takes the symbol nearest to theta. omega also holds through the probe.
+ACQUIRE_UPDATES = 18
 
 # The hold opens with a probe: theta holds for its eight updates but for one step. The lanes are sent
 # theta + 0.5 sample after the first three, so that the sums of the third and fourth read the common
 # detector's cosine part at theta and those of the sixth and seventh, at theta again, its sine part.
 # In the seventh update theta steps to the lanes' common timing, to the nearest quarter sample by
-# comparing the two against tan(pi/8) and tan(3 pi/8), and a whole sample towards 0.
+# comparing the two against tan(pi/8) and tan(3 pi/8), and a whole sample towards 0. A lane that joins
+# or leaves the reduction during the probe starts the hold again.
 PROBE_UPDATES = 8
 PROBE_SENT = 3
 PROBE_COSINE = (3, 4)
@@ -332,6 +333,7 @@ class Loop:
         self.acquire_left = np.full(self.runs, acquire, dtype=np.int64)
         self.cosine = np.zeros(self.runs, dtype=np.int64)
         self.sine = np.zeros(self.runs, dtype=np.int64)
+        self.probe_lanes = np.zeros(shape, dtype=bool)
         self.in_reduction = np.full(shape, not restart)
         self.restart_left = np.full(shape, RESTART_BEATS if restart else 0)
         self.below = np.zeros(shape, dtype=np.int64)
@@ -388,15 +390,17 @@ class Loop:
         sigma = self.sigma - ((gains["k_sigma"] * errors) >> shift) + coupling[:, None]
         acquiring = self.acquire_left > 0
         sigma = np.where(self.in_reduction & ~acquiring[:, None], sigma, self.sigma)
-        omega = np.where(acquiring, self.omega, omega)
         probing = acquiring & (self.acquire_left > self.acquire - self.probe)
+        omega = np.where(probing, self.omega, omega)
         counted = dumping & self.in_reduction.any(axis=1)
         count = self.acquire - self.acquire_left + 1
         reading = probing & counted
+        restart = reading & (count != 1) & np.any(self.in_reduction != self.probe_lanes, axis=1)
+        self.probe_lanes = np.where(reading[:, None], self.in_reduction, self.probe_lanes)
         self.cosine = np.where(reading & (count == PROBE_COSINE[0]), total,
                                np.where(reading & (count == PROBE_COSINE[1]), self.cosine + total, self.cosine))
         self.sine = np.where(reading & (count == PROBE_SINE[0]), total, self.sine)
-        step = reading & (count == PROBE_SINE[1])
+        step = reading & (count == PROBE_SINE[1]) & ~restart
         theta = np.where(probing, np.where(step, self.theta + self.probe_step(self.sine + total), self.theta), theta)
         for value in (theta, omega, sigma):
             assert np.all(np.abs(value) < (1 << (STATE_BITS - 1)))
@@ -430,7 +434,8 @@ class Loop:
         self.note("theta", self.theta)
         self.note("sigma", self.sigma)
         self.note("omega", self.omega)
-        self.acquire_left = np.where(counted & acquiring, self.acquire_left - 1, self.acquire_left)
+        self.acquire_left = np.where(restart, self.acquire,
+                                     np.where(counted & acquiring, self.acquire_left - 1, self.acquire_left))
         done = self.acquire - self.acquire_left
         probe_sent = (self.probe > 0) & (done >= 1) & (done <= PROBE_SENT)
         probe = np.where(probe_sent, 1 << (PHASE_FRAC - 1), 0)
@@ -606,13 +611,18 @@ def slip_runs(gains, slope, noise, threshold, runs, seed, cycles, valid_rate=1.0
 
 
 def alignment_cases(rng, hysteresis=HYSTERESIS):
-    """Common timings over -(1 + h) to 1 + h, each with lanes split at +-ALIGN_SPREAD around it and with random spreads."""
+    """Common timings over -(1 + h) to 1 + h, each with lanes split evenly at +-ALIGN_SPREAD around it, with
+    one to three lanes at one side and the rest at the other, and with random spreads."""
     count = int(round((1.0 + hysteresis / float(1 << HYSTERESIS_FRAC)) / ALIGN_STEP))
     timings = np.arange(-count, count + 1) * ALIGN_STEP
     split = np.where(np.arange(LANES) < LANES // 2, ALIGN_SPREAD, -ALIGN_SPREAD)
     spreads = [np.tile(split, (len(timings), 1))]
+    index = np.arange(len(timings))
+    apart = ((np.arange(LANES)[None, :] - index[:, None]) % LANES) < (1 + index % 3)[:, None]
+    side = np.where((index // 3) % 2 == 0, 1.0, -1.0)[:, None]
+    spreads += [np.where(apart, side, -side) * ALIGN_SPREAD]
     spreads += [rng.uniform(-ALIGN_SPREAD, ALIGN_SPREAD, (len(timings), LANES)) for _ in range(ALIGN_RANDOM)]
-    kinds = ["split"] * len(timings) + ["random"] * (len(timings) * ALIGN_RANDOM)
+    kinds = ["split"] * len(timings) + ["uneven"] * len(timings) + ["random"] * (len(timings) * ALIGN_RANDOM)
     common = np.tile(timings, len(spreads))
     return common, common[:, None] + np.concatenate(spreads), kinds
 
@@ -622,11 +632,12 @@ def several_symbols(offsets):
 
 
 def alignment_runs(gains, slope, noise, threshold, seed, acquire):
-    """Power-up at a fixed timing: lock and each lane's symbol offset at the end."""
+    """Power-up at the swept timing and a frequency offset of +-200 ppm: lock and each lane's symbol offset at the end."""
     rng = np.random.default_rng(seed)
     common, offsets, kinds = alignment_cases(rng)
-    loop = Loop(gains, slope, noise, offsets, np.zeros_like(offsets), lock_threshold=threshold, seed=seed,
-                acquire=acquire)
+    ppm = rng.choice([-MAX_PPM, MAX_PPM], len(common))
+    drift = np.repeat((2.0 * ppm * 1e-6)[:, None], LANES, axis=1)
+    loop = Loop(gains, slope, noise, offsets, drift, lock_threshold=threshold, seed=seed, acquire=acquire)
     loop.run(ALIGN_CYCLES)
     return common, kinds, loop.locked.all(axis=1), loop.symbol_offsets()
 
@@ -988,8 +999,10 @@ def main():
     check(final.max() + SWITCH_SPAN <= RELOCK_LIMIT,
           "relock %d + %d within %d cycles from half a symbol" % (final.max(), SWITCH_SPAN, RELOCK_LIMIT))
 
-    # LOCK_LOST over a switch that meets some lanes still acquiring, and the restart after it
-    final, loop = relock_runs(gains, slope, self_noise, threshold, 256, args.seed + 3, cycles=1600,
+    # LOCK_LOST over a switch that meets some lanes still acquiring, and the restart after it; the
+    # second switch comes near the median relock
+    second = SWITCH_CYCLES + RESTART_BEATS + DUMP * (args.acquire_updates + LOCK_DUMPS + 4)
+    final, loop = relock_runs(gains, slope, self_noise, threshold, 256, args.seed + 3, cycles=second,
                               acquire=args.acquire_updates)
     check(np.array_equal(loop.lock_lost, loop.unlocks > 0), "no restart sets LOCK_LOST")
     in_lock = loop.locked.copy()

@@ -194,10 +194,12 @@ module tr_kalman
     end
   end
 
-  // After the core reset and a rate change the frequency and the skew loops wait while the common
-  // phase settles alone, so that every lane settles on the symbol nearest the common phase and not on
-  // the one nearest 0, and the frequency does not chase lanes that are still spread over a symbol.
-  localparam int ACQUIRE_UPDATES = 10;
+  // After the core reset and a rate change the skew loops wait while the common phase and frequency
+  // settle, so that every lane settles on the symbol nearest the common phase and not on the one
+  // nearest 0. The frequency also waits through the probe, so that it does not chase lanes that are
+  // still spread over a symbol, and then follows the drift before a lane far from theta is released.
+  localparam int ACQUIRE_UPDATES = 18;
+  localparam int ACQUIRE_BITS = $clog2(ACQUIRE_UPDATES + 1);
 
   // The hold opens with a probe of eight updates, in which theta holds but for one step. The first
   // three send the lanes theta plus half a sample, so the sums of the third and fourth, taken wholly a
@@ -212,25 +214,40 @@ module tr_kalman
   localparam logic signed [WIDE-1:0] QUARTER_SAMPLE = WIDE'(1 << 18);
   localparam logic signed [WIDE-1:0] ONE_SAMPLE = WIDE'(1 << 20);
 
-  logic [3:0] acquire_left;
+  logic [ACQUIRE_BITS-1:0] acquire_left;
   logic probing;
   logic probe_sent;
   logic probe_update;
-  logic [3:0] probe_count;
+  logic [ACQUIRE_BITS-1:0] probe_count;
+
+  // A lane that joins or leaves the reduction during the probe starts the hold again, since the
+  // probe's sums would otherwise come from two sets of lanes.
+  logic [LANES-1:0] probe_lanes;
+  logic probe_restart;
 
   always_ff @(posedge clock) begin
     if (!reset_n || clear) begin
-      acquire_left <= 4'(ACQUIRE_UPDATES);
-    end else if (valid_4 && (|active_4) && acquire_left != 4'd0) begin
-      acquire_left <= acquire_left - 4'd1;
+      acquire_left <= ACQUIRE_BITS'(ACQUIRE_UPDATES);
+    end else if (probe_restart) begin
+      acquire_left <= ACQUIRE_BITS'(ACQUIRE_UPDATES);
+    end else if (valid_4 && (|active_4) && acquire_left != ACQUIRE_BITS'(0)) begin
+      acquire_left <= acquire_left - ACQUIRE_BITS'(1);
     end
   end
 
-  assign acquiring = acquire_left != 4'd0;
-  assign probing = acquire_left > 4'(ACQUIRE_UPDATES - PROBE_UPDATES);
+  always_ff @(posedge clock) begin
+    if (probe_update) begin
+      probe_lanes <= active_4;
+    end
+  end
+
+  assign acquiring = acquire_left != ACQUIRE_BITS'(0);
+  assign probing = acquire_left > ACQUIRE_BITS'(ACQUIRE_UPDATES - PROBE_UPDATES);
   assign probe_update = valid_4 && (|active_4) && probing;
-  assign probe_count = 4'(ACQUIRE_UPDATES + 1) - acquire_left;
-  assign probe_sent = acquire_left > 4'(ACQUIRE_UPDATES - 4) && acquire_left < 4'(ACQUIRE_UPDATES);
+  assign probe_count = ACQUIRE_BITS'(ACQUIRE_UPDATES + 1) - acquire_left;
+  assign probe_restart = probe_update && probe_count != ACQUIRE_BITS'(1) && active_4 != probe_lanes;
+  assign probe_sent = acquire_left > ACQUIRE_BITS'(ACQUIRE_UPDATES - 4)
+      && acquire_left < ACQUIRE_BITS'(ACQUIRE_UPDATES);
 
   // cosine sum of the third and fourth updates, sine sum of the sixth and seventh
   logic signed [PROBE_BITS-1:0] cosine;
@@ -239,9 +256,9 @@ module tr_kalman
   always_ff @(posedge clock) begin
     if (probe_update) begin
       case (probe_count)
-        4'd3: cosine <= PROBE_BITS'(sum_4);
-        4'd4: cosine <= cosine + PROBE_BITS'(sum_4);
-        4'd6: sine <= PROBE_BITS'(sum_4);
+        ACQUIRE_BITS'(3): cosine <= PROBE_BITS'(sum_4);
+        ACQUIRE_BITS'(4): cosine <= cosine + PROBE_BITS'(sum_4);
+        ACQUIRE_BITS'(6): sine <= PROBE_BITS'(sum_4);
         default: ;
       endcase
     end
@@ -301,10 +318,10 @@ module tr_kalman
       if (valid_4 && !clear) begin
         if (!probing) begin
           theta <= saturate(theta_next);
-        end else if (probe_update && probe_count == 4'd7) begin
+        end else if (probe_update && probe_count == ACQUIRE_BITS'(7) && !probe_restart) begin
           theta <= saturate(WIDE'($signed(theta)) + probe_step);
         end
-        if (!acquiring) begin
+        if (!probing) begin
           omega <= saturate(omega_next);
         end
         for (int lane = 0; lane < LANES; lane++) begin
