@@ -8,6 +8,7 @@ set_dont_use $repair_dont_use
 set_routing_layers -signal $signal_layers -clock $clock_layers
 lassign [split $signal_layers -] bottom_layer top_layer
 run_hook eco
+source flow/suhail_tr/port_hold.tcl
 
 report_stage 9_eco
 save_stage 9_eco
