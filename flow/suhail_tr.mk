@@ -41,7 +41,7 @@ suhail_tr-synth: $(TOP)/1_synth.v
 4_place_top_inputs := flow/suhail_tr/stream_bank.tcl
 5_scan_top_inputs := flow/suhail_tr/scan_chains.tcl flow/suhail_tr/stream_bank.tcl
 6_cts_top_inputs := flow/suhail_tr/lane_insertion.tcl
-9_eco_top_inputs := flow/suhail_tr/port_hold.tcl
+9_eco_top_inputs := flow/suhail_tr/vt_swap.tcl flow/suhail_tr/port_hold.tcl
 10_finish_top_inputs := flow/suhail_tr/stream_bank.tcl flow/suhail_tr/port_registers.tcl
 
 # $(call top_stage,STAGE,PREVIOUS_KEY,PREVIOUS_RESULT)

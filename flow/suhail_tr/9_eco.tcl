@@ -3,6 +3,7 @@ source flow/suhail_tr/settings.tcl
 set ::clock_tree_built 1
 load_stage 8_route
 set_dont_use $repair_dont_use
+source flow/suhail_tr/vt_swap.tcl
 
 # repair on extracted wires
 set_routing_layers -signal $signal_layers -clock $clock_layers

@@ -1,7 +1,7 @@
 # Output ports that flat timing with switching neighbours leaves close to 0 ps of hold get one delay
 # buffer in front of the pin. The layout's own timing reads the lanes' views and counts the ports from
 # the top's registers alone, which gave these ports 20 to 30 ps more hold than flat timing at FF.
-set hold_ports {scan_out[12] scan_out[13] scan_out[15] sb_lock[2]}
+set hold_ports {scan_out[12] scan_out[13] scan_out[15]}
 set port_hold_buffer BUFx2_ASAP7_75t_R
 
 set block [ord::get_db_block]
