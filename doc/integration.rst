@@ -10,14 +10,14 @@ and the clock muxes. Every signal pin is on the south edge. The ports and their
 behaviour are specified in the Interface, and the clocks, resets and floorplan
 in the Specification.
 
-Measured figures in these notes are those of release 1.7, at speed grade
+Measured figures in these notes are those of release 1.8, at speed grade
 g1062 unless g1125 is named. They come from the routed layouts of both levels
 that the hand-off views are written from, from flat timing of the whole block
-across both levels, and from each level's sign-off. Release 1.7 lays out the
-top again and keeps the lane of release 1.3, rebuilt from unchanged sources,
-whose sign-off gives release 1.3's figures. The few figures that a section
-marks as those of an earlier release were not measured again. Release 1.7
-keeps release 1.2's floorplans and power grids.
+across both levels, and from each level's sign-off. Release 1.8 lays out the
+top again from changed RTL. It keeps the lane of release 1.3 unchanged, and
+the lane's sign-off gives release 1.3's figures. The few figures that a
+section marks as those of an earlier release were not measured again.
+Release 1.8 keeps release 1.2's floorplans and power grids.
 
 Outline and layers
 ------------------
@@ -62,7 +62,7 @@ corner (Crosstalk below). The top's repair does not cure nets against the
 glitches that neighbours put on them. With those cures, a trial before release
 1.0 added about 16,600 buffers to the top for no gain in routability
 (runs/top-05-repair-cures.rst). The figures below are those of make checks
-(report-over-lanes) on the routed top of release 1.7.
+(report-over-lanes) on the routed top of release 1.8.
 
 .. list-table::
    :header-rows: 1
@@ -72,51 +72,38 @@ glitches that neighbours put on them. With those cures, a trial before release
      - Into the lanes
      - More than 1 um over a lane
      - Length over the lanes (um)
-   * - smp_data, the sample stream
-     - 512
-     - 69
-     - 6,635.6
    * - Repair buffers on the upper row's long nets
      - 0
-     - 54
-     - 5,190.5
+     - 46
+     - 4,421.5
+   * - smp_data, the sample stream
+     - 512
+     - 20
+     - 1,923.4
    * - rd_data
      - 512
-     - 35
-     - 3,365.9
-   * - cfg_rdata
-     - 256
-     - 11
-     - 1,057.8
-   * - ph_phase
-     - 192
-     - 8
-     - 769.3
-   * - ix_value
-     - 64
-     - 8
-     - 769.3
+     - 13
+     - 1,250.2
    * - scan_in
      - 32
-     - 8
-     - 769.3
-   * - ph_skip_index
-     - 64
-     - 7
-     - 673.2
-   * - ted_error, wr_index, cfg_wdata, cfg_valid, ix_load, ph_valid, rst_n and
-       smp_valid
-     - 549
-     - 11
-     - 1,057.8
+     - 13
+     - 1,250.2
+   * - ph_phase
+     - 192
+     - 2
+     - 192.3
+   * - ph_skip_index, ph_valid, rd_en and rst_n
+     - 88
+     - 4
+     - 384.7
    * - Every other lane port
-     - 391
+     - 1,233
      - 0
      - 0
 
 Every net that runs over a lane serves the upper row (lanes 4 to 7) and
 crosses a lane of the lower row from south to north, almost all of it on M7.
-The 2,572 nets into the lanes end at the lane pins on M5 and otherwise run in
+The 2,569 nets into the lanes end at the lane pins on M5 and otherwise run in
 the band and the channels between the lanes, on M2 to M7.
 
 Blockages and the upper layers
@@ -126,7 +113,7 @@ The abstract obstructs every layer from M1 to M9 over the whole outline. The
 chip therefore routes nothing across the block and reaches the signal pins from
 the south only. Neither M8 nor M9 is left free for the chip's signals, and the
 chip's grid lands on the M9 straps. The straps, read from the routed top of
-release 1.7, are those of release 1.2:
+release 1.8, are those of release 1.2:
 
 .. list-table::
    :header-rows: 1
@@ -199,9 +186,9 @@ the edge.
 
 suhail_tr.pins lists every pin with its position, layer, direction and group,
 and suhail_tr.lef gives its shape. Every stream, sideband and top scan port
-has its register next to its pin. In the release 1.7 layout the farthest lies
-2.49 um from its pin among the stream inputs, 2.77 um among the stream
-outputs, 1.73 um among the sideband ports and 2.56 um among the top's scan
+has its register next to its pin. In the release 1.8 layout the farthest lies
+2.45 um from its pin among the stream inputs, 2.85 um among the stream
+outputs, 1.73 um among the sideband ports and 2.29 um among the top's scan
 ports (the layout's finish report).
 
 Clocks
@@ -290,7 +277,7 @@ Insertion delay
 
 The chip's clock tree balances the block against the arrivals below, counted
 from each clock pin of the block, and are the same at both grades. They come
-from the clock arrivals of the flat timing of release 1.7, from which make
+from the clock arrivals of the flat timing of release 1.8, from which make
 check-clocks reports both skews and, in the functional modes, the latest
 register. The specification allows 600 ps of insertion, 80 ps of skew within
 a lane and 100 ps between a lane and the top.
@@ -309,51 +296,51 @@ a lane and 100 ps between a lane and the top.
    * - func_a
      - SS
      - clk_a
-     - 493.9
-     - 434.4
+     - 514.5
+     - 441.1
      - 15.2
-     - 34.9
+     - 46.8
    * - func_a
      - FF
      - clk_a
-     - 295.9
-     - 249.9
+     - 300.5
+     - 254.0
      - 12.1
-     - 26.1
+     - 23.7
    * - func_b
      - SS
      - clk_b
-     - 495.1
-     - 435.3
+     - 516.0
+     - 442.2
      - 15.2
-     - 35.0
+     - 46.8
    * - func_b
      - FF
      - clk_b
-     - 296.8
-     - 250.5
+     - 301.1
+     - 254.4
      - 12.1
-     - 26.1
+     - 23.7
    * - shift
      - SS
      - scan_clk
-     - 427.4
-     - 373.2
+     - 445.9
+     - 377.8
      - 15.2
-     - 34.9
+     - 46.8
    * - shift
      - FF
      - scan_clk
-     - 258.2
-     - 214.9
+     - 261.5
+     - 217.8
      - 12.1
-     - 26.1
+     - 23.7
 
 In func_a, clk_b reaches only the five registers of the rate mux's side B,
-at most 27.6 ps after its pin at SS, and in func_b clk_a reaches side A's
-alike, at most 26.2 ps. In shift, clk_a and clk_b each reach only ten
+at most 28.4 ps after its pin at SS, and in func_b clk_a reaches side A's
+alike, at most 27.2 ps. In shift, clk_a and clk_b each reach only ten
 registers, those of the rate mux and of the test mux's functional side, the
-latest 460.2 ps after the pin at SS and 266.0 ps at FF, which make
+latest 459.4 ps after the pin at SS and 265.0 ps at FF, which make
 check-clocks reports as that mode's insertion.
 
 Each of the block's timing models gives each clock pin a min_clock_tree_path
@@ -364,8 +351,7 @@ mean arrival above as the pin's insertion instead.
 Inside each lane, the registers see the clock after the mean arrivals below,
 counted from the lane's own clock pins (the lane's routed parasitics with
 its func_a constraints, the same in every mode). They were measured on the
-lane of release 1.3 and not again for release 1.7, whose lane is rebuilt
-from the same sources.
+lane of release 1.3 and not again for release 1.8, which keeps that lane.
 
 .. list-table::
    :header-rows: 1
@@ -398,7 +384,7 @@ mean.
 A neighbour meets these budgets when its registers on the port paths are
 clocked at that mean arrival, from the PLL output that clk_core carries (clk_a
 in func_a, clk_b in func_b, scan_clk in shift). In func_a at SS the mean
-lies 434.4 ps after the edge at the block's clk_a pin, at both grades. Where a
+lies 441.1 ps after the edge at the block's clk_a pin, at both grades. Where a
 neighbour's registers are clocked later than the mean, the difference comes
 out of the setup budget of the paths into the block and out of the hold
 margin of the paths out of it. Where they are clocked earlier, it comes out of
@@ -440,8 +426,8 @@ drives each input with a BUFx4_ASAP7_75t_L and loads each output with 5 fF.
 
 The budgets are the same in ps at both speed grades, so at g1125 the block's
 own share of each port path is 52.3 ps shorter. Timed flat in func_a, the
-block's port paths keep 123.3 ps of setup at g1062 and 71.0 ps at g1125 at
-SS, and 81.5 ps of hold at SS and 38.5 ps at FF at both grades (make
+block's port paths keep 151.5 ps of setup at g1062 and 99.2 ps at g1125 at
+SS, and 63.2 ps of hold at SS and 19.5 ps at FF at both grades (make
 check-flat, at top ports). In the functional modes scan_in is not timed
 (Specification, Budgets), and scan_out keeps its budget.
 
@@ -557,7 +543,7 @@ scan_out[4i+3:4i] for lane i), which pass through the top with only buffers
 and none of its flops. The top has four of its own, 32 to 35. The scan flops
 (SDFH) have an inverted output only, so every flop inverts the bit passing
 through it, and a chain with an odd number of flops delivers the complement of
-what was shifted in. Release 1.7 has the chains below, traced through the
+what was shifted in. Release 1.8 has the chains below, traced through the
 routed netlists of both levels. The top's registers, those of LOCK_LOST
 among them, are stitched by location like any other.
 
@@ -577,13 +563,17 @@ among them, are stitched by location like any other.
      - Lane i
      - 958
      - As shifted in
-   * - 32 to 35
+   * - 32 to 34
      - Top
-     - 1,629
+     - 1,688
+     - As shifted in
+   * - 35
+     - Top
+     - 1,689
      - Complement
 
-A full load therefore takes 1,629 scan_clk cycles. The netlist gives each
-chain's order. Not scanned are 31 of the top's 6,547 flops and the contents
+A full load therefore takes 1,689 scan_clk cycles. The netlist gives each
+chain's order. Not scanned are 31 of the top's 6,784 flops and the contents
 of the SRAMs. Those flops are the registers of both clock muxes and of the
 rate control, the reset synchronizers, and the synchronizers of sb_rate_sel
 and sb_rate_ack, which would stop clk_core or release a reset if shifted.
@@ -627,7 +617,8 @@ straps is outside the block's budget.
 The specification's 3% per rail is shared between the levels, because their
 drops add. The top has 2.0%, down to the lanes' supply pins, and each lane
 1.0% inside it. Sign-off measures the drop on the func_a workload's power, with
-each SRAM at 3 mW.
+each SRAM at 3 mW. The figures below are release 1.7's, since the drop was not
+measured again on the layout of release 1.8.
 
 .. list-table::
    :header-rows: 1
@@ -656,15 +647,15 @@ The drop follows the workload's power, which grows with clk_a:
    :header-rows: 1
    :widths: 40 30 30
 
-   * - Power, func_a workload (release 1.7)
+   * - Power, func_a workload (release 1.8)
      - g1062
      - g1125
    * - One lane
      - 25.5 mW
      - 26.8 mW
    * - The block, with its eight lanes
-     - 227.2 mW
-     - 239.4 mW
+     - 227.7 mW
+     - 239.9 mW
 
 Hand-off views
 --------------
@@ -751,7 +742,7 @@ period, which the chip's constraints give. The models are written with
 g1062's constraints. On the layout of release 1.3, an SS model written with
 g1125's instead gave the same hold figures in the context below and setup
 figures within 1.5 ps, which comes from where the writer samples its tables.
-This was not measured again for release 1.7.
+This was not measured again for release 1.8.
 
 ``make handoff-check`` times each model at SS and FF in a context of one
 instance, with the mode's clocks, input drivers, loads and port budgets, and
@@ -761,7 +752,7 @@ them to, and the flat figures here leave out the credit for the clock path
 that this register shares with the port registers, which a context around a
 model cannot give. The model must time the same inputs and outputs as the
 flat block, and each of its four figures may lie at most 15 ps above the flat
-one and at most 10% of the mode's clock period below it. Release 1.7's views,
+one and at most 10% of the mode's clock period below it. Release 1.8's views,
 written by make handoff and read by make handoff-check, give (model / flat,
 in ps):
 
@@ -777,60 +768,60 @@ in ps):
      - Output hold
    * - func_a, g1062
      - SS
-     - 141.1 / 161.5
-     - 72.3 / 81.5
-     - 83.6 / 101.7
-     - 80.2 / 93.2
+     - 150.3 / 176.7
+     - 56.1 / 63.2
+     - 96.9 / 129.7
+     - 91.0 / 101.1
    * - func_a, g1062
      - FF
-     - 316.1 / 327.6
-     - 52.2 / 57.3
-     - 282.2 / 301.9
-     - 30.4 / 27.4
+     - 299.0 / 315.3
+     - 64.1 / 67.1
+     - 303.8 / 333.4
+     - 13.1 / 8.2
    * - func_a, g1125
      - SS
-     - 88.8 / 109.2
-     - 72.3 / 81.5
-     - 31.3 / 49.4
-     - 80.2 / 93.2
+     - 98.1 / 124.4
+     - 56.1 / 63.2
+     - 44.7 / 77.4
+     - 91.0 / 101.1
    * - func_a, g1125
      - FF
-     - 263.8 / 275.3
-     - 52.2 / 57.3
-     - 229.9 / 249.6
-     - 30.4 / 27.4
+     - 246.7 / 263.0
+     - 64.1 / 67.1
+     - 251.5 / 281.1
+     - 13.1 / 8.2
    * - func_b
      - SS
-     - 346.9 / 365.9
-     - 71.5 / 80.7
-     - 304.5 / 321.0
-     - 79.5 / 92.4
+     - 356.0 / 381.2
+     - 55.5 / 62.6
+     - 319.2 / 349.2
+     - 90.4 / 100.5
    * - func_b
      - FF
-     - 521.0 / 532.2
-     - 51.7 / 56.7
-     - 502.0 / 521.5
-     - 29.8 / 26.8
+     - 504.1 / 520.0
+     - 63.7 / 66.8
+     - 523.8 / 553.2
+     - 12.7 / 7.8
    * - shift
      - SS
-     - 683.8 / 1,106.2
-     - 76.7 / 91.3
-     - 2,525.8 / 2,579.3
-     - 87.1 / 103.0
+     - 630.8 / 925.3
+     - 65.7 / 73.3
+     - 2,531.5 / 2,587.5
+     - 99.8 / 111.2
    * - shift
      - FF
-     - 1,847.7 / 2,033.6
-     - 47.8 / 62.2
-     - 2,706.5 / 2,739.0
-     - 33.8 / 32.3
+     - 1,788.7 / 1,928.1
+     - 59.6 / 70.8
+     - 2,726.3 / 2,758.9
+     - 19.9 / 15.3
 
 Every model times the 515 stream inputs and 570 outputs of the functional
 modes, and in shift also the 36 scan inputs and scan_en, as the flat block
 does. Setup and input hold through the models are pessimistic, by up to
-20.4 ps in the functional modes and by 422.4 ps in shift. Output hold is
-pessimistic at SS, by 12.9 to 15.9 ps. At FF the shortest clock-to-output arcs
+32.8 ps in the functional modes and by 294.5 ps in shift. Output hold is
+pessimistic at SS, by 10.1 to 11.4 ps. At FF the shortest clock-to-output arcs
 are longer than the netlist's shortest paths, and the models give the outputs
-3.0 ps more hold than the flat block in func_a and func_b and 1.5 ps more in
+4.9 ps more hold than the flat block in func_a and func_b and 4.6 ps more in
 shift. A chip that times hold at the block's outputs through a model
 must keep 5 ps of hold margin there, or time that interface with
 suhail_tr.v and both levels' parasitics. The TT models are read for their
@@ -844,8 +835,8 @@ Slew and capacitance
 --------------------
 
 Both levels are repaired with no slew or capacitance margin. Sign-off's
-electrical items give the worst pins in func_a (the other modes and both
-grades are the same), each the pin nearest its Liberty limit:
+timing runs give the worst pins in func_a (the other modes and both grades
+are the same), each the pin nearest its Liberty limit:
 
 .. list-table::
    :header-rows: 1
@@ -865,12 +856,12 @@ grades are the same), each the pin nearest its Liberty limit:
      - 13.72 fF (23.04 fF)
    * - suhail_tr
      - SS
-     - 235.9 ps (320 ps)
-     - 8.35 fF (23.04 fF)
+     - 270.1 ps (320 ps)
+     - 5.13 fF (23.04 fF)
    * - suhail_tr
      - FF
-     - 216.4 ps (320 ps)
-     - 9.78 fF (23.04 fF)
+     - 249.2 ps (320 ps)
+     - 6.07 fF (23.04 fF)
 
 Crosstalk
 ---------
@@ -878,7 +869,7 @@ Crosstalk
 Sign-off times both levels without the delay that switching neighbours add.
 make check-crosstalk times the flat block of make check-flat a second time
 with that delay, counted on the coupling capacitance of both levels' SPEF
-files, where the neighbours' timing windows meet. Release 1.7 gives, at each
+files, where the neighbours' timing windows meet. Release 1.8 gives, at each
 grade (hold is the same at both):
 
 .. list-table::
@@ -893,46 +884,45 @@ grade (hold is the same at both):
      - Hold, coupled (ps)
    * - func_a
      - SS
-     - 85.5 / 63.2
-     - 33.2 / 7.3
-     - 28.2
-     - 21.2
+     - 85.5 / 65.9
+     - 33.2 / 10.7
+     - 27.8
+     - 21.1
    * - func_a
      - FF
-     - 313.0 / 269.6
-     - 260.7 / 217.4
-     - 11.2
-     - 7.2
+     - 315.3 / 289.6
+     - 263.0 / 236.4
+     - 9.3
+     - 5.6
    * - func_b
      - SS
-     - 343.5 / 290.8
-     - 343.5 / 290.8
-     - 28.2
-     - 21.2
+     - 371.7 / 305.8
+     - 371.7 / 305.8
+     - 27.8
+     - 21.1
    * - func_b
      - FF
-     - 532.2 / 487.6
-     - 532.2 / 487.6
-     - 11.2
-     - 7.2
+     - 520.0 / 506.4
+     - 520.0 / 506.4
+     - 9.3
+     - 5.6
    * - shift
      - SS
-     - 539.2 / 329.5
-     - 486.9 / 277.2
-     - 28.2
-     - 20.1
+     - 551.4 / 361.6
+     - 499.2 / 309.3
+     - 27.8
+     - 18.0
    * - shift
      - FF
-     - 756.7 / 653.1
-     - 704.4 / 600.9
-     - 11.2
-     - 6.9
+     - 764.6 / 672.5
+     - 712.3 / 620.2
+     - 9.3
+     - 4.2
 
-At g1125 the worst coupled path runs inside lane 0's Farrow interpolator
+At g1125 the worst coupled path runs inside lane 4's Farrow interpolator
 (u_farrow_yi_odd.sums[2][6] to u_farrow_yi_odd.rest[0][2][15]), and the next
-three that the check lists are the same path in lanes 2, 3 and 1, with at most
-7.9 ps. The fifth, with 8.4 ps, also lies inside a Farrow interpolator, from
-u_farrow_yq_odd.offsets[0][3] to u_farrow_yq_odd.partial[1][14] in lane 2.
+four that the check lists are the same path in lanes 0, 7, 6 and 5, with at
+most 11.1 ps.
 
 Each level is extracted alone, the top against the lane's abstract, so the
 coupling between the top's wires over a lane (mostly M7) and the lane's own

@@ -1381,7 +1381,9 @@ internal power groups, and the 3 mW are added to it.
 Registers, clock cells and most logic use LVT cells. SLVT cells are used only
 on paths that need them, at most 25% of each level's cells, and RVT cells
 wherever slack allows. The top's repairs from global routing on use LVT and
-RVT cells only, as do the lane's (see Budgets).
+RVT cells only, as do the lane's (see Budgets). Ahead of its repair on the
+routed database the top moves the combinational cells of every path within
+60 ps of clk_a at the layout's grade to SLVT.
 
 Test
 ----
@@ -1418,7 +1420,14 @@ counted, the repairs on global routes reached for SLVT cells beyond the 25%
 of a level, so from global routing on both levels repair with LVT and RVT
 cells only. Synthesis sees no neighbours at all, and the top's Kalman filter
 lost 32 ps to them on its longest paths, so the top is synthesized with 60 ps
-of setup uncertainty on clk_a instead of 28.
+of setup uncertainty on clk_a instead of 28. On the routed top the flat
+timing with neighbours still took up to 50 ps more than the layout's own on
+the filter's products at g1125, so the cells of the paths within 60 ps of
+their clock move to SLVT before the repair on the routed database. The
+layout's own timing reads the lanes' views and counts the ports from the
+top's registers alone. It gave the scan outputs of one lane's chains 20 to
+30 ps more hold than flat timing, so those ports carry one delay buffer
+each.
 
 In func_a and func_b, scan_en is held at 0, so every scan flop selects D and
 scan_in reaches no register. The kit's scan flops carry no condition on

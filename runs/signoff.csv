@@ -1,34 +1,34 @@
 name,figure,value
 suhail_tr-g1062,bench_out_symbols_per_cycle,8
-suhail_tr-g1062,bench_relock_cycles,1876
-suhail_tr-g1062,cell_area_um2,7053.54
+suhail_tr-g1062,bench_relock_cycles,2240
+suhail_tr-g1062,cell_area_um2,7280.51
 suhail_tr-g1062,core_area_um2,93792.5
 suhail_tr-g1062,die_area_um2,94184.5
 suhail_tr-g1062,excepted_endpoints,196
 suhail_tr-g1062,exceptions,23
-suhail_tr-g1062,hold_slack_ns,0.010736
+suhail_tr-g1062,hold_slack_ns,0.009744
 suhail_tr-g1062,max_delays_ns,0.941176
 suhail_tr-g1062,period_ns,0.941176
-suhail_tr-g1062,power_mw,227.184
-suhail_tr-g1062,setup_slack_ns,0.101893
-suhail_tr-g1062,synth_cells,29589
-suhail_tr-g1062,timed_endpoints,51378
-suhail_tr-g1062,wire_length_um,693956
+suhail_tr-g1062,power_mw,227.658
+suhail_tr-g1062,setup_slack_ns,0.135249
+suhail_tr-g1062,synth_cells,30908
+suhail_tr-g1062,timed_endpoints,53048
+suhail_tr-g1062,wire_length_um,719520
 suhail_tr-g1125,bench_out_symbols_per_cycle,8
-suhail_tr-g1125,bench_relock_cycles,1877
-suhail_tr-g1125,cell_area_um2,7053.54
+suhail_tr-g1125,bench_relock_cycles,2239
+suhail_tr-g1125,cell_area_um2,7280.51
 suhail_tr-g1125,core_area_um2,93792.5
 suhail_tr-g1125,die_area_um2,94184.5
 suhail_tr-g1125,excepted_endpoints,196
 suhail_tr-g1125,exceptions,23
-suhail_tr-g1125,hold_slack_ns,0.010736
+suhail_tr-g1125,hold_slack_ns,0.009744
 suhail_tr-g1125,max_delays_ns,0.888889
 suhail_tr-g1125,period_ns,0.888889
-suhail_tr-g1125,power_mw,239.442
-suhail_tr-g1125,setup_slack_ns,0.049606
-suhail_tr-g1125,synth_cells,29589
-suhail_tr-g1125,timed_endpoints,51378
-suhail_tr-g1125,wire_length_um,693956
+suhail_tr-g1125,power_mw,239.941
+suhail_tr-g1125,setup_slack_ns,0.082962
+suhail_tr-g1125,synth_cells,30908
+suhail_tr-g1125,timed_endpoints,53048
+suhail_tr-g1125,wire_length_um,719520
 suhail_tr_eco-g1062,bench_out_symbols_per_cycle,8
 suhail_tr_eco-g1062,bench_relock_cycles,1492
 suhail_tr_eco-g1062,cell_area_um2,6649.75
