@@ -617,14 +617,14 @@ straps is outside the block's budget.
 The specification's 3% per rail is shared between the levels, because their
 drops add. The top has 2.0%, down to the lanes' supply pins, and each lane
 1.0% inside it. Sign-off measures the drop on the func_a workload's power, with
-each SRAM at 3 mW. The figures below are release 1.7's, since the drop was not
-measured again on the layout of release 1.8.
+each SRAM at 3 mW. The figures below are those of release 1.8's sign-off
+runs and make check-ir.
 
 .. list-table::
    :header-rows: 1
    :widths: 40 14 23 23
 
-   * - Static drop (release 1.7)
+   * - Static drop
      - Limit
      - g1062, VDD / VSS
      - g1125, VDD / VSS
@@ -634,12 +634,12 @@ measured again on the layout of release 1.8.
      - 0.405% / 0.390%
    * - Top, from the bumps to its cells and the lanes' pins
      - 2.0%
-     - 1.626% / 1.642%
-     - 1.713% / 1.729%
+     - 1.626% / 1.644%
+     - 1.713% / 1.731%
    * - Both levels (make check-ir)
      - 3%
-     - 2.007% / 2.009%
-     - 2.117% / 2.119%
+     - 2.008% / 2.012%
+     - 2.117% / 2.121%
 
 The drop follows the workload's power, which grows with clk_a:
 

@@ -77,3 +77,13 @@ top-13-acquisition-probe,suhail_tr,flat quiet at g1125,33.2,0,11.2,382,0,
 top-13-acquisition-probe,suhail_tr,flat coupled at g1125,7.3,0,6.9,382,0,
 release-1.7,suhail_tr,signoff g1062 (release bars),101.9,0,10.7,382,0,7054
 release-1.7,suhail_tr,signoff g1125 (release bars),49.6,0,10.7,382,0,7054
+top-14-acquisition-estimate,suhail_tr,layout finish at g1125 (751d645),-184.0,-114827.6,0.8,556,0,
+top-14-acquisition-estimate,suhail_tr,flat coupled at g1062 (751d645),53.8,0,-1.9,556,0,
+top-14-acquisition-estimate,suhail_tr,flat coupled at g1125 (4 port buffers),-7.3,-7.6,3.6,556,0,
+top-14-acquisition-estimate,suhail_tr,layout finish at g1125 (741167c),-148.8,-67899.4,1.6,556,0,
+top-14-acquisition-estimate,suhail_tr,flat quiet at g1062 (741167c),85.5,0,9.3,556,0,
+top-14-acquisition-estimate,suhail_tr,flat coupled at g1062 (741167c),65.9,0,4.2,556,0,
+top-14-acquisition-estimate,suhail_tr,flat quiet at g1125 (741167c),33.2,0,9.3,556,0,
+top-14-acquisition-estimate,suhail_tr,flat coupled at g1125 (741167c),10.7,0,4.2,556,0,
+release-1.8,suhail_tr,signoff g1062 (release bars),135.3,0,9.7,556,0,7281
+release-1.8,suhail_tr,signoff g1125 (release bars),83.0,0,9.7,556,0,7281
